@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below has a
+concrete failing case. The plan was changed as the fix column says, and the
+last column names the test or run that covers it. A cover marked open has not
+run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The tag macro has no write mask. Engine 1 hits way 1 of set 5 and
+       queues a code write of the word it read; a fill then puts line Y in
+       way 3; the queued write puts X back in way 3, whose bank rows hold Y,
+       so a lookup of X returns Y's entries without an error. Two fills in one
+       set fail alike.
+     - Serious
+     - Every tag write is read-modify-write on a fresh read. A fill reads its
+       set in a free slot, chooses its victim there and writes in its next
+       free slot with the set locked; a lookup in between takes the pending
+       word by forwarding. A code write merges into its hit's word and is
+       dropped if the set was written since.
+     - Bench run ``r1_setconflict``; RTL assertion that no set holds one tag
+       twice; unit test ``tests/unit/bcache``
+   * - R2
+     - (a) Job 1 caches B row 7, the host rewrites B and sends job 2, which
+       hits the old values. (b) A commit while job 0 runs makes its remaining
+       rows read the new A and B and write the new C, and both completions
+       report success.
+     - Serious
+     - A commit applies only when no job is queued or running; ``desc_ready``
+       is low and the configuration is locked while it waits; the core clears
+       all 64 sets before it acknowledges. The invalidate flag clears the tags
+       after every earlier job has completed.
+     - Bench run ``r2_rewrite``
+   * - R3
+     - ``rst_n`` falls after 40 of 128 W beats with R beats outstanding.
+       After release new W data completes the old burst, the write channel
+       deadlocks, and late R beats fill lines under new tags. A descriptor in
+       the first cycle after reset runs with base 0.
+     - Serious
+     - ``rst_n`` also resets the AXI interface and the NoC stop's port; every
+       valid and ready output is low in reset. After release the core takes a
+       fresh copy of the configuration and clears the tags before
+       ``desc_ready`` rises. Jobs accepted before the reset get no completion.
+     - Bench run ``r3_reset``; four-state simulation (open)
+   * - R4
+     - A fill answered with SLVERR poisons the line or is replayed forever; a
+       row pointer pair 100, 40 gives 0xFFFFFFC4 entries; protected lines of
+       abandoned slices pile up until a set has no victim.
+     - Serious
+     - The dispatcher checks every pointer pair and index. A fill with an
+       error writes no tag and answers FILL_ERROR; the engine drops the slice,
+       the collector writes an error record, the job skips its later rows and
+       completes with an error status once its writes are acknowledged.
+       Protection is one register an engine.
+     - Bench run ``r4_errors``
+   * - R5
+     - Slice limit 0: a row with P = 1 overflows at its first column and its
+       halves overflow down to one column, so the job hangs. Limit 400: a
+       slice of 400 outputs overruns the 256-entry run buffer.
+     - Serious
+     - ``SLICE_LIMIT`` accepts 1 to 256 and answers other writes with
+       ``pslverr``; reset value 256 in the register and in the core's copy.
+     - Bench run ``r5_limits``
+   * - R6
+     - Six east-strip banks feed E0 and E2 through the 12 um horizontal
+       channel: about 328 usable tracks against about 844 wires.
+     - Serious
+     - Each engine's word is selected and registered beside the banks (four
+       128-bit registers), and the west engines' buses fly over their east
+       neighbours on M6 and M7. The engine abstract blocks only its M6
+       straps.
+     - Top global route overflow and the hit path's slack at SS (open)
+   * - R7
+     - Misses stop their engine: A squared for a five-point Laplacian has
+       0.25 compulsory misses a reference, giving 1,667 products per 1,000
+       cycles at zero latency and 540 at 100 cycles.
+     - Serious
+     - bfetch touches the lines of its next queued tasks in free slots; a
+       touch that misses starts a fill, up to two fills an engine.
+     - Bench runs ``workload`` (``products_per_kcycle``) and ``bigb`` (rate
+       reported)
+   * - R8
+     - A 27-point stencil row (P = 729, outputs within 20,202 of 10^6
+       columns) split over [0, NCOLS) puts every output in one slice while
+       all three slices fetch all 27 B rows.
+     - Serious
+     - Long rows are split over the span between the lowest and highest
+       column of their B rows; bfetch stops a B row past the range; an
+       overflow reports its lowest and highest column and the halves divide
+       at their midpoint.
+     - Bench run ``r8_split``
+   * - R9
+     - The sorter keeps up only while n (1 + log2(n / 16)) <= 2 P; B rows of
+       one or two entries are lookup bound; three lookahead accesses a
+       reference cap the cluster near 1,333.
+     - Serious
+     - The lookahead packs two indices a word and keeps the codes in
+       registers. The specification states the goal's workload and derives
+       the bounds for other inputs.
+     - Bench run ``workload``; Specification, section Throughput
+   * - R10
+     - The engine's ten macros need 504 um of pin edge against about 263 um
+       of south and west edge.
+     - Minor
+     - Two or three rows of macros with pin channels of about 8 um.
+     - Engine floorplan and global route (open)
+   * - R11
+     - Hold buffers on SRAM inputs (50 ps at every corner) cost about five
+       cells an input: about 7,200 at the top and 3,700 an engine.
+     - Minor
+     - Counted apart from the synthesis estimate; both counts are reported.
+     - Cell counts at synthesis (runs/) and after routing (open)
+   * - R12
+     - The AXI ports leave about 540 ps inside, not 560; a new key averages
+       2.5 probes at 50% load; code 7 also covered 128 to 255.
+     - Minor
+     - Numbers corrected.
+     - Specification, sections Budgets and Next-use codes
+   * - R13
+     - C as a list of slices is not CSR, so it cannot feed a later job
+       directly; placing slices in row order can deadlock the engines.
+     - Minor
+     - The claim was dropped; records describe the slices.
+     - Interface, section Memory formats
+   * - R14
+     - Nothing bounds the writes of C; an APB reset during a commit leaves
+       the core's copy undefined.
+     - Minor
+     - A ``C_END`` register bounds the writes and an overrun ends the job
+       with ``OVERRUN``; an APB reset during a commit leaves the previous
+       copy.
+     - Bench run ``r14_overrun``
+
+Not reviewed in this round: the clock tree across the four engines and the
+top, flat hold across the partition boundary, the top's IR drop against a bump
+plan, multiplier pass timing, scan and mode switching. These are judged at the
+first placement and the first full pass.

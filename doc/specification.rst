@@ -1,0 +1,400 @@
+Specification
+=============
+
+The Sigiriya-SPGEMM cluster computes C = A x B for sparse FP64 matrices in CSR
+form by Gustavson's method. Each row of A gathers the rows of B that its column
+indices name, multiplies them by its values and accumulates the products by
+column. The cluster is built in the ASAP7 kit for a 900 MHz core clock. It has
+four identical engines, hardened once as the partition ``spgemm_engine`` and
+placed four times, and a top level ``spgemm_cluster`` that feeds them from a
+shared B-row cache.
+
+The ports, registers, memory formats and the rules that the host sees are in
+the Interface manual. The signals between units are in Units and internal
+interfaces. This document gives the operation, the clocking, the floorplan and
+the derivation of the main sizes and margins.
+
+Operation
+---------
+
+A job arrives as a descriptor on the east port and names a first row, a row
+count, a job ID and an invalidate flag. The dispatcher reads A's row pointers
+and entries and, for each entry, the pair of B row pointers that bounds the B
+row it names. The sum of the B row lengths over a row of A is the row's product
+count P, an upper bound on the row's outputs.
+
+A row with P at most the slice limit becomes one slice over all columns. A
+longer row is split: the dispatcher reads the first and the last entry of each
+of its B rows, takes the span from the lowest to the highest column, and
+divides it into ceil(P / limit) equal ranges, one slice each. A slice is sent
+as a header and the row's entry tasks (A value, B extent, next-use code) to one
+engine, chosen round-robin among those with room.
+
+The engine looks up the lines of each B row in the cache, in its own lookup
+slot, filters the words by the B extent and the slice's column range, and
+multiplies each B value by the A value. Products enter a hash table keyed by
+column and are added to the running sum of their column. When the slice's last
+product has been added, the table contents are sorted by column and sent to
+the write-back collector, which writes the entries and a record into the C
+area and, when every slice and write of the job is done, returns a completion.
+
+An engine that meets one more distinct column than the limit stops the slice,
+drops its table contents and reports the lowest and highest column it met.
+The dispatcher issues that range again as two halves divided at their
+midpoint. Each half loses at least one column, so the recursion ends, at worst
+with one column a slice.
+
+Arithmetic
+~~~~~~~~~~
+
+The arithmetic rules are given once, in the Interface manual, section
+Arithmetic. The multiplier forms the exact 106-bit product of the two
+significands in two passes over a 53 x 27 array and rounds once, so its result
+is the correctly rounded product. The adder aligns, adds, normalizes and rounds
+in three pipeline stages. The reference model (``model/fp64.py``) follows the
+same rules with integer arithmetic, so C compares bit for bit.
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - Core, engines, cache, AXI and job port
+   * - ``pclk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - APB registers and ``irq``
+   * - Scan shift
+     - 10 ns on both clocks
+     - Mode ``scan_shift``: ``scan_en`` = 1, ``test_mode`` = 1
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain (``reset_sync``). All other registers reset
+synchronously on the synchronized reset, so the clock must run during reset
+(at least three edges). Every valid and ready output of a port is gated with
+its domain's synchronized reset, so it falls as soon as the reset is asserted.
+In test mode the synchronizers pass the raw reset through, so the scan tester
+controls it.
+
+Two signals cross between the domains: the configuration handshake and the
+interrupt events. The handshake is four-phase (``cfg_req``, ``cfg_ack``,
+``cfg_pull``), each level through a two-flop synchronizer, and the
+configuration fields are held static by the lock while ``cfg_req`` is high, so
+the core samples them as qualified data. The events are toggles through
+two-flop synchronizers. No other signal crosses.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` resets the core, the engines and the AXI interface. The NoC stop's
+AXI port shares this reset, so outstanding transactions are dropped on both
+sides and no late beat can reach a new transaction. Jobs accepted before the
+reset get no completion. After release the core raises ``cfg_pull``; the APB
+side answers with a copy request as for a commit, the core copies the fields,
+clears the 64 tag sets and acknowledges, and only then raises ``desc_ready``.
+If ``presetn`` is low at that time, the core waits for it.
+
+``presetn`` resets the APB registers and the interrupt state. The core keeps
+its copy of the configuration, running jobs continue, and their completions
+leave on the job port. A commit request that the core has not taken falls with
+``cfg_req``, so the core keeps its previous copy. Because the request crosses
+through two synchronizer stages, a ``presetn`` that falls within three ``clk``
+cycles of the core taking its copy can leave the copy taken; the host avoids
+this by not resetting the APB side while ``LOCKED`` is set and no job runs.
+
+Cache
+-----
+
+The B-row cache holds 32 KB: 64 sets of 8 ways of 64-byte lines, that is four
+16-byte B entries a line. The tag array is one 64 x 256 macro in which a word
+is a whole set, eight 32-bit entries of {valid, tag = address bits 39:12,
+next-use code}. The data is held in eight 256 x 128 banks. Way ``w`` of set
+``s`` lies in bank group ``w[0]`` at row ``4 s + w[2:1]``, and word ``k`` of
+the line in bank ``k`` of that group.
+
+Lookups
+~~~~~~~
+
+A free-running two-bit slot counter gives each engine every fourth cycle. An
+engine loads its lookup register at the end of its ``creq_slot`` cycle, and a
+hit returns in exactly seven cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - Engine ``creq_`` register launches
+   * - 1
+     - Crossbar input register
+   * - 2
+     - Tag array reads the set
+   * - 3
+     - Eight 28-bit compares and the way are registered
+   * - 4
+     - Bank (group, word 0) reads
+   * - 5
+     - Return register beside the banks (the engine's word selected)
+   * - 6
+     - Return register beside the engine, outside the keep-out
+   * - 7
+     - Engine ``cret_`` register captures word 0; words 1 to 3 follow
+
+Word ``k`` is read ``k`` cycles after word 0, so lookups one cycle apart never
+meet on a bank, and an engine never has two words arriving in one cycle.
+
+Fills
+~~~~~
+
+A missed lookup is answered in its slot with MISS and starts a fill, or joins
+the fill of the same line if one runs. A TOUCH is a tag check for a line of a
+queued task; if it misses it starts a fill in the engine's second fill slot.
+There are two fill slots an engine, eight in all, each with its own AXI ID and
+line buffer, since read beats are never stalled.
+
+The tag macro has no write mask, so every tag write is read-modify-write on a
+fresh read. A fill reads its set in a free slot, chooses its victim there, and
+writes the merged word in its next free slot. The set is locked against other
+tag writes in between, and a lookup in between takes the pending word by
+forwarding. The victim is an invalid way, else the way with the largest
+next-use code among ways that are neither protected nor being filled, ties to
+the lowest way. The four data words are written staggered like a read, so every
+earlier hit reads the old line.
+
+A good fill answers FILL_DONE to its waiting engines and protects the line for
+each of them until that engine hits it, releases it or gets an error. Each
+engine has one protection register, so at most four ways of a set are
+protected and a victim always exists for a set with no more than four fills
+in flight. A fill with an error writes no tag and answers FILL_ERROR.
+
+Next-use codes
+~~~~~~~~~~~~~~
+
+The lookahead memory (256 x 64) holds the window of the next 256 A column
+indices that the dispatcher has read but not yet issued, two to a word, so its
+port serves one write and one read per two references. As an index enters, a
+small table of recent indices finds its previous occurrence in the window, and
+the distance is kept in a register beside that entry. At issue the distance
+becomes a three-bit code in log2 buckets of references, with 7 for 128 or
+more or for no later occurrence in the window. On a hit, the code in the tag
+is rewritten only when it changes, merged into the word that the hit read, and
+dropped if the set was written since. These writes are hints.
+
+Tag port budget
+~~~~~~~~~~~~~~~
+
+The tag macro serves one operation a cycle: at most one lookup or touch (one
+engine's slot), two operations for each fill, and code writes. A busy engine
+needs a lookup only every second slot (a line is four entries, eight cycles of
+multiplier work), so about half the slots are free for fills and code writes
+in the sustained workload.
+
+Engine
+------
+
+Insert loop
+~~~~~~~~~~~
+
+The hash table has four banks, each a 256 x 64 value macro and a 256 x 32 key
+macro: 1,024 slots with linear probing. One insert takes one slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge or cycle
+     - Step
+   * - Edge 0
+     - Key and value read
+   * - Cycle 1
+     - Key compare
+   * - Cycles 2 to 4
+     - FP64 add (a new key takes the product unchanged)
+   * - Edge 5
+     - Key and value written
+
+A later insert to the same slot may read at edge 6, so dependent inserts issue
+six cycles apart. Hazards are tracked by slot, not by column, so two columns
+cannot both claim one empty slot, and a re-probe goes ahead of newer products
+so that the products of one column stay in order.
+
+The table holds the filling slice and the draining one, each at most 256 keys,
+so the load is at most 50% and a new key needs about 2.5 probes on average.
+Occupancy is kept for each slice parity in registers. A new key may take only a
+slot that neither slice holds, and an insert that meets a slot of the draining
+slice waits while the drain takes that slot next.
+
+Sorter
+~~~~~~
+
+The drain feeds a run former of ``RUN_LEN`` entries, one entry a cycle, into
+one of two 256 x 128 run buffers. Merge passes alternate between the buffers,
+and the last pass streams to the collector after a header with the count,
+while the next slice drains into the other buffer. A slice of n outputs takes
+about n log2(n / RUN_LEN) cycles to sort.
+
+Floorplan
+---------
+
+The engines form a 2 x 2 block in the north-west corner of the die: E0
+(``u_engine0``, north-west, MX), E1 (north-east, R180), E2 (south-west, R0)
+and E3 (south-east, MY), separated by one vertical and one horizontal channel
+of width c. The crossing of the channels is centred on the monitor keep-out,
+a 30 um square at 0.4 W and 0.55 H. With engine width we and height he:
+
+.. math::
+
+   W = 2.5 (w_e + c/2), \qquad H = (h_e + c/2) / 0.45
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value at we = he = 140 um, c = 12 um
+   * - Engine core at 54% utilization
+     - about 19,600 um2 (10 macros 7,020 um2, about 3,600 um2 of cells)
+   * - Die
+     - 365 x 324 um, 118,400 um2
+   * - East strip, south band
+     - 73 um, 32 um
+   * - Top L
+     - 33,100 um2 (macros 13,500 um2)
+   * - Narrowed die
+     - 336 x 324 um, east strip 44 um, top L 23,700 um2
+
+The engine's macro area is four value macros of 16.72 x 42 um, four key macros
+of 8.36 x 42 um and two run buffers of 16.72 x 84 um: 7,020 um2.
+
+The keep-out overlaps each engine's inner corner by 9 x 9 um, so each engine
+has a notch of about 11 x 11 um at its own north-east corner, with no rows and
+a routing blockage on M1 to M3. Mirrored placement puts every notch at the
+crossing. The engines' ports are on their own north edge, which faces the
+horizontal channel in every orientation, and start at least 20 um from the
+notch so that they do not gather at the keep-out.
+
+Engine macros need about 504 um of pin edge, against about 263 um of south and
+west edge, so they stand in two or three rows along those edges with pin
+channels of about 8 um. The hash banks and the adder sit together around the
+insert loop, the multiplier beside them, and the sorter beside the run buffers.
+
+The top's macros are placed so that the narrowed outline keeps them, with only
+standard cells in the east 8% of the base width. The east strip holds two
+columns of three banks with their pins facing a logic channel of about 10 um,
+and the tag array. The south band holds two banks, rotated, and the lookahead,
+pins facing north. In the narrowed strip only 0.36 um remains beside the bank
+columns, so the engine-side halo and the bank placement are fixed in the base.
+
+Each engine's 128-bit return bus leaves its register beside the banks. The
+buses of E1 and E3 enter the channel near the strip, and those of E0 and E2
+fly over their east neighbours on M6 and M7 and drop into the channel at their
+own pins, with their edge-6 registers outside the keep-out. The engine abstract
+therefore blocks only its own M6 straps. The 12 um channels carry only the
+lookups, tasks and write-back. AXI logic lies along the south band, the
+descriptor and completion flops at the east pins, the APB registers at the
+west end of the south band, and the clock and reset enter through the north
+end of the vertical channel.
+
+Clock and power
+---------------
+
+The top's clock tree reaches the four engines' ``clk`` pins balanced against
+the engines' own insertion delay, so that the top's registers at the engine
+ports and the engines' port registers are clocked together. SRAM clock pins
+join the register tree. Flat timing across the levels checks this.
+
+Engines have M1 and M2 rails, M5 and M6 straps and power pins on M6, and route
+signals on M1 to M5. The top routes on M1 to M7, with rails on M1 and M2 and a
+mesh on M8 and M9 fed from bump points, with via stacks through M7 down to the
+engines' M6 pins.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Figure
+     - Derivation
+   * - Setup at SS 0.63 V 100 C
+     - 1.111 ns less 35 ps and 5% derate
+     - SRAM clock to output 218 ps in its typical view, derated 10% to 240 ps
+   * - Hold at FF
+     - 8 ps uncertainty, SRAM hold 50 ps
+     - about five buffers an SRAM input
+   * - AXI ports
+     - 500 ps outside, about 540 ps inside
+     - 1,111 - 35 - 500 = 576 ps, less 5% derate of the inside path
+   * - East ports
+     - 610 ps outside
+     - 466 ps inside, so flops sit at the pins
+   * - APB, irq, scan
+     - 4.0 ns against 10 ns clocks
+     -
+   * - Engine ports
+     - registered on both sides
+     - a flop-to-flop path across the boundary and a channel of at most 12 um
+   * - Cells
+     - engine 28,000, top 17,000 at synthesis; 129,000 placed in all
+     - hold buffers at SRAM inputs come on top and are reported apart
+   * - SLVT
+     - at most 35% of the cells of each level
+     -
+   * - IR drop
+     - 2% a rail in all: 0.4% engine, 1.6% top
+     - 3 mW a macro
+
+Throughput
+----------
+
+An engine takes one product every two cycles, so the cluster peaks at 2,000
+products per 1,000 cycles. The goal is 1,800 under the conditions where the
+engine, not its feed, sets the rate:
+
+- B rows of at least eight entries,
+- at least 2.5 products per output,
+- no split rows,
+- B resident in the cache after warm-up.
+
+Other inputs are bounded by the feed. The bounds below are for one engine and
+multiply by four for the cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Bound (products a cycle, one engine)
+     - Reason
+   * - B rows of L entries
+     - min(0.5, L / (L + 3))
+     - One lookup slot in four cycles returns one line; a row of L entries at
+       a random alignment covers (L + 3) / 4 lines on average. L = 1 gives
+       0.25 and L = 2 gives 0.4.
+   * - Slices of n outputs from P products
+     - 0.5 while n (1 + log2(n / RUN_LEN)) <= 2 P, else
+       P / (n (1 + log2(n / RUN_LEN)))
+     - The sorter drains and merges one slice while the next multiplies.
+   * - A row split into k slices
+     - 0.5 / k of its lookups do useful work
+     - Every slice fetches all of the row's B rows and keeps those in range.
+   * - Misses
+     - one line every 16 + latency cycles while a miss is outstanding
+     - Touches start up to two fills an engine ahead of use, so fills overlap
+       work when tasks are queued.
+
+Verification
+------------
+
+The reference model in ``model/`` computes C by the rules of the Interface
+manual and writes the test cases in ``tests/cases/`` (generated files,
+committed with their generator). The top-level testbench runs the cluster
+against those cases with a behavioural AXI memory that answers reads after a
+latency of 20 cycles, reorders reads of different IDs and injects errors on
+chosen addresses. The figures that verification needs are the limits and
+formats of the Interface manual, the seven-cycle hit path, the six-cycle
+insert distance and the throughput conditions above.
