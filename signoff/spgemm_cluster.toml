@@ -1,0 +1,44 @@
+include = "signoff/spgemm_cluster.limits.toml"
+design = "designs/spgemm_cluster.json"
+patience = 6
+
+[files]
+synth = "build/cluster/results/asap7/spgemm_cluster/base/1_synth.v"
+odb = "build/cluster/results/asap7/spgemm_cluster/base/6_final.odb"
+gds = "build/cluster/results/asap7/spgemm_cluster/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/spgemm_cluster.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/spgemm_cluster.scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "spgemm_engine"
+lef = "build/engine/abstract/spgemm_engine.lef"
+lib = { slow = "build/engine/abstract/spgemm_engine_slow.lib", fast = "build/engine/abstract/spgemm_engine_fast.lib", typical = "build/engine/abstract/spgemm_engine_typical.lib" }
+gds = "build/engine/results/asap7/spgemm_engine/base/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"

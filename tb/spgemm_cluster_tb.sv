@@ -1,0 +1,1395 @@
+`timescale 1ns/1ps
+
+module spgemm_cluster_tb;
+
+  localparam int MEM_BEATS = 131072;
+  localparam longint MEM_BYTES = 64'h400000;
+  localparam int EXP_ROWS = 4096;
+  localparam int EXP_ENTS = 16384;
+
+  localparam int OK = 0;
+  localparam int READ_ERROR = 1;
+  localparam int WRITE_ERROR = 2;
+  localparam int MALFORMED = 3;
+  localparam int OVERRUN = 4;
+  localparam int ANY_ERROR = -1;
+
+  localparam bit [11:0] CTRL = 12'h000;
+  localparam bit [11:0] STATUS = 12'h004;
+  localparam bit [11:0] IRQ_STATUS = 12'h008;
+  localparam bit [11:0] IRQ_ENABLE = 12'h00C;
+  localparam bit [11:0] A_PTR_LO = 12'h010;
+  localparam bit [11:0] C_BASE_LO = 12'h030;
+  localparam bit [11:0] C_END_LO = 12'h038;
+  localparam bit [11:0] B_ROWS = 12'h040;
+  localparam bit [11:0] NCOLS = 12'h044;
+  localparam bit [11:0] SLICE_LIMIT = 12'h048;
+
+  // dut ports
+  reg clk = 1'b0;
+  reg rst_n = 1'b0;
+  reg pclk = 1'b0;
+  reg presetn = 1'b0;
+
+  reg desc_valid = 1'b0;
+  wire desc_ready;
+  reg [127:0] desc_data = '0;
+  wire cpl_valid;
+  reg cpl_ready = 1'b0;
+  wire [31:0] cpl_data;
+
+  wire [3:0] m_axi_awid;
+  wire [39:0] m_axi_awaddr;
+  wire [7:0] m_axi_awlen;
+  wire m_axi_awvalid;
+  reg m_axi_awready = 1'b0;
+  wire [255:0] m_axi_wdata;
+  wire [31:0] m_axi_wstrb;
+  wire m_axi_wlast;
+  wire m_axi_wvalid;
+  reg m_axi_wready = 1'b0;
+  reg [3:0] m_axi_bid = '0;
+  reg [1:0] m_axi_bresp = '0;
+  reg m_axi_bvalid = 1'b0;
+  wire m_axi_bready;
+  wire [3:0] m_axi_arid;
+  wire [39:0] m_axi_araddr;
+  wire [7:0] m_axi_arlen;
+  wire m_axi_arvalid;
+  reg m_axi_arready = 1'b0;
+  reg [3:0] m_axi_rid = '0;
+  reg [255:0] m_axi_rdata = '0;
+  reg [1:0] m_axi_rresp = '0;
+  reg m_axi_rlast = 1'b0;
+  reg m_axi_rvalid = 1'b0;
+  wire m_axi_rready;
+
+  reg [11:0] paddr = '0;
+  reg psel = 1'b0;
+  reg penable = 1'b0;
+  reg pwrite = 1'b0;
+  reg [31:0] pwdata = '0;
+  wire [31:0] prdata;
+  wire pready;
+  wire pslverr;
+  wire irq;
+
+  reg scan_en = 1'b0;
+  reg test_mode = 1'b0;
+  reg [11:0] scan_in = '0;
+  wire [11:0] scan_out;
+
+  spgemm_cluster dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_data     (desc_data),
+    .cpl_valid     (cpl_valid),
+    .cpl_ready     (cpl_ready),
+    .cpl_data      (cpl_data),
+    .m_axi_awid    (m_axi_awid),
+    .m_axi_awaddr  (m_axi_awaddr),
+    .m_axi_awlen   (m_axi_awlen),
+    .m_axi_awvalid (m_axi_awvalid),
+    .m_axi_awready (m_axi_awready),
+    .m_axi_wdata   (m_axi_wdata),
+    .m_axi_wstrb   (m_axi_wstrb),
+    .m_axi_wlast   (m_axi_wlast),
+    .m_axi_wvalid  (m_axi_wvalid),
+    .m_axi_wready  (m_axi_wready),
+    .m_axi_bid     (m_axi_bid),
+    .m_axi_bresp   (m_axi_bresp),
+    .m_axi_bvalid  (m_axi_bvalid),
+    .m_axi_bready  (m_axi_bready),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_rid     (m_axi_rid),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .paddr         (paddr),
+    .psel          (psel),
+    .penable       (penable),
+    .pwrite        (pwrite),
+    .pwdata        (pwdata),
+    .prdata        (prdata),
+    .pready        (pready),
+    .pslverr       (pslverr),
+    .irq           (irq),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run settings
+  string test = "";
+  real period_ns = 1.111;
+  int read_latency = 20;
+  int read_jitter = 0;
+  int write_latency = 6;
+  int ready_percent = 100;
+  int cpl_ready_percent = 100;
+  bit reorder = 1'b1;
+  longint max_cycles = 100000;
+  longint cycle = 0;
+
+  // $finish takes effect at the end of the time step, so later checks in the
+  // same step must not print again
+  bit failed = 1'b0;
+
+  task automatic fail(input string message);
+    if (!failed)
+      $display("BENCH FAIL: %s (cycle %0d, %0t)", message, cycle, $realtime);
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  // clocks; pclk starts at an odd phase so that its edges walk across clk
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      #5.0;
+      pclk = ~pclk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > max_cycles)
+      fail("watchdog");
+  end
+
+  // memory and its write marks
+  reg [255:0] mem [0:MEM_BEATS-1];
+  reg [31:0] written [0:MEM_BEATS-1];
+
+  function automatic bit [31:0] read32(input longint address);
+    bit [255:0] beat = mem[int'(address >> 5)];
+    return beat[8 * (address & 28) +: 32];
+  endfunction
+
+  function automatic bit [127:0] read128(input longint address);
+    bit [255:0] beat = mem[int'(address >> 5)];
+    return beat[8 * (address & 16) +: 128];
+  endfunction
+
+  function automatic bit is_written(input longint address);
+    bit [31:0] mask = written[int'(address >> 5)];
+    return mask[int'(address & 16) +: 16] == 16'hFFFF;
+  endfunction
+
+  task automatic clear_marks();
+    for (int i = 0; i < MEM_BEATS; i++)
+      written[i] = '0;
+  endtask
+
+  // error injection
+  longint rd_err_lo = 0;
+  longint rd_err_hi = 0;
+  int rd_err_id_lo = 0;
+  int rd_err_id_hi = 15;
+  int rd_err_left = 0;
+  bit [1:0] rd_err_resp = 2'd2;
+  int rd_err_hits = 0;
+  longint wr_err_lo = 0;
+  longint wr_err_hi = 0;
+  int wr_err_left = 0;
+  bit [1:0] wr_err_resp = 2'd2;
+  int wr_err_hits = 0;
+
+  // axi subordinate
+  typedef struct packed {
+    logic [3:0] id;
+    logic [39:0] addr;
+    logic [7:0] len;
+    logic [7:0] beat;
+    logic [1:0] resp;
+    logic [63:0] due;
+  } read_t;
+
+  typedef struct packed {
+    logic [39:0] addr;
+    logic [7:0] len;
+    logic [7:0] beat;
+    logic [1:0] resp;
+  } write_t;
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic [31:0] strb;
+    logic last;
+  } wbeat_t;
+
+  typedef struct packed {
+    logic [1:0] resp;
+    logic [63:0] due;
+  } bresp_t;
+
+  read_t reads[$];
+  write_t writes[$];
+  wbeat_t wbeats[$];
+  bresp_t bresps[$];
+  int r_current = -1;
+  int reads_id0 = 0;
+  int reads_fill = 0;
+  int fills_seen = 0;
+  longint reads_seen = 0;
+  longint writes_seen = 0;
+
+  function automatic bit crosses_4k(input logic [39:0] address, input logic [7:0] len);
+    return (address & 40'hFFF) + 32 * (int'(len) + 1) > 4096;
+  endfunction
+
+  function automatic int pick_read();
+    int choice = -1;
+    int eligible = 0;
+    for (int i = 0; i < reads.size(); i++) begin
+      bit blocked = 1'b0;
+      for (int j = 0; j < i; j++)
+        if (reads[j].id == reads[i].id)
+          blocked = 1'b1;
+      if (!blocked && reads[i].due <= cycle) begin
+        eligible++;
+        if (choice < 0 || (reorder && $urandom_range(eligible - 1) == 0))
+          choice = i;
+      end
+    end
+    return choice;
+  endfunction
+
+  task automatic apply_beat(input write_t burst, input wbeat_t beat);
+    longint address = (longint'(burst.addr) & ~longint'(31)) + 32 * longint'(burst.beat);
+    if (burst.resp != 2'd0)
+      return;
+    for (int b = 0; b < 32; b++)
+      if (beat.strb[b]) begin
+        mem[int'(address >> 5)][8 * b +: 8] = beat.data[8 * b +: 8];
+        written[int'(address >> 5)][b] = 1'b1;
+      end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reads.delete();
+      writes.delete();
+      wbeats.delete();
+      bresps.delete();
+      r_current = -1;
+      reads_id0 = 0;
+      reads_fill = 0;
+      m_axi_arready <= 1'b0;
+      m_axi_awready <= 1'b0;
+      m_axi_wready <= 1'b0;
+      m_axi_rvalid <= 1'b0;
+      m_axi_bvalid <= 1'b0;
+    end else begin
+
+      // read data
+      if (m_axi_rvalid && m_axi_rready) begin
+        automatic read_t request = reads[r_current];
+        request.beat = request.beat + 1;
+        reads[r_current] = request;
+        if (m_axi_rlast) begin
+          if (reads[r_current].id == 0)
+            reads_id0--;
+          else
+            reads_fill--;
+          reads.delete(r_current);
+        end
+        r_current = -1;
+      end
+
+      // read address
+      if (m_axi_arvalid && m_axi_arready) begin
+        read_t request;
+        request.id = m_axi_arid;
+        request.addr = m_axi_araddr;
+        request.len = m_axi_arlen;
+        request.beat = 0;
+        request.resp = 2'd0;
+        request.due = cycle + read_latency + (read_jitter > 0 ? $urandom_range(read_jitter) : 0);
+        if (m_axi_arid != 0 && m_axi_arid < 8)
+          fail($sformatf("read with ID %0d", m_axi_arid));
+        if (crosses_4k(m_axi_araddr, m_axi_arlen))
+          fail($sformatf("read crosses 4 KB: %h len %0d", m_axi_araddr, m_axi_arlen));
+        if (m_axi_arid >= 8) begin
+          if (m_axi_arlen != 8'd1 || m_axi_araddr[5:0] != 6'd0)
+            fail($sformatf("fill not one aligned line: %h len %0d", m_axi_araddr, m_axi_arlen));
+          for (int i = 0; i < reads.size(); i++)
+            if (reads[i].id == m_axi_arid)
+              fail($sformatf("fill slot %0d reused while busy", m_axi_arid - 8));
+          reads_fill++;
+          fills_seen++;
+        end else begin
+          reads_id0++;
+        end
+        if (reads_id0 > 16 || reads_fill > 8)
+          fail("too many reads outstanding");
+        if (longint'(m_axi_araddr) >= MEM_BYTES)
+          request.resp = 2'd3;
+        else if (rd_err_left > 0 && longint'(m_axi_araddr) >= rd_err_lo && longint'(m_axi_araddr) < rd_err_hi
+                 && m_axi_arid >= rd_err_id_lo && m_axi_arid <= rd_err_id_hi) begin
+          request.resp = rd_err_resp;
+          rd_err_left--;
+          rd_err_hits++;
+        end
+        reads.push_back(request);
+        reads_seen++;
+      end
+
+      // write address and data
+      if (m_axi_awvalid && m_axi_awready) begin
+        write_t burst;
+        burst.addr = m_axi_awaddr;
+        burst.len = m_axi_awlen;
+        burst.beat = 0;
+        burst.resp = 2'd0;
+        if (m_axi_awid != 0)
+          fail($sformatf("write with ID %0d", m_axi_awid));
+        if (crosses_4k(m_axi_awaddr, m_axi_awlen))
+          fail($sformatf("write crosses 4 KB: %h len %0d", m_axi_awaddr, m_axi_awlen));
+        if (longint'(m_axi_awaddr) >= MEM_BYTES)
+          burst.resp = 2'd3;
+        else if (wr_err_left > 0 && longint'(m_axi_awaddr) >= wr_err_lo && longint'(m_axi_awaddr) < wr_err_hi) begin
+          burst.resp = wr_err_resp;
+          wr_err_left--;
+          wr_err_hits++;
+        end
+        writes.push_back(burst);
+        writes_seen++;
+      end
+      if (m_axi_wvalid && m_axi_wready) begin
+        wbeat_t beat;
+        automatic int lasts = 0;
+        beat.data = m_axi_wdata;
+        beat.strb = m_axi_wstrb;
+        beat.last = m_axi_wlast;
+        wbeats.push_back(beat);
+        if (writes.size() == 0) begin
+          for (int i = 0; i < wbeats.size(); i++)
+            if (wbeats[i].last)
+              lasts++;
+          if (lasts > 1 || (lasts == 1 && !wbeats[wbeats.size() - 1].last))
+            fail("write data leads its address by more than one burst");
+        end
+      end
+      while (writes.size() > 0 && wbeats.size() > 0) begin
+        automatic write_t burst = writes[0];
+        automatic wbeat_t beat = wbeats.pop_front();
+        apply_beat(burst, beat);
+        if (beat.last != (burst.beat == burst.len))
+          fail($sformatf("wlast at beat %0d of a burst of %0d", burst.beat, burst.len + 1));
+        if (beat.last) begin
+          bresp_t response;
+          response.resp = burst.resp;
+          response.due = cycle + write_latency;
+          bresps.push_back(response);
+          void'(writes.pop_front());
+        end else begin
+          burst.beat = burst.beat + 1;
+          writes[0] = burst;
+        end
+      end
+
+      // write response
+      if (m_axi_bvalid && m_axi_bready)
+        void'(bresps.pop_front());
+      if (bresps.size() > 0 && bresps[0].due <= cycle) begin
+        m_axi_bvalid <= 1'b1;
+        m_axi_bid <= 4'd0;
+        m_axi_bresp <= bresps[0].resp;
+      end else begin
+        m_axi_bvalid <= 1'b0;
+      end
+
+      // next read beat, held until taken
+      if (r_current < 0)
+        r_current = pick_read();
+      if (r_current >= 0) begin
+        automatic read_t request = reads[r_current];
+        automatic longint address = (longint'(request.addr) & ~longint'(31)) + 32 * longint'(request.beat);
+        m_axi_rvalid <= 1'b1;
+        m_axi_rid <= request.id;
+        m_axi_rresp <= request.resp;
+        m_axi_rlast <= request.beat == request.len;
+        m_axi_rdata <= address < MEM_BYTES ? mem[int'(address >> 5)] : '0;
+      end else begin
+        m_axi_rvalid <= 1'b0;
+      end
+
+      m_axi_arready <= reads.size() < 60 && $urandom_range(99) < ready_percent;
+      m_axi_awready <= writes.size() < 8 && $urandom_range(99) < ready_percent;
+      m_axi_wready <= $urandom_range(99) < ready_percent;
+    end
+  end
+
+  // transfer log for +trace
+  bit trace = 1'b0;
+
+  always @(posedge clk) begin
+    if (trace && rst_n) begin
+      if (m_axi_arvalid && m_axi_arready)
+        $display("%0d AR id %0d addr %h len %0d", cycle, m_axi_arid, m_axi_araddr, m_axi_arlen);
+      if (m_axi_rvalid && m_axi_rready)
+        $display("%0d R id %0d resp %0d last %0d", cycle, m_axi_rid, m_axi_rresp, m_axi_rlast);
+      if (m_axi_awvalid && m_axi_awready)
+        $display("%0d AW addr %h len %0d", cycle, m_axi_awaddr, m_axi_awlen);
+      if (m_axi_wvalid && m_axi_wready)
+        $display("%0d W strb %h last %0d data %h", cycle, m_axi_wstrb, m_axi_wlast, m_axi_wdata);
+      if (m_axi_bvalid && m_axi_bready)
+        $display("%0d B resp %0d", cycle, m_axi_bresp);
+      if (desc_valid && desc_ready)
+        $display("%0d descriptor %h", cycle, desc_data);
+      if (cpl_valid && cpl_ready)
+        $display("%0d completion %h", cycle, cpl_data);
+    end
+  end
+
+  // port rules on clk
+  int core_reset_edges = 0;
+  int core_run_edges = 0;
+  bit held_ar = 1'b0;
+  bit held_aw = 1'b0;
+  bit held_w = 1'b0;
+  bit held_cpl = 1'b0;
+  bit [51:0] last_ar = '0;
+  bit [51:0] last_aw = '0;
+  bit [288:0] last_w = '0;
+  bit [31:0] last_cpl = '0;
+
+  always @(posedge clk) begin
+    core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
+    core_run_edges <= rst_n ? core_run_edges + 1 : 0;
+    if (!rst_n && core_reset_edges >= 1) begin
+      if (desc_ready || cpl_valid || m_axi_awvalid || m_axi_wvalid || m_axi_bready || m_axi_arvalid || m_axi_rready)
+        fail("valid or ready output high during rst_n");
+    end
+    if (rst_n && core_run_edges >= 4 && !(m_axi_rready && m_axi_bready))
+      fail("rready or bready low out of reset");
+    if (rst_n && held_ar && !(m_axi_arvalid && {m_axi_arid, m_axi_araddr, m_axi_arlen} == last_ar))
+      fail("AR dropped or changed before arready");
+    if (rst_n && held_aw && !(m_axi_awvalid && {m_axi_awid, m_axi_awaddr, m_axi_awlen} == last_aw))
+      fail("AW dropped or changed before awready");
+    if (rst_n && held_w && !(m_axi_wvalid && {m_axi_wdata, m_axi_wstrb, m_axi_wlast} == last_w))
+      fail("W dropped or changed before wready");
+    if (rst_n && held_cpl && !(cpl_valid && cpl_data == last_cpl))
+      fail("completion dropped or changed before cpl_ready");
+    held_ar <= rst_n && m_axi_arvalid && !m_axi_arready;
+    held_aw <= rst_n && m_axi_awvalid && !m_axi_awready;
+    held_w <= rst_n && m_axi_wvalid && !m_axi_wready;
+    held_cpl <= rst_n && cpl_valid && !cpl_ready;
+    last_ar <= {m_axi_arid, m_axi_araddr, m_axi_arlen};
+    last_aw <= {m_axi_awid, m_axi_awaddr, m_axi_awlen};
+    last_w <= {m_axi_wdata, m_axi_wstrb, m_axi_wlast};
+    last_cpl <= cpl_data;
+  end
+
+  // apb rules on pclk
+  int apb_reset_edges = 0;
+
+  always @(posedge pclk) begin
+    apb_reset_edges <= presetn ? 0 : apb_reset_edges + 1;
+    if (!presetn && apb_reset_edges >= 1 && (pready || pslverr || irq))
+      fail("pready, pslverr or irq high during presetn");
+  end
+
+  // case data
+  bit [31:0] cfg [0:255];
+  bit [127:0] exp_rows [0:2*EXP_ROWS-1];
+  bit [127:0] exp_ents [0:2*EXP_ENTS-1];
+  int row_slot [longint];
+  bit covered [0:2*EXP_ENTS-1];
+  string case_name = "";
+
+  task automatic load_expected(input string file_rows, input string file_ents, input int set);
+    for (int i = 0; i < EXP_ROWS; i++)
+      exp_rows[set * EXP_ROWS + i] = '1;
+    $readmemh(file_rows, exp_rows, set * EXP_ROWS);
+    $readmemh(file_ents, exp_ents, set * EXP_ENTS);
+    for (int i = 0; i < EXP_ROWS; i++) begin
+      bit [127:0] row = exp_rows[set * EXP_ROWS + i];
+      if (row[31:0] == 32'hFFFFFFFF)
+        break;
+      row_slot[longint'(set) << 32 | longint'(row[31:0])] = set * EXP_ROWS + i;
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    string folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    for (int i = 0; i < MEM_BEATS; i++) begin
+      mem[i] = '0;
+      written[i] = '0;
+    end
+    $readmemh({folder, "mem.hex"}, mem);
+    for (int i = 0; i < 256; i++)
+      cfg[i] = '0;
+    $readmemh({folder, "cfg.hex"}, cfg);
+    row_slot.delete();
+    for (int i = 0; i < 2 * EXP_ENTS; i++)
+      covered[i] = 1'b0;
+    load_expected({folder, "exp_rows.hex"}, {folder, "exp_ents.hex"}, 0);
+    if (name == "rewrite")
+      load_expected({folder, "exp2_rows.hex"}, {folder, "exp2_ents.hex"}, 1);
+  endtask
+
+  task automatic reload_memory(input string file);
+    $readmemh({"tests/cases/", case_name, "/", file}, mem);
+  endtask
+
+  // register shadows: what the apb side holds and what the core copied
+  bit [31:0] regs [0:14];
+  bit [31:0] core_regs [0:14];
+
+  function automatic longint reg_address(input bit [31:0] copy [0:14], input int index);
+    return {copy[index + 1][7:0], copy[index]};
+  endfunction
+
+  task automatic reset_regs();
+    for (int i = 0; i < 15; i++)
+      regs[i] = '0;
+    regs[14] = 32'd256;
+  endtask
+
+  // c area bookkeeping since the core's last copy
+  longint c_base = 0;
+  longint c_end = 0;
+  bit slot_used [int];
+  bit entry_used [longint];
+  longint entries_top = 0;
+
+  task automatic new_epoch();
+    core_regs = regs;
+    c_base = reg_address(core_regs, 8) & ~longint'(31);
+    c_end = reg_address(core_regs, 10) & ~longint'(31);
+    slot_used.delete();
+    entry_used.delete();
+    entries_top = 0;
+    clear_marks();
+  endtask
+
+  // products of a row of A as the core's copy reads it; -1 for a malformed row
+  function automatic longint row_products(input int row);
+    longint a_ptr = reg_address(core_regs, 0) & ~longint'(3);
+    longint a_ent = reg_address(core_regs, 2) & ~longint'(15);
+    longint b_ptr = reg_address(core_regs, 4) & ~longint'(3);
+    longint total = 0;
+    bit [31:0] start = read32(a_ptr + 4 * longint'(row));
+    bit [31:0] stop = read32(a_ptr + 4 * longint'(row) + 4);
+    if (stop < start)
+      return -1;
+    for (bit [31:0] k = start; k < stop; k++) begin
+      bit [127:0] entry = read128(a_ent + 16 * longint'(k));
+      bit [31:0] b_start;
+      bit [31:0] b_stop;
+      if (entry[31:0] >= core_regs[12])
+        return -1;
+      b_start = read32(b_ptr + 4 * longint'(entry[31:0]));
+      b_stop = read32(b_ptr + 4 * longint'(entry[31:0]) + 4);
+      if (b_stop < b_start)
+        return -1;
+      total += b_stop - b_start;
+    end
+    return total;
+  endfunction
+
+  // jobs
+  typedef struct packed {
+    int first;
+    int rows;
+    int id;
+    int invalidate;
+    int set;
+    int status;
+  } job_t;
+
+  job_t offers[$];
+  job_t running[$];
+  int completed = 0;
+  int last_status = 0;
+  int error_records = 0;
+  longint first_accept_cycle = -1;
+  longint last_complete_cycle = 0;
+  longint accepted_products = 0;
+  realtime first_accept_time = 0;
+  realtime last_complete_time = 0;
+
+  task automatic offer(input int number, input int set, input int status);
+    job_t job;
+    job.first = cfg[17 + 4 * number];
+    job.rows = cfg[18 + 4 * number];
+    job.id = cfg[19 + 4 * number];
+    job.invalidate = cfg[20 + 4 * number];
+    job.set = set;
+    job.status = status;
+    offers.push_back(job);
+  endtask
+
+  // descriptor driver; offers are held back during rst_n unless a run asks otherwise
+  bit offer_in_reset = 1'b0;
+
+  always @(posedge clk) begin
+    automatic bit taken = desc_valid && desc_ready;
+    if (taken) begin
+      automatic job_t job = offers.pop_front();
+      if (!rst_n || core_reset_edges > 0)
+        fail("descriptor accepted during rst_n");
+      running.push_back(job);
+      if (first_accept_cycle < 0) begin
+        first_accept_cycle = cycle;
+        first_accept_time = $realtime;
+      end
+      for (int row = job.first; row < job.first + job.rows; row++) begin
+        automatic longint products = row_products(row);
+        if (products > 0)
+          accepted_products += products;
+      end
+    end
+    if (!rst_n && !offer_in_reset) begin
+      desc_valid <= 1'b0;
+    end else if (offers.size() > 0 && (taken || !desc_valid)) begin
+      desc_valid <= 1'b1;
+      desc_data <= {55'd0, offers[0].invalidate[0], offers[0].id[7:0], offers[0].rows[31:0], offers[0].first[31:0]};
+    end else if (taken) begin
+      desc_valid <= 1'b0;
+    end
+    cpl_ready <= $urandom_range(99) < cpl_ready_percent;
+  end
+
+  // record checks
+  function automatic int find_entry(input int slot, input bit [31:0] column);
+    int first = exp_rows[slot][63:32];
+    int count = exp_rows[slot][95:64];
+    int low = first;
+    int high = first + count - 1;
+    int base = slot >= EXP_ROWS ? EXP_ENTS : 0;
+    while (low <= high) begin
+      int middle = (low + high) / 2;
+      bit [31:0] found = exp_ents[base + middle][31:0];
+      if (found == column)
+        return base + middle;
+      if (found < column)
+        low = middle + 1;
+      else
+        high = middle - 1;
+    end
+    return -1;
+  endfunction
+
+  task automatic check_job(input job_t job, input int status, input int records, input bit alone);
+    bit lenient = job.status != OK;
+    int found = 0;
+    int gap = 0;
+    int errors = 0;
+    longint slices [$];
+    bit [31:0] slice_last [longint];
+    bit row_seen [int];
+
+    for (int n = 0; ; n++) begin
+      longint address = c_end - 16 * longint'(n + 1);
+      bit [127:0] record;
+      int row;
+      int first_col;
+      longint offset;
+      int count;
+      int slot;
+      bit [31:0] previous;
+      if (address < c_base || address < c_base + 16 * entries_top)
+        break;
+      if (alone && found == records)
+        break;
+      if (!is_written(address)) begin
+        gap++;
+        if (gap > 8)
+          break;
+        continue;
+      end
+      gap = 0;
+      record = read128(address);
+      if (record[119:112] != job.id[7:0] || slot_used.exists(n))
+        continue;
+      slot_used[n] = 1'b1;
+      found++;
+      row = record[31:0];
+      first_col = record[63:32];
+      offset = record[95:64];
+      count = record[111:96];
+
+      if (row < job.first || row >= job.first + job.rows)
+        fail($sformatf("job %0h record %0d names row %0d outside the job", job.id, n, row));
+      if (count > 256)
+        fail($sformatf("record %0d counts %0d entries", n, count));
+      if (c_base + 16 * (offset + count) > address)
+        fail($sformatf("record %0d entries reach past its own record", n));
+      if (record[127:120] == READ_ERROR) begin
+        if (count != 0)
+          fail($sformatf("error record %0d with %0d entries", n, count));
+        if (status == OK)
+          fail($sformatf("error record %0d in a job that completed OK", n));
+        errors++;
+        continue;
+      end
+      if (record[127:120] != OK)
+        fail($sformatf("record %0d status %0d", n, record[127:120]));
+      if (row_products(row) <= 0)
+        fail($sformatf("job %0h row %0d has a slice but no products", job.id, row));
+      row_seen[row] = 1'b1;
+      if (entries_top < offset + count)
+        entries_top = offset + count;
+      if (count == 0)
+        continue;
+
+      slot = row_slot.exists(longint'(job.set) << 32 | longint'(row)) ? row_slot[longint'(job.set) << 32 | longint'(row)] : -1;
+      if (slot < 0)
+        fail($sformatf("job %0h row %0d has a slice but no expected output", job.id, row));
+      previous = '0;
+      for (int i = 0; i < count; i++) begin
+        longint entry_address = c_base + 16 * (offset + i);
+        bit [127:0] entry = read128(entry_address);
+        int index;
+        if (entry_used.exists(offset + i))
+          fail($sformatf("entry %0d claimed by two records", offset + i));
+        entry_used[offset + i] = 1'b1;
+        if (!is_written(entry_address)) begin
+          if (lenient)
+            continue;
+          fail($sformatf("row %0d entry %0d never written", row, i));
+        end
+        if (entry[31:0] < first_col || (i > 0 && entry[31:0] <= previous))
+          fail($sformatf("row %0d slice at %0d: column %0d out of order", row, first_col, entry[31:0]));
+        previous = entry[31:0];
+        index = find_entry(slot, entry[31:0]);
+        if (index < 0)
+          fail($sformatf("row %0d column %0d not expected", row, entry[31:0]));
+        if (entry[127:64] != exp_ents[index][127:64])
+          fail($sformatf("row %0d column %0d: %h, expected %h", row, entry[31:0], entry[127:64], exp_ents[index][127:64]));
+        if (entry[63:32] != 0)
+          fail($sformatf("row %0d column %0d: bits 63:32 not zero", row, entry[31:0]));
+        if (covered[index])
+          fail($sformatf("row %0d column %0d written twice", row, entry[31:0]));
+        covered[index] = 1'b1;
+      end
+      if (slice_last.exists(longint'(row) << 32 | longint'(first_col)))
+        fail($sformatf("row %0d has two slices at column %0d", row, first_col));
+      slice_last[longint'(row) << 32 | longint'(first_col)] = previous;
+      slices.push_back(longint'(row) << 32 | longint'(first_col));
+    end
+
+    if (found != records)
+      fail($sformatf("job %0h completion counts %0d records, %0d found", job.id, records, found));
+    error_records += errors;
+
+    // slices of a row do not interleave
+    slices.sort();
+    for (int i = 1; i < slices.size(); i++)
+      if (slices[i] >> 32 == slices[i - 1] >> 32 && slice_last[slices[i - 1]] >= slices[i][31:0])
+        fail($sformatf("row %0d: slices at %0d and %0d overlap", slices[i] >> 32, slices[i - 1][31:0], slices[i][31:0]));
+
+    // complete rows for a job without error
+    if (!lenient)
+      for (int row = job.first; row < job.first + job.rows; row++) begin
+        longint key = longint'(job.set) << 32 | longint'(row);
+        if (row_products(row) > 0 && !row_seen.exists(row))
+          fail($sformatf("job %0h row %0d has products but no slice", job.id, row));
+        if (row_slot.exists(key)) begin
+          int slot = row_slot[key];
+          int base = job.set * EXP_ENTS;
+          for (int i = 0; i < exp_rows[slot][95:64]; i++) begin
+            int index = base + exp_rows[slot][63:32] + i;
+            if (!covered[index])
+              fail($sformatf("job %0h row %0d column %0d missing", job.id, row, exp_ents[index][31:0]));
+            covered[index] = 1'b0;
+          end
+        end
+      end
+    else
+      for (int i = 0; i < 2 * EXP_ENTS; i++)
+        covered[i] = 1'b0;
+  endtask
+
+  // completion monitor
+  always @(posedge clk) begin
+    if (rst_n && cpl_valid && cpl_ready) begin
+      job_t job;
+      automatic int status = cpl_data[10:8];
+      automatic int records = cpl_data[31:12];
+      if (running.size() == 0)
+        fail($sformatf("completion %h with no job running", cpl_data));
+      job = running.pop_front();
+      if (cpl_data[7:0] != job.id[7:0])
+        fail($sformatf("completion for job %0h, expected job %0h", cpl_data[7:0], job.id));
+      if (cpl_data[11])
+        fail("completion bit 11 set");
+      if (job.status == ANY_ERROR ? status == OK : status != job.status)
+        fail($sformatf("job %0h status %0d, expected %0d", job.id, status, job.status));
+      check_job(job, status, records, running.size() == 0);
+      completed++;
+      last_status = status;
+      last_complete_cycle = cycle;
+      last_complete_time = $realtime;
+    end
+  end
+
+  // apb driver; inputs change on the falling edge so that no process sees them
+  // move on the rising edge that samples them
+  task automatic apb(input bit write, input bit [11:0] address, input bit [31:0] data,
+                     output bit [31:0] rdata, output bit error);
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    @(negedge pclk);
+    penable = 1'b1;
+    sample_access(rdata, error);
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic sample_access(output bit [31:0] rdata, output bit error);
+    bit done;
+    do begin
+      #1.0;
+      done = pready;
+      rdata = prdata;
+      error = pslverr;
+      @(negedge pclk);
+    end while (!done);
+  endtask
+
+  task automatic apb_write(input bit [11:0] address, input bit [31:0] data, input bit expect_error);
+    bit [31:0] rdata;
+    bit error;
+    apb(1'b1, address, data, rdata, error);
+    if (error != expect_error)
+      fail($sformatf("APB write %h to %h: pslverr %0d", data, address, error));
+    if (!error && address >= A_PTR_LO && address <= SLICE_LIMIT)
+      regs[(address - 12'h010) >> 2] = data;
+  endtask
+
+  task automatic apb_read(input bit [11:0] address, output bit [31:0] data);
+    bit error;
+    apb(1'b0, address, '0, data, error);
+    if (error)
+      fail($sformatf("APB read of %h: pslverr", address));
+  endtask
+
+  task automatic apb_expect(input bit [11:0] address, input bit [31:0] expected);
+    bit [31:0] data;
+    apb_read(address, data);
+    if (data != expected)
+      fail($sformatf("APB read of %h: %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic check_registers();
+    for (int i = 0; i < 15; i++)
+      apb_expect(A_PTR_LO + 12'(4 * i), regs[i]);
+  endtask
+
+  task automatic wait_unlocked();
+    bit [31:0] data;
+    int polls = 0;
+    do begin
+      apb_read(STATUS, data);
+      polls++;
+      if (polls > 2000)
+        fail("LOCKED never clears");
+    end while (data[0]);
+  endtask
+
+  task automatic commit();
+    bit [31:0] data;
+    apb_write(CTRL, 32'd1, 1'b0);
+    wait_unlocked();
+    apb_read(IRQ_STATUS, data);
+    if (!data[0])
+      fail("COMMIT_DONE not set after a commit");
+    apb_write(IRQ_STATUS, 32'd1, 1'b0);
+    new_epoch();
+  endtask
+
+  task automatic write_config(input int limit, input longint c_end_value);
+    for (int i = 0; i < 14; i++)
+      apb_write(A_PTR_LO + 12'(4 * i), cfg[i], 1'b0);
+    if (c_end_value >= 0) begin
+      apb_write(C_END_LO, c_end_value[31:0], 1'b0);
+      apb_write(C_END_LO + 12'h4, c_end_value[63:32], 1'b0);
+    end
+    apb_write(SLICE_LIMIT, limit > 0 ? limit : cfg[14], 1'b0);
+  endtask
+
+  task automatic configure(input int limit = 0, input longint c_end_value = -1);
+    write_config(limit, c_end_value);
+    commit();
+  endtask
+
+  task automatic wait_idle();
+    longint start = cycle;
+    while (offers.size() > 0 || running.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > max_cycles / 2)
+        fail($sformatf("%0d jobs still running", offers.size() + running.size()));
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic run_jobs(input int first, input int last, input int set = 0);
+    for (int i = first; i <= last; i++)
+      offer(i, set, OK);
+    wait_idle();
+  endtask
+
+  task automatic finish_epoch();
+    int slots = slot_used.size();
+    for (int n = 0; n < slots; n++)
+      if (!slot_used.exists(n))
+        fail($sformatf("record slot %0d was not used", n));
+    if (is_written(c_end - 16 * longint'(slots + 1)) && c_end - 16 * longint'(slots + 1) >= c_base + 16 * entries_top)
+      fail($sformatf("a record beyond the %0d counted", slots));
+    if (entry_used.size() != entries_top)
+      fail($sformatf("entries do not tile the area: %0d used below %0d", entry_used.size(), entries_top));
+  endtask
+
+  task automatic start_core();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (6) @(negedge pclk);
+    presetn = 1'b1;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    reset_regs();
+    new_epoch();
+    wait_ready();
+  endtask
+
+  // after rst_n the core pulls a fresh copy, which locks the registers for a while
+  task automatic wait_ready();
+    longint start = cycle;
+    while (!desc_ready) begin
+      @(posedge clk);
+      if (cycle - start > 2000)
+        fail("desc_ready never rises after rst_n");
+    end
+    wait_unlocked();
+  endtask
+
+  task automatic set_read_error(input longint low, input longint high, input int id_lo, input int id_hi,
+                                input bit [1:0] resp);
+    rd_err_lo = low;
+    rd_err_hi = high;
+    rd_err_id_lo = id_lo;
+    rd_err_id_hi = id_hi;
+    rd_err_resp = resp;
+    rd_err_hits = 0;
+    rd_err_left = 1;
+  endtask
+
+  task automatic set_write_error(input longint low, input longint high, input bit [1:0] resp);
+    wr_err_lo = low;
+    wr_err_hi = high;
+    wr_err_resp = resp;
+    wr_err_hits = 0;
+    wr_err_left = 1;
+  endtask
+
+  task automatic offer_as(input int number, input int id, input int invalidate, input int status);
+    job_t job;
+    offer(number, 0, status);
+    job = offers.pop_back();
+    job.id = id;
+    job.invalidate = invalidate;
+    offers.push_back(job);
+  endtask
+
+  // runs
+  task automatic run_workload();
+    real rate;
+    longint warm_products;
+    load_case("workload");
+    configure();
+    run_jobs(0, 0);
+    warm_products = accepted_products;
+    first_accept_cycle = -1;
+    accepted_products = 0;
+    for (int i = 1; i < cfg[16]; i++)
+      offer(i, 0, OK);
+    wait_idle();
+    finish_epoch();
+    if (warm_products + accepted_products != cfg[15])
+      fail($sformatf("bench counts %0d products, case file %0d", warm_products + accepted_products, cfg[15]));
+    rate = 1000.0 * accepted_products / (last_complete_cycle - first_accept_cycle);
+    $display("FIGURE products_per_kcycle %0d", int'(rate));
+    $display("FIGURE sustained_from_ns %0d", int'(first_accept_time));
+    $display("FIGURE sustained_to_ns %0d", int'(last_complete_time));
+    $display("sustained: %0d products in %0d cycles", accepted_products, last_complete_cycle - first_accept_cycle);
+  endtask
+
+  task automatic run_bigb();
+    real rate;
+    load_case("bigb");
+    configure();
+    first_accept_cycle = -1;
+    accepted_products = 0;
+    run_jobs(0, cfg[16] - 1);
+    finish_epoch();
+    rate = 1000.0 * accepted_products / (last_complete_cycle - first_accept_cycle);
+    $display("bigb: %0d products per kcycle, %0d fills", int'(rate), fills_seen);
+  endtask
+
+  task automatic run_setconflict();
+    read_latency += 20;
+    read_jitter = 30;
+    load_case("setconflict");
+    configure();
+    run_jobs(0, cfg[16] - 1);
+    run_jobs(0, cfg[16] - 1);
+    finish_epoch();
+    $display("setconflict: %0d fills", fills_seen);
+  endtask
+
+  task automatic run_rewrite();
+    bit [31:0] data;
+    longint old_base;
+    load_case("rewrite");
+    apb_write(IRQ_ENABLE, 32'd1, 1'b0);
+    configure();
+    run_jobs(0, 0, 0);
+
+    // new B, then a commit
+    reload_memory("memb2.hex");
+    apb_write(CTRL, 32'd1, 1'b0);
+    wait (irq);
+    wait_unlocked();
+    apb_write(IRQ_STATUS, 32'd1, 1'b0);
+    repeat (3) @(posedge pclk);
+    if (irq)
+      fail("irq stays high after COMMIT_DONE is cleared");
+    finish_epoch();
+    new_epoch();
+    run_jobs(0, 0, 1);
+
+    // old B again, then a descriptor that clears the cache
+    reload_memory("mem.hex");
+    run_jobs(1, 1, 0);
+    finish_epoch();
+
+    // a commit while a job runs waits for it
+    old_base = c_base;
+    apb_write(C_BASE_LO, 32'h0030_0000, 1'b0);
+    apb_write(C_END_LO, 32'h003C_0000, 1'b0);
+    offer(0, 0, OK);
+    wait (running.size() == 1);
+    apb_write(CTRL, 32'd1, 1'b0);
+    apb_read(STATUS, data);
+    if (!data[0] || running.size() == 0)
+      fail("LOCKED clear, or the job ended before the commit was checked");
+    apb_write(NCOLS, 32'd5, 1'b1);
+    apb_write(CTRL, 32'd1, 1'b1);
+    apb_expect(NCOLS, regs[13]);
+    offer(1, 0, OK);
+    while (running.size() > 0) begin
+      @(posedge clk);
+      if (desc_ready)
+        fail("desc_ready high while a commit waits");
+    end
+    if (c_base != old_base)
+      fail("bench lost the old C area");
+    finish_epoch();
+    new_epoch();
+    wait_idle();
+    wait_unlocked();
+    finish_epoch();
+  endtask
+
+  task automatic run_reset();
+    bit [31:0] data;
+    longint reads_base;
+    longint writes_base;
+    ready_percent = 80;
+    cpl_ready_percent = 70;
+    load_case("small");
+    configure();
+    run_jobs(0, 2);
+
+    // reset in mid-traffic, with the next descriptor offered across the release
+    reads_base = reads_seen;
+    writes_base = writes_seen;
+    for (int i = 0; i < cfg[16]; i++)
+      offer_as(i, 8'h60 + i, 0, OK);
+    wait (reads_seen > reads_base + 40 && writes_seen > writes_base + 2);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    offers.delete();
+    running.delete();
+    offer_in_reset = 1'b1;
+    offer_as(0, 8'h70, 0, OK);
+    repeat (10) @(negedge clk);
+    new_epoch();
+    rst_n = 1'b1;
+    apb_expect(SLICE_LIMIT, regs[14]);
+    apb_read(STATUS, data);
+    wait_idle();
+    offer_in_reset = 1'b0;
+    wait_ready();
+    if (completed == 0 || last_status != OK)
+      fail("no completion after rst_n");
+    run_jobs(1, 2);
+    finish_epoch();
+  endtask
+
+  task automatic run_errors();
+    bit [31:0] data;
+    longint a_ent;
+    longint b_ent;
+    longint a_ptr;
+    ready_percent = 85;
+    read_jitter = 12;
+    load_case("small");
+    configure();
+    a_ptr = reg_address(core_regs, 0);
+    a_ent = reg_address(core_regs, 2);
+    b_ent = reg_address(core_regs, 6);
+
+    // fill error
+    set_read_error(b_ent & ~longint'(63), 64'h200000, 8, 15, 2'd2);
+    offer_as(0, 8'h80, 1, READ_ERROR);
+    wait_idle();
+    if (rd_err_hits != 1 || error_records == 0)
+      fail("fill error not met or no error record");
+    repeat (4) @(posedge pclk);
+    apb_read(IRQ_STATUS, data);
+    if (data[2:1] != 2'b11)
+      fail($sformatf("IRQ_STATUS %h after a failed job", data));
+    apb_write(IRQ_STATUS, 32'd6, 1'b0);
+    offer_as(0, 8'h81, 0, OK);
+    wait_idle();
+
+    // entries of A
+    set_read_error(a_ent & ~longint'(31), reg_address(core_regs, 4), 0, 0, 2'd3);
+    offer_as(1, 8'h82, 0, READ_ERROR);
+    wait_idle();
+    offer_as(1, 8'h83, 0, OK);
+    wait_idle();
+
+    // writes
+    set_write_error(c_base, c_end, 2'd2);
+    offer_as(2, 8'h84, 0, WRITE_ERROR);
+    wait_idle();
+    offer_as(2, 8'h85, 0, OK);
+    wait_idle();
+
+    // the other response codes
+    set_read_error(b_ent & ~longint'(63), 64'h200000, 8, 15, 2'd3);
+    offer_as(2, 8'h86, 1, READ_ERROR);
+    wait_idle();
+    set_read_error(a_ptr & ~longint'(31), a_ent, 0, 0, 2'd2);
+    offer_as(0, 8'h87, 0, READ_ERROR);
+    wait_idle();
+    set_write_error(c_base, c_end, 2'd3);
+    offer_as(1, 8'h88, 0, WRITE_ERROR);
+    wait_idle();
+    rd_err_left = 0;
+    wr_err_left = 0;
+    offer_as(1, 8'h89, 1, OK);
+    wait_idle();
+
+    // malformed A
+    load_case("malformed");
+    configure();
+    offer(0, 0, MALFORMED);
+    offer(1, 0, MALFORMED);
+    offer(2, 0, OK);
+    wait_idle();
+    finish_epoch();
+  endtask
+
+  task automatic run_limits();
+    bit [31:0] data;
+    bit error;
+    load_case("limits");
+    write_config(0, -1);
+    apb_write(SLICE_LIMIT, 32'd0, 1'b1);
+    apb_write(SLICE_LIMIT, 32'd257, 1'b1);
+    apb_expect(SLICE_LIMIT, 32'd256);
+    apb_expect(CTRL, 32'd0);
+    apb(1'b0, 12'h04C, '0, data, error);
+    if (!error || data != 0)
+      fail("read of an unmapped offset");
+    apb(1'b1, 12'hFFC, 32'd7, data, error);
+    if (!error)
+      fail("write to an unmapped offset");
+    check_registers();
+
+    apb_write(SLICE_LIMIT, 32'd1, 1'b0);
+    commit();
+    run_jobs(0, 0);
+    finish_epoch();
+    apb_write(SLICE_LIMIT, 32'd256, 1'b0);
+    commit();
+    run_jobs(0, 1);
+    finish_epoch();
+  endtask
+
+  task automatic run_split();
+    ready_percent = 90;
+    load_case("split");
+    configure();
+    run_jobs(0, cfg[16] - 1);
+    finish_epoch();
+  endtask
+
+  task automatic run_preset();
+    bit [31:0] data;
+    bit error;
+    cpl_ready_percent = 80;
+    load_case("small");
+    apb_write(IRQ_ENABLE, 32'd7, 1'b0);
+    configure();
+    for (int i = 0; i < cfg[16]; i++)
+      offer(i, 0, OK);
+    wait (reads_seen > 30);
+
+    // apb reset alone, with an access held open across it
+    @(negedge pclk);
+    presetn = 1'b0;
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = SLICE_LIMIT;
+    @(negedge pclk);
+    penable = 1'b1;
+    repeat (6) @(negedge pclk);
+    if (pready)
+      fail("pready during presetn");
+    psel = 1'b0;
+    penable = 1'b0;
+
+    // release, with an access in the first cycle after it
+    @(negedge pclk);
+    presetn = 1'b1;
+    reset_regs();
+    psel = 1'b1;
+    pwrite = 1'b0;
+    paddr = A_PTR_LO;
+    @(negedge pclk);
+    penable = 1'b1;
+    sample_access(data, error);
+    psel = 1'b0;
+    penable = 1'b0;
+    if (error || data != 0)
+      fail($sformatf("A_PTR_LO after presetn: %h", data));
+    apb_expect(IRQ_ENABLE, 32'd0);
+    apb_expect(STATUS, 32'd0);
+    check_registers();
+    if (irq)
+      fail("irq after presetn with no enable");
+    wait_idle();
+    if (completed != cfg[16])
+      fail("jobs lost across presetn");
+    finish_epoch();
+
+    // the interrupt once more, then a fresh configuration
+    apb_write(IRQ_ENABLE, 32'd2, 1'b0);
+    configure();
+    offer(0, 0, OK);
+    wait_idle();
+    repeat (4) @(posedge pclk);
+    if (!irq)
+      fail("irq not raised by JOB_DONE");
+    apb_read(IRQ_STATUS, data);
+    if (!data[1] || data[2])
+      fail($sformatf("IRQ_STATUS %h after a good job", data));
+    apb_write(IRQ_STATUS, 32'd7, 1'b0);
+    repeat (3) @(posedge pclk);
+    if (irq)
+      fail("irq stays high after W1C");
+    finish_epoch();
+  endtask
+
+  task automatic run_overrun();
+    bit [31:0] data;
+    longint small_end;
+    load_case("small");
+    small_end = longint'(cfg[8]) + 512;
+    configure(0, small_end);
+    offer(0, 0, OVERRUN);
+    wait_idle();
+    finish_epoch();
+
+    // a commit cut by presetn leaves the core's copy
+    configure();
+    apb_write(C_BASE_LO, 32'h0030_0000, 1'b0);
+    apb_write(C_END_LO, 32'h0031_0000, 1'b0);
+    for (int i = 0; i < cfg[16]; i++)
+      offer(i, 0, OK);
+    wait (running.size() > 0);
+    apb_write(CTRL, 32'd1, 1'b0);
+    apb_read(STATUS, data);
+    if (!data[0])
+      fail("LOCKED not set by a waiting commit");
+    if (running.size() == 0)
+      fail("jobs ended before presetn");
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    reset_regs();
+    repeat (3) @(posedge pclk);
+    apb_expect(STATUS, 32'd0);
+    wait_idle();
+    offer_as(1, 8'h9A, 0, OK);
+    wait_idle();
+    finish_epoch();
+  endtask
+
+  initial begin
+    automatic int seed = 1;
+    void'($value$plusargs("test=%s", test));
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if (test == "workload")
+      max_cycles = 150000;
+    void'($value$plusargs("latency=%d", read_latency));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    start_core();
+    case (test)
+      "workload": run_workload();
+      "bigb": run_bigb();
+      "r1_setconflict": run_setconflict();
+      "r2_rewrite": run_rewrite();
+      "r3_reset": run_reset();
+      "r4_errors": run_errors();
+      "r5_limits": run_limits();
+      "r8_split": run_split();
+      "preset": run_preset();
+      "r14_overrun": run_overrun();
+      default: fail({"unknown test ", test});
+    endcase
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
