@@ -1,0 +1,53 @@
+export PLATFORM = asap7
+export DESIGN_NAME = spgemm_cluster
+export DESIGN_NICKNAME = spgemm_cluster
+
+CLUSTER_DIR = $(PROJECT_ROOT)/flow/cluster
+MACROS = fakeram_256x128 fakeram7_64x256 fakeram_256x64
+ENGINE_LEF = $(ENGINE_RESULTS)/spgemm_engine.lef
+
+# synthesis, with the engine as a black box
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = spgemm_engine
+export SYNTH_CANONICALIZE_TCL = $(CLUSTER_DIR)/canonicalize.tcl
+export SDC_FILE = $(PROJECT_ROOT)/constraints/spgemm_cluster.func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 0
+export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(ENGINE_LEF)
+# slang elaborates every module in the list, the engine's own too, so its key macro must be known here
+export ADDITIONAL_LIBS = $(foreach m,$(MACROS) fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# timing corners, with one view of the placed engine for each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_RESULTS)/spgemm_engine_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_RESULTS)/spgemm_engine_fast.lib
+export HOLD_SLACK_MARGIN = 10
+
+# floorplan, a die of 2.5 (we + c/2) by (he + c/2) / 0.45 around four engines and 12 um channels
+ENGINE_SIZE = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(ENGINE_LEF))
+DIE_SIZE = $(shell echo $(ENGINE_SIZE) | awk '{w = 2.5 * ($$1 + 6); h = ($$2 + 6) / 0.45; printf "%.3f %.3f", int(w / 0.054 + 0.999) * 0.054, int(h / 0.27 + 0.999) * 0.27}')
+export DIE_AREA = 0 0 $(DIE_SIZE)
+export CORE_AREA = 0 0 $(DIE_SIZE)
+export FOOTPRINT_TCL = $(CLUSTER_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(CLUSTER_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(CLUSTER_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export SKIP_REPORT_METRICS = 1
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl

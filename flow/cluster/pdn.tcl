@@ -1,0 +1,34 @@
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails, M5 straps and the M8 and M9 mesh
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 40.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 40.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# M7 straps over the engines' M6 supply pins, fed from the mesh
+define_pdn_grid -name engine -macro -cells spgemm_engine -halo {1 1 1 1} -voltage_domains CORE
+add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid engine -layers {M7 M8}
+
+# SRAM supply pins are M4 bars, reached from M5 upright and from M6 straps of their own on their sides
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x256 fakeram_256x64} \
+  -orient {R0 R180 MX MY} -halo {1 1 1 1} -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
+define_pdn_grid -name sram_side -macro -cells {fakeram_256x128 fakeram7_64x256 fakeram_256x64} \
+  -orient {R90 R270 MXR90 MYR90} -halo {1 1 1 1} -voltage_domains CORE
+add_pdn_stripe -grid sram_side -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid sram_side -layers {M4 M6}
+add_pdn_connect -grid sram_side -layers {M5 M6}
+add_pdn_connect -grid sram_side -layers {M6 M8}

@@ -1,0 +1,65 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+
+proc macros_of {master} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc master_size {master} {
+  set cell [[ord::get_db] findMaster $master]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$cell getWidth] / double($dbu)}] [expr {[$cell getHeight] / double($dbu)}]]
+}
+
+# on the M4 and M5 track pitch, so that the macro pins and the strap vias land on tracks
+proc place_on_grid {name x y orientation} {
+  set grid 0.048
+  set x [expr {ceil($x / $grid - 1e-6) * $grid}]
+  set y [expr {ceil($y / $grid - 1e-6) * $grid}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+set values [macros_of fakeram_256x64]
+set keys [macros_of fakeram7_256x32]
+set runs [macros_of fakeram_256x128]
+if {[llength $values] != 4 || [llength $keys] != 4 || [llength $runs] != 2} {
+  error "engine macros: expected 4 value, 4 key and 2 run buffer macros, found [llength $values], [llength $keys], [llength $runs]"
+}
+lassign [master_size fakeram_256x64] value_width value_height
+lassign [master_size fakeram7_256x32] key_width key_height
+lassign [master_size fakeram_256x128] run_width run_height
+
+set channel 8.0
+
+# hash banks along the south edge, value and key of a bank facing one pin channel
+set bank_width [expr {$value_width + $channel + $key_width}]
+set bank_gap [expr {($core_width - 4 * $bank_width - 0.2) / 3.0}]
+if {$bank_gap < 0.5} {
+  error "engine macros: four banks need [expr {4 * $bank_width}] um of the south edge, the core has $core_width um"
+}
+set bank_gap [expr {min($bank_gap, 2.0)}]
+set x $core_x
+foreach value $values key $keys {
+  place_on_grid $value $x $core_y MY
+  place_on_grid $key [expr {$x + $value_width + $channel}] $core_y R0
+  set x [expr {$x + $bank_width + $bank_gap}]
+}
+
+# run buffers along the west edge above the banks, the sorter to their east
+set run_y [expr {$core_y + $value_height + $channel}]
+if {$run_y + $run_height > $core_y + $core_height} {
+  error "engine macros: run buffers end at [expr {$run_y + $run_height}] um, above the core"
+}
+place_on_grid [lindex $runs 0] $core_x $run_y MY
+place_on_grid [lindex $runs 1] [expr {$core_x + $run_width + $channel}] $run_y MY

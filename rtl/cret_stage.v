@@ -1,0 +1,24 @@
+module cret_stage (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         in_valid,
+    input  wire [1:0]   in_status,
+    input  wire [127:0] in_data,
+    output reg          cret_valid,
+    output reg  [1:0]   cret_status,
+    output reg  [127:0] cret_data
+);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cret_valid <= 1'b0;
+            cret_status <= 2'd0;
+            cret_data <= 128'd0;
+        end else begin
+            cret_valid <= in_valid;
+            cret_status <= in_status;
+            cret_data <= in_data;
+        end
+    end
+
+endmodule

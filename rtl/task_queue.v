@@ -1,0 +1,52 @@
+module task_queue (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         task_valid,
+    output reg          task_ready,
+    input  wire [129:0] task_data,
+
+    output wire         out_valid,
+    input  wire         out_ready,
+    output wire [129:0] out_data,
+
+    output wire         busy
+);
+
+    integer i;
+
+    // the places themselves are the port register
+    reg [129:0] place [0:7];
+    reg [2:0]   write_ptr;
+    reg [2:0]   read_ptr;
+    reg [3:0]   level;
+
+    wire        push = task_valid & task_ready;
+    wire        pop = out_valid & out_ready;
+    wire [3:0]  level_next = level + {3'd0, push} - {3'd0, pop};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            for (i = 0; i < 8; i = i + 1)
+                place[i] <= 130'd0;
+            write_ptr <= 3'd0;
+            read_ptr <= 3'd0;
+            level <= 4'd0;
+            task_ready <= 1'b0;
+        end else begin
+            if (push) begin
+                place[write_ptr] <= task_data;
+                write_ptr <= write_ptr + 3'd1;
+            end
+            if (pop)
+                read_ptr <= read_ptr + 3'd1;
+            level <= level_next;
+            task_ready <= level_next != 4'd8;
+        end
+    end
+
+    assign out_valid = level != 4'd0;
+    assign out_data = place[read_ptr];
+    assign busy = level != 4'd0;
+
+endmodule

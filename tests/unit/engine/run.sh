@@ -1,0 +1,26 @@
+#!/bin/sh
+# Build and run the engine testbench for each accepted run length: a mixed run
+# with misses, a fill error and overflows, the same with a reset in mid-traffic,
+# and a run with B resident that reports the product rate.
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${BUILD_DIR:-$root/build/unit/engine}
+mkdir -p "$out"
+status=0
+for run in ${RUN_LENS:-8 16 32}; do
+    verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-BLKSEQ \
+        -GRUN_LEN=$run --top-module engine_tb -Mdir "$out/obj_$run" -o engine_tb \
+        "$root/tests/unit/engine/engine_tb.sv" \
+        "$root/rtl/spgemm_engine.v" "$root/rtl/task_queue.v" "$root/rtl/bfetch.v" "$root/rtl/sorter.v" \
+        "$root/rtl/fp64_mul.v" "$root/rtl/fp64_add.v" "$root/rtl/hash_accum.v" \
+        "$root/rtl/sram_256x128.v" "$root/rtl/sram_256x64.v" "$root/rtl/sram_256x32.v" \
+        "$root/tb/macros/fakeram_256x128.v" "$root/tb/macros/fakeram_256x64.v" "$root/tb/macros/fakeram7_256x32.v" \
+        > "$out/build_$run.log" 2>&1 || { tail -20 "$out/build_$run.log"; exit 1; }
+    for args in "+seed=1" "+seed=2 +capacity=400 +reset_at=20000" "+perf=1 +slices=200"; do
+        log="$out/run_${run}_$(echo "$args" | tr -c 'a-z0-9\n' '_').log"
+        "$out/obj_$run/engine_tb" $args > "$log"
+        grep "^engine_tb\|^PASS\|^FAIL\|^ERROR" "$log"
+        grep -q "^PASS" "$log" || status=1
+    done
+done
+exit $status
