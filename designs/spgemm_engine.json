@@ -35,7 +35,7 @@
       "rtl/apb_regs.v",
       "rtl/desc_port.v",
       "rtl/axi_master.v",
-      "rtl/serial_divider.v",
+      
       "rtl/lookahead.v",
       "rtl/dispatcher.v",
       "rtl/tag_match.v",

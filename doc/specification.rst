@@ -85,8 +85,10 @@ Two signals cross between the domains: the configuration handshake and the
 interrupt events. The handshake is four-phase (``cfg_req``, ``cfg_ack``,
 ``cfg_pull``), each level through a two-flop synchronizer, and the
 configuration fields are held static by the lock while ``cfg_req`` is high, so
-the core samples them as qualified data. The events are toggles through
-two-flop synchronizers. No other signal crosses.
+the core samples them as qualified data. Each interrupt event crosses as a
+four-phase request and acknowledge, each level through a two-flop
+synchronizer, rather than as a toggle, because a toggle cleared by ``rst_n``
+alone would look like an event on the APB side. No other signal crosses.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -178,7 +178,7 @@ Engine internals
    * - Unit
      - Interface
    * - ``task_queue``
-     - Eight-entry queue of task words between ``task_`` and ``bfetch``.
+     - Four-entry queue of task words between ``task_`` and ``bfetch``.
    * - ``bfetch``
      - Takes entry tasks, issues LOOKUP and TOUCH in the engine's slots,
        filters the returned words by the B extent and the slice's column
@@ -195,9 +195,13 @@ Engine internals
      - Product stream in (``prod_valid``, ``prod_ready``, column, value,
        slice marks). ``prod_ready`` high means at least eight more products
        can be taken, so ``bfetch`` may start a multiply only while it is
-       high. Four banks of a value macro (``sram_256x64``) and a key macro
-       (``sram_256x32``), slot hazard table, one ``fp64_add``. Drain stream
-       out (column, value, last) of each finished slice, with its count.
+       high. ``ovf_flag`` (with ``ovf_parity``) rises when a slice meets
+       ``limit + 1`` columns and falls in the cycle after that slice's end
+       mark arrives, so ``bfetch`` ignores it while a mark of that parity is
+       still in ``fp64_mul``. Four banks of a value macro (``sram_256x64``)
+       and a key macro (``sram_256x32``), slot hazard table, one
+       ``fp64_add``. Drain stream out (column, value, last) of each finished
+       slice, with its count.
    * - ``fp64_add``
      - ``a[63:0]``, ``b[63:0]`` in; ``sum[63:0]`` out after exactly three
        clock edges. Fully pipelined, no valid.
@@ -273,10 +277,12 @@ Top internals
        ``cfg_req`` falls on ``cfg_ack``, and ``cfg_ack`` on ``cfg_req``
        low. ``presetn`` drops ``cfg_req``; a core that has not yet copied
        then copies nothing.
-   * - core to ``apb_regs``
-     - ``evt_job_done``, ``evt_job_error``
-     - Toggles, each crossing through a two-flop synchronizer, set the
-       interrupt status bits.
+   * - ``desc_port`` and ``apb_regs``
+     - ``evt_done_req``, ``evt_error_req`` (clk); ``evt_done_ack``,
+       ``evt_error_ack`` (pclk)
+     - Four-phase handshake for each event through two-flop synchronizers.
+       A rising request sets the interrupt status bit, and events met while
+       a handshake is in flight are merged into the next request.
 
 The xbar's slot counter is a free-running two-bit count; engine ``k`` owns the
 slot in which the count is ``k``. Fill and code-write tag operations use slots

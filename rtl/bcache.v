@@ -38,7 +38,12 @@ module bcache (
     reg [3:0]   slot_waiters [0:7];
     reg [7:0]   slot_error;
     reg [7:0]   slot_discard;
-    reg [511:0] line_buffer [0:7];
+    reg [2:0]   slot_buffer [0:7];
+
+    // line buffers, taken when a slot's read request is raised and freed when the slot ends
+    reg [5:0]   buffer_busy;
+    reg [255:0] buffer_low [0:5];
+    reg [255:0] buffer_high [0:5];
 
     // per engine protection and fill answer
     reg [3:0]   protect_valid;
@@ -47,18 +52,17 @@ module bcache (
     reg [3:0]   done_valid;
     reg [3:0]   done_error;
 
-    // fill window: set locked from the tag read to the tag write
+    // tag write word: p3_word with the ways in write_ways replaced by the entry
     reg         lock_valid;
-    reg [5:0]   lock_set;
-    reg [2:0]   window_slot;
     reg         pending_valid;
-    reg [2:0]   pending_way;
-    reg [255:0] pending_word;
-
-    // next-use code write
     reg         code_valid;
-    reg [5:0]   code_set;
-    reg [255:0] code_word;
+    reg [5:0]   write_set;
+    reg [7:0]   write_ways;
+    reg         entry_valid;
+    reg [27:0]  entry_tag;
+    reg [2:0]   entry_code;
+    reg [7:0]   window_slot;
+    reg [5:0]   window_buffer;
 
     // clear
     reg         clear_active;
@@ -68,15 +72,15 @@ module bcache (
 
     // tag pipeline, edges 2 and 3
     reg         p2_read;
-    reg         p2_touch;
     reg         p2_fill;
+    reg         p2_touch;
     reg [1:0]   p2_engine;
     reg [33:0]  p2_line;
     reg [2:0]   p2_code;
     reg [2:0]   p2_slot;
     reg         p3_read;
-    reg         p3_touch;
     reg         p3_fill;
+    reg         p3_touch;
     reg [1:0]   p3_engine;
     reg [33:0]  p3_line;
     reg [2:0]   p3_code;
@@ -84,29 +88,30 @@ module bcache (
     reg [7:0]   p3_kill;
     reg [7:0]   p3_protected;
     reg         p3_stale;
+    reg         p3_own;
     reg [255:0] p3_word;
 
     // bank pipeline, one stage per word
     reg         s4_answer;
-    reg         s4_miss;
     reg         s4_read;
     reg         s4_write;
-    reg [1:0]   s4_engine;
-    reg         s4_group;
-    reg [7:0]   s4_row;
     reg         s5_read;
     reg         s5_write;
-    reg [1:0]   s5_engine;
-    reg         s5_group;
-    reg [7:0]   s5_row;
     reg         s6_read;
     reg         s6_write;
-    reg [1:0]   s6_engine;
-    reg         s6_group;
-    reg [7:0]   s6_row;
     reg         s7_read;
+    reg         s4_miss;
+    reg [1:0]   s4_engine;
+    reg [1:0]   s5_engine;
+    reg [1:0]   s6_engine;
     reg [1:0]   s7_engine;
+    reg         s4_group;
+    reg         s5_group;
+    reg         s6_group;
     reg         s7_group;
+    reg [7:0]   s4_row;
+    reg [7:0]   s5_row;
+    reg [7:0]   s6_row;
 
     // slot views
     reg [7:0]   slot_busy;
@@ -179,15 +184,15 @@ module bcache (
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             read_valid <= 1'b0;
-            read_slot <= 3'd0;
-            read_set <= 6'd0;
-        end else begin
+        else
             read_valid <= |read_others;
-            read_slot <= read_pick;
-            read_set <= slot_line[read_pick][5:0];
-        end
+    end
+
+    always @(posedge clk) begin
+        read_slot <= read_pick;
+        read_set <= slot_line[read_pick][5:0];
     end
 
     reg  [5:0]   tag_address;
@@ -199,21 +204,15 @@ module bcache (
             tag_address = lookup_line[5:0];
         else if (clear_write)
             tag_address = clear_count;
-        else if (fill_write)
-            tag_address = lock_set;
         else if (fill_read)
             tag_address = read_set;
         else
-            tag_address = code_set;
+            tag_address = write_set;
     end
 
     always @* begin
-        if (clear_write)
-            tag_wdata = 256'd0;
-        else if (fill_write)
-            tag_wdata = pending_word;
-        else
-            tag_wdata = code_word;
+        for (i = 0; i < 8; i = i + 1)
+            tag_wdata[32 * i +: 32] = write_ways[i] ? {entry_valid, entry_tag, entry_code} : p3_word[32 * i +: 32];
     end
 
     sram_64x256 u_tag (
@@ -244,16 +243,26 @@ module bcache (
     end
 
     // compare, edge 2 to 3
-    wire         forward = pending_valid && lock_set == p2_line[5:0];
-    wire [255:0] compare_word = forward ? pending_word : tag_rdata;
-    wire [7:0]   compare_hit;
-    reg  [7:0]   protected_ways;
+    // the pending fill differs from the stored set only in its victim way, so a lookup in the window
+    // compares that way against the pending tag instead
+    wire       forward = pending_valid && write_set == p2_line[5:0];
+    wire       forward_hit = entry_tag == p2_line[33:6];
+    wire [7:0] stored_hit;
+    reg  [7:0] compare_hit;
+    reg  [7:0] protected_ways;
 
     tag_match u_match (
-        .word (compare_word),
+        .word (tag_rdata),
         .tag  (p2_line[33:6]),
-        .hit  (compare_hit)
+        .hit  (stored_hit)
     );
+
+    always @* begin
+        if (forward)
+            compare_hit = (stored_hit & ~write_ways) | ({8{forward_hit}} & write_ways);
+        else
+            compare_hit = stored_hit;
+    end
 
     always @* begin
         protected_ways = 8'd0;
@@ -267,18 +276,12 @@ module bcache (
     wire [7:0] victim_onehot;
     wire       victim_found = p3_fill;
     wire [2:0] victim_way = way_index(victim_onehot[7:1]);
-    reg  [255:0] merged_word;
 
     victim_select u_victim (
         .word     (p3_word),
         .excluded (p3_protected),
         .victim   (victim_onehot)
     );
-
-    always @* begin
-        for (i = 0; i < 8; i = i + 1)
-            merged_word[32 * i +: 32] = victim_onehot[i] ? {1'b1, p3_line[33:6], p3_code} : p3_word[32 * i +: 32];
-    end
 
     // lookup result, edge 3 to 4
     wire [7:0] hit_ways = p3_hit & ~p3_kill;
@@ -288,20 +291,22 @@ module bcache (
     wire       lookup_miss = p3_read && !p3_touch && !hit;
     wire       touch_miss = p3_read && p3_touch && !hit;
     reg  [2:0] hit_code;
-    reg  [255:0] recoded_word;
 
     always @* begin
         hit_code = 3'd0;
-        for (i = 0; i < 8; i = i + 1) begin
+        for (i = 0; i < 8; i = i + 1)
             hit_code = hit_code | ({3{hit_ways[i]}} & p3_word[32 * i +: 3]);
-            recoded_word[32 * i +: 32] = {p3_word[32 * i + 3 +: 29], hit_ways[i] ? p3_code : p3_word[32 * i +: 3]};
-        end
     end
 
-    // the hint is dropped if its set was written since the hit read it
+    // a hint waits outside fill windows in p3_word, later hints are dropped until it is written,
+    // and one is dropped if its set was written since the hit read it
     wire p3_written = tag_write && tag_address == p3_line[5:0];
-    wire code_load = lookup_hit && hit_code != p3_code && !p3_stale && !p3_written;
-    wire code_written = tag_write && tag_address == code_set;
+    wire code_written = tag_write && tag_address == write_set;
+    wire clear_start = clear_wait && !clear_active && !lock_valid;
+    wire code_load = lookup_hit && p3_own && hit_code != p3_code && !p3_stale && !p3_written && !lock_valid && !fill_read && !clear_active && !clear_start;
+
+    // p3_word is held from a fill's read to its tag write and while a hint waits
+    wire word_load = p2_fill || (p2_read && !lock_valid && (!code_valid || code_write) && !code_load);
 
     // miss: join a running fill of the line or start one
     reg  [7:0] slot_match;
@@ -336,7 +341,7 @@ module bcache (
             slot_failed[i] = slot_state[i] == 3'd3 && slot_discard[i];
             if (slot_state[i] == 3'd2 && fill_beat && fill_beat_slot == i[2:0] && fill_last)
                 slot_failed[i] = slot_error[i] || fill_error || slot_discard[i];
-            slot_filled[i] = fill_write && window_slot == i[2:0];
+            slot_filled[i] = fill_write && window_slot[i];
             if (slot_failed[i])
                 failed_engines = failed_engines | slot_waiters[i] | join_mask[i];
             if (slot_filled[i])
@@ -344,40 +349,26 @@ module bcache (
         end
     end
 
-    wire clear_start = clear_wait && !clear_active && !lock_valid;
-
     always @(posedge clk) begin
         if (!rst_n) begin
             for (i = 0; i < 8; i = i + 1) begin
                 slot_state[i] <= 3'd0;
-                slot_line[i] <= 34'd0;
-                slot_code[i] <= 3'd0;
                 slot_waiters[i] <= 4'd0;
             end
-            slot_error <= 8'd0;
-            slot_discard <= 8'd0;
         end else begin
             for (i = 0; i < 8; i = i + 1) begin
                 case (slot_state[i])
                     3'd0: begin
-                        if (start_fill && start_slot == i[2:0]) begin
+                        if (start_fill && start_slot == i[2:0])
                             slot_state[i] <= 3'd1;
-                            slot_line[i] <= p3_line;
-                            slot_code[i] <= p3_code;
-                            slot_error[i] <= 1'b0;
-                            slot_discard[i] <= 1'b0;
-                        end
                     end
                     3'd1: begin
                         if (fill_valid && fill_ready && fill_slot == i[2:0])
                             slot_state[i] <= 3'd2;
                     end
                     3'd2: begin
-                        if (fill_beat && fill_beat_slot == i[2:0]) begin
-                            slot_error[i] <= slot_error[i] || fill_error;
-                            if (fill_last)
-                                slot_state[i] <= slot_failed[i] ? 3'd0 : 3'd3;
-                        end
+                        if (fill_beat && fill_beat_slot == i[2:0] && fill_last)
+                            slot_state[i] <= slot_failed[i] ? 3'd0 : 3'd3;
                     end
                     3'd3: begin
                         if (slot_failed[i])
@@ -397,72 +388,138 @@ module bcache (
                     slot_waiters[i] <= 4'd0;
                 else
                     slot_waiters[i] <= slot_waiters[i] | join_mask[i];
-
-                // fills in flight at a clear install nothing
-                if (clear_start && slot_busy[i])
-                    slot_discard[i] <= 1'b1;
             end
         end
     end
 
-    // line buffers
+    // line, code and flags of each slot, qualified by its state
     always @(posedge clk) begin
-        if (!rst_n) begin
-            for (i = 0; i < 8; i = i + 1)
-                line_buffer[i] <= 512'd0;
-        end else begin
-            for (i = 0; i < 8; i = i + 1) begin
-                if (fill_beat && fill_beat_slot == i[2:0] && !fill_last)
-                    line_buffer[i][255:0] <= fill_data;
-                if (fill_beat && fill_beat_slot == i[2:0] && fill_last)
-                    line_buffer[i][511:256] <= fill_data;
+        for (i = 0; i < 8; i = i + 1) begin
+            if (start_fill && start_slot == i[2:0]) begin
+                slot_line[i] <= p3_line;
+                slot_code[i] <= p3_code;
+                slot_error[i] <= 1'b0;
+            end else if (fill_beat && fill_beat_slot == i[2:0] && fill_error) begin
+                slot_error[i] <= 1'b1;
             end
+
+            // fills in flight at a clear install nothing
+            if (start_fill && start_slot == i[2:0])
+                slot_discard[i] <= 1'b0;
+            else if (clear_start && slot_busy[i])
+                slot_discard[i] <= 1'b1;
         end
     end
 
-    // fill read requests
+    // fill read requests, each with a free line buffer
+    // a buffer freed at its tag write is taken again two edges later at the earliest, so its
+    // next beat cannot arrive before the last word of the line is in the banks
+    reg  [2:0] free_buffer;
+    reg  [5:0] buffer_release;
+    wire       buffer_free = buffer_busy != 6'h3F;
+    wire       request_take = !fill_valid && |axi_request && buffer_free;
+
+    always @* begin
+        free_buffer = 3'd0;
+        for (i = 5; i >= 0; i = i - 1)
+            if (!buffer_busy[i])
+                free_buffer = i[2:0];
+    end
+
+    always @* begin
+        buffer_release = 6'd0;
+        for (i = 0; i < 8; i = i + 1)
+            if (slot_filled[i] || slot_failed[i])
+                buffer_release = buffer_release | (6'd1 << slot_buffer[i]);
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             fill_valid <= 1'b0;
-            fill_line <= 34'd0;
-            fill_slot <= 3'd0;
-        end else if (fill_valid) begin
-            if (fill_ready)
-                fill_valid <= 1'b0;
-        end else if (|axi_request) begin
-            fill_valid <= 1'b1;
-            fill_line <= slot_line[axi_pick];
-            fill_slot <= axi_pick;
+            buffer_busy <= 6'd0;
+        end else begin
+            if (fill_valid)
+                fill_valid <= !fill_ready;
+            else
+                fill_valid <= request_take;
+
+            if (request_take)
+                buffer_busy <= (buffer_busy & ~buffer_release) | (6'd1 << free_buffer);
+            else
+                buffer_busy <= buffer_busy & ~buffer_release;
         end
     end
 
-    // window and pending tag word
+    always @(posedge clk) begin
+        if (!fill_valid) begin
+            fill_line <= slot_line[axi_pick];
+            fill_slot <= axi_pick;
+        end
+        if (request_take)
+            slot_buffer[axi_pick] <= free_buffer;
+    end
+
+    // beats into the buffer of their slot, one clock gate a buffer and half
+    wire [2:0] beat_buffer = slot_buffer[fill_beat_slot];
+
+    always @(posedge clk) begin
+        for (i = 0; i < 6; i = i + 1) begin
+            if (fill_beat && beat_buffer == i[2:0] && !fill_last)
+                buffer_low[i] <= fill_data;
+            if (fill_beat && beat_buffer == i[2:0] && fill_last)
+                buffer_high[i] <= fill_data;
+        end
+    end
+
+    // fill window and tag write word
     always @(posedge clk) begin
         if (!rst_n) begin
             lock_valid <= 1'b0;
-            lock_set <= 6'd0;
-            window_slot <= 3'd0;
             pending_valid <= 1'b0;
-            pending_way <= 3'd0;
-            pending_word <= 256'd0;
+            code_valid <= 1'b0;
         end else begin
-            if (fill_read) begin
+            if (fill_read)
                 lock_valid <= 1'b1;
-                lock_set <= read_set;
-            end else if (fill_write) begin
+            else if (fill_write)
                 lock_valid <= 1'b0;
-            end
 
-            if (p2_fill)
-                window_slot <= p2_slot;
-
-            if (victim_found) begin
+            if (victim_found)
                 pending_valid <= 1'b1;
-                pending_way <= victim_way;
-                pending_word <= merged_word;
-            end else if (fill_write) begin
+            else if (fill_write)
                 pending_valid <= 1'b0;
-            end
+
+            // a fill read or a clear takes the word from a waiting hint
+            if (fill_read || clear_start)
+                code_valid <= 1'b0;
+            else if (code_load)
+                code_valid <= 1'b1;
+            else if (code_written)
+                code_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fill_read)
+            write_set <= read_set;
+        else if (code_load)
+            write_set <= p3_line[5:0];
+
+        // the clear writes zero to every way
+        if (clear_start) begin
+            write_ways <= 8'hFF;
+            entry_valid <= 1'b0;
+            entry_tag <= 28'd0;
+            entry_code <= 3'd0;
+        end else if (victim_found || code_load) begin
+            write_ways <= p3_fill ? victim_onehot : hit_ways;
+            entry_valid <= 1'b1;
+            entry_tag <= p3_line[33:6];
+            entry_code <= p3_code;
+        end
+
+        if (p2_fill) begin
+            window_slot <= 8'd1 << p2_slot;
+            window_buffer <= 6'd1 << slot_buffer[p2_slot];
         end
     end
 
@@ -474,10 +531,6 @@ module bcache (
             protect_valid <= 4'd0;
             done_valid <= 4'd0;
             done_error <= 4'd0;
-            for (e = 0; e < 4; e = e + 1) begin
-                protect_set[e] <= 6'd0;
-                protect_way[e] <= 3'd0;
-            end
         end else begin
             for (e = 0; e < 4; e = e + 1) begin
                 if (clear_start)
@@ -488,11 +541,8 @@ module bcache (
                     protect_valid[e] <= 1'b0;
                 if (failed_engines[e])
                     protect_valid[e] <= 1'b0;
-                if (filled_engines[e]) begin
+                if (filled_engines[e])
                     protect_valid[e] <= 1'b1;
-                    protect_set[e] <= lock_set;
-                    protect_way[e] <= pending_way;
-                end
 
                 if (answer_sent[e])
                     done_valid[e] <= 1'b0;
@@ -504,20 +554,12 @@ module bcache (
         end
     end
 
-    // next-use code write register
     always @(posedge clk) begin
-        if (!rst_n) begin
-            code_valid <= 1'b0;
-            code_set <= 6'd0;
-            code_word <= 256'd0;
-        end else if (clear_start) begin
-            code_valid <= 1'b0;
-        end else if (code_load) begin
-            code_valid <= 1'b1;
-            code_set <= p3_line[5:0];
-            code_word <= recoded_word;
-        end else if (code_written) begin
-            code_valid <= 1'b0;
+        for (e = 0; e < 4; e = e + 1) begin
+            if (filled_engines[e]) begin
+                protect_set[e] <= write_set;
+                protect_way[e] <= way_index(write_ways[7:1]);
+            end
         end
     end
 
@@ -556,49 +598,40 @@ module bcache (
     always @(posedge clk) begin
         if (!rst_n) begin
             p2_read <= 1'b0;
-            p2_touch <= 1'b0;
             p2_fill <= 1'b0;
-            p2_engine <= 2'd0;
-            p2_line <= 34'd0;
-            p2_code <= 3'd0;
-            p2_slot <= 3'd0;
             p3_read <= 1'b0;
-            p3_touch <= 1'b0;
             p3_fill <= 1'b0;
-            p3_engine <= 2'd0;
-            p3_line <= 34'd0;
-            p3_code <= 3'd0;
-            p3_hit <= 8'd0;
-            p3_kill <= 8'd0;
-            p3_protected <= 8'd0;
-            p3_stale <= 1'b0;
-            p3_word <= 256'd0;
         end else begin
             p2_read <= lookup_read;
-            p2_touch <= lookup_op[0];
             p2_fill <= fill_read;
-            p2_engine <= lookup_engine;
-            p2_line <= lookup_read ? lookup_line : read_line;
-            p2_code <= lookup_read ? lookup_code : read_code;
-            p2_slot <= read_slot;
-
             p3_read <= p2_read;
-            p3_touch <= p2_touch;
             p3_fill <= p2_fill;
-            p3_engine <= p2_engine;
-            p3_line <= p2_line;
-            p3_code <= p2_code;
-            p3_hit <= compare_hit;
-            p3_protected <= protected_ways;
-            p3_stale <= tag_write && tag_address == p2_line[5:0];
-            p3_word <= compare_word;
-
-            // a lookup right behind a fill read cannot see the pending word yet, so its hit on the victim is dropped
-            if (victim_found && p2_read && p2_line[5:0] == p3_line[5:0])
-                p3_kill <= victim_onehot;
-            else
-                p3_kill <= 8'd0;
         end
+    end
+
+    always @(posedge clk) begin
+        p2_touch <= lookup_op[0];
+        p2_engine <= lookup_engine;
+        p2_line <= lookup_read ? lookup_line : read_line;
+        p2_code <= lookup_read ? lookup_code : read_code;
+        p2_slot <= read_slot;
+
+        p3_touch <= p2_touch;
+        p3_engine <= p2_engine;
+        p3_line <= p2_line;
+        p3_code <= p2_code;
+        p3_hit <= compare_hit;
+        p3_protected <= protected_ways;
+        p3_stale <= tag_write && tag_address == p2_line[5:0];
+        p3_own <= word_load;
+        if (word_load)
+            p3_word <= tag_rdata;
+
+        // a lookup right behind a fill read cannot see the pending word yet, so its hit on the victim is dropped
+        if (victim_found && p2_read && p2_line[5:0] == p3_line[5:0])
+            p3_kill <= victim_onehot;
+        else
+            p3_kill <= 8'd0;
     end
 
     // bank addresses, word 0 from the compare result
@@ -609,47 +642,38 @@ module bcache (
     always @(posedge clk) begin
         if (!rst_n) begin
             s4_answer <= 1'b0;
-            s4_miss <= 1'b0;
             s4_read <= 1'b0;
             s4_write <= 1'b0;
-            s4_engine <= 2'd0;
-            s4_group <= 1'b0;
-            s4_row <= 8'd0;
             s5_read <= 1'b0;
             s5_write <= 1'b0;
-            s5_engine <= 2'd0;
-            s5_group <= 1'b0;
-            s5_row <= 8'd0;
             s6_read <= 1'b0;
             s6_write <= 1'b0;
-            s6_engine <= 2'd0;
-            s6_group <= 1'b0;
-            s6_row <= 8'd0;
             s7_read <= 1'b0;
-            s7_engine <= 2'd0;
-            s7_group <= 1'b0;
         end else begin
             s4_answer <= p3_read && !p3_touch;
-            s4_miss <= !hit;
             s4_read <= lookup_hit;
             s4_write <= victim_found;
-            s4_engine <= p3_engine;
-            s4_group <= word0_group;
-            s4_row <= word0_row;
             s5_read <= s4_read;
             s5_write <= s4_write;
-            s5_engine <= s4_engine;
-            s5_group <= s4_group;
-            s5_row <= s4_row;
             s6_read <= s5_read;
             s6_write <= s5_write;
-            s6_engine <= s5_engine;
-            s6_group <= s5_group;
-            s6_row <= s5_row;
             s7_read <= s6_read;
-            s7_engine <= s6_engine;
-            s7_group <= s6_group;
         end
+    end
+
+    always @(posedge clk) begin
+        s4_miss <= !hit;
+        s4_engine <= p3_engine;
+        s4_group <= word0_group;
+        s4_row <= word0_row;
+        s5_engine <= s4_engine;
+        s5_group <= s4_group;
+        s5_row <= s4_row;
+        s6_engine <= s5_engine;
+        s6_group <= s5_group;
+        s6_row <= s5_row;
+        s7_engine <= s6_engine;
+        s7_group <= s6_group;
     end
 
     // data banks: word k of a line in bank k of group way[0]
@@ -658,9 +682,14 @@ module bcache (
     wire [3:0]   word_group = {s6_group, s5_group, s4_group, word0_group};
     wire [31:0]  word_row = {s6_row, s5_row, s4_row, word0_row};
 
-    // one fill writes at a time and its slot is held until the next tag read
-    // a slot freed at its tag write cannot take new beats before its last word is written
-    wire [511:0] write_line = line_buffer[window_slot];
+    // one fill writes at a time
+    reg [511:0] write_line;
+
+    always @* begin
+        write_line = 512'd0;
+        for (i = 0; i < 6; i = i + 1)
+            write_line = write_line | ({512{window_buffer[i]}} & {buffer_high[i], buffer_low[i]});
+    end
 
     genvar bank;
 

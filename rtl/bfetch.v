@@ -48,8 +48,9 @@ module bfetch (
     localparam [4:0] PLACES = 5'd10;
     localparam [4:0] AHEAD  = 5'd14;
 
-    integer i;
-    integer j;
+    // cycles from a mark leaving here to its arrival at the accumulator, plus one
+    localparam [2:0] MARK_TRAVEL = 3'd6;
+
     integer k;
     integer n;
 
@@ -93,41 +94,32 @@ module bfetch (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            for (i = 0; i < 4; i = i + 1) begin
-                ring_a[i] <= 64'd0;
-                ring_line[i] <= 34'd0;
-                ring_lines[i] <= 23'd0;
-                ring_first_word[i] <= 2'd0;
-                ring_last_word[i] <= 2'd0;
-                ring_code[i] <= 3'd0;
-            end
-            ring_last <= 4'd0;
-            ring_par <= 4'd0;
             ring_head <= 3'd0;
-            ctx_lo[0] <= 32'd0;
-            ctx_lo[1] <= 32'd0;
-            ctx_hi[0] <= 32'd0;
-            ctx_hi[1] <= 32'd0;
             intake_par <= 1'b1;
             slices_ahead <= 2'd0;
         end else begin
-            if (take_header) begin
-                ctx_lo[~intake_par] <= task_data[63:32];
-                ctx_hi[~intake_par] <= task_data[95:64];
+            if (take_header)
                 intake_par <= ~intake_par;
-            end
             slices_ahead <= slices_ahead + {1'b0, take_header} - {1'b0, slice_drained};
-            if (take_entry) begin
-                ring_a[ring_head[1:0]] <= task_data[63:0];
-                ring_line[ring_head[1:0]] <= task_data[99:66];
-                ring_lines[ring_head[1:0]] <= entry_span[24:2];
-                ring_first_word[ring_head[1:0]] <= task_data[65:64];
-                ring_last_word[ring_head[1:0]] <= entry_span[1:0];
-                ring_code[ring_head[1:0]] <= task_data[126:124];
-                ring_last[ring_head[1:0]] <= task_data[128];
-                ring_par[ring_head[1:0]] <= intake_par;
+            if (take_entry)
                 ring_head <= ring_head + 3'd1;
-            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take_header) begin
+            ctx_lo[~intake_par] <= task_data[63:32];
+            ctx_hi[~intake_par] <= task_data[95:64];
+        end
+        if (take_entry) begin
+            ring_a[ring_head[1:0]] <= task_data[63:0];
+            ring_line[ring_head[1:0]] <= task_data[99:66];
+            ring_lines[ring_head[1:0]] <= entry_span[24:2];
+            ring_first_word[ring_head[1:0]] <= task_data[65:64];
+            ring_last_word[ring_head[1:0]] <= entry_span[1:0];
+            ring_code[ring_head[1:0]] <= task_data[126:124];
+            ring_last[ring_head[1:0]] <= task_data[128];
+            ring_par[ring_head[1:0]] <= intake_par;
         end
     end
 
@@ -212,18 +204,8 @@ module bfetch (
             cur_mark <= 1'b0;
             cur_stop <= 1'b0;
             prep_ok <= 1'b0;
-            prep_line <= 34'd0;
-            prep_end <= 1'b0;
-            prep_lo <= 2'd0;
-            prep_hi <= 2'd0;
-            prep_words <= 3'd0;
-            prep_code <= 3'd0;
             touch_idx <= 3'd0;
-            touch_off <= 23'd0;
             creq_valid <= 1'b0;
-            creq_op <= 2'd0;
-            creq_line <= 34'd0;
-            creq_code <= 3'd0;
         end else begin
             if (stop_now & (stop_idx == cur_idx))
                 cur_stop <= 1'b1;
@@ -252,37 +234,42 @@ module bfetch (
             end
 
             prep_ok <= cur_has & ~cur_moves;
-            prep_line <= ring_line[c] + {11'd0, cur_off};
-            prep_end <= cur_end;
-            prep_lo <= word_lo;
-            prep_hi <= word_hi;
-            prep_words <= {1'b0, word_hi} - {1'b0, word_lo} + 3'd1;
-            prep_code <= ring_code[c];
 
-            if (~touch_ahead) begin
+            if (~touch_ahead)
                 touch_idx <= cur_idx + 3'd1;
-                touch_off <= 23'd0;
-            end else if (touch_skip | (touch_go & touch_end)) begin
+            else if (touch_skip | (touch_go & touch_end))
                 touch_idx <= touch_idx + 3'd1;
-                touch_off <= 23'd0;
-            end else if (touch_go) begin
-                touch_off <= touch_off + 23'd1;
-            end
 
             creq_valid <= release_go | lookup_go | touch_go;
-            if (release_go) begin
-                creq_op <= OP_RELEASE;
-                creq_line <= 34'd0;
-                creq_code <= 3'd0;
-            end else if (lookup_go) begin
-                creq_op <= OP_LOOKUP;
-                creq_line <= prep_line;
-                creq_code <= prep_code;
-            end else if (touch_go) begin
-                creq_op <= OP_TOUCH;
-                creq_line <= touch_line;
-                creq_code <= ring_code[t];
-            end
+        end
+    end
+
+    // the touch offset restarts whenever the touch cursor moves, which it does right after reset
+    always @(posedge clk) begin
+        prep_line <= ring_line[c] + {11'd0, cur_off};
+        prep_end <= cur_end;
+        prep_lo <= word_lo;
+        prep_hi <= word_hi;
+        prep_words <= {1'b0, word_hi} - {1'b0, word_lo} + 3'd1;
+        prep_code <= ring_code[c];
+
+        if (~touch_ahead | touch_skip | (touch_go & touch_end))
+            touch_off <= 23'd0;
+        else if (touch_go)
+            touch_off <= touch_off + 23'd1;
+
+        if (release_go) begin
+            creq_op <= OP_RELEASE;
+            creq_line <= 34'd0;
+            creq_code <= 3'd0;
+        end else if (lookup_go) begin
+            creq_op <= OP_LOOKUP;
+            creq_line <= prep_line;
+            creq_code <= prep_code;
+        end else if (touch_go) begin
+            creq_op <= OP_TOUCH;
+            creq_line <= touch_line;
+            creq_code <= ring_code[t];
         end
     end
 
@@ -309,32 +296,26 @@ module bfetch (
             rec_valid <= 2'd0;
             rec_wr <= 1'b0;
             rec_rd <= 1'b0;
-            for (j = 0; j < 2; j = j + 1) begin
-                rec_mark[j] <= 1'b0;
-                rec_idx[j] <= 3'd0;
-                rec_off[j] <= 23'd0;
-                rec_lo[j] <= 2'd0;
-                rec_hi[j] <= 2'd0;
-                rec_par[j] <= 1'b0;
-                rec_epoch[j] <= 1'b0;
-                rec_words[j] <= 3'd0;
-            end
         end else begin
             pending <= {pending[5:0], rec_push};
-            if (rec_push) begin
-                rec_mark[rec_wr] <= mark_go;
-                rec_idx[rec_wr] <= cur_idx;
-                rec_off[rec_wr] <= cur_off;
-                rec_lo[rec_wr] <= prep_lo;
-                rec_hi[rec_wr] <= prep_hi;
-                rec_par[rec_wr] <= ring_par[c];
-                rec_epoch[rec_wr] <= epoch;
-                rec_words[rec_wr] <= mark_go ? 3'd1 : prep_words;
+            if (rec_push)
                 rec_wr <= ~rec_wr;
-            end
             if (rec_pop)
                 rec_rd <= ~rec_rd;
             rec_valid <= (rec_valid | ({1'b0, rec_push} << rec_wr)) & ~({1'b0, rec_pop} << rec_rd);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rec_push) begin
+            rec_mark[rec_wr] <= mark_go;
+            rec_idx[rec_wr] <= cur_idx;
+            rec_off[rec_wr] <= cur_off;
+            rec_lo[rec_wr] <= prep_lo;
+            rec_hi[rec_wr] <= prep_hi;
+            rec_par[rec_wr] <= ring_par[c];
+            rec_epoch[rec_wr] <= epoch;
+            rec_words[rec_wr] <= mark_go ? 3'd1 : prep_words;
         end
     end
 
@@ -363,47 +344,40 @@ module bfetch (
     always @(posedge clk) begin
         if (!rst_n) begin
             win_valid <= 1'b0;
-            win_mark <= 1'b0;
-            win_idx <= 3'd0;
-            win_off <= 23'd0;
-            win_lo <= 2'd0;
-            win_hi <= 2'd0;
-            win_par <= 1'b0;
-            win_drop <= 1'b0;
-            win_words <= 3'd0;
-            win_count <= 2'd0;
-            win_take <= 1'b0;
             epoch <= 1'b0;
             miss_wait <= 1'b0;
-            miss_par <= 1'b0;
         end else begin
-            if (rec_pop) begin
+            if (rec_pop)
                 win_valid <= 1'b1;
-                win_mark <= rec_mark[rec_rd];
-                win_idx <= rec_idx[rec_rd];
-                win_off <= rec_off[rec_rd];
-                win_lo <= rec_lo[rec_rd];
-                win_hi <= rec_hi[rec_rd];
-                win_par <= rec_par[rec_rd];
-                win_drop <= rec_epoch[rec_rd] != epoch;
-                win_words <= rec_words[rec_rd];
-                win_count <= 2'd0;
-            end else if (win_valid) begin
-                win_count <= win_count + 2'd1;
-                if (w0)
-                    win_take <= take0;
-                if ((w0 & (win_mark | ~take0)) | (win_count == 2'd3))
-                    win_valid <= 1'b0;
-            end
+            else if ((w0 & (win_mark | ~take0)) | (win_valid & (win_count == 2'd3)))
+                win_valid <= 1'b0;
             if (rewind)
                 epoch <= ~epoch;
-            if (miss_now) begin
+            if (miss_now)
                 miss_wait <= 1'b1;
-                miss_par <= win_par;
-            end else if (fill_done | fill_error) begin
+            else if (fill_done | fill_error)
                 miss_wait <= 1'b0;
-            end
         end
+    end
+
+    always @(posedge clk) begin
+        if (rec_pop) begin
+            win_mark <= rec_mark[rec_rd];
+            win_idx <= rec_idx[rec_rd];
+            win_off <= rec_off[rec_rd];
+            win_lo <= rec_lo[rec_rd];
+            win_hi <= rec_hi[rec_rd];
+            win_par <= rec_par[rec_rd];
+            win_drop <= rec_epoch[rec_rd] != epoch;
+            win_words <= rec_words[rec_rd];
+            win_count <= 2'd0;
+        end else if (win_valid) begin
+            win_count <= win_count + 2'd1;
+        end
+        if (w0)
+            win_take <= take0;
+        if (miss_now)
+            miss_par <= win_par;
     end
 
     // product buffer, filled from the answer register through the word filter
@@ -457,26 +431,12 @@ module bfetch (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            buf_mark <= 10'd0;
-            buf_par <= 10'd0;
-            buf_idx <= 30'd0;
-            buf_col <= 320'd0;
-            buf_value <= 640'd0;
             buf_wr <= 4'd0;
             buf_rd <= 4'd0;
             buf_level <= 4'd0;
             in_flight <= 5'd0;
             prod_ok <= 1'b0;
         end else begin
-            for (n = 0; n < 10; n = n + 1) begin
-                if (buf_push & (buf_wr == n[3:0])) begin
-                    buf_mark[n] <= win_mark;
-                    buf_par[n] <= win_par;
-                    buf_idx[3 * n +: 3] <= win_idx;
-                    buf_col[32 * n +: 32] <= word_col;
-                    buf_value[64 * n +: 64] <= cret_data[127:64];
-                end
-            end
             if (buf_push)
                 buf_wr <= (buf_wr == 4'd9) ? 4'd0 : buf_wr + 4'd1;
             if (buf_pop)
@@ -487,8 +447,48 @@ module bfetch (
         end
     end
 
+    always @(posedge clk) begin
+        for (n = 0; n < 10; n = n + 1) begin
+            if (buf_push & (buf_wr == n[3:0])) begin
+                buf_mark[n] <= win_mark;
+                buf_par[n] <= win_par;
+                buf_idx[3 * n +: 3] <= win_idx;
+                buf_col[32 * n +: 32] <= word_col;
+                buf_value[64 * n +: 64] <= cret_data[127:64];
+            end
+        end
+    end
+
+    // a slice's overflow flag stays up until its mark reaches the accumulator,
+    // so the flag of a parity is ignored while a mark of that parity is in the
+    // multiplier (its latency, plus the ovf_seen register)
+    reg [2:0]   travel0;
+    reg [2:0]   travel1;
+
+    wire        ovf_travel = ovf_par ? (travel1 != 3'd0) : (travel0 != 3'd0);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            travel0 <= 3'd0;
+            travel1 <= 3'd0;
+        end else begin
+            if (mark_sent & ~head_par)
+                travel0 <= MARK_TRAVEL;
+            else if (travel0 != 3'd0)
+                travel0 <= travel0 - 3'd1;
+            if (mark_sent & head_par)
+                travel1 <= MARK_TRAVEL;
+            else if (travel1 != 3'd0)
+                travel1 <= travel1 - 3'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        ovf_par <= ovf_parity;
+    end
+
     // slice skip after an overflow or a fill error, the mark still goes out
-    wire        ovf_hit = ovf_seen & active[ovf_par] & ~skip[ovf_par];
+    wire        ovf_hit = ovf_seen & active[ovf_par] & ~skip[ovf_par] & ~ovf_travel;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -497,10 +497,8 @@ module bfetch (
             abandon <= 2'd0;
             release_pending <= 1'b0;
             ovf_seen <= 1'b0;
-            ovf_par <= 1'b0;
         end else begin
             ovf_seen <= ovf_flag;
-            ovf_par <= ovf_parity;
             if (ovf_hit) begin
                 skip[ovf_par] <= 1'b1;
             end

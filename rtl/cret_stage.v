@@ -10,15 +10,15 @@ module cret_stage (
 );
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             cret_valid <= 1'b0;
-            cret_status <= 2'd0;
-            cret_data <= 128'd0;
-        end else begin
+        else
             cret_valid <= in_valid;
-            cret_status <= in_status;
-            cret_data <= in_data;
-        end
+    end
+
+    always @(posedge clk) begin
+        cret_status <= in_status;
+        cret_data <= in_data;
     end
 
 endmodule

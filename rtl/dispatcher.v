@@ -11,8 +11,8 @@ module dispatcher (
     // reads with id 0
     output reg          rd_valid,
     input  wire         rd_ready,
-    output reg  [39:0]  rd_addr,
-    output reg  [7:0]   rd_len,
+    output wire [39:0]  rd_addr,
+    output wire [7:0]   rd_len,
     input  wire         rd_beat,
     input  wire [255:0] rd_data,
     input  wire         rd_last,
@@ -42,9 +42,9 @@ module dispatcher (
     input  wire [3:0]   job_failed,
     input  wire         jobs_idle,
     input  wire         job_free,
-    output reg          copy_strobe,
-    output reg  [39:0]  copy_c_base,
-    output reg  [39:0]  copy_c_end,
+    output wire         copy_strobe,
+    output wire [39:0]  copy_c_base,
+    output wire [39:0]  copy_c_end,
 
     // cache clear
     output reg          clear_req,
@@ -68,19 +68,18 @@ module dispatcher (
 );
 
     integer i;
-    integer j;
-    integer t;
-    integer r;
-    integer c;
-    integer k;
-    integer q;
-    integer p;
-    integer e;
-    integer n;
 
-    // read kinds in the tag queue
-    // 0 row pointers, 1 overflow row pointers, 2 count entries, 3 count b pointers,
-    // 4 issue entries, 5 issue b pointers, 6 span entries
+    // used ahead of their own groups
+    reg pf_fl;
+    reg  [31:0] ia_left;
+    reg  [2:0] cf_state;
+    wire [3:0] rw_record;
+    wire [7:0] win_used;
+
+    // read kinds in the tag queue, with their info bits
+    // 0 row pointer (lane), 1 overflow pointer pair (lane), 2 count entries (job slot),
+    // 3 b pointer pair kept and counted (job slot, lane), 4 pair counted only,
+    // 5 pair kept only, 6 issue values, 7 span entry (first, last, lane)
 
     // configuration copy and control
 
@@ -104,6 +103,7 @@ module dispatcher (
     reg [1:0]  copy_phase;
     reg [1:0]  inval_phase;
     reg [1:0]  quiet_count;
+    reg [2:0]  open_gap;
 
     wire pipeline_empty;
     wire job_take;
@@ -115,39 +115,25 @@ module dispatcher (
 
     assign accept_enable = !cfg_pull & (copy_phase == 2'd0) & !cfg_ack & !commit_request;
 
+    // the collector loads the c area in the cycle of the copy, from fields that are static until the acknowledge
+    assign copy_strobe = copy_now;
+    assign copy_c_base = {cfg_c_base[39:5], 5'd0};
+    assign copy_c_end  = {cfg_c_end[39:5], 5'd0};
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            a_ptr_base  <= 38'd0;
-            a_ent_base  <= 36'd0;
-            b_ptr_base  <= 38'd0;
-            b_ent_base  <= 36'd0;
-            b_rows      <= 32'd0;
-            ncols       <= 32'd0;
             slice_limit <= 9'd256;
-            copy_c_base <= 40'd0;
-            copy_c_end  <= 40'd0;
-            copy_strobe <= 1'b0;
             copy_phase  <= 2'd0;
             inval_phase <= 2'd0;
             clear_req   <= 1'b0;
             cfg_ack     <= 1'b0;
             cfg_pull    <= 1'b1;
         end else begin
-            copy_strobe <= 1'b0;
-            clear_req   <= 1'b0;
+            clear_req <= 1'b0;
 
             // copy, clear, then acknowledge
             if (copy_now) begin
-                a_ptr_base  <= cfg_a_ptr[39:2];
-                a_ent_base  <= cfg_a_ent[39:4];
-                b_ptr_base  <= cfg_b_ptr[39:2];
-                b_ent_base  <= cfg_b_ent[39:4];
-                b_rows      <= cfg_b_rows;
-                ncols       <= cfg_ncols;
                 slice_limit <= cfg_slice_limit;
-                copy_c_base <= {cfg_c_base[39:5], 5'd0};
-                copy_c_end  <= {cfg_c_end[39:5], 5'd0};
-                copy_strobe <= 1'b1;
                 clear_req   <= 1'b1;
                 cfg_pull    <= 1'b0;
                 copy_phase  <= 2'd1;
@@ -173,6 +159,18 @@ module dispatcher (
         end
     end
 
+    // no job reads a base before the first copy
+    always @(posedge clk) begin
+        if (copy_now) begin
+            a_ptr_base <= cfg_a_ptr[39:2];
+            a_ent_base <= cfg_a_ent[39:4];
+            b_ptr_base <= cfg_b_ptr[39:2];
+            b_ent_base <= cfg_b_ent[39:4];
+            b_rows     <= cfg_b_rows;
+            ncols      <= cfg_ncols;
+        end
+    end
+
     // job slots and error status
 
     reg [1:0] next_slot;
@@ -185,361 +183,380 @@ module dispatcher (
     assign slot_failed[2] = (job_status[2] != 3'd0) | job_failed[2];
     assign slot_failed[3] = (job_status[3] != 3'd0) | job_failed[3];
 
-    // error events
-    reg       row_fault;
-    reg [2:0] row_fault_code;
-    reg       entry_fault;
-    reg [1:0] entry_fault_slot;
-    reg       column_fault;
-    reg [1:0] column_fault_slot;
-    reg       count_fault;
-    reg [1:0] count_fault_slot;
-    reg [2:0] count_fault_code;
-    reg       overflow_fault;
-    reg [2:0] overflow_fault_code;
-    reg       issue_fault;
-    reg [2:0] issue_fault_code;
-    reg       span_fault;
-
-    reg [1:0] row_slot_now;
-    reg [1:0] overflow_slot_now;
-    reg [1:0] issue_slot_now;
-
-    reg [2:0] fault_code [0:3];
-
-    always @(*) begin
-        for (i = 0; i < 4; i = i + 1) begin
-            fault_code[i] = 3'd0;
-            if (row_fault && row_slot_now == i[1:0])
-                fault_code[i] = row_fault_code;
-            else if (entry_fault && entry_fault_slot == i[1:0])
-                fault_code[i] = 3'd1;
-            else if (column_fault && column_fault_slot == i[1:0])
-                fault_code[i] = 3'd3;
-            else if (count_fault && count_fault_slot == i[1:0])
-                fault_code[i] = count_fault_code;
-            else if (overflow_fault && overflow_slot_now == i[1:0])
-                fault_code[i] = overflow_fault_code;
-            else if (issue_fault && issue_slot_now == i[1:0])
-                fault_code[i] = issue_fault_code;
-            else if (span_fault && issue_slot_now == i[1:0])
-                fault_code[i] = 3'd1;
-        end
-    end
+    // at most one beat fault and one column fault a cycle
+    reg       beat_fault;
+    reg [1:0] beat_fault_slot;
+    reg [2:0] beat_fault_code;
+    wire      column_fault;
+    wire [1:0] column_fault_slot;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            for (j = 0; j < 4; j = j + 1)
-                job_status[j] <= 3'd0;
+            for (i = 0; i < 4; i = i + 1)
+                job_status[i] <= 3'd0;
         end else begin
-            for (j = 0; j < 4; j = j + 1) begin
-                if (job_take && next_slot == j[1:0])
-                    job_status[j] <= 3'd0;
-                else if (job_status[j] == 3'd0)
-                    job_status[j] <= fault_code[j];
+            for (i = 0; i < 4; i = i + 1) begin
+                if (job_take && next_slot == i[1:0])
+                    job_status[i] <= 3'd0;
+                else if (job_status[i] == 3'd0 && beat_fault && beat_fault_slot == i[1:0])
+                    job_status[i] <= beat_fault_code;
+                else if (job_status[i] == 3'd0 && column_fault && column_fault_slot == i[1:0])
+                    job_status[i] <= 3'd3;
             end
         end
     end
 
-    // read requests and the tag queue
+    // read arbiter and the tag queue
 
-    wire        rs_req;
-    wire [39:0] rs_addr_req;
-    reg         ov_req;
-    reg  [39:0] ov_addr;
-    reg  [7:0]  ov_info;
-    wire        ca_req;
-    wire [39:0] ca_addr;
-    wire [7:0]  ca_len;
-    wire [7:0]  ca_info;
-    reg         cb_req;
-    reg  [39:0] cb_addr;
-    reg  [7:0]  cb_info;
-    wire        ia_req;
-    wire [39:0] ia_addr;
-    wire [7:0]  ia_len;
-    wire [7:0]  ia_info;
-    reg         ib_req;
-    reg  [39:0] ib_addr;
-    reg  [7:0]  ib_info;
-    reg         sb_req;
-    reg  [39:0] sb_addr;
-    reg  [7:0]  sb_info;
-
-    reg  [10:0] tag_mem [0:15];
+    reg  [7:0]  tag_mem [0:15];
     reg  [3:0]  tag_wr;
     reg  [3:0]  tag_rd;
     reg  [4:0]  tag_count;
-    reg  [4:0]  count_out;
+    reg  [39:5] rd_beat_addr;
+    reg  [2:0]  rd_beats;
 
-    wire out_free    = !rd_valid | rd_ready;
-    wire issue_slot  = out_free & (tag_count != 5'd16);
-    wire count_room  = (count_out < 5'd10);
+    assign rd_addr = {rd_beat_addr, 5'd0};
+    assign rd_len  = {5'd0, rd_beats};
 
-    // 0 free, 1 count pair, 2 issue pair, 3 overflow pair
-    reg  [1:0] pair_lock;
+    wire read_slot = (!rd_valid | rd_ready) & (tag_count != 5'd16);
 
-    wire locked   = (pair_lock != 2'd0);
-    wire grant_sb = issue_slot & !locked & sb_req;
-    wire grant_ib = issue_slot & (locked ? (pair_lock == 2'd2) : (!sb_req & ib_req));
-    wire grant_ia = issue_slot & !locked & !sb_req & !ib_req & ia_req;
-    wire issue_side = sb_req | ib_req | ia_req;
-    wire grant_cb = issue_slot & (locked ? (pair_lock == 2'd1) : (!issue_side & count_room & cb_req));
-    wire grant_ca = issue_slot & !locked & !issue_side & count_room & !cb_req & ca_req;
-    wire count_side = count_room & (cb_req | ca_req);
-    wire grant_ov = issue_slot & (locked ? (pair_lock == 2'd3) : (!issue_side & !count_side & ov_req));
-    wire grant_rs = issue_slot & !locked & !issue_side & !count_side & !ov_req & rs_req;
-    wire grant_any = grant_sb | grant_ib | grant_ia | grant_cb | grant_ca | grant_ov | grant_rs;
+    // requests, highest priority first
+    wire        cr_lock;
+    wire        rw_lock;
+    wire        ia_req;
+    wire [39:5] ia_addr_req;
+    wire [2:0]  ia_len_req;
+    wire        sb_req;
+    wire [39:5] sb_addr_req;
+    wire [4:0]  sb_info;
+    wire        cr_req;
+    wire [39:5] cr_addr_req;
+    wire [7:0]  cr_tag;
+    wire        ca_req;
+    wire [39:5] ca_addr_req;
+    wire [2:0]  ca_len_req;
+    wire [7:0]  ca_tag;
+    wire        rw_req;
+    wire [39:5] rw_addr_req;
+    wire [7:0]  rw_tag;
 
-    reg [39:0] grant_addr;
-    reg [7:0]  grant_len;
-    reg [10:0] grant_tag;
+    wire grant_cr = read_slot & cr_req & (cr_lock | (!rw_lock & !ia_req & !sb_req));
+    wire grant_rw = read_slot & rw_req & (rw_lock | (!cr_lock & !ia_req & !sb_req & !cr_req & !ca_req));
+    wire free_arb = read_slot & !cr_lock & !rw_lock;
+    wire grant_ia = free_arb & ia_req;
+    wire grant_sb = free_arb & !ia_req & sb_req;
+    wire grant_ca = free_arb & !ia_req & !sb_req & !cr_req & ca_req;
+    wire grant_any = grant_cr | grant_rw | grant_ia | grant_sb | grant_ca;
+
+    reg [39:5] grant_addr;
+    reg [2:0]  grant_len;
+    reg [7:0]  grant_tag;
 
     always @(*) begin
-        grant_addr = rs_addr_req;
-        grant_len  = 8'd0;
-        grant_tag  = {3'd0, 8'd0};
-        if (grant_sb) begin
-            grant_addr = sb_addr;
-            grant_tag  = {3'd6, sb_info};
-        end else if (grant_ib) begin
-            grant_addr = ib_addr;
-            grant_tag  = {3'd5, ib_info};
-        end else if (grant_ia) begin
-            grant_addr = ia_addr;
-            grant_len  = ia_len;
-            grant_tag  = {3'd4, ia_info};
-        end else if (grant_cb) begin
-            grant_addr = cb_addr;
-            grant_tag  = {3'd3, cb_info};
+        grant_addr = rw_addr_req;
+        grant_len  = 3'd0;
+        grant_tag  = rw_tag;
+        if (grant_ia) begin
+            grant_addr = ia_addr_req;
+            grant_len  = ia_len_req;
+            grant_tag  = 8'hc0;
+        end else if (grant_sb) begin
+            grant_addr = sb_addr_req;
+            grant_tag  = {3'd7, sb_info};
+        end else if (grant_cr) begin
+            grant_addr = cr_addr_req;
+            grant_tag  = cr_tag;
         end else if (grant_ca) begin
-            grant_addr = ca_addr;
-            grant_len  = ca_len;
-            grant_tag  = {3'd2, ca_info};
-        end else if (grant_ov) begin
-            grant_addr = ov_addr;
-            grant_tag  = {3'd1, ov_info};
+            grant_addr = ca_addr_req;
+            grant_len  = ca_len_req;
+            grant_tag  = ca_tag;
         end
     end
 
-    wire [10:0] head_tag  = tag_mem[tag_rd];
-    wire [2:0]  head_kind = head_tag[10:8];
-    wire [7:0]  head_info = head_tag[7:0];
-    wire        read_done = rd_beat & rd_last;
+    wire [7:0] head_tag  = tag_mem[tag_rd];
+    wire [2:0] head_kind = head_tag[7:5];
+    wire [4:0] head_info = head_tag[4:0];
+    wire       read_done = rd_beat & rd_last;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             rd_valid  <= 1'b0;
-            rd_addr   <= 40'd0;
-            rd_len    <= 8'd0;
             tag_wr    <= 4'd0;
             tag_rd    <= 4'd0;
             tag_count <= 5'd0;
-            count_out <= 5'd0;
-            pair_lock <= 2'd0;
-            for (t = 0; t < 16; t = t + 1)
-                tag_mem[t] <= 11'd0;
         end else begin
-            if (grant_any) begin
-                rd_valid        <= 1'b1;
-                rd_addr         <= grant_addr;
-                rd_len          <= grant_len;
-                tag_mem[tag_wr] <= grant_tag;
-                tag_wr          <= tag_wr + 4'd1;
-            end else if (rd_ready) begin
+            if (grant_any)
+                rd_valid <= 1'b1;
+            else if (rd_ready)
                 rd_valid <= 1'b0;
-            end
+            if (grant_any)
+                tag_wr <= tag_wr + 4'd1;
             if (read_done)
                 tag_rd <= tag_rd + 4'd1;
-            if (locked && grant_any)
-                pair_lock <= 2'd0;
-            else if (grant_cb && cb_info[2:0] == 3'd7)
-                pair_lock <= 2'd1;
-            else if (grant_ib && ib_info[2:0] == 3'd7)
-                pair_lock <= 2'd2;
-            else if (grant_ov && ov_info[2:0] == 3'd7)
-                pair_lock <= 2'd3;
             tag_count <= tag_count + {4'd0, grant_any} - {4'd0, read_done};
-            count_out <= count_out + {4'd0, grant_cb | grant_ca}
-                         - {4'd0, read_done & (head_kind == 3'd2 || head_kind == 3'd3)};
         end
     end
 
-    // response routing
+    always @(posedge clk) begin
+        if (grant_any) begin
+            rd_beat_addr    <= grant_addr;
+            rd_beats        <= grant_len;
+            tag_mem[tag_wr] <= grant_tag;
+        end
+    end
 
-    reg beat_first;
+    // beats
+
+    wire beat_ptr   = rd_beat & (head_kind == 3'd0);
+    wire beat_opair = rd_beat & (head_kind == 3'd1);
+    wire beat_count = rd_beat & (head_kind == 3'd2);
+    wire beat_pair  = rd_beat & (head_kind == 3'd3 || head_kind == 3'd4 || head_kind == 3'd5);
+    wire beat_value = rd_beat & (head_kind == 3'd6);
+    wire beat_span  = rd_beat & (head_kind == 3'd7);
+
+    wire [2:0]  lane      = head_info[2:0];
+    wire [31:0] lane_word = rd_data[{lane, 5'd0} +: 32];
+    wire [31:0] next_word = rd_data[{lane + 3'd1, 5'd0} +: 32];
+
+    // a pair at lane 7 takes two reads, granted back to back
+    reg         half_pending;
+    reg  [31:0] half_word;
+    reg         half_error;
+
+    wire        pair_beat   = beat_pair | beat_opair;
+    wire        pair_split  = pair_beat & !half_pending & (lane == 3'd7);
+    wire        pair_done   = pair_beat & !pair_split;
+    wire [31:0] pair_start  = half_pending ? half_word : lane_word;
+    wire [31:0] pair_end    = half_pending ? rd_data[31:0] : next_word;
+    wire        pair_error  = rd_error | (half_pending & half_error);
+    wire [32:0] pair_length = {1'b0, pair_end} - {1'b0, pair_start};
+    wire        pair_bad    = pair_length[32];
+    wire [35:0] pair_extent = b_ent_base + {4'd0, pair_start};
 
     always @(posedge clk) begin
         if (!rst_n)
-            beat_first <= 1'b1;
-        else if (rd_beat)
-            beat_first <= rd_last;
+            half_pending <= 1'b0;
+        else if (pair_beat)
+            half_pending <= pair_split;
     end
 
-    wire resp_rptr  = rd_beat & (head_kind == 3'd0);
-    wire resp_optr  = rd_beat & (head_kind == 3'd1);
-    wire resp_count = rd_beat & (head_kind == 3'd2);
-    wire resp_cptr  = rd_beat & (head_kind == 3'd3);
-    wire resp_issue = rd_beat & (head_kind == 3'd4);
-    wire resp_iptr  = rd_beat & (head_kind == 3'd5);
-    wire resp_span  = rd_beat & (head_kind == 3'd6);
-
-    // pointer pair of a b row or an overflow row; offset 7 takes two reads
-    wire [2:0]  pair_offset = head_info[2:0];
-    wire        pair_second = head_info[3];
-    wire [31:0] pair_low    = rd_data[{pair_offset, 5'd0} +: 32];
-    wire [31:0] pair_high   = rd_data[{pair_offset + 3'd1, 5'd0} +: 32];
-    wire        pair_split  = !pair_second & (pair_offset == 3'd7);
-
-    // one decoder for every pair; the arbiter keeps the two reads of a split pair back to back
-    reg  [31:0] pair_half;
-    reg         pair_half_error;
-    reg  [31:0] pair_start;
-    reg  [31:0] pair_end;
-    reg         pair_error;
-
-    reg         cp_valid;
-    reg  [1:0]  cp_slot;
-    reg  [1:0]  cp_entry;
-    reg         ip_valid;
-    reg  [2:0]  ip_index;
-    reg         op_valid;
-
-    wire [31:0] cp_start = pair_start;
-    wire [31:0] cp_end   = pair_end;
-    wire        cp_error = pair_error;
-    wire [31:0] ip_start = pair_start;
-    wire [31:0] ip_end   = pair_end;
-    wire        ip_error = pair_error;
-    wire [31:0] op_start = pair_start;
-    wire [31:0] op_end   = pair_end;
-    wire        op_error = pair_error;
-
-    wire        resp_pair = resp_cptr | resp_iptr | resp_optr;
-
     always @(posedge clk) begin
-        if (!rst_n) begin
-            pair_half       <= 32'd0;
-            pair_half_error <= 1'b0;
-            pair_start      <= 32'd0;
-            pair_end        <= 32'd0;
-            pair_error      <= 1'b0;
-            cp_valid        <= 1'b0;
-            cp_slot         <= 2'd0;
-            cp_entry        <= 2'd0;
-            ip_valid        <= 1'b0;
-            ip_index        <= 3'd0;
-            op_valid        <= 1'b0;
-        end else begin
-            cp_valid <= resp_cptr & !pair_split;
-            ip_valid <= resp_iptr & !pair_split;
-            op_valid <= resp_optr & !pair_split;
-
-            if (resp_cptr) begin
-                cp_slot  <= head_info[5:4];
-                cp_entry <= head_info[7:6];
-            end
-            if (resp_iptr)
-                ip_index <= head_info[6:4];
-
-            if (resp_pair) begin
-                if (pair_split) begin
-                    pair_half       <= rd_data[255:224];
-                    pair_half_error <= rd_error;
-                end else if (pair_second) begin
-                    pair_start <= pair_half;
-                    pair_end   <= rd_data[31:0];
-                    pair_error <= pair_half_error | rd_error;
-                end else begin
-                    pair_start <= pair_low;
-                    pair_end   <= pair_high;
-                    pair_error <= rd_error;
-                end
-            end
+        if (pair_split) begin
+            half_word  <= lane_word;
+            half_error <= rd_error;
         end
     end
 
-    // row walk: a_ptr pairs of the accepted job
+    // window memory port: one write a cycle from the beat before, then the other writers, then reads
 
-    reg         rs_busy;
-    reg         rs_close;
-    reg  [1:0]  rs_slot;
-    reg  [31:0] rs_row;
-    reg  [31:0] rs_rows_left;
-    reg  [32:0] rs_ptrs_left;
-    reg  [39:0] rs_addr;
-    reg  [2:0]  rs_lane;
-    reg         rs_have_prev;
-    reg  [31:0] rs_prev;
-    reg         rs_wait;
-    reg         rs_full;
-    reg [255:0] rs_beat;
-    reg  [2:0]  open_gap;
+    reg         ws_valid;
+    reg  [7:0]  ws_addr;
+    reg  [63:0] ws_data;
 
-    reg         row_valid;
-    reg         row_close;
-    reg  [1:0]  row_slot;
-    reg  [31:0] row_index;
-    reg  [31:0] row_start;
-    reg  [31:0] row_end;
-    wire        row_take;
+    wire        cf_write;
+    wire [7:0]  cf_write_addr;
+    wire [63:0] cf_write_data;
+    wire        cr_write;
+    wire [7:0]  cr_write_addr;
+    wire [63:0] cr_write_data;
+    wire        is_read;
+    wire [7:0]  is_read_addr;
+    wire        cr_read;
+    wire [7:0]  cr_read_addr;
+    wire        cf_read;
+    wire [7:0]  cf_read_addr;
 
-    assign job_ready = job_valid & !cfg_pull & (copy_phase == 2'd0) & !cfg_ack & !rs_busy & job_free
+    wire grant_cf_write = !ws_valid & cf_write;
+    wire grant_cr_write = !ws_valid & !cf_write & cr_write;
+    wire port_free      = !ws_valid & !cf_write & !cr_write;
+    wire grant_is_read  = port_free & is_read;
+    wire grant_cr_read  = port_free & !is_read & cr_read;
+    wire grant_cf_read  = port_free & !is_read & !cr_read & cf_read;
+
+    reg        mem_we;
+    reg [7:0]  mem_addr;
+    reg [63:0] mem_wdata;
+
+    always @(*) begin
+        mem_we    = 1'b1;
+        mem_addr  = ws_addr;
+        mem_wdata = ws_data;
+        if (grant_cf_write) begin
+            mem_addr  = cf_write_addr;
+            mem_wdata = cf_write_data;
+        end else if (grant_cr_write) begin
+            mem_addr  = cr_write_addr;
+            mem_wdata = cr_write_data;
+        end else if (!ws_valid) begin
+            mem_we = 1'b0;
+            if (is_read)
+                mem_addr = is_read_addr;
+            else if (cr_read)
+                mem_addr = cr_read_addr;
+            else
+                mem_addr = cf_read_addr;
+        end
+    end
+
+    wire        mem_ce = ws_valid | cf_write | cr_write | is_read | cr_read | cf_read;
+    wire [63:0] mem_rdata;
+
+    wire        la_clear;
+    wire [5:0]  la_clear_word;
+    wire        la_probe;
+    wire [6:0]  la_probe_slot;
+    wire [31:0] la_probe_col;
+    wire [6:0]  la_code_slot;
+    wire [2:0]  la_code;
+
+    lookahead u_lookahead (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .mem_ce      (mem_ce),
+        .mem_we      (mem_we),
+        .mem_addr    (mem_addr),
+        .mem_wdata   (mem_wdata),
+        .mem_rdata   (mem_rdata),
+        .flush       (win_used == 8'd0),
+        .clear_valid (la_clear),
+        .clear_word  (la_clear_word),
+        .probe_valid (la_probe),
+        .probe_slot  (la_probe_slot),
+        .probe_col   (la_probe_col),
+        .code_slot   (la_code_slot),
+        .code        (la_code)
+    );
+
+    // window, extent ring and record ring pointers
+    reg  [7:0] win_alloc;
+    reg  [7:0] win_fill;
+    reg  [7:0] win_head;
+    reg  [7:0] ext_alloc;
+    reg  [7:0] ext_wr;
+    reg  [7:0] ext_head;
+    reg  [4:0] rec_wr;
+    reg  [4:0] rec_ready;
+    reg  [4:0] rec_rd;
+
+    assign win_used = win_alloc - win_head;
+    wire [7:0] ext_used  = ext_alloc - ext_head;
+    wire       ext_room  = (ext_used < 8'd128);
+    wire [4:0] rec_used  = rec_wr - rec_rd;
+
+    // beat writes: column pairs, extents, and the pointer pair of a record
+    wire        store_pair = pair_done & (head_kind == 3'd3 || head_kind == 3'd5);
+    wire        rw_emit;
+    wire [31:0] rw_prev_word;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            ws_valid <= 1'b0;
+        else
+            ws_valid <= beat_count | store_pair | rw_emit | (pair_done & beat_opair);
+    end
+
+    always @(posedge clk) begin
+        if (beat_count) begin
+            ws_addr <= {2'b10, win_fill[6:1]};
+            ws_data <= {rd_data[159:128], rd_data[31:0]};
+        end else if (store_pair) begin
+            ws_addr <= {1'b0, ext_wr[6:0]};
+            ws_data <= {3'd0, pair_error | pair_bad, pair_length[23:0], pair_extent};
+        end else if (beat_opair) begin
+            ws_addr <= {2'b11, rw_record, 2'b00};
+            ws_data <= (pair_error | pair_bad) ? 64'd0 : {pair_end, pair_start};
+        end else begin
+            ws_addr <= {2'b11, rw_record, 2'b00};
+            ws_data <= {lane_word, rw_prev_word};
+        end
+    end
+
+    // row walker: pointer reads a few rows ahead, one token a row for the count front
+
+    reg  [1:0]  is_jslot;
+    reg  [1:0]  rw_slot;
+    reg  [1:0]  ovf_jslot;
+    reg         rw_have;
+    reg         rw_busy;
+    reg         rw_stop;
+    reg         rw_dead;
+    reg         rw_second;
+    reg  [2:0]  rw_out;
+    reg  [31:0] rw_row;
+    reg  [32:0] rw_left;
+    reg  [31:0] rw_prev;
+    reg  [31:0] cf_row;
+
+    // tokens: 0 row, 1 close, 2 overflow, 3 empty row
+    reg  [1:0]  tk_mem [0:3];
+    reg  [2:0]  tk_wr;
+    reg  [2:0]  tk_rd;
+    reg  [2:0]  tk_records;
+
+    wire [2:0]  tk_count = tk_wr - tk_rd;
+    wire        rr_valid = (tk_count != 3'd0);
+    wire [1:0]  rr_kind  = tk_mem[tk_rd[1:0]];
+
+    reg         ovf_busy;
+    reg         ovf_sent;
+    reg  [31:0] ovf_row_held;
+    reg  [31:0] ovf_lo_held;
+    reg  [31:0] ovf_hi_held;
+    reg  [8:0]  ovf_limit_held;
+
+    wire cf_take;
+    wire empty_take;
+
+    assign rw_prev_word = rw_prev;
+    assign ovf_ready    = !ovf_busy;
+
+    assign job_ready = job_valid & !cfg_pull & (copy_phase == 2'd0) & !cfg_ack & !rw_busy & !rr_valid & job_free
                        & (open_gap == 3'd0) & (!job_data[72] | (inval_phase == 2'd2));
     assign job_take  = job_valid & job_ready;
 
-    wire [39:2] rs_first_addr = a_ptr_base[39:2] + {6'd0, job_data[31:0]};
-    wire        rs_stop       = rs_close | slot_failed[rs_slot];
-    wire        row_free      = !row_valid | row_take;
-    wire [31:0] rs_pointer    = rs_beat[{rs_lane, 5'd0} +: 32];
-    wire        rs_consume    = rs_busy & !rs_stop & rs_full & row_free;
-    wire        rs_malformed  = rs_have_prev & (rs_pointer < rs_prev);
-    wire        rs_emit       = rs_consume & rs_have_prev & !rs_malformed;
-    wire        rs_finish     = rs_busy & rs_stop & !rs_wait & row_free;
+    // each read in flight may bring a token and a record
+    wire [4:0]  rw_ahead  = rec_used + {2'd0, tk_records} + {2'd0, rw_out};
+    wire        rw_room   = ({1'b0, tk_count} + {1'b0, rw_out} < 4'd4) & (rw_ahead < 5'd16) & !rw_second;
+    wire        ovf_wait  = ovf_busy & !ovf_sent;
+    wire        ovf_take  = ovf_valid & !ovf_busy;
+    wire        op_req    = ovf_wait & rw_room;
+    wire        ptr_req   = rw_busy & !rw_stop & (rw_left != 33'd0) & rw_room & !ovf_wait & !slot_failed[rw_slot];
+    wire        rw_pair   = op_req | rw_second;
+    wire [31:0] rw_index  = rw_pair ? ovf_row_held : rw_row;
+    wire [37:0] rw_word   = a_ptr_base + {6'd0, rw_index} + {37'd0, rw_second};
+    wire        rw_close  = rw_busy & (rw_stop | (rw_left == 33'd0)) & (rw_out == 3'd0) & (tk_count != 3'd4) & !ovf_wait;
+    assign rw_record = rec_wr[3:0] + {1'b0, tk_records};
 
-    assign rs_req      = rs_busy & !rs_stop & !rs_wait & !rs_full & (rs_ptrs_left != 33'd0);
-    assign rs_addr_req = rs_addr;
+    assign rw_lock     = rw_second;
+    assign rw_req      = rw_second | op_req | ptr_req;
+    assign rw_addr_req = rw_word[37:3];
+    assign rw_tag      = {2'b00, rw_pair, 2'b00, rw_second ? 3'd7 : rw_word[2:0]};
 
-    always @(*) begin
-        row_fault      = 1'b0;
-        row_fault_code = 3'd0;
-        row_slot_now   = rs_slot;
-        if (resp_rptr && rd_error) begin
-            row_fault      = 1'b1;
-            row_fault_code = 3'd1;
-        end else if (rs_consume && rs_malformed) begin
-            row_fault      = 1'b1;
-            row_fault_code = 3'd3;
-        end
-    end
+    wire rw_bad      = rd_error | (rw_have & (lane_word < rw_prev));
+    wire rw_take_ptr = beat_ptr & !rw_dead & !rw_bad;
+    wire rw_emit_row = rw_take_ptr & rw_have & (lane_word != rw_prev);
+    wire rw_push     = (rw_take_ptr & rw_have) | (pair_done & beat_opair) | rw_close;
+    wire [1:0] rw_push_kind = beat_opair ? 2'd2 : rw_close ? 2'd1 : rw_emit_row ? 2'd0 : 2'd3;
+
+    assign rw_emit = rw_emit_row;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            rs_busy      <= 1'b0;
-            rs_close     <= 1'b0;
-            rs_slot      <= 2'd0;
-            rs_row       <= 32'd0;
-            rs_rows_left <= 32'd0;
-            rs_ptrs_left <= 33'd0;
-            rs_addr      <= 40'd0;
-            rs_lane      <= 3'd0;
-            rs_have_prev <= 1'b0;
-            rs_prev      <= 32'd0;
-            rs_wait      <= 1'b0;
-            rs_full      <= 1'b0;
-            rs_beat      <= 256'd0;
-            next_slot    <= 2'd0;
-            open_gap     <= 3'd0;
-            quiet_count  <= 2'd0;
-            job_open     <= 1'b0;
-            job_open_slot <= 2'd0;
-            job_open_id  <= 8'd0;
-            row_valid    <= 1'b0;
-            row_close    <= 1'b0;
-            row_slot     <= 2'd0;
-            row_index    <= 32'd0;
-            row_start    <= 32'd0;
-            row_end      <= 32'd0;
+            rw_busy     <= 1'b0;
+            rw_stop     <= 1'b0;
+            rw_dead     <= 1'b0;
+            rw_second   <= 1'b0;
+            rw_have     <= 1'b0;
+            rw_out      <= 3'd0;
+            tk_wr       <= 3'd0;
+            tk_rd       <= 3'd0;
+            tk_records  <= 3'd0;
+            ovf_busy    <= 1'b0;
+            ovf_sent    <= 1'b0;
+            next_slot   <= 2'd0;
+            open_gap    <= 3'd0;
+            quiet_count <= 2'd0;
+            job_open    <= 1'b0;
         end else begin
             job_open <= 1'b0;
             if (open_gap != 3'd0)
@@ -549,1197 +566,1007 @@ module dispatcher (
             else if (quiet_count != 2'd0)
                 quiet_count <= quiet_count - 2'd1;
 
-            if (row_take)
-                row_valid <= 1'b0;
-
             // accept and open
             if (job_take) begin
-                job_open      <= 1'b1;
-                job_open_slot <= next_slot;
-                job_open_id   <= job_data[71:64];
-                next_slot     <= next_slot + 2'd1;
-                open_gap      <= 3'd4;
-                rs_busy       <= 1'b1;
-                rs_slot       <= next_slot;
-                rs_row        <= job_data[31:0];
-                rs_rows_left  <= job_data[63:32];
-                rs_ptrs_left  <= (job_data[63:32] == 32'd0) ? 33'd0 : {1'b0, job_data[63:32]} + 33'd1;
-                rs_close      <= (job_data[63:32] == 32'd0);
-                rs_addr       <= {rs_first_addr[39:5], 5'd0};
-                rs_lane       <= rs_first_addr[4:2];
-                rs_have_prev  <= 1'b0;
+                job_open  <= 1'b1;
+                next_slot <= next_slot + 2'd1;
+                open_gap  <= 3'd4;
+                rw_busy   <= 1'b1;
+                rw_stop   <= 1'b0;
+                rw_dead   <= 1'b0;
+                rw_have   <= 1'b0;
             end
 
-            if (rs_req && grant_rs)
-                rs_wait <= 1'b1;
-
-            if (resp_rptr) begin
-                rs_wait <= 1'b0;
-                rs_full <= !rd_error;
-                rs_beat <= rd_data;
-                if (rd_error)
-                    rs_close <= 1'b1;
+            if (ovf_take) begin
+                ovf_busy <= 1'b1;
+                ovf_sent <= 1'b0;
             end
 
-            // one pointer a cycle
-            if (rs_consume) begin
-                if (rs_malformed) begin
-                    rs_close <= 1'b1;
-                    rs_full  <= 1'b0;
+            if (grant_rw) begin
+                rw_second <= rw_pair & !rw_second & (rw_word[2:0] == 3'd7);
+                if (op_req)
+                    ovf_sent <= 1'b1;
+            end
+            rw_out <= rw_out + {2'd0, grant_rw & !rw_second} - {2'd0, beat_ptr | (pair_done & beat_opair)};
+
+            if (rw_busy && slot_failed[rw_slot])
+                rw_stop <= 1'b1;
+
+            // row pointers
+            if (beat_ptr && !rw_dead) begin
+                if (rw_bad) begin
+                    rw_stop <= 1'b1;
+                    rw_dead <= 1'b1;
                 end else begin
-                    rs_have_prev <= 1'b1;
-                    rs_prev      <= rs_pointer;
-                    rs_ptrs_left <= rs_ptrs_left - 33'd1;
-                    rs_lane      <= rs_lane + 3'd1;
-                    if (rs_lane == 3'd7 || rs_ptrs_left == 33'd1) begin
-                        rs_full <= 1'b0;
-                        rs_addr <= rs_addr + 40'd32;
-                    end
-                    if (rs_emit) begin
-                        rs_row       <= rs_row + 32'd1;
-                        rs_rows_left <= rs_rows_left - 32'd1;
-                        if (rs_rows_left == 32'd1)
-                            rs_close <= 1'b1;
-                        row_valid <= 1'b1;
-                        row_close <= 1'b0;
-                        row_slot  <= rs_slot;
-                        row_index <= rs_row;
-                        row_start <= rs_prev;
-                        row_end   <= rs_pointer;
-                    end
+                    rw_have <= 1'b1;
                 end
             end
 
-            // close marker ends the job's rows
-            if (rs_finish) begin
-                rs_busy   <= 1'b0;
-                rs_close  <= 1'b0;
-                rs_full   <= 1'b0;
-                row_valid <= 1'b1;
-                row_close <= 1'b1;
-                row_slot  <= rs_slot;
-            end
+            if (rw_close)
+                rw_busy <= 1'b0;
+            if (cf_state == 3'd4 && !ws_valid)
+                ovf_busy <= 1'b0;
+
+            if (rw_push)
+                tk_wr <= tk_wr + 3'd1;
+            if (cf_take || empty_take)
+                tk_rd <= tk_rd + 3'd1;
+            tk_records <= tk_records + {2'd0, rw_push & (rw_push_kind != 2'd3)} - {2'd0, cf_take};
         end
     end
 
-    // window pointers
+    always @(posedge clk) begin
+        if (job_take) begin
+            job_open_slot <= next_slot;
+            job_open_id   <= job_data[71:64];
+            rw_slot       <= next_slot;
+            rw_row        <= job_data[31:0];
+            rw_left       <= {1'b0, job_data[63:32]} + 33'd1;
+            cf_row        <= job_data[31:0];
+        end
+        if (grant_rw && !rw_pair) begin
+            rw_row  <= rw_row + 32'd1;
+            rw_left <= rw_left - 33'd1;
+        end
+        if (rw_take_ptr)
+            rw_prev <= lane_word;
+        if (rw_push)
+            tk_mem[tk_wr[1:0]] <= rw_push_kind;
+        if ((cf_take && rr_kind == 2'd0) || empty_take)
+            cf_row <= cf_row + 32'd1;
+        if (ovf_take) begin
+            ovf_row_held   <= ovf_row;
+            ovf_lo_held    <= ovf_lo;
+            ovf_hi_held    <= ovf_hi;
+            ovf_jslot      <= ovf_slot;
+            ovf_limit_held <= ovf_limit;
+        end
+    end
 
-    reg  [8:0] win_alloc;
-    reg  [8:0] win_head;
-    reg  [8:0] win_written;
-    wire       release_valid;
-    wire [8:0] release_count;
+    // faults seen on beats
 
-    // count front: a entries of each row into the window
+    always @(*) begin
+        beat_fault      = 1'b0;
+        beat_fault_slot = head_info[4:3];
+        beat_fault_code = 3'd1;
+        if (beat_ptr) begin
+            beat_fault_slot = rw_slot;
+            beat_fault      = !rw_dead & (rd_error | (rw_have & (lane_word < rw_prev_word)));
+            beat_fault_code = rd_error ? 3'd1 : 3'd3;
+        end else if (beat_opair) begin
+            beat_fault_slot = ovf_jslot;
+            beat_fault      = pair_done & (pair_error | pair_bad);
+            beat_fault_code = pair_error ? 3'd1 : 3'd3;
+        end else if (beat_count) begin
+            beat_fault_slot = head_info[1:0];
+            beat_fault      = rd_error;
+        end else if (beat_pair) begin
+            beat_fault      = pair_done & (pair_error | pair_bad);
+            beat_fault_code = pair_error ? 3'd1 : 3'd3;
+        end else if (beat_value || beat_span) begin
+            beat_fault_slot = is_jslot;
+            beat_fault      = rd_error;
+        end
+    end
 
-    reg         cf_busy;
-    reg  [39:0] cf_addr;
-    reg  [31:0] cf_beats;
-    reg         cf_first;
-    reg         cf_odd_start;
-    reg         cf_odd_end;
-    reg  [1:0]  cf_slot;
+    // count front: a entries of each row into the window, two columns a word
 
-    reg         crf_close [0:3];
-    reg  [31:0] crf_row   [0:3];
-    reg  [31:0] crf_start [0:3];
-    reg  [31:0] crf_end   [0:3];
-    reg  [1:0]  crf_slot  [0:3];
-    reg  [8:0]  crf_base  [0:3];
-    reg  [31:0] crf_beats [0:3];
-    reg  [4:0]  crf_reads [0:3];
-    reg  [2:0]  crf_wr;
-    reg  [2:0]  crf_reader;
-    reg  [2:0]  crf_head;
+    reg  [1:0]  cf_kind;
+    reg         cf_long;
+    reg         cf_fl;
+    reg  [39:5] cf_addr;
+    reg  [31:0] cf_left;
+    reg  [1:0]  cf_jslot;
 
-    wire        crf_room = (crf_wr - crf_head) != 3'd4;
-    assign      row_take = row_valid & !cf_busy & crf_room;
+    // states: 0 idle, 1 record read, 2 record data, 3 decode and record write,
+    // 4 overflow range write, 5 walk, 6 hold on a long row
 
-    wire [39:5] row_entry_addr = a_ent_base[39:5] + {4'd0, row_start[31:1]} + {34'd0, a_ent_base[4] & row_start[0]};
-    wire [31:0] row_end_beat   = {1'b0, row_end[31:1]} + {31'd0, row_end[0]};
-    wire [31:0] row_beats      = (row_end > row_start) ? row_end_beat - {1'b0, row_start[31:1]} : 32'd0;
+    reg         ci_valid;
+    reg  [1:0]  ci_mode;
+    reg         ci_long;
+    reg         ci_fl;
+    reg         ci_lh;
+    reg  [7:0]  ci_base;
+    reg  [7:0]  ci_end;
+    reg  [1:0]  ci_jslot;
+    reg  [3:0]  ci_rec;
 
-    wire [8:0]  win_used  = win_alloc - win_head;
-    wire [8:0]  win_room  = 9'd256 - win_used;
-    wire [7:0]  ca_page   = 8'd128 - {1'b0, cf_addr[11:5]};
-    wire [3:0]  ca_beats  = (cf_beats[31:3] == 29'd0 && {24'd0, cf_beats[7:0]} <= {24'd0, ca_page}) ? cf_beats[3:0] :
-                            ((ca_page < 8'd8) ? ca_page[3:0] : 4'd8);
-    wire        ca_final  = (cf_beats == {28'd0, ca_beats});
+    // modes: 0 count, 1 overflow, 2 feed, 3 none
 
-    assign ca_req  = cf_busy & (win_room >= {4'd0, ca_beats, 1'b0});
-    assign ca_addr = cf_addr;
-    assign ca_len  = {4'd0, ca_beats - 4'd1};
-    assign ca_info = {4'd0, cf_slot, ca_final & cf_odd_end, cf_first & cf_odd_start};
+    wire        cr_takes_info;
+    wire        feed_go;
+    wire [39:5] is_first;
+    wire        is_fl;
+    wire        is_lh;
+    wire [31:0] is_beats;
+    wire        long_done;
+
+    // bit 0 is halved away
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] cf_beats_full = {1'b0, cf_left} + {32'd0, cf_fl} + 33'd1;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [31:0] cf_beats      = cf_beats_full[32:1];
+    wire        cf_is_long    = (cf_beats > 32'd64);
+    wire [8:0]  cf_slots      = {cf_beats[7:0], 1'b0};
+    wire        cf_room       = ({1'b0, win_used} + cf_slots) <= 9'd128;
+    wire        ci_free       = !ci_valid | cr_takes_info;
+    wire        cf_decided    = (cf_state == 3'd3) & ci_free & (cf_is_long | cf_room) & !ws_valid;
+    wire        close_take    = (cf_state == 3'd0) & rr_valid & (rr_kind == 2'd1) & ci_free & !ws_valid;
+
+    assign empty_take = (cf_state == 3'd0) & rr_valid & (rr_kind == 2'd3);
+
+    assign cf_take = close_take | cf_decided;
+
+    assign cf_read      = (cf_state == 3'd1);
+    assign cf_read_addr = {2'b11, rec_wr[3:0], 2'b00};
+
+    assign cf_write      = close_take | cf_decided | (cf_state == 3'd4);
+    assign cf_write_addr = {2'b11, rec_wr[3:0] - {3'd0, cf_state == 3'd4}, cf_state == 3'd4, cf_state != 3'd4};
+    assign cf_write_data = (cf_state == 3'd4) ? {ovf_hi_held, ovf_lo_held}
+                         : {2'd0, (rr_kind == 2'd2) ? ovf_limit_held : slice_limit, cf_is_long, rr_kind,
+                            close_take ? rw_slot : cf_jslot, win_alloc + cf_slots[7:0], win_alloc,
+                            (rr_kind == 2'd2) ? ovf_row_held : cf_row};
+
+    // walk: bursts of up to four beats inside a 4 KB page; a long row takes window room per burst
+    wire        cf_walk    = (cf_state == 3'd5);
+    wire [7:0]  cf_page    = 8'd128 - {1'b0, cf_addr[11:5]};
+    wire [2:0]  cf_burst   = (cf_left < 32'd4) ? cf_left[2:0] : 3'd4;
+    wire [2:0]  ca_len     = ({5'd0, cf_burst} > cf_page) ? cf_page[2:0] : cf_burst;
+    wire [8:0]  ca_slots   = {5'd0, ca_len, 1'b0};
+    wire        ca_room    = !cf_long | (({1'b0, win_used} + ca_slots) <= 9'd128);
+
+    assign ca_req      = cf_walk & (cf_left != 32'd0) & ca_room;
+    assign ca_addr_req = cf_addr;
+    assign ca_len_req  = ca_len - 3'd1;
+    assign ca_tag      = {3'd2, 3'd0, cf_jslot};
+
+    wire cf_rdata = (cf_state == 3'd2);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            cf_busy      <= 1'b0;
-            cf_addr      <= 40'd0;
-            cf_beats     <= 32'd0;
-            cf_first     <= 1'b0;
-            cf_odd_start <= 1'b0;
-            cf_odd_end   <= 1'b0;
-            cf_slot      <= 2'd0;
-            win_alloc    <= 9'd0;
-            crf_wr       <= 3'd0;
-            for (r = 0; r < 4; r = r + 1) begin
-                crf_close[r] <= 1'b0;
-                crf_row[r]   <= 32'd0;
-                crf_start[r] <= 32'd0;
-                crf_end[r]   <= 32'd0;
-                crf_slot[r]  <= 2'd0;
-                crf_base[r]  <= 9'd0;
-                crf_beats[r] <= 32'd0;
-            end
+            cf_state <= 3'd0;
+            ci_valid <= 1'b0;
         end else begin
-            if (row_take) begin
-                crf_close[crf_wr[1:0]] <= row_close;
-                crf_row[crf_wr[1:0]]   <= row_index;
-                crf_start[crf_wr[1:0]] <= row_start;
-                crf_end[crf_wr[1:0]]   <= row_end;
-                crf_slot[crf_wr[1:0]]  <= row_slot;
-                crf_base[crf_wr[1:0]]  <= win_alloc;
-                crf_beats[crf_wr[1:0]] <= row_close ? 32'd0 : row_beats;
-                crf_wr                 <= crf_wr + 3'd1;
-                cf_busy      <= !row_close & (row_beats != 32'd0);
-                cf_addr      <= {row_entry_addr[39:5], 5'd0};
-                cf_beats     <= row_beats;
-                cf_first     <= 1'b1;
-                cf_odd_start <= row_start[0];
-                cf_odd_end   <= row_end[0];
-                cf_slot      <= row_slot;
-            end
-            if (grant_ca) begin
-                cf_addr   <= cf_addr + {31'd0, ca_beats, 5'd0};
-                cf_beats  <= cf_beats - {28'd0, ca_beats};
-                cf_first  <= 1'b0;
-                win_alloc <= win_alloc + {4'd0, ca_beats, 1'b0};
-                if (ca_final)
-                    cf_busy <= 1'b0;
-            end
+            if (cr_takes_info)
+                ci_valid <= 1'b0;
+
+            case (cf_state)
+                3'd0: begin
+                    if (close_take) begin
+                        ci_valid <= 1'b1;
+                    end else if (rr_valid && !rr_kind[0]) begin
+                        cf_state <= 3'd1;
+                    end
+                end
+                3'd1: begin
+                    if (grant_cf_read)
+                        cf_state <= 3'd2;
+                end
+                3'd2: begin
+                    cf_state <= 3'd3;
+                end
+                3'd3: begin
+                    if (cf_decided) begin
+                        ci_valid <= 1'b1;
+                        if (cf_kind == 2'd2)
+                            cf_state <= 3'd4;
+                        else
+                            cf_state <= 3'd5;
+                    end
+                end
+                3'd4: begin
+                    if (!ws_valid)
+                        cf_state <= cf_long ? 3'd6 : 3'd5;
+                end
+                3'd5: begin
+                    if (cf_left == 32'd0 || (cf_left == {29'd0, ca_len} && grant_ca))
+                        cf_state <= cf_long ? 3'd6 : 3'd0;
+                end
+                3'd6: begin
+                    if (feed_go) begin
+                        ci_valid <= 1'b1;
+                        cf_state <= 3'd5;
+                    end
+                    else if (long_done)
+                        cf_state <= 3'd0;
+                end
+                default: cf_state <= 3'd0;
+            endcase
         end
     end
 
-    // lookahead window
+    wire [35:0] cf_first = a_ent_base + {4'd0, mem_rdata[31:0]};
 
-    wire        la_fetch;
-    wire [7:0]  la_fetch_word;
-    wire        la_fetch_ready;
-    wire [63:0] la_fetch_data;
-    wire        la_clear;
-    wire        la_probe;
-    wire [7:0]  la_probe_slot;
-    wire [31:0] la_probe_col;
-    wire [7:0]  la_code_slot;
-    wire [2:0]  la_code;
-
-    lookahead u_lookahead (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .enter_valid   (resp_count),
-        .enter_word    (win_written[8:1]),
-        .enter_col0    (rd_data[31:0]),
-        .enter_col1    (rd_data[159:128]),
-        .fetch_valid   (la_fetch),
-        .fetch_word    (la_fetch_word),
-        .fetch_ready   (la_fetch_ready),
-        .fetch_data    (la_fetch_data),
-        .clear_valid   (la_clear),
-        .clear_word    (la_fetch_word[6:0]),
-        .probe_valid   (la_probe),
-        .probe_slot    (la_probe_slot),
-        .probe_col     (la_probe_col),
-        .release_valid (release_valid),
-        .release_head  (win_head[7:0]),
-        .release_count (release_count),
-        .code_slot     (la_code_slot),
-        .code          (la_code)
-    );
-
-    always @(*) begin
-        entry_fault      = resp_count & rd_error;
-        entry_fault_slot = head_info[3:2];
+    always @(posedge clk) begin
+        if (cf_state == 3'd0) begin
+            cf_kind  <= rr_kind;
+            cf_jslot <= (rr_kind == 2'd2) ? ovf_jslot : rw_slot;
+        end
+        if (cf_rdata) begin
+            cf_addr <= cf_first[35:1];
+            cf_fl   <= cf_first[0];
+            cf_left <= mem_rdata[63:32] - mem_rdata[31:0];
+        end
+        if (cf_decided) begin
+            cf_long <= cf_is_long;
+            cf_left <= (cf_kind == 2'd2 && cf_is_long) ? 32'd0 : cf_beats;
+        end
+        if (grant_ca) begin
+            cf_addr <= cf_addr + {32'd0, ca_len};
+            cf_left <= cf_left - {29'd0, ca_len};
+        end
+        if (feed_go) begin
+            cf_addr <= is_first;
+            cf_left <= is_beats;
+        end
+        if (close_take || cf_decided || feed_go) begin
+            ci_mode  <= feed_go ? 2'd2 : close_take ? 2'd3 : (cf_kind == 2'd2) ? (cf_is_long ? 2'd3 : 2'd1) : 2'd0;
+            ci_long  <= feed_go | (cf_decided & cf_is_long);
+            ci_fl    <= feed_go ? is_fl : cf_fl;
+            ci_lh    <= feed_go ? is_lh : (cf_fl ^ cf_left[0]);
+            ci_base  <= win_alloc;
+            ci_end   <= win_alloc + cf_slots[7:0];
+            ci_jslot <= feed_go ? is_jslot : close_take ? rw_slot : cf_jslot;
+            ci_rec   <= rec_wr[3:0];
+        end
     end
+
+    // count reader: probes, checks and b pointer pair reads, one column a cycle
+
+    reg  [2:0]  cr_phase;
+    reg  [1:0]  cr_mode;
+    reg         cr_long;
+    reg         cr_fl;
+    reg         cr_lh;
+    reg         cr_first;
+    reg         cr_lane;
+    reg         cr_second;
+    reg  [7:0]  cr_slot;
+    reg  [7:0]  cr_end;
+    reg  [1:0]  cr_jslot;
+    reg  [3:0]  cr_rec;
+    reg  [31:0] cr_col0;
+    reg  [31:0] cr_col1;
+    reg  [4:0]  cr_out;
+    reg  [7:0]  cr_ext_base;
+    reg  [19:0] cr_sum;
+    reg         cr_read_pending;
+    reg         feed_done;
+    reg         sum_valid;
+    reg  [19:0] sum_length;
+    reg  [7:0]  cr_last_ext;
+
+    // phases: 0 idle, 1 fetch, 2 column data, 3 lanes, 4 finish
+
+    wire        cr_stream   = cr_long;
+    wire        cr_counted  = (cr_mode == 2'd0) | (cr_mode == 2'd1);
+    wire        cr_last     = cr_stream ? ((cf_left == 32'd0) & (cr_slot + 8'd2 == win_alloc)) : (cr_slot + 8'd2 == cr_end);
+    wire [31:0] cr_col      = cr_lane ? cr_col1 : cr_col0;
+    wire        cr_use      = cr_lane ? !(cr_last & cr_lh) : !(cr_first & cr_fl);
+    wire        cr_in_range = (cr_col < b_rows);
+    wire        cr_skip     = !cr_use | (cr_counted & (slot_failed[cr_jslot] | !cr_in_range));
+    wire        cr_keep     = (cr_mode != 2'd0) | !cr_long;
+    wire        cr_lanes    = (cr_phase == 3'd3);
+    wire [37:0] cr_word     = b_ptr_base + {6'd0, cr_in_range ? cr_col : 32'd0} + {37'd0, cr_second};
+    wire        cr_split    = !cr_second & (cr_word[2:0] == 3'd7);
+    wire        cr_lane_end = cr_lanes & (cr_skip | (grant_cr & !cr_split));
+    wire        cr_word_end = cr_lane_end & cr_lane;
+
+    assign cr_takes_info = ci_valid & (cr_phase == 3'd0);
+    assign cr_lock       = cr_second;
+    assign cr_req        = cr_lanes & !cr_skip & (cr_second | !cr_keep | ext_room);
+    assign cr_addr_req   = cr_word[37:3];
+    assign cr_tag        = {(cr_mode == 2'd2) ? 3'd5 : cr_keep ? 3'd3 : 3'd4, cr_jslot, cr_second ? 3'd7 : cr_word[2:0]};
+
+    assign column_fault      = cr_lanes & cr_use & !cr_in_range & !cr_second;
+    assign column_fault_slot = cr_jslot;
+
+    assign cr_read      = (cr_phase == 3'd1) & (cr_slot != win_fill) & (!cr_stream | (win_head == cr_slot));
+    assign cr_read_addr = {2'b10, cr_slot[6:1]};
+
+    assign la_clear      = (cr_phase == 3'd2);
+    assign la_clear_word = cr_slot[6:1];
+    assign la_probe      = cr_lane_end & cr_use & cr_in_range & (cr_mode == 2'd0) & !cr_long;
+    assign la_probe_slot = cr_slot[6:0] + {6'd0, cr_lane};
+    assign la_probe_col  = cr_col;
+
+    wire cr_pair_back = pair_done & beat_pair;
+    wire cr_settled   = (cr_phase == 3'd4) & (cr_out == 5'd0) & !sum_valid;
+    wire cr_finished  = cr_settled & ((cr_mode == 2'd2) | !ws_valid & !cf_write);
+
+    assign cr_write      = cr_settled & (cr_mode != 2'd2);
+    assign cr_write_addr = {2'b11, cr_rec, 2'b11};
+    assign cr_write_data = {20'd0, cr_last_ext, cr_sum, ext_alloc, cr_ext_base};
+
+    // pair lengths join the product count one cycle after their beat
 
     always @(posedge clk) begin
         if (!rst_n)
-            win_written <= 9'd0;
-        else if (resp_count)
-            win_written <= win_written + 9'd2;
-    end
-
-    // count reader: window columns to b pointer reads
-
-    reg         cr_active;
-    reg  [31:0] cr_words;
-    reg  [8:0]  cr_slot;
-    reg         cr_first;
-    reg  [4:0]  cr_reads;
-    reg  [1:0]  cr_phase;
-    reg         cr_lane;
-    reg  [31:0] cr_col0;
-    reg  [31:0] cr_col1;
-    reg         cr_use0;
-    reg         cr_use1;
-
-    wire [1:0]  cr_entry    = crf_reader[1:0];
-    wire        cr_pending  = (crf_reader != crf_wr);
-    wire        cr_overlong = (crf_beats[cr_entry] > 32'd128);
-    wire [31:0] cr_col      = cr_lane ? cr_col1 : cr_col0;
-    wire        cr_use      = cr_lane ? cr_use1 : cr_use0;
-    wire [39:2] cr_ptr_addr = b_ptr_base[39:2] + {6'd0, cr_col};
-    wire        cr_written  = (win_written != cr_slot);
-    wire        cr_lane_go  = cr_active & (cr_phase == 2'd2) & !cb_req
-                              & (!cr_lane | !cr_overlong | (win_head == cr_slot));
-    wire        cr_read_go  = cr_lane_go & cr_use & !slot_failed[crf_slot[cr_entry]] & (cr_col < b_rows);
-    wire        cr_word_end = cr_lane_go & cr_lane;
-    wire        cr_entry_end = cr_word_end & (cr_words == 32'd1);
-    wire        cr_skip     = !cr_active & cr_pending & (crf_close[cr_entry] | (crf_beats[cr_entry] == 32'd0));
-    wire [4:0]  cr_reads_next = cr_reads + {4'd0, cr_read_go};
-
-    assign la_fetch      = cr_active & (cr_phase == 2'd0) & cr_written & la_fetch_ready;
-    assign la_fetch_word = cr_slot[8:1];
-    assign la_clear      = cr_active & (cr_phase == 2'd1);
-    assign la_probe      = cr_lane_go & cr_use;
-    assign la_probe_slot = cr_slot[7:0] + {7'd0, cr_lane};
-    assign la_probe_col  = cr_col;
-
-    always @(*) begin
-        column_fault      = cr_lane_go & cr_use & !slot_failed[crf_slot[cr_entry]] & !(cr_col < b_rows);
-        column_fault_slot = crf_slot[cr_entry];
+            sum_valid <= 1'b0;
+        else
+            sum_valid <= pair_done & (head_kind == 3'd3 || head_kind == 3'd4) & !pair_error & !pair_bad;
     end
 
     always @(posedge clk) begin
+        sum_length <= (pair_length[31:20] != 12'd0) ? 20'hfffff : pair_length[19:0];
+    end
+
+    wire [20:0] cr_sum_next = {1'b0, cr_sum} + {1'b0, sum_length};
+
+    always @(posedge clk) begin
         if (!rst_n) begin
-            cr_active  <= 1'b0;
-            cr_words   <= 32'd0;
-            cr_slot    <= 9'd0;
-            cr_first   <= 1'b0;
-            cr_reads   <= 5'd0;
-            cr_phase   <= 2'd0;
-            cr_lane    <= 1'b0;
-            cr_col0    <= 32'd0;
-            cr_col1    <= 32'd0;
-            cr_use0    <= 1'b0;
-            cr_use1    <= 1'b0;
-            crf_reader <= 3'd0;
-            cb_req     <= 1'b0;
-            cb_addr    <= 40'd0;
-            cb_info    <= 8'd0;
-            for (c = 0; c < 4; c = c + 1)
-                crf_reads[c] <= 5'd0;
+            cr_phase        <= 3'd0;
+            cr_out          <= 5'd0;
+            cr_second       <= 1'b0;
+            cr_read_pending <= 1'b0;
+            feed_done       <= 1'b0;
         end else begin
-            if (cr_skip) begin
-                crf_reads[cr_entry] <= 5'd0;
-                crf_reader          <= crf_reader + 3'd1;
-            end else if (!cr_active && cr_pending) begin
-                cr_active <= 1'b1;
-                cr_words  <= crf_beats[cr_entry];
-                cr_slot   <= crf_base[cr_entry];
-                cr_first  <= 1'b1;
-                cr_reads  <= 5'd0;
-                cr_phase  <= 2'd0;
-            end
+            cr_read_pending <= grant_cr_read;
+            cr_out <= cr_out + {4'd0, grant_cr & !cr_split} - {4'd0, cr_pair_back};
+            if (feed_go)
+                feed_done <= 1'b0;
 
-            if (la_fetch)
-                cr_phase <= 2'd1;
-
-            if (cr_active && cr_phase == 2'd1) begin
-                cr_col0  <= la_fetch_data[31:0];
-                cr_col1  <= la_fetch_data[63:32];
-                cr_use0  <= !(cr_first & crf_start[cr_entry][0]);
-                cr_use1  <= !((cr_words == 32'd1) & crf_end[cr_entry][0]);
-                cr_lane  <= 1'b0;
-                cr_phase <= 2'd2;
-            end
-
-            if (cr_lane_go) begin
-                cr_lane  <= 1'b1;
-                cr_reads <= cr_reads_next;
-                if (cr_read_go) begin
-                    cb_req  <= 1'b1;
-                    cb_addr <= {cr_ptr_addr[39:5], 5'd0};
-                    cb_info <= {cr_entry, crf_slot[cr_entry], 1'b0, cr_ptr_addr[4:2]};
+            case (cr_phase)
+                3'd0: begin
+                    if (ci_valid) begin
+                        if (ci_mode == 2'd3 || (!ci_long && ci_base == ci_end))
+                            cr_phase <= 3'd4;
+                        else
+                            cr_phase <= 3'd1;
+                    end
                 end
-            end
-
-            if (cr_word_end) begin
-                cr_words <= cr_words - 32'd1;
-                cr_slot  <= cr_slot + 9'd2;
-                cr_first <= 1'b0;
-                cr_phase <= 2'd0;
-                if (cr_entry_end) begin
-                    cr_active           <= 1'b0;
-                    crf_reads[cr_entry] <= cr_reads_next;
-                    crf_reader          <= crf_reader + 3'd1;
+                3'd1: begin
+                    if (grant_cr_read)
+                        cr_phase <= 3'd2;
                 end
-            end
-
-            // second read of a pair across beats
-            if (grant_cb) begin
-                if (cb_info[2:0] == 3'd7 && !cb_info[3]) begin
-                    cb_addr    <= cb_addr + 40'd32;
-                    cb_info[3] <= 1'b1;
-                end else begin
-                    cb_req <= 1'b0;
+                3'd2: begin
+                    cr_phase <= 3'd3;
                 end
-            end
+                3'd3: begin
+                    if (grant_cr)
+                        cr_second <= cr_split;
+                    if (cr_word_end)
+                        cr_phase <= cr_last ? 3'd4 : 3'd1;
+                end
+                3'd4: begin
+                    if (cr_finished) begin
+                        cr_phase <= 3'd0;
+                        if (cr_mode == 2'd2)
+                            feed_done <= 1'b1;
+                    end
+                end
+                default: cr_phase <= 3'd0;
+            endcase
         end
     end
 
-    // product count of each row
-
-    reg  [31:0] crf_sum  [0:3];
-    reg  [4:0]  crf_seen [0:3];
-    reg  [2:0]  crf_count;
-
-    // each pair names its row's entry, so rows without reads never confuse the count
-    wire [1:0]  cc_entry   = crf_count[1:0];
-    wire        cc_done    = (crf_count != crf_reader) & (crf_seen[cc_entry] == crf_reads[cc_entry]);
-    wire [1:0]  ch_entry   = crf_head[1:0];
-    wire        ch_ready   = (crf_head != crf_count);
-    wire [32:0] cp_length  = {1'b0, cp_end} - {1'b0, cp_start};
-    wire        cp_bad     = cp_length[32];
-    wire        cp_add     = cp_valid & !cp_bad;
-    wire [32:0] cp_total   = {1'b0, crf_sum[cp_entry]} + {1'b0, cp_length[31:0]};
-
-    always @(*) begin
-        count_fault      = cp_valid & (cp_error | cp_bad);
-        count_fault_slot = cp_slot;
-        count_fault_code = cp_error ? 3'd1 : 3'd3;
+    always @(posedge clk) begin
+        if (cr_takes_info) begin
+            cr_mode     <= ci_mode;
+            cr_long     <= ci_long;
+            cr_fl       <= ci_fl;
+            cr_lh       <= ci_lh;
+            cr_slot     <= ci_base;
+            cr_end      <= ci_end;
+            cr_jslot    <= ci_jslot;
+            cr_rec      <= ci_rec;
+            cr_first    <= 1'b1;
+            cr_ext_base <= ext_alloc;
+            cr_sum      <= 20'd0;
+        end
+        if (cr_read_pending) begin
+            cr_col0 <= mem_rdata[31:0];
+            cr_col1 <= mem_rdata[63:32];
+            cr_lane <= cr_first & cr_fl;
+        end
+        if (cr_lane_end)
+            cr_lane <= 1'b1;
+        if (cr_word_end) begin
+            cr_first <= 1'b0;
+            cr_slot  <= cr_slot + 8'd2;
+        end
+        if (sum_valid && !cr_takes_info)
+            cr_sum <= cr_sum_next[20] ? 20'hfffff : cr_sum_next[19:0];
+        if (store_pair && !pair_error && !pair_bad && pair_length[31:0] != 32'd0)
+            cr_last_ext <= ext_wr;
     end
 
-    // slice queue
-    reg         sq_overflow [0:1];
-    reg         sq_close    [0:1];
-    reg  [31:0] sq_row      [0:1];
-    reg  [31:0] sq_start    [0:1];
-    reg  [31:0] sq_end      [0:1];
-    reg  [1:0]  sq_slot     [0:1];
-    reg  [8:0]  sq_pos      [0:1];
-    reg  [8:0]  sq_free     [0:1];
-    reg         sq_window   [0:1];
-    reg  [31:0] sq_count    [0:1];
-    reg  [31:0] sq_hi       [0:1];
-    reg  [8:0]  sq_limit    [0:1];
-    reg         sq_forced   [0:1];
-    reg  [1:0]  sq_wr;
-    reg  [1:0]  sq_rd;
+    // window and ring pointers
 
-    wire        sq_room = (sq_wr - sq_rd) != 2'd2;
-    wire        sq_any  = (sq_wr != sq_rd);
-    wire        sq_pop;
+    wire       is_release;
+    wire [7:0] is_slot_end;
+    wire [7:0] is_ext_end;
+    wire       is_ext_step;
+    wire [7:0] is_ext_rd;
+    wire       is_feeding;
 
-    reg         ov_busy;
-    reg         ov_done;
-    reg  [31:0] ov_row;
-    reg  [31:0] ov_lo;
-    reg  [31:0] ov_hi;
-    reg  [1:0]  ov_slot;
-    reg  [8:0]  ov_limit;
-    reg  [31:0] ov_start;
-    reg  [31:0] ov_end;
-    reg         ov_forced;
-
-    wire        ov_push  = ov_done & sq_room;
-    wire        ch_push  = ch_ready & sq_room & !ov_done;
-    wire        ch_long  = (crf_beats[ch_entry] > 32'd128);
     always @(posedge clk) begin
         if (!rst_n) begin
-            crf_count <= 3'd0;
-            crf_head  <= 3'd0;
-            for (k = 0; k < 4; k = k + 1) begin
-                crf_sum[k]  <= 32'd0;
-                crf_seen[k] <= 5'd0;
-            end
+            win_alloc <= 8'd0;
+            win_fill  <= 8'd0;
+            win_head  <= 8'd0;
+            ext_alloc <= 8'd0;
+            ext_wr    <= 8'd0;
+            ext_head  <= 8'd0;
+            rec_wr    <= 5'd0;
+            rec_ready <= 5'd0;
         end else begin
-            if (row_take) begin
-                crf_sum[crf_wr[1:0]]  <= 32'd0;
-                crf_seen[crf_wr[1:0]] <= 5'd0;
-            end
-            if (cp_valid)
-                crf_seen[cp_entry] <= crf_seen[cp_entry] + 5'd1;
-            if (cp_add)
-                crf_sum[cp_entry] <= cp_total[32] ? 32'hffffffff : cp_total[31:0];
-            if (cc_done)
-                crf_count <= crf_count + 3'd1;
-            if (ch_push)
-                crf_head <= crf_head + 3'd1;
+            if (cf_decided && !cf_is_long)
+                win_alloc <= win_alloc + cf_slots[7:0];
+            else if (grant_ca && cf_long)
+                win_alloc <= win_alloc + ca_slots[7:0];
+            if (beat_count)
+                win_fill <= win_fill + 8'd2;
+            if (cr_word_end && cr_stream)
+                win_head <= win_head + 8'd2;
+            else if (is_release)
+                win_head <= is_slot_end;
+            if (grant_cr && cr_keep && !cr_second)
+                ext_alloc <= ext_alloc + 8'd1;
+            if (store_pair)
+                ext_wr <= ext_wr + 8'd1;
+            if (is_release)
+                ext_head <= is_ext_end;
+            else if (is_ext_step && is_feeding)
+                ext_head <= is_ext_rd + 8'd1;
+            if (cf_take)
+                rec_wr <= rec_wr + 5'd1;
+            if (cr_finished && cr_mode != 2'd2)
+                rec_ready <= rec_ready + 5'd1;
         end
     end
 
-    // overflow reports: reread the row pointers
+    // issue stream: records in order, spans, splits and slices
 
-    wire [39:2] ov_first_addr = a_ptr_base[39:2] + {6'd0, ovf_row};
-    wire        ovf_take      = ovf_valid & !ov_busy;
-    wire        ov_bad        = (op_end < op_start);
+    reg  [3:0]  is_state;
+    reg  [1:0]  is_step;
+    reg         is_kind_ovf;
+    reg         is_kind_close;
+    reg         is_long;
+    reg  [31:0] is_row;
+    reg  [6:0]  is_base;
+    reg  [7:0]  is_slot_end_r;
+    reg  [8:0]  is_limit;
+    reg  [7:0]  is_ext_base;
+    reg  [7:0]  is_ext_end_r;
+    reg  [19:0] is_count;
+    reg  [7:0]  is_last_ext;
+    reg         em_sent;
+    reg  [39:5] is_first_r;
+    reg         is_fl_r;
+    reg         is_lh_r;
+    reg  [31:0] is_beats_r;
+    reg  [31:0] is_lo;
+    reg  [31:0] is_hi;
+    reg  [31:0] is_quotient;
+    reg  [20:0] div_rem;
+    reg  [20:0] div_den;
+    reg  [4:0]  div_step;
+    reg         div_second;
+    reg         is_split;
+    reg         is_half;
+    reg         is_final;
+    reg         is_dummy;
+    reg         is_read_pending;
 
-    assign ovf_ready = !ov_busy;
+    // states: 0 idle, 1 record, 2 decide, 3 span, 4 divide, 5 header, 6 entries, 7 tail, 8 next
 
-    always @(*) begin
-        overflow_fault      = op_valid & (op_error | ov_bad);
-        overflow_fault_code = op_error ? 3'd1 : 3'd3;
-        overflow_slot_now   = ov_slot;
-    end
+    assign is_slot_end = is_slot_end_r;
+    assign is_ext_end  = is_ext_end_r;
+    assign is_first    = is_first_r;
+    assign is_fl       = is_fl_r;
+    assign is_lh       = is_lh_r;
+    assign is_beats    = is_beats_r;
+    assign is_feeding  = is_long;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            ov_busy   <= 1'b0;
-            ov_done   <= 1'b0;
-            ov_row    <= 32'd0;
-            ov_lo     <= 32'd0;
-            ov_hi     <= 32'd0;
-            ov_slot   <= 2'd0;
-            ov_limit  <= 9'd0;
-            ov_start  <= 32'd0;
-            ov_end    <= 32'd0;
-            ov_forced <= 1'b0;
-            ov_req    <= 1'b0;
-            ov_addr   <= 40'd0;
-            ov_info   <= 8'd0;
-        end else begin
-            if (ovf_take) begin
-                ov_busy  <= 1'b1;
-                ov_row   <= ovf_row;
-                ov_lo    <= ovf_lo;
-                ov_hi    <= ovf_hi;
-                ov_slot  <= ovf_slot;
-                ov_limit <= ovf_limit;
-                ov_req   <= 1'b1;
-                ov_addr  <= {ov_first_addr[39:5], 5'd0};
-                ov_info  <= {5'd0, ov_first_addr[4:2]};
-            end
-            if (grant_ov) begin
-                if (ov_info[2:0] == 3'd7 && !ov_info[3]) begin
-                    ov_addr    <= ov_addr + 40'd32;
-                    ov_info[3] <= 1'b1;
-                end else begin
-                    ov_req <= 1'b0;
-                end
-            end
-            if (op_valid) begin
-                ov_done   <= 1'b1;
-                ov_start  <= op_start;
-                ov_end    <= op_end;
-                ov_forced <= op_error | ov_bad;
-            end
-            if (ov_push) begin
-                ov_done <= 1'b0;
-                ov_busy <= 1'b0;
-            end
-        end
-    end
+    wire [35:0] is_start_entry = a_ent_base + {4'd0, mem_rdata[31:0]};
+    wire [35:0] pf_first       = is_start_entry;
+    // bit 0 is halved away
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] pf_beats       = {1'b0, ia_left} + {32'd0, pf_fl} + 33'd1;
+    /* verilator lint_on UNUSEDSIGNAL */
+    // bit 0 is halved away
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] is_beats_full  = {1'b0, is_beats_r} + {32'd0, is_fl_r} + 33'd1;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        is_over        = !is_kind_ovf & (is_count > {11'd0, is_limit});
+    wire        is_skip_row    = !is_kind_ovf & (slot_failed[is_jslot] | (is_count == 20'd0));
 
-    // slice queue writes
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            sq_wr <= 2'd0;
-            for (q = 0; q < 2; q = q + 1) begin
-                sq_overflow[q] <= 1'b0;
-                sq_close[q]    <= 1'b0;
-                sq_row[q]      <= 32'd0;
-                sq_start[q]    <= 32'd0;
-                sq_end[q]      <= 32'd0;
-                sq_slot[q]     <= 2'd0;
-                sq_pos[q]      <= 9'd0;
-                sq_free[q]     <= 9'd0;
-                sq_window[q]   <= 1'b0;
-                sq_count[q]    <= 32'd0;
-                sq_hi[q]       <= 32'd0;
-                sq_limit[q]    <= 9'd0;
-                sq_forced[q]   <= 1'b0;
-            end
-        end else begin
-            if (ov_push) begin
-                sq_overflow[sq_wr[0]] <= 1'b1;
-                sq_close[sq_wr[0]]    <= 1'b0;
-                sq_row[sq_wr[0]]      <= ov_row;
-                sq_start[sq_wr[0]]    <= ov_start;
-                sq_end[sq_wr[0]]      <= ov_end;
-                sq_slot[sq_wr[0]]     <= ov_slot;
-                sq_pos[sq_wr[0]]      <= 9'd0;
-                sq_free[sq_wr[0]]     <= 9'd0;
-                sq_window[sq_wr[0]]   <= 1'b0;
-                sq_count[sq_wr[0]]    <= ov_lo;
-                sq_hi[sq_wr[0]]       <= ov_hi;
-                sq_limit[sq_wr[0]]    <= ov_limit;
-                sq_forced[sq_wr[0]]   <= ov_forced;
-                sq_wr                 <= sq_wr + 2'd1;
-            end else if (ch_push) begin
-                sq_overflow[sq_wr[0]] <= 1'b0;
-                sq_close[sq_wr[0]]    <= crf_close[ch_entry];
-                sq_row[sq_wr[0]]      <= crf_row[ch_entry];
-                sq_start[sq_wr[0]]    <= crf_start[ch_entry];
-                sq_end[sq_wr[0]]      <= crf_end[ch_entry];
-                sq_slot[sq_wr[0]]     <= crf_slot[ch_entry];
-                sq_pos[sq_wr[0]]      <= crf_base[ch_entry];
-                sq_free[sq_wr[0]]     <= ch_long ? 9'd0 : {crf_beats[ch_entry][7:0], 1'b0};
-                sq_window[sq_wr[0]]   <= !ch_long;
-                sq_count[sq_wr[0]]    <= crf_sum[ch_entry];
-                sq_hi[sq_wr[0]]       <= 32'd0;
-                sq_limit[sq_wr[0]]    <= slice_limit;
-                sq_forced[sq_wr[0]]   <= 1'b0;
-                sq_wr                 <= sq_wr + 2'd1;
-            end
-        end
-    end
+    // entry walk over the row's extents
+    reg  [7:0]  ext_rd;
+    reg         ext_pending;
+    reg         ext_valid;
+    reg  [60:0] ext_next;
+    reg  [6:0]  is_code_slot;
+    reg         is_lane;
 
-    // issue front: passes over a row's entries
+    wire        walking     = (is_state == 4'd3) | (is_state == 4'd6);
+    wire        walk_end    = is_long ? (feed_done & (ext_rd == ext_wr)) : (ext_rd == is_ext_end_r);
+    wire        ext_read    = walking & !ext_valid & !ext_pending & (ext_rd != ext_wr) & !walk_end;
+    wire        walk_done   = walking & walk_end & !ext_valid & !ext_pending;
+    wire        ext_bad     = ext_next[60];
+    wire [23:0] ext_length  = ext_next[59:36];
+    wire        ext_empty   = !ext_bad & (ext_length == 24'd0);
 
-    reg  [3:0]  if_state;
-    reg  [3:0]  if_after;
-    reg         if_overflow;
-    reg         if_close;
-    reg  [31:0] if_row;
-    reg  [31:0] if_start;
-    reg  [31:0] if_end;
-    reg  [1:0]  if_slot;
-    reg  [8:0]  if_pos;
-    reg  [8:0]  if_free;
-    reg         if_window;
-    reg  [31:0] if_count;
-    reg  [31:0] if_lo;
-    reg  [31:0] if_hi;
-    reg  [8:0]  if_limit;
-    reg         if_forced;
-    reg  [31:0] if_width;
-    reg  [31:0] if_span_lo;
-    reg  [31:0] if_span_hi;
-    reg         if_span_error;
-    reg  [39:0] if_addr;
-    reg  [31:0] if_beats;
-    reg         if_first;
+    assign is_ext_rd = ext_rd;
 
-    // states: 0 idle, 1 decide, 2 reads, 3 span wait, 4 split check,
-    // 5 divide for the slice count, 6 divide for the width, 7 second half, 8 next slice
+    // record reads: w1, w0, w3, then w2 of an overflow, one a cycle
+    reg  [2:0]  rec_asked;
+    wire        rec_read = (is_state == 4'd1) & ((rec_asked < 3'd3) | ((rec_asked == 3'd3) & is_step != 2'd0 & is_kind_ovf));
+    wire [1:0]  rec_word = (rec_asked == 3'd0) ? 2'd1 : (rec_asked == 3'd1) ? 2'd0 : (rec_asked == 3'd2) ? 2'd3 : 2'd2;
+    wire        pf_read;
+    wire [7:0]  pf_read_addr;
 
-    // pass queue
-    reg  [1:0]  pf_kind    [0:1];
-    reg         pf_elems   [0:1];
-    reg         pf_close   [0:1];
-    reg         pf_add     [0:1];
-    reg         pf_window  [0:1];
-    reg  [31:0] pf_row     [0:1];
-    reg  [31:0] pf_lo      [0:1];
-    reg  [31:0] pf_hi      [0:1];
-    reg  [8:0]  pf_limit   [0:1];
-    reg  [1:0]  pf_slot    [0:1];
-    reg  [8:0]  pf_pos     [0:1];
-    reg  [8:0]  pf_free    [0:1];
-    reg  [1:0]  pf_wr;
-    reg  [1:0]  pf_rd;
+    assign is_read      = rec_read | ext_read | pf_read;
+    assign is_read_addr = rec_read ? {2'b11, rec_rd[3:0], rec_word} : ext_read ? {1'b0, ext_rd[6:0]} : pf_read_addr;
 
-    wire        pf_room = (pf_wr - pf_rd) != 2'd2;
-    wire        pf_any  = (pf_wr != pf_rd);
+    // span reads: first and last entry of each b row, {first, last} still to read
+    reg  [1:0]  sp_need;
+    reg         sp_started;
+    reg  [4:0]  sb_out;
+    wire [35:0] sp_last_entry = ext_next[35:0] + {12'd0, ext_length} - 36'd1;
+    wire        sp_single     = (ext_length == 24'd1);
+    wire        span_open     = (is_state == 4'd3) & ext_valid & !sp_started & !ext_empty & !ext_bad;
+    wire        span_step     = (is_state == 4'd3) & ext_valid & (sp_started ? (sp_need == 2'd0) : (ext_empty | ext_bad));
+    wire        span_end      = (is_state == 4'd3) & walk_done & (sb_out == 5'd0) & !sp_started;
 
-    reg         pass_push;
-    reg  [1:0]  pass_kind;
-    reg         pass_elems;
-    reg         pass_close;
-    reg         pass_add;
-    reg  [31:0] pass_lo;
-    reg  [31:0] pass_hi;
-    reg  [8:0]  pass_free;
-    reg  [3:0]  pass_next;
-    reg  [3:0]  pass_after;
+    assign sb_req      = (sp_need != 2'd0);
+    assign sb_addr_req = sp_need[1] ? ext_next[35:1] : sp_last_entry[35:1];
+    assign sb_info     = sp_need[1] ? {2'b00, sp_single, 1'b1, ext_next[0]} : {2'b00, 1'b1, 1'b0, sp_last_entry[0]};
 
-    wire [31:0] if_mid       = {1'b0, if_lo[31:1]} + {1'b0, if_hi[31:1]} + {31'd0, if_lo[0] & if_hi[0]};
-    wire [32:0] if_slice_top = {1'b0, if_lo} + {1'b0, if_width} - 33'd1;
-    wire        if_last      = (if_slice_top >= {1'b0, if_span_hi});
-    wire        if_has       = (if_end > if_start) & !if_forced;
-    wire        if_skip      = slot_failed[if_slot] | (if_count == 32'd0);
-
-    wire        span_done;
-    wire [31:0] span_lo;
-    wire [31:0] span_hi;
-    wire        span_error;
-
-    reg         div_start;
-    reg  [31:0] div_dividend;
-    reg  [31:0] div_divisor;
-    wire        div_done;
-    wire [31:0] div_quotient;
-
-    serial_divider u_divider (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .start    (div_start),
-        .dividend (div_dividend),
-        .divisor  (div_divisor),
-        .done     (div_done),
-        .quotient (div_quotient)
-    );
-
-    // pass selection
-    always @(*) begin
-        pass_push  = 1'b0;
-        pass_kind  = 2'd0;
-        pass_elems = 1'b0;
-        pass_close = 1'b0;
-        pass_add   = 1'b0;
-        pass_lo    = 32'd0;
-        pass_hi    = 32'd0;
-        pass_free  = 9'd0;
-        pass_next  = 4'd0;
-        pass_after = 4'd0;
-        case (if_state)
-            4'd1: begin
-                pass_push = pf_room;
-                if (if_close) begin
-                    pass_close = 1'b1;
-                end else if (if_overflow) begin
-                    pass_kind  = 2'd2;
-                    pass_elems = if_has;
-                    pass_add   = 1'b1;
-                    pass_lo    = if_lo;
-                    pass_hi    = if_mid;
-                    pass_next  = if_has ? 4'd2 : 4'd7;
-                    pass_after = 4'd7;
-                end else if (if_skip) begin
-                    pass_free = if_free;
-                end else if (if_count <= {23'd0, if_limit}) begin
-                    pass_kind  = 2'd2;
-                    pass_elems = 1'b1;
-                    pass_add   = 1'b1;
-                    pass_lo    = 32'd0;
-                    pass_hi    = ncols - 32'd1;
-                    pass_free  = if_free;
-                    pass_next  = 4'd2;
-                    pass_after = 4'd0;
-                end else begin
-                    pass_kind  = 2'd1;
-                    pass_elems = 1'b1;
-                    pass_next  = 4'd2;
-                    pass_after = 4'd3;
-                end
-            end
-            4'd4: begin
-                if (if_span_error | slot_failed[if_slot]) begin
-                    pass_push = pf_room;
-                    pass_free = if_free;
-                end
-            end
-            4'd7: begin
-                pass_push  = pf_room;
-                pass_kind  = 2'd2;
-                pass_elems = if_has;
-                pass_lo    = if_mid + 32'd1;
-                pass_hi    = if_hi;
-                pass_next  = if_has ? 4'd2 : 4'd0;
-                pass_after = 4'd0;
-            end
-            4'd8: begin
-                pass_push = pf_room;
-                if (slot_failed[if_slot]) begin
-                    pass_free = if_free;
-                end else begin
-                    pass_kind  = 2'd2;
-                    pass_elems = 1'b1;
-                    pass_add   = 1'b1;
-                    pass_lo    = if_lo;
-                    pass_hi    = if_last ? if_span_hi : if_slice_top[31:0];
-                    pass_free  = if_last ? if_free : 9'd0;
-                    pass_next  = 4'd2;
-                    pass_after = if_last ? 4'd0 : 4'd8;
-                end
-            end
-            default: begin
-                pass_push = 1'b0;
-            end
-        endcase
-    end
-
-    // entry reads of a pass, at most four beats so that the entry queue can take them
-    reg  [3:0]  ie_reserved;
-    wire [7:0]  ia_page  = 8'd128 - {1'b0, if_addr[11:5]};
-    wire [2:0]  ia_beats = (if_beats[31:2] == 30'd0 && {24'd0, if_beats[7:0]} <= {24'd0, ia_page}) ? if_beats[2:0] :
-                           ((ia_page < 8'd4) ? ia_page[2:0] : 3'd4);
-    wire        ia_final = (if_beats == {29'd0, ia_beats});
-    wire        ia_hole_first = if_first & if_start[0];
-    wire        ia_hole_last  = ia_final & if_end[0];
-    wire [3:0]  ia_need  = {ia_beats, 1'b0};
-
-    assign ia_req  = (if_state == 4'd2) & ({1'b0, ie_reserved} + {1'b0, ia_need} <= 5'd8);
-    assign ia_addr = if_addr;
-    assign ia_len  = {5'd0, ia_beats - 3'd1};
-    assign ia_info = {5'd0, ia_final, ia_hole_last, ia_hole_first};
-
-    wire [39:5] if_entry_addr = a_ent_base[39:5] + {4'd0, if_start[31:1]} + {34'd0, a_ent_base[4] & if_start[0]};
-    wire [31:0] if_end_beat   = {1'b0, if_end[31:1]} + {31'd0, if_end[0]};
-    wire [31:0] if_row_beats  = if_end_beat - {1'b0, if_start[31:1]};
-
-    assign sq_pop = (if_state == 4'd0) & sq_any;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            if_state      <= 4'd0;
-            if_after      <= 4'd0;
-            if_overflow   <= 1'b0;
-            if_close      <= 1'b0;
-            if_row        <= 32'd0;
-            if_start      <= 32'd0;
-            if_end        <= 32'd0;
-            if_slot       <= 2'd0;
-            if_pos        <= 9'd0;
-            if_free       <= 9'd0;
-            if_window     <= 1'b0;
-            if_count      <= 32'd0;
-            if_lo         <= 32'd0;
-            if_hi         <= 32'd0;
-            if_limit      <= 9'd0;
-            if_forced     <= 1'b0;
-            if_width      <= 32'd0;
-            if_span_lo    <= 32'd0;
-            if_span_hi    <= 32'd0;
-            if_span_error <= 1'b0;
-            if_addr       <= 40'd0;
-            if_beats      <= 32'd0;
-            if_first      <= 1'b0;
-            sq_rd         <= 2'd0;
-            div_start     <= 1'b0;
-            div_dividend  <= 32'd0;
-            div_divisor   <= 32'd0;
-        end else begin
-            div_start <= 1'b0;
-
-            if (sq_pop) begin
-                if_overflow <= sq_overflow[sq_rd[0]];
-                if_close    <= sq_close[sq_rd[0]];
-                if_row      <= sq_row[sq_rd[0]];
-                if_start    <= sq_start[sq_rd[0]];
-                if_end      <= sq_end[sq_rd[0]];
-                if_slot     <= sq_slot[sq_rd[0]];
-                if_pos      <= sq_pos[sq_rd[0]];
-                if_free     <= sq_free[sq_rd[0]];
-                if_window   <= sq_window[sq_rd[0]];
-                if_count    <= sq_count[sq_rd[0]];
-                if_lo       <= sq_count[sq_rd[0]];
-                if_hi       <= sq_hi[sq_rd[0]];
-                if_limit    <= sq_limit[sq_rd[0]];
-                if_forced   <= sq_forced[sq_rd[0]];
-                sq_rd       <= sq_rd + 2'd1;
-                if_state    <= 4'd1;
-            end
-
-            if (pass_push) begin
-                if_state <= pass_next;
-                if_after <= pass_after;
-                if_addr  <= {if_entry_addr[39:5], 5'd0};
-                if_beats <= if_row_beats;
-                if_first <= 1'b1;
-                if (if_state == 4'd8)
-                    if_lo <= pass_hi + 32'd1;
-            end
-
-            if (grant_ia) begin
-                if_addr  <= if_addr + {32'd0, ia_beats, 5'd0};
-                if_beats <= if_beats - {29'd0, ia_beats};
-                if_first <= 1'b0;
-                if (ia_final)
-                    if_state <= if_after;
-            end
-
-            // split: span, slice count, then width
-            if (if_state == 4'd3 && span_done) begin
-                if_span_lo    <= span_lo;
-                if_span_hi    <= span_hi;
-                if_span_error <= span_error;
-                if_state      <= 4'd4;
-            end
-            if (if_state == 4'd4 && !(if_span_error | slot_failed[if_slot])) begin
-                div_start    <= 1'b1;
-                div_dividend <= if_count - 32'd1;
-                div_divisor  <= {23'd0, if_limit};
-                if_state     <= 4'd5;
-            end
-            if (if_state == 4'd5 && div_done) begin
-                div_start    <= 1'b1;
-                div_dividend <= if_span_hi - if_span_lo;
-                div_divisor  <= div_quotient + 32'd1;
-                if_state     <= 4'd6;
-            end
-            if (if_state == 4'd6 && div_done) begin
-                if_width <= div_quotient + 32'd1;
-                if_lo    <= if_span_lo;
-                if_state <= 4'd8;
-            end
-        end
-    end
-
-    // pass queue writes
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            pf_wr <= 2'd0;
-            for (p = 0; p < 2; p = p + 1) begin
-                pf_kind[p]   <= 2'd0;
-                pf_elems[p]  <= 1'b0;
-                pf_close[p]  <= 1'b0;
-                pf_add[p]    <= 1'b0;
-                pf_window[p] <= 1'b0;
-                pf_row[p]    <= 32'd0;
-                pf_lo[p]     <= 32'd0;
-                pf_hi[p]     <= 32'd0;
-                pf_limit[p]  <= 9'd0;
-                pf_slot[p]   <= 2'd0;
-                pf_pos[p]    <= 9'd0;
-                pf_free[p]   <= 9'd0;
-            end
-        end else if (pass_push) begin
-            pf_kind[pf_wr[0]]   <= pass_kind;
-            pf_elems[pf_wr[0]]  <= pass_elems;
-            pf_close[pf_wr[0]]  <= pass_close;
-            pf_add[pf_wr[0]]    <= pass_add;
-            pf_window[pf_wr[0]] <= if_window & !if_overflow;
-            pf_row[pf_wr[0]]    <= if_row;
-            pf_lo[pf_wr[0]]     <= pass_lo;
-            pf_hi[pf_wr[0]]     <= pass_hi;
-            pf_limit[pf_wr[0]]  <= if_limit;
-            pf_slot[pf_wr[0]]   <= if_slot;
-            pf_pos[pf_wr[0]]    <= if_pos;
-            pf_free[pf_wr[0]]   <= pass_free;
-            pf_wr               <= pf_wr + 2'd1;
-        end
-    end
-
-    // entry queue: a entries of the issue passes, joined with their b rows
-
-    // a beat fills an even and an odd entry; a hole of a partly used beat stays as a skipped entry
-    reg  [63:0] ie_value  [0:7];
-    reg  [31:0] ie_word   [0:7];
-    reg  [23:0] ie_length [0:7];
-    reg  [7:0]  ie_error;
-    reg  [7:0]  ie_bad;
-    reg  [7:0]  ie_filled;
-    reg  [7:0]  ie_skip;
-    reg  [7:0]  ie_final;
-    reg  [3:0]  ie_wr;
-    reg  [3:0]  ie_bq;
-    reg  [3:0]  ie_rt;
-
-    wire        ie_retire;
-
-    // arriving beat
-    wire        ia_hole0  = beat_first & head_info[0];
-    wire        ia_hole1  = rd_last & head_info[1];
-    wire        ia_end    = rd_last & head_info[2];
-
-    // b pointer request of the next entry
-    wire [2:0]  bq_index  = ie_bq[2:0];
-    wire        bq_ready  = (ie_bq != ie_wr) & !ib_req;
-    wire [31:0] bq_col    = ie_word[bq_index];
-    wire [39:2] bq_addr   = b_ptr_base[39:2] + {6'd0, bq_col};
-    wire        bq_range  = (bq_col < b_rows);
-    wire        bq_live   = bq_ready & !ie_skip[bq_index] & !ie_error[bq_index];
-    wire        bq_read   = bq_live & bq_range;
-    wire        bq_mark   = bq_live & !bq_range;
-
-    // joined pointer pair
-    wire [23:0] ip_length = ip_end[23:0] - ip_start[23:0];
-    wire        ip_bad    = (ip_end < ip_start);
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            ie_wr       <= 4'd0;
-            ie_bq       <= 4'd0;
-            ie_reserved <= 4'd0;
-            ib_req      <= 1'b0;
-            ib_addr     <= 40'd0;
-            ib_info     <= 8'd0;
-            ie_error    <= 8'd0;
-            ie_bad      <= 8'd0;
-            ie_filled   <= 8'd0;
-            ie_skip     <= 8'd0;
-            ie_final    <= 8'd0;
-            for (e = 0; e < 8; e = e + 1) begin
-                ie_value[e]  <= 64'd0;
-                ie_word[e]   <= 32'd0;
-                ie_length[e] <= 24'd0;
-            end
-        end else begin
-            ie_reserved <= ie_reserved + (grant_ia ? ia_need : 4'd0) - {3'd0, ie_retire};
-
-            for (e = 0; e < 8; e = e + 1) begin
-                if (resp_issue && ie_wr[2:1] == e[2:1]) begin
-                    ie_value[e]  <= e[0] ? rd_data[255:192] : rd_data[127:64];
-                    ie_word[e]   <= e[0] ? rd_data[159:128] : rd_data[31:0];
-                    ie_error[e]  <= rd_error & !(e[0] ? ia_hole1 : ia_hole0);
-                    ie_bad[e]    <= 1'b0;
-                    ie_skip[e]   <= e[0] ? ia_hole1 : ia_hole0;
-                    ie_filled[e] <= e[0] ? ia_hole1 : ia_hole0;
-                    ie_final[e]  <= e[0] & ia_end;
-                end
-            end
-            if (resp_issue)
-                ie_wr <= ie_wr + 4'd2;
-
-            if (bq_ready) begin
-                ie_bq <= ie_bq + 4'd1;
-                if (bq_read) begin
-                    ib_req  <= 1'b1;
-                    ib_addr <= {bq_addr[39:5], 5'd0};
-                    ib_info <= {1'b0, bq_index, 1'b0, bq_addr[4:2]};
-                end
-            end
-            if (bq_mark) begin
-                ie_bad[bq_index]    <= 1'b1;
-                ie_filled[bq_index] <= 1'b1;
-            end
-            if (bq_ready && ie_error[bq_index])
-                ie_filled[bq_index] <= 1'b1;
-
-            if (grant_ib) begin
-                if (ib_info[2:0] == 3'd7 && !ib_info[3]) begin
-                    ib_addr    <= ib_addr + 40'd32;
-                    ib_info[3] <= 1'b1;
-                end else begin
-                    ib_req <= 1'b0;
-                end
-            end
-
-            if (ip_valid) begin
-                ie_word[ip_index]   <= ip_start;
-                ie_length[ip_index] <= ip_length;
-                ie_error[ip_index]  <= ip_error;
-                ie_bad[ip_index]    <= ip_bad;
-                ie_filled[ip_index] <= 1'b1;
-            end
-        end
-    end
-
-    // pass head: span, slice emission or release
-
-    wire        ph_valid  = pf_any;
-    wire [1:0]  ph_kind   = pf_kind[pf_rd[0]];
-    wire [1:0]  ph_slot   = pf_slot[pf_rd[0]];
-
-    wire [2:0]  eh_index  = ie_rt[2:0];
-    wire        eh_valid  = (ie_rt != ie_bq) & ie_filled[eh_index];
-    wire [63:0] eh_value  = ie_value[eh_index];
-    wire [31:0] eh_start  = ie_word[eh_index];
-    wire [23:0] eh_length = ie_length[eh_index];
-    wire        eh_fault  = ie_error[eh_index] | ie_bad[eh_index];
-    wire        eh_final  = ie_final[eh_index];
-    wire        eh_empty  = ie_skip[eh_index] | (eh_length == 24'd0);
-    wire        eh_used   = eh_fault | !eh_empty;
-
-    reg         em_seen_final;
-    reg  [8:0]  em_index;
-    reg         em_header;
-    reg         em_offer;
-    reg  [1:0]  em_engine;
-    reg  [1:0]  em_next_engine;
-    reg         em_hold;
-
-    reg  [31:0] sp_lo;
-    reg  [31:0] sp_hi;
-    reg         sp_error;
-    reg  [4:0]  sp_out;
-    reg  [31:0] sp_last;
-    reg         sp_second;
-
-    wire        ph_elems_done = !pf_elems[pf_rd[0]] | em_seen_final;
-    wire        ph_more       = pf_elems[pf_rd[0]] & !em_seen_final & eh_valid;
-
-    // engine choice, round robin among ready engines from the one after the last slice
-    reg  [1:0]  pick_engine;
-    reg         pick_any;
-
-    always @(*) begin
-        pick_engine = em_next_engine;
-        pick_any    = 1'b0;
-        for (n = 3; n >= 0; n = n - 1) begin
-            if (task_ready[(em_next_engine + n[1:0]) & 2'd3]) begin
-                pick_engine = em_next_engine + n[1:0];
-                pick_any    = 1'b1;
-            end
-        end
-    end
-
-    // the bus word is loaded only while nothing is offered, so task_ready never steers the data load
-    wire        task_free = (task_valid == 4'd0) & !em_offer;
-
-    wire        is_nop   = ph_valid & (ph_kind == 2'd0);
-    wire        is_span  = ph_valid & (ph_kind == 2'd1);
-    wire        is_issue = ph_valid & (ph_kind == 2'd2);
-
-    // span pass
-    wire        sp_take    = is_span & ph_more & (!eh_used | eh_fault | !sb_req);
-    wire        sp_reads   = sp_take & eh_used & !eh_fault;
-    wire [39:5] sp_addr    = b_ent_base[39:5] + {4'd0, eh_start[31:1]} + {34'd0, b_ent_base[4] & eh_start[0]};
-    wire [39:5] sp_last_addr = b_ent_base[39:5] + {4'd0, sp_last[31:1]} + {34'd0, b_ent_base[4] & sp_last[0]};
-    assign      span_done  = is_span & ph_elems_done & !sb_req & (sp_out == 5'd0);
-    assign      span_lo    = sp_lo;
-    assign      span_hi    = sp_hi;
-    assign      span_error = sp_error;
-
-    // issue pass: header first, then each entry is held in the bus register until the next one shows whether it is last
-    wire        em_head_go  = is_issue & !em_header & task_free & ((ph_more & eh_used) | ph_elems_done);
-    wire        em_drop     = is_issue & ph_more & !eh_used;
-    wire        em_take     = is_issue & em_header & ph_more & eh_used & !em_hold & task_free;
-    wire        em_send     = is_issue & em_header & ph_more & eh_used & em_hold;
-    wire        em_end      = is_issue & em_header & ph_elems_done & task_free;
-
-    assign      la_code_slot = pf_pos[pf_rd[0]][7:0] + em_index[7:0];
-    wire [2:0]  em_code      = pf_window[pf_rd[0]] ? la_code : 3'd7;
-    wire [35:0] em_extent    = b_ent_base[39:4] + {4'd0, eh_start};
-
-    assign      ie_retire = sp_take | em_drop | em_take;
-
-    wire        pass_done = is_nop | span_done | em_end;
-    assign      release_valid = (pass_done & (pf_free[pf_rd[0]] != 9'd0)) | (cr_word_end & cr_overlong);
-    assign      release_count = cr_word_end & cr_overlong ? 9'd2 : pf_free[pf_rd[0]];
-
-    always @(*) begin
-        issue_fault      = ie_retire & is_issue & eh_fault;
-        issue_fault_code = ie_error[eh_index] ? 3'd1 : 3'd3;
-        issue_slot_now   = ph_slot;
-        span_fault       = (sp_take & eh_fault) | (resp_span & rd_error);
-    end
-
-    wire [129:0] header_word = {1'b1, 22'd0, pf_limit[pf_rd[0]], ph_slot, pf_hi[pf_rd[0]], pf_lo[pf_rd[0]], pf_row[pf_rd[0]]};
-    wire [129:0] entry_word  = eh_fault ? {1'b0, 1'b0, 1'b0, 3'd7, 24'd1, b_ent_base[39:4], 64'd0}
-                                        : {1'b0, 1'b0, 1'b0, em_code, eh_length, em_extent, eh_value};
-    wire [129:0] dummy_word  = {1'b0, 1'b1, 1'b0, 3'd7, 24'd1, b_ent_base[39:4], 64'd0};
-
-    // span read lane: first entry updates the low column, last entry the high
     wire [31:0] span_col = head_info[0] ? rd_data[159:128] : rd_data[31:0];
 
+    // value queue: three beats of a values
+    reg  [128:0] vq_beat [0:2];
+    reg  [1:0]   vq_wr;
+    reg  [1:0]   vq_rd;
+    reg  [1:0]   vq_count;
+    reg  [1:0]   vq_reserved;
+    reg  [39:5]  ia_addr;
+
+    wire [7:0]  ia_page = 8'd128 - {1'b0, ia_addr[11:5]};
+    wire [1:0]  ia_free = 2'd3 - vq_reserved;
+    wire [2:0]  ia_want = (ia_left < {30'd0, ia_free}) ? ia_left[2:0] : {1'b0, ia_free};
+    wire [2:0]  ia_len  = ({5'd0, ia_want} > ia_page) ? ia_page[2:0] : ia_want;
+
+    // value prefetch: the first pass of the next record is read while this record's last pass goes out
+    reg  [1:0]  pf_state;
+    reg         pf_pending;
+    reg  [4:0]  pf_rec;
+    reg  [4:0]  ia_rec;
+    reg         ia_ahead;
+    reg         vq_drain;
+    reg         is_first_pass;
+
+    // states: 0 idle, 1 record word 1, 2 record word 0, 3 beat count
+    wire        pf_start = (pf_state == 2'd0) & (is_state == 4'd6) & is_final & (ia_left == 32'd0) & !vq_drain & !ia_ahead
+                         & (rec_rd + 5'd1 != rec_ready);
+    assign pf_read      = ((pf_state == 2'd1) | (pf_state == 2'd2)) & !pf_pending;
+    assign pf_read_addr = {2'b11, pf_rec[3:0], 1'b0, pf_state == 2'd1};
+
+    assign ia_req      = (ia_left != 32'd0) & (vq_reserved != 2'd3) & (pf_state != 2'd3);
+    assign ia_addr_req = ia_addr;
+    assign ia_len_req  = ia_len - 3'd1;
+
+    wire [128:0] vq_head  = vq_beat[vq_rd];
+    wire [63:0]  vq_value = is_lane ? vq_head[127:64] : vq_head[63:0];
+    wire         vq_error = vq_head[128];
+
+    // entry words
+    assign la_code_slot = is_code_slot;
+
+    wire [2:0]   entry_code  = (is_kind_ovf | is_long) ? 3'd7 : la_code;
+    wire         entry_dummy = ext_bad | vq_error;
+    // a row inside the window knows its last non-empty extent, a long row holds each entry back
+    wire         entry_last  = !is_long & (ext_rd == is_last_ext);
+    wire [129:0] entry_word  = entry_dummy ? {1'b0, entry_last, 1'b0, 3'd7, 24'd1, b_ent_base, 64'd0}
+                                           : {1'b0, entry_last, 1'b0, entry_code, ext_length, ext_next[35:0], vq_value};
+    wire [129:0] dummy_word  = {3'b010, 3'd7, 24'd1, b_ent_base, 64'd0};
+
+    // engine choice: a ready engine, the one given a slice least recently first
+    reg  [1:0] lru [0:3];
+    reg  [1:0] pick;
+    reg  [1:0] pick_place;
+    reg        pick_any;
+
+    always @(*) begin
+        pick       = lru[0];
+        pick_place = 2'd0;
+        pick_any   = 1'b0;
+        for (i = 3; i >= 0; i = i - 1) begin
+            if (task_ready[lru[i]]) begin
+                pick       = lru[i];
+                pick_place = i[1:0];
+                pick_any   = 1'b1;
+            end
+        end
+    end
+
+    reg        em_offer;
+    reg        em_hold;
+    reg  [1:0] em_engine;
+
+    // the last entry of a slice is held until the next one shows that it is not the last
+    wire bus_idle    = (task_valid == 4'd0) & !em_offer;
+    wire value_ready = (vq_count != 2'd0);
+    wire entry_ready = (is_state == 4'd6) & ext_valid & !ext_empty & value_ready;
+    wire entry_load  = entry_ready & bus_idle & !em_hold;
+    wire entry_drop  = (is_state == 4'd6) & ext_valid & ext_empty & value_ready;
+    wire entry_next  = entry_load | entry_drop;
+    wire header_load = (is_state == 4'd5) & bus_idle & !em_hold & (pf_state == 2'd0) & !vq_drain;
+    wire tail_load   = (is_state == 4'd7) & (em_hold | bus_idle | em_sent);
+    wire walk_load   = header_load & !is_dummy & !(is_first_pass & ia_ahead & (ia_rec == rec_rd));
+    wire pop_beat    = (entry_next & is_lane) | (tail_load & is_lane & !is_dummy) | (vq_drain & (vq_count != 2'd0));
+
+    assign is_ext_step = entry_next | span_step;
+
+    // split: slice top and overflow midpoint
+    wire [32:0] slice_top  = {1'b0, is_lo} + {1'b0, is_quotient};
+    wire        slice_last = (slice_top >= {1'b0, is_hi});
+    // bit 0 is halved away
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] mid_sum    = {1'b0, is_lo} + {1'b0, is_hi};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [31:0] ovf_mid    = mid_sum[32:1];
+    wire [31:0] head_lo    = (is_split | is_kind_ovf) ? is_lo : 32'd0;
+    wire [31:0] head_hi    = is_split ? (slice_last ? is_hi : slice_top[31:0])
+                           : is_kind_ovf ? (is_half ? is_hi : ovf_mid) : ncols - 32'd1;
+
+    // divider, one quotient bit a cycle
+    wire [21:0] div_partial = {div_rem, is_quotient[31]};
+    wire [21:0] div_diff    = div_partial - {1'b0, div_den};
+    wire        div_fits    = !div_diff[21];
+    wire [20:0] div_first   = {is_quotient[19:0], div_fits};
+
+    // a record is decided only once the prefetch has settled, so values fetched for it are known
+    wire decide       = (is_state == 4'd2) & (pf_state == 2'd0);
+    wire decide_close = decide & is_kind_close;
+    wire decide_skip  = decide & !is_kind_close & is_skip_row;
+    wire decide_span  = decide & !is_kind_close & !is_skip_row & is_over;
+    wire span_skip    = span_end & slot_failed[is_jslot];
+    wire row_end      = decide_skip | span_skip | ((is_state == 4'd8) & is_final);
+
+    wire drop_ahead   = row_end & !((is_state == 4'd8) & !is_dummy) & ia_ahead & (ia_rec == rec_rd);
+
+    assign is_release = row_end & !is_long;
+    assign long_done  = row_end & is_long;
+    assign feed_go    = is_long & (decide_span | (header_load & !is_dummy));
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            ie_rt          <= 4'd0;
-            pf_rd          <= 2'd0;
-            em_seen_final  <= 1'b0;
-            em_index       <= 9'd0;
-            em_header      <= 1'b0;
-            em_offer       <= 1'b0;
-            em_engine      <= 2'd0;
-            em_next_engine <= 2'd0;
-            em_hold        <= 1'b0;
-            task_valid     <= 4'd0;
-            task_data      <= 130'd0;
-            slice_add      <= 1'b0;
-            slice_add_slot <= 2'd0;
-            job_close      <= 1'b0;
-            job_close_slot <= 2'd0;
-            job_close_status <= 3'd0;
-            sp_lo          <= 32'hffffffff;
-            sp_hi          <= 32'd0;
-            sp_error       <= 1'b0;
-            sp_out         <= 5'd0;
-            sp_last        <= 32'd0;
-            sp_second      <= 1'b0;
-            sb_req         <= 1'b0;
-            sb_addr        <= 40'd0;
-            sb_info        <= 8'd0;
+            is_state        <= 4'd0;
+            is_step         <= 2'd0;
+            is_read_pending <= 1'b0;
+            rec_asked       <= 3'd0;
+            pf_pending      <= 1'b0;
+            rec_rd          <= 5'd0;
+            ext_pending     <= 1'b0;
+            ext_valid       <= 1'b0;
+            sp_need         <= 2'd0;
+            sp_started      <= 1'b0;
+            pf_state        <= 2'd0;
+            ia_ahead        <= 1'b0;
+            vq_drain        <= 1'b0;
+            ia_left         <= 32'd0;
+            sb_out          <= 5'd0;
+            vq_wr           <= 2'd0;
+            vq_rd           <= 2'd0;
+            vq_count        <= 2'd0;
+            vq_reserved     <= 2'd0;
+            em_offer        <= 1'b0;
+            em_hold         <= 1'b0;
+            em_sent         <= 1'b0;
+            task_valid      <= 4'd0;
+            slice_add       <= 1'b0;
+            job_close       <= 1'b0;
+            lru[0]          <= 2'd0;
+            lru[1]          <= 2'd1;
+            lru[2]          <= 2'd2;
+            lru[3]          <= 2'd3;
         end else begin
-            slice_add <= 1'b0;
-            job_close <= 1'b0;
-
+            slice_add  <= 1'b0;
+            job_close  <= 1'b0;
             task_valid <= task_valid & ~task_ready;
 
-            if (ie_retire) begin
-                ie_rt    <= ie_rt + 4'd1;
-                em_index <= em_index + 9'd1;
-                if (eh_final)
-                    em_seen_final <= 1'b1;
+            is_read_pending <= grant_is_read & rec_read;
+            ext_pending     <= grant_is_read & !rec_read & ext_read;
+            pf_pending      <= grant_is_read & !rec_read & !ext_read;
+            if (grant_is_read && rec_read)
+                rec_asked <= rec_asked + 3'd1;
+            if (ext_pending)
+                ext_valid <= 1'b1;
+            else if (is_ext_step)
+                ext_valid <= 1'b0;
+
+            // record
+            if (is_state == 4'd0 && rec_rd != rec_ready) begin
+                is_state  <= 4'd1;
+                is_step   <= 2'd0;
+                rec_asked <= 3'd0;
+            end
+            if (is_state == 4'd1 && is_read_pending) begin
+                is_step <= is_step + 2'd1;
+                if (is_step == 2'd3 || (is_step == 2'd2 && !is_kind_ovf))
+                    is_state <= 4'd2;
             end
 
-            // release and close
-            if (is_nop && pf_close[pf_rd[0]]) begin
-                job_close        <= 1'b1;
-                job_close_slot   <= ph_slot;
-                job_close_status <= job_status[ph_slot];
-            end
+            // decide
+            if (decide_close)
+                job_close <= 1'b1;
+            if (decide_span)
+                is_state <= 4'd3;
+            else if (decide && !decide_close && !decide_skip)
+                is_state <= 4'd5;
 
-            // span reads
-            if (sp_reads) begin
-                sb_req    <= 1'b1;
-                sb_addr   <= {sp_addr[39:5], 5'd0};
-                sb_info   <= {5'd0, eh_length == 24'd1, 1'b1, eh_start[0]};
-                sp_second <= (eh_length != 24'd1);
-                sp_last   <= eh_start + {8'd0, eh_length} - 32'd1;
+            // span
+            if (span_open) begin
+                sp_need    <= sp_single ? 2'b10 : 2'b11;
+                sp_started <= 1'b1;
             end
-            if (grant_sb) begin
-                if (sp_second) begin
-                    sp_second <= 1'b0;
-                    sb_addr   <= {sp_last_addr[39:5], 5'd0};
-                    sb_info   <= {5'd0, 1'b1, 1'b0, sp_last[0]};
-                end else begin
-                    sb_req <= 1'b0;
-                end
-            end
-            sp_out <= sp_out + {4'd0, grant_sb} - {4'd0, resp_span};
-            if (resp_span) begin
-                if (rd_error)
-                    sp_error <= 1'b1;
-                if (head_info[1] && span_col < sp_lo)
-                    sp_lo <= span_col;
-                if (head_info[2] && span_col > sp_hi)
-                    sp_hi <= span_col;
-            end
-            if (sp_take && eh_fault)
-                sp_error <= 1'b1;
+            if (grant_sb)
+                sp_need <= {1'b0, sp_need[1] & sp_need[0]};
+            if (span_step)
+                sp_started <= 1'b0;
+            sb_out <= sb_out + {4'd0, grant_sb} - {4'd0, beat_span};
+            if (span_end && !span_skip)
+                is_state <= 4'd4;
 
-            // header waits in the bus register until an engine is ready
-            if (em_head_go) begin
-                task_data      <= header_word;
-                em_offer       <= 1'b1;
-                em_header      <= 1'b1;
-                slice_add      <= pf_add[pf_rd[0]];
-                slice_add_slot <= ph_slot;
+            // divide
+            if (is_state == 4'd4 && div_step == 5'd31 && div_second)
+                is_state <= 4'd5;
+
+            // header
+            if (header_load) begin
+                em_offer  <= 1'b1;
+                slice_add <= !(is_kind_ovf & is_half);
+                is_state  <= is_dummy ? 4'd7 : 4'd6;
             end
             if (em_offer && pick_any) begin
-                task_valid <= 4'd1 << pick_engine;
-                em_engine  <= pick_engine;
+                task_valid <= 4'd1 << pick;
                 em_offer   <= 1'b0;
+                for (i = 0; i < 3; i = i + 1) begin
+                    if (i[1:0] >= pick_place)
+                        lru[i] <= lru[i + 1];
+                end
+                lru[3] <= pick;
             end
-            if (em_take) begin
-                task_data <= entry_word;
-                em_hold   <= 1'b1;
-            end
-            if (em_send) begin
+
+            // entries
+            if (grant_ia)
+                vq_reserved <= vq_reserved + ia_len[1:0] - {1'b0, pop_beat};
+            else if (pop_beat)
+                vq_reserved <= vq_reserved - 2'd1;
+            if (beat_value)
+                vq_wr <= (vq_wr == 2'd2) ? 2'd0 : vq_wr + 2'd1;
+            if (pop_beat)
+                vq_rd <= (vq_rd == 2'd2) ? 2'd0 : vq_rd + 2'd1;
+            vq_count <= vq_count + {1'b0, beat_value} - {1'b0, pop_beat};
+
+            if (entry_ready && em_hold) begin
                 task_valid <= 4'd1 << em_engine;
                 em_hold    <= 1'b0;
             end
-            if (em_end) begin
-                task_valid     <= 4'd1 << em_engine;
-                em_hold        <= 1'b0;
-                em_header      <= 1'b0;
-                em_next_engine <= em_engine + 2'd1;
-                if (em_hold)
-                    task_data[128] <= 1'b1;
-                else
-                    task_data <= dummy_word;
+            if (entry_load && is_long)
+                em_hold <= 1'b1;
+            if (entry_load && !is_long)
+                task_valid <= 4'd1 << em_engine;
+            if (entry_load)
+                em_sent <= 1'b1;
+            if (header_load)
+                em_sent <= 1'b0;
+            if (is_state == 4'd6 && walk_done)
+                is_state <= 4'd7;
+
+            // tail: the held entry goes out as the last, or a dummy stands in for it
+            if (tail_load) begin
+                if (em_hold || !em_sent)
+                    task_valid <= 4'd1 << em_engine;
+                em_hold  <= 1'b0;
+                is_state <= 4'd8;
             end
 
-            // next pass
-            if (pass_done) begin
-                pf_rd         <= pf_rd + 2'd1;
-                em_seen_final <= 1'b0;
-                em_index      <= 9'd0;
+            // next slice
+            if (is_state == 4'd8)
+                is_state <= is_final ? 4'd0 : 4'd5;
+
+            if (decide_close || row_end) begin
+                rec_rd   <= rec_rd + 5'd1;
+                is_state <= 4'd0;
             end
-            if (span_done) begin
-                sp_lo    <= 32'hffffffff;
-                sp_hi    <= 32'd0;
-                sp_error <= 1'b0;
+
+            // prefetch
+            if (pf_start)
+                pf_state <= 2'd1;
+            if (pf_pending) begin
+                if (pf_state == 2'd1 && mem_rdata[51:50] == 2'd1)
+                    pf_state <= 2'd0;
+                else
+                    pf_state <= pf_state + 2'd1;
             end
+            if (pf_state == 2'd3)
+                pf_state <= 2'd0;
+            if (pf_state == 2'd3)
+                ia_ahead <= 1'b1;
+            if (header_load)
+                ia_ahead <= 1'b0;
+
+            // values of a record that sends none are dropped as they come
+            if (drop_ahead) begin
+                vq_drain <= 1'b1;
+                ia_ahead <= 1'b0;
+            end
+            if (vq_drain && vq_reserved == 2'd0)
+                vq_drain <= 1'b0;
+
+            // a values walk
+            if (pf_pending && pf_state == 2'd2)
+                ia_left <= mem_rdata[63:32] - mem_rdata[31:0];
+            if (pf_state == 2'd3)
+                ia_left <= pf_beats[32:1];
+            if (walk_load)
+                ia_left <= is_beats_r;
+            if (grant_ia)
+                ia_left <= ia_left - {29'd0, ia_len};
+            if (drop_ahead)
+                ia_left <= 32'd0;
         end
     end
 
-    // window head
-
     always @(posedge clk) begin
-        if (!rst_n)
-            win_head <= 9'd0;
-        else if (release_valid)
-            win_head <= win_head + release_count;
+        if (em_offer && pick_any)
+            em_engine <= pick;
+        if (decide_close) begin
+            job_close_slot   <= is_jslot;
+            job_close_status <= job_status[is_jslot];
+        end
+        if (header_load) begin
+            slice_add_slot <= is_jslot;
+            task_data      <= {1'b1, 22'd0, is_limit, is_jslot, head_hi, head_lo, is_row};
+        end
+        if (entry_load)
+            task_data <= entry_word;
+        if (tail_load) begin
+            if (em_hold)
+                task_data[128] <= 1'b1;
+            else if (!em_sent)
+                task_data <= dummy_word;
+        end
+
+        // record fields
+        if (is_read_pending) begin
+            case (is_step)
+                2'd0: begin
+                    is_row        <= mem_rdata[31:0];
+                    is_base       <= mem_rdata[38:32];
+                    is_slot_end_r <= mem_rdata[47:40];
+                    is_jslot      <= mem_rdata[49:48];
+                    is_kind_close <= (mem_rdata[51:50] == 2'd1);
+                    is_kind_ovf   <= (mem_rdata[51:50] == 2'd2);
+                    is_long       <= mem_rdata[52];
+                    is_limit      <= mem_rdata[61:53];
+                end
+                2'd1: begin
+                    is_first_r <= is_start_entry[35:1];
+                    is_fl_r    <= is_start_entry[0];
+                    is_beats_r <= mem_rdata[63:32] - mem_rdata[31:0];
+                end
+                2'd2: begin
+                    is_ext_base  <= mem_rdata[7:0];
+                    is_ext_end_r <= mem_rdata[15:8];
+                    is_count     <= mem_rdata[35:16];
+                    is_last_ext  <= mem_rdata[43:36];
+                end
+                default: begin
+                    is_lo <= mem_rdata[31:0];
+                    is_hi <= mem_rdata[63:32];
+                end
+            endcase
+        end
+
+        // entry count to beats, and the lane of the last entry
+        if (decide) begin
+            is_beats_r <= is_beats_full[32:1];
+            is_lh_r    <= is_fl_r ^ is_beats_r[0];
+            is_split   <= is_over;
+            is_half    <= 1'b0;
+            is_dummy   <= is_kind_ovf & slot_failed[is_jslot];
+            ext_rd     <= is_long ? ext_head : is_ext_base;
+            if (!is_kind_ovf) begin
+                is_lo <= 32'hffffffff;
+                is_hi <= 32'd0;
+            end
+        end
+
+        // span columns
+        if (beat_span && !rd_error) begin
+            if (head_info[1] && span_col < is_lo)
+                is_lo <= span_col;
+            if (head_info[2] && span_col > is_hi)
+                is_hi <= span_col;
+        end
+
+        // divide the count less one by the limit, then the span by that plus one
+        if (span_end) begin
+            is_quotient <= {12'd0, is_count - 20'd1};
+            div_rem     <= 21'd0;
+            div_den     <= {12'd0, is_limit};
+            div_step    <= 5'd0;
+            div_second  <= 1'b0;
+        end
+        if (is_state == 4'd4) begin
+            div_step    <= div_step + 5'd1;
+            div_rem     <= div_fits ? div_diff[20:0] : div_partial[20:0];
+            is_quotient <= {is_quotient[30:0], div_fits};
+            if (div_step == 5'd31 && !div_second) begin
+                div_second  <= 1'b1;
+                div_den     <= div_first + 21'd1;
+                is_quotient <= is_hi - is_lo;
+                div_rem     <= 21'd0;
+            end
+        end
+
+        // slices
+        if (header_load) begin
+            ext_rd        <= is_long ? ext_head : is_ext_base;
+            is_code_slot  <= is_base + {6'd0, is_fl_r};
+            is_lane       <= is_fl_r;
+            is_final      <= is_split ? slice_last : (!is_kind_ovf | is_half);
+            is_first_pass <= 1'b0;
+        end
+        if (decide)
+            is_first_pass <= 1'b1;
+        if (pf_start)
+            pf_rec <= rec_rd + 5'd1;
+        if (pf_pending && pf_state == 2'd2) begin
+            ia_addr <= pf_first[35:1];
+            pf_fl   <= pf_first[0];
+        end
+        if (pf_state == 2'd3)
+            ia_rec <= pf_rec;
+        if (walk_load)
+            ia_addr <= is_first_r;
+        if (grant_ia)
+            ia_addr <= ia_addr + {32'd0, ia_len};
+        if (ext_pending)
+            ext_next <= mem_rdata[60:0];
+        if (is_ext_step)
+            ext_rd <= ext_rd + 8'd1;
+        if (entry_next) begin
+            is_code_slot <= is_code_slot + 7'd1;
+            is_lane      <= !is_lane;
+        end
+        if (is_state == 4'd8 && !is_final) begin
+            is_lo   <= is_split ? slice_top[31:0] + 32'd1 : ovf_mid + 32'd1;
+            is_half <= 1'b1;
+        end
+        if (beat_value)
+            vq_beat[vq_wr] <= {rd_error, rd_data[255:192], rd_data[127:64]};
     end
 
     // nothing queued or in flight
 
-    assign pipeline_empty = !rs_busy & !row_valid & !cf_busy & (crf_wr == crf_head) & !cr_active
-                            & !sq_any & (if_state == 4'd0) & !pf_any & (ie_wr == ie_rt)
-                            & (tag_count == 5'd0) & !ov_busy & (task_valid == 4'd0)
-                            & !cb_req & !ib_req & !sb_req;
+    assign pipeline_empty = !rw_busy & !rr_valid & (cf_state == 3'd0) & !ci_valid & (cr_phase == 3'd0)
+                            & (is_state == 4'd0) & (rec_rd == rec_wr) & (tag_count == 5'd0) & !ovf_busy
+                            & (task_valid == 4'd0);
 
 endmodule

@@ -37,6 +37,7 @@ module hash_accum (
     integer out_index;
     integer probe_index;
     integer bit_index;
+    integer row_index;
     integer group;
     integer group_index;
 
@@ -45,27 +46,26 @@ module hash_accum (
     wire [15:0]  scrambled = fold * 16'd40503;
     wire [9:0]   home = scrambled[15:6];
 
-    // product queue of nine entries and a head register, each holding parity, limit, mark, home,
-    // column and value. the head register lets the issue decision start from flops.
-    reg  [117:0] queue_entry [0:8];
+    // product queue of nine entries and a head register, each holding parity, mark, home, column
+    // and value. the head register lets the issue decision start from flops.
+    reg  [108:0] queue_entry [0:8];
     reg  [3:0]   queue_read;
     reg  [3:0]   queue_write;
     reg  [3:0]   queue_count;
-    reg  [117:0] head;
+    reg  [108:0] head;
     reg          head_valid;
     reg          queue_ready;
     reg  [3:0]   marks0;
     reg  [3:0]   marks1;
 
     wire         queue_pop;
-    wire         head_parity = head[117];
-    wire [8:0]   head_limit = head[116:108];
+    wire         head_parity = head[108];
     wire [1:0]   head_mark = head[107:106];
     wire [9:0]   head_home = head[105:96];
     wire [31:0]  head_col = head[95:64];
     wire [63:0]  head_value = head[63:0];
 
-    wire [117:0] incoming = {prod_parity, prod_limit, prod_mark, home, prod_col, prod_value};
+    wire [108:0] incoming = {prod_parity, prod_mark, home, prod_col, prod_value};
     wire         head_free = queue_pop | ~head_valid;
     wire         refill = head_free & (queue_count != 4'd0);
     wire [3:0]   queue_count_next = queue_count + {3'd0, prod_valid} - {3'd0, refill};
@@ -81,33 +81,45 @@ module hash_accum (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            for (queue_index = 0; queue_index < 9; queue_index = queue_index + 1)
-                queue_entry[queue_index] <= 118'd0;
             queue_read <= 4'd0;
             queue_write <= 4'd0;
             queue_count <= 4'd0;
-            head <= 118'd0;
             head_valid <= 1'b0;
             queue_ready <= 1'b0;
             marks0 <= 4'd0;
             marks1 <= 4'd0;
         end else begin
-            for (queue_index = 0; queue_index < 9; queue_index = queue_index + 1) begin
-                if (prod_valid && queue_write == queue_index[3:0])
-                    queue_entry[queue_index] <= incoming;
-            end
             if (prod_valid)
                 queue_write <= (queue_write == 4'd8) ? 4'd0 : queue_write + 4'd1;
-            if (refill) begin
+            if (refill)
                 queue_read <= (queue_read == 4'd8) ? 4'd0 : queue_read + 4'd1;
-                head <= queue_entry[queue_read];
-            end
             head_valid <= head_valid_next;
             queue_count <= queue_count_next;
             queue_ready <= (total_next <= 4'd2);
             marks0 <= marks0 + {3'd0, mark_in0} - {3'd0, mark_out0};
             marks1 <= marks1 + {3'd0, mark_in1} - {3'd0, mark_out1};
         end
+    end
+
+    always @(posedge clk) begin
+        for (queue_index = 0; queue_index < 9; queue_index = queue_index + 1) begin
+            if (prod_valid && queue_write == queue_index[3:0])
+                queue_entry[queue_index] <= incoming;
+        end
+        if (refill)
+            head <= queue_entry[queue_read];
+    end
+
+    // the limit of each parity is taken from the stream, because a slice's products never share
+    // the queue with those of the previous slice of its parity
+    reg  [8:0]    limit0;
+    reg  [8:0]    limit1;
+
+    always @(posedge clk) begin
+        if (prod_valid & ~prod_parity)
+            limit0 <= prod_limit;
+        if (prod_valid & prod_parity)
+            limit1 <= prod_limit;
     end
 
     assign prod_ready = queue_ready;
@@ -117,8 +129,6 @@ module hash_accum (
     reg  [1023:0] held1;
     reg  [8:0]    keys0;
     reg  [8:0]    keys1;
-    reg  [8:0]    limit0;
-    reg  [8:0]    limit1;
     reg  [31:0]   lo0;
     reg  [31:0]   lo1;
     reg  [31:0]   hi0;
@@ -164,6 +174,8 @@ module hash_accum (
 
     // re-probes of the next slot, oldest first
     reg  [106:0] probe_entry [0:2];
+    reg  [1:0]   probe_read;
+    reg  [1:0]   probe_write;
     reg  [1:0]   probe_count;
 
     // the oldest re-probe goes ahead of the head of the queue
@@ -174,12 +186,12 @@ module hash_accum (
     // a new product waits while two lookups are in the first stages, so at most three products probe
     wire         head_allowed = head_product & ~head_closed & ~(issue_lookup & s0_valid);
     wire         candidate_valid = from_probe | head_allowed;
-    wire [106:0] probe_head = probe_entry[0];
+    wire [106:0] probe_head = probe_entry[probe_read];
     wire         candidate_parity = from_probe ? probe_head[106] : head_parity;
     wire [9:0]   candidate_slot = from_probe ? probe_head[105:96] : head_home;
     wire [31:0]  candidate_col = from_probe ? probe_head[95:64] : head_col;
     wire [63:0]  candidate_value = from_probe ? probe_head[63:0] : head_value;
-    wire [8:0]   candidate_limit = from_probe ? (candidate_parity ? limit1 : limit0) : head_limit;
+    wire [8:0]   candidate_limit = candidate_parity ? limit1 : limit0;
     wire [1:0]   candidate_bank = candidate_slot[1:0];
 
     // occupancy changes land a cycle after the decision, so the last claim and drain read are bypassed
@@ -368,83 +380,67 @@ module hash_accum (
         if (!rst_n) begin
             issue_lookup <= 1'b0;
             issue_claim <= 1'b0;
-            issue_parity <= 1'b0;
-            issue_slot <= 10'd0;
-            issue_col <= 32'd0;
-            issue_value <= 64'd0;
             s0_valid <= 1'b0;
-            s0_parity <= 1'b0;
-            s0_slot <= 10'd0;
-            s0_col <= 32'd0;
-            s0_value <= 64'd0;
             s1_valid <= 1'b0;
-            s1_parity <= 1'b0;
-            s1_slot <= 10'd0;
-            s1_col <= 32'd0;
-            s1_value <= 64'd0;
-            s1_key <= 32'd0;
-            s1_stored <= 64'd0;
             s2_hit <= 1'b0;
-            s2_slot <= 10'd0;
             s3_hit <= 1'b0;
-            s3_slot <= 10'd0;
             s4_hit <= 1'b0;
-            s4_slot <= 10'd0;
         end else begin
             issue_lookup <= start_lookup;
             issue_claim <= start_claim;
-            issue_parity <= candidate_parity;
-            issue_slot <= candidate_slot;
-            issue_col <= candidate_col;
-            issue_value <= candidate_value;
             s0_valid <= issue_lookup;
-            s0_parity <= issue_parity;
-            s0_slot <= issue_slot;
-            s0_col <= issue_col;
-            s0_value <= issue_value;
             s1_valid <= s0_valid;
-            s1_parity <= s0_parity;
-            s1_slot <= s0_slot;
-            s1_col <= s0_col;
-            s1_value <= s0_value;
-            s1_key <= key_rdata[s0_slot[1:0]];
-            s1_stored <= value_rdata[s0_slot[1:0]];
             s2_hit <= s1_hit;
-            s2_slot <= s1_slot;
             s3_hit <= s2_hit;
-            s3_slot <= s2_slot;
             s4_hit <= s3_hit;
-            s4_slot <= s3_slot;
         end
+    end
+
+    always @(posedge clk) begin
+        issue_parity <= candidate_parity;
+        issue_slot <= candidate_slot;
+        issue_col <= candidate_col;
+        issue_value <= candidate_value;
+        s0_parity <= issue_parity;
+        s0_slot <= issue_slot;
+        s0_col <= issue_col;
+        s0_value <= issue_value;
+        s1_parity <= s0_parity;
+        s1_slot <= s0_slot;
+        s1_col <= s0_col;
+        s1_value <= s0_value;
+        s1_key <= key_rdata[s0_slot[1:0]];
+        s1_stored <= value_rdata[s0_slot[1:0]];
+        s2_slot <= s1_slot;
+        s3_slot <= s2_slot;
+        s4_slot <= s3_slot;
     end
 
     // re-probe queue
     wire [106:0] probe_next = {s1_parity, s1_slot + 10'd1, s1_col, s1_value};
-    wire [1:0]   probe_last = probe_count - 2'd1;
+
+    always @(posedge clk) begin
+        for (probe_index = 0; probe_index < 3; probe_index = probe_index + 1) begin
+            if (s1_miss && probe_write == probe_index[1:0])
+                probe_entry[probe_index] <= probe_next;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            for (probe_index = 0; probe_index < 3; probe_index = probe_index + 1)
-                probe_entry[probe_index] <= 107'd0;
+            probe_read <= 2'd0;
+            probe_write <= 2'd0;
             probe_count <= 2'd0;
         end else begin
-            for (probe_index = 0; probe_index < 3; probe_index = probe_index + 1) begin
-                if (probe_pop) begin
-                    if (s1_miss && probe_last == probe_index[1:0])
-                        probe_entry[probe_index] <= probe_next;
-                    else if (probe_index < 2)
-                        probe_entry[probe_index] <= probe_entry[probe_index + 1];
-                end else if (s1_miss && probe_count == probe_index[1:0]) begin
-                    probe_entry[probe_index] <= probe_next;
-                end
-            end
+            if (s1_miss)
+                probe_write <= (probe_write == 2'd2) ? 2'd0 : probe_write + 2'd1;
+            if (probe_pop)
+                probe_read <= (probe_read == 2'd2) ? 2'd0 : probe_read + 2'd1;
             probe_count <= probe_count + {1'b0, s1_miss} - {1'b0, probe_pop};
         end
     end
 
     // occupancy, key counts and slice status
-    wire [1023:0] claim_bit = {1023'd0, 1'b1} << claim_slot;
-    wire [1023:0] clear_bit = {1023'd0, 1'b1} << clear_slot;
     wire          set0 = claim_pending & ~claim_parity;
     wire          set1 = claim_pending & claim_parity;
     wire          reset0 = clear_pending & ~clear_parity;
@@ -465,48 +461,59 @@ module hash_accum (
     wire          met0 = met_valid & ~met_parity;
     wire          met1 = met_valid & met_parity;
 
+    // set and clear decoded as row and column of 32, and a row is clocked only when one of its
+    // bits changes. a parity never sets and clears in one cycle, because it either fills or
+    // drains. a reset or a dropped slice clears the whole parity through the decoders, which
+    // spares a reset gate on every bit.
+    wire [31:0]   claim_row = {31'd0, 1'b1} << claim_slot[9:5];
+    wire [31:0]   claim_column = {31'd0, 1'b1} << claim_slot[4:0];
+    wire [31:0]   clear_row = {31'd0, 1'b1} << clear_slot[9:5];
+    wire [31:0]   clear_column = {31'd0, 1'b1} << clear_slot[4:0];
+    wire          kill0 = ~rst_n | drop0;
+    wire          kill1 = ~rst_n | drop1;
+    wire          setting0 = set0 & ~kill0;
+    wire          setting1 = set1 & ~kill1;
+    wire [31:0]   row_enable0 = kill0 ? 32'hffffffff : ((setting0 ? claim_row : 32'd0) | (reset0 ? clear_row : 32'd0));
+    wire [31:0]   row_enable1 = kill1 ? 32'hffffffff : ((setting1 ? claim_row : 32'd0) | (reset1 ? clear_row : 32'd0));
+    wire [31:0]   column_hit0 = kill0 ? 32'hffffffff : (setting0 ? claim_column : clear_column);
+    wire [31:0]   column_hit1 = kill1 ? 32'hffffffff : (setting1 ? claim_column : clear_column);
+
+    always @(posedge clk) begin
+        for (row_index = 0; row_index < 32; row_index = row_index + 1) begin
+            if (row_enable0[row_index]) begin
+                for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
+                    held0[32 * row_index + bit_index] <= (column_hit0[bit_index] & setting0)
+                                                       | (~column_hit0[bit_index] & held0[32 * row_index + bit_index]);
+            end
+            if (row_enable1[row_index]) begin
+                for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
+                    held1[32 * row_index + bit_index] <= (column_hit1[bit_index] & setting1)
+                                                       | (~column_hit1[bit_index] & held1[32 * row_index + bit_index]);
+            end
+        end
+    end
+
+    reg           met_any0;
+    reg           met_any1;
+
+    wire          met_below = met_col < (met_parity ? lo1 : lo0);
+    wire          met_above = met_col > (met_parity ? hi1 : hi0);
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            held0 <= 1024'd0;
-            held1 <= 1024'd0;
             claim_pending <= 1'b0;
-            claim_parity <= 1'b0;
-            claim_slot <= 10'd0;
             clear_pending <= 1'b0;
-            clear_parity <= 1'b0;
-            clear_slot <= 10'd0;
             keys0 <= 9'd0;
             keys1 <= 9'd0;
-            limit0 <= 9'd0;
-            limit1 <= 9'd0;
-            lo0 <= 32'hffffffff;
-            lo1 <= 32'hffffffff;
-            hi0 <= 32'd0;
-            hi1 <= 32'd0;
-            status0 <= 3'd0;
-            status1 <= 3'd0;
             closed0 <= 1'b0;
             closed1 <= 1'b0;
             overflow <= 1'b0;
-            overflow_parity <= 1'b0;
             met_valid <= 1'b0;
-            met_parity <= 1'b0;
-            met_col <= 32'd0;
+            met_any0 <= 1'b0;
+            met_any1 <= 1'b0;
         end else begin
             claim_pending <= start_claim;
-            claim_parity <= candidate_parity;
-            claim_slot <= candidate_slot;
             clear_pending <= drain_read;
-            clear_parity <= drain_parity;
-            clear_slot <= drain_slot;
-            if (drop0)
-                held0 <= 1024'd0;
-            else
-                held0 <= (held0 | (set0 ? claim_bit : 1024'd0)) & ~(reset0 ? clear_bit : 1024'd0);
-            if (drop1)
-                held1 <= 1024'd0;
-            else
-                held1 <= (held1 | (set1 ? claim_bit : 1024'd0)) & ~(reset1 ? clear_bit : 1024'd0);
 
             if (finish0)
                 keys0 <= 9'd0;
@@ -517,53 +524,54 @@ module hash_accum (
             else if (claim1)
                 keys1 <= keys1 + 9'd1;
 
-            if (head_product & ~head_closed & ~head_parity)
-                limit0 <= head_limit;
-            if (head_product & ~head_closed & head_parity)
-                limit1 <= head_limit;
-
             met_valid <= start_claim | overflow_now;
-            met_parity <= candidate_parity;
-            met_col <= candidate_col;
-            if (finish0) begin
-                lo0 <= 32'hffffffff;
-                hi0 <= 32'd0;
-            end else if (met0) begin
-                if (met_col < lo0)
-                    lo0 <= met_col;
-                if (met_col > hi0)
-                    hi0 <= met_col;
-            end
-            if (finish1) begin
-                lo1 <= 32'hffffffff;
-                hi1 <= 32'd0;
-            end else if (met1) begin
-                if (met_col < lo1)
-                    lo1 <= met_col;
-                if (met_col > hi1)
-                    hi1 <= met_col;
-            end
+            if (finish0)
+                met_any0 <= 1'b0;
+            else if (met0)
+                met_any0 <= 1'b1;
+            if (finish1)
+                met_any1 <= 1'b0;
+            else if (met1)
+                met_any1 <= 1'b1;
 
-            if (mark_done & ~head_parity) begin
+            if (mark_done & ~head_parity)
                 closed0 <= 1'b1;
-                status0 <= close_status;
-            end else if (finish0) begin
+            else if (finish0)
                 closed0 <= 1'b0;
-            end
-            if (mark_done & head_parity) begin
+            if (mark_done & head_parity)
                 closed1 <= 1'b1;
-                status1 <= close_status;
-            end else if (finish1) begin
+            else if (finish1)
                 closed1 <= 1'b0;
-            end
 
-            if (overflow_now) begin
+            if (overflow_now)
                 overflow <= 1'b1;
-                overflow_parity <= candidate_parity;
-            end else if (mark_done & close_overflow) begin
+            else if (mark_done & close_overflow)
                 overflow <= 1'b0;
-            end
         end
+    end
+
+    // columns met, for the overflow report
+    always @(posedge clk) begin
+        claim_parity <= candidate_parity;
+        claim_slot <= candidate_slot;
+        clear_parity <= drain_parity;
+        clear_slot <= drain_slot;
+        met_parity <= candidate_parity;
+        met_col <= candidate_col;
+        if (met0 & (~met_any0 | met_below))
+            lo0 <= met_col;
+        if (met0 & (~met_any0 | met_above))
+            hi0 <= met_col;
+        if (met1 & (~met_any1 | met_below))
+            lo1 <= met_col;
+        if (met1 & (~met_any1 | met_above))
+            hi1 <= met_col;
+        if (mark_done & ~head_parity)
+            status0 <= close_status;
+        if (mark_done & head_parity)
+            status1 <= close_status;
+        if (overflow_now)
+            overflow_parity <= candidate_parity;
     end
 
     // drain sequencing and the output queue
@@ -575,68 +583,62 @@ module hash_accum (
         if (!rst_n) begin
             drain_parity <= 1'b0;
             drain_active <= 1'b0;
-            drain_remaining <= 9'd0;
-            drain_group <= 4'd0;
-            drain_word <= 64'd0;
-            group_any <= 16'd0;
             drain_request <= 1'b0;
-            drain_request_slot <= 10'd0;
             fetch_valid <= 1'b0;
-            fetch_last <= 1'b0;
-            fetch_slot <= 10'd0;
             read_valid <= 1'b0;
-            read_last <= 1'b0;
-            read_bank <= 2'd0;
-            for (out_index = 0; out_index < 4; out_index = out_index + 1)
-                out_entry[out_index] <= 98'd0;
             out_read <= 2'd0;
             out_write <= 2'd0;
             out_count <= 3'd0;
         end else begin
-            if (summary_push & ~summary_last) begin
+            if (summary_push & ~summary_last)
                 drain_active <= 1'b1;
-                drain_remaining <= summary_keys;
-            end else if (drain_finish) begin
+            else if (drain_finish)
                 drain_active <= 1'b0;
-            end else if (drain_read) begin
-                drain_remaining <= drain_remaining - 9'd1;
-            end
             if (drain_finish | summary_finish)
                 drain_parity <= ~drain_parity;
 
-            group_any <= drain_parity ? group_any1 : group_any0;
-            if (drain_finish | ~drain_active) begin
-                drain_word <= 64'd0;
-            end else if (drain_word == 64'd0) begin
-                drain_group <= next_group;
-                drain_word <= next_word;
-            end else begin
-                drain_word <= drain_word & ~(serve_scan ? scan_bit : 64'd0)
-                                         & ~(request_in_word ? request_bit : 64'd0);
-            end
-
             // a request is not repeated for the slot being read now
             drain_request <= wait_for_drain & ~(drain_read & (drain_slot == candidate_slot));
-            drain_request_slot <= candidate_slot;
 
             fetch_valid <= drain_read;
-            fetch_last <= drain_finish;
-            fetch_slot <= drain_slot;
             read_valid <= fetch_valid;
-            read_last <= fetch_last;
-            read_bank <= fetch_slot[1:0];
 
-            for (out_index = 0; out_index < 4; out_index = out_index + 1) begin
-                if (summary_push && out_write == out_index[1:0])
-                    out_entry[out_index] <= summary_entry;
-                else if (read_valid && out_write == out_index[1:0])
-                    out_entry[out_index] <= read_entry;
-            end
             if (summary_push | read_valid)
                 out_write <= out_write + 2'd1;
             if (out_pop)
                 out_read <= out_read + 2'd1;
             out_count <= out_count + {2'd0, summary_push | read_valid} - {2'd0, out_pop};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (summary_push)
+            drain_remaining <= summary_keys;
+        else if (drain_read)
+            drain_remaining <= drain_remaining - 9'd1;
+
+        group_any <= drain_parity ? group_any1 : group_any0;
+        if (drain_finish | ~drain_active) begin
+            drain_word <= 64'd0;
+        end else if (drain_word == 64'd0) begin
+            drain_group <= next_group;
+            drain_word <= next_word;
+        end else begin
+            drain_word <= drain_word & ~(serve_scan ? scan_bit : 64'd0)
+                                     & ~(request_in_word ? request_bit : 64'd0);
+        end
+
+        drain_request_slot <= candidate_slot;
+        fetch_last <= drain_finish;
+        fetch_slot <= drain_slot;
+        read_last <= fetch_last;
+        read_bank <= fetch_slot[1:0];
+
+        for (out_index = 0; out_index < 4; out_index = out_index + 1) begin
+            if (summary_push && out_write == out_index[1:0])
+                out_entry[out_index] <= summary_entry;
+            else if (read_valid && out_write == out_index[1:0])
+                out_entry[out_index] <= read_entry;
         end
     end
 

@@ -42,7 +42,6 @@ module sorter #(
 
     localparam [9:0] RUN = RUN_LEN[9:0];
 
-    integer i;
     integer j;
     integer n;
     integer m;
@@ -59,16 +58,16 @@ module sorter #(
     assign drain_ready = ~in_valid0 | in_pop;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             in_valid0 <= 1'b0;
-            in_summary0 <= 1'b0;
-            in_data0 <= 96'd0;
-        end else begin
-            if (drain_ready) begin
-                in_valid0 <= drain_valid;
-                in_summary0 <= drain_summary;
-                in_data0 <= in_word;
-            end
+        else if (drain_ready)
+            in_valid0 <= drain_valid;
+    end
+
+    always @(posedge clk) begin
+        if (drain_ready) begin
+            in_summary0 <= drain_summary;
+            in_data0 <= in_word;
         end
     end
 
@@ -82,17 +81,18 @@ module sorter #(
     wire [97:0] slice_head = slice_fifo[slice_rd];
 
     always @(posedge clk) begin
+        if (slice_push)
+            slice_fifo[slice_wr] <= {slice_job, slice_col_hi, slice_col_lo, slice_row};
+    end
+
+    always @(posedge clk) begin
         if (!rst_n) begin
-            for (i = 0; i < 2; i = i + 1)
-                slice_fifo[i] <= 98'd0;
             slice_wr <= 1'b0;
             slice_rd <= 1'b0;
             slice_level <= 2'd0;
         end else begin
-            if (slice_push) begin
-                slice_fifo[slice_wr] <= {slice_job, slice_col_hi, slice_col_lo, slice_row};
+            if (slice_push)
                 slice_wr <= ~slice_wr;
-            end
             if (slice_pop)
                 slice_rd <= ~slice_rd;
             slice_level <= slice_level + {1'b0, slice_push} - {1'b0, slice_pop};
@@ -138,69 +138,61 @@ module sorter #(
     always @(posedge clk) begin
         if (!rst_n) begin
             d_state <= D_IDLE;
-            nxt_row <= 32'd0;
-            nxt_lo <= 32'd0;
-            nxt_hi <= 32'd0;
-            nxt_job <= 2'd0;
-            nxt_status <= 3'd0;
-            nxt_count <= 9'd0;
-            nxt_buf <= 1'b0;
-            insert_left <= 9'd0;
-            extract_left <= 9'd0;
-            extract_addr <= 8'd0;
-            run_fill <= 5'd0;
             array_level <= 6'd0;
             old_level <= 6'd0;
             slice_drained <= 1'b0;
         end else begin
             slice_drained <= take_summary;
             if (take_summary) begin
-                nxt_row <= slice_head[31:0];
-                nxt_job <= slice_head[97:96];
-                nxt_status <= sum_status;
-                nxt_buf <= (m_state == M_IDLE) ? 1'b0 : ~cur_src;
-                insert_left <= sum_count;
-                extract_left <= sum_count;
-                extract_addr <= 8'd0;
-                run_fill <= 5'd0;
-                if (sum_status == 3'd5) begin
-                    nxt_lo <= sum_lo;
-                    nxt_hi <= sum_hi;
-                end else begin
-                    nxt_lo <= slice_head[63:32];
-                    nxt_hi <= slice_head[95:64];
-                end
-                if (sum_status == 3'd0) begin
-                    nxt_count <= sum_count;
-                end else begin
-                    nxt_count <= 9'd0;
-                end
-                if ((sum_status == 3'd0) && (sum_count != 9'd0)) begin
+                if ((sum_status == 3'd0) && (sum_count != 9'd0))
                     d_state <= D_FILL;
-                end else begin
-                    d_state <= D_DONE;
-                end
-            end
-            if (insert) begin
-                insert_left <= insert_left - 9'd1;
-                if (close_run)
-                    run_fill <= 5'd0;
                 else
-                    run_fill <= run_fill + 5'd1;
+                    d_state <= D_DONE;
             end
             if (close_run)
                 old_level <= array_next;
             else
                 old_level <= old_level - {5'd0, extract};
-            if (extract) begin
-                extract_left <= extract_left - 9'd1;
-                extract_addr <= extract_addr + 8'd1;
-                if (extract_left == 9'd1)
-                    d_state <= D_DONE;
-            end
+            if (extract & (extract_left == 9'd1))
+                d_state <= D_DONE;
             array_level <= array_next;
             if (merge_take)
                 d_state <= D_IDLE;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (take_summary) begin
+            nxt_row <= slice_head[31:0];
+            nxt_job <= slice_head[97:96];
+            nxt_status <= sum_status;
+            nxt_buf <= (m_state == M_IDLE) ? 1'b0 : ~cur_src;
+            insert_left <= sum_count;
+            extract_left <= sum_count;
+            extract_addr <= 8'd0;
+            run_fill <= 5'd0;
+            if (sum_status == 3'd5) begin
+                nxt_lo <= sum_lo;
+                nxt_hi <= sum_hi;
+            end else begin
+                nxt_lo <= slice_head[63:32];
+                nxt_hi <= slice_head[95:64];
+            end
+            if (sum_status == 3'd0)
+                nxt_count <= sum_count;
+            else
+                nxt_count <= 9'd0;
+        end
+        if (insert) begin
+            insert_left <= insert_left - 9'd1;
+            if (close_run)
+                run_fill <= 5'd0;
+            else
+                run_fill <= run_fill + 5'd1;
+        end
+        if (extract) begin
+            extract_left <= extract_left - 9'd1;
+            extract_addr <= extract_addr + 8'd1;
         end
     end
 
@@ -241,14 +233,16 @@ module sorter #(
     end
 
     always @(posedge clk) begin
+        for (j = 0; j < RUN_LEN; j = j + 1) begin
+            if (insert & (new_tag == j[TAG-1:0]))
+                value_file[64 * j +: 64] <= new_value;
+        end
+    end
+
+    always @(posedge clk) begin
         if (!rst_n) begin
-            value_file <= {64*RUN_LEN{1'b0}};
             tag_used <= {RUN_LEN{1'b0}};
         end else begin
-            for (j = 0; j < RUN_LEN; j = j + 1) begin
-                if (insert & (new_tag == j[TAG-1:0]))
-                    value_file[64 * j +: 64] <= new_value;
-            end
             if (insert & ~extract)
                 tag_used[free_tag] <= 1'b1;
             if (extract & ~insert)
@@ -298,20 +292,14 @@ module sorter #(
                 if (!rst_n) begin
                     cell_valid[g] <= 1'b0;
                     cell_old[g] <= 1'b0;
-                    cell_col[g] <= 32'd0;
-                    cell_tag[g] <= {TAG{1'b0}};
                 end else begin
                     if (insert & extract) begin
                         if (less[g + 2]) begin
                             cell_valid[g] <= right_valid;
                             cell_old[g] <= right_old | close_run;
-                            cell_col[g] <= right_col;
-                            cell_tag[g] <= right_tag;
                         end else if (less[g + 1]) begin
                             cell_valid[g] <= 1'b1;
                             cell_old[g] <= close_run;
-                            cell_col[g] <= new_col;
-                            cell_tag[g] <= new_tag;
                         end else begin
                             cell_old[g] <= cell_old[g] | close_run;
                         end
@@ -321,22 +309,39 @@ module sorter #(
                         end else if (less[g]) begin
                             cell_valid[g] <= 1'b1;
                             cell_old[g] <= close_run;
-                            cell_col[g] <= new_col;
-                            cell_tag[g] <= new_tag;
                         end else begin
                             cell_valid[g] <= left_valid;
                             cell_old[g] <= left_old | close_run;
-                            cell_col[g] <= left_col;
-                            cell_tag[g] <= left_tag;
                         end
                     end else if (extract) begin
                         cell_valid[g] <= right_valid;
                         cell_old[g] <= right_old | close_run;
-                        cell_col[g] <= right_col;
-                        cell_tag[g] <= right_tag;
                     end else begin
                         cell_old[g] <= cell_old[g] | close_run;
                     end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (insert & extract) begin
+                    if (less[g + 2]) begin
+                        cell_col[g] <= right_col;
+                        cell_tag[g] <= right_tag;
+                    end else if (less[g + 1]) begin
+                        cell_col[g] <= new_col;
+                        cell_tag[g] <= new_tag;
+                    end
+                end else if (insert) begin
+                    if (~less[g + 1] & less[g]) begin
+                        cell_col[g] <= new_col;
+                        cell_tag[g] <= new_tag;
+                    end else if (~less[g + 1]) begin
+                        cell_col[g] <= left_col;
+                        cell_tag[g] <= left_tag;
+                    end
+                end else if (extract) begin
+                    cell_col[g] <= right_col;
+                    cell_tag[g] <= right_tag;
                 end
             end
         end
@@ -427,46 +432,13 @@ module sorter #(
     always @(posedge clk) begin
         if (!rst_n) begin
             m_state <= M_IDLE;
-            cur_src <= 1'b0;
-            cur_row <= 32'd0;
-            cur_lo <= 32'd0;
-            cur_hi <= 32'd0;
-            cur_job <= 2'd0;
-            cur_status <= 3'd0;
-            cur_count <= 9'd0;
-            cur_len <= 10'd0;
-            a_ptr <= 9'd0;
-            a_end <= 9'd0;
-            b_ptr <= 9'd0;
-            b_end <= 9'd0;
-            a_done <= 1'b0;
-            b_done <= 1'b0;
-            reads_done <= 1'b0;
-            write_addr <= 8'd0;
         end else begin
             case (m_state)
                 M_IDLE: begin
-                    if (merge_take) begin
-                        cur_row <= nxt_row;
-                        cur_lo <= nxt_lo;
-                        cur_hi <= nxt_hi;
-                        cur_job <= nxt_job;
-                        cur_status <= nxt_status;
-                        cur_count <= nxt_count;
-                        cur_src <= nxt_buf;
-                        cur_len <= RUN;
+                    if (merge_take)
                         m_state <= M_SETUP;
-                    end
                 end
                 M_SETUP: begin
-                    a_ptr <= 9'd0;
-                    b_ptr <= ({1'b0, cur_count} < first_a_end) ? cur_count : first_a_end[8:0];
-                    a_end <= ({1'b0, cur_count} < first_a_end) ? cur_count : first_a_end[8:0];
-                    b_end <= ({1'b0, cur_count} < first_b_end) ? cur_count : first_b_end[8:0];
-                    a_done <= 1'b0;
-                    b_done <= 1'b0;
-                    reads_done <= 1'b0;
-                    write_addr <= 8'd0;
                     if (final_pass)
                         m_state <= M_HEAD;
                     else
@@ -477,11 +449,8 @@ module sorter #(
                         m_state <= M_WAIT;
                 end
                 M_WAIT: begin
-                    if (~mo_valid) begin
-                        cur_len <= {cur_len[8:0], 1'b0};
-                        cur_src <= ~cur_src;
+                    if (~mo_valid)
                         m_state <= M_SETUP;
-                    end
                 end
                 M_HEAD: begin
                     if (send_header) begin
@@ -496,34 +465,62 @@ module sorter #(
                         m_state <= M_IDLE;
                 end
             endcase
-
-            if (pick_a) begin
-                if (pick_sentinel)
-                    a_done <= 1'b1;
-                else
-                    a_ptr <= a_ptr + 9'd1;
-            end
-            if (pick_b) begin
-                if (pick_sentinel)
-                    b_done <= 1'b1;
-                else
-                    b_ptr <= b_ptr + 9'd1;
-            end
-            if (next_pair) begin
-                if (b_end == cur_count) begin
-                    reads_done <= 1'b1;
-                end else begin
-                    a_done <= 1'b0;
-                    b_done <= 1'b0;
-                    a_ptr <= b_end;
-                    a_end <= ({1'b0, cur_count} < pair_a_end) ? cur_count : pair_a_end[8:0];
-                    b_ptr <= ({1'b0, cur_count} < pair_a_end) ? cur_count : pair_a_end[8:0];
-                    b_end <= ({1'b0, cur_count} < pair_b_end) ? cur_count : pair_b_end[8:0];
-                end
-            end
-            if (mo_valid & ~mo_port)
-                write_addr <= write_addr + 8'd1;
         end
+    end
+
+    always @(posedge clk) begin
+        if (merge_take) begin
+            cur_row <= nxt_row;
+            cur_lo <= nxt_lo;
+            cur_hi <= nxt_hi;
+            cur_job <= nxt_job;
+            cur_status <= nxt_status;
+            cur_count <= nxt_count;
+            cur_src <= nxt_buf;
+            cur_len <= RUN;
+        end
+        if ((m_state == M_WAIT) & ~mo_valid) begin
+            cur_len <= {cur_len[8:0], 1'b0};
+            cur_src <= ~cur_src;
+        end
+
+        if (m_state == M_SETUP) begin
+            a_ptr <= 9'd0;
+            b_ptr <= ({1'b0, cur_count} < first_a_end) ? cur_count : first_a_end[8:0];
+            a_end <= ({1'b0, cur_count} < first_a_end) ? cur_count : first_a_end[8:0];
+            b_end <= ({1'b0, cur_count} < first_b_end) ? cur_count : first_b_end[8:0];
+            a_done <= 1'b0;
+            b_done <= 1'b0;
+            reads_done <= 1'b0;
+            write_addr <= 8'd0;
+        end
+
+        if (pick_a) begin
+            if (pick_sentinel)
+                a_done <= 1'b1;
+            else
+                a_ptr <= a_ptr + 9'd1;
+        end
+        if (pick_b) begin
+            if (pick_sentinel)
+                b_done <= 1'b1;
+            else
+                b_ptr <= b_ptr + 9'd1;
+        end
+        if (next_pair) begin
+            if (b_end == cur_count) begin
+                reads_done <= 1'b1;
+            end else begin
+                a_done <= 1'b0;
+                b_done <= 1'b0;
+                a_ptr <= b_end;
+                a_end <= ({1'b0, cur_count} < pair_a_end) ? cur_count : pair_a_end[8:0];
+                b_ptr <= ({1'b0, cur_count} < pair_a_end) ? cur_count : pair_a_end[8:0];
+                b_end <= ({1'b0, cur_count} < pair_b_end) ? cur_count : pair_b_end[8:0];
+            end
+        end
+        if (mo_valid & ~mo_port)
+            write_addr <= write_addr + 8'd1;
     end
 
     // run heads
@@ -531,12 +528,6 @@ module sorter #(
     always @(posedge clk) begin
         if (!rst_n) begin
             read_valid <= 1'b0;
-            read_run <= 1'b0;
-            read_sentinel <= 1'b0;
-            a_fifo <= 288'd0;
-            b_fifo <= 288'd0;
-            a_sentinel <= 3'd0;
-            b_sentinel <= 3'd0;
             a_wr <= 2'd0;
             a_rd <= 2'd0;
             a_held <= 3'd0;
@@ -547,18 +538,6 @@ module sorter #(
             b_level <= 3'd0;
         end else begin
             read_valid <= pick_a | pick_b;
-            read_run <= pick_b;
-            read_sentinel <= pick_sentinel;
-            for (n = 0; n < 3; n = n + 1) begin
-                if (a_write & (a_wr == n[1:0])) begin
-                    a_fifo[96 * n +: 96] <= {read_data[127:64], read_data[31:0]};
-                    a_sentinel[n] <= read_sentinel;
-                end
-                if (b_write & (b_wr == n[1:0])) begin
-                    b_fifo[96 * n +: 96] <= {read_data[127:64], read_data[31:0]};
-                    b_sentinel[n] <= read_sentinel;
-                end
-            end
             if (a_write)
                 a_wr <= (a_wr == 2'd2) ? 2'd0 : a_wr + 2'd1;
             if (b_write)
@@ -574,28 +553,41 @@ module sorter #(
         end
     end
 
+    always @(posedge clk) begin
+        read_run <= pick_b;
+        read_sentinel <= pick_sentinel;
+        for (n = 0; n < 3; n = n + 1) begin
+            if (a_write & (a_wr == n[1:0])) begin
+                a_fifo[96 * n +: 96] <= {read_data[127:64], read_data[31:0]};
+                a_sentinel[n] <= read_sentinel;
+            end
+            if (b_write & (b_wr == n[1:0])) begin
+                b_fifo[96 * n +: 96] <= {read_data[127:64], read_data[31:0]};
+                b_sentinel[n] <= read_sentinel;
+            end
+        end
+    end
+
     // merge output: written back in a pass, sent out in the final pass
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             mo_valid <= 1'b0;
-            mo_port <= 1'b0;
+        else if (send_header | take)
+            mo_valid <= 1'b1;
+        else if (mo_free)
+            mo_valid <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (send_header) begin
+            mo_port <= 1'b1;
+            mo_header <= 1'b1;
+            mo_data <= {18'd0, cur_status, cur_job, cur_count, cur_hi, cur_lo, cur_row};
+        end else if (take) begin
+            mo_port <= (m_state == M_FINAL);
             mo_header <= 1'b0;
-            mo_data <= 128'd0;
-        end else begin
-            if (send_header) begin
-                mo_valid <= 1'b1;
-                mo_port <= 1'b1;
-                mo_header <= 1'b1;
-                mo_data <= {18'd0, cur_status, cur_job, cur_count, cur_hi, cur_lo, cur_row};
-            end else if (take) begin
-                mo_valid <= 1'b1;
-                mo_port <= (m_state == M_FINAL);
-                mo_header <= 1'b0;
-                mo_data <= {take_word[95:32], 32'd0, take_word[31:0]};
-            end else if (mo_free) begin
-                mo_valid <= 1'b0;
-            end
+            mo_data <= {take_word[95:32], 32'd0, take_word[31:0]};
         end
     end
 

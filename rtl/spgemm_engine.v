@@ -47,14 +47,15 @@ module spgemm_engine #(
         if (!rst_n) begin
             slot_delay <= 4'd0;
             answer_valid <= 1'b0;
-            answer_status <= 2'd0;
-            answer_data <= 128'd0;
         end else begin
             slot_delay <= {slot_delay[2:0], creq_slot};
             answer_valid <= cret_valid;
-            answer_status <= cret_status;
-            answer_data <= cret_data;
         end
+    end
+
+    always @(posedge clk) begin
+        answer_status <= cret_status;
+        answer_data <= cret_data;
     end
 
     // task queue and fetch
@@ -155,23 +156,24 @@ module spgemm_engine #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            limit_fifo[0] <= 9'd0;
-            limit_fifo[1] <= 9'd0;
             limit_wr <= 1'b0;
             limit_rd <= 1'b0;
             prod_parity <= 1'b0;
             mul_level <= 3'd0;
         end else begin
-            if (slice_push) begin
-                limit_fifo[limit_wr] <= slice_limit;
+            if (slice_push)
                 limit_wr <= ~limit_wr;
-            end
             if (prod_end) begin
                 limit_rd <= ~limit_rd;
                 prod_parity <= ~prod_parity;
             end
             mul_level <= mul_level + {2'd0, mul_valid & mul_ready} - {2'd0, prod_valid};
         end
+    end
+
+    always @(posedge clk) begin
+        if (slice_push)
+            limit_fifo[limit_wr] <= slice_limit;
     end
 
     // accumulator
@@ -259,32 +261,32 @@ module spgemm_engine #(
     always @(posedge clk) begin
         if (!rst_n) begin
             wb_valid <= 1'b0;
-            wb_header <= 1'b0;
-            wb_data <= 128'd0;
             skid_valid <= 1'b0;
-            skid_header <= 1'b0;
-            skid_data <= 128'd0;
             sort_ready <= 1'b0;
         end else begin
-            if (wb_free) begin
-                if (skid_valid) begin
-                    wb_valid <= 1'b1;
-                    wb_header <= skid_header;
-                    wb_data <= skid_data;
-                end else begin
-                    wb_valid <= sort_take;
-                    wb_header <= sort_header;
-                    wb_data <= sort_data;
-                end
-            end
-            if (wb_free) begin
+            if (wb_free)
+                wb_valid <= skid_valid | sort_take;
+            if (wb_free)
                 skid_valid <= 1'b0;
-            end else if (sort_take) begin
+            else if (sort_take)
                 skid_valid <= 1'b1;
-                skid_header <= sort_header;
-                skid_data <= sort_data;
-            end
             sort_ready <= wb_free | ~(skid_valid | sort_take);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (wb_free) begin
+            if (skid_valid) begin
+                wb_header <= skid_header;
+                wb_data <= skid_data;
+            end else begin
+                wb_header <= sort_header;
+                wb_data <= sort_data;
+            end
+        end
+        if (~wb_free & sort_take) begin
+            skid_header <= sort_header;
+            skid_data <= sort_data;
         end
     end
 

@@ -13,10 +13,9 @@ module task_queue (
     output wire         busy
 );
 
-    integer i;
-
-    // the places themselves are the port register
-    reg [129:0] place [0:7];
+    // the places themselves are the port register. bit 127 is zero in both kinds of word and is
+    // not kept.
+    reg [128:0] place [0:7];
     reg [2:0]   write_ptr;
     reg [2:0]   read_ptr;
     reg [3:0]   level;
@@ -27,17 +26,13 @@ module task_queue (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            for (i = 0; i < 8; i = i + 1)
-                place[i] <= 130'd0;
             write_ptr <= 3'd0;
             read_ptr <= 3'd0;
             level <= 4'd0;
             task_ready <= 1'b0;
         end else begin
-            if (push) begin
-                place[write_ptr] <= task_data;
+            if (push)
                 write_ptr <= write_ptr + 3'd1;
-            end
             if (pop)
                 read_ptr <= read_ptr + 3'd1;
             level <= level_next;
@@ -45,8 +40,15 @@ module task_queue (
         end
     end
 
+    always @(posedge clk) begin
+        if (push)
+            place[write_ptr] <= {task_data[129:128], task_data[126:0]};
+    end
+
+    wire [128:0] head = place[read_ptr];
+
     assign out_valid = level != 4'd0;
-    assign out_data = place[read_ptr];
+    assign out_data = {head[128:127], 1'b0, head[126:0]};
     assign busy = level != 4'd0;
 
 endmodule

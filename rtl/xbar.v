@@ -28,7 +28,10 @@ module xbar (
     reg  [3:0]   return_valid;
     reg  [7:0]   return_status;
     reg  [511:0] return_data;
+    reg  [7:0]   bank_select [0:3];
+    reg  [511:0] engine_data;
     integer      engine;
+    integer      bank;
 
     // lookup slots
     always @(posedge clk) begin
@@ -56,33 +59,40 @@ module xbar (
 
     // input register, edge 1
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             lookup_valid <= 1'b0;
-            lookup_op <= 2'd0;
-            lookup_line <= 34'd0;
-            lookup_code <= 3'd0;
-            lookup_engine <= 2'd0;
-        end else begin
+        else
             lookup_valid <= |(creq_valid & sample);
-            lookup_op <= sample_op;
-            lookup_line <= sample_line;
-            lookup_code <= sample_code;
-            lookup_engine <= {sample[3] | sample[2], sample[3] | sample[1]};
+    end
+
+    always @(posedge clk) begin
+        lookup_op <= sample_op;
+        lookup_line <= sample_line;
+        lookup_code <= sample_code;
+        lookup_engine <= {sample[3] | sample[2], sample[3] | sample[1]};
+    end
+
+    // one-hot bank select per engine
+    always @* begin
+        engine_data = 512'd0;
+        for (engine = 0; engine < 4; engine = engine + 1) begin
+            bank_select[engine] = 8'd1 << answer_bank[3 * engine +: 3];
+            for (bank = 0; bank < 8; bank = bank + 1)
+                engine_data[128 * engine +: 128] = engine_data[128 * engine +: 128] | ({128{bank_select[engine][bank]}} & bank_rdata[128 * bank +: 128]);
         end
     end
 
     // return registers beside the banks, edge 5
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             return_valid <= 4'd0;
-            return_status <= 8'd0;
-            return_data <= 512'd0;
-        end else begin
+        else
             return_valid <= answer_valid;
-            return_status <= answer_status;
-            for (engine = 0; engine < 4; engine = engine + 1)
-                return_data[128 * engine +: 128] <= bank_rdata[128 * answer_bank[3 * engine +: 3] +: 128];
-        end
+    end
+
+    always @(posedge clk) begin
+        return_status <= answer_status;
+        return_data <= engine_data;
     end
 
     // edge 6, placed beside each engine

@@ -128,6 +128,7 @@ module tb_bcache;
     int    n_kill = 0;
     int    n_skip = 0;
     int    n_join = 0;
+    int    n_buffer_wait = 0;
 
     task automatic fail(input string what);
         errors++;
@@ -409,6 +410,8 @@ module tb_bcache;
                 n_skip++;
             if (u_bcache.join_fill)
                 n_join++;
+            if (!u_bcache.fill_valid && |u_bcache.axi_request && !u_bcache.buffer_free)
+                n_buffer_wait++;
         end
     end
 
@@ -428,9 +431,9 @@ module tb_bcache;
             if (u_bcache.p3_read)
                 $display("%0d c3 e%0d touch %0d line %h hit %b kill %b waiting %b filling %b start %0d join %0d", now, u_bcache.p3_engine, u_bcache.p3_touch, u_bcache.p3_line, u_bcache.p3_hit, u_bcache.p3_kill, u_bcache.engine_waiting, u_bcache.slot_match, u_bcache.start_fill, u_bcache.join_fill);
             if (u_bcache.p3_fill)
-                $display("%0d c3 fill slot %0d line %h victim %b protected %b", now, u_bcache.window_slot, u_bcache.p3_line, u_bcache.victim_onehot, u_bcache.p3_protected);
+                $display("%0d c3 fill slots %b line %h victim %b protected %b", now, u_bcache.window_slot, u_bcache.p3_line, u_bcache.victim_onehot, u_bcache.p3_protected);
             if (u_bcache.fill_write)
-                $display("%0d tag write slot %0d set %0d way %0d filled %b", now, u_bcache.window_slot, u_bcache.lock_set, u_bcache.pending_way, u_bcache.filled_engines);
+                $display("%0d tag write slots %b set %0d ways %b filled %b", now, u_bcache.window_slot, u_bcache.write_set, u_bcache.write_ways, u_bcache.filled_engines);
             if (|u_bcache.failed_engines || |u_bcache.slot_failed)
                 $display("%0d fill failed slots %b engines %b", now, u_bcache.slot_failed, u_bcache.failed_engines);
             if (u_bcache.fill_read)
@@ -495,7 +498,7 @@ module tb_bcache;
         for (int s = 0; s < 8; s++)
             if (out_busy[s] || u_bcache.slot_state[s] != 3'd0)
                 q = 0;
-        if (u_bcache.done_valid != 4'd0 || u_bcache.lock_valid || u_bcache.code_valid)
+        if (u_bcache.done_valid != 4'd0 || u_bcache.lock_valid || u_bcache.code_valid || u_bcache.buffer_busy != 6'd0)
             q = 0;
         return q;
     endfunction
@@ -629,7 +632,9 @@ module tb_bcache;
 
         $display("lookups %0d hits %0d misses %0d touches %0d releases %0d", n_lookup, n_hit, n_miss, n_touch, n_release);
         $display("fills %0d done %0d fill errors %0d re-issue hits %0d joins %0d", n_fills, n_done, n_fill_error, n_must_hit, n_join);
-        $display("code writes %0d forwarded lookups %0d killed hits %0d protected ways skipped %0d", n_code_writes, n_forward, n_kill, n_skip);
+        $display("code writes %0d forwarded lookups %0d killed hits %0d protected ways skipped %0d buffer waits %0d", n_code_writes, n_forward, n_kill, n_skip, n_buffer_wait);
+        if (n_buffer_wait == 0)
+            fail("no fill waited for a line buffer");
         if (errors == 0)
             $display("PASS");
         else

@@ -593,18 +593,16 @@ module dispatcher_tb;
     // checks
 
     task automatic dump_state();
-        $display("rows: busy %b close %b wait %b full %b left %0d ptrs %0d | row_valid %b",
-                 dut.rs_busy, dut.rs_close, dut.rs_wait, dut.rs_full, dut.rs_rows_left, dut.rs_ptrs_left, dut.row_valid);
-        $display("count: cf_busy %b beats %0d crf wr %0d reader %0d count %0d head %0d | cr active %b phase %0d words %0d slot %0d written %0d",
-                 dut.cf_busy, dut.cf_beats, dut.crf_wr, dut.crf_reader, dut.crf_count, dut.crf_head, dut.cr_active, dut.cr_phase,
-                 dut.cr_words, dut.cr_slot, dut.win_written);
-        $display("window: alloc %0d head %0d | seen %0d reads %0d | cb_req %b",
-                 dut.win_alloc, dut.win_head, dut.crf_seen[dut.crf_count[1:0]], dut.crf_reads[dut.crf_count[1:0]], dut.cb_req);
-        $display("issue: sq %0d/%0d if_state %0d after %0d beats %0d | pf %0d/%0d kind %0d | ie wr %0d bq %0d rt %0d res %0d | em hdr %b hold %b seen %b",
-                 dut.sq_wr, dut.sq_rd, dut.if_state, dut.if_after, dut.if_beats, dut.pf_wr, dut.pf_rd, dut.ph_kind,
-                 dut.ie_wr, dut.ie_bq, dut.ie_rt, dut.ie_reserved, dut.em_header, dut.em_hold, dut.em_seen_final);
-        $display("reads: tags %0d count_out %0d ib %b sb %b sp_out %0d task_valid %b",
-                 dut.tag_count, dut.count_out, dut.ib_req, dut.sb_req, dut.sp_out, dut.task_valid);
+        $display("rows: busy %b stop %b out %0d left %0d | rr %b kind %0d | ovf busy %b sent %b",
+                 dut.rw_busy, dut.rw_stop, dut.rw_out, dut.rw_left, dut.rr_valid, dut.rr_kind, dut.ovf_busy, dut.ovf_sent);
+        $display("count: front %0d left %0d | reader %0d mode %0d slot %0d end %0d out %0d | info %b",
+                 dut.cf_state, dut.cf_left, dut.cr_phase, dut.cr_mode, dut.cr_slot, dut.cr_end, dut.cr_out, dut.ci_valid);
+        $display("window: alloc %0d fill %0d head %0d | ext alloc %0d wr %0d head %0d | records wr %0d ready %0d rd %0d",
+                 dut.win_alloc, dut.win_fill, dut.win_head, dut.ext_alloc, dut.ext_wr, dut.ext_head,
+                 dut.rec_wr, dut.rec_ready, dut.rec_rd);
+        $display("issue: state %0d ext rd %0d valid %b | vq %0d res %0d ia left %0d | offer %b hold %b task_valid %b | tags %0d sb %0d",
+                 dut.is_state, dut.ext_rd, dut.ext_valid, dut.vq_count, dut.vq_reserved, dut.ia_left,
+                 dut.em_offer, dut.em_hold, dut.task_valid, dut.tag_count, dut.sb_out);
     endtask
 
     task automatic wait_jobs(int n, int limit = 400000);

@@ -1,12 +1,24 @@
 #!/bin/sh
 # Build and run the engine testbench for each accepted run length: a mixed run
 # with misses, a fill error and overflows, the same with a reset in mid-traffic,
-# and a run with B resident that reports the product rate.
+# and a run with B resident that reports the product rate. The bfetch bench
+# frees each slice as soon as its mark leaves, so a stale overflow flag would
+# skip the next slice of the same parity.
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD_DIR:-$root/build/unit/engine}
 mkdir -p "$out"
 status=0
+verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-BLKSEQ \
+    --top-module bfetch_tb -Mdir "$out/obj_bfetch" -o bfetch_tb \
+    "$root/tests/unit/engine/bfetch_tb.sv" "$root/rtl/bfetch.v" \
+    > "$out/build_bfetch.log" 2>&1 || { tail -20 "$out/build_bfetch.log"; exit 1; }
+for args in "+seed=1" "+seed=2 +slices=300" "+early=0"; do
+    log="$out/run_bfetch_$(echo "$args" | tr -c 'a-z0-9\n' '_').log"
+    "$out/obj_bfetch/bfetch_tb" $args > "$log"
+    grep "^bfetch_tb\|^PASS\|^FAIL\|^ERROR" "$log" | tail -3
+    grep -q "^PASS" "$log" || status=1
+done
 for run in ${RUN_LENS:-8 16 32}; do
     verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-BLKSEQ \
         -GRUN_LEN=$run --top-module engine_tb -Mdir "$out/obj_$run" -o engine_tb \

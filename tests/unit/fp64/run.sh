@@ -1,5 +1,5 @@
 #!/bin/sh
-# fp64_add and fp64_mul against the model's vectors
+# extra arguments go to the simulation, for example +add=FILE +mul=FILE
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${BUILD_DIR:-$root/build/fp64}

@@ -1,5 +1,5 @@
 #!/bin/sh
-# hash_accum against the behavioural reference in the testbench; extra arguments go to the simulation (+seed=N)
+# extra arguments go to the simulation, for example +seed=7
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 work=${BUILD_DIR:-$root/build/hash_accum}
