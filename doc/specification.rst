@@ -74,9 +74,12 @@ Clocking and resets
      - Mode ``scan_shift``: ``scan_en`` = 1, ``test_mode`` = 1
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain (``reset_sync``). All other registers reset
-synchronously on the synchronized reset, so the clock must run during reset
-(at least three edges). Every valid and ready output of a port is gated with
+synchronizer in its own domain (``reset_sync``). Control registers (valid
+bits, states, pointers and counters) reset synchronously on the synchronized
+reset, so the clock must run during reset (at least three edges). Registers
+that only hold data qualified by a valid bit are not reset, which saves a gate
+a bit and lets synthesis replace their load multiplexers by clock gates.
+Every valid and ready output of a port is gated with
 its domain's synchronized reset, so it falls as soon as the reset is asserted.
 In test mode the synchronizers pass the raw reset through, so the scan tester
 controls it.

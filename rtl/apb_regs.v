@@ -181,44 +181,42 @@ module apb_regs (
         end
     end
 
-    // configuration registers
+    // Configuration registers. The reset is folded into the write so that
+    // each register keeps one shared load enable and can be clock gated.
+    wire [31:0] load_value = apb_rst_n ? pwdata : 32'd0;
+    wire        load_all = ~apb_rst_n;
+
     always @(posedge pclk) begin
-        if (!apb_rst_n) begin
-            a_ptr_lo <= 32'd0;
-            a_ptr_hi <= 8'd0;
-            a_ent_lo <= 32'd0;
-            a_ent_hi <= 8'd0;
-            b_ptr_lo <= 32'd0;
-            b_ptr_hi <= 8'd0;
-            b_ent_lo <= 32'd0;
-            b_ent_hi <= 8'd0;
-            c_base_lo <= 32'd0;
-            c_base_hi <= 8'd0;
-            c_end_lo <= 32'd0;
-            c_end_hi <= 8'd0;
-            b_rows <= 32'd0;
-            ncols <= 32'd0;
-            slice_limit <= 9'd256;
-        end else if (write_ok) begin
-            case (index)
-                REG_A_PTR_LO:    a_ptr_lo <= pwdata;
-                REG_A_PTR_HI:    a_ptr_hi <= pwdata[7:0];
-                REG_A_ENT_LO:    a_ent_lo <= pwdata;
-                REG_A_ENT_HI:    a_ent_hi <= pwdata[7:0];
-                REG_B_PTR_LO:    b_ptr_lo <= pwdata;
-                REG_B_PTR_HI:    b_ptr_hi <= pwdata[7:0];
-                REG_B_ENT_LO:    b_ent_lo <= pwdata;
-                REG_B_ENT_HI:    b_ent_hi <= pwdata[7:0];
-                REG_C_BASE_LO:   c_base_lo <= pwdata;
-                REG_C_BASE_HI:   c_base_hi <= pwdata[7:0];
-                REG_C_END_LO:    c_end_lo <= pwdata;
-                REG_C_END_HI:    c_end_hi <= pwdata[7:0];
-                REG_B_ROWS:      b_rows <= pwdata;
-                REG_NCOLS:       ncols <= pwdata;
-                REG_SLICE_LIMIT: slice_limit <= pwdata[8:0];
-                default:         ;
-            endcase
-        end
+        if (load_all | (write_ok & (index == REG_A_PTR_LO)))
+            a_ptr_lo <= load_value;
+        if (load_all | (write_ok & (index == REG_A_PTR_HI)))
+            a_ptr_hi <= load_value[7:0];
+        if (load_all | (write_ok & (index == REG_A_ENT_LO)))
+            a_ent_lo <= load_value;
+        if (load_all | (write_ok & (index == REG_A_ENT_HI)))
+            a_ent_hi <= load_value[7:0];
+        if (load_all | (write_ok & (index == REG_B_PTR_LO)))
+            b_ptr_lo <= load_value;
+        if (load_all | (write_ok & (index == REG_B_PTR_HI)))
+            b_ptr_hi <= load_value[7:0];
+        if (load_all | (write_ok & (index == REG_B_ENT_LO)))
+            b_ent_lo <= load_value;
+        if (load_all | (write_ok & (index == REG_B_ENT_HI)))
+            b_ent_hi <= load_value[7:0];
+        if (load_all | (write_ok & (index == REG_C_BASE_LO)))
+            c_base_lo <= load_value;
+        if (load_all | (write_ok & (index == REG_C_BASE_HI)))
+            c_base_hi <= load_value[7:0];
+        if (load_all | (write_ok & (index == REG_C_END_LO)))
+            c_end_lo <= load_value;
+        if (load_all | (write_ok & (index == REG_C_END_HI)))
+            c_end_hi <= load_value[7:0];
+        if (load_all | (write_ok & (index == REG_B_ROWS)))
+            b_rows <= load_value;
+        if (load_all | (write_ok & (index == REG_NCOLS)))
+            ncols <= load_value;
+        if (load_all | (write_ok & (index == REG_SLICE_LIMIT)))
+            slice_limit <= apb_rst_n ? pwdata[8:0] : 9'd256;
     end
 
     // read data

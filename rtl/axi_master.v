@@ -79,27 +79,24 @@ module axi_master (
         if (!rst_n) begin
             prefer_fill <= 1'b0;
             ar_skid_valid <= 1'b0;
-            ar_skid <= 52'd0;
             ar_out_valid <= 1'b0;
-            ar_out <= 52'd0;
         end else begin
             if (ar_take)
                 prefer_fill <= grant_rd;
-
             if (ar_out_free) begin
-                if (ar_skid_valid) begin
-                    ar_out <= ar_skid;
-                    ar_out_valid <= 1'b1;
-                    ar_skid_valid <= 1'b0;
-                end else begin
-                    ar_out <= ar_in;
-                    ar_out_valid <= ar_take;
-                end
+                ar_out_valid <= ar_skid_valid | ar_take;
+                ar_skid_valid <= 1'b0;
             end else if (ar_take) begin
-                ar_skid <= ar_in;
                 ar_skid_valid <= 1'b1;
             end
         end
+    end
+
+    always @(posedge clk) begin
+        if (ar_out_free)
+            ar_out <= ar_skid_valid ? ar_skid : ar_in;
+        else if (ar_take)
+            ar_skid <= ar_in;
     end
 
     assign rd_ready = ar_in_ready & grant_rd;
@@ -118,19 +115,17 @@ module axi_master (
     reg         r_last;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             r_valid <= 1'b0;
-            r_id <= 4'd0;
-            r_data <= 256'd0;
-            r_error <= 1'b0;
-            r_last <= 1'b0;
-        end else begin
+        else
             r_valid <= m_axi_rvalid;
-            r_id <= m_axi_rid;
-            r_data <= m_axi_rdata;
-            r_error <= m_axi_rresp[1];
-            r_last <= m_axi_rlast;
-        end
+    end
+
+    always @(posedge clk) begin
+        r_id <= m_axi_rid;
+        r_data <= m_axi_rdata;
+        r_error <= m_axi_rresp[1];
+        r_last <= m_axi_rlast;
     end
 
     assign rd_beat = r_valid & (r_id == 4'd0);
@@ -145,40 +140,29 @@ module axi_master (
     // response channels are never stalled once out of reset
     assign m_axi_rready = rst_n;
 
-    // write address
-    reg         aw_skid_valid;
-    reg [47:0]  aw_skid;
+    // The write address and data registers take a new request only when
+    // empty. The collector sends at most one beat in two cycles, so a
+    // skid register would buy nothing.
     reg         aw_out_valid;
     reg [47:0]  aw_out;
 
-    wire        aw_take = aw_valid & ~aw_skid_valid;
-    wire        aw_out_free = ~aw_out_valid | m_axi_awready;
-    wire        aw_load = aw_out_free & (aw_skid_valid | aw_take);
+    wire        aw_load = aw_valid & ~aw_out_valid;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            aw_skid_valid <= 1'b0;
-            aw_skid <= 48'd0;
+        if (!rst_n)
             aw_out_valid <= 1'b0;
-            aw_out <= 48'd0;
-        end else begin
-            if (aw_out_free) begin
-                if (aw_skid_valid) begin
-                    aw_out <= aw_skid;
-                    aw_out_valid <= 1'b1;
-                    aw_skid_valid <= 1'b0;
-                end else begin
-                    aw_out <= {aw_addr, aw_len};
-                    aw_out_valid <= aw_take;
-                end
-            end else if (aw_take) begin
-                aw_skid <= {aw_addr, aw_len};
-                aw_skid_valid <= 1'b1;
-            end
-        end
+        else if (aw_load)
+            aw_out_valid <= 1'b1;
+        else if (m_axi_awready)
+            aw_out_valid <= 1'b0;
     end
 
-    assign aw_ready = ~aw_skid_valid;
+    always @(posedge clk) begin
+        if (aw_load)
+            aw_out <= {aw_addr, aw_len};
+    end
+
+    assign aw_ready = ~aw_out_valid;
     assign m_axi_awid = 4'd0;
     assign m_axi_awaddr = aw_out[47:8];
     assign m_axi_awlen = aw_out[7:0];
@@ -186,48 +170,36 @@ module axi_master (
 
     // write data. A burst's first beat waits until its address is at the
     // pins, so data never leads its address by more than one burst.
-    reg         w_skid_valid;
-    reg [288:0] w_skid;
     reg         w_out_valid;
     reg [288:0] w_out;
     reg         w_first;
     reg [4:0]   w_credit;
 
-    wire        w_take = w_valid & ~w_skid_valid;
-    wire        w_source_valid = w_skid_valid | w_take;
-    wire [288:0] w_source = w_skid_valid ? w_skid : {w_last, w_strb, w_data};
-    wire        w_out_free = ~w_out_valid | m_axi_wready;
-    wire        w_load = w_out_free & w_source_valid & (~w_first | (w_credit != 5'd0));
-    wire        w_start = w_load & w_first;
+    wire        w_open = ~w_out_valid & (~w_first | (w_credit != 5'd0));
+    wire        w_load = w_valid & w_open;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            w_skid_valid <= 1'b0;
-            w_skid <= 289'd0;
             w_out_valid <= 1'b0;
-            w_out <= 289'd0;
             w_first <= 1'b1;
             w_credit <= 5'd0;
         end else begin
             if (w_load) begin
-                w_out <= w_source;
-                w_first <= w_source[288];
+                w_out_valid <= 1'b1;
+                w_first <= w_last;
+            end else if (m_axi_wready) begin
+                w_out_valid <= 1'b0;
             end
-            if (w_out_free)
-                w_out_valid <= w_load;
-
-            if (w_load & w_skid_valid)
-                w_skid_valid <= 1'b0;
-            else if (w_take & ~w_load) begin
-                w_skid <= {w_last, w_strb, w_data};
-                w_skid_valid <= 1'b1;
-            end
-
-            w_credit <= w_credit + {4'd0, aw_load} - {4'd0, w_start};
+            w_credit <= w_credit + {4'd0, aw_load} - {4'd0, w_load & w_first};
         end
     end
 
-    assign w_ready = ~w_skid_valid;
+    always @(posedge clk) begin
+        if (w_load)
+            w_out <= {w_last, w_strb, w_data};
+    end
+
+    assign w_ready = w_open;
     assign m_axi_wdata = w_out[255:0];
     assign m_axi_wstrb = w_out[287:256];
     assign m_axi_wlast = w_out[288];
@@ -238,14 +210,14 @@ module axi_master (
     reg b_bad;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
             b_seen <= 1'b0;
-            b_bad <= 1'b0;
-        end else begin
+        else
             b_seen <= m_axi_bvalid;
-            b_bad <= m_axi_bresp[1];
-        end
     end
+
+    always @(posedge clk)
+        b_bad <= m_axi_bresp[1];
 
     assign b_valid = b_seen;
     assign b_error = b_bad;

@@ -36,13 +36,14 @@ module desc_port (
         if (!rst_n) begin
             pin_valid <= 1'b0;
             pin_ready <= 1'b0;
-            pin_data <= 73'd0;
         end else begin
             pin_valid <= desc_valid;
             pin_ready <= ready;
-            pin_data <= desc_data[72:0];
         end
     end
+
+    always @(posedge clk)
+        pin_data <= desc_data[72:0];
 
     wire take = pin_valid & pin_ready;
 
@@ -56,17 +57,18 @@ module desc_port (
     wire [2:0] count_next = desc_count + {2'b00, take} - {2'b00, pop};
 
     always @(posedge clk) begin
+        if (take)
+            desc_queue[desc_write] <= pin_data;
+    end
+
+    always @(posedge clk) begin
         if (!rst_n) begin
             desc_write <= 2'd0;
             desc_read <= 2'd0;
             desc_count <= 3'd0;
-            for (i = 0; i < 4; i = i + 1)
-                desc_queue[i] <= 73'd0;
         end else begin
-            if (take) begin
-                desc_queue[desc_write] <= pin_data;
+            if (take)
                 desc_write <= desc_write + 2'd1;
-            end
             if (pop)
                 desc_read <= desc_read + 2'd1;
             desc_count <= count_next;
@@ -105,19 +107,22 @@ module desc_port (
     always @(posedge clk) begin
         if (!rst_n) begin
             cpl_full <= 4'd0;
-            for (i = 0; i < 4; i = i + 1)
-                cpl_queue[i] <= 32'd0;
         end else begin
             for (i = 0; i < 4; i = i + 1) begin
-                if (cpl_push & ~shifted[i] & ((i == 0) | shifted[(i + 3) % 4])) begin
+                if (cpl_push & ~shifted[i] & ((i == 0) | shifted[(i + 3) % 4]))
                     cpl_full[i] <= 1'b1;
-                    cpl_queue[i] <= cpl_word;
-                end else begin
+                else
                     cpl_full[i] <= shifted[i];
-                    if (cpl_pop & (i < 3))
-                        cpl_queue[i] <= cpl_queue[(i + 1) % 4];
-                end
             end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (i = 0; i < 4; i = i + 1) begin
+            if (cpl_push & ~shifted[i] & ((i == 0) | shifted[(i + 3) % 4]))
+                cpl_queue[i] <= cpl_word;
+            else if (cpl_pop & (i < 3))
+                cpl_queue[i] <= cpl_queue[(i + 1) % 4];
         end
     end
 

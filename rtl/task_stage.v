@@ -29,19 +29,21 @@ module task_stage (
             held <= 1'b0;
             offered <= 1'b0;
             checking <= 1'b0;
-            taken <= 1'b0;
-            word <= 130'd0;
         end else begin
-            taken <= task_ready;
-            if (load) begin
-                word <= in_data;
+            if (load)
                 held <= 1'b1;
-            end else if (checking & taken) begin
+            else if (checking & taken)
                 held <= 1'b0;
-            end
             offered <= load | retry;
             checking <= offered;
         end
+    end
+
+    // ready capture and the word itself need no reset
+    always @(posedge clk) begin
+        taken <= task_ready;
+        if (load)
+            word <= in_data;
     end
 
     assign task_valid = offered;

@@ -17,7 +17,7 @@ module wb_buffer (
     reg [128:0] entry0;
     reg [128:0] entry1;
     reg         write_select;
-    reg         read_select;
+    reg [1:0]   read_hot;
     reg         ready;
 
     // ready is registered, so it is raised only while a beat that arrives
@@ -26,35 +26,39 @@ module wb_buffer (
     wire pop = head_pop & head_valid;
 
     wire [1:0] set = push ? (write_select ? 2'b10 : 2'b01) : 2'b00;
-    wire [1:0] clear = pop ? (read_select ? 2'b10 : 2'b01) : 2'b00;
+    wire [1:0] clear = pop ? read_hot : 2'b00;
     wire [1:0] full_next = (full & ~clear) | set;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             full <= 2'b00;
-            entry0 <= 129'd0;
-            entry1 <= 129'd0;
             write_select <= 1'b0;
-            read_select <= 1'b0;
+            read_hot <= 2'b01;
             ready <= 1'b0;
         end else begin
-            // free entries follow the pins, so only the valid bit needs the handshake
-            if (!full[0])
-                entry0 <= {wb_header, wb_data};
-            if (!full[1])
-                entry1 <= {wb_header, wb_data};
             full <= full_next;
             if (push)
                 write_select <= ~write_select;
             if (pop)
-                read_select <= ~read_select;
+                read_hot <= {read_hot[0], read_hot[1]};
             ready <= ~(full_next[0] & full_next[1]);
         end
     end
 
+    // free entries follow the pins, so only the valid bit needs the handshake
+    always @(posedge clk) begin
+        if (!full[0])
+            entry0 <= {wb_header, wb_data};
+        if (!full[1])
+            entry1 <= {wb_header, wb_data};
+    end
+
+    // one-hot read select, so the head costs one gate a bit
+    wire [128:0] head = ({129{read_hot[0]}} & entry0) | ({129{read_hot[1]}} & entry1);
+
     assign wb_ready = ready;
-    assign head_valid = read_select ? full[1] : full[0];
-    assign head_header = read_select ? entry1[128] : entry0[128];
-    assign head_data = read_select ? entry1[127:0] : entry0[127:0];
+    assign head_valid = |(full & read_hot);
+    assign head_header = head[128];
+    assign head_data = head[127:0];
 
 endmodule

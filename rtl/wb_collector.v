@@ -65,6 +65,7 @@ module wb_collector (
 
     reg [2:0]   state;
     reg [1:0]   current;
+    reg [3:0]   current_hot;
     reg [1:0]   next_engine;
 
     // job table
@@ -85,7 +86,6 @@ module wb_collector (
     reg [8:0]   slice_limit;
 
     // slice being written
-    reg [1:0]   slot;
     reg [8:0]   entries_left;
     reg         half;
     reg [3:0]   block_beat;
@@ -95,15 +95,17 @@ module wb_collector (
     reg [7:0]   burst_beats_left;
     reg         record_aw_pending;
     reg         record_w_pending;
-    reg [39:4]  record_addr;
-    reg [127:0] record_data;
+    reg         record_high;
+    reg [8:0]   record_count;
+    reg         record_error;
+    reg         record_select;
+    reg [7:0]   record_id;
 
-    // overflow report
+    // header fields kept for the record or the overflow report
     reg         ovf_out_valid;
-    reg [31:0]  ovf_out_row;
-    reg [31:0]  ovf_out_lo;
-    reg [31:0]  ovf_out_hi;
-    reg [1:0]   ovf_out_slot;
+    reg [31:0]  saved_row;
+    reg [31:0]  saved_lo;
+    reg [31:0]  saved_hi;
 
     // response order
     reg [1:0]   response_slot [0:15];
@@ -117,22 +119,12 @@ module wb_collector (
     reg [1:0]   order_read;
     reg [2:0]   order_count;
 
-    // engine heads
-    reg [127:0] head;
+    // header choice
     reg [1:0]   pick;
     reg [1:0]   probe;
     reg         pick_any;
 
-    always @(*) begin
-        case (current)
-            2'd0:    head = eng_data[127:0];
-            2'd1:    head = eng_data[255:128];
-            2'd2:    head = eng_data[383:256];
-            default: head = eng_data[511:384];
-        endcase
-    end
-
-    wire head_valid = eng_valid[current];
+    wire head_valid = |(eng_valid & current_hot);
 
     // round-robin choice of the next slice header
     wire [3:0] candidate = eng_valid & eng_header;
@@ -151,7 +143,7 @@ module wb_collector (
 
     // The picked header's count, slot and status are registered when it is
     // picked, because the allocation cycle decides on them and then fans out
-    // widely. The wide fields are taken from the head in that cycle.
+    // widely. The wide fields are taken from the source in that cycle.
     reg [13:0]  pick_fields;
 
     always @(*) begin
@@ -167,14 +159,11 @@ module wb_collector (
     reg  [1:0]  header_slot;
     reg  [2:0]  header_status;
 
-    wire [31:0] header_row = head[31:0];
-    wire [31:0] header_lo = head[63:32];
-    wire [31:0] header_hi = head[95:64];
     wire        header_error = (header_status != 3'd0);
     wire [8:0]  slice_count = header_error ? 9'd0 : header_count;
 
-    // the record beat of the previous slice may leave in the allocation cycle
-    wire        alloc_go = (state == STATE_ALLOC) & (~record_w_pending | w_ready);
+    // the previous slice's record beat leaves before the allocation
+    wire        alloc_go = (state == STATE_ALLOC) & ~record_w_pending;
     wire        overflow = alloc_go & (header_status == OVERFLOW);
     wire        fits = ~room[37] & ((room[36:9] != 28'd0) | (slice_count <= room[8:0]));
     wire        place = alloc_go & ~overflow & fits;
@@ -192,81 +181,88 @@ module wb_collector (
                                                                         : burst_beats_left;
     wire        aw_done = ~aw_data_due & ~record_aw_pending;
 
-    // entry packing, two to a beat
+    // Entry packing, two to a beat. An entry for the lower half waits in
+    // low_entry, and a slice that ends there sends it alone in a flush beat.
     wire        last_entry = (entries_left == 9'd1);
-    wire        beat_due = half | last_entry;
     wire        stream_pop = (state == STATE_STREAM) & (entries_left != 9'd0) & head_valid
-                           & (~beat_due | w_ready);
+                           & (~half | w_ready);
     wire        drop_pop = (state == STATE_DROP) & (entries_left != 9'd0) & head_valid;
+    wire        entries_out = (state == STATE_STREAM) & (entries_left == 9'd0);
+    wire        flush = entries_out & low_valid;
     wire        record_beat = record_w_pending & w_ready;
-    wire        stream_done = (state == STATE_STREAM) & (entries_left == 9'd0) & aw_done;
+    wire        stream_done = entries_out & ~low_valid & aw_done;
+
+    // One 128-bit source feeds the upper half of every beat and low_entry.
+    // It carries the record from the end of the slice's entries, and the
+    // record is also loaded into low_entry, so it fills both halves and the
+    // strobes pick one. The selects come straight from registers because
+    // they fan out to every bit.
+    wire [127:0] record = {5'd0, 2'd0, record_error, record_id, 7'd0, record_count,
+                           entry_number, saved_lo, saved_row};
+    wire [4:0]   source_select = {record_select, {4{~record_select}} & current_hot};
+    wire [127:0] source = ({128{source_select[0]}} & eng_data[127:0])
+                        | ({128{source_select[1]}} & eng_data[255:128])
+                        | ({128{source_select[2]}} & eng_data[383:256])
+                        | ({128{source_select[3]}} & eng_data[511:384])
+                        | ({128{source_select[4]}} & record);
 
     // slice bookkeeping for the job table, applied a cycle later
     reg         slice_done;
     reg [1:0]   done_slot;
     reg         slice_error;
-    reg [1:0]   error_slot;
     reg [2:0]   slice_error_code;
     reg         record_done;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             slice_done <= 1'b0;
-            done_slot <= 2'd0;
             slice_error <= 1'b0;
-            error_slot <= 2'd0;
-            slice_error_code <= 3'd0;
             record_done <= 1'b0;
         end else begin
             slice_done <= stream_done | overrun;
-            done_slot <= stream_done ? slot : header_slot;
             slice_error <= (alloc_go & ~overflow & header_error) | overrun;
-            error_slot <= header_slot;
-            slice_error_code <= header_error ? READ_ERROR : OVERRUN;
             record_done <= stream_done;
         end
     end
 
-    assign eng_pop[0] = (current == 2'd0) & (stream_pop | drop_pop | alloc_go);
-    assign eng_pop[1] = (current == 2'd1) & (stream_pop | drop_pop | alloc_go);
-    assign eng_pop[2] = (current == 2'd2) & (stream_pop | drop_pop | alloc_go);
-    assign eng_pop[3] = (current == 2'd3) & (stream_pop | drop_pop | alloc_go);
+    always @(posedge clk) begin
+        done_slot <= header_slot;
+        slice_error_code <= header_error ? READ_ERROR : OVERRUN;
+    end
+
+    assign eng_pop = current_hot & {4{stream_pop | drop_pop | alloc_go}};
 
     // slice state machine
+    wire pick_now = pick_any & ((state == STATE_IDLE) | stream_done);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
             current <= 2'd0;
-            header_count <= 9'd0;
-            header_slot <= 2'd0;
-            header_status <= 3'd0;
+            current_hot <= 4'b0001;
+            record_select <= 1'b0;
             next_engine <= 2'd0;
-            slot <= 2'd0;
-            entries_left <= 9'd0;
             half <= 1'b0;
             block_beat <= 4'd0;
-            low_entry <= 128'd0;
             low_valid <= 1'b0;
-            burst_beat <= 35'd0;
-            burst_beats_left <= 8'd0;
             record_aw_pending <= 1'b0;
-            record_addr <= 36'd0;
-            record_data <= 128'd0;
             ovf_out_valid <= 1'b0;
-            ovf_out_row <= 32'd0;
-            ovf_out_lo <= 32'd0;
-            ovf_out_hi <= 32'd0;
-            ovf_out_slot <= 2'd0;
         end else begin
+            if (pick_now) begin
+                current <= pick;
+                current_hot <= 4'b0001 << pick;
+            end
+
+            // the record takes the source from the slice's last entry on
+            if ((place & (slice_count == 9'd0)) | (stream_pop & last_entry))
+                record_select <= 1'b1;
+            else if (record_beat)
+                record_select <= 1'b0;
+
             case (state)
                 STATE_IDLE: begin
-                    if (pick_any) begin
-                        current <= pick;
+                    if (pick_any)
                         state <= STATE_ALLOC;
-                        header_count <= pick_fields[8:0];
-                        header_slot <= pick_fields[10:9];
-                        header_status <= pick_fields[13:11];
-                    end
                 end
 
                 STATE_ALLOC: begin
@@ -274,69 +270,35 @@ module wb_collector (
                         next_engine <= current + 2'd1;
                     if (overflow) begin
                         ovf_out_valid <= 1'b1;
-                        ovf_out_row <= header_row;
-                        ovf_out_lo <= header_lo;
-                        ovf_out_hi <= header_hi;
-                        ovf_out_slot <= header_slot;
                         state <= STATE_OVF;
                     end else if (place) begin
-                        slot <= header_slot;
-                        entries_left <= slice_count;
                         half <= entry_next[4];
                         block_beat <= entry_next[8:5];
                         low_valid <= 1'b0;
-                        burst_beat <= entry_next[39:5];
-                        burst_beats_left <= slice_beats;
                         record_aw_pending <= 1'b1;
-                        record_addr <= record_next[39:4];
-                        record_data <= {{5'd0, header_error ? READ_ERROR : 3'd0},
-                                        job_id[header_slot], {7'd0, slice_count},
-                                        entry_number, header_lo, header_row};
                         state <= STATE_STREAM;
                     end else if (overrun) begin
-                        entries_left <= slice_count;
                         state <= (slice_count == 9'd0) ? STATE_IDLE : STATE_DROP;
                     end
                 end
 
                 STATE_STREAM: begin
-                    if (aw_issue) begin
-                        // a burst that does not end the slice ends at a 512-byte block
-                        if (aw_data_due) begin
-                            burst_beat <= {burst_beat[39:9] + 31'd1, 4'd0};
-                            burst_beats_left <= burst_beats_left - burst_beats;
-                        end else begin
-                            record_aw_pending <= 1'b0;
-                        end
-                    end
+                    if (aw_issue & ~aw_data_due)
+                        record_aw_pending <= 1'b0;
                     if (stream_pop) begin
-                        entries_left <= entries_left - 9'd1;
                         half <= ~half;
-                        if (beat_due) begin
+                        low_valid <= ~half;
+                        if (half)
                             block_beat <= block_beat + 4'd1;
-                            low_valid <= 1'b0;
-                        end else begin
-                            low_entry <= head;
-                            low_valid <= 1'b1;
-                        end
                     end
+                    if (flush & w_ready)
+                        low_valid <= 1'b0;
                     // the next header is chosen while the record goes out
-                    if (stream_done) begin
-                        if (pick_any) begin
-                            current <= pick;
-                            state <= STATE_ALLOC;
-                            header_count <= pick_fields[8:0];
-                            header_slot <= pick_fields[10:9];
-                            header_status <= pick_fields[13:11];
-                        end else begin
-                            state <= STATE_IDLE;
-                        end
-                    end
+                    if (stream_done)
+                        state <= pick_any ? STATE_ALLOC : STATE_IDLE;
                 end
 
                 STATE_DROP: begin
-                    if (drop_pop)
-                        entries_left <= entries_left - 9'd1;
                     if (entries_left == 9'd0)
                         state <= STATE_IDLE;
                 end
@@ -353,40 +315,70 @@ module wb_collector (
         end
     end
 
-    // room between the entries and the records
+    // slice fields, qualified by the state
     always @(posedge clk) begin
-        if (!rst_n) begin
-            room <= 38'd0;
-            stream_first <= 1'b0;
-        end else begin
-            // room trails the pointers by a cycle, and the next allocation
-            // comes at least two cycles after a placement
-            room <= {record_next[40], record_next} - {2'b00, entry_next};
-            stream_first <= place;
+        if (pick_now) begin
+            header_count <= pick_fields[8:0];
+            header_slot <= pick_fields[10:9];
+            header_status <= pick_fields[13:11];
         end
+
+        if (alloc_go) begin
+            saved_row <= source[31:0];
+            saved_lo <= source[63:32];
+            saved_hi <= source[95:64];
+            entries_left <= slice_count;
+            burst_beat <= entry_next[39:5];
+            burst_beats_left <= slice_beats;
+            record_high <= record_next[4];
+            record_count <= slice_count;
+            record_error <= header_error;
+            record_id <= job_id[header_slot];
+        end else begin
+            if (stream_pop | drop_pop)
+                entries_left <= entries_left - 9'd1;
+            // a burst that does not end the slice ends at a 512-byte block
+            if (aw_issue & aw_data_due) begin
+                burst_beat <= {burst_beat[39:9] + 31'd1, 4'd0};
+                burst_beats_left <= burst_beats_left - burst_beats;
+            end
+        end
+
+        if ((stream_pop & ~half) | stream_done)
+            low_entry <= source;
     end
 
-    // allocation pointers, restarted at each copy of the configuration.
+    // room between the entries and the records
+    always @(posedge clk) begin
+        if (!rst_n)
+            stream_first <= 1'b0;
+        else
+            stream_first <= place;
+    end
+
+    // room trails the pointers by a cycle, and the next allocation comes at
+    // least two cycles after the record's address is issued
+    always @(posedge clk)
+        room <= {record_next[40], record_next} - {2'b00, entry_next};
+
+    // Allocation pointers, restarted at each copy of the configuration. The
+    // record pointer moves when the record's address is issued and the entry
+    // number when its beat leaves, so both still name this slice's record.
     // The slice limit is kept for the halves of an overflowed slice.
     always @(posedge clk) begin
-        if (!rst_n) begin
-            entry_next <= 36'd0;
-            entry_number <= 32'd0;
-            record_next <= 37'd0;
-            slice_limit <= 9'd256;
-        end else if (cfg_load) begin
+        if (cfg_load) begin
             slice_limit <= cfg_slice_limit;
             entry_next <= {cfg_c_base, 1'b0};
             entry_number <= 32'd0;
             record_next <= {1'b0, cfg_c_end, 1'b0} - 37'd1;
         end else begin
-            if (place)
+            if (aw_issue & ~aw_data_due)
                 record_next <= record_next - 37'd1;
             // entries_left still holds the slice's count in its first cycle
-            if (stream_first) begin
+            if (stream_first)
                 entry_next <= entry_next + {27'd0, entries_left};
-                entry_number <= entry_number + {23'd0, entries_left};
-            end
+            if (record_beat)
+                entry_number <= entry_number + {23'd0, record_count};
         end
     end
 
@@ -408,17 +400,18 @@ module wb_collector (
             response_write <= 4'd0;
             response_read <= 4'd0;
             response_count <= 5'd0;
-            for (s = 0; s < 16; s = s + 1)
-                response_slot[s] <= 2'd0;
         end else begin
-            if (aw_issue) begin
-                response_slot[response_write] <= slot;
+            if (aw_issue)
                 response_write <= response_write + 4'd1;
-            end
             if (b_valid)
                 response_read <= response_read + 4'd1;
             response_count <= response_count + {4'd0, aw_issue} - {4'd0, b_valid};
         end
+    end
+
+    always @(posedge clk) begin
+        if (aw_issue)
+            response_slot[response_write] <= header_slot;
     end
 
     // completions in acceptance order
@@ -432,17 +425,18 @@ module wb_collector (
             order_write <= 2'd0;
             order_read <= 2'd0;
             order_count <= 3'd0;
-            for (s = 0; s < 4; s = s + 1)
-                order[s] <= 2'd0;
         end else begin
-            if (job_open) begin
-                order[order_write] <= job_open_slot;
+            if (job_open)
                 order_write <= order_write + 2'd1;
-            end
             if (complete)
                 order_read <= order_read + 2'd1;
             order_count <= order_count + {2'd0, job_open} - {2'd0, complete};
         end
+    end
+
+    always @(posedge clk) begin
+        if (job_open)
+            order[order_write] <= job_open_slot;
     end
 
     // job table; the first error of a job is kept
@@ -450,49 +444,51 @@ module wb_collector (
         if (!rst_n) begin
             job_valid <= 4'd0;
             job_closed <= 4'd0;
-            for (s = 0; s < 4; s = s + 1) begin
-                job_id[s] <= 8'd0;
-                job_slices[s] <= 9'd0;
+            for (s = 0; s < 4; s = s + 1)
                 job_writes[s] <= 5'd0;
-                job_status[s] <= 3'd0;
-                job_records[s] <= 20'd0;
-            end
         end else begin
             for (s = 0; s < 4; s = s + 1) begin
                 job_writes[s] <= job_writes[s]
-                               + {4'd0, aw_issue & (slot == s[1:0])}
+                               + {4'd0, aw_issue & (header_slot == s[1:0])}
                                - {4'd0, b_valid & (response_head == s[1:0])};
 
                 if (job_open & (job_open_slot == s[1:0])) begin
                     job_valid[s] <= 1'b1;
                     job_closed[s] <= 1'b0;
-                    job_id[s] <= job_open_id;
-                    job_slices[s] <= 9'd0;
-                    job_status[s] <= 3'd0;
-                    job_records[s] <= 20'd0;
                 end else begin
-                    job_slices[s] <= job_slices[s]
-                                   + {8'd0, slice_add & (slice_add_slot == s[1:0])}
-                                   - {8'd0, slice_done & (done_slot == s[1:0])};
-                    job_records[s] <= job_records[s]
-                                    + {19'd0, record_done & (done_slot == s[1:0])};
-
-                    if (job_status[s] == 3'd0) begin
-                        if (slice_error & (error_slot == s[1:0]))
-                            job_status[s] <= slice_error_code;
-                        else if (b_valid & b_error & (response_head == s[1:0]))
-                            job_status[s] <= WRITE_ERROR;
-                        else if (job_close & (job_close_slot == s[1:0]))
-                            job_status[s] <= job_close_status;
-                    end
-
                     if (job_close & (job_close_slot == s[1:0]))
                         job_closed[s] <= 1'b1;
-
                     if (complete & (oldest == s[1:0])) begin
                         job_valid[s] <= 1'b0;
                         job_closed[s] <= 1'b0;
                     end
+                end
+            end
+        end
+    end
+
+    // counts and status, cleared when a job is opened
+    always @(posedge clk) begin
+        for (s = 0; s < 4; s = s + 1) begin
+            if (job_open & (job_open_slot == s[1:0])) begin
+                job_id[s] <= job_open_id;
+                job_slices[s] <= 9'd0;
+                job_status[s] <= 3'd0;
+                job_records[s] <= 20'd0;
+            end else begin
+                job_slices[s] <= job_slices[s]
+                               + {8'd0, slice_add & (slice_add_slot == s[1:0])}
+                               - {8'd0, slice_done & (done_slot == s[1:0])};
+                if (record_done & (done_slot == s[1:0]))
+                    job_records[s] <= job_records[s] + 20'd1;
+
+                if (job_status[s] == 3'd0) begin
+                    if (slice_error & (done_slot == s[1:0]))
+                        job_status[s] <= slice_error_code;
+                    else if (b_valid & b_error & (response_head == s[1:0]))
+                        job_status[s] <= WRITE_ERROR;
+                    else if (job_close & (job_close_slot == s[1:0]))
+                        job_status[s] <= job_close_status;
                 end
             end
         end
@@ -509,22 +505,22 @@ module wb_collector (
     assign cpl_word = {job_records[oldest], 1'b0, job_status[oldest], job_id[oldest]};
 
     assign ovf_valid = ovf_out_valid;
-    assign ovf_row = ovf_out_row;
-    assign ovf_lo = ovf_out_lo;
-    assign ovf_hi = ovf_out_hi;
-    assign ovf_slot = ovf_out_slot;
+    assign ovf_row = saved_row;
+    assign ovf_lo = saved_lo;
+    assign ovf_hi = saved_hi;
+    assign ovf_slot = header_slot;
     assign ovf_limit = slice_limit;
 
     // write channels, registered in the AXI master
     assign aw_valid = aw_due;
-    assign aw_addr = aw_data_due ? {burst_beat, 5'd0} : {record_addr[39:5], 5'd0};
+    assign aw_addr = aw_data_due ? {burst_beat, 5'd0} : {record_next[39:5], 5'd0};
     assign aw_len = aw_data_due ? burst_beats - 8'd1 : 8'd0;
 
-    assign w_valid = (stream_pop & beat_due) | record_w_pending;
-    assign w_last = record_w_pending | (block_beat == 4'd15) | last_entry;
-    assign w_data = record_w_pending ? (record_addr[4] ? {record_data, 128'd0} : {128'd0, record_data})
-                                     : (half ? {head, low_entry} : {128'd0, head});
-    assign w_strb = record_w_pending ? (record_addr[4] ? {16'hffff, 16'h0000} : {16'h0000, 16'hffff})
-                                     : (half ? {16'hffff, {16{low_valid}}} : {16'h0000, 16'hffff});
+
+    assign w_valid = (stream_pop & half) | flush | record_w_pending;
+    assign w_last = record_w_pending | flush | (block_beat == 4'd15) | last_entry;
+    assign w_data = {source, low_entry};
+    assign w_strb = record_w_pending ? {{16{record_high}}, {16{~record_high}}}
+                                     : {{16{~flush}}, {16{low_valid}}};
 
 endmodule
