@@ -138,7 +138,8 @@ Write-back beats
 ~~~~~~~~~~~~~~~~
 
 Each finished slice leaves as a header beat followed by ``count`` entry beats
-in increasing column order. An abandoned slice leaves as a header alone.
+in increasing column order. An abandoned slice leaves as a header alone, and
+an overflowed slice as a header followed by one report beat.
 
 .. list-table:: Header beat (``wb_header`` = 1)
    :header-rows: 1
@@ -148,11 +149,12 @@ in increasing column order. An abandoned slice leaves as a header alone.
    * - 31:0
      - Row
    * - 63:32
-     - ``col_lo`` as issued; for OVERFLOW the lowest column met
+     - ``col_lo`` as issued
    * - 95:64
-     - ``col_hi`` as issued; for OVERFLOW the highest column met
+     - ``col_hi`` as issued
    * - 104:96
-     - ``count`` of entry beats that follow (0 unless OK)
+     - ``count`` of entry beats that follow (0 unless OK; the OVERFLOW report
+       beat is not counted)
    * - 106:105
      - Job slot
    * - 109:107
@@ -164,10 +166,14 @@ An entry beat (``wb_header`` = 0) is the C entry itself: column in bits 31:0,
 zero in 63:32, value in 127:64.
 
 OVERFLOW: the engine met ``limit + 1`` distinct columns. It drops the slice's
-table contents, skips the slice's remaining tasks and reports the lowest and
-highest column it met. The collector passes the report to the dispatcher,
-which issues the range ``[lo, mid]`` and ``[mid + 1, hi]`` with
-``mid = (lo + hi) >> 1``, restricted to the original range.
+table contents, skips the slice's remaining tasks and sends the header with the
+issued range, then one report beat (``wb_header`` = 0) with the lowest column
+it met in bits 31:0 and the highest in bits 63:32. The collector passes the
+issued range and the midpoint ``mid = (lowest + highest) >> 1`` to the
+dispatcher, which issues ``[col_lo, mid]`` and ``[mid + 1, col_hi]``. Both
+halves together cover the issued range, including columns that the engine
+never reached, and each half lacks at least one of the columns met, so the
+recursion ends.
 
 Engine internals
 ----------------
@@ -178,7 +184,7 @@ Engine internals
    * - Unit
      - Interface
    * - ``task_queue``
-     - Four-entry queue of task words between ``task_`` and ``bfetch``.
+     - Six-entry queue of task words between ``task_`` and ``bfetch``.
    * - ``bfetch``
      - Takes entry tasks, issues LOOKUP and TOUCH in the engine's slots,
        filters the returned words by the B extent and the slice's column

@@ -38,8 +38,6 @@ module hash_accum (
     integer probe_index;
     integer bit_index;
     integer row_index;
-    integer group;
-    integer group_index;
 
     // home slot: fold the column to 16 bits and take the top of a Fibonacci hash (65536 / golden ratio)
     wire [15:0]  fold = prod_col[15:0] ^ prod_col[31:16];
@@ -297,28 +295,9 @@ module hash_accum (
     wire         drain_finish = drain_read & (drain_remaining == 9'd1);
     wire         summary_finish = summary_push & summary_last;
 
-    // groups of 64 slots that still hold entries of the draining slice
-    reg  [15:0]  group_any0;
-    reg  [15:0]  group_any1;
-    reg  [3:0]   next_group;
-
-    always @(*) begin
-        for (group = 0; group < 16; group = group + 1) begin
-            group_any0[group] = (held0[64 * group +: 64] != 64'd0);
-            group_any1[group] = (held1[64 * group +: 64] != 64'd0);
-        end
-    end
-
-    // the summary is a cycle old, which at worst loads an empty word and costs a cycle
-    reg  [15:0]  group_any;
-
-    always @(*) begin
-        next_group = 4'd0;
-        for (group_index = 15; group_index >= 0; group_index = group_index - 1) begin
-            if (group_any[group_index])
-                next_group = group_index[3:0];
-        end
-    end
+    // groups of 64 slots are scanned in order. the draining slice only loses slots, so one pass
+    // finds them all.
+    wire [3:0]   next_group = drain_group + 4'd1;
 
     wire [63:0]  next_word0 = held0[64 * next_group +: 64];
     wire [63:0]  next_word1 = held1[64 * next_group +: 64];
@@ -617,8 +596,8 @@ module hash_accum (
         else if (drain_read)
             drain_remaining <= drain_remaining - 9'd1;
 
-        group_any <= drain_parity ? group_any1 : group_any0;
         if (drain_finish | ~drain_active) begin
+            drain_group <= 4'd15;
             drain_word <= 64'd0;
         end else if (drain_word == 64'd0) begin
             drain_group <= next_group;

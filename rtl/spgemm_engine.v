@@ -1,5 +1,5 @@
 module spgemm_engine #(
-    parameter RUN_LEN = 16
+    parameter RUN_LEN = 8
 ) (
     input  wire         clk,
     input  wire         rst_n,

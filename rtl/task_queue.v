@@ -15,28 +15,28 @@ module task_queue (
 
     // the places themselves are the port register. bit 127 is zero in both kinds of word and is
     // not kept.
-    reg [128:0] place [0:7];
+    reg [128:0] place [0:5];
     reg [2:0]   write_ptr;
     reg [2:0]   read_ptr;
-    reg [3:0]   level;
+    reg [2:0]   level;
 
     wire        push = task_valid & task_ready;
     wire        pop = out_valid & out_ready;
-    wire [3:0]  level_next = level + {3'd0, push} - {3'd0, pop};
+    wire [2:0]  level_next = level + {2'd0, push} - {2'd0, pop};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             write_ptr <= 3'd0;
             read_ptr <= 3'd0;
-            level <= 4'd0;
+            level <= 3'd0;
             task_ready <= 1'b0;
         end else begin
             if (push)
-                write_ptr <= write_ptr + 3'd1;
+                write_ptr <= (write_ptr == 3'd5) ? 3'd0 : write_ptr + 3'd1;
             if (pop)
-                read_ptr <= read_ptr + 3'd1;
+                read_ptr <= (read_ptr == 3'd5) ? 3'd0 : read_ptr + 3'd1;
             level <= level_next;
-            task_ready <= level_next != 4'd8;
+            task_ready <= level_next != 3'd6;
         end
     end
 
@@ -47,8 +47,8 @@ module task_queue (
 
     wire [128:0] head = place[read_ptr];
 
-    assign out_valid = level != 4'd0;
+    assign out_valid = level != 3'd0;
     assign out_data = {head[128:127], 1'b0, head[126:0]};
-    assign busy = level != 4'd0;
+    assign busy = level != 3'd0;
 
 endmodule
