@@ -18,7 +18,6 @@
     "rtl/apb_regs.v",
     "rtl/desc_port.v",
     "rtl/axi_master.v",
-    
     "rtl/lookahead.v",
     "rtl/dispatcher.v",
     "rtl/tag_match.v",
@@ -85,7 +84,8 @@
     "fakeram_256x64",
     "fakeram7_256x32",
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "spgemm_engine"
   ],
   "platform": "asap7",
   "flow": {

@@ -262,8 +262,8 @@ Top internals
        most four jobs open (``job_free`` from the collector).
    * - ``wb_collector`` to ``dispatcher``
      - ``ovf_valid``, ``ovf_ready``, ``ovf_row``, ``ovf_lo``, ``ovf_hi``,
-       ``ovf_slot``, ``ovf_limit``; ``job_failed[3:0]``; ``jobs_idle``;
-       ``job_free``
+       ``ovf_mid``, ``ovf_slot``, ``ovf_limit``; ``job_failed[3:0]``;
+       ``jobs_idle``; ``job_free``
      - Overflow reports to re-issue; a job slot with an error, whose
        remaining rows the dispatcher skips; no job open and no write
        outstanding; a job slot is free.

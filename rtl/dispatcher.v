@@ -37,6 +37,7 @@ module dispatcher (
     input  wire [31:0]  ovf_row,
     input  wire [31:0]  ovf_lo,
     input  wire [31:0]  ovf_hi,
+    input  wire [31:0]  ovf_mid,
     input  wire [1:0]   ovf_slot,
     input  wire [8:0]   ovf_limit,
     input  wire [3:0]   job_failed,
@@ -502,6 +503,7 @@ module dispatcher (
     reg  [31:0] ovf_row_held;
     reg  [31:0] ovf_lo_held;
     reg  [31:0] ovf_hi_held;
+    reg  [31:0] ovf_mid_held;
     reg  [8:0]  ovf_limit_held;
 
     wire cf_take;
@@ -638,6 +640,7 @@ module dispatcher (
             ovf_row_held   <= ovf_row;
             ovf_lo_held    <= ovf_lo;
             ovf_hi_held    <= ovf_hi;
+            ovf_mid_held   <= ovf_mid;
             ovf_jslot      <= ovf_slot;
             ovf_limit_held <= ovf_limit;
         end
@@ -690,6 +693,7 @@ module dispatcher (
     reg  [7:0]  ci_end;
     reg  [1:0]  ci_jslot;
     reg  [3:0]  ci_rec;
+    reg  [31:0] ci_mid;
 
     // modes: 0 count, 1 overflow, 2 feed, 3 none
 
@@ -828,6 +832,7 @@ module dispatcher (
             ci_end   <= win_alloc + cf_slots[7:0];
             ci_jslot <= feed_go ? is_jslot : close_take ? rw_slot : cf_jslot;
             ci_rec   <= rec_wr[3:0];
+            ci_mid   <= ovf_mid_held;
         end
     end
 
@@ -845,6 +850,7 @@ module dispatcher (
     reg  [7:0]  cr_end;
     reg  [1:0]  cr_jslot;
     reg  [3:0]  cr_rec;
+    reg  [31:0] cr_mid;
     reg  [31:0] cr_col0;
     reg  [31:0] cr_col1;
     reg  [4:0]  cr_out;
@@ -864,7 +870,7 @@ module dispatcher (
     wire [31:0] cr_col      = cr_lane ? cr_col1 : cr_col0;
     wire        cr_use      = cr_lane ? !(cr_last & cr_lh) : !(cr_first & cr_fl);
     wire        cr_in_range = (cr_col < b_rows);
-    wire        cr_skip     = !cr_use | (cr_counted & (slot_failed[cr_jslot] | !cr_in_range));
+    wire        cr_skip     = !cr_second & (!cr_use | (cr_counted & (slot_failed[cr_jslot] | !cr_in_range)));
     wire        cr_keep     = (cr_mode != 2'd0) | !cr_long;
     wire        cr_lanes    = (cr_phase == 3'd3);
     wire [37:0] cr_word     = b_ptr_base + {6'd0, cr_in_range ? cr_col : 32'd0} + {37'd0, cr_second};
@@ -894,9 +900,12 @@ module dispatcher (
     wire cr_settled   = (cr_phase == 3'd4) & (cr_out == 5'd0) & !sum_valid;
     wire cr_finished  = cr_settled & ((cr_mode == 2'd2) | !ws_valid & !cf_write);
 
+    // record word w3; an overflow record needs no count and keeps its midpoint there
+    wire [31:0] cr_count_or_mid = (cr_mode == 2'd0) ? {12'd0, cr_sum} : cr_mid;
+
     assign cr_write      = cr_settled & (cr_mode != 2'd2);
     assign cr_write_addr = {2'b11, cr_rec, 2'b11};
-    assign cr_write_data = {20'd0, cr_last_ext, cr_sum, ext_alloc, cr_ext_base};
+    assign cr_write_data = {cr_count_or_mid, 8'd0, cr_last_ext, ext_alloc, cr_ext_base};
 
     // pair lengths join the product count one cycle after their beat
 
@@ -970,6 +979,7 @@ module dispatcher (
             cr_end      <= ci_end;
             cr_jslot    <= ci_jslot;
             cr_rec      <= ci_rec;
+            cr_mid      <= ci_mid;
             cr_first    <= 1'b1;
             cr_ext_base <= ext_alloc;
             cr_sum      <= 20'd0;
@@ -1220,17 +1230,12 @@ module dispatcher (
 
     assign is_ext_step = entry_next | span_step;
 
-    // split: slice top and overflow midpoint
+    // split slice top; an overflow record holds its midpoint in is_quotient
     wire [32:0] slice_top  = {1'b0, is_lo} + {1'b0, is_quotient};
     wire        slice_last = (slice_top >= {1'b0, is_hi});
-    // bit 0 is halved away
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [32:0] mid_sum    = {1'b0, is_lo} + {1'b0, is_hi};
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [31:0] ovf_mid    = mid_sum[32:1];
     wire [31:0] head_lo    = (is_split | is_kind_ovf) ? is_lo : 32'd0;
     wire [31:0] head_hi    = is_split ? (slice_last ? is_hi : slice_top[31:0])
-                           : is_kind_ovf ? (is_half ? is_hi : ovf_mid) : ncols - 32'd1;
+                           : is_kind_ovf ? (is_half ? is_hi : is_quotient) : ncols - 32'd1;
 
     // divider, one quotient bit a cycle
     wire [21:0] div_partial = {div_rem, is_quotient[31]};
@@ -1473,8 +1478,9 @@ module dispatcher (
                 2'd2: begin
                     is_ext_base  <= mem_rdata[7:0];
                     is_ext_end_r <= mem_rdata[15:8];
-                    is_count     <= mem_rdata[35:16];
-                    is_last_ext  <= mem_rdata[43:36];
+                    is_last_ext  <= mem_rdata[23:16];
+                    is_count     <= mem_rdata[51:32];
+                    is_quotient  <= mem_rdata[63:32];
                 end
                 default: begin
                     is_lo <= mem_rdata[31:0];
@@ -1556,7 +1562,7 @@ module dispatcher (
             is_lane      <= !is_lane;
         end
         if (is_state == 4'd8 && !is_final) begin
-            is_lo   <= is_split ? slice_top[31:0] + 32'd1 : ovf_mid + 32'd1;
+            is_lo   <= (is_split ? slice_top[31:0] : is_quotient) + 32'd1;
             is_half <= 1'b1;
         end
         if (beat_value)

@@ -39,6 +39,7 @@ module sorter #(
     localparam M_WAIT  = 3'd3;
     localparam M_HEAD  = 3'd4;
     localparam M_FINAL = 3'd5;
+    localparam M_REPORT = 3'd6;
 
     localparam [9:0] RUN = RUN_LEN[9:0];
 
@@ -108,6 +109,9 @@ module sorter #(
     reg [31:0]  nxt_lo;
     reg [31:0]  nxt_hi;
     reg [1:0]   nxt_job;
+    reg [2:0]   cur_status;
+    reg [31:0]  met_lo;
+    reg [31:0]  met_hi;
     reg [2:0]   nxt_status;
     reg [8:0]   nxt_count;
     reg         nxt_buf;
@@ -122,7 +126,9 @@ module sorter #(
     wire [31:0] sum_hi = in_data0[63:32];
     wire [31:0] sum_lo = in_data0[95:64];
 
-    wire        merge_allows = (m_state == M_IDLE) | (m_state == M_HEAD) | (m_state == M_FINAL);
+    // the columns met by an overflowed slice are held until its report beat leaves
+    wire        merge_allows = (m_state == M_IDLE) | ((m_state == M_HEAD) & (cur_status != 3'd5))
+                             | (m_state == M_FINAL);
     wire        take_summary = (d_state == D_IDLE) & in_valid0 & in_summary0 & merge_allows;
     wire        extract;
     wire        insert = (d_state == D_FILL) & (insert_left != 9'd0) & in_valid0 & ~in_summary0 & ((array_level != RUN[5:0]) | extract);
@@ -171,13 +177,10 @@ module sorter #(
             extract_left <= sum_count;
             extract_addr <= 8'd0;
             run_fill <= 5'd0;
-            if (sum_status == 3'd5) begin
-                nxt_lo <= sum_lo;
-                nxt_hi <= sum_hi;
-            end else begin
-                nxt_lo <= slice_head[63:32];
-                nxt_hi <= slice_head[95:64];
-            end
+            nxt_lo <= slice_head[63:32];
+            nxt_hi <= slice_head[95:64];
+            met_lo <= sum_lo;
+            met_hi <= sum_hi;
             if (sum_status == 3'd0)
                 nxt_count <= sum_count;
             else
@@ -353,7 +356,6 @@ module sorter #(
     reg [31:0]  cur_lo;
     reg [31:0]  cur_hi;
     reg [1:0]   cur_job;
-    reg [2:0]   cur_status;
     reg [8:0]   cur_count;
     reg [9:0]   cur_len;
 
@@ -426,6 +428,7 @@ module sorter #(
     wire [95:0] take_word = a_first ? a_head : b_head;
     wire        pass_end = merging & reads_done & (a_level == 3'd0) & (b_level == 3'd0);
     wire        send_header = (m_state == M_HEAD) & mo_free;
+    wire        send_report = (m_state == M_REPORT) & mo_free;
 
     assign merge_take = (m_state == M_IDLE) & (d_state == D_DONE);
 
@@ -454,11 +457,17 @@ module sorter #(
                 end
                 M_HEAD: begin
                     if (send_header) begin
-                        if (cur_count == 9'd0)
+                        if (cur_status == 3'd5)
+                            m_state <= M_REPORT;
+                        else if (cur_count == 9'd0)
                             m_state <= M_IDLE;
                         else
                             m_state <= M_FINAL;
                     end
+                end
+                M_REPORT: begin
+                    if (send_report)
+                        m_state <= M_IDLE;
                 end
                 default: begin
                     if (pass_end)
@@ -573,7 +582,7 @@ module sorter #(
     always @(posedge clk) begin
         if (!rst_n)
             mo_valid <= 1'b0;
-        else if (send_header | take)
+        else if (send_header | send_report | take)
             mo_valid <= 1'b1;
         else if (mo_free)
             mo_valid <= 1'b0;
@@ -584,6 +593,10 @@ module sorter #(
             mo_port <= 1'b1;
             mo_header <= 1'b1;
             mo_data <= {18'd0, cur_status, cur_job, cur_count, cur_hi, cur_lo, cur_row};
+        end else if (send_report) begin
+            mo_port <= 1'b1;
+            mo_header <= 1'b0;
+            mo_data <= {64'd0, met_hi, met_lo};
         end else if (take) begin
             mo_port <= (m_state == M_FINAL);
             mo_header <= 1'b0;

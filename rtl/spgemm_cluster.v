@@ -175,6 +175,7 @@ module spgemm_cluster (
     wire [31:0]  ovf_row;
     wire [31:0]  ovf_lo;
     wire [31:0]  ovf_hi;
+    wire [31:0]  ovf_mid;
     wire [1:0]   ovf_slot;
     wire [8:0]   ovf_limit;
     wire [3:0]   job_failed;
@@ -217,6 +218,7 @@ module spgemm_cluster (
         .ovf_row          (ovf_row),
         .ovf_lo           (ovf_lo),
         .ovf_hi           (ovf_hi),
+        .ovf_mid          (ovf_mid),
         .ovf_slot         (ovf_slot),
         .ovf_limit        (ovf_limit),
         .job_failed       (job_failed),
@@ -364,6 +366,7 @@ module spgemm_cluster (
         .ovf_row          (ovf_row),
         .ovf_lo           (ovf_lo),
         .ovf_hi           (ovf_hi),
+        .ovf_mid          (ovf_mid),
         .ovf_slot         (ovf_slot),
         .ovf_limit        (ovf_limit),
         .cpl_push         (cpl_push),

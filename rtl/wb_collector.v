@@ -29,6 +29,7 @@ module wb_collector (
     output wire [31:0]  ovf_row,
     output wire [31:0]  ovf_lo,
     output wire [31:0]  ovf_hi,
+    output wire [31:0]  ovf_mid,
     output wire [1:0]   ovf_slot,
     output wire [8:0]   ovf_limit,
 
@@ -53,7 +54,8 @@ module wb_collector (
     localparam [2:0] STATE_ALLOC  = 3'd1;
     localparam [2:0] STATE_STREAM = 3'd2;
     localparam [2:0] STATE_DROP   = 3'd3;
-    localparam [2:0] STATE_OVF    = 3'd4;
+    localparam [2:0] STATE_REPORT = 3'd4;
+    localparam [2:0] STATE_OVF    = 3'd5;
 
     localparam [2:0] READ_ERROR  = 3'd1;
     localparam [2:0] WRITE_ERROR = 3'd2;
@@ -106,6 +108,7 @@ module wb_collector (
     reg [31:0]  saved_row;
     reg [31:0]  saved_lo;
     reg [31:0]  saved_hi;
+    reg [31:0]  saved_mid;
 
     // response order
     reg [1:0]   response_slot [0:15];
@@ -187,6 +190,7 @@ module wb_collector (
     wire        stream_pop = (state == STATE_STREAM) & (entries_left != 9'd0) & head_valid
                            & (~half | w_ready);
     wire        drop_pop = (state == STATE_DROP) & (entries_left != 9'd0) & head_valid;
+    wire        report_pop = (state == STATE_REPORT) & head_valid;
     wire        entries_out = (state == STATE_STREAM) & (entries_left == 9'd0);
     wire        flush = entries_out & low_valid;
     wire        record_beat = record_w_pending & w_ready;
@@ -230,7 +234,7 @@ module wb_collector (
         slice_error_code <= header_error ? READ_ERROR : OVERRUN;
     end
 
-    assign eng_pop = current_hot & {4{stream_pop | drop_pop | alloc_go}};
+    assign eng_pop = current_hot & {4{stream_pop | drop_pop | report_pop | alloc_go}};
 
     // slice state machine
     wire pick_now = pick_any & ((state == STATE_IDLE) | stream_done);
@@ -269,8 +273,7 @@ module wb_collector (
                     if (alloc_go)
                         next_engine <= current + 2'd1;
                     if (overflow) begin
-                        ovf_out_valid <= 1'b1;
-                        state <= STATE_OVF;
+                        state <= STATE_REPORT;
                     end else if (place) begin
                         half <= entry_next[4];
                         block_beat <= entry_next[8:5];
@@ -301,6 +304,13 @@ module wb_collector (
                 STATE_DROP: begin
                     if (entries_left == 9'd0)
                         state <= STATE_IDLE;
+                end
+
+                STATE_REPORT: begin
+                    if (report_pop) begin
+                        ovf_out_valid <= 1'b1;
+                        state <= STATE_OVF;
+                    end
                 end
 
                 STATE_OVF: begin
@@ -346,6 +356,16 @@ module wb_collector (
 
         if ((stream_pop & ~half) | stream_done)
             low_entry <= source;
+    end
+
+    // midpoint of the columns met by an overflowed slice; bit 0 is halved away
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [32:0] met_sum = {1'b0, source[31:0]} + {1'b0, source[63:32]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk) begin
+        if (report_pop)
+            saved_mid <= met_sum[32:1];
     end
 
     // room between the entries and the records
@@ -508,6 +528,7 @@ module wb_collector (
     assign ovf_row = saved_row;
     assign ovf_lo = saved_lo;
     assign ovf_hi = saved_hi;
+    assign ovf_mid = saved_mid;
     assign ovf_slot = header_slot;
     assign ovf_limit = slice_limit;
 

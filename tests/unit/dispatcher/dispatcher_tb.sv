@@ -32,6 +32,7 @@ module dispatcher_tb;
     logic [31:0]  ovf_row;
     logic [31:0]  ovf_lo;
     logic [31:0]  ovf_hi;
+    logic [31:0]  ovf_mid;
     logic [1:0]   ovf_slot;
     logic [8:0]   ovf_limit;
     logic [3:0]   job_failed;
@@ -424,6 +425,7 @@ module dispatcher_tb;
         bit [31:0] row;
         bit [31:0] lo;
         bit [31:0] hi;
+        bit [31:0] mid;
         bit [1:0]  slot;
         bit [8:0]  limit;
     } ovf_t;
@@ -473,9 +475,15 @@ module dispatcher_tb;
                 ovf_t o;
                 overflows++;
                 ovf_rows[key]--;
+                // the issued range, split off centre at the midpoint of the columns met
                 o.row = s.row;
                 o.lo = s.lo;
-                o.hi = (s.hi - s.lo > 40) ? s.lo + 40 : s.hi;
+                o.hi = s.hi;
+                begin
+                    longint met_lo = longint'(s.lo) + (((longint'(s.hi) - s.lo) / 4 > 10) ? 10 : (longint'(s.hi) - s.lo) / 4);
+                    longint met_hi = (longint'(s.hi) - s.lo > 40) ? longint'(s.lo) + 40 : s.hi;
+                    o.mid = (met_lo + met_hi) >> 1;
+                end
                 o.slot = slot;
                 o.limit = s.limit;
                 ovf_queue.push_back(o);
@@ -496,7 +504,7 @@ module dispatcher_tb;
             if (slice_key(expect_slices[id][i]) == key) begin
                 slice_t a = expect_slices[id][i];
                 slice_t b = a;
-                longint mid = (longint'(o.lo) + o.hi) >> 1;
+                longint mid = o.mid;
                 a.lo = o.lo;
                 a.hi = mid;
                 b.lo = mid + 1;
@@ -539,6 +547,7 @@ module dispatcher_tb;
                 ovf_row   <= ovf_queue[0].row;
                 ovf_lo    <= ovf_queue[0].lo;
                 ovf_hi    <= ovf_queue[0].hi;
+                ovf_mid   <= ovf_queue[0].mid;
                 ovf_slot  <= ovf_queue[0].slot;
                 ovf_limit <= ovf_queue[0].limit;
             end

@@ -11,5 +11,8 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     "$root/rtl/dispatcher.v" "$root/rtl/lookahead.v" \
     "$root/rtl/sram_256x64.v" "$root/rtl/sync_2ff.v" "$root/tb/macros/fakeram_256x64.v" \
     > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
-"$out/Vdispatcher_tb" +verilator+seed+${SEED:-1} | tee "$out/run.log"
-grep -q '^PASS' "$out/run.log"
+# seed 12 fails a job between the two reads of a straddling B pointer pair
+for seed in ${SEED:-1 12}; do
+    "$out/Vdispatcher_tb" +verilator+seed+$seed | tee "$out/run.log"
+    grep -q '^PASS' "$out/run.log"
+done

@@ -167,6 +167,9 @@ module engine_tb;
     int          products_expected = 0;
     int          overflow_slices = 0;
 
+    // stands in for an overflow report beat, which no entry beat can equal
+    localparam logic [128:0] REPORT = {1'b0, 64'd0, 32'hffff_ffff, 32'd0};
+
     task automatic make_slices(int n);
         slice_t s;
         int rows;
@@ -243,7 +246,9 @@ module engine_tb;
                 met.sort();
                 ovf_lo_bound[i] = met[0];
                 ovf_hi_bound[i] = met[met.size() - 1];
-                expect_list.push_back({1'b1, 18'd0, 3'd5, s.job, 9'd0, 32'd0, 32'd0, s.row});
+                expect_list.push_back({1'b1, 18'd0, 3'd5, s.job, 9'd0, s.hi, s.lo, s.row});
+                expect_slice.push_back(i);
+                expect_list.push_back(REPORT);
                 expect_slice.push_back(i);
                 overflow_slices++;
             end else begin
@@ -502,11 +507,12 @@ module engine_tb;
                     s = expect_slice.pop_front();
                     if (wb_header)
                         slices_done <= slices_done + 1;
-                    if (e[128] && e[109:107] == 3'd5) begin
-                        if (!wb_header || wb_data[109:107] != 3'd5 || wb_data[31:0] != e[31:0] || wb_data[106:96] != e[106:96]
-                            || wb_data[127:110] != 18'd0 || wb_data[63:32] > ovf_lo_bound[s] || wb_data[95:64] < ovf_hi_bound[s]
-                            || wb_data[63:32] < slice_list[s].lo || wb_data[95:64] > slice_list[s].hi) begin
-                            $display("ERROR: slice %0d overflow header %h, columns met %0d to %0d", s, wb_data, ovf_lo_bound[s], ovf_hi_bound[s]);
+                    // the engine may meet more columns than the model before it stops
+                    if (e == REPORT) begin
+                        if (wb_header || wb_data[31:0] > ovf_lo_bound[s] || wb_data[63:32] < ovf_hi_bound[s]
+                            || wb_data[31:0] < slice_list[s].lo || wb_data[63:32] > slice_list[s].hi) begin
+                            $display("ERROR: slice %0d overflow report %b %h, columns met %0d to %0d", s, wb_header, wb_data,
+                                     ovf_lo_bound[s], ovf_hi_bound[s]);
                             errors++;
                         end
                     end else if ({wb_header, wb_data} != e) begin

@@ -60,6 +60,7 @@ module wb_collector_tb;
     wire [31:0]  ovf_row;
     wire [31:0]  ovf_lo;
     wire [31:0]  ovf_hi;
+    wire [31:0]  ovf_mid;
     wire [1:0]   ovf_slot;
     wire [8:0]   ovf_limit;
     wire         cpl_push;
@@ -87,7 +88,7 @@ module wb_collector_tb;
         .job_close (job_close), .job_close_slot (job_close_slot), .job_close_status (job_close_status),
         .job_failed (job_failed), .jobs_idle (jobs_idle), .job_free (job_free),
         .ovf_valid (ovf_valid), .ovf_ready (ovf_ready), .ovf_row (ovf_row), .ovf_lo (ovf_lo),
-        .ovf_hi (ovf_hi), .ovf_slot (ovf_slot), .ovf_limit (ovf_limit),
+        .ovf_hi (ovf_hi), .ovf_mid (ovf_mid), .ovf_slot (ovf_slot), .ovf_limit (ovf_limit),
         .cpl_push (cpl_push), .cpl_word (cpl_word), .cpl_space (cpl_space),
         .aw_valid (aw_valid), .aw_ready (aw_ready), .aw_addr (aw_addr), .aw_len (aw_len),
         .w_valid (w_valid), .w_ready (w_ready), .w_data (w_data), .w_strb (w_strb), .w_last (w_last),
@@ -280,6 +281,14 @@ module wb_collector_tb;
     bit     beat_is_header[$];
     reg [127:0] beat_word[$];
 
+    function automatic [31:0] met_low(int lo);
+        return lo + 7;
+    endfunction
+
+    function automatic [31:0] met_high(int hi);
+        return hi - 20;
+    endfunction
+
     function automatic [127:0] entry_word(int row, int column);
         return {row[15:0], column[15:0], 32'hC0FFEE00 ^ row, 32'd0, column};
     endfunction
@@ -316,6 +325,9 @@ module wb_collector_tb;
         if (status == 0)
             for (int i = 0; i < count; i++)
                 lane_q[engine].push_back({1'b0, entry_word(row, lo + i)});
+        // an overflow report names the lowest and highest column met
+        if (status == 5)
+            lane_q[engine].push_back({1'b0, 64'd0, met_high(hi), met_low(lo)});
         if (status != 5)
             plan.push_back('{job, row, lo, hi, (status == 0) ? count : 0, status, engine});
     endtask
@@ -360,21 +372,35 @@ module wb_collector_tb;
         end
     endtask
 
-    // overflow reports: the dispatcher adds one count and sends two halves
+    // overflow reports: the dispatcher adds one count and sends the issued
+    // range as two halves split at the midpoint of the columns met
+    localparam [31:0] HIGH_LO = 32'hFFFF_FF00;
+    localparam [31:0] HIGH_HI = 32'hFFFF_FFF0;
     int ovf_seen = 0;
     int slot_job [4];
     always @(posedge clk) begin
         if (ovf_valid & ovf_ready) begin
             ovf_seen++;
-            if (ovf_hi < ovf_lo || ovf_limit != 9'd77 || ovf_slot != 2)
-                fail("overflow report");
+            if (ovf_row == 2003) begin
+                if (ovf_lo != 300 || ovf_hi != 399 || ovf_slot != 2)
+                    fail($sformatf("overflow range %0d..%0d", ovf_lo, ovf_hi));
+            end else if (ovf_row == 7) begin
+                if (ovf_lo != HIGH_LO || ovf_hi != HIGH_HI || ovf_slot != 0)
+                    fail($sformatf("overflow range %h..%h", ovf_lo, ovf_hi));
+            end else begin
+                fail($sformatf("overflow report for row %0d", ovf_row));
+            end
+            if (ovf_limit != 9'd77)
+                fail("overflow limit");
+            if ({1'b0, ovf_mid} != ({1'b0, met_low(ovf_lo)} + {1'b0, met_high(ovf_hi)}) >> 1)
+                fail($sformatf("overflow midpoint %h", ovf_mid));
             fork
                 begin
                     automatic int row = ovf_row;
                     automatic int lo = ovf_lo;
                     automatic int hi = ovf_hi;
                     automatic int slot = ovf_slot;
-                    automatic int mid = (lo + hi) >> 1;
+                    automatic int mid = ovf_mid;
                     add_slice(slot);
                     send_slice(slot_job[slot], slot, row, lo, mid, mid - lo + 1, 0, 1);
                     send_slice(slot_job[slot], slot, row, mid + 1, hi, hi - mid, 0, 2);
@@ -520,8 +546,12 @@ module wb_collector_tb;
                 if (j == 2 && s == 3)
                     status = 5;
                 add_slice(j);
-                send_slice(j, j, 1000 * j + s, 100 * s, 100 * s + 99,
-                           counts[(s + 3 * j) % 16], status, (s + j) % 4);
+                // the midpoint sum of this one needs a carry
+                if (j == 0 && s == 7)
+                    send_slice(j, j, s, HIGH_LO, HIGH_HI, 0, 5, (s + j) % 4);
+                else
+                    send_slice(j, j, 1000 * j + s, 100 * s, 100 * s + 99,
+                               counts[(s + 3 * j) % 16], status, (s + j) % 4);
             end
         end
         for (int j = 0; j < 4; j++)
@@ -534,8 +564,8 @@ module wb_collector_tb;
                 if (plan[p].job == j)
                     records_a[j]++;
         end
-        if (ovf_seen != 1)
-            fail("overflow not reported once");
+        if (ovf_seen != 2)
+            fail("overflow reports");
         check_area(40'hAB_0001_0FE0, 40'hAB_0001_C000, 0, 0, 4, 0, status_a, records_a);
         check_response_order(40'hAB_0001_0FE0, 40'hAB_0001_C000, 0, 4);
         if (!jobs_idle)

@@ -90,16 +90,19 @@ module sorter_tb;
         logic [31:0] row;
         logic [31:0] lo;
         logic [31:0] hi;
+        logic [31:0] met_lo;
+        logic [31:0] met_hi;
         logic [1:0] job;
         logic [63:0] v;
         logic [63:0] vals [logic [31:0]];
         logic [31:0] sorted [$];
         beat_t b;
         int k;
+        // overflows often enough that some follow each other
         k = rnd(20);
         if (k == 0)
             status = 1;
-        else if (k == 1)
+        else if (k <= 3)
             status = 5;
         else
             status = 0;
@@ -117,6 +120,8 @@ module sorter_tb;
         row = $urandom;
         lo = $urandom % 1000;
         hi = lo + 100 + rnd(100000);
+        met_lo = lo + 1 + rnd(50);
+        met_hi = hi - rnd(50);
         job = rnd(4);
         while (cols.size() < n) begin
             c = (rnd(4) == 0) ? lo + rnd(300) : lo + rnd(hi - lo + 1);
@@ -131,8 +136,8 @@ module sorter_tb;
         b.summary = 1'b1;
         b.status = status;
         b.count = n;
-        b.lo = lo + 7;
-        b.hi = hi - 3;
+        b.lo = met_lo;
+        b.hi = met_hi;
         drain_q.push_back(b);
         foreach (cols[j]) begin
             b = '0;
@@ -140,10 +145,10 @@ module sorter_tb;
             b.value = vals[cols[j]];
             drain_q.push_back(b);
         end
+        // an overflow keeps the issued range and reports the columns met after the header
+        expect_q.push_back({1'b1, 18'd0, 3'(status), job, 9'(n), hi, lo, row});
         if (status == 5)
-            expect_q.push_back({1'b1, 18'd0, 3'd5, job, 9'd0, hi - 32'd3, lo + 32'd7, row});
-        else
-            expect_q.push_back({1'b1, 18'd0, 3'(status), job, 9'(n), hi, lo, row});
+            expect_q.push_back({1'b0, 64'd0, met_hi, met_lo});
         sorted = cols;
         sorted.sort();
         foreach (sorted[j])
