@@ -3,7 +3,7 @@ export TMPDIR := /tmp
 
 LEVELS := spgemm_engine spgemm_cluster
 
-.PHONY: all cases unit bench early ci signoff clean
+.PHONY: all cases unit bench mutants function ci signoff clean
 
 all: cluster-place
 
@@ -14,18 +14,24 @@ unit:
 	@set -e; for run in tests/unit/*/run.sh; do echo "== $$run"; bash $$run; done
 
 # function checks of both levels, each into its own folder
+SIGNOFF_JOBS ?= 8
+
 bench:
-	signoff run signoff/spgemm_engine.toml --only lock,design,bench
-	signoff run signoff/spgemm_cluster.toml --only lock,design,bench
+	signoff run signoff/spgemm_engine.toml --only lock,design,bench -j 4 --out build/signoff/bench_engine
+	signoff run signoff/spgemm_cluster.toml --only lock,design,bench -j 4 --out build/signoff/bench_cluster
 
 mutants:
-	signoff run signoff/spgemm_cluster.toml --only mutants
+	signoff run signoff/spgemm_cluster.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_cluster
+	signoff run signoff/spgemm_engine.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_engine
 
-early: engine-place cluster-synth
-	signoff run signoff/spgemm_engine.toml --early $(ENGINE_PLACED_ODB)
-	signoff run signoff/spgemm_cluster.toml --early $(CLUSTER_EARLY)
+function:
+	$(MAKE) bench
+	$(MAKE) mutants
 
-ci: bench engine-gpl early check-floorplan
+# ci: the function checks beside the engine's flow through global placement,
+# the floorplan check, the top's netlist and the early sign-off of both levels
+ci:
+	$(MAKE) -j 2 function flow-ci
 
 signoff:
 	signoff run signoff/spgemm_engine.toml

@@ -67,8 +67,8 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells 
 set_false_path -hold -from [get_clocks pclk] -to [get_cells {u_dispatcher.u_cfg_req_sync.stage1* u_desc_port.u_*.u_sync_ack.stage1*}]
 
 # the configuration fields are static while the request is high and are copied after it is synchronized
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells {u_dispatcher.a_ptr_base* u_dispatcher.a_ent_base* u_dispatcher.b_ptr_base* u_dispatcher.b_ent_base* u_dispatcher.b_rows* u_dispatcher.ncols* u_dispatcher.slice_limit* u_dispatcher.copy_c_base* u_dispatcher.copy_c_end*}]
-set_false_path -hold -from [get_clocks pclk] -to [get_cells {u_dispatcher.a_ptr_base* u_dispatcher.a_ent_base* u_dispatcher.b_ptr_base* u_dispatcher.b_ent_base* u_dispatcher.b_rows* u_dispatcher.ncols* u_dispatcher.slice_limit* u_dispatcher.copy_c_base* u_dispatcher.copy_c_end*}]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells {u_dispatcher.a_ptr_base* u_dispatcher.a_ent_base* u_dispatcher.b_ptr_base* u_dispatcher.b_ent_base* u_dispatcher.b_rows* u_dispatcher.ncols* u_dispatcher.slice_limit* u_wb_collector.entry_next* u_wb_collector.record_next*}]
+set_false_path -hold -from [get_clocks pclk] -to [get_cells {u_dispatcher.a_ptr_base* u_dispatcher.a_ent_base* u_dispatcher.b_ptr_base* u_dispatcher.b_ent_base* u_dispatcher.b_rows* u_dispatcher.ncols* u_dispatcher.slice_limit* u_wb_collector.entry_next* u_wb_collector.record_next*}]
 
 # the acknowledge, the pull and the event requests enter the APB side through two-flop synchronizers
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_apb_regs.u_sync_*.stage1*]

@@ -96,8 +96,8 @@ run yet.
      - Serious
      - Long rows are split over the span between the lowest and highest
        column of their B rows; bfetch stops a B row past the range; an
-       overflow reports its lowest and highest column and the halves divide
-       at their midpoint.
+       overflow reports its lowest and highest column, and the slice's range
+       is issued again in two halves divided at their midpoint.
      - Bench run ``r8_split``
    * - R9
      - The sorter keeps up only while n (1 + log2(n / 16)) <= 2 P; B rows of

@@ -40,9 +40,10 @@ area and, when every slice and write of the job is done, returns a completion.
 
 An engine that meets one more distinct column than the limit stops the slice,
 drops its table contents and reports the lowest and highest column it met.
-The dispatcher issues that range again as two halves divided at their
-midpoint. Each half loses at least one column, so the recursion ends, at worst
-with one column a slice.
+The dispatcher issues the slice's range again as two halves divided at the
+midpoint of those two columns. The halves cover the whole range, including
+columns that the engine never reached, and each lacks at least one of the
+columns met, so the recursion ends, at worst with one column a slice.
 
 Arithmetic
 ~~~~~~~~~~

@@ -15,6 +15,13 @@ sdc = ["constraints/spgemm_cluster.func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/spgemm_cluster.scan_shift.sdc"]
 
+# the scan ports keep their west-edge budget in functional mode too
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]

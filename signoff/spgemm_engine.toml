@@ -7,6 +7,35 @@ synth = "build/engine/results/asap7/spgemm_engine/base/1_synth.v"
 odb = "build/engine/results/asap7/spgemm_engine/base/6_final.odb"
 gds = "build/engine/results/asap7/spgemm_engine/base/6_final.gds"
 
+# port budgets: every engine port is registered on both sides, and the
+# top's wire share of the flop-to-flop path is given to the inputs
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.025, 0.314]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.025, 0.656]
+output_ns = [0.0, 0.616]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["scan_shift"]
+input_ns = [0.025, 2.536]
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.025, 5.989]
+output_ns = [0.0, 5.949]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/spgemm_engine.func.sdc"]
