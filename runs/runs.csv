@@ -1,3 +1,7 @@
 date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 2026-12-19,synth-1,spgemm_engine,uncommitted,synthesis,,,,,,100709,19371.7,first synthesis: 14283 flops; -noabc mapping; RUN_LEN 16
 2026-12-19,synth-1,spgemm_cluster,uncommitted,synthesis,,,,,,117172,27407.4,first synthesis with the engine as a black box: 17519 flops
+2026-12-20,synth-2,spgemm_engine,d787bcb,synthesis,,,,,,75948,16305,after the area pass: 10791 flops; RUN_LEN 8; no clock gating in the flow
+2026-12-20,place-2,spgemm_engine,d787bcb,placement,0.023,0.0,-0.0067,,,71958,30460,core 174.5 x 174.5 um at 54.1%; SLVT 18.5%; hold with ideal clocks
+2026-12-20,synth-2,spgemm_cluster,b3af5b5,synthesis,,,,,,64603,21875,engines as black boxes: 12046 flops
+2026-12-20,mutants-1,spgemm_cluster,b3af5b5,function,,,,,,,,24 of 30 caught (bar 26); control 18 of 20
