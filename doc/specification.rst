@@ -273,6 +273,12 @@ a 30 um square at 0.4 W and 0.55 H. With engine width we and height he:
    * - Narrowed die
      - 336 x 324 um, east strip 44 um, top L 23,700 um2
 
+The table gives the plan's figures. The engines as built are larger (section
+Size), and the floorplan scripts derive every figure from the engine's
+abstract by the same formulas: at the engine's synthesized area the core is
+174.5 um square at 54%, the engine's outline 175.7 um, and the die
+454.4 x 403.9 um, narrowed to 418.0 x 403.9 um.
+
 The engine's macro area is four value macros of 16.72 x 42 um, four key macros
 of 8.36 x 42 um and two run buffers of 16.72 x 84 um: 7,020 um2.
 
@@ -354,6 +360,28 @@ Budgets
    * - IR drop
      - 2% a rail in all: 0.4% engine, 1.6% top
      - 3 mW a macro
+
+Size
+----
+
+The plan estimated 28,000 cells an engine and 17,000 at the top. The first
+synthesis gave 100,709 and 117,172, and after an area pass the flow's
+synthesis gives 75,948 (engine, ``RUN_LEN`` 8) and 64,603 (top, engines as
+black boxes). Counted with clock gating before flip-flop mapping, which the
+flow does not run yet, the same RTL maps to about 45,000 and 37,000.
+
+The difference is in registers. An ASAP7 flip-flop is 0.29 um2, has only an
+inverted output, and has no load enable, so every enabled register bit costs
+a multiplexer unless its group is clock-gated. The engine holds about 10,800
+flip-flops: the plan's occupancy of two slice parities over 1,024 slots (2,048
+bits with their decode), the insert loop's pipeline and its hazard and
+re-probe queues, the product buffer in ``bfetch``, the sorter's run former and
+merge pipeline, the task queue, and the two multiplier passes. The top holds
+about 12,000: six 512-bit fill line buffers (read beats are never stalled),
+the four 128-bit return registers at each of edges 5 and 6, the dispatcher's
+next-use code registers and row records, and the collector's and AXI port's
+registers. No logic was added to reach a size, and ``RUN_LEN`` is at its
+smallest accepted value, 8, which brings the engine nearest the estimate.
 
 Throughput
 ----------
