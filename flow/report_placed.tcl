@@ -39,4 +39,4 @@ dict for {key value} $seen {
 }
 
 puts "\nworst path"
-report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -scenes slow -path_group clk -format full_clock_expanded -fields {fanout cap slew} -digits 1

@@ -46,6 +46,7 @@ if {$read_error} {
 } else {
   pass "constraints read without warnings"
 }
+
 set scan_cells 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -167,11 +168,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+# cells reach the rails only once legalized, so before that the grid is judged alone
+set grid_options {}
+if {$unplaced || [string match 3_3* $::env(CHECK_ODB)]} {
+  set grid_options -floorplanning
+}
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} result] || $result == 0} {
+  if {[catch {check_power_grid -net $net {*}$grid_options} result] || $result == 0} {
     fail "grid $net is not connected: $result"
   } else {
-    pass "grid $net connected"
+    pass "grid $net connected [expr {$grid_options eq "" ? "to every cell" : "as a grid"}]"
   }
 }
 

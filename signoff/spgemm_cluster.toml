@@ -3,9 +3,9 @@ design = "designs/spgemm_cluster.json"
 patience = 6
 
 [files]
-synth = "build/cluster/results/asap7/spgemm_cluster/base/1_synth.v"
-odb = "build/cluster/results/asap7/spgemm_cluster/base/6_final.odb"
-gds = "build/cluster/results/asap7/spgemm_cluster/base/6_final.gds"
+synth = "build/cluster/results/1_2_yosys.v"
+odb = "build/cluster/results/6_final.odb"
+gds = "build/cluster/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -40,9 +40,9 @@ model = ["tb/macros/fakeram7_64x256.v"]
 
 [[macro]]
 name = "spgemm_engine"
-lef = "build/engine/abstract/spgemm_engine.lef"
-lib = { slow = "build/engine/abstract/spgemm_engine_slow.lib", fast = "build/engine/abstract/spgemm_engine_fast.lib", typical = "build/engine/abstract/spgemm_engine_typical.lib" }
-gds = "build/engine/results/asap7/spgemm_engine/base/6_final.gds"
+lef = "build/engine/results/spgemm_engine.lef"
+lib = { slow = "build/engine/results/spgemm_engine_slow.lib", fast = "build/engine/results/spgemm_engine_fast.lib" }
+gds = "build/engine/results/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -3,9 +3,9 @@ design = "designs/spgemm_engine.json"
 patience = 4
 
 [files]
-synth = "build/engine/results/asap7/spgemm_engine/base/1_synth.v"
-odb = "build/engine/results/asap7/spgemm_engine/base/6_final.odb"
-gds = "build/engine/results/asap7/spgemm_engine/base/6_final.gds"
+synth = "build/engine/results/1_2_yosys.v"
+odb = "build/engine/results/6_final.odb"
+gds = "build/engine/results/6_final.gds"
 
 # port budgets: every engine port is registered on both sides, and the
 # top's wire share of the flop-to-flop path is given to the inputs

@@ -33,7 +33,8 @@ export HOLD_SLACK_MARGIN = 10
 ENGINE_SIZE = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(ENGINE_LEF))
 DIE_SIZE = $(shell echo $(ENGINE_SIZE) | awk '{w = 2.5 * ($$1 + 6); h = ($$2 + 6) / 0.45; printf "%.3f %.3f", int(w / 0.054 + 0.999) * 0.054, int(h / 0.27 + 0.999) * 0.27}')
 export DIE_AREA = 0 0 $(DIE_SIZE)
-export CORE_AREA = 0 0 $(DIE_SIZE)
+# two rows of margin on the south edge keep the bottom rail's vias inside the die
+export CORE_AREA = 0 0.54 $(DIE_SIZE)
 export FOOTPRINT_TCL = $(CLUSTER_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(CLUSTER_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1 1

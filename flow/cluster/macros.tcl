@@ -3,6 +3,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
+set core_y [expr {ceil([[$block getCoreArea] yMin] / double($dbu) / 0.048) * 0.048}]
 
 proc macros_of {master} {
   set names {}
@@ -68,10 +69,10 @@ foreach column {0 1} orientation {MY R0} {
 
 # tag array at the foot of the east strip, pins toward the engines
 set tag_x [expr {$strip_x + 2 * $bank_width + $logic_channel - $tag_width}]
-place_on_grid [lindex $tags 0] $tag_x 0 R0
+place_on_grid [lindex $tags 0] $tag_x $core_y R0
 
 # two banks and the lookahead window on their sides in the south band, pins facing north
 set band_x [expr {$east_x + $engine_width - 2 * $bank_height - 4.0}]
-place_on_grid [lindex $banks 6] $band_x 0 R270
-place_on_grid [lindex $banks 7] [expr {$band_x + $bank_height + 2.0}] 0 R270
-place_on_grid [lindex $windows 0] 4.0 0 R270
+place_on_grid [lindex $banks 6] $band_x $core_y R270
+place_on_grid [lindex $banks 7] [expr {$band_x + $bank_height + 2.0}] $core_y R270
+place_on_grid [lindex $windows 0] 4.0 $core_y R270

@@ -22,13 +22,14 @@ add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -o
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid engine -layers {M7 M8}
 
-# SRAM supply pins are M4 bars, reached from M5 upright and from M6 straps of their own on their sides
+# SRAM supply pins are M4 bars, reached from M5 upright, and on their sides from M6 and M7 straps of their own
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x256 fakeram_256x64} \
   -orient {R0 R180 MX MY} -halo {1 1 1 1} -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
 define_pdn_grid -name sram_side -macro -cells {fakeram_256x128 fakeram7_64x256 fakeram_256x64} \
   -orient {R90 R270 MXR90 MYR90} -halo {1 1 1 1} -voltage_domains CORE
 add_pdn_stripe -grid sram_side -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram_side -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid sram_side -layers {M4 M6}
-add_pdn_connect -grid sram_side -layers {M5 M6}
-add_pdn_connect -grid sram_side -layers {M6 M8}
+add_pdn_connect -grid sram_side -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram_side -layers {M7 M8}
