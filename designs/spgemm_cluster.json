@@ -75,7 +75,8 @@
       "+test=r5_limits",
       "+test=r8_split",
       "+test=preset",
-      "+test=r14_overrun"
+      "+test=r14_overrun",
+      "+test=wstall"
     ]
   },
   "spec": "doc/specification.rst",

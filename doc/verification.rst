@@ -93,6 +93,10 @@ Each folder under ``tests/cases/`` holds ``$readmemh`` files.
      - 356
      - A swapped pointer pair at row 4 of job 0, a column index equal to
        ``B_ROWS`` at row 10 of job 1, and a clean job 2.
+   * - ``shortrows``
+     - 1,719 in 4 jobs
+     - 480 rows of mostly one to four outputs, and every sixteenth row of 1
+       to 40 outputs, so that engines finish many slices of every size.
 
 Testbench runs
 --------------
@@ -141,13 +145,20 @@ selected by ``+test=NAME``.
      - A C area of 512 bytes gives ``OVERRUN``; then ``presetn`` during a
        commit that waits behind busy jobs, after which jobs still use the
        previous copy.
+   * - ``wstall``
+     - The shortrows case with the write channels closed for three windows
+       of 400 cycles in four, then again at ``SLICE_LIMIT`` 12 with windows
+       of 200 cycles, so that all four engines wait with finished slices.
 
 Every run also checks the AXI rules of the Interface manual (legal IDs, one
 aligned line a fill, no burst across 4 KB, at most 16 reads and 8 fills
 outstanding, valid and data held until ready), that no valid or ready output
 is high and no descriptor is accepted during ``rst_n``, that ``pready``,
 ``pslverr`` and ``irq`` stay low during ``presetn``, completion order, status
-and record counts, and every record and entry bit for bit. A watchdog ends a
+and record counts, and every record and entry bit for bit. Each reset must
+release its ready outputs on exactly the second edge of its own clock after
+it rises (``m_axi_rready`` and ``m_axi_bready`` on ``clk``, ``pready`` on
+``pclk``), and ``desc_ready`` stays low until then. A watchdog ends a
 run that passes its cycle limit with ``BENCH FAIL``.
 
 Records are checked as follows. An OK record may have count 0 (an empty

@@ -403,6 +403,32 @@ def malformed():
     return case
 
 
+def shortrows():
+    case = Case("shortrows", 109)
+    case.offsets()
+    rng = case.rng
+    case.b_rows = 96
+    case.ncols = 512
+    b = []
+    for k in range(96):
+        columns = sorted_row(rng, range(512), 1 + k % 2)
+        b.append([(j, value(rng)) for j in columns])
+
+    # mostly one to four outputs a row, and every sixteenth row of 1 to 40
+    # outputs so that every run length and merge depth is met
+    a = []
+    for i in range(480):
+        if i % 16 == 15:
+            columns = sorted_row(rng, range(96), 1 + (i // 16) % 30)
+        else:
+            columns = sorted_row(rng, range(96), rng.randint(1, 2))
+        a.append([(k, value(rng)) for k in columns])
+    case.a = Csr(a)
+    case.b = Csr(b)
+    case.jobs = jobs_over([(0, 120), (120, 240), (240, 360), (360, 480)])
+    return case
+
+
 def main():
     rng = random.Random(7)
     gen_fp64.check_against_float(rng, 20000)
@@ -410,7 +436,8 @@ def main():
     os.makedirs(folder, exist_ok=True)
     for op, seed in (("mul", 11), ("add", 12)):
         gen_fp64.write(os.path.join(folder, op + ".hex"), gen_fp64.vectors(seed, op), SCRIPT)
-    for build in (workload, bigb, small, setconflict, rewrite, limits, split, malformed):
+    for build in (workload, bigb, small, setconflict, rewrite, limits, split, malformed,
+                  shortrows):
         build().write()
 
 

@@ -137,6 +137,7 @@ module spgemm_cluster_tb;
   int read_jitter = 0;
   int write_latency = 6;
   int ready_percent = 100;
+  int write_window = 0;
   int cpl_ready_percent = 100;
   bit reorder = 1'b1;
   longint max_cycles = 100000;
@@ -253,6 +254,11 @@ module spgemm_cluster_tb;
   int fills_seen = 0;
   longint reads_seen = 0;
   longint writes_seen = 0;
+
+  // a write window closes the write channels for three windows in four
+  function automatic bit write_open();
+    return write_window == 0 || (cycle / write_window) % 4 == 3;
+  endfunction
 
   function automatic bit crosses_4k(input logic [39:0] address, input logic [7:0] len);
     return (address & 40'hFFF) + 32 * (int'(len) + 1) > 4096;
@@ -436,8 +442,8 @@ module spgemm_cluster_tb;
       end
 
       m_axi_arready <= reads.size() < 60 && $urandom_range(99) < ready_percent;
-      m_axi_awready <= writes.size() < 8 && $urandom_range(99) < ready_percent;
-      m_axi_wready <= $urandom_range(99) < ready_percent;
+      m_axi_awready <= writes.size() < 8 && $urandom_range(99) < ready_percent && write_open();
+      m_axi_wready <= $urandom_range(99) < ready_percent && write_open();
     end
   end
 
@@ -500,6 +506,31 @@ module spgemm_cluster_tb;
     last_aw <= {m_axi_awid, m_axi_awaddr, m_axi_awlen};
     last_w <= {m_axi_wdata, m_axi_wstrb, m_axi_wlast};
     last_cpl <= cpl_data;
+  end
+
+  // Both resets are released through two flops, so the ready outputs rise on
+  // exactly the second edge of their own clock after the release. The bench
+  // releases a reset only at a falling edge.
+  always @(posedge rst_n) begin
+    @(posedge clk);
+    #0.1;
+    if (rst_n && (m_axi_rready || m_axi_bready || desc_ready))
+      fail("ready output high one clk edge after the rst_n release");
+    @(posedge clk);
+    #0.1;
+    if (rst_n && !(m_axi_rready && m_axi_bready))
+      fail("rready or bready low two clk edges after the rst_n release");
+  end
+
+  always @(posedge presetn) begin
+    @(posedge pclk);
+    #0.1;
+    if (presetn && pready)
+      fail("pready high one pclk edge after the presetn release");
+    @(posedge pclk);
+    #0.1;
+    if (presetn && !pready)
+      fail("pready low two pclk edges after the presetn release");
   end
 
   // apb rules on pclk
@@ -1362,6 +1393,48 @@ module spgemm_cluster_tb;
     finish_epoch();
   endtask
 
+  // The write channels close for three windows in four, so every engine's
+  // output backs up and the collector meets all four with slices waiting.
+  // +case, +limit, +window, +first and +rows repeat it on other inputs.
+  task automatic run_wstall();
+    string name = "shortrows";
+    int limit = 0;
+    int first = -1;
+    int rows = 1;
+    job_t job;
+    write_window = 400;
+    void'($value$plusargs("case=%s", name));
+    void'($value$plusargs("window=%d", write_window));
+    load_case(name);
+    void'($value$plusargs("first=%d", first));
+    if ($value$plusargs("limit=%d", limit) || first >= 0) begin
+      configure(limit);
+      if (first >= 0) begin
+        void'($value$plusargs("rows=%d", rows));
+        offer(0, 0, OK);
+        job = offers.pop_back();
+        job.first = first;
+        job.rows = rows;
+        offers.push_back(job);
+        wait_idle();
+      end else begin
+        run_jobs(0, cfg[16] - 1);
+      end
+      finish_epoch();
+      return;
+    end
+
+    configure();
+    run_jobs(0, cfg[16] - 1);
+    finish_epoch();
+
+    // split rows on the same inputs
+    write_window = 200;
+    configure(12);
+    run_jobs(0, cfg[16] - 1);
+    finish_epoch();
+  endtask
+
   initial begin
     automatic int seed = 1;
     void'($value$plusargs("test=%s", test));
@@ -1384,6 +1457,7 @@ module spgemm_cluster_tb;
       "r8_split": run_split();
       "preset": run_preset();
       "r14_overrun": run_overrun();
+      "wstall": run_wstall();
       default: fail({"unknown test ", test});
     endcase
     $display("FIGURE cycles %0d", cycle);
