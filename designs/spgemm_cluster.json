@@ -76,7 +76,8 @@
       "+test=r8_split",
       "+test=preset",
       "+test=r14_overrun",
-      "+test=wstall"
+      "+test=wstall",
+      "+test=wstall +case=small +limit=8 +window=0"
     ]
   },
   "spec": "doc/specification.rst",

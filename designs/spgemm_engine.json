@@ -35,7 +35,6 @@
       "rtl/apb_regs.v",
       "rtl/desc_port.v",
       "rtl/axi_master.v",
-      
       "rtl/lookahead.v",
       "rtl/dispatcher.v",
       "rtl/tag_match.v",
@@ -66,7 +65,8 @@
       "+test=r8_split",
       "+test=preset",
       "+test=r14_overrun",
-      "+test=wstall"
+      "+test=wstall",
+      "+test=wstall +case=small +limit=8 +window=0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,11 +77,16 @@ Clocking and resets
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain (``reset_sync``). Control registers (valid
 bits, states, pointers and counters) reset synchronously on the synchronized
-reset, so the clock must run during reset (at least three edges). Registers
+reset, so the clock must run during reset (at least three edges). The
+synchronized core reset is registered once more in a flop beside each unit and
+each engine, so every reset net stays local and the units leave reset one
+cycle after the synchronizer. Registers
 that only hold data qualified by a valid bit are not reset, which saves a gate
 a bit and lets synthesis replace their load multiplexers by clock gates.
 Every valid and ready output of a port is gated with
 its domain's synchronized reset, so it falls as soon as the reset is asserted.
+On ``clk`` this gate takes the synchronizer's output itself, ahead of the
+local flops, and ``m_axi_rready`` and ``m_axi_bready`` are that output.
 In test mode the synchronizers pass the raw reset through, so the scan tester
 controls it.
 

@@ -149,6 +149,9 @@ selected by ``+test=NAME``.
      - The shortrows case with the write channels closed for three windows
        of 400 cycles in four, then again at ``SLICE_LIMIT`` 12 with windows
        of 200 cycles, so that all four engines wait with finished slices.
+   * - ``wstall`` with ``+case=small +limit=8 +window=0``
+     - The small case at ``SLICE_LIMIT`` 8, so that rows whose B rows hold
+       columns at or above ``NCOLS`` are split; no such column may appear.
 
 Every run also checks the AXI rules of the Interface manual (legal IDs, one
 aligned line a fill, no burst across 4 KB, at most 16 reads and 8 fills
@@ -167,6 +170,13 @@ has none. The entries of all records since the last copy of the configuration
 tile the entry area exactly, and the records are contiguous from ``C_END``.
 In a job with an error every record present must be correct, but rows may be
 missing, and error records have count 0.
+
+Known failure, found by a probe of the ``wstall`` run and not yet a run of
+its own because a failing run would stop the mutant check: with
+``+test=wstall +limit=4 +window=0 +first=463 +rows=17`` the cluster
+deadlocks on split rows (also at limits 2 and 4 on the whole case, and at
+limit 8 with 500-cycle write windows). All AXI traffic stops and engine 0's
+sorter holds a slice header that its output never accepts. The cause is open.
 
 Not checked by the bench: the two halves of a split or overflowed slice
 against the issued ranges (only their concatenation is checked), next-use

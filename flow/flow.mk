@@ -21,7 +21,9 @@ CLUSTER_RESULTS := $(CLUSTER_WORK)/results
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # orfs WORK LEVEL TARGET...
-orfs = mkdir -p $(1) && cd $(1) && $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+# The flow's Makefile gives some side files of a step (2_1_floorplan.sdc) no
+# rule of their own, so it runs serially even under a parallel make.
+orfs = mkdir -p $(1) && cd $(1) && $(MAKE) -j 1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(2)/config.mk \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(1) \
 	RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects \

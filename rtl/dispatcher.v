@@ -873,7 +873,10 @@ module dispatcher (
     wire        cr_skip     = !cr_second & (!cr_use | (cr_counted & (slot_failed[cr_jslot] | !cr_in_range)));
     wire        cr_keep     = (cr_mode != 2'd0) | !cr_long;
     wire        cr_lanes    = (cr_phase == 3'd3);
-    wire [37:0] cr_word     = b_ptr_base + {6'd0, cr_in_range ? cr_col : 32'd0} + {37'd0, cr_second};
+    // the range compare and the column add run side by side
+    wire [37:0] cr_word_base = b_ptr_base + {37'd0, cr_second};
+    wire [37:0] cr_word_col  = b_ptr_base + {6'd0, cr_col} + {37'd0, cr_second};
+    wire [37:0] cr_word      = cr_in_range ? cr_word_col : cr_word_base;
     wire        cr_split    = !cr_second & (cr_word[2:0] == 3'd7);
     wire        cr_lane_end = cr_lanes & (cr_skip | (grant_cr & !cr_split));
     wire        cr_word_end = cr_lane_end & cr_lane;
@@ -1144,7 +1147,10 @@ module dispatcher (
     assign sb_addr_req = sp_need[1] ? ext_next[35:1] : sp_last_entry[35:1];
     assign sb_info     = sp_need[1] ? {2'b00, sp_single, 1'b1, ext_next[0]} : {2'b00, 1'b1, 1'b0, sp_last_entry[0]};
 
-    wire [31:0] span_col = head_info[0] ? rd_data[159:128] : rd_data[31:0];
+    wire [31:0] span_raw = head_info[0] ? rd_data[159:128] : rd_data[31:0];
+
+    // B columns at or above NCOLS are ignored, so a split span ends at NCOLS - 1
+    wire [31:0] span_col = (span_raw < ncols) ? span_raw : ncols - 32'd1;
 
     // value queue: three beats of a values
     reg  [128:0] vq_beat [0:2];

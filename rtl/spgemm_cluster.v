@@ -71,6 +71,57 @@ module spgemm_cluster (
         .rst_n_out (apb_rst_n)
     );
 
+    // Core reset distribution, one flop beside each unit and engine so that
+    // each reset net stays local. The flops are kept because synthesis would
+    // otherwise merge them into one.
+    reg desc_rst_n;
+    reg dispatch_rst_n;
+    reg xbar_rst_n;
+    reg cache_rst_n;
+    reg collect_rst_n;
+    reg axi_rst_n;
+    reg task0_rst_n;
+    reg task1_rst_n;
+    reg task2_rst_n;
+    reg task3_rst_n;
+    reg wb0_rst_n;
+    reg wb1_rst_n;
+    reg wb2_rst_n;
+    reg wb3_rst_n;
+    reg engine0_rst_n;
+    reg engine1_rst_n;
+    reg engine2_rst_n;
+    reg engine3_rst_n;
+
+    (* keep *)
+    always @(posedge clk) begin
+        desc_rst_n <= core_rst_n;
+        dispatch_rst_n <= core_rst_n;
+        xbar_rst_n <= core_rst_n;
+        cache_rst_n <= core_rst_n;
+        collect_rst_n <= core_rst_n;
+        axi_rst_n <= core_rst_n;
+        task0_rst_n <= core_rst_n;
+        task1_rst_n <= core_rst_n;
+        task2_rst_n <= core_rst_n;
+        task3_rst_n <= core_rst_n;
+        wb0_rst_n <= core_rst_n;
+        wb1_rst_n <= core_rst_n;
+        wb2_rst_n <= core_rst_n;
+        wb3_rst_n <= core_rst_n;
+        engine0_rst_n <= core_rst_n;
+        engine1_rst_n <= core_rst_n;
+        engine2_rst_n <= core_rst_n;
+        engine3_rst_n <= core_rst_n;
+    end
+
+    // port handshakes before their reset gate
+    wire unit_desc_ready;
+    wire unit_cpl_valid;
+    wire unit_m_axi_awvalid;
+    wire unit_m_axi_wvalid;
+    wire unit_m_axi_arvalid;
+
     // registers and configuration handshake
     wire        cfg_req;
     wire        cfg_ack;
@@ -130,11 +181,11 @@ module spgemm_cluster (
 
     desc_port u_desc_port (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (desc_rst_n),
         .desc_valid    (desc_valid),
-        .desc_ready    (desc_ready),
+        .desc_ready    (unit_desc_ready),
         .desc_data     (desc_data),
-        .cpl_valid     (cpl_valid),
+        .cpl_valid     (unit_cpl_valid),
         .cpl_ready     (cpl_ready),
         .cpl_data      (cpl_data),
         .accept_enable (accept_enable),
@@ -189,7 +240,7 @@ module spgemm_cluster (
 
     dispatcher u_dispatcher (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (dispatch_rst_n),
         .job_valid        (job_valid),
         .job_ready        (job_ready),
         .job_data         (job_data),
@@ -273,7 +324,7 @@ module spgemm_cluster (
 
     xbar u_xbar (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (xbar_rst_n),
         .creq_slot     (creq_slot),
         .creq_valid    (creq_valid),
         .creq_op       (creq_op),
@@ -295,7 +346,7 @@ module spgemm_cluster (
 
     bcache u_bcache (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (cache_rst_n),
         .lookup_valid   (lookup_valid),
         .lookup_op      (lookup_op),
         .lookup_line    (lookup_line),
@@ -341,7 +392,7 @@ module spgemm_cluster (
 
     wb_collector u_wb_collector (
         .clk              (clk),
-        .rst_n            (core_rst_n),
+        .rst_n            (collect_rst_n),
         .eng_valid        (head_valid),
         .eng_header       (head_header),
         .eng_data         (head_data),
@@ -388,7 +439,7 @@ module spgemm_cluster (
     // memory port
     axi_master u_axi_master (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (axi_rst_n),
         .rd_valid       (rd_valid),
         .rd_ready       (rd_ready),
         .rd_addr        (rd_addr),
@@ -420,28 +471,28 @@ module spgemm_cluster (
         .m_axi_awid     (m_axi_awid),
         .m_axi_awaddr   (m_axi_awaddr),
         .m_axi_awlen    (m_axi_awlen),
-        .m_axi_awvalid  (m_axi_awvalid),
+        .m_axi_awvalid  (unit_m_axi_awvalid),
         .m_axi_awready  (m_axi_awready),
         .m_axi_wdata    (m_axi_wdata),
         .m_axi_wstrb    (m_axi_wstrb),
         .m_axi_wlast    (m_axi_wlast),
-        .m_axi_wvalid   (m_axi_wvalid),
+        .m_axi_wvalid   (unit_m_axi_wvalid),
         .m_axi_wready   (m_axi_wready),
         .m_axi_bid      (m_axi_bid),
         .m_axi_bresp    (m_axi_bresp),
         .m_axi_bvalid   (m_axi_bvalid),
-        .m_axi_bready   (m_axi_bready),
+        .m_axi_bready   (),
         .m_axi_arid     (m_axi_arid),
         .m_axi_araddr   (m_axi_araddr),
         .m_axi_arlen    (m_axi_arlen),
-        .m_axi_arvalid  (m_axi_arvalid),
+        .m_axi_arvalid  (unit_m_axi_arvalid),
         .m_axi_arready  (m_axi_arready),
         .m_axi_rid      (m_axi_rid),
         .m_axi_rdata    (m_axi_rdata),
         .m_axi_rresp    (m_axi_rresp),
         .m_axi_rlast    (m_axi_rlast),
         .m_axi_rvalid   (m_axi_rvalid),
-        .m_axi_rready   (m_axi_rready)
+        .m_axi_rready   ()
     );
 
     // engines with their port registers; the lookup slot and the cache
@@ -453,7 +504,7 @@ module spgemm_cluster (
 
     task_stage u_task0 (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (task0_rst_n),
         .in_valid   (task_valid[0]),
         .in_ready   (task_ready[0]),
         .in_data    (task_data),
@@ -464,7 +515,7 @@ module spgemm_cluster (
 
     task_stage u_task1 (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (task1_rst_n),
         .in_valid   (task_valid[1]),
         .in_ready   (task_ready[1]),
         .in_data    (task_data),
@@ -475,7 +526,7 @@ module spgemm_cluster (
 
     task_stage u_task2 (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (task2_rst_n),
         .in_valid   (task_valid[2]),
         .in_ready   (task_ready[2]),
         .in_data    (task_data),
@@ -486,7 +537,7 @@ module spgemm_cluster (
 
     task_stage u_task3 (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (task3_rst_n),
         .in_valid   (task_valid[3]),
         .in_ready   (task_ready[3]),
         .in_data    (task_data),
@@ -497,7 +548,7 @@ module spgemm_cluster (
 
     wb_buffer u_wb0 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (wb0_rst_n),
         .wb_valid    (wb_valid[0]),
         .wb_header   (wb_header[0]),
         .wb_data     (wb_data[127:0]),
@@ -510,7 +561,7 @@ module spgemm_cluster (
 
     wb_buffer u_wb1 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (wb1_rst_n),
         .wb_valid    (wb_valid[1]),
         .wb_header   (wb_header[1]),
         .wb_data     (wb_data[255:128]),
@@ -523,7 +574,7 @@ module spgemm_cluster (
 
     wb_buffer u_wb2 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (wb2_rst_n),
         .wb_valid    (wb_valid[2]),
         .wb_header   (wb_header[2]),
         .wb_data     (wb_data[383:256]),
@@ -536,7 +587,7 @@ module spgemm_cluster (
 
     wb_buffer u_wb3 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (wb3_rst_n),
         .wb_valid    (wb_valid[3]),
         .wb_header   (wb_header[3]),
         .wb_data     (wb_data[511:384]),
@@ -549,7 +600,7 @@ module spgemm_cluster (
 
     spgemm_engine u_engine0 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (engine0_rst_n),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
         .scan_in     (scan_in[1:0]),
@@ -574,7 +625,7 @@ module spgemm_cluster (
 
     spgemm_engine u_engine1 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (engine1_rst_n),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
         .scan_in     (scan_in[3:2]),
@@ -599,7 +650,7 @@ module spgemm_cluster (
 
     spgemm_engine u_engine2 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (engine2_rst_n),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
         .scan_in     (scan_in[5:4]),
@@ -624,7 +675,7 @@ module spgemm_cluster (
 
     spgemm_engine u_engine3 (
         .clk         (clk),
-        .rst_n       (core_rst_n),
+        .rst_n       (engine3_rst_n),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
         .scan_in     (scan_in[7:6]),
@@ -646,6 +697,20 @@ module spgemm_cluster (
         .wb_ready    (wb_ready[3]),
         .eng_busy    (eng_busy[3])
     );
+
+    // The units see their reset a cycle late, so the valid and ready outputs
+    // of the ports are gated here with the synchronized reset itself.
+    assign desc_ready = core_rst_n & unit_desc_ready;
+    assign cpl_valid = core_rst_n & unit_cpl_valid;
+    assign m_axi_awvalid = core_rst_n & unit_m_axi_awvalid;
+    assign m_axi_wvalid = core_rst_n & unit_m_axi_wvalid;
+    assign m_axi_arvalid = core_rst_n & unit_m_axi_arvalid;
+
+    // The response readies follow the synchronized reset itself, so they rise
+    // on the second edge after the release. The memory port leaves reset a
+    // cycle later, but no response can arrive before its first request.
+    assign m_axi_rready = core_rst_n;
+    assign m_axi_bready = core_rst_n;
 
     // core and APB chains are stitched at scan insertion
     assign scan_out[11:8] = 4'b0000;

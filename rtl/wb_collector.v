@@ -56,6 +56,8 @@ module wb_collector (
     localparam [2:0] STATE_DROP   = 3'd3;
     localparam [2:0] STATE_REPORT = 3'd4;
     localparam [2:0] STATE_OVF    = 3'd5;
+    localparam [2:0] STATE_MID    = 3'd6;
+    localparam [2:0] STATE_MID2   = 3'd7;
 
     localparam [2:0] READ_ERROR  = 3'd1;
     localparam [2:0] WRITE_ERROR = 3'd2;
@@ -307,10 +309,16 @@ module wb_collector (
                 end
 
                 STATE_REPORT: begin
-                    if (report_pop) begin
-                        ovf_out_valid <= 1'b1;
-                        state <= STATE_OVF;
-                    end
+                    if (report_pop)
+                        state <= STATE_MID;
+                end
+
+                STATE_MID:
+                    state <= STATE_MID2;
+
+                STATE_MID2: begin
+                    ovf_out_valid <= 1'b1;
+                    state <= STATE_OVF;
                 end
 
                 STATE_OVF: begin
@@ -354,18 +362,27 @@ module wb_collector (
             end
         end
 
-        if ((stream_pop & ~half) | stream_done)
+        if ((stream_pop & ~half) | stream_done | report_pop)
             low_entry <= source;
     end
 
-    // midpoint of the columns met by an overflowed slice; bit 0 is halved away
+    // Midpoint of the columns met by an overflowed slice. The report entry
+    // is parked in low_entry and added there in two 16-bit halves, so the
+    // carry chains stay short. Bit 0 is halved away.
+    reg         mid_carry;
+
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [32:0] met_sum = {1'b0, source[31:0]} + {1'b0, source[63:32]};
+    wire [16:0] met_low = {1'b0, low_entry[15:0]} + {1'b0, low_entry[47:32]};
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [16:0] met_high = {1'b0, low_entry[31:16]} + {1'b0, low_entry[63:48]} + {16'd0, mid_carry};
 
     always @(posedge clk) begin
-        if (report_pop)
-            saved_mid <= met_sum[32:1];
+        if (state == STATE_MID) begin
+            saved_mid[14:0] <= met_low[15:1];
+            mid_carry <= met_low[16];
+        end
+        if (state == STATE_MID2)
+            saved_mid[31:15] <= met_high;
     end
 
     // room between the entries and the records
@@ -376,29 +393,72 @@ module wb_collector (
             stream_first <= place;
     end
 
-    // room trails the pointers by a cycle, and the next allocation comes at
-    // least two cycles after the record's address is issued
-    always @(posedge clk)
-        room <= {record_next[40], record_next} - {2'b00, entry_next};
+    // The pointers are added in two halves, the upper half a cycle after the
+    // lower, and room follows the same split a cycle later. Room is therefore
+    // settled two cycles after the last pointer move, which is in time because
+    // the next allocation comes at least three cycles after the record's
+    // address is issued and four after the slice is placed.
+    reg         room_borrow;
+    wire [18:0] room_low = {1'b0, record_next[21:4]} - {1'b0, entry_next[21:4]};
+
+    always @(posedge clk) begin
+        room[17:0] <= room_low[17:0];
+        room_borrow <= room_low[18];
+        room[37:18] <= {record_next[40], record_next[40:22]} - {2'b00, entry_next[39:22]}
+                     - {19'd0, room_borrow};
+    end
 
     // Allocation pointers, restarted at each copy of the configuration. The
     // record pointer moves when the record's address is issued and the entry
     // number when its beat leaves, so both still name this slice's record.
     // The slice limit is kept for the halves of an overflowed slice.
+    // Each pointer is moved in two steps, the lower half with its carry and
+    // then the upper half. The record pointer is loaded one above its first
+    // record and moved down by the same steps.
+    reg         record_adjust;
+    reg         record_borrow;
+    reg         entry_carry;
+    reg         number_carry;
+
+    wire        record_step = (aw_issue & ~aw_data_due) | record_adjust;
+    wire [18:0] record_low = {1'b0, record_next[21:4]} - 19'd1;
+    // entries_left still holds the slice's count in its first cycle
+    wire [18:0] entry_low = {1'b0, entry_next[21:4]} + {10'd0, entries_left};
+    wire [16:0] number_low = {1'b0, entry_number[15:0]} + {8'd0, record_count};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            record_adjust <= 1'b0;
+            record_borrow <= 1'b0;
+            entry_carry <= 1'b0;
+            number_carry <= 1'b0;
+        end else begin
+            record_adjust <= cfg_load;
+            record_borrow <= ~cfg_load & record_step & record_low[18];
+            entry_carry <= ~cfg_load & stream_first & entry_low[18];
+            number_carry <= ~cfg_load & record_beat & number_low[16];
+        end
+    end
+
     always @(posedge clk) begin
         if (cfg_load) begin
             slice_limit <= cfg_slice_limit;
             entry_next <= {cfg_c_base, 1'b0};
             entry_number <= 32'd0;
-            record_next <= {1'b0, cfg_c_end, 1'b0} - 37'd1;
+            record_next <= {1'b0, cfg_c_end, 1'b0};
         end else begin
-            if (aw_issue & ~aw_data_due)
-                record_next <= record_next - 37'd1;
-            // entries_left still holds the slice's count in its first cycle
+            if (record_step)
+                record_next[21:4] <= record_low[17:0];
+            if (record_borrow)
+                record_next[40:22] <= record_next[40:22] - 19'd1;
             if (stream_first)
-                entry_next <= entry_next + {27'd0, entries_left};
+                entry_next[21:4] <= entry_low[17:0];
+            if (entry_carry)
+                entry_next[39:22] <= entry_next[39:22] + 18'd1;
             if (record_beat)
-                entry_number <= entry_number + {23'd0, record_count};
+                entry_number[15:0] <= number_low[15:0];
+            if (number_carry)
+                entry_number[31:16] <= entry_number[31:16] + 16'd1;
         end
     end
 
