@@ -10,48 +10,68 @@ the write-back collector writes C as a list of slices with one record each.
 The engine `spgemm_engine` is hardened once and placed four times in the top
 level `spgemm_cluster`.
 
-![engine after placement](doc/images/engine_placed.png)
+<img src="doc/images/engine_placed.png" width="260" alt="engine after placement"> <img src="doc/images/cluster_placed.png" width="300" alt="top after placement">
 
-The design is **not signed off**. It has reached placement on the engine; the
-top level's placement and every stage from the clock tree on are open (see
-below).
+The placed engine (left) and the top on the engine's abstract (right), both
+from commit d787bcb. The design is **not signed off**: both levels have
+reached placement, the top does not meet timing there, and every stage from
+scan insertion and the clock tree on is open (see below).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) at SS 0.63 V 100 C | engine placed: worst setup slack +0.023 ns with 35 ps uncertainty and 5% derate, ideal clocks | run place-2, commit d787bcb |
+| Core clock, top | within 5% of the period at placement (-0.056 ns) | top placed on the engine's abstract: -0.300 ns, TNS -45.4 ns | run place-3, commit d787bcb |
 | Throughput | at least 1,800 products per 1,000 cycles (sustained workload) | 1,864 | bench run `workload`, commit b3af5b5 |
 | B larger than the cache | reported | 329 products per 1,000 cycles | bench run `bigb`, commit b3af5b5 |
 | Engine cells at synthesis | about 28,000 | 75,948 (flow mapping), 45,320 with clock gating | runs/synth-2.rst |
 | Top cells at synthesis | about 17,000 | 64,603 (flow mapping, engines as black boxes) | runs/synth-2.rst |
 | Engine utilization | 54% at the floorplan | 54.1% at the floorplan, 53.2% placed | run place-2 |
 | SLVT share | at most 35% of cells | engine 18.5% placed | run place-2 |
-| Placed cells in all | about 129,000 | open | |
-| Routing layers | engine M1 to M5, top M1 to M7 | engine placement checked M2 to M5 | run place-2 |
+| Placed cells in all | about 129,000 | 356,830 (4 x 71,958 + 68,998), before the clock tree and hold buffers | runs place-2 and place-3 |
+| Die | 365 x 324 um at the planned engine size | 454.4 x 403.9 um from the engine's abstract by the plan's formulas | run place-3 |
+| Routing layers | engine M1 to M5, top M1 to M7 | placement checked M2 to M5 (engine) and M2 to M7 (top) | runs place-2, place-3 |
+| Channels, keep-out | at most 12 um, 30 um at 0.4 W, 0.55 H | 11.96 and 11.97 um, crossing centred on the keep-out | run place-3 |
+| Mutants | 26 of 30, 14 of 20 in control | top 25 of 30 and 18 of 20; engine 21 of 30 | runs/mutants-1.rst |
 | Static IR drop | 0.4% engine, 1.6% top | open | |
 | Hold at FF | 8 ps uncertainty | open (clock tree not built) | |
 
 ## Status
 
+Figures are from the commits and runs named in the table; the bench and
+mutant figures are from commit dc589a2.
+
 Closed:
 - RTL of every unit of the plan, one module per file, with unit benches.
 - The reference model and generated test cases; the top-level testbench
-  passes all ten runs on the RTL at both levels (`signoff run --only
+  passes all twelve runs on the RTL at both levels (`signoff run --only
   lock,design,bench`).
-- Constraints of both levels in both modes; the engine's floorplan, power grid
-  and placement.
+- Constraints of both levels in both modes; the early sign-off (`--early`)
+  passes sdc, constrained and exceptions on both levels.
+- The engine's floorplan, power grid and placement, with setup met at the
+  slow corner after placement; `RUN_LEN` set to 8.
 
 Open:
-- Top-level placement on the engine's abstract with the current RTL.
-- Cell counts: both levels are above the plan (engine 1.6 to 2.7 times,
-  top 2 to 3.8 times, depending on the mapping); the flow does not yet run
-  Yosys's clock gating, which the area figures above with clock gating assume.
-  The specification says why the design is larger than planned.
+- Top timing at placement: -0.300 ns against the -0.056 ns bar. The worst
+  paths (write-back buffers into the collector, the dispatcher's row walker,
+  the core reset fan-out) were restructured in commit dc589a2, which has not
+  been placed yet; the dispatcher's walk logic into the window macro still
+  misses in a stand-alone estimate.
+- The top's power grid leaves cells beside the east bank columns unconnected
+  to VDD in run place-3.
+- Cell counts: both levels are above the plan; the flow does not yet run
+  Yosys's clock gating, and the top's flow netlist (64,603 cells) is above 1.5
+  times its locked size. The specification says why the design is larger than
+  planned, and the die grows with it.
+- Mutants: the top catches 25 of 30 and the engine 21 of 30 against a bar of
+  26; both stand in `signoff/pending`.
+- A deadlock on split rows at slice limits of 8 and below under long write
+  stalls, found by a probe and listed in the verification document.
 - Scan insertion, clock trees, routing, GDS and the full `signoff run` of both
-  levels; the narrowed revision of the top.
-- Mutants, coverage, gate-level simulation and the project's own checks that
-  come with the full pass (scan shift, four-state simulation, flat timing).
+  levels; the narrowed revision of the top; coverage, gate-level simulation
+  and the project's own checks of the full pass (scan shift, four-state
+  simulation, flat timing).
 
 ## Tools
 
