@@ -171,12 +171,17 @@ tile the entry area exactly, and the records are contiguous from ``C_END``.
 In a job with an error every record present must be correct, but rows may be
 missing, and error records have count 0.
 
-Known failure, found by a probe of the ``wstall`` run and not yet a run of
-its own because a failing run would stop the mutant check: with
-``+test=wstall +limit=4 +window=0 +first=463 +rows=17`` the cluster
-deadlocks on split rows (also at limits 2 and 4 on the whole case, and at
-limit 8 with 500-cycle write windows). All AXI traffic stops and engine 0's
-sorter holds a slice header that its output never accepts. The cause is open.
+Known failure, found by probes of the ``wstall`` run and not yet a run of
+its own because a failing run would stop the mutant check: the cluster
+deadlocks on split rows at small slice limits. With ``+test=wstall
++window=0`` the run stops with jobs still running for ``+case=workload`` at
+``+limit=`` 2, 4, 8 and 16, ``bigb`` at 2 to 16, ``limits`` at 2 to 8,
+``shortrows`` at 2 and 4 and ``small`` at 2, and also with
+``+limit=4 +window=0 +first=463 +rows=17`` and at limit 8 with 500-cycle
+write windows. All AXI traffic stops and engine 0's sorter holds a slice
+header that its output never accepts. The cause is open; one candidate is the
+dispatcher taking one overflow report at a time while the collector holds
+its write-back until the report is taken.
 
 Not checked by the bench: the two halves of a split or overflowed slice
 against the issued ranges (only their concatenation is checked), next-use

@@ -16,16 +16,29 @@ collector's header mask (survivor 12) and the sorter's fill close (survivor
 5) never see the condition that the mutant changes in any run, so no test at
 the ports can catch them.
 
-Engine: the RTL of commit d787bcb with the bench of commit 1a3851e,
-``signoff run signoff/spgemm_engine.toml --only mutants -j 6``, 5 minutes.
-The mutants are drawn inside ``dut.u_engine0``::
+Engine: commit dc589a2 with the same bench, ``make mutants``
+(``signoff run signoff/spgemm_engine.toml --only mutants -j 8``), 4.4
+minutes. The mutants are drawn inside ``dut.u_engine0``::
 
     fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent)
 
-Survivors: the overflow-guard counter of ``bfetch`` (bit 0 of its
-decrement), the adder's operand swap (``a_max`` stuck at 0), the task
-queue's ``busy`` inverted (it drives ``eng_busy``, which the top leaves
-open), a value macro's chip enable stuck at 1, ``bfetch``'s ``mark_go`` and
-``release_pending``, and the sorter's ``merge_take`` and ``mo_header``. The
-row ``spgemm_engine:mutants:all`` in ``signoff/pending`` carries it until
-better tests land.
+Survivors and what they change, from the RTL and from scratch copies with
+each mutant in all four engines:
+
+- No change at the ports: the task queue's ``busy`` inverted (it drives
+  ``eng_busy``, which the top leaves open); a value macro's chip enable stuck
+  at 1 (the extra read's data is never sampled); the sorter's ``mo_header``
+  stuck at 1 (the collector samples the flag only where every engine's first
+  beat is a header).
+- Lookups, touches and protection only: ``bfetch``'s early stop of a B row
+  above the range (words above it are still filtered), its TOUCH skip, and
+  its RELEASE after a skipped slice (the cache always finds a victim).
+- Observable but not reached on engine 0: the overflow guard counter's bit
+  0 (the guard shrinks from six cycles to three), the sorter's
+  ``merge_take`` stuck at 1 (caught by five runs when all four engines carry
+  it, never when only engine 0 does), and the adder's ``a_max`` stuck at 0
+  (needs an infinity met by a product on engine 0).
+
+A trial run that sent every row of ``small`` and of ``r5_limits`` to every
+engine caught nothing more and was not kept. The row
+``spgemm_engine:mutants:all`` in ``signoff/pending`` carries the miss.

@@ -7,4 +7,4 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-20,mutants-1,spgemm_cluster,b3af5b5,function,,,,,,,,24 of 30 caught (bar 26); control 18 of 20
 2026-12-20,place-3,spgemm_cluster,d787bcb,placement,-0.300,-45.355,-0.0196,,,68998,183278,die 454.4 x 403.9 um on the placed engine's abstract; grid check fails (VDD not connected at some cells)
 2026-12-20,mutants-2,spgemm_cluster,dc589a2,function,,,,,,,,26 of 30 caught (bar 26); control 18 of 20: passes
-2026-12-20,mutants-2,spgemm_engine,d787bcb,function,,,,,,,,21 of 30 caught (bar 26); control passes: pending
+2026-12-20,mutants-2,spgemm_engine,dc589a2,function,,,,,,,,21 of 30 caught (bar 26); control passes: pending

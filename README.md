@@ -33,7 +33,7 @@ scan insertion and the clock tree on is open (see below).
 | Die | 365 x 324 um at the planned engine size | 454.4 x 403.9 um from the engine's abstract by the plan's formulas | run place-3 |
 | Routing layers | engine M1 to M5, top M1 to M7 | placement checked M2 to M5 (engine) and M2 to M7 (top) | runs place-2, place-3 |
 | Channels, keep-out | at most 12 um, 30 um at 0.4 W, 0.55 H | 11.96 and 11.97 um, crossing centred on the keep-out | run place-3 |
-| Mutants | 26 of 30, 14 of 20 in control | top 25 of 30 and 18 of 20; engine 21 of 30 | runs/mutants-1.rst |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20 (passes); engine 21 of 30 | runs/mutants-2.rst, commit dc589a2 |
 | Static IR drop | 0.4% engine, 1.6% top | open | |
 | Hold at FF | 8 ps uncertainty | open (clock tree not built) | |
 
@@ -46,7 +46,7 @@ Closed:
 - RTL of every unit of the plan, one module per file, with unit benches.
 - The reference model and generated test cases; the top-level testbench
   passes all twelve runs on the RTL at both levels (`signoff run --only
-  lock,design,bench`).
+  lock,design,bench`), and the top passes its mutant bars.
 - Constraints of both levels in both modes; the early sign-off (`--early`)
   passes sdc, constrained and exceptions on both levels.
 - The engine's floorplan, power grid and placement, with setup met at the
@@ -64,10 +64,11 @@ Open:
   Yosys's clock gating, and the top's flow netlist (64,603 cells) is above 1.5
   times its locked size. The specification says why the design is larger than
   planned, and the die grows with it.
-- Mutants: the top catches 25 of 30 and the engine 21 of 30 against a bar of
-  26; both stand in `signoff/pending`.
-- A deadlock on split rows at slice limits of 8 and below under long write
-  stalls, found by a probe and listed in the verification document.
+- Mutants: the engine catches 21 of 30 against a bar of 26 and stands in
+  `signoff/pending`; the top passes (26 of 30).
+- A deadlock on split rows at slice limits of 16 and below, found by probes
+  and listed with its reproductions in the verification document. The bench's
+  runs at limits 1, 32 and 256 pass.
 - Scan insertion, clock trees, routing, GDS and the full `signoff run` of both
   levels; the narrowed revision of the top; coverage, gate-level simulation
   and the project's own checks of the full pass (scan shift, four-state
