@@ -85,7 +85,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design and bench checks of both levels, the engine's flow through global placement with the floorplan check, and the early sign-off of both levels. CI runs it. |
+| `make ci` | The test command, which CI runs: lock, design, bench and mutant checks of both levels, beside the engine's flow through global placement with the floorplan check, the top's netlist and the early sign-off of both levels (about 30 minutes). |
 | `make cases` | Regenerates the test cases from the reference model. |
 | `make unit` | Runs the unit benches. |
 | `make flow-place` | Synthesizes and places both levels, with timing, checks and pictures. |
