@@ -23,12 +23,12 @@ scan insertion and the clock tree on is open (see below).
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) at SS 0.63 V 100 C | engine placed: worst setup slack +0.023 ns with 35 ps uncertainty and 5% derate, ideal clocks | run place-2, commit d787bcb |
 | Core clock, top | within 5% of the period at placement (-0.056 ns) | top placed on the engine's abstract: -0.300 ns, TNS -45.4 ns | run place-3, commit d787bcb |
-| Throughput | at least 1,800 products per 1,000 cycles (sustained workload) | 1,864 | bench run `workload`, commit b3af5b5 |
-| B larger than the cache | reported | 329 products per 1,000 cycles | bench run `bigb`, commit b3af5b5 |
+| Throughput | at least 1,800 products per 1,000 cycles (sustained workload) | 1,864 | bench run `workload`, commit dc589a2 |
+| B larger than the cache | reported | 323 products per 1,000 cycles | bench run `bigb`, commit dc589a2 |
 | Engine cells at synthesis | about 28,000 | 75,948 (flow mapping), 45,320 with clock gating | runs/synth-2.rst |
 | Top cells at synthesis | about 17,000 | 64,603 (flow mapping, engines as black boxes) | runs/synth-2.rst |
 | Engine utilization | 54% at the floorplan | 54.1% at the floorplan, 53.2% placed | run place-2 |
-| SLVT share | at most 35% of cells | engine 18.5% placed | run place-2 |
+| SLVT share | at most 35% of cells | engine 18.5%, top 5.8% placed | runs place-2, place-3 |
 | Placed cells in all | about 129,000 | 356,830 (4 x 71,958 + 68,998), before the clock tree and hold buffers | runs place-2 and place-3 |
 | Die | 365 x 324 um at the planned engine size | 454.4 x 403.9 um from the engine's abstract by the plan's formulas | run place-3 |
 | Routing layers | engine M1 to M5, top M1 to M7 | placement checked M2 to M5 (engine) and M2 to M7 (top) | runs place-2, place-3 |
