@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below has a
 concrete failing case. The plan was changed as the fix column says, and the
 last column names the test or run that covers it. A cover marked open has not
-run yet.
+run yet. A second round, on the plan as changed by R1 to R14, gave rows R15
+to R20.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +52,8 @@ run yet.
        valid and ready output is low in reset. After release the core takes a
        fresh copy of the configuration and clears the tags before
        ``desc_ready`` rises. Jobs accepted before the reset get no completion.
-     - Bench run ``r3_reset``; four-state simulation (open)
+     - Bench run ``r3_reset``; four-state simulation
+       (``scripts/four_state.sh``)
    * - R4
      - A fill answered with SLVERR poisons the line or is replayed forever; a
        row pointer pair 100, 40 gives 0xFFFFFFC4 entries; protected lines of
@@ -140,8 +142,66 @@ run yet.
        with ``OVERRUN``; an APB reset during a commit leaves the previous
        copy.
      - Bench run ``r14_overrun``
+   * - R15
+     - A lookup between a fill's tag read and its tag write hits the new line
+       by forwarding, but the fill's data is written only with the tag, so
+       the hit returns the evicted line's entries under the new tag.
+     - Serious
+     - The fill writes word k at its tag-read edge plus 2 + k, on the lookup
+       schedule, so every forwarded hit reads new words. The lookup right
+       behind the fill's read cannot forward yet, and its hit on the victim
+       way is dropped (MISS).
+     - Unit test ``tests/unit/bcache``; bench run ``r1_setconflict``
+   * - R16
+     - The host rewrites B and commits while a fill of an old B line is in
+       flight. The clear runs, then the fill installs the old line, and the
+       next job hits stale B.
+     - Serious
+     - A clear waits for an open fill window and marks every fill in flight
+       as discarded. A discarded fill takes its beats and installs nothing,
+       answers FILL_ERROR to a waiting engine and nothing to a touch, and no
+       lookup joins it.
+     - Unit test ``tests/unit/bcache``; bench run ``r2_rewrite``
+   * - R17
+     - After a second job the host cannot tell where its results are: the
+       plan does not say whether the C allocation restarts at each job, how
+       an overrun affects later jobs, or how records of jobs in flight
+       together are told apart.
+     - Minor
+     - Entries and records run on across jobs and restart only at a copy of
+       the configuration. The fit rule applies slice by slice, so a later
+       job runs while its slices fit. Records carry the job ID and
+       completions carry the record count.
+     - Interface, section Memory formats; bench run ``r14_overrun``
+   * - R18
+     - Two banks and the lookahead are placed R270 in the south band, which
+       the kit forbids (one gate direction).
+     - Serious
+     - Every macro is placed in R0, R180, MX or MY. All ten top macros stand
+       upright in the east strip, the banks in two columns of four facing
+       the logic channel, the tag array and the lookahead below them.
+     - Target check on the placed and final databases of both levels
+       (``scripts/check_targets.tcl``)
+   * - R19
+     - A row of A with more entries than the lookahead window waits for room
+       that never comes, and the cluster hangs before the row can be split.
+     - Serious
+     - A row spanning more than 64 beats of A is streamed through the window
+       a burst at a time, counted first, then read again for its span and
+       for each slice, with next-use code 7.
+     - Bench run ``r8_split``
+   * - R20
+     - The host writes half of a new configuration without committing, and
+       ``rst_n`` falls. The copy after reset takes the live registers, so
+       the next job multiplies a new A by the old B and writes into the old
+       C.
+     - Serious
+     - The APB side keeps a committed image, loaded at each commit and reset
+       by ``presetn``. Both the commit and the copy after ``rst_n`` read it,
+       and commits get ``pslverr`` while a copy is in flight.
+     - Unit test ``tests/unit/io`` (``apb_regs``); bench run ``r3_reset``
 
-Not reviewed in this round: the clock tree across the four engines and the
+Not reviewed in the first round: the clock tree across the four engines and the
 top, flat hold across the partition boundary, the top's IR drop against a bump
 plan, multiplier pass timing, scan and mode switching. These are judged at the
 first placement and the first full pass.

@@ -10,14 +10,18 @@ instantiate it directly.
 Outlines
 --------
 
-Two outlines are delivered. The base outline is 365 x 324 um. The narrowed
-revision gives the east 8% of the width to the east neighbour and is
-336 x 324 um. In the narrowed revision the RTL, the synthesized top netlist
+Two outlines are delivered, whose sizes are derived in the Specification,
+section Floorplan. The narrowed revision gives the east 8% of the base width
+to the east neighbour, and every macro of the block lies west of that strip in
+both. In the narrowed revision the RTL, the synthesized top netlist
 and the engine's database are the same as in the base; only the top is placed
 and routed again. The north, south and west pins are exactly where they are in
 the base, and the keep-out keeps its coordinates. The east pins keep their
 order, layer and spacing on the new east edge. A pin comparison of the two
 outlines is part of the hand-off.
+
+The block must be placed in R0, R180, MX or MY, because the kit's transistors
+have one gate direction. Every macro inside it is placed the same way.
 
 Pins
 ----

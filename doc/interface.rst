@@ -122,7 +122,7 @@ Completion fields:
 
 Completions leave in the order in which the descriptors were accepted. A
 completion is released only when every AXI write of the job has received its
-response.
+response. While ``cpl_valid`` is low, ``cpl_data`` is undefined.
 
 Status codes
 ~~~~~~~~~~~~
@@ -213,6 +213,11 @@ write's data never leads its address by more than one burst. ``RRESP`` and
 is taken as ``OKAY``.
 
 At most 16 reads of the dispatcher and 8 fills are outstanding at once.
+
+The payload of the AW, W and AR channels (ID, address, length, data, strobes
+and ``WLAST``) is undefined while its valid is low, and may be unknown in
+simulation after reset. Every other output of the cluster is 0 or 1 once its
+domain has been in reset for three edges of its clock.
 
 APB3 registers
 --------------
@@ -335,12 +340,22 @@ Access rules:
 Commit
 ~~~~~~
 
-A commit copies the configuration registers into the core. Writing 1 to
-``CTRL`` sets ``LOCKED``. The core takes its copy only when no job is queued
-or running. While it waits, ``desc_ready`` is low. After the copy it clears all
-64 sets of the B cache and then acknowledges. The acknowledge clears
-``LOCKED`` and sets ``COMMIT_DONE``. The core also resets its C allocation
-(entries from ``C_BASE``, records from ``C_END``) at each copy.
+A commit hands the configuration registers to the core. Writing 1 to
+``CTRL`` sets ``LOCKED``, and when no other copy is in flight the APB side
+saves the registers as the committed configuration and asks the core to copy
+it. The core takes its copy only when no job is queued or running. While it
+waits, ``desc_ready`` is low. After the copy it clears all 64 sets of the B
+cache and then acknowledges. The acknowledge clears ``LOCKED`` and sets
+``COMMIT_DONE``.
+
+The core copies only the committed configuration, both for a commit and for
+the copy that it takes after ``rst_n`` (`Resets`_). A register written since
+the last commit is read back by APB with its new value, but reaches the core
+only with the next commit. Before the first commit after ``presetn``, the
+committed configuration holds the reset values.
+
+At each copy the core restarts its C allocation: entries from ``C_BASE`` and
+records from ``C_END`` (`Memory formats`_).
 
 A job uses the configuration that the core held when its descriptor was
 accepted. A and B must not change while a job runs, and C must not overlap A
@@ -368,9 +383,15 @@ entries of a row are in increasing column order.
 
 C is a list of slices. A slice holds outputs of one row of C over a range of
 columns, in increasing column order. Entries are allocated upward from
-``C_BASE`` and records downward from ``C_END``: the ``n``-th record since the
-last copy of the configuration is at ``C_END - 16 (n + 1)``. Records are
-written in the order in which slices finish.
+``C_BASE`` and records downward from ``C_END``: record ``n``, counted from 0
+since the last copy of the configuration, is at ``C_END - 16 (n + 1)``.
+Records are written in the order in which slices finish, and the entries of
+successive slices follow each other with no gap.
+
+The allocation runs on across jobs. Each job's entries and records follow
+those of the jobs before it, and only a copy of the configuration (a commit,
+or the copy after ``rst_n``) starts again at ``C_BASE`` and ``C_END``. The
+copy after ``rst_n`` therefore writes over the results of earlier jobs.
 
 .. list-table:: Record
    :header-rows: 1
@@ -397,13 +418,31 @@ written in the order in which slices finish.
      - ``status``
      - `Status codes`_. An error record carries ``READ_ERROR``.
 
-A slice of ``n`` entries fits when its entries and its record end at or
-below the lowest record already written, that is when
-``C_BASE + 16 (e + n) <= C_END - 16 (r + 1)``, with ``e`` entries and ``r``
-records allocated so far. A slice that does not fit writes nothing and the
-job ends with ``OVERRUN``. Every row of C with at least one product has at
-least one slice, and the slices of one row cover disjoint column ranges.
-Rows without products have no slice.
+A slice of ``n`` entries fits when its entries end at or below its own
+record, that is when ``C_BASE + 16 (e + n) <= C_END - 16 (r + 1)``, with
+``e`` entries and ``r`` records allocated since the last copy. The record
+area is thus bounded below by the entries: it holds at most
+``(C_END - C_BASE) / 16 - e`` records. An error record has no entries and is
+placed by the same rule. The rule is applied to each slice as it finishes. A
+slice that does not fit writes nothing and allocates nothing, and its job
+ends with ``OVERRUN``. The slices of that job already issued still run, and
+each is placed if it fits. A later job runs normally, and its slices are
+placed while they fit in the room left. Only a copy of the configuration
+gives the room back.
+
+Every row of C with at least one product has at least one slice, and the
+slices of one row cover disjoint column ranges. Rows without products have
+no slice.
+
+Every record carries its job's ``job_id``, and all records of a job are
+written before its completion leaves. The completion's ``records`` field is
+the number of records of the job, modulo 2^20. Records of jobs in flight
+together may interleave, so the host finds a job's records by their
+``job_id``. It scans the record area downward from ``C_END`` and takes the
+records with that ID that it has not yet given to an earlier job, until it has
+the count of the completion. This is unambiguous when the host gives distinct
+IDs to any two jobs that are accepted and not yet completed at one time. The
+``offset`` field counts entries modulo 2^32.
 
 Order
 -----
@@ -430,9 +469,14 @@ Where requests meet, the outcome is as follows.
    * - Concurrent fills of one set
      - Each fill chooses its victim on a fresh read of the set, so two
        fills never take the same way and no set ever holds one tag twice.
-   * - Hits and a fill on one line address
-     - A lookup issued before the fill's tag write reads the old line, one
-       issued after reads the new line.
+   * - Lookups and a fill of the same set
+     - A lookup returns the four words of one line, that of the tag it hit.
+       A lookup whose tag read comes before the fill's returns the evicted
+       line, the one right after the fill's tag read is answered MISS, and
+       later ones hit the new line (Specification, section Cache).
+   * - A clear of the cache and fills in flight
+     - The fills install nothing. An engine waiting for one is answered
+       ``FILL_ERROR``, and a touch's fill is dropped without an answer.
    * - Next-use code writes
      - Hints. A code write is dropped when its set was written since the hit
        read it, so code writes never restore an old tag.
@@ -495,14 +539,16 @@ Resets
        Outstanding AXI transactions are dropped on both sides, since the
        subordinate's port shares the reset. Jobs accepted before the reset
        get no completion. After release the core asks the APB side for a
-       fresh copy of the configuration, clears the B cache and only then
-       raises ``desc_ready``. The APB registers are untouched.
+       fresh copy of the committed configuration, clears the B cache and
+       only then raises ``desc_ready``. Registers written since the last
+       commit are not copied. The APB registers are untouched. A commit
+       requested while this copy is in flight gets ``pslverr``.
    * - ``presetn`` alone
-     - The APB registers, ``IRQ_STATUS`` and ``IRQ_ENABLE`` return to their
-       reset values. Running jobs go on with the core's copy, and their
-       completions still leave on the job port. A commit that has not been
-       taken by the core when ``presetn`` falls is withdrawn, and the core
-       keeps its previous copy.
+     - The APB registers, the committed configuration, ``IRQ_STATUS`` and
+       ``IRQ_ENABLE`` return to their reset values. Running jobs go on with
+       the core's copy, and their completions still leave on the job port. A
+       commit that has not been taken by the core when ``presetn`` falls is
+       withdrawn, and the core keeps its previous copy.
    * - Both
      - As ``rst_n``, after which the core's fresh copy holds the reset
        values of the registers.

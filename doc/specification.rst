@@ -45,6 +45,36 @@ midpoint of those two columns. The halves cover the whole range, including
 columns that the engine never reached, and each lacks at least one of the
 columns met, so the recursion ends, at worst with one column a slice.
 
+Long rows
+~~~~~~~~~
+
+The dispatcher reads a row's column indices into the lookahead window, which
+holds 128 indices, and a row normally enters only when the window has room
+for all of it. A row whose entries span more than 64 beats of A (more than
+128 entries, or 128 starting in the upper half of a beat) could never get
+that room, so it is taken as a long row and streamed instead:
+
+- Its indices enter the window one burst of up to four beats at a time, each
+  burst when the window has room for it, and each word leaves the window as
+  soon as the count reader has taken it.
+- The first pass only sums P and checks the pointers and indices. The
+  dispatcher then reads the row's A entries and B row pointer pairs again
+  for each later pass: once for the span if the row is split, and once for
+  each slice. The B row extents pass through the extent ring as the issue
+  stream consumes them.
+- The end of a long row is known only when its last extent has been read, so
+  each entry is held back until the next one, or the end of the row, shows
+  whether it is the slice's last.
+- Its entries get next-use code 7 and do not enter the table of recent
+  indices, since the row is not held in the window.
+- The count front holds on a long row until the row has been issued, so the
+  rows after it are counted only then.
+
+A long row's A entries are therefore read twice when it is one slice, and
+k + 2 times when it is split into k slices, and the row never waits for window
+room that cannot come. Its length is limited only by the 32-bit row pointers, and its P
+is counted up to 2^20 - 1, which is above every slice limit.
+
 Arithmetic
 ~~~~~~~~~~
 
@@ -92,9 +122,12 @@ controls it.
 
 Two signals cross between the domains: the configuration handshake and the
 interrupt events. The handshake is four-phase (``cfg_req``, ``cfg_ack``,
-``cfg_pull``), each level through a two-flop synchronizer, and the
-configuration fields are held static by the lock while ``cfg_req`` is high, so
-the core samples them as qualified data. Each interrupt event crosses as a
+``cfg_pull``), each level through a two-flop synchronizer. The fields that
+cross come from the committed image, a set of registers in the APB domain
+that is loaded from the configuration registers on the ``pclk`` edge where a
+commit raises ``cfg_req``. The image is static from that edge until the next
+commit, which the lock keeps out until the handshake has ended, so the core
+samples it as qualified data. Each interrupt event crosses as a
 four-phase request and acknowledge, each level through a two-flop
 synchronizer, rather than as a toggle, because a toggle cleared by ``rst_n``
 alone would look like an event on the APB side. No other signal crosses.
@@ -105,15 +138,24 @@ Reset of one domain alone
 ``rst_n`` resets the core, the engines and the AXI interface. The NoC stop's
 AXI port shares this reset, so outstanding transactions are dropped on both
 sides and no late beat can reach a new transaction. Jobs accepted before the
-reset get no completion. After release the core raises ``cfg_pull``; the APB
+reset get no completion. After release the core raises ``cfg_pull``. The APB
 side answers with a copy request as for a commit, the core copies the fields,
 clears the 64 tag sets and acknowledges, and only then raises ``desc_ready``.
 If ``presetn`` is low at that time, the core waits for it.
 
-``presetn`` resets the APB registers and the interrupt state. The core keeps
-its copy of the configuration, running jobs continue, and their completions
-leave on the job port. A commit request that the core has not taken falls with
-``cfg_req``, so the core keeps its previous copy. Because the request crosses
+The copy after ``rst_n`` reads the committed image, never the configuration
+registers themselves. The core thus gets back the configuration of the last
+commit (or the reset values, if there has been none since ``presetn``), even
+when the host has written part of a new configuration and not committed it.
+Otherwise the next job could read a new A with the old B and write into the
+old C. While this copy is in flight ``LOCKED`` is set, and a commit or a
+configuration write gets ``pslverr``, so the image cannot change under the
+core. The C allocation restarts at the copy, as at a commit.
+
+``presetn`` resets the APB registers, the committed image and the interrupt
+state. The core keeps its copy of the configuration, running jobs continue,
+and their completions leave on the job port. A commit request that the core
+has not taken falls with ``cfg_req``, so the core keeps its previous copy. Because the request crosses
 through two synchronizer stages, a ``presetn`` that falls within three ``clk``
 cycles of the core taking its copy can leave the copy taken; the host avoids
 this by not resetting the APB side while ``LOCKED`` is set and no job runs.
@@ -171,12 +213,43 @@ line buffer, since read beats are never stalled.
 
 The tag macro has no write mask, so every tag write is read-modify-write on a
 fresh read. A fill reads its set in a free slot, chooses its victim there, and
-writes the merged word in its next free slot. The set is locked against other
-tag writes in between, and a lookup in between takes the pending word by
-forwarding. The victim is an invalid way, else the way with the largest
-next-use code among ways that are neither protected nor being filled, ties to
-the lowest way. The four data words are written staggered like a read, so every
-earlier hit reads the old line.
+writes the merged word in its next free slot. No other fill reads the tags and
+no code write is made in between. The victim is an invalid way, else the way
+with the largest next-use code among ways that are neither protected nor
+being filled, ties to the lowest way.
+
+The data words are written on the lookup schedule. If the fill reads the tags
+at edge F, the set word is registered at edge F + 1, the victim is chosen from
+it in the next cycle, and word k of the new line is written at edge
+F + 2 + k, in bank k of the victim's group. The tag word is
+written at the next edge from F + 3 on where no lookup reads the tags. A
+lookup of the same set that reads the tags at edge L meets the fill as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag read
+     - Outcome
+   * - L < F
+     - It compares against the old word. A hit on the victim way reads word
+       k at edge L + 2 + k, before the fill writes it at F + 2 + k, so it
+       returns the evicted line whole.
+   * - L = F + 1
+     - It has read the old word, but its word 0 would be read at F + 3,
+       after the new word 0 is written. Its hit on the victim way is dropped
+       (``p3_kill``), and the lookup is answered MISS. It joins the fill if it
+       wanted the new line, and is an ordinary miss otherwise.
+   * - F + 2 <= L, up to the tag write
+     - The victim way is compared against the pending tag (forwarding), so
+       only the new line can hit there, and word k is read at L + 2 + k, after
+       the fill wrote it.
+   * - After the tag write
+     - The stored word holds the new tag.
+
+A hit on any other way reads banks that the fill does not write in that
+cycle, since lookups and the fill are at least one edge apart and word k
+sits in bank k.
 
 A good fill answers FILL_DONE to its waiting engines and protects the line for
 each of them until that engine hits it, releases it or gets an error. Each
@@ -184,16 +257,29 @@ engine has one protection register, so at most four ways of a set are
 protected and a victim always exists for a set with no more than four fills
 in flight. A fill with an error writes no tag and answers FILL_ERROR.
 
+A clear (after a copy of the configuration, after ``rst_n`` or for an
+invalidating descriptor) starts only when no fill is between its tag read and
+its tag write, and it writes all 64 sets with every way invalid. Every fill
+slot in flight when it starts is marked discarded. A discarded fill keeps its
+AXI read, whose beats are taken and dropped, so its ID is not reused before
+its last beat. It installs no tag and no data, answers FILL_ERROR to any
+engine waiting for it and nothing when none waits (a touch), and no lookup
+joins it. The protection registers are cleared with the tags. The core clears
+only when no job is queued or running, so normally no engine waits for a
+discarded fill.
+
 Next-use codes
 ~~~~~~~~~~~~~~
 
-The lookahead memory (256 x 64) holds the window of the next 256 A column
+The lookahead memory (256 x 64) holds the window of the next 128 A column
 indices that the dispatcher has read but not yet issued, two to a word, so its
-port serves one write and one read per two references. As an index enters, a
-small table of recent indices finds its previous occurrence in the window, and
+port serves one write and one read per two references. The rest of the memory
+holds the B row extents and the row records. As an index enters, a table of
+the eight most recent indices finds its previous occurrence in the window, and
 the distance is kept in a register beside that entry. At issue the distance
-becomes a three-bit code in log2 buckets of references, with 7 for 128 or
-more or for no later occurrence in the window. On a hit, the code in the tag
+becomes a three-bit code in log2 buckets of references (0 for 1, 6 for 64 to
+127), with 7 for no later occurrence in the window, which takes in every
+distance of 128 or more. On a hit, the code in the tag
 is rewritten only when it changes, merged into the word that the hit read, and
 dropped if the set was written since. These writes are hints.
 
@@ -299,12 +385,18 @@ west edge, so they stand in two or three rows along those edges with pin
 channels of about 8 um. The hash banks and the adder sit together around the
 insert loop, the multiplier beside them, and the sorter beside the run buffers.
 
-The top's macros are placed so that the narrowed outline keeps them, with only
-standard cells in the east 8% of the base width. The east strip holds two
-columns of three banks with their pins facing a logic channel of about 10 um,
-and the tag array. The south band holds two banks, rotated, and the lookahead,
-pins facing north. In the narrowed strip only 0.36 um remains beside the bank
-columns, so the engine-side halo and the bank placement are fixed in the base.
+Every macro of both levels, the engines included, is placed in R0, R180, MX
+or MY. The kit's transistors have one gate direction, so a macro turned by 90
+degrees (R90, R270 and their mirrors) cannot be built. The engines' four
+orientations above are all of the allowed kind.
+
+The top's ten macros all stand upright in the east strip, so that the
+narrowed outline keeps every one of them, with only standard cells in the
+east 8% of the base width. Eight data banks stand in two columns of four,
+their pins facing a logic channel of about 10 um between the columns. Below
+them the tag array and the lookahead window stand side by side. The bank
+columns are fixed in the base outline, since the narrowed strip leaves almost
+no room beside them, and the south band holds standard cells only.
 
 Each engine's 128-bit return bus leaves its register beside the banks. The
 buses of E1 and E3 enter the channel near the strip, and those of E0 and E2

@@ -66,6 +66,15 @@ module apb_regs (
     reg [31:0] b_rows;
     reg [31:0] ncols;
     reg [8:0]  slice_limit;
+    reg [39:2] image_a_ptr;
+    reg [39:4] image_a_ent;
+    reg [39:2] image_b_ptr;
+    reg [39:4] image_b_ent;
+    reg [39:5] image_c_base;
+    reg [39:5] image_c_end;
+    reg [31:0] image_b_rows;
+    reg [31:0] image_ncols;
+    reg [8:0]  image_slice_limit;
     reg [2:0]  irq_status;
     reg [2:0]  irq_enable;
     reg        irq_line;
@@ -219,6 +228,25 @@ module apb_regs (
             slice_limit <= apb_rst_n ? pwdata[8:0] : 9'd256;
     end
 
+    // Committed image. The core copies only this image, at a commit and after
+    // rst_n, so registers written since the last commit never reach it. It
+    // loads as a commit raises the request, and the lock holds it while a copy runs.
+    wire image_load = load_all | (start & commit_pending);
+
+    always @(posedge pclk) begin
+        if (image_load) begin
+            image_a_ptr <= apb_rst_n ? {a_ptr_hi, a_ptr_lo[31:2]} : 38'd0;
+            image_a_ent <= apb_rst_n ? {a_ent_hi, a_ent_lo[31:4]} : 36'd0;
+            image_b_ptr <= apb_rst_n ? {b_ptr_hi, b_ptr_lo[31:2]} : 38'd0;
+            image_b_ent <= apb_rst_n ? {b_ent_hi, b_ent_lo[31:4]} : 36'd0;
+            image_c_base <= apb_rst_n ? {c_base_hi, c_base_lo[31:5]} : 35'd0;
+            image_c_end <= apb_rst_n ? {c_end_hi, c_end_lo[31:5]} : 35'd0;
+            image_b_rows <= apb_rst_n ? b_rows : 32'd0;
+            image_ncols <= apb_rst_n ? ncols : 32'd0;
+            image_slice_limit <= apb_rst_n ? slice_limit : 9'd256;
+        end
+    end
+
     // read data
     reg [31:0] read_data;
 
@@ -256,14 +284,14 @@ module apb_regs (
     assign evt_done_ack = done_sync;
     assign evt_error_ack = error_sync;
 
-    assign cfg_a_ptr = {a_ptr_hi, a_ptr_lo[31:2], 2'b00};
-    assign cfg_a_ent = {a_ent_hi, a_ent_lo[31:4], 4'b0000};
-    assign cfg_b_ptr = {b_ptr_hi, b_ptr_lo[31:2], 2'b00};
-    assign cfg_b_ent = {b_ent_hi, b_ent_lo[31:4], 4'b0000};
-    assign cfg_c_base = {c_base_hi, c_base_lo[31:5], 5'b00000};
-    assign cfg_c_end = {c_end_hi, c_end_lo[31:5], 5'b00000};
-    assign cfg_b_rows = b_rows;
-    assign cfg_ncols = ncols;
-    assign cfg_slice_limit = slice_limit;
+    assign cfg_a_ptr = {image_a_ptr, 2'b00};
+    assign cfg_a_ent = {image_a_ent, 4'b0000};
+    assign cfg_b_ptr = {image_b_ptr, 2'b00};
+    assign cfg_b_ent = {image_b_ent, 4'b0000};
+    assign cfg_c_base = {image_c_base, 5'b00000};
+    assign cfg_c_end = {image_c_end, 5'b00000};
+    assign cfg_b_rows = image_b_rows;
+    assign cfg_ncols = image_ncols;
+    assign cfg_slice_limit = image_slice_limit;
 
 endmodule

@@ -109,7 +109,12 @@ module apb_regs_tb;
     reg [7:0]  clear_count;
     reg        copying;
     reg [39:0] copy_a_ptr;
+    reg [39:0] copy_a_ent;
+    reg [39:0] copy_b_ptr;
+    reg [39:0] copy_b_ent;
+    reg [39:0] copy_c_base;
     reg [39:0] copy_c_end;
+    reg [31:0] copy_b_rows;
     reg [31:0] copy_ncols;
     reg [8:0]  copy_limit;
 
@@ -126,7 +131,12 @@ module apb_regs_tb;
             req_sync <= req_meta;
             if (req_sync & ~cfg_ack & ~copying & ~core_busy) begin
                 copy_a_ptr <= cfg_a_ptr;
+                copy_a_ent <= cfg_a_ent;
+                copy_b_ptr <= cfg_b_ptr;
+                copy_b_ent <= cfg_b_ent;
+                copy_c_base <= cfg_c_base;
                 copy_c_end <= cfg_c_end;
+                copy_b_rows <= cfg_b_rows;
                 copy_ncols <= cfg_ncols;
                 copy_limit <= cfg_slice_limit;
                 copies = copies + 1;
@@ -152,6 +162,23 @@ module apb_regs_tb;
                 $display("FAIL %0s: got %h want %h", what, got, want);
                 errors = errors + 1;
             end
+        end
+    endtask
+
+    // the first configuration committed below, low words as written
+    task check_first_copy(input [255:0] what);
+        begin
+            check(what, copy_a_ptr[31:0], 32'hA5C3_0010);
+            check(what, {24'd0, copy_a_ptr[39:32]}, 32'h14);
+            check(what, copy_a_ent[31:0], 32'hA5C3_0010);
+            check(what, copy_b_ptr[31:0], 32'hA5C3_0020);
+            check(what, copy_b_ent[31:0], 32'hA5C3_0020);
+            check(what, copy_c_base[31:0], 32'hA5C3_0020);
+            check(what, copy_c_end[31:0], 32'hA5C3_0020);
+            check(what, {24'd0, copy_c_end[39:32]}, 32'h3c);
+            check(what, copy_b_rows, 32'hA5C3_0040);
+            check(what, copy_ncols, 32'hA5C3_0044);
+            check(what, {23'd0, copy_limit}, 32'd100);
         end
     endtask
 
@@ -259,11 +286,9 @@ module apb_regs_tb;
             else
                 read_reg(i[11:0], pattern, 1'b0);
         end
-        check("a_ptr field", cfg_a_ptr[31:0], 32'hA5C3_0010);
-        check("a_ptr hi", {24'd0, cfg_a_ptr[39:32]}, 32'h14);
-        check("a_ent field", cfg_a_ent[31:0], 32'hA5C3_0010);
-        check("c_base field", cfg_c_base[31:0], 32'hA5C3_0020);
-        check("c_end field", cfg_c_end[31:0], 32'hA5C3_0020);
+        check("uncommitted a_ptr not offered", cfg_a_ptr[31:0], 32'd0);
+        check("uncommitted c_end not offered", cfg_c_end[31:0], 32'd0);
+        check("uncommitted ncols not offered", cfg_ncols, 32'd0);
 
         // slice limit range
         write_reg(12'h048, 32'd0, 1'b1);
@@ -305,9 +330,10 @@ module apb_regs_tb;
         core_busy = 1'b0;
         wait_unlocked;
         check("commit copied", copies, base_copies + 1);
-        check("copy a_ptr", copy_a_ptr[31:0], 32'hA5C3_0010);
-        check("copy limit", {23'd0, copy_limit}, 32'd100);
-        check("copy ncols", copy_ncols, 32'hA5C3_0044);
+        check_first_copy("commit copy");
+        check("a_ptr field", cfg_a_ptr[31:0], 32'hA5C3_0010);
+        check("a_ent field", cfg_a_ent[31:0], 32'hA5C3_0010);
+        check("c_base field", cfg_c_base[31:0], 32'hA5C3_0020);
         read_reg(12'h008, 32'd1, 1'b0);
         #30;
         check("irq on COMMIT_DONE", {31'd0, irq}, 32'd1);
@@ -323,7 +349,12 @@ module apb_regs_tb;
         read_reg(12'h008, 32'd0, 1'b0);
         #30;
         check("irq cleared", {31'd0, irq}, 32'd0);
+
+        // half of a new configuration, not committed
         write_reg(12'h010, 32'h0000_1000, 1'b0);
+        write_reg(12'h038, 32'h0000_8000, 1'b0);
+        write_reg(12'h044, 32'd77, 1'b0);
+        write_reg(12'h048, 32'd9, 1'b0);
 
         // events from the core, merged when close together
         @(posedge clk);
@@ -363,13 +394,44 @@ module apb_regs_tb;
         #400;
         wait_unlocked;
         check("copy after core reset", copies, base_copies + 1);
-        check("copy after core reset value", copy_a_ptr[31:0], 32'h0000_1000);
+        check_first_copy("copy after core reset");
         apb(1'b0, 12'h008, 32'd0, rd, err);
         check("no COMMIT_DONE from core reset", {31'd0, rd[0]}, 32'd0);
         read_reg(12'h010, 32'h0000_1000, 1'b0);
         read_reg(12'h00c, 32'd7, 1'b0);
         write_reg(12'h008, 32'd7, 1'b0);
         #300;
+        read_reg(12'h008, 32'd0, 1'b0);
+
+        // the second configuration reaches the core only by its commit
+        base_copies = copies;
+        write_reg(12'h000, 32'd1, 1'b0);
+        wait_unlocked;
+        check("second commit copied", copies, base_copies + 1);
+        check("second a_ptr", copy_a_ptr[31:0], 32'h0000_1000);
+        check("second a_ent kept", copy_a_ent[31:0], 32'hA5C3_0010);
+        check("second c_end", copy_c_end[31:0], 32'h0000_8000);
+        check("second ncols", copy_ncols, 32'd77);
+        check("second limit", {23'd0, copy_limit}, 32'd9);
+        write_reg(12'h008, 32'd7, 1'b0);
+
+        // a commit is refused while a copy for the core runs
+        base_copies = copies;
+        write_reg(12'h010, 32'h0000_5000, 1'b0);
+        core_busy = 1'b1;
+        core_reset_n = 1'b0;
+        #20;
+        core_reset_n = 1'b1;
+        #200;
+        read_reg(12'h004, 32'd1, 1'b0);
+        write_reg(12'h000, 32'd1, 1'b1);
+        write_reg(12'h010, 32'h0000_6000, 1'b1);
+        core_busy = 1'b0;
+        wait_unlocked;
+        check("pull while locked copied once", copies, base_copies + 1);
+        check("pull copies the second commit", copy_a_ptr[31:0], 32'h0000_1000);
+        check("refused commit not pending", {31'd0, cfg_req}, 32'd0);
+        read_reg(12'h010, 32'h0000_5000, 1'b0);
         read_reg(12'h008, 32'd0, 1'b0);
 
         // presetn during a commit that the core has not taken
@@ -394,6 +456,8 @@ module apb_regs_tb;
         #500;
         check("withdrawn commit not copied", copies, base_copies);
         check("core keeps old copy", copy_a_ptr[31:0], 32'h0000_1000);
+        check("image back to reset values", cfg_a_ptr[31:0], 32'd0);
+        check("image limit back to 256", {23'd0, cfg_slice_limit}, 32'd256);
         check("cfg_req low", {31'd0, cfg_req}, 32'd0);
         read_reg(12'h008, 32'd0, 1'b0);
 
