@@ -3,7 +3,7 @@ export TMPDIR := /tmp
 
 LEVELS := spgemm_engine spgemm_cluster
 
-.PHONY: all cases unit bench mutants function ci signoff clean
+.PHONY: all cases unit bench mutants four-state function targets ci signoff clean
 
 all: cluster-place
 
@@ -24,9 +24,17 @@ mutants:
 	signoff run signoff/spgemm_cluster.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_cluster
 	signoff run signoff/spgemm_engine.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_engine
 
+four-state:
+	bash scripts/four_state.sh
+
 function:
 	$(MAKE) bench
+	$(MAKE) four-state
 	$(MAKE) mutants
+
+# targets that the sign-off does not measure, on the latest database of each level
+targets:
+	openroad -no_init -no_splash -exit scripts/check_targets.tcl
 
 # ci: the function checks beside the engine's flow through global placement,
 # the floorplan check, the top's netlist and the early sign-off of both levels
