@@ -32,6 +32,7 @@ module dispatcher (
     output reg          job_close,
     output reg  [1:0]   job_close_slot,
     output reg  [2:0]   job_close_status,
+    input  wire         slice_done,
     input  wire         ovf_valid,
     output wire         ovf_ready,
     input  wire [31:0]  ovf_row,
@@ -74,6 +75,14 @@ module dispatcher (
     reg pf_fl;
     reg  [31:0] ia_left;
     reg  [2:0] cf_state;
+    reg  [3:0] is_state;
+    reg  [31:0] is_row;
+    reg  [1:0] pf_state;
+    reg        ia_ahead;
+    wire       pf_start;
+    wire       row_end;
+    wire       extra_done;
+    wire       header_load;
     wire [3:0] rw_record;
     wire [7:0] win_used;
 
@@ -500,6 +509,8 @@ module dispatcher (
 
     reg         ovf_busy;
     reg         ovf_sent;
+    reg         ovf_here;
+    reg  [6:0]  flight;
     reg  [31:0] ovf_row_held;
     reg  [31:0] ovf_lo_held;
     reg  [31:0] ovf_hi_held;
@@ -519,7 +530,13 @@ module dispatcher (
     // each read in flight may bring a token and a record
     wire [4:0]  rw_ahead  = rec_used + {2'd0, tk_records} + {2'd0, rw_out};
     wire        rw_room   = ({1'b0, tk_count} + {1'b0, rw_out} < 4'd4) & (rw_ahead < 5'd16) & !rw_second;
-    wire        ovf_wait  = ovf_busy & !ovf_sent;
+    // A report for the row being issued is sent again from that row's extents
+    // and values, ahead of its remaining slices. Any other report reads its row
+    // again behind the rows already counted.
+    wire        issuing   = (is_state == 4'd5) | (is_state == 4'd6) | (is_state == 4'd7) | (is_state == 4'd8);
+    wire        ovf_match = issuing & !row_end & (ovf_row == is_row) & (ovf_slot == is_jslot)
+                            & (pf_state == 2'd0) & !ia_ahead & !pf_start;
+    wire        ovf_wait  = ovf_busy & !ovf_sent & !ovf_here;
     wire        ovf_take  = ovf_valid & !ovf_busy;
     wire        op_req    = ovf_wait & rw_room;
     wire        ptr_req   = rw_busy & !rw_stop & (rw_left != 33'd0) & rw_room & !ovf_wait & !slot_failed[rw_slot];
@@ -555,6 +572,8 @@ module dispatcher (
             tk_records  <= 3'd0;
             ovf_busy    <= 1'b0;
             ovf_sent    <= 1'b0;
+            ovf_here    <= 1'b0;
+            flight      <= 7'd0;
             next_slot   <= 2'd0;
             open_gap    <= 3'd0;
             quiet_count <= 2'd0;
@@ -582,7 +601,11 @@ module dispatcher (
             if (ovf_take) begin
                 ovf_busy <= 1'b1;
                 ovf_sent <= 1'b0;
+                ovf_here <= ovf_match;
             end
+
+            // slices issued and not yet written, dropped or reported
+            flight <= flight + {6'd0, header_load} - {6'd0, slice_done} - {6'd0, ovf_take};
 
             if (grant_rw) begin
                 rw_second <= rw_pair & !rw_second & (rw_word[2:0] == 3'd7);
@@ -606,8 +629,10 @@ module dispatcher (
 
             if (rw_close)
                 rw_busy <= 1'b0;
-            if (cf_state == 3'd4 && !ws_valid)
+            if ((cf_state == 3'd4 && !ws_valid) || extra_done) begin
                 ovf_busy <= 1'b0;
+                ovf_here <= 1'b0;
+            end
 
             if (rw_push)
                 tk_wr <= tk_wr + 3'd1;
@@ -1051,12 +1076,10 @@ module dispatcher (
 
     // issue stream: records in order, spans, splits and slices
 
-    reg  [3:0]  is_state;
     reg  [1:0]  is_step;
     reg         is_kind_ovf;
     reg         is_kind_close;
     reg         is_long;
-    reg  [31:0] is_row;
     reg  [6:0]  is_base;
     reg  [7:0]  is_slot_end_r;
     reg  [8:0]  is_limit;
@@ -1078,6 +1101,8 @@ module dispatcher (
     reg         div_second;
     reg         is_split;
     reg         is_half;
+    reg         is_extra;
+    reg         is_extra_half;
     reg         is_final;
     reg         is_dummy;
     reg         is_read_pending;
@@ -1166,17 +1191,15 @@ module dispatcher (
     wire [2:0]  ia_len  = ({5'd0, ia_want} > ia_page) ? ia_page[2:0] : ia_want;
 
     // value prefetch: the first pass of the next record is read while this record's last pass goes out
-    reg  [1:0]  pf_state;
     reg         pf_pending;
     reg  [4:0]  pf_rec;
     reg  [4:0]  ia_rec;
-    reg         ia_ahead;
     reg         vq_drain;
     reg         is_first_pass;
 
     // states: 0 idle, 1 record word 1, 2 record word 0, 3 beat count
-    wire        pf_start = (pf_state == 2'd0) & (is_state == 4'd6) & is_final & (ia_left == 32'd0) & !vq_drain & !ia_ahead
-                         & (rec_rd + 5'd1 != rec_ready);
+    assign      pf_start = (pf_state == 2'd0) & (is_state == 4'd6) & is_final & (ia_left == 32'd0) & !vq_drain & !ia_ahead
+                         & (rec_rd + 5'd1 != rec_ready) & !is_split & !is_kind_ovf;
     assign pf_read      = ((pf_state == 2'd1) | (pf_state == 2'd2)) & !pf_pending;
     assign pf_read_addr = {2'b11, pf_rec[3:0], 1'b0, pf_state == 2'd1};
 
@@ -1191,7 +1214,7 @@ module dispatcher (
     // entry words
     assign la_code_slot = is_code_slot;
 
-    wire [2:0]   entry_code  = (is_kind_ovf | is_long) ? 3'd7 : la_code;
+    wire [2:0]   entry_code  = (is_kind_ovf | is_long | is_extra) ? 3'd7 : la_code;
     wire         entry_dummy = ext_bad | vq_error;
     // a row inside the window knows its last non-empty extent, a long row holds each entry back
     wire         entry_last  = !is_long & (ext_rd == is_last_ext);
@@ -1229,7 +1252,7 @@ module dispatcher (
     wire entry_load  = entry_ready & bus_idle & !em_hold;
     wire entry_drop  = (is_state == 4'd6) & ext_valid & ext_empty & value_ready;
     wire entry_next  = entry_load | entry_drop;
-    wire header_load = (is_state == 4'd5) & bus_idle & !em_hold & (pf_state == 2'd0) & !vq_drain;
+    assign header_load = (is_state == 4'd5) & bus_idle & !em_hold & (pf_state == 2'd0) & !vq_drain;
     wire tail_load   = (is_state == 4'd7) & (em_hold | bus_idle | em_sent);
     wire walk_load   = header_load & !is_dummy & !(is_first_pass & ia_ahead & (ia_rec == rec_rd));
     wire pop_beat    = (entry_next & is_lane) | (tail_load & is_lane & !is_dummy) | (vq_drain & (vq_count != 2'd0));
@@ -1239,9 +1262,13 @@ module dispatcher (
     // split slice top; an overflow record holds its midpoint in is_quotient
     wire [32:0] slice_top  = {1'b0, is_lo} + {1'b0, is_quotient};
     wire        slice_last = (slice_top >= {1'b0, is_hi});
-    wire [31:0] head_lo    = (is_split | is_kind_ovf) ? is_lo : 32'd0;
-    wire [31:0] head_hi    = is_split ? (slice_last ? is_hi : slice_top[31:0])
+    wire [31:0] plan_lo    = (is_split | is_kind_ovf) ? is_lo : 32'd0;
+    wire [31:0] plan_hi    = is_split ? (slice_last ? is_hi : slice_top[31:0])
                            : is_kind_ovf ? (is_half ? is_hi : is_quotient) : ncols - 32'd1;
+    wire [31:0] extra_lo   = is_extra_half ? ovf_mid_held + 32'd1 : ovf_lo_held;
+    wire [31:0] extra_hi   = is_extra_half ? ovf_hi_held : ovf_mid_held;
+    wire [31:0] head_lo    = is_extra ? extra_lo : plan_lo;
+    wire [31:0] head_hi    = is_extra ? extra_hi : plan_hi;
 
     // divider, one quotient bit a cycle
     wire [21:0] div_partial = {div_rem, is_quotient[31]};
@@ -1255,7 +1282,16 @@ module dispatcher (
     wire decide_skip  = decide & !is_kind_close & is_skip_row;
     wire decide_span  = decide & !is_kind_close & !is_skip_row & is_over;
     wire span_skip    = span_end & slot_failed[is_jslot];
-    wire row_end      = decide_skip | span_skip | ((is_state == 4'd8) & is_final);
+    // A split row stays until every slice issued so far has left the collector,
+    // so that each of its overflow reports finds it still in the window.
+    wire next_state   = (is_state == 4'd8);
+    wire extra_start  = next_state & ovf_here & !is_extra;
+    wire extra_second = next_state & is_extra & !is_extra_half;
+    wire settled      = (is_split | is_kind_ovf) ? ((flight == 7'd0) & !ovf_valid) : !(ovf_valid & !ovf_busy);
+    wire row_done     = next_state & is_final & !ovf_here & !is_extra & settled;
+
+    assign extra_done = next_state & is_extra & is_extra_half;
+    assign row_end    = decide_skip | span_skip | row_done;
 
     wire drop_ahead   = row_end & !((is_state == 4'd8) & !is_dummy) & ia_ahead & (ia_rec == rec_rd);
 
@@ -1267,6 +1303,7 @@ module dispatcher (
         if (!rst_n) begin
             is_state        <= 4'd0;
             is_step         <= 2'd0;
+            is_extra        <= 1'b0;
             is_read_pending <= 1'b0;
             rec_asked       <= 3'd0;
             pf_pending      <= 1'b0;
@@ -1349,7 +1386,7 @@ module dispatcher (
             // header
             if (header_load) begin
                 em_offer  <= 1'b1;
-                slice_add <= !(is_kind_ovf & is_half);
+                slice_add <= is_extra ? !is_extra_half : !(is_kind_ovf & is_half);
                 is_state  <= is_dummy ? 4'd7 : 4'd6;
             end
             if (em_offer && pick_any) begin
@@ -1396,9 +1433,17 @@ module dispatcher (
                 is_state <= 4'd8;
             end
 
-            // next slice
-            if (is_state == 4'd8)
-                is_state <= is_final ? 4'd0 : 4'd5;
+            // next slice: the halves of a report first, then the planned slices
+            if (extra_start || extra_second || (next_state && !is_extra && !ovf_here && !is_final))
+                is_state <= 4'd5;
+            if (extra_start) begin
+                is_extra      <= 1'b1;
+                is_extra_half <= 1'b0;
+            end
+            if (extra_second)
+                is_extra_half <= 1'b1;
+            if (extra_done)
+                is_extra <= 1'b0;
 
             if (decide_close || row_end) begin
                 rec_rd   <= rec_rd + 5'd1;
@@ -1542,9 +1587,10 @@ module dispatcher (
             ext_rd        <= is_long ? ext_head : is_ext_base;
             is_code_slot  <= is_base + {6'd0, is_fl_r};
             is_lane       <= is_fl_r;
-            is_final      <= is_split ? slice_last : (!is_kind_ovf | is_half);
             is_first_pass <= 1'b0;
         end
+        if (header_load && !is_extra)
+            is_final <= is_split ? slice_last : (!is_kind_ovf | is_half);
         if (decide)
             is_first_pass <= 1'b1;
         if (pf_start)
@@ -1567,7 +1613,7 @@ module dispatcher (
             is_code_slot <= is_code_slot + 7'd1;
             is_lane      <= !is_lane;
         end
-        if (is_state == 4'd8 && !is_final) begin
+        if (tail_load && !is_extra && !is_final) begin
             is_lo   <= (is_split ? slice_top[31:0] : is_quotient) + 32'd1;
             is_half <= 1'b1;
         end

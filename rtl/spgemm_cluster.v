@@ -231,6 +231,7 @@ module spgemm_cluster (
     wire [8:0]   ovf_limit;
     wire [3:0]   job_failed;
     wire         jobs_idle;
+    wire         slice_done;
     wire         job_free;
     wire         copy_strobe;
     wire [39:0]  copy_c_base;
@@ -264,6 +265,7 @@ module spgemm_cluster (
         .job_close        (job_close),
         .job_close_slot   (job_close_slot),
         .job_close_status (job_close_status),
+        .slice_done       (slice_done),
         .ovf_valid        (ovf_valid),
         .ovf_ready        (ovf_ready),
         .ovf_row          (ovf_row),
@@ -412,6 +414,7 @@ module spgemm_cluster (
         .job_failed       (job_failed),
         .jobs_idle        (jobs_idle),
         .job_free         (job_free),
+        .slice_done       (slice_done),
         .ovf_valid        (ovf_valid),
         .ovf_ready        (ovf_ready),
         .ovf_row          (ovf_row),

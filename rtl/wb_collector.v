@@ -24,6 +24,7 @@ module wb_collector (
     output wire         jobs_idle,
     output wire         job_free,
 
+    output reg          slice_done,
     output wire         ovf_valid,
     input  wire         ovf_ready,
     output wire [31:0]  ovf_row,
@@ -55,9 +56,8 @@ module wb_collector (
     localparam [2:0] STATE_STREAM = 3'd2;
     localparam [2:0] STATE_DROP   = 3'd3;
     localparam [2:0] STATE_REPORT = 3'd4;
-    localparam [2:0] STATE_OVF    = 3'd5;
-    localparam [2:0] STATE_MID    = 3'd6;
-    localparam [2:0] STATE_MID2   = 3'd7;
+    localparam [2:0] STATE_MID    = 3'd5;
+    localparam [2:0] STATE_MID2   = 3'd6;
 
     localparam [2:0] READ_ERROR  = 3'd1;
     localparam [2:0] WRITE_ERROR = 3'd2;
@@ -106,11 +106,22 @@ module wb_collector (
     reg [7:0]   record_id;
 
     // header fields kept for the record or the overflow report
-    reg         ovf_out_valid;
     reg [31:0]  saved_row;
     reg [31:0]  saved_lo;
     reg [31:0]  saved_hi;
-    reg [31:0]  saved_mid;
+    reg [14:0]  saved_mid;
+
+    // Overflow reports wait here for the dispatcher, so the other engines'
+    // slices keep flowing. The dispatcher can take a report only after
+    // earlier rows have been issued, and those rows need this write-back.
+    reg [31:0]  pending_row [0:3];
+    reg [31:0]  pending_lo [0:3];
+    reg [31:0]  pending_hi [0:3];
+    reg [31:0]  pending_mid [0:3];
+    reg [1:0]   pending_slot [0:3];
+    reg [1:0]   pending_write;
+    reg [1:0]   pending_read;
+    reg [2:0]   pending_count;
 
     // response order
     reg [1:0]   response_slot [0:15];
@@ -131,8 +142,16 @@ module wb_collector (
 
     wire head_valid = |(eng_valid & current_hot);
 
-    // round-robin choice of the next slice header
-    wire [3:0] candidate = eng_valid & eng_header;
+    // round-robin choice of the next slice header; an overflow waits while the reports are full
+    wire       pending_full = pending_count[2];
+    wire [3:0] overflow_head;
+
+    assign overflow_head[0] = (eng_data[109:107] == OVERFLOW);
+    assign overflow_head[1] = (eng_data[237:235] == OVERFLOW);
+    assign overflow_head[2] = (eng_data[365:363] == OVERFLOW);
+    assign overflow_head[3] = (eng_data[493:491] == OVERFLOW);
+
+    wire [3:0] candidate = eng_valid & eng_header & ~(overflow_head & {4{pending_full}});
 
     always @(*) begin
         pick = next_engine;
@@ -213,7 +232,6 @@ module wb_collector (
                         | ({128{source_select[4]}} & record);
 
     // slice bookkeeping for the job table, applied a cycle later
-    reg         slice_done;
     reg [1:0]   done_slot;
     reg         slice_error;
     reg [2:0]   slice_error_code;
@@ -252,7 +270,6 @@ module wb_collector (
             block_beat <= 4'd0;
             low_valid <= 1'b0;
             record_aw_pending <= 1'b0;
-            ovf_out_valid <= 1'b0;
         end else begin
             if (pick_now) begin
                 current <= pick;
@@ -316,17 +333,8 @@ module wb_collector (
                 STATE_MID:
                     state <= STATE_MID2;
 
-                STATE_MID2: begin
-                    ovf_out_valid <= 1'b1;
-                    state <= STATE_OVF;
-                end
-
-                STATE_OVF: begin
-                    if (ovf_ready) begin
-                        ovf_out_valid <= 1'b0;
-                        state <= STATE_IDLE;
-                    end
-                end
+                STATE_MID2:
+                    state <= STATE_IDLE;
 
                 default: state <= STATE_IDLE;
             endcase
@@ -378,11 +386,37 @@ module wb_collector (
 
     always @(posedge clk) begin
         if (state == STATE_MID) begin
-            saved_mid[14:0] <= met_low[15:1];
+            saved_mid <= met_low[15:1];
             mid_carry <= met_low[16];
         end
-        if (state == STATE_MID2)
-            saved_mid[31:15] <= met_high;
+    end
+
+    // pending reports
+    wire pending_push = (state == STATE_MID2);
+    wire pending_pop = ovf_ready & (pending_count != 3'd0);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pending_write <= 2'd0;
+            pending_read <= 2'd0;
+            pending_count <= 3'd0;
+        end else begin
+            if (pending_push)
+                pending_write <= pending_write + 2'd1;
+            if (pending_pop)
+                pending_read <= pending_read + 2'd1;
+            pending_count <= pending_count + {2'd0, pending_push} - {2'd0, pending_pop};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (pending_push) begin
+            pending_row[pending_write] <= saved_row;
+            pending_lo[pending_write] <= saved_lo;
+            pending_hi[pending_write] <= saved_hi;
+            pending_mid[pending_write] <= {met_high, saved_mid};
+            pending_slot[pending_write] <= header_slot;
+        end
     end
 
     // room between the entries and the records
@@ -584,12 +618,12 @@ module wb_collector (
     assign cpl_push = complete;
     assign cpl_word = {job_records[oldest], 1'b0, job_status[oldest], job_id[oldest]};
 
-    assign ovf_valid = ovf_out_valid;
-    assign ovf_row = saved_row;
-    assign ovf_lo = saved_lo;
-    assign ovf_hi = saved_hi;
-    assign ovf_mid = saved_mid;
-    assign ovf_slot = header_slot;
+    assign ovf_valid = (pending_count != 3'd0);
+    assign ovf_row = pending_row[pending_read];
+    assign ovf_lo = pending_lo[pending_read];
+    assign ovf_hi = pending_hi[pending_read];
+    assign ovf_mid = pending_mid[pending_read];
+    assign ovf_slot = pending_slot[pending_read];
     assign ovf_limit = slice_limit;
 
     // write channels, registered in the AXI master

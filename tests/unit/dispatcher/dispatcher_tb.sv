@@ -27,6 +27,7 @@ module dispatcher_tb;
     logic         job_close;
     logic [1:0]   job_close_slot;
     logic [2:0]   job_close_status;
+    logic         slice_done;
     logic         ovf_valid;
     logic         ovf_ready;
     logic [31:0]  ovf_row;
@@ -433,6 +434,8 @@ module dispatcher_tb;
     int     ovf_rows [int];         // job id * 65536 + row -> pending overflows allowed
     int     ovf_inflight [4];
     int     overflows = 0;
+    int     done_queue = 0;
+    int     reports_here = 0;
     int     fail_id = -1;
 
     task automatic take_word(int k, bit [129:0] w);
@@ -492,6 +495,7 @@ module dispatcher_tb;
             end else begin
                 seen_slices[id].push_back(s);
                 slot_pending[slot]--;
+                done_queue++;
             end
         end
     endtask
@@ -527,9 +531,11 @@ module dispatcher_tb;
     endtask
 
     always @(posedge clk) begin
+        slice_done <= 1'b0;
         if (!rst_n) begin
             ovf_valid <= 1'b0;
             job_failed <= 4'd0;
+            done_queue = 0;
             ovf_queue.delete();
             for (int k = 0; k < 4; k++) begin
                 slot_open[k] = 0;
@@ -539,7 +545,13 @@ module dispatcher_tb;
             end
             open_count = 0;
         end else begin
+            if (done_queue > 0) begin
+                slice_done <= 1'b1;
+                done_queue--;
+            end
             if (ovf_valid && ovf_ready) begin
+                if (dut.ovf_match)
+                    reports_here++;
                 ovf_valid <= 1'b0;
                 void'(ovf_queue.pop_front());
             end else if (!ovf_valid && ovf_queue.size() > 0 && $urandom_range(3, 0) == 0) begin
@@ -991,6 +1003,39 @@ module dispatcher_tb;
             run_and_check(base_done, 1);
         end
 
+        // a row of 300 entries, each naming a b row of exactly one entry, so P = 300 splits at limit 256;
+        // then the same row with its slices overflowing while the row is being issued
+        begin
+            b_rows = 400;
+            n_cols = 5000;
+            for (int r = 0; r < 400; r++) begin
+                wr32(b_ptr + 4 * r, r);
+                wr32(b_ent + 16 * r, (r * 37) % 5000);
+                wr32(b_ent + 16 * r + 4, 0);
+                wr32(b_ent + 16 * r + 8, $urandom());
+                wr32(b_ent + 16 * r + 12, $urandom());
+            end
+            wr32(b_ptr + 4 * 400, 400);
+            wr32(a_ptr, 3);
+            for (int i = 0; i < 300; i++) begin
+                wr32(a_ent + 16 * (3 + i), i);
+                wr32(a_ent + 16 * (3 + i) + 4, 0);
+                wr32(a_ent + 16 * (3 + i) + 8, $urandom());
+                wr32(a_ent + 16 * (3 + i) + 12, $urandom());
+            end
+            wr32(a_ptr + 4, 303);
+            commit(256);
+            base_done = next_id;
+            submit(0, 1);
+            if (expect_slices[base_done].size() != 2)
+                fail($sformatf("300-entry row planned as %0d slices", expect_slices[base_done].size()));
+            run_and_check(base_done, 1);
+            base_done = next_id;
+            ovf_rows[base_done * 65536 + 0] = 3;
+            submit(0, 1);
+            run_and_check(base_done, 1);
+        end
+
         // the collector reports a failed slot: later rows are skipped, the close carries the dispatcher's status
         begin
             make_b(200, 3000, 0, 12);
@@ -1061,7 +1106,7 @@ module dispatcher_tb;
             run_and_check(base_done, 1);
         end
 
-        $display("overflow reports %0d", overflows);
+        $display("overflow reports %0d, %0d of them sent again from the row being issued", overflows, reports_here);
         $display("max outstanding reads %0d, slices per engine %0d %0d %0d %0d", max_outstanding,
                  engine_slices[0], engine_slices[1], engine_slices[2], engine_slices[3]);
         if (errors == 0)
