@@ -45,6 +45,13 @@ midpoint of those two columns. The halves cover the whole range, including
 columns that the engine never reached, and each lacks at least one of the
 columns met, so the recursion ends, at worst with one column a slice.
 
+A split row stays in the window until all of its slices have been written or
+reported, and the halves of a report are issued from it, with its own B row
+extents, before its remaining slices. The next row is issued only then, so the
+engines drain once at the end of every split row. Up to four reports wait in
+the collector, and while that queue is full an engine whose next slice
+overflowed waits while the others go on.
+
 Long rows
 ~~~~~~~~~
 

@@ -175,6 +175,13 @@ halves together cover the issued range, including columns that the engine
 never reached, and each half lacks at least one of the columns met, so the
 recursion ends.
 
+The collector queues up to four overflow reports and goes on writing the other
+engines' slices while they wait. It takes an overflow header from an engine
+only while the queue has room. The dispatcher sends the two halves of a report
+from the row that it is issuing, ahead of that row's remaining slices, and
+keeps a split row until every slice issued so far has left the collector, so
+every report finds its row still in the window.
+
 Engine internals
 ----------------
 
@@ -262,11 +269,13 @@ Top internals
        most four jobs open (``job_free`` from the collector).
    * - ``wb_collector`` to ``dispatcher``
      - ``ovf_valid``, ``ovf_ready``, ``ovf_row``, ``ovf_lo``, ``ovf_hi``,
-       ``ovf_mid``, ``ovf_slot``, ``ovf_limit``; ``job_failed[3:0]``;
-       ``jobs_idle``; ``job_free``
-     - Overflow reports to re-issue; a job slot with an error, whose
-       remaining rows the dispatcher skips; no job open and no write
-       outstanding; a job slot is free.
+       ``ovf_mid``, ``ovf_slot``, ``ovf_limit``; ``slice_done``;
+       ``job_failed[3:0]``; ``jobs_idle``; ``job_free``
+     - Overflow reports to re-issue, from a queue of four; a pulse on
+       ``slice_done`` for every slice written, dropped with an error record
+       or dropped by an overrun (a reported slice gives none); a job slot
+       with an error, whose remaining rows the dispatcher skips; no job open
+       and no write outstanding; a job slot is free.
    * - ``dispatcher`` to ``bcache``
      - ``clear_req``, ``clear_done``
      - Clear all 64 tag sets (after a copy of the configuration, a reset,
