@@ -189,7 +189,8 @@ to R20.
      - A row spanning more than 64 beats of A is streamed through the window
        a burst at a time, counted first, then read again for its span and
        for each slice, with next-use code 7.
-     - Bench run ``r8_split``
+     - Bench run ``r5_limits`` (a 300-entry row at limit 256); dispatcher
+       unit test
    * - R20
      - The host writes half of a new configuration without committing, and
        ``rst_n`` falls. The copy after reset takes the live registers, so

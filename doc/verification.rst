@@ -81,9 +81,10 @@ Each folder under ``tests/cases/`` holds ``$readmemh`` files.
      - 960 a job
      - Used with ``memb2.hex``.
    * - ``limits``
-     - 555
-     - Small rows, a row of exactly 256 products and outputs, and a row of
-       260 products.
+     - 855
+     - Small rows, a row of exactly 256 products and outputs, a row of 257
+       products, and a row of 300 entries (more than the lookahead window)
+       that each name a B row of one entry.
    * - ``split``
      - 410
      - ``SLICE_LIMIT`` 32 and ``NCOLS`` 1,000,000: a row of 200 products with
@@ -97,13 +98,21 @@ Each folder under ``tests/cases/`` holds ``$readmemh`` files.
      - 1,719 in 4 jobs
      - 480 rows of mostly one to four outputs, and every sixteenth row of 1
        to 40 outputs, so that engines finish many slices of every size.
+   * - ``specials``
+     - 4,480 in 2 jobs
+     - Every row adds infinities of both signs and NaNs with each as the
+       first and as the second operand of the adder, so that every engine
+       meets them. B rows carry tails of 28 entries at or above ``NCOLS``
+       (seven lines).
 
 Testbench runs
 --------------
 
 The AXI memory model answers reads after 20 cycles by default, returns reads
-of different IDs in any order and interleaves their beats. Each run is
-selected by ``+test=NAME``.
+of different IDs in any order and interleaves their beats. It can hold fills
+until the bench releases them, returning the line as it was when the fill was
+requested, and it answers ``SLVERR`` on chosen addresses. Each run is selected
+by ``+test=NAME``, and later phases of a run use the cases named.
 
 .. list-table::
    :header-rows: 1
@@ -113,9 +122,11 @@ selected by ``+test=NAME``.
    * - ``workload``
      - Warms the cache with job 0, then times jobs 1 to 4 from the first
        acceptance to the last completion and prints
-       ``FIGURE products_per_kcycle``.
+       ``FIGURE products_per_kcycle``. A rate below the goal of 1,800 fails.
    * - ``bigb``
-     - B larger than the cache; the rate is printed and not held to the goal.
+     - B larger than the cache. The rate is printed and not held to the
+       goal, but a rate below 300 fails as a regression (323 is measured,
+       and an engine that no longer touches ahead gives 274).
    * - ``r1_setconflict``
      - Four engines missing in one set while hits change codes, with a read
        latency of 40 plus up to 30 random cycles. Both jobs run twice.
@@ -123,18 +134,30 @@ selected by ``+test=NAME``.
      - B rewritten and committed; the old B restored with the invalidate
        flag; a commit while a job runs: ``LOCKED`` set, writes get
        ``pslverr``, ``desc_ready`` low, and the job's output lands in the old
-       C area.
+       C area. Then twice a job of one row whose first fill fails while the
+       engine's touch fill of its next task is held. The job completes with
+       ``READ_ERROR`` and the touch still held, B is rewritten, the cache is
+       cleared by an invalidating descriptor (or by a commit), and the held
+       read returns the old line once the next job has started its own
+       fills. The next job must read only the new B.
    * - ``r3_reset``
      - ``rst_n`` during reads and writes; a descriptor held across the
        release and an APB read in the first cycle after it. Jobs accepted
-       before the reset get no completion.
+       before the reset get no completion. Then the copy after ``rst_n``:
+       a new ``A_PTR`` written and not committed must not reach the core,
+       and ``A_ENT`` and ``B_ENT`` writes from the first ``pclk`` cycle
+       after the release, refused or not, must not mix into the copy. The
+       jobs after each reset must give the committed configuration's
+       results. ``+reset_copy=uncommitted`` or ``=writes`` runs one of
+       the two.
    * - ``r4_errors``
      - Fill ``SLVERR``, A-entry ``DECERR``, write ``SLVERR``, fill
        ``DECERR``, row-pointer ``SLVERR``, write ``DECERR``, each followed by
        a correct job; then the malformed case.
    * - ``r5_limits``
      - ``SLICE_LIMIT`` writes of 0 and 257 and an unmapped offset get
-       ``pslverr``; jobs at limits 1 and 256.
+       ``pslverr``; jobs at limits 1 and 256, the last the row of 300
+       entries; then the ``specials`` case.
    * - ``r8_split``
      - The split case with random back-pressure.
    * - ``preset``
@@ -144,11 +167,19 @@ selected by ``+test=NAME``.
    * - ``r14_overrun``
      - A C area of 512 bytes gives ``OVERRUN``; then ``presetn`` during a
        commit that waits behind busy jobs, after which jobs still use the
-       previous copy.
+       previous copy. Then the C allocation on the ``limits`` case: three
+       jobs queued under one copy; row 6 (256 entries and its record, 257
+       units) alone in 256 units overruns and writes nothing; in an area of
+       exactly twice what rows 0 to 5 need, those rows queued before and
+       after a second overrun of row 6 both complete, the last slice fitting
+       exactly; after a commit with 258 units row 6 fits, its record at
+       ``C_END - 16``.
    * - ``wstall``
      - The shortrows case with the write channels closed for three windows
        of 400 cycles in four, then again at ``SLICE_LIMIT`` 12 with windows
        of 200 cycles, so that all four engines wait with finished slices.
+       Then ten jobs of four workload rows each under the same windows, so
+       that an engine's consecutive slices belong to different jobs.
    * - ``wstall`` with ``+case=small +limit=8 +window=0``
      - The small case at ``SLICE_LIMIT`` 8, so that rows whose B rows hold
        columns at or above ``NCOLS`` are split; no such column may appear.
@@ -166,23 +197,71 @@ run that passes its cycle limit with ``BENCH FAIL``.
 
 Records are checked as follows. An OK record may have count 0 (an empty
 split range). A row with products has at least one slice and a row without
-has none. The entries of all records since the last copy of the configuration
-tile the entry area exactly, and the records are contiguous from ``C_END``.
-In a job with an error every record present must be correct, but rows may be
-missing, and error records have count 0.
+has none. A job's records are found as the host finds them, scanning down
+from ``C_END`` for its ID until the completion's count is reached. The
+entries of all records since the last copy of the configuration tile the
+entry area exactly, the records are contiguous from ``C_END``, and the
+highest entry lies at or below the lowest record. When a copy ends the
+allocation, every record and entry checked since the last copy must still
+hold its value, so a later job overwrote nothing, and no 16 bytes of the C
+area were written outside them (unless a write got an error response). The
+bench keeps the committed configuration apart from the registers, and the
+core's copy after ``rst_n`` is checked against the committed one. In a job
+with an error every record present must be correct, but rows may be missing,
+and error records have count 0.
 
-Known failure, found by probes of the ``wstall`` run and not yet a run of
-its own because a failing run would stop the mutant check: the cluster
-deadlocks on split rows at small slice limits. With ``+test=wstall
-+window=0`` the run stops with jobs still running for ``+case=workload`` at
-``+limit=`` 2, 4, 8 and 16, ``bigb`` at 2 to 16, ``limits`` at 2 to 8,
-``shortrows`` at 2 and 4 and ``small`` at 2, and also with
-``+limit=4 +window=0 +first=463 +rows=17`` and at limit 8 with 500-cycle
-write windows. All AXI traffic stops and engine 0's sorter holds a slice
-header that its output never accepts. The cause is open; one candidate is the
-dispatcher taking one overflow report at a time while the collector holds
-its write-back until the report is taken.
+Unit benches
+------------
+
+Each unit bench runs with ``bash tests/unit/NAME/run.sh`` (all of them with
+``make unit``). The cache bench (``tests/unit/bcache``) drives the crossbar
+and the cache with four engine models and a fill responder, and checks every
+answer word against a memory image whose version changes when B is
+rewritten. Besides random phases, it has two directed ones:
+
+- A fill of line X into a full set evicts V (the way with code 7). Its last
+  beat is followed by one free slot, then every slot carries a lookup, so
+  the tag write waits. Engine 1 looks up X, and engine 2 looks up V, before
+  the fill's tag read, right after it and later in the window, over 48
+  placements. A lookup must hit exactly as the Specification, section Cache,
+  says for its tag read edge, and every hit must return its own line's
+  words.
+- Two touch fills are in flight at a clear, after which B is rewritten. New
+  lookups of the same lines, one before and one after the old beats return,
+  must miss and return the new words, and the old fills must install
+  nothing.
+
+``run.sh`` also runs these phases with the pending word's forwarding forced
+off and with fills kept across a clear, and fails unless both are caught.
+
+Known failure, shown with ``+test=r5_limits +tail_errors``: a lookup does
+not stop at the first column past its range once a lookup past that column
+misses. The miss rewinds the engine to the missed line and clears its stop,
+so the engine waits for that fill and walks on through the row, each miss
+fetching the next line. With ``+tail_errors`` every tail line from the third
+after the one that holds the first ignored column gets ``SLVERR``, which only
+touches may read, and job 0x10 ends with ``READ_ERROR``. Without the errors,
+all 152 such lines of the ``specials`` case are fetched, 130 of them by
+lookups of engine 0 alone. The result stays correct; the cost is fills and
+stalls on split rows and on rows with columns at or above ``NCOLS``.
+
+Split rows at small slice limits: ``wstall`` with ``+window=0`` and a
+``+limit`` below 256 repeats the split and overflow paths on any case. A run
+of the workload at a small limit takes longer than the watchdog allows,
+because every slice fetches all of its row's B rows (about 232,000 cycles at
+limit 8 and 554,000 at limit 1 without write windows), so such runs need
+``+max_cycles``. Slice limits 1, 2, 3, 4, 5, 8, 12, 16, 17, 32, 64 and 256
+complete on the workload and small cases with write windows of 0 and 400
+cycles. The short-rows reproduction ``+limit=4 +window=0 +first=463
++rows=17`` and the small case at limits 1 and 2 deadlocked before the
+collector queued overflow reports; they now complete. The fix bounds the
+reports in flight by the queue of four and is not proven: a row whose
+overflow tree holds more than about five live reports would stall an engine
+until the queue drains, which no run has reached.
 
 Not checked by the bench: the two halves of a split or overflowed slice
 against the issued ranges (only their concatenation is checked), next-use
 code values (only through correct output), and a reversed B row pointer pair.
+The bench does not reach inside the cluster, so the cache's answers are
+checked only through C, and word by word in the cache's unit bench. The
+engines' ``eng_busy`` outputs are left open in the top and are not seen.

@@ -334,11 +334,18 @@ def limits():
     a.append([(k, value(rng)) for k in range(8, 40)])
     a.append([(k, value(rng)) for k in range(40, 72)])
     a[-1] = [(0, value(rng))] + a[-1]
+
+    # a row of 300 entries, more than the lookahead window, each naming a B row of one entry
+    for k in range(72, 372):
+        b.append([(rng.randrange(1024), value(rng))])
+    a.append([(k, value(rng)) for k in range(72, 372)])
+    case.b_rows = 372
     case.a = Csr(a)
     case.b = Csr(b)
     assert row_products(case.a, case.b, 6) == 256
     assert row_products(case.a, case.b, 7) > 256
-    case.jobs = [(0, 6, 0x31, 0), (6, 2, 0x32, 0)]
+    assert row_products(case.a, case.b, 8) == 300
+    case.jobs = [(0, 6, 0x31, 0), (6, 2, 0x32, 0), (8, 1, 0x33, 0)]
     return case
 
 
@@ -429,6 +436,36 @@ def shortrows():
     return case
 
 
+def specials():
+    case = Case("specials", 110)
+    case.offsets()
+    rng = case.rng
+    case.b_rows = 40
+    case.ncols = 64
+    inf = gen_fp64.INF
+    nan = 0x7FF0000000000123
+
+    # columns 0 to 5 meet infinities and NaNs in both operand orders of the adder
+    b = [
+        [(0, inf), (1, nan), (2, value(rng)), (3, inf), (4, value(rng)), (5, value(rng))],
+        [(0, inf | gen_fp64.SIGN), (1, value(rng)), (2, nan), (3, value(rng)), (4, inf), (5, value(rng))],
+    ]
+
+    # rows of four entries below NCOLS and a tail of 28 ignored entries, seven lines
+    for k in range(2, 40):
+        columns = sorted_row(rng, range(6, 64), 4)
+        tail = sorted(rng.sample(range(64, 100000), 28))
+        b.append([(j, value(rng)) for j in columns] + [(j, value(rng)) for j in tail])
+    a = []
+    for i in range(32):
+        picks = sorted(rng.sample(range(2, 40), 4))
+        a.append([(0, value(rng, 0, 2)), (1, value(rng, 0, 2))] + [(k, value(rng)) for k in picks])
+    case.a = Csr(a)
+    case.b = Csr(b)
+    case.jobs = jobs_over([(0, 16), (16, 32)])
+    return case
+
+
 def main():
     rng = random.Random(7)
     gen_fp64.check_against_float(rng, 20000)
@@ -437,7 +474,7 @@ def main():
     for op, seed in (("mul", 11), ("add", 12)):
         gen_fp64.write(os.path.join(folder, op + ".hex"), gen_fp64.vectors(seed, op), SCRIPT)
     for build in (workload, bigb, small, setconflict, rewrite, limits, split, malformed,
-                  shortrows):
+                  shortrows, specials):
         build().write()
 
 

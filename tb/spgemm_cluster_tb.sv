@@ -216,6 +216,13 @@ module spgemm_cluster_tb;
   bit [1:0] wr_err_resp = 2'd2;
   int wr_err_hits = 0;
 
+  // held fills wait for release_reads() and return the line as it was at their request
+  bit hold_fills = 1'b0;
+
+  // lines whose fills always get SLVERR
+  bit error_lines [longint];
+  int error_line_hits = 0;
+
   // axi subordinate
   typedef struct packed {
     logic [3:0] id;
@@ -224,6 +231,9 @@ module spgemm_cluster_tb;
     logic [7:0] beat;
     logic [1:0] resp;
     logic [63:0] due;
+    logic held;
+    logic snapped;
+    logic [511:0] snap;
   } read_t;
 
   typedef struct packed {
@@ -272,7 +282,7 @@ module spgemm_cluster_tb;
       for (int j = 0; j < i; j++)
         if (reads[j].id == reads[i].id)
           blocked = 1'b1;
-      if (!blocked && reads[i].due <= cycle) begin
+      if (!blocked && !reads[i].held && reads[i].due <= cycle) begin
         eligible++;
         if (choice < 0 || (reorder && $urandom_range(eligible - 1) == 0))
           choice = i;
@@ -332,6 +342,9 @@ module spgemm_cluster_tb;
         request.beat = 0;
         request.resp = 2'd0;
         request.due = cycle + read_latency + (read_jitter > 0 ? $urandom_range(read_jitter) : 0);
+        request.held = hold_fills && m_axi_arid >= 8;
+        request.snapped = request.held && longint'(m_axi_araddr) < MEM_BYTES;
+        request.snap = request.snapped ? {mem[int'(m_axi_araddr >> 5) + 1], mem[int'(m_axi_araddr >> 5)]} : '0;
         if (m_axi_arid != 0 && m_axi_arid < 8)
           fail($sformatf("read with ID %0d", m_axi_arid));
         if (crosses_4k(m_axi_araddr, m_axi_arlen))
@@ -351,7 +364,10 @@ module spgemm_cluster_tb;
           fail("too many reads outstanding");
         if (longint'(m_axi_araddr) >= MEM_BYTES)
           request.resp = 2'd3;
-        else if (rd_err_left > 0 && longint'(m_axi_araddr) >= rd_err_lo && longint'(m_axi_araddr) < rd_err_hi
+        else if (m_axi_arid >= 8 && error_lines.exists(longint'(m_axi_araddr))) begin
+          request.resp = 2'd2;
+          error_line_hits++;
+        end else if (rd_err_left > 0 && longint'(m_axi_araddr) >= rd_err_lo && longint'(m_axi_araddr) < rd_err_hi
                  && m_axi_arid >= rd_err_id_lo && m_axi_arid <= rd_err_id_hi) begin
           request.resp = rd_err_resp;
           rd_err_left--;
@@ -436,7 +452,10 @@ module spgemm_cluster_tb;
         m_axi_rid <= request.id;
         m_axi_rresp <= request.resp;
         m_axi_rlast <= request.beat == request.len;
-        m_axi_rdata <= address < MEM_BYTES ? mem[int'(address >> 5)] : '0;
+        if (request.snapped)
+          m_axi_rdata <= request.snap[256 * request.beat[0] +: 256];
+        else
+          m_axi_rdata <= address < MEM_BYTES ? mem[int'(address >> 5)] : '0;
       end else begin
         m_axi_rvalid <= 1'b0;
       end
@@ -446,6 +465,26 @@ module spgemm_cluster_tb;
       m_axi_wready <= $urandom_range(99) < ready_percent && write_open();
     end
   end
+
+  function automatic int held_reads();
+    int count = 0;
+    for (int i = 0; i < reads.size(); i++)
+      if (reads[i].held)
+        count++;
+    return count;
+  endfunction
+
+  // release held reads: only those with an error response, or all
+  task automatic release_reads(input bit errors_only);
+    @(negedge clk);
+    for (int i = 0; i < reads.size(); i++)
+      if (!errors_only || reads[i].resp != 2'd0) begin
+        read_t request = reads[i];
+        request.held = 1'b0;
+        request.due = cycle;
+        reads[i] = request;
+      end
+  endtask
 
   // transfer log for +trace
   bit trace = 1'b0;
@@ -586,8 +625,9 @@ module spgemm_cluster_tb;
     $readmemh({"tests/cases/", case_name, "/", file}, mem);
   endtask
 
-  // register shadows: what the apb side holds and what the core copied
+  // register shadows: what the apb side holds, what its last commit took, and what the core copied
   bit [31:0] regs [0:14];
+  bit [31:0] committed [0:14];
   bit [31:0] core_regs [0:14];
 
   function automatic longint reg_address(input bit [31:0] copy [0:14], input int index);
@@ -598,6 +638,7 @@ module spgemm_cluster_tb;
     for (int i = 0; i < 15; i++)
       regs[i] = '0;
     regs[14] = 32'd256;
+    committed = regs;
   endtask
 
   // c area bookkeeping since the core's last copy
@@ -606,13 +647,18 @@ module spgemm_cluster_tb;
   bit slot_used [int];
   bit entry_used [longint];
   longint entries_top = 0;
+  bit [127:0] claimed [longint];
+  bit write_errors = 1'b0;
 
+  // the core copies the committed image, at a commit and after rst_n
   task automatic new_epoch();
-    core_regs = regs;
+    core_regs = committed;
     c_base = reg_address(core_regs, 8) & ~longint'(31);
     c_end = reg_address(core_regs, 10) & ~longint'(31);
     slot_used.delete();
     entry_used.delete();
+    claimed.delete();
+    write_errors = 1'b0;
     entries_top = 0;
     clear_marks();
   endtask
@@ -758,6 +804,7 @@ module spgemm_cluster_tb;
       if (record[119:112] != job.id[7:0] || slot_used.exists(n))
         continue;
       slot_used[n] = 1'b1;
+      claimed[address] = record;
       found++;
       row = record[31:0];
       first_col = record[63:32];
@@ -804,6 +851,7 @@ module spgemm_cluster_tb;
             continue;
           fail($sformatf("row %0d entry %0d never written", row, i));
         end
+        claimed[entry_address] = entry;
         if (entry[31:0] < first_col || (i > 0 && entry[31:0] <= previous))
           fail($sformatf("row %0d slice at %0d: column %0d out of order", row, first_col, entry[31:0]));
         previous = entry[31:0];
@@ -871,6 +919,8 @@ module spgemm_cluster_tb;
         fail("completion bit 11 set");
       if (job.status == ANY_ERROR ? status == OK : status != job.status)
         fail($sformatf("job %0h status %0d, expected %0d", job.id, status, job.status));
+      if (status == WRITE_ERROR)
+        write_errors = 1'b1;
       check_job(job, status, records, running.size() == 0);
       completed++;
       last_status = status;
@@ -915,6 +965,8 @@ module spgemm_cluster_tb;
       fail($sformatf("APB write %h to %h: pslverr %0d", data, address, error));
     if (!error && address >= A_PTR_LO && address <= SLICE_LIMIT)
       regs[(address - 12'h010) >> 2] = data;
+    if (!error && address == CTRL && data[0])
+      committed = regs;
   endtask
 
   task automatic apb_read(input bit [11:0] address, output bit [31:0] data);
@@ -998,6 +1050,17 @@ module spgemm_cluster_tb;
       fail($sformatf("a record beyond the %0d counted", slots));
     if (entry_used.size() != entries_top)
       fail($sformatf("entries do not tile the area: %0d used below %0d", entry_used.size(), entries_top));
+    if (c_base + 16 * entries_top > c_end - 16 * longint'(slots))
+      fail($sformatf("entries reach %h, above the lowest record at %h", c_base + 16 * entries_top, c_end - 16 * longint'(slots)));
+
+    // later jobs overwrote nothing, and nothing was written outside the records and their entries
+    foreach (claimed[address])
+      if (read128(address) != claimed[address])
+        fail($sformatf("C at %h overwritten after its job completed", address));
+    if (!write_errors)
+      for (longint address = c_base; address < c_end; address += 16)
+        if (written[int'(address >> 5)][int'(address & 16) +: 16] != 16'd0 && !claimed.exists(address))
+          fail($sformatf("C at %h written outside every record and its entries", address));
   endtask
 
   task automatic start_core();
@@ -1042,6 +1105,18 @@ module spgemm_cluster_tb;
     wr_err_left = 1;
   endtask
 
+  task automatic offer_rows(input int first, input int rows, input int id, input int invalidate, input int set,
+                            input int status);
+    job_t job;
+    job.first = first;
+    job.rows = rows;
+    job.id = id;
+    job.invalidate = invalidate;
+    job.set = set;
+    job.status = status;
+    offers.push_back(job);
+  endtask
+
   task automatic offer_as(input int number, input int id, input int invalidate, input int status);
     job_t job;
     offer(number, 0, status);
@@ -1069,6 +1144,8 @@ module spgemm_cluster_tb;
       fail($sformatf("bench counts %0d products, case file %0d", warm_products + accepted_products, cfg[15]));
     rate = 1000.0 * accepted_products / (last_complete_cycle - first_accept_cycle);
     $display("FIGURE products_per_kcycle %0d", int'(rate));
+    if (rate < 1800.0)
+      fail($sformatf("sustained rate %0d products per kcycle, the goal is 1800", int'(rate)));
     $display("FIGURE sustained_from_ns %0d", int'(first_accept_time));
     $display("FIGURE sustained_to_ns %0d", int'(last_complete_time));
     $display("sustained: %0d products in %0d cycles", accepted_products, last_complete_cycle - first_accept_cycle);
@@ -1084,6 +1161,10 @@ module spgemm_cluster_tb;
     finish_epoch();
     rate = 1000.0 * accepted_products / (last_complete_cycle - first_accept_cycle);
     $display("bigb: %0d products per kcycle, %0d fills", int'(rate), fills_seen);
+
+    // a regression floor under the measured rate of 323
+    if (rate < 300.0)
+      fail($sformatf("bigb rate %0d products per kcycle, below the floor of 300", int'(rate)));
   endtask
 
   task automatic run_setconflict();
@@ -1149,6 +1230,66 @@ module spgemm_cluster_tb;
     wait_idle();
     wait_unlocked();
     finish_epoch();
+
+    // a touch fill that outlives its failed job, across an invalidating descriptor and a commit
+    stale_fill(1'b0, 0, "memb2.hex", 1);
+    stale_fill(1'b1, 1, "mem.hex", 0);
+  endtask
+
+  // first line of the B row named by entry k of a row of A, as the core's copy reads it
+  function automatic longint b_line(input int row, input int k);
+    longint a_ptr = reg_address(core_regs, 0) & ~longint'(3);
+    longint a_ent = reg_address(core_regs, 2) & ~longint'(15);
+    longint b_ptr = reg_address(core_regs, 4) & ~longint'(3);
+    longint b_ent = reg_address(core_regs, 6) & ~longint'(15);
+    bit [127:0] entry = read128(a_ent + 16 * (longint'(read32(a_ptr + 4 * longint'(row))) + k));
+    return (b_ent + 16 * longint'(read32(b_ptr + 4 * longint'(entry[31:0])))) & ~longint'(63);
+  endfunction
+
+  // Row 0 misses on its first B line, whose fill fails, while the engine touches the line of
+  // its next task. That touch fill is held past the failed job, B is rewritten, and the cache
+  // is cleared by the next descriptor or by a commit. The held read returns the old line
+  // after the next job has started its own fills.
+  task automatic stale_fill(input bit by_commit, input int old_set, input string new_image, input int new_set);
+    longint failing = b_line(0, 0);
+    longint start;
+    int fills_before;
+    if (failing == b_line(0, 1))
+      fail("rewrite case does not suit the stale-fill phase");
+    fills_before = fills_seen;
+    hold_fills = 1'b1;
+    set_read_error(failing, failing + 64, 8, 15, 2'd2);
+    offer_rows(0, 1, 8'hB0 + 2 * by_commit, 1, old_set, READ_ERROR);
+    start = cycle;
+    while (fills_seen < fills_before + 2) begin
+      @(posedge clk);
+      if (cycle - start > 3000)
+        fail("stale fill: no touch fill behind the failing lookup");
+    end
+    release_reads(1'b1);
+    start = cycle;
+    while (offers.size() > 0 || running.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > 4000)
+        fail("stale fill: the failed job did not complete while its touch fill was held");
+    end
+    hold_fills = 1'b0;
+    if (rd_err_hits != 1 || held_reads() == 0)
+      fail($sformatf("stale fill: %0d errors met, %0d fills held past the job", rd_err_hits, held_reads()));
+
+    reload_memory(new_image);
+    if (by_commit) begin
+      finish_epoch();
+      commit();
+    end
+    fills_before = fills_seen;
+    offer_rows(0, 1, 8'hB1 + 2 * by_commit, !by_commit, new_set, OK);
+    start = cycle;
+    while (fills_seen == fills_before && cycle - start < 3000)
+      @(posedge clk);
+    release_reads(1'b0);
+    wait_idle();
+    finish_epoch();
   endtask
 
   task automatic run_reset();
@@ -1186,6 +1327,54 @@ module spgemm_cluster_tb;
       fail("no completion after rst_n");
     run_jobs(1, 2);
     finish_epoch();
+    reset_copy();
+  endtask
+
+  // rst_n alone while idle; the core then copies the committed image
+  task automatic core_reset();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    new_epoch();
+  endtask
+
+  // Neither a register written since the last commit nor a write while the core takes its
+  // copy after rst_n may reach that copy. +reset_copy=uncommitted or =writes runs one part.
+  task automatic reset_copy();
+    string part = "both";
+    bit [31:0] data;
+    bit error;
+    void'($value$plusargs("reset_copy=%s", part));
+    configure();
+    run_jobs(0, 0);
+    finish_epoch();
+
+    // a new A base written and not committed
+    if (part != "writes") begin
+      apb_write(A_PTR_LO, regs[0] + 32'd4, 1'b0);
+      core_reset();
+      wait_ready();
+      offer_as(1, 8'hC0, 0, OK);
+      wait_idle();
+      finish_epoch();
+      configure();
+    end
+
+    // writes from the first cycle after the release, each refused or kept out of the copy
+    if (part != "uncommitted") begin
+      core_reset();
+      for (int i = 0; i < 4; i++) begin
+        bit [11:0] address = i % 2 == 0 ? 12'h018 : 12'h028;
+        apb(1'b1, address, regs[(address - 12'h010) >> 2] + 32'd16, data, error);
+        if (!error)
+          regs[(address - 12'h010) >> 2] += 32'd16;
+      end
+      wait_ready();
+      offer_as(2, 8'hC1, 0, OK);
+      wait_idle();
+      finish_epoch();
+    end
   endtask
 
   task automatic run_errors();
@@ -1278,7 +1467,42 @@ module spgemm_cluster_tb;
     apb_write(SLICE_LIMIT, 32'd256, 1'b0);
     commit();
     run_jobs(0, 1);
+
+    // a row of 300 entries, longer than the lookahead window
+    run_jobs(2, 2);
     finish_epoch();
+
+    // Infinities and NaNs in both adder operands in every row, and B rows with long tails at
+    // or above NCOLS. With +tail_errors, every line of a tail from the third after the line
+    // that holds its first column past the range gets SLVERR. A B row stops at that column,
+    // and with a hit in seven cycles and a slot every four at most two more lookups leave
+    // before its words return, so only touches, whose fills have no waiting engine, may read
+    // those lines, and the jobs must still complete OK.
+    load_case("specials");
+    configure();
+    if ($test$plusargs("tail_errors"))
+      mark_tail_lines();
+    run_jobs(0, cfg[16] - 1);
+    if ($test$plusargs("tail_errors"))
+      $display("specials: %0d tail lines, %0d fills of them", error_lines.size(), error_line_hits);
+    error_lines.delete();
+    finish_epoch();
+  endtask
+
+  task automatic mark_tail_lines();
+    longint b_ptr = reg_address(core_regs, 4) & ~longint'(3);
+    longint b_ent = reg_address(core_regs, 6) & ~longint'(15);
+    for (int k = 0; k < core_regs[12]; k++) begin
+      longint start = read32(b_ptr + 4 * longint'(k));
+      longint stop = read32(b_ptr + 4 * longint'(k) + 4);
+      longint first = stop;
+      for (longint e = stop - 1; e >= start && read32(b_ent + 16 * e) >= core_regs[13]; e--)
+        first = e;
+      for (longint line = ((b_ent + 16 * first) & ~longint'(63)) + 192; line < ((b_ent + 16 * (stop - 1)) & ~longint'(63));
+           line += 64)
+        error_lines[line] = 1'b1;
+    end
+    error_line_hits = 0;
   endtask
 
   task automatic run_split();
@@ -1391,6 +1615,52 @@ module spgemm_cluster_tb;
     offer_as(1, 8'h9A, 0, OK);
     wait_idle();
     finish_epoch();
+    run_allocation();
+  endtask
+
+  // C allocation across jobs of one copy, and the fit rule after an overrun
+  task automatic run_allocation();
+    longint base;
+    int small_entries = 0;
+    int small_slices = 0;
+    load_case("limits");
+    configure();
+    for (int i = 0; i < 3; i++)
+      offer(i, 0, OK);
+    wait_idle();
+    finish_epoch();
+
+    // Row 6 has 256 outputs and needs 257 units, one more than an area of 4096 bytes, so it
+    // overruns and writes nothing. Then an area of exactly twice what rows 0 to 5 need: row 6
+    // overruns in any order, and both copies of rows 0 to 5 fit, the last slice exactly.
+    for (int i = 0; i < EXP_ROWS && exp_rows[i][31:0] < 6; i++) begin
+      small_entries += exp_rows[i][95:64];
+      small_slices++;
+    end
+    if (2 * (small_entries + small_slices) > 256 || row_products(6) != 256)
+      fail("limits case does not suit the fit-rule phase");
+    base = longint'(cfg[8]) & ~longint'(31);
+    configure(0, base + 4096);
+    offer_rows(6, 1, 8'hA0, 0, 0, OVERRUN);
+    wait_idle();
+    finish_epoch();
+    configure(0, base + 32 * (small_entries + small_slices));
+    offer_rows(0, 6, 8'hA1, 0, 0, OK);
+    offer_rows(6, 1, 8'hA2, 0, 0, OVERRUN);
+    offer_rows(0, 6, 8'hA3, 0, 0, OK);
+    wait_idle();
+    if (slot_used.size() != 2 * small_slices || entries_top != 2 * small_entries)
+      fail($sformatf("after the overrun: %0d records and %0d entries, expected %0d and %0d",
+                     slot_used.size(), entries_top, 2 * small_slices, 2 * small_entries));
+    finish_epoch();
+
+    // a commit restarts the allocation, and one unit more lets row 6 fit
+    configure(0, base + 4128);
+    offer_rows(6, 1, 8'hA4, 0, 0, OK);
+    wait_idle();
+    if (!slot_used.exists(0))
+      fail("first record after a commit is not at C_END - 16");
+    finish_epoch();
   endtask
 
   // The write channels close for three windows in four, so every engine's
@@ -1432,6 +1702,15 @@ module spgemm_cluster_tb;
     write_window = 200;
     configure(12);
     run_jobs(0, cfg[16] - 1);
+    finish_epoch();
+
+    // jobs of four rows each under the same windows, so that an engine's consecutive slices
+    // belong to different jobs
+    load_case("workload");
+    configure();
+    for (int k = 0; k < 10; k++)
+      offer_rows(4 * k, 4, 8'hD0 + k, 0, 0, OK);
+    wait_idle();
     finish_epoch();
   endtask
 

@@ -1,6 +1,7 @@
 #!/bin/sh
 # bcache and xbar unit test: builds the bench with Verilator, runs it over several seeds,
-# then checks that the duplicate-tag assertion catches stale next-use code writes
+# then checks that the duplicate-tag assertion catches stale next-use code writes and that
+# the directed phases catch a missing tag forward and a fill kept across a clear
 set -e
 cd "$(dirname "$0")/../../.."
 out=build/bcache/sim
@@ -31,3 +32,14 @@ else
     echo "stale hints: assertion did not fire"
     exit 1
 fi
+
+# the directed phases must fail without forwarding of the pending tag word and with fills kept across a clear
+for fault in no_forward keep_fills; do
+    "$out/tb_bcache" +verilator+seed+1 +directed_only +$fault > "$out/run_$fault.log" 2>&1 || true
+    if grep -q '^FAIL' "$out/run_$fault.log"; then
+        echo "$fault: directed phases failed as expected ($(grep -c '^ERROR' "$out/run_$fault.log") errors)"
+    else
+        echo "$fault: directed phases did not fail"
+        exit 1
+    fi
+done

@@ -88,12 +88,18 @@ module tb_bcache;
         .clear_done     (clear_done)
     );
 
-    // memory image
-    function automatic logic [127:0] mem_word(input logic [33:0] line, input int k);
+    // memory image; the generation changes when the host rewrites B
+    int generation = 0;
+
+    function automatic logic [127:0] mem_word_of(input logic [33:0] line, input int k, input int version);
         logic [63:0] h;
-        h = {30'd0, line} * 64'h9E3779B97F4A7C15 + 64'(k + 1) * 64'hBF58476D1CE4E5B9;
+        h = {30'd0, line} * 64'h9E3779B97F4A7C15 + 64'(k + 1) * 64'hBF58476D1CE4E5B9 + 64'(version) * 64'h94D049BB133111EB;
         h = h ^ (h >> 29);
         return {h, line[31:0], 6'(k), line[33:32], 24'hC0FFEE};
+    endfunction
+
+    function automatic logic [127:0] mem_word(input logic [33:0] line, input int k);
+        return mem_word_of(line, k, generation);
     endfunction
 
     // test controls
@@ -113,6 +119,20 @@ module tb_bcache;
     int    latency_max = 30;
     int    p_ready = 70;
 
+    // directed mode: each engine sends its planned requests in order, else its busy line
+    bit          directed = 0;
+    longint      plan_time [4][$];
+    logic [1:0]  plan_op [4][$];
+    logic [33:0] plan_line [4][$];
+    logic [2:0]  plan_code [4][$];
+    bit          busy_valid [4];
+    logic [33:0] busy_line [4];
+    logic [33:0] watch_line = '0;
+    logic [33:0] victim_line = '0;
+    longint      fill_read_edge = 0;
+    longint      fill_write_edge = 0;
+    longint      watch_time = 0;
+
     // statistics
     int    n_lookup = 0;
     int    n_hit = 0;
@@ -129,6 +149,9 @@ module tb_bcache;
     int    n_skip = 0;
     int    n_join = 0;
     int    n_buffer_wait = 0;
+    int    n_window_hit [3] = '{0, 0, 0};
+    int    n_window_miss [3] = '{0, 0, 0};
+    int    n_early [3] = '{0, 0, 0};
 
     task automatic fail(input string what);
         errors++;
@@ -154,6 +177,10 @@ module tb_bcache;
     bit          reissue [4];
     bit          exempt [4];
     longint      miss_issue [4];
+    logic [2:0]  miss_code [4];
+    logic [2:0]  fifo_code [4][$];
+    longint      fifo_sample [4][$];
+    int          fifo_watch [4][$];
     longint      last_release [4];
     longint      fifo_issue [4][$];
     logic [33:0] miss_line [4];
@@ -172,6 +199,7 @@ module tb_bcache;
             waiting[e] = 0;
             reissue[e] = 0;
             exempt[e] = 0;
+            busy_valid[e] = 0;
             last_release[e] = 0;
             word_next[e] = 0;
             issue_edge[e] = 0;
@@ -192,12 +220,38 @@ module tb_bcache;
                     logic [33:0] line;
                     bit must;
                     bit dropped;
+                    longint sampled;
+                    int watched;
+                    logic [2:0] code;
                     longint issued;
                     line = fifo_line[e].pop_front();
                     must = fifo_must[e].pop_front();
                     dropped = fifo_dropped[e].pop_front();
                     issued = fifo_issue[e].pop_front();
+                    code = fifo_code[e].pop_front();
+                    sampled = fifo_sample[e].pop_front();
+                    watched = fifo_watch[e].pop_front();
                     void'(fifo_edge[e].pop_front());
+
+                    // X, the line being filled, and V, its victim: the outcome follows from the
+                    // tag read edges of the lookup (L) and the fill (F)
+                    if (watched != 0 && !must && !dropped && cret_valid[e] && status <= 2'd1) begin
+                        bit early;
+                        bit expect_hit;
+                        early = fill_read_edge == 0 || sampled < fill_read_edge;
+                        expect_hit = watched == 2 ? !early && sampled != fill_read_edge + 1 : early;
+                        if ((status == 2'd0) != expect_hit)
+                            fail($sformatf("engine %0d: lookup of %s with tag read at F + (%0d) answered %s", e,
+                                           watched == 2 ? "X" : "V", sampled - fill_read_edge, status == 2'd0 ? "HIT" : "MISS"));
+                        if (early)
+                            n_early[watched]++;
+                        if (!early && (fill_write_edge == 0 || sampled < fill_write_edge)) begin
+                            if (status == 2'd0)
+                                n_window_hit[watched]++;
+                            else
+                                n_window_miss[watched]++;
+                        end
+                    end
                     if (!cret_valid[e] || status > 2'd1) begin
                         fail($sformatf("engine %0d: no HIT or MISS seven edges after the lookup of %h (valid %b status %0d)", e, line, cret_valid[e], status));
                     end else if (status == 2'd0) begin
@@ -220,6 +274,7 @@ module tb_bcache;
                             waiting[e] = 1;
                             exempt[e] = 0;
                             miss_line[e] = line;
+                            miss_code[e] = code;
                             miss_issue[e] = issued;
                             for (int j = 0; j < fifo_dropped[e].size(); j++)
                                 fifo_dropped[e][j] = 1;
@@ -249,11 +304,20 @@ module tb_bcache;
                 end
             end
 
+            // tag read and tag write edges of the fill of X
+            if (u_bcache.fill_read && u_bcache.read_line == watch_line)
+                fill_read_edge = now;
+            if (u_bcache.fill_write && fill_read_edge != 0 && fill_write_edge == 0)
+                fill_write_edge = now;
+
             // the crossbar register samples a request one edge after the engine loaded it
             for (int e = 0; e < 4; e++) begin
                 if (issue_edge[e] != 0 && issue_edge[e] + 2 == now) begin
                     if (!lookup_valid || lookup_engine != 2'(e) || {lookup_op, lookup_line} != issue_request[e])
                         fail($sformatf("engine %0d: request not sampled at edge 1", e));
+                    for (int j = 0; j < fifo_issue[e].size(); j++)
+                        if (fifo_issue[e][j] == issue_edge[e])
+                            fifo_sample[e][j] = now;
                     issue_edge[e] = 0;
                 end else if (lookup_valid && lookup_engine == 2'(e) && issue_edge[e] + 2 != now) begin
                     fail($sformatf("engine %0d: request sampled at the wrong edge", e));
@@ -267,6 +331,7 @@ module tb_bcache;
                     int pick;
                     logic [33:0] line;
                     logic [1:0] op;
+                    logic [2:0] code;
                     bit send;
                     bit must;
                     send = 0;
@@ -274,7 +339,29 @@ module tb_bcache;
                     op = 2'd0;
                     line = random_line();
                     pick = $urandom % 100;
-                    if (waiting[e]) begin
+                    code = 3'($urandom);
+                    if (directed) begin
+                        if (reissue[e]) begin
+                            send = 1;
+                            line = miss_line[e];
+                            code = miss_code[e];
+                            must = 1;
+                            reissue[e] = 0;
+                        end else if (plan_time[e].size() > 0 && plan_time[e][0] <= now) begin
+                            void'(plan_time[e].pop_front());
+                            op = plan_op[e].pop_front();
+                            line = plan_line[e].pop_front();
+                            code = plan_code[e].pop_front();
+                            send = op != 2'd3;
+                        end else if (busy_valid[e]) begin
+                            line = busy_line[e];
+                            code = 3'd0;
+                            send = 1;
+                        end
+                        // a waiting engine keeps its slot busy with a touch
+                        if (send && op == 2'd0 && waiting[e])
+                            op = 2'd1;
+                    end else if (waiting[e]) begin
                         if (issuing && pick < p_touch) begin
                             send = 1;
                             op = 2'd1;
@@ -302,7 +389,7 @@ module tb_bcache;
                         creq_valid[e] <= 1'b1;
                         creq_op[2 * e +: 2] <= op;
                         creq_line[34 * e +: 34] <= line;
-                        creq_code[3 * e +: 3] <= 3'($urandom);
+                        creq_code[3 * e +: 3] <= code;
                         issue_edge[e] = now;
                         issue_request[e] = {op, line};
                         if (op == 2'd0) begin
@@ -312,6 +399,9 @@ module tb_bcache;
                             fifo_must[e].push_back(must);
                             fifo_dropped[e].push_back(0);
                             fifo_issue[e].push_back(now);
+                            fifo_code[e].push_back(code);
+                            fifo_sample[e].push_back(0);
+                            fifo_watch[e].push_back(line == watch_line ? 2 : line == victim_line ? 1 : 0);
                         end else if (op == 2'd1) begin
                             n_touch++;
                         end else begin
@@ -330,6 +420,9 @@ module tb_bcache;
     longint      out_time [8];
     int          out_beat [8];
     int          out_error [8];
+    int          out_generation [8];
+    int          out_clears [8];
+    int          clears = 0;
 
     initial begin
         for (int s = 0; s < 8; s++)
@@ -341,8 +434,9 @@ module tb_bcache;
             if (fill_valid && fill_ready) begin
                 if (out_busy[fill_slot])
                     fail($sformatf("fill slot %0d reused while outstanding", fill_slot));
+                // a fill from before a clear installs nothing, so the line may be fetched again
                 for (int s = 0; s < 8; s++)
-                    if (out_busy[s] && out_line[s] == fill_line)
+                    if (out_busy[s] && out_line[s] == fill_line && out_clears[s] == clears)
                         fail($sformatf("second fill of line %h", fill_line));
                 n_fills++;
                 out_busy[fill_slot] = 1;
@@ -350,6 +444,8 @@ module tb_bcache;
                 out_time[fill_slot] = now + latency_min + $urandom % (latency_max - latency_min + 1);
                 out_beat[fill_slot] = 0;
                 out_error[fill_slot] = ($urandom % 100 < p_error) ? 1 + $urandom % 3 : 0;
+                out_generation[fill_slot] = generation;
+                out_clears[fill_slot] = clears;
             end
             fill_ready <= ($urandom % 100) < p_ready;
 
@@ -373,7 +469,10 @@ module tb_bcache;
                         if (bad)
                             fill_data <= {8{$urandom}};
                         else
-                            fill_data <= {mem_word(out_line[s], 2 * out_beat[s] + 1), mem_word(out_line[s], 2 * out_beat[s])};
+                            fill_data <= {mem_word_of(out_line[s], 2 * out_beat[s] + 1, out_generation[s]),
+                                          mem_word_of(out_line[s], 2 * out_beat[s], out_generation[s])};
+                        if (out_beat[s] == 1 && out_line[s] == watch_line)
+                            watch_time = now;
                         if (out_beat[s] == 1)
                             out_busy[s] = 0;
                         else
@@ -493,7 +592,7 @@ module tb_bcache;
         bit q;
         q = 1;
         for (int e = 0; e < 4; e++)
-            if (waiting[e] || reissue[e] || fifo_edge[e].size() > 0 || word_next[e] != 0)
+            if (waiting[e] || reissue[e] || fifo_edge[e].size() > 0 || word_next[e] != 0 || plan_time[e].size() > 0 || busy_valid[e])
                 q = 0;
         for (int s = 0; s < 8; s++)
             if (out_busy[s] || u_bcache.slot_state[s] != 3'd0)
@@ -523,6 +622,7 @@ module tb_bcache;
     task automatic clear(input bit hold);
         int t;
         @(negedge clk);
+        clears++;
         clear_req = 1'b1;
         if (!hold) begin
             @(negedge clk);
@@ -540,6 +640,124 @@ module tb_bcache;
                 fail($sformatf("set %0d not cleared", s));
     endtask
 
+    // directed requests
+    task automatic plan(input int e, input longint at, input logic [1:0] op, input logic [33:0] line, input logic [2:0] code);
+        int j;
+        j = plan_time[e].size();
+        while (j > 0 && plan_time[e][j - 1] > at)
+            j--;
+        plan_time[e].insert(j, at);
+        plan_op[e].insert(j, op);
+        plan_line[e].insert(j, line);
+        plan_code[e].insert(j, code);
+    endtask
+
+    task automatic settle(input string label);
+        repeat (8) @(posedge clk);
+        for (int t = 0; t < 5000 && !quiet(); t++)
+            @(posedge clk);
+        if (!quiet())
+            fail($sformatf("%s: traffic did not drain", label));
+    endtask
+
+    function automatic bit present(input logic [33:0] line);
+        logic [255:0] word;
+        word = u_bcache.u_tag.u_macro.mem[line[5:0]];
+        for (int w = 0; w < 8; w++)
+            if (word[32 * w + 31] && word[32 * w + 3 +: 28] == line[33:6])
+                return 1;
+        return 0;
+    endfunction
+
+    task automatic install(input logic [33:0] line, input logic [2:0] code);
+        plan(0, now, 2'd0, line, code);
+        settle("install");
+        if (!present(line))
+            fail($sformatf("line %h not installed", line));
+    endtask
+
+    function automatic logic [33:0] line_at(input int set, input int tag);
+        return {28'(tag), 6'(set)};
+    endfunction
+
+    // A fill of X in a full set picks the way of V (code 7) and reads its set in the one free
+    // slot, which comes delay cycles after its last beat; every other slot carries a lookup,
+    // so its tag write waits. Engine 1 looks up X, and engine 2 may look up V, in the window.
+    task automatic window_case(input int gap_engine, input int delay, input int rounds, input bit probe_victim);
+        logic [33:0] x;
+        longint t;
+        x = line_at(40, 100);
+        clear(0);
+        for (int j = 0; j < 8; j++)
+            install(line_at(40, j), j == 0 ? 3'd7 : 3'(j % 7));
+        for (int e = 0; e < 4; e++) begin
+            busy_line[e] = line_at(41 + e, 1);
+            install(busy_line[e], 3'd0);
+        end
+
+        watch_line = x;
+        victim_line = line_at(40, 0);
+        watch_time = 0;
+        fill_read_edge = 0;
+        fill_write_edge = 0;
+        for (int e = 0; e < 4; e++)
+            busy_valid[e] = 1;
+        plan(0, now, 2'd0, x, 3'd2);
+        for (int i = 0; i < 400 && watch_time == 0; i++)
+            @(posedge clk);
+        if (watch_time == 0)
+            fail("window: the fill of X never returned");
+        t = watch_time + delay;
+        plan(gap_engine, t, 2'd3, '0, 3'd0);
+        plan(1, t + 1 + 4 * rounds, 2'd0, x, 3'd2);
+        if (probe_victim)
+            plan(2, t + 1 + 4 * rounds, 2'd0, victim_line, 3'd7);
+        else
+            plan(2, t - 3, 2'd0, victim_line, 3'd7);
+        repeat (24 + 4 * rounds) @(posedge clk);
+        for (int e = 0; e < 4; e++)
+            busy_valid[e] = 0;
+        settle("window");
+        if (!present(x))
+            fail("window: X not in the cache after its fill");
+        watch_line = '0;
+        victim_line = '0;
+        fill_read_edge = 0;
+    endtask
+
+    // A touch fill is still in flight when the cache is cleared and B is rewritten; the stale
+    // line returns after a new fill of the same line (Y1) or before a new lookup (Y2).
+    task automatic stale_case();
+        logic [33:0] y1;
+        logic [33:0] y2;
+        y1 = line_at(50, 7);
+        y2 = line_at(51, 9);
+        clear(0);
+        latency_min = 150;
+        latency_max = 150;
+        plan(0, now, 2'd1, y1, 3'd0);
+        plan(3, now, 2'd1, y2, 3'd0);
+        repeat (20) @(posedge clk);
+        if (!out_busy[0] && !out_busy[1])
+            fail("stale: no touch fill in flight");
+        clear(0);
+        generation++;
+        latency_min = 5;
+        latency_max = 5;
+        plan(1, now, 2'd0, y1, 3'd0);
+        for (int i = 0; i < 400 && (out_busy[1] || out_busy[7]); i++)
+            @(posedge clk);
+        repeat (10) @(posedge clk);
+        plan(2, now, 2'd0, y2, 3'd0);
+        repeat (20) @(posedge clk);
+        plan(1, now, 2'd0, y1, 3'd0);
+        plan(2, now, 2'd0, y2, 3'd0);
+        settle("stale");
+        if (!present(y1) || !present(y2))
+            fail("stale: new lines not in the cache");
+        scan("stale fills");
+    endtask
+
     initial begin
         // fault check: with stale hints kept, R1 comes back and the duplicate-tag assertion must fire
         if ($test$plusargs("stale_hints")) begin
@@ -548,92 +766,124 @@ module tb_bcache;
             force u_bcache.p3_written = 1'b0;
             force u_bcache.code_written = 1'b0;
         end
+        // fault checks for the directed phases: no forwarding of the pending word, or fills kept across a clear
+        if ($test$plusargs("no_forward")) begin
+            max_errors = 1000000;
+            force u_bcache.forward = 1'b0;
+            force u_bcache.p3_kill = 8'd0;
+        end
+        if ($test$plusargs("keep_fills")) begin
+            max_errors = 1000000;
+            force u_bcache.slot_discard = 8'd0;
+        end
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
         repeat (2) @(posedge clk);
         clear(0);
 
-        run("mixed", 6000);
+        if (!$test$plusargs("directed_only")) begin
+            run("mixed", 6000);
 
-        // R1: four engines missing in one set while hits change codes
-        set_base = 5;
-        set_count = 1;
-        tag_count = 12;
-        p_error = 3;
-        run("one set", 6000);
+            // R1: four engines missing in one set while hits change codes
+            set_base = 5;
+            set_count = 1;
+            tag_count = 12;
+            p_error = 3;
+            run("one set", 6000);
 
-        set_base = 8;
-        set_count = 2;
-        tag_count = 20;
-        p_error = 40;
-        run("errors", 3000);
+            set_base = 8;
+            set_count = 2;
+            tag_count = 20;
+            p_error = 40;
+            run("errors", 3000);
 
-        set_base = 0;
-        set_count = 64;
-        tag_count = 4;
-        p_error = 0;
-        latency_min = 1;
-        latency_max = 3;
-        p_ready = 100;
-        run("fast memory", 4000);
+            set_base = 0;
+            set_count = 64;
+            tag_count = 4;
+            p_error = 0;
+            latency_min = 1;
+            latency_max = 3;
+            p_ready = 100;
+            run("fast memory", 4000);
 
-        clear(1);
-        scan("after clear");
+            clear(1);
+            scan("after clear");
 
-        // clear with touch fills in flight: they must install nothing
-        wide_lines = 1;
-        p_lookup = 0;
-        p_touch = 90;
-        p_release = 0;
-        latency_min = 40;
-        latency_max = 80;
-        issuing = 1;
-        repeat (200) @(posedge clk);
-        issuing = 0;
-        repeat (10) @(posedge clk);
-        begin
-            int busy;
-            busy = 0;
-            for (int s = 0; s < 8; s++)
-                busy += u_bcache.slot_state[s] != 3'd0;
-            $display("clear with %0d fills in flight", busy);
-            if (busy == 0)
-                fail("no fill in flight at the clear");
+            // clear with touch fills in flight: they must install nothing
+            wide_lines = 1;
+            p_lookup = 0;
+            p_touch = 90;
+            p_release = 0;
+            latency_min = 40;
+            latency_max = 80;
+            issuing = 1;
+            repeat (200) @(posedge clk);
+            issuing = 0;
+            repeat (10) @(posedge clk);
+            begin
+                int busy;
+                busy = 0;
+                for (int s = 0; s < 8; s++)
+                    busy += u_bcache.slot_state[s] != 3'd0;
+                $display("clear with %0d fills in flight", busy);
+                if (busy == 0)
+                    fail("no fill in flight at the clear");
+            end
+            clear(0);
+            for (int t = 0; t < 5000 && !quiet(); t++)
+                @(posedge clk);
+            scan("discarded fills");
+            for (int s = 0; s < 64; s++)
+                if (u_bcache.u_tag.u_macro.mem[s] != 256'd0)
+                    fail($sformatf("set %0d written by a discarded fill", s));
+            p_release = 3;
+
+            wide_lines = 1;
+            p_touch = 40;
+            p_lookup = 50;
+            latency_min = 20;
+            latency_max = 80;
+            p_error = 5;
+            p_ready = 50;
+            run("wide", 6000);
+
+            wide_lines = 0;
+            set_base = 20;
+            set_count = 1;
+            tag_count = 9;
+            p_touch = 30;
+            p_lookup = 60;
+            p_release = 8;
+            latency_min = 1;
+            latency_max = 6;
+            p_ready = 100;
+            run("one set fast", 6000);
         end
-        clear(0);
-        for (int t = 0; t < 5000 && !quiet(); t++)
-            @(posedge clk);
-        scan("discarded fills");
-        for (int s = 0; s < 64; s++)
-            if (u_bcache.u_tag.u_macro.mem[s] != 256'd0)
-                fail($sformatf("set %0d written by a discarded fill", s));
-        p_release = 3;
 
-        wide_lines = 1;
-        p_touch = 40;
-        p_lookup = 50;
-        latency_min = 20;
-        latency_max = 80;
-        p_error = 5;
-        p_ready = 50;
-        run("wide", 6000);
-
-        wide_lines = 0;
-        set_base = 20;
-        set_count = 1;
-        tag_count = 9;
-        p_touch = 30;
-        p_lookup = 60;
-        p_release = 8;
-        latency_min = 1;
+        // directed: lookups inside a fill's tag window, and a stale fill after a clear
+        directed = 1;
+        latency_min = 6;
         latency_max = 6;
         p_ready = 100;
-        run("one set fast", 6000);
+        p_error = 0;
+        for (int gap = 0; gap < 4; gap++)
+            for (int delay = 1; delay <= 6; delay++)
+                for (int rounds = 0; rounds < 2; rounds++)
+                    window_case(gap, delay, rounds, (delay + rounds) % 2 == 0);
+        scan("window");
+        $display("window: X looked up in a fill window %0d times (%0d hits, %0d misses), V %0d times (%0d hits, %0d misses)",
+                 n_window_hit[2] + n_window_miss[2], n_window_hit[2], n_window_miss[2],
+                 n_window_hit[1] + n_window_miss[1], n_window_hit[1], n_window_miss[1]);
+        $display("window: V looked up before the fill's tag read %0d times, X %0d times", n_early[1], n_early[2]);
+        if (n_window_hit[2] + n_window_miss[2] == 0 || n_window_hit[1] + n_window_miss[1] == 0 || n_early[1] == 0)
+            fail("window: no lookup of X or V met a fill window, or no V before it");
+        stale_case();
+        directed = 0;
 
         $display("lookups %0d hits %0d misses %0d touches %0d releases %0d", n_lookup, n_hit, n_miss, n_touch, n_release);
         $display("fills %0d done %0d fill errors %0d re-issue hits %0d joins %0d", n_fills, n_done, n_fill_error, n_must_hit, n_join);
         $display("code writes %0d forwarded lookups %0d killed hits %0d protected ways skipped %0d buffer waits %0d", n_code_writes, n_forward, n_kill, n_skip, n_buffer_wait);
-        if (n_buffer_wait == 0)
+        if (n_buffer_wait == 0 && !$test$plusargs("directed_only"))
             fail("no fill waited for a line buffer");
         if (errors == 0)
             $display("PASS");
