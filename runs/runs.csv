@@ -8,3 +8,5 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-20,place-3,spgemm_cluster,d787bcb,placement,-0.300,-45.355,-0.0196,,,68998,183278,die 454.4 x 403.9 um on the placed engine's abstract; grid check fails (VDD not connected at some cells)
 2026-12-20,mutants-2,spgemm_cluster,dc589a2,function,,,,,,,,26 of 30 caught (bar 26); control 18 of 20: passes
 2026-12-20,mutants-2,spgemm_engine,dc589a2,function,,,,,,,,21 of 30 caught (bar 26); control passes: pending
+2026-12-20,mutants-3,spgemm_cluster,76073f9,function,,,,,,,,27 of 30 caught (bar 26); control 18 of 20: passes
+2026-12-20,mutants-3,spgemm_engine,76073f9,function,,,,,,,,23 of 30 caught (bar 26); control 20 of 20: pending
