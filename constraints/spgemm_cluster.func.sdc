@@ -3,9 +3,10 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# functional mode holds the scan controls low
+# functional mode holds the scan controls and the scan inputs low
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -53,11 +54,15 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
+# The chain outputs carry no data in this mode, and are observed only while
+# scan enable is high.
+set_false_path -to [get_ports {scan_out[*]}]
+
 # resets are asserted asynchronously, so each only needs to reach its synchronizer within a core period
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells u_core_reset.stage*]
-set_false_path -hold -from [get_ports rst_n] -to [get_cells u_core_reset.stage*]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_core_reset.stage* u_axi_port_reset.stage* u_job_port_reset.stage*}]
+set_false_path -hold -from [get_ports rst_n] -to [get_cells {u_core_reset.stage* u_axi_port_reset.stage* u_job_port_reset.stage*}]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports presetn] -to [get_cells u_apb_reset.stage*]
 set_false_path -hold -from [get_ports presetn] -to [get_cells u_apb_reset.stage*]
 

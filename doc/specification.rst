@@ -388,9 +388,14 @@ horizontal channel in every orientation, and start at least 20 um from the
 notch so that they do not gather at the keep-out.
 
 Engine macros need about 504 um of pin edge, against about 263 um of south and
-west edge, so they stand in two or three rows along those edges with pin
-channels of about 8 um. The hash banks and the adder sit together around the
-insert loop, the multiplier beside them, and the sorter beside the run buffers.
+west edge, so they stand in two rows along those edges with pin channels of
+about 8 um. The hash banks and the adder sit together around the insert loop,
+the multiplier beside them, and the sorter beside the run buffers. The pins of
+the run buffers and of the first bank leave their channels through the band
+between the two rows, so that band is 16 um high and the run buffers' own
+channel 12 um wide. The channels and the gaps between macros hold no logic
+(soft placement blockages): cells placed there joined two channels across a
+macro, whose M1 to M4 are blocked, and global routing overflowed.
 
 Every macro of both levels, the engines included, is placed in R0, R180, MX
 or MY. The kit's transistors have one gate direction, so a macro turned by 90
@@ -422,6 +427,14 @@ The top's clock tree reaches the four engines' ``clk`` pins balanced against
 the engines' own insertion delay, so that the top's registers at the engine
 ports and the engines' port registers are clocked together. SRAM clock pins
 join the register tree. Flat timing across the levels checks this.
+
+Inside the engine, each SRAM has a clock buffer of its own at its clock pin,
+fed three levels above the nearest leaf of the register tree, so that it is
+clocked somewhat ahead of the flops. That covers the SRAM's 50 ps hold at its
+inputs, which keep over 300 ps of setup slack. A clock gate whose enable
+misses setup is clocked one or more buffers later. The scan chains are
+reordered along the leaves of the built tree, so that a shift path rarely
+crosses between leaves of different arrival.
 
 Engines have M1 and M2 rails, M5 and M6 straps and power pins on M6, and route
 signals on M1 to M5. The top routes on M1 to M7, with rails on M1 and M2 and a

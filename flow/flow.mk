@@ -4,7 +4,7 @@ PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= $(PROJECT_ROOT)/build
 RTL_DIR ?= $(PROJECT_ROOT)/rtl
-NUM_CORES := 4
+NUM_CORES ?= 4
 
 OPENROAD ?= $(shell command -v openroad)
 YOSYS ?= $(shell command -v yosys)
@@ -35,7 +35,9 @@ orfs = mkdir -p $(1) && cd $(1) && $(MAKE) -j 1 --no-print-directory --file=$(FL
 run = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=$(4) $(5))
 
 .PHONY: engine-synth engine-floorplan engine-gpl engine-place engine-replace engine-abstract engine-check engine-timing engine-picture engine-early
-.PHONY: cluster-synth cluster-netlist cluster-floorplan cluster-gpl cluster-place cluster-replace cluster-check cluster-timing cluster-picture cluster-early
+.PHONY: engine-cts engine-grt engine-route engine-final engine-clock engine-signoff engine-scan engine
+.PHONY: cluster-synth cluster-netlist cluster-floorplan cluster-gpl cluster-place cluster-replace cluster-check cluster-timing cluster-picture cluster-early cluster-congestion
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-signoff
 .PHONY: flow-ci flow-place clean-engine clean-cluster
 
 # engine
@@ -54,7 +56,7 @@ engine-place:
 
 # placement again on the existing netlist, after a change of constraints or floorplan scripts
 engine-replace:
-	cp $(PROJECT_ROOT)/constraints/spgemm_engine.func.sdc $(ENGINE_RESULTS)/1_2_yosys.sdc
+	cp $(PROJECT_ROOT)/constraints/spgemm_engine.flow.sdc $(ENGINE_RESULTS)/1_2_yosys.sdc
 	$(call orfs,$(ENGINE_WORK),engine,do-1_synth do-floorplan $(if $(FLOORPLAN_ONLY),,do-place))
 
 engine-check:
@@ -63,17 +65,46 @@ engine-check:
 engine-timing:
 	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/report_placed.tcl,placed_timing)
 
-# views of the placed engine for the top, one corner a session
+# clock tree with its repair, global and detailed routing, fill and GDS
+engine-cts:
+	$(call orfs,$(ENGINE_WORK),engine,cts)
+
+engine-grt:
+	$(call orfs,$(ENGINE_WORK),engine,grt)
+
+engine-route:
+	$(call orfs,$(ENGINE_WORK),engine,route)
+
+engine-final:
+	$(call orfs,$(ENGINE_WORK),engine,finish)
+
+# clock arrival at flops, gated flops and SRAMs, for the top's balance
+engine-clock:
+	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/report_clock.tcl,clock_report,CLOCK_ODB=$(or $(CLOCK_STAGE),6_final).odb CLOCK_SDC=$(or $(CLOCK_STAGE),6_final).sdc)
+
+# views of the routed engine for the top, one corner a session
+# With ENGINE_RESULTS pointed at a copy of the views elsewhere, they are taken as they are.
 ENGINE_VIEWS := $(ENGINE_RESULTS)/spgemm_engine.lef $(ENGINE_RESULTS)/spgemm_engine_slow.lib $(ENGINE_RESULTS)/spgemm_engine_fast.lib
 
-$(ENGINE_VIEWS) &: $(ENGINE_RESULTS)/3_place.odb
-	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/abstract.tcl,abstract_slow,ABSTRACT_SOURCE=3_place CORNERS=slow)
-	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/abstract.tcl,abstract_fast,ABSTRACT_SOURCE=3_place CORNERS=fast)
+ifeq ($(ENGINE_RESULTS),$(ENGINE_WORK)/results)
+$(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds &:
+	$(call orfs,$(ENGINE_WORK),engine,finish)
 
-$(ENGINE_RESULTS)/3_place.odb:
-	$(call orfs,$(ENGINE_WORK),engine,place)
+$(ENGINE_VIEWS) &: $(ENGINE_RESULTS)/6_final.odb
+	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/abstract.tcl,abstract_slow,ABSTRACT_SOURCE=6_final CORNERS=slow)
+	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/abstract.tcl,abstract_fast,ABSTRACT_SOURCE=6_final CORNERS=fast)
+endif
 
 engine-abstract: $(ENGINE_VIEWS)
+
+# sign-off of the routed engine, and the flush of both scan chains through its final netlist
+engine-signoff: $(ENGINE_RESULTS)/6_final.odb
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/spgemm_engine.toml -j $(NUM_CORES) --out $(abspath $(BUILD_DIR))/signoff/spgemm_engine
+
+engine-scan: $(ENGINE_RESULTS)/6_final.odb
+	bash $(PROJECT_ROOT)/tests/scan/run.sh $(ENGINE_RESULTS)/6_final.v $(ENGINE_WORK)/scan
+
+engine: engine-abstract engine-signoff engine-scan
 
 engine-early:
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/spgemm_engine.toml --early $(ENGINE_RESULTS)/3_place.odb
@@ -96,7 +127,7 @@ cluster-place: $(ENGINE_VIEWS)
 	$(call orfs,$(CLUSTER_WORK),cluster,place)
 
 cluster-replace:
-	cp $(PROJECT_ROOT)/constraints/spgemm_cluster.func.sdc $(CLUSTER_RESULTS)/1_2_yosys.sdc
+	cp $(PROJECT_ROOT)/constraints/spgemm_cluster.flow.sdc $(CLUSTER_RESULTS)/1_2_yosys.sdc
 	$(call orfs,$(CLUSTER_WORK),cluster,do-1_synth do-floorplan $(if $(FLOORPLAN_ONLY),,do-place))
 
 cluster-check:
@@ -104,6 +135,29 @@ cluster-check:
 
 cluster-timing:
 	$(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/report_placed.tcl,placed_timing)
+
+# clock tree with its repair, global and detailed routing, fill and GDS
+cluster-cts:
+	$(call orfs,$(CLUSTER_WORK),cluster,cts)
+
+cluster-grt:
+	$(call orfs,$(CLUSTER_WORK),cluster,grt)
+
+cluster-route:
+	$(call orfs,$(CLUSTER_WORK),cluster,route)
+
+cluster-final:
+	$(call orfs,$(CLUSTER_WORK),cluster,finish)
+
+cluster-signoff: $(CLUSTER_RESULTS)/6_final.odb
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/spgemm_cluster.toml --out $(abspath $(BUILD_DIR))/signoff/spgemm_cluster
+
+$(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_RESULTS)/6_final.gds &: $(ENGINE_VIEWS)
+	$(call orfs,$(CLUSTER_WORK),cluster,finish)
+
+# a global route of the placed top, for its overflow and congestion map
+cluster-congestion:
+	$(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/cluster/congestion.tcl,placed_congestion)
 
 cluster-early:
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/spgemm_cluster.toml --early $(CLUSTER_RESULTS)/3_place.odb
@@ -130,3 +184,12 @@ clean-engine:
 
 clean-cluster:
 	rm -rf $(addprefix $(CLUSTER_WORK)/,results logs reports objects cluster_placed.png)
+
+# flat timing of the top with its four engines, from both levels' final netlists and sign-off's parasitics
+.PHONY: cluster-flat-timing
+cluster-flat-timing:
+	cd $(PROJECT_ROOT) && FLOW_HOME=$(FLOW_HOME) STA=$(STA) OPENROAD=$(OPENROAD) \
+	FLAT_ENGINE=$(ENGINE_WORK)/results/6_final.v FLAT_CLUSTER=$(CLUSTER_RESULTS)/6_final.v \
+	FLAT_ENGINE_SPEF=$(abspath $(BUILD_DIR))/signoff/spgemm_engine/parasitics/CORNER.spef \
+	FLAT_CLUSTER_SPEF=$(abspath $(BUILD_DIR))/signoff/spgemm_cluster/parasitics/CORNER.spef \
+	FLAT_OUT=$(abspath $(BUILD_DIR))/flat bash scripts/flat_timing.sh

@@ -10,3 +10,7 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-20,mutants-2,spgemm_engine,dc589a2,function,,,,,,,,21 of 30 caught (bar 26); control passes: pending
 2026-12-20,mutants-3,spgemm_cluster,76073f9,function,,,,,,,,27 of 30 caught (bar 26); control 18 of 20: passes
 2026-12-20,mutants-3,spgemm_engine,76073f9,function,,,,,,,,23 of 30 caught (bar 26); control 20 of 20: pending
+2026-12-20,route-1,spgemm_engine,uncommitted,synthesis,,,,,,57300,14665,clock gating in synthesis: 10854 flops and 158 clock gates
+2026-12-20,route-1,spgemm_engine,uncommitted,placement,0.032,0.0,0.0018,,,55286,27394,core 165.5 x 165.5 um at 56.5% with scan flops; channel blockages; 16 um band; ideal clocks
+2026-12-20,route-1,spgemm_engine,uncommitted,clock tree,0.0002,0.0,0.0097,,,,,1844 hold buffers; 10 clock-gate delay buffers; chains reordered by clock leaf
+2026-12-20,route-1,spgemm_engine,uncommitted,global route,,,,128,,,,15% layer reserve and clock NDRs removed; first attempts at 25% did not converge

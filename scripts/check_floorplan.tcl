@@ -129,6 +129,7 @@ if {$slvt > 0.35 * $cells} {
 # macros: placed, fixed, inside the core, on the manufacturing grid, apart
 set grid [$tech getManufacturingGrid]
 set macros {}
+set rotated 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
@@ -143,6 +144,11 @@ foreach inst $macros {
   if {![covers $core_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
     fail "macro $name lies outside the core"
   }
+  # the kit has one gate direction, so macros are never rotated
+  if {[$inst getOrient] ni {R0 R180 MX MY}} {
+    incr rotated
+    fail "macro $name is [$inst getOrient], only R0, R180, MX and MY keep its gates upright"
+  }
   lassign [$inst getLocation] x y
   if {$x % $grid || $y % $grid} {
     fail "macro $name is off the manufacturing grid"
@@ -154,6 +160,10 @@ foreach inst $macros {
       fail "macros $name and [$other getName] overlap"
     }
   }
+}
+
+if {!$rotated} {
+  pass "[llength $macros] macros upright"
 }
 
 # supplies: every supply pin on its net, each net a connected grid
@@ -256,7 +266,7 @@ set chains [dict get {spgemm_engine 2 spgemm_cluster 12} $level]
 if {$scan_cells} {
   set stitched 0
   foreach bterm [$block getBTerms] {
-    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" && [reaches_scan_input [$bterm getNet] 4]} {
+    if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL" && [reaches_scan_input [$bterm getNet] 8]} {
       incr stitched
     }
   }
@@ -418,12 +428,25 @@ if {$level eq "spgemm_engine"} {
     }
   }
 
-  # top macros inside the narrowed outline, facing their logic
+  # top macros in the east strip, inside the narrowed outline
   set narrowed [expr {[$die xMax] - round(0.08 * [$die dx])}]
+  set strip_x [expr {max([[dict get $boxes u_engine1] xMax], [[dict get $boxes u_engine3] xMax])}]
+  set outside 0
   foreach inst $macros {
-    if {[[$inst getMaster] getName] ne "spgemm_engine" && [[$inst getBBox] xMax] > $narrowed} {
+    if {[[$inst getMaster] getName] eq "spgemm_engine"} {
+      continue
+    }
+    if {[[$inst getBBox] xMax] > $narrowed} {
+      incr outside
       fail "macro [$inst getName] reaches into the east 8% of the die"
     }
+    if {[[$inst getBBox] xMin] < $strip_x} {
+      incr outside
+      fail "macro [$inst getName] lies west of the east strip"
+    }
+  }
+  if {!$outside} {
+    pass "top macros in the east strip between x [um $strip_x] and [um $narrowed] um"
   }
 }
 

@@ -41,7 +41,7 @@ model = ["tb/macros/fakeram7_64x256.v"]
 [[macro]]
 name = "spgemm_engine"
 lef = "build/engine/results/spgemm_engine.lef"
-lib = { slow = "build/engine/results/spgemm_engine_slow.lib", fast = "build/engine/results/spgemm_engine_fast.lib" }
+lib = { slow = "build/engine/results/spgemm_engine_slow.lib", typical = "build/engine/results/spgemm_engine_typical.lib", fast = "build/engine/results/spgemm_engine_fast.lib" }
 gds = "build/engine/results/6_final.gds"
 
 [[inserted]]

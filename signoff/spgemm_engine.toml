@@ -2,10 +2,14 @@ include = "signoff/spgemm_engine.limits.toml"
 design = "designs/spgemm_engine.json"
 patience = 4
 
+# the flow's work folder; -D work=build/OTHER/engine judges another run
+[vars]
+work = "build/engine"
+
 [files]
-synth = "build/engine/results/1_2_yosys.v"
-odb = "build/engine/results/6_final.odb"
-gds = "build/engine/results/6_final.gds"
+synth = "$work/results/1_2_yosys.v"
+odb = "$work/results/6_final.odb"
+gds = "$work/results/6_final.gds"
 
 # port budgets: every engine port is registered on both sides, and the
 # top's wire share of the flop-to-flop path is given to the inputs
@@ -66,3 +70,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the engine has synchronous resets and no clock mux, so nothing in it changes with test mode; the port stays for the top's scan control"

@@ -11,7 +11,10 @@ export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = spgemm_engine
 export SYNTH_CANONICALIZE_TCL = $(CLUSTER_DIR)/canonicalize.tcl
-export SDC_FILE = $(PROJECT_ROOT)/constraints/spgemm_cluster.func.sdc
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
+export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R ENA:CLK:GCLK SE
+export SDC_FILE = $(PROJECT_ROOT)/constraints/spgemm_cluster.flow.sdc
+export CLUSTER_FUNC_SDC = $(PROJECT_ROOT)/constraints/spgemm_cluster.func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -23,7 +26,7 @@ export ADDITIONAL_LEFS = $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(E
 # slang elaborates every module in the list, the engine's own too, so its key macro must be known here
 export ADDITIONAL_LIBS = $(foreach m,$(MACROS) fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
-# timing corners, with one view of the placed engine for each
+# timing corners, with one view of the engine for each
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_RESULTS)/spgemm_engine_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ENGINE_RESULTS)/spgemm_engine_fast.lib
@@ -41,6 +44,7 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(CLUSTER_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(CLUSTER_DIR)/scan_replace.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
@@ -49,6 +53,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_REPORT_METRICS = 1
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
+# Routability iterations on the top never improved on their snapshot and took
+# twenty minutes, so congestion is judged by a global route of the placed top.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
+
+# clock tree, then setup and hold repair against the constraints as they read with the tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(CLUSTER_DIR)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CLUSTER_DIR)/cts_post.tcl
+export SDC_FILE_CLUSTER = $(SDC_FILE)

@@ -43,7 +43,8 @@ foreach channel {aw w b ar r} {
   set position [expr {[place_edge_pins south M5 $position 0.288 $names] + 2.0}]
 }
 
-# descriptors and completions on the east edge, below the bank columns, so that the narrowed die keeps them
+# descriptors and completions at the south end of the east edge, below the macros of the east strip,
+# so that the narrowed die keeps them at the same height
 set east [concat [ports_in_order desc_valid] [ports_in_order desc_ready] [ports_in_order desc_data*] \
   [ports_in_order cpl_valid] [ports_in_order cpl_ready] [ports_in_order cpl_data*]]
-place_edge_pins east M4 50.0 0.096 $east
+place_edge_pins east M4 0.8 0.096 $east

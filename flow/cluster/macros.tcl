@@ -55,24 +55,49 @@ place_macro -macro_name u_engine1 -location [list $east_x $north_y] -orientation
 place_macro -macro_name u_engine2 -location [list $west_x $south_y] -orientation R0
 place_macro -macro_name u_engine3 -location [list $east_x $south_y] -orientation MY
 
-# two columns of three banks in the east strip facing a logic channel, fixed for the narrowed die
-set strip_x [expr {$east_x + $engine_width + 0.2}]
+# east strip inside the narrowed outline: two columns of four banks with their pins facing a
+# logic channel, and below them the lookahead window and the tag array facing each other
+set strip_x [expr {ceil(($east_x + $engine_width + 0.2) / 0.048) * 0.048}]
+set narrowed_x [expr {floor(($width - 0.08 * $width) / 0.048) * 0.048}]
 set logic_channel 10.0
-set column_gap 1.0
+set row_gap 1.0
+set columns_width [expr {2 * $bank_width + $logic_channel}]
+set foot_width [expr {$window_width + $tag_width}]
+set foot_height [expr {max($window_height, $tag_height)}]
+set stack_height [expr {4 * ($bank_height + $row_gap) + $foot_height}]
+set strip_width [expr {$narrowed_x - $strip_x}]
+set core_height [expr {$height - $core_y}]
+puts [format "east strip %.2f um wide from x %.2f, columns %.2f um, foot %.2f um, stack %.2f of %.2f um" \
+  $strip_width $strip_x $columns_width $foot_width $stack_height $core_height]
+if {$columns_width > $strip_width || $foot_width + 2.0 > $strip_width || $stack_height > $core_height} {
+  error [format "cluster macros: the east strip is %.2f x %.2f um inside the narrowed outline, the banks need %.2f um, \
+the window and tag array %.2f um side by side, and the stack %.2f um" $strip_width $core_height $columns_width $foot_width $stack_height]
+}
+
 foreach column {0 1} orientation {MY R0} {
   set x [expr {$strip_x + $column * ($bank_width + $logic_channel)}]
-  foreach row {0 1 2} {
-    set y [expr {$height - ($row + 1) * $bank_height - $row * $column_gap}]
-    place_on_grid [lindex $banks [expr {3 * $column + $row}]] $x $y $orientation
+  foreach row {0 1 2 3} {
+    set y [expr {$height - ($row + 1) * $bank_height - $row * $row_gap}]
+    place_on_grid [lindex $banks [expr {4 * $column + $row}]] $x $y $orientation
   }
 }
 
-# tag array at the foot of the east strip, pins toward the engines
-set tag_x [expr {$strip_x + 2 * $bank_width + $logic_channel - $tag_width}]
-place_on_grid [lindex $tags 0] $tag_x $core_y R0
+# the window's pins face east and the tag array's west, across a channel below the logic channel
+set foot_top [expr {$height - 4 * ($bank_height + $row_gap)}]
+place_on_grid [lindex $windows 0] $strip_x [expr {$foot_top - $window_height}] MY
+set tag_x [expr {floor(($narrowed_x - $tag_width) / 0.048) * 0.048}]
+place_macro -macro_name [lindex $tags 0] -orientation R0 \
+  -location [list $tag_x [expr {floor(($foot_top - $tag_height) / 0.048 + 1e-6) * 0.048}]]
 
-# two banks and the lookahead window on their sides in the south band, pins facing north
-set band_x [expr {$east_x + $engine_width - 2 * $bank_height - 4.0}]
-place_on_grid [lindex $banks 6] $band_x $core_y R270
-place_on_grid [lindex $banks 7] [expr {$band_x + $bank_height + 2.0}] $core_y R270
-place_on_grid [lindex $windows 0] 4.0 $core_y R270
+# the descriptor and completion pins stand below the foot
+set pins_top 0
+foreach bterm [$block getBTerms] {
+  if {[string match {desc_*} [$bterm getName]] || [string match {cpl_*} [$bterm getName]]} {
+    foreach bpin [$bterm getBPins] {
+      set pins_top [expr {max($pins_top, [[$bpin getBBox] yMax] / double($dbu))}]
+    }
+  }
+}
+if {$pins_top + 0.5 > $foot_top - $foot_height} {
+  error [format "cluster macros: east pins reach y %.2f um, the foot of the strip starts at %.2f um" $pins_top [expr {$foot_top - $foot_height}]]
+}

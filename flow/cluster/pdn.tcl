@@ -17,19 +17,14 @@ add_pdn_connect -grid core -layers {M5 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # M7 straps over the engines' M6 supply pins, fed from the mesh
-define_pdn_grid -name engine -macro -cells spgemm_engine -halo {1 1 1 1} -voltage_domains CORE
+# Macro grids keep a halo of 0.7 um, under the rows' halo of 1 um: the core straps then run at least
+# 0.3 um past the outer rail of every channel, so that the rail keeps its vias to them.
+define_pdn_grid -name engine -macro -cells spgemm_engine -halo {0.7 0.7 0.7 0.7} -voltage_domains CORE
 add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid engine -layers {M7 M8}
 
-# SRAM supply pins are M4 bars, reached from M5 upright, and on their sides from M6 and M7 straps of their own
+# SRAM supply pins are M4 bars, reached from M5
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x256 fakeram_256x64} \
-  -orient {R0 R180 MX MY} -halo {1 1 1 1} -voltage_domains CORE
+  -orient {R0 R180 MX MY} -halo {0.7 0.7 0.7 0.7} -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
-define_pdn_grid -name sram_side -macro -cells {fakeram_256x128 fakeram7_64x256 fakeram_256x64} \
-  -orient {R90 R270 MXR90 MYR90} -halo {1 1 1 1} -voltage_domains CORE
-add_pdn_stripe -grid sram_side -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid sram_side -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_connect -grid sram_side -layers {M4 M6}
-add_pdn_connect -grid sram_side -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid sram_side -layers {M7 M8}

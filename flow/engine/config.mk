@@ -5,10 +5,14 @@ export DESIGN_NICKNAME = spgemm_engine
 ENGINE_DIR = $(PROJECT_ROOT)/flow/engine
 MACROS = fakeram_256x64 fakeram7_256x32 fakeram_256x128
 
-# synthesis
-export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.v))
+ENGINE_RTL = sram_256x64 sram_256x32 sram_256x128 fp64_add fp64_mul hash_accum sorter task_queue bfetch spgemm_engine
+
+# synthesis of the engine's own RTL, so that work on the top's files leaves it alone
+export VERILOG_FILES = $(foreach m,$(ENGINE_RTL),$(RTL_DIR)/$(m).v)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_ROOT)/constraints/spgemm_engine.func.sdc
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
+export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R ENA:CLK:GCLK SE
+export SDC_FILE = $(PROJECT_ROOT)/constraints/spgemm_engine.flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -35,6 +39,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(ENGINE_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
@@ -44,5 +49,16 @@ export SKIP_REPORT_METRICS = 1
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
+
+# clock tree, then setup and hold repair against the constraints as they read with the tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
+export ENGINE_FLOW_SDC = $(SDC_FILE)
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose

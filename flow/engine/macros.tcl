@@ -57,9 +57,47 @@ foreach value $values key $keys {
 }
 
 # run buffers along the west edge above the banks, the sorter to their east
-set run_y [expr {$core_y + $value_height + $channel}]
+# The run buffers' pins, and those of the first bank, leave their channels
+# through the band between the two macro rows, so the band is twice a channel,
+# and the run buffers' own channel is half as wide again.
+set band [expr {2 * $channel}]
+set run_channel [expr {1.5 * $channel}]
+set run_y [expr {$core_y + $value_height + $band}]
 if {$run_y + $run_height > $core_y + $core_height} {
   error "engine macros: run buffers end at [expr {$run_y + $run_height}] um, above the core"
 }
 place_on_grid [lindex $runs 0] $core_x $run_y MY
-place_on_grid [lindex $runs 1] [expr {$core_x + $run_width + $channel}] $run_y MY
+place_on_grid [lindex $runs 1] [expr {$core_x + $run_width + $run_channel}] $run_y MY
+
+# pin channels and the gaps between macros take no logic
+# The placer filled them, and nets between two channels then had to cross the
+# macros, whose M1 to M4 are blocked. The blockages are soft, so that the
+# legalizer can still put hold and repair buffers beside the pins.
+proc keep_free {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+
+set boxes {}
+foreach name [concat $values $keys $runs] {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set boxes [lsort -real -index 0 $boxes]
+foreach west $boxes {
+  lassign $west wx0 wy0 wx1 wy1
+  set nearest ""
+  foreach east $boxes {
+    lassign $east ex0 ey0 ex1 ey1
+    if {$ex0 >= $wx1 && $ey0 < $wy1 && $wy0 < $ey1 && ($nearest eq "" || $ex0 < [lindex $nearest 0])} {
+      set nearest $east
+    }
+  }
+  if {$nearest ne "" && [lindex $nearest 0] - $wx1 <= $run_channel + 0.5} {
+    keep_free $wx1 [expr {max($wy0, [lindex $nearest 1])}] [lindex $nearest 0] [expr {min($wy1, [lindex $nearest 3])}]
+  }
+}

@@ -1,0 +1,105 @@
+set block [ord::get_db_block]
+
+# leaf buffers of the ungated tree: reached from the clock port through
+# buffers alone, and driving register clock pins
+set leaves {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    } elseif {[string match SDF* $master]} {
+      incr registers
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$registers && $driver ne "NULL"} {
+    lappend leaves $driver
+  }
+}
+if {![llength $leaves]} {
+  error "cts: no ungated leaf buffer found for the SRAM clocks"
+}
+
+# each SRAM gets a buffer of its own at its clock pin, fed three levels above
+# the nearest leaf buffer
+# That clocks it some 30 ps (fast) to 100 ps (slow) ahead of the flops, which
+# covers its 50 ps hold at the inputs. Its inputs had over 300 ps of setup
+# slack at placement, and its reads gain what the inputs lose.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set count 0
+foreach sram $::sram_clocks {
+  lassign $sram inst original
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [$leaf getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set feed [[[$best getInst] findITerm A] getNet]
+  for {set level 1} {$level < 3} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$count]
+  set net [odb::dbNet_create $block sram_clock_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+
+  # beside the pin, on the logic side of the macro
+  set box [$inst getBBox]
+  set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [$buffer_master getWidth] : [$box xMax]}]
+  set y [expr {min($pin_y, [[$block getCoreArea] yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clock from %s, the leaf buffer %s is %.1f um away" [$inst getName] [$feed getName] \
+    [[$best getInst] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  incr count
+}
+detailed_placement
+
+# port budgets follow the built tree
+set ::clock_tree_built 1
+source $::env(SDC_FILE_CLUSTER)
+estimate_parasitics -placement
+
+# chains follow the clock leaves from here on
+source $::env(PROJECT_ROOT)/flow/scan_reorder.tcl
+estimate_parasitics -placement
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
+puts "cts: insertion delay before repair"
+report_clock_latency -clock clk
+report_clock_skew
+
+# setup and hold at both corners, then legal places for the new cells
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_tns
+report_worst_slack -min

@@ -1,0 +1,150 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+# clock_port NET: the clock port behind a register's clock net, through clock gates and buffers
+proc clock_port {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# snake ORDER STRIPS: flops {inst x y} in upright strips, south to north and back
+proc snake {flops strips} {
+  set flops [lsort -integer -index 1 $flops]
+  set x0 [lindex $flops 0 1]
+  set width [expr {max(1, ([lindex $flops end 1] - $x0 + 1) / double($strips))}]
+  set order {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set members {}
+    foreach flop $flops {
+      if {min($strips - 1, int(([lindex $flop 1] - $x0) / $width)) == $strip} {
+        lappend members $flop
+      }
+    }
+    lappend order {*}[lsort -integer [expr {$strip % 2 ? "-decreasing" : "-increasing"}] -index 2 $members]
+  }
+  return $order
+}
+
+# drop_constant NET: a net left with only its tie cell goes, with the cell
+proc drop_constant {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    odb::dbInst_destroy [[lindex $iterms 0] getInst]
+    set iterms {}
+  }
+  if {![llength $iterms]} {
+    odb::dbNet_destroy $net
+  }
+}
+
+# pin_buffer NAME PORT: a buffer on the core edge beside a west pin
+proc pin_buffer {name port} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [[$block getCoreArea] xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# scan flops by clock: the core's and the APB's
+set core {}
+set apb {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  switch [clock_port [[$inst findITerm CLK] getNet]] {
+    clk { lappend core $flop }
+    pclk { lappend apb $flop }
+    default { error "scan: [$inst getName] has no clock from clk or pclk" }
+  }
+}
+
+# three core chains cut from one snake over the die, and the APB chain
+set order [snake $core 24]
+set length [expr {([llength $order] + 2) / 3}]
+set chains [dict create]
+foreach chain {8 9 10} {
+  set start [expr {($chain - 8) * $length}]
+  dict set chains $chain [lrange $order $start [expr {$start + $length - 1}]]
+}
+dict set chains 11 [snake $apb 4]
+
+dict for {chain flops} $chains {
+  set flops [lmap flop $flops {lindex $flop 0}]
+
+  # no chain ends on the first stage of a synchronizer, whose output would then reach a port
+  for {set tries 0} {$tries < 4 && [string match {*sync*stage1*} [[lindex $flops end] getName]]} {incr tries} {
+    set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
+  }
+
+  # scan_in through a buffer at the pin
+  set port [$block findBTerm scan_in\[$chain\]]
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block scan_in\[$chain\]]
+    $port connect $net
+  }
+  set input [pin_buffer scan_in_${chain}_buffer $port]
+  [$input findITerm A] connect $net
+  set previous [odb::dbNet_create $block scan_in_${chain}_net]
+  [$input findITerm Y] connect $previous
+
+  # flop by flop, each inverted output to the next scan input
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_${chain}_[$inst getId]]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # scan_out through a buffer at the pin, in place of the constant that held it
+  set port [$block findBTerm scan_out\[$chain\]]
+  set net [$port getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        set old [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        drop_constant $old
+      } else {
+        odb::dbInst_destroy $driver
+      }
+    }
+  }
+  set output [pin_buffer scan_out_${chain}_buffer $port]
+  [$output findITerm A] connect $previous
+  [$output findITerm Y] connect $net
+  puts "scan: chain $chain of [llength $flops] flops from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+}
+
+global_connect

@@ -1,0 +1,129 @@
+set block [ord::get_db_block]
+
+# scan_successor NET: the scan flop whose scan input the net reaches, directly
+# or through buffers, and the buffers passed on the way
+proc scan_successor {net {depth 4}} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list [$iterm getInst] {}]
+    }
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set found [scan_successor [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+      if {[llength $found]} {
+        return [list [lindex $found 0] [concat $inst [lindex $found 1]]]
+      }
+    }
+  }
+  return {}
+}
+
+# port_buffer BTERM: the buffer that drives or is driven by a scan port
+proc port_buffer {bterm} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "scan: [$bterm getName] has no port buffer"
+}
+
+# fast-corner clock arrival at every flop, in ps
+set arrivals {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  dict set arrivals [[sta::sta_to_db_pin $pin] getInst] [expr {[dict get $corners fast] * 1e12}]
+}
+
+# the chains are reordered by clock leaf
+# Flops on one leaf net shift into each other with no skew, and leaves follow
+# each other from late to early clock in 8 ps bins, so that a shift path
+# rarely needs hold buffers. Within a bin the leaves snake upright strips.
+set bin 8.0
+foreach chain {0 1} {
+  set head [[[port_buffer [$block findBTerm scan_in\[$chain\]]] findITerm Y] getNet]
+  set tail [[port_buffer [$block findBTerm scan_out\[$chain\]]] findITerm A]
+
+  # trace the chain as stitched after placement
+  set members {}
+  set spare_buffers {}
+  set net $head
+  while 1 {
+    set found [scan_successor $net]
+    if {![llength $found]} {
+      break
+    }
+    lassign $found flop buffers
+    lappend members $flop
+    lappend spare_buffers {*}$buffers
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {$net ne [$tail getNet]} {
+    error "scan: chain $chain does not end on its scan_out buffer"
+  }
+
+  # leaves of the clock tree, each with its arrival and centre
+  set leaves {}
+  foreach flop $members {
+    dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+  }
+  set keys {}
+  dict for {clock_net flops} $leaves {
+    set x 0
+    set y 0
+    foreach flop $flops {
+      lassign [[$flop findITerm CLK] getAvgXY] found flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    set level [expr {int(floor([dict get $arrivals [lindex $flops 0]] / $bin))}]
+    lappend keys [list $clock_net $level [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+  }
+
+  # late bins first; in a bin, strips of 10 um from west to east, alternately down and up
+  set order {}
+  set strip [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+  foreach key $keys {
+    lassign $key clock_net level x y
+    set column [expr {$x / $strip}]
+    set along [expr {$column % 2 ? $y : -$y}]
+    lappend order [list $clock_net [expr {-$level}] $column $along]
+  }
+  set order [lsort -integer -index 3 $order]
+  set order [lsort -integer -index 2 $order]
+  set order [lsort -integer -index 1 $order]
+
+  # rewire: every scan input comes off first, then the new order goes in
+  foreach flop $members {
+    [$flop findITerm SI] disconnect
+  }
+  foreach buffer $spare_buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL" && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+      odb::dbNet_destroy $output
+    }
+  }
+  set net $head
+  set count 0
+  foreach entry $order {
+    set flops [dict get $leaves [lindex $entry 0]]
+    set flops [lsort -command {apply {{a b} {
+      lassign [[$a findITerm CLK] getAvgXY] found ax ay
+      lassign [[$b findITerm CLK] getAvgXY] found bx by
+      expr {$ay != $by ? $ay - $by : $ax - $bx}
+    }}} $flops]
+    foreach flop $flops {
+      [$flop findITerm SI] connect $net
+      set net [[$flop findITerm QN] getNet]
+      incr count
+    }
+  }
+  $tail disconnect
+  $tail connect $net
+  puts "scan: chain $chain reordered over [llength $keys] clock leaves, $count flops, [llength $spare_buffers] buffers dropped"
+}
