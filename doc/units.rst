@@ -268,10 +268,10 @@ Top internals
        when its last row has been issued or skipped. The dispatcher holds at
        most four jobs open (``job_free`` from the collector).
    * - ``wb_collector`` to ``dispatcher``
-     - ``ovf_valid``, ``ovf_ready``, ``ovf_row``, ``ovf_lo``, ``ovf_hi``,
-       ``ovf_mid``, ``ovf_slot``, ``ovf_limit``; ``slice_done``;
-       ``job_failed[3:0]``; ``jobs_idle``; ``job_free``
-     - Overflow reports to re-issue, from a queue of four; a pulse on
+     - ``ovf_valid``, ``ovf_ready``, ``ovf_lo``, ``ovf_hi``, ``ovf_mid``;
+       ``slice_done``; ``job_failed[3:0]``; ``jobs_idle``; ``job_free``
+     - Overflow reports to re-issue, each for the row being issued, from a
+       queue of four; a pulse on
        ``slice_done`` for every slice written, dropped with an error record
        or dropped by an overrun (a reported slice gives none); a job slot
        with an error, whose remaining rows the dispatcher skips; no job open

@@ -35,16 +35,13 @@ module dispatcher (
     input  wire         slice_done,
     input  wire         ovf_valid,
     output wire         ovf_ready,
-    input  wire [31:0]  ovf_row,
     input  wire [31:0]  ovf_lo,
     input  wire [31:0]  ovf_hi,
     input  wire [31:0]  ovf_mid,
-    input  wire [1:0]   ovf_slot,
-    input  wire [8:0]   ovf_limit,
     input  wire [3:0]   job_failed,
     input  wire         jobs_idle,
     input  wire         job_free,
-    output wire         copy_strobe,
+    output reg          copy_strobe,
     output wire [39:0]  copy_c_base,
     output wire [39:0]  copy_c_end,
 
@@ -72,22 +69,13 @@ module dispatcher (
     integer i;
 
     // used ahead of their own groups
-    reg pf_fl;
-    reg  [31:0] ia_left;
-    reg  [2:0] cf_state;
-    reg  [3:0] is_state;
-    reg  [31:0] is_row;
-    reg  [1:0] pf_state;
-    reg        ia_ahead;
-    wire       pf_start;
-    wire       row_end;
     wire       extra_done;
     wire       header_load;
     wire [3:0] rw_record;
-    wire [7:0] win_used;
+    reg  [7:0] win_used;
 
     // read kinds in the tag queue, with their info bits
-    // 0 row pointer (lane), 1 overflow pointer pair (lane), 2 count entries (job slot),
+    // 0 row pointer (lane), 2 count entries (job slot),
     // 3 b pointer pair kept and counted (job slot, lane), 4 pair counted only,
     // 5 pair kept only, 6 issue values, 7 span entry (first, last, lane)
 
@@ -114,19 +102,22 @@ module dispatcher (
     reg [1:0]  inval_phase;
     reg [1:0]  quiet_count;
     reg [2:0]  open_gap;
+    reg        idle;
 
     wire pipeline_empty;
     wire job_take;
 
+    // Idle is registered, so the copy and the clear wait a cycle longer. Only
+    // a job taken in the cycle can end an idle spell.
     wire all_idle   = pipeline_empty & jobs_idle & (quiet_count == 2'd0);
-    wire copy_now   = commit_request & (copy_phase == 2'd0) & !cfg_ack & (inval_phase == 2'd0) & !job_valid & all_idle;
+    wire copy_now   = commit_request & (copy_phase == 2'd0) & !cfg_ack & (inval_phase == 2'd0) & !job_valid & idle;
     wire inval_wait = job_valid & job_data[72] & (inval_phase == 2'd0) & !cfg_pull & (copy_phase == 2'd0) & !cfg_ack;
-    wire inval_now  = inval_wait & all_idle & !commit_request;
+    wire inval_now  = inval_wait & idle & !commit_request;
 
     assign accept_enable = !cfg_pull & (copy_phase == 2'd0) & !cfg_ack & !commit_request;
 
-    // the collector loads the c area in the cycle of the copy, from fields that are static until the acknowledge
-    assign copy_strobe = copy_now;
+    // Both units take the fields on the registered strobe, a cycle after the
+    // decision. The fields stay static until the acknowledge.
     assign copy_c_base = {cfg_c_base[39:5], 5'd0};
     assign copy_c_end  = {cfg_c_end[39:5], 5'd0};
 
@@ -138,12 +129,17 @@ module dispatcher (
             clear_req   <= 1'b0;
             cfg_ack     <= 1'b0;
             cfg_pull    <= 1'b1;
+            copy_strobe <= 1'b0;
+            idle        <= 1'b0;
         end else begin
-            clear_req <= 1'b0;
+            clear_req   <= 1'b0;
+            copy_strobe <= copy_now;
+            idle        <= all_idle & !job_take;
 
             // copy, clear, then acknowledge
-            if (copy_now) begin
+            if (copy_strobe)
                 slice_limit <= cfg_slice_limit;
+            if (copy_now) begin
                 clear_req   <= 1'b1;
                 cfg_pull    <= 1'b0;
                 copy_phase  <= 2'd1;
@@ -169,9 +165,14 @@ module dispatcher (
         end
     end
 
+    always @(posedge clk) begin
+        if (rst_n && idle)
+            assert (all_idle);
+    end
+
     // no job reads a base before the first copy
     always @(posedge clk) begin
-        if (copy_now) begin
+        if (copy_strobe) begin
             a_ptr_base <= cfg_a_ptr[39:2];
             a_ent_base <= cfg_a_ent[39:4];
             b_ptr_base <= cfg_b_ptr[39:2];
@@ -228,11 +229,18 @@ module dispatcher (
     assign rd_addr = {rd_beat_addr, 5'd0};
     assign rd_len  = {5'd0, rd_beats};
 
-    wire read_slot = (!rd_valid | rd_ready) & (tag_count != 5'd16);
+    // A grant goes to the read port, or to a spare entry while the port holds
+    // a read that is not taken in the cycle, so the arbiter never waits on
+    // rd_ready. The spare moves to the port ahead of any later grant.
+    reg         spare_valid;
+    reg  [39:5] spare_addr;
+    reg  [2:0]  spare_beats;
+
+    wire port_open = !rd_valid | rd_ready;
+    wire read_slot = !spare_valid & (tag_count != 5'd16);
 
     // requests, highest priority first
     wire        cr_lock;
-    wire        rw_lock;
     wire        ia_req;
     wire [39:5] ia_addr_req;
     wire [2:0]  ia_len_req;
@@ -250,9 +258,9 @@ module dispatcher (
     wire [39:5] rw_addr_req;
     wire [7:0]  rw_tag;
 
-    wire grant_cr = read_slot & cr_req & (cr_lock | (!rw_lock & !ia_req & !sb_req));
-    wire grant_rw = read_slot & rw_req & (rw_lock | (!cr_lock & !ia_req & !sb_req & !cr_req & !ca_req));
-    wire free_arb = read_slot & !cr_lock & !rw_lock;
+    wire grant_cr = read_slot & cr_req & (cr_lock | (!ia_req & !sb_req));
+    wire grant_rw = read_slot & rw_req & !cr_lock & !ia_req & !sb_req & !cr_req & !ca_req;
+    wire free_arb = read_slot & !cr_lock;
     wire grant_ia = free_arb & ia_req;
     wire grant_sb = free_arb & !ia_req & sb_req;
     wire grant_ca = free_arb & !ia_req & !sb_req & !cr_req & ca_req;
@@ -283,22 +291,27 @@ module dispatcher (
         end
     end
 
-    wire [7:0] head_tag  = tag_mem[tag_rd];
+    // The head of the queue is kept in a register, so the beat decode and
+    // the lane select start from a flop. A grant into an empty queue, or one
+    // emptied by the last beat, goes straight to the head.
+    reg  [7:0] head_tag;
     wire [2:0] head_kind = head_tag[7:5];
     wire [4:0] head_info = head_tag[4:0];
     wire       read_done = rd_beat & rd_last;
+    wire [7:0] second_tag = tag_mem[tag_rd + 4'd1];
+    wire       head_free  = (tag_count == 5'd0) | ((tag_count == 5'd1) & read_done);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            rd_valid  <= 1'b0;
-            tag_wr    <= 4'd0;
-            tag_rd    <= 4'd0;
-            tag_count <= 5'd0;
+            rd_valid    <= 1'b0;
+            spare_valid <= 1'b0;
+            tag_wr      <= 4'd0;
+            tag_rd      <= 4'd0;
+            tag_count   <= 5'd0;
         end else begin
-            if (grant_any)
-                rd_valid <= 1'b1;
-            else if (rd_ready)
-                rd_valid <= 1'b0;
+            if (port_open)
+                rd_valid <= spare_valid | grant_any;
+            spare_valid <= !port_open & (spare_valid | grant_any);
             if (grant_any)
                 tag_wr <= tag_wr + 4'd1;
             if (read_done)
@@ -308,17 +321,24 @@ module dispatcher (
     end
 
     always @(posedge clk) begin
+        if (port_open) begin
+            rd_beat_addr <= spare_valid ? spare_addr : grant_addr;
+            rd_beats     <= spare_valid ? spare_beats : grant_len;
+        end
         if (grant_any) begin
-            rd_beat_addr    <= grant_addr;
-            rd_beats        <= grant_len;
+            spare_addr      <= grant_addr;
+            spare_beats     <= grant_len;
             tag_mem[tag_wr] <= grant_tag;
         end
+        if (grant_any & head_free)
+            head_tag <= grant_tag;
+        else if (read_done)
+            head_tag <= second_tag;
     end
 
     // beats
 
     wire beat_ptr   = rd_beat & (head_kind == 3'd0);
-    wire beat_opair = rd_beat & (head_kind == 3'd1);
     wire beat_count = rd_beat & (head_kind == 3'd2);
     wire beat_pair  = rd_beat & (head_kind == 3'd3 || head_kind == 3'd4 || head_kind == 3'd5);
     wire beat_value = rd_beat & (head_kind == 3'd6);
@@ -333,7 +353,7 @@ module dispatcher (
     reg  [31:0] half_word;
     reg         half_error;
 
-    wire        pair_beat   = beat_pair | beat_opair;
+    wire        pair_beat   = beat_pair;
     wire        pair_split  = pair_beat & !half_pending & (lane == 3'd7);
     wire        pair_done   = pair_beat & !pair_split;
     wire [31:0] pair_start  = half_pending ? half_word : lane_word;
@@ -448,10 +468,9 @@ module dispatcher (
     reg  [4:0] rec_ready;
     reg  [4:0] rec_rd;
 
-    assign win_used = win_alloc - win_head;
+    // the window's use is kept in a register, from the pointers' next values
     wire [7:0] ext_used  = ext_alloc - ext_head;
     wire       ext_room  = (ext_used < 8'd128);
-    wire [4:0] rec_used  = rec_wr - rec_rd;
 
     // beat writes: column pairs, extents, and the pointer pair of a record
     wire        store_pair = pair_done & (head_kind == 3'd3 || head_kind == 3'd5);
@@ -462,7 +481,7 @@ module dispatcher (
         if (!rst_n)
             ws_valid <= 1'b0;
         else
-            ws_valid <= beat_count | store_pair | rw_emit | (pair_done & beat_opair);
+            ws_valid <= beat_count | store_pair | rw_emit;
     end
 
     always @(posedge clk) begin
@@ -472,9 +491,6 @@ module dispatcher (
         end else if (store_pair) begin
             ws_addr <= {1'b0, ext_wr[6:0]};
             ws_data <= {3'd0, pair_error | pair_bad, pair_length[23:0], pair_extent};
-        end else if (beat_opair) begin
-            ws_addr <= {2'b11, rw_record, 2'b00};
-            ws_data <= (pair_error | pair_bad) ? 64'd0 : {pair_end, pair_start};
         end else begin
             ws_addr <= {2'b11, rw_record, 2'b00};
             ws_data <= {lane_word, rw_prev_word};
@@ -485,19 +501,17 @@ module dispatcher (
 
     reg  [1:0]  is_jslot;
     reg  [1:0]  rw_slot;
-    reg  [1:0]  ovf_jslot;
     reg         rw_have;
     reg         rw_busy;
     reg         rw_stop;
     reg         rw_dead;
-    reg         rw_second;
     reg  [2:0]  rw_out;
-    reg  [31:0] rw_row;
+    reg  [37:0] rw_word;
     reg  [32:0] rw_left;
     reg  [31:0] rw_prev;
     reg  [31:0] cf_row;
 
-    // tokens: 0 row, 1 close, 2 overflow, 3 empty row
+    // tokens: 0 row, 1 close, 3 empty row
     reg  [1:0]  tk_mem [0:3];
     reg  [2:0]  tk_wr;
     reg  [2:0]  tk_rd;
@@ -508,14 +522,7 @@ module dispatcher (
     wire [1:0]  rr_kind  = tk_mem[tk_rd[1:0]];
 
     reg         ovf_busy;
-    reg         ovf_sent;
-    reg         ovf_here;
     reg  [6:0]  flight;
-    reg  [31:0] ovf_row_held;
-    reg  [31:0] ovf_lo_held;
-    reg  [31:0] ovf_hi_held;
-    reg  [31:0] ovf_mid_held;
-    reg  [8:0]  ovf_limit_held;
 
     wire cf_take;
     wire empty_take;
@@ -527,35 +534,35 @@ module dispatcher (
                        & (open_gap == 3'd0) & (!job_data[72] | (inval_phase == 2'd2));
     assign job_take  = job_valid & job_ready;
 
-    // each read in flight may bring a token and a record
-    wire [4:0]  rw_ahead  = rec_used + {2'd0, tk_records} + {2'd0, rw_out};
-    wire        rw_room   = ({1'b0, tk_count} + {1'b0, rw_out} < 4'd4) & (rw_ahead < 5'd16) & !rw_second;
-    // A report for the row being issued is sent again from that row's extents
-    // and values, ahead of its remaining slices. Any other report reads its row
-    // again behind the rows already counted.
-    wire        issuing   = (is_state == 4'd5) | (is_state == 4'd6) | (is_state == 4'd7) | (is_state == 4'd8);
-    wire        ovf_match = issuing & !row_end & (ovf_row == is_row) & (ovf_slot == is_jslot)
-                            & (pf_state == 2'd0) & !ia_ahead & !pf_start;
-    wire        ovf_wait  = ovf_busy & !ovf_sent & !ovf_here;
+    reg         rw_room;
+
+    // Every report is for the row being issued, because a row that can
+    // overflow is split and stays until its slices have left the collector.
+    // Its halves go out from that row's extents ahead of its remaining slices.
     wire        ovf_take  = ovf_valid & !ovf_busy;
-    wire        op_req    = ovf_wait & rw_room;
-    wire        ptr_req   = rw_busy & !rw_stop & (rw_left != 33'd0) & rw_room & !ovf_wait & !slot_failed[rw_slot];
-    wire        rw_pair   = op_req | rw_second;
-    wire [31:0] rw_index  = rw_pair ? ovf_row_held : rw_row;
-    wire [37:0] rw_word   = a_ptr_base + {6'd0, rw_index} + {37'd0, rw_second};
-    wire        rw_close  = rw_busy & (rw_stop | (rw_left == 33'd0)) & (rw_out == 3'd0) & (tk_count != 3'd4) & !ovf_wait;
+    wire        ptr_req   = rw_busy & !rw_stop & (rw_left != 33'd0) & rw_room & !slot_failed[rw_slot];
+    wire        rw_close  = rw_busy & (rw_stop | (rw_left == 33'd0)) & (rw_out == 3'd0) & (tk_count != 3'd4);
+
+    // Each read in flight may bring a token and a record. The room for
+    // another read is registered. It counts a pointer beat as a token and
+    // leaves out the tokens and records taken in the cycle, so it can stay
+    // low a cycle too long but never lets too many reads out.
+    wire [4:0]  rec_used    = rec_wr - rec_rd;
+    wire [3:0]  rw_tokens   = {1'b0, tk_count} + {1'b0, rw_out} + {3'd0, rw_close};
+    wire [4:0]  rw_ahead    = rec_used + {2'd0, tk_records} + {2'd0, rw_out} + {4'd0, rw_close};
+    wire        rw_room_one = (rw_tokens < 4'd3) & (rw_ahead < 5'd15);
+    wire        rw_room_any = (rw_tokens < 4'd4) & (rw_ahead < 5'd16);
     assign rw_record = rec_wr[3:0] + {1'b0, tk_records};
 
-    assign rw_lock     = rw_second;
-    assign rw_req      = rw_second | op_req | ptr_req;
+    assign rw_req      = ptr_req;
     assign rw_addr_req = rw_word[37:3];
-    assign rw_tag      = {2'b00, rw_pair, 2'b00, rw_second ? 3'd7 : rw_word[2:0]};
+    assign rw_tag      = {5'b00000, rw_word[2:0]};
 
     wire rw_bad      = rd_error | (rw_have & (lane_word < rw_prev));
     wire rw_take_ptr = beat_ptr & !rw_dead & !rw_bad;
     wire rw_emit_row = rw_take_ptr & rw_have & (lane_word != rw_prev);
-    wire rw_push     = (rw_take_ptr & rw_have) | (pair_done & beat_opair) | rw_close;
-    wire [1:0] rw_push_kind = beat_opair ? 2'd2 : rw_close ? 2'd1 : rw_emit_row ? 2'd0 : 2'd3;
+    wire rw_push     = (rw_take_ptr & rw_have) | rw_close;
+    wire [1:0] rw_push_kind = rw_close ? 2'd1 : rw_emit_row ? 2'd0 : 2'd3;
 
     assign rw_emit = rw_emit_row;
 
@@ -564,15 +571,13 @@ module dispatcher (
             rw_busy     <= 1'b0;
             rw_stop     <= 1'b0;
             rw_dead     <= 1'b0;
-            rw_second   <= 1'b0;
             rw_have     <= 1'b0;
+            rw_room     <= 1'b1;
             rw_out      <= 3'd0;
             tk_wr       <= 3'd0;
             tk_rd       <= 3'd0;
             tk_records  <= 3'd0;
             ovf_busy    <= 1'b0;
-            ovf_sent    <= 1'b0;
-            ovf_here    <= 1'b0;
             flight      <= 7'd0;
             next_slot   <= 2'd0;
             open_gap    <= 3'd0;
@@ -598,21 +603,14 @@ module dispatcher (
                 rw_have   <= 1'b0;
             end
 
-            if (ovf_take) begin
+            if (ovf_take)
                 ovf_busy <= 1'b1;
-                ovf_sent <= 1'b0;
-                ovf_here <= ovf_match;
-            end
 
             // slices issued and not yet written, dropped or reported
             flight <= flight + {6'd0, header_load} - {6'd0, slice_done} - {6'd0, ovf_take};
 
-            if (grant_rw) begin
-                rw_second <= rw_pair & !rw_second & (rw_word[2:0] == 3'd7);
-                if (op_req)
-                    ovf_sent <= 1'b1;
-            end
-            rw_out <= rw_out + {2'd0, grant_rw & !rw_second} - {2'd0, beat_ptr | (pair_done & beat_opair)};
+            rw_out  <= rw_out + {2'd0, grant_rw} - {2'd0, beat_ptr};
+            rw_room <= grant_rw ? rw_room_one : rw_room_any;
 
             if (rw_busy && slot_failed[rw_slot])
                 rw_stop <= 1'b1;
@@ -629,10 +627,8 @@ module dispatcher (
 
             if (rw_close)
                 rw_busy <= 1'b0;
-            if ((cf_state == 3'd4 && !ws_valid) || extra_done) begin
+            if (extra_done)
                 ovf_busy <= 1'b0;
-                ovf_here <= 1'b0;
-            end
 
             if (rw_push)
                 tk_wr <= tk_wr + 3'd1;
@@ -647,12 +643,12 @@ module dispatcher (
             job_open_slot <= next_slot;
             job_open_id   <= job_data[71:64];
             rw_slot       <= next_slot;
-            rw_row        <= job_data[31:0];
+            rw_word       <= a_ptr_base + {6'd0, job_data[31:0]};
             rw_left       <= {1'b0, job_data[63:32]} + 33'd1;
             cf_row        <= job_data[31:0];
         end
-        if (grant_rw && !rw_pair) begin
-            rw_row  <= rw_row + 32'd1;
+        if (grant_rw) begin
+            rw_word <= rw_word + 38'd1;
             rw_left <= rw_left - 33'd1;
         end
         if (rw_take_ptr)
@@ -661,14 +657,6 @@ module dispatcher (
             tk_mem[tk_wr[1:0]] <= rw_push_kind;
         if ((cf_take && rr_kind == 2'd0) || empty_take)
             cf_row <= cf_row + 32'd1;
-        if (ovf_take) begin
-            ovf_row_held   <= ovf_row;
-            ovf_lo_held    <= ovf_lo;
-            ovf_hi_held    <= ovf_hi;
-            ovf_mid_held   <= ovf_mid;
-            ovf_jslot      <= ovf_slot;
-            ovf_limit_held <= ovf_limit;
-        end
     end
 
     // faults seen on beats
@@ -681,10 +669,6 @@ module dispatcher (
             beat_fault_slot = rw_slot;
             beat_fault      = !rw_dead & (rd_error | (rw_have & (lane_word < rw_prev_word)));
             beat_fault_code = rd_error ? 3'd1 : 3'd3;
-        end else if (beat_opair) begin
-            beat_fault_slot = ovf_jslot;
-            beat_fault      = pair_done & (pair_error | pair_bad);
-            beat_fault_code = pair_error ? 3'd1 : 3'd3;
         end else if (beat_count) begin
             beat_fault_slot = head_info[1:0];
             beat_fault      = rd_error;
@@ -699,15 +683,16 @@ module dispatcher (
 
     // count front: a entries of each row into the window, two columns a word
 
-    reg  [1:0]  cf_kind;
+    reg  [2:0]  cf_state;
     reg         cf_long;
     reg         cf_fl;
+    reg         cf_lh;
     reg  [39:5] cf_addr;
     reg  [31:0] cf_left;
     reg  [1:0]  cf_jslot;
 
-    // states: 0 idle, 1 record read, 2 record data, 3 decode and record write,
-    // 4 overflow range write, 5 walk, 6 hold on a long row
+    // states: 0 idle, 1 record read, 2 record data, 3 beats, 4 decide and
+    // record write, 5 walk, 6 hold on a long row
 
     reg         ci_valid;
     reg  [1:0]  ci_mode;
@@ -718,9 +703,8 @@ module dispatcher (
     reg  [7:0]  ci_end;
     reg  [1:0]  ci_jslot;
     reg  [3:0]  ci_rec;
-    reg  [31:0] ci_mid;
 
-    // modes: 0 count, 1 overflow, 2 feed, 3 none
+    // modes: 0 count, 2 feed, 3 none
 
     wire        cr_takes_info;
     wire        feed_go;
@@ -730,16 +714,20 @@ module dispatcher (
     wire [31:0] is_beats;
     wire        long_done;
 
-    // bit 0 is halved away
+    // The row's pointer pair is held as read, the end in cf_left and the
+    // start in cf_addr, and turned into beats and the first entry's address
+    // in the beats state. The decision then starts from registers.
+    // bit 0 of the first entry is kept in cf_fl, and bit 0 of the beats is halved away
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [32:0] cf_beats_full = {1'b0, cf_left} + {32'd0, cf_fl} + 33'd1;
+    wire [35:0] cf_first      = a_ent_base + {4'd0, cf_addr[36:5]};
+    wire        cf_first_odd  = a_ent_base[4] ^ cf_addr[5];
+    wire [32:0] cf_beats_full = {1'b0, cf_left} - {1'b0, cf_addr[36:5]} + {32'd0, cf_first_odd} + 33'd1;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [31:0] cf_beats      = cf_beats_full[32:1];
-    wire        cf_is_long    = (cf_beats > 32'd64);
-    wire [8:0]  cf_slots      = {cf_beats[7:0], 1'b0};
+    wire [8:0]  cf_slots      = {cf_left[7:0], 1'b0};
     wire        cf_room       = ({1'b0, win_used} + cf_slots) <= 9'd128;
     wire        ci_free       = !ci_valid | cr_takes_info;
-    wire        cf_decided    = (cf_state == 3'd3) & ci_free & (cf_is_long | cf_room) & !ws_valid;
+    wire        cf_decided    = (cf_state == 3'd4) & ci_free & (cf_long | cf_room) & !ws_valid;
     wire        close_take    = (cf_state == 3'd0) & rr_valid & (rr_kind == 2'd1) & ci_free & !ws_valid;
 
     assign empty_take = (cf_state == 3'd0) & rr_valid & (rr_kind == 2'd3);
@@ -749,12 +737,10 @@ module dispatcher (
     assign cf_read      = (cf_state == 3'd1);
     assign cf_read_addr = {2'b11, rec_wr[3:0], 2'b00};
 
-    assign cf_write      = close_take | cf_decided | (cf_state == 3'd4);
-    assign cf_write_addr = {2'b11, rec_wr[3:0] - {3'd0, cf_state == 3'd4}, cf_state == 3'd4, cf_state != 3'd4};
-    assign cf_write_data = (cf_state == 3'd4) ? {ovf_hi_held, ovf_lo_held}
-                         : {2'd0, (rr_kind == 2'd2) ? ovf_limit_held : slice_limit, cf_is_long, rr_kind,
-                            close_take ? rw_slot : cf_jslot, win_alloc + cf_slots[7:0], win_alloc,
-                            (rr_kind == 2'd2) ? ovf_row_held : cf_row};
+    assign cf_write      = close_take | cf_decided;
+    assign cf_write_addr = {2'b11, rec_wr[3:0], 2'b01};
+    assign cf_write_data = {2'd0, slice_limit, cf_long, rr_kind, close_take ? rw_slot : cf_jslot,
+                            win_alloc + cf_slots[7:0], win_alloc, cf_row};
 
     // walk: bursts of up to four beats inside a 4 KB page; a long row takes window room per burst
     wire        cf_walk    = (cf_state == 3'd5);
@@ -795,17 +781,13 @@ module dispatcher (
                     cf_state <= 3'd3;
                 end
                 3'd3: begin
-                    if (cf_decided) begin
-                        ci_valid <= 1'b1;
-                        if (cf_kind == 2'd2)
-                            cf_state <= 3'd4;
-                        else
-                            cf_state <= 3'd5;
-                    end
+                    cf_state <= 3'd4;
                 end
                 3'd4: begin
-                    if (!ws_valid)
-                        cf_state <= cf_long ? 3'd6 : 3'd5;
+                    if (cf_decided) begin
+                        ci_valid <= 1'b1;
+                        cf_state <= 3'd5;
+                    end
                 end
                 3'd5: begin
                     if (cf_left == 32'd0 || (cf_left == {29'd0, ca_len} && grant_ca))
@@ -824,21 +806,19 @@ module dispatcher (
         end
     end
 
-    wire [35:0] cf_first = a_ent_base + {4'd0, mem_rdata[31:0]};
-
     always @(posedge clk) begin
-        if (cf_state == 3'd0) begin
-            cf_kind  <= rr_kind;
-            cf_jslot <= (rr_kind == 2'd2) ? ovf_jslot : rw_slot;
-        end
+        if (cf_state == 3'd0)
+            cf_jslot <= rw_slot;
         if (cf_rdata) begin
-            cf_addr <= cf_first[35:1];
-            cf_fl   <= cf_first[0];
-            cf_left <= mem_rdata[63:32] - mem_rdata[31:0];
+            cf_addr <= {3'd0, mem_rdata[31:0]};
+            cf_left <= mem_rdata[63:32];
         end
-        if (cf_decided) begin
-            cf_long <= cf_is_long;
-            cf_left <= (cf_kind == 2'd2 && cf_is_long) ? 32'd0 : cf_beats;
+        if (cf_state == 3'd3) begin
+            cf_addr <= cf_first[35:1];
+            cf_fl   <= cf_first_odd;
+            cf_lh   <= cf_first_odd ^ cf_left[0] ^ cf_addr[5];
+            cf_long <= (cf_beats > 32'd64);
+            cf_left <= cf_beats;
         end
         if (grant_ca) begin
             cf_addr <= cf_addr + {32'd0, ca_len};
@@ -849,15 +829,14 @@ module dispatcher (
             cf_left <= is_beats;
         end
         if (close_take || cf_decided || feed_go) begin
-            ci_mode  <= feed_go ? 2'd2 : close_take ? 2'd3 : (cf_kind == 2'd2) ? (cf_is_long ? 2'd3 : 2'd1) : 2'd0;
-            ci_long  <= feed_go | (cf_decided & cf_is_long);
+            ci_mode  <= feed_go ? 2'd2 : close_take ? 2'd3 : 2'd0;
+            ci_long  <= feed_go | (cf_decided & cf_long);
             ci_fl    <= feed_go ? is_fl : cf_fl;
-            ci_lh    <= feed_go ? is_lh : (cf_fl ^ cf_left[0]);
+            ci_lh    <= feed_go ? is_lh : cf_lh;
             ci_base  <= win_alloc;
             ci_end   <= win_alloc + cf_slots[7:0];
             ci_jslot <= feed_go ? is_jslot : close_take ? rw_slot : cf_jslot;
             ci_rec   <= rec_wr[3:0];
-            ci_mid   <= ovf_mid_held;
         end
     end
 
@@ -875,8 +854,7 @@ module dispatcher (
     reg  [7:0]  cr_end;
     reg  [1:0]  cr_jslot;
     reg  [3:0]  cr_rec;
-    reg  [31:0] cr_mid;
-    reg  [31:0] cr_col0;
+    reg  [31:0] cr_col;
     reg  [31:0] cr_col1;
     reg  [4:0]  cr_out;
     reg  [7:0]  cr_ext_base;
@@ -890,9 +868,8 @@ module dispatcher (
     // phases: 0 idle, 1 fetch, 2 column data, 3 lanes, 4 finish
 
     wire        cr_stream   = cr_long;
-    wire        cr_counted  = (cr_mode == 2'd0) | (cr_mode == 2'd1);
+    wire        cr_counted  = (cr_mode == 2'd0);
     wire        cr_last     = cr_stream ? ((cf_left == 32'd0) & (cr_slot + 8'd2 == win_alloc)) : (cr_slot + 8'd2 == cr_end);
-    wire [31:0] cr_col      = cr_lane ? cr_col1 : cr_col0;
     wire        cr_use      = cr_lane ? !(cr_last & cr_lh) : !(cr_first & cr_fl);
     wire        cr_in_range = (cr_col < b_rows);
     wire        cr_skip     = !cr_second & (!cr_use | (cr_counted & (slot_failed[cr_jslot] | !cr_in_range)));
@@ -928,12 +905,9 @@ module dispatcher (
     wire cr_settled   = (cr_phase == 3'd4) & (cr_out == 5'd0) & !sum_valid;
     wire cr_finished  = cr_settled & ((cr_mode == 2'd2) | !ws_valid & !cf_write);
 
-    // record word w3; an overflow record needs no count and keeps its midpoint there
-    wire [31:0] cr_count_or_mid = (cr_mode == 2'd0) ? {12'd0, cr_sum} : cr_mid;
-
     assign cr_write      = cr_settled & (cr_mode != 2'd2);
     assign cr_write_addr = {2'b11, cr_rec, 2'b11};
-    assign cr_write_data = {cr_count_or_mid, 8'd0, cr_last_ext, ext_alloc, cr_ext_base};
+    assign cr_write_data = {12'd0, cr_sum, 8'd0, cr_last_ext, ext_alloc, cr_ext_base};
 
     // pair lengths join the product count one cycle after their beat
 
@@ -1007,18 +981,20 @@ module dispatcher (
             cr_end      <= ci_end;
             cr_jslot    <= ci_jslot;
             cr_rec      <= ci_rec;
-            cr_mid      <= ci_mid;
             cr_first    <= 1'b1;
             cr_ext_base <= ext_alloc;
             cr_sum      <= 20'd0;
         end
+        // the column of the lane in use is kept in its own register
         if (cr_read_pending) begin
-            cr_col0 <= mem_rdata[31:0];
+            cr_col  <= (cr_first & cr_fl) ? mem_rdata[63:32] : mem_rdata[31:0];
             cr_col1 <= mem_rdata[63:32];
             cr_lane <= cr_first & cr_fl;
         end
-        if (cr_lane_end)
+        if (cr_lane_end) begin
+            cr_col  <= cr_col1;
             cr_lane <= 1'b1;
+        end
         if (cr_word_end) begin
             cr_first <= 1'b0;
             cr_slot  <= cr_slot + 8'd2;
@@ -1038,27 +1014,28 @@ module dispatcher (
     wire [7:0] is_ext_rd;
     wire       is_feeding;
 
+    wire [7:0] win_alloc_next = (cf_decided && !cf_long) ? win_alloc + cf_slots[7:0]
+                              : (grant_ca && cf_long) ? win_alloc + ca_slots[7:0] : win_alloc;
+    wire [7:0] win_head_next  = (cr_word_end && cr_stream) ? win_head + 8'd2
+                              : is_release ? is_slot_end : win_head;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             win_alloc <= 8'd0;
             win_fill  <= 8'd0;
             win_head  <= 8'd0;
+            win_used  <= 8'd0;
             ext_alloc <= 8'd0;
             ext_wr    <= 8'd0;
             ext_head  <= 8'd0;
             rec_wr    <= 5'd0;
             rec_ready <= 5'd0;
         end else begin
-            if (cf_decided && !cf_is_long)
-                win_alloc <= win_alloc + cf_slots[7:0];
-            else if (grant_ca && cf_long)
-                win_alloc <= win_alloc + ca_slots[7:0];
+            win_alloc <= win_alloc_next;
+            win_head  <= win_head_next;
+            win_used  <= win_alloc_next - win_head_next;
             if (beat_count)
                 win_fill <= win_fill + 8'd2;
-            if (cr_word_end && cr_stream)
-                win_head <= win_head + 8'd2;
-            else if (is_release)
-                win_head <= is_slot_end;
             if (grant_cr && cr_keep && !cr_second)
                 ext_alloc <= ext_alloc + 8'd1;
             if (store_pair)
@@ -1076,8 +1053,9 @@ module dispatcher (
 
     // issue stream: records in order, spans, splits and slices
 
+    reg  [3:0]  is_state;
     reg  [1:0]  is_step;
-    reg         is_kind_ovf;
+    reg  [31:0] is_row;
     reg         is_kind_close;
     reg         is_long;
     reg  [6:0]  is_base;
@@ -1100,11 +1078,9 @@ module dispatcher (
     reg  [4:0]  div_step;
     reg         div_second;
     reg         is_split;
-    reg         is_half;
     reg         is_extra;
     reg         is_extra_half;
     reg         is_final;
-    reg         is_dummy;
     reg         is_read_pending;
 
     // states: 0 idle, 1 record, 2 decide, 3 span, 4 divide, 5 header, 6 entries, 7 tail, 8 next
@@ -1117,18 +1093,20 @@ module dispatcher (
     assign is_beats    = is_beats_r;
     assign is_feeding  = is_long;
 
-    wire [35:0] is_start_entry = a_ent_base + {4'd0, mem_rdata[31:0]};
-    wire [35:0] pf_first       = is_start_entry;
-    // bit 0 is halved away
+    // A record's entry pointers are held as read, in is_first_r and
+    // is_beats_r or in ia_addr and ia_left, and turned into the first entry's
+    // address and the entry count a cycle later, so the window's read data
+    // goes straight to registers.
+    // bit 0 of the first entry is kept in is_fl_r
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [32:0] pf_beats       = {1'b0, ia_left} + {32'd0, pf_fl} + 33'd1;
+    wire [35:0] is_start_entry = a_ent_base + {4'd0, is_first_r[36:5]};
     /* verilator lint_on UNUSEDSIGNAL */
     // bit 0 is halved away
     /* verilator lint_off UNUSEDSIGNAL */
     wire [32:0] is_beats_full  = {1'b0, is_beats_r} + {32'd0, is_fl_r} + 33'd1;
     /* verilator lint_on UNUSEDSIGNAL */
-    wire        is_over        = !is_kind_ovf & (is_count > {11'd0, is_limit});
-    wire        is_skip_row    = !is_kind_ovf & (slot_failed[is_jslot] | (is_count == 20'd0));
+    wire        is_over        = (is_count > {11'd0, is_limit});
+    wire        is_skip_row    = slot_failed[is_jslot] | (is_count == 20'd0);
 
     // entry walk over the row's extents
     reg  [7:0]  ext_rd;
@@ -1148,10 +1126,10 @@ module dispatcher (
 
     assign is_ext_rd = ext_rd;
 
-    // record reads: w1, w0, w3, then w2 of an overflow, one a cycle
-    reg  [2:0]  rec_asked;
-    wire        rec_read = (is_state == 4'd1) & ((rec_asked < 3'd3) | ((rec_asked == 3'd3) & is_step != 2'd0 & is_kind_ovf));
-    wire [1:0]  rec_word = (rec_asked == 3'd0) ? 2'd1 : (rec_asked == 3'd1) ? 2'd0 : (rec_asked == 3'd2) ? 2'd3 : 2'd2;
+    // record reads: w1, w0, then w3, one a cycle
+    reg  [1:0]  rec_asked;
+    wire        rec_read = (is_state == 4'd1) & (rec_asked != 2'd3);
+    wire [1:0]  rec_word = (rec_asked == 2'd0) ? 2'd1 : (rec_asked == 2'd1) ? 2'd0 : 2'd3;
     wire        pf_read;
     wire [7:0]  pf_read_addr;
 
@@ -1174,8 +1152,26 @@ module dispatcher (
 
     wire [31:0] span_raw = head_info[0] ? rd_data[159:128] : rd_data[31:0];
 
-    // B columns at or above NCOLS are ignored, so a split span ends at NCOLS - 1
-    wire [31:0] span_col = (span_raw < ncols) ? span_raw : ncols - 32'd1;
+    // B columns at or above NCOLS are ignored, so a split span ends at NCOLS - 1.
+    // The column is registered on its beat and meets is_lo and is_hi a cycle
+    // later, long before the divider reads them.
+    reg         span_valid;
+    reg         span_first;
+    reg         span_last;
+    reg  [31:0] span_col;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            span_valid <= 1'b0;
+        else
+            span_valid <= beat_span & !rd_error;
+    end
+
+    always @(posedge clk) begin
+        span_first <= head_info[1];
+        span_last  <= head_info[2];
+        span_col   <= (span_raw < ncols) ? span_raw : ncols - 32'd1;
+    end
 
     // value queue: three beats of a values
     reg  [128:0] vq_beat [0:2];
@@ -1184,22 +1180,31 @@ module dispatcher (
     reg  [1:0]   vq_count;
     reg  [1:0]   vq_reserved;
     reg  [39:5]  ia_addr;
+    reg  [31:0]  ia_left;
 
     wire [7:0]  ia_page = 8'd128 - {1'b0, ia_addr[11:5]};
     wire [1:0]  ia_free = 2'd3 - vq_reserved;
     wire [2:0]  ia_want = (ia_left < {30'd0, ia_free}) ? ia_left[2:0] : {1'b0, ia_free};
     wire [2:0]  ia_len  = ({5'd0, ia_want} > ia_page) ? ia_page[2:0] : ia_want;
 
+    // bit 0 is halved away
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] pf_first = a_ent_base + {4'd0, ia_addr[36:5]};
+    wire [32:0] pf_beats = {1'b0, ia_left} - {1'b0, ia_addr[36:5]} + {32'd0, a_ent_base[4] ^ ia_addr[5]} + 33'd1;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     // value prefetch: the first pass of the next record is read while this record's last pass goes out
+    reg  [1:0]  pf_state;
     reg         pf_pending;
+    reg         ia_ahead;
     reg  [4:0]  pf_rec;
     reg  [4:0]  ia_rec;
     reg         vq_drain;
     reg         is_first_pass;
 
     // states: 0 idle, 1 record word 1, 2 record word 0, 3 beat count
-    assign      pf_start = (pf_state == 2'd0) & (is_state == 4'd6) & is_final & (ia_left == 32'd0) & !vq_drain & !ia_ahead
-                         & (rec_rd + 5'd1 != rec_ready) & !is_split & !is_kind_ovf;
+    wire        pf_start = (pf_state == 2'd0) & (is_state == 4'd6) & is_final & (ia_left == 32'd0) & !vq_drain & !ia_ahead
+                         & (rec_rd + 5'd1 != rec_ready) & !is_split;
     assign pf_read      = ((pf_state == 2'd1) | (pf_state == 2'd2)) & !pf_pending;
     assign pf_read_addr = {2'b11, pf_rec[3:0], 1'b0, pf_state == 2'd1};
 
@@ -1214,7 +1219,7 @@ module dispatcher (
     // entry words
     assign la_code_slot = is_code_slot;
 
-    wire [2:0]   entry_code  = (is_kind_ovf | is_long | is_extra) ? 3'd7 : la_code;
+    wire [2:0]   entry_code  = (is_long | is_extra) ? 3'd7 : la_code;
     wire         entry_dummy = ext_bad | vq_error;
     // a row inside the window knows its last non-empty extent, a long row holds each entry back
     wire         entry_last  = !is_long & (ext_rd == is_last_ext);
@@ -1244,9 +1249,10 @@ module dispatcher (
     reg        em_offer;
     reg        em_hold;
     reg  [1:0] em_engine;
+    reg        bus_busy;
 
     // the last entry of a slice is held until the next one shows that it is not the last
-    wire bus_idle    = (task_valid == 4'd0) & !em_offer;
+    wire bus_idle    = !bus_busy;
     wire value_ready = (vq_count != 2'd0);
     wire entry_ready = (is_state == 4'd6) & ext_valid & !ext_empty & value_ready;
     wire entry_load  = entry_ready & bus_idle & !em_hold;
@@ -1254,19 +1260,26 @@ module dispatcher (
     wire entry_next  = entry_load | entry_drop;
     assign header_load = (is_state == 4'd5) & bus_idle & !em_hold & (pf_state == 2'd0) & !vq_drain;
     wire tail_load   = (is_state == 4'd7) & (em_hold | bus_idle | em_sent);
-    wire walk_load   = header_load & !is_dummy & !(is_first_pass & ia_ahead & (ia_rec == rec_rd));
-    wire pop_beat    = (entry_next & is_lane) | (tail_load & is_lane & !is_dummy) | (vq_drain & (vq_count != 2'd0));
+    wire walk_load   = header_load & !(is_first_pass & ia_ahead & (ia_rec == rec_rd));
+    wire pop_beat    = (entry_next & is_lane) | (tail_load & is_lane) | (vq_drain & (vq_count != 2'd0));
+
+    // A word on the bus or an offer, registered apart from task_valid, whose
+    // flops sit by the task stages.
+    wire task_offer  = em_offer | header_load | (entry_ready & em_hold) | (entry_load & !is_long)
+                       | (tail_load & (em_hold | !em_sent));
 
     assign is_ext_step = entry_next | span_step;
 
-    // split slice top; an overflow record holds its midpoint in is_quotient
+    // range of the report's half being sent: [lo, mid] first, then [mid + 1, hi]
+    reg  [31:0] extra_lo;
+    reg  [31:0] extra_hi;
+    reg  [31:0] extra_top;
+
+    // split slice top
     wire [32:0] slice_top  = {1'b0, is_lo} + {1'b0, is_quotient};
     wire        slice_last = (slice_top >= {1'b0, is_hi});
-    wire [31:0] plan_lo    = (is_split | is_kind_ovf) ? is_lo : 32'd0;
-    wire [31:0] plan_hi    = is_split ? (slice_last ? is_hi : slice_top[31:0])
-                           : is_kind_ovf ? (is_half ? is_hi : is_quotient) : ncols - 32'd1;
-    wire [31:0] extra_lo   = is_extra_half ? ovf_mid_held + 32'd1 : ovf_lo_held;
-    wire [31:0] extra_hi   = is_extra_half ? ovf_hi_held : ovf_mid_held;
+    wire [31:0] plan_lo    = is_split ? is_lo : 32'd0;
+    wire [31:0] plan_hi    = is_split ? (slice_last ? is_hi : slice_top[31:0]) : ncols - 32'd1;
     wire [31:0] head_lo    = is_extra ? extra_lo : plan_lo;
     wire [31:0] head_hi    = is_extra ? extra_hi : plan_hi;
 
@@ -1285,19 +1298,23 @@ module dispatcher (
     // A split row stays until every slice issued so far has left the collector,
     // so that each of its overflow reports finds it still in the window.
     wire next_state   = (is_state == 4'd8);
-    wire extra_start  = next_state & ovf_here & !is_extra;
+    wire extra_start  = next_state & ovf_busy & !is_extra;
     wire extra_second = next_state & is_extra & !is_extra_half;
-    wire settled      = (is_split | is_kind_ovf) ? ((flight == 7'd0) & !ovf_valid) : !(ovf_valid & !ovf_busy);
-    wire row_done     = next_state & is_final & !ovf_here & !is_extra & settled;
+    wire settled      = !is_split | ((flight == 7'd0) & !ovf_valid);
+    wire row_done     = next_state & is_final & !ovf_busy & !is_extra & settled;
+    wire row_end      = decide_skip | span_skip | row_done;
+    wire drop_ahead   = row_end & (is_state != 4'd8) & ia_ahead & (ia_rec == rec_rd);
 
     assign extra_done = next_state & is_extra & is_extra_half;
-    assign row_end    = decide_skip | span_skip | row_done;
 
-    wire drop_ahead   = row_end & !((is_state == 4'd8) & !is_dummy) & ia_ahead & (ia_rec == rec_rd);
+    always @(posedge clk) begin
+        if (rst_n && ovf_take)
+            assert (is_split & (is_state >= 4'd5));
+    end
 
     assign is_release = row_end & !is_long;
     assign long_done  = row_end & is_long;
-    assign feed_go    = is_long & (decide_span | (header_load & !is_dummy));
+    assign feed_go    = is_long & (decide_span | header_load);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -1305,7 +1322,7 @@ module dispatcher (
             is_step         <= 2'd0;
             is_extra        <= 1'b0;
             is_read_pending <= 1'b0;
-            rec_asked       <= 3'd0;
+            rec_asked       <= 2'd0;
             pf_pending      <= 1'b0;
             rec_rd          <= 5'd0;
             ext_pending     <= 1'b0;
@@ -1325,6 +1342,7 @@ module dispatcher (
             em_hold         <= 1'b0;
             em_sent         <= 1'b0;
             task_valid      <= 4'd0;
+            bus_busy        <= 1'b0;
             slice_add       <= 1'b0;
             job_close       <= 1'b0;
             lru[0]          <= 2'd0;
@@ -1335,12 +1353,13 @@ module dispatcher (
             slice_add  <= 1'b0;
             job_close  <= 1'b0;
             task_valid <= task_valid & ~task_ready;
+            bus_busy   <= task_offer | ((task_valid & ~task_ready) != 4'd0);
 
             is_read_pending <= grant_is_read & rec_read;
             ext_pending     <= grant_is_read & !rec_read & ext_read;
             pf_pending      <= grant_is_read & !rec_read & !ext_read;
             if (grant_is_read && rec_read)
-                rec_asked <= rec_asked + 3'd1;
+                rec_asked <= rec_asked + 2'd1;
             if (ext_pending)
                 ext_valid <= 1'b1;
             else if (is_ext_step)
@@ -1350,11 +1369,11 @@ module dispatcher (
             if (is_state == 4'd0 && rec_rd != rec_ready) begin
                 is_state  <= 4'd1;
                 is_step   <= 2'd0;
-                rec_asked <= 3'd0;
+                rec_asked <= 2'd0;
             end
             if (is_state == 4'd1 && is_read_pending) begin
                 is_step <= is_step + 2'd1;
-                if (is_step == 2'd3 || (is_step == 2'd2 && !is_kind_ovf))
+                if (is_step == 2'd2)
                     is_state <= 4'd2;
             end
 
@@ -1386,8 +1405,8 @@ module dispatcher (
             // header
             if (header_load) begin
                 em_offer  <= 1'b1;
-                slice_add <= is_extra ? !is_extra_half : !(is_kind_ovf & is_half);
-                is_state  <= is_dummy ? 4'd7 : 4'd6;
+                slice_add <= !(is_extra & is_extra_half);
+                is_state  <= 4'd6;
             end
             if (em_offer && pick_any) begin
                 task_valid <= 4'd1 << pick;
@@ -1434,7 +1453,7 @@ module dispatcher (
             end
 
             // next slice: the halves of a report first, then the planned slices
-            if (extra_start || extra_second || (next_state && !is_extra && !ovf_here && !is_final))
+            if (extra_start || extra_second || (next_state && !is_extra && !ovf_busy && !is_final))
                 is_state <= 4'd5;
             if (extra_start) begin
                 is_extra      <= 1'b1;
@@ -1476,7 +1495,7 @@ module dispatcher (
 
             // a values walk
             if (pf_pending && pf_state == 2'd2)
-                ia_left <= mem_rdata[63:32] - mem_rdata[31:0];
+                ia_left <= mem_rdata[63:32];
             if (pf_state == 2'd3)
                 ia_left <= pf_beats[32:1];
             if (walk_load)
@@ -1517,25 +1536,21 @@ module dispatcher (
                     is_slot_end_r <= mem_rdata[47:40];
                     is_jslot      <= mem_rdata[49:48];
                     is_kind_close <= (mem_rdata[51:50] == 2'd1);
-                    is_kind_ovf   <= (mem_rdata[51:50] == 2'd2);
                     is_long       <= mem_rdata[52];
                     is_limit      <= mem_rdata[61:53];
                 end
                 2'd1: begin
-                    is_first_r <= is_start_entry[35:1];
-                    is_fl_r    <= is_start_entry[0];
-                    is_beats_r <= mem_rdata[63:32] - mem_rdata[31:0];
+                    is_first_r <= {3'd0, mem_rdata[31:0]};
+                    is_fl_r    <= a_ent_base[4] ^ mem_rdata[0];
+                    is_beats_r <= mem_rdata[63:32];
                 end
-                2'd2: begin
+                default: begin
+                    is_first_r   <= is_start_entry[35:1];
+                    is_beats_r   <= is_beats_r - is_first_r[36:5];
                     is_ext_base  <= mem_rdata[7:0];
                     is_ext_end_r <= mem_rdata[15:8];
                     is_last_ext  <= mem_rdata[23:16];
                     is_count     <= mem_rdata[51:32];
-                    is_quotient  <= mem_rdata[63:32];
-                end
-                default: begin
-                    is_lo <= mem_rdata[31:0];
-                    is_hi <= mem_rdata[63:32];
                 end
             endcase
         end
@@ -1545,20 +1560,16 @@ module dispatcher (
             is_beats_r <= is_beats_full[32:1];
             is_lh_r    <= is_fl_r ^ is_beats_r[0];
             is_split   <= is_over;
-            is_half    <= 1'b0;
-            is_dummy   <= is_kind_ovf & slot_failed[is_jslot];
             ext_rd     <= is_long ? ext_head : is_ext_base;
-            if (!is_kind_ovf) begin
-                is_lo <= 32'hffffffff;
-                is_hi <= 32'd0;
-            end
+            is_lo      <= 32'hffffffff;
+            is_hi      <= 32'd0;
         end
 
         // span columns
-        if (beat_span && !rd_error) begin
-            if (head_info[1] && span_col < is_lo)
+        if (span_valid) begin
+            if (span_first && span_col < is_lo)
                 is_lo <= span_col;
-            if (head_info[2] && span_col > is_hi)
+            if (span_last && span_col > is_hi)
                 is_hi <= span_col;
         end
 
@@ -1590,17 +1601,17 @@ module dispatcher (
             is_first_pass <= 1'b0;
         end
         if (header_load && !is_extra)
-            is_final <= is_split ? slice_last : (!is_kind_ovf | is_half);
+            is_final <= !is_split | slice_last;
         if (decide)
             is_first_pass <= 1'b1;
         if (pf_start)
             pf_rec <= rec_rd + 5'd1;
-        if (pf_pending && pf_state == 2'd2) begin
+        if (pf_pending && pf_state == 2'd2)
+            ia_addr <= {3'd0, mem_rdata[31:0]};
+        if (pf_state == 2'd3) begin
             ia_addr <= pf_first[35:1];
-            pf_fl   <= pf_first[0];
+            ia_rec  <= pf_rec;
         end
-        if (pf_state == 2'd3)
-            ia_rec <= pf_rec;
         if (walk_load)
             ia_addr <= is_first_r;
         if (grant_ia)
@@ -1613,9 +1624,16 @@ module dispatcher (
             is_code_slot <= is_code_slot + 7'd1;
             is_lane      <= !is_lane;
         end
-        if (tail_load && !is_extra && !is_final) begin
-            is_lo   <= (is_split ? slice_top[31:0] : is_quotient) + 32'd1;
-            is_half <= 1'b1;
+        if (tail_load && !is_extra && !is_final)
+            is_lo <= slice_top[31:0] + 32'd1;
+        if (ovf_take) begin
+            extra_lo  <= ovf_lo;
+            extra_hi  <= ovf_mid;
+            extra_top <= ovf_hi;
+        end
+        if (extra_second) begin
+            extra_lo <= extra_hi + 32'd1;
+            extra_hi <= extra_top;
         end
         if (beat_value)
             vq_beat[vq_wr] <= {rd_error, rd_data[255:192], rd_data[127:64]};
@@ -1625,6 +1643,6 @@ module dispatcher (
 
     assign pipeline_empty = !rw_busy & !rr_valid & (cf_state == 3'd0) & !ci_valid & (cr_phase == 3'd0)
                             & (is_state == 4'd0) & (rec_rd == rec_wr) & (tag_count == 5'd0) & !ovf_busy
-                            & (task_valid == 4'd0);
+                            & !bus_busy;
 
 endmodule

@@ -55,6 +55,8 @@ module spgemm_cluster (
 
     // reset synchronizers
     wire core_rst_n;
+    wire axi_port_rst_n;
+    wire job_port_rst_n;
     wire apb_rst_n;
 
     reset_sync u_core_reset (
@@ -62,6 +64,26 @@ module spgemm_cluster (
         .rst_n_in  (rst_n),
         .test_mode (test_mode),
         .rst_n_out (core_rst_n)
+    );
+
+    // Copies of the core reset synchronizer stand beside the AXI pins and the
+    // job-port pins, so that the reset gates of those handshakes are short
+    // paths. A copy can resolve a release a cycle apart from the core's. That is
+    // harmless: each gated handshake is also held by its unit's reset, released
+    // a cycle after the core's, and no response reaches the readies before the
+    // first request.
+    reset_sync u_axi_port_reset (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (axi_port_rst_n)
+    );
+
+    reset_sync u_job_port_reset (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (job_port_rst_n)
     );
 
     reset_sync u_apb_reset (
@@ -223,12 +245,9 @@ module spgemm_cluster (
     wire [2:0]   job_close_status;
     wire         ovf_valid;
     wire         ovf_ready;
-    wire [31:0]  ovf_row;
     wire [31:0]  ovf_lo;
     wire [31:0]  ovf_hi;
     wire [31:0]  ovf_mid;
-    wire [1:0]   ovf_slot;
-    wire [8:0]   ovf_limit;
     wire [3:0]   job_failed;
     wire         jobs_idle;
     wire         slice_done;
@@ -268,12 +287,9 @@ module spgemm_cluster (
         .slice_done       (slice_done),
         .ovf_valid        (ovf_valid),
         .ovf_ready        (ovf_ready),
-        .ovf_row          (ovf_row),
         .ovf_lo           (ovf_lo),
         .ovf_hi           (ovf_hi),
         .ovf_mid          (ovf_mid),
-        .ovf_slot         (ovf_slot),
-        .ovf_limit        (ovf_limit),
         .job_failed       (job_failed),
         .jobs_idle        (jobs_idle),
         .job_free         (job_free),
@@ -402,7 +418,6 @@ module spgemm_cluster (
         .cfg_load         (copy_strobe),
         .cfg_c_base       (copy_c_base[39:5]),
         .cfg_c_end        (copy_c_end[39:5]),
-        .cfg_slice_limit  (cfg_slice_limit),
         .job_open         (job_open),
         .job_open_slot    (job_open_slot),
         .job_open_id      (job_open_id),
@@ -417,12 +432,9 @@ module spgemm_cluster (
         .slice_done       (slice_done),
         .ovf_valid        (ovf_valid),
         .ovf_ready        (ovf_ready),
-        .ovf_row          (ovf_row),
         .ovf_lo           (ovf_lo),
         .ovf_hi           (ovf_hi),
         .ovf_mid          (ovf_mid),
-        .ovf_slot         (ovf_slot),
-        .ovf_limit        (ovf_limit),
         .cpl_push         (cpl_push),
         .cpl_word         (cpl_word),
         .cpl_space        (cpl_space),
@@ -702,18 +714,18 @@ module spgemm_cluster (
     );
 
     // The units see their reset a cycle late, so the valid and ready outputs
-    // of the ports are gated here with the synchronized reset itself.
-    assign desc_ready = core_rst_n & unit_desc_ready;
-    assign cpl_valid = core_rst_n & unit_cpl_valid;
-    assign m_axi_awvalid = core_rst_n & unit_m_axi_awvalid;
-    assign m_axi_wvalid = core_rst_n & unit_m_axi_wvalid;
-    assign m_axi_arvalid = core_rst_n & unit_m_axi_arvalid;
+    // of the ports are gated here with the port's copy of the synchronized reset.
+    assign desc_ready = job_port_rst_n & unit_desc_ready;
+    assign cpl_valid = job_port_rst_n & unit_cpl_valid;
+    assign m_axi_awvalid = axi_port_rst_n & unit_m_axi_awvalid;
+    assign m_axi_wvalid = axi_port_rst_n & unit_m_axi_wvalid;
+    assign m_axi_arvalid = axi_port_rst_n & unit_m_axi_arvalid;
 
-    // The response readies follow the synchronized reset itself, so they rise
+    // The response readies follow the synchronized reset, so they rise
     // on the second edge after the release. The memory port leaves reset a
     // cycle later, but no response can arrive before its first request.
-    assign m_axi_rready = core_rst_n;
-    assign m_axi_bready = core_rst_n;
+    assign m_axi_rready = axi_port_rst_n;
+    assign m_axi_bready = axi_port_rst_n;
 
     // core and APB chains are stitched at scan insertion
     assign scan_out[11:8] = 4'b0000;

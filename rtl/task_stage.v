@@ -18,24 +18,28 @@ module task_stage (
     reg         offered;
     reg         checking;
     reg         taken;
+    reg         ready;
     reg [129:0] word;
 
     wire retry = checking & ~taken;
-    assign in_ready = ~held | (checking & taken);
+    assign in_ready = ready;
     wire load = in_valid & in_ready;
+    wire held_next = load | (held & ~(checking & taken));
 
+    // The ready is registered from the next state of the stage, so that it
+    // equals ~held | (checking & taken) in every cycle and the dispatcher
+    // reads it from a flop rather than across the channel from the engine.
     always @(posedge clk) begin
         if (!rst_n) begin
             held <= 1'b0;
             offered <= 1'b0;
             checking <= 1'b0;
+            ready <= 1'b1;
         end else begin
-            if (load)
-                held <= 1'b1;
-            else if (checking & taken)
-                held <= 1'b0;
+            held <= held_next;
             offered <= load | retry;
             checking <= offered;
+            ready <= ~held_next | (offered & task_ready);
         end
     end
 

@@ -10,7 +10,6 @@ module wb_collector (
     input  wire         cfg_load,
     input  wire [39:5]  cfg_c_base,
     input  wire [39:5]  cfg_c_end,
-    input  wire [8:0]   cfg_slice_limit,
 
     input  wire         job_open,
     input  wire [1:0]   job_open_slot,
@@ -27,12 +26,9 @@ module wb_collector (
     output reg          slice_done,
     output wire         ovf_valid,
     input  wire         ovf_ready,
-    output wire [31:0]  ovf_row,
     output wire [31:0]  ovf_lo,
     output wire [31:0]  ovf_hi,
     output wire [31:0]  ovf_mid,
-    output wire [1:0]   ovf_slot,
-    output wire [8:0]   ovf_limit,
 
     output wire         cpl_push,
     output wire [31:0]  cpl_word,
@@ -65,12 +61,10 @@ module wb_collector (
     localparam [2:0] OVERFLOW    = 3'd5;
 
     integer s;
-    integer j;
 
     reg [2:0]   state;
-    reg [1:0]   current;
     reg [3:0]   current_hot;
-    reg [1:0]   next_engine;
+    reg [3:0]   next_hot;
 
     // job table
     reg [3:0]   job_valid;
@@ -87,7 +81,6 @@ module wb_collector (
     reg [40:4]  record_next;
     reg [37:0]  room;
     reg         stream_first;
-    reg [8:0]   slice_limit;
 
     // slice being written
     reg [8:0]   entries_left;
@@ -112,16 +105,15 @@ module wb_collector (
     reg [14:0]  saved_mid;
 
     // Overflow reports wait here for the dispatcher, so the other engines'
-    // slices keep flowing. The dispatcher can take a report only after
-    // earlier rows have been issued, and those rows need this write-back.
-    reg [31:0]  pending_row [0:3];
+    // slices keep flowing. A report always belongs to the row that the
+    // dispatcher is issuing, so only the range and its midpoint are kept.
     reg [31:0]  pending_lo [0:3];
     reg [31:0]  pending_hi [0:3];
     reg [31:0]  pending_mid [0:3];
-    reg [1:0]   pending_slot [0:3];
     reg [1:0]   pending_write;
     reg [1:0]   pending_read;
     reg [2:0]   pending_count;
+    reg         pending_full;
 
     // response order
     reg [1:0]   response_slot [0:15];
@@ -135,15 +127,10 @@ module wb_collector (
     reg [1:0]   order_read;
     reg [2:0]   order_count;
 
-    // header choice
-    reg [1:0]   pick;
-    reg [1:0]   probe;
-    reg         pick_any;
-
     wire head_valid = |(eng_valid & current_hot);
 
-    // round-robin choice of the next slice header; an overflow waits while the reports are full
-    wire       pending_full = pending_count[2];
+    // Round-robin choice of the next slice header, one-hot from the engine
+    // after the last one served. An overflow waits while the reports are full.
     wire [3:0] overflow_head;
 
     assign overflow_head[0] = (eng_data[109:107] == OVERFLOW);
@@ -153,42 +140,36 @@ module wb_collector (
 
     wire [3:0] candidate = eng_valid & eng_header & ~(overflow_head & {4{pending_full}});
 
-    always @(*) begin
-        pick = next_engine;
-        pick_any = 1'b0;
-        for (j = 3; j >= 0; j = j - 1) begin
-            probe = next_engine + j[1:0];
-            if (candidate[probe]) begin
-                pick = probe;
-                pick_any = 1'b1;
-            end
-        end
-    end
+    wire [3:0] pass = next_hot & ~candidate;
+    wire [3:0] pick_hot;
 
-    // The picked header's count, slot and status are registered when it is
-    // picked, because the allocation cycle decides on them and then fans out
-    // widely. The wide fields are taken from the source in that cycle.
-    reg [13:0]  pick_fields;
+    assign pick_hot[0] = candidate[0] & (next_hot[0] | pass[3] | (pass[2] & ~candidate[3])
+                                         | (pass[1] & ~candidate[2] & ~candidate[3]));
+    assign pick_hot[1] = candidate[1] & (next_hot[1] | pass[0] | (pass[3] & ~candidate[0])
+                                         | (pass[2] & ~candidate[3] & ~candidate[0]));
+    assign pick_hot[2] = candidate[2] & (next_hot[2] | pass[1] | (pass[0] & ~candidate[1])
+                                         | (pass[3] & ~candidate[0] & ~candidate[1]));
+    assign pick_hot[3] = candidate[3] & (next_hot[3] | pass[2] | (pass[1] & ~candidate[2])
+                                         | (pass[0] & ~candidate[1] & ~candidate[2]));
 
-    always @(*) begin
-        case (pick)
-            2'd0:    pick_fields = eng_data[109:96];
-            2'd1:    pick_fields = eng_data[237:224];
-            2'd2:    pick_fields = eng_data[365:352];
-            default: pick_fields = eng_data[493:480];
-        endcase
-    end
+    wire pick_any = |candidate;
 
-    reg  [8:0]  header_count;
+    // The picked header's count, slot and status are decoded and registered
+    // when it is picked, because the allocation cycle decides on them and then
+    // fans out widely. The wide fields are taken from the source in that cycle.
+    wire [13:0] pick_fields = ({14{pick_hot[0]}} & eng_data[109:96])
+                            | ({14{pick_hot[1]}} & eng_data[237:224])
+                            | ({14{pick_hot[2]}} & eng_data[365:352])
+                            | ({14{pick_hot[3]}} & eng_data[493:480]);
+
+    reg  [8:0]  slice_count;
     reg  [1:0]  header_slot;
-    reg  [2:0]  header_status;
-
-    wire        header_error = (header_status != 3'd0);
-    wire [8:0]  slice_count = header_error ? 9'd0 : header_count;
+    reg         header_error;
+    reg         header_overflow;
 
     // the previous slice's record beat leaves before the allocation
     wire        alloc_go = (state == STATE_ALLOC) & ~record_w_pending;
-    wire        overflow = alloc_go & (header_status == OVERFLOW);
+    wire        overflow = alloc_go & header_overflow;
     wire        fits = ~room[37] & ((room[36:9] != 28'd0) | (slice_count <= room[8:0]));
     wire        place = alloc_go & ~overflow & fits;
     wire        overrun = alloc_go & ~overflow & ~fits;
@@ -254,7 +235,14 @@ module wb_collector (
         slice_error_code <= header_error ? READ_ERROR : OVERRUN;
     end
 
-    assign eng_pop = current_hot & {4{stream_pop | drop_pop | report_pop | alloc_go}};
+    // A buffer ignores a pop of an empty head, so the pop leaves out the
+    // head's valid, which comes from the buffers in the same cycle.
+    wire pop_due = ((state == STATE_STREAM) & (entries_left != 9'd0) & (~half | w_ready))
+                 | ((state == STATE_DROP) & (entries_left != 9'd0))
+                 | (state == STATE_REPORT)
+                 | alloc_go;
+
+    assign eng_pop = current_hot & {4{pop_due}};
 
     // slice state machine
     wire pick_now = pick_any & ((state == STATE_IDLE) | stream_done);
@@ -262,19 +250,16 @@ module wb_collector (
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
-            current <= 2'd0;
             current_hot <= 4'b0001;
             record_select <= 1'b0;
-            next_engine <= 2'd0;
+            next_hot <= 4'b0001;
             half <= 1'b0;
             block_beat <= 4'd0;
             low_valid <= 1'b0;
             record_aw_pending <= 1'b0;
         end else begin
-            if (pick_now) begin
-                current <= pick;
-                current_hot <= 4'b0001 << pick;
-            end
+            if (pick_now)
+                current_hot <= pick_hot;
 
             // the record takes the source from the slice's last entry on
             if ((place & (slice_count == 9'd0)) | (stream_pop & last_entry))
@@ -290,7 +275,7 @@ module wb_collector (
 
                 STATE_ALLOC: begin
                     if (alloc_go)
-                        next_engine <= current + 2'd1;
+                        next_hot <= {current_hot[2:0], current_hot[3]};
                     if (overflow) begin
                         state <= STATE_REPORT;
                     end else if (place) begin
@@ -344,9 +329,10 @@ module wb_collector (
     // slice fields, qualified by the state
     always @(posedge clk) begin
         if (pick_now) begin
-            header_count <= pick_fields[8:0];
+            slice_count <= (pick_fields[13:11] == 3'd0) ? pick_fields[8:0] : 9'd0;
             header_slot <= pick_fields[10:9];
-            header_status <= pick_fields[13:11];
+            header_error <= (pick_fields[13:11] != 3'd0);
+            header_overflow <= (pick_fields[13:11] == OVERFLOW);
         end
 
         if (alloc_go) begin
@@ -395,27 +381,29 @@ module wb_collector (
     wire pending_push = (state == STATE_MID2);
     wire pending_pop = ovf_ready & (pending_count != 3'd0);
 
+    // The header choice takes its own full flag, set from the next count,
+    // because the queue sits by the dispatcher and the choice by the engines.
     always @(posedge clk) begin
         if (!rst_n) begin
             pending_write <= 2'd0;
             pending_read <= 2'd0;
             pending_count <= 3'd0;
+            pending_full <= 1'b0;
         end else begin
             if (pending_push)
                 pending_write <= pending_write + 2'd1;
             if (pending_pop)
                 pending_read <= pending_read + 2'd1;
             pending_count <= pending_count + {2'd0, pending_push} - {2'd0, pending_pop};
+            pending_full <= ~ovf_ready & (pending_count[2] | ((pending_count == 3'd3) & pending_push));
         end
     end
 
     always @(posedge clk) begin
         if (pending_push) begin
-            pending_row[pending_write] <= saved_row;
             pending_lo[pending_write] <= saved_lo;
             pending_hi[pending_write] <= saved_hi;
             pending_mid[pending_write] <= {met_high, saved_mid};
-            pending_slot[pending_write] <= header_slot;
         end
     end
 
@@ -445,10 +433,13 @@ module wb_collector (
     // Allocation pointers, restarted at each copy of the configuration. The
     // record pointer moves when the record's address is issued and the entry
     // number when its beat leaves, so both still name this slice's record.
-    // The slice limit is kept for the halves of an overflowed slice.
     // Each pointer is moved in two steps, the lower half with its carry and
     // then the upper half. The record pointer is loaded one above its first
-    // record and moved down by the same steps.
+    // record and moved down by the same steps. The copy strobe comes from the
+    // dispatcher and is registered here before it fans out to the pointers,
+    // a cycle late, which is harmless because the fields stay static until
+    // the configuration is acknowledged.
+    reg         copy_load;
     reg         record_adjust;
     reg         record_borrow;
     reg         entry_carry;
@@ -462,21 +453,22 @@ module wb_collector (
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            copy_load <= 1'b0;
             record_adjust <= 1'b0;
             record_borrow <= 1'b0;
             entry_carry <= 1'b0;
             number_carry <= 1'b0;
         end else begin
-            record_adjust <= cfg_load;
-            record_borrow <= ~cfg_load & record_step & record_low[18];
-            entry_carry <= ~cfg_load & stream_first & entry_low[18];
-            number_carry <= ~cfg_load & record_beat & number_low[16];
+            copy_load <= cfg_load;
+            record_adjust <= copy_load;
+            record_borrow <= ~copy_load & record_step & record_low[18];
+            entry_carry <= ~copy_load & stream_first & entry_low[18];
+            number_carry <= ~copy_load & record_beat & number_low[16];
         end
     end
 
     always @(posedge clk) begin
-        if (cfg_load) begin
-            slice_limit <= cfg_slice_limit;
+        if (copy_load) begin
             entry_next <= {cfg_c_base, 1'b0};
             entry_number <= 32'd0;
             record_next <= {1'b0, cfg_c_end, 1'b0};
@@ -619,12 +611,9 @@ module wb_collector (
     assign cpl_word = {job_records[oldest], 1'b0, job_status[oldest], job_id[oldest]};
 
     assign ovf_valid = (pending_count != 3'd0);
-    assign ovf_row = pending_row[pending_read];
     assign ovf_lo = pending_lo[pending_read];
     assign ovf_hi = pending_hi[pending_read];
     assign ovf_mid = pending_mid[pending_read];
-    assign ovf_slot = pending_slot[pending_read];
-    assign ovf_limit = slice_limit;
 
     // write channels, registered in the AXI master
     assign aw_valid = aw_due;

@@ -14,3 +14,4 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-20,route-1,spgemm_engine,uncommitted,placement,0.032,0.0,0.0018,,,55286,27394,core 165.5 x 165.5 um at 56.5% with scan flops; channel blockages; 16 um band; ideal clocks
 2026-12-20,route-1,spgemm_engine,uncommitted,clock tree,0.0002,0.0,0.0097,,,,,1844 hold buffers; 10 clock-gate delay buffers; chains reordered by clock leaf
 2026-12-20,route-1,spgemm_engine,uncommitted,global route,,,,128,,,,15% layer reserve and clock NDRs removed; first attempts at 25% did not converge
+2026-12-20,place-5,spgemm_cluster,uncommitted,placement,-0.0147,-0.088,-0.0062,,,52177,,run p8 on the engine abstract of place-2; upright macros in the east strip; grid connected; SLVT 6.0%

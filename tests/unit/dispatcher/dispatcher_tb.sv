@@ -30,12 +30,11 @@ module dispatcher_tb;
     logic         slice_done;
     logic         ovf_valid;
     logic         ovf_ready;
-    logic [31:0]  ovf_row;
+    logic [31:0]  ovf_row;              // stand-in only: the row and slot are not sent
     logic [31:0]  ovf_lo;
     logic [31:0]  ovf_hi;
     logic [31:0]  ovf_mid;
     logic [1:0]   ovf_slot;
-    logic [8:0]   ovf_limit;
     logic [3:0]   job_failed;
     logic         jobs_idle;
     logic         job_free;
@@ -428,7 +427,6 @@ module dispatcher_tb;
         bit [31:0] hi;
         bit [31:0] mid;
         bit [1:0]  slot;
-        bit [8:0]  limit;
     } ovf_t;
     ovf_t   ovf_queue [$];
     int     ovf_rows [int];         // job id * 65536 + row -> pending overflows allowed
@@ -474,7 +472,8 @@ module dispatcher_tb;
             if (!slot_open[slot])
                 fail("slice for a slot that is not open");
             key = id * 65536 + int'(s.row);
-            if (ovf_rows.exists(key) && ovf_rows[key] > 0 && s.hi > s.lo) begin
+            // only a slice of a split row can meet more columns than the limit
+            if (ovf_rows.exists(key) && ovf_rows[key] > 0 && s.hi > s.lo && !(s.lo == 0 && s.hi == core_ncols - 1)) begin
                 ovf_t o;
                 overflows++;
                 ovf_rows[key]--;
@@ -488,7 +487,6 @@ module dispatcher_tb;
                     o.mid = (met_lo + met_hi) >> 1;
                 end
                 o.slot = slot;
-                o.limit = s.limit;
                 ovf_queue.push_back(o);
                 ovf_inflight[slot]++;
                 replace_overflow(id, s, o);
@@ -550,8 +548,10 @@ module dispatcher_tb;
                 done_queue--;
             end
             if (ovf_valid && ovf_ready) begin
-                if (dut.ovf_match)
+                if (dut.is_split && dut.is_row == ovf_row && dut.is_jslot == ovf_slot)
                     reports_here++;
+                else
+                    fail($sformatf("report for row %0d taken while row %0d is issued", ovf_row, dut.is_row));
                 ovf_valid <= 1'b0;
                 void'(ovf_queue.pop_front());
             end else if (!ovf_valid && ovf_queue.size() > 0 && $urandom_range(3, 0) == 0) begin
@@ -561,7 +561,6 @@ module dispatcher_tb;
                 ovf_hi    <= ovf_queue[0].hi;
                 ovf_mid   <= ovf_queue[0].mid;
                 ovf_slot  <= ovf_queue[0].slot;
-                ovf_limit <= ovf_queue[0].limit;
             end
             if (job_open) begin
                 if (slot_open[job_open_slot])
@@ -614,8 +613,8 @@ module dispatcher_tb;
     // checks
 
     task automatic dump_state();
-        $display("rows: busy %b stop %b out %0d left %0d | rr %b kind %0d | ovf busy %b sent %b",
-                 dut.rw_busy, dut.rw_stop, dut.rw_out, dut.rw_left, dut.rr_valid, dut.rr_kind, dut.ovf_busy, dut.ovf_sent);
+        $display("rows: busy %b stop %b out %0d left %0d | rr %b kind %0d | ovf busy %b",
+                 dut.rw_busy, dut.rw_stop, dut.rw_out, dut.rw_left, dut.rr_valid, dut.rr_kind, dut.ovf_busy);
         $display("count: front %0d left %0d | reader %0d mode %0d slot %0d end %0d out %0d | info %b",
                  dut.cf_state, dut.cf_left, dut.cr_phase, dut.cr_mode, dut.cr_slot, dut.cr_end, dut.cr_out, dut.ci_valid);
         $display("window: alloc %0d fill %0d head %0d | ext alloc %0d wr %0d head %0d | records wr %0d ready %0d rd %0d",
@@ -757,6 +756,24 @@ module dispatcher_tb;
         host.push_back(j);
     endtask
 
+    // the first three split rows of a job overflow up to one, two and three times
+    task automatic mark_overflows(int id);
+        int slices_of [int];
+        int marked = 0;
+        foreach (expect_slices[id][i]) begin
+            int row = int'(expect_slices[id][i].row);
+            slices_of[row] = slices_of.exists(row) ? slices_of[row] + 1 : 1;
+        end
+        foreach (slices_of[row]) begin
+            if (slices_of[row] > 1 && marked < 3) begin
+                marked++;
+                ovf_rows[id * 65536 + row] = marked;
+            end
+        end
+        if (marked < 3)
+            fail($sformatf("job %0d has %0d split rows for the overflow case", id, marked));
+    endtask
+
     task automatic run_and_check(int first_id, int n);
         wait_jobs(done_jobs.size() + n);
         for (int i = 0; i < n; i++)
@@ -816,13 +833,11 @@ module dispatcher_tb;
         submit(10, 12);
         run_and_check(base_done, 1);
 
-        // overflow re-issue, nested once
-        commit(256);
+        // overflow re-issue of split slices, nested once
+        commit(8);
         base_done = next_id;
-        ovf_rows[base_done * 65536 + 3] = 2;
-        ovf_rows[base_done * 65536 + 7] = 1;
-        ovf_rows[base_done * 65536 + 20] = 3;
         submit(0, 30);
+        mark_overflows(base_done);
         run_and_check(base_done, 1);
 
         // several jobs in flight with random latency
@@ -1106,7 +1121,9 @@ module dispatcher_tb;
             run_and_check(base_done, 1);
         end
 
-        $display("overflow reports %0d, %0d of them sent again from the row being issued", overflows, reports_here);
+        $display("overflow reports %0d, %0d of them taken while their row was being issued", overflows, reports_here);
+        if (reports_here != overflows)
+            fail("overflow reports lost");
         $display("max outstanding reads %0d, slices per engine %0d %0d %0d %0d", max_outstanding,
                  engine_slices[0], engine_slices[1], engine_slices[2], engine_slices[3]);
         if (errors == 0)

@@ -57,12 +57,9 @@ module wb_collector_tb;
     wire         job_free;
     wire         ovf_valid;
     reg          ovf_ready = 1'b0;
-    wire [31:0]  ovf_row;
     wire [31:0]  ovf_lo;
     wire [31:0]  ovf_hi;
     wire [31:0]  ovf_mid;
-    wire [1:0]   ovf_slot;
-    wire [8:0]   ovf_limit;
     wire         cpl_push;
     wire [31:0]  cpl_word;
     reg          cpl_space = 1'b1;
@@ -82,13 +79,12 @@ module wb_collector_tb;
         .clk (clk), .rst_n (rst_n),
         .eng_valid (eng_valid), .eng_header (eng_header), .eng_data (eng_data), .eng_pop (eng_pop),
         .cfg_load (cfg_load), .cfg_c_base (c_base[39:5]), .cfg_c_end (c_end[39:5]),
-        .cfg_slice_limit (9'd77),
         .job_open (job_open), .job_open_slot (job_open_slot), .job_open_id (job_open_id),
         .slice_add (slice_add), .slice_add_slot (slice_add_slot),
         .job_close (job_close), .job_close_slot (job_close_slot), .job_close_status (job_close_status),
         .job_failed (job_failed), .jobs_idle (jobs_idle), .job_free (job_free),
-        .ovf_valid (ovf_valid), .ovf_ready (ovf_ready), .ovf_row (ovf_row), .ovf_lo (ovf_lo),
-        .ovf_hi (ovf_hi), .ovf_mid (ovf_mid), .ovf_slot (ovf_slot), .ovf_limit (ovf_limit),
+        .ovf_valid (ovf_valid), .ovf_ready (ovf_ready), .ovf_lo (ovf_lo),
+        .ovf_hi (ovf_hi), .ovf_mid (ovf_mid),
         .cpl_push (cpl_push), .cpl_word (cpl_word), .cpl_space (cpl_space),
         .aw_valid (aw_valid), .aw_ready (aw_ready), .aw_addr (aw_addr), .aw_len (aw_len),
         .w_valid (w_valid), .w_ready (w_ready), .w_data (w_data), .w_strb (w_strb), .w_last (w_last),
@@ -378,8 +374,16 @@ module wb_collector_tb;
     localparam [31:0] HIGH_HI = 32'hFFFF_FFF0;
     int ovf_seen = 0;
     int slot_job [4];
+    // The dispatcher knows the row and slot of a report as the row it is
+    // issuing; here they are taken from the collector as each report is queued.
+    reg [33:0] report_q [$];
+    reg [31:0] ovf_row;
+    reg [1:0]  ovf_slot;
     always @(posedge clk) begin
         if (ovf_valid & ovf_ready) begin
+            ovf_row = report_q[0][31:0];
+            ovf_slot = report_q[0][33:32];
+            void'(report_q.pop_front());
             ovf_seen++;
             if (ovf_row == 2003) begin
                 if (ovf_lo != 300 || ovf_hi != 399 || ovf_slot != 2)
@@ -390,8 +394,6 @@ module wb_collector_tb;
             end else begin
                 fail($sformatf("overflow report for row %0d", ovf_row));
             end
-            if (ovf_limit != 9'd77)
-                fail("overflow limit");
             if ({1'b0, ovf_mid} != ({1'b0, met_low(ovf_lo)} + {1'b0, met_high(ovf_hi)}) >> 1)
                 fail($sformatf("overflow midpoint %h", ovf_mid));
             fork
@@ -408,6 +410,8 @@ module wb_collector_tb;
             join_none
         end
         ovf_ready <= $unsigned($random(seed)) % 2;
+        if (dut.pending_push)
+            report_q.push_back({dut.header_slot, dut.saved_row});
     end
 
     // completions
