@@ -31,7 +31,7 @@ set reset_wire [expr {round(0.25 * $wire)}]
 set reset_budget [expr {$clock_to_output + $reset_wire}]
 
 set inputs [get_ports {scan_in[*] task_valid task_data[*] creq_slot cret_* wb_ready}]
-set outputs [get_ports {scan_out[*] task_ready creq_valid creq_op[*] creq_line[*] creq_code[*] wb_valid wb_header wb_data[*] eng_busy}]
+set outputs [get_ports {scan_out[*] task_ready creq_valid creq_op[*] creq_line[*] creq_code[*] wb_valid wb_header wb_data[*]}]
 
 source /opt/signoff/sdc.tcl
 set inside [at_mean_arrival clk]

@@ -31,12 +31,13 @@ as a header and the row's entry tasks (A value, B extent, next-use code) to one
 engine, chosen round-robin among those with room.
 
 The engine looks up the lines of each B row in the cache, in its own lookup
-slot, filters the words by the B extent and the slice's column range, and
-multiplies each B value by the A value. Products enter a hash table keyed by
-column and are added to the running sum of their column. When the slice's last
-product has been added, the table contents are sorted by column and sent to
-the write-back collector, which writes the entries and a record into the C
-area and, when every slice and write of the job is done, returns a completion.
+slot, filters the words by the B extent and the slice's column range, stops
+the B row at its first column past the range, and multiplies each B value by
+the A value. Products enter a hash table keyed by column and are added to the
+running sum of their column. When the slice's last product has been added,
+the table contents are sorted by column and sent to the write-back collector,
+which writes the entries and a record into the C area and, when every slice
+and write of the job is done, returns a completion.
 
 An engine that meets one more distinct column than the limit stops the slice,
 drops its table contents and reports the lowest and highest column it met.
@@ -531,8 +532,11 @@ multiply by four for the cluster.
        P / (n (1 + log2(n / RUN_LEN)))
      - The sorter drains and merges one slice while the next multiplies.
    * - A row split into k slices
-     - 0.5 / k of its lookups do useful work
-     - Every slice fetches all of the row's B rows and keeps those in range.
+     - 1 / (k + 1)
+     - Each slice fetches the row's B rows from their start up to the first
+       column past its range. For columns spread evenly the k slices read
+       the row's lines (k + 1) / 2 times over, so 2 / (k + 1) of the lookups
+       do useful work.
    * - Misses
      - one line every 16 + latency cycles while a miss is outstanding
      - Touches start up to two fills an engine ahead of use, so fills overlap

@@ -58,9 +58,6 @@ top's registers on the other side of each, are:
    * - ``wb_ready``
      - in
      - The collector takes the beat.
-   * - ``eng_busy``
-     - out
-     - A task is queued or a slice is in progress anywhere in the engine.
 
 Task words
 ~~~~~~~~~~
@@ -196,8 +193,10 @@ Engine internals
      - Takes entry tasks, issues LOOKUP and TOUCH in the engine's slots,
        filters the returned words by the B extent and the slice's column
        range, and hands {A value, B value, column} to ``fp64_mul``. Stops a
-       B row at its first column past ``col_hi``. Marks the end or abandon
-       of each slice in the product stream.
+       B row at its first column past ``col_hi``. The stop is kept with the
+       task, so a miss on one of the two lines that may have been looked up
+       beyond it is waited for and then ends the row. Marks the end or
+       abandon of each slice in the product stream.
    * - ``fp64_mul``
      - ``in_valid``, ``in_ready``, ``in_a[63:0]``, ``in_b[63:0]``,
        ``in_tag[TAG]``; ``out_valid``, ``out_p[63:0]``, ``out_tag``. One

@@ -143,7 +143,9 @@ by ``+test=NAME``, and later phases of a run use the cases named.
    * - ``r3_reset``
      - ``rst_n`` during reads and writes; a descriptor held across the
        release and an APB read in the first cycle after it. Jobs accepted
-       before the reset get no completion. Then the copy after ``rst_n``:
+       before the reset get no completion. Then a reset of three edges, the
+       shortest allowed, while a workload job keeps every engine's task
+       queue full. Then the copy after ``rst_n``:
        a new ``A_PTR`` written and not committed must not reach the core,
        and ``A_ENT`` and ``B_ENT`` writes from the first ``pclk`` cycle
        after the release, refused or not, must not mix into the copy. The
@@ -157,7 +159,11 @@ by ``+test=NAME``, and later phases of a run use the cases named.
    * - ``r5_limits``
      - ``SLICE_LIMIT`` writes of 0 and 257 and an unmapped offset get
        ``pslverr``; jobs at limits 1 and 256, the last the row of 300
-       entries; then the ``specials`` case.
+       entries; then the ``specials`` case, in which every tail line from
+       the third after the one that holds a B row's first column at or above
+       ``NCOLS`` gets ``SLVERR``. A B row stops at that column, and at most
+       two more lookups leave before its words return, so only touches may
+       read those lines and every job must complete OK.
    * - ``r8_split``
      - The split case with random back-pressure.
    * - ``preset``
@@ -234,34 +240,29 @@ rewritten. Besides random phases, it has two directed ones:
 ``run.sh`` also runs these phases with the pending word's forwarding forced
 off and with fills kept across a clear, and fails unless both are caught.
 
-Known failure, shown with ``+test=r5_limits +tail_errors``: a lookup does
-not stop at the first column past its range once a lookup past that column
-misses. The miss rewinds the engine to the missed line and clears its stop,
-so the engine waits for that fill and walks on through the row, each miss
-fetching the next line. With ``+tail_errors`` every tail line from the third
-after the one that holds the first ignored column gets ``SLVERR``, which only
-touches may read, and job 0x10 ends with ``READ_ERROR``. Without the errors,
-all 152 such lines of the ``specials`` case are fetched, 130 of them by
-lookups of engine 0 alone. The result stays correct; the cost is fills and
-stalls on split rows and on rows with columns at or above ``NCOLS``.
+The engine bench (``tests/unit/engine``) answers lookups from a cache model
+with misses, fills and a fill error, and checks every write-back beat. Under
+the same rule as ``r5_limits`` it fails on a lookup of any line of a B row
+from the third after the one that holds the row's first column at or above
+its ``+ncols`` setting, the row's last line aside. The run with
+``+ncols=100`` gives rows long tails and catches a stop that a miss undoes.
 
 Split rows at small slice limits: ``wstall`` with ``+window=0`` and a
 ``+limit`` below 256 repeats the split and overflow paths on any case. A run
 of the workload at a small limit takes longer than the watchdog allows,
-because every slice fetches all of its row's B rows (about 232,000 cycles at
-limit 8 and 554,000 at limit 1 without write windows), so such runs need
-``+max_cycles``. Slice limits 1, 2, 3, 4, 5, 8, 12, 16, 17, 32, 64 and 256
-complete on the workload and small cases with write windows of 0 and 400
-cycles. The short-rows reproduction ``+limit=4 +window=0 +first=463
-+rows=17`` and the small case at limits 1 and 2 deadlocked before the
-collector queued overflow reports; they now complete. The fix bounds the
-reports in flight by the queue of four and is not proven: a row whose
-overflow tree holds more than about five live reports would stall an engine
-until the queue drains, which no run has reached.
+because every slice fetches its row's B rows up to the end of its range (about
+230,000 cycles at limit 8 and 552,000 at limit 1 without write windows), so
+such runs need ``+max_cycles``. Slice limits 1, 2, 3, 4, 5, 8, 12, 16, 17, 32,
+64 and 256 complete on the workload and small cases with write windows of 0
+and 400 cycles. The short-rows reproduction
+``+limit=4 +window=0 +first=463 +rows=17`` and the small case at limits 1 and
+2 deadlocked before the collector queued overflow reports; they now complete.
+The fix bounds the reports in flight by the queue of four and is not proven: a
+row whose overflow tree holds more than about five live reports would stall an
+engine until the queue drains, which no run has reached.
 
 Not checked by the bench: the two halves of a split or overflowed slice
 against the issued ranges (only their concatenation is checked), next-use
 code values (only through correct output), and a reversed B row pointer pair.
 The bench does not reach inside the cluster, so the cache's answers are
-checked only through C, and word by word in the cache's unit bench. The
-engines' ``eng_busy`` outputs are left open in the top and are not seen.
+checked only through C, and word by word in the cache's unit bench.

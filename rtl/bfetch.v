@@ -30,9 +30,7 @@ module bfetch (
     output wire [31:0]  slice_col_hi,
     output wire [1:0]   slice_job,
     output wire [8:0]   slice_limit,
-    input  wire         slice_drained,
-
-    output wire         busy
+    input  wire         slice_drained
 );
 
     localparam [1:0] OP_LOOKUP  = 2'd0;
@@ -64,6 +62,7 @@ module bfetch (
     reg [2:0]   ring_code [0:3];
     reg [3:0]   ring_last;
     reg [3:0]   ring_par;
+    reg [3:0]   ring_stop;
     reg [2:0]   ring_head;
     reg [2:0]   ring_tail;
 
@@ -128,7 +127,6 @@ module bfetch (
     reg [2:0]   cur_idx;
     reg [22:0]  cur_off;
     reg         cur_mark;
-    reg         cur_stop;
 
     reg         miss_wait;
     reg         miss_par;
@@ -153,7 +151,7 @@ module bfetch (
     reg [2:0]   prep_words;
     reg [2:0]   prep_code;
 
-    wire        cur_skip = skip[ring_par[c]] | cur_stop;
+    wire        cur_skip = skip[ring_par[c]] | ring_stop[c];
     wire [4:0]  committed = {1'b0, buf_level} + in_flight;
     wire        room_lookup = (committed + {2'd0, prep_words}) <= AHEAD;
     wire        room_mark = committed < AHEAD;
@@ -161,7 +159,6 @@ module bfetch (
     wire        rewind;
     wire        miss_now;
     wire        stop_now;
-    wire [2:0]  stop_idx;
     wire        can_slot = slot & ~miss_wait & ~rewind;
     wire        release_go = can_slot & release_pending;
     wire        lookup_go = can_slot & cur_has & prep_ok & ~cur_mark & ~cur_skip & room_lookup & ~release_go;
@@ -202,32 +199,25 @@ module bfetch (
             cur_idx <= 3'd0;
             cur_off <= 23'd0;
             cur_mark <= 1'b0;
-            cur_stop <= 1'b0;
             prep_ok <= 1'b0;
             touch_idx <= 3'd0;
             creq_valid <= 1'b0;
         end else begin
-            if (stop_now & (stop_idx == cur_idx))
-                cur_stop <= 1'b1;
-
             // a miss or a full buffer rewinds to the record in the window
             if (rewind) begin
                 cur_idx <= win_idx;
                 cur_off <= win_off;
                 cur_mark <= win_mark;
-                cur_stop <= 1'b0;
             end else if (mark_go) begin
                 cur_idx <= cur_idx + 3'd1;
                 cur_off <= 23'd0;
                 cur_mark <= 1'b0;
-                cur_stop <= 1'b0;
             end else if (task_done) begin
                 if (ring_last[c]) begin
                     cur_mark <= 1'b1;
                 end else begin
                     cur_idx <= cur_idx + 3'd1;
                     cur_off <= 23'd0;
-                    cur_stop <= 1'b0;
                 end
             end else if (lookup_go) begin
                 cur_off <= cur_off + 23'd1;
@@ -339,7 +329,17 @@ module bfetch (
     assign miss_now = w0 & ~win_drop & ~win_mark & ~hit0;
     assign rewind = miss_now | (w0 & ~win_drop & (win_mark | hit0) & ~room_now);
     assign stop_now = word_in & above;
-    assign stop_idx = win_idx;
+
+    // The stop belongs to the task, not to the cursor, because lookups of
+    // two more lines leave before the stopping word returns. A miss on one of
+    // them rewinds to its task, which must stay stopped and skip to its end
+    // once the fill answer has come.
+    always @(posedge clk) begin
+        if (take_entry)
+            ring_stop[ring_head[1:0]] <= 1'b0;
+        if (stop_now)
+            ring_stop[win_idx[1:0]] <= 1'b1;
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -537,8 +537,5 @@ module bfetch (
                 ring_tail <= ring_tail + 3'd1;
         end
     end
-
-    assign busy = (ring_level != 3'd0) | (rec_valid != 2'd0) | win_valid | head_valid
-                | (active != 2'd0) | miss_wait | release_pending;
 
 endmodule

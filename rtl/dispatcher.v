@@ -116,8 +116,9 @@ module dispatcher (
 
     assign accept_enable = !cfg_pull & (copy_phase == 2'd0) & !cfg_ack & !commit_request;
 
-    // Both units take the fields on the registered strobe, a cycle after the
-    // decision. The fields stay static until the acknowledge.
+    // The fields are taken on the registered strobe, a cycle after the
+    // decision, and by the collector a cycle later still. They stay static
+    // until the acknowledge.
     assign copy_c_base = {cfg_c_base[39:5], 5'd0};
     assign copy_c_end  = {cfg_c_end[39:5], 5'd0};
 

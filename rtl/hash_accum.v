@@ -22,9 +22,7 @@ module hash_accum (
     output wire [2:0]  drain_status,
     output wire [8:0]  drain_count,
     output wire [31:0] drain_lo,
-    output wire [31:0] drain_hi,
-
-    output wire        busy
+    output wire [31:0] drain_hi
 );
 
     localparam [1:0] MARK_PRODUCT = 2'd0;
@@ -637,9 +635,5 @@ module hash_accum (
     // for a later slice of the same parity
     assign ovf_flag = overflow & ((overflow_parity ? marks1 : marks0) == 4'd0);
     assign ovf_parity = overflow_parity;
-
-    assign busy = head_valid | from_probe | issue_lookup | s0_valid | s1_valid | s2_hit | s3_hit | s4_hit
-                | closed0 | closed1 | (keys0 != 9'd0) | (keys1 != 9'd0) | overflow
-                | fetch_valid | read_valid | (out_count != 3'd0);
 
 endmodule

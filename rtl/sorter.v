@@ -24,9 +24,7 @@ module sorter #(
     output wire         out_valid,
     input  wire         out_ready,
     output wire         out_header,
-    output wire [127:0] out_data,
-
-    output wire         busy
+    output wire [127:0] out_data
 );
 
     localparam D_IDLE  = 2'd0;
@@ -77,7 +75,6 @@ module sorter #(
     reg [97:0]  slice_fifo [0:1];
     reg         slice_wr;
     reg         slice_rd;
-    reg [1:0]   slice_level;
     wire        slice_pop;
     wire [97:0] slice_head = slice_fifo[slice_rd];
 
@@ -90,13 +87,11 @@ module sorter #(
         if (!rst_n) begin
             slice_wr <= 1'b0;
             slice_rd <= 1'b0;
-            slice_level <= 2'd0;
         end else begin
             if (slice_push)
                 slice_wr <= ~slice_wr;
             if (slice_pop)
                 slice_rd <= ~slice_rd;
-            slice_level <= slice_level + {1'b0, slice_push} - {1'b0, slice_pop};
         end
     end
 
@@ -647,7 +642,5 @@ module sorter #(
         .wdata (buf1_fill ? fill_word : mo_data),
         .rdata (buf1_rdata)
     );
-
-    assign busy = in_valid0 | (slice_level != 2'd0) | (d_state != D_IDLE) | (m_state != M_IDLE) | mo_valid;
 
 endmodule

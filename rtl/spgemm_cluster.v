@@ -515,7 +515,6 @@ module spgemm_cluster (
     wire [3:0]   engine_task_valid;
     wire [519:0] engine_task_data;
     wire [3:0]   engine_task_ready;
-    wire [3:0]   eng_busy;
 
     task_stage u_task0 (
         .clk        (clk),
@@ -634,8 +633,7 @@ module spgemm_cluster (
         .wb_valid    (wb_valid[0]),
         .wb_header   (wb_header[0]),
         .wb_data     (wb_data[127:0]),
-        .wb_ready    (wb_ready[0]),
-        .eng_busy    (eng_busy[0])
+        .wb_ready    (wb_ready[0])
     );
 
     spgemm_engine u_engine1 (
@@ -659,8 +657,7 @@ module spgemm_cluster (
         .wb_valid    (wb_valid[1]),
         .wb_header   (wb_header[1]),
         .wb_data     (wb_data[255:128]),
-        .wb_ready    (wb_ready[1]),
-        .eng_busy    (eng_busy[1])
+        .wb_ready    (wb_ready[1])
     );
 
     spgemm_engine u_engine2 (
@@ -684,8 +681,7 @@ module spgemm_cluster (
         .wb_valid    (wb_valid[2]),
         .wb_header   (wb_header[2]),
         .wb_data     (wb_data[383:256]),
-        .wb_ready    (wb_ready[2]),
-        .eng_busy    (eng_busy[2])
+        .wb_ready    (wb_ready[2])
     );
 
     spgemm_engine u_engine3 (
@@ -709,8 +705,7 @@ module spgemm_cluster (
         .wb_valid    (wb_valid[3]),
         .wb_header   (wb_header[3]),
         .wb_data     (wb_data[511:384]),
-        .wb_ready    (wb_ready[3]),
-        .eng_busy    (eng_busy[3])
+        .wb_ready    (wb_ready[3])
     );
 
     // The units see their reset a cycle late, so the valid and ready outputs

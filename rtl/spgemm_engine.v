@@ -26,9 +26,7 @@ module spgemm_engine #(
     output reg          wb_valid,
     output reg          wb_header,
     output reg  [127:0] wb_data,
-    input  wire         wb_ready,
-
-    output reg          eng_busy
+    input  wire         wb_ready
 );
 
     // chains are stitched by the flow
@@ -63,7 +61,6 @@ module spgemm_engine #(
     wire         queue_valid;
     wire         queue_ready;
     wire [129:0] queue_data;
-    wire         queue_busy;
 
     task_queue u_task_queue (
         .clk        (clk),
@@ -73,8 +70,7 @@ module spgemm_engine #(
         .task_data  (task_data),
         .out_valid  (queue_valid),
         .out_ready  (queue_ready),
-        .out_data   (queue_data),
-        .busy       (queue_busy)
+        .out_data   (queue_data)
     );
 
     wire         mul_valid;
@@ -92,7 +88,6 @@ module spgemm_engine #(
     wire [1:0]   slice_job;
     wire [8:0]   slice_limit;
     wire         slice_drained;
-    wire         fetch_busy;
 
     bfetch u_bfetch (
         .clk           (clk),
@@ -122,8 +117,7 @@ module spgemm_engine #(
         .slice_col_hi  (slice_col_hi),
         .slice_job     (slice_job),
         .slice_limit   (slice_limit),
-        .slice_drained (slice_drained),
-        .busy          (fetch_busy)
+        .slice_drained (slice_drained)
     );
 
     // multiplier
@@ -150,7 +144,6 @@ module spgemm_engine #(
     reg         limit_wr;
     reg         limit_rd;
     reg         prod_parity;
-    reg [2:0]   mul_level;
 
     wire        prod_end = prod_valid & (prod_tag[33:32] != 2'd0);
 
@@ -159,7 +152,6 @@ module spgemm_engine #(
             limit_wr <= 1'b0;
             limit_rd <= 1'b0;
             prod_parity <= 1'b0;
-            mul_level <= 3'd0;
         end else begin
             if (slice_push)
                 limit_wr <= ~limit_wr;
@@ -167,7 +159,6 @@ module spgemm_engine #(
                 limit_rd <= ~limit_rd;
                 prod_parity <= ~prod_parity;
             end
-            mul_level <= mul_level + {2'd0, mul_valid & mul_ready} - {2'd0, prod_valid};
         end
     end
 
@@ -188,7 +179,6 @@ module spgemm_engine #(
     wire [8:0]   drain_count;
     wire [31:0]  drain_lo;
     wire [31:0]  drain_hi;
-    wire         accum_busy;
 
     hash_accum u_hash_accum (
         .clk           (clk),
@@ -211,8 +201,7 @@ module spgemm_engine #(
         .drain_status  (drain_status),
         .drain_count   (drain_count),
         .drain_lo      (drain_lo),
-        .drain_hi      (drain_hi),
-        .busy          (accum_busy)
+        .drain_hi      (drain_hi)
     );
 
     // sorter
@@ -221,7 +210,6 @@ module spgemm_engine #(
     reg          sort_ready;
     wire         sort_header;
     wire [127:0] sort_data;
-    wire         sort_busy;
 
     sorter #(
         .RUN_LEN (RUN_LEN)
@@ -246,8 +234,7 @@ module spgemm_engine #(
         .out_valid     (sort_valid),
         .out_ready     (sort_ready),
         .out_header    (sort_header),
-        .out_data      (sort_data),
-        .busy          (sort_busy)
+        .out_data      (sort_data)
     );
 
     // write-back port register and skid place, for a registered ready to the sorter
@@ -287,14 +274,6 @@ module spgemm_engine #(
         if (~wb_free & sort_take) begin
             skid_header <= sort_header;
             skid_data <= sort_data;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            eng_busy <= 1'b0;
-        end else begin
-            eng_busy <= queue_busy | fetch_busy | (mul_level != 3'd0) | accum_busy | sort_busy | wb_valid | skid_valid;
         end
     end
 

@@ -8,9 +8,7 @@ module task_queue (
 
     output wire         out_valid,
     input  wire         out_ready,
-    output wire [129:0] out_data,
-
-    output wire         busy
+    output wire [129:0] out_data
 );
 
     // the places themselves are the port register. bit 127 is zero in both kinds of word and is
@@ -49,6 +47,5 @@ module task_queue (
 
     assign out_valid = level != 3'd0;
     assign out_data = {head[128:127], 1'b0, head[126:0]};
-    assign busy = level != 3'd0;
 
 endmodule

@@ -1327,6 +1327,27 @@ module spgemm_cluster_tb;
       fail("no completion after rst_n");
     run_jobs(1, 2);
     finish_epoch();
+
+    // the shortest reset allowed, three edges, while every engine holds queued tasks (the
+    // workload keeps the engines' queues full once its first slices are written)
+    load_case("workload");
+    configure();
+    writes_base = writes_seen;
+    offer_as(1, 8'h78, 0, OK);
+    wait (writes_seen > writes_base + 8);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    offers.delete();
+    running.delete();
+    new_epoch();
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready();
+    run_jobs(1, 1);
+    finish_epoch();
+
+    load_case("small");
     reset_copy();
   endtask
 
@@ -1473,18 +1494,16 @@ module spgemm_cluster_tb;
     finish_epoch();
 
     // Infinities and NaNs in both adder operands in every row, and B rows with long tails at
-    // or above NCOLS. With +tail_errors, every line of a tail from the third after the line
-    // that holds its first column past the range gets SLVERR. A B row stops at that column,
-    // and with a hit in seven cycles and a slot every four at most two more lookups leave
-    // before its words return, so only touches, whose fills have no waiting engine, may read
-    // those lines, and the jobs must still complete OK.
+    // or above NCOLS. Every line of a tail from the third after the line that holds its first
+    // column past the range gets SLVERR. A B row stops at that column, and with a hit in seven
+    // cycles and a slot every four at most two more lookups leave before its words return, so
+    // only touches, whose fills have no waiting engine, may read those lines, and the jobs
+    // must still complete OK.
     load_case("specials");
     configure();
-    if ($test$plusargs("tail_errors"))
-      mark_tail_lines();
+    mark_tail_lines();
     run_jobs(0, cfg[16] - 1);
-    if ($test$plusargs("tail_errors"))
-      $display("specials: %0d tail lines, %0d fills of them", error_lines.size(), error_line_hits);
+    $display("specials: %0d tail lines, %0d fills of them", error_lines.size(), error_line_hits);
     error_lines.delete();
     finish_epoch();
   endtask

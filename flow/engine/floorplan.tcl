@@ -28,7 +28,7 @@ set groups [list \
   [ports_in_order cret_*] \
   [concat [ports_in_order creq_slot] [ports_in_order creq_valid] [ports_in_order creq_op*] [ports_in_order creq_line*] [ports_in_order creq_code*]] \
   [concat [ports_in_order task_valid] [ports_in_order task_ready] [ports_in_order task_data*]] \
-  [concat [ports_in_order wb_valid] [ports_in_order wb_ready] [ports_in_order wb_header] [ports_in_order wb_data*] [ports_in_order eng_busy]] \
+  [concat [ports_in_order wb_valid] [ports_in_order wb_ready] [ports_in_order wb_header] [ports_in_order wb_data*]] \
   [concat [ports_in_order scan_*] [ports_in_order test_mode] [ports_in_order rst_n] [ports_in_order clk]]]
 set count 0
 foreach group $groups {

@@ -35,8 +35,7 @@ module scan_tb;
         .creq_code(),
         .wb_valid(),
         .wb_header(),
-        .wb_data(),
-        .eng_busy()
+        .wb_data()
     );
 
     always #5 clk = ~clk;

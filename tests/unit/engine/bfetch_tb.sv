@@ -28,7 +28,6 @@ module bfetch_tb;
     wire [1:0]   slice_job;
     wire [8:0]   slice_limit;
     reg          slice_drained = 1'b0;
-    wire         busy;
 
     bfetch dut (
         .clk           (clk),
@@ -58,9 +57,12 @@ module bfetch_tb;
         .slice_col_hi  (slice_col_hi),
         .slice_job     (slice_job),
         .slice_limit   (slice_limit),
-        .slice_drained (slice_drained),
-        .busy          (busy)
+        .slice_drained (slice_drained)
     );
+
+    // anything left inside once the last slice is out
+    wire         busy = (dut.ring_level != 3'd0) | (dut.rec_valid != 2'd0) | dut.win_valid | dut.head_valid
+                       | (dut.active != 2'd0) | dut.miss_wait | dut.release_pending;
 
     always #5 clk = ~clk;
 

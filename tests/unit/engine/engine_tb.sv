@@ -20,7 +20,6 @@ module engine_tb;
     wire         wb_header;
     wire [127:0] wb_data;
     reg          wb_ready = 1'b0;
-    wire         eng_busy;
     wire [1:0]   scan_out;
 
     spgemm_engine #(.RUN_LEN(RUN_LEN)) dut (
@@ -44,9 +43,36 @@ module engine_tb;
         .wb_valid    (wb_valid),
         .wb_header   (wb_header),
         .wb_data     (wb_data),
-        .wb_ready    (wb_ready),
-        .eng_busy    (eng_busy)
+        .wb_ready    (wb_ready)
     );
+
+    // anything left inside once the last slice is out
+    int          mul_level = 0;
+    int          sort_level = 0;
+    wire         fetch_busy = (dut.u_bfetch.ring_level != 3'd0) | (dut.u_bfetch.rec_valid != 2'd0)
+                            | dut.u_bfetch.win_valid | dut.u_bfetch.head_valid | (dut.u_bfetch.active != 2'd0)
+                            | dut.u_bfetch.miss_wait | dut.u_bfetch.release_pending;
+    wire         accum_busy = dut.u_hash_accum.head_valid | dut.u_hash_accum.from_probe
+                            | dut.u_hash_accum.issue_lookup | dut.u_hash_accum.s0_valid | dut.u_hash_accum.s1_valid
+                            | dut.u_hash_accum.s2_hit | dut.u_hash_accum.s3_hit | dut.u_hash_accum.s4_hit
+                            | dut.u_hash_accum.closed0 | dut.u_hash_accum.closed1
+                            | (dut.u_hash_accum.keys0 != 9'd0) | (dut.u_hash_accum.keys1 != 9'd0)
+                            | dut.u_hash_accum.overflow | dut.u_hash_accum.fetch_valid
+                            | dut.u_hash_accum.read_valid | (dut.u_hash_accum.out_count != 3'd0);
+    wire         sort_busy = dut.u_sorter.in_valid0 | (sort_level != 0)
+                           | (dut.u_sorter.d_state != 2'd0) | (dut.u_sorter.m_state != 3'd0) | dut.u_sorter.mo_valid;
+    wire         eng_busy = (dut.u_task_queue.level != 3'd0) | fetch_busy | (mul_level != 0) | accum_busy
+                          | sort_busy | wb_valid | dut.skid_valid;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            mul_level <= 0;
+            sort_level <= 0;
+        end else begin
+            mul_level <= mul_level + (dut.mul_valid & dut.mul_ready) - dut.prod_valid;
+            sort_level <= sort_level + dut.slice_push - dut.u_sorter.slice_pop;
+        end
+    end
 
     always #5 clk = ~clk;
 
@@ -109,6 +135,7 @@ module engine_tb;
     int          row_len [$];
     longint      error_line;
     int          error_row;
+    logic        tail_line [longint];
 
     task automatic build_b(int rows);
         longint e;
@@ -133,6 +160,7 @@ module engine_tb;
                 b_val[e + k] = random_value();
                 c = c + 1 + ($urandom % (2 * ncols / len + 1));
             end
+            mark_tail(row_start[r], len);
             e = e + len;
             if (r == rows - 1) begin
                 error_line = row_start[r] >> 2;
@@ -142,6 +170,19 @@ module engine_tb;
                 e = e + ($urandom % 4);
             end
         end
+    endtask
+
+    // Lines of a row from the third after the one holding its first column at
+    // or above ncols, its last line aside. Every slice's range ends below ncols,
+    // and at most two more lookups leave before the stopping word returns, so
+    // only touches may read these lines.
+    task automatic mark_tail(longint start, int len);
+        longint first;
+        first = start + len;
+        for (longint k = start + len - 1; k >= start && b_col[k] >= ncols; k--)
+            first = k;
+        for (longint line = (first >> 2) + 3; line < ((start + len - 1) >> 2); line++)
+            tail_line[line] = 1'b1;
     endtask
 
     // slices and their expected write-back
@@ -310,6 +351,7 @@ module engine_tb;
     int          fill_errors = 0;
     int          fill_dones = 0;
     int          dropped_misses = 0;
+    int          tail_lookups = 0;
 
     function automatic logic [127:0] line_word(longint line, int k);
         longint e;
@@ -356,7 +398,7 @@ module engine_tb;
             waiting = 1'b0;
             protect_valid = 1'b0;
             cret_valid <= 1'b0;
-            if (reset_held && (creq_valid || task_ready || wb_valid || eng_busy)) begin
+            if (reset_held && (creq_valid || task_ready || wb_valid)) begin
                 $display("ERROR: output valid or ready during reset at cycle %0d", cyc);
                 errors++;
             end
@@ -377,6 +419,12 @@ module engine_tb;
                 case (creq_op)
                     2'd0: begin
                         lookups++;
+                        if (tail_line.exists(line)) begin
+                            if (tail_lookups < 10)
+                                $display("ERROR: lookup of line %h past the stop of its row at cycle %0d", line, cyc);
+                            tail_lookups++;
+                            errors++;
+                        end
                         if (resident.exists(line)) begin
                             for (int k = 0; k < 4; k++) begin
                                 sched_status[cyc + 5 + k] = 2'd0;
@@ -568,7 +616,7 @@ module engine_tb;
         wait (expect_list.size() == 0);
         repeat (50) @(posedge clk);
         if (eng_busy) begin
-            $display("ERROR: eng_busy high after the last slice");
+            $display("ERROR: engine busy after the last slice");
             errors++;
         end
         $display("engine_tb: %0d cycles, %0d lookups, %0d misses (%0d more dropped), %0d touches, %0d fill done, %0d fill error, %0d releases",
@@ -592,7 +640,7 @@ module engine_tb;
         #20000000;
         $display("FAIL engine_tb: timeout at cycle %0d, %0d beats left, %0d tasks sent", cyc, expect_list.size(), tasks_sent);
         $display("engine_tb: fetch busy %0d, accumulator busy %0d, sorter busy %0d",
-                 dut.fetch_busy, dut.accum_busy, dut.sort_busy);
+                 fetch_busy, accum_busy, sort_busy);
         $finish;
     end
 

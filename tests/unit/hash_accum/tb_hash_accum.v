@@ -34,7 +34,6 @@ module tb_hash_accum;
     wire [8:0]  drain_count;
     wire [31:0] drain_lo;
     wire [31:0] drain_hi;
-    wire        busy;
 
     hash_accum u_dut (
         .clk           (clk),
@@ -57,9 +56,14 @@ module tb_hash_accum;
         .drain_status  (drain_status),
         .drain_count   (drain_count),
         .drain_lo      (drain_lo),
-        .drain_hi      (drain_hi),
-        .busy          (busy)
+        .drain_hi      (drain_hi)
     );
+
+    // anything left inside once the last slice has drained
+    wire        busy = u_dut.head_valid | u_dut.from_probe | u_dut.issue_lookup | u_dut.s0_valid | u_dut.s1_valid
+                     | u_dut.s2_hit | u_dut.s3_hit | u_dut.s4_hit | u_dut.closed0 | u_dut.closed1
+                     | (u_dut.keys0 != 9'd0) | (u_dut.keys1 != 9'd0) | u_dut.overflow
+                     | u_dut.fetch_valid | u_dut.read_valid | (u_dut.out_count != 3'd0);
 
     // stimulus: a flat list of beats
     reg [31:0] beat_col [0:MAX_BEATS - 1];

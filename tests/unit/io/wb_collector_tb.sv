@@ -376,13 +376,21 @@ module wb_collector_tb;
     int slot_job [4];
     // The dispatcher knows the row and slot of a report as the row it is
     // issuing; here they are taken from the collector as each report is queued.
+    // The report is copied when it is taken, because the forked halves start
+    // after the queue has moved on.
     reg [33:0] report_q [$];
     reg [31:0] ovf_row;
     reg [1:0]  ovf_slot;
+    reg [31:0] taken_lo;
+    reg [31:0] taken_hi;
+    reg [31:0] taken_mid;
     always @(posedge clk) begin
         if (ovf_valid & ovf_ready) begin
             ovf_row = report_q[0][31:0];
             ovf_slot = report_q[0][33:32];
+            taken_lo = ovf_lo;
+            taken_hi = ovf_hi;
+            taken_mid = ovf_mid;
             void'(report_q.pop_front());
             ovf_seen++;
             if (ovf_row == 2003) begin
@@ -399,10 +407,10 @@ module wb_collector_tb;
             fork
                 begin
                     automatic int row = ovf_row;
-                    automatic int lo = ovf_lo;
-                    automatic int hi = ovf_hi;
+                    automatic int lo = taken_lo;
+                    automatic int hi = taken_hi;
                     automatic int slot = ovf_slot;
-                    automatic int mid = ovf_mid;
+                    automatic int mid = taken_mid;
                     add_slice(slot);
                     send_slice(slot_job[slot], slot, row, lo, mid, mid - lo + 1, 0, 1);
                     send_slice(slot_job[slot], slot, row, mid + 1, hi, hi - mid, 0, 2);

@@ -25,7 +25,6 @@ module sorter_tb;
     reg          out_ready = 1'b0;
     wire         out_header;
     wire [127:0] out_data;
-    wire         busy;
 
     sorter #(.RUN_LEN(RUN_LEN)) dut (
         .clk           (clk),
@@ -48,8 +47,7 @@ module sorter_tb;
         .out_valid     (out_valid),
         .out_ready     (out_ready),
         .out_header    (out_header),
-        .out_data      (out_data),
-        .busy          (busy)
+        .out_data      (out_data)
     );
 
     always #5 clk = ~clk;
@@ -174,6 +172,10 @@ module sorter_tb;
     int headers_pushed = 0;
     int summaries_sent = 0;
     int summaries_taken = 0;
+
+    // anything left inside once the last beat is out
+    wire         busy = dut.in_valid0 | (headers_pushed != summaries_taken) | (dut.d_state != 2'd0)
+                      | (dut.m_state != 3'd0) | dut.mo_valid;
 
     always @(posedge clk) begin
         if (rst_n) begin
