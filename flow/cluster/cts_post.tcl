@@ -1,5 +1,11 @@
 source $::env(PROJECT_ROOT)/flow/clock_gates.tcl
 
+# the core clock's tree balanced again on the legalized buffers
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(PROJECT_ROOT)/flow/cluster/clock_balance.tcl
+clock_balance clk 2
+
 set block [ord::get_db_block]
 
 # leaf buffers of the ungated tree: reached from the clock port through
