@@ -81,7 +81,7 @@ engine-route:
 	$(MAKE) -f $(FLOW_DIR)/flow.mk engine-eco BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
 
 engine-eco:
-	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/eco.tcl,5_2_eco,ECO_SOURCE=5_2_route_drt ECO_SDC=$(PROJECT_ROOT)/constraints/spgemm_engine.flow.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10)
+	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/vt_swap.tcl,5_2_eco,ECO_SOURCE=5_2_route_drt ECO_SDC=$(PROJECT_ROOT)/constraints/spgemm_engine.flow.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10)
 
 engine-final:
 	$(call orfs,$(ENGINE_WORK),engine,finish)
@@ -170,7 +170,7 @@ cluster-route:
 	$(MAKE) -f $(FLOW_DIR)/flow.mk cluster-eco BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) ENGINE_RESULTS=$(ENGINE_RESULTS)
 
 cluster-eco:
-	$(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/eco.tcl,5_2_eco,ECO_SOURCE=5_2_route_drt ECO_SDC=$(PROJECT_ROOT)/constraints/spgemm_cluster.flow.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10)
+	$(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/vt_swap.tcl,5_2_eco,ECO_SOURCE=5_2_route_drt ECO_SDC=$(PROJECT_ROOT)/constraints/spgemm_cluster.flow.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10)
 
 cluster-final:
 	$(call orfs,$(CLUSTER_WORK),cluster,finish)

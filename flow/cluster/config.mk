@@ -78,7 +78,7 @@ export SDC_FILE_CLUSTER = $(SDC_FILE)
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
-# timing is repaired after detailed routing (flow/eco.tcl), not by incremental reroutes
+# setup is mended after detailed routing (flow/vt_swap.tcl), not by incremental reroutes
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # finish, with the routed engine's layout merged in

@@ -65,6 +65,6 @@ export ENGINE_FLOW_SDC = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_DIR)/global_route.tcl
 # The flow's repair after global routing reroutes incrementally; on the engine's
 # congested channels one such reroute ran over half an hour without finishing.
-# Timing is repaired after detailed routing instead (flow/engine/eco.tcl).
+# Setup is mended after detailed routing instead (flow/vt_swap.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose

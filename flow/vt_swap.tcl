@@ -1,0 +1,120 @@
+# ECO on a routed database: the cells of failing setup paths take the
+# same cell in SLVT, which has the same footprint and pins, so that no wire
+# changes. The resizer cannot serve here: on a routed database it crashed in
+# the global router's netlist callback (signal 11 in addDirtyNet from the
+# first cell swap), and with the router's incremental mode on it stopped with
+# RSZ-0074, having no global route to build a tree from.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_SOURCE).odb 5_1_grt.sdc
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_before.spef
+}
+
+puts "vt swap: before"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+set margin [expr {$::env(ECO_SETUP_MARGIN)}]
+set swapped 0
+for {set round 0} {$round < 8} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 4 -slack_max $margin]
+  if {![llength $paths]} {
+    break
+  }
+  set count 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      if {[$inst isBlock] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavor]} {
+        continue
+      }
+      # registers and clock gates keep their cells: their clock pins are on the tree
+      if {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master] || [string match DHL* $master]} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster ${stem}SL]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $faster
+      incr count
+    }
+  }
+  incr swapped $count
+  puts [format "vt swap: round %d, %d paths under %.1f ps, %d cells to SLVT" $round [llength $paths] $margin $count]
+  if {!$count} {
+    break
+  }
+}
+
+# hold: one cell of each failing path takes the next slower flavor, and a
+# round that costs setup below the margin is taken back
+set slower_of {SL R R L}
+set hold_margin [expr {$::env(ECO_HOLD_MARGIN)}]
+set slowed 0
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+  if {![llength $paths]} {
+    break
+  }
+  set setup_before [sta::worst_slack_cmd max]
+  set changes {}
+  foreach path $paths {
+    foreach point [lrange [get_property $path points] 1 end] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      if {[$inst isBlock] || ![regexp {^(.*_ASAP7_75t_)(SL|R)$} $master -> stem flavor]} {
+        continue
+      }
+      if {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} {
+        continue
+      }
+      set slower [[ord::get_db] findMaster $stem[dict get $slower_of $flavor]]
+      if {$slower eq "NULL"} {
+        continue
+      }
+      lappend changes [list $inst [$inst getMaster]]
+      $inst swapMaster $slower
+      break
+    }
+  }
+  if {[sta::worst_slack_cmd max] < min($setup_before, $margin * 1e-12)} {
+    foreach change $changes {
+      lassign $change inst master
+      $inst swapMaster $master
+    }
+    puts "vt swap: hold round $round cost setup, taken back"
+    break
+  }
+  incr slowed [llength $changes]
+  puts [format "vt swap: hold round %d, %d paths under 0 ps, %d cells slower" $round [llength $paths] [llength $changes]]
+  if {![llength $changes]} {
+    break
+  }
+}
+
+puts "vt swap: after, $swapped cells to SLVT, $slowed slower for hold"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -format full -digits 1
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
