@@ -37,7 +37,7 @@ run = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=$(4) $(5))
 .PHONY: engine-synth engine-floorplan engine-gpl engine-place engine-replace engine-abstract engine-check engine-timing engine-picture engine-early
 .PHONY: engine-cts engine-grt engine-route engine-eco engine-views engine-final engine-clock engine-signoff engine-scan engine
 .PHONY: cluster-synth cluster-netlist cluster-floorplan cluster-gpl cluster-place cluster-replace cluster-check cluster-timing cluster-picture cluster-early cluster-congestion
-.PHONY: cluster-power-sources cluster-cts cluster-grt cluster-route cluster-eco cluster-final cluster-signoff
+.PHONY: cluster-power-sources cluster-cts cluster-retune cluster-grt cluster-route cluster-eco cluster-final cluster-signoff
 .PHONY: flow-ci flow-place clean-engine clean-cluster
 
 # engine
@@ -81,6 +81,7 @@ engine-route:
 	$(MAKE) -f $(FLOW_DIR)/flow.mk engine-eco BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
 
 engine-eco:
+	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/extract.tcl,5_2_extract,ECO_SOURCE=5_2_route_drt)
 	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/vt_swap.tcl,5_2_eco,ECO_SOURCE=5_2_route_drt ECO_SDC=$(PROJECT_ROOT)/constraints/spgemm_engine.flow.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10)
 
 engine-final:
@@ -159,6 +160,11 @@ cluster-timing:
 # clock tree with its repair, global and detailed routing, fill and GDS
 cluster-cts:
 	$(call orfs,$(CLUSTER_WORK),cluster,cts)
+	$(MAKE) -f $(FLOW_DIR)/flow.mk cluster-retune BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) ENGINE_RESULTS=$(ENGINE_RESULTS)
+
+# the engines' clock chains tuned to the engine's views as given (4_1_cts.odb to 4_cts.odb)
+cluster-retune:
+	$(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/cluster/engine_retune.tcl,4_2_retune)
 
 cluster-grt:
 	$(call orfs,$(CLUSTER_WORK),cluster,grt)
@@ -170,6 +176,7 @@ cluster-route:
 	$(MAKE) -f $(FLOW_DIR)/flow.mk cluster-eco BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) ENGINE_RESULTS=$(ENGINE_RESULTS)
 
 cluster-eco:
+	$(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/extract.tcl,5_2_extract,ECO_SOURCE=5_2_route_drt)
 	$(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/vt_swap.tcl,5_2_eco,ECO_SOURCE=5_2_route_drt ECO_SDC=$(PROJECT_ROOT)/constraints/spgemm_cluster.flow.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10)
 
 cluster-final:

@@ -12,11 +12,10 @@ set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
+# parasitics from flow/extract.tcl: an extraction in this session would drop
+# the router's patches from the database that is written at the end
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SOURCE).spef
 }
 
 puts "vt swap: before"

@@ -75,3 +75,8 @@ reason = "scan chains are stitched by the flow after placement"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the engine has synchronous resets and no clock mux, so nothing in it changes with test mode; the port stays for the top's scan control"
+
+[[allow]]
+what = "unread_input"
+names = ["cret_data[32]", "cret_data[33]", "cret_data[34]", "cret_data[35]", "cret_data[36]", "cret_data[37]", "cret_data[38]", "cret_data[39]", "cret_data[40]", "cret_data[41]", "cret_data[42]", "cret_data[43]", "cret_data[44]", "cret_data[45]", "cret_data[46]", "cret_data[47]", "cret_data[48]", "cret_data[49]", "cret_data[50]", "cret_data[51]", "cret_data[52]", "cret_data[53]", "cret_data[54]", "cret_data[55]", "cret_data[56]", "cret_data[57]", "cret_data[58]", "cret_data[59]", "cret_data[60]", "cret_data[61]", "cret_data[62]", "cret_data[63]", "task_data[127]"]
+reason = "bits that the formats hold at zero and the engine never reads: bits 63:32 of a B entry word on the return path (interface, section Memory formats, table Entry) and bit 127 of a task word (units, section Task words)"

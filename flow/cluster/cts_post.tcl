@@ -109,45 +109,10 @@ while 1 {
   set root [[[lindex $loads 0] findITerm Y] getNet]
 }
 puts "cts: engine clocks from [$root getName]"
-set channel [open [lindex [lsearch -all -inline $::env(SLOW_LIB_FILES) *spgemm_engine_slow.lib] 0]]
-set text [read $channel]
-close $channel
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
-  error "cts: no max_clock_tree_path in the engine's slow view"
-}
+source $::env(PROJECT_ROOT)/flow/cluster/engine_feed.tcl
+set insertion [engine_insertion]
 set target [expr {[mean_clock_arrival clk slow] - $insertion}]
 puts [format "cts: engine clock pins are due at %.1f ps (slow), the engine's insertion is %.1f ps" $target $insertion]
-
-proc engine_feed {engine feed count} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  set clock_pin [$engine findITerm clk]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set name [$engine getName]
-  for {set stage 0} {$stage <= $count} {incr stage} {
-    set buffer [odb::dbInst_create $block $master ${name}_clock_buffer_$stage]
-    set net [odb::dbNet_create $block ${name}_clock_$stage]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    set feed $net
-  }
-  $clock_pin connect $feed
-}
-
-# engine_chain ENGINE ROOT COUNT: the engine's feed rebuilt with COUNT buffers ahead of the one at its pin
-proc engine_chain {engine root count} {
-  set block [ord::get_db_block]
-  [$engine findITerm clk] disconnect
-  for {set stage 0} {[set buffer [$block findInst [$engine getName]_clock_buffer_$stage]] ne "NULL"} {incr stage} {
-    set output [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-  }
-  engine_feed $engine $root $count
-}
 
 # a first guess of 24 ps a buffer, then the delay that the chain really gave
 # Legalized apart, the buffers gave more, and three engines came 42 to 59 ps late.

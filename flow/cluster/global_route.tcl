@@ -5,3 +5,9 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# The platform holds back a quarter of each layer. With that, the first global
+# route of the top overflowed by 2,815 edges after ten rounds, nearly all
+# horizontal and at the channels' crossing beside the keep-out, where M1 to M3
+# are closed; 15% is held back instead, as in the engine.
+set_global_routing_layer_adjustment M2-M7 0.15
