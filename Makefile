@@ -13,12 +13,12 @@ cases:
 unit:
 	@set -e; for run in tests/unit/*/run.sh; do echo "== $$run"; bash $$run; done
 
-# function checks of both levels, each into its own folder
+# function checks of both levels, each into its own folder; coverage since the RTL freeze
 SIGNOFF_JOBS ?= 8
 
 bench:
-	signoff run signoff/spgemm_engine.toml --only lock,design,bench -j 4 --out build/signoff/bench_engine
-	signoff run signoff/spgemm_cluster.toml --only lock,design,bench -j 4 --out build/signoff/bench_cluster
+	signoff run signoff/spgemm_engine.toml --only lock,design,bench,coverage -j 4 --out build/signoff/bench_engine
+	signoff run signoff/spgemm_cluster.toml --only lock,design,bench,coverage -j 4 --out build/signoff/bench_cluster
 
 mutants:
 	signoff run signoff/spgemm_cluster.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_cluster

@@ -450,6 +450,22 @@ engines' 430 ps and so clocked the gated registers 400 to 600 ps after the
 others. SRAM clock pins join the register tree at the input of the nearest
 leaf buffer. Flat timing across the levels checks the balance.
 
+The tree builder balances its branches before the legalizer moves the
+buffers that fell over the engines, by up to 90 um; the halves of the
+register tree then differed by about 130 ps at the fast corner. After
+legalization each tree cell (buffer or clock gate) is given the mean late
+arrival of the registers below it, bottom up, and a chain of buffers is put
+ahead of each child whose mean lies more than 10 ps under its latest
+sibling's. The engines' chains are tuned again after the tree on the views
+that the flow reads, since the routed engine's insertion delay (262 ps, slow)
+differs from that of its clock-tree abstract (411 ps).
+
+Each port register's clock lies in the tree's spread around the mean, and
+every port path also carries 5% derate on the whole insertion delay at both
+ends, with no common path credited against the mean-arrival reference. The
+top's port inputs and the engines' outputs into the top therefore need hold
+buffers on most bits; about 9,000 in all after the tree.
+
 Inside the engine, each SRAM has a clock buffer of its own at its clock pin,
 fed three levels above the nearest leaf of the register tree, so that it is
 clocked somewhat ahead of the flops. That covers the SRAM's 50 ps hold at its

@@ -370,4 +370,13 @@ synthesis, so the 64 sorter flops behind it never shift, and the trace reports
 them as flops without a clock. The tree builder had dropped that gate from
 its tree (157 sinks reported of 158 clock gates); the flow now hangs any gate
 left without a clock on the nearest leaf of the tree and says so in its log.
-The final netlists have not been flushed.
+
+The engine's final netlist (run route-3, after detailed routing and the ECO
+stage) passes its own flush, ``tests/scan/run.sh`` (``make -f flow/flow.mk
+engine-scan``)::
+
+    final: PASS: chains of 5409 and 5409 flops, 4000 bits compared
+    broken: FAIL: 1024 of 4000 bits wrong
+
+The top has no final netlist yet, so the flush of all twelve chains with the
+final engine has not run.

@@ -2,13 +2,15 @@
 # a chain of buffers that times it at the top's mean register arrival less the
 # engine's insertion delay (max_clock_tree_path in its slow view).
 
-# the engine's insertion delay in ps, from the slow view in the flow's libraries
-proc engine_insertion {} {
-  set channel [open [lindex [lsearch -all -inline $::env(SLOW_LIB_FILES) *spgemm_engine_slow.lib] 0]]
+# the engine's insertion delay in ps at a corner (slow or fast), from that
+# corner's view in the flow's libraries
+proc engine_insertion {{corner slow}} {
+  set variable [string toupper $corner]_LIB_FILES
+  set channel [open [lindex [lsearch -all -inline $::env($variable) *spgemm_engine_$corner.lib] 0]]
   set text [read $channel]
   close $channel
   if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
-    error "engine feed: no max_clock_tree_path in the engine's slow view"
+    error "engine feed: no max_clock_tree_path in the engine's $corner view"
   }
   return $insertion
 }

@@ -6,6 +6,15 @@
 # against 262 ps at the slow corner. Each chain is rebuilt for the views that
 # the flow now reads, and timing is repaired once more. Where the chains are
 # already right, nothing changes but the repair's check.
+#
+# The chains are timed at the fast corner (ENGINE_CLOCK_CORNER). A chain is
+# buffers alone, whose delay shrinks at the fast corner more than the top's
+# tree with its long wires: timed at the slow corner, the engines' registers
+# came early at the fast corner, the engines' outputs into the top missed hold
+# by up to 106 ps, and repair put 5,521 hold buffers into the channels, where
+# global routing then overflowed. Hold binds at the fast corner; at the slow
+# corner the engines are then clocked late, which the top's paths from the
+# engines' output registers can afford.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_1_cts.odb 3_place.sdc
 source $::env(PROJECT_ROOT)/flow/cluster/engine_feed.tcl
@@ -20,9 +29,19 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-set insertion [engine_insertion]
-set target [expr {[mean_clock_arrival clk slow] - $insertion}]
-puts [format "retune: engine clock pins are due at %.1f ps (slow), the engine's insertion is %.1f ps" $target $insertion]
+set corner [expr {[env_var_exists_and_non_empty ENGINE_CLOCK_CORNER] ? $::env(ENGINE_CLOCK_CORNER) : "fast"}]
+set insertion [engine_insertion $corner]
+set target [expr {[mean_clock_arrival clk $corner] - $insertion}]
+puts [format "retune: engine clock pins are due at %.1f ps (%s), the engine's insertion is %.1f ps" $target $corner $insertion]
+
+# the pin's arrival at the corner, midway between early and late as for the mean
+proc pin_arrival {name corner} {
+  # brings the timing graph up to date after the chains change
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times clk $corner] * 1e12}]
+}
 
 # two rounds: each measures the delay that a buffer of the chain gives
 set engines {}
@@ -44,12 +63,12 @@ for {set round 0} {$round < 2} {incr round} {
       error "retune: $name has no clock chain"
     }
     set root [[[$block findInst ${name}_clock_buffer_0] findITerm A] getNet]
-    set root_arrival [get_property [sta::find_pin "${name}_clock_buffer_0/A"] arrival_max_rise]
-    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    set root_arrival [pin_arrival ${name}_clock_buffer_0/A $corner]
+    set arrival [pin_arrival $name/clk $corner]
     set stage_delay [expr {($arrival - $root_arrival) / ($count + 1)}]
     set wanted [expr {max(0, $count + int(round(($target - $arrival) / $stage_delay)))}]
-    puts [format "retune: %s clock pin at %.1f ps with %d more (%.1f ps a buffer), due at %.1f ps" $name $arrival $count $stage_delay $target]
-    if {$wanted != $count && abs($arrival - $target) > 10.0} {
+    puts [format "retune: %s clock pin at %.1f ps (%s) with %d more (%.1f ps a buffer), due at %.1f ps" $name $arrival $corner $count $stage_delay $target]
+    if {$wanted != $count && abs($arrival - $target) > 6.0} {
       lappend rebuilt [list $engine $root $wanted]
     }
   }
@@ -66,8 +85,9 @@ for {set round 0} {$round < 2} {incr round} {
   estimate_parasitics -placement
 }
 foreach engine $engines {
-  puts [format "retune: %s clock pin at %.1f ps (slow), due at %.1f ps" [$engine getName] \
-    [get_property [get_pins [$engine getName]/clk] arrival_max_rise] $target]
+  puts [format "retune: %s clock pin at %.1f ps (%s), due at %.1f ps; %.1f ps (slow) against %.1f ps" [$engine getName] \
+    [pin_arrival [$engine getName]/clk $corner] $corner $target \
+    [pin_arrival [$engine getName]/clk slow] [expr {[mean_clock_arrival clk slow] - [engine_insertion slow]}]]
 }
 
 if {$changed} {
