@@ -29,3 +29,10 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-20,route-2,spgemm_engine,7b08230,detailed route,,,,,3679,,,first tree only (unclocked gate): 23885 violations after pass 1 and 3679 after pass 2; stopped in pass 3
 2026-12-20,place-6,spgemm_cluster,cb69733,clock tree,0.00096,0.0,-0.158,,,,,engines fed after the tree; setup repaired from 408 endpoints; hold 4755 endpoints from -158 ps (AXI read data); hold repair stopped at -106 ps
 2026-12-20,route-2,spgemm_engine,cb69733,detailed route,,,,,23545,,,rebuilt tree: first pass only (12 threads); stopped to land
+2026-12-20,route-3,spgemm_engine,b6ea2b5,detailed route,,,,,0,,,8 passes in 79 min at 11 threads; 0 antenna violations
+2026-12-20,route-3,spgemm_engine,b6ea2b5,routed (extracted),-0.0887,-0.846,-0.0006,,,,,before the ECO stage; 37 setup endpoints
+2026-12-20,route-3,spgemm_engine,dbf2eba,ECO,-0.0501,-0.0637,-0.0006,,,,,68 cells to SLVT; the rest is a clock gate enable
+2026-12-20,route-3,spgemm_engine,83dc5b9,final,,,,,,58608,,without fill (85588) and taps (3795); insertion 262.0 ps slow and 153.2 ps fast in the routed views
+2026-12-20,cts-7,spgemm_cluster,b6ea2b5,clock tree,-0.00028,-0.00043,0.00973,,,,,tree balanced after legalization; 3495 hold buffers; engine clock-tree views
+2026-12-20,cts-7,spgemm_cluster,83dc5b9,clock tree retuned,-0.0838,-0.377,0.00927,,,,,chains timed at slow on routed engine views; 5521 more hold buffers; global route 11903 edges over after 5 rounds
+2026-12-20,cts-7,spgemm_cluster,76fd756,clock tree retuned,-0.0109,-0.0109,0.0072,,,,,chains timed at fast; 3079 more hold buffers

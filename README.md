@@ -10,79 +10,100 @@ the write-back collector writes C as a list of slices with one record each.
 The engine `spgemm_engine` is hardened once and placed four times in the top
 level `spgemm_cluster`.
 
-<img src="doc/images/engine_placed.png" width="260" alt="engine after placement"> <img src="doc/images/cluster_placed.png" width="300" alt="top after placement">
+<img src="doc/images/engine_routed.png" width="260" alt="engine after routing"> <img src="doc/images/cluster_placed.png" width="300" alt="top after placement">
 
-The placed engine (left, run route-2) and the top on the engine's clock-tree
-abstract (right, run place-6). The design is **not signed off**: both levels
-are placed with scan chains and meet the placement timing bar, both have
-clock trees and the engine routes globally without overflow; detailed
-routing, GDS and the full `signoff run` of either level are open (see below).
+The routed engine (left, run route-3; the picture is the flow's final report)
+and the placed top (right, run place-6). The design is **not signed off**. The
+engine is routed to GDS with its routed timing views and has had its full
+`signoff run` (run route-3): 22 checks pass, and gatesim, rtl, ir, slack,
+electrical and record fail, each in `signoff/pending` with its figure. The
+top has its clock tree on the routed engine's views; its global route
+overflows at the channels' crossing, and its routing, GDS and sign-off are
+open (run cts-7).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | placed: +16.7 ps with ideal clocks; after the clock tree: +6.7 ps, hold +9.8 ps (placement parasitics, 1,599 hold buffers) | run route-2, scripts of commit cb69733 |
-| Core clock, top | within 5% of the period at placement (-0.056 ns) | +2.7 ps, TNS 0, on the engine's clock-tree abstract | run place-6, commit 28ec28e |
+| Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | routed, sign-off: setup -50.1 ps at 3 of 22,534 endpoints (one clock gate enable in the hash accumulator; 68 cells swapped to SLVT by the ECO stage from -88.7 ps), hold -0.6 ps at 1 endpoint (a scan path) | run route-3, commit 76fd756 |
+| Core clock, top | within 5% of the period at placement (-0.056 ns) | placed: +2.7 ps on the engine's clock-tree abstract (run place-6); after the tree on the routed engine's views: setup -10.9 ps, hold +7.2 ps (placement parasitics) | run cts-7, commit 76fd756 |
 | Throughput | at least 1,800 products per 1,000 cycles (sustained workload) | 1,863 | bench run `workload`, commit 28ec28e |
 | B larger than the cache | reported | 323 products per 1,000 cycles | bench run `bigb`, commit b97ef4b |
-| Engine cells at synthesis | about 28,000 | 56,626 (10,854 flops with clock gating) | run route-2 |
+| Engine cells at synthesis | about 28,000 | 56,626 (10,854 flops with clock gating); routed: 58,608 without fill and taps | runs route-2, route-3 |
 | Top cells at synthesis | about 17,000 | 48,348 (engines as black boxes) | run place-6 |
 | Engine utilization | 54% at the floorplan | 54.1% at the floorplan (165.3 um core), 56.6% placed with scan flops | run route-2 |
 | SLVT share | at most 35% of cells | engine 16.0%, top 6.3% placed | runs route-2, place-6 |
-| Placed cells in all | about 129,000 | 270,417 (4 x 54,707 + 51,589), before the top's clock tree and hold buffers | runs route-2, place-6 |
+| Placed cells in all | about 129,000 | 286,306 (4 x 57,622 routed engine + 55,818 top after its tree), with 18,999 hold buffers apart (`make targets`) | runs route-3, cts-7 |
 | Die | 365 x 324 um at the planned engine size | 431.1 x 394.7 um, narrowed outline 396.6 um wide; the height is set by the top's macros (design review R21, R22) | run place-6 |
 | Macro orientation | R0, R180, MX, MY | all 50 upright; top macros inside the narrowed outline | run place-6 |
-| Routing | engine M1 to M5, top M1 to M7 | engine global route: no overflow (M2 42.8%, M4 28.9% used); detailed routing stopped after its first pass on the rebuilt tree | run route-2 |
+| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after 8 passes of detailed routing, 0 antenna violations, sign-off routing and LVS pass; top: global route on the routed engine's views overflows at the channels' crossing (4,608 edges after five rounds) | runs route-3, cts-7 |
 | Channels, keep-out | at most 12 um, 30 um at 0.4 W, 0.55 H | 11.94 um both, crossing centred on the keep-out | run place-6 |
 | Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | runs/mutants-5.rst |
-| Coverage | 90% of lines and branches | 98.3% of lines, 96.5% of branches (RTL of commit 76073f9) | `signoff run --only coverage` |
+| Coverage | 90% of lines and branches | engine 99.6% of lines, 98.6% of branches; top 99.4% and 98.6% (RTL of commit 28ec28e, frozen) | `signoff run --only coverage`, commit b6ea2b5 |
 | Static IR drop | 0.4% engine, 1.6% top | open; the top's bump feed points are in `signoff/spgemm_cluster.power.toml` | |
-| Hold at FF | 8 ps uncertainty | open (no routed level) | |
+| Hold at FF | 8 ps uncertainty | engine: -0.6 ps at 1 endpoint (sign-off); top: open | run route-3 |
 
 ## Status
+
+Figures name their runs in `runs/` (table `runs/runs.csv`); this status is
+that of the commit that carries it.
+
+RTL freeze: the RTL is frozen at commit 28ec28e. Later RTL changes need a
+reason from a report, a review or a failing test. The runs since then called
+for none: the engine's 34 unread inputs are bits that the formats hold at zero
+(listed in `signoff/spgemm_engine.toml`), and its remaining misses are
+physical.
 
 Closed:
 - RTL of every unit, one module per file, with unit benches; `RUN_LEN` 8.
 - The reference model and generated test cases; the top-level testbench
-  passes all twelve runs on the RTL at both levels (`signoff run --only
-  lock,design,bench`), and both levels pass their mutant bars.
+  passes all twelve runs on the RTL at both levels, both levels pass their
+  mutant bars, and coverage is 99.6% and
+  98.6% (engine), 99.4% and 98.6% (top) of lines and branches.
 - Both levels placed at full size with clock gating, scan chains (two in the
   engine, twelve at the top) and setup within 5% of the period at the slow
-  corner; every macro upright, the top's macros inside the narrowed outline,
-  both grids connected to every cell.
-- The engine's global route without overflow, after its second run buffer
-  moved to the east edge (runs/route-2.rst).
-- The top's clock tree legalizes (DPL-0036 is gone, runs/place-6.rst), and
-  the engines' clock pins are fed early by their insertion delay after it.
-- The four-state reset simulation (`make four-state`), the target check
-  (`make targets`) and the scan flush of both levels (`tests/scan`), each seen
-  to fail on a bad input. The top's flush passed on an earlier placed top with
-  the placed engine, and on the clock-tree engine it found the unclocked gate
-  (doc/verification.rst, section Scan); it has not run on the rebuilt tree.
+  corner; every macro upright, the top's macros inside the narrowed outline.
+- Engine to GDS (run route-3): detailed routing with no violation after eight
+  passes and no antenna violation, an ECO stage of threshold-voltage swaps
+  (`flow/vt_swap.tcl`), fill, GDS and timing views written one corner a
+  session. Its full `signoff run` passes lock, design, size, structure,
+  placement, crossings, grid, equiv, lvs, bench, parasitics, corners,
+  coverage, power, routing and macros; what fails is listed under Open.
+- The engine's scan flush on its final netlist: both chains of 5,409 flops
+  pass, and the broken copy fails.
+- The top's clock tree on the routed engine's views (run cts-7): the tree is
+  balanced again after legalization (`flow/cluster/clock_balance.tcl`), and
+  the engines' clock chains are timed at the fast corner
+  (`flow/cluster/engine_retune.tcl`).
+- The four-state reset simulation (`make four-state`) and the target check
+  (`make targets`), each seen to fail on a bad input.
 
 Open:
-- Engine: detailed routing, the ECO stage (`flow/eco.tcl`), fill, GDS, the
-  routed timing views and the engine's full `signoff run`. The tree builder
-  left one clock gate without a clock (found by the top's scan flush); the
-  tree step now mends that, and the tree and global route were built again
-  without it. Detailed routing ran two passes on the faulty tree and one on
-  the rebuilt tree (23,545 violations left) before it was stopped
-  (runs/route-2.rst).
-- Top: hold after the clock tree (4,755 endpoints from -158 ps, led by the
-  AXI read data registers, clocked well after the mean arrival that the port
-  budgets count from; setup repair reached +0.96 ps), the engines' clock
-  pins within -12 to +19 ps of their time, routing, the M8 and M9 mesh's
-  drop, GDS and the full sign-off (runs/place-6.rst). The top's tree was built on the
-  engine's clock-tree abstract; it must be balanced again on the routed
-  engine's views.
+- Engine sign-off misses (`signoff/pending`, run route-3): setup -50.1 ps at
+  a clock gate's enable in the hash accumulator (3 endpoints), hold -0.6 ps on
+  one scan path, the slew limit of 0.32 ns at 90 pins at SS (worst 0.43 ns),
+  static drop 0.57% against 0.4% at the SRAM clock buffers, the gate-level
+  runs with every register starting at one (the top's cache asserts at the
+  first clock edge), and the RTL-to-netlist check (3,770 registers without a
+  partner by name, 32 that differ). Setup, hold and slew need resizing or
+  buffering on the routed database, which the resizer cannot do here: it
+  crashed in the global router's callback, and the ECO stage only swaps
+  threshold-voltage flavors. The engine's row of `runs/signoff.csv` comes
+  from a run with `--record`.
+- Top: global and detailed routing, the ECO stage, GDS, the full sign-off,
+  flat timing and the scan flush of the final netlists. Global routing on the
+  routed engine's views overflows at the channels' crossing, nearly all
+  horizontal within x 100 to 250 um and y 150 to 250 um: 11,903 edges after
+  five rounds with 5,521 more hold buffers there, 4,608 with the engines'
+  chains timed at the fast corner and 3,079 (run cts-7). Detailed routing waits
+  for a global route without overflow. Port paths and the engines' outputs
+  into the top carry 5% derate on the whole insertion delay at both ends,
+  which is why most of their bits need hold buffers.
 - Cell counts: both levels are about twice the plan (56,626 and 48,348 at
-  synthesis against 28,000 and 17,000); the specification says why. The target
-  check fails on the totals (`signoff/pending`).
+  synthesis against 28,000 and 17,000); the specification says why. The
+  target check fails on the totals (`signoff/pending`).
 - The split-row fix bounds overflow reports in flight by a queue of four and
   is not proven; the verification document gives the case.
-- Flat timing (`make -f flow/flow.mk cluster-flat-timing`) waits for the final
-  netlists, and so does the scan flush of the final netlists.
 - The narrowed revision of the top.
 
 ## Tools
@@ -96,7 +117,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which CI runs: lock, design, bench, four-state and mutant checks of both levels, beside the engine's flow through global placement with the floorplan check, the top's netlist and the early sign-off of both levels (about 20 minutes). |
+| `make ci` | The test command, which CI runs: lock, design, bench, coverage, four-state and mutant checks of both levels, beside the engine's flow through global placement with the floorplan check, the top's netlist and the early sign-off of both levels (about 20 minutes). |
 | `make four-state` | The four-state reset simulation of the top. |
 | `make targets` | The targets that the sign-off does not measure, on the latest database of each level. |
 | `make cases` | Regenerates the test cases from the reference model. |
