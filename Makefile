@@ -13,7 +13,7 @@ cases:
 unit:
 	@set -e; for run in tests/unit/*/run.sh; do echo "== $$run"; bash $$run; done
 
-# function checks of both levels, each into its own folder; coverage since the RTL freeze
+# function checks of both levels, each into its own folder, with coverage
 SIGNOFF_JOBS ?= 8
 
 bench:

@@ -380,3 +380,27 @@ engine-scan``)::
 
 The top has no final netlist yet, so the flush of all twelve chains with the
 final engine has not run.
+
+Gate-level runs
+---------------
+
+Sign-off runs the bench on the engine's synthesized and final netlists inside
+the top's RTL, three times each with different power-up values of the
+registers. In the engine's full run of run route-3, all 24 runs failed on the
+third power-up pattern, every register at one, at the first clock edge::
+
+    fail synth/test=workload: fails from seed3, ones: %Error: bcache.v:242:
+    Assertion failed in spgemm_cluster_tb.dut.u_bcache: 'assert' failed.
+
+The cache's reset input ``cache_rst_n`` is one of the top's reset
+distribution flops, a plain copy of the synchronized reset, so it holds its
+power-up one for the first edge; the cache's clear is then active from its own
+power-up value and writes a word whose ways all hold the same valid tag, and
+the duplicate-tag assertion fires. The bench drives ``rst_n`` low from time
+0, so the synchronizer sees no falling edge either; a reset edge at 0.1 ns was
+tried and did not change the result, since the distribution flop still starts
+at one, and the bench was left as it was. The write happens before the reset
+and the clear that follows it, so it is a fault of the check rather than of
+the cache, but the gate-level check fails and stands in the pending list; the
+RTL's three assertions (cache and dispatcher) need a guard that holds until
+a reset has reached their unit.

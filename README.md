@@ -39,7 +39,7 @@ open (run cts-7).
 | Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after 8 passes of detailed routing, 0 antenna violations, sign-off routing and LVS pass; top: global route on the routed engine's views overflows at the channels' crossing (4,608 edges after five rounds) | runs route-3, cts-7 |
 | Channels, keep-out | at most 12 um, 30 um at 0.4 W, 0.55 H | 11.94 um both, crossing centred on the keep-out | run place-6 |
 | Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | runs/mutants-5.rst |
-| Coverage | 90% of lines and branches | engine 99.6% of lines, 98.6% of branches; top 99.4% and 98.6% (RTL of commit 28ec28e, frozen) | `signoff run --only coverage`, commit b6ea2b5 |
+| Coverage | 90% of lines and branches | engine 99.6% of lines, 98.6% of branches; top 99.4% and 98.6% (RTL of commit 28ec28e) | `signoff run --only coverage`, commit b6ea2b5 |
 | Static IR drop | 0.4% engine, 1.6% top | open; the top's bump feed points are in `signoff/spgemm_cluster.power.toml` | |
 | Hold at FF | 8 ps uncertainty | engine: -0.6 ps at 1 endpoint (sign-off); top: open | run route-3 |
 
@@ -48,11 +48,13 @@ open (run cts-7).
 Figures name their runs in `runs/` (table `runs/runs.csv`); this status is
 that of the commit that carries it.
 
-RTL freeze: the RTL is frozen at commit 28ec28e. Later RTL changes need a
-reason from a report, a review or a failing test. The runs since then called
-for none: the engine's 34 unread inputs are bits that the formats hold at zero
-(listed in `signoff/spgemm_engine.toml`), and its remaining misses are
-physical.
+RTL freeze is not declared yet. The RTL is unchanged since commit 28ec28e,
+and the runs of this pass call for one more change: the gate-level runs that
+start every register at one stop at the first clock edge on the top cache's
+duplicate-tag assertion, which acts before the reset has reached the cache
+(`signoff/pending`, row gatesim). The engine's 34 unread inputs are bits that
+the formats hold at zero (listed in `signoff/spgemm_engine.toml`), and its
+other misses are physical.
 
 Closed:
 - RTL of every unit, one module per file, with unit benches; `RUN_LEN` 8.
