@@ -399,8 +399,9 @@ power-up value and writes a word whose ways all hold the same valid tag, and
 the duplicate-tag assertion fires. The bench drives ``rst_n`` low from time
 0, so the synchronizer sees no falling edge either; a reset edge at 0.1 ns was
 tried and did not change the result, since the distribution flop still starts
-at one, and the bench was left as it was. The write happens before the reset
-and the clear that follows it, so it is a fault of the check rather than of
-the cache, but the gate-level check fails and stands in the pending list; the
-RTL's three assertions (cache and dispatcher) need a guard that holds until
-a reset has reached their unit.
+at one, and the bench was left as it was. The write comes before the reset
+reaches the cache; that the copy of the configuration after ``rst_n`` clears
+every set before the first lookup is what the bench's later runs show, and
+was not proved here. The gate-level check fails and stands in the pending
+list; the RTL's three assertions (cache and dispatcher) need a guard that
+holds until a reset has reached their unit.
