@@ -85,3 +85,26 @@ Timed at the fast corner instead::
 Repair then found 1,055 hold endpoints and added 3,079 hold buffers; setup
 -10.9 ps (TNS -10.9 ps), hold +7.2 ps, with placement parasitics. Global
 routing on this database, with 15% of each layer held back, follows.
+
+Global route on the retuned tree
+--------------------------------
+
+With 15% of each layer held back, the first five rounds left 4,608 edges
+over (3,786 horizontal), again at the crossing: 1,566 within x 150 to 200 um
+and y 200 to 250 um, 847 west of it. A count of the clock-tree database over
+x 100 to 250 um and y 150 to 260 um (the crossing and the west half of the
+horizontal channel, between the engines' edges at y 211.1 and 223.1 um) found
+4,542 hold buffers, 2,743 other buffers of the flow, 1,056 cells of the four
+write-back buffers and 442 clock cells: the channel carries the engines'
+buses and the cells that pad their hold. Detailed routing was not started.
+
+Leads for the next pass, each to be judged at global route:
+
+- hold on the engines' outputs is padded inside the engine, where the core is
+  56% full, by a hold requirement at its output ports (a negative
+  ``set_output_delay -min`` in the engine's SDC and its port budget), so that
+  the top's channel keeps its tracks for the buses;
+- the write-back buffers' entry registers stand where the channels widen, or
+  in the south band, rather than at the engines' pins in the channel;
+- a shallower top tree: the mean register arrival is about 925 ps at the slow
+  corner, and the derate on it is what the port and interface paths pay.
