@@ -36,3 +36,4 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-20,cts-7,spgemm_cluster,b6ea2b5,clock tree,-0.00028,-0.00043,0.00973,,,,,tree balanced after legalization; 3495 hold buffers; engine clock-tree views
 2026-12-20,cts-7,spgemm_cluster,83dc5b9,clock tree retuned,-0.0838,-0.377,0.00927,,,,,chains timed at slow on routed engine views; 5521 more hold buffers; global route 11903 edges over after 5 rounds
 2026-12-20,cts-7,spgemm_cluster,76fd756,clock tree retuned,-0.0109,-0.0109,0.0072,,,,,chains timed at fast; 3079 more hold buffers
+2026-12-20,cts-7,spgemm_cluster,76fd756,global route,,,,4608,,,,after 5 of 20 rounds at 15% layer reserve; crossing of the channels
