@@ -96,7 +96,18 @@ x 100 to 250 um and y 150 to 260 um (the crossing and the west half of the
 horizontal channel, between the engines' edges at y 211.1 and 223.1 um) found
 4,542 hold buffers, 2,743 other buffers of the flow, 1,056 cells of the four
 write-back buffers and 442 clock cells: the channel carries the engines'
-buses and the cells that pad their hold. Detailed routing was not started.
+buses and the cells that pad their hold. After all twenty rounds (71 min)
+2,087 edges were still over, most of them on M6, with 17.7% of all
+resources used::
+
+    M2             1386196        306136           22.08%             8 /  0 / 158
+    M4             1390412        291926           21.00%             7 /  0 / 258
+    M6             2073216        324082           15.63%             9 /  1 / 1317
+    M7             3336767        317892            9.53%             1 /  5 / 165
+    Total         11501631       2031527           17.66%            25 / 19 / 2087
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Detailed routing was not started.
 
 Leads for the next pass, each to be judged at global route:
 

@@ -37,3 +37,4 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-20,cts-7,spgemm_cluster,83dc5b9,clock tree retuned,-0.0838,-0.377,0.00927,,,,,chains timed at slow on routed engine views; 5521 more hold buffers; global route 11903 edges over after 5 rounds
 2026-12-20,cts-7,spgemm_cluster,76fd756,clock tree retuned,-0.0109,-0.0109,0.0072,,,,,chains timed at fast; 3079 more hold buffers
 2026-12-20,cts-7,spgemm_cluster,76fd756,global route,,,,4608,,,,after 5 of 20 rounds at 15% layer reserve; crossing of the channels
+2026-12-20,cts-7,spgemm_cluster,76fd756,global route,,,,2087,,,,after 20 rounds (71 min): M6 1317 M4 258 M7 165 M2 158; 17.7% of resources used

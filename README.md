@@ -36,7 +36,7 @@ open (run cts-7).
 | Placed cells in all | about 129,000 | 286,306 (4 x 57,622 routed engine + 55,818 top after its tree), with 18,999 hold buffers apart (`make targets`) | runs route-3, cts-7 |
 | Die | 365 x 324 um at the planned engine size | 431.1 x 394.7 um, narrowed outline 396.6 um wide; the height is set by the top's macros (design review R21, R22) | run place-6 |
 | Macro orientation | R0, R180, MX, MY | all 50 upright; top macros inside the narrowed outline | run place-6 |
-| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after 8 passes of detailed routing, 0 antenna violations, sign-off routing and LVS pass; top: global route on the routed engine's views overflows at the channels' crossing (4,608 edges after five rounds) | runs route-3, cts-7 |
+| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after 8 passes of detailed routing, 0 antenna violations, sign-off routing and LVS pass; top: global route on the routed engine's views overflows at the channels' crossing (2,087 edges after twenty rounds, most on M6) | runs route-3, cts-7 |
 | Channels, keep-out | at most 12 um, 30 um at 0.4 W, 0.55 H | 11.94 um both, crossing centred on the keep-out | run place-6 |
 | Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | runs/mutants-5.rst |
 | Coverage | 90% of lines and branches | engine 99.6% of lines, 98.6% of branches; top 99.4% and 98.6% (RTL of commit 28ec28e) | `signoff run --only coverage`, commit b6ea2b5 |
@@ -97,7 +97,7 @@ Open:
   routed engine's views overflows at the channels' crossing, nearly all
   horizontal within x 100 to 250 um and y 150 to 250 um: 11,903 edges after
   five rounds with 5,521 more hold buffers there, 4,608 with the engines'
-  chains timed at the fast corner and 3,079 (run cts-7). Detailed routing waits
+  chains timed at the fast corner and 3,079, and 2,087 after all twenty rounds, most on M6 (run cts-7). Detailed routing waits
   for a global route without overflow. Port paths and the engines' outputs
   into the top carry 5% derate on the whole insertion delay at both ends,
   which is why most of their bits need hold buffers.
