@@ -96,8 +96,9 @@ Open:
   flat timing and the scan flush of the final netlists. Global routing on the
   routed engine's views overflows at the channels' crossing, nearly all
   horizontal within x 100 to 250 um and y 150 to 250 um: 11,903 edges after
-  five rounds with 5,521 more hold buffers there, 4,608 with the engines'
-  chains timed at the fast corner and 3,079, and 2,087 after all twenty rounds, most on M6 (run cts-7). Detailed routing waits
+  five rounds with 5,521 more hold buffers there; with the engines' chains
+  timed at the fast corner and 3,079 more, 4,608 after five rounds and 2,087
+  after all twenty, most on M6 (run cts-7). Detailed routing waits
   for a global route without overflow. Port paths and the engines' outputs
   into the top carry 5% derate on the whole insertion delay at both ends,
   which is why most of their bits need hold buffers.
