@@ -150,5 +150,11 @@ What the misses are:
 - slack and electrical: resizing or buffering on the routed database, which
   the resizer cannot do here.
 
-A third run, with ``--record``, writes the engine's row of
-``runs/signoff.csv``.
+A third run, with ``--record`` on the same database and commit 57563bd,
+wrote the engine's 16 figures to ``runs/signoff.csv`` (the file is written
+by ``signoff run --record`` and committed as it came) and otherwise ended as
+the second::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL spgemm_engine (not signed off): 22 passed; failed: gatesim,
+    rtl, ir, slack, electrical

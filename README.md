@@ -15,8 +15,8 @@ level `spgemm_cluster`.
 The routed engine (left, run route-3; the picture is the flow's final report)
 and the placed top (right, run place-6). The design is **not signed off**. The
 engine is routed to GDS with its routed timing views and has had its full
-`signoff run` (run route-3): 22 checks pass, and gatesim, rtl, ir, slack,
-electrical and record fail, each in `signoff/pending` with its figure. The
+`signoff run` (run route-3): 22 checks pass, and gatesim, rtl, ir, slack
+and electrical fail, each in `signoff/pending` with its figure. The
 top has its clock tree on the routed engine's views; its global route
 overflows at the channels' crossing, and its routing, GDS and sign-off are
 open (run cts-7).
@@ -90,8 +90,8 @@ Open:
   partner by name, 32 that differ). Setup, hold and slew need resizing or
   buffering on the routed database, which the resizer cannot do here: it
   crashed in the global router's callback, and the ECO stage only swaps
-  threshold-voltage flavors. The engine's row of `runs/signoff.csv` comes
-  from a run with `--record`.
+  threshold-voltage flavors. The engine's figures in `runs/signoff.csv` are
+  written by `signoff run --record` (run route-3).
 - Top: global and detailed routing, the ECO stage, GDS, the full sign-off,
   flat timing and the scan flush of the final netlists. Global routing on the
   routed engine's views overflows at the channels' crossing, nearly all
