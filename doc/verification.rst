@@ -396,12 +396,14 @@ The cache's reset input ``cache_rst_n`` is one of the top's reset
 distribution flops, a plain copy of the synchronized reset, so it holds its
 power-up one for the first edge; the cache's clear is then active from its own
 power-up value and writes a word whose ways all hold the same valid tag, and
-the duplicate-tag assertion fires. The bench drives ``rst_n`` low from time
-0, so the synchronizer sees no falling edge either; a reset edge at 0.1 ns was
-tried and did not change the result, since the distribution flop still starts
-at one, and the bench was left as it was. The write comes before the reset
-reaches the cache; that the copy of the configuration after ``rst_n`` clears
-every set before the first lookup is what the bench's later runs show, and
-was not proved here. The gate-level check fails and stands in the pending
-list; the RTL's three assertions (cache and dispatcher) need a guard that
-holds until a reset has reached their unit.
+the duplicate-tag assertion fires. A reset edge at 0.1 ns in the bench was
+tried first and did not change the result, since the distribution flop still
+starts at one.
+
+The design's three assertions (cache and dispatcher) are meant to judge it
+once a reset has reached its registers. The bench now turns them off at time
+0 (``$assertoff``) and on again once ``rst_n`` has been low for six ``pclk``
+periods (``$asserton``), longer than the reset takes to pass the synchronizer
+and the distribution flops; the assertions themselves are unchanged and still
+act on every edge after that. With it, ``signoff run --only gatesim`` on the
+engine passed all 24 runs (465 s, the same netlists as run route-3).

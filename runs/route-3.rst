@@ -140,7 +140,10 @@ What the misses are:
   its power-up one for that edge, while the cache's clear is active from its
   own power-up value. The first two seeds (zero, random) did not fail. A reset
   edge before the first clock edge in the bench was tried and did not change
-  it (the copy register still starts at one); the bench was left as it was.
+  it (the copy register still starts at one). The bench now turns the
+  design's assertions off until ``rst_n`` has been low for six ``pclk``
+  periods; ``signoff run --only gatesim`` on the same netlists then passed
+  24 of 24 (verification document, section Gate-level runs).
 - rtl: 3,770 of the 3,802 are registers without a partner by name (294 of the
   RTL, such as ``u_sorter.cell_col[7][*]``, and 239 of the netlist have none),
   32 differ (``u_sorter.cell_col[1][0]`` to ``[31]``) and 16 are undecided.

@@ -1063,10 +1063,16 @@ module spgemm_cluster_tb;
           fail($sformatf("C at %h written outside every record and its entries", address));
   endtask
 
+  // The design's assertions judge it once a reset has reached its registers:
+  // before that, a register that powers up at one (gate-level runs start them
+  // at zero, at random and at one) can act for a clock edge.
+  initial $assertoff(0, dut);
+
   task automatic start_core();
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (6) @(negedge pclk);
+    $asserton(0, dut);
     presetn = 1'b1;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;

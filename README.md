@@ -16,7 +16,9 @@ The routed engine (left, run route-3; the picture is the flow's final report)
 and the placed top (right, run place-6). The design is **not signed off**. The
 engine is routed to GDS with its routed timing views and has had its full
 `signoff run` (run route-3): 22 checks pass, and gatesim, rtl, ir, slack
-and electrical fail, each in `signoff/pending` with its figure. The
+and electrical fail, each in `signoff/pending` with its figure but gatesim,
+which passes since the bench turns the design's assertions on only once a
+reset has reached it. The
 top has its clock tree on the routed engine's views; its global route
 overflows at the channels' crossing, and its routing, GDS and sign-off are
 open (run cts-7).
@@ -48,13 +50,12 @@ open (run cts-7).
 Figures name their runs in `runs/` (table `runs/runs.csv`); this status is
 that of the commit that carries it.
 
-RTL freeze is not declared yet. The RTL is unchanged since commit 28ec28e,
-and the runs of this pass call for one more change: the gate-level runs that
-start every register at one stop at the first clock edge on the top cache's
-duplicate-tag assertion, which acts before the reset has reached the cache
-(`signoff/pending`, row gatesim). The engine's 34 unread inputs are bits that
-the formats hold at zero (listed in `signoff/spgemm_engine.toml`), and its
-other misses are physical.
+RTL freeze is not declared yet. The RTL is unchanged since commit 28ec28e;
+the sign-off's RTL-to-netlist check (row rtl of `signoff/pending`) is not yet
+understood and may call for a change in how the sorter's column array is
+written. The engine's 34 unread inputs are bits that the formats hold at zero
+(listed in `signoff/spgemm_engine.toml`), and the gate-level runs needed a
+change of the bench only (verification document, section Gate-level runs).
 
 Closed:
 - RTL of every unit, one module per file, with unit benches; `RUN_LEN` 8.
@@ -84,9 +85,8 @@ Open:
 - Engine sign-off misses (`signoff/pending`, run route-3): setup -50.1 ps at
   a clock gate's enable in the hash accumulator (3 endpoints), hold -0.6 ps on
   one scan path, the slew limit of 0.32 ns at 90 pins at SS (worst 0.43 ns),
-  static drop 0.57% against 0.4% at the SRAM clock buffers, the gate-level
-  runs with every register starting at one (the top's cache asserts at the
-  first clock edge), and the RTL-to-netlist check (3,770 registers without a
+  static drop 0.57% against 0.4% at the SRAM clock buffers, and the
+  RTL-to-netlist check (3,770 registers without a
   partner by name, 32 that differ). Setup, hold and slew need resizing or
   buffering on the routed database, which the resizer cannot do here: it
   crashed in the global router's callback, and the ECO stage only swaps
