@@ -15,6 +15,18 @@ if { [env_var_exists_and_non_empty SYNTH_HIER_SEPARATOR] } {
   scratchpad -set flatten.separator $::env(SYNTH_HIER_SEPARATOR)
 }
 
+# register arrays
+# Arrays become flip-flops before synth, so that every word and register keeps
+# its RTL name for the rtl proof. synth's memory_share would join neighbouring
+# words into wider ones (cell_col[0:7] became two 128-bit words), and
+# memory_dff would copy read pointers into unnamed address registers.
+yosys proc
+memory -nomap -nowiden -nordff
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+memory_map
+
 set synth_args [env_var_or_empty SYNTH_ARGS]
 lappend synth_args -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
@@ -31,10 +43,6 @@ if { !$::env(SYNTH_HIERARCHICAL) } {
   }
   synth -flatten -run coarse:fine {*}$synth_args
 }
-
-json -o $::env(RESULTS_DIR)/mem.json
-exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
-  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
 # fine synthesis
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
