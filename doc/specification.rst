@@ -438,33 +438,37 @@ end of the vertical channel.
 Clock and power
 ---------------
 
-The top's clock tree is built for its own registers and clock gates. The four
-engines' ``clk`` pins are held back while it is built, and each is then fed
-from the net ahead of the tree's root through a chain of buffers beside its
+The top's clock tree is built for its own registers and clock gates, as one
+tree: the tree builder's default hangs clock gates on a tree of their own,
+which parts from the registers' tree at the clock port, so that every path
+between a gated and an ungated register would carry the derate on the whole
+insertion delay of both. A gate's branch runs about three levels deeper than
+a register beside it, which the balance after the tree makes up (below).
+
+The four engines' ``clk`` pins are held back while the tree is built. Each is
+then fed from a net of the built tree through a chain of buffers beside its
 pin, long enough that the pin is clocked at the top's mean register arrival
-less the engine's insertion delay (its view's clock tree path, slow corner).
-The top's registers at the engine ports and the engines' port registers are
-then clocked together. Left on the tree, the engines shared the tree
-builder's macro tree with the clock gates, which it balanced against the
-engines' 430 ps and so clocked the gated registers 400 to 600 ps after the
-others. SRAM clock pins join the register tree at the input of the nearest
-leaf buffer. Flat timing across the levels checks the balance.
+less the engine's insertion delay (its view's clock tree path). The net is the
+ungated one, clocked at least 20 ps before the pin is due, that shares the
+most clock path with the top registers that the engine's ports reach or are
+reached from, so that common path pessimism removal credits those paths with
+the derate on the shared part. The chains are timed at the fast corner, where
+hold binds. SRAM clock pins join the register tree at the input of the
+nearest leaf buffer. Flat timing across the levels checks the balance.
 
 The tree builder balances its branches before the legalizer moves the
-buffers that fell over the engines, by up to 90 um; the halves of the
-register tree then differed by about 130 ps at the fast corner. After
-legalization each tree cell (buffer or clock gate) is given the mean late
-arrival of the registers below it, bottom up, and a chain of buffers is put
-ahead of each child whose mean lies more than 10 ps under its latest
-sibling's. The engines' chains are tuned again after the tree on the views
-that the flow reads, since the routed engine's insertion delay (262 ps, slow)
-differs from that of its clock-tree abstract (411 ps).
+buffers that fell over the engines, by up to 90 um. After legalization each
+tree cell (buffer or clock gate) is given the mean late arrival of the
+registers below it, bottom up, and a chain of buffers is put ahead of each
+child whose mean lies more than 10 ps under its latest sibling's; the
+registers on a net count as one child. The engines' chains are tuned again
+after the tree on the views that the flow reads, and hold is repaired once,
+after that tuning.
 
 Each port register's clock lies in the tree's spread around the mean, and
-every port path also carries 5% derate on the whole insertion delay at both
-ends, with no common path credited against the mean-arrival reference. The
-top's port inputs and the engines' outputs into the top therefore need hold
-buffers on most bits; about 9,000 in all after the tree.
+every path from a top port carries 5% derate on the whole insertion delay at
+both ends, with no common path credited against the mean-arrival reference.
+The top's port inputs therefore need hold buffers on most bits.
 
 Inside the engine, each SRAM has a clock buffer of its own at its clock pin,
 fed three levels above the nearest leaf of the register tree, so that it is

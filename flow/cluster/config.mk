@@ -69,7 +69,13 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
 # clock tree, then setup and hold repair against the constraints as they read with the tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # the flags that the flow would give, and no moves out of blockages (flow/cluster/cts_pre.tcl)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_obstruction_aware
+# One tree for clock gates and registers: by default the tree builder hangs the
+# 188 gates on a tree of their own, which parted from the registers' tree at the
+# clock port, so that every path between a gated and an ungated register paid
+# the derate on the whole insertion delay of both (60 ps at the fast corner);
+# hold repair then added 12,000 buffers. The gates' deeper branches are
+# balanced after the tree (flow/clock_balance.tcl).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_obstruction_aware -no_insertion_delay
 export PRE_CTS_TCL = $(CLUSTER_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CLUSTER_DIR)/cts_post.tcl

@@ -3,8 +3,9 @@ source $::env(PROJECT_ROOT)/flow/clock_gates.tcl
 # the core clock's tree balanced again on the legalized buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-source $::env(PROJECT_ROOT)/flow/cluster/clock_balance.tcl
+source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
 clock_balance clk 2
+clock_balance pclk 2
 
 set block [ord::get_db_block]
 
@@ -172,8 +173,10 @@ puts "cts: insertion delay before repair"
 report_clock_latency -clock clk
 report_clock_skew
 
-# setup and hold at both corners, then legal places for the new cells
-repair_timing_helper
+# setup at both corners, then legal places for the new cells
+# Hold is repaired once, after the engines' chains are tuned to their final
+# views (flow/cluster/engine_retune.tcl).
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

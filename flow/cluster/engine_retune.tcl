@@ -43,15 +43,37 @@ proc pin_arrival {name corner} {
   return [expr {[dict get $times clk $corner] * 1e12}]
 }
 
-# two rounds: each measures the delay that a buffer of the chain gives
 set engines {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "spgemm_engine"} {
     lappend engines $inst
   }
 }
-set changed 0
-for {set round 0} {$round < 2} {incr round} {
+
+# The tree step's hold buffers padded paths for the engine's early views and
+# for chains fed from ahead of the tree; they go, and hold is repaired once
+# below, on these views and chains.
+set padding {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend padding [$inst getName]
+  }
+}
+if {[llength $padding]} {
+  puts "retune: [llength $padding] hold buffers of the tree step removed"
+  remove_buffers {*}[get_cells $padding]
+}
+
+# each chain starts inside the top's tree (engine_tap), one buffer first
+foreach engine $engines {
+  engine_chain $engine [engine_tap $engine $corner $target] 0
+}
+detailed_placement -max_displacement {90 90}
+estimate_parasitics -placement
+
+# three rounds: each measures the delay that a buffer of the chain gives
+set changed 1
+for {set round 0} {$round < 3} {incr round} {
   set rebuilt {}
   foreach engine $engines {
     set name [$engine getName]

@@ -7,7 +7,9 @@
 # them missed hold. Here each node of the tree, buffers and clock gates alike,
 # gets the mean late arrival of the registers below it, bottom up; where a child's mean
 # lies more than ::clock_balance_threshold below that of its latest sibling,
-# a chain of buffers is put ahead of the child. Means, not maxima, so that one
+# a chain of buffers is put ahead of the child. The registers on a net count
+# as one child, since the tree builder hangs clock gates and registers on one
+# tree and a gate's branch runs three levels deeper. Means, not maxima, so that one
 # far register does not delay a whole branch. Two passes, since the chains
 # add wire of their own.
 # Needs: propagated clocks with the tree's wire model, and the clock pins of
@@ -43,6 +45,7 @@ proc clock_balance_net {net} {
   set items {}
   set sum 0.0
   set count 0
+  set direct {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -61,11 +64,12 @@ proc clock_balance_net {net} {
     } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[$inst getMaster] getName]]} {
       set sum [expr {$sum + [clock_balance_pin_arrival $inst CLK]}]
       incr count
+      lappend direct $iterm
     }
   }
-  # registers on the net itself take no chain
+  # registers on the net itself share one chain
   if {$count} {
-    lappend items [list "" "" [expr {$sum / $count}] $count]
+    lappend items [list "" $direct [expr {$sum / $count}] $count]
   }
   if {![llength $items]} {
     return {0.0 0}
@@ -76,11 +80,23 @@ proc clock_balance_net {net} {
   foreach item $items {
     lassign $item inst iterm mean below
     set deficit [expr {$latest - $mean}]
-    if {$inst ne "" && $deficit > $::clock_balance_threshold} {
+    if {$deficit > $::clock_balance_threshold} {
       set stages [expr {max(1, int(round($deficit / $::clock_balance_stage)))}]
       set block [ord::get_db_block]
       set master [[ord::get_db] findMaster $::clock_balance_master]
-      lassign [$inst getLocation] x y
+      if {$inst ne ""} {
+        lassign [$inst getLocation] x y
+      } else {
+        set x 0
+        set y 0
+        foreach register $iterm {
+          lassign [[$register getInst] getLocation] register_x register_y
+          incr x $register_x
+          incr y $register_y
+        }
+        set x [expr {$x / [llength $iterm]}]
+        set y [expr {$y / [llength $iterm]}]
+      }
       set feed $net
       for {set stage 0} {$stage < $stages} {incr stage} {
         set name clock_balance_$::clock_balance_serial
@@ -94,8 +110,10 @@ proc clock_balance_net {net} {
         $buffer setPlacementStatus PLACED
         set feed $output
       }
-      $iterm disconnect
-      $iterm connect $feed
+      foreach sink $iterm {
+        $sink disconnect
+        $sink connect $feed
+      }
       incr ::clock_balance_chains
       incr ::clock_balance_buffers $stages
       set mean [expr {$mean + $stages * $::clock_balance_stage}]

@@ -75,7 +75,7 @@ Closed:
 - The engine's scan flush on its final netlist: both chains of 5,409 flops
   pass, and the broken copy fails.
 - The top's clock tree on the routed engine's views (run cts-7): the tree is
-  balanced again after legalization (`flow/cluster/clock_balance.tcl`), and
+  balanced again after legalization (`flow/clock_balance.tcl`), and
   the engines' clock chains are timed at the fast corner
   (`flow/cluster/engine_retune.tcl`).
 - The four-state reset simulation (`make four-state`) and the target check
