@@ -1,5 +1,11 @@
 source $::env(PROJECT_ROOT)/flow/clock_gates.tcl
 
+# gated and ungated branches balanced on the legalized tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+clock_balance clk 2
+
 set block [ord::get_db_block]
 
 # leaf buffers of the ungated tree: reached from the clock port through
@@ -40,6 +46,14 @@ if {![llength $leaves]} {
 # covers its 50 ps hold at the inputs. Its inputs had over 300 ps of setup
 # slack at placement, and its reads gain what the inputs lose.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::m5_straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq "M5"} {
+      lappend ::m5_straps [list [expr {([$wire xMin] + [$wire xMax]) / 2}] [$wire yMin] [$wire yMax]]
+    }
+  }
+}
 set count 0
 foreach sram $::sram_clocks {
   lassign $sram inst original
@@ -70,10 +84,28 @@ foreach sram $::sram_clocks {
   [$buffer findITerm Y] connect $net
   $clock_pin connect $net
 
-  # beside the pin, on the logic side of the macro
+  # on the logic side of the macro, over the first M5 strap clear of it
+  # Legalized against the macro, the buffers stood at the ends of short row
+  # segments, whose rails reach the grid only at the next strap, and gave the
+  # engine's worst static drop (0.57%).
   set box [$inst getBBox]
-  set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [$buffer_master getWidth] : [$box xMax]}]
+  set width [$buffer_master getWidth]
+  set halo [expr {2 * [$block getDbUnitsPerMicron]}]
   set y [expr {min($pin_y, [[$block getCoreArea] yMax] - [$buffer_master getHeight])}]
+  set left [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2}]
+  set x [expr {$left ? [$box xMin] - $halo - $width : [$box xMax] + $halo}]
+  set best_strap ""
+  foreach strap $::m5_straps {
+    lassign $strap center bottom top
+    if {$y < $bottom || $y > $top} continue
+    if {$left ? $center > $x + $width / 2 : $center < $x + $width / 2} continue
+    if {$best_strap eq "" || abs($center - $x) < abs($best_strap - $x)} {
+      set best_strap $center
+    }
+  }
+  if {$best_strap ne ""} {
+    set x [expr {$best_strap - $width / 2}]
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s clock from %s, the leaf buffer %s is %.1f um away" [$inst getName] [$feed getName] \
@@ -96,15 +128,17 @@ puts "cts: insertion delay before repair"
 report_clock_latency -clock clk
 report_clock_skew
 
-# clock gates whose enable misses setup get their clock a buffer later
+# clock gates whose enable has less than 30 ps of setup slack get their clock a
+# buffer later
 # The gates hang near the root, some 70 ps ahead of the flops that launch their
-# enables, and a gate's own setup is 68 ps at the slow corner.
+# enables, and a gate's own setup is 68 ps at the slow corner. Routing took up
+# to 90 ps from these paths.
 set delayed 0
 for {set round 0} {$round < 3} {incr round} {
   set late {}
   foreach inst [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     set name [get_full_name $inst]
-    if {[get_property [get_pins $name/ENA] slack_max] < 0} {
+    if {[get_property [get_pins $name/ENA] slack_max] < 30} {
       lappend late $name
     }
   }

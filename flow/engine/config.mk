@@ -29,7 +29,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # the typical corner, for the top's typical view of the engine only
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+# Routing took up to 90 ps from the clock gates' enables and pushed 90 pins
+# over the slew limit at the slow corner, so the repairs keep a margin.
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 20
 
 # floorplan
 export CORE_UTILIZATION = 54
@@ -56,6 +60,10 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
 
 # clock tree, then setup and hold repair against the constraints as they read with the tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# one tree for clock gates and registers, balanced after the tree
+# (flow/clock_balance.tcl): on a tree of their own the gates were clocked some
+# 70 ps ahead of the flops that launch their enables
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_insertion_delay
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
