@@ -99,6 +99,9 @@ proc clock_balance_net {net} {
       }
       set feed $net
       for {set stage 0} {$stage < $stages} {incr stage} {
+        while {[$block findInst clock_balance_$::clock_balance_serial] ne "NULL"} {
+          incr ::clock_balance_serial
+        }
         set name clock_balance_$::clock_balance_serial
         incr ::clock_balance_serial
         set buffer [odb::dbInst_create $block $master $name]
