@@ -10,4 +10,8 @@ foreach net [[ord::get_db_block] getNets] {
 # route of the top overflowed by 2,815 edges after ten rounds, nearly all
 # horizontal and at the channels' crossing beside the keep-out, where M1 to M3
 # are closed; 15% is held back instead, as in the engine.
-set_global_routing_layer_adjustment M2-M7 0.15
+# M6 and M7 hold nothing back: over the engines M6 is the only layer that runs
+# east-west, and there it offers 3 tracks a gcell. Five rounds on the placed
+# top then left 683 edges over, against 2,707 with 15% held back on them.
+set_global_routing_layer_adjustment M2-M5 0.15
+set_global_routing_layer_adjustment M6-M7 0.0
