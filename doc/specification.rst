@@ -470,13 +470,16 @@ every path from a top port carries 5% derate on the whole insertion delay at
 both ends, with no common path credited against the mean-arrival reference.
 The top's port inputs therefore need hold buffers on most bits.
 
-Inside the engine, each SRAM has a clock buffer of its own at its clock pin,
-fed three levels above the nearest leaf of the register tree, so that it is
-clocked somewhat ahead of the flops. That covers the SRAM's 50 ps hold at its
-inputs, which keep over 300 ps of setup slack. A clock gate whose enable
-misses setup is clocked one or more buffers later. The scan chains are
-reordered along the leaves of the built tree, so that a shift path rarely
-crosses between leaves of different arrival.
+Inside the engine, clock gates and registers share one tree, balanced after
+legalization as the top's is, so that a gate is clocked ahead of its
+registers by its own branch (about 80 ps at the slow corner). A clock gate
+whose enable keeps less than 30 ps of setup slack at the tree is clocked one
+or more buffers later. Each SRAM has a clock buffer of its own, placed over
+the first M5 strap clear of the macro and fed three levels above the nearest
+leaf of the tree, so that it is clocked somewhat ahead of the flops. That
+covers the SRAM's 50 ps hold at its inputs, which keep over 300 ps of setup
+slack. The scan chains are reordered along the leaves of the built tree, so
+that a shift path rarely crosses between leaves of different arrival.
 
 Engines have M1 and M2 rails, M5 and M6 straps and power pins on M6, and route
 signals on M1 to M5. The top routes on M1 to M7, with rails on M1 and M2 and a
