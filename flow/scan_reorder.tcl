@@ -1,8 +1,8 @@
 set block [ord::get_db_block]
 
 # scan_successor NET: the scan flop whose scan input the net reaches, directly
-# or through buffers, and the buffers passed on the way
-proc scan_successor {net {depth 4}} {
+# or through up to 16 buffers, and the buffers passed on the way
+proc scan_successor {net {depth 16}} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
       return [list [$iterm getInst] {}]
