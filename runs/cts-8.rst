@@ -2,10 +2,12 @@ Top clock tree as one tree, engine chains inside it, and the crossing's capacity
 =================================================================================
 
 Top RTL of commit 28ec28e, the placed top of run place-6 (synthesis script of
-commit c092f6b), the routed engine's views of run route-3, flow scripts of
-commit 78bb754 and, for the last section, the channel blockages of the commit
-that lands this record. Clock tree, retune and global route as in run cts-7
-(``make -f flow/flow.mk cluster-cts``, then the flow's ``do-5_1_grt``).
+commit c092f6b), the routed engine's views of run route-3. Clock tree, retune
+and global route as in run cts-7 (``make -f flow/flow.mk cluster-cts``, then
+the flow's ``do-5_1_grt``), with the tree scripts of commit ad8065f in an
+earlier form: the engines' chains were started for the registers on both
+sides of their ports, and the APB clock was not balanced. The global route
+without reserve on M6 and M7 is that of commit 7efd0e0.
 
 Where the hold buffers went
 ---------------------------

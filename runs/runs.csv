@@ -39,13 +39,13 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-20,cts-7,spgemm_cluster,76fd756,global route,,,,4608,,,,after 5 of 20 rounds at 15% layer reserve; crossing of the channels
 2026-12-20,cts-7,spgemm_cluster,76fd756,global route,,,,2087,,,,after 20 rounds (71 min): M6 1317 M4 258 M7 165 M2 158; 17.7% of resources used
 2026-12-21,rtl-1,spgemm_engine,47bc50c,synthesis,,,,,,55902,7643.3,register arrays mapped ahead of synth: rtl check passes on the floorplan database (2 of 33514 points on random runs); standard cells only
-2026-12-21,cts-8,spgemm_cluster,78bb754,clock tree retuned,,,,,,,,engine chains started inside the tree: 13229 hold cells
-2026-12-21,cts-8,spgemm_cluster,78bb754,global route,,,,2141,,,,engine chains inside the tree; after 20 rounds
-2026-12-21,cts-8,spgemm_cluster,ad8065f,clock tree retuned,0.00085,0.0,-0.0545,,,,,one tree for gates and registers: 10596 hold cells; hold TNS -1.18 ns left (APB scan path)
-2026-12-21,cts-8,spgemm_cluster,ad8065f,global route,,,,4171,,,,one tree; after 5 rounds (stopped)
-2026-12-21,cts-8,spgemm_cluster,ad8065f,global route of placement,,,,2707,,,,placed top of run place-6 before the tree; 5 rounds; M6 1910
-2026-12-21,cts-8,spgemm_cluster,ad8065f,global route of placement,,,,36489,,,,both channels under soft blockages; 5 rounds; M6 30977 (not kept)
-2026-12-21,cts-8,spgemm_cluster,ad8065f,global route of placement,,,,26911,,,,vertical channel and 40 um of the horizontal one blocked; 5 rounds (not kept)
+2026-12-21,cts-8,spgemm_cluster,uncommitted,clock tree retuned,,,,,,,,engine chains started inside the tree: 13229 hold cells
+2026-12-21,cts-8,spgemm_cluster,uncommitted,global route,,,,2141,,,,engine chains inside the tree; after 20 rounds
+2026-12-21,cts-8,spgemm_cluster,uncommitted,clock tree retuned,0.00085,0.0,-0.0545,,,,,one tree for gates and registers: 10596 hold cells; hold TNS -1.18 ns left (APB scan path)
+2026-12-21,cts-8,spgemm_cluster,uncommitted,global route,,,,4171,,,,one tree; after 5 rounds (stopped)
+2026-12-21,cts-8,spgemm_cluster,uncommitted,global route of placement,,,,2707,,,,placed top of run place-6 before the tree; 5 rounds; M6 1910
+2026-12-21,cts-8,spgemm_cluster,uncommitted,global route of placement,,,,36489,,,,both channels under soft blockages; 5 rounds; M6 30977 (not kept)
+2026-12-21,cts-8,spgemm_cluster,uncommitted,global route of placement,,,,26911,,,,vertical channel and 40 um of the horizontal one blocked; 5 rounds (not kept)
 2026-12-21,cts-8,spgemm_cluster,7efd0e0,global route of placement,,,,683,,,,placed top of run place-6 with no reserve on M6 and M7; 5 rounds; M6 455
 2026-12-21,route-4,spgemm_engine,b85da14,clock tree,0.0083,0.0,0.0148,,,,,one tree; 2842 hold buffers; 870 balancing buffers
 2026-12-21,route-4,spgemm_engine,b85da14,global route,,,,0,,,,

@@ -28,7 +28,7 @@ of the engine of run route-3.
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | sign-off: setup -34.0 ps at 5 of 22,508 endpoints (a clock gate's enable in the hash accumulator; 128 cells swapped to SLVT by the ECO stage from -74.9 ps); hold met | run route-4, commit b85da14 |
-| Core clock, top | within 5% of the period at placement (-0.056 ns) | placed: +2.7 ps on the engine's clock-tree abstract (run place-6); after the one-tree clock tree on the views of run route-3: setup +0.85 ps, hold -54.5 ps at an APB scan path, TNS -1.18 ns (placement parasitics) | run cts-8, commit ad8065f |
+| Core clock, top | within 5% of the period at placement (-0.056 ns) | placed: +2.7 ps on the engine's clock-tree abstract (run place-6); after the one-tree clock tree on the views of run route-3: setup +0.85 ps, hold -54.5 ps at an APB scan path, TNS -1.18 ns (placement parasitics) | run cts-8 |
 | Throughput | at least 1,800 products per 1,000 cycles (sustained workload) | 1,863 | bench run `workload`, commit 28ec28e |
 | B larger than the cache | reported | 323 products per 1,000 cycles | bench run `bigb`, commit b97ef4b |
 | Engine cells at synthesis | about 28,000 | 55,892 (10,843 flops; register arrays mapped ahead of synthesis); routed: 60,330 without fill and taps | runs rtl-1, route-4 |
