@@ -14,9 +14,16 @@
 # add wire of their own.
 # Needs: propagated clocks with the tree's wire model, and the clock pins of
 # the macros held back.
+#
+# CLOCK_BALANCE_CELL and CLOCK_BALANCE_STAGE (ps, slow, late) name the chain's
+# buffer; CLOCK_BALANCE_SPREAD = 1 puts each stage of a chain one row above the
+# last. Stacked on one row, the engine's chains of BUFx12 (6 uW each at the
+# typical corner) gave it its worst static drop on VDD (0.49%), on the rail
+# segment that they shared.
 
-set ::clock_balance_stage 23.5
-set ::clock_balance_master BUFx12_ASAP7_75t_L
+set ::clock_balance_stage [expr {[info exists ::env(CLOCK_BALANCE_STAGE)] ? $::env(CLOCK_BALANCE_STAGE) : 23.5}]
+set ::clock_balance_master [expr {[info exists ::env(CLOCK_BALANCE_CELL)] ? $::env(CLOCK_BALANCE_CELL) : "BUFx12_ASAP7_75t_L"}]
+set ::clock_balance_spread [expr {[info exists ::env(CLOCK_BALANCE_SPREAD)] ? $::env(CLOCK_BALANCE_SPREAD) : 0}]
 
 proc clock_balance_pin_arrival {inst pin} {
   return [get_property [sta::find_pin "[$inst getName]/$pin"] arrival_max_rise]
@@ -98,6 +105,8 @@ proc clock_balance_net {net} {
         set y [expr {$y / [llength $iterm]}]
       }
       set feed $net
+      set row_height [$master getHeight]
+      set core [$block getCoreArea]
       for {set stage 0} {$stage < $stages} {incr stage} {
         while {[$block findInst clock_balance_$::clock_balance_serial] ne "NULL"} {
           incr ::clock_balance_serial
@@ -109,7 +118,14 @@ proc clock_balance_net {net} {
         $output setSigType CLOCK
         [$buffer findITerm A] connect $feed
         [$buffer findITerm Y] connect $output
-        $buffer setLocation $x $y
+        set stage_y $y
+        if {$::clock_balance_spread} {
+          set stage_y [expr {$y + $stage * $row_height}]
+          if {$stage_y > [$core yMax] - $row_height} {
+            set stage_y [expr {$y - $stage * $row_height}]
+          }
+        }
+        $buffer setLocation $x $stage_y
         $buffer setPlacementStatus PLACED
         set feed $output
       }

@@ -69,13 +69,16 @@ engine-timing:
 engine-cts:
 	$(call orfs,$(ENGINE_WORK),engine,cts)
 
+# global routing by the project's own step (flow/grt.tcl), redone after a new tree
 engine-grt:
-	$(call orfs,$(ENGINE_WORK),engine,grt)
+	$(call orfs,$(ENGINE_WORK),engine,$(ENGINE_RESULTS)/4_cts.odb)
+	if [ ! $(ENGINE_RESULTS)/5_1_grt.odb -nt $(ENGINE_RESULTS)/4_cts.odb ]; then \
+	  $(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/grt.tcl,5_1_grt); fi
 
 # Detailed routing is kept as 5_2_route_drt.odb and runs again only after a new
 # global route. The ECO repairs what extraction shows on a copy of it.
 engine-route:
-	$(call orfs,$(ENGINE_WORK),engine,$(ENGINE_RESULTS)/5_1_grt.odb)
+	$(MAKE) -f $(FLOW_DIR)/flow.mk engine-grt BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
 	if [ ! $(ENGINE_RESULTS)/5_2_route_drt.odb -nt $(ENGINE_RESULTS)/5_1_grt.odb ]; then \
 	  $(call orfs,$(ENGINE_WORK),engine,do-5_2_route) && cp $(ENGINE_RESULTS)/5_2_route.odb $(ENGINE_RESULTS)/5_2_route_drt.odb; fi
 	$(MAKE) -f $(FLOW_DIR)/flow.mk engine-eco BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
@@ -166,11 +169,14 @@ cluster-cts:
 cluster-retune:
 	$(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/cluster/engine_retune.tcl,4_2_retune)
 
+# global routing by the project's own step (flow/grt.tcl), redone after a new tree
 cluster-grt:
-	$(call orfs,$(CLUSTER_WORK),cluster,grt)
+	$(call orfs,$(CLUSTER_WORK),cluster,$(CLUSTER_RESULTS)/4_cts.odb)
+	if [ ! $(CLUSTER_RESULTS)/5_1_grt.odb -nt $(CLUSTER_RESULTS)/4_cts.odb ]; then \
+	  $(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/grt.tcl,5_1_grt); fi
 
 cluster-route:
-	$(call orfs,$(CLUSTER_WORK),cluster,$(CLUSTER_RESULTS)/5_1_grt.odb)
+	$(MAKE) -f $(FLOW_DIR)/flow.mk cluster-grt BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) ENGINE_RESULTS=$(ENGINE_RESULTS)
 	if [ ! $(CLUSTER_RESULTS)/5_2_route_drt.odb -nt $(CLUSTER_RESULTS)/5_1_grt.odb ]; then \
 	  $(call orfs,$(CLUSTER_WORK),cluster,do-5_2_route) && cp $(CLUSTER_RESULTS)/5_2_route.odb $(CLUSTER_RESULTS)/5_2_route_drt.odb; fi
 	$(MAKE) -f $(FLOW_DIR)/flow.mk cluster-eco BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) ENGINE_RESULTS=$(ENGINE_RESULTS)

@@ -83,8 +83,10 @@ export SDC_FILE_CLUSTER = $(SDC_FILE)
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/global_route.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
-# setup is mended after detailed routing (flow/vt_swap.tcl), not by incremental reroutes
+# Twenty rounds left 35 edges over on run t6 (502, 235, 69, 17 and 5 gcells at
+# rounds 5 to 20), still falling.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -allow_congestion -verbose
+# global routing runs as the project's own step (flow/grt.tcl)
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # finish, with the routed engine's layout merged in

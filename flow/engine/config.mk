@@ -32,8 +32,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 15
 # Routing took up to 90 ps from the clock gates' enables and pushed 90 pins
 # over the slew limit at the slow corner, so the repairs keep a margin.
-export SETUP_SLACK_MARGIN = 10
-export SLEW_MARGIN = 20
+export SETUP_SLACK_MARGIN = 20
+export SLEW_MARGIN = 30
 
 # floorplan
 export CORE_UTILIZATION = 54
@@ -64,6 +64,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # (flow/clock_balance.tcl): on a tree of their own the gates were clocked some
 # 70 ps ahead of the flops that launch their enables
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_insertion_delay
+# Balancing chains of BUFx4, one row apart: BUFx12 chains stacked on one row
+# drew 5.3 mW in all and set the worst drop on VDD (flow/clock_balance.tcl).
+export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_STAGE = 22.5
+export CLOCK_BALANCE_SPREAD = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_post.tcl
@@ -71,8 +76,7 @@ export ENGINE_FLOW_SDC = $(SDC_FILE)
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_DIR)/global_route.tcl
-# The flow's repair after global routing reroutes incrementally; on the engine's
-# congested channels one such reroute ran over half an hour without finishing.
-# Setup is mended after detailed routing instead (flow/vt_swap.tcl).
+# Global routing runs as the project's own step (flow/grt.tcl), with one repair
+# on the route's parasitics; the flow's variables below set its route.
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose

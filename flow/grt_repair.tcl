@@ -1,0 +1,30 @@
+# Repair on the global route's parasitics, then a route for the nets that changed
+# Placement's wire model misses the detours around macros and the keep-out:
+# on the engine of run route-4, 35 pins failed the slew limit and a clock
+# gate's enable lost 80 ps; the top of run t6 went from +0.4 ps at the tree to
+# -305 ps at global route, through weak gates driving 30 fF.
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+puts "grt: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+global_route -start_incremental
+repair_design_helper
+estimate_parasitics -global_routing
+repair_timing_helper
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+puts "grt: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
