@@ -283,7 +283,18 @@ and 400 cycles. The short-rows reproduction
 2 deadlocked before the collector queued overflow reports; they now complete.
 The fix bounds the reports in flight by the queue of four and is not proven: a
 row whose overflow tree holds more than about five live reports would stall an
-engine until the queue drains, which no run has reached.
+engine until the queue drains.
+
+That stall is reached, and it is permanent. The case ``ovftree`` (generator
+``tests/cases/gen_ovftree.py``) gives rows whose every slice overflows into
+halves of equal column counts, and ``tests/ovftree/run.sh`` runs it at slice
+limits 1 to 4 with write windows of 0 and 400 cycles, with a probe that counts
+live reports. 14 of its 24 runs hang (for example
+``+limit=3 +window=0 +first=0 +rows=1``, from cycle 25,383), with four reports
+queued, one held by the dispatcher while it issues a half to one engine, and
+that engine's output blocked by an overflow header that the collector will not
+take while the queue is full. The runner exits 1, and the hang stands as a
+known failure of the RTL of the freeze.
 
 Not checked by the bench: the two halves of a split or overflowed slice
 against the issued ranges (only their concatenation is checked), next-use
