@@ -3,7 +3,7 @@ export TMPDIR := /tmp
 
 LEVELS := spgemm_engine spgemm_cluster
 
-.PHONY: all cases unit bench mutants four-state function targets ci signoff clean
+.PHONY: all cases unit bench mutants four-state ovftree function targets ci signoff clean
 
 all: cluster-place
 
@@ -27,9 +27,14 @@ mutants:
 four-state:
 	bash scripts/four_state.sh
 
+# overflow trees at slice limits 1 to 4, one row a run (about five minutes)
+ovftree:
+	OUT=build/ovftree bash tests/ovftree/run.sh
+
 function:
 	$(MAKE) bench
 	$(MAKE) four-state
+	$(MAKE) ovftree
 	$(MAKE) mutants
 
 # targets that the sign-off does not measure, on the latest database of each level

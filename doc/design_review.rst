@@ -8,7 +8,10 @@ last column names the test or run that covers it. A cover marked open has not
 run yet. A second round, on the plan as changed by R1 to R14, gave rows R15
 to R20. A third round reviewed the die height rule that the clock-gated engine
 made necessary (its 166.4 um abstract gives H = 383.4 um, short of the east
-strip's 386.8 um macro stack) and gave rows R21 to R23.
+strip's 386.8 um macro stack) and gave rows R21 to R23. A fourth round
+reviewed the rule for overflow reports on split rows (Specification, section
+Overflow reports), which replaced a queue that a full overflow tree could
+deadlock (R24), and gave rows R25 to R27.
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +239,55 @@ strip's 386.8 um macro stack) and gave rows R21 to R23.
      - The strip takes no rows and has a hard placement blockage outside the
        vertical channel.
      - Top macro script, run place-6
+   * - R24
+     - A split row whose every slice overflows into halves of equal column
+       counts (case ``ovftree``, row 0 at slice limit 3, write window 0). The
+       dispatcher holds one report while it issues a half of 66 entry words
+       to one engine; that engine's output is blocked by an overflow header,
+       which the collector refuses while its queue of four is full, and the
+       queue pops only when the dispatcher is free. The cluster hangs from
+       cycle 25,383 with 7 live reports (14 of 24 runs of the case hang).
+     - Serious
+     - A slice of a split row is issued only while fewer than four slices
+       are in flight, queued reports included, so an overflow header always
+       finds room. When the four queued reports are all that is in flight,
+       the newest is taken alone and its second half waits for the count to
+       drop; a first half that overflows again is replaced by its own report,
+       so the queue is a stack.
+     - ``tests/ovftree/run.sh`` (24 runs); bench run ``wstall``
+   * - R25
+     - The twelve runs of the sign-off bench never hold more than one report,
+       take one alone or merge a first half. A collector that hands out its
+       oldest report first, or a dispatcher without the merge, passes all
+       twelve and fails the ``ovftree`` run at limit 3 (a missing column, and
+       a hang from cycle 8,602).
+     - Moderate
+     - An ``ovftree`` step in the ``wstall`` run, and a check of the full
+       flag and of a stack four deep in the collector's unit bench.
+     - Bench run ``wstall``; unit test ``tests/unit/io`` (``wb_collector``)
+   * - R26
+     - A report taken alone splits off only its first half, and a merge
+       removes only the columns of the last first half. A 64-column range at
+       slice limit 1 took 117 reports against 63 by plain halving, and 120
+       columns took 267 against 119; the growth is about n*n/(2*limit) slices
+       for an n-column range while three older reports stay queued. The cap
+       of four in flight also costs split rows without overflows 1.8% of
+       cycles at limit 8 and 2.5% at limit 16.
+     - Minor
+     - No change of the rule: the cost falls only on rows that overflow at
+       small slice limits. The Specification, section Throughput, gives the
+       figures.
+     - Bench runs ``workload`` (1,863 products per 1,000 cycles, unchanged)
+       and ``wstall``
+   * - R27
+     - The dispatcher's ``ovf_ready`` was a flop and is now logic of the count
+       in flight and the collector's queue count, and it drives the stack's
+       write index (384 flops) and the full flag used by the header choice.
+     - Minor
+     - No change: at placement, paths from the count in flight, the queue
+       count, ``ovf_busy`` and the issue state have at least 165 ps of setup
+       slack at the slow corner (the top's worst path has 8.8 ps).
+     - Placement of run route-7
 
 Not reviewed in the first round: the clock tree across the four engines and the
 top, flat hold across the partition boundary, the top's IR drop against a bump

@@ -49,9 +49,32 @@ columns met, so the recursion ends, at worst with one column a slice.
 A split row stays in the window until all of its slices have been written or
 reported, and the halves of a report are issued from it, with its own B row
 extents, before its remaining slices. The next row is issued only then, so the
-engines drain once at the end of every split row. Up to four reports wait in
-the collector, and while that queue is full an engine whose next slice
-overflowed waits while the others go on.
+engines drain once at the end of every split row.
+
+Overflow reports
+~~~~~~~~~~~~~~~~
+
+Reports wait in the collector, which holds four and hands the newest out
+first. A slice counts as in flight from its issue until it has been written
+or dropped, or until its report has been taken. The dispatcher issues a slice
+of a split row only while fewer than four slices are in flight, so the
+reports and the slices that can still overflow never outnumber the four
+places, and an engine never waits to hand in a report.
+
+A report is taken between two slices of its row:
+
+- While fewer than four slices are in flight, its two halves are issued one
+  after the other, ahead of the row's remaining slices.
+- When the four reports are all that is in flight, it is taken alone. Its
+  first half is issued by itself, and the second half waits until the count
+  in flight drops below four. The count drops when the first half is
+  written or dropped, which includes a first half dropped by a read error
+  or by an overrun of the C area. If the first half overflows in turn, its
+  report is taken next. The first half is issued again, up to the new
+  midpoint, and the waiting half then starts just above that midpoint.
+
+A report taken alone can cost more slices than halving would, because the
+waiting half may overflow again.
 
 Long rows
 ~~~~~~~~~
@@ -586,6 +609,43 @@ multiply by four for the cluster.
      - one line every 16 + latency cycles while a miss is outstanding
      - Touches start up to two fills an engine ahead of use, so fills overlap
        work when tasks are queued.
+
+Split rows
+~~~~~~~~~~
+
+A split row issues a slice only while fewer than four are in flight (section
+Overflow reports), so at small slice limits its slices reach the engines more
+slowly than the engines take them. The cost was measured with ``wstall``
+against the earlier collector, whose queue of four was the only limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Queue only (cycles)
+     - Four in flight (cycles)
+   * - ``workload`` case, ``SLICE_LIMIT`` 8, no write windows
+     - 230,417
+     - 234,505 (+1.8%)
+   * - ``workload`` case, ``SLICE_LIMIT`` 16, no write windows
+     - 154,652
+     - 158,508 (+2.5%)
+   * - ``workload`` case, ``SLICE_LIMIT`` 32 to 128
+     - identical
+     - identical
+   * - ``wstall`` phases ahead of its ``ovftree`` step
+     - 79,889
+     - 84,689
+
+The throughput goal assumes no split rows, so the cap does not touch it.
+
+A report taken alone costs slices. At slice limit 1, a range of 64 columns
+took 117 reports against the 63 of plain halving, and a range of 120 columns
+took 267 against 119. The growth is bounded by reasoning rather than
+measured. While three older reports stay queued, a range of n columns
+leaves one slice at a time, and in the worst case each overflow trims it by
+one column, so it can take about n * n / (2 * limit) slices, against about
+2n by halving. Neither way deadlocks.
 
 Verification
 ------------

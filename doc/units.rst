@@ -172,12 +172,20 @@ halves together cover the issued range, including columns that the engine
 never reached, and each half lacks at least one of the columns met, so the
 recursion ends.
 
-The collector queues up to four overflow reports and goes on writing the other
-engines' slices while they wait. It takes an overflow header from an engine
-only while the queue has room. The dispatcher sends the two halves of a report
+The collector holds up to four overflow reports as a stack and goes on writing
+the other engines' slices while they wait. It takes an overflow header from an
+engine only while the stack has room, which the dispatcher ensures: it issues
+a slice of a split row only while fewer than four slices are in flight,
+counting the held reports. The dispatcher sends the two halves of a report
 from the row that it is issuing, ahead of that row's remaining slices, and
 keeps a split row until every slice issued so far has left the collector, so
-every report finds its row still in the window.
+every report finds its row still in the window. When the four held reports are
+all that is in flight, it takes the newest alone and sends only
+``[col_lo, mid]``. ``[mid + 1, col_hi]`` follows once the count in flight
+drops below four, which happens when that half is written or dropped (by a
+read error or an overrun). If that half overflows instead, its report, now
+the newest, is taken, ``[col_lo, mid']`` is sent, and the waiting half
+becomes ``[mid' + 1, col_hi]``, still up to the first report's ``col_hi``.
 
 Engine internals
 ----------------
@@ -263,14 +271,19 @@ Top internals
        ``slice_add``, ``slice_add_slot[1:0]``; ``job_close``,
        ``job_close_slot[1:0]``, ``job_close_status[2:0]``
      - Job table: a job is opened at acceptance, gains one count for each
-       slice issued (one for the two halves of an overflow), and is closed
-       when its last row has been issued or skipped. The dispatcher holds at
-       most four jobs open (``job_free`` from the collector).
+       slice issued, and is closed when its last row has been issued or
+       skipped. A first half takes over the count of the slice that it
+       replaces, so the halves of an overflow add one. A count can reach
+       zero while a second half waits, but the job is closed only after the
+       row. The dispatcher holds at most four jobs open (``job_free`` from
+       the collector).
    * - ``wb_collector`` to ``dispatcher``
-     - ``ovf_valid``, ``ovf_ready``, ``ovf_lo``, ``ovf_hi``, ``ovf_mid``;
-       ``slice_done``; ``job_failed[3:0]``; ``jobs_idle``; ``job_free``
+     - ``ovf_valid``, ``ovf_full``, ``ovf_ready``, ``ovf_lo``, ``ovf_hi``,
+       ``ovf_mid``; ``slice_done``; ``job_failed[3:0]``; ``jobs_idle``;
+       ``job_free``
      - Overflow reports to re-issue, each for the row being issued, from a
-       queue of four; a pulse on
+       stack of four, newest first (``ovf_full`` while it holds four;
+       ``ovf_ready`` is high in the cycle of a take); a pulse on
        ``slice_done`` for every slice written, dropped with an error record
        or dropped by an overrun (a reported slice gives none); a job slot
        with an error, whose remaining rows the dispatcher skips; no job open

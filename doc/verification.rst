@@ -109,6 +109,15 @@ Each folder under ``tests/cases/`` holds ``$readmemh`` files.
      - Every third row names only B rows whose columns all lie at or above
        ``NCOLS``, so its single slice gives an OK record with no entries.
        The other rows have one to six outputs.
+   * - ``ovftree``
+     - 262 in 3 jobs of 1 row
+     - Written by ``tests/cases/gen_ovftree.py``. ``NCOLS`` 1,000,000 and
+       three split rows whose columns, each from a B row of one entry, lie
+       in one planned slice (64 and 128 columns) or in four (16 each). The
+       entries are ordered so that the first two columns a slice of the
+       halving meets are its lowest and highest, so every slice with more
+       columns than the limit overflows into halves of equal column counts:
+       12 to 127 reports a row at limits 1 to 4, up to seven levels deep.
 
 Testbench runs
 --------------
@@ -193,8 +202,9 @@ by ``+test=NAME``, and later phases of a run use the cases named.
        of 400 cycles in four, then again at ``SLICE_LIMIT`` 12 with windows
        of 200 cycles, so that all four engines wait with finished slices.
        Then ten jobs of four workload rows each under the same windows, so
-       that an engine's consecutive slices belong to different jobs. Last,
-       the ``emptyrows`` case under the same windows.
+       that an engine's consecutive slices belong to different jobs. Then
+       the ``emptyrows`` case under the same windows. Last, row 0 of
+       ``ovftree`` at ``SLICE_LIMIT`` 3 without write windows.
    * - ``wstall`` with ``+case=small +limit=8 +window=0``
      - The small case at ``SLICE_LIMIT`` 8, so that rows whose B rows hold
        columns at or above ``NCOLS`` are split; no such column may appear.
@@ -208,7 +218,9 @@ and record counts, and every record and entry bit for bit. Each reset must
 release its ready outputs on exactly the second edge of its own clock after
 it rises (``m_axi_rready`` and ``m_axi_bready`` on ``clk``, ``pready`` on
 ``pclk``), and ``desc_ready`` stays low until then. A watchdog ends a
-run that passes its cycle limit with ``BENCH FAIL``.
+run that passes its cycle limit with ``BENCH FAIL``. The limit is 100,000
+cycles, 150,000 for ``workload`` and ``wstall``, and ``+max_cycles`` sets
+another.
 
 Records are checked as follows. An OK record may have count 0 (an empty
 split range, or a row whose products all lie at or above ``NCOLS``). A row with products has at least one slice and a row without
@@ -231,14 +243,22 @@ clear may start only after every earlier job has completed. A clear that
 started at once would discard the fills in flight, and the running job would
 complete with ``READ_ERROR``.
 
-The last phase of ``wstall`` reaches a sorter ordering that the other runs
-miss. A header is sent only from a free output register, and after a slice
-with entries that register is free before the next header is ready, so a
+The ``emptyrows`` phase of ``wstall`` reaches a sorter ordering that the other
+runs miss. A header is sent only from a free output register, and after a
+slice with entries that register is free before the next header is ready, so a
 header waits only behind a record without entries. In ``emptyrows`` such
 records come every third row. While the write channels are closed, an engine
-that has just sent one holds the header of its next slice and meanwhile
-takes the summary of the slice after it, which belongs to another job and
-row. Each record must still carry its own job ID and row.
+that has just sent one holds the header of its next slice and meanwhile takes
+the summary of the slice after it, which belongs to another job and row. Each
+record must still carry its own job ID and row.
+
+The last phase of ``wstall`` runs row 0 of ``ovftree`` at ``SLICE_LIMIT`` 3
+without write windows (about 30,500 cycles). Its overflows fill the
+collector's queue, so five reports are taken alone and the first half of one
+overflows again and is merged, which no other run of the twelve reaches. With
+the collector handing out its oldest report first, the run fails on column
+500,300 of row 0, and with the merge removed it hangs until the watchdog.
+The whole run takes 115,027 cycles, hence the higher watchdog limit.
 
 Unit benches
 ------------
@@ -271,6 +291,19 @@ from the third after the one that holds the row's first column at or above
 its ``+ncols`` setting, the row's last line aside. The run with
 ``+ncols=100`` gives rows long tails and catches a stop that a miss undoes.
 
+The dispatcher bench (``tests/unit/dispatcher``) answers through a collector
+stand-in that offers its overflow reports one at a time. It holds
+``ovf_full`` low and fails if the stand-in ever queues four reports, so a
+report taken alone and its replacement are reached only at the top, in the
+last step of ``wstall`` and in the ``ovftree`` runs.
+
+The collector bench (``tests/unit/io``, unit ``wb_collector``) ends with four
+overflow reports from one engine while its dispatcher model takes none. In
+every cycle of the run ``ovf_full`` must be high exactly when four reports
+are held, and the four must then come back newest first, each with its own
+range, and their halves must be written as usual. The bench fails with
+``ovf_full`` tied low, and with the reports handed out oldest first.
+
 Split rows at small slice limits: ``wstall`` with ``+window=0`` and a
 ``+limit`` below 256 repeats the split and overflow paths on any case. A run
 of the workload at a small limit takes longer than the watchdog allows,
@@ -281,20 +314,90 @@ such runs need ``+max_cycles``. Slice limits 1, 2, 3, 4, 5, 8, 12, 16, 17, 32,
 and 400 cycles. The short-rows reproduction
 ``+limit=4 +window=0 +first=463 +rows=17`` and the small case at limits 1 and
 2 deadlocked before the collector queued overflow reports; they now complete.
-The fix bounds the reports in flight by the queue of four and is not proven: a
-row whose overflow tree holds more than about five live reports would stall an
-engine until the queue drains.
 
-That stall is reached, and it is permanent. The case ``ovftree`` (generator
-``tests/cases/gen_ovftree.py``) gives rows whose every slice overflows into
-halves of equal column counts, and ``tests/ovftree/run.sh`` runs it at slice
-limits 1 to 4 with write windows of 0 and 400 cycles, with a probe that counts
-live reports. 14 of its 24 runs hang (for example
-``+limit=3 +window=0 +first=0 +rows=1``, from cycle 25,383), with four reports
-queued, one held by the dispatcher while it issues a half to one engine, and
-that engine's output blocked by an overflow header that the collector will not
-take while the queue is full. The runner exits 1, and the hang stands as a
-known failure of the RTL of the freeze.
+Overflow reports
+~~~~~~~~~~~~~~~~
+
+``tests/ovftree/run.sh`` (``make ovftree``, part of ``make function``) builds
+the bench with Verilator and runs ``wstall`` on each row of ``ovftree`` alone,
+at slice limits 1 to 4 and write windows of 0 and 400 cycles (24 runs at
+``+max_cycles=1000000``, about five minutes). The sign-off bench takes at most
+twelve runs, so of these it runs only row 0 at limit 3, as the last phase of
+``wstall``. A probe bound beside the bench counts the overflows met in the
+engines and the reports taken by the dispatcher, and prints the most reports
+live at once, the most held in the collector, the overflow headers that waited
+while the collector was full, and the reports taken alone and replaced. It
+also flags 5,000 cycles without a task word, a write-back beat or an overflow.
+With the collector's queue of four as the only limit, 14 of the 24 runs
+stalled: the dispatcher held a report while sending a half to an engine whose
+next output was an overflow header, and the collector took no such header
+while its queue was full.
+
+No wait can now close on itself, for any input. Let F be the dispatcher's
+count of slices in flight, from issue until the slice has been written or
+dropped or its report has been taken. Every held report, every slice that can
+still overflow and every overflow header inside an engine is counted in F.
+A split row issues a slice only in these cases:
+
+- a planned slice, or the two halves of a report taken while F < 4, which
+  leaves F at most 4,
+- the first half of a report taken alone when the four held reports are all
+  of F, which leaves F at 4,
+- that report's second half once F has fallen below 4, and
+- a new first half when the lone first half overflows and its report is
+  taken at F = 4, which leaves F at 4.
+
+No other row issues a slice while a split row holds slices or reports, so F
+is at most 4 whenever a report can exist. The collector is full only when its four
+reports are all of F, and then no engine holds an overflow header, so the
+collector takes every header it is offered. Every engine's output therefore
+drains, and every engine takes every task word it is offered. The dispatcher
+itself waits only for F to fall below 4 or for a half issued alone to be
+written or reported, and both come from slices that need nothing from it.
+
+The recursion also ends. Every slice issued for a report holds fewer columns
+than the reported slice: each half lacks one of the columns met, each repeated
+first half lacks the highest column met in the one before, and the waiting
+half lacks the columns of the last first half, which holds at least the
+lowest column met in the slice it was cut from. A report taken alone yields
+finitely many slices, because its first half shrinks at every replacement,
+and a slice with no more columns than the limit never overflows.
+
+The replacement relies on the collector handing out its newest report first.
+With the reports handed out oldest first instead, row 0 at limit 3 loses
+column 500,300, so the order is checked through C, in ``wstall`` as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs of ``tests/ovftree/run.sh``
+     - Before
+     - After
+   * - Passed
+     - 10 of 24
+     - 24 of 24
+   * - Most reports held in the collector
+     - 4
+     - 4
+   * - Most overflow headers waiting on a full queue
+     - 4
+     - 0
+   * - Most live reports
+     - 21 (met and not yet issued again)
+     - 4 (met and not yet taken)
+   * - Row 2 at limit 1, window 0
+     - stall after 39 reports
+     - 203 reports (64 taken alone, 76 replaced), 414,631 cycles
+   * - Row 1 at limit 1, window 0
+     - 64,394 cycles
+     - 65,035 cycles
+
+A report taken alone costs slices: row 2 at limit 1 needs 203 reports against
+the 127 of pure halving. Each slice of that row streams its 130 entries to one
+engine at one lookup slot an entry, so even pure halving would need about
+200,000 cycles, and the runs need ``+max_cycles=1000000`` because ``wstall``
+gives each phase half of the limit. The runs before the change used
+``+max_cycles=400000``.
 
 Not checked by the bench: the two halves of a split or overflowed slice
 against the issued ranges (only their concatenation is checked), next-use

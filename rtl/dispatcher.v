@@ -34,6 +34,7 @@ module dispatcher (
     output reg  [2:0]   job_close_status,
     input  wire         slice_done,
     input  wire         ovf_valid,
+    input  wire         ovf_full,
     output wire         ovf_ready,
     input  wire [31:0]  ovf_lo,
     input  wire [31:0]  ovf_hi,
@@ -70,6 +71,7 @@ module dispatcher (
 
     // used ahead of their own groups
     wire       extra_done;
+    wire       ovf_take;
     wire       header_load;
     wire [3:0] rw_record;
     reg  [7:0] win_used;
@@ -566,11 +568,17 @@ module dispatcher (
     reg         ovf_busy;
     reg  [6:0]  flight;
 
+    // Slices of a split row leave only while fewer than four slices are in
+    // flight, reports in the collector included, so its queue of four always
+    // has room for an overflow.
+    wire        flight_room  = (flight < 7'd4);
+    wire        reports_only = ovf_full & (flight == 7'd4);
+
     wire cf_take;
     wire empty_take;
 
     assign rw_prev_word = rw_prev;
-    assign ovf_ready    = !ovf_busy;
+    assign ovf_ready    = ovf_take;
 
     assign job_ready = job_valid & !cfg_pull & (copy_phase == 2'd0) & !cfg_ack & !rw_busy & !rr_valid & job_free
                        & (open_gap == 3'd0) & (!job_data[72] | (inval_phase == 2'd2));
@@ -578,10 +586,6 @@ module dispatcher (
 
     reg         rw_room;
 
-    // Every report is for the row being issued, because a row that can
-    // overflow is split and stays until its slices have left the collector.
-    // Its halves go out from that row's extents ahead of its remaining slices.
-    wire        ovf_take  = ovf_valid & !ovf_busy;
     wire        ptr_req   = rw_busy & !rw_stop & (rw_left != 33'd0) & rw_room & !slot_failed[rw_slot];
     wire        rw_close  = rw_busy & (rw_stop | (rw_left == 33'd0)) & (rw_out == 3'd0) & (tk_count != 3'd4);
 
@@ -1131,6 +1135,7 @@ module dispatcher (
     reg         is_split;
     reg         is_extra;
     reg         is_extra_half;
+    reg         is_serial;
     reg         is_final;
     reg         is_read_pending;
 
@@ -1312,7 +1317,8 @@ module dispatcher (
     wire entry_load  = entry_ready & bus_idle & !em_hold;
     wire entry_drop  = (is_state == 4'd6) & ext_valid & ext_empty & value_ready;
     wire entry_next  = entry_load | entry_drop;
-    assign header_load = (is_state == 4'd5) & bus_idle & !em_hold & (pf_state == 2'd0) & !vq_drain;
+    assign header_load = (is_state == 4'd5) & bus_idle & !em_hold & (pf_state == 2'd0) & !vq_drain
+                         & (!is_split | is_extra | flight_room);
     wire tail_load   = (is_state == 4'd7) & (em_hold | bus_idle | em_sent);
     wire walk_load   = header_load & !(is_first_pass & ia_ahead & (ia_rec == rec_rd));
     wire pop_beat    = (entry_next & is_lane) | (tail_load & is_lane) | (vq_drain & (vq_count != 2'd0));
@@ -1352,14 +1358,23 @@ module dispatcher (
     // A split row stays until every slice issued so far has left the collector,
     // so that each of its overflow reports finds it still in the window.
     wire next_state   = (is_state == 4'd8);
+    // A report is taken between slices, with room for both halves. When the
+    // queue's four reports are all that is in flight, it is taken alone, and
+    // its second half waits until the first has been written. A first half
+    // that overflows instead is replaced by its own report, from the top of
+    // the queue, and the waiting half then starts just above its midpoint.
+    wire report_take  = next_state & !ovf_busy & ((ovf_valid & flight_room) | reports_only);
+    wire merge_take   = next_state & is_serial & is_extra & !is_extra_half & reports_only;
     wire extra_start  = next_state & ovf_busy & !is_extra;
-    wire extra_second = next_state & is_extra & !is_extra_half;
+    wire extra_second = next_state & is_extra & !is_extra_half & (!is_serial | flight_room);
+    wire plan_next    = next_state & !is_extra & !ovf_busy & !is_final & !ovf_valid & flight_room;
     wire settled      = !is_split | ((flight == 7'd0) & !ovf_valid);
     wire row_done     = next_state & is_final & !ovf_busy & !is_extra & settled;
     wire row_end      = decide_skip | span_skip | row_done;
     wire drop_ahead   = row_end & (is_state != 4'd8) & ia_ahead & (ia_rec == rec_rd);
 
     assign extra_done = next_state & is_extra & is_extra_half;
+    assign ovf_take   = report_take | merge_take;
 
     always @(posedge clk) begin
         if (rst_n && ovf_take)
@@ -1375,6 +1390,7 @@ module dispatcher (
             is_state        <= 4'd0;
             is_step         <= 2'd0;
             is_extra        <= 1'b0;
+            is_serial       <= 1'b0;
             is_read_pending <= 1'b0;
             rec_asked       <= 2'd0;
             pf_pending      <= 1'b0;
@@ -1456,10 +1472,12 @@ module dispatcher (
             if (is_state == 4'd4 && div_step == 5'd31 && div_second)
                 is_state <= 4'd5;
 
-            // header
+            // A first half takes over the count of the reported slice. The job's
+            // count may touch zero before the second half, which is harmless
+            // because the job is closed only after the row.
             if (header_load) begin
                 em_offer  <= 1'b1;
-                slice_add <= !(is_extra & is_extra_half);
+                slice_add <= !(is_extra & !is_extra_half);
                 is_state  <= 4'd6;
             end
             if (em_offer && pick_any) begin
@@ -1507,8 +1525,10 @@ module dispatcher (
             end
 
             // next slice: the halves of a report first, then the planned slices
-            if (extra_start || extra_second || (next_state && !is_extra && !ovf_busy && !is_final))
+            if (extra_start || extra_second || merge_take || plan_next)
                 is_state <= 4'd5;
+            if (report_take)
+                is_serial <= !flight_room;
             if (extra_start) begin
                 is_extra      <= 1'b1;
                 is_extra_half <= 1'b0;
@@ -1683,8 +1703,9 @@ module dispatcher (
         if (ovf_take) begin
             extra_lo  <= ovf_lo;
             extra_hi  <= ovf_mid;
-            extra_top <= ovf_hi;
         end
+        if (report_take)
+            extra_top <= ovf_hi;
         if (extra_second) begin
             extra_lo <= extra_hi + 32'd1;
             extra_hi <= extra_top;

@@ -244,6 +244,7 @@ module spgemm_cluster (
     wire [1:0]   job_close_slot;
     wire [2:0]   job_close_status;
     wire         ovf_valid;
+    wire         ovf_full;
     wire         ovf_ready;
     wire [31:0]  ovf_lo;
     wire [31:0]  ovf_hi;
@@ -286,6 +287,7 @@ module spgemm_cluster (
         .job_close_status (job_close_status),
         .slice_done       (slice_done),
         .ovf_valid        (ovf_valid),
+        .ovf_full         (ovf_full),
         .ovf_ready        (ovf_ready),
         .ovf_lo           (ovf_lo),
         .ovf_hi           (ovf_hi),
@@ -431,6 +433,7 @@ module spgemm_cluster (
         .job_free         (job_free),
         .slice_done       (slice_done),
         .ovf_valid        (ovf_valid),
+        .ovf_full         (ovf_full),
         .ovf_ready        (ovf_ready),
         .ovf_lo           (ovf_lo),
         .ovf_hi           (ovf_hi),

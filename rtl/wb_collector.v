@@ -25,6 +25,7 @@ module wb_collector (
 
     output reg          slice_done,
     output wire         ovf_valid,
+    output wire         ovf_full,
     input  wire         ovf_ready,
     output wire [31:0]  ovf_lo,
     output wire [31:0]  ovf_hi,
@@ -107,11 +108,11 @@ module wb_collector (
     // Overflow reports wait here for the dispatcher, so the other engines'
     // slices keep flowing. A report always belongs to the row that the
     // dispatcher is issuing, so only the range and its midpoint are kept.
+    // They are kept as a stack, because a first half that was sent alone must
+    // find its own report at the top.
     reg [31:0]  pending_lo [0:3];
     reg [31:0]  pending_hi [0:3];
     reg [31:0]  pending_mid [0:3];
-    reg [1:0]   pending_write;
-    reg [1:0]   pending_read;
     reg [2:0]   pending_count;
     reg         pending_full;
 
@@ -380,20 +381,16 @@ module wb_collector (
     // pending reports
     wire pending_push = (state == STATE_MID2);
     wire pending_pop = ovf_ready & (pending_count != 3'd0);
+    wire [1:0] pending_top = pending_count[1:0] - 2'd1;
+    wire [1:0] pending_write = pending_pop ? pending_top : pending_count[1:0];
 
     // The header choice takes its own full flag, set from the next count,
     // because the queue sits by the dispatcher and the choice by the engines.
     always @(posedge clk) begin
         if (!rst_n) begin
-            pending_write <= 2'd0;
-            pending_read <= 2'd0;
             pending_count <= 3'd0;
             pending_full <= 1'b0;
         end else begin
-            if (pending_push)
-                pending_write <= pending_write + 2'd1;
-            if (pending_pop)
-                pending_read <= pending_read + 2'd1;
             pending_count <= pending_count + {2'd0, pending_push} - {2'd0, pending_pop};
             pending_full <= ~ovf_ready & (pending_count[2] | ((pending_count == 3'd3) & pending_push));
         end
@@ -611,9 +608,10 @@ module wb_collector (
     assign cpl_word = {job_records[oldest], 1'b0, job_status[oldest], job_id[oldest]};
 
     assign ovf_valid = (pending_count != 3'd0);
-    assign ovf_lo = pending_lo[pending_read];
-    assign ovf_hi = pending_hi[pending_read];
-    assign ovf_mid = pending_mid[pending_read];
+    assign ovf_full = pending_count[2];
+    assign ovf_lo = pending_lo[pending_top];
+    assign ovf_hi = pending_hi[pending_top];
+    assign ovf_mid = pending_mid[pending_top];
 
     // write channels, registered in the AXI master
     assign aw_valid = aw_due;

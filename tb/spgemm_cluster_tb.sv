@@ -1764,6 +1764,15 @@ module spgemm_cluster_tb;
     configure();
     run_jobs(0, cfg[16] - 1);
     finish_epoch();
+
+    // ovftree row 0 at slice limit 3 with the windows open. Its overflows fill the collector's
+    // queue, so reports are taken alone and a lone first half overflows again and is merged.
+    // Reports handed out oldest first lose a column of the row.
+    load_case("ovftree");
+    write_window = 0;
+    configure(3);
+    run_jobs(0, 0);
+    finish_epoch();
   endtask
 
   initial begin
@@ -1771,7 +1780,7 @@ module spgemm_cluster_tb;
     void'($value$plusargs("test=%s", test));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    if (test == "workload")
+    if (test == "workload" || test == "wstall")
       max_cycles = 150000;
     void'($value$plusargs("latency=%d", read_latency));
     trace = $test$plusargs("trace");

@@ -5,10 +5,10 @@
 # With no arguments it runs every run listed below. OUT names the build folder.
 set -e
 cd "$(dirname "$0")/../.."
-out=${OUT:-build/h_split}
+out=${OUT:-build/ovftree}
 mkdir -p "$out"
 
-# probe: live reports are overflows met in the engines and not yet issued again as halves
+# probe: live reports are overflows met in the engines and not yet taken by the dispatcher
 cat > "$out/ovf_probe.sv" <<'EOF'
 module ovf_probe;
   int live = 0;
@@ -16,6 +16,8 @@ module ovf_probe;
   int made = 0;
   int queued_max = 0;
   int blocked_max = 0;
+  int lone = 0;
+  int merges = 0;
   longint quiet = 0;
   bit stalled = 1'b0;
 
@@ -23,7 +25,7 @@ module ovf_probe;
                     spgemm_cluster_tb.dut.u_engine2.u_hash_accum.overflow_now,
                     spgemm_cluster_tb.dut.u_engine1.u_hash_accum.overflow_now,
                     spgemm_cluster_tb.dut.u_engine0.u_hash_accum.overflow_now};
-  wire reissued = spgemm_cluster_tb.dut.u_dispatcher.extra_done;
+  wire taken = spgemm_cluster_tb.dut.u_dispatcher.ovf_take;
   wire [3:0] task_take = spgemm_cluster_tb.dut.task_valid & spgemm_cluster_tb.dut.task_ready;
   wire [3:0] pops = spgemm_cluster_tb.dut.head_pop & spgemm_cluster_tb.dut.head_valid;
   wire [3:0] heads = spgemm_cluster_tb.dut.head_valid & spgemm_cluster_tb.dut.head_header;
@@ -65,8 +67,12 @@ module ovf_probe;
   endtask
 
   always @(posedge spgemm_cluster_tb.clk) begin
-    live = live + ones(met) - int'(reissued);
+    live = live + ones(met) - int'(taken);
     made = made + ones(met);
+    if (spgemm_cluster_tb.dut.u_dispatcher.report_take && !spgemm_cluster_tb.dut.u_dispatcher.flight_room)
+      lone = lone + 1;
+    if (spgemm_cluster_tb.dut.u_dispatcher.merge_take)
+      merges = merges + 1;
     if (live > live_max)
       live_max = live;
     if (int'(queued) > queued_max)
@@ -88,8 +94,8 @@ module ovf_probe;
   end
 
   final
-    $display("PROBE SUMMARY reports %0d, live max %0d, queued max %0d, overflow heads blocked max %0d",
-             made, live_max, queued_max, blocked_max);
+    $display("PROBE SUMMARY reports %0d, live max %0d, queued max %0d, overflow heads blocked max %0d, lone takes %0d, merges %0d",
+             made, live_max, queued_max, blocked_max, lone, merges);
 endmodule
 
 bind spgemm_cluster_tb ovf_probe u_ovf_probe();
@@ -125,7 +131,7 @@ for limit in 1 2 3 4; do
     for window in 0 400; do
         for row in 0 1 2; do
             run "row${row}_limit${limit}_window${window}" +limit=$limit +window=$window \
-                +first=$row +rows=1 +max_cycles=400000
+                +first=$row +rows=1 +max_cycles=1000000
         done
     done
 done

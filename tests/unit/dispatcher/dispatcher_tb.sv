@@ -29,6 +29,7 @@ module dispatcher_tb;
     logic [2:0]   job_close_status;
     logic         slice_done;
     logic         ovf_valid;
+    logic         ovf_full;
     logic         ovf_ready;
     logic [31:0]  ovf_row;              // stand-in only: the row and slot are not sent
     logic [31:0]  ovf_lo;
@@ -55,6 +56,9 @@ module dispatcher_tb;
     logic [31:0]  cfg_b_rows;
     logic [31:0]  cfg_ncols;
     logic [8:0]   cfg_slice_limit;
+
+    // the stand-in never holds the collector's four reports at once
+    assign ovf_full = 1'b0;
 
     dispatcher dut (.*);
 
@@ -488,6 +492,8 @@ module dispatcher_tb;
                 end
                 o.slot = slot;
                 ovf_queue.push_back(o);
+                if (ovf_queue.size() >= 4)
+                    fail("four reports queued in the stand-in");
                 ovf_inflight[slot]++;
                 replace_overflow(id, s, o);
             end else begin

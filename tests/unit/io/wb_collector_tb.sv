@@ -60,6 +60,7 @@ module wb_collector_tb;
     wire [31:0]  ovf_lo;
     wire [31:0]  ovf_hi;
     wire [31:0]  ovf_mid;
+    wire         ovf_full;
     wire         cpl_push;
     wire [31:0]  cpl_word;
     reg          cpl_space = 1'b1;
@@ -84,7 +85,7 @@ module wb_collector_tb;
         .job_close (job_close), .job_close_slot (job_close_slot), .job_close_status (job_close_status),
         .job_failed (job_failed), .jobs_idle (jobs_idle), .job_free (job_free),
         .ovf_valid (ovf_valid), .ovf_ready (ovf_ready), .ovf_lo (ovf_lo),
-        .ovf_hi (ovf_hi), .ovf_mid (ovf_mid),
+        .ovf_hi (ovf_hi), .ovf_mid (ovf_mid), .ovf_full (ovf_full),
         .cpl_push (cpl_push), .cpl_word (cpl_word), .cpl_space (cpl_space),
         .aw_valid (aw_valid), .aw_ready (aw_ready), .aw_addr (aw_addr), .aw_len (aw_len),
         .w_valid (w_valid), .w_ready (w_ready), .w_data (w_data), .w_strb (w_strb), .w_last (w_last),
@@ -384,14 +385,19 @@ module wb_collector_tb;
     reg [31:0] taken_lo;
     reg [31:0] taken_hi;
     reg [31:0] taken_mid;
+    bit        hold_reports = 0;
+    bit        adding = 0;
+    int        taken_order [$];
     always @(posedge clk) begin
+        if (ovf_full !== (report_q.size() == 4))
+            fail($sformatf("ovf_full %b with %0d reports queued", ovf_full, report_q.size()));
         if (ovf_valid & ovf_ready) begin
-            ovf_row = report_q[0][31:0];
-            ovf_slot = report_q[0][33:32];
+            ovf_row = report_q[$][31:0];
+            ovf_slot = report_q[$][33:32];
             taken_lo = ovf_lo;
             taken_hi = ovf_hi;
             taken_mid = ovf_mid;
-            void'(report_q.pop_front());
+            void'(report_q.pop_back());
             ovf_seen++;
             if (ovf_row == 2003) begin
                 if (ovf_lo != 300 || ovf_hi != 399 || ovf_slot != 2)
@@ -399,6 +405,10 @@ module wb_collector_tb;
             end else if (ovf_row == 7) begin
                 if (ovf_lo != HIGH_LO || ovf_hi != HIGH_HI || ovf_slot != 0)
                     fail($sformatf("overflow range %h..%h", ovf_lo, ovf_hi));
+            end else if (ovf_row >= 8000 && ovf_row < 8004) begin
+                taken_order.push_back(ovf_lo);
+                if (ovf_lo != 100 * (ovf_row - 8000) || ovf_hi != ovf_lo + 99 || ovf_slot != 3)
+                    fail($sformatf("overflow range %0d..%0d for row %0d", ovf_lo, ovf_hi, ovf_row));
             end else begin
                 fail($sformatf("overflow report for row %0d", ovf_row));
             end
@@ -411,13 +421,18 @@ module wb_collector_tb;
                     automatic int hi = taken_hi;
                     automatic int slot = ovf_slot;
                     automatic int mid = taken_mid;
+                    // reports taken on consecutive cycles would merge their count pulses
+                    while (adding)
+                        @(posedge clk);
+                    adding = 1;
                     add_slice(slot);
+                    adding = 0;
                     send_slice(slot_job[slot], slot, row, lo, mid, mid - lo + 1, 0, 1);
                     send_slice(slot_job[slot], slot, row, mid + 1, hi, hi - mid, 0, 2);
                 end
             join_none
         end
-        ovf_ready <= $unsigned($random(seed)) % 2;
+        ovf_ready <= ($unsigned($random(seed)) % 2) && !hold_reports;
         if (dut.pending_push)
             report_q.push_back({dut.header_slot, dut.saved_row});
     end
@@ -532,6 +547,8 @@ module wb_collector_tb;
     int records_b [] = '{3};
     int status_c [] = '{2};
     int records_c [] = '{2};
+    int status_d [] = '{0};
+    int records_d [] = '{8};
     int slice_count;
     int first;
 
@@ -644,6 +661,34 @@ module wb_collector_tb;
                 fail("write without room");
         if (cpl_words[6] != 32'h0000_0416 || cpl_words[7] != 32'h0000_0117)
             fail($sformatf("no-room completions %h %h", cpl_words[6], cpl_words[7]));
+
+        // four reports from one engine while the dispatcher takes none, so the queue fills
+        // in row order and must hand them back newest first
+        first = plan.size();
+        load_config(40'hAB_0001_8000, 40'hAB_0001_A000);
+        hold_reports = 1;
+        slot_job[3] = 8;
+        open_job(3, 8'h18);
+        for (int k = 0; k < 4; k++) begin
+            add_slice(3);
+            send_slice(8, 3, 8000 + k, 100 * k, 100 * k + 99, 0, 5, 0);
+        end
+        for (int i = 0; i < 2000 && report_q.size() < 4; i++)
+            @(posedge clk);
+        repeat (50) @(posedge clk);
+        if (!ovf_full || report_q.size() != 4)
+            fail($sformatf("queue not full: ovf_full %b, %0d reports", ovf_full, report_q.size()));
+        hold_reports = 0;
+        for (int i = 0; i < 2000 && ovf_seen < 6; i++)
+            @(posedge clk);
+        repeat (300) @(posedge clk);
+        if (taken_order.size() != 4 || taken_order[0] != 300 || taken_order[1] != 200 ||
+            taken_order[2] != 100 || taken_order[3] != 0)
+            fail($sformatf("reports taken from columns %p", taken_order));
+        close_job(3, 0);
+        wait (cpl_words.size() == 9);
+        repeat (100) @(posedge clk);
+        check_area(40'hAB_0001_8000, 40'hAB_0001_A000, first, 8, 1, 8, status_d, records_d);
 
         if (errors == 0)
             $display("PASS wb_collector");
