@@ -85,7 +85,7 @@ engine-route:
 
 engine-eco:
 	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/extract.tcl,5_2_extract,ECO_SOURCE=5_2_route_drt)
-	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/vt_swap.tcl,5_2_eco,ECO_SOURCE=5_2_route_drt ECO_SDC=$(PROJECT_ROOT)/constraints/spgemm_engine.flow.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10)
+	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/vt_swap.tcl,5_2_eco,ECO_SOURCE=5_2_route_drt ECO_SDC=$(PROJECT_ROOT)/constraints/spgemm_engine.flow.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_CLOCK_SLEW=62)
 
 engine-final:
 	$(call orfs,$(ENGINE_WORK),engine,finish)
@@ -171,7 +171,9 @@ cluster-retune:
 
 # global routing by the project's own step (flow/grt.tcl), redone after a new tree
 cluster-grt:
-	$(call orfs,$(CLUSTER_WORK),cluster,$(CLUSTER_RESULTS)/4_cts.odb)
+	$(call orfs,$(CLUSTER_WORK),cluster,$(CLUSTER_RESULTS)/4_1_cts.odb)
+	if [ ! $(CLUSTER_RESULTS)/4_cts.odb -nt $(CLUSTER_RESULTS)/4_1_cts.odb ]; then \
+	  $(MAKE) -f $(FLOW_DIR)/flow.mk cluster-retune BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) ENGINE_RESULTS=$(ENGINE_RESULTS); fi
 	if [ ! $(CLUSTER_RESULTS)/5_1_grt.odb -nt $(CLUSTER_RESULTS)/4_cts.odb ]; then \
 	  $(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/grt.tcl,5_1_grt); fi
 

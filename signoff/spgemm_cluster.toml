@@ -2,10 +2,15 @@ include = ["signoff/spgemm_cluster.limits.toml", "signoff/spgemm_cluster.power.t
 design = "designs/spgemm_cluster.json"
 patience = 6
 
+# the flow's work folders; -D work=build/OTHER/cluster -D engine=build/OTHER/engine judges another run
+[vars]
+work = "build/cluster"
+engine = "build/engine"
+
 [files]
-synth = "build/cluster/results/1_2_yosys.v"
-odb = "build/cluster/results/6_final.odb"
-gds = "build/cluster/results/6_final.gds"
+synth = "$work/results/1_2_yosys.v"
+odb = "$work/results/6_final.odb"
+gds = "$work/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -40,9 +45,9 @@ model = ["tb/macros/fakeram7_64x256.v"]
 
 [[macro]]
 name = "spgemm_engine"
-lef = "build/engine/results/spgemm_engine.lef"
-lib = { slow = "build/engine/results/spgemm_engine_slow.lib", typical = "build/engine/results/spgemm_engine_typical.lib", fast = "build/engine/results/spgemm_engine_fast.lib" }
-gds = "build/engine/results/6_final.gds"
+lef = "$engine/results/spgemm_engine.lef"
+lib = { slow = "$engine/results/spgemm_engine_slow.lib", typical = "$engine/results/spgemm_engine_typical.lib", fast = "$engine/results/spgemm_engine_fast.lib" }
+gds = "$engine/results/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
