@@ -35,7 +35,7 @@ orfs = mkdir -p $(1) && cd $(1) && $(MAKE) -j 1 --no-print-directory --file=$(FL
 run = $(call orfs,$(1),$(2),run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=$(4) $(5))
 
 .PHONY: engine-synth engine-floorplan engine-gpl engine-place engine-replace engine-abstract engine-check engine-timing engine-picture engine-early
-.PHONY: engine-cts engine-grt engine-route engine-eco engine-views engine-final engine-clock engine-signoff engine-scan engine
+.PHONY: engine-cts engine-grt engine-route engine-eco engine-views engine-final engine-clock engine-signoff engine-scan engine-compare engine
 .PHONY: cluster-synth cluster-netlist cluster-floorplan cluster-gpl cluster-place cluster-replace cluster-check cluster-timing cluster-picture cluster-early cluster-congestion
 .PHONY: cluster-power-sources cluster-cts cluster-retune cluster-grt cluster-route cluster-eco cluster-final cluster-signoff
 .PHONY: flow-ci flow-place clean-engine clean-cluster
@@ -127,6 +127,16 @@ engine-scan: $(ENGINE_RESULTS)/6_final.odb
 .PHONY: cluster-scan
 cluster-scan: $(CLUSTER_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.odb
 	bash $(PROJECT_ROOT)/tests/scan/run_cluster.sh $(CLUSTER_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_final.v $(CLUSTER_WORK)/scan
+
+# the logic of this engine's final database against another's (COMPARE_WORK), buffers,
+# sizes, thresholds and interchangeable inputs aside; exits 1 on any difference
+engine-compare: $(ENGINE_RESULTS)/6_final.odb
+	mkdir -p $(ENGINE_WORK)/compare
+	ODB=$(abspath $(COMPARE_WORK))/results/6_final.odb OUT=$(ENGINE_WORK)/compare/other.txt \
+	  $(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/netlist_hash.tcl
+	ODB=$(ENGINE_RESULTS)/6_final.odb OUT=$(ENGINE_WORK)/compare/this.txt \
+	  $(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/netlist_hash.tcl
+	python3 $(PROJECT_ROOT)/scripts/netlist_compare.py $(ENGINE_WORK)/compare/other.txt $(ENGINE_WORK)/compare/this.txt
 
 engine: engine-abstract engine-signoff engine-scan
 

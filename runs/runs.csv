@@ -52,3 +52,10 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-21,route-4,spgemm_engine,b85da14,detailed route,-0.0749,,-0.0027,,0,,,5 passes 80 min at 10 threads; extracted
 2026-12-21,route-4,spgemm_engine,b85da14,eco,-0.034,-0.0785,-0.0027,,0,147679,25983.3,128 cells to SLVT; instances with 83564 fill and 3785 taps
 2026-12-21,cts-8,spgemm_cluster,7efd0e0,global route,,,,95,,,,one-tree database with no reserve on M6 and M7; after 20 rounds (44 min at 4 threads): M6 50 M4 36 M2 6
+2026-12-21,route-5,spgemm_engine,dbc37d5,global route,0.0198,0,0.0149,0,,,,on the route's parasitics after the repair (-43.9 ps and 30 slew nets before); 0 edges over
+2026-12-21,route-5,spgemm_engine,dbc37d5,detailed route,-0.0093,,0.0086,,0,,,9 passes 113 min at 6 threads; extracted
+2026-12-21,route-5,spgemm_engine,8812ace,eco,0.0079,0,0.0086,,0,60257,,44 cells and 2 clock buffers to SLVT
+2026-12-21,route-6,spgemm_cluster,dbc37d5,global route,-0.3046,-23.811,-0.0851,0,,,,0 edges over after 22 rounds; before the repair; stopped in hold repair at -0.0535 after setup +0.00018
+2026-12-21,route-7,spgemm_cluster,8812ace,placement,0.0088,0,-0.0309,,,,,RTL of ce732d8; hold with ideal clocks
+2026-12-21,route-7,spgemm_cluster,8812ace,clock tree,0.00001,0,0.0097,,,,,3768 hold buffers in the engine retune; placement parasitics
+2026-12-21,route-7,spgemm_cluster,8812ace,global route,-0.7497,-143.764,-0.2733,0,,,,0 edges over after 25 rounds; before the repair; 910 pins over the slew limit

@@ -12,49 +12,56 @@ level `spgemm_cluster`.
 
 <img src="doc/images/engine_routed.png" width="260" alt="engine after routing"> <img src="doc/images/cluster_placed.png" width="300" alt="top after placement">
 
-The routed engine (left, run route-4; the picture is the flow's final report)
+The routed engine (left, run route-5; the picture is the flow's final report)
 and the placed top (right, run place-6). The design is **not signed off**. The
-engine was rebuilt from synthesis (run route-4) with the register arrays
-mapped ahead of synthesis, one clock tree for its clock gates and registers,
-and its SRAM clock buffers on the grid's straps. Its full `signoff run`
-passes 24 checks, rtl among them; ir, slack and electrical fail and stand in
-`signoff/pending` with their figures. The top's clock tree was reworked (run
-cts-8) and its global route still overflows at the channels' crossing, so its
-routing, GDS and sign-off are open; the top's databases still read the views
-of the engine of run route-3.
+engine was rebuilt from its placed netlist (run route-5) with its own M5
+straps over the SRAMs, balancing chains of BUFx4 one row apart, and a repair
+on the global route's parasitics. Its full `signoff run` now passes slack,
+electrical and ir, which failed on run route-4; clock slew misses the limit
+by under 1 ps at 3 pins, and the RTL-to-netlist check fails with the default
+seed and passes with another (both in `signoff/pending`). An RTL change after
+the freeze (commit ce732d8) removed a deadlock of overflow reports on split
+rows, found by a new case. The top's global route reaches 0 edges over, but
+its timing on the route's parasitics is far from met, so its detailed
+routing, GDS and sign-off are open (runs route-6 and route-7).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | sign-off: setup -34.0 ps at 5 of 22,508 endpoints (a clock gate's enable in the hash accumulator; 128 cells swapped to SLVT by the ECO stage from -74.9 ps); hold met | run route-4, commit b85da14 |
-| Core clock, top | within 5% of the period at placement (-0.056 ns) | placed: +2.7 ps on the engine's clock-tree abstract (run place-6); after the one-tree clock tree on the views of run route-3: setup +0.85 ps, hold -54.5 ps at an APB scan path, TNS -1.18 ns (placement parasitics) | run cts-8 |
-| Throughput | at least 1,800 products per 1,000 cycles (sustained workload) | 1,863 | bench run `workload`, commit 28ec28e |
+| Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | sign-off: setup +7.9 ps, hold +8.6 ps at FF (44 cells to SLVT by the ECO stage from -9.3 ps); -34.0 ps on run route-4 | run route-5, commit 8812ace |
+| Core clock, top | within 5% of the period at placement (-0.056 ns) | placed: +8.8 ps (run route-7); after the tree and the engine retune: setup +0.01 ps, hold +9.7 ps on placement parasitics, but on the global route's parasitics setup -749.7 ps and hold -273.3 ps before the repair at global route (run route-6: -304.6 and -85.1 ps, repaired to +0.18 ps setup and -53.5 ps hold when stopped) | runs route-6, route-7 |
+| Throughput | at least 1,800 products per 1,000 cycles (sustained workload) | 1,863 | bench run `workload`, commit ce732d8 |
 | B larger than the cache | reported | 323 products per 1,000 cycles | bench run `bigb`, commit b97ef4b |
-| Engine cells at synthesis | about 28,000 | 55,892 (10,843 flops; register arrays mapped ahead of synthesis); routed: 60,330 without fill and taps | runs rtl-1, route-4 |
-| Top cells at synthesis | about 17,000 | 48,348 (engines as black boxes) | run place-6 |
+| Engine cells at synthesis | about 28,000 | 55,892 (10,843 flops; register arrays mapped ahead of synthesis); routed: 60,257 without fill and taps | runs rtl-1, route-5 |
+| Top cells at synthesis | about 17,000 | 47,731 (engines as black boxes) | run route-7 |
 | Engine utilization | 54% at the floorplan | 54.1% at the floorplan (165.3 um core), 56.6% placed with scan flops | run route-2 |
 | SLVT share | at most 35% of cells | engine 16.0%, top 6.3% placed | runs route-2, place-6 |
 | Placed cells in all | about 129,000 | 286,306 (4 x 57,622 routed engine + 55,818 top after its tree), with 18,999 hold buffers apart (`make targets`) | runs route-3, cts-7 |
 | Die | 365 x 324 um at the planned engine size | 431.1 x 394.7 um, narrowed outline 396.6 um wide; the height is set by the top's macros (design review R21, R22) | run place-6 |
 | Macro orientation | R0, R180, MX, MY | all 50 upright; top macros inside the narrowed outline | run place-6 |
-| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after 5 passes of detailed routing, 0 antenna violations, sign-off drc, routing and LVS pass; top: global route overflows at the channels' crossing, 95 edges after twenty rounds with no reserve on M6 and M7 (2,087 in run cts-7) | runs route-4, cts-8 |
+| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after 9 passes of detailed routing, 0 antenna violations, sign-off drc, routing and LVS pass; top: global route 0 edges over after 22 and 25 rounds (runs route-6, route-7), detailed routing not started | runs route-5, route-6, route-7 |
 | Channels, keep-out | at most 12 um, 30 um at 0.4 W, 0.55 H | 11.94 um both, crossing centred on the keep-out | run place-6 |
-| Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20; top 26 of 30 and 19 of 20 | runs/mutants-5.rst |
-| Coverage | 90% of lines and branches | engine 99.6% of lines, 98.6% of branches; top 99.4% and 98.6% (RTL of commit 28ec28e) | `signoff run --only coverage`, commit b6ea2b5 |
-| Static IR drop | 0.4% engine, 1.6% top | engine 0.548% (VSS, at an SRAM of the hash accumulator), 0.490% (VDD); top open, its bump feed points are in `signoff/spgemm_cluster.power.toml` | run route-4 |
-| Hold at FF | 8 ps uncertainty | engine: met at sign-off (+6.9 ps); top: open | run route-4 |
+| Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20 (run route-5); top 26 of 30 and 19 of 20 on the RTL of the overflow-report change | run route-5, `signoff run --only mutants` on commit ce732d8's RTL |
+| Coverage | 90% of lines and branches | engine 99.6% of lines, 98.4% of branches (run route-5); top 99.4% and 98.5% | `signoff run`, commit ce732d8 |
+| Static IR drop | 0.4% engine, 1.6% top | engine 0.274% (VSS), 0.304% (VDD), was 0.548% and 0.490% on run route-4; top open, its bump feed points are in `signoff/spgemm_cluster.power.toml` | run route-5 |
+| Hold at FF | 8 ps uncertainty | engine: +8.6 ps at sign-off; top: open | run route-5 |
 
 ## Status
 
 Figures name their runs in `runs/` (table `runs/runs.csv`); this status is
 that of the commit that carries it. The engine's sign-off figures in
-`runs/signoff.csv` are written by `signoff run --record` (run route-4).
+`runs/signoff.csv` are written by `signoff run --record` (run route-5).
 
-**RTL freeze: commit 28ec28e.** The RTL is unchanged since then. The
-sign-off's RTL-to-netlist check, which failed on the engine of run route-3,
-called for a change of the synthesis script and not of the RTL (run rtl-1),
-and passes on the rebuilt engine (run route-4). Later RTL changes need a
+**RTL freeze: commit 28ec28e; one change since, commit ce732d8.** The new
+case `ovftree` (rows whose every slice overflows) hung 14 of its 24 runs: the
+collector's queue of four overflow reports filled while the dispatcher held a
+fifth and issued its half to an engine whose output waited on an overflow
+header. Slices of a split row now leave only while fewer than four are in
+flight, and a report is taken alone when the queue's four reports are all
+that is in flight (Specification, section Overflow reports; design review
+R24 to R27). Only the dispatcher, the collector and the top's wiring
+changed; the engine's RTL is that of the freeze. Later RTL changes need a
 reason from a report, a review or a failing test. The engine's 34 unread
 inputs are bits that the formats hold at zero (listed in
 `signoff/spgemm_engine.toml`), and the gate-level runs needed a change of the
@@ -63,52 +70,52 @@ bench only (verification document, section Gate-level runs).
 Closed:
 - RTL of every unit, one module per file, with unit benches; `RUN_LEN` 8.
 - The reference model and generated test cases; the top-level testbench
-  passes all twelve runs on the RTL at both levels, both levels pass their
-  mutant bars, and coverage is 99.6% and
-  98.6% (engine), 99.4% and 98.6% (top) of lines and branches.
+  passes all twelve runs on the RTL at both levels (the `wstall` run now ends
+  with an overflow-tree step), `ovftree` passes 24 of 24, both levels pass
+  their mutant bars, and coverage is at least 99.4% of lines and 98.4% of
+  branches on both levels.
 - Both levels placed at full size with clock gating, scan chains (two in the
   engine, twelve at the top) and setup within 5% of the period at the slow
   corner; every macro upright, the top's macros inside the narrowed outline.
-- Engine to GDS, rebuilt from synthesis (run route-4): register arrays mapped
-  to flip-flops ahead of synthesis, one clock tree for clock gates and
-  registers balanced after legalization (`flow/clock_balance.tcl`), SRAM clock
-  buffers on the M5 straps, detailed routing with no violation after five
-  passes, an ECO stage of threshold-voltage swaps (`flow/vt_swap.tcl`), fill,
-  GDS and timing views written one corner a session. Its full `signoff run`
-  passes lock, design, size, structure, placement, crossings, grid, lvs,
-  equiv, rtl, bench, gatesim, coverage, mutants, parasitics, corners, power,
-  routing, macros, drc, clocks, sdc, constrained and exceptions.
-- The engine's scan flush on the final netlist of run route-4: both chains
-  (5,402 and 5,403 flops) pass, and the broken copy fails.
-- The top's clock tree as one tree for its 188 clock gates and its registers,
-  the engines' clock chains started inside it and timed at the fast corner,
-  hold repaired once after that (run cts-8): 10,596 hold buffers against
-  15,095.
+- Engine to GDS (run route-5), from the placed netlist of run route-4: own M5
+  straps over the SRAMs, balancing chains of BUFx4 one row apart, global
+  routing by the project's own step with a repair on the route's parasitics
+  (`flow/grt.tcl`, `flow/grt_repair.tcl`), detailed routing with no violation
+  after nine passes, an ECO stage of threshold-voltage swaps (`flow/vt_swap.tcl`),
+  fill, GDS and timing views written one corner a session. Slack, electrical
+  and ir, which failed on run route-4, pass.
+- The top's clock tree as one tree for its 188 clock gates and its
+  registers, the engines' clock chains started inside it and timed at the
+  fast corner, hold repaired once after that (run cts-8).
+- The top's global route without overflow (runs route-6 and route-7): the
+  flow's own step stopped on its empty reroute after power recovery
+  (GRT-0116) without writing a database, and the project's step takes forty
+  rounds.
 - The four-state reset simulation (`make four-state`) and the target check
   (`make targets`), each seen to fail on a bad input.
 
 Open:
-- Engine sign-off misses (`signoff/pending`, run route-4): setup -34.0 ps at
-  a clock gate's enable in the hash accumulator (5 endpoints), the slew limit
-  of 0.32 ns at 35 pins at SS (worst 0.51 ns), and static drop of 0.548%
-  against 0.4% at an SRAM of the hash accumulator. The resizer cannot run on
-  the routed database here (it crashed in the global router's callback), so
-  these need changes before routing and another engine build.
-- Top: global and detailed routing, the ECO stage, GDS, the full sign-off,
-  flat timing and the scan flush of the final netlists. Its global route
-  overflows at the channels' crossing, where M6 is the only layer that runs
-  east-west over the engines: with no reserve on M6 and M7, 95 edges after
-  twenty rounds on the one-tree database (2,087 in run cts-7). Keeping the
-  channels clear of logic made it far worse (run cts-8). The top's databases
-  still read the views of the engine of run route-3 and the netlist of the
-  earlier synthesis script; the next pass places it again on the engine of
-  run route-4, whose outline is 165.8 um against 166.4 um.
-- The top's rtl check waits for its rebuilt layout (`signoff/pending`).
-- Cell counts: both levels are about twice the plan (55,892 and 48,348 at
+- Engine (`signoff/pending`, run route-5): clock slew at the typical corner
+  is 60.95 ps against 60 ps at 3 sorter clock pins behind one leaf of the
+  tree, after the ECO stage's swap of that leaf to SLVT; the fix goes in
+  before routing. The RTL-to-netlist check fails with its default seed (1,016
+  of 10,791 registers without a proved partner, behind registers that
+  synthesis merged in the hash accumulator) and passes with `--seed 7`; the
+  project's own logic comparison against the layout of run route-4, which the
+  check passes, finds no difference at any of 11,874 endpoints
+  (`make -f flow/flow.mk engine-compare`).
+- Top: timing on the global route's parasitics is far from met (run route-7:
+  setup -749.7 ps, hold -273.3 ps, 910 pins over the slew limit before the
+  repair), because placement's wire model misses the detours around the
+  engines and the keep-out; the repair at global route fixes setup quickly
+  but hold repair on the engines' outputs into the write-back buffers is slow
+  (run route-6), since those registers sit on a late branch of the tree.
+  Detailed routing, the ECO stage, GDS, the full sign-off, flat timing and
+  the scan flush of the final netlists wait for it.
+- The top's rtl check waits for its layout (`signoff/pending`).
+- Cell counts: both levels are about twice the plan (55,892 and 47,731 at
   synthesis against 28,000 and 17,000); the specification says why. The
   target check fails on the totals (`signoff/pending`).
-- The split-row fix bounds overflow reports in flight by a queue of four and
-  is not proven; the verification document gives the case.
 - The narrowed revision of the top.
 
 ## Tools
