@@ -7,7 +7,7 @@ views of run route-4 and the top's flow of commit 8812ace, in a build folder
 of its own (``make -f flow/flow.mk cluster-place cluster-grt BUILD_DIR=build/t7
 ENGINE_RESULTS=build/e3/engine/results NUM_CORES=4``). It is the candidate
 for the top's first layout to GDS; its global-route step was still repairing
-at the end of the session.
+when this record was written.
 
 Stages
 ------
