@@ -29,7 +29,16 @@ if {[llength $free_ports]} {
   set_case_analysis 0 $free_ports
 }
 estimate_parasitics -global_routing
-repair_timing_helper
+# GRT_REPAIR_HOLD = 0 leaves hold to the stages after detailed routing: on the
+# top of run route-10 the hold repair here took 8,173 s and about 6,200
+# buffers, and legalization then failed beside the write-back buffers.
+if {[env_var_equals GRT_REPAIR_HOLD 0]} {
+  repair_timing_helper -setup
+} else {
+  source $::env(PROJECT_ROOT)/flow/hold_cells.tcl
+  hold_cells_free
+  repair_timing_helper
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

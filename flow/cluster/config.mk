@@ -88,6 +88,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -allow_congestion -verbose
 # global routing runs as the project's own step (flow/grt.tcl)
 export SKIP_INCREMENTAL_REPAIR = 1
+# setup only at global route (flow/grt_repair.tcl); hold is left to the stages
+# after detailed routing
+export GRT_REPAIR_HOLD = 0
 # held at 0 by the constraints, buffered by that step's repair_design
 export DESIGN_REPAIR_FREE_PORTS = test_mode
 

@@ -28,6 +28,7 @@ estimate_parasitics -placement
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+source $::env(PROJECT_ROOT)/flow/hold_cells.tcl
 
 set corner [expr {[env_var_exists_and_non_empty ENGINE_CLOCK_CORNER] ? $::env(ENGINE_CLOCK_CORNER) : "fast"}]
 set insertion [engine_insertion $corner]
@@ -139,6 +140,7 @@ foreach engine $engines {
 }
 
 if {$changed} {
+  hold_cells_free
   repair_timing_helper
   detailed_placement -max_displacement {90 90}
   check_placement -verbose
