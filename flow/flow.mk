@@ -222,6 +222,11 @@ cluster-congestion:
 cluster-clock-detours:
 	$(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/cluster/clock_detours.tcl,clock_detours)
 
+# hold misses of the tree database without its hold buffers, by module (diagnostic)
+.PHONY: cluster-hold-cause
+cluster-hold-cause:
+	$(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/cluster/hold_cause.tcl,hold_cause)
+
 cluster-early:
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/spgemm_cluster.toml --early $(CLUSTER_RESULTS)/3_place.odb
 
