@@ -17,17 +17,17 @@ carries the write-back buffers and whose clock nets the global router
 detours. A diagnostic on that tree database (hold buffers removed, placement
 parasitics) counted the endpoints that miss hold by their start and end::
 
-    holdcause:  1185 worst   -70.1  u_bcache -> u_bcache
-    holdcause:   297 worst   -26.7  u_apb_regs -> u_apb_regs
-    holdcause:   261 worst   -79.0  u_engine0 -> u_wb0
-    holdcause:   259 worst   -57.9  u_engine1 -> u_wb1
-    holdcause:   258 worst   -82.9  u_engine2 -> u_wb2
-    holdcause:   258 worst   -72.2  u_engine3 -> u_wb3
-    holdcause:   165 worst   -57.0  u_dispatcher -> u_dispatcher
+    hold cause:  1185 worst    -70.1  u_bcache -> u_bcache
+    hold cause:   297 worst    -26.7  u_apb_regs -> u_apb_regs
+    hold cause:   261 worst    -79.0  u_engine0 -> u_wb0
+    hold cause:   259 worst    -57.9  u_engine1 -> u_wb1
+    hold cause:   258 worst    -82.9  u_engine2 -> u_wb2
+    hold cause:   258 worst    -72.2  u_engine3 -> u_wb3
+    hold cause:   165 worst    -57.0  u_dispatcher -> u_dispatcher
 
-(``make -f flow/flow.mk cluster-hold-cause``, ``flow/cluster/hold_cause.tcl``;
-its first version printed each slack 1e12 times too large, and the figures
-here are its figures divided by 1e12, in ps.) The cache's paths end on the banks'
+(``make -f flow/flow.mk cluster-hold-cause``, ``flow/cluster/hold_cause.tcl``
+of commit 8594d86, on the tree database of run route-10; 3,135 endpoints
+under 0 ps, the worst of each, slack in ps.) The cache's paths end on the banks'
 inputs, which need 50 ps of hold; the write-back buffers' entries capture the
 engines' outputs on gated clocks that arrive 44 ps after the registers' mean
 at the fast corner. The flow's list of cells not to use bars every ``*xp*``
