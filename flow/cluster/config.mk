@@ -78,6 +78,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_obstruction_aware -no_insertion_delay
 export PRE_CTS_TCL = $(CLUSTER_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# hold repair with the kit's delay cells (flow/hold_cells.tcl): on the tree
+# database of run route-10 they took 5,538 hold cells where BUFx2 took 12,962
+# (run route-12)
+export HOLD_CELLS = HB*xp67_ASAP7_75t_R
 export POST_CTS_TCL = $(CLUSTER_DIR)/cts_post.tcl
 export SDC_FILE_CLUSTER = $(SDC_FILE)
 
