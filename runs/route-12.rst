@@ -63,3 +63,27 @@ repair there reached TNS -0.37 ns in 40 minutes against -1.3 ns after two
 hours on run route-10. Setup before the repair was 155 ps worse, and global
 routing needed four rounds more; the cause was not looked into. No database of
 this trial was kept for later stages.
+
+Engines clocked 40 ps later
+---------------------------
+
+The engines' outputs into the write-back buffers miss hold by up to 83 ps
+on placement parasitics, while paths into the engines held at least 59.6 ps
+(``u_engine0/scan_in[1]``) and the engines' outputs had 350 ps and more of
+setup slack on the same database (a report of the paths into and out of the
+engines, not committed). The retune of the same tree database was run again
+with ``ENGINE_CLOCK_OFFSET=40`` (the engines' due time 40 ps later at the
+fast corner, commit of this record) and the delay cells:
+
+==========================  ==================================================
+engines' clock pins         285.6 to 294.2 ps (fast) against 294.8 ps due;
+                            432.3 to 448.6 ps (slow) against 368.8 ps
+hold repair                 3,798 endpoints under hold; 5,008 ``HB4xp67`` and
+                            66 ``BUFx2`` (5,538 without the offset), 699 of
+                            them in the channel (1,163); again -34.6 ps left
+                            on the lookahead window's bank input (RSZ-0064)
+setup                       +0.42 ps on placement parasitics
+==========================  ==================================================
+
+The offset was not carried to global routing, and the constraints' default
+stays 0.

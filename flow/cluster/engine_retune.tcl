@@ -32,7 +32,9 @@ source $::env(PROJECT_ROOT)/flow/hold_cells.tcl
 
 set corner [expr {[env_var_exists_and_non_empty ENGINE_CLOCK_CORNER] ? $::env(ENGINE_CLOCK_CORNER) : "fast"}]
 set insertion [engine_insertion $corner]
-set target [expr {[mean_clock_arrival clk $corner] - $insertion}]
+# ENGINE_CLOCK_OFFSET (ps) puts the due time that much later
+set offset [expr {[env_var_exists_and_non_empty ENGINE_CLOCK_OFFSET] ? $::env(ENGINE_CLOCK_OFFSET) : 0.0}]
+set target [expr {[mean_clock_arrival clk $corner] - $insertion + $offset}]
 puts [format "retune: engine clock pins are due at %.1f ps (%s), the engine's insertion is %.1f ps" $target $corner $insertion]
 
 # the pin's arrival at the corner, midway between early and late as for the mean
