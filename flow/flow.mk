@@ -240,6 +240,12 @@ engine-picture:
 cluster-picture:
 	$(call picture,$(CLUSTER_WORK),cluster,1400,1243)
 
+# the routed top from its GDS (doc/images/cluster_routed.png)
+.PHONY: cluster-routed-picture
+cluster-routed-picture:
+	$(KLAYOUT) -zz -rd gds=$(CLUSTER_RESULTS)/6_final.gds -rd out=$(CLUSTER_WORK)/cluster_routed.png \
+	  -rd width=1400 -rd height=1286 -r $(PROJECT_ROOT)/flow/routed_picture.py
+
 # ci: engine through global placement and the checks, the top's netlist, early sign-off on both
 flow-ci: engine-gpl cluster-netlist
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/spgemm_engine.toml --early $(ENGINE_RESULTS)/3_3_place_gp.odb

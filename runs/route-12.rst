@@ -73,7 +73,7 @@ on placement parasitics, while paths into the engines held at least 59.6 ps
 setup slack on the same database (a report of the paths into and out of the
 engines, not committed). The retune of the same tree database was run again
 with ``ENGINE_CLOCK_OFFSET=40`` (the engines' due time 40 ps later at the
-fast corner, commit of this record) and the delay cells:
+fast corner, commit 0ffb8e8) and the delay cells:
 
 ==========================  ==================================================
 engines' clock pins         285.6 to 294.2 ps (fast) against 294.8 ps due;
@@ -85,5 +85,4 @@ hold repair                 3,798 endpoints under hold; 5,008 ``HB4xp67`` and
 setup                       +0.42 ps on placement parasitics
 ==========================  ==================================================
 
-The offset was not carried to global routing, and the constraints' default
-stays 0.
+The offset was not carried to global routing; the flow's default stays 0.

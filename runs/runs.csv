@@ -71,3 +71,9 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-21,route-10,spgemm_cluster,0f26c7c,clock tree,0.00028,0,0.0098,,,,,second retune; engines' clock pins within 8 ps of due (fast); 12962 hold buffers; placement parasitics
 2026-12-21,route-10,spgemm_cluster,0f26c7c,global route,-0.3390,-45.329,-0.1823,0,,,,0 edges over after 20 rounds; before the repair; setup repaired to +0.00003
 2026-12-21,route-10,spgemm_cluster,0f26c7c,global route repair,0.00003,,-0.0197,,,75981,,hold repair 8173 s with about 6200 buffers; then DPL-0036 on 678 cells beside u_wb0; no database written
+2026-12-21,route-11,spgemm_cluster,fb5b24c,global route,-0.2514,-2.890,-0.1848,0,,,,route-10's tree database; setup repair only (GRT_REPAIR_HOLD=0); after the incremental route of the changed nets
+2026-12-21,route-11,spgemm_cluster,fb5b24c,detailed route,,,,,3435,,,stopped after round 3 (DETAILED_ROUTE_END_ITERATION=3) in build/cluster_d3; 1:53:12 at 7 threads; no ECO stage
+2026-12-21,route-11,spgemm_cluster,fb5b24c,sign-off,-0.265,-7.667,-0.1977,,,,,SIGNOFF FAIL; hold at FF; 1540 hold endpoints; 257 LVS shorts; VDD row cut off
+2026-12-21,route-11,spgemm_cluster,fb5b24c,flat timing,-0.265,-7.705,-0.152,,,,,func slow setup and func fast hold; scan_shift fast hold -0.136 with 1028 endpoints in the engines
+2026-12-21,route-12,spgemm_cluster,fb5b24c,clock tree,0.00028,0,-0.0346,,,,,trial: HOLD_CELLS delay cells; 5538 hold cells (12962 on route-10); RSZ-0064
+2026-12-21,route-12,spgemm_cluster,fb5b24c,global route,-0.4944,-36.996,-0.1342,0,,,,trial: before the repair; 24 rounds; hold repair stopped at -0.0482 after 40 min

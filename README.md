@@ -10,24 +10,28 @@ the write-back collector writes C as a list of slices with one record each.
 The engine `spgemm_engine` is hardened once and placed four times in the top
 level `spgemm_cluster`.
 
-<img src="doc/images/engine_routed.png" width="260" alt="engine after routing"> <img src="doc/images/cluster_placed.png" width="300" alt="top after placement">
+<img src="doc/images/engine_routed.png" width="260" alt="engine after routing"> <img src="doc/images/cluster_routed.png" width="300" alt="top after routing">
 
 The routed engine (left, run route-8; the picture is the flow's final report)
-and the placed top (right, run route-10). **The engine `spgemm_engine` is
-signed off: `SIGNOFF PASS` on run route-8** (27 checks; setup +0.4 ps at SS,
-hold +8.9 ps at FF). **The top `spgemm_cluster` is not**: its global route
-reaches 0 edges over and its repair there meets setup, but hold on the
-route's parasitics, behind clock nets that the router detours, took about
-6,200 buffers in two hours and more than the write-back buffers' channel
-could legalize, so its detailed routing, GDS and sign-off are open (run
-route-10).
+and the routed top (right, run route-11; M2 to M9 of its GDS,
+`flow/routed_picture.py`). **The engine `spgemm_engine` is signed off:
+`SIGNOFF PASS` on run route-8** (27 checks; setup +0.4 ps at SS, hold +8.9 ps
+at FF). **The top `spgemm_cluster` is not: run route-11 took it to GDS and a
+full sign-off, `SIGNOFF FAIL`** (19 checks pass; structure, crossings, grid,
+routing, ir, drc, lvs, slack, clocks and electrical fail). Its detailed
+routing was stopped after four rounds with 3,435 violations so that the
+sign-off could run in this pass;
+setup misses by 265 ps at SS and hold by 198 ps at FF, behind clock nets that
+the global router detours through the channels, and one row beside the
+keep-out has no supply rails. The failing checks and their figures are in
+`signoff/pending` and in the status below.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | sign-off: setup +0.4 ps, hold +8.9 ps at FF, `SIGNOFF PASS` (36 cells and 15 clock buffers to SLVT by the ECO stage from -19.5 ps) | run route-8, commit 168be79 |
-| Core clock, top | within 5% of the period at placement (-0.056 ns) | on its own global route the placed top reads -363.4 ps against -12.5 ps on placement's wire model (run route-9); after the tree and the engine retune setup +0.28 ps and hold +9.8 ps on placement parasitics; at global route, before the repair, setup -339.0 ps and hold -182.3 ps, after the setup repair +0.03 ps; the hold repair there took hold from -150.7 to -19.7 ps in 8,173 s with about 6,200 buffers, and legalization then failed on 678 cells beside the write-back buffers (DPL-0036), so no database was written | runs route-9, route-10 |
+| Core clock, top | within 5% of the period at placement (-0.056 ns) | sign-off of the routed top: setup -265 ps at SS (150 of 28,057 endpoints), hold -157 ps at SS, -182 ps at TT and -198 ps at FF (1,540 endpoints at FF), from `u_engine2/wb_data[57]` to `u_wb2.entry1[57]`, whose gated clock the global router detours; on placement parasitics after the tree setup +0.28 ps and hold +9.8 ps; at global route after the setup repair -251.4 ps once the changed nets were routed again | runs route-10, route-11 |
 | Throughput | at least 1,800 products per 1,000 cycles (sustained workload) | 1,863 | bench run `workload`, commit ce732d8 |
 | B larger than the cache | reported | 323 products per 1,000 cycles | bench run `bigb`, commit b97ef4b |
 | Engine cells at synthesis | about 28,000 | 55,892 (10,843 flops; register arrays mapped ahead of synthesis); placed 57,717 with 2,213 hold buffers apart (`make targets`) | runs rtl-1, route-8 |
@@ -37,18 +41,19 @@ route-10).
 | Placed cells in all | about 129,000 | 287,073 (4 x 57,717 routed engine + 56,205 top after its tree), with 21,814 hold buffers apart (`make targets`) | runs route-8, route-10 |
 | Die | 365 x 324 um at the planned engine size | 431.1 x 394.7 um, narrowed outline 396.6 um wide; the height is set by the top's macros (design review R21, R22) | run place-6 |
 | Macro orientation | R0, R180, MX, MY | all 50 upright; top macros inside the narrowed outline | run place-6 |
-| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after 20 passes of detailed routing, 0 antenna violations, sign-off drc, routing and LVS pass; top: global route 0 edges over after 20 rounds, the clock on M4 to M7; detailed routing not started | runs route-8, route-10 |
+| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after 20 passes of detailed routing, 0 antenna violations, sign-off drc, routing and LVS pass; top: global route 0 edges over after 20 rounds, the clock on M4 to M7; detailed routing stopped after 4 rounds with 3,435 violations (the flow's own, run beside it, reached 15 after about 20 rounds); sign-off LVS finds 257 shorts and the VDD row below | runs route-8, route-11 |
 | Channels, keep-out | at most 12 um, 30 um at 0.4 W, 0.55 H | 11.94 um both, crossing centred on the keep-out | run place-6 |
 | Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20 (run route-8); top 26 of 30 and 19 of 20 on the RTL of the overflow-report change | run route-8, `signoff run --only mutants` on commit ce732d8's RTL |
 | Coverage | 90% of lines and branches | engine 99.6% of lines, 98.4% of branches (run route-8); top 99.4% and 98.5% | run route-8; `signoff run`, commit ce732d8 |
-| Static IR drop | 0.4% engine, 1.6% top | engine 0.264% (VSS), 0.299% (VDD); top open, its bump feed points are in `signoff/spgemm_cluster.power.toml` | run route-8 |
-| Hold at FF | 8 ps uncertainty | engine: +8.9 ps at sign-off; top: open | run route-8 |
+| Static IR drop | 0.4% engine, 1.6% top | engine 0.264% (VSS), 0.299% (VDD); top not measured: the sign-off's ir check stopped on a bump feed point that lay on no VSS strap (the feed points, `signoff/spgemm_cluster.power.toml`, were written for an earlier die and are now written again) and on VDD, which is not in one piece | runs route-8, route-11 |
+| Hold at FF | 8 ps uncertainty | engine: +8.9 ps at sign-off; top: -198 ps at sign-off, 1,540 endpoints | runs route-8, route-11 |
 
 ## Status
 
 Figures name their runs in `runs/` (table `runs/runs.csv`); this status is
-that of the commit that carries it. The engine's sign-off figures in
-`runs/signoff.csv` are written by `signoff run --record` (run route-8).
+that of the commit that carries it. The sign-off figures in
+`runs/signoff.csv` are written by `signoff run --record` (the engine's by run
+route-8, the top's by run route-11).
 
 **RTL freeze: commit 28ec28e; one change since, commit ce732d8.** The new
 case `ovftree` (rows whose every slice overflows) hung 14 of its 24 runs: the
@@ -95,29 +100,61 @@ Closed:
   late is tapped again earlier.
 - The four-state reset simulation (`make four-state`) and the target check
   (`make targets`), each seen to fail on a bad input.
+- **The top through detailed routing, fill, GDS and a full sign-off (run
+  route-11)**, from the tree database of run route-10, with setup repaired at
+  global route and hold left open (`GRT_REPAIR_HOLD = 0`). Its lock, design,
+  size, bench, placement, coverage, equiv, parasitics, corners, constrained,
+  exceptions, sdc, gatesim, power, macros, rtl, mutants, levels and goals
+  checks pass; the rtl check, pending while the top had no final layout,
+  passes on this one.
+- Hold repair with the kit's delay cells (`HOLD_CELLS`, run route-12): the
+  top's tree step takes 5,538 hold cells where it took 12,962 `BUFx2`, and
+  1,163 of them in the channel between the north and south engines where it
+  took 3,294; a diagnostic counts the tree database's hold misses by module
+  (`make -f flow/flow.mk cluster-hold-cause`).
 
 Open:
-- Top, timing at global route (runs route-9, route-10). Placement's wire
-  model misses the detours of the routed top: on its own global route the
-  placed top reads -363.4 ps against -12.5 ps, and 1,549 of its 9,453 nets
-  of 20 um and more route over 1.5 times their bounding box. The repair at
-  global route meets setup (+0.03 ps on run route-10); hold repair there
-  took two hours and about 6,200 buffers to -19.7 ps, and legalization then
-  failed on 678 cells beside the write-back buffers (DPL-0036). Its worst
-  paths come from the clock: 406 of the 1,115 clock
-  nets of 10 um and more route over 1.5 times their box, and the write-back
-  buffers' gated clocks arrive up to 197 ps later at the fast corner than
-  placement's estimate, behind a leaf net of 109 um of box routed as 399 um,
-  259 um of it on M7. The likely cure, a balance of the tree on the global
-  route's wires before hold is repaired, is not yet built.
-- Top: detailed routing, the ECO stage, GDS, the full sign-off, flat timing,
-  the scan flush of the final netlists and the top's rtl check wait for that
-  (`signoff/pending`).
-- Top: 12,962 hold buffers after the tree on run route-10 (3,384 on run
-  route-9); the repair's log names mostly the AXI read data registers, the
-  dispatcher and the descriptor port. The tree is balanced at the slow
-  corner only and hold binds at the fast one; the cause of the rise is not
-  yet measured.
+- **Top sign-off (run route-11, `SIGNOFF FAIL`)**; each failing check stands
+  in `signoff/pending` with its figure:
+  - slack: setup -265 ps at SS (150 endpoints, from `u_wb0.read_hot[1]` to
+    `u_wb_collector.low_entry[102]`), hold -198 ps at FF (1,540 endpoints),
+    worst from the engines' outputs into the write-back buffers, and -355 ps
+    at SS in scan shift mode, from the APB registers on `pclk` into the
+    dispatcher on `clk`;
+  - clocks: 146.8 ps of clock slew at TT on three write-back pins (at most
+    60), and port skew 62.5 ps against 55.6 ps at the descriptor port;
+  - electrical: 277 pins over the slew limit at SS, the worst on the clock
+    net that feeds the write-back buffers' gates (0.52 ns);
+  - routing, drc and LVS: detailed routing was stopped after four rounds
+    (3,435 violations), which leaves 257 shorts and 12 failing rules of the
+    deck;
+  - grid: one row of 33 cells in the vertical channel at y = 231.39 um,
+    just north of the keep-out, has no supply rails (the flow's final report
+    stopped there too, PSM-0069);
+  - ir: not measured (a stale bump feed point, and VDD not in one piece);
+  - structure: 20 constant outputs and 63 unread inputs of the top are not
+    yet listed with their reasons, and crossings: 307 crossings between
+    `clk`, `pclk` and the resets are not yet described in the top's
+    configuration.
+- Top, the cause behind slack, clocks and electrical: the global router
+  detours nets through the congested channels, clock nets among them (406 of
+  1,115 clock nets of 10 um and more over 1.5 times their box on run
+  route-10; the write-back buffers' gated clocks up to 197 ps later at the
+  fast corner than placement's estimate), and the repair's new nets detour
+  again. Not yet built: a tree that stays balanced on routed wires (clock
+  nets routed ahead of the signals, or a balance on the global route's
+  wires), and fewer cells in the channels; the delay cells and a later
+  engine clock (run route-12) take the channel's hold cells from 3,294 to
+  699, not yet carried to routing.
+- The flow's own detailed routing of the same database, run beside the
+  stopped one, went on to 1 violation after 42 rounds; its ECO, GDS and
+  sign-off were still running when this status was written.
+- Flat timing of run route-11 (`scripts/flat_timing.sh`): setup -265 ps at
+  the slow corner and hold -152 ps at the fast one in functional mode; in
+  scan shift mode hold -136 ps with 1,028 of its 2,887 failing endpoints
+  inside the engines, not yet looked into. The scan flush of all twelve
+  chains passes on the final netlists, and fails the chain whose input is
+  held low in the broken copy.
 - Cell counts: both levels are about twice the plan (55,892 and 47,260 at
   synthesis against 28,000 and 17,000); the specification says why. The
   target check fails on the totals (`signoff/pending`).
@@ -143,6 +180,8 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make -f flow/flow.mk engine` | The engine from synthesis to GDS, its views, sign-off and scan flush. |
 | `make -f flow/flow.mk cluster-flat-timing` | Flat timing of the top with its four engines. |
 | `make -f flow/flow.mk engine-scan cluster-scan` | The scan flush of the engine's two chains and of the top's twelve, on the final netlists. |
+| `make -f flow/flow.mk cluster-routed-picture` | The picture of the routed top from its GDS. |
+| `make -f flow/flow.mk cluster-hold-cause` | Counts the hold misses of the top's tree database, without its hold buffers, by module (a diagnostic). |
 | `make -f flow/flow.mk cluster-power-sources` | Writes the bump feed points of the top's mesh for sign-off from its grid. |
 | `make signoff` | Both levels from RTL to GDS, ECO stages included, their full sign-off, the scan flushes, flat timing, the four-state simulation and the target check (hours; outside CI). |
 
