@@ -136,7 +136,12 @@ between the north engines (x = 166.86 to 176.80 um) begin at the VSS rail of
 y = 231.651 um; the row below it, whose VDD rail would run at y = 231.39 um,
 has none, yet holds 33 cells (write-back entries, a clock buffer, placement
 buffers, fillers and an end cap). It is the first row north of the
-keep-out.
+keep-out, whose M1 to M3 obstruction (``flow/cluster/floorplan.tcl``) ends at
+0.55 of the die height plus 15 um, y = 231.365 um, 7 nm below that row's
+VDD rail (231.372 to 231.390 um). The rows are cut only where they overlap the
+keep-out, so this row stays; that the grid drops its rail for the
+obstruction's sake is the likely cause; the grid step's log (15 PDN lines, all
+information) gives none.
 
 The picture of the routed top in the README is M2 to M9 of this run's GDS
 (``flow/routed_picture.py`` run by klayout on ``build/cluster_d3``'s
