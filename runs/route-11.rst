@@ -40,10 +40,11 @@ Detailed routing
 Two detailed routes of the same global-route database ran side by side:
 
 - the flow's own (``do-5_2_route``, 8 threads, in ``build/cluster``), which
-  goes on until no violation is left or its last round; its rounds 0 to 10
-  left 41,214, 11,871, 10,088, 3,435, 2,407, 1,796, 1,426, 1,272, 1,075, 875
-  and 425 violations, and later rounds 138 (still running when this record
-  was written);
+  goes on until no violation is left or its last round; its rounds 0 to 11
+  left 41,214, 11,871, 10,088, 3,435, 2,407, 1,796, 1,426, 1,272, 1,075,
+  875, 592 and 425 violations, round 22 left 3 and round 29 left 1, which
+  stayed through round 41; it was stopped in round 42, at about ten minutes a
+  round, without writing a database;
 - a copy stopped after round 3 (``DETAILED_ROUTE_END_ITERATION=3``, no
   antenna repair after it, 7 threads, in a work folder of its own,
   ``build/cluster_d3``), so that the top reaches its sign-off in this pass:

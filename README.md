@@ -147,8 +147,9 @@ Open:
   engine clock (run route-12) take the channel's hold cells from 3,294 to
   699, not yet carried to routing.
 - The flow's own detailed routing of the same database, run beside the
-  stopped one, went on to 1 violation after 42 rounds; its ECO, GDS and
-  sign-off were still running when this status was written.
+  stopped one, went on to 1 violation after 42 rounds, and was then stopped
+  in its 43rd: its remaining rounds, about ten minutes each up to the 64th,
+  would not have ended in this pass. No database of it was written.
 - Flat timing of run route-11 (`scripts/flat_timing.sh`): setup -265 ps at
   the slow corner and hold -152 ps at the fast one in functional mode; in
   scan shift mode hold -136 ps with 1,028 of its 2,887 failing endpoints
