@@ -41,7 +41,7 @@ keep-out has no supply rails. The failing checks and their figures are in
 | Placed cells in all | about 129,000 | 287,073 (4 x 57,717 routed engine + 56,205 top after its tree), with 21,814 hold buffers apart (`make targets`) | runs route-8, route-10 |
 | Die | 365 x 324 um at the planned engine size | 431.1 x 394.7 um, narrowed outline 396.6 um wide; the height is set by the top's macros (design review R21, R22) | run place-6 |
 | Macro orientation | R0, R180, MX, MY | all 50 upright; top macros inside the narrowed outline | run place-6 |
-| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after 20 passes of detailed routing, 0 antenna violations, sign-off drc, routing and LVS pass; top: global route 0 edges over after 20 rounds, the clock on M4 to M7; detailed routing stopped after 4 rounds with 3,435 violations (the flow's own, run beside it, reached 15 after about 20 rounds); sign-off LVS finds 257 shorts and the VDD row below | runs route-8, route-11 |
+| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after 20 passes of detailed routing, 0 antenna violations, sign-off drc, routing and LVS pass; top: global route 0 edges over after 20 rounds, the clock on M4 to M7; detailed routing stopped after 4 rounds with 3,435 violations (the flow's own, run beside it, reached 1 violation in round 29 and was stopped in round 42 without a database); sign-off LVS finds 257 shorts and the VDD row below | runs route-8, route-11 |
 | Channels, keep-out | at most 12 um, 30 um at 0.4 W, 0.55 H | 11.94 um both, crossing centred on the keep-out | run place-6 |
 | Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20 (run route-8); top 26 of 30 and 19 of 20 on the RTL of the overflow-report change | run route-8, `signoff run --only mutants` on commit ce732d8's RTL |
 | Coverage | 90% of lines and branches | engine 99.6% of lines, 98.4% of branches (run route-8); top 99.4% and 98.5% | run route-8; `signoff run`, commit ce732d8 |
