@@ -124,6 +124,18 @@ The verdict::
 ``--record`` wrote 17 figures of the top to ``runs/signoff.csv`` (power
 357.2 mW with each engine at its own 68.48 mW).
 
+After the run, the 20 constant outputs and 63 unread inputs were listed
+under ``[[allow]]`` in ``signoff/spgemm_cluster.toml``, each group with its
+reason from the interface document (address bits 4:0 of 32-byte beats,
+reads of at most eight beats, write ID 0, reserved bits of the descriptor
+and the completion, the response bit that decides nothing, the APB byte
+address); ``signoff run signoff/spgemm_cluster.toml -D
+work=build/cluster_d3 --only structure`` then read::
+
+    PASS  structure    7 of 7 items passed, 38 s
+            note: constant outputs that are listed: 20
+            note: unread inputs that are listed: 63
+
 The bump feed points in ``signoff/spgemm_cluster.power.toml`` had been
 written for an earlier die; ``make -f flow/flow.mk cluster-power-sources
 POWER_ODB=build/cluster_d3/results/6_final.odb`` writes them again from this

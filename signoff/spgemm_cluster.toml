@@ -54,3 +54,44 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# constant outputs and unread inputs of the top, each with its reason
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]"]
+reason = "every burst moves 32-byte beats (AxSIZE = 5) from beat-aligned addresses, so address bits 4:0 are zero (interface, section AXI4 master)"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "no read is longer than eight beats: the dispatcher's read length is a three-bit beat count and a cache fill is two beats, ARLEN = 1 (interface, section AXI4 master, table Transaction IDs)"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid[0]", "m_axi_awid[1]", "m_axi_awid[2]", "m_axi_awid[3]"]
+reason = "every write of the write-back collector uses ID 0 (interface, section AXI4 master, table Transaction IDs)"
+
+[[allow]]
+what = "constant_output"
+names = ["cpl_data[11]"]
+reason = "a reserved bit of the completion, zero (interface, section Job port, table Completion fields)"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[73]", "desc_data[74]", "desc_data[75]", "desc_data[76]", "desc_data[77]", "desc_data[78]", "desc_data[79]", "desc_data[80]", "desc_data[81]", "desc_data[82]", "desc_data[83]", "desc_data[84]", "desc_data[85]", "desc_data[86]", "desc_data[87]", "desc_data[88]", "desc_data[89]", "desc_data[90]", "desc_data[91]", "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]", "desc_data[96]", "desc_data[97]", "desc_data[98]", "desc_data[99]", "desc_data[100]", "desc_data[101]", "desc_data[102]", "desc_data[103]", "desc_data[104]", "desc_data[105]", "desc_data[106]", "desc_data[107]", "desc_data[108]", "desc_data[109]", "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "reserved bits of the descriptor, ignored (interface, section Job port, table Descriptor fields)"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bid[0]", "m_axi_bid[1]", "m_axi_bid[2]", "m_axi_bid[3]"]
+reason = "every write uses ID 0, so a write response's ID tells nothing (interface, section AXI4 master, table Transaction IDs)"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]", "m_axi_rresp[0]"]
+reason = "responses 2 (SLVERR) and 3 (DECERR) are errors and 1 (EXOKAY) is taken as OKAY, so bit 1 alone decides (interface, section AXI4 master)"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32 bits wide at word addresses and paddr[1:0] is ignored (interface, section APB3 registers)"

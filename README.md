@@ -132,10 +132,12 @@ Open:
     just north of the keep-out, has no supply rails (the flow's final report
     stopped there too, PSM-0069);
   - ir: not measured (a stale bump feed point, and VDD not in one piece);
-  - structure: 20 constant outputs and 63 unread inputs of the top are not
-    yet listed with their reasons, and crossings: 307 crossings between
-    `clk`, `pclk` and the resets are not yet described in the top's
-    configuration.
+  - crossings: 307 crossings between `clk`, `pclk` and the resets are not
+    yet described in the top's configuration.
+  The structure check, which failed on 20 constant outputs and 63 unread
+  inputs not yet listed, passes once they are listed with their reasons from
+  the interface document (`signoff/spgemm_cluster.toml`; `signoff run
+  --only structure` on the layout of run route-11).
 - Top, the cause behind slack, clocks and electrical: the global router
   detours nets through the congested channels, clock nets among them (406 of
   1,115 clock nets of 10 um and more over 1.5 times their box on run
