@@ -136,6 +136,18 @@ work=build/cluster_d3 --only structure`` then read::
             note: constant outputs that are listed: 20
             note: unread inputs that are listed: 63
 
+The crossings were then described under ``[[crossing]]`` from the
+specification (section Clocking and resets): the handshake and the interrupt
+events as two-flop synchronizers, the configuration image as qualified data,
+and the two resets. ``--only crossings`` then read::
+
+    OPEN  crossings    4 of 6 items passed, 51 s
+            fail unlisted/func: 1 crossings with no [[crossing]] entry: u_apb_regs.u_sync_done.stage1 (pclk) to scan_out[11] (clk).
+            fail synchroniser/u_apb_regs.cfg_req: u_desc_port.u_done.req to u_apb_regs.u_sync_done.stage1: stage 1 of 2 (u_apb_regs.u_sync_done.stage1) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[11], u_apb_regs.u_sync_done.q
+
+The top's scan chain 11 (the APB chain) ends on the first stage of the done
+event's synchronizer; the stitch has to end it elsewhere.
+
 The bump feed points in ``signoff/spgemm_cluster.power.toml`` had been
 written for an earlier die; ``make -f flow/flow.mk cluster-power-sources
 POWER_ODB=build/cluster_d3/results/6_final.odb`` writes them again from this

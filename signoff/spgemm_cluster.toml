@@ -95,3 +95,28 @@ reason = "responses 2 (SLVERR) and 3 (DECERR) are errors and 1 (EXOKAY) is taken
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "registers are 32 bits wide at word addresses and paddr[1:0] is ignored (interface, section APB3 registers)"
+
+# the crossings between clk and pclk, and the resets (specification, section Clocking and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_req", "u_dispatcher.cfg_ack", "u_dispatcher.cfg_pull", "u_desc_port.u_done.req", "u_desc_port.u_error.req", "u_apb_regs.u_sync_done.q", "u_apb_regs.u_sync_error.q"]
+reason = "the configuration handshake (cfg_req, cfg_ack, cfg_pull) and the interrupt events' requests and acknowledges, each level through a two-flop synchronizer (specification, section Clocking and resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.image_a_ptr", "u_apb_regs.image_a_ent", "u_apb_regs.image_b_ptr", "u_apb_regs.image_b_ent", "u_apb_regs.image_c_base", "u_apb_regs.image_c_end", "u_apb_regs.cfg_b_rows", "u_apb_regs.cfg_ncols", "u_apb_regs.cfg_slice_limit"]
+reason = "the committed configuration, static from the pclk edge where a commit raises cfg_req until the handshake has ended; the core copies it when cfg_req reaches it through its synchronizer (specification, section Clocking and resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_axi_port_reset.stage1", "u_axi_port_reset.stage2", "u_job_port_reset.stage1", "u_job_port_reset.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop synchronizer in each clk domain's port (specification, section Clocking and resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop synchronizer in the pclk domain (specification, section Clocking and resets)"

@@ -132,12 +132,16 @@ Open:
     just north of the keep-out, has no supply rails (the flow's final report
     stopped there too, PSM-0069);
   - ir: not measured (a stale bump feed point, and VDD not in one piece);
-  - crossings: 307 crossings between `clk`, `pclk` and the resets are not
-    yet described in the top's configuration.
+  - crossings: the top's scan chain 11 ends on the first stage of the done
+    event's synchronizer, which then feeds `scan_out[11]`; the scan stitch
+    has to end that chain elsewhere.
   The structure check, which failed on 20 constant outputs and 63 unread
   inputs not yet listed, passes once they are listed with their reasons from
-  the interface document (`signoff/spgemm_cluster.toml`; `signoff run
-  --only structure` on the layout of run route-11).
+  the interface document, and the crossings check, which failed on 307
+  crossings not yet described, keeps only the scan chain's fault once the
+  synchronizers, the configuration image and the resets are described
+  (`signoff/spgemm_cluster.toml`; `signoff run --only structure` and
+  `--only crossings` on the layout of run route-11).
 - Top, the cause behind slack, clocks and electrical: the global router
   detours nets through the congested channels, clock nets among them (406 of
   1,115 clock nets of 10 um and more over 1.5 times their box on run
