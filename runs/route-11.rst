@@ -189,3 +189,38 @@ The scan flush of the twelve chains through the final netlists
 (``tests/scan/run_cluster.sh``, zero-delay): all twelve pass (55,964 scan
 flops), and the copy with chain 10's scan input held low fails that chain
 alone (1,169 of 2,363 bits wrong).
+
+The seven-cycle hit path
+------------------------
+
+``scripts/flat_timing.sh`` (commit of this section) reports the hit path of
+the specification, section Lookups, one edge at a time in the functional
+mode at the slow corner (``hit_path.rpt`` of the ``func.slow`` session),
+here on the final netlists of this run and the engine of run route-8 with
+the sign-off's parasitics (``FLAT_MODES=func``, 208 s)::
+
+    hit path edge 1: engine lookup register to crossbar input register                        slack    -45.6 ps
+    hit path edge 2: crossbar input register to tag array                                     slack    416.7 ps
+    hit path edge 3: tag array to compare registers                                           slack    437.2 ps
+    hit path edge 4: compare registers to data banks                                          slack    112.3 ps
+    hit path edge 5: data banks to return register beside the banks                           slack    220.4 ps
+    hit path edge 6: return register beside the banks to return register beside the engine    slack    477.3 ps
+    hit path edge 7: return register beside the engine to engine return register              slack    239.8 ps
+
+Edge 1 misses: from ``u_engine0/u_bfetch/creq_op[0]`` (clocked at 844 ps,
+behind the engine's chain and tree) across the die to
+``u_xbar.lookup_op[0]``, through 890 ps of data path with five long-wire
+buffers. The return edges that the design review's fault R6 concerns (5
+to 7) hold 220 ps and more.
+
+Scan shift hold inside the engines
+----------------------------------
+
+One of the 1,028 engine endpoints that miss hold in the scan shift mode of
+the flat timing, read in a session of its own (fast corner, not committed):
+``u_engine0/u_bfetch/ring_a[2][1]`` to ``u_engine0/u_hash_accum/s0_col[3]/SI``,
+-36.2 ps. The launching flop hangs behind a clock gate and is clocked at
+271.1 ps, the capturing one on an ungated branch at 335.6 ps, and the chain
+joins them with no cell between; 14.7 ps of the clock path is common. The
+engine's own sign-off of run route-8 reads +8.9 ps for hold at FF in the
+same mode, on the engine alone; why the two differ was not found here.

@@ -181,6 +181,40 @@ if {[catch {
     -fields {slew cap fanout} -digits 1 > $out/$check.rpt
   report_checks -path_delay $side -group_path_count $paths -format end
 
+  # The seven-cycle hit path (specification, section Lookups), one edge at a
+  # time, at the setup check of the functional mode: each stage's worst path.
+  if {$mode eq "func" && $check eq "setup"} {
+    set stages {
+      {1 "engine lookup register to crossbar input register" -through pins {u_engine*/creq_*} -to cells {u_xbar.lookup_*}}
+      {2 "crossbar input register to tag array" -from cells {u_xbar.lookup_*} -to cells {u_bcache.u_tag.u_macro}}
+      {3 "tag array to compare registers" -from cells {u_bcache.u_tag.u_macro} -to cells {u_bcache.p3_*}}
+      {4 "compare registers to data banks" -from cells {u_bcache.p3_*} -to cells {u_bcache.gen_bank*.u_bank.u_macro}}
+      {5 "data banks to return register beside the banks" -from cells {u_bcache.gen_bank*.u_bank.u_macro} -to cells {u_xbar.return_data*}}
+      {6 "return register beside the banks to return register beside the engine" -from cells {u_xbar.return_data*} -to cells {u_xbar.u_cret*}}
+      {7 "return register beside the engine to engine return register" -from cells {u_xbar.u_cret*} -through pins {u_engine*/cret_*}}
+    }
+    set hit [open $out/hit_path.rpt w]
+    puts $hit "seven-cycle hit path, $mode mode, $corner corner, setup: the worst path ending at each edge"
+    set details {}
+    foreach stage $stages {
+      lassign $stage edge name from_flag from_kind from_pattern to_flag to_kind to_pattern
+      set from [get_$from_kind -quiet $from_pattern]
+      set to [get_$to_kind -quiet $to_pattern]
+      if {![llength $from] || ![llength $to]} { error "hit path: edge $edge ($name) finds no $from_kind $from_pattern or no $to_kind $to_pattern" }
+      set ends [find_timing_paths -path_delay max -group_path_count 1 $from_flag $from $to_flag $to]
+      if {![llength $ends]} { error "hit path: no timed path for edge $edge ($name)" }
+      set slack [expr {[[lindex $ends 0] slack] * 1e12}]
+      set line [format "hit path edge %d: %-72s slack %8.1f ps" $edge $name $slack]
+      puts $line
+      puts $hit $line
+      sta::redirect_string_begin
+      report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1 $from_flag $from $to_flag $to
+      append details "\nedge $edge: $name\n" [sta::redirect_string_end]
+    }
+    puts $hit $details
+    close $hit
+  }
+
   # failing endpoints, and how many lie inside the engines
   report_checks -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0 -format end > $out/${check}_failing.rpt
   set inside 0

@@ -162,6 +162,11 @@ Open:
   inside the engines, not yet looked into. The scan flush of all twelve
   chains passes on the final netlists, and fails the chain whose input is
   held low in the broken copy.
+- The seven-cycle hit path (specification, section Lookups) at the slow
+  corner, flat timing of run route-11, one edge at a time: edge 1, from the
+  engine's lookup register across the die to the crossbar's input register,
+  misses by 45.6 ps; edges 2 to 7 hold 112 ps and more, the return edges
+  (design review R6) 220 ps and more.
 - Cell counts: both levels are about twice the plan (55,892 and 47,260 at
   synthesis against 28,000 and 17,000); the specification says why. The
   target check fails on the totals (`signoff/pending`).
