@@ -86,7 +86,10 @@ deadlock (R24), and gave rows R25 to R27.
        128-bit registers), and the west engines' buses fly over their east
        neighbours on M6 and M7. The engine abstract blocks only its M6
        straps.
-     - Top global route overflow and the hit path's slack at SS (open)
+     - Top global route: 0 edges over after 20 rounds (run route-11). Hit
+       path at SS, flat timing of run route-11: the return edges 5 to 7 hold
+       220 ps and more; edge 1, from the engine to the crossbar's input
+       register, misses by 45.6 ps (open)
    * - R7
      - Misses stop their engine: A squared for a five-point Laplacian has
        0.25 compulsory misses a reference, giving 1,667 products per 1,000

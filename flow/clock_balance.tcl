@@ -160,3 +160,63 @@ proc clock_balance {clock_port passes} {
   lassign [clock_balance_net $root] mean count
   puts [format "clock balance: %d registers at a mean of %.1f ps (slow, late)" $count $mean]
 }
+
+# clock_delay_chain PORT COUNT: COUNT buffers between a clock port and the
+# loads of its net, one row apart beside the first load; a chain built before
+# for the port is taken out first
+proc clock_delay_chain {port count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_balance_master]
+  set port_net [[$block findBTerm $port] getNet]
+  set loads {}
+  set stage 0
+  set feed $port_net
+  while {[set buffer [$block findInst ${port}_delay_$stage]] ne "NULL"} {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    set feed $output
+    incr stage
+  }
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$feed ne $port_net} {
+    odb::dbNet_destroy $feed
+    for {set s 0} {$s < $stage - 1} {incr s} {
+      set net [$block findNet ${port}_delay_${s}_net]
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+    foreach iterm $loads {
+      $iterm connect $port_net
+    }
+  }
+  if {![llength $loads]} {
+    error "clock delay chain: $port has no loads"
+  }
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  set row_height [$master getHeight]
+  set core [$block getCoreArea]
+  set feed $port_net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $master ${port}_delay_$stage]
+    set output [odb::dbNet_create $block ${port}_delay_${stage}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    set stage_y [expr {$y + $stage * $row_height}]
+    if {$stage_y > [$core yMax] - $row_height} {
+      set stage_y [expr {$y - $stage * $row_height}]
+    }
+    $buffer setLocation $x $stage_y
+    $buffer setPlacementStatus PLACED
+    set feed $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+}

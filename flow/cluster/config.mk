@@ -82,6 +82,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # database of run route-10 they took 5,538 hold cells where BUFx2 took 12,962
 # (run route-12)
 export HOLD_CELLS = HB*xp67_ASAP7_75t_R
+# The engines are clocked 40 ps after their due time at the fast corner
+# (flow/cluster/engine_retune.tcl): their outputs into the write-back buffers
+# missed hold by up to 83 ps on placement parasitics, while their inputs held
+# at least 59.6 ps and their outputs had 350 ps of setup to spare; on the tree
+# database of run route-10 this took the channel's hold cells from 1,163 to
+# 699 (run route-12).
+export ENGINE_CLOCK_OFFSET = 40
 export POST_CTS_TCL = $(CLUSTER_DIR)/cts_post.tcl
 export SDC_FILE_CLUSTER = $(SDC_FILE)
 

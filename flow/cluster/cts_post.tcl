@@ -92,6 +92,33 @@ set ::clock_tree_built 1
 source $::env(SDC_FILE_CLUSTER)
 estimate_parasitics -placement
 
+# The APB clock's registers are clocked with the core's, through a chain of
+# buffers at the APB clock's port. Sign-off times the configuration image
+# from the APB registers into the core in the scan shift mode, where both
+# clocks run at 10 ns and the flops' functional inputs keep an unconditional
+# hold check: on run route-11 the core clock came 355 ps after the APB clock
+# there, at the slow corner. A first guess of one stage of the balance's
+# chains a buffer, then the delay that the chain really gave.
+set deficit [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival pclk slow]}]
+set count [expr {max(0, int(round($deficit / $::clock_balance_stage)))}]
+set first_mean [mean_clock_arrival pclk slow]
+clock_delay_chain pclk $count
+detailed_placement
+estimate_parasitics -placement
+if {$count} {
+  set stage_delay [expr {([mean_clock_arrival pclk slow] - $first_mean) / $count}]
+  if {$stage_delay > 1.0} {
+    set count [expr {max(0, int(round($deficit / $stage_delay)))}]
+    clock_delay_chain pclk $count
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+puts [format "cts: pclk behind %d buffers, its registers at a mean of %.1f ps (slow) against %.1f ps for clk" \
+  $count [mean_clock_arrival pclk slow] [mean_clock_arrival clk slow]]
+source $::env(SDC_FILE_CLUSTER)
+estimate_parasitics -placement
+
 # each engine gets a buffer beside its clock pin, fed from the net that feeds
 # the tree's root, behind enough buffers that its registers are clocked with
 # the top's: the pin is timed at the mean register arrival less the engine's

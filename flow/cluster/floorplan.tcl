@@ -20,7 +20,11 @@ odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 foreach layer {M1 M2 M3} {
   odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
 }
-cut_rows_in $x0 $y0 $x1 $y1
+# Rows are cut one row height past the obstruction on the north and south:
+# on run route-11 the row whose lower edge lay 25 nm north of it got no lower
+# rail from the grid, and its 33 cells were cut off from VDD.
+set margin [[[lindex [$block getRows] 0] getSite] getHeight]
+cut_rows_in $x0 [expr {$y0 - $margin}] $x1 [expr {$y1 + $margin}]
 
 # clock and reset at the north end of the vertical channel
 place_edge_pins north M5 [expr {$center_x - 2.0}] 0.192 [concat [ports_in_order clk] [ports_in_order rst_n]]

@@ -99,8 +99,19 @@ dict for {chain flops} $chains {
   set flops [lmap flop $flops {lindex $flop 0}]
 
   # no chain ends on the first stage of a synchronizer, whose output would then reach a port
-  for {set tries 0} {$tries < 4 && [string match {*sync*stage1*} [[lindex $flops end] getName]]} {incr tries} {
-    set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
+  # The last flop that is no such stage moves to the end: swapping the last
+  # two left chain 11 of run route-11 on u_apb_regs.u_sync_done.stage1, since
+  # the flop before it was the first stage of the error event's synchronizer.
+  set names [lmap inst $flops {$inst getName}]
+  set last [lindex [lsearch -all -not -glob $names {*sync*stage1*}] end]
+  if {$last eq ""} {
+    error "scan: chain $chain holds only synchronizer first stages"
+  }
+  if {$last != [llength $flops] - 1} {
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+  }
+  if {[string match {*sync*stage1*} [[lindex $flops end] getName]]} {
+    error "scan: chain $chain still ends on [[lindex $flops end] getName]"
   }
 
   # scan_in through a buffer at the pin
