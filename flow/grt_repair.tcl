@@ -14,7 +14,13 @@ report_tns
 report_checks -path_delay min -group_path_count 2 -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -violators
 
-global_route -start_incremental
+# The router's resistance-aware mode is set again by every call, the
+# incremental ones too, so they carry it when the main route had it.
+set incremental_args {}
+if {"-resistance_aware" in $::env(GLOBAL_ROUTE_ARGS)} {
+  lappend incremental_args -resistance_aware
+}
+global_route -start_incremental {*}$incremental_args
 # Ports that the flow's constraints hold constant (DESIGN_REPAIR_FREE_PORTS)
 # are freed for repair_design alone, which skips constant nets: on the top of
 # run route-9 test_mode, held at 0, reached 1.1 ns of slew and three gates
@@ -43,7 +49,7 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+global_route -end_incremental {*}$incremental_args -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
 estimate_parasitics -global_routing
 puts "grt: after repair"

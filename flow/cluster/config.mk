@@ -96,12 +96,17 @@ export SDC_FILE_CLUSTER = $(SDC_FILE)
 export PRE_GLOBAL_ROUTE_TCL = $(CLUSTER_DIR)/global_route.tcl
 # Twenty rounds left 35 edges over on run t6 (502, 235, 69, 17 and 5 gcells at
 # rounds 5 to 20), still falling.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -allow_congestion -verbose
+# Resistance-aware routing keeps the clock nets off the detours: on the tree
+# database of run route-13 the plain route sent clknet_4_5_0_clk (3 loads,
+# 62 um on a route of the clock nets alone) over 298 um and read setup -731 ps
+# and hold -273 ps before the repair; resistance-aware, 63.6 um, setup -90 ps,
+# hold -21.6 ps, 0 edges over (16.5 minutes against 12.5).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 40 -congestion_report_iter_step 10 -allow_congestion -verbose -resistance_aware
 # global routing runs as the project's own step (flow/grt.tcl)
 export SKIP_INCREMENTAL_REPAIR = 1
-# setup only at global route (flow/grt_repair.tcl); hold is left to the stages
-# after detailed routing
-export GRT_REPAIR_HOLD = 0
+# setup and hold at global route (flow/grt_repair.tcl); with the clock nets
+# routed resistance-aware, hold read -21.6 ps before the repair (run route-13)
+export GRT_REPAIR_HOLD = 1
 # held at 0 by the constraints, buffered by that step's repair_design
 export DESIGN_REPAIR_FREE_PORTS = test_mode
 
