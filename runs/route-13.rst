@@ -1,0 +1,67 @@
+Top from synthesis with the grid, scan and APB clock mended
+==========================================================
+
+The top's flow of commit 513f762 from the synthesized netlist of run
+route-10 (unchanged RTL): rows cut one row past the keep-out, chain 11 ended
+on a flop that is no synchronizer's first stage, the APB clock delayed to the
+core clock's mean register arrival, the engines clocked 40 ps later and hold
+repaired with the kit's delay cells. In a work folder of its own at 8
+threads.
+
+Placement and tree
+------------------
+
+Placement took about 4 minutes (global placement 2:48). The scan stitch::
+
+    scan: chain 11 of 624 flops from u_apb_regs.image_a_ent\[16\]$_SDFFCE_PN0P_ to u_apb_regs.u_sync_done.q$_SDFF_PN0_
+
+(on run route-11 it ended on ``u_apb_regs.u_sync_done.stage1``). The rows
+in the vertical channel now end at y = 200.88 um south of the keep-out's
+obstruction (201.365 to 231.365 um) and start at 231.66 um north of it.
+
+The tree step (8:15)::
+
+    cts: pclk behind 17 buffers, its registers at a mean of 771.3 ps (slow) against 777.1 ps for clk
+    cts: u_engine0 clock pin at 364.4 ps (slow), due at 371.5 ps
+
+The retune (engines due 40 ps later at the fast corner, then hold): 2,987
+endpoints under hold from -118.6 ps, mostly the AXI and job ports' input
+registers; 4,483 delay cells in all (12,962 ``BUFx2`` on run route-10); the
+repair stopped at -9.4 ps on the lookahead window's bank input (RSZ-0064), and
+setup then read -89.2 ps, on the job port's inputs, behind chains of three
+``HB4xp67`` cells that the hold repair put there (about 400 ps at SS)::
+
+    worst slack max -89.16
+    tns max -450.87
+    worst slack min -9.37
+
+Global route: the clock detours
+-------------------------------
+
+The global route of commit 513f762 (12:31, 0 edges over after 20 rounds)
+read, before its repair::
+
+    worst slack max -731.09
+    worst slack min -272.85
+    tns max -118611.57
+
+with clock nets detoured through the channels' crossing: the worst hold path
+ran through ``clock_balance_994``, whose input net ``clknet_5_11_0_clk``
+(14 loads, a box of 17.9 x 100.4 um) gave 193.8 ps at the fast corner. A route
+of the clock nets alone (``set_nets_to_route``, a diagnostic) laid that net
+in 139.7 um and ``clknet_4_5_0_clk`` (3 loads) in 62.2 um. That run was
+stopped in its repair. Three global routes of the same tree database, each
+alone in a session of 3 threads, stopped before any repair:
+
+=============================  ========  =========  ========  ===========================
+route                          minutes   setup ps   hold ps   clknet_4_5_0_clk / 5_11_0
+=============================  ========  =========  ========  ===========================
+as above                       12.5      -731.1     -272.9    (not read)
+clock nets on M2 to M7         12.8      -537.2     -249.4    230.6 um
+-critical_nets_percentage 0    9.2       -506.4     -180.4    298.4 / 317.8 um
+-resistance_aware              16.6      -90.2      -21.6     63.6 / 152.0 um
+=============================  ========  =========  ========  ===========================
+
+All four ended with 0 edges over. The resistance-aware route keeps the clock
+nets near their own short routes (54,578 um of clock net in all) and is taken
+into the flow (commit e8512c9), with hold repaired at global route again.
