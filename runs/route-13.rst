@@ -65,3 +65,23 @@ clock nets on M2 to M7         12.8      -537.2     -249.4    230.6 um
 All four ended with 0 edges over. The resistance-aware route keeps the clock
 nets near their own short routes (54,578 um of clock net in all) and is taken
 into the flow (commit e8512c9), with hold repaired at global route again.
+
+Global route of the flow
+------------------------
+
+``flow/grt.tcl`` with the resistance-aware route and hold repaired
+(commit e8512c9, 8 threads): the route itself 17:25, 0 edges over; before
+the repair the same figures as the trial above. repair_design put 306
+buffers into 174 nets; the repair then took setup from -90.2 ps to +0.17 ps
+(142 endpoints, 38 buffers, 44 cells resized) and hold on 922 endpoints
+(118 hold cells) in 805 s. On the incremental route's parasitics::
+
+    grt: after repair
+    worst slack max 0.18
+    worst slack min 4.80
+    tns max 0.00
+    grt: 0 gcells over capacity (reports/congestion.rpt, reports/congestion_repair.rpt)
+
+with 35 pins over the 320 ps slew limit: 30 scan enable pins of the
+write-back buffers' and return registers' flops (up to 456 ps), and five
+more of up to 431 ps on the buffers and gates beside them.
