@@ -113,6 +113,19 @@ Closed:
   took 3,294; a diagnostic counts the tree database's hold misses by module
   (`make -f flow/flow.mk cluster-hold-cause`).
 
+- The top's flow mended after run route-11 (run route-13, commits 513f762
+  and e8512c9): rows are cut one row past the keep-out, so that every row
+  has both rails; chain 11 ends on `u_apb_regs.u_sync_done.q`, not on a
+  synchronizer's first stage; the APB clock is delayed to the core clock's
+  mean register arrival (17 buffers, 771.3 against 777.1 ps at SS), for the
+  configuration image that the scan shift mode times from `pclk` into `clk`;
+  the engines are clocked 40 ps later; and the global route is
+  resistance-aware, which keeps the clock nets on their short routes: before
+  its repair setup -90 ps and hold -21.6 ps where the plain route of the same
+  tree database read -731 ps and -273 ps, and after it setup +0.18 ps and hold
+  +4.8 ps, 0 gcells over (`runs/route-13.rst`). Its detailed routing and
+  sign-off follow.
+
 Open:
 - **Top sign-off (run route-11, `SIGNOFF FAIL`)**; each failing check stands
   in `signoff/pending` with its figure:
@@ -142,16 +155,15 @@ Open:
   synchronizers, the configuration image and the resets are described
   (`signoff/spgemm_cluster.toml`; `signoff run --only structure` and
   `--only crossings` on the layout of run route-11).
-- Top, the cause behind slack, clocks and electrical: the global router
-  detours nets through the congested channels, clock nets among them (406 of
-  1,115 clock nets of 10 um and more over 1.5 times their box on run
-  route-10; the write-back buffers' gated clocks up to 197 ps later at the
-  fast corner than placement's estimate), and the repair's new nets detour
-  again. Not yet built: a tree that stays balanced on routed wires (clock
-  nets routed ahead of the signals, or a balance on the global route's
-  wires), and fewer cells in the channels; the delay cells and a later
-  engine clock (run route-12) take the channel's hold cells from 3,294 to
-  699, not yet carried to routing.
+- Top, the cause behind slack, clocks and electrical on run route-11: the
+  global router detoured nets through the congested channels, clock nets
+  among them (the write-back buffers' gated clocks up to 197 ps later at the
+  fast corner than placement's estimate), and the repair's new nets detoured
+  again. The resistance-aware global route of run route-13 keeps the clock
+  nets on their short routes (above); whether detailed routing keeps them
+  there is read on that run's layout. After its repair, 35 pins stay over
+  the slew limit at global route, 30 of them scan enable pins of the
+  write-back buffers' flops (up to 456 ps).
 - The flow's own detailed routing of the same database, run beside the
   stopped one, went on to 1 violation after 42 rounds, and was then stopped
   in its 43rd: its remaining rounds, about ten minutes each up to the 64th,
