@@ -223,4 +223,11 @@ the flat timing, read in a session of its own (fast corner, not committed):
 271.1 ps, the capturing one on an ungated branch at 335.6 ps, and the chain
 joins them with no cell between; 14.7 ps of the clock path is common. The
 engine's own sign-off of run route-8 reads +8.9 ps for hold at FF in the
-same mode, on the engine alone; why the two differ was not found here.
+same mode, on the engine alone. Read alone in OpenSTA with the engine's
+scan shift constraints and the sign-off's FF parasitics (a session of its
+own, not committed), the engine has no timed path to that pin: with scan
+enable held at 1 the kit's clock gate passes no rising edge there, so the
+gated flop launches nothing. The flat timing releases the held test enables
+of the clock gates (836 of them) and so times these paths; in the engine's
+own flow, where scan enable is left free, they were timed with the gates'
+functional arcs.
