@@ -85,3 +85,15 @@ buffers into 174 nets; the repair then took setup from -90.2 ps to +0.17 ps
 with 35 pins over the 320 ps slew limit: 30 scan enable pins of the
 write-back buffers' and return registers' flops (up to 456 ps), and five
 more of up to 431 ps on the buffers and gates beside them.
+
+Targets
+-------
+
+``make targets`` with ``CLUSTER_WORK`` on this run's folder (the top's tree
+database, the engine's final one of run route-8)::
+
+    SLVT share                 spgemm_cluster  5.3 %                              <= 35 %                    pass
+    placed cells               spgemm_cluster  56268                              <= 18700                   MISS
+    hold buffers, apart        spgemm_cluster  4544                               reported                   pass
+    placed cells               all             287136                             <= 141900 (about 129000)   MISS
+    hold buffers, apart        all             13396                              reported                   pass

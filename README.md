@@ -37,8 +37,8 @@ keep-out has no supply rails. The failing checks and their figures are in
 | Engine cells at synthesis | about 28,000 | 55,892 (10,843 flops; register arrays mapped ahead of synthesis); placed 57,717 with 2,213 hold buffers apart (`make targets`) | runs rtl-1, route-8 |
 | Top cells at synthesis | about 17,000 | 47,260 cells, 20,382 um2 (engines as black boxes) | run route-10 |
 | Engine utilization | 54% at the floorplan | 54.1% at the floorplan (165.3 um core), 56.6% placed with scan flops | run route-2 |
-| SLVT share | at most 35% of cells | engine 13.7% routed, top 4.7% after its tree (`make targets`) | runs route-8, route-10 |
-| Placed cells in all | about 129,000 | 287,073 (4 x 57,717 routed engine + 56,205 top after its tree), with 21,814 hold buffers apart (`make targets`) | runs route-8, route-10 |
+| SLVT share | at most 35% of cells | engine 13.7% routed, top 5.3% after its tree (`make targets`) | runs route-8, route-13 |
+| Placed cells in all | about 129,000 | 287,136 (4 x 57,717 routed engine + 56,268 top after its tree), with 13,396 hold buffers apart, 4,544 of them at the top (`make targets`) | runs route-8, route-13 |
 | Die | 365 x 324 um at the planned engine size | 431.1 x 394.7 um, narrowed outline 396.6 um wide; the height is set by the top's macros (design review R21, R22) | run place-6 |
 | Macro orientation | R0, R180, MX, MY | all 50 upright; top macros inside the narrowed outline | run place-6 |
 | Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after 20 passes of detailed routing, 0 antenna violations, sign-off drc, routing and LVS pass; top: global route 0 edges over after 20 rounds, the clock on M4 to M7; detailed routing stopped after 4 rounds with 3,435 violations (the flow's own, run beside it, reached 1 violation in round 29 and was stopped in round 42 without a database); sign-off LVS finds 257 shorts and the VDD row below | runs route-8, route-11 |
