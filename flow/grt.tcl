@@ -9,7 +9,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-file delete -force $::env(REPORTS_DIR)/congestion.rpt $::env(REPORTS_DIR)/congestion_repair.rpt
+file delete -force $::env(REPORTS_DIR)/congestion.rpt $::env(REPORTS_DIR)/congestion_repair.rpt $::env(REPORTS_DIR)/congestion_repair2.rpt
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
@@ -23,7 +23,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 # the overflow that detailed routing would inherit
 # The router writes a report only when some gcell is over capacity.
 set violations 0
-foreach name {congestion.rpt congestion_repair.rpt} {
+foreach name {congestion.rpt congestion_repair.rpt congestion_repair2.rpt} {
   if {[file exists $::env(REPORTS_DIR)/$name]} {
     set report [open $::env(REPORTS_DIR)/$name]
     foreach line [split [read $report] "\n"] {
@@ -34,7 +34,7 @@ foreach name {congestion.rpt congestion_repair.rpt} {
     close $report
   }
 }
-puts "grt: $violations gcells over capacity (reports/congestion.rpt, reports/congestion_repair.rpt)"
+puts "grt: $violations gcells over capacity (reports/congestion.rpt, reports/congestion_repair.rpt, reports/congestion_repair2.rpt)"
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -97,3 +97,14 @@ database, the engine's final one of run route-8)::
     hold buffers, apart        spgemm_cluster  4544                               reported                   pass
     placed cells               all             287136                             <= 141900 (about 129000)   MISS
     hold buffers, apart        all             13396                              reported                   pass
+
+A second repair at global route
+-------------------------------
+
+The global-route database of this run, loaded in a session of its own (the
+router's routes come back from the database), one more round of
+repair_design on the route's parasitics, legalization and an incremental
+route (``grt2``, a diagnostic, nothing written): the 35 pins over the slew
+limit became one (``place18937/Y``, 362.5 ps), with 7 buffers in 6 nets;
+setup stayed at +0.18 ps and hold went to +6.1 ps. The round is in
+``flow/grt_repair.tcl`` since; this run's database did not have it.
