@@ -57,12 +57,16 @@ estimate_parasitics -global_routing
 # route of run route-13 the incremental route laid a scan enable net of 48
 # pins over about 290 um, which left 30 pins at up to 456 ps; a second round
 # on that database put 7 buffers into 6 nets and left one pin at 362 ps.
-global_route -start_incremental {*}$incremental_args
-repair_design_helper
-detailed_placement
-check_placement -verbose
-global_route -end_incremental {*}$incremental_args -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair2.rpt
-estimate_parasitics -global_routing
+# GRT_REPAIR_ROUNDS = 2 asks for it (the top's configuration); the engine,
+# signed off without it, keeps one round.
+if {[env_var_exists_and_non_empty GRT_REPAIR_ROUNDS] && $::env(GRT_REPAIR_ROUNDS) > 1} {
+  global_route -start_incremental {*}$incremental_args
+  repair_design_helper
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental {*}$incremental_args -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair2.rpt
+  estimate_parasitics -global_routing
+}
 puts "grt: after repair"
 report_worst_slack -max
 report_worst_slack -min

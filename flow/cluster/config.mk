@@ -107,6 +107,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # setup and hold at global route (flow/grt_repair.tcl); with the clock nets
 # routed resistance-aware, hold read -21.6 ps before the repair (run route-13)
 export GRT_REPAIR_HOLD = 1
+# and a second round for slew after the repair's incremental route
+export GRT_REPAIR_ROUNDS = 2
 # held at 0 by the constraints, buffered by that step's repair_design
 export DESIGN_REPAIR_FREE_PORTS = test_mode
 
