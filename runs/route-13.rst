@@ -108,3 +108,23 @@ route (``grt2``, a diagnostic, nothing written): the 35 pins over the slew
 limit became one (``place18937/Y``, 362.5 ps), with 7 buffers in 6 nets;
 setup stayed at +0.18 ps and hold went to +6.1 ps. The round is in
 ``flow/grt_repair.tcl`` since; this run's database did not have it.
+
+Detailed routing
+----------------
+
+The flow's own detailed routing (``do-5_2_route``, 14 threads) of the
+global-route database above, started at 00:47. Violations after rounds 0 to
+11, with each round's time::
+
+    round        0      1      2      3     4     5     6     7     8     9    10    11
+    violations   31,978 7,386  5,401  1,096 617   492   410   350   308   247   162   81
+    minutes      14.3   16.4   6.9    6.2   4.8   4.5   4.3   4.0   3.0   3.3   4.2   3.6
+
+(run route-11's same rounds: 41,214, 11,871, 10,088, 3,435, ... 425 after
+round 11). Round 12, the first of the router's guide-tile rounds, began at
+02:05 and had written nothing 45 minutes later, one thread busy in a single
+worker's maze search (``FlexGridGraph::search`` under
+``FlexDRWorker::routeNet``, read with gdb); on run route-11 the first such
+round took 1.5 minutes. A copy of the global-route database was started
+beside it at 02:47 (``DETAILED_ROUTE_END_ITERATION=11``, no antenna repair
+after it, 12 threads), so that a routed database exists either way.
