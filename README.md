@@ -123,8 +123,10 @@ Closed:
   resistance-aware, which keeps the clock nets on their short routes: before
   its repair setup -90 ps and hold -21.6 ps where the plain route of the same
   tree database read -731 ps and -273 ps, and after it setup +0.18 ps and hold
-  +4.8 ps, 0 gcells over (`runs/route-13.rst`). Its detailed routing and
-  sign-off follow.
+  +4.8 ps, 0 gcells over (`runs/route-13.rst`). Its detailed routing went
+  from 31,978 violations to 81 in eleven rounds and 75 minutes (run route-11:
+  425), then stalled in its twelfth, a guide-tile round; a copy capped after
+  round 11 was started beside it. Its ECO, GDS and sign-off follow.
 
 Open:
 - **Top sign-off (run route-11, `SIGNOFF FAIL`)**; each failing check stands
