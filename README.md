@@ -31,7 +31,7 @@ keep-out has no supply rails. The failing checks and their figures are in
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | sign-off: setup +0.4 ps, hold +8.9 ps at FF, `SIGNOFF PASS` (36 cells and 15 clock buffers to SLVT by the ECO stage from -19.5 ps) | run route-8, commit 168be79 |
-| Core clock, top | within 5% of the period at placement (-0.056 ns) | sign-off of the routed top: setup -265 ps at SS (150 of 28,057 endpoints), hold -157 ps at SS, -182 ps at TT and -198 ps at FF (1,540 endpoints at FF), from `u_engine2/wb_data[57]` to `u_wb2.entry1[57]`, whose gated clock the global router detours; on placement parasitics after the tree setup +0.28 ps and hold +9.8 ps; at global route after the setup repair -251.4 ps once the changed nets were routed again | runs route-10, route-11 |
+| Core clock, top | within 5% of the period at placement (-0.056 ns) | sign-off of the routed top: setup -265 ps at SS (150 of 28,057 endpoints), hold -157 ps at SS, -182 ps at TT and -198 ps at FF (1,540 endpoints at FF), from `u_engine2/wb_data[57]` to `u_wb2.entry1[57]`, whose gated clock the global router detours; on placement parasitics after the tree setup +0.28 ps and hold +9.8 ps; at global route after the setup repair -251.4 ps once the changed nets were routed again (run route-11); with the resistance-aware global route, setup +0.18 ps and hold +4.8 ps after its repair (run route-13, not yet signed off) | runs route-10, route-11, route-13 |
 | Throughput | at least 1,800 products per 1,000 cycles (sustained workload) | 1,863 | bench run `workload`, commit ce732d8 |
 | B larger than the cache | reported | 323 products per 1,000 cycles | bench run `bigb`, commit b97ef4b |
 | Engine cells at synthesis | about 28,000 | 55,892 (10,843 flops; register arrays mapped ahead of synthesis); placed 57,717 with 2,213 hold buffers apart (`make targets`) | runs rtl-1, route-8 |
@@ -41,7 +41,7 @@ keep-out has no supply rails. The failing checks and their figures are in
 | Placed cells in all | about 129,000 | 287,136 (4 x 57,717 routed engine + 56,268 top after its tree), with 13,396 hold buffers apart, 4,544 of them at the top (`make targets`) | runs route-8, route-13 |
 | Die | 365 x 324 um at the planned engine size | 431.1 x 394.7 um, narrowed outline 396.6 um wide; the height is set by the top's macros (design review R21, R22) | run place-6 |
 | Macro orientation | R0, R180, MX, MY | all 50 upright; top macros inside the narrowed outline | run place-6 |
-| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after 20 passes of detailed routing, 0 antenna violations, sign-off drc, routing and LVS pass; top: global route 0 edges over after 20 rounds, the clock on M4 to M7; detailed routing stopped after 4 rounds with 3,435 violations (the flow's own, run beside it, reached 1 violation in round 29 and was stopped in round 42 without a database); sign-off LVS finds 257 shorts and the VDD row below | runs route-8, route-11 |
+| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after 20 passes of detailed routing, 0 antenna violations, sign-off drc, routing and LVS pass; top: global route 0 edges over after 20 rounds, the clock on M4 to M7; detailed routing stopped after 4 rounds with 3,435 violations (the flow's own, run beside it, reached 1 violation in round 29 and was stopped in round 42 without a database); sign-off LVS finds 257 shorts and the VDD row below; run route-13: global route 0 edges over, resistance-aware, detailed routing at 81 violations after 11 rounds | runs route-8, route-11, route-13 |
 | Channels, keep-out | at most 12 um, 30 um at 0.4 W, 0.55 H | 11.94 um both, crossing centred on the keep-out | run place-6 |
 | Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20 (run route-8); top 26 of 30 and 19 of 20 on the RTL of the overflow-report change | run route-8, `signoff run --only mutants` on commit ce732d8's RTL |
 | Coverage | 90% of lines and branches | engine 99.6% of lines, 98.4% of branches (run route-8); top 99.4% and 98.5% | run route-8; `signoff run`, commit ce732d8 |
