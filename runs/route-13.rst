@@ -128,3 +128,11 @@ worker's maze search (``FlexGridGraph::search`` under
 round took 1.5 minutes. A copy of the global-route database was started
 beside it at 02:47 (``DETAILED_ROUTE_END_ITERATION=11``, no antenna repair
 after it, 12 threads), so that a routed database exists either way.
+
+After detailed routing, this run's chain takes the routed database through
+``flow/extract.tcl``, then ``flow/eco_repair.tcl`` (slew, capacitance and
+hold repaired on the extracted parasitics, the nets of every new, resized or
+moved cell routed again, the rest of the wiring kept), a second extraction
+and the threshold-voltage ECO (``flow/vt_swap.tcl``), fill, the final report
+and GDS. ``flow/eco_repair.tcl`` had not run on any database when it was
+committed, and the flow's ``cluster-eco`` target does not call it yet.

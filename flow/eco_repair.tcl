@@ -1,0 +1,100 @@
+# ECO on a routed database: slew, capacitance and hold repaired on the
+# extracted parasitics (flow/extract.tcl), then the nets of every new, resized
+# or moved cell routed again, the rest of the wiring kept.
+#
+# After the resistance-aware global route of the top's run route-13, 35 pins
+# stayed over the slew limit, 30 of them scan enable pins behind one BUFx5
+# whose net the incremental route laid over about 290 um; a repair at global
+# route cannot see what detailed routing then makes of the nets.
+#
+# ECO_SOURCE names the routed database, ECO_SDC the flow's constraints,
+# ECO_HOLD_MARGIN (ps) the hold margin; writes 5_2_route_eco.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_SOURCE).odb 5_1_grt.sdc
+source $::env(PROJECT_ROOT)/flow/hold_cells.tcl
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SOURCE).spef
+}
+
+proc eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+eco_report before
+
+# every cell as it stands, to find what the repairs change
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# the resizer builds its trees on the global route, which the database keeps
+if {![grt::have_routes]} {
+  error "eco: the routed database has no global route for the repairs"
+}
+set incremental_args {}
+if {"-resistance_aware" in $::env(GLOBAL_ROUTE_ARGS)} {
+  lappend incremental_args -resistance_aware
+}
+global_route -start_incremental {*}$incremental_args
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+hold_cells_free
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+# the nets of new, resized and moved cells lose their wires
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name inst_state} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $changed cells new, resized or moved, $removed removed; $destroyed nets lose their wires"
+
+global_route -end_incremental {*}$incremental_args -allow_congestion
+set arguments {}
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 {*}$arguments
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: nets left unrouted"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
