@@ -77,3 +77,8 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-21,route-11,spgemm_cluster,fb5b24c,flat timing,-0.265,-7.705,-0.152,,,,,func slow setup and func fast hold; scan_shift fast hold -0.136 with 1028 endpoints in the engines
 2026-12-21,route-12,spgemm_cluster,fb5b24c,clock tree,0.00028,0,-0.0346,,,,,trial: HOLD_CELLS delay cells; 5538 hold cells (12962 on route-10); RSZ-0064
 2026-12-21,route-12,spgemm_cluster,fb5b24c,global route,-0.4944,-36.996,-0.1342,0,,,,trial: before the repair; 24 rounds; hold repair stopped at -0.0482 after 40 min
+2026-12-22,route-13,spgemm_cluster,513f762,clock tree,-0.0892,-0.451,-0.0094,,,,,mended rows and chain 11; pclk balanced; engines 40 ps later; 4483 delay cells; setup lost to HB4 chains on the job port's inputs
+2026-12-22,route-13,spgemm_cluster,513f762,global route,-0.7311,-118.612,-0.2729,0,,,,plain route; clock nets detoured through the channels' crossing; before the repair; stopped in the repair
+2026-12-22,route-13,spgemm_cluster,e8512c9,global route,-0.0902,-2.152,-0.0216,0,,,,resistance-aware; before the repair
+2026-12-22,route-13,spgemm_cluster,e8512c9,global route repair,0.00018,0,0.0048,0,,,,setup and hold repaired; 35 pins over the slew limit
+2026-12-22,route-13,spgemm_cluster,e8512c9,detailed route,,,,,81,,,after round 11 at 14 threads (75 minutes); round 12 stalled in one worker
