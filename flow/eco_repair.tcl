@@ -91,7 +91,10 @@ global_route -end_incremental {*}$incremental_args -allow_congestion
 set arguments {}
 append_env_var arguments OR_SEED -or_seed 1
 append_env_var arguments OR_K -or_k 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# Rounds of the ECO's detailed route: ECO_ROUTE_END_ITERATION, 10 unless set.
+# On run route-13 the main detailed route stalled in its twelfth round, the
+# first of the router's guide-tile rounds.
+lappend arguments -droute_end_iter [expr {[env_var_exists_and_non_empty ECO_ROUTE_END_ITERATION] ? $::env(ECO_ROUTE_END_ITERATION) : 10}]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 {*}$arguments
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
