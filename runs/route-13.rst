@@ -129,6 +129,17 @@ round took 1.5 minutes. A copy of the global-route database was started
 beside it at 02:47 (``DETAILED_ROUTE_END_ITERATION=11``, no antenna repair
 after it, 12 threads), so that a routed database exists either way.
 
+Round 12 ended after 53.7 minutes with 39 violations (its first tenth took
+52 minutes; the rest 1.3 minutes), and round 13, a guide-tile round again,
+followed::
+
+    Viol/Layer          M2     M3     V3     M4     V4     V5     M6
+    CutSpcTbl            0      0      1      0      1      1      0
+    EOL                  1      0      0      0      0      0      0
+    Metal Spacing        1      5      0      3      0      0      1
+    Short                7      3      0      8      0      0      1
+    eolKeepOut           6      0      0      0      0      0      0
+
 After detailed routing, this run's chain takes the routed database through
 ``flow/extract.tcl``, then ``flow/eco_repair.tcl`` (slew, capacitance and
 hold repaired on the extracted parasitics, the nets of every new, resized or
