@@ -147,3 +147,15 @@ moved cell routed again, the rest of the wiring kept), a second extraction
 and the threshold-voltage ECO (``flow/vt_swap.tcl``), fill, the final report
 and GDS. ``flow/eco_repair.tcl`` had not run on any database when it was
 committed, and the flow's ``cluster-eco`` target does not call it yet.
+A dry run of it up to its route (the same script without its last lines), on
+run route-11's routed database of four rounds with the parasitics of that
+run's final report, read before any change::
+
+    eco: before
+    worst slack max -265.0
+    worst slack min -197.7
+
+(route-11's sign-off: -265 ps and -198 ps), put 76 buffers into 135 nets
+for slew and 3,105 hold cells in for 2,293 endpoints, and left 10,159 nets
+to route again around 9,312 new, resized or moved cells. Its route was not
+run.
