@@ -126,7 +126,13 @@ Closed:
   +4.8 ps, 0 gcells over (`runs/route-13.rst`). Its detailed routing went
   from 31,978 violations to 81 in eleven rounds and 75 minutes (run route-11:
   425), then stalled in its twelfth, a guide-tile round; a copy capped after
-  round 11 was started beside it. Its ECO, GDS and sign-off follow.
+  round 11 was started beside it. Its ECO, GDS and sign-off follow: the ECO
+  stage for the routed top (`flow/eco_repair.tcl`: slew, capacitance and
+  hold repaired on extracted parasitics, the touched nets routed again) has
+  run only dry, up to its route, and the flow's target does not call it yet.
+  The global route's repair now takes a second round for slew
+  (`GRT_REPAIR_ROUNDS`, top only), which left one pin of 35 over the limit
+  on this run's database.
 
 Open:
 - **Top sign-off (run route-11, `SIGNOFF FAIL`)**; each failing check stands
