@@ -24,7 +24,11 @@ sign-off could run in this pass;
 setup misses by 265 ps at SS and hold by 198 ps at FF, behind clock nets that
 the global router detours through the channels, and one row beside the
 keep-out has no supply rails. The failing checks and their figures are in
-`signoff/pending` and in the status below.
+`signoff/pending` and in the status below. Run route-13 mends the rows, the
+scan chain's end and the global route's clock detours (setup +0.18 ps and
+hold +4.8 ps after the global route's repair); its detailed routing had not
+ended when this status was written, so the sign-off figures are still those
+of run route-11.
 
 ## Targets and measured results
 
