@@ -140,6 +140,9 @@ followed::
     Short                7      3      0      8      0      0      1
     eolKeepOut           6      0      0      0      0      0      0
 
+Rounds 13 and 14, guide-tile rounds too, took 34.7 and 24.6 minutes and
+left 34 violations each; round 15 was running when this record was written.
+
 After detailed routing, this run's chain takes the routed database through
 ``flow/extract.tcl``, then ``flow/eco_repair.tcl`` (slew, capacitance and
 hold repaired on the extracted parasitics, the nets of every new, resized or
