@@ -162,3 +162,25 @@ run's final report, read before any change::
 for slew and 3,105 hold cells in for 2,293 endpoints, and left 10,159 nets
 to route again around 9,312 new, resized or moved cells. Its route was not
 run.
+
+The capped copy and its ECO
+---------------------------
+
+The copy of the global-route database, routed in its own folder
+(``DETAILED_ROUTE_END_ITERATION=11``, no antenna repair after it, 12
+threads), ended after round 11 with the same counts round by round as the
+uncapped route and 81 violations, 0 antenna violations, in 1:26:24 (peak
+20.6 GB), and wrote its database. Extracted (``flow/extract.tcl``) and read
+by ``flow/eco_repair.tcl`` before any change::
+
+    eco: before
+    worst slack max -37.2
+    tns max -632.6
+    worst slack min -23.5
+
+against -265 ps and -198 ps on the routed database of run route-11, with
+112 pins over the slew limit (the scan enable net of the write-back buffers
+up to 422 ps). The ECO put 43 buffers into 43 nets for slew and 262 hold
+cells in for 382 endpoints, and took the wires off 999 nets around 678 new,
+resized or moved cells; its detailed route was running when this record was
+written, so its outcome, the GDS and the sign-off of this run are not in it.

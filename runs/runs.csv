@@ -82,3 +82,4 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-22,route-13,spgemm_cluster,e8512c9,global route,-0.0902,-2.152,-0.0216,0,,,,resistance-aware; before the repair
 2026-12-22,route-13,spgemm_cluster,e8512c9,global route repair,0.00018,0,0.0048,0,,,,setup and hold repaired; 35 pins over the slew limit
 2026-12-22,route-13,spgemm_cluster,e8512c9,detailed route,,,,,81,,,after round 11 at 14 threads (75 minutes); round 12 stalled in one worker
+2026-12-22,route-13,spgemm_cluster,e8512c9,detailed route,-0.0372,-0.633,-0.0235,,81,,,capped copy after round 11 at 12 threads; extracted parasitics read by the ECO stage before any change

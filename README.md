@@ -130,10 +130,14 @@ Closed:
   +4.8 ps, 0 gcells over (`runs/route-13.rst`). Its detailed routing went
   from 31,978 violations to 81 in eleven rounds and 75 minutes (run route-11:
   425), then stalled in its twelfth, a guide-tile round; a copy capped after
-  round 11 was started beside it. Its ECO, GDS and sign-off follow: the ECO
-  stage for the routed top (`flow/eco_repair.tcl`: slew, capacitance and
-  hold repaired on extracted parasitics, the touched nets routed again) has
-  run only dry, up to its route, and the flow's target does not call it yet.
+  round 11 was started beside it. The copy wrote its database with 81
+  violations; on its extracted parasitics setup reads -37.2 ps and hold
+  -23.5 ps (route-11's routed database: -265 ps and -198 ps). The ECO stage
+  for the routed top (`flow/eco_repair.tcl`: slew, capacitance and hold
+  repaired on extracted parasitics, the touched nets routed again) put 43
+  slew buffers and 262 hold cells into that database and was routing the
+  999 touched nets when this status was written; the flow's target does not
+  call it yet. The GDS and sign-off of run route-13 follow.
   The global route's repair now takes a second round for slew
   (`GRT_REPAIR_ROUNDS`, top only), which left one pin of 35 over the limit
   on this run's database.
