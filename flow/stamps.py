@@ -76,7 +76,7 @@ ENGINE = [
 ]
 
 
-def top_stages(first, synth_outputs, eco):
+def top_stages(first, synth_outputs, eco, place=()):
     return [
         first,
         Stage('synth', synth_outputs,
@@ -87,7 +87,8 @@ def top_stages(first, synth_outputs, eco):
               ['flow/cluster/floorplan.tcl', 'flow/pins.tcl', 'flow/rows.tcl', 'flow/cluster/macros.tcl',
                'flow/cluster/pdn.tcl', 'flow/cluster/scan_replace.tcl', 'constraints/spgemm_cluster.func.sdc']),
         Stage('place_global', ['3_1_place_gp_skip_io.odb', '3_2_place_iop.odb', 'scan_chains.txt', '3_3_place_gp.odb'],
-              ['flow/cluster/global_place.tcl', 'flow/cluster/place_registers.tcl', 'flow/cluster/scan_stitch.tcl']),
+              ['flow/cluster/global_place.tcl', 'flow/cluster/place_registers.tcl', 'flow/cluster/scan_stitch.tcl',
+               *place]),
         Stage('place_detail', DETAIL_PLACE, ['flow/supplies.tcl'], kept=['3_place.sdc']),
         Stage('cts', ['4_1_tree.odb', '4_1_cts.odb', 'scan_chains_final.txt'],
               ['flow/cluster/cts_pre.tcl', 'flow/cluster/cts_post.tcl', 'flow/clock_gates.tcl',
@@ -121,7 +122,8 @@ LEVELS = {
               ['base:1_2_yosys.v', 'base:scan_chains_final.txt', 'constraints/spgemm_cluster.flow.sdc',
                'flow/synth.tcl', 'flow/cluster/canonicalize.tcl'],
               kept=NARROW_NETLIST, settings=['flow/flow.mk:DONT_USE']),
-        ['1_synth.odb', '1_synth.sdc'], 'flow/narrow.mk:cluster-narrow-eco')),
+        ['1_synth.odb', '1_synth.sdc'], 'flow/narrow.mk:cluster-narrow-eco',
+        place=['flow/cluster_narrow/global_place.tcl'])),
 }
 
 STEP = 1_000_000

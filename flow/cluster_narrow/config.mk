@@ -13,3 +13,7 @@ export CORE_AREA = 0 0.54 $(NARROW_WIDTH) $(word 2,$(DIE_SIZE))
 
 # scan chains stitched as the base's (flow/cluster/scan_stitch.tcl)
 export SCAN_CHAIN_ORDER = $(RESULTS_DIR)/scan_chains_base.txt
+
+# the base's global placement step, then the gates in front of the registers
+# that it places by rule follow them (flow/cluster_narrow/global_place.tcl)
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/cluster_narrow/global_place.tcl
