@@ -32,7 +32,35 @@ if {[env_var_exists_and_non_empty DESIGN_REPAIR_FREE_PORTS]} {
   set free_ports [get_ports $::env(DESIGN_REPAIR_FREE_PORTS)]
   unset_case_analysis $free_ports
 }
-repair_design_helper
+# The resizer legalizes its buffers itself while it reads the incremental
+# route, at the legalizer's default range (500 sites by 100 rows). In a trial
+# of run route-15 and in run route-17 that legalization failed on one buffer
+# (wire26500, DPL-0036) with about 3,400 of 63,400 nets still to check, and
+# the error ended the step. Here such a stop is reported with the cells that
+# are not legal, those are legalized over a wider range, the changed nets
+# are routed, and repair_design runs once more on the rest; a second stop
+# ends the step.
+proc grt_repair_design {incremental_args} {
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    if {![catch {repair_design_helper} message]} {
+      return
+    }
+    puts "grt: repair_design stopped (attempt $attempt): $message"
+    if {$attempt == 2 || ![regexp {DPL-0036|Detailed placement failed} $message]} {
+      error "grt: repair_design stopped: $message"
+    }
+    catch {check_placement -verbose} report
+    puts "grt: placement check after the stop: $report"
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement -max_displacement {100 100}
+    check_placement -verbose
+    global_route -end_incremental {*}$incremental_args -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental {*}$incremental_args
+  }
+}
+grt_repair_design $incremental_args
 if {[llength $free_ports]} {
   set_case_analysis 0 $free_ports
 }
@@ -40,12 +68,9 @@ if {[llength $free_ports]} {
 # parasitics are read again. On run route-15, whose route had ended with 36
 # gcells over capacity, the estimate inside the open incremental route
 # stopped the step (EST-0005: no global route).
-# The search reaches past an engine's half width: in a trial of run route-15
-# the legalizer's default range (500 sites by 100 rows) left one repair
-# buffer (wire26500) unplaced (DPL-0036).
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement -max_displacement {2000 400}
+detailed_placement
 check_placement -verbose
 global_route -end_incremental {*}$incremental_args -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 estimate_parasitics -global_routing
@@ -76,7 +101,7 @@ estimate_parasitics -global_routing
 # signed off without it, keeps one round.
 if {[env_var_exists_and_non_empty GRT_REPAIR_ROUNDS] && $::env(GRT_REPAIR_ROUNDS) > 1} {
   global_route -start_incremental {*}$incremental_args
-  repair_design_helper
+  grt_repair_design $incremental_args
   detailed_placement
   check_placement -verbose
   global_route -end_incremental {*}$incremental_args -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_repair2.rpt
