@@ -345,8 +345,12 @@ the revision's first full run.
        the return registers +115.4 ps, from the return registers to the
        engines' ``cret`` pins +483.5 ps. Narrowed revision, placement of run
        route-15: into the return registers -87.1 ps, from the registers that
-       drive them across the die (open: the gates before the registers stay
-       where global placement put them; ``runs/route-15.rst``)
+       drive them across the die (the gates before the registers stay where
+       global placement put them; ``runs/route-15.rst``). With the gates in
+       front of the registers relaxed toward them
+       (``flow/cluster_narrow/global_place.tcl``, commit 1ed9297): -51.5 ps,
+       the bank select's multiplexers spread between the west bank column's
+       pins and the 9 um channel (open; ``runs/route-17.rst``)
    * - N3
      - ``cpl_ready`` reaches the completion queue through gates, so the job
        port's move to the pins left the queue 78.7 um from the narrowed edge,
@@ -357,8 +361,10 @@ the revision's first full run.
        (``flow/cluster/place_registers.tcl``).
      - Base: placement of run route-15, ideal clocks at SS, ``cpl_ready`` to
        the completion queue +95.0 ps. Narrowed revision, placement of run
-       route-15: -101.4 ps, the queue's input mux left 19.4 fF of wire away
-       (open)
+       route-15: -101.4 ps, the queue's input mux left 19.4 fF of wire away.
+       With the gates on ``cpl_ready``'s path placed on that path alone
+       (commit 1ed9297): -7.7 ps at placement (open until the tree step's
+       repair and a routed figure; ``runs/route-17.rst``)
    * - N4
      - The target check accepted a die one site wider than 0.92 of the base
        width (395.172 um against 395.155 um), which reaches 17 nm into the
