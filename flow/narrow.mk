@@ -56,8 +56,11 @@ cluster-narrow-power-sources:
 	  $(OPENROAD) -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/power_sources.tcl
 
 # clock tree with its repair, global and detailed routing, fill and GDS
+# The tree step alone (do-4_1_cts): the flow's do-cts also copies 4_1_cts.odb
+# to 4_cts.odb, which then stood newer than the tree and so skipped the
+# retune below on a fresh tree.
 $(CLUSTER_NARROW_RESULTS)/4_1_cts.odb: $(CLUSTER_NARROW_RESULTS)/3_place.odb
-	$(call orfs,$(CLUSTER_NARROW_WORK),cluster_narrow,do-cts)
+	$(call orfs,$(CLUSTER_NARROW_WORK),cluster_narrow,do-4_1_cts)
 
 cluster-narrow-cts: $(CLUSTER_NARROW_RESULTS)/4_1_cts.odb
 	$(MAKE) -f $(FLOW_DIR)/flow.mk cluster-narrow-retune BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES) ENGINE_RESULTS=$(ENGINE_RESULTS)
