@@ -8,13 +8,15 @@ The top of commit 165f09f (the channel's narrow M8 pair, the repair's
 buffers routed before the parasitics are read again), 8 threads, from the
 clock tree database of run route-15's placement. Its global route repeated
 the grid trial of run route-15 (``runs/route-15.rst``), and its repair
-stopped where that trial had stopped::
+printed the report that had ended that trial::
 
     [INFO DPL-0034] Detailed placement failed on the following 1 instances:
     [INFO DPL-0035]  wire26500
     [ERROR DPL-0036] Detailed placement failed.
 
-No database was written.
+The run was stopped there, and no database was written. As run route-18
+shows below, the repair goes on after this report, so neither the trial nor
+this run showed that the step fails at it.
 
 Run route-17
 ------------
@@ -34,10 +36,10 @@ and before the repair setup -524.0 ps, hold -182.3 ps, total negative setup
 slack -73,069.9 ps: the grid trial's figures to the tenth of a picosecond
 at 3 threads, so the route repeats across thread counts.
 
-The repair stopped on the same buffer. The legalizer's report came *inside*
+The repair reported the same buffer. The legalizer's report came *inside*
 repair_design: the repair's table had reached 60,000 of 63,415 nets, and
 the ``Took N seconds: repair_design`` line that the flow prints after a
-command of more than five seconds never came::
+command of more than five seconds had not come::
 
     60000 |  +0.1% |  50 |  927 |  431 |  3415
     [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
@@ -47,17 +49,34 @@ command of more than five seconds never came::
 
 The resizer legalizes its own buffers while it reads the incremental route,
 at the legalizer's default range, so the widened call after repair_design
-never ran. Two checks on the tree database, each with one buffer moved by
-hand, show that the default range is no bar in itself: a buffer put at the
-middle of ``u_engine0`` (82 um from its nearest side) and one put in the
-blocked band along the north edge (86 um from the vertical channel's gap)
-were both legalized by a plain ``detailed_placement``. What holds
-``wire26500`` is not known: the step ended before it wrote a database.
+had not yet run. The step was stopped by hand two minutes after this
+report, in the belief that the error had ended it; run route-18 shows that
+it had not (below), so run route-17 has no result past this point.
 
-From commit 7755d3c the top's repair (``flow/cluster/grt_repair.tcl``)
-catches such a stop, prints the placement check, legalizes over 100 um,
-routes the changed nets and runs repair_design once more; a second stop
-ends the step (run route-18).
+Two checks on the tree database, each with one buffer moved by hand, show
+that the default range is no bar in itself: a buffer put at the middle of
+``u_engine0`` (82 um from its nearest side) and one put in the blocked band
+along the north edge (86 um from the vertical channel's gap) were both
+legalized by a plain ``detailed_placement``. What holds ``wire26500`` is not
+known yet.
+
+Commit 7755d3c makes the top's repair (``flow/cluster/grt_repair.tcl``)
+catch a stop of repair_design on that error, print the placement check,
+legalize over 100 um, route the changed nets and run repair_design once
+more; a second stop ends the step.
+
+Run route-18
+------------
+
+The top of commit 7755d3c at 12 threads, from the same tree database. Its
+global route gave run route-17's figures to the last digit (23 edges over,
+setup -524.0 ps, hold -182.3 ps before the repair; 49:43 for the route).
+repair_design printed the same DPL-0036 on ``wire26500`` at the same point,
+and went on: a stack sample of the process 13 minutes later, with the log
+silent, showed it inside repair_design, rebuffering one long net
+(``RepairDesign::repairNetWire``, ten levels deep), each new buffer
+re-routed by the incremental global route (``updateDirtyRoutes``). The
+legalizer's error does not end the command.
 
 Before the repair: what the -524 ps is
 --------------------------------------

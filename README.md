@@ -24,14 +24,17 @@ run route-13's ECO route had not ended when its build folder was lost with
 the machine that held it; run route-15, rebuilt from RTL with the port
 registers on leaves of their own and scan enable and test mode as buffer
 trees, ended its global route with 36 gcells over in the horizontal channel
-and stopped in the route's repair. Run route-16 (commit 165f09f) gives that
-channel a narrow M8 pair of its own (17 gcells over after 40 rounds in a
-trial, against 36) and routes the repair's buffers before the parasitics are
-read again; it was running when this status was written, and a trial of the
-same step stopped on the legalization after the repair (DPL-0036, one
-buffer), whose search range commit 1be7113 widens without a run yet.
-The narrowed revision misses two placed edges (design review N2 and N3) and
-has not been signed off; release 1.0 has not been made.
+and stopped in the route's repair. With the channel's narrow M8 pair
+(commit edddff5) the global route of runs route-17 and route-18 ends with
+23 edges over after 40 rounds, and setup -524.0 ps before its repair, most
+of it long data wires that the repair mends. Inside repair_design the
+resizer's own legalization reports a failure on one buffer (DPL-0036);
+runs route-16 and route-17 were stopped at that report, and run route-18
+(commit 7755d3c) shows that the repair goes on past it
+(`runs/route-17.rst`); see the status below for where it stands.
+The narrowed revision's placement misses cpl_ready by 7.7 ps (run route-15:
+101.4 ps) and edge 5 by 51.5 ps (87.1 ps) at ideal clocks (design review N2
+and N3); it has not been signed off, and release 1.0 has not been made.
 
 ## Targets and measured results
 
