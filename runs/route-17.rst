@@ -15,8 +15,8 @@ printed the report that had ended that trial::
     [ERROR DPL-0036] Detailed placement failed.
 
 The run was stopped there, and no database was written. As run route-18
-shows below, the repair goes on after this report, so neither the trial nor
-this run showed that the step fails at it.
+shows below, the command goes on for a while after this report and then
+ends with its error.
 
 Run route-17
 ------------
@@ -51,7 +51,8 @@ The resizer legalizes its own buffers while it reads the incremental route,
 at the legalizer's default range, so the widened call after repair_design
 had not yet run. The step was stopped by hand two minutes after this
 report, in the belief that the error had ended it; run route-18 shows that
-it had not (below), so run route-17 has no result past this point.
+the command goes on for a while and then ends with the error (below), so
+run route-17 has no result past this point.
 
 Two checks on the tree database, each with one buffer moved by hand, show
 that the default range is no bar in itself: a buffer put at the middle of
@@ -71,12 +72,22 @@ Run route-18
 The top of commit 7755d3c at 12 threads, from the same tree database. Its
 global route gave run route-17's figures to the last digit (23 edges over,
 setup -524.0 ps, hold -182.3 ps before the repair; 49:43 for the route).
-repair_design printed the same DPL-0036 on ``wire26500`` at the same point,
-and went on: a stack sample of the process 13 minutes later, with the log
-silent, showed it inside repair_design, rebuffering one long net
-(``RepairDesign::repairNetWire``, ten levels deep), each new buffer
-re-routed by the incremental global route (``updateDirtyRoutes``). The
-legalizer's error does not end the command.
+repair_design printed the same DPL-0036 on ``wire26500`` at the same point
+and went on: a stack sample of the process about 13 minutes later, with the
+log silent, showed it inside repair_design, rebuffering one long net
+(``RepairDesign::repairNetWire``, ten levels deep), each new buffer routed
+again by the incremental global route (``updateDirtyRoutes``). Later the
+command ended with the error, and the step's new catch took it up::
+
+    grt: repair_design stopped (attempt 1): DPL-0036
+    [WARNING DPL-0004] Placed in rows check failed (1).
+     wire26500
+    [INFO DPL-0005] Max displacement: +/- 1851 sites horizontally, +/- 370 rows vertically.
+    max displacement           27.2 u
+
+so the buffer needed 27.2 um, 0.2 um past the default range of 500 sites
+(27.0 um). repair_design then ran once more to its end, and the repair went
+on to the timing repair.
 
 Before the repair: what the -524 ps is
 --------------------------------------

@@ -91,5 +91,5 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-22,route-15,spgemm_cluster,uncommitted,global route,,,,,,,,trial with the channel's narrow M8 pair (3 threads): 261 70 27 gcells over after rounds 10 20 30 against 285 95 48
 2026-12-22,route-15,spgemm_cluster_narrow,e5354d6,placement,-0.1014,,,,,,,ideal clocks: cpl_ready into the completion queue -101.4 ps and edge 5 -87.1 ps (base: +95.0 and +115.4)
 2026-12-22,route-16,spgemm_cluster,165f09f,global route,,,,,,,,the channel's M8 pair and the repair's route; stopped by hand at the repair's DPL-0036 report (wire26500); no database
-2026-12-22,route-17,spgemm_cluster,b86ba16,global route,-0.5240,-73.070,-0.1823,23,,,,23 edges over after 40 rounds (M2 4 M4 10 M6 9); before the repair; stopped by hand at the DPL-0036 report inside repair_design (wire26500), which the repair goes on past (route-18); no database
+2026-12-22,route-17,spgemm_cluster,b86ba16,global route,-0.5240,-73.070,-0.1823,23,,,,23 edges over after 40 rounds (M2 4 M4 10 M6 9); before the repair; stopped by hand at the DPL-0036 report inside repair_design (wire26500), which ends the command later (route-18); no database
 2026-12-22,route-17,spgemm_cluster_narrow,1ed9297,placement,-0.0515,,,,,,,ideal clocks: cpl_ready -7.7 ps and edge 5 -51.5 ps with the gates in front of the registers placed by rule relaxed toward them (route-15: -101.4 and -87.1)

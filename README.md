@@ -29,9 +29,10 @@ and stopped in the route's repair. With the channel's narrow M8 pair
 23 edges over after 40 rounds, and setup -524.0 ps before its repair, most
 of it long data wires that the repair mends. Inside repair_design the
 resizer's own legalization reports a failure on one buffer (DPL-0036);
-runs route-16 and route-17 were stopped at that report, and run route-18
-(commit 7755d3c) shows that the repair goes on past it
-(`runs/route-17.rst`); see the status below for where it stands.
+the command then ends with that error. Run route-18 (commit 7755d3c)
+catches it, legalizes the buffer over a wider range (it needed 27.2 um,
+0.2 um past the default) and repairs on (`runs/route-17.rst`); see the
+status below for where it stands.
 The narrowed revision's placement misses cpl_ready by 7.7 ps (run route-15:
 101.4 ps) and edge 5 by 51.5 ps (87.1 ps) at ideal clocks (design review N2
 and N3); it has not been signed off, and release 1.0 has not been made.
