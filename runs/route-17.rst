@@ -176,3 +176,27 @@ side) and the registers in the 9 um channel at x = 361 to 370 um (the base:
 the registers overfilled that channel in the fourth trial. The fifth trial
 stopped in the stage after global placement; its log was overwritten by the
 next run before it was read.
+
+Narrowed revision: tree and retune
+----------------------------------
+
+The narrowed revision of commit 1ed9297 from its placement through the
+tree at 3 threads, in a folder of its own. Its first tree went straight to
+the global route without the retune: the flow's ``do-cts`` copies the tree
+to ``4_cts.odb``, which then stood newer than the tree, and the target's
+test for a retune found nothing to do. The narrowed revision's tree target
+now runs the tree step alone (commit 0917284), as the base's does, and the
+retune then ran. It began with 8 endpoints short of setup, the worst a
+clock gate's enable at -6.8 ps, so the two placed edges above no longer
+bind once the tree is in; after its setup repair (-6.8 ps left on that
+enable) and its hold repair (3,980 endpoints at the start, 15 hold buffers;
+worst hold -13.2 ps, on ``u_desc_port.pin_data[36]``) the retune's report
+reads::
+
+    worst slack max -72.45
+    tns max -1036.61
+    worst slack min -13.24
+
+The path behind the -72.45 ps was not reported by the step and has not been
+read yet. The base's retune of run route-15 ended at setup +0.01 ps and hold
+-24.4 ps.
