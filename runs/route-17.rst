@@ -197,6 +197,17 @@ reads::
     tns max -1036.61
     worst slack min -13.24
 
-The path behind the -72.45 ps was not reported by the step and has not been
-read yet. The base's retune of run route-15 ended at setup +0.01 ps and hold
--24.4 ps.
+The base's retune of run route-15 ended at setup +0.01 ps and hold
+-24.4 ps. The retuned database read again with propagated clocks and
+placement parasitics (a diagnostic, 2 threads) gives -118.6 ps at SS, on a
+clock gate's enable in the dispatcher::
+
+    u_dispatcher.rw_left[4]/CLK   1146.7  (clock)
+    ... 22 gates (a chain of AND3 of the row counter's compare) ...
+    _76317_/ENA (ICGx1)           1984.6
+    _76317_/CLK                    813.3 + 1111.0  (clock)
+    slack                         -118.6
+
+The gate is clocked 333 ps before the register that launches its enable,
+since it stands near the tree's root; the narrowed revision's path is the
+same logic as the base's. Not mended yet.
