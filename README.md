@@ -111,12 +111,25 @@ Open:
   machine. Run route-15's global route ended with congestion (36 gcells over
   after 40 rounds, 24 edges over) and clock nets detoured through the
   horizontal channel (setup -609.5 ps, hold -198.5 ps before the repair); the
-  repair then stopped on EST-0005 (`runs/route-15.rst`).
+  repair then stopped on EST-0005 (`runs/route-15.rst`). **Run route-18**
+  (commit 7755d3c, 12 threads) is the first top since run route-13 whose
+  global route step ends with a database: before the repair setup
+  -524.0 ps and hold -182.3 ps, after it setup -0.56 ps, hold -26.0 ps
+  (total negative setup slack -0.73 ps) on the global route's parasitics,
+  22 gcells over capacity after the repair's routes. Its detailed routing
+  was started from that database to measure where the overflow leaves
+  violations, and was still running when this status was written; hold is
+  left to the ECO stage (`runs/route-17.rst`).
 - Congestion in the horizontal channel between the engine rows (class of
   the detailed-routing violations of runs route-11 and route-13 too): the
-  grid's M8 pair there closed a band of 3.6 um to M6, now 1.2 um (a trial
-  route: 27 gcells over after 30 rounds against 48); what remains lies
-  around the channels' crossing and at the channel's east end.
+  grid's M8 pair there closed a band of 3.6 um to M6, now 1.2 um. The
+  global route of runs route-17 and route-18 ends with 23 edges over (M2 4,
+  M4 10, M6 9), on the channel's middle gcell row at the keep-out's west
+  and east edges (x = 157 to 160 and 184 to 186 um, where the keep-out
+  closes M1 to M3 across the channel) and at the bank channel's west side
+  (x = 342 to 344 um), on the return data and clock nets; clock leaves of
+  the write buffers placed around the keep-out are routed up to 9 times
+  their box, on M7 over the engines (`runs/route-17.rst`).
 - Detailed routing of the top to 0 violations inside the flow's target: the
   flow caps the route at round 11 and finishes with the ECO stage's route,
   which has not yet ended on a top.
@@ -126,11 +139,12 @@ Open:
 - The sum of the two levels' IR drop per rail (target check), unmeasured
   without a top sign-off; the channel's narrow M8 pair has not been through
   an IR analysis.
-- The narrowed revision: on run route-15's placement cpl_ready misses by
-  101.4 ps and edge 5 by 87.1 ps (ideal clocks, SS): the registers placed by
-  rule after global placement leave their input gates where the placer put
-  them. Placing and holding them before global placement stopped the
-  timing-driven placement (RSZ-2008 on the scan enable port buffer).
+- The narrowed revision: the gates in front of the completion queue and the
+  return registers now follow those registers at placement
+  (`flow/cluster_narrow/global_place.tcl`): cpl_ready -7.7 ps, edge 5
+  -51.5 ps at ideal clocks (run route-15: -101.4 and -87.1). After its tree
+  and retune (run route-17's narrowed trial) setup reads -72.45 ps and hold
+  -13.2 ps, the setup path not yet read.
 - The narrowed revision's layout and sign-off, the pin comparison on both
   final layouts, the hand-off views and release 1.0 follow the base's
   sign-off.
