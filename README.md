@@ -44,7 +44,7 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | sign-off: setup +0.4 ps at SS, hold +8.9 ps at FF, `SIGNOFF PASS` (36 cells and 15 clock buffers to SLVT by the ECO stage from -19.5 ps) | run route-15, commit e5354d6 (run route-8, commit 2598d79, the same) |
-| Core clock, top | setup and hold met at every corner on extracted parasitics | last sign-off (run route-11, commit fb5b24c): setup -265 ps at SS, hold -198 ps at FF (1,540 endpoints); run route-13 on extracted parasitics of a routed database capped at round 11: setup -37.2 ps, hold -23.5 ps (commit e8512c9); run route-15 after its tree: setup +0.01 ps, hold -24.4 ps on placement parasitics | runs route-11, route-13, route-15 |
+| Core clock, top | setup and hold met at every corner on extracted parasitics | last sign-off (run route-11, commit fb5b24c): setup -265 ps at SS, hold -198 ps at FF (1,540 endpoints); run route-13 on extracted parasitics of a routed database capped at round 11: setup -37.2 ps, hold -23.5 ps (commit e8512c9); run route-15 after its tree: setup +0.01 ps, hold -24.4 ps on placement parasitics; run route-18 after its global route's repair: setup -0.56 ps, hold -26.0 ps on the global route's parasitics (commit 7755d3c) | runs route-11, route-13, route-15, route-18 |
 | Port skew | within 5% of the period (55.6 ps) | run route-15's tree, placement parasitics: worst port register 22.1 ps off its port's mean at SS (AXI), 20.9 ps at FF (job); route-11's routed top read 62.5 ps | runs route-11, route-15 (commit e5354d6) |
 | Throughput | at least 1,800 products per 1,000 cycles (sustained workload) | 1,863 | bench run `workload`, commit ce732d8; engine sign-off of run route-15 |
 | B larger than the cache | reported | 323 products per 1,000 cycles | bench run `bigb`, commit b97ef4b |
@@ -96,6 +96,12 @@ Closed:
   route-15; `flow/cluster/port_leaves.tcl`, `flow/cluster/scan_tree.tcl`).
 - Stages are redone by their inputs' content (`flow/stamps.py`); a failed
   step leaves the stages before it stamped.
+- The top's global route step runs through its repair and writes its
+  database: the resizer's own legalization error inside repair_design
+  (DPL-0036) is caught, the cell legalized over a wider range and the
+  repair run on (run route-18, `flow/cluster/grt_repair.tcl`).
+- The narrowed revision's tree target no longer skips the retune on a fresh
+  tree (commit 0917284).
 - The narrowed revision's scripts (`CLUSTER_REVISION=narrow`,
   `flow/narrow.mk`, `signoff/spgemm_cluster_narrow.toml`), its design review
   (rows N1 to N5), the pin comparison (`scripts/pin_compare.py`, seen
