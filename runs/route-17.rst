@@ -103,8 +103,16 @@ and no antenna violation. This is the first top since run route-13 whose
 global route step wrote a database (``5_1_grt.odb``, stamped). Detailed
 routing started from it at 12 threads with the gcells above still over,
 against the rule of routing only without overflow, to measure where they
-leave violations; hold goes to the ECO stage. It was still running when
-this record was written.
+leave violations; hold goes to the ECO stage. Violations after the first
+rounds (12 threads)::
+
+    round 0   41,994
+    round 1   17,872
+    round 2   15,555
+
+Round 3 had run for over 30 minutes when this record was written, and the
+run was still going; the narrowed revision's global route (3 threads) was
+in its 32nd round of 40 at the same time.
 
 Before the repair: what the -524 ps is
 --------------------------------------

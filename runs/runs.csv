@@ -94,3 +94,4 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-22,route-17,spgemm_cluster,b86ba16,global route,-0.5240,-73.070,-0.1823,23,,,,23 edges over after 40 rounds (M2 4 M4 10 M6 9); before the repair; stopped by hand at the DPL-0036 report inside repair_design (wire26500), which ends the command later (route-18); no database
 2026-12-22,route-17,spgemm_cluster_narrow,1ed9297,placement,-0.0515,,,,,,,ideal clocks: cpl_ready -7.7 ps and edge 5 -51.5 ps with the gates in front of the registers placed by rule relaxed toward them (route-15: -101.4 and -87.1)
 2026-12-22,route-18,spgemm_cluster,7755d3c,global route,-0.00056,-0.00073,-0.0260,22,,,,after the repair (12 threads): before it -524.0 ps setup and -182.3 ps hold as route-17; the repair's DPL-0036 caught and the buffer legalized 27.2 um away; 159 setup buffers and 16 hold buffers; 22 gcells over capacity
+2026-12-23,route-18,spgemm_cluster,7755d3c,detailed route,,,,,15555,,,started with 22 gcells over as a measurement; 41994 17872 15555 violations after rounds 0 1 2; still running at this record

@@ -33,7 +33,8 @@ the command then ends with that error. Run route-18 (commit 7755d3c)
 catches it, legalizes the buffer over a wider range (it needed 27.2 um,
 0.2 um past the default) and repairs on (`runs/route-17.rst`): after the
 repair setup -0.56 ps and hold -26.0 ps on the global route's parasitics,
-22 gcells over; its detailed routing was running when this was written.
+22 gcells over; its detailed routing was running when this was written
+(15,555 violations after round 2).
 The narrowed revision's placement misses cpl_ready by 7.7 ps (run route-15:
 101.4 ps) and edge 5 by 51.5 ps (87.1 ps) at ideal clocks (design review N2
 and N3); it has not been signed off, and release 1.0 has not been made.
