@@ -24,7 +24,7 @@ VARIABLES = {
                  'MACRO_PLACEMENT_TCL MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y PDN_TCL '
                  'POST_FLOORPLAN_TCL CLUSTER_FUNC_SDC MIN_ROUTING_LAYER MAX_ROUTING_LAYER '
                  'MIN_CLK_ROUTING_LAYER PLACE_DENSITY',
-    'place_global': 'GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN POST_GLOBAL_PLACE_TCL SCAN_CHAIN_ORDER',
+    'place_global': 'GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN POST_GLOBAL_PLACE_TCL SCAN_CHAIN_ORDER SPREAD_DENSITY',
     'place_detail': 'POST_DETAIL_PLACE_TCL',
     'cts': 'CTS_BUF_LIST CTS_ARGS CLOCK_BALANCE_CELL CLOCK_BALANCE_STAGE CLOCK_BALANCE_SPREAD PRE_CTS_TCL '
            'SKIP_CTS_REPAIR_TIMING POST_CTS_TCL ENGINE_FLOW_SDC SDC_FILE_CLUSTER SCAN_TREE_TCL',
@@ -87,7 +87,8 @@ def top_stages(first, synth_outputs, eco, place=()):
               ['flow/cluster/floorplan.tcl', 'flow/pins.tcl', 'flow/rows.tcl', 'flow/cluster/macros.tcl',
                'flow/cluster/pdn.tcl', 'flow/cluster/scan_replace.tcl', 'constraints/spgemm_cluster.func.sdc']),
         Stage('place_global', ['3_1_place_gp_skip_io.odb', '3_2_place_iop.odb', 'scan_chains.txt', '3_3_place_gp.odb'],
-              ['flow/cluster/global_place.tcl', 'flow/cluster/place_registers.tcl', 'flow/cluster/scan_stitch.tcl',
+              ['flow/cluster/global_place.tcl', 'flow/cluster/place_registers.tcl', 'flow/cluster/spread.tcl',
+               'flow/cluster/scan_stitch.tcl',
                *place]),
         Stage('place_detail', DETAIL_PLACE, ['flow/supplies.tcl'], kept=['3_place.sdc']),
         Stage('cts', ['4_1_tree.odb', '4_1_cts.odb', 'scan_chains_final.txt'],
@@ -100,7 +101,8 @@ def top_stages(first, synth_outputs, eco, place=()):
         Stage('retune', ['4_cts.odb', '4_cts.sdc', 'logs/4_2_retune.log'],
               ['flow/cluster/engine_retune.tcl', 'flow/hold_cells.tcl']),
         Stage('grt', ['route.guide', '5_1_grt.odb', '5_1_grt.sdc'],
-              ['flow/cluster/grt.tcl', 'flow/cluster/grt_repair.tcl', 'flow/cluster/global_route.tcl']),
+              ['flow/cluster/grt.tcl', 'flow/cluster/grt_repair.tcl', 'flow/cluster/global_route.tcl',
+               'flow/cluster/spread.tcl']),
         Stage('drt', ['5_2_route_drt.odb']),
         Stage('eco', ['5_2_route_drt.spef', '5_2_route_eco.odb', '5_2_route_eco.spef', '5_2_route.odb'],
               ['flow/extract.tcl', 'flow/eco_repair.tcl', 'flow/vt_swap.tcl'], settings=[eco]),

@@ -21,3 +21,10 @@ set_global_routing_layer_adjustment M6-M7 0.0
 # free to take M2 and M3, whose resistance is twice that of the M5 that the
 # tree step assumes (flow/cluster/cts_pre.tcl).
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# the channels' gates, buffers and hold cells spread again along each channel,
+# with the tree's cells and the registers held (flow/cluster/spread.tcl)
+source $::env(PROJECT_ROOT)/flow/cluster/spread.tcl
+::spread::channels $::env(SPREAD_DENSITY) ::spread::movable
+detailed_placement
+check_placement -verbose

@@ -123,3 +123,7 @@ foreach inst [registers_matching {u_desc_port.cpl_queue*}] {
   incr moved
 }
 puts "place registers: $moved completion queue registers within 15 um of the east edge"
+
+# the channels' cells spread along each channel to SPREAD_DENSITY (flow/cluster/spread.tcl)
+source $::env(PROJECT_ROOT)/flow/cluster/spread.tcl
+::spread::channels $::env(SPREAD_DENSITY) ::spread::placed
