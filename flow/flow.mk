@@ -240,6 +240,15 @@ cluster-congestion:
 cluster-clock-detours:
 	$(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/cluster/clock_detours.tcl,clock_detours)
 
+# where detailed routing's violations lie: the first DRT_ROUNDS rounds of the
+# top's global-route database, a DRC report after each round and its bins
+# (diagnostic; writes no database)
+DRT_ROUNDS ?= 3
+.PHONY: cluster-drt-bins
+cluster-drt-bins:
+	$(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/cluster/drt_rounds.tcl,drt_rounds,DRT_ROUNDS=$(DRT_ROUNDS) DRT_OUT=$(CLUSTER_WORK)/drt_rounds)
+	python3 $(PROJECT_ROOT)/scripts/drc_bins.py $(CLUSTER_WORK)/drt_rounds/drc.rpt-$$(($(DRT_ROUNDS) - 1)).rpt
+
 # worst paths of the placed top through the edges placed by rule (diagnostic)
 .PHONY: cluster-edges
 cluster-edges:

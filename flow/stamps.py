@@ -38,7 +38,7 @@ VARIABLES = {
 # scripts outside the stages
 OUTSIDE = ['flow/check_sdc.tcl', 'flow/picture.tcl', 'flow/report_clock.tcl', 'flow/report_placed.tcl',
            'flow/write_sdc.tcl', 'flow/cluster/clock_detours.tcl', 'flow/cluster/congestion.tcl',
-           'flow/cluster/hold_cause.tcl']
+           'flow/cluster/hold_cause.tcl', 'flow/cluster/drt_rounds.tcl']
 
 FLOORPLAN = ['2_1_floorplan.odb', '2_1_floorplan.sdc', '2_2_floorplan_macro.odb', '2_3_floorplan_tapcell.odb',
              '2_4_floorplan_pdn.odb', '2_floorplan.odb', '2_floorplan.sdc']
