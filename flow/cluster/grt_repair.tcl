@@ -78,12 +78,17 @@ global_route -start_incremental {*}$incremental_args
 # GRT_REPAIR_HOLD = 0 leaves hold to the stages after detailed routing: on the
 # top of run route-10 the hold repair here took 8,173 s and about 6,200
 # buffers, and legalization then failed beside the write-back buffers.
+# No buffer removal here: on run route-19 each removal inside the open
+# incremental route took the worst setup from -412 ps to -1,351 ps and back
+# (the move undone), and the step then stopped in the router
+# (GRT-0228: an edge's usage read 65,533 against 3,300, a count run below
+# zero) with no database written.
 if {[env_var_equals GRT_REPAIR_HOLD 0]} {
-  repair_timing_helper -setup
+  repair_timing_helper -setup -skip_buffer_removal
 } else {
   source $::env(PROJECT_ROOT)/flow/hold_cells.tcl
   hold_cells_free
-  repair_timing_helper
+  repair_timing_helper -skip_buffer_removal
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
