@@ -95,3 +95,9 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-22,route-17,spgemm_cluster_narrow,1ed9297,placement,-0.0515,,,,,,,ideal clocks: cpl_ready -7.7 ps and edge 5 -51.5 ps with the gates in front of the registers placed by rule relaxed toward them (route-15: -101.4 and -87.1)
 2026-12-22,route-18,spgemm_cluster,7755d3c,global route,-0.00056,-0.00073,-0.0260,22,,,,after the repair (12 threads): before it -524.0 ps setup and -182.3 ps hold as route-17; the repair's DPL-0036 caught and the buffer legalized 27.2 um away; 159 setup buffers and 16 hold buffers; 22 gcells over capacity
 2026-12-23,route-18,spgemm_cluster,7755d3c,detailed route,,,,,15555,,,started with 22 gcells over as a measurement; 41994 17872 15555 violations after rounds 0 1 2; still running at this record
+2026-12-23,route-18,spgemm_cluster,7755d3c,detailed route,,,,,12331,,,stopped with the session at 80% of round 3; a repeat of rounds 0 to 2 with a report after each (cluster-drt-bins) put 82% of round 2's 15555 violations in ten 10 um bins of the bank channel and the horizontal channel
+2026-12-23,route-19,spgemm_cluster,0906b44,placement,0.0995,,,,,,,placed-edge diagnostic at SS with ideal clocks after the channels' spreading: edge 5 +99.5 ps (route-15 +115.4); edge 6 +481.9 ps; cpl_ready +94.5 ps
+2026-12-23,route-19,spgemm_cluster,0906b44,clock tree,0.00025,0,-0.02524,,,,,after the retune; placement parasitics
+2026-12-23,route-19,spgemm_cluster,0906b44,global route,-0.64354,-67.660,-0.17498,23,,,,channels spread before the route too; before the repair; the repair's setup round stopped in the router (GRT-0228) after buffer removals took the worst setup to -1.351 ns; no database
+2026-12-23,route-20,spgemm_cluster,ddd1fab,global route,-0.64354,-67.660,-0.17498,23,,,,the same route as route-19 before the repair; timing repair without buffer removal: setup -0.412 ns after repair_design to +0.000151 ns (116 buffers, 239 resized); hold repair on 1063 endpoints running at this record
+2026-12-23,route-20,spgemm_cluster,ddd1fab,detailed route,,,,23,9828,,,diagnostic: the spread global route without the repair; 35783 and 9828 violations after rounds 0 and 1 (route-18: 41994 and 17872); bank channel column 3530 (10954)

@@ -26,15 +26,24 @@ registers on leaves of their own and scan enable and test mode as buffer
 trees, ended its global route with 36 gcells over in the horizontal channel
 and stopped in the route's repair. With the channel's narrow M8 pair
 (commit edddff5) the global route of runs route-17 and route-18 ends with
-23 edges over after 40 rounds, and setup -524.0 ps before its repair, most
-of it long data wires that the repair mends. Inside repair_design the
-resizer's own legalization reports a failure on one buffer (DPL-0036);
-the command then ends with that error. Run route-18 (commit 7755d3c)
-catches it, legalizes the buffer over a wider range (it needed 27.2 um,
-0.2 um past the default) and repairs on (`runs/route-17.rst`): after the
-repair setup -0.56 ps and hold -26.0 ps on the global route's parasitics,
-22 gcells over; its detailed routing was running when this was written
-(15,555 violations after round 2).
+23 edges over after 40 rounds; run route-18's repair took setup to -0.56 ps
+and hold to -26.0 ps on the global route's parasitics, and its detailed
+routing stalled: 15,555 violations after round 2 and 12,331 at 80% of
+round 3, against 5,401 and 1,096 on run route-13. 82% of round 2's
+violations lay in ten 10 um bins, where the bank channel's return registers
+and multiplexers and the horizontal channel's write-back registers and hold
+cells filled 80 to 85% of the area (`runs/route-19.rst`). Since commit
+0906b44 the cells of both channels are spread along each channel to at most
+60% of its area, after global placement and again before the global route;
+run route-19's global route step then stopped in the router during the
+repair (GRT-0228), after buffer removals had taken the worst setup to
+-1.35 ns, and the repair now runs without buffer removal (commit ddd1fab).
+Run route-20 (commit ddd1fab) repeated the global route; its timing
+repair without buffer removal ended setup at +0.15 ps, and its hold repair
+was running at this status. Detailed routing of the same spread global
+route (a diagnostic, without the repair) left 9,828 violations after round
+1, against 17,872 on run route-18: the bank channel's fell by two thirds,
+and the channels are still the densest places.
 The narrowed revision's placement misses cpl_ready by 7.7 ps (run route-15:
 101.4 ps) and edge 5 by 51.5 ps (87.1 ps) at ideal clocks (design review N2
 and N3); it has not been signed off, and release 1.0 has not been made.
@@ -57,7 +66,7 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | SLVT share | at most 35% of cells | engine 13.7% routed, top 5.3% after its tree | run route-15, `make targets` |
 | Die | at most 170,200 um2 at the top, 27,500 um2 an engine | top 429.516 x 393.39 um (168,967 um2), narrowed 395.1 x 393.39 um; engine 165.802 um square (27,490 um2) | runs route-15 (engine sign-off), place-6 |
 | Macro orientation | R0, R180, MX, MY | all 50 upright | run route-15, `make targets` |
-| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations, sign-off routing, drc and LVS pass; top: route-11 stopped at 3,435 violations; route-13 reached 81 after 11 rounds | runs route-15, route-11, route-13 |
+| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations, sign-off routing, drc and LVS pass; top: route-11 stopped at 3,435 violations; route-13 reached 81 after 11 rounds; route-18 15,555 after round 2 (commit 7755d3c); the channels spread, 9,828 after round 1 on the unrepaired global route (route-18: 17,872; route-20 diagnostic, commit ddd1fab) | runs route-15, route-11, route-13, route-18, route-20 |
 | Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.299%; top not measured since run route-11 | run route-15; run route-11 |
 | Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20 (run route-15); top 26 of 30 and 19 of 20 | run route-15; commit ce732d8 |
 | Coverage | 90% of lines and branches | engine 99.6% of lines, 98.4% of branches (run route-15); top 99.4% and 98.5% | run route-15; commit ce732d8 |
@@ -120,24 +129,41 @@ Open:
   after 40 rounds, 24 edges over) and clock nets detoured through the
   horizontal channel (setup -609.5 ps, hold -198.5 ps before the repair); the
   repair then stopped on EST-0005 (`runs/route-15.rst`). **Run route-18**
-  (commit 7755d3c, 12 threads) is the first top since run route-13 whose
-  global route step ends with a database: before the repair setup
-  -524.0 ps and hold -182.3 ps, after it setup -0.56 ps, hold -26.0 ps
-  (total negative setup slack -0.73 ps) on the global route's parasitics,
-  22 gcells over capacity after the repair's routes. Its detailed routing
-  was started from that database to measure where the overflow leaves
-  violations, and was still running when this status was written; hold is
-  left to the ECO stage (`runs/route-17.rst`).
-- Congestion in the horizontal channel between the engine rows (class of
-  the detailed-routing violations of runs route-11 and route-13 too): the
-  grid's M8 pair there closed a band of 3.6 um to M6, now 1.2 um. The
-  global route of runs route-17 and route-18 ends with 23 edges over (M2 4,
-  M4 10, M6 9), on the channel's middle gcell row at the keep-out's west
-  and east edges (x = 157 to 160 and 184 to 186 um, where the keep-out
-  closes M1 to M3 across the channel) and at the bank channel's west side
-  (x = 342 to 344 um), on the return data and clock nets; clock leaves of
-  the write buffers placed around the keep-out are routed up to 9 times
-  their box, on M7 over the engines (`runs/route-17.rst`).
+  (commit 7755d3c, 12 threads) ended its global route step with a
+  database: after the repair setup -0.56 ps, hold -26.0 ps, 22 gcells over
+  capacity. Its detailed routing, started with that overflow as a
+  measurement, stalled at 15,555 violations after round 2 (12,331 at 80% of
+  round 3; `runs/route-17.rst`, `runs/route-19.rst`).
+- Where detailed routing sticks (run route-18, `make -f flow/flow.mk
+  cluster-drt-bins`, `scripts/drc_bins.py`): 82% of round 2's violations in
+  ten 10 um bins, the bank channel at y = 200 to 250 um (10,300: the 512
+  return registers placed there by rule at the height where global
+  placement had drawn them, the middle of the bank stack, with the
+  multiplexers of all eight banks) and the horizontal channel at x = 110 to
+  150 um (3,100: the west write-back registers and hold cells), at 80 to 85%
+  of the free area; end-of-line keep-outs and shorts on M2 to M4 among the
+  cells, not overflow. Commit 0906b44 spreads both channels' cells along the
+  channel to 60% of each 1 um stretch after global placement and again
+  before the global route (`flow/cluster/spread.tcl`); at placement this
+  cost edge 5 16 ps of margin (+99.5 ps). Detailed
+  routing of the spread global route (run route-20's diagnostic, without
+  the repair): 35,783 and 9,828 violations after rounds 0 and 1 (run
+  route-18: 41,994 and 17,872); the bank channel's column 3,530 (10,954),
+  the horizontal channel's west half about 1,500 (barely changed: its
+  registers, held by the spreading before the route, are most of its area)
+  and its stretch east of the keep-out about 1,400. Still end-of-line
+  keep-outs on M2 among the cells: not cured.
+- The global route still ends with 23 edges over (M2 4, M4 9, M5 1, M6 9;
+  run route-19), on the horizontal channel's middle at the keep-out's west
+  and east edges, where the keep-out closes M1 to M3 across the channel,
+  and at the channel's east end, where its wires cross the west bank column
+  on M5 to M7.
+- The global route step's repair: run route-19's stopped in the router
+  (GRT-0228, an edge's usage count run below zero) after buffer removals
+  inside the incremental route had taken the worst setup from -412 ps to
+  -1,351 ps; commit ddd1fab repairs without buffer removal. Run
+  route-20 (commit ddd1fab): setup repaired to +0.15 ps; its hold repair
+  (1,063 endpoints) was running at this status.
 - Detailed routing of the top to 0 violations inside the flow's target: the
   flow caps the route at round 11 and finishes with the ECO stage's route,
   which has not yet ended on a top.
@@ -151,8 +177,11 @@ Open:
   return registers now follow those registers at placement
   (`flow/cluster_narrow/global_place.tcl`): cpl_ready -7.7 ps, edge 5
   -51.5 ps at ideal clocks (run route-15: -101.4 and -87.1). After its tree
-  and retune (run route-17's narrowed trial) setup reads -72.45 ps and hold
-  -13.2 ps, the setup path not yet read.
+  and retune, with the channels spread (run route-19's narrowed trial,
+  commit c4ee408), setup reads -39.2 ps and hold -31.3 ps (run route-17's:
+  -72.45 and -13.2); read again with placement parasitics the worst is
+  -169.5 ps on a dispatcher clock gate's enable, the gate clocked 343 ps
+  before the register that launches the enable (`runs/route-19.rst`).
 - The narrowed revision's layout and sign-off, the pin comparison on both
   final layouts, the hand-off views and release 1.0 follow the base's
   sign-off.
