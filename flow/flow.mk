@@ -240,14 +240,14 @@ cluster-congestion:
 cluster-clock-detours:
 	$(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/cluster/clock_detours.tcl,clock_detours)
 
-# where detailed routing's violations lie: the first DRT_ROUNDS rounds of the
-# top's global-route database, a DRC report after each round and its bins
-# (diagnostic; writes no database)
-DRT_ROUNDS ?= 3
+# where detailed routing's violations lie: rounds 0 to DRT_LAST_ROUND of the
+# top's global-route database, a DRC report after each round from the
+# second on, and the last one's bins (diagnostic; writes no database)
+DRT_LAST_ROUND ?= 3
 .PHONY: cluster-drt-bins
 cluster-drt-bins:
-	$(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/cluster/drt_rounds.tcl,drt_rounds,DRT_ROUNDS=$(DRT_ROUNDS) DRT_OUT=$(CLUSTER_WORK)/drt_rounds)
-	python3 $(PROJECT_ROOT)/scripts/drc_bins.py $(CLUSTER_WORK)/drt_rounds/drc.rpt-$$(($(DRT_ROUNDS) - 1)).rpt
+	$(call run,$(CLUSTER_WORK),cluster,$(PROJECT_ROOT)/flow/cluster/drt_rounds.tcl,drt_rounds,DRT_LAST_ROUND=$(DRT_LAST_ROUND) DRT_OUT=$(CLUSTER_WORK)/drt_rounds)
+	python3 $(PROJECT_ROOT)/scripts/drc_bins.py $(CLUSTER_WORK)/drt_rounds/drc.rpt-$(DRT_LAST_ROUND).rpt
 
 # worst paths of the placed top through the edges placed by rule (diagnostic)
 .PHONY: cluster-edges

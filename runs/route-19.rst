@@ -214,9 +214,10 @@ Detailed routing of the unrepaired global route, against run route-18's
 repaired one (the repair's 116 buffers and 239 resized cells are not in the
 diagnostic's netlist)::
 
-    round              0        1
-    run route-18   41,994   17,872
-    spread         35,783    9,828
+    round              0        1        2        3
+    run route-18   41,994   17,872   15,555   12,331 at 80% of the round
+    run route-13   31,978    7,386    5,401    1,096
+    spread         35,783    9,828    8,319    2,050
 
 By 10 um bin after round 1 the bank channel's column (x = 360 um) holds
 3,530 violations (run route-18: 10,954), and the densest ten bins hold 48%
@@ -229,7 +230,14 @@ By 10 um bin after round 1 the bank channel's column (x = 360 um) holds
       (  360,   240)     401  M2 Lef58EolKeepOut 132, M3 Lef58EolKeepOut 55, M4 Lef58EolKeepOut 39
       (  130,   210)     375  M4 Lef58EolKeepOut 85, M2 Lef58EolKeepOut 48, M4 Short 24
 
-The bank channel is better by two thirds and is still the densest place;
+After round 3 the bank channel's column holds 1,115 of the 2,050
+(round 2: 3,680) and the horizontal channel's west end at x = 100 to 120 um
+about 550; 85% of them lie in ten bins. (The diagnostic's
+``-droute_end_iter 3`` ran rounds 0 to 3; run route-18's repeat, stopped
+during its round 3, had been read as three rounds. The target
+``cluster-drt-bins`` now takes the last round's number, DRT_LAST_ROUND.)
+
+After round 1 the bank channel is better by two thirds and is still the densest place;
 the horizontal channel's west half (x = 110 to 140 um, about 1,500) has
 barely changed, since its registers, which the spreading before the route
 holds, are most of its area; and the horizontal channel east of the
@@ -240,3 +248,26 @@ channel, and at placement a bound that leaves room for the cells that the
 tree and the hold repair add later (the horizontal channel was under 60%
 at placement, so its registers did not move before the tree was built on
 them).
+
+Run route-20's global route step ended at 06:48 with a database (stamped)::
+
+    grt: after repair
+    worst slack max 0.10
+    worst slack min -11.83
+    tns max 0.00
+    grt: 13 gcells over capacity
+
+(run route-18: -0.56 ps, -26.0 ps, 22 gcells). Its hold repair took 32
+minutes in all and left -89.3 ps on ``u_wb2.entry0[114]/SI`` for most of
+them before it was mended. The slew check after the repair lists the scan
+enable and test mode trees: ``test_mode_repeater_3/A`` 536.9 ps,
+``scan_en_branch_3_3/A`` 437.0 ps, four ``scan_en_leaf`` inputs about
+374 ps and the ``u_wb0`` registers' scan enables up to 388 ps (limit
+320 ps). Those trees are built by location and held from the repairs
+(dont_touch), and the spreading before the global route had moved their
+buffers along the channels; it now holds cells marked dont_touch (the
+commit after this record; 5,849 rather than 5,965 cells of the bank
+channel move on the same tree database). Detailed routing of this global
+route (``make -f flow/flow.mk cluster-route``, 10 threads, commit 966703e,
+the spreading as it was) was started at this record as a measurement with
+the 13 gcells over, and keeps running after it.

@@ -101,3 +101,5 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-23,route-19,spgemm_cluster,0906b44,global route,-0.64354,-67.660,-0.17498,23,,,,channels spread before the route too; before the repair; the repair's setup round stopped in the router (GRT-0228) after buffer removals took the worst setup to -1.351 ns; no database
 2026-12-23,route-20,spgemm_cluster,ddd1fab,global route,-0.64354,-67.660,-0.17498,23,,,,the same route as route-19 before the repair; timing repair without buffer removal: setup -0.412 ns after repair_design to +0.000151 ns (116 buffers, 239 resized); hold repair on 1063 endpoints running at this record
 2026-12-23,route-20,spgemm_cluster,ddd1fab,detailed route,,,,23,9828,,,diagnostic: the spread global route without the repair; 35783 and 9828 violations after rounds 0 and 1 (route-18: 41994 and 17872); bank channel column 3530 (10954)
+2026-12-23,route-20,spgemm_cluster,ddd1fab,detailed route,,,,23,2050,,,diagnostic continued: 8319 and 2050 violations after rounds 2 and 3 (route-13: 5401 and 1096); after round 3 the bank channel's column 1115 and the horizontal channel's west end about 550
+2026-12-23,route-20,spgemm_cluster,ddd1fab,global route repair,0.00010,0,-0.01183,13,,,,after the repair (6 threads); 116 setup buffers and 239 resized; 13 gcells over; scan enable and test mode tree pins up to 537 ps of slew after the spreading moved their held buffers

@@ -27,7 +27,8 @@ proc ::spread::placed {inst} {
   return [expr {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"}]
 }
 
-# once the tree is built: not sequential cells, clock gates or clock-tree cells
+# once the tree is built: not sequential cells, clock gates, clock-tree cells
+# or cells held by dont_touch
 proc ::spread::movable {inst} {
   if {[$inst getPlacementStatus] ni {PLACED}} {
     return 0
@@ -37,6 +38,11 @@ proc ::spread::movable {inst} {
     return 0
   }
   if {[regexp {^(SDF|DFF|ICG|DLL|DHL|TAP|DECAP|FILL)} [$master getName]]} {
+    return 0
+  }
+  # the scan enable and test mode trees, built by location and held
+  # (dont_touch): moved on run route-20, their pins read up to 537 ps of slew
+  if {[$inst isDoNotTouch]} {
     return 0
   }
   set name [$inst getName]

@@ -38,12 +38,14 @@ cells filled 80 to 85% of the area (`runs/route-19.rst`). Since commit
 run route-19's global route step then stopped in the router during the
 repair (GRT-0228), after buffer removals had taken the worst setup to
 -1.35 ns, and the repair now runs without buffer removal (commit ddd1fab).
-Run route-20 (commit ddd1fab) repeated the global route; its timing
-repair without buffer removal ended setup at +0.15 ps, and its hold repair
-was running at this status. Detailed routing of the same spread global
-route (a diagnostic, without the repair) left 9,828 violations after round
-1, against 17,872 on run route-18: the bank channel's fell by two thirds,
-and the channels are still the densest places.
+Run route-20 (commit ddd1fab) repeated the global route; after its repair
+without buffer removal setup reads +0.10 ps and hold -11.8 ps, 13 gcells
+over; the spreading had moved the scan enable and test mode trees' held
+buffers (slew up to 537 ps), and now holds them. Detailed routing of the same spread global
+route (a diagnostic, without the repair) left 9,828, 8,319 and 2,050
+violations after rounds 1 to 3, against 17,872, 15,555 and about 12,000 on
+run route-18 (run route-13: 1,096 after round 3); what is left lies in the
+bank channel (1,115) and at the horizontal channel's west end.
 The narrowed revision's placement misses cpl_ready by 7.7 ps (run route-15:
 101.4 ps) and edge 5 by 51.5 ps (87.1 ps) at ideal clocks (design review N2
 and N3); it has not been signed off, and release 1.0 has not been made.
@@ -55,7 +57,7 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | sign-off: setup +0.4 ps at SS, hold +8.9 ps at FF, `SIGNOFF PASS` (36 cells and 15 clock buffers to SLVT by the ECO stage from -19.5 ps) | run route-15, commit e5354d6 (run route-8, commit 2598d79, the same) |
-| Core clock, top | setup and hold met at every corner on extracted parasitics | last sign-off (run route-11, commit fb5b24c): setup -265 ps at SS, hold -198 ps at FF (1,540 endpoints); run route-13 on extracted parasitics of a routed database capped at round 11: setup -37.2 ps, hold -23.5 ps (commit e8512c9); run route-15 after its tree: setup +0.01 ps, hold -24.4 ps on placement parasitics; run route-18 after its global route's repair: setup -0.56 ps, hold -26.0 ps on the global route's parasitics (commit 7755d3c) | runs route-11, route-13, route-15, route-18 |
+| Core clock, top | setup and hold met at every corner on extracted parasitics | last sign-off (run route-11, commit fb5b24c): setup -265 ps at SS, hold -198 ps at FF (1,540 endpoints); run route-13 on extracted parasitics of a routed database capped at round 11: setup -37.2 ps, hold -23.5 ps (commit e8512c9); run route-15 after its tree: setup +0.01 ps, hold -24.4 ps on placement parasitics; run route-18 after its global route's repair: setup -0.56 ps, hold -26.0 ps on the global route's parasitics (commit 7755d3c); route-20: setup +0.10 ps, hold -11.8 ps (commit ddd1fab) | runs route-11, route-13, route-15, route-18, route-20 |
 | Port skew | within 5% of the period (55.6 ps) | run route-15's tree, placement parasitics: worst port register 22.1 ps off its port's mean at SS (AXI), 20.9 ps at FF (job); route-11's routed top read 62.5 ps | runs route-11, route-15 (commit e5354d6) |
 | Throughput | at least 1,800 products per 1,000 cycles (sustained workload) | 1,863 | bench run `workload`, commit ce732d8; engine sign-off of run route-15 |
 | B larger than the cache | reported | 323 products per 1,000 cycles | bench run `bigb`, commit b97ef4b |
@@ -66,7 +68,7 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | SLVT share | at most 35% of cells | engine 13.7% routed, top 5.3% after its tree | run route-15, `make targets` |
 | Die | at most 170,200 um2 at the top, 27,500 um2 an engine | top 429.516 x 393.39 um (168,967 um2), narrowed 395.1 x 393.39 um; engine 165.802 um square (27,490 um2) | runs route-15 (engine sign-off), place-6 |
 | Macro orientation | R0, R180, MX, MY | all 50 upright | run route-15, `make targets` |
-| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations, sign-off routing, drc and LVS pass; top: route-11 stopped at 3,435 violations; route-13 reached 81 after 11 rounds; route-18 15,555 after round 2 (commit 7755d3c); the channels spread, 9,828 after round 1 on the unrepaired global route (route-18: 17,872; route-20 diagnostic, commit ddd1fab) | runs route-15, route-11, route-13, route-18, route-20 |
+| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations, sign-off routing, drc and LVS pass; top: route-11 stopped at 3,435 violations; route-13 reached 81 after 11 rounds; route-18 15,555 after round 2 (commit 7755d3c); the channels spread, 2,050 after round 3 on the unrepaired global route (route-20 diagnostic, commit ddd1fab) | runs route-15, route-11, route-13, route-18, route-20 |
 | Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.299%; top not measured since run route-11 | run route-15; run route-11 |
 | Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20 (run route-15); top 26 of 30 and 19 of 20 | run route-15; commit ce732d8 |
 | Coverage | 90% of lines and branches | engine 99.6% of lines, 98.4% of branches (run route-15); top 99.4% and 98.5% | run route-15; commit ce732d8 |
@@ -147,12 +149,13 @@ Open:
   before the global route (`flow/cluster/spread.tcl`); at placement this
   cost edge 5 16 ps of margin (+99.5 ps). Detailed
   routing of the spread global route (run route-20's diagnostic, without
-  the repair): 35,783 and 9,828 violations after rounds 0 and 1 (run
-  route-18: 41,994 and 17,872); the bank channel's column 3,530 (10,954),
+  the repair): 35,783, 9,828, 8,319 and 2,050 violations after rounds 0 to 3
+  (run route-18: 41,994, 17,872, 15,555, about 12,000); after round 1 the
+  bank channel's column 3,530 (10,954), after round 3 1,115,
   the horizontal channel's west half about 1,500 (barely changed: its
   registers, held by the spreading before the route, are most of its area)
   and its stretch east of the keep-out about 1,400. Still end-of-line
-  keep-outs on M2 among the cells: not cured.
+  keep-outs on M2 among the cells in the bank channel: better, not cured.
 - The global route still ends with 23 edges over (M2 4, M4 9, M5 1, M6 9;
   run route-19), on the horizontal channel's middle at the keep-out's west
   and east edges, where the keep-out closes M1 to M3 across the channel,
@@ -162,8 +165,12 @@ Open:
   (GRT-0228, an edge's usage count run below zero) after buffer removals
   inside the incremental route had taken the worst setup from -412 ps to
   -1,351 ps; commit ddd1fab repairs without buffer removal. Run
-  route-20 (commit ddd1fab): setup repaired to +0.15 ps; its hold repair
-  (1,063 endpoints) was running at this status.
+  route-20 (commit ddd1fab): after the repair setup +0.10 ps, hold
+  -11.8 ps, 13 gcells over; its detailed routing (cluster-route, started
+  as a measurement with that overflow) was running at this status.
+- Electrical: on run route-20 the scan enable and test mode trees' pins read
+  up to 537 ps of slew (limit 320 ps) after the spreading had moved their
+  held buffers; the spreading holds dont_touch cells since, not yet run.
 - Detailed routing of the top to 0 violations inside the flow's target: the
   flow caps the route at round 11 and finishes with the ECO stage's route,
   which has not yet ended on a top.
