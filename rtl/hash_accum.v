@@ -501,7 +501,7 @@ module hash_accum (
             else if (claim1)
                 keys1 <= keys1 + 9'd1;
 
-            met_valid <= start_claim | overflow_now;
+            met_valid <= start_lookup | start_claim | overflow_now;
             if (finish0)
                 met_any0 <= 1'b0;
             else if (met0)
@@ -527,7 +527,8 @@ module hash_accum (
         end
     end
 
-    // columns met, for the overflow report
+    // columns met, for the overflow report: every column that reaches the table (a lookup, a
+    // claim or the overflow), so one that waits to re-probe when the slice overflows counts too
     always @(posedge clk) begin
         claim_parity <= candidate_parity;
         claim_slot <= candidate_slot;
