@@ -145,9 +145,11 @@ described in section Power.
 The port budgets that the block was closed against are 500 ps outside for the
 AXI ports, 610 ps for the job port and 4.0 ns for the APB, interrupt and scan
 ports, each counted from the mean clock arrival at the block's registers. The
-outputs are driven from flops, and the inputs of the job port are captured in
-flops at the pins. In the standalone SDC the mean arrival is a named register
-clock pin, given to each port delay as its reference pin.
+outputs are driven from flops, except ``prdata`` and ``pslverr``, which are
+decoded from ``paddr``, ``psel``, ``penable``, ``pwrite`` and ``pwdata`` in the
+same cycle. The inputs of the job port are captured in flops at the pins. In
+the standalone SDC the mean arrival is a named register clock pin, given to
+each port delay as its reference pin.
 
 Clocks and resets
 -----------------

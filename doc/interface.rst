@@ -138,8 +138,8 @@ Status codes
      - No error.
    * - 1
      - ``READ_ERROR``
-     - A read of the job (row pointers, A entries or a B cache fill) got
-       ``SLVERR`` or ``DECERR``.
+     - A read of the job (row pointers, A entries, or a B cache fill that an
+       engine waits for) got ``SLVERR`` or ``DECERR``.
    * - 2
      - ``WRITE_ERROR``
      - A write of the job got ``SLVERR`` or ``DECERR``.
@@ -150,6 +150,11 @@ Status codes
    * - 4
      - ``OVERRUN``
      - A slice did not fit in the C area.
+
+A fill that only a touch started and that ends with an error is dropped, and
+the line is fetched again by the lookup that needs it. An error record stands
+for a slice that an engine abandoned on a fill error. A read error of the
+dispatcher (ID 0) writes no error record.
 
 Once a job has an error, its remaining rows are skipped, slices already
 issued run to their end, and the completion leaves after the job's writes are
@@ -264,50 +269,56 @@ Register map:
      - R
      - 0
      - Bit 0 ``LOCKED``: a commit or a copy for the core is in progress
-       and the configuration registers are locked.
+       and the configuration registers are locked. Bits 31:1 read as 0.
    * - 0x008
      - ``IRQ_STATUS``
      - R/W1C
      - 0
      - Bit 0 ``COMMIT_DONE``, bit 1 ``JOB_DONE`` (a completion was
        offered), bit 2 ``JOB_ERROR`` (a completion with a status other
-       than OK was offered).
+       than OK was offered). Bits 31:3 read as 0.
    * - 0x00C
      - ``IRQ_ENABLE``
      - R/W
      - 0
-     - Enables for the bits of ``IRQ_STATUS``.
+     - Enables for the bits of ``IRQ_STATUS``. Bits 31:3 read as 0.
    * - 0x010, 0x014
      - ``A_PTR_LO``, ``A_PTR_HI``
      - R/W, locked
      - 0
-     - Base of A's row pointer array. ``HI`` holds bits 39:32 in its
-       bits 7:0. Bits 1:0 of ``LO`` are read as written and taken as 0.
+     - Base of A's row pointer array. In this and every ``HI`` register,
+       bits 7:0 hold address bits 39:32 and bits 31:8 read as 0. Bits 1:0
+       of ``LO`` are read as written and taken as 0.
    * - 0x018, 0x01C
      - ``A_ENT_LO``, ``A_ENT_HI``
      - R/W, locked
      - 0
-     - Base of A's entries. Bits 3:0 are taken as 0.
+     - Base of A's entries. Bits 3:0 of ``LO`` are read as written and
+       taken as 0.
    * - 0x020, 0x024
      - ``B_PTR_LO``, ``B_PTR_HI``
      - R/W, locked
      - 0
-     - Base of B's row pointer array. Bits 1:0 are taken as 0.
+     - Base of B's row pointer array. Bits 1:0 of ``LO`` are read as
+       written and taken as 0.
    * - 0x028, 0x02C
      - ``B_ENT_LO``, ``B_ENT_HI``
      - R/W, locked
      - 0
-     - Base of B's entries. Bits 3:0 are taken as 0.
+     - Base of B's entries. Bits 3:0 of ``LO`` are read as written and
+       taken as 0.
    * - 0x030, 0x034
      - ``C_BASE_LO``, ``C_BASE_HI``
      - R/W, locked
      - 0
-     - Start of the C area. Bits 4:0 are taken as 0.
+     - Start of the C area. Bits 4:0 of ``LO`` are read as written and
+       taken as 0.
    * - 0x038, 0x03C
      - ``C_END_LO``, ``C_END_HI``
      - R/W, locked
      - 0
-     - End of the C area (first byte past it). Bits 4:0 are taken as 0.
+     - End of the C area (first byte past it). Bits 4:0 of ``LO`` are read
+       as written and taken as 0.
    * - 0x040
      - ``B_ROWS``
      - R/W, locked
@@ -324,18 +335,20 @@ Register map:
      - R/W, locked
      - 256
      - Largest number of outputs in one slice, 1 to 256 in bits 8:0.
+       Bits 31:9 read as 0.
 
 Access rules:
 
 - A write to a configuration register (0x010 to 0x048) while ``LOCKED`` is
   set is not performed and gets ``pslverr``.
-- A write to ``SLICE_LIMIT`` of 0 or of more than 256 is not performed and
-  gets ``pslverr``.
+- A write to ``SLICE_LIMIT`` whose 32-bit value is 0 or more than 256 is not
+  performed and gets ``pslverr``.
 - A write to ``CTRL`` while ``LOCKED`` is set is not performed and gets
   ``pslverr``.
 - An access to an offset not in the table gets ``pslverr``, and a read of
   it returns 0.
 - A read of a write-only register returns 0 without an error.
+- A write to the read-only ``STATUS`` is ignored without an error.
 
 Commit
 ~~~~~~
@@ -343,10 +356,12 @@ Commit
 A commit hands the configuration registers to the core. Writing 1 to
 ``CTRL`` sets ``LOCKED``, and when no other copy is in flight the APB side
 saves the registers as the committed configuration and asks the core to copy
-it. The core takes its copy only when no job is queued or running. While it
-waits, ``desc_ready`` is low. After the copy it clears all 64 sets of the B
-cache and then acknowledges. The acknowledge clears ``LOCKED`` and sets
-``COMMIT_DONE``.
+it. The core takes its copy only when no job is queued or running. A job
+stops counting as running once its writes are acknowledged and its completion
+waits for the job port, so a copy can be taken while completions wait there.
+While the core waits, ``desc_ready`` is low. After the copy it clears all 64
+sets of the B cache and then acknowledges. The acknowledge clears ``LOCKED``
+and sets ``COMMIT_DONE``.
 
 The core copies only the committed configuration, both for a commit and for
 the copy that it takes after ``rst_n`` (`Resets`_). A register written since
@@ -367,7 +382,8 @@ Memory formats
 A and B are in CSR form. Row pointer ``i`` is a 32-bit entry number at
 ``PTR + 4 i``, and row ``i`` holds the entries from number ``ptr[i]`` up to,
 not including, ``ptr[i+1]``. Entry ``k`` is 16 bytes at ``ENT + 16 k``. The
-entries of a row are in increasing column order.
+entries of a row are in non-decreasing column order, and a repeated column is
+summed in entry order (`Arithmetic`_).
 
 .. list-table:: Entry (A, B and C)
    :header-rows: 1
@@ -541,7 +557,8 @@ Resets
        get no completion. After release the core asks the APB side for a
        fresh copy of the committed configuration, clears the B cache and
        only then raises ``desc_ready``. Registers written since the last
-       commit are not copied. The APB registers are untouched. A commit
+       commit are not copied, and this copy sets no ``COMMIT_DONE``. The
+       APB registers are untouched. A commit
        requested while this copy is in flight gets ``pslverr``.
    * - ``presetn`` alone
      - The APB registers, the committed configuration, ``IRQ_STATUS`` and

@@ -88,11 +88,12 @@ that room, so it is taken as a long row and streamed instead:
 - Its indices enter the window one burst of up to four beats at a time, each
   burst when the window has room for it, and each word leaves the window as
   soon as the count reader has taken it.
-- The first pass only sums P and checks the pointers and indices. The
-  dispatcher then reads the row's A entries and B row pointer pairs again
-  for each later pass: once for the span if the row is split, and once for
-  each slice. The B row extents pass through the extent ring as the issue
-  stream consumes them.
+- The first pass only sums P and checks the pointers and indices. Each
+  later pass reads the row's A entries again for the column indices that
+  fetch the B row pointer pairs, once for the span if the row is split and
+  once for each slice. Each slice pass then reads the A entries a second
+  time for the values. The B row extents pass through the extent ring as the
+  issue stream consumes them.
 - The end of a long row is known only when its last extent has been read, so
   each entry is held back until the next one, or the end of the row, shows
   whether it is the slice's last.
@@ -101,9 +102,9 @@ that room, so it is taken as a long row and streamed instead:
 - The count front holds on a long row until the row has been issued, so the
   rows after it are counted only then.
 
-A long row's A entries are therefore read twice when it is one slice, and
-k + 2 times when it is split into k slices, and the row never waits for window
-room that cannot come. Its length is limited only by the 32-bit row pointers, and its P
+A long row's A entries are therefore read three times when it is one slice,
+and 2k + 2 times when it is split into k slices, and the row never waits for
+window room that cannot come. Its length is limited only by the 32-bit row pointers, and its P
 is counted up to 2^20 - 1, which is above every slice limit.
 
 Arithmetic

@@ -117,9 +117,11 @@ register captures the answer at edge ``E + 6``.
      - ``cret_data`` is word 0 of the line (entry ``4 line``). Words 1, 2 and
        3 follow on the next three edges, each with ``cret_valid`` and HIT.
    * - 1 MISS
-     - One cycle. A fill of the line was started or joined for this engine.
-       The engine re-issues the lookup after FILL_DONE, and drops any answer
-       to lookups that it issued after the missed one.
+     - One cycle. If the engine waits for no fill, a fill of the line was
+       started or joined for it. A MISS to an engine that already waits for
+       a fill starts and joins no fill. The engine re-issues the lookup after
+       FILL_DONE, and drops any answer to lookups that it issued after the
+       missed one.
    * - 2 FILL_ERROR
      - One cycle. The fill that this engine waits for ended with an AXI
        error. The engine abandons the slice.
@@ -129,7 +131,9 @@ register captures the answer at edge ``E + 6``.
        a RELEASE, or a FILL_ERROR.
 
 FILL_DONE and FILL_ERROR are sent in a cycle in which no HIT or MISS word is
-due to that engine. An engine has at most one LOOKUP miss outstanding.
+due to that engine, and only after the answers to every lookup that the engine
+issued before its MISS arrived. An engine has at most one LOOKUP miss
+outstanding.
 
 Write-back beats
 ~~~~~~~~~~~~~~~~
@@ -165,12 +169,13 @@ zero in 63:32, value in 127:64.
 OVERFLOW: the engine met ``limit + 1`` distinct columns. It drops the slice's
 table contents, skips the slice's remaining tasks and sends the header with the
 issued range, then one report beat (``wb_header`` = 0) with the lowest column
-it met in bits 31:0 and the highest in bits 63:32. The collector passes the
-issued range and the midpoint ``mid = (lowest + highest) >> 1`` to the
-dispatcher, which issues ``[col_lo, mid]`` and ``[mid + 1, col_hi]``. Both
-halves together cover the issued range, including columns that the engine
-never reached, and each half lacks at least one of the columns met, so the
-recursion ends.
+met in bits 31:0 and the highest in bits 63:32. The columns met are those that
+reached the hash table before the slice stopped, the one that overflowed
+included. The collector passes the issued range and the midpoint
+``mid = (lowest + highest) >> 1`` to the dispatcher, which issues
+``[col_lo, mid]`` and ``[mid + 1, col_hi]``. Both halves together cover the
+issued range, including columns that the engine never reached, and each half
+lacks at least one of the columns met, so the recursion ends.
 
 The collector holds up to four overflow reports as a stack and goes on writing
 the other engines' slices while they wait. It takes an overflow header from an
