@@ -289,7 +289,10 @@ with misses, fills and a fill error, and checks every write-back beat. Under
 the same rule as ``r5_limits`` it fails on a lookup of any line of a B row
 from the third after the one that holds the row's first column at or above
 its ``+ncols`` setting, the row's last line aside. The run with
-``+ncols=100`` gives rows long tails and catches a stop that a miss undoes.
+``+ncols=100`` gives rows long tails and catches a stop that a miss undoes. The
+run with ``+reprobe=1`` overflows a slice of limit 3 while a column that was
+looked up waits to re-probe, and the report beat must still name that column
+as the highest met.
 
 The dispatcher bench (``tests/unit/dispatcher``) answers through a collector
 stand-in that offers its overflow reports one at a time. It holds

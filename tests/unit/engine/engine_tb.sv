@@ -126,6 +126,7 @@ module engine_tb;
     int seed;
     int ncols;
     int reset_at;
+    int reprobe;
 
     // B in memory: entry number -> {col, value}
     localparam longint B_BASE = 64'h0123400000 >> 4;
@@ -305,6 +306,49 @@ module engine_tb;
         end
     endtask
 
+    // 1015 and 1481 share home slot 304, so 1481 waits to re-probe slot 305 when
+    // 500 finds the table full. The report still counts 1481 as met (Units and
+    // internal interfaces, Write-back beats).
+    task automatic make_reprobe_case();
+        slice_t      s;
+        int          len [3] = '{3, 1, 1};
+        logic [31:0] col [5] = '{1004, 1015, 1016, 1481, 500};
+        int          n;
+        longint      e;
+        n = 0;
+        for (int r = 0; r < 3; r++) begin
+            e = B_BASE + 4 * r;
+            row_start.push_back(e);
+            row_len.push_back(len[r]);
+            for (int k = 0; k < len[r]; k++) begin
+                b_col[e + k] = col[n];
+                b_val[e + k] = random_value();
+                n++;
+            end
+        end
+
+        s.row = $urandom;
+        s.job = $urandom % 4;
+        s.limit = 3;
+        s.lo = 0;
+        s.hi = 32'hffff_ffff;
+        s.fail = 1'b0;
+        s.first_task = task_list.size();
+        s.tasks = 3;
+        task_list.push_back({1'b1, 22'd0, s.limit, s.job, s.hi, s.lo, s.row});
+        for (int r = 0; r < 3; r++)
+            task_list.push_back({1'b0, (r == 2) ? 1'b1 : 1'b0, 1'b0, 3'd0, 24'(row_len[r]), 36'(row_start[r]),
+                                 random_value()});
+        slice_list.push_back(s);
+        products_expected += 5;
+        overflow_slices++;
+
+        expect_list.push_back({1'b1, 18'd0, 3'd5, s.job, 9'd0, s.hi, s.lo, s.row});
+        expect_slice.push_back(0);
+        expect_list.push_back({1'b0, 64'd0, 32'd1481, 32'd500});
+        expect_slice.push_back(0);
+    endtask
+
     // task source
     int tasks_sent = 0;
 
@@ -318,7 +362,7 @@ module engine_tb;
                 tasks_sent <= tasks_sent + 1;
             end
             if ((!task_valid || task_ready) && (tasks_sent + ((task_valid && task_ready) ? 1 : 0)) < task_list.size()
-                && (perf != 0 || (next_random(rng_task) % 8) != 0)) begin
+                && (perf != 0 || reprobe != 0 || (next_random(rng_task) % 8) != 0)) begin
                 task_valid <= 1'b1;
                 task_data <= task_list[tasks_sent + ((task_valid && task_ready) ? 1 : 0)];
             end
@@ -573,6 +617,56 @@ module engine_tb;
         end
     end
 
+    // the re-probe case as the accumulator sees it
+    longint      arrive_1481 = 0;
+    longint      arrive_500 = 0;
+    longint      lookup_1481 = 0;
+    longint      overflow_at = 0;
+    longint      discard_1481 = 0;
+    logic [31:0] overflow_col = 32'd0;
+    logic        overflow_waiting = 1'b0;
+    logic [63:0] report = 64'd0;
+
+    wire         waiting_1481 = (dut.u_hash_accum.issue_lookup & (dut.u_hash_accum.issue_col == 32'd1481))
+                              | (dut.u_hash_accum.s0_valid & (dut.u_hash_accum.s0_col == 32'd1481))
+                              | (dut.u_hash_accum.s1_valid & (dut.u_hash_accum.s1_col == 32'd1481))
+                              | (dut.u_hash_accum.from_probe & (dut.u_hash_accum.probe_head[95:64] == 32'd1481));
+
+    always @(posedge clk) begin
+        if (rst_n && reprobe != 0) begin
+            if (dut.prod_valid && dut.prod_tag == {2'd0, 32'd1481})
+                arrive_1481 <= cyc;
+            if (dut.prod_valid && dut.prod_tag == {2'd0, 32'd500})
+                arrive_500 <= cyc;
+            if (dut.u_hash_accum.start_lookup && dut.u_hash_accum.candidate_col == 32'd1481
+                && dut.u_hash_accum.candidate_slot == 10'd304)
+                lookup_1481 <= cyc;
+            if (dut.u_hash_accum.overflow_now && overflow_at == 0) begin
+                overflow_at <= cyc;
+                overflow_col <= dut.u_hash_accum.candidate_col;
+                overflow_waiting <= waiting_1481;
+            end
+            if (dut.u_hash_accum.discard && dut.u_hash_accum.candidate_col == 32'd1481
+                && dut.u_hash_accum.candidate_slot == 10'd305)
+                discard_1481 <= cyc;
+            if (wb_valid && wb_ready && !wb_header)
+                report <= wb_data[63:0];
+        end
+    end
+
+    task automatic check_reprobe();
+        $display("engine_tb: 1481 and 500 reach the accumulator at cycles %0d and %0d, 1481 looked up at slot 304 at %0d",
+                 arrive_1481, arrive_500, lookup_1481);
+        $display("engine_tb: %0d overflows at cycle %0d, %0s, the re-probe of 1481 at slot 305 is discarded at %0d",
+                 overflow_col, overflow_at, overflow_waiting ? "1481 waiting to re-probe" : "1481 not waiting",
+                 discard_1481);
+        $display("engine_tb: report beat lowest %0d, highest %0d", report[31:0], report[63:32]);
+        if (lookup_1481 == 0 || overflow_col != 32'd500 || !overflow_waiting || discard_1481 <= overflow_at) begin
+            $display("ERROR: the slice did not overflow on 500 while 1481 waited to re-probe");
+            errors++;
+        end
+    endtask
+
     initial begin
         int rows;
         if (!$value$plusargs("slices=%d", slices))
@@ -589,14 +683,22 @@ module engine_tb;
             ncols = (perf != 0) ? 56 : 200;
         if (!$value$plusargs("reset_at=%d", reset_at))
             reset_at = 0;
+        if (!$value$plusargs("reprobe=%d", reprobe))
+            reprobe = 0;
+        if (reprobe != 0)
+            slices = 1;
         void'($urandom(seed));
         rng_task = 32'h1234567 + seed;
         rng_cache = 32'h89abcde + seed;
         rng_wb = 32'h2468ace + seed;
         rows = (perf != 0) ? 40 : 120;
-        build_b(rows);
-        make_slices(slices);
-        if (perf != 0)
+        if (reprobe != 0) begin
+            make_reprobe_case();
+        end else begin
+            build_b(rows);
+            make_slices(slices);
+        end
+        if (perf != 0 || reprobe != 0)
             foreach (b_col[k])
                 make_resident(k >> 2);
         $display("engine_tb: RUN_LEN %0d, %0d slices, %0d tasks, %0d beats expected, %0d overflow slices, %0d products",
@@ -625,6 +727,8 @@ module engine_tb;
                  mul_starts, last_product - first_product + 1, 1000 * mul_starts / (last_product - first_product + 1));
         if (perf != 0)
             $display("engine_tb: multiplier idle %0d cycles, accumulator not ready %0d cycles", starve, hash_block);
+        if (reprobe != 0)
+            check_reprobe();
         if (fill_errors > 0 && releases == 0) begin
             $display("ERROR: no RELEASE after the fill error");
             errors++;

@@ -2,7 +2,9 @@
 # Build and run the engine testbench for each accepted run length: a mixed run
 # with misses, a fill error and overflows, the same with a reset in mid-traffic,
 # a run whose B rows reach far past the slice ranges, so that a lookup past a
-# row's stop shows, and a run with B resident that reports the product rate.
+# row's stop shows, a run with B resident that reports the product rate, and
+# one slice that overflows while a column waits to re-probe, whose report must
+# still count that column.
 # The bfetch bench frees each slice as soon as its mark leaves, so a stale
 # overflow flag would skip the next slice of the same parity.
 set -e
@@ -29,7 +31,7 @@ for run in ${RUN_LENS:-8 16 32}; do
         "$root/rtl/sram_256x128.v" "$root/rtl/sram_256x64.v" "$root/rtl/sram_256x32.v" \
         "$root/tb/macros/fakeram_256x128.v" "$root/tb/macros/fakeram_256x64.v" "$root/tb/macros/fakeram7_256x32.v" \
         > "$out/build_$run.log" 2>&1 || { tail -20 "$out/build_$run.log"; exit 1; }
-    for args in "+seed=1" "+seed=2 +capacity=400 +reset_at=20000" "+seed=1 +ncols=100" "+perf=1 +slices=200"; do
+    for args in "+seed=1" "+seed=2 +capacity=400 +reset_at=20000" "+seed=1 +ncols=100" "+perf=1 +slices=200" "+reprobe=1"; do
         log="$out/run_${run}_$(echo "$args" | tr -c 'a-z0-9\n' '_').log"
         "$out/obj_$run/engine_tb" $args > "$log"
         grep "^engine_tb\|^PASS\|^FAIL\|^ERROR" "$log"

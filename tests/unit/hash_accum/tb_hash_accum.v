@@ -80,6 +80,9 @@ module tb_hash_accum;
     integer    slice_keys [0:MAX_SLICES - 1];
     reg [31:0] slice_min [0:MAX_SLICES - 1];
     reg [31:0] slice_max [0:MAX_SLICES - 1];
+    reg        report_exact [0:MAX_SLICES - 1];
+    reg [31:0] report_lo [0:MAX_SLICES - 1];
+    reg [31:0] report_hi [0:MAX_SLICES - 1];
     integer    slice_count = 0;
     reg [31:0] entry_col [0:MAX_ENTRIES - 1];
     reg [63:0] entry_value [0:MAX_ENTRIES - 1];
@@ -145,6 +148,7 @@ module tb_hash_accum;
             build_overflow = 1'b0;
             slice_min[slice_count] = 32'hffffffff;
             slice_max[slice_count] = 32'd0;
+            report_exact[slice_count] = 1'b0;
         end
     endtask
 
@@ -388,6 +392,11 @@ module tb_hash_accum;
                     $display("%0d: slice %0d overflow range %h..%h outside %h..%h", cycle, check_slice,
                              drain_lo, drain_hi, slice_min[check_slice], slice_max[check_slice]);
                 end
+                if (report_exact[check_slice] && (drain_lo != report_lo[check_slice] || drain_hi != report_hi[check_slice])) begin
+                    errors = errors + 1;
+                    $display("%0d: slice %0d overflow range %0d..%0d, expected %0d..%0d", cycle, check_slice,
+                             drain_lo, drain_hi, report_lo[check_slice], report_hi[check_slice]);
+                end
                 check_left = slice_keys[check_slice];
                 if (check_left == 0)
                     check_slice = check_slice + 1;
@@ -450,6 +459,36 @@ module tb_hash_accum;
             end
         end
     endtask
+
+    // the re-probe case: arrivals at the ports, the overflow and the re-probe inside
+    reg     watch = 1'b0;
+    integer arrive_1481 = 0;
+    integer arrive_500 = 0;
+    integer overflow_at = 0;
+    integer discard_at = 0;
+    reg [31:0] overflow_col = 32'd0;
+    reg     overflow_waiting = 1'b0;
+
+    wire    waiting_1481 = (u_dut.issue_lookup & (u_dut.issue_col == 32'd1481))
+                         | (u_dut.s0_valid & (u_dut.s0_col == 32'd1481))
+                         | (u_dut.s1_valid & (u_dut.s1_col == 32'd1481))
+                         | (u_dut.from_probe & (u_dut.probe_head[95:64] == 32'd1481));
+
+    always @(posedge clk) begin
+        if (rst_n && watch) begin
+            if (prod_valid && prod_mark == 2'd0 && prod_col == 32'd1481)
+                arrive_1481 = cycle;
+            if (prod_valid && prod_mark == 2'd0 && prod_col == 32'd500)
+                arrive_500 = cycle;
+            if (u_dut.overflow_now && overflow_at == 0) begin
+                overflow_at = cycle;
+                overflow_col = u_dut.candidate_col;
+                overflow_waiting = waiting_1481;
+            end
+            if (u_dut.discard && u_dut.candidate_col == 32'd1481 && u_dut.candidate_slot == 10'd305)
+                discard_at = cycle;
+        end
+    end
 
     integer s;
 
@@ -560,6 +599,33 @@ module tb_hash_accum;
         run_phase("sustained");
         $display("sustained rate: %0d products in %0d cycles, %0d cycles per 100 products",
                  phase_beats, cycle - phase_start, (100 * (cycle - phase_start)) / phase_beats);
+
+        // 1015 and 1481 share home slot 304, so 1481 waits to re-probe slot 305 when 500 finds the
+        // table full. The report still counts 1481 as met (Units and internal interfaces, Write-back beats).
+        watch = 1'b1;
+        start_slice(3);
+        add_product(32'd1004, 64'h3ff0000000000000);
+        add_product(32'd1015, 64'h3ff0000000000000);
+        add_product(32'd1016, 64'h3ff0000000000000);
+        add_product(32'd1481, 64'h3ff0000000000000);
+        add_product(32'd500, 64'h3ff0000000000000);
+        report_exact[slice_count] = 1'b1;
+        report_lo[slice_count] = 32'd500;
+        report_hi[slice_count] = 32'd1481;
+        end_slice(0);
+        run_phase("re-probe and overflow");
+        watch = 1'b0;
+        $display("1481 and 500 arrive at %0d and %0d, %0d overflows at %0d with 1481 %0s",
+                 arrive_1481, arrive_500, overflow_col, overflow_at,
+                 overflow_waiting ? "waiting to re-probe" : "not waiting");
+        $display("the re-probe of 1481 at slot 305 is discarded at %0d", discard_at);
+
+        // a product every other cycle brings 500 to the table while 1481 is still in the lookup stages
+        if (arrive_500 != arrive_1481 + 2 || overflow_col != 32'd500 || !overflow_waiting
+            || discard_at <= overflow_at) begin
+            errors = errors + 1;
+            $display("the slice did not overflow on 500 while 1481 waited to re-probe");
+        end
 
         repeat (20) @(posedge clk);
         if (busy !== 1'b0) begin
