@@ -420,7 +420,9 @@ copy after ``rst_n`` therefore writes over the results of earlier jobs.
      - Row of C.
    * - 63:32
      - ``first_col``
-     - Lowest column of the slice's range.
+     - Lowest column of the slice's range. At ``NCOLS`` 0 every range is
+       empty, and it reads 0x80000000 for a row that is not split and
+       0xFFFFFFFF for a split row.
    * - 95:64
      - ``offset``
      - Entry number of the first entry, counted from ``C_BASE``.

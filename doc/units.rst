@@ -75,7 +75,8 @@ which has ``last`` set.
    * - 63:32
      - ``col_lo``, lowest column of the range
    * - 95:64
-     - ``col_hi``, highest column of the range (inclusive)
+     - ``col_hi``, highest column of the range (inclusive); below
+       ``col_lo`` for the empty range sent at ``NCOLS`` 0
    * - 97:96
      - Job slot (the collector's job table index)
    * - 106:98

@@ -109,6 +109,10 @@ Each folder under ``tests/cases/`` holds ``$readmemh`` files.
      - Every third row names only B rows whose columns all lie at or above
        ``NCOLS``, so its single slice gives an OK record with no entries.
        The other rows have one to six outputs.
+   * - ``ncolszero``
+     - 3 in 1 job of 1 row
+     - ``NCOLS`` 0 and one B row with columns 0, 5 and 0xFFFFFFFF, so the
+       row's one slice gives an OK record with no entries.
    * - ``ovftree``
      - 262 in 3 jobs of 1 row
      - Written by ``tests/cases/gen_ovftree.py``. ``NCOLS`` 1,000,000 and
@@ -180,7 +184,8 @@ by ``+test=NAME``, and later phases of a run use the cases named.
        the third after the one that holds a B row's first column at or above
        ``NCOLS`` gets ``SLVERR``. A B row stops at that column, and at most
        two more lookups leave before its words return, so only touches may
-       read those lines and every job must complete OK.
+       read those lines and every job must complete OK. Last, the
+       ``ncolszero`` case at limits 256 and 2, unsplit and split.
    * - ``r8_split``
      - The split case with random back-pressure.
    * - ``preset``
@@ -298,7 +303,9 @@ The dispatcher bench (``tests/unit/dispatcher``) answers through a collector
 stand-in that offers its overflow reports one at a time. It holds
 ``ovf_full`` low and fails if the stand-in ever queues four reports, so a
 report taken alone and its replacement are reached only at the top, in the
-last step of ``wstall`` and in the ``ovftree`` runs.
+last step of ``wstall`` and in the ``ovftree`` runs. One job is the last row
+of A, long and split, with words past the end of A whose columns are out of
+range, so a pass that reads beyond the row fails it as ``MALFORMED``.
 
 The collector bench (``tests/unit/io``, unit ``wb_collector``) ends with four
 overflow reports from one engine while its dispatcher model takes none. In

@@ -498,6 +498,22 @@ def emptyrows():
     return case
 
 
+def ncolszero():
+    case = Case("ncolszero", 112)
+    case.b_rows = 1
+    case.ncols = 0
+
+    # NCOLS at its reset value: every column is ignored, the highest included
+    one = gen_fp64.make(0, 1023, 0)
+    two = gen_fp64.make(0, 1024, 0)
+    three = gen_fp64.make(0, 1024, 1 << 51)
+    case.a = Csr([[(0, two)]])
+    case.b = Csr([[(0, one), (5, two), (0xFFFFFFFF, three)]])
+    case.jobs = jobs_over([(0, 1)])
+    assert not multiply(case.a, case.b, 1, 0, range(1))
+    return case
+
+
 def main():
     rng = random.Random(7)
     gen_fp64.check_against_float(rng, 20000)
@@ -506,7 +522,7 @@ def main():
     for op, seed in (("mul", 11), ("add", 12)):
         gen_fp64.write(os.path.join(folder, op + ".hex"), gen_fp64.vectors(seed, op), SCRIPT)
     for build in (workload, bigb, small, setconflict, rewrite, limits, split, malformed,
-                  shortrows, specials, emptyrows):
+                  shortrows, specials, emptyrows, ncolszero):
         build().write()
 
 

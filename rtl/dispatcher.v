@@ -1145,8 +1145,6 @@ module dispatcher (
     assign is_ext_end  = is_ext_end_r;
     assign is_first    = is_first_r;
     assign is_fl       = is_fl_r;
-    assign is_lh       = is_lh_r;
-    assign is_beats    = is_beats_r;
     assign is_feeding  = is_long;
 
     // A record's entry pointers are held as read, in is_first_r and
@@ -1212,8 +1210,12 @@ module dispatcher (
     wire        span_in_range = head_info[0] ? (rd_data[159:128] < ncols) : (rd_data[31:0] < ncols);
 
     // B columns at or above NCOLS are ignored, so a split span ends at NCOLS - 1.
-    // The column is registered on its beat and meets is_lo and is_hi a cycle
-    // later, long before the divider reads them.
+    // At NCOLS 0 no beat counts, and the span keeps its empty start
+    // [0xffffffff, 0]. The column is registered on its beat and meets is_lo
+    // and is_hi a cycle later, long before the divider reads them.
+    wire [32:0] ncols_top  = {1'b0, ncols} - 33'd1;
+    wire        no_columns = ncols_top[32];
+
     reg         span_valid;
     reg         span_first;
     reg         span_last;
@@ -1223,13 +1225,13 @@ module dispatcher (
         if (!rst_n)
             span_valid <= 1'b0;
         else
-            span_valid <= beat_span & !rd_error;
+            span_valid <= beat_span & !rd_error & !no_columns;
     end
 
     always @(posedge clk) begin
         span_first <= head_info[1];
         span_last  <= head_info[2];
-        span_col   <= span_in_range ? span_raw : ncols - 32'd1;
+        span_col   <= span_in_range ? span_raw : ncols_top[31:0];
     end
 
     // value queue: three beats of a values
@@ -1338,8 +1340,11 @@ module dispatcher (
     // split slice top
     wire [32:0] slice_top  = {1'b0, is_lo} + {1'b0, is_quotient};
     wire        slice_last = (slice_top >= {1'b0, is_hi});
-    wire [31:0] plan_lo    = is_split ? is_lo : 32'd0;
-    wire [31:0] plan_hi    = is_split ? (slice_last ? is_hi : slice_top[31:0]) : ncols - 32'd1;
+
+    // at NCOLS 0 an unsplit row gets the empty range [0x80000000, 0x7fffffff]
+    wire [31:0] plan_lo    = is_split ? is_lo : {no_columns, 31'd0};
+    wire [31:0] plan_hi    = is_split ? (slice_last ? is_hi : slice_top[31:0])
+                                      : {ncols_top[31] & !no_columns, ncols_top[30:0]};
     wire [31:0] head_lo    = is_extra ? extra_lo : plan_lo;
     wire [31:0] head_hi    = is_extra ? extra_hi : plan_hi;
 
@@ -1384,6 +1389,12 @@ module dispatcher (
     assign is_release = row_end & !is_long;
     assign long_done  = row_end & is_long;
     assign feed_go    = is_long & (decide_span | header_load);
+
+    // A span feed starts in the cycle in which decide converts the entry
+    // count to beats and sets the last lane, so it takes both from the
+    // conversion rather than from the registers.
+    assign is_lh    = decide ? is_fl_r ^ is_beats_r[0] : is_lh_r;
+    assign is_beats = decide ? is_beats_full[32:1] : is_beats_r;
 
     always @(posedge clk) begin
         if (!rst_n) begin

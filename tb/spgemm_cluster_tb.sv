@@ -1531,6 +1531,15 @@ module spgemm_cluster_tb;
     $display("specials: %0d tail lines, %0d fills of them", error_lines.size(), error_line_hits);
     error_lines.delete();
     finish_epoch();
+
+    // NCOLS 0, a row of three products unsplit and split
+    load_case("ncolszero");
+    configure();
+    run_jobs(0, 0);
+    finish_epoch();
+    configure(2);
+    run_jobs(0, 0);
+    finish_epoch();
   endtask
 
   task automatic mark_tail_lines();

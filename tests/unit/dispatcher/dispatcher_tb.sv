@@ -1057,6 +1057,42 @@ module dispatcher_tb;
             run_and_check(base_done, 1);
         end
 
+        // a long split row that is the last row of A, followed by words whose columns are out of range
+        begin
+            bit [31:0] saved [1000];
+            b_rows = 400;
+            n_cols = 100;
+            for (int r = 0; r < 400; r++) begin
+                wr32(b_ptr + 4 * r, r);
+                wr32(b_ent + 16 * r, r % 100);
+                wr32(b_ent + 16 * r + 4, 0);
+                wr32(b_ent + 16 * r + 8, $urandom());
+                wr32(b_ent + 16 * r + 12, $urandom());
+            end
+            wr32(b_ptr + 4 * 400, 400);
+            wr32(a_ptr, 0);
+            wr32(a_ptr + 4, 10);
+            wr32(a_ptr + 8, 310);
+            for (int i = 0; i < 310; i++) begin
+                wr32(a_ent + 16 * i, (i < 10) ? 2 * i : 40 + i);
+                wr32(a_ent + 16 * i + 4, 0);
+                wr32(a_ent + 16 * i + 8, $urandom());
+                wr32(a_ent + 16 * i + 12, $urandom());
+            end
+            for (int i = 0; i < 1000; i++) begin
+                saved[i] = rd32(a_ent + 16 * (310 + i));
+                wr32(a_ent + 16 * (310 + i), 32'h7ffffff0);
+            end
+            commit(256);
+            base_done = next_id;
+            submit(1, 1);
+            if (expect_slices[base_done].size() != 2)
+                fail($sformatf("last row of A planned as %0d slices", expect_slices[base_done].size()));
+            run_and_check(base_done, 1);
+            for (int i = 0; i < 1000; i++)
+                wr32(a_ent + 16 * (310 + i), saved[i]);
+        end
+
         // the collector reports a failed slot: later rows are skipped, the close carries the dispatcher's status
         begin
             make_b(200, 3000, 0, 12);
