@@ -64,11 +64,15 @@ export GPL_TIMING_DRIVEN = 1
 # twenty minutes, so congestion is judged by a global route of the placed top.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/global_place.tcl
-# cell area along the bank channel and the horizontal channel at most 60% of
-# each 1 um stretch, after global placement and again before the global route
-# (flow/cluster/spread.tcl): on run route-18 the bins of 80 to 85% held three
-# quarters of detailed routing's violations
-export SPREAD_DENSITY = 0.6
+# cell area along the bank channel and the horizontal channel at most 45% of
+# each 1 um stretch after global placement and 55% before the global route
+# (flow/cluster/spread.tcl). On run route-18 the bins of 80 to 85% held three
+# quarters of detailed routing's violations. At 60% both times (run route-20)
+# the registers, which only the first spreading moves, still filled the
+# channels once the tree and hold cells were in, and the bank channel kept
+# 1,115 violations after round 3.
+export SPREAD_PLACE_DENSITY = 0.45
+export SPREAD_DENSITY = 0.55
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
 
 # clock tree, then setup and hold repair against the constraints as they read with the tree

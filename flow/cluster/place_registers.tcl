@@ -124,6 +124,6 @@ foreach inst [registers_matching {u_desc_port.cpl_queue*}] {
 }
 puts "place registers: $moved completion queue registers within 15 um of the east edge"
 
-# the channels' cells spread along each channel to SPREAD_DENSITY (flow/cluster/spread.tcl)
+# the channels' cells spread along each channel to SPREAD_PLACE_DENSITY (flow/cluster/spread.tcl)
 source $::env(PROJECT_ROOT)/flow/cluster/spread.tcl
-::spread::channels $::env(SPREAD_DENSITY) ::spread::placed
+::spread::channels $::env(SPREAD_PLACE_DENSITY) ::spread::placed

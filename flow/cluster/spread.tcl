@@ -13,8 +13,10 @@
 # end-of-line spacing on M2 to M4 among the cells, not wires short of tracks.
 #
 # Each channel's cells are spread along the channel's length so that no 1 um
-# stretch holds more cell area than SPREAD_DENSITY of its area. After global
-# placement every placed cell may move (flow/cluster/place_registers.tcl).
+# stretch holds more cell area than a given share of its area. After global
+# placement every placed cell may move, down to SPREAD_PLACE_DENSITY, which
+# leaves room for the tree and hold cells (flow/cluster/place_registers.tcl).
+# Before the global route the bound is SPREAD_DENSITY.
 # Before the global route the tree is built, so registers, clock gates,
 # clock-tree cells and fixed cells stay and count against the room; gates,
 # buffers and hold cells move, the placement is legalized, and the repair
