@@ -74,7 +74,8 @@ set_false_path -hold -from [get_ports presetn] -to [get_cells u_apb_reset.stage*
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells {u_dispatcher.u_cfg_req_sync.stage1* u_desc_port.u_*.u_sync_ack.stage1*}]
 set_false_path -hold -from [get_clocks pclk] -to [get_cells {u_dispatcher.u_cfg_req_sync.stage1* u_desc_port.u_*.u_sync_ack.stage1*}]
 
-# the configuration fields are static while the request is high and are copied after it is synchronized
+# The configuration fields change only where the request rises, and presetn leaves them as they
+# are, so they are static whenever the core copies them after the synchronized request.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells {u_dispatcher.a_ptr_base* u_dispatcher.a_ent_base* u_dispatcher.b_ptr_base* u_dispatcher.b_ent_base* u_dispatcher.b_rows* u_dispatcher.ncols* u_dispatcher.slice_limit* u_wb_collector.entry_next* u_wb_collector.record_next*}]
 set_false_path -hold -from [get_clocks pclk] -to [get_cells {u_dispatcher.a_ptr_base* u_dispatcher.a_ent_base* u_dispatcher.b_ptr_base* u_dispatcher.b_ent_base* u_dispatcher.b_rows* u_dispatcher.ncols* u_dispatcher.slice_limit* u_wb_collector.entry_next* u_wb_collector.record_next*}]
 

@@ -208,9 +208,9 @@ deadlock (R24), and gave rows R25 to R27.
        the next job multiplies a new A by the old B and writes into the old
        C.
      - Serious
-     - The APB side keeps a committed image, loaded at each commit and reset
-       by ``presetn``. Both the commit and the copy after ``rst_n`` read it,
-       and commits get ``pslverr`` while a copy is in flight.
+     - The APB side keeps a committed image, loaded at each commit. Both the
+       commit and the copy after ``rst_n`` read it, and commits get
+       ``pslverr`` while a copy is in flight.
      - Unit test ``tests/unit/io`` (``apb_regs``); bench run ``r3_reset``
    * - R21
      - With the die only as tall as the east strip's stack, the tag array

@@ -566,8 +566,11 @@ Resets
      - The APB registers, the committed configuration, ``IRQ_STATUS`` and
        ``IRQ_ENABLE`` return to their reset values. Running jobs go on with
        the core's copy, and their completions still leave on the job port. A
-       commit that has not been taken by the core when ``presetn`` falls is
-       withdrawn, and the core keeps its previous copy.
+       commit that the core has not taken is withdrawn, and the core keeps
+       its previous copy. If the core takes it less than a ``pclk`` period
+       and three ``clk`` cycles after ``presetn`` falls, the core holds the
+       whole withdrawn configuration instead, without ``COMMIT_DONE``
+       (Specification, section Clocking and resets).
    * - Both
      - As ``rst_n``, after which the core's fresh copy holds the reset
        values of the registers.

@@ -156,11 +156,12 @@ Two signals cross between the domains: the configuration handshake and the
 interrupt events. The handshake is four-phase (``cfg_req``, ``cfg_ack``,
 ``cfg_pull``), each level through a two-flop synchronizer. The fields that
 cross come from the committed image, a set of registers in the APB domain
-that is loaded from the configuration registers on the ``pclk`` edge where a
-commit raises ``cfg_req``. The image is static from that edge until the next
-commit, which the lock keeps out until the handshake has ended, so the core
-samples it as qualified data. Each interrupt event crosses as a
-four-phase request and acknowledge, each level through a two-flop
+that changes only on the ``pclk`` edge where ``cfg_req`` rises. There a commit
+loads it from the configuration registers. ``cfg_req`` rises again only after
+the core's acknowledge has fallen, or, when ``presetn`` has dropped it, at
+least five ``pclk`` periods after it fell, long after the core's last sample.
+The core therefore samples the image as qualified data. Each interrupt event
+crosses as a four-phase request and acknowledge, each level through a two-flop
 synchronizer, rather than as a toggle, because a toggle cleared by ``rst_n``
 alone would look like an event on the APB side. No other signal crosses.
 
@@ -184,13 +185,21 @@ old C. While this copy is in flight ``LOCKED`` is set, and a commit or a
 configuration write gets ``pslverr``, so the image cannot change under the
 core. The C allocation restarts at the copy, as at a commit.
 
-``presetn`` resets the APB registers, the committed image and the interrupt
-state. The core keeps its copy of the configuration, running jobs continue,
-and their completions leave on the job port. A commit request that the core
-has not taken falls with ``cfg_req``, so the core keeps its previous copy. Because the request crosses
-through two synchronizer stages, a ``presetn`` that falls within three ``clk``
-cycles of the core taking its copy can leave the copy taken; the host avoids
-this by not resetting the APB side while ``LOCKED`` is set and no job runs.
+``presetn`` resets the APB registers and the interrupt state. The core keeps
+its copy of the configuration, running jobs continue, and their completions
+leave on the job port. A commit request that the core has not taken falls
+with ``cfg_req``, so the core keeps its previous copy. The committed image
+itself is not reset, because the core may still be copying it as the request
+falls. It takes its reset values with the next request, unless that request
+is a commit.
+
+``cfg_req`` falls on the first ``pclk`` edge after ``presetn`` falls and
+reaches the core through two synchronizer stages. A ``presetn`` that falls
+less than a ``pclk`` period and three ``clk`` cycles before the core takes its
+copy can therefore leave the withdrawn configuration taken, whole and without
+``COMMIT_DONE``. The core does not acknowledge such a copy, and a commit made
+after ``presetn`` is copied afresh. A host that must know which configuration
+the core holds commits again after ``presetn``.
 
 Cache
 -----

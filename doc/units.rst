@@ -308,8 +308,9 @@ Top internals
        core copies the fields, which are static while ``cfg_req`` is high,
        when it is idle, clears the cache, then raises ``cfg_ack``.
        ``cfg_req`` falls on ``cfg_ack``, and ``cfg_ack`` on ``cfg_req``
-       low. ``presetn`` drops ``cfg_req``; a core that has not yet copied
-       then copies nothing.
+       low. ``presetn`` drops ``cfg_req`` and leaves the fields as they are.
+       A core that has not yet copied then copies nothing, and one that has
+       gives no ``cfg_ack``.
    * - ``desc_port`` and ``apb_regs``
      - ``evt_done_req``, ``evt_error_req`` (clk); ``evt_done_ack``,
        ``evt_error_ack`` (pclk)

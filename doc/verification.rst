@@ -191,7 +191,10 @@ by ``+test=NAME``, and later phases of a run use the cases named.
    * - ``preset``
      - ``presetn`` alone in mid-traffic with an access open. Running jobs
        complete, registers read their reset values, and an access is made in
-       the first cycle after release.
+       the first cycle after release. Then a commit of a new A and C area
+       waits behind a job of 16 rows and is withdrawn by ``presetn`` at each
+       whole nanosecond from 17 to 1 ns before the job's completion. The
+       next job must run on the old configuration or wholly on the new one.
    * - ``r14_overrun``
      - A C area of 512 bytes gives ``OVERRUN``; then ``presetn`` during a
        commit that waits behind busy jobs, after which jobs still use the

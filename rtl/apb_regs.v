@@ -82,6 +82,7 @@ module apb_regs (
     reg        request;
     reg        commit_pending;
     reg        commit_active;
+    reg        image_reset_pending;
     reg        done_seen;
     reg        error_seen;
 
@@ -143,10 +144,12 @@ module apb_regs (
             request <= 1'b0;
             commit_pending <= 1'b0;
             commit_active <= 1'b0;
+            image_reset_pending <= 1'b1;
         end else begin
             if (start) begin
                 request <= 1'b1;
                 commit_active <= commit_pending;
+                image_reset_pending <= 1'b0;
             end else if (finish) begin
                 request <= 1'b0;
                 commit_active <= 1'b0;
@@ -230,20 +233,23 @@ module apb_regs (
 
     // Committed image. The core copies only this image, at a commit and after
     // rst_n, so registers written since the last commit never reach it. It
-    // loads as a commit raises the request, and the lock holds it while a copy runs.
-    wire image_load = load_all | (start & commit_pending);
+    // changes only on the edge where cfg_req rises, and the lock holds it while
+    // a copy runs. presetn leaves it as it is, because the core can still be
+    // copying it when cfg_req falls. Its reset values are loaded with the next
+    // request instead, unless that request is a commit.
+    wire image_load = apb_rst_n & start & (commit_pending | image_reset_pending);
 
     always @(posedge pclk) begin
         if (image_load) begin
-            image_a_ptr <= apb_rst_n ? {a_ptr_hi, a_ptr_lo[31:2]} : 38'd0;
-            image_a_ent <= apb_rst_n ? {a_ent_hi, a_ent_lo[31:4]} : 36'd0;
-            image_b_ptr <= apb_rst_n ? {b_ptr_hi, b_ptr_lo[31:2]} : 38'd0;
-            image_b_ent <= apb_rst_n ? {b_ent_hi, b_ent_lo[31:4]} : 36'd0;
-            image_c_base <= apb_rst_n ? {c_base_hi, c_base_lo[31:5]} : 35'd0;
-            image_c_end <= apb_rst_n ? {c_end_hi, c_end_lo[31:5]} : 35'd0;
-            image_b_rows <= apb_rst_n ? b_rows : 32'd0;
-            image_ncols <= apb_rst_n ? ncols : 32'd0;
-            image_slice_limit <= apb_rst_n ? slice_limit : 9'd256;
+            image_a_ptr <= commit_pending ? {a_ptr_hi, a_ptr_lo[31:2]} : 38'd0;
+            image_a_ent <= commit_pending ? {a_ent_hi, a_ent_lo[31:4]} : 36'd0;
+            image_b_ptr <= commit_pending ? {b_ptr_hi, b_ptr_lo[31:2]} : 38'd0;
+            image_b_ent <= commit_pending ? {b_ent_hi, b_ent_lo[31:4]} : 36'd0;
+            image_c_base <= commit_pending ? {c_base_hi, c_base_lo[31:5]} : 35'd0;
+            image_c_end <= commit_pending ? {c_end_hi, c_end_lo[31:5]} : 35'd0;
+            image_b_rows <= commit_pending ? b_rows : 32'd0;
+            image_ncols <= commit_pending ? ncols : 32'd0;
+            image_slice_limit <= commit_pending ? slice_limit : 9'd256;
         end
     end
 

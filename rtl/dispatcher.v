@@ -118,6 +118,11 @@ module dispatcher (
 
     assign accept_enable = !cfg_pull & (copy_phase == 2'd0) & !cfg_ack & !commit_request;
 
+    // A request that falls before the acknowledge was withdrawn by presetn, and
+    // the APB side has forgotten it. It gets no acknowledge (phase 3), so that a
+    // request raised during the clear is copied afresh rather than answered.
+    wire copy_kept = (copy_phase == 2'd1) & commit_request;
+
     // The fields are taken on the registered strobe, a cycle after the
     // decision, and by the collector a cycle later still. They stay static
     // until the acknowledge.
@@ -147,9 +152,11 @@ module dispatcher (
                 cfg_pull    <= 1'b0;
                 copy_phase  <= 2'd1;
             end
-            if (copy_phase == 2'd1 && clear_done) begin
-                cfg_ack    <= 1'b1;
-                copy_phase <= 2'd2;
+            if (copy_phase[0] && clear_done) begin
+                cfg_ack    <= copy_kept;
+                copy_phase <= copy_kept ? 2'd2 : 2'd0;
+            end else if (copy_phase == 2'd1 && !commit_request) begin
+                copy_phase <= 2'd3;
             end
             if (copy_phase == 2'd2 && !commit_request) begin
                 cfg_ack    <= 1'b0;

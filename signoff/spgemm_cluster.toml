@@ -105,7 +105,7 @@ reason = "the configuration handshake (cfg_req, cfg_ack, cfg_pull) and the inter
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.image_a_ptr", "u_apb_regs.image_a_ent", "u_apb_regs.image_b_ptr", "u_apb_regs.image_b_ent", "u_apb_regs.image_c_base", "u_apb_regs.image_c_end", "u_apb_regs.cfg_b_rows", "u_apb_regs.cfg_ncols", "u_apb_regs.cfg_slice_limit"]
-reason = "the committed configuration, static from the pclk edge where a commit raises cfg_req until the handshake has ended; the core copies it when cfg_req reaches it through its synchronizer (specification, section Clocking and resets)"
+reason = "the committed configuration, which changes only on the pclk edge where cfg_req rises; cfg_req rises again only after cfg_ack has fallen, or at least five pclk periods after presetn dropped it, and the core copies the fields within a few clk cycles of seeing cfg_req through its synchronizer (specification, section Clocking and resets)"
 
 [[crossing]]
 scheme = "reset"

@@ -192,6 +192,10 @@ module spgemm_cluster_tb;
     return beat[8 * (address & 16) +: 128];
   endfunction
 
+  task automatic write32(input longint address, input bit [31:0] value);
+    mem[int'(address >> 5)][8 * (address & 28) +: 32] = value;
+  endtask
+
   function automatic bit is_written(input longint address);
     bit [31:0] mask = written[int'(address >> 5)];
     return mask[int'(address & 16) +: 16] == 16'hFFFF;
@@ -264,6 +268,7 @@ module spgemm_cluster_tb;
   int fills_seen = 0;
   longint reads_seen = 0;
   longint writes_seen = 0;
+  realtime last_write_time = 0;
 
   // a write window closes the write channels for three windows in four
   function automatic bit write_open();
@@ -397,6 +402,7 @@ module spgemm_cluster_tb;
         end
         writes.push_back(burst);
         writes_seen++;
+        last_write_time = $realtime;
       end
       if (m_axi_wvalid && m_axi_wready) begin
         wbeat_t beat;
@@ -650,9 +656,8 @@ module spgemm_cluster_tb;
   bit [127:0] claimed [longint];
   bit write_errors = 1'b0;
 
-  // the core copies the committed image, at a commit and after rst_n
-  task automatic new_epoch();
-    core_regs = committed;
+  task automatic take_copy(input bit [31:0] copy [0:14]);
+    core_regs = copy;
     c_base = reg_address(core_regs, 8) & ~longint'(31);
     c_end = reg_address(core_regs, 10) & ~longint'(31);
     slot_used.delete();
@@ -660,6 +665,11 @@ module spgemm_cluster_tb;
     claimed.delete();
     write_errors = 1'b0;
     entries_top = 0;
+  endtask
+
+  // the core copies the committed image, at a commit and after rst_n
+  task automatic new_epoch();
+    take_copy(committed);
     clear_marks();
   endtask
 
@@ -1632,6 +1642,91 @@ module spgemm_cluster_tb;
     if (irq)
       fail("irq stays high after W1C");
     finish_epoch();
+
+    withdrawn_commit();
+  endtask
+
+  // A commit that presetn withdraws as the core goes idle may still be taken whole. The first
+  // write of the next job tells which copy the core holds.
+  bit either_copy = 1'b0;
+  bit [31:0] withdrawn [0:14];
+
+  always @(posedge clk) begin
+    if (either_copy && m_axi_awvalid && m_axi_awready) begin
+      automatic longint address = m_axi_awaddr;
+      either_copy = 1'b0;
+      if (address >= reg_address(withdrawn, 8) && address < reg_address(withdrawn, 10)) begin
+        finish_epoch();
+        take_copy(withdrawn);
+      end else if (address < c_base || address >= c_end) begin
+        fail($sformatf("write at %h outside the C areas of both copies", address));
+      end
+    end
+  end
+
+  // A new A and C area committed behind a job of 16 rows, and presetn from 17 ns to 1 ns before
+  // the job's completion. A job of three rows must then run on the old copy or the new one.
+  task automatic withdrawn_commit();
+    longint new_a_ptr = 64'h30004;
+    longint old_c_end = 64'h300000;
+    longint writes_base;
+    longint writes;
+    realtime last_gap;
+    bit [31:0] data;
+    load_case("small");
+    cpl_ready_percent = 100;
+    for (int i = 0; i <= 20; i++)
+      write32(new_a_ptr + 4 * i, read32(longint'(cfg[0]) + 4 * i));
+
+    // presetn is timed from the job's last write, at a steady distance from its completion
+    configure(0, old_c_end);
+    writes_base = writes_seen;
+    offer_rows(0, 16, 8'h50, 0, 0, OK);
+    wait (cpl_valid);
+    writes = writes_seen - writes_base;
+    last_gap = $realtime - last_write_time;
+    wait_idle();
+    finish_epoch();
+    if (last_gap < 20.0)
+      fail($sformatf("last write %0.3f ns before the completion, too close to time presetn", last_gap));
+
+    for (int ahead = 17; ahead >= 1; ahead--) begin
+      longint start;
+      configure(0, old_c_end);
+      apb_write(A_PTR_LO, new_a_ptr[31:0], 1'b0);
+      apb_write(C_BASE_LO, old_c_end[31:0], 1'b0);
+      apb_write(C_END_LO, 32'h0040_0000, 1'b0);
+      withdrawn = regs;
+      writes_base = writes_seen;
+      offer_rows(0, 16, 8'h50, 0, 0, OK);
+      wait (running.size() > 0);
+      apb_write(CTRL, 32'd1, 1'b0);
+      apb_read(STATUS, data);
+      if (!data[0] || running.size() == 0 || writes_seen >= writes_base + writes)
+        fail("commit not waiting behind the job");
+      wait (writes_seen == writes_base + writes);
+      #(last_gap - ahead);
+      if (cpl_valid || running.size() == 0)
+        fail("job completed before presetn");
+      presetn = 1'b0;
+      repeat (3 + ahead % 2) @(posedge pclk);
+      @(negedge pclk);
+      presetn = 1'b1;
+      reset_regs();
+      wait_idle();
+
+      either_copy = 1'b1;
+      offer_rows(16, 3, 8'h51, 0, 0, OK);
+      start = cycle;
+      while (running.size() > 0 || offers.size() > 0) begin
+        @(posedge clk);
+        if (cycle - start > 5000)
+          fail($sformatf("job after presetn %0d ns before the completion still runs", ahead));
+      end
+      if (either_copy)
+        fail("job after presetn wrote nothing");
+      finish_epoch();
+    end
   endtask
 
   task automatic run_overrun();

@@ -173,8 +173,14 @@ module dispatcher_tb;
     bit  [31:0] core_b_rows, core_ncols;
     bit  [8:0]  core_limit;
 
+    // withdraw drops the request as presetn does on the APB side
+    bit         withdraw = 0;
+
     always @(posedge clk) begin
-        if (cfg_req && cfg_ack)
+        if (withdraw) begin
+            cfg_req <= 1'b0;
+            withdraw = 0;
+        end else if (cfg_req && cfg_ack)
             cfg_req <= 1'b0;
         else if (!cfg_req && !cfg_ack && (commit_wanted || cfg_pull)) begin
             cfg_req <= 1'b1;
@@ -1161,6 +1167,28 @@ module dispatcher_tb;
             base_done = next_id;
             submit(0, 40);
             run_and_check(base_done, 1);
+        end
+
+        // A request withdrawn after the copy gets no acknowledge, and one raised during the
+        // clear is copied afresh rather than answered by the first copy's acknowledge.
+        begin
+            int copies_before;
+            copies_before = copies;
+            reg_limit = 9'd40;
+            commit_wanted = 1;
+            while (copies == copies_before)
+                @(posedge clk);
+            withdraw = 1;
+            repeat (12) @(posedge clk);
+            if (cfg_ack)
+                fail("withdrawn request acknowledged");
+            reg_limit = 9'd41;
+            commit_wanted = 1;
+            for (int n = 0; n < 400 && (copies < copies_before + 2 || cfg_ack || cfg_req); n++)
+                @(posedge clk);
+            if (copies != copies_before + 2 || core_limit != 9'd41)
+                fail($sformatf("request raised during the clear: %0d copies, limit %0d, expected 2 and 41",
+                               copies - copies_before, core_limit));
         end
 
         $display("overflow reports %0d, %0d of them taken while their row was being issued", overflows, reports_here);

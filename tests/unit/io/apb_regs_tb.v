@@ -108,6 +108,8 @@ module apb_regs_tb;
     reg        core_busy = 1'b0;
     reg [7:0]  clear_count;
     reg        copying;
+    reg        copy_strobe;
+    reg        copy_load;
     reg [39:0] copy_a_ptr;
     reg [39:0] copy_a_ent;
     reg [39:0] copy_b_ptr;
@@ -126,19 +128,30 @@ module apb_regs_tb;
             cfg_pull <= 1'b1;
             copying <= 1'b0;
             clear_count <= 8'd0;
+            copy_strobe <= 1'b0;
+            copy_load <= 1'b0;
         end else begin
             req_meta <= cfg_req;
             req_sync <= req_meta;
-            if (req_sync & ~cfg_ack & ~copying & ~core_busy) begin
+
+            // fields a cycle after the decision, the C area a cycle later still, as in the core
+            copy_strobe <= req_sync & ~cfg_ack & ~copying & ~core_busy;
+            copy_load <= copy_strobe;
+            if (copy_strobe) begin
                 copy_a_ptr <= cfg_a_ptr;
                 copy_a_ent <= cfg_a_ent;
                 copy_b_ptr <= cfg_b_ptr;
                 copy_b_ent <= cfg_b_ent;
-                copy_c_base <= cfg_c_base;
-                copy_c_end <= cfg_c_end;
                 copy_b_rows <= cfg_b_rows;
                 copy_ncols <= cfg_ncols;
                 copy_limit <= cfg_slice_limit;
+            end
+            if (copy_load) begin
+                copy_c_base <= cfg_c_base;
+                copy_c_end <= cfg_c_end;
+            end
+
+            if (req_sync & ~cfg_ack & ~copying & ~core_busy) begin
                 copies = copies + 1;
                 copying <= 1'b1;
                 clear_count <= 8'd64;
@@ -246,6 +259,8 @@ module apb_regs_tb;
 
     integer i;
     integer base_copies;
+    integer taken_old;
+    integer taken_new;
     reg [31:0] pattern;
 
     initial begin
@@ -456,8 +471,7 @@ module apb_regs_tb;
         #500;
         check("withdrawn commit not copied", copies, base_copies);
         check("core keeps old copy", copy_a_ptr[31:0], 32'h0000_1000);
-        check("image back to reset values", cfg_a_ptr[31:0], 32'd0);
-        check("image limit back to 256", {23'd0, cfg_slice_limit}, 32'd256);
+        check("image kept through presetn", cfg_a_ptr[31:0], 32'h0000_2000);
         check("cfg_req low", {31'd0, cfg_req}, 32'd0);
         read_reg(12'h008, 32'd0, 1'b0);
 
@@ -479,6 +493,53 @@ module apb_regs_tb;
         wait_unlocked;
         check("pull served after presetn", copies, base_copies + 1);
         check("pull copies reset values", copy_a_ptr[31:0], 32'd0);
+        check("pull copies reset C_END", copy_c_end[31:0], 32'd0);
+        check("pull copies reset limit", {23'd0, copy_limit}, 32'd256);
+
+        // The core goes idle as presetn withdraws a commit, at 21 offsets 1 ns apart. Each
+        // copy must be the old configuration or the new one, whole.
+        taken_old = 0;
+        taken_new = 0;
+        for (i = 0; i < 21; i = i + 1) begin
+            write_reg(12'h010, 32'h0000_0100, 1'b0);
+            write_reg(12'h030, 32'h0010_0000, 1'b0);
+            write_reg(12'h038, 32'h0020_0000, 1'b0);
+            write_reg(12'h044, 32'd11, 1'b0);
+            write_reg(12'h048, 32'd11, 1'b0);
+            write_reg(12'h000, 32'd1, 1'b0);
+            wait_unlocked;
+            write_reg(12'h010, 32'h0000_0200, 1'b0);
+            write_reg(12'h030, 32'h0030_0000, 1'b0);
+            write_reg(12'h038, 32'h0040_0000, 1'b0);
+            write_reg(12'h044, 32'd22, 1'b0);
+            write_reg(12'h048, 32'd22, 1'b0);
+            core_busy = 1'b1;
+            write_reg(12'h000, 32'd1, 1'b0);
+            #100;
+            presetn = 1'b0;
+            #(i);
+            core_busy = 1'b0;
+            #40;
+            presetn = 1'b1;
+            @(posedge apb_rst_n);
+            #200;
+            wait_unlocked;
+            if (copy_a_ptr[31:0] == 32'h0000_0100 && copy_c_base[31:0] == 32'h0010_0000
+                    && copy_c_end[31:0] == 32'h0020_0000 && copy_ncols == 32'd11 && copy_limit == 9'd11)
+                taken_old = taken_old + 1;
+            else if (copy_a_ptr[31:0] == 32'h0000_0200 && copy_c_base[31:0] == 32'h0030_0000
+                    && copy_c_end[31:0] == 32'h0040_0000 && copy_ncols == 32'd22 && copy_limit == 9'd22)
+                taken_new = taken_new + 1;
+            else begin
+                $display("FAIL core idle %0d ns after presetn: copy a_ptr %h c_base %h c_end %h ncols %0d limit %0d",
+                         i, copy_a_ptr, copy_c_base, copy_c_end, copy_ncols, copy_limit);
+                errors = errors + 1;
+            end
+        end
+        if (taken_old == 0 || taken_new == 0) begin
+            $display("FAIL withdrawn commit kept %0d times and taken %0d times", taken_old, taken_new);
+            errors = errors + 1;
+        end
 
         if (errors == 0)
             $display("PASS apb_regs");
