@@ -28,7 +28,8 @@ longer row is split: the dispatcher reads the first and the last entry of each
 of its B rows, takes the span from the lowest to the highest column, and
 divides it into ceil(P / limit) equal ranges, one slice each. A slice is sent
 as a header and the row's entry tasks (A value, B extent, next-use code) to one
-engine, chosen round-robin among those with room.
+engine, chosen round-robin among those with room. A B row too long for the
+task's 24-bit length goes as several entry tasks, in order.
 
 The engine looks up the lines of each B row in the cache, in its own lookup
 slot, filters the words by the B extent and the slice's column range, stops
@@ -655,6 +656,17 @@ multiply by four for the cluster.
      - one line every 16 + latency cycles while a miss is outstanding
      - Touches start up to two fills an engine ahead of use, so fills overlap
        work when tasks are queued.
+
+The lookahead memory serves the whole cluster one access a cycle. A row of
+n A entries takes about 3n + 8 of them: a write and a read for each B extent
+and for each of the about n / 2 + 1 / 2 words of column indices, and seven
+for the row's record. Rows of B rows of L entries are therefore bounded by
+n L / (3n + 8)
+products a cycle for the cluster, 2.0 at n = L = 8, the same as the
+engines. With both bounds at the peak, B rows of eight entries reach 1,835
+products per 1,000 cycles on rows of eight A entries with one-cycle memory,
+1,783 with 20-cycle reads, and 1,731 in the ``workload`` case, which misses
+the goal.
 
 Split rows
 ~~~~~~~~~~

@@ -95,7 +95,9 @@ which has ``last`` set.
      - Entry number of the B row's first entry, as address bits 39:4
        (``B_ENT + 16 k``)
    * - 123:100
-     - Number of entries in the B row (never zero)
+     - Number of entries in the B row (never zero). A B row of 2^24 entries
+       or more is sent as entries of 2^23 entries each, then one with the
+       rest, in order and with the same A value.
    * - 126:124
      - Next-use code of the B row
    * - 127

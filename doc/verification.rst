@@ -62,9 +62,9 @@ Each folder under ``tests/cases/`` holds ``$readmemh`` files.
      - Products
      - Purpose
    * - ``workload``
-     - 21,587 in 5 jobs
-     - The sustained workload: B of 1,533 entries (24.5 KB, rows of 10 to 14
-       entries), 3.06 products an output, at most 256 products a row. Job 0
+     - 14,400 in 5 jobs
+     - The sustained workload: B of 1,024 entries (16 KB, rows of 8
+       entries), 2.57 products an output, at most 256 products a row. Job 0
        touches every B row.
    * - ``bigb``
      - 3,055
@@ -309,6 +309,12 @@ report taken alone and its replacement are reached only at the top, in the
 last step of ``wstall`` and in the ``ovftree`` runs. One job is the last row
 of A, long and split, with words past the end of A whose columns are out of
 range, so a pass that reads beyond the row fails it as ``MALFORMED``.
+
+A second dispatcher bench (``dispatcher_brow_tb.sv``) serves B rows of
+2^24 + 1 and 2^24 entries from a memory model, each with 12 columns below
+``NCOLS``. Every slice must carry the whole B row in pieces that follow on
+from one another with the row's A value, the span must read the row's last
+entry, and the slices must cover the 12 columns.
 
 The collector bench (``tests/unit/io``, unit ``wb_collector``) ends with four
 overflow reports from one engine while its dispatcher model takes none. In

@@ -166,7 +166,8 @@ def workload():
     rng = case.rng
     case.b_rows = 128
     case.ncols = 288
-    a, b = banded(rng, 128, 288, (10, 14), 24, 200, (9, 11), 9,
+    # B rows of eight entries, the shortest that the throughput goal covers
+    a, b = banded(rng, 128, 288, (8, 8), 16, 200, (9, 11), 9,
                   lambda i: ((i % 24) * 16 // 3 + 4 + (i // 24) * 7) % 128)
     case.a = Csr(a)
     case.b = Csr(b)
@@ -179,6 +180,10 @@ def workload():
     assert len(warm) == 128, len(warm)
     for i in range(200):
         assert row_products(case.a, case.b, i) <= 256
+    sustained = multiply(case.a, case.b, 128, 288, range(24, 200))
+    outputs = sum(len(row) for row in sustained.values())
+    products = sum(row_products(case.a, case.b, i) for i in range(24, 200))
+    assert products >= 2.5 * outputs, (products, outputs)
     return case
 
 

@@ -412,7 +412,6 @@ module dispatcher (
     wire        pair_error  = rd_error | (half_pending & half_error);
     wire [32:0] pair_length = {1'b0, pair_end} - {1'b0, pair_start};
     wire        pair_bad    = pair_length[32];
-    wire [35:0] pair_extent = b_ent_base + {4'd0, pair_start};
 
     always @(posedge clk) begin
         if (!rst_n)
@@ -523,7 +522,9 @@ module dispatcher (
     wire [7:0] ext_used  = ext_alloc - ext_head;
     wire       ext_room  = (ext_used < 8'd128);
 
-    // beat writes: column pairs, extents, and the pointer pair of a record
+    // Beat writes: column pairs, extents, and the pointer pair of a record. An
+    // extent is kept as its pointer pair, so a B row of any length fits; a
+    // faulted pair is written as one whose end lies below its start.
     wire        store_pair = pair_done & (head_kind == 3'd3 || head_kind == 3'd5);
     wire        rw_emit;
     wire [31:0] rw_prev_word;
@@ -541,7 +542,7 @@ module dispatcher (
             ws_data <= {rd_data[159:128], rd_data[31:0]};
         end else if (store_pair) begin
             ws_addr <= {1'b0, ext_wr[6:0]};
-            ws_data <= {3'd0, pair_error | pair_bad, pair_length[23:0], pair_extent};
+            ws_data <= pair_error ? 64'd1 : {pair_end, pair_start};
         end else begin
             ws_addr <= {2'b11, rw_record, 2'b00};
             ws_data <= {lane_word, rw_prev_word};
@@ -946,8 +947,20 @@ module dispatcher (
     assign column_fault      = cr_lanes & cr_use & !cr_in_range & !cr_second;
     assign column_fault_slot = cr_jslot;
 
-    assign cr_read      = (cr_phase == 3'd1) & (cr_slot != win_fill) & (!cr_stream | (win_head == cr_slot));
-    assign cr_read_addr = {2'b10, cr_slot[6:1]};
+    // The next word of a row inside the window is read while this one's lanes
+    // go out. A read granted as the word ends lands as an ordinary one.
+    reg         cr_ahead;
+    reg         cr_ahead_pending;
+    reg  [63:0] cr_next;
+
+    wire        cr_read_ahead = cr_lanes & !cr_stream & !cr_last & !cr_ahead & !cr_ahead_pending
+                                & (cr_slot + 8'd2 != win_fill);
+    wire        cr_next_in    = cr_ahead | cr_ahead_pending;
+    wire [63:0] cr_next_word  = cr_ahead ? cr_next : mem_rdata;
+
+    assign cr_read      = ((cr_phase == 3'd1) & (cr_slot != win_fill) & (!cr_stream | (win_head == cr_slot)))
+                          | cr_read_ahead;
+    assign cr_read_addr = {2'b10, cr_slot[6:1] + {5'd0, cr_lanes}};
 
     assign la_clear      = (cr_phase == 3'd2);
     assign la_clear_word = cr_slot[6:1];
@@ -955,13 +968,29 @@ module dispatcher (
     assign la_probe_slot = cr_slot[6:0] + {6'd0, cr_lane};
     assign la_probe_col  = cr_col;
 
+    // A counted row is handed to the sum stage once its pair reads are out,
+    // and the count reader takes the next row while the pairs come back. The
+    // first sm_left pairs back are the handed row's; the sum stage writes its
+    // record word once they have all been added.
+    reg        sm_busy;
+    reg        sm_back;
+    reg  [4:0] sm_left;
+    reg  [3:0] sm_rec;
+    reg  [7:0] sm_ext_base;
+    reg  [7:0] sm_ext_end;
+    reg  [19:0] sm_sum;
+    reg  [7:0] sm_last_ext;
+
     wire cr_pair_back = pair_done & beat_pair;
     wire cr_settled   = (cr_phase == 3'd4) & (cr_out == 5'd0) & !sum_valid;
-    wire cr_finished  = cr_settled & ((cr_mode == 2'd2) | !ws_valid & !cf_write);
+    wire cr_handoff   = (cr_phase == 3'd4) & (cr_mode != 2'd2) & !sm_busy;
+    wire sm_take_back = cr_pair_back & (cr_handoff | (sm_busy & (sm_left != 5'd0)));
+    wire sm_write     = sm_busy & (sm_left == 5'd0) & !sm_back;
+    wire cr_finished  = sm_write & !ws_valid & !cf_write;
 
-    assign cr_write      = cr_settled & (cr_mode != 2'd2);
-    assign cr_write_addr = {2'b11, cr_rec, 2'b11};
-    assign cr_write_data = {12'd0, cr_sum, 8'd0, cr_last_ext, ext_alloc, cr_ext_base};
+    assign cr_write      = sm_write;
+    assign cr_write_addr = {2'b11, sm_rec, 2'b11};
+    assign cr_write_data = {12'd0, sm_sum, 8'd0, sm_last_ext, sm_ext_end, sm_ext_base};
 
     // Pair lengths join the product count one cycle after their beat, and the
     // last non-empty extent is noted then too. The record is written after the
@@ -985,6 +1014,7 @@ module dispatcher (
     end
 
     wire [20:0] cr_sum_next = {1'b0, cr_sum} + {1'b0, sum_length};
+    wire [20:0] sm_sum_next = {1'b0, sm_sum} + {1'b0, sum_length};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -992,9 +1022,24 @@ module dispatcher (
             cr_out          <= 5'd0;
             cr_second       <= 1'b0;
             cr_read_pending <= 1'b0;
+            cr_ahead_pending <= 1'b0;
+            cr_ahead        <= 1'b0;
             feed_done       <= 1'b0;
+            sm_busy         <= 1'b0;
+            sm_back         <= 1'b0;
         end else begin
-            cr_read_pending <= grant_cr_read;
+            sm_back <= sm_take_back;
+            if (cr_handoff)
+                sm_busy <= 1'b1;
+            else if (cr_finished)
+                sm_busy <= 1'b0;
+
+            cr_read_pending  <= grant_cr_read & (!cr_lanes | cr_word_end);
+            cr_ahead_pending <= grant_cr_read & cr_lanes & !cr_word_end;
+            if (cr_word_end)
+                cr_ahead <= 1'b0;
+            else if (cr_ahead_pending)
+                cr_ahead <= 1'b1;
             cr_out <= cr_out + {4'd0, grant_cr & !cr_split} - {4'd0, cr_pair_back};
             if (feed_go)
                 feed_done <= 1'b0;
@@ -1019,14 +1064,13 @@ module dispatcher (
                     if (grant_cr)
                         cr_second <= cr_split;
                     if (cr_word_end)
-                        cr_phase <= cr_last ? 3'd4 : 3'd1;
+                        cr_phase <= cr_last ? 3'd4 : (cr_next_in | grant_cr_read) ? 3'd2 : 3'd1;
                 end
                 3'd4: begin
-                    if (cr_finished) begin
+                    if (cr_mode == 2'd2 ? cr_settled : cr_handoff)
                         cr_phase <= 3'd0;
-                        if (cr_mode == 2'd2)
-                            feed_done <= 1'b1;
-                    end
+                    if (cr_mode == 2'd2 && cr_settled)
+                        feed_done <= 1'b1;
                 end
                 default: cr_phase <= 3'd0;
             endcase
@@ -1061,10 +1105,33 @@ module dispatcher (
             cr_first <= 1'b0;
             cr_slot  <= cr_slot + 8'd2;
         end
-        if (sum_valid && !cr_takes_info)
+        if (cr_ahead_pending)
+            cr_next <= mem_rdata;
+        if (cr_word_end && cr_next_in) begin
+            cr_col  <= cr_next_word[31:0];
+            cr_col1 <= cr_next_word[63:32];
+            cr_lane <= 1'b0;
+        end
+        if (sum_valid && !sm_back && !cr_takes_info)
             cr_sum <= cr_sum_next[20] ? 20'hfffff : cr_sum_next[19:0];
-        if (last_ext_due)
+        if (last_ext_due && !sm_back)
             cr_last_ext <= last_ext_at;
+
+        // sum stage
+        if (cr_handoff) begin
+            sm_rec      <= cr_rec;
+            sm_ext_base <= cr_ext_base;
+            sm_ext_end  <= ext_alloc;
+            sm_left     <= cr_out - {4'd0, cr_pair_back};
+            sm_sum      <= (sum_valid && !cr_sum_next[20]) ? cr_sum_next[19:0] : sum_valid ? 20'hfffff : cr_sum;
+            sm_last_ext <= last_ext_due ? last_ext_at : cr_last_ext;
+        end else if (sm_busy && cr_pair_back && sm_left != 5'd0) begin
+            sm_left <= sm_left - 5'd1;
+        end
+        if (sum_valid && sm_back)
+            sm_sum <= sm_sum_next[20] ? 20'hfffff : sm_sum_next[19:0];
+        if (last_ext_due && sm_back)
+            sm_last_ext <= last_ext_at;
     end
 
     // window and ring pointers
@@ -1108,7 +1175,7 @@ module dispatcher (
                 ext_head <= is_ext_rd + 8'd1;
             if (cf_take)
                 rec_wr <= rec_wr + 5'd1;
-            if (cr_finished && cr_mode != 2'd2)
+            if (cr_finished)
                 rec_ready <= rec_ready + 5'd1;
         end
     end
@@ -1169,47 +1236,77 @@ module dispatcher (
     wire        is_over        = (is_count > {11'd0, is_limit});
     wire        is_skip_row    = slot_failed[is_jslot] | (is_count == 20'd0);
 
-    // entry walk over the row's extents
+    // Entry walk over the row's extents. Up to two extents are read ahead of
+    // use: the pointer pair as read, then the head with its length and first
+    // entry. A row inside the window starts reading while its header waits.
     reg  [7:0]  ext_rd;
+    reg  [7:0]  ext_fetch;
     reg         ext_pending;
+    reg         ext_held;
+    reg  [63:0] ext_raw;
     reg         ext_valid;
-    reg  [60:0] ext_next;
+    reg         ext_bad;
+    reg         ext_empty;
+    reg  [31:0] ext_length;
+    reg  [35:0] ext_start;
     reg  [6:0]  is_code_slot;
     reg         is_lane;
 
     wire        walking     = (is_state == 4'd3) | (is_state == 4'd6);
+    wire        fetching    = walking | ((is_state == 4'd5) & !is_long);
     wire        walk_end    = is_long ? (feed_done & (ext_rd == ext_wr)) : (ext_rd == is_ext_end_r);
-    wire        ext_read    = walking & !ext_valid & !ext_pending & (ext_rd != ext_wr) & !walk_end;
-    wire        walk_done   = walking & walk_end & !ext_valid & !ext_pending;
-    wire        ext_bad     = ext_next[60];
-    wire [23:0] ext_length  = ext_next[59:36];
-    wire        ext_empty   = !ext_bad & (ext_length == 24'd0);
+    wire        fetch_room  = !(ext_pending & ext_held) & !(ext_pending & ext_valid) & !(ext_held & ext_valid);
+    wire        ext_read    = fetching & fetch_room & (ext_fetch != ext_wr) & (is_long | (ext_fetch != is_ext_end_r));
+    wire        walk_done   = walking & walk_end & !ext_valid & !ext_held & !ext_pending;
+
+    // the head's length and first entry, from a pair whose end below its start marks a fault
+    wire [32:0] raw_length  = {1'b0, ext_raw[63:32]} - {1'b0, ext_raw[31:0]};
+    wire [35:0] raw_start   = b_ent_base + {4'd0, ext_raw[31:0]};
+
+    // A B row longer than the task's length field goes out in pieces of 2^23
+    // entries, each with the same A value, the rest last.
+    wire        ext_more    = !ext_bad & (ext_length[31:24] != 8'd0);
+    wire [23:0] ext_piece   = ext_more ? 24'h800000 : ext_length[23:0];
 
     assign is_ext_rd = ext_rd;
 
-    // record reads: w1, w0, then w3, one a cycle
+    // record reads: w1, w0, then w3, one a cycle, unless the prefetch holds them
     reg  [1:0]  rec_asked;
-    wire        rec_read = (is_state == 4'd1) & (rec_asked != 2'd3);
+    reg         is_held;
+    reg  [61:0] hold_w1;
+    reg  [63:0] hold_w0;
+    reg  [43:0] hold_w3;
+    wire        rec_read = (is_state == 4'd1) & !is_held & (rec_asked != 2'd3);
+    wire        rec_take = (is_state == 4'd1) & (is_held | is_read_pending);
+    // bit 7 of the slot base is not kept
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [61:0] rec_w1   = is_held ? hold_w1 : mem_rdata[61:0];
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [63:0] rec_w0   = is_held ? hold_w0 : mem_rdata;
+    wire [43:0] rec_w3   = is_held ? hold_w3 : {mem_rdata[51:32], mem_rdata[23:0]};
     wire [1:0]  rec_word = (rec_asked == 2'd0) ? 2'd1 : (rec_asked == 2'd1) ? 2'd0 : 2'd3;
     wire        pf_read;
     wire [7:0]  pf_read_addr;
 
     assign is_read      = rec_read | ext_read | pf_read;
-    assign is_read_addr = rec_read ? {2'b11, rec_rd[3:0], rec_word} : ext_read ? {1'b0, ext_rd[6:0]} : pf_read_addr;
+
+    wire        ext_grant   = grant_is_read & !rec_read & ext_read;
+    wire        ext_load    = ext_held & (!ext_valid | is_ext_step);
+    assign is_read_addr = rec_read ? {2'b11, rec_rd[3:0], rec_word} : ext_read ? {1'b0, ext_fetch[6:0]} : pf_read_addr;
 
     // span reads: first and last entry of each b row, {first, last} still to read
     reg  [1:0]  sp_need;
     reg         sp_started;
     reg  [4:0]  sb_out;
-    wire [35:0] sp_last_entry = ext_next[35:0] + {12'd0, ext_length} - 36'd1;
-    wire        sp_single     = (ext_length == 24'd1);
+    wire [35:0] sp_last_entry = ext_start + {4'd0, ext_length} - 36'd1;
+    wire        sp_single     = (ext_length == 32'd1);
     wire        span_open     = (is_state == 4'd3) & ext_valid & !sp_started & !ext_empty & !ext_bad;
     wire        span_step     = (is_state == 4'd3) & ext_valid & (sp_started ? (sp_need == 2'd0) : (ext_empty | ext_bad));
     wire        span_end      = (is_state == 4'd3) & walk_done & (sb_out == 5'd0) & !sp_started;
 
     assign sb_req      = (sp_need != 2'd0);
-    assign sb_addr_req = sp_need[1] ? ext_next[35:1] : sp_last_entry[35:1];
-    assign sb_info     = sp_need[1] ? {2'b00, sp_single, 1'b1, ext_next[0]} : {2'b00, 1'b1, 1'b0, sp_last_entry[0]};
+    assign sb_addr_req = sp_need[1] ? ext_start[35:1] : sp_last_entry[35:1];
+    assign sb_info     = sp_need[1] ? {2'b00, sp_single, 1'b1, ext_start[0]} : {2'b00, 1'b1, 1'b0, sp_last_entry[0]};
 
     wire [31:0] span_raw = head_info[0] ? rd_data[159:128] : rd_data[31:0];
 
@@ -1241,28 +1338,29 @@ module dispatcher (
         span_col   <= span_in_range ? span_raw : ncols_top[31:0];
     end
 
-    // value queue: three beats of a values
-    reg  [128:0] vq_beat [0:2];
-    reg  [1:0]   vq_wr;
-    reg  [1:0]   vq_rd;
-    reg  [1:0]   vq_count;
-    reg  [1:0]   vq_reserved;
+    // value queue: five beats of a values
+    reg  [128:0] vq_beat [0:4];
+    reg  [2:0]   vq_wr;
+    reg  [2:0]   vq_rd;
+    reg  [2:0]   vq_count;
+    reg  [2:0]   vq_reserved;
     reg  [39:5]  ia_addr;
     reg  [31:0]  ia_left;
 
     wire [7:0]  ia_page = 8'd128 - {1'b0, ia_addr[11:5]};
-    wire [1:0]  ia_free = 2'd3 - vq_reserved;
-    wire [2:0]  ia_want = (ia_left < {30'd0, ia_free}) ? ia_left[2:0] : {1'b0, ia_free};
+    wire [2:0]  ia_free = 3'd5 - vq_reserved;
+    wire [2:0]  ia_want = (ia_left < {29'd0, ia_free}) ? ia_left[2:0] : ia_free;
     wire [2:0]  ia_len  = ({5'd0, ia_want} > ia_page) ? ia_page[2:0] : ia_want;
 
     // bit 0 is halved away
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [35:0] pf_first = a_ent_base + {4'd0, ia_addr[36:5]};
-    wire [32:0] pf_beats = {1'b0, ia_left} - {1'b0, ia_addr[36:5]} + {32'd0, a_ent_base[4] ^ ia_addr[5]} + 33'd1;
+    wire [35:0] pf_first = a_ent_base + {4'd0, hold_w0[31:0]};
+    wire [32:0] pf_beats = {1'b0, hold_w0[63:32]} - {1'b0, hold_w0[31:0]} + {32'd0, a_ent_base[4] ^ hold_w0[0]} + 33'd1;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // value prefetch: the first pass of the next record is read while this record's last pass goes out
-    reg  [1:0]  pf_state;
+    // Value prefetch: the next record is read while this record's last pass
+    // goes out, and its values once this record's have all been asked for.
+    reg  [2:0]  pf_state;
     reg         pf_pending;
     reg         ia_ahead;
     reg  [4:0]  pf_rec;
@@ -1270,13 +1368,14 @@ module dispatcher (
     reg         vq_drain;
     reg         is_first_pass;
 
-    // states: 0 idle, 1 record word 1, 2 record word 0, 3 beat count
-    wire        pf_start = (pf_state == 2'd0) & (is_state == 4'd6) & is_final & (ia_left == 32'd0) & !vq_drain & !ia_ahead
+    // states: 0 idle, 1 record word 1, 4 word 3, 2 word 0, 3 values; the words are held for the record
+    wire        pf_start = (pf_state == 3'd0) & (is_state == 4'd6) & is_final & !vq_drain & !ia_ahead
                          & (rec_rd + 5'd1 != rec_ready) & !is_split;
-    assign pf_read      = ((pf_state == 2'd1) | (pf_state == 2'd2)) & !pf_pending;
-    assign pf_read_addr = {2'b11, pf_rec[3:0], 1'b0, pf_state == 2'd1};
+    wire        pf_values = (pf_state == 3'd3) & (ia_left == 32'd0);
+    assign pf_read      = (pf_state != 3'd0) & (pf_state != 3'd3) & !pf_pending;
+    assign pf_read_addr = {2'b11, pf_rec[3:0], pf_state[2], pf_state[2] | pf_state[0]};
 
-    assign ia_req      = (ia_left != 32'd0) & (vq_reserved != 2'd3) & (pf_state != 2'd3);
+    assign ia_req      = (ia_left != 32'd0) & (vq_reserved != 3'd5);
     assign ia_addr_req = ia_addr;
     assign ia_len_req  = ia_len - 3'd1;
 
@@ -1289,10 +1388,11 @@ module dispatcher (
 
     wire [2:0]   entry_code  = (is_long | is_extra) ? 3'd7 : la_code;
     wire         entry_dummy = ext_bad | vq_error;
+    wire         entry_split = ext_more;
     // a row inside the window knows its last non-empty extent, a long row holds each entry back
-    wire         entry_last  = !is_long & (ext_rd == is_last_ext);
+    wire         entry_last  = !is_long & (ext_rd == is_last_ext) & !entry_split;
     wire [129:0] entry_word  = entry_dummy ? {1'b0, entry_last, 1'b0, 3'd7, 24'd1, b_ent_base, 64'd0}
-                                           : {1'b0, entry_last, 1'b0, entry_code, ext_length, ext_next[35:0], vq_value};
+                                           : {1'b0, entry_last, 1'b0, entry_code, ext_piece, ext_start, vq_value};
     wire [129:0] dummy_word  = {3'b010, 3'd7, 24'd1, b_ent_base, 64'd0};
 
     // engine choice: a ready engine, the one given a slice least recently first
@@ -1321,16 +1421,17 @@ module dispatcher (
 
     // the last entry of a slice is held until the next one shows that it is not the last
     wire bus_idle    = !bus_busy;
-    wire value_ready = (vq_count != 2'd0);
+    wire value_ready = (vq_count != 3'd0);
     wire entry_ready = (is_state == 4'd6) & ext_valid & !ext_empty & value_ready;
     wire entry_load  = entry_ready & bus_idle & !em_hold;
     wire entry_drop  = (is_state == 4'd6) & ext_valid & ext_empty & value_ready;
-    wire entry_next  = entry_load | entry_drop;
-    assign header_load = (is_state == 4'd5) & bus_idle & !em_hold & (pf_state == 2'd0) & !vq_drain
+    wire entry_next  = (entry_load & !entry_split) | entry_drop;
+    wire entry_piece = entry_load & entry_split;
+    assign header_load = (is_state == 4'd5) & bus_idle & !em_hold & (pf_state == 3'd0) & !vq_drain
                          & (!is_split | is_extra | flight_room);
     wire tail_load   = (is_state == 4'd7) & (em_hold | bus_idle | em_sent);
     wire walk_load   = header_load & !(is_first_pass & ia_ahead & (ia_rec == rec_rd));
-    wire pop_beat    = (entry_next & is_lane) | (tail_load & is_lane) | (vq_drain & (vq_count != 2'd0));
+    wire pop_beat    = (entry_next & is_lane) | (tail_load & is_lane) | (vq_drain & (vq_count != 3'd0));
 
     // A word on the bus or an offer, registered apart from task_valid, whose
     // flops sit by the task stages.
@@ -1362,7 +1463,7 @@ module dispatcher (
     wire [20:0] div_first   = {is_quotient[19:0], div_fits};
 
     // a record is decided only once the prefetch has settled, so values fetched for it are known
-    wire decide       = (is_state == 4'd2) & (pf_state == 2'd0);
+    wire decide       = (is_state == 4'd2) & (pf_state == 3'd0);
     wire decide_close = decide & is_kind_close;
     wire decide_skip  = decide & !is_kind_close & is_skip_row;
     wire decide_span  = decide & !is_kind_close & !is_skip_row & is_over;
@@ -1381,9 +1482,13 @@ module dispatcher (
     wire extra_second = next_state & is_extra & !is_extra_half & (!is_serial | flight_room);
     wire plan_next    = next_state & !is_extra & !ovf_busy & !is_final & !ovf_valid & flight_room;
     wire settled      = !is_split | ((flight == 7'd0) & !ovf_valid);
-    wire row_done     = next_state & is_final & !ovf_busy & !is_extra & settled;
+    wire row_done     = (next_state & is_final & !ovf_busy & !is_extra & settled) | (tail_load & !is_split);
     wire row_end      = decide_skip | span_skip | row_done;
-    wire drop_ahead   = row_end & (is_state != 4'd8) & ia_ahead & (ia_rec == rec_rd);
+    wire [4:0] rec_next = (decide_close | row_end) ? rec_rd + 5'd1 : rec_rd;
+    wire rec_begin    = ((is_state == 4'd0) | decide_close | row_end) & (rec_next != rec_ready);
+    wire ext_restart  = (is_state == 4'd4 && div_step == 5'd31 && div_second) | extra_start | extra_second
+                        | merge_take | plan_next;
+    wire drop_ahead   = row_end & (is_state != 4'd8) & (is_state != 4'd7) & ia_ahead & (ia_rec == rec_rd);
 
     assign extra_done = next_state & is_extra & is_extra_half;
     assign ovf_take   = report_take | merge_take;
@@ -1414,18 +1519,19 @@ module dispatcher (
             pf_pending      <= 1'b0;
             rec_rd          <= 5'd0;
             ext_pending     <= 1'b0;
+            ext_held        <= 1'b0;
             ext_valid       <= 1'b0;
             sp_need         <= 2'd0;
             sp_started      <= 1'b0;
-            pf_state        <= 2'd0;
+            pf_state        <= 3'd0;
             ia_ahead        <= 1'b0;
             vq_drain        <= 1'b0;
             ia_left         <= 32'd0;
             sb_out          <= 5'd0;
-            vq_wr           <= 2'd0;
-            vq_rd           <= 2'd0;
-            vq_count        <= 2'd0;
-            vq_reserved     <= 2'd0;
+            vq_wr           <= 3'd0;
+            vq_rd           <= 3'd0;
+            vq_count        <= 3'd0;
+            vq_reserved     <= 3'd0;
             em_offer        <= 1'b0;
             em_hold         <= 1'b0;
             em_sent         <= 1'b0;
@@ -1444,24 +1550,23 @@ module dispatcher (
             bus_busy   <= task_offer | ((task_valid & ~task_ready) != 4'd0);
 
             is_read_pending <= grant_is_read & rec_read;
-            ext_pending     <= grant_is_read & !rec_read & ext_read;
+            ext_pending     <= ext_grant;
             pf_pending      <= grant_is_read & !rec_read & !ext_read;
             if (grant_is_read && rec_read)
                 rec_asked <= rec_asked + 2'd1;
             if (ext_pending)
+                ext_held <= 1'b1;
+            else if (ext_load)
+                ext_held <= 1'b0;
+            if (ext_load)
                 ext_valid <= 1'b1;
             else if (is_ext_step)
                 ext_valid <= 1'b0;
 
             // record
-            if (is_state == 4'd0 && rec_rd != rec_ready) begin
-                is_state  <= 4'd1;
-                is_step   <= 2'd0;
-                rec_asked <= 2'd0;
-            end
-            if (is_state == 4'd1 && is_read_pending) begin
+            if (rec_take) begin
                 is_step <= is_step + 2'd1;
-                if (is_step == 2'd2)
+                if (is_step == 2'd2 || is_held)
                     is_state <= 4'd2;
             end
 
@@ -1510,14 +1615,14 @@ module dispatcher (
 
             // entries
             if (grant_ia)
-                vq_reserved <= vq_reserved + ia_len[1:0] - {1'b0, pop_beat};
+                vq_reserved <= vq_reserved + ia_len - {2'd0, pop_beat};
             else if (pop_beat)
-                vq_reserved <= vq_reserved - 2'd1;
+                vq_reserved <= vq_reserved - 3'd1;
             if (beat_value)
-                vq_wr <= (vq_wr == 2'd2) ? 2'd0 : vq_wr + 2'd1;
+                vq_wr <= (vq_wr == 3'd4) ? 3'd0 : vq_wr + 3'd1;
             if (pop_beat)
-                vq_rd <= (vq_rd == 2'd2) ? 2'd0 : vq_rd + 2'd1;
-            vq_count <= vq_count + {1'b0, beat_value} - {1'b0, pop_beat};
+                vq_rd <= (vq_rd == 3'd4) ? 3'd0 : vq_rd + 3'd1;
+            vq_count <= vq_count + {2'd0, beat_value} - {2'd0, pop_beat};
 
             if (entry_ready && em_hold) begin
                 task_valid <= 4'd1 << em_engine;
@@ -1560,20 +1665,28 @@ module dispatcher (
                 rec_rd   <= rec_rd + 5'd1;
                 is_state <= 4'd0;
             end
+            if (rec_begin) begin
+                is_state  <= 4'd1;
+                is_step   <= 2'd0;
+                rec_asked <= 2'd0;
+                is_held   <= ia_ahead & (ia_rec == rec_next);
+            end
 
             // prefetch
             if (pf_start)
-                pf_state <= 2'd1;
+                pf_state <= 3'd1;
             if (pf_pending) begin
-                if (pf_state == 2'd1 && mem_rdata[51:50] == 2'd1)
-                    pf_state <= 2'd0;
+                if (pf_state == 3'd1)
+                    pf_state <= (mem_rdata[51:50] == 2'd1) ? 3'd0 : 3'd4;
+                else if (pf_state == 3'd4)
+                    pf_state <= 3'd2;
                 else
-                    pf_state <= pf_state + 2'd1;
+                    pf_state <= 3'd3;
             end
-            if (pf_state == 2'd3)
-                pf_state <= 2'd0;
-            if (pf_state == 2'd3)
+            if (pf_values) begin
+                pf_state <= 3'd0;
                 ia_ahead <= 1'b1;
+            end
             if (header_load)
                 ia_ahead <= 1'b0;
 
@@ -1582,13 +1695,11 @@ module dispatcher (
                 vq_drain <= 1'b1;
                 ia_ahead <= 1'b0;
             end
-            if (vq_drain && vq_reserved == 2'd0)
+            if (vq_drain && vq_reserved == 3'd0)
                 vq_drain <= 1'b0;
 
             // a values walk
-            if (pf_pending && pf_state == 2'd2)
-                ia_left <= mem_rdata[63:32];
-            if (pf_state == 2'd3)
+            if (pf_values)
                 ia_left <= pf_beats[32:1];
             if (walk_load)
                 ia_left <= is_beats_r;
@@ -1619,33 +1730,41 @@ module dispatcher (
                 task_data <= dummy_word;
         end
 
-        // record fields
-        if (is_read_pending) begin
-            case (is_step)
-                2'd0: begin
-                    is_row        <= mem_rdata[31:0];
-                    is_base       <= mem_rdata[38:32];
-                    is_slot_end_r <= mem_rdata[47:40];
-                    is_jslot      <= mem_rdata[49:48];
-                    is_kind_close <= (mem_rdata[51:50] == 2'd1);
-                    is_long       <= mem_rdata[52];
-                    is_limit      <= mem_rdata[61:53];
-                end
-                2'd1: begin
-                    is_first_r <= {3'd0, mem_rdata[31:0]};
-                    is_fl_r    <= a_ent_base[4] ^ mem_rdata[0];
-                    is_beats_r <= mem_rdata[63:32];
-                end
-                default: begin
-                    is_first_r   <= is_start_entry[35:1];
-                    is_beats_r   <= is_beats_r - is_first_r[36:5];
-                    is_ext_base  <= mem_rdata[7:0];
-                    is_ext_end_r <= mem_rdata[15:8];
-                    is_last_ext  <= mem_rdata[23:16];
-                    is_count     <= mem_rdata[51:32];
-                end
-            endcase
+        // record fields, from the window or from the words held by the prefetch
+        if (rec_take && is_step == 2'd0) begin
+            is_row        <= rec_w1[31:0];
+            is_base       <= rec_w1[38:32];
+            is_slot_end_r <= rec_w1[47:40];
+            is_jslot      <= rec_w1[49:48];
+            is_kind_close <= (rec_w1[51:50] == 2'd1);
+            is_long       <= rec_w1[52];
+            is_limit      <= rec_w1[61:53];
         end
+        if (rec_take && (is_step == 2'd1 || is_held)) begin
+            is_first_r <= {3'd0, rec_w0[31:0]};
+            is_fl_r    <= a_ent_base[4] ^ rec_w0[0];
+            is_beats_r <= rec_w0[63:32];
+        end
+        if (rec_take && is_step == 2'd2) begin
+            is_first_r <= is_start_entry[35:1];
+            is_beats_r <= is_beats_r - is_first_r[36:5];
+        end
+        if (rec_take && is_held) begin
+            is_first_r <= pf_first[35:1];
+            is_beats_r <= hold_w0[63:32] - hold_w0[31:0];
+        end
+        if (rec_take && (is_step == 2'd2 || is_held)) begin
+            is_ext_base  <= rec_w3[7:0];
+            is_ext_end_r <= rec_w3[15:8];
+            is_last_ext  <= rec_w3[23:16];
+            is_count     <= rec_w3[43:24];
+        end
+        if (pf_pending && pf_state == 3'd1)
+            hold_w1 <= mem_rdata[61:0];
+        if (pf_pending && pf_state == 3'd4)
+            hold_w3 <= {mem_rdata[51:32], mem_rdata[23:0]};
+        if (pf_pending && pf_state == 3'd2)
+            hold_w0 <= mem_rdata;
 
         // entry count to beats, and the lane of the last entry
         if (decide) begin
@@ -1653,6 +1772,7 @@ module dispatcher (
             is_lh_r    <= is_fl_r ^ is_beats_r[0];
             is_split   <= is_over;
             ext_rd     <= is_long ? ext_head : is_ext_base;
+            ext_fetch  <= is_long ? ext_head : is_ext_base;
             is_lo      <= 32'hffffffff;
             is_hi      <= 32'd0;
         end
@@ -1686,8 +1806,11 @@ module dispatcher (
         end
 
         // slices
+        if (ext_restart || (header_load && is_long)) begin
+            ext_rd    <= is_long ? ext_head : is_ext_base;
+            ext_fetch <= is_long ? ext_head : is_ext_base;
+        end
         if (header_load) begin
-            ext_rd        <= is_long ? ext_head : is_ext_base;
             is_code_slot  <= is_base + {6'd0, is_fl_r};
             is_lane       <= is_fl_r;
             is_first_pass <= 1'b0;
@@ -1698,9 +1821,7 @@ module dispatcher (
             is_first_pass <= 1'b1;
         if (pf_start)
             pf_rec <= rec_rd + 5'd1;
-        if (pf_pending && pf_state == 2'd2)
-            ia_addr <= {3'd0, mem_rdata[31:0]};
-        if (pf_state == 2'd3) begin
+        if (pf_values) begin
             ia_addr <= pf_first[35:1];
             ia_rec  <= pf_rec;
         end
@@ -1708,8 +1829,19 @@ module dispatcher (
             ia_addr <= is_first_r;
         if (grant_ia)
             ia_addr <= ia_addr + {32'd0, ia_len};
+        if (ext_grant)
+            ext_fetch <= ext_fetch + 8'd1;
         if (ext_pending)
-            ext_next <= mem_rdata[60:0];
+            ext_raw <= mem_rdata;
+        if (ext_load) begin
+            ext_bad    <= raw_length[32];
+            ext_empty  <= (raw_length == 33'd0);
+            ext_length <= raw_length[31:0];
+            ext_start  <= raw_start;
+        end else if (entry_piece) begin
+            ext_length[31:23] <= ext_length[31:23] - 9'd1;
+            ext_start[35:23]  <= ext_start[35:23] + 13'd1;
+        end
         if (is_ext_step)
             ext_rd <= ext_rd + 8'd1;
         if (entry_next) begin
@@ -1735,7 +1867,7 @@ module dispatcher (
     // nothing queued or in flight
 
     assign pipeline_empty = !rw_busy & !rr_valid & (cf_state == 3'd0) & !ci_valid & (cr_phase == 3'd0)
-                            & (is_state == 4'd0) & (rec_rd == rec_wr) & (tag_count == 5'd0) & !ovf_busy
+                            & !sm_busy & (is_state == 4'd0) & (rec_rd == rec_wr) & (tag_count == 5'd0) & !ovf_busy
                             & !bus_busy;
 
 endmodule
