@@ -658,15 +658,17 @@ multiply by four for the cluster.
        work when tasks are queued.
 
 The lookahead memory serves the whole cluster one access a cycle. A row of
-n A entries takes about 3n + 8 of them: a write and a read for each B extent
-and for each of the about n / 2 + 1 / 2 words of column indices, and seven
-for the row's record. Rows of B rows of L entries are therefore bounded by
-n L / (3n + 8)
-products a cycle for the cluster, 2.0 at n = L = 8, the same as the
-engines. With both bounds at the peak, B rows of eight entries reach 1,835
-products per 1,000 cycles on rows of eight A entries with one-cycle memory,
-1,783 with 20-cycle reads, and 1,731 in the ``workload`` case, which misses
-the goal.
+n A entries takes about 3n + 5 of them: a write and a read for each B extent
+and for each of the about n / 2 + 1 / 2 words of column indices, and four
+for the two words of the row's record. Rows of B rows of L entries are
+therefore bounded by
+n L / (3n + 5)
+products a cycle for the cluster, 2.2 at n = L = 8, above the engines' 2.0.
+The port runs about 80% busy there. Most of what is lost to the peak is the
+issue stream waiting for extents, each three cycles from its read to its use
+with two read ahead, and for A values. With B rows of eight entries the
+bench's sustained workload (``workload``, 20-cycle reads) reaches 1,823
+products per 1,000 cycles.
 
 Split rows
 ~~~~~~~~~~

@@ -73,7 +73,6 @@ module dispatcher (
     wire       extra_done;
     wire       ovf_take;
     wire       header_load;
-    wire [3:0] rw_record;
     reg  [7:0] win_used;
 
     // read kinds in the tag queue, with their info bits
@@ -443,15 +442,12 @@ module dispatcher (
     wire [7:0]  is_read_addr;
     wire        cr_read;
     wire [7:0]  cr_read_addr;
-    wire        cf_read;
-    wire [7:0]  cf_read_addr;
 
     wire grant_cf_write = !ws_valid & cf_write;
     wire grant_cr_write = !ws_valid & !cf_write & cr_write;
     wire port_free      = !ws_valid & !cf_write & !cr_write;
     wire grant_is_read  = port_free & is_read;
     wire grant_cr_read  = port_free & !is_read & cr_read;
-    wire grant_cf_read  = port_free & !is_read & !cr_read & cf_read;
 
     reg        mem_we;
     reg [7:0]  mem_addr;
@@ -471,14 +467,12 @@ module dispatcher (
             mem_we = 1'b0;
             if (is_read)
                 mem_addr = is_read_addr;
-            else if (cr_read)
-                mem_addr = cr_read_addr;
             else
-                mem_addr = cf_read_addr;
+                mem_addr = cr_read_addr;
         end
     end
 
-    wire        mem_ce = ws_valid | cf_write | cr_write | is_read | cr_read | cf_read;
+    wire        mem_ce = ws_valid | cf_write | cr_write | is_read | cr_read;
     wire [63:0] mem_rdata;
 
     wire        la_clear;
@@ -522,30 +516,25 @@ module dispatcher (
     wire [7:0] ext_used  = ext_alloc - ext_head;
     wire       ext_room  = (ext_used < 8'd128);
 
-    // Beat writes: column pairs, extents, and the pointer pair of a record. An
-    // extent is kept as its pointer pair, so a B row of any length fits; a
-    // faulted pair is written as one whose end lies below its start.
+    // Beat writes: column pairs and extents. An extent is kept as its pointer
+    // pair, so a B row of any length fits; a faulted pair is written as one
+    // whose end lies below its start.
     wire        store_pair = pair_done & (head_kind == 3'd3 || head_kind == 3'd5);
-    wire        rw_emit;
-    wire [31:0] rw_prev_word;
 
     always @(posedge clk) begin
         if (!rst_n)
             ws_valid <= 1'b0;
         else
-            ws_valid <= beat_count | store_pair | rw_emit;
+            ws_valid <= beat_count | store_pair;
     end
 
     always @(posedge clk) begin
         if (beat_count) begin
             ws_addr <= {2'b10, win_fill[6:1]};
             ws_data <= {rd_data[159:128], rd_data[31:0]};
-        end else if (store_pair) begin
+        end else begin
             ws_addr <= {1'b0, ext_wr[6:0]};
             ws_data <= pair_error ? 64'd1 : {pair_end, pair_start};
-        end else begin
-            ws_addr <= {2'b11, rw_record, 2'b00};
-            ws_data <= {lane_word, rw_prev_word};
         end
     end
 
@@ -563,8 +552,11 @@ module dispatcher (
     reg  [31:0] rw_prev;
     reg  [31:0] cf_row;
 
-    // tokens: 0 row, 1 close, 3 empty row
+    // tokens: 0 row, 1 close, 3 empty row; each with the row's end pointer,
+    // and the head's start pointer is the end of the token before it
     reg  [1:0]  tk_mem [0:3];
+    reg  [31:0] tk_end [0:3];
+    reg  [31:0] tk_start;
     reg  [2:0]  tk_wr;
     reg  [2:0]  tk_rd;
     reg  [2:0]  tk_records;
@@ -572,6 +564,7 @@ module dispatcher (
     wire [2:0]  tk_count = tk_wr - tk_rd;
     wire        rr_valid = (tk_count != 3'd0);
     wire [1:0]  rr_kind  = tk_mem[tk_rd[1:0]];
+    wire [31:0] rr_end   = tk_end[tk_rd[1:0]];
 
     reg         ovf_busy;
     reg  [6:0]  flight;
@@ -585,8 +578,7 @@ module dispatcher (
     wire cf_take;
     wire empty_take;
 
-    assign rw_prev_word = rw_prev;
-    assign ovf_ready    = ovf_take;
+    assign ovf_ready = ovf_take;
 
     assign job_ready = job_valid & !cfg_pull & (copy_phase == 2'd0) & !cfg_ack & !rw_busy & !rr_valid & job_free
                        & (open_gap == 3'd0) & (!job_data[72] | (inval_phase == 2'd2));
@@ -606,7 +598,6 @@ module dispatcher (
     wire [4:0]  rw_ahead    = rec_used + {2'd0, tk_records} + {2'd0, rw_out} + {4'd0, rw_close};
     wire        rw_room_one = (rw_tokens < 4'd3) & (rw_ahead < 5'd15);
     wire        rw_room_any = (rw_tokens < 4'd4) & (rw_ahead < 5'd16);
-    assign rw_record = rec_wr[3:0] + {1'b0, tk_records};
 
     assign rw_req      = ptr_req;
     assign rw_addr_req = rw_word[37:3];
@@ -617,8 +608,6 @@ module dispatcher (
     wire rw_emit_row = rw_take_ptr & rw_have & (lane_word != rw_prev);
     wire rw_push     = (rw_take_ptr & rw_have) | rw_close;
     wire [1:0] rw_push_kind = rw_close ? 2'd1 : rw_emit_row ? 2'd0 : 2'd3;
-
-    assign rw_emit = rw_emit_row;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -708,8 +697,16 @@ module dispatcher (
         // a bad pointer stops the walk, so its value is never compared
         if (beat_ptr && !rw_dead)
             rw_prev <= lane_word;
-        if (rw_push)
+        if (rw_push) begin
             tk_mem[tk_wr[1:0]] <= rw_push_kind;
+            tk_end[tk_wr[1:0]] <= lane_word;
+        end
+
+        // a job's first pointer arrives with no token queued
+        if (rw_take_ptr && !rw_have)
+            tk_start <= lane_word;
+        if (cf_take || empty_take)
+            tk_start <= rr_end;
         if ((cf_take && rr_kind == 2'd0) || empty_take)
             cf_row <= cf_row + 32'd1;
     end
@@ -722,7 +719,7 @@ module dispatcher (
         beat_fault_code = 3'd1;
         if (beat_ptr) begin
             beat_fault_slot = rw_slot;
-            beat_fault      = !rw_dead & (rd_error | (rw_have & (lane_word < rw_prev_word)));
+            beat_fault      = !rw_dead & (rd_error | (rw_have & (lane_word < rw_prev)));
             beat_fault_code = rd_error ? 3'd1 : 3'd3;
         end else if (beat_count) begin
             beat_fault_slot = head_info[1:0];
@@ -746,8 +743,12 @@ module dispatcher (
     reg  [31:0] cf_left;
     reg  [1:0]  cf_jslot;
 
-    // states: 0 idle, 1 record read, 2 record data, 3 beats, 4 decide and
-    // record write, 5 walk, 6 hold on a long row
+    // The count front holds while a long row is out, so one register carries
+    // the beats of the only long record.
+    reg  [31:0] long_beats;
+
+    // states: 0 idle, 1 beats, 2 decide and record write, 3 walk, 4 hold on a
+    // long row
 
     reg         ci_valid;
     reg  [1:0]  ci_mode;
@@ -769,9 +770,10 @@ module dispatcher (
     wire [31:0] is_beats;
     wire        long_done;
 
-    // The row's pointer pair is held as read, the end in cf_left and the
-    // start in cf_addr, and turned into beats and the first entry's address
-    // in the beats state. The decision then starts from registers.
+    // The row's pointer pair is taken from the token queue, the end into
+    // cf_left and the start into cf_addr, and turned into beats and the first
+    // entry's address in the beats state. The decision then starts from
+    // registers.
     // bit 0 of the first entry is kept in cf_fl, and bit 0 of the beats is halved away
     /* verilator lint_off UNUSEDSIGNAL */
     wire [35:0] cf_first      = a_ent_base + {4'd0, cf_addr[36:5]};
@@ -782,23 +784,20 @@ module dispatcher (
     wire [8:0]  cf_slots      = {cf_left[7:0], 1'b0};
     wire        cf_room       = ({1'b0, win_used} + cf_slots) <= 9'd128;
     wire        ci_free       = !ci_valid | cr_takes_info;
-    wire        cf_decided    = (cf_state == 3'd4) & ci_free & (cf_long | cf_room) & !ws_valid;
+    wire        cf_decided    = (cf_state == 3'd2) & ci_free & (cf_long | cf_room) & !ws_valid;
     wire        close_take    = (cf_state == 3'd0) & rr_valid & (rr_kind == 2'd1) & ci_free & !ws_valid;
 
     assign empty_take = (cf_state == 3'd0) & rr_valid & (rr_kind == 2'd3);
 
     assign cf_take = close_take | cf_decided;
 
-    assign cf_read      = (cf_state == 3'd1);
-    assign cf_read_addr = {2'b11, rec_wr[3:0], 2'b00};
-
+    // record word 0: the row and its start pointer
     assign cf_write      = close_take | cf_decided;
-    assign cf_write_addr = {2'b11, rec_wr[3:0], 2'b01};
-    assign cf_write_data = {2'd0, slice_limit, cf_long, rr_kind, close_take ? rw_slot : cf_jslot,
-                            win_alloc + cf_slots[7:0], win_alloc, cf_row};
+    assign cf_write_addr = {2'b11, rec_wr[3:0], 2'b00};
+    assign cf_write_data = {cf_row, tk_start};
 
     // walk: bursts of up to four beats inside a 4 KB page; a long row takes window room per burst
-    wire        cf_walk    = (cf_state == 3'd5);
+    wire        cf_walk    = (cf_state == 3'd3);
     wire [7:0]  cf_page    = 8'd128 - {1'b0, cf_addr[11:5]};
     wire [2:0]  cf_burst   = (cf_left < 32'd4) ? cf_left[2:0] : 3'd4;
     wire [2:0]  ca_len     = ({5'd0, cf_burst} > cf_page) ? cf_page[2:0] : cf_burst;
@@ -809,8 +808,6 @@ module dispatcher (
     assign ca_addr_req = cf_addr;
     assign ca_len_req  = ca_len - 3'd1;
     assign ca_tag      = {3'd2, 3'd0, cf_jslot};
-
-    wire cf_rdata = (cf_state == 3'd2);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -829,29 +826,22 @@ module dispatcher (
                     end
                 end
                 3'd1: begin
-                    if (grant_cf_read)
-                        cf_state <= 3'd2;
+                    cf_state <= 3'd2;
                 end
                 3'd2: begin
-                    cf_state <= 3'd3;
-                end
-                3'd3: begin
-                    cf_state <= 3'd4;
-                end
-                3'd4: begin
                     if (cf_decided) begin
                         ci_valid <= 1'b1;
-                        cf_state <= 3'd5;
+                        cf_state <= 3'd3;
                     end
                 end
-                3'd5: begin
+                3'd3: begin
                     if (cf_left == 32'd0 || (cf_left == {29'd0, ca_len} && grant_ca))
-                        cf_state <= cf_long ? 3'd6 : 3'd0;
+                        cf_state <= cf_long ? 3'd4 : 3'd0;
                 end
-                3'd6: begin
+                3'd4: begin
                     if (feed_go) begin
                         ci_valid <= 1'b1;
-                        cf_state <= 3'd5;
+                        cf_state <= 3'd3;
                     end
                     else if (long_done)
                         cf_state <= 3'd0;
@@ -862,13 +852,13 @@ module dispatcher (
     end
 
     always @(posedge clk) begin
-        if (cf_state == 3'd0)
+        if (cf_state == 3'd0) begin
             cf_jslot <= rw_slot;
-        if (cf_rdata) begin
-            cf_addr <= {3'd0, mem_rdata[31:0]};
-            cf_left <= mem_rdata[63:32];
+            cf_addr  <= {3'd0, tk_start};
+            cf_left  <= rr_end;
         end
-        if (cf_state == 3'd3) begin
+        if (cf_state == 3'd1) begin
+            long_beats <= cf_beats;
             cf_addr <= cf_first[35:1];
             cf_fl   <= cf_first_odd;
             cf_lh   <= cf_first_odd ^ cf_left[0] ^ cf_addr[5];
@@ -905,8 +895,10 @@ module dispatcher (
     reg         cr_first;
     reg         cr_lane;
     reg         cr_second;
+    reg         cr_gap;
     reg  [7:0]  cr_slot;
     reg  [7:0]  cr_end;
+    reg  [6:0]  cr_beats;
     reg  [1:0]  cr_jslot;
     reg  [3:0]  cr_rec;
     reg  [31:0] cr_col;
@@ -940,7 +932,10 @@ module dispatcher (
 
     assign cr_takes_info = ci_valid & (cr_phase == 3'd0);
     assign cr_lock       = cr_second;
-    assign cr_req        = cr_lanes & !cr_skip & (cr_second | !cr_keep | ext_room);
+    // A pair read is followed by an idle cycle, so that the pairs' window
+    // writes leave the port free for the issue stream's extent reads between
+    // them. The reader still runs well ahead of the issue stream.
+    assign cr_req        = cr_lanes & !cr_skip & (cr_second | (!cr_gap & (!cr_keep | ext_room)));
     assign cr_addr_req   = cr_word[37:3];
     assign cr_tag        = {(cr_mode == 2'd2) ? 3'd5 : cr_keep ? 3'd3 : 3'd4, cr_jslot, cr_second ? 3'd7 : cr_word[2:0]};
 
@@ -980,6 +975,12 @@ module dispatcher (
     reg  [7:0] sm_ext_end;
     reg  [19:0] sm_sum;
     reg  [7:0] sm_last_ext;
+    reg  [7:0] sm_end;
+    reg  [6:0] sm_beats;
+    reg        sm_lh;
+    reg  [1:0] sm_jslot;
+    reg        sm_close;
+    reg        sm_long;
 
     wire cr_pair_back = pair_done & beat_pair;
     wire cr_settled   = (cr_phase == 3'd4) & (cr_out == 5'd0) & !sum_valid;
@@ -988,9 +989,11 @@ module dispatcher (
     wire sm_write     = sm_busy & (sm_left == 5'd0) & !sm_back;
     wire cr_finished  = sm_write & !ws_valid & !cf_write;
 
+    // record word 1
     assign cr_write      = sm_write;
-    assign cr_write_addr = {2'b11, sm_rec, 2'b11};
-    assign cr_write_data = {12'd0, sm_sum, 8'd0, sm_last_ext, sm_ext_end, sm_ext_base};
+    assign cr_write_addr = {2'b11, sm_rec, 2'b01};
+    assign cr_write_data = {sm_long, sm_close, sm_jslot, sm_lh, sm_beats, sm_end,
+                            sm_sum, sm_last_ext, sm_ext_end, sm_ext_base};
 
     // Pair lengths join the product count one cycle after their beat, and the
     // last non-empty extent is noted then too. The record is written after the
@@ -1021,6 +1024,7 @@ module dispatcher (
             cr_phase        <= 3'd0;
             cr_out          <= 5'd0;
             cr_second       <= 1'b0;
+            cr_gap          <= 1'b0;
             cr_read_pending <= 1'b0;
             cr_ahead_pending <= 1'b0;
             cr_ahead        <= 1'b0;
@@ -1041,6 +1045,7 @@ module dispatcher (
             else if (cr_ahead_pending)
                 cr_ahead <= 1'b1;
             cr_out <= cr_out + {4'd0, grant_cr & !cr_split} - {4'd0, cr_pair_back};
+            cr_gap <= grant_cr & !cr_split;
             if (feed_go)
                 feed_done <= 1'b0;
 
@@ -1085,6 +1090,7 @@ module dispatcher (
             cr_lh       <= ci_lh;
             cr_slot     <= ci_base;
             cr_end      <= ci_end;
+            cr_beats    <= ci_end[7:1] - ci_base[7:1];
             cr_jslot    <= ci_jslot;
             cr_rec      <= ci_rec;
             cr_first    <= 1'b1;
@@ -1125,6 +1131,12 @@ module dispatcher (
             sm_left     <= cr_out - {4'd0, cr_pair_back};
             sm_sum      <= (sum_valid && !cr_sum_next[20]) ? cr_sum_next[19:0] : sum_valid ? 20'hfffff : cr_sum;
             sm_last_ext <= last_ext_due ? last_ext_at : cr_last_ext;
+            sm_end      <= cr_end;
+            sm_beats    <= cr_beats;
+            sm_lh       <= cr_lh;
+            sm_jslot    <= cr_jslot;
+            sm_close    <= (cr_mode == 2'd3);
+            sm_long     <= cr_long;
         end else if (sm_busy && cr_pair_back && sm_left != 5'd0) begin
             sm_left <= sm_left - 5'd1;
         end
@@ -1189,7 +1201,6 @@ module dispatcher (
     reg         is_long;
     reg  [6:0]  is_base;
     reg  [7:0]  is_slot_end_r;
-    reg  [8:0]  is_limit;
     reg  [7:0]  is_ext_base;
     reg  [7:0]  is_ext_end_r;
     reg  [19:0] is_count;
@@ -1221,17 +1232,15 @@ module dispatcher (
     assign is_fl       = is_fl_r;
     assign is_feeding  = is_long;
 
-    // A record's entry pointers are held as read, in is_first_r and
-    // is_beats_r or in ia_addr and ia_left, and turned into the first entry's
-    // address and the entry count a cycle later, so the window's read data
-    // goes straight to registers.
+    // The limit changes only while the dispatcher is idle.
+    wire [8:0]  is_limit = slice_limit;
+
+    // A record's start pointer is held as read in is_first_r and turned into
+    // the first entry's address a cycle later, so the window's read data goes
+    // straight to registers.
     // bit 0 of the first entry is kept in is_fl_r
     /* verilator lint_off UNUSEDSIGNAL */
     wire [35:0] is_start_entry = a_ent_base + {4'd0, is_first_r[36:5]};
-    /* verilator lint_on UNUSEDSIGNAL */
-    // bit 0 is halved away
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [32:0] is_beats_full  = {1'b0, is_beats_r} + {32'd0, is_fl_r} + 33'd1;
     /* verilator lint_on UNUSEDSIGNAL */
     wire        is_over        = (is_count > {11'd0, is_limit});
     wire        is_skip_row    = slot_failed[is_jslot] | (is_count == 20'd0);
@@ -1270,29 +1279,27 @@ module dispatcher (
 
     assign is_ext_rd = ext_rd;
 
-    // record reads: w1, w0, then w3, one a cycle, unless the prefetch holds them
+    // Record words: 0 the row and its start pointer, from the count front; 1
+    // from the sum stage, with the extents, the product count, the window
+    // slots and the beats. A long record's beats are in long_beats.
+    // reads: word 0, then word 1, one a cycle, unless the prefetch holds them
     reg  [1:0]  rec_asked;
     reg         is_held;
-    reg  [61:0] hold_w1;
     reg  [63:0] hold_w0;
-    reg  [43:0] hold_w3;
-    wire        rec_read = (is_state == 4'd1) & !is_held & (rec_asked != 2'd3);
+    reg  [63:0] hold_w1;
+    wire        rec_read = (is_state == 4'd1) & !is_held & (rec_asked != 2'd2);
     wire        rec_take = (is_state == 4'd1) & (is_held | is_read_pending);
-    // bit 7 of the slot base is not kept
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [61:0] rec_w1   = is_held ? hold_w1 : mem_rdata[61:0];
-    /* verilator lint_on UNUSEDSIGNAL */
     wire [63:0] rec_w0   = is_held ? hold_w0 : mem_rdata;
-    wire [43:0] rec_w3   = is_held ? hold_w3 : {mem_rdata[51:32], mem_rdata[23:0]};
-    wire [1:0]  rec_word = (rec_asked == 2'd0) ? 2'd1 : (rec_asked == 2'd1) ? 2'd0 : 2'd3;
+    wire [63:0] rec_w1   = is_held ? hold_w1 : mem_rdata;
+    wire [1:0]  rec_word = {1'b0, rec_asked[0]};
     wire        pf_read;
     wire [7:0]  pf_read_addr;
 
     assign is_read      = rec_read | ext_read | pf_read;
 
-    wire        ext_grant   = grant_is_read & !rec_read & ext_read;
+    wire        ext_grant   = grant_is_read & !rec_read & !pf_read & ext_read;
     wire        ext_load    = ext_held & (!ext_valid | is_ext_step);
-    assign is_read_addr = rec_read ? {2'b11, rec_rd[3:0], rec_word} : ext_read ? {1'b0, ext_fetch[6:0]} : pf_read_addr;
+    assign is_read_addr = rec_read ? {2'b11, rec_rd[3:0], rec_word} : pf_read ? pf_read_addr : {1'b0, ext_fetch[6:0]};
 
     // span reads: first and last entry of each b row, {first, last} still to read
     reg  [1:0]  sp_need;
@@ -1355,8 +1362,8 @@ module dispatcher (
     // bit 0 is halved away
     /* verilator lint_off UNUSEDSIGNAL */
     wire [35:0] pf_first = a_ent_base + {4'd0, hold_w0[31:0]};
-    wire [32:0] pf_beats = {1'b0, hold_w0[63:32]} - {1'b0, hold_w0[31:0]} + {32'd0, a_ent_base[4] ^ hold_w0[0]} + 33'd1;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [31:0] pf_beats = hold_w1[63] ? long_beats : {25'd0, hold_w1[58:52]};
 
     // Value prefetch: the next record is read while this record's last pass
     // goes out, and its values once this record's have all been asked for.
@@ -1368,12 +1375,12 @@ module dispatcher (
     reg         vq_drain;
     reg         is_first_pass;
 
-    // states: 0 idle, 1 record word 1, 4 word 3, 2 word 0, 3 values; the words are held for the record
+    // states: 0 idle, 1 record word 1, 2 word 0, 3 values; the words are held for the record
     wire        pf_start = (pf_state == 3'd0) & (is_state == 4'd6) & is_final & !vq_drain & !ia_ahead
                          & (rec_rd + 5'd1 != rec_ready) & !is_split;
     wire        pf_values = (pf_state == 3'd3) & (ia_left == 32'd0);
     assign pf_read      = (pf_state != 3'd0) & (pf_state != 3'd3) & !pf_pending;
-    assign pf_read_addr = {2'b11, pf_rec[3:0], pf_state[2], pf_state[2] | pf_state[0]};
+    assign pf_read_addr = {2'b11, pf_rec[3:0], 1'b0, pf_state[0]};
 
     assign ia_req      = (ia_left != 32'd0) & (vq_reserved != 3'd5);
     assign ia_addr_req = ia_addr;
@@ -1429,7 +1436,9 @@ module dispatcher (
     wire entry_piece = entry_load & entry_split;
     assign header_load = (is_state == 4'd5) & bus_idle & !em_hold & (pf_state == 3'd0) & !vq_drain
                          & (!is_split | is_extra | flight_room);
-    wire tail_load   = (is_state == 4'd7) & (em_hold | bus_idle | em_sent);
+    // a walk that sent its entries and holds none ends without the tail state
+    wire tail_load   = ((is_state == 4'd7) & (em_hold | bus_idle | em_sent))
+                       | ((is_state == 4'd6) & walk_done & em_sent & !em_hold);
     wire walk_load   = header_load & !(is_first_pass & ia_ahead & (ia_rec == rec_rd));
     wire pop_beat    = (entry_next & is_lane) | (tail_load & is_lane) | (vq_drain & (vq_count != 3'd0));
 
@@ -1488,7 +1497,7 @@ module dispatcher (
     wire rec_begin    = ((is_state == 4'd0) | decide_close | row_end) & (rec_next != rec_ready);
     wire ext_restart  = (is_state == 4'd4 && div_step == 5'd31 && div_second) | extra_start | extra_second
                         | merge_take | plan_next;
-    wire drop_ahead   = row_end & (is_state != 4'd8) & (is_state != 4'd7) & ia_ahead & (ia_rec == rec_rd);
+    wire drop_ahead   = (decide_skip | span_skip) & ia_ahead & (ia_rec == rec_rd);
 
     assign extra_done = next_state & is_extra & is_extra_half;
     assign ovf_take   = report_take | merge_take;
@@ -1502,11 +1511,9 @@ module dispatcher (
     assign long_done  = row_end & is_long;
     assign feed_go    = is_long & (decide_span | header_load);
 
-    // A span feed starts in the cycle in which decide converts the entry
-    // count to beats and sets the last lane, so it takes both from the
-    // conversion rather than from the registers.
-    assign is_lh    = decide ? is_fl_r ^ is_beats_r[0] : is_lh_r;
-    assign is_beats = decide ? is_beats_full[32:1] : is_beats_r;
+    // a span feed starts in the cycle in which decide takes a long row's beats
+    assign is_lh    = is_lh_r;
+    assign is_beats = decide ? long_beats : is_beats_r;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -1551,7 +1558,7 @@ module dispatcher (
 
             is_read_pending <= grant_is_read & rec_read;
             ext_pending     <= ext_grant;
-            pf_pending      <= grant_is_read & !rec_read & !ext_read;
+            pf_pending      <= grant_is_read & !rec_read & pf_read;
             if (grant_is_read && rec_read)
                 rec_asked <= rec_asked + 2'd1;
             if (ext_pending)
@@ -1566,7 +1573,7 @@ module dispatcher (
             // record
             if (rec_take) begin
                 is_step <= is_step + 2'd1;
-                if (is_step == 2'd2 || is_held)
+                if (is_step == 2'd1 || is_held)
                     is_state <= 4'd2;
             end
 
@@ -1677,9 +1684,7 @@ module dispatcher (
                 pf_state <= 3'd1;
             if (pf_pending) begin
                 if (pf_state == 3'd1)
-                    pf_state <= (mem_rdata[51:50] == 2'd1) ? 3'd0 : 3'd4;
-                else if (pf_state == 3'd4)
-                    pf_state <= 3'd2;
+                    pf_state <= mem_rdata[62] ? 3'd0 : 3'd2;
                 else
                     pf_state <= 3'd3;
             end
@@ -1700,7 +1705,7 @@ module dispatcher (
 
             // a values walk
             if (pf_values)
-                ia_left <= pf_beats[32:1];
+                ia_left <= pf_beats;
             if (walk_load)
                 ia_left <= is_beats_r;
             if (grant_ia)
@@ -1731,45 +1736,37 @@ module dispatcher (
         end
 
         // record fields, from the window or from the words held by the prefetch
-        if (rec_take && is_step == 2'd0) begin
-            is_row        <= rec_w1[31:0];
-            is_base       <= rec_w1[38:32];
-            is_slot_end_r <= rec_w1[47:40];
-            is_jslot      <= rec_w1[49:48];
-            is_kind_close <= (rec_w1[51:50] == 2'd1);
-            is_long       <= rec_w1[52];
-            is_limit      <= rec_w1[61:53];
-        end
-        if (rec_take && (is_step == 2'd1 || is_held)) begin
+        if (rec_take && (is_step == 2'd0 || is_held)) begin
+            is_row     <= rec_w0[63:32];
             is_first_r <= {3'd0, rec_w0[31:0]};
             is_fl_r    <= a_ent_base[4] ^ rec_w0[0];
-            is_beats_r <= rec_w0[63:32];
         end
-        if (rec_take && is_step == 2'd2) begin
+        if (rec_take && is_step == 2'd1)
             is_first_r <= is_start_entry[35:1];
-            is_beats_r <= is_beats_r - is_first_r[36:5];
-        end
-        if (rec_take && is_held) begin
+        if (rec_take && is_held)
             is_first_r <= pf_first[35:1];
-            is_beats_r <= hold_w0[63:32] - hold_w0[31:0];
-        end
-        if (rec_take && (is_step == 2'd2 || is_held)) begin
-            is_ext_base  <= rec_w3[7:0];
-            is_ext_end_r <= rec_w3[15:8];
-            is_last_ext  <= rec_w3[23:16];
-            is_count     <= rec_w3[43:24];
+        if (rec_take && (is_step == 2'd1 || is_held)) begin
+            is_ext_base   <= rec_w1[7:0];
+            is_ext_end_r  <= rec_w1[15:8];
+            is_last_ext   <= rec_w1[23:16];
+            is_count      <= rec_w1[43:24];
+            is_slot_end_r <= rec_w1[51:44];
+            is_beats_r    <= {25'd0, rec_w1[58:52]};
+            is_lh_r       <= rec_w1[59];
+            is_jslot      <= rec_w1[61:60];
+            is_kind_close <= rec_w1[62];
+            is_long       <= rec_w1[63];
         end
         if (pf_pending && pf_state == 3'd1)
-            hold_w1 <= mem_rdata[61:0];
-        if (pf_pending && pf_state == 3'd4)
-            hold_w3 <= {mem_rdata[51:32], mem_rdata[23:0]};
+            hold_w1 <= mem_rdata;
         if (pf_pending && pf_state == 3'd2)
             hold_w0 <= mem_rdata;
 
-        // entry count to beats, and the lane of the last entry
+        // the slot base from the end and the beats, and a long row's beats
         if (decide) begin
-            is_beats_r <= is_beats_full[32:1];
-            is_lh_r    <= is_fl_r ^ is_beats_r[0];
+            is_base    <= is_slot_end_r[6:0] - {is_beats_r[5:0], 1'b0};
+            if (is_long)
+                is_beats_r <= long_beats;
             is_split   <= is_over;
             ext_rd     <= is_long ? ext_head : is_ext_base;
             ext_fetch  <= is_long ? ext_head : is_ext_base;
