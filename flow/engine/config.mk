@@ -35,8 +35,9 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 30
 
-# floorplan
-export CORE_UTILIZATION = 54
+# floorplan. At 54% the outline of the netlist with the mended overflow report
+# came to 27,576 um2, over the 27,500 um2 bound, so the core is a little fuller.
+export CORE_UTILIZATION = 54.4
 export CORE_ASPECT_RATIO = 1
 export CORE_MARGIN = 0.54
 export FOOTPRINT_TCL = $(ENGINE_DIR)/floorplan.tcl
