@@ -11,7 +11,14 @@ made necessary (its 166.4 um abstract gives H = 383.4 um, short of the east
 strip's 386.8 um macro stack) and gave rows R21 to R23. A fourth round
 reviewed the rule for overflow reports on split rows (Specification, section
 Overflow reports), which replaced a queue that a full overflow tree could
-deadlock (R24), and gave rows R25 to R27.
+deadlock (R24), and gave rows R25 to R27. A fifth round hunted faults in the
+RTL as changed for the six defects at the ports (the dispatcher's issue
+stream and record, long B rows, ``NCOLS`` 0, the span pass, the committed
+image under ``presetn``, the overflow report) and gave rows R28 to R30. It
+found no wrong result, status, hang or read outside the arrays over rows of
+0 entries, empty B rows, jobs of 0 to 2 rows, long and split rows at limits
+1 to 64, ``NCOLS`` and ``B_ROWS`` edges, one read error at each kind of read,
+read latencies of 1 to 30 cycles, back-pressure, and ``rst_n`` in traffic.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +289,8 @@ deadlock (R24), and gave rows R25 to R27.
      - No change of the rule: the cost falls only on rows that overflow at
        small slice limits. The Specification, section Throughput, gives the
        figures.
-     - Bench runs ``workload`` (1,863 products per 1,000 cycles, unchanged)
+     - Bench runs ``workload`` (1,823 products per 1,000 cycles on B rows of
+       eight entries, commit 84b46d3)
        and ``wstall``
    * - R27
      - The dispatcher's ``ovf_ready`` was a flop and is now logic of the count
@@ -293,6 +301,33 @@ deadlock (R24), and gave rows R25 to R27.
        count, ``ovf_busy`` and the issue state have at least 165 ps of setup
        slack at the slow corner (the top's worst path has 8.8 ps).
      - Placement of run route-7
+   * - R28
+     - The throughput goal holds on the sustained workload at 20-cycle reads
+       (1,823) but not under the same stated conditions with 1-cycle reads
+       (1,769), 10-cycle reads (1,692), or A rows of six and seven entries
+       (1,566 and 1,663, cases ``rate6`` and ``rate7``).
+     - Serious
+     - Open. The issue stream waits for extents, each three cycles from read
+       to use, and for record reads that depend on when reads return.
+     - ``tests/throughput/run.sh`` (fails), listed in the sign-off's pending
+       list
+   * - R29
+     - Two rows whose slices start at or above column 0x80000000: the bench
+       took ``first_col`` as a signed integer and reported two slices at
+       column -2147483648 for different rows.
+     - Minor
+     - The bench holds ``first_col`` unsigned.
+     - Bench check of records
+   * - R30
+     - A read error of the dispatcher (A values or a B pointer pair) after a
+       slice was issued: the slice gets a stand-in entry (A value 0 with B's
+       entry 0) and its record is written OK, so it can hold a ±0 or NaN
+       entry the host did not ask for. The job ends ``READ_ERROR``.
+     - Minor
+     - Open. The Interface manual does not say what the OK records of a job
+       that ends with an error hold.
+     - Seen with an injected read error in a review bench; no run of the
+       project's benches
 
 The narrowed revision of the top (Specification, section Narrowed revision)
 was reviewed before its first run, on its floorplan and global placement, by

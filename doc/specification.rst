@@ -666,9 +666,17 @@ n L / (3n + 5)
 products a cycle for the cluster, 2.2 at n = L = 8, above the engines' 2.0.
 The port runs about 80% busy there. Most of what is lost to the peak is the
 issue stream waiting for extents, each three cycles from its read to its use
-with two read ahead, and for A values. With B rows of eight entries the
-bench's sustained workload (``workload``, 20-cycle reads) reaches 1,823
-products per 1,000 cycles.
+with two read ahead, and for A values.
+
+The goal is met on the bench's sustained workload, whose B rows hold eight
+entries and A rows 9 to 11, with 20-cycle reads: 1,823 products per 1,000
+cycles. It is missed under the same conditions with other inputs, which the
+conditions above do not exclude. The same workload gives 1,769 with 1-cycle
+reads and 1,692 with 10-cycle reads, and workloads whose A rows hold six or
+seven entries give 1,566 and 1,663 with 20-cycle reads. Which cycles the
+issue stream loses to extents and record reads depends on when the reads
+return, and short A rows spend more accesses a product on records and
+extents.
 
 Split rows
 ~~~~~~~~~~

@@ -66,6 +66,11 @@ Each folder under ``tests/cases/`` holds ``$readmemh`` files.
      - The sustained workload: B of 1,024 entries (16 KB, rows of 8
        entries), 2.57 products an output, at most 256 products a row. Job 0
        touches every B row.
+   * - ``rate6``, ``rate7``
+     - 9,088 and 10,432 in 5 jobs
+     - Sustained workloads inside the same conditions with A rows of six
+       and seven entries (B rows of 8, 3.8 and 4.4 products an output), for the
+       throughput script.
    * - ``bigb``
      - 3,055
      - B of 160 KB with random references.
@@ -141,6 +146,10 @@ by ``+test=NAME``, and later phases of a run use the cases named.
      - Warms the cache with job 0, then times jobs 1 to 4 from the first
        acceptance to the last completion and prints
        ``FIGURE products_per_kcycle``. A rate below the goal of 1,800 fails.
+       ``+case`` names another case and ``+latency`` another read latency.
+       ``tests/throughput/run.sh`` runs it at 1-, 10- and 20-cycle reads and
+       on ``rate6`` and ``rate7``, outside the sign-off, and fails on any
+       rate below 1,800.
    * - ``bigb``
      - B larger than the cache. The rate is printed and not held to the
        goal, but a rate below 300 fails as a regression (323 is measured,

@@ -519,6 +519,46 @@ def ncolszero():
     return case
 
 
+def sustained_rows(name, seed, entries):
+    case = Case(name, seed)
+    case.offsets()
+    rng = case.rng
+    case.b_rows = 128
+    case.ncols = 288
+    b = []
+    for k in range(128):
+        group = k // 8
+        columns = sorted(rng.sample(range(16 * group, 16 * group + 12), 8))
+        b.append([(j, value(rng)) for j in columns])
+    a = []
+    for i in range(200):
+        if i < 32:
+            rows = list(range(4 * i, 4 * i + 4))
+        else:
+            group = rng.randrange(16)
+            rows = sorted(rng.sample(range(8 * group, 8 * group + 8), entries))
+        a.append([(k, value(rng)) for k in rows])
+    case.a = Csr(a)
+    case.b = Csr(b)
+
+    # job 0 names every B row once, the others are the sustained part
+    case.jobs = jobs_over([(0, 32), (32, 74), (74, 116), (116, 158), (158, 200)])
+    sustained = multiply(case.a, case.b, 128, 288, range(32, 200))
+    outputs = sum(len(row) for row in sustained.values())
+    products = sum(row_products(case.a, case.b, i) for i in range(32, 200))
+    assert all(row_products(case.a, case.b, i) <= 256 for i in range(200))
+    assert products >= 2.5 * outputs, (products, outputs)
+    return case
+
+
+def rate6():
+    return sustained_rows("rate6", 111, 6)
+
+
+def rate7():
+    return sustained_rows("rate7", 112, 7)
+
+
 def main():
     rng = random.Random(7)
     gen_fp64.check_against_float(rng, 20000)
@@ -527,7 +567,7 @@ def main():
     for op, seed in (("mul", 11), ("add", 12)):
         gen_fp64.write(os.path.join(folder, op + ".hex"), gen_fp64.vectors(seed, op), SCRIPT)
     for build in (workload, bigb, small, setconflict, rewrite, limits, split, malformed,
-                  shortrows, specials, emptyrows, ncolszero):
+                  shortrows, specials, emptyrows, ncolszero, rate6, rate7):
         build().write()
 
 

@@ -1,0 +1,29 @@
+#!/bin/sh
+# the sustained rate of the top-level bench's workload run at other read
+# latencies, and on workloads whose A rows hold six and seven entries; each
+# must reach 1,800 products per 1,000 cycles (Specification, section Throughput)
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${BUILD_DIR:-$root/build/throughput}
+mkdir -p "$out"
+cd "$root"
+files=$(python3 -c "import json; print(' '.join(json.load(open('designs/spgemm_cluster.json'))['files']))")
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module spgemm_cluster_tb -Mdir "$out/obj" -o bench \
+    tb/macros/*.v $files tb/spgemm_cluster_tb.sv > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
+
+status=0
+for args in "+latency=1" "+latency=10" "+latency=20" "+case=rate6" "+case=rate7"; do
+    log="$out/run_$(echo "$args" | tr -c 'a-z0-9\n' '_').log"
+    "$out/obj/bench" +test=workload $args +period_ns=1.111 > "$log" 2>&1 || true
+    rate=$(sed -n 's/^FIGURE products_per_kcycle //p' "$log")
+    if [ -z "$rate" ]; then
+        echo "workload $args: no rate printed"; status=1
+    elif [ "$rate" -lt 1800 ]; then
+        echo "workload $args: $rate products per 1000 cycles, FAIL"; status=1
+    else
+        echo "workload $args: $rate products per 1000 cycles"
+    fi
+    grep -q "^BENCH PASS" "$log" || { [ -n "$rate" ] && [ "$rate" -lt 1800 ] || { echo "workload $args: bench did not pass"; status=1; }; }
+done
+exit $status
