@@ -103,3 +103,10 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-23,route-20,spgemm_cluster,ddd1fab,detailed route,,,,23,9828,,,diagnostic: the spread global route without the repair; 35783 and 9828 violations after rounds 0 and 1 (route-18: 41994 and 17872); bank channel column 3530 (10954)
 2026-12-23,route-20,spgemm_cluster,ddd1fab,detailed route,,,,23,2050,,,diagnostic continued: 8319 and 2050 violations after rounds 2 and 3 (route-13: 5401 and 1096); after round 3 the bank channel's column 1115 and the horizontal channel's west end about 550
 2026-12-23,route-20,spgemm_cluster,ddd1fab,global route repair,0.00010,0,-0.01183,13,,,,after the repair (6 threads); 116 setup buffers and 239 resized; 13 gcells over; scan enable and test mode tree pins up to 537 ps of slew after the spreading moved their held buffers
+2026-12-24,rtl-2,spgemm_cluster,84b46d3,bench,,,,,,,,six defects at the ports mended; workload with B rows of eight entries 1823 products per kcycle (goal 1800); tests/throughput/run.sh fails: 1769 at 1-cycle reads; 1692 at 10-cycle reads; rate6 1566; rate7 1663
+2026-12-24,route-21,spgemm_engine,bd41390,synthesis,,,,,,55958,9098.9,engine RTL with the mended overflow report
+2026-12-24,route-21,spgemm_engine,bd41390,detailed route,,,,,0,,,8 threads; 23705 and 4174 violations after rounds 0 and 1; 0 after round 33
+2026-12-24,route-21,spgemm_engine,bd41390,eco,0.0071,,0.0062,,0,,,vt swap: 44 cells and 11 clock buffers to SLVT from -18.2 ps setup
+2026-12-24,route-21,spgemm_engine,84b46d3,signoff,0.007144,,0.006158,,0,55958,27576,SIGNOFF FAIL on goals alone: die 27576 um2 over 27500 at 54% utilization; 27 checks passed; power 68.39 mW
+2026-12-24,route-21,spgemm_cluster,84b46d3,synthesis,,,,,,49846,20795.2,engines as black boxes; the dispatcher reworked
+2026-12-24,route-21,spgemm_cluster,84b46d3,retune,-0.00907,-0.00952,-0.00294,,,,,10 threads; channels spread to 45% after global placement (the horizontal channel had no stretch over 45%; bank channel cells moved 4.4 um on average); on the engine of route-21 (27576 um2); stopped before the global route since the engine outline changes

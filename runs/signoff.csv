@@ -16,19 +16,19 @@ spgemm_cluster,setup_slack_ns,-0.265002
 spgemm_cluster,synth_cells,47246
 spgemm_cluster,timed_endpoints,57048
 spgemm_cluster,wire_length_um,1.11031e+06
-spgemm_engine,bench_cycles,15969
-spgemm_engine,bench_products_per_kcycle,1863
-spgemm_engine,bench_sustained_from_ns,6415
-spgemm_engine,bench_sustained_to_ns,17753
-spgemm_engine,cell_area_um2,9046.54
-spgemm_engine,core_area_um2,27126.1
-spgemm_engine,die_area_um2,27490.3
+spgemm_engine,bench_cycles,10910
+spgemm_engine,bench_products_per_kcycle,1823
+spgemm_engine,bench_sustained_from_ns,4397
+spgemm_engine,bench_sustained_to_ns,12127
+spgemm_engine,cell_area_um2,9098.87
+spgemm_engine,core_area_um2,27215.1
+spgemm_engine,die_area_um2,27575.6
 spgemm_engine,excepted_endpoints,0
 spgemm_engine,exceptions,4
-spgemm_engine,hold_slack_ns,0.008875
+spgemm_engine,hold_slack_ns,0.006158
 spgemm_engine,period_ns,1.111
-spgemm_engine,power_mw,68.4785
-spgemm_engine,setup_slack_ns,0.000429
-spgemm_engine,synth_cells,55892
+spgemm_engine,power_mw,68.3882
+spgemm_engine,setup_slack_ns,0.007144
+spgemm_engine,synth_cells,55958
 spgemm_engine,timed_endpoints,45362
-spgemm_engine,wire_length_um,469602
+spgemm_engine,wire_length_um,466299

@@ -12,43 +12,37 @@ level `spgemm_cluster`.
 
 <img src="doc/images/engine_routed.png" width="260" alt="engine after routing"> <img src="doc/images/cluster_routed.png" width="300" alt="top after routing">
 
-The routed engine (left; the flow's final report of run route-8, whose
-layout run route-15 rebuilt with the same figures) and the routed top
-(right, run route-11; M2 to M9 of its GDS, `flow/routed_picture.py`).
+The routed engine (left; the flow's final report of run route-21) and the
+routed top (right, run route-11, the last top routed in full; M2 to M9 of its
+GDS, `flow/routed_picture.py`).
 
-**The engine `spgemm_engine` is signed off: `SIGNOFF PASS` on run route-15**
-(commit e5354d6, 29 checks; setup +0.4 ps at SS, hold +8.9 ps at FF), rebuilt
-from RTL with the same figures as run route-8. **The top `spgemm_cluster` is
-not signed off.** Its last sign-off, run route-11, ended in `SIGNOFF FAIL`;
-run route-13's ECO route had not ended when its build folder was lost with
-the machine that held it; run route-15, rebuilt from RTL with the port
-registers on leaves of their own and scan enable and test mode as buffer
-trees, ended its global route with 36 gcells over in the horizontal channel
-and stopped in the route's repair. With the channel's narrow M8 pair
-(commit edddff5) the global route of runs route-17 and route-18 ends with
-23 edges over after 40 rounds; run route-18's repair took setup to -0.56 ps
-and hold to -26.0 ps on the global route's parasitics, and its detailed
-routing stalled: 15,555 violations after round 2 and 12,331 at 80% of
-round 3, against 5,401 and 1,096 on run route-13. 82% of round 2's
-violations lay in ten 10 um bins, where the bank channel's return registers
-and multiplexers and the horizontal channel's write-back registers and hold
-cells filled 80 to 85% of the area (`runs/route-19.rst`). Since commit
-0906b44 the cells of both channels are spread along each channel to at most
-60% of its area, after global placement and again before the global route;
-run route-19's global route step then stopped in the router during the
-repair (GRT-0228), after buffer removals had taken the worst setup to
--1.35 ns, and the repair now runs without buffer removal (commit ddd1fab).
-Run route-20 (commit ddd1fab) repeated the global route; after its repair
-without buffer removal setup reads +0.10 ps and hold -11.8 ps, 13 gcells
-over; the spreading had moved the scan enable and test mode trees' held
-buffers (slew up to 537 ps), and now holds them. Detailed routing of the same spread global
-route (a diagnostic, without the repair) left 9,828, 8,319 and 2,050
-violations after rounds 1 to 3, against 17,872, 15,555 and about 12,000 on
-run route-18 (run route-13: 1,096 after round 3); what is left lies in the
-bank channel (1,115) and at the horizontal channel's west end.
-The narrowed revision's placement misses cpl_ready by 7.7 ps (run route-15:
-101.4 ps) and edge 5 by 51.5 ps (87.1 ps) at ideal clocks (design review N2
-and N3); it has not been signed off, and release 1.0 has not been made.
+**The RTL changed at commits bd41390 to 84b46d3** to mend six defects at the
+ports (`runs/rtl-2.rst`): the engine's overflow report, `NCOLS` 0, B rows of
+2^24 entries or more, the span pass of split rows, the issue rate with B rows
+of eight entries, and `presetn` during a waiting commit. Each has a case that
+fails on the earlier RTL and passes now. The sustained workload takes B rows
+of eight entries and reads 1,823 products per 1,000 cycles (goal 1,800), but
+the goal is still missed under the same stated conditions with other read
+latencies and with A rows of six or seven entries (1,566 to 1,769,
+`tests/throughput/run.sh`).
+
+**The engine `spgemm_engine`** was laid out again from the mended RTL (run
+route-21, commit bd41390; its RTL has not changed since) and **is not
+signed off**: its sign-off at commit 84b46d3 passed 27 checks (setup +7.1 ps
+at SS, hold +6.2 ps at FF) and failed the outline goal alone, 27,576 um2
+against at most 27,500, since the larger netlist grew the core at 54%
+utilization. The engine's last `SIGNOFF PASS` is run route-15's (commit
+e5354d6), on the RTL before the mends. Commit 43023c1 floorplans the engine
+at 54.4%; its layout was running at this status.
+
+**The top `spgemm_cluster` is not signed off.** Its last sign-off, run
+route-11, ended in `SIGNOFF FAIL`, and no layout of the top has yet been
+routed to 0 violations (runs route-13 to route-20, `runs/route-19.rst`).
+Run route-21's top, from the mended RTL (commit 84b46d3), read setup
+-9.1 ps and hold -2.9 ps after its tree and retune on placement parasitics,
+and was stopped there, since the engine's outline changes.
+The narrowed revision has not been signed off, and release 1.0 has not been
+made.
 
 ## Targets and measured results
 
@@ -56,44 +50,59 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | sign-off: setup +0.4 ps at SS, hold +8.9 ps at FF, `SIGNOFF PASS` (36 cells and 15 clock buffers to SLVT by the ECO stage from -19.5 ps) | run route-15, commit e5354d6 (run route-8, commit 2598d79, the same) |
+| Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | sign-off of run route-21: setup +7.1 ps at SS, hold +6.2 ps at FF (44 cells and 11 clock buffers to SLVT by the ECO stage from -18.2 ps); the verdict `SIGNOFF FAIL` on the outline goal alone; last `SIGNOFF PASS` run route-15 (+0.4 ps, +8.9 ps) | run route-21, commit 84b46d3 (layout bd41390); run route-15, commit e5354d6 |
 | Core clock, top | setup and hold met at every corner on extracted parasitics | last sign-off (run route-11, commit fb5b24c): setup -265 ps at SS, hold -198 ps at FF (1,540 endpoints); run route-13 on extracted parasitics of a routed database capped at round 11: setup -37.2 ps, hold -23.5 ps (commit e8512c9); run route-15 after its tree: setup +0.01 ps, hold -24.4 ps on placement parasitics; run route-18 after its global route's repair: setup -0.56 ps, hold -26.0 ps on the global route's parasitics (commit 7755d3c); route-20: setup +0.10 ps, hold -11.8 ps (commit ddd1fab) | runs route-11, route-13, route-15, route-18, route-20 |
 | Port skew | within 5% of the period (55.6 ps) | run route-15's tree, placement parasitics: worst port register 22.1 ps off its port's mean at SS (AXI), 20.9 ps at FF (job); route-11's routed top read 62.5 ps | runs route-11, route-15 (commit e5354d6) |
-| Throughput | at least 1,800 products per 1,000 cycles (sustained workload) | 1,863 | bench run `workload`, commit ce732d8; engine sign-off of run route-15 |
+| Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | 1,823 on the sustained workload (B rows of 8, A rows of 9 to 11, 20-cycle reads); missed under the same conditions: 1,769 at 1-cycle reads, 1,692 at 10-cycle reads, 1,566 and 1,663 with A rows of 6 and 7 entries | bench run `workload`, commit 84b46d3; `tests/throughput/run.sh`, commit 84b46d3 (listed in `signoff/pending`) |
 | B larger than the cache | reported | 323 products per 1,000 cycles | bench run `bigb`, commit b97ef4b |
-| Cells, engine | planned 58,000 placed (at most 63,800); the plan's first estimate was about 28,000 | 57,717 placed, 2,213 hold buffers apart; 55,892 at synthesis (10,843 flops) | run route-15, `make targets` |
-| Cells, top | planned 57,000 placed (at most 62,700); first estimate about 17,000 | 57,140 placed after the tree, 3,770 hold cells apart; 47,260 at synthesis | run route-15, `make targets` |
+| Cells, engine | planned 58,000 placed (at most 63,800); the plan's first estimate was about 28,000 | 57,717 placed, 2,213 hold buffers apart; 55,892 at synthesis (10,843 flops); run route-21: 55,958 at synthesis | runs route-15, route-21, `make targets` |
+| Cells, top | planned 57,000 placed (at most 62,700); first estimate about 17,000 | 57,140 placed after the tree, 3,770 hold cells apart; 47,260 at synthesis; run route-21 (reworked dispatcher): 49,846 at synthesis | runs route-15, route-21, `make targets` |
 | Cells in all | planned 289,000 placed (at most 317,900); first estimate about 129,000 | 288,008 placed, 12,622 hold cells apart | run route-15, `make targets` |
 | Engine utilization | 54% at the floorplan | 54.06% | run route-15, `make targets` |
 | SLVT share | at most 35% of cells | engine 13.7% routed, top 5.3% after its tree | run route-15, `make targets` |
-| Die | at most 170,200 um2 at the top, 27,500 um2 an engine | top 429.516 x 393.39 um (168,967 um2), narrowed 395.1 x 393.39 um; engine 165.802 um square (27,490 um2) | runs route-15 (engine sign-off), place-6 |
+| Die | at most 170,200 um2 at the top, 27,500 um2 an engine | engine 166.06 um square (27,576 um2, over the bound; 54.4% utilization since commit 43023c1); last top floorplan 429.516 x 393.39 um (168,967 um2) on the 165.8 um engine, narrowed 395.1 x 393.39 um | run route-21 (engine sign-off); runs route-15, place-6 |
 | Macro orientation | R0, R180, MX, MY | all 50 upright | run route-15, `make targets` |
 | Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations, sign-off routing, drc and LVS pass; top: route-11 stopped at 3,435 violations; route-13 reached 81 after 11 rounds; route-18 15,555 after round 2 (commit 7755d3c); the channels spread, 2,050 after round 3 on the unrepaired global route (route-20 diagnostic, commit ddd1fab) | runs route-15, route-11, route-13, route-18, route-20 |
-| Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.299%; top not measured since run route-11 | run route-15; run route-11 |
-| Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20 (run route-15); top 26 of 30 and 19 of 20 | run route-15; commit ce732d8 |
-| Coverage | 90% of lines and branches | engine 99.6% of lines, 98.4% of branches (run route-15); top 99.4% and 98.5% | run route-15; commit ce732d8 |
+| Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.311% VDD, 0.267% VSS; top not measured since run route-11 | run route-21; run route-11 |
+| Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20 (run route-21); top 26 of 30 and 19 of 20 | run route-21; commit ce732d8 |
+| Coverage | 90% of lines and branches | engine 99.6% of lines, 98.4% of branches (run route-21); top 99.4% and 98.5% | run route-21; commit ce732d8 |
 
 ## Status
 
 This status is that of the commit that carries it. The sign-off figures in
 `runs/signoff.csv` are written by `signoff run --record` (the engine's by run
-route-8, whose figures run route-15 repeats; the top's by run route-11).
+route-21 at commit 84b46d3; the top's by run route-11).
 
-**RTL freeze: commit 28ec28e; one change since, commit ce732d8** (overflow
-reports of split rows; Specification, section Overflow reports; design
-review R24 to R27). Later RTL changes need a reason from a report, a review
-or a failing test.
+**RTL freeze: commit 28ec28e; changed since by commit ce732d8** (overflow
+reports of split rows; design review R24 to R27) **and by commits bd41390,
+f726543, 9cd2e4f, 6634d6c and 84b46d3** (six defects at the ports, each with
+a case that failed on the earlier RTL, `runs/rtl-2.rst`; design review R28
+to R30). Later RTL changes need a reason from a report, a review or a
+failing test. No ECO script or patch of an earlier layout is left over: the
+ECO stages are part of the flow and run on every layout.
 
 Closed:
 - RTL of every unit with unit benches; the reference model and generated
-  cases; the top-level testbench passes all twelve runs at both levels,
-  `ovftree` passes 24 of 24, both levels pass their mutant bars, and coverage
-  is at least 99.4% of lines and 98.4% of branches.
-- **Engine signed off (run route-15, commit e5354d6): `SIGNOFF PASS`, 29
-  checks**, and the scan flush of both its chains passes on its final
-  netlist. The same layout as run route-8: the flow repeats at a fixed
-  thread count. Its views, one corner a session from the routed database's
-  SPEF, give a clock insertion of 521.3 ps at SS and 313.6 ps at FF.
+  cases; the top-level testbench passes all twelve runs at both levels
+  (commit 84b46d3), and the engine's sign-off of run route-21 passes its
+  mutant bars (26 of 30, 20 of 20) and coverage (99.6% of lines, 98.4% of
+  branches). The top's mutants and coverage, `ovftree` and the four-state
+  check run in `make ci` on every landing.
+- Six defects at the ports (`runs/rtl-2.rst`): the overflow report now
+  counts a column waiting to re-probe, `NCOLS` 0 gives one record of count
+  0, B rows of 2^24 entries or more give all their products, the span pass
+  of a split row reads only the row, the dispatcher's issue stream reaches
+  1,823 on the sustained workload with B rows of eight entries, and a
+  `presetn` while a commit waits can no longer give the core a mixed or
+  reset configuration. Each has a case in the benches that failed on the
+  earlier RTL.
+- The documents' corrections and missing rules (Specification, Long rows;
+  Integration notes, port budgets; Interface manual, memory formats,
+  register map, access rules, commit, resets, status codes; Units document,
+  write-back beats and cache answers).
+- Engine: last `SIGNOFF PASS` on run route-15 (commit e5354d6, RTL before
+  the mends), 29 checks, with the scan flush of both chains; views of that
+  layout gave a clock insertion of 521.3 ps at SS and 313.6 ps at FF.
 - Cell counts: the specification's section Size gives the planned size from
   the measured synthesis (58,000 an engine, 57,000 at the top, 289,000 in
   all); the first estimate (28,000, 17,000, 129,000) stands beside it above.
@@ -122,6 +131,25 @@ Closed:
   and the integration notes (`doc/integration.rst`).
 
 Open:
+- **Engine outline.** Run route-21 (the mended RTL) failed its sign-off on
+  the outline alone: 27,576 um2 against at most 27,500 at 54% utilization.
+  Commit 43023c1 floorplans at 54.4%; that layout, its sign-off and the scan
+  flush of its chains were not finished at this status.
+- **Throughput under the stated conditions.** 1,823 on the sustained
+  workload, but 1,769 at 1-cycle reads, 1,692 at 10-cycle reads, and 1,566
+  and 1,663 with A rows of six and seven entries (`tests/throughput/run.sh`,
+  failing, in `signoff/pending`; design review R28). The issue stream waits
+  for extents and for record reads whose timing follows the read latency.
+- After a dispatcher read error a slice already issued can write an OK
+  record holding a stand-in product (A value 0 with B's entry 0), seen in a
+  review bench (design review R30); the Interface manual does not say what
+  a failed job's OK records hold.
+- The dispatcher unit bench's own model still expects the range
+  `[0, NCOLS - 1]` for an unsplit row, so it has no `NCOLS` 0 case; that
+  case runs at the top (`ncolszero` in `r5_limits`).
+- The top on the mended RTL: run route-21 reached its retune (setup
+  -9.1 ps, hold -2.9 ps on placement parasitics) and was stopped for the
+  engine's new outline.
 - **Top sign-off.** The failing checks of run route-11 stand in
   `signoff/pending` with their figures (slack, clocks, electrical, routing,
   lvs, grid, ir, crossings, drc). Run route-13 mended the grid rows and the
@@ -147,7 +175,9 @@ Open:
   cells, not overflow. Commit 0906b44 spreads both channels' cells along the
   channel to 60% of each 1 um stretch after global placement and again
   before the global route (`flow/cluster/spread.tcl`); at placement this
-  cost edge 5 16 ps of margin (+99.5 ps). Detailed
+  cost edge 5 16 ps of margin (+99.5 ps). Since commit 9976d93 the bound is
+  45% after global placement and 55% before the global route; not yet
+  through a global route. Detailed
   routing of the spread global route (run route-20's diagnostic, without
   the repair): 35,783, 9,828, 8,319 and 2,050 violations after rounds 0 to 3
   (run route-18: 41,994, 17,872, 15,555, about 12,000); after round 1 the
@@ -209,6 +239,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make targets` | The targets that the sign-off does not measure, on the latest database of each level. |
 | `make cases` | Regenerates the test cases from the reference model. |
 | `make unit` | Runs the unit benches. |
+| `bash tests/throughput/run.sh` | The sustained workload's rate at 1-, 10- and 20-cycle reads and on workloads with A rows of six and seven entries; fails on any rate below 1,800 (minutes; outside CI). |
 | `make flow-place` | Synthesizes and places both levels, with timing, checks and pictures. |
 | `make -f flow/flow.mk engine` | The engine from synthesis to GDS, its views, sign-off and scan flush. |
 | `make -f flow/flow.mk cluster-flat-timing` | Flat timing of the top with its four engines. |
