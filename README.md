@@ -58,9 +58,9 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | Cells, engine | planned 58,000 placed (at most 63,800); the plan's first estimate was about 28,000 | 57,717 placed, 2,213 hold buffers apart; 55,892 at synthesis (10,843 flops); run route-21: 55,958 at synthesis | runs route-15, route-21, `make targets` |
 | Cells, top | planned 57,000 placed (at most 62,700); first estimate about 17,000 | 57,140 placed after the tree, 3,770 hold cells apart; 47,260 at synthesis; run route-21 (reworked dispatcher): 49,846 at synthesis | runs route-15, route-21, `make targets` |
 | Cells in all | planned 289,000 placed (at most 317,900); first estimate about 129,000 | 288,008 placed, 12,622 hold cells apart | run route-15, `make targets` |
-| Engine utilization | 54% at the floorplan | 54.06% | run route-15, `make targets` |
+| Engine utilization | 54% at the floorplan (54 +- 0.5% in the target check) | 54.06% (run route-15); set to 54.4% since commit 43023c1, whose floorplan gives a 165.451 um square die | run route-15, `make targets`; floorplan of commit 43023c1 |
 | SLVT share | at most 35% of cells | engine 13.7% routed, top 5.3% after its tree | run route-15, `make targets` |
-| Die | at most 170,200 um2 at the top, 27,500 um2 an engine | engine 166.06 um square (27,576 um2, over the bound; 54.4% utilization since commit 43023c1); last top floorplan 429.516 x 393.39 um (168,967 um2) on the 165.8 um engine, narrowed 395.1 x 393.39 um | run route-21 (engine sign-off); runs route-15, place-6 |
+| Die | at most 170,200 um2 at the top, 27,500 um2 an engine | engine 166.06 um square (27,576 um2, over the bound); at 54.4% utilization since commit 43023c1 its floorplan gives 165.451 um square (27,374 um2), not yet routed; last top floorplan 429.516 x 393.39 um (168,967 um2) on the 165.8 um engine, narrowed 395.1 x 393.39 um | run route-21 (engine sign-off); runs route-15, place-6 |
 | Macro orientation | R0, R180, MX, MY | all 50 upright | run route-15, `make targets` |
 | Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations, sign-off routing, drc and LVS pass; top: route-11 stopped at 3,435 violations; route-13 reached 81 after 11 rounds; route-18 15,555 after round 2 (commit 7755d3c); the channels spread, 2,050 after round 3 on the unrepaired global route (route-20 diagnostic, commit ddd1fab) | runs route-15, route-11, route-13, route-18, route-20 |
 | Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.311% VDD, 0.267% VSS; top not measured since run route-11 | run route-21; run route-11 |
