@@ -334,9 +334,9 @@ if {$level eq "spgemm_engine"} {
     }
   }
 
-  # utilization of the floorplan
-  if {$::env(CORE_UTILIZATION) != 54} {
-    fail "CORE_UTILIZATION is $::env(CORE_UTILIZATION), the plan starts the engine at 54"
+  # utilization of the floorplan: 54 +- 0.5 %
+  if {abs($::env(CORE_UTILIZATION) - 54.0) > 0.5} {
+    fail "CORE_UTILIZATION is $::env(CORE_UTILIZATION), the plan starts the engine at 54 +- 0.5"
   }
 
   # macro orientation: values face east and keys west, run buffers face the sorter

@@ -8,10 +8,16 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
-# notch under the monitor keep-out at the engine's own north-east corner
+# notch under the monitor keep-out at the engine's own north-east corner.
+# Its south edge lies half a row below a row boundary, at least 11 um from
+# the north edge: at 165.451 um an edge 2 nm above a row's rail made the grid
+# drop that rail under the notch and left the row's end cell off VSS.
 set notch 11.0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_y0 [[$block getCoreArea] yMin]
 set notch_x0 [expr {[$die xMax] - round($notch * $dbu)}]
 set notch_y0 [expr {[$die yMax] - round($notch * $dbu)}]
+set notch_y0 [expr {$core_y0 + (($notch_y0 - $core_y0) / $row_height) * $row_height - $row_height / 2}]
 odb::dbBlockage_create $block $notch_x0 $notch_y0 [$die xMax] [$die yMax]
 foreach layer {M1 M2 M3} {
   odb::dbObstruction_create $block [$tech findLayer $layer] $notch_x0 $notch_y0 [$die xMax] [$die yMax]
