@@ -60,3 +60,22 @@ from the tree and hold cells. After the tree and the retune setup read
 -25.2 ps). The run was stopped before its global route, since the engine's
 outline, and with it the top's floorplan, changes with the next engine
 layout.
+
+Engine floorplan at 54.4%
+-------------------------
+
+The floorplan at 54.4% (commit 43023c1) gives a 165.451 um square die, but
+the project's floorplan check failed on it::
+
+  [WARNING PSM-0039] Unconnected instance PHY_EDGE_ROW_569_Right_2379/VSS at location (164.808um, 154.440um).
+  FAIL grid VSS is not connected: PSM-0069
+  FAIL CORE_UTILIZATION is 54.4, the plan starts the engine at 54
+
+The notch under the monitor keep-out starts 11 um below the north edge, at
+y = 154.451 um, 2 nm above the VSS rail of row 569 (154.431 to 154.449 um),
+so the grid dropped that rail under the notch and the row's east end cell
+was cut off. The notch's edge now lies half a row below a row boundary, and
+the check holds the utilization to the 54 +- 0.5% of the target check
+(commit 8345d86; seen failing at 54.6%). With both the floorplan check
+passes (``grid VSS connected as a grid``), and the engine's layout from
+commit 8345d86 was started at 8 threads at the end of this run.

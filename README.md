@@ -64,8 +64,8 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | Macro orientation | R0, R180, MX, MY | all 50 upright | run route-15, `make targets` |
 | Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations, sign-off routing, drc and LVS pass; top: route-11 stopped at 3,435 violations; route-13 reached 81 after 11 rounds; route-18 15,555 after round 2 (commit 7755d3c); the channels spread, 2,050 after round 3 on the unrepaired global route (route-20 diagnostic, commit ddd1fab) | runs route-15, route-11, route-13, route-18, route-20 |
 | Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.311% VDD, 0.267% VSS; top not measured since run route-11 | run route-21; run route-11 |
-| Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20 (run route-21); top 26 of 30 and 19 of 20 | run route-21; commit ce732d8 |
-| Coverage | 90% of lines and branches | engine 99.6% of lines, 98.4% of branches (run route-21); top 99.4% and 98.5% | run route-21; commit ce732d8 |
+| Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20 (run route-21); top 26 of 30 and 19 of 20 (`make ci` at commit b78f4ed, RTL of 84b46d3) | run route-21; `make ci`, commit b78f4ed |
+| Coverage | 90% of lines and branches | engine 99.6% of lines, 98.4% of branches (run route-21); top 99.3% and 98.2% (`make ci` at commit b78f4ed) | run route-21; `make ci`, commit b78f4ed |
 
 ## Status
 
@@ -133,8 +133,10 @@ Closed:
 Open:
 - **Engine outline.** Run route-21 (the mended RTL) failed its sign-off on
   the outline alone: 27,576 um2 against at most 27,500 at 54% utilization.
-  Commit 43023c1 floorplans at 54.4%; that layout, its sign-off and the scan
-  flush of its chains were not finished at this status.
+  Commit 43023c1 floorplans at 54.4% (165.451 um square), and commit
+  8345d86 moves the notch's edge off a row's rail so that the grid keeps
+  every row on VSS; that layout, its sign-off and the scan flush of its
+  chains were not finished at this status.
 - **Throughput under the stated conditions.** 1,823 on the sustained
   workload, but 1,769 at 1-cycle reads, 1,692 at 10-cycle reads, and 1,566
   and 1,663 with A rows of six and seven entries (`tests/throughput/run.sh`,
