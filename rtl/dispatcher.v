@@ -1233,7 +1233,6 @@ module dispatcher (
     assign is_feeding  = is_long;
 
     // The limit changes only while the dispatcher is idle.
-    wire [8:0]  is_limit = slice_limit;
 
     // A record's start pointer is held as read in is_first_r and turned into
     // the first entry's address a cycle later, so the window's read data goes
@@ -1242,7 +1241,7 @@ module dispatcher (
     /* verilator lint_off UNUSEDSIGNAL */
     wire [35:0] is_start_entry = a_ent_base + {4'd0, is_first_r[36:5]};
     /* verilator lint_on UNUSEDSIGNAL */
-    wire        is_over        = (is_count > {11'd0, is_limit});
+    wire        is_over        = (is_count > {11'd0, slice_limit});
     wire        is_skip_row    = slot_failed[is_jslot] | (is_count == 20'd0);
 
     // Entry walk over the row's extents. Up to two extents are read ahead of
@@ -1724,7 +1723,7 @@ module dispatcher (
         end
         if (header_load) begin
             slice_add_slot <= is_jslot;
-            task_data      <= {1'b1, 22'd0, is_limit, is_jslot, head_hi, head_lo, is_row};
+            task_data      <= {1'b1, 22'd0, slice_limit, is_jslot, head_hi, head_lo, is_row};
         end
         if (entry_load)
             task_data <= entry_word;
@@ -1786,7 +1785,7 @@ module dispatcher (
         if (span_end) begin
             is_quotient <= {12'd0, is_count - 20'd1};
             div_rem     <= 21'd0;
-            div_den     <= {12'd0, is_limit};
+            div_den     <= {12'd0, slice_limit};
             div_step    <= 5'd0;
             div_second  <= 1'b0;
         end
