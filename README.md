@@ -77,8 +77,9 @@ route-21 at commit 84b46d3; the top's by run route-11).
 reports of split rows; design review R24 to R27) **and by commits bd41390,
 f726543, 9cd2e4f, 6634d6c and 84b46d3** (six defects at the ports, each with
 a case that failed on the earlier RTL, `runs/rtl-2.rst`; design review R28
-to R30). Later RTL changes need a reason from a report, a review or a
-failing test. No ECO script or patch of an earlier layout is left over: the
+to R30); commit 130f8fd only restores the slice limit register's name,
+which the constraints of the configuration crossing name. Later RTL changes
+need a reason from a report, a review or a failing test. No ECO script or patch of an earlier layout is left over: the
 ECO stages are part of the flow and run on every layout.
 
 Closed:
