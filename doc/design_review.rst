@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each finding below has a
+The plan was reviewed before design work, apart from the design work and
+from only the requirements and the plan. Each finding below has a
 concrete failing case. The plan was changed as the fix column says, and the
 last column names the test or run that covers it. A cover marked open has not
 run yet. A second round, on the plan as changed by R1 to R14, gave rows R15
@@ -330,9 +330,9 @@ read latencies of 1 to 30 cycles, back-pressure, and ``rst_n`` in traffic.
        project's benches
 
 The narrowed revision of the top (Specification, section Narrowed revision)
-was reviewed before its first run, on its floorplan and global placement, by
-a reviewer who had no part in it and was given the requirements and the
-changed plan. It gave rows N1 to N5. Areas checked without a finding: the
+was reviewed before its first run, on its floorplan and global placement,
+apart from the work on it and from only the requirements and the changed
+plan. It gave rows N1 to N5. Areas checked without a finding: the
 base's floorplan built by the changed scripts (0 of 9,164 lines of the
 database's dump differ from run route-13), the macros and the keep-out in
 place, the north, south and west pins unchanged and the 164 east pins moved by

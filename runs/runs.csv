@@ -110,3 +110,6 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-24,route-21,spgemm_engine,84b46d3,signoff,0.007144,,0.006158,,0,55958,27576,SIGNOFF FAIL on goals alone: die 27576 um2 over 27500 at 54% utilization; 27 checks passed; power 68.39 mW
 2026-12-24,route-21,spgemm_cluster,84b46d3,synthesis,,,,,,49846,20795.2,engines as black boxes; the dispatcher reworked
 2026-12-24,route-21,spgemm_cluster,84b46d3,retune,-0.00907,-0.00952,-0.00294,,,,,10 threads; channels spread to 45% after global placement (the horizontal channel had no stretch over 45%; bank channel cells moved 4.4 um on average); on the engine of route-21 (27576 um2); stopped before the global route since the engine outline changes
+2026-12-24,route-22,spgemm_engine,8345d86,detailed route,,,,,0,,,8 threads at 54.4% utilization; 24078 3876 3006 244 after rounds 0 to 3; 0 after round 8
+2026-12-24,route-22,spgemm_engine,8345d86,eco,0.0054,,0.0023,,0,,,vt swap: 20 cells and 12 clock buffers to SLVT
+2026-12-24,route-22,spgemm_engine,3337e42,signoff,0.005371,,0.002288,,0,55958,27374,SIGNOFF PASS: 28 checks; power 68.61 mW; IR 0.293% VDD 0.365% VSS; mutants 26/30 and 20/20; scan flush of both chains passes

@@ -20,15 +20,15 @@ spgemm_engine,bench_cycles,10910
 spgemm_engine,bench_products_per_kcycle,1823
 spgemm_engine,bench_sustained_from_ns,4397
 spgemm_engine,bench_sustained_to_ns,12127
-spgemm_engine,cell_area_um2,9098.87
-spgemm_engine,core_area_um2,27215.1
-spgemm_engine,die_area_um2,27575.6
+spgemm_engine,cell_area_um2,9082.86
+spgemm_engine,core_area_um2,26975.1
+spgemm_engine,die_area_um2,27374
 spgemm_engine,excepted_endpoints,0
 spgemm_engine,exceptions,4
-spgemm_engine,hold_slack_ns,0.006158
+spgemm_engine,hold_slack_ns,0.002288
 spgemm_engine,period_ns,1.111
-spgemm_engine,power_mw,68.3882
-spgemm_engine,setup_slack_ns,0.007144
+spgemm_engine,power_mw,68.6062
+spgemm_engine,setup_slack_ns,0.005371
 spgemm_engine,synth_cells,55958
 spgemm_engine,timed_endpoints,45362
-spgemm_engine,wire_length_um,466299
+spgemm_engine,wire_length_um,465924

@@ -12,7 +12,7 @@ level `spgemm_cluster`.
 
 <img src="doc/images/engine_routed.png" width="260" alt="engine after routing"> <img src="doc/images/cluster_routed.png" width="300" alt="top after routing">
 
-The routed engine (left; the flow's final report of run route-21) and the
+The routed engine (left; the flow's final report of run route-22) and the
 routed top (right, run route-11, the last top routed in full; M2 to M9 of its
 GDS, `flow/routed_picture.py`).
 
@@ -26,21 +26,18 @@ the goal is still missed under the same stated conditions with other read
 latencies and with A rows of six or seven entries (1,566 to 1,769,
 `tests/throughput/run.sh`).
 
-**The engine `spgemm_engine`** was laid out again from the mended RTL (run
-route-21, commit bd41390; its RTL has not changed since) and **is not
-signed off**: its sign-off at commit 84b46d3 passed 27 checks (setup +7.1 ps
-at SS, hold +6.2 ps at FF) and failed the outline goal alone, 27,576 um2
-against at most 27,500, since the larger netlist grew the core at 54%
-utilization. The engine's last `SIGNOFF PASS` is run route-15's (commit
-e5354d6), on the RTL before the mends. Commit 43023c1 floorplans the engine
-at 54.4%; its layout was running at this status.
+**The engine `spgemm_engine` is signed off: `SIGNOFF PASS`, 28 checks**
+(run route-22, `runs/route-22.rst`): the mended RTL (commit bd41390) laid
+out at 54.4% utilization (commit 8345d86; 165.451 um square, 27,374 um2),
+signed off from the tree of commit 3337e42 with setup +5.4 ps at SS and
+hold +2.3 ps at FF; the scan flush of both chains passes. Run route-21, at
+54%, had failed the outline goal alone (27,576 um2).
 
 **The top `spgemm_cluster` is not signed off.** Its last sign-off, run
 route-11, ended in `SIGNOFF FAIL`, and no layout of the top has yet been
 routed to 0 violations (runs route-13 to route-20, `runs/route-19.rst`).
-Run route-21's top, from the mended RTL (commit 84b46d3), read setup
--9.1 ps and hold -2.9 ps after its tree and retune on placement parasitics,
-and was stopped there, since the engine's outline changes.
+Run route-22's top (commit 3337e42, on run route-22's engine) was being
+laid out at this status.
 The narrowed revision has not been signed off, and release 1.0 has not been
 made.
 
@@ -50,7 +47,7 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | sign-off of run route-21: setup +7.1 ps at SS, hold +6.2 ps at FF (44 cells and 11 clock buffers to SLVT by the ECO stage from -18.2 ps); the verdict `SIGNOFF FAIL` on the outline goal alone; last `SIGNOFF PASS` run route-15 (+0.4 ps, +8.9 ps) | run route-21, commit 84b46d3 (layout bd41390); run route-15, commit e5354d6 |
+| Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | `SIGNOFF PASS`: setup +5.4 ps at SS, hold +2.3 ps at FF (20 cells and 12 clock buffers to SLVT by the ECO stage) | run route-22, layout of commit 8345d86, sign-off from commit 3337e42 |
 | Core clock, top | setup and hold met at every corner on extracted parasitics | last sign-off (run route-11, commit fb5b24c): setup -265 ps at SS, hold -198 ps at FF (1,540 endpoints); run route-13 on extracted parasitics of a routed database capped at round 11: setup -37.2 ps, hold -23.5 ps (commit e8512c9); run route-15 after its tree: setup +0.01 ps, hold -24.4 ps on placement parasitics; run route-18 after its global route's repair: setup -0.56 ps, hold -26.0 ps on the global route's parasitics (commit 7755d3c); route-20: setup +0.10 ps, hold -11.8 ps (commit ddd1fab) | runs route-11, route-13, route-15, route-18, route-20 |
 | Port skew | within 5% of the period (55.6 ps) | run route-15's tree, placement parasitics: worst port register 22.1 ps off its port's mean at SS (AXI), 20.9 ps at FF (job); route-11's routed top read 62.5 ps | runs route-11, route-15 (commit e5354d6) |
 | Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | 1,823 on the sustained workload (B rows of 8, A rows of 9 to 11, 20-cycle reads); missed under the same conditions: 1,769 at 1-cycle reads, 1,692 at 10-cycle reads, 1,566 and 1,663 with A rows of 6 and 7 entries | bench run `workload`, commit 84b46d3; `tests/throughput/run.sh`, commit 84b46d3 (listed in `signoff/pending`) |
@@ -58,20 +55,20 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | Cells, engine | planned 58,000 placed (at most 63,800); the plan's first estimate was about 28,000 | 57,717 placed, 2,213 hold buffers apart; 55,892 at synthesis (10,843 flops); run route-21: 55,958 at synthesis | runs route-15, route-21, `make targets` |
 | Cells, top | planned 57,000 placed (at most 62,700); first estimate about 17,000 | 57,140 placed after the tree, 3,770 hold cells apart; 47,260 at synthesis; run route-21 (reworked dispatcher): 49,846 at synthesis | runs route-15, route-21, `make targets` |
 | Cells in all | planned 289,000 placed (at most 317,900); first estimate about 129,000 | 288,008 placed, 12,622 hold cells apart | run route-15, `make targets` |
-| Engine utilization | 54% at the floorplan (54 +- 0.5% in the target check) | 54.06% (run route-15); set to 54.4% since commit 43023c1, whose floorplan gives a 165.451 um square die | run route-15, `make targets`; floorplan of commit 43023c1 |
+| Engine utilization | 54% at the floorplan (54 +- 0.5% in the target check) | 54.4% (the floorplan's setting since commit 43023c1; 165.451 um square die) | run route-22 |
 | SLVT share | at most 35% of cells | engine 13.7% routed, top 5.3% after its tree | run route-15, `make targets` |
-| Die | at most 170,200 um2 at the top, 27,500 um2 an engine | engine 166.06 um square (27,576 um2, over the bound); at 54.4% utilization since commit 43023c1 its floorplan gives 165.451 um square (27,374 um2), not yet routed; last top floorplan 429.516 x 393.39 um (168,967 um2) on the 165.8 um engine, narrowed 395.1 x 393.39 um | run route-21 (engine sign-off); runs route-15, place-6 |
+| Die | at most 170,200 um2 at the top, 27,500 um2 an engine | engine 165.451 um square (27,374 um2, sign-off goal passed); last top floorplan 429.516 x 393.39 um (168,967 um2) on the 165.8 um engine, narrowed 395.1 x 393.39 um | run route-22 (engine sign-off); runs route-15, place-6 |
 | Macro orientation | R0, R180, MX, MY | all 50 upright | run route-15, `make targets` |
-| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations, sign-off routing, drc and LVS pass; top: route-11 stopped at 3,435 violations; route-13 reached 81 after 11 rounds; route-18 15,555 after round 2 (commit 7755d3c); the channels spread, 2,050 after round 3 on the unrepaired global route (route-20 diagnostic, commit ddd1fab) | runs route-15, route-11, route-13, route-18, route-20 |
-| Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.311% VDD, 0.267% VSS; top not measured since run route-11 | run route-21; run route-11 |
-| Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20 (run route-21); top 26 of 30 and 19 of 20 (`make ci` at commit b78f4ed, RTL of 84b46d3) | run route-21; `make ci`, commit b78f4ed |
-| Coverage | 90% of lines and branches | engine 99.6% of lines, 98.4% of branches (run route-21); top 99.3% and 98.2% (`make ci` at commit b78f4ed) | run route-21; `make ci`, commit b78f4ed |
+| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after nine rounds, sign-off routing, drc and LVS pass (run route-22); top: route-11 stopped at 3,435 violations; route-13 reached 81 after 11 rounds; route-18 15,555 after round 2 (commit 7755d3c); the channels spread, 2,050 after round 3 on the unrepaired global route (route-20 diagnostic, commit ddd1fab) | runs route-15, route-11, route-13, route-18, route-20 |
+| Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.293% VDD, 0.365% VSS; top not measured since run route-11 | run route-22; run route-11 |
+| Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20 (run route-22); top 26 of 30 and 19 of 20 (`make ci` at commit b78f4ed, RTL of 84b46d3) | run route-22; `make ci`, commit b78f4ed |
+| Coverage | 90% of lines and branches | engine 99.6% of lines, 98.4% of branches (run route-22); top 99.3% and 98.2% (`make ci` at commit b78f4ed) | run route-22; `make ci`, commit b78f4ed |
 
 ## Status
 
 This status is that of the commit that carries it. The sign-off figures in
 `runs/signoff.csv` are written by `signoff run --record` (the engine's by run
-route-21 at commit 84b46d3; the top's by run route-11).
+route-22; the top's by run route-11).
 
 **RTL freeze: commit 28ec28e; changed since by commit ce732d8** (overflow
 reports of split rows; design review R24 to R27) **and by commits bd41390,
@@ -85,7 +82,7 @@ ECO stages are part of the flow and run on every layout.
 Closed:
 - RTL of every unit with unit benches; the reference model and generated
   cases; the top-level testbench passes all twelve runs at both levels
-  (commit 84b46d3), and the engine's sign-off of run route-21 passes its
+  (commit 84b46d3), and the engine's sign-off of run route-22 passes its
   mutant bars (26 of 30, 20 of 20) and coverage (99.6% of lines, 98.4% of
   branches). The top's mutants and coverage, `ovftree` and the four-state
   check run in `make ci` on every landing.
@@ -101,9 +98,9 @@ Closed:
   Integration notes, port budgets; Interface manual, memory formats,
   register map, access rules, commit, resets, status codes; Units document,
   write-back beats and cache answers).
-- Engine: last `SIGNOFF PASS` on run route-15 (commit e5354d6, RTL before
-  the mends), 29 checks, with the scan flush of both chains; views of that
-  layout gave a clock insertion of 521.3 ps at SS and 313.6 ps at FF.
+- Engine: `SIGNOFF PASS` on run route-22 (the mended RTL at 54.4%
+  utilization, 28 checks), with the scan flush of both chains; the earlier
+  pass of run route-15 (commit e5354d6) was on the RTL before the mends.
 - Cell counts: the specification's section Size gives the planned size from
   the measured synthesis (58,000 an engine, 57,000 at the top, 289,000 in
   all); the first estimate (28,000, 17,000, 129,000) stands beside it above.
@@ -132,12 +129,6 @@ Closed:
   and the integration notes (`doc/integration.rst`).
 
 Open:
-- **Engine outline.** Run route-21 (the mended RTL) failed its sign-off on
-  the outline alone: 27,576 um2 against at most 27,500 at 54% utilization.
-  Commit 43023c1 floorplans at 54.4% (165.451 um square), and commit
-  8345d86 moves the notch's edge off a row's rail so that the grid keeps
-  every row on VSS; that layout, its sign-off and the scan flush of its
-  chains were not finished at this status.
 - **Throughput under the stated conditions.** 1,823 on the sustained
   workload, but 1,769 at 1-cycle reads, 1,692 at 10-cycle reads, and 1,566
   and 1,663 with A rows of six and seven entries (`tests/throughput/run.sh`,
@@ -150,9 +141,8 @@ Open:
 - The dispatcher unit bench's own model still expects the range
   `[0, NCOLS - 1]` for an unsplit row, so it has no `NCOLS` 0 case; that
   case runs at the top (`ncolszero` in `r5_limits`).
-- The top on the mended RTL: run route-21 reached its retune (setup
-  -9.1 ps, hold -2.9 ps on placement parasitics) and was stopped for the
-  engine's new outline.
+- The top on the mended RTL and the signed-off engine: run route-22 was
+  being laid out at this status.
 - **Top sign-off.** The failing checks of run route-11 stand in
   `signoff/pending` with their figures (slack, clocks, electrical, routing,
   lvs, grid, ir, crossings, drc). Run route-13 mended the grid rows and the
