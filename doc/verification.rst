@@ -317,7 +317,11 @@ stand-in that offers its overflow reports one at a time. It holds
 report taken alone and its replacement are reached only at the top, in the
 last step of ``wstall`` and in the ``ovftree`` runs. One job is the last row
 of A, long and split, with words past the end of A whose columns are out of
-range, so a pass that reads beyond the row fails it as ``MALFORMED``.
+range, so a pass that reads beyond the row fails it as ``MALFORMED``. Jobs at
+``NCOLS`` 0 take random rows at limit 32, then a row of 300 products and one
+of 5 at limit 256. A row that is not split must go out with the range
+0x80000000 to 0x7FFFFFFF, and a split row as one slice with the range
+0xFFFFFFFF to 0.
 
 A second dispatcher bench (``dispatcher_brow_tb.sv``) serves B rows of
 2^24 + 1 and 2^24 entries from a memory model, each with 12 columns below

@@ -369,11 +369,22 @@ module dispatcher_tb;
                 codes = {codes, $sformatf("%0d", code)};
             end
             slot_base += 2 * (((e + 1) >> 1) - (s >> 1));
+            // at NCOLS 0 the range is empty, its low end above its high end
             if (p <= core_limit) begin
                 slice_t x;
                 x.row = r;
-                x.lo = 0;
-                x.hi = core_ncols - 1;
+                x.lo = (core_ncols == 0) ? 32'h80000000 : 0;
+                x.hi = (core_ncols == 0) ? 32'h7fffffff : core_ncols - 1;
+                x.limit = core_limit;
+                x.body = body;
+                x.codes = codes;
+                list.push_back(x);
+            end else if (core_ncols == 0) begin
+                // no column counts in the span, so it keeps its start [0xffffffff, 0] as one slice
+                slice_t x;
+                x.row = r;
+                x.lo = 32'hffffffff;
+                x.hi = 0;
                 x.limit = core_limit;
                 x.body = body;
                 x.codes = codes;
@@ -1097,6 +1108,53 @@ module dispatcher_tb;
             run_and_check(base_done, 1);
             for (int i = 0; i < 1000; i++)
                 wr32(a_ent + 16 * (310 + i), saved[i]);
+        end
+
+        // no columns: every range empty, on short rows and a long split row
+        begin
+            int unsplit = 0;
+            int split = 0;
+            make_b(200, 3000, 1, 12);
+            make_a(40, 2, 10, 1);
+            n_cols = 0;
+            commit(32);
+            base_done = next_id;
+            submit(0, 40);
+            submit(10, 20);
+            foreach (expect_slices[base_done][i]) begin
+                if (expect_slices[base_done][i].lo == 32'h80000000)
+                    unsplit++;
+                if (expect_slices[base_done][i].lo == 32'hffffffff)
+                    split++;
+            end
+            if (unsplit == 0 || split == 0)
+                fail($sformatf("NCOLS 0 job planned with %0d unsplit and %0d split rows", unsplit, split));
+            run_and_check(base_done, 2);
+
+            b_rows = 400;
+            for (int r = 0; r < 400; r++) begin
+                wr32(b_ptr + 4 * r, r);
+                wr32(b_ent + 16 * r, (r * 37) % 5000);
+                wr32(b_ent + 16 * r + 4, 0);
+                wr32(b_ent + 16 * r + 8, $urandom());
+                wr32(b_ent + 16 * r + 12, $urandom());
+            end
+            wr32(b_ptr + 4 * 400, 400);
+            wr32(a_ptr, 3);
+            wr32(a_ptr + 4, 303);
+            wr32(a_ptr + 8, 308);
+            for (int i = 0; i < 305; i++) begin
+                wr32(a_ent + 16 * (3 + i), i);
+                wr32(a_ent + 16 * (3 + i) + 4, 0);
+                wr32(a_ent + 16 * (3 + i) + 8, $urandom());
+                wr32(a_ent + 16 * (3 + i) + 12, $urandom());
+            end
+            commit(256);
+            base_done = next_id;
+            submit(0, 2);
+            if (expect_slices[base_done].size() != 2)
+                fail($sformatf("NCOLS 0 long row and short row planned as %0d slices", expect_slices[base_done].size()));
+            run_and_check(base_done, 1);
         end
 
         // the collector reports a failed slot: later rows are skipped, the close carries the dispatcher's status

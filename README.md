@@ -138,9 +138,6 @@ Open:
   record holding a stand-in product (A value 0 with B's entry 0), seen in a
   review bench (design review R30); the Interface manual does not say what
   a failed job's OK records hold.
-- The dispatcher unit bench's own model still expects the range
-  `[0, NCOLS - 1]` for an unsplit row, so it has no `NCOLS` 0 case; that
-  case runs at the top (`ncolszero` in `r5_limits`).
 - The top on the mended RTL and the signed-off engine: run route-22 was
   being laid out at this status.
 - **Top sign-off.** The failing checks of run route-11 stand in
