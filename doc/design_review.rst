@@ -307,8 +307,22 @@ read latencies of 1 to 30 cycles, back-pressure, and ``rst_n`` in traffic.
        (1,769), 10-cycle reads (1,692), or A rows of six and seven entries
        (1,566 and 1,663, cases ``rate6`` and ``rate7``).
      - Serious
-     - Open. The issue stream waits for extents, each three cycles from read
-       to use, and for record reads that depend on when reads return.
+     - Open. The engines are starved, never blocked: at 1-cycle reads an
+       engine is busy 89.7% of the sustained window, and every lost cycle
+       is a late entry task. The lookahead window's single port is 80% busy
+       (beat writes, count reader, records and extents), and its extent
+       reads, behind all writes in priority, are refused 1,283 times in
+       7,162 cycles at 1-cycle reads and 1,798 times at 10-cycle reads,
+       where the count reader's pair reads fall into step with them. With
+       two extents in hand and three cycles from read to use, each refusal
+       is a lost bus cycle (15.5 of 39.8 cycles a row at 1-cycle reads).
+       At 1-cycle reads the records are built only one ahead, so the record
+       prefetch starts for about 121 of 180 rows. In ``rate6`` the next
+       row's A values are requested late (6.3 cycles a row). A trial with a
+       free port for extent reads gave 1,871, 1,861 and 1,848 at 1-, 10-
+       and 20-cycle reads and 1,780 on ``rate6``. Planned: a queue of
+       three extents ahead of use, and the A value prefetch started at the
+       row's decision with two more beats of value queue.
      - ``tests/throughput/run.sh`` (fails), listed in the sign-off's pending
        list
    * - R29

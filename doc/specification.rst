@@ -419,9 +419,9 @@ where that strip has no rows outside the vertical channel, since its rails
 could reach the mesh only along the rows. The engine's floorplan is at
 54.4% utilization, which gives an outline of 165.45 um square (27,374 um2)
 for the netlist with the mended overflow report, since 54% gave 166.06 um,
-over the engine's bound. The routed engine of the earlier netlist, 165.8 um
-square, gave a die of 429.5 x 393.4 um (the band binds), narrowed to
-395.1 x 393.4 um. The first abstract, 166.4 um square, gave 431.1 x 394.7 um.
+over the engine's bound. That engine gives a die of 428.65 x 392.85 um
+(the band binds), narrowed to 394.31 x 392.85 um. The first abstract,
+166.4 um square, gave 431.1 x 394.7 um.
 
 The engine's macro area is four value macros of 16.72 x 42 um, four key macros
 of 8.36 x 42 um and two run buffers of 16.72 x 84 um: 7,020 um2.

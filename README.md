@@ -57,7 +57,7 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | Cells in all | planned 289,000 placed (at most 317,900); first estimate about 129,000 | 288,008 placed, 12,622 hold cells apart | run route-15, `make targets` |
 | Engine utilization | 54% at the floorplan (54 +- 0.5% in the target check) | 54.4% (the floorplan's setting since commit 43023c1; 165.451 um square die) | run route-22 |
 | SLVT share | at most 35% of cells | engine 13.7% routed, top 5.3% after its tree | run route-15, `make targets` |
-| Die | at most 170,200 um2 at the top, 27,500 um2 an engine | engine 165.451 um square (27,374 um2, sign-off goal passed); last top floorplan 429.516 x 393.39 um (168,967 um2) on the 165.8 um engine, narrowed 395.1 x 393.39 um | run route-22 (engine sign-off); runs route-15, place-6 |
+| Die | at most 170,200 um2 at the top, 27,500 um2 an engine | engine 165.451 um square (27,374 um2, sign-off goal passed); top floorplan 428.652 x 392.85 um (168,396 um2) on the 165.451 um engine, narrowed 394.308 x 392.85 um | run route-22 |
 | Macro orientation | R0, R180, MX, MY | all 50 upright | run route-15, `make targets` |
 | Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after nine rounds, sign-off routing, drc and LVS pass (run route-22); top: route-11 stopped at 3,435 violations; route-13 reached 81 after 11 rounds; route-18 15,555 after round 2 (commit 7755d3c); the channels spread, 2,050 after round 3 on the unrepaired global route (route-20 diagnostic, commit ddd1fab) | runs route-15, route-11, route-13, route-18, route-20 |
 | Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.293% VDD, 0.365% VSS; top not measured since run route-11 | run route-22; run route-11 |
@@ -132,8 +132,11 @@ Open:
 - **Throughput under the stated conditions.** 1,823 on the sustained
   workload, but 1,769 at 1-cycle reads, 1,692 at 10-cycle reads, and 1,566
   and 1,663 with A rows of six and seven entries (`tests/throughput/run.sh`,
-  failing, in `signoff/pending`; design review R28). The issue stream waits
-  for extents and for record reads whose timing follows the read latency.
+  failing, in `signoff/pending`; design review R28). The engines are
+  starved, never blocked: the lookahead window's single port refuses the
+  extent reads behind its writes, and the record prefetch and the next
+  row's A values start late (design review R28 gives the measured cycles
+  and the planned fix).
 - After a dispatcher read error a slice already issued can write an OK
   record holding a stand-in product (A value 0 with B's entry 0), seen in a
   review bench (design review R30); the Interface manual does not say what
