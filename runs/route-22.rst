@@ -55,3 +55,37 @@ The scan flush of both chains through the final netlist
 The hold slack of +2.3 ps at FF is the engine alone. Flat timing of an
 earlier layout (run flat-1) found no hold miss inside the engines; this
 layout's flat timing waits for the top's routed netlist.
+
+Top
+---
+
+The top of commit 3337e42 on this engine's views, at 8 threads
+(``make -f flow/flow.mk cluster-grt``). Synthesis gave 49,909 cells
+(20,777.9 um2; run route-21: 49,846). The die is 428.652 x 392.850 um
+(168,396 um2) on the 165.451 um engine.
+
+Spreading after global placement at 45% of each 1 um stretch moved 6,633
+cells of the bank channel (4.68 um on average, 14.0 um at most), and
+nothing in the horizontal channel, which stays under the bound at this
+stage. Before the global route, at 55% with the registers, clock gates and
+tree held::
+
+  spread bank channel: 5946 moved, mean 1.47 um, at most 20.0 um
+  spread horizontal channel west: 2057 cells to move (231 um2) and 450 um2 staying; 1901 moved, mean 11.00 um, at most 30.0 um
+  spread horizontal channel east: 2176 moved, mean 4.13 um, at most 12.0 um
+
+The west half of the horizontal channel holds twice as much area in held
+cells (the write-back buffers' registers and the tree) as in cells that
+can move, so its gates are pushed up to 30 um from their registers.
+
+After the tree, on placement parasitics: setup +0.20 ps and hold
+-102.7 ps; after the retune and its hold repair, setup -78.0 ps
+(total -127.9 ps, a few endpoints) and hold +2.1 ps. A trial top on early
+engine views (written from the engine's tree database, in a folder of its
+own) read setup -32.3 ps and hold -1.8 ps after its retune; it was stopped
+in its global route to free the cores.
+
+The global route's 40 rounds of overflow removal ran at about four minutes
+a round (route-19: under one minute at 12 threads), so the global route,
+its repair, detailed routing and the sign-off were not finished at this
+record.
