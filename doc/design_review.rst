@@ -307,22 +307,16 @@ read latencies of 1 to 30 cycles, back-pressure, and ``rst_n`` in traffic.
        (1,769), 10-cycle reads (1,692), or A rows of six and seven entries
        (1,566 and 1,663, cases ``rate6`` and ``rate7``).
      - Serious
-     - Open. The engines are starved, never blocked: at 1-cycle reads an
-       engine is busy 89.7% of the sustained window, and every lost cycle
-       is a late entry task. The lookahead window's single port is 80% busy
-       (beat writes, count reader, records and extents), and its extent
-       reads, behind all writes in priority, are refused 1,283 times in
-       7,162 cycles at 1-cycle reads and 1,798 times at 10-cycle reads,
-       where the count reader's pair reads fall into step with them. With
-       two extents in hand and three cycles from read to use, each refusal
-       is a lost bus cycle (15.5 of 39.8 cycles a row at 1-cycle reads).
-       At 1-cycle reads the records are built only one ahead, so the record
-       prefetch starts for about 121 of 180 rows. In ``rate6`` the next
-       row's A values are requested late (6.3 cycles a row). A trial with a
-       free port for extent reads gave 1,871, 1,861 and 1,848 at 1-, 10-
-       and 20-cycle reads and 1,780 on ``rate6``. Planned: a queue of
-       three extents ahead of use, and the A value prefetch started at the
-       row's decision with two more beats of value queue.
+     - The engines were starved, never blocked: every lost cycle was a
+       late entry task. Extent reads at the lookahead window's single port,
+       behind all writes, were refused 1,283 times in 7,162 cycles at
+       1-cycle reads, and with two extents in hand each refusal cost a bus
+       cycle. The issue stream now keeps four extents in hand, an extent read
+       goes ahead of the count reader only while the walk holds none, and
+       the next record's prefetch starts at the row's header load (run
+       rtl-3): 1,868, 1,840 and 1,835 at 1-, 10- and 20-cycle reads, 1,810 on
+       ``rate7``. Open: ``rate6`` reads 1,772, since a row's A values are asked
+       for only after the previous row's.
      - ``tests/throughput/run.sh`` (fails), listed in the sign-off's pending
        list
    * - R29

@@ -667,18 +667,19 @@ therefore bounded by
 n L / (3n + 5)
 products a cycle for the cluster, 2.2 at n = L = 8, above the engines' 2.0.
 The port runs about 80% busy there. Most of what is lost to the peak is the
-issue stream waiting for extents, each three cycles from its read to its use
-with two read ahead, and for A values.
+issue stream waiting for A values and, less often, for extents, each three
+cycles from its read to its use with up to four read ahead. An extent read
+goes ahead of the count reader's reads only while the issue stream holds no
+extent.
 
 The goal is met on the bench's sustained workload, whose B rows hold eight
-entries and A rows 9 to 11, with 20-cycle reads: 1,823 products per 1,000
-cycles. It is missed under the same conditions with other inputs, which the
-conditions above do not exclude. The same workload gives 1,769 with 1-cycle
-reads and 1,692 with 10-cycle reads, and workloads whose A rows hold six or
-seven entries give 1,566 and 1,663 with 20-cycle reads. Which cycles the
-issue stream loses to extents and record reads depends on when the reads
-return, and short A rows spend more accesses a product on records and
-extents.
+entries and A rows 9 to 11: 1,835 products per 1,000 cycles with 20-cycle
+reads, 1,868 with 1-cycle reads and 1,840 with 10-cycle reads. A workload
+whose A rows hold seven entries gives 1,810 with 20-cycle reads. The goal is
+missed with A rows of six entries, which the conditions above do not
+exclude: 1,772. A row's A values are asked for only once the row before has
+asked for all of its own, and a row of six entries goes out in less time
+than a 20-cycle read takes to return.
 
 Split rows
 ~~~~~~~~~~

@@ -1244,14 +1244,15 @@ module dispatcher (
     wire        is_over        = (is_count > {11'd0, slice_limit});
     wire        is_skip_row    = slot_failed[is_jslot] | (is_count == 20'd0);
 
-    // Entry walk over the row's extents. Up to two extents are read ahead of
-    // use: the pointer pair as read, then the head with its length and first
-    // entry. A row inside the window starts reading while its header waits.
+    // Entry walk over the row's extents. Up to four extents are read ahead of
+    // use: pointer pairs as read, in a queue of three, then the head with its
+    // length and first entry. A row inside the window starts reading while its
+    // header waits.
     reg  [7:0]  ext_rd;
     reg  [7:0]  ext_fetch;
     reg         ext_pending;
-    reg         ext_held;
-    reg  [63:0] ext_raw;
+    reg  [1:0]  ext_queued;
+    reg  [63:0] ext_raw [0:2];
     reg         ext_valid;
     reg         ext_bad;
     reg         ext_empty;
@@ -1263,13 +1264,14 @@ module dispatcher (
     wire        walking     = (is_state == 4'd3) | (is_state == 4'd6);
     wire        fetching    = walking | ((is_state == 4'd5) & !is_long);
     wire        walk_end    = is_long ? (feed_done & (ext_rd == ext_wr)) : (ext_rd == is_ext_end_r);
-    wire        fetch_room  = !(ext_pending & ext_held) & !(ext_pending & ext_valid) & !(ext_held & ext_valid);
+    wire [2:0]  ext_in_hand = {2'd0, ext_pending} + {1'b0, ext_queued} + {2'd0, ext_valid};
+    wire        fetch_room  = (ext_in_hand < 3'd4);
     wire        ext_read    = fetching & fetch_room & (ext_fetch != ext_wr) & (is_long | (ext_fetch != is_ext_end_r));
-    wire        walk_done   = walking & walk_end & !ext_valid & !ext_held & !ext_pending;
+    wire        walk_done   = walking & walk_end & (ext_in_hand == 3'd0);
 
     // the head's length and first entry, from a pair whose end below its start marks a fault
-    wire [32:0] raw_length  = {1'b0, ext_raw[63:32]} - {1'b0, ext_raw[31:0]};
-    wire [35:0] raw_start   = b_ent_base + {4'd0, ext_raw[31:0]};
+    wire [32:0] raw_length  = {1'b0, ext_raw[0][63:32]} - {1'b0, ext_raw[0][31:0]};
+    wire [35:0] raw_start   = b_ent_base + {4'd0, ext_raw[0][31:0]};
 
     // A B row longer than the task's length field goes out in pieces of 2^23
     // entries, each with the same A value, the rest last.
@@ -1294,10 +1296,14 @@ module dispatcher (
     wire        pf_read;
     wire [7:0]  pf_read_addr;
 
-    assign is_read      = rec_read | ext_read | pf_read;
+    // An extent read goes ahead of the count reader's reads only while the
+    // walk holds no extent. Further read-ahead takes the port's idle cycles,
+    // so that it does not hold back the pair reads that the extents come from.
+    assign is_read      = rec_read | pf_read | (ext_read & ((ext_in_hand == 3'd0) | !cr_read));
 
     wire        ext_grant   = grant_is_read & !rec_read & !pf_read & ext_read;
-    wire        ext_load    = ext_held & (!ext_valid | is_ext_step);
+    wire        ext_load    = (ext_queued != 2'd0) & (!ext_valid | is_ext_step);
+    wire [1:0]  ext_place   = ext_queued - {1'b0, ext_load};
     assign is_read_addr = rec_read ? {2'b11, rec_rd[3:0], rec_word} : pf_read ? pf_read_addr : {1'b0, ext_fetch[6:0]};
 
     // span reads: first and last entry of each b row, {first, last} still to read
@@ -1364,8 +1370,8 @@ module dispatcher (
     /* verilator lint_on UNUSEDSIGNAL */
     wire [31:0] pf_beats = hold_w1[63] ? long_beats : {25'd0, hold_w1[58:52]};
 
-    // Value prefetch: the next record is read while this record's last pass
-    // goes out, and its values once this record's have all been asked for.
+    // Value prefetch: the next record is read from an unsplit row's header
+    // load on, and its values once this record's have all been asked for.
     reg  [2:0]  pf_state;
     reg         pf_pending;
     reg         ia_ahead;
@@ -1375,8 +1381,8 @@ module dispatcher (
     reg         is_first_pass;
 
     // states: 0 idle, 1 record word 1, 2 word 0, 3 values; the words are held for the record
-    wire        pf_start = (pf_state == 3'd0) & (is_state == 4'd6) & is_final & !vq_drain & !ia_ahead
-                         & (rec_rd + 5'd1 != rec_ready) & !is_split;
+    wire        pf_start = (pf_state == 3'd0) & !vq_drain & (rec_rd + 5'd1 != rec_ready) & !is_split
+                         & (header_load | ((is_state == 4'd6) & !ia_ahead));
     wire        pf_values = (pf_state == 3'd3) & (ia_left == 32'd0);
     assign pf_read      = (pf_state != 3'd0) & (pf_state != 3'd3) & !pf_pending;
     assign pf_read_addr = {2'b11, pf_rec[3:0], 1'b0, pf_state[0]};
@@ -1506,6 +1512,12 @@ module dispatcher (
             assert (is_split & (is_state >= 4'd5));
     end
 
+    // a walk restarts only once it holds no extent
+    always @(posedge clk) begin
+        if (rst_n && (decide || ext_restart || (header_load && is_long)))
+            assert (ext_in_hand == 3'd0);
+    end
+
     assign is_release = row_end & !is_long;
     assign long_done  = row_end & is_long;
     assign feed_go    = is_long & (decide_span | header_load);
@@ -1525,7 +1537,7 @@ module dispatcher (
             pf_pending      <= 1'b0;
             rec_rd          <= 5'd0;
             ext_pending     <= 1'b0;
-            ext_held        <= 1'b0;
+            ext_queued      <= 2'd0;
             ext_valid       <= 1'b0;
             sp_need         <= 2'd0;
             sp_started      <= 1'b0;
@@ -1560,10 +1572,7 @@ module dispatcher (
             pf_pending      <= grant_is_read & !rec_read & pf_read;
             if (grant_is_read && rec_read)
                 rec_asked <= rec_asked + 2'd1;
-            if (ext_pending)
-                ext_held <= 1'b1;
-            else if (ext_load)
-                ext_held <= 1'b0;
+            ext_queued      <= ext_queued + {1'b0, ext_pending} - {1'b0, ext_load};
             if (ext_load)
                 ext_valid <= 1'b1;
             else if (is_ext_step)
@@ -1827,8 +1836,12 @@ module dispatcher (
             ia_addr <= ia_addr + {32'd0, ia_len};
         if (ext_grant)
             ext_fetch <= ext_fetch + 8'd1;
+        if (ext_load) begin
+            ext_raw[0] <= ext_raw[1];
+            ext_raw[1] <= ext_raw[2];
+        end
         if (ext_pending)
-            ext_raw <= mem_rdata;
+            ext_raw[ext_place] <= mem_rdata;
         if (ext_load) begin
             ext_bad    <= raw_length[32];
             ext_empty  <= (raw_length == 33'd0);

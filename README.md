@@ -20,11 +20,14 @@ GDS, `flow/routed_picture.py`).
 ports (`runs/rtl-2.rst`): the engine's overflow report, `NCOLS` 0, B rows of
 2^24 entries or more, the span pass of split rows, the issue rate with B rows
 of eight entries, and `presetn` during a waiting commit. Each has a case that
-fails on the earlier RTL and passes now. The sustained workload takes B rows
-of eight entries and reads 1,823 products per 1,000 cycles (goal 1,800), but
-the goal is still missed under the same stated conditions with other read
-latencies and with A rows of six or seven entries (1,566 to 1,769,
-`tests/throughput/run.sh`).
+fails on the earlier RTL and passes now. **The dispatcher changed again at
+the commit after 94fb0d2** (`runs/rtl-3.rst`): the issue stream reads B
+extents further ahead. The sustained workload (B rows of eight entries)
+now reads 1,868, 1,840 and 1,835 products per 1,000 cycles at 1-, 10- and
+20-cycle reads (goal 1,800) and 1,810 with A rows of seven entries, but
+the goal is still missed with A rows of six entries (1,772,
+`tests/throughput/run.sh`). The top's layout of run route-22 is on the RTL
+before this change.
 
 **The engine `spgemm_engine` is signed off: `SIGNOFF PASS`, 28 checks**
 (run route-22, `runs/route-22.rst`): the mended RTL (commit bd41390) laid
@@ -50,7 +53,7 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | `SIGNOFF PASS`: setup +5.4 ps at SS, hold +2.3 ps at FF (20 cells and 12 clock buffers to SLVT by the ECO stage) | run route-22, layout of commit 8345d86, sign-off from commit 3337e42 |
 | Core clock, top | setup and hold met at every corner on extracted parasitics | last sign-off (run route-11, commit fb5b24c): setup -265 ps at SS, hold -198 ps at FF (1,540 endpoints); run route-13 on extracted parasitics of a routed database capped at round 11: setup -37.2 ps, hold -23.5 ps (commit e8512c9); run route-15 after its tree: setup +0.01 ps, hold -24.4 ps on placement parasitics; run route-18 after its global route's repair: setup -0.56 ps, hold -26.0 ps on the global route's parasitics (commit 7755d3c); route-20: setup +0.10 ps, hold -11.8 ps (commit ddd1fab) | runs route-11, route-13, route-15, route-18, route-20 |
 | Port skew | within 5% of the period (55.6 ps) | run route-15's tree, placement parasitics: worst port register 22.1 ps off its port's mean at SS (AXI), 20.9 ps at FF (job); route-11's routed top read 62.5 ps | runs route-11, route-15 (commit e5354d6) |
-| Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | 1,823 on the sustained workload (B rows of 8, A rows of 9 to 11, 20-cycle reads); missed under the same conditions: 1,769 at 1-cycle reads, 1,692 at 10-cycle reads, 1,566 and 1,663 with A rows of 6 and 7 entries | bench run `workload`, commit 84b46d3; `tests/throughput/run.sh`, commit 84b46d3 (listed in `signoff/pending`) |
+| Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | 1,835 on the sustained workload (B rows of 8, A rows of 9 to 11, 20-cycle reads), 1,868 at 1-cycle and 1,840 at 10-cycle reads, 1,810 with A rows of 7 entries; missed with A rows of 6 entries: 1,772 | run rtl-3, `tests/throughput/run.sh` (listed in `signoff/pending`) |
 | B larger than the cache | reported | 323 products per 1,000 cycles | bench run `bigb`, commit b97ef4b |
 | Cells, engine | planned 58,000 placed (at most 63,800); the plan's first estimate was about 28,000 | 57,717 placed, 2,213 hold buffers apart; 55,892 at synthesis (10,843 flops); run route-21: 55,958 at synthesis | runs route-15, route-21, `make targets` |
 | Cells, top | planned 57,000 placed (at most 62,700); first estimate about 17,000 | 57,140 placed after the tree, 3,770 hold cells apart; 47,260 at synthesis; run route-21 (reworked dispatcher): 49,846 at synthesis | runs route-15, route-21, `make targets` |
@@ -75,8 +78,10 @@ reports of split rows; design review R24 to R27) **and by commits bd41390,
 f726543, 9cd2e4f, 6634d6c and 84b46d3** (six defects at the ports, each with
 a case that failed on the earlier RTL, `runs/rtl-2.rst`; design review R28
 to R30); commit 130f8fd only restores the slice limit register's name,
-which the constraints of the configuration crossing name. Later RTL changes
-need a reason from a report, a review or a failing test. No ECO script or patch of an earlier layout is left over: the
+which the constraints of the configuration crossing name. The commit after
+94fb0d2 changes the dispatcher's extent read-ahead for the failing
+throughput workloads (`runs/rtl-3.rst`). Later RTL changes need a reason
+from a report, a review or a failing test. No ECO script or patch of an earlier layout is left over: the
 ECO stages are part of the flow and run on every layout.
 
 Closed:
@@ -89,8 +94,9 @@ Closed:
 - Six defects at the ports (`runs/rtl-2.rst`): the overflow report now
   counts a column waiting to re-probe, `NCOLS` 0 gives one record of count
   0, B rows of 2^24 entries or more give all their products, the span pass
-  of a split row reads only the row, the dispatcher's issue stream reaches
-  1,823 on the sustained workload with B rows of eight entries, and a
+  of a split row reads only the row, the dispatcher's issue stream meets
+  the throughput goal on the sustained workload with B rows of eight
+  entries (1,835 since run rtl-3), and a
   `presetn` while a commit waits can no longer give the core a mixed or
   reset configuration. Each has a case in the benches that failed on the
   earlier RTL.
@@ -129,14 +135,12 @@ Closed:
   and the integration notes (`doc/integration.rst`).
 
 Open:
-- **Throughput under the stated conditions.** 1,823 on the sustained
-  workload, but 1,769 at 1-cycle reads, 1,692 at 10-cycle reads, and 1,566
-  and 1,663 with A rows of six and seven entries (`tests/throughput/run.sh`,
-  failing, in `signoff/pending`; design review R28). The engines are
-  starved, never blocked: the lookahead window's single port refuses the
-  extent reads behind its writes, and the record prefetch and the next
-  row's A values start late (design review R28 gives the measured cycles
-  and the planned fix).
+- **Throughput under the stated conditions.** Met on the sustained
+  workload at 1-, 10- and 20-cycle reads and with A rows of seven entries,
+  missed with A rows of six entries: 1,772 (`tests/throughput/run.sh`,
+  failing, in `signoff/pending`; run rtl-3; design review R28). A row's A
+  values are asked for only once the row before has asked for all of its
+  own, and a six-entry row goes out faster than a 20-cycle read returns.
 - After a dispatcher read error a slice already issued can write an OK
   record holding a stand-in product (A value 0 with B's entry 0), seen in a
   review bench (design review R30); the Interface manual does not say what
