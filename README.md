@@ -21,7 +21,7 @@ ports (`runs/rtl-2.rst`): the engine's overflow report, `NCOLS` 0, B rows of
 2^24 entries or more, the span pass of split rows, the issue rate with B rows
 of eight entries, and `presetn` during a waiting commit. Each has a case that
 fails on the earlier RTL and passes now. **The dispatcher changed again at
-the commit after 94fb0d2** (`runs/rtl-3.rst`): the issue stream reads B
+commit aee3bf8** (`runs/rtl-3.rst`): the issue stream reads B
 extents further ahead. The sustained workload (B rows of eight entries)
 now reads 1,868, 1,840 and 1,835 products per 1,000 cycles at 1-, 10- and
 20-cycle reads (goal 1,800) and 1,810 with A rows of seven entries, but
@@ -78,8 +78,8 @@ reports of split rows; design review R24 to R27) **and by commits bd41390,
 f726543, 9cd2e4f, 6634d6c and 84b46d3** (six defects at the ports, each with
 a case that failed on the earlier RTL, `runs/rtl-2.rst`; design review R28
 to R30); commit 130f8fd only restores the slice limit register's name,
-which the constraints of the configuration crossing name. The commit after
-94fb0d2 changes the dispatcher's extent read-ahead for the failing
+which the constraints of the configuration crossing name. Commit aee3bf8
+changes the dispatcher's extent read-ahead for the failing
 throughput workloads (`runs/rtl-3.rst`). Later RTL changes need a reason
 from a report, a review or a failing test. No ECO script or patch of an earlier layout is left over: the
 ECO stages are part of the flow and run on every layout.
