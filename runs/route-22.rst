@@ -85,7 +85,33 @@ engine views (written from the engine's tree database, in a folder of its
 own) read setup -32.3 ps and hold -1.8 ps after its retune; it was stopped
 in its global route to free the cores.
 
-The global route's 40 rounds of overflow removal ran at about four minutes
-a round (route-19: under one minute at 12 threads), so the global route,
-its repair, detailed routing and the sign-off were not finished at this
-record.
+The global route did not converge. Its congestion reports counted 941,
+30 and 143 gcells over after rounds 10, 20 and 30, and its rounds slowed
+from about three to ten minutes (route-19: 234, 93 and 23 over, 40 rounds
+in 35 minutes at 12 threads). After round 30 the overflow lay on the
+horizontal layers of the horizontal channel's west half, 99 of the 143
+gcells at x = 80 to 120 um, y = 210 to 220 um, where the spreading had
+pushed the gates. The cell area of that channel (12 um tall, from
+y = 210.09 to 222.05 um) on the tree database, by 20 um of its length::
+
+  x (um)    registers  clock  buffers  hold  gates   share of the area
+  0-40          0        0      5.0     0.2    0         1%
+  40-60        58.3      5.2   19.7     0.2   6.6      37%
+  60-80        37.2      8.2   13.1     0.7   4.8      27%
+  80-100       76.9     10.3    2.3     0.5   8.8      41%
+  100-120      64.2      8.3    9.1     8.6  17.7      45%
+  120-140      79.5     16.3   50.8    10.4  26.1      76%
+  140-157      52.5     19.5   22.8     3.6  27.6      62%
+
+The stretch next to the keep-out is full, and the spreading, which keeps the
+cells' order along the channel, carried its gates west along the channel,
+so their wires to the held registers ran along it on the same horizontal
+tracks. The run was stopped in round 30 of its global route, since the RTL
+changed (run rtl-3). Commit after this record spreads the horizontal
+channel before the global route to 60% (run route-20's bound there, where
+its gates moved 1.9 um and the route ended with 13 gcells over) and keeps
+55% in the bank channel.
+
+The narrowed revision from this top's netlist stopped at its global route:
+its bank channel holds 883 um2 of movable cells with room for 787 um2 at
+55%. Its bound is 65% since the same commit.

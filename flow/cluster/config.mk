@@ -73,6 +73,13 @@ export POST_GLOBAL_PLACE_TCL = $(CLUSTER_DIR)/global_place.tcl
 # 1,115 violations after round 3.
 export SPREAD_PLACE_DENSITY = 0.45
 export SPREAD_DENSITY = 0.55
+# The horizontal channel is 12 um tall and its held registers and tree
+# cells crowd its stretch next to the keep-out, so at 55% run route-22 moved
+# its gates 11 um west on average and up to 30 um, and the global route's
+# overflow gathered there on the horizontal layers (143 gcells after 30
+# rounds, against 30 after 20). At 60% the gates of run route-20 moved 1.9 um
+# and the route ended with 13 gcells over.
+export SPREAD_HORIZONTAL_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/supplies.tcl
 
 # clock tree, then setup and hold repair against the constraints as they read with the tree

@@ -25,6 +25,6 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # the channels' gates, buffers and hold cells spread again along each channel,
 # with the tree's cells and the registers held (flow/cluster/spread.tcl)
 source $::env(PROJECT_ROOT)/flow/cluster/spread.tcl
-::spread::channels $::env(SPREAD_DENSITY) ::spread::movable
+::spread::channels $::env(SPREAD_DENSITY) ::spread::movable $::env(SPREAD_HORIZONTAL_DENSITY)
 detailed_placement
 check_placement -verbose

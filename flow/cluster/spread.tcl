@@ -206,9 +206,12 @@ proc ::spread::spread {name x0 y0 x1 y1 axis density filter} {
     [expr {[llength $cells] ? $total / [llength $cells] / $dbu : 0}] [expr {$most / $dbu}]]
 }
 
-# channels DENSITY FILTER: the bank channel and the horizontal channel on
-# either side of the keep-out
-proc ::spread::channels {density filter} {
+# channels DENSITY FILTER ?HORIZONTAL?: the bank channel and the horizontal
+# channel on either side of the keep-out, the latter to HORIZONTAL if given
+proc ::spread::channels {density filter {horizontal {}}} {
+  if {$horizontal eq ""} {
+    set horizontal $density
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -265,6 +268,6 @@ proc ::spread::channels {density filter} {
     error "spread: [llength $crossing] blockages across the horizontal channel, not the keep-out alone"
   }
   set keepout [lindex $crossing 0]
-  ::spread::spread "horizontal channel west" [$core xMin] $channel_y0 [$keepout xMin] $channel_y1 x $density $filter
-  ::spread::spread "horizontal channel east" [$keepout xMax] $channel_y0 $east_end $channel_y1 x $density $filter
+  ::spread::spread "horizontal channel west" [$core xMin] $channel_y0 [$keepout xMin] $channel_y1 x $horizontal $filter
+  ::spread::spread "horizontal channel east" [$keepout xMax] $channel_y0 $east_end $channel_y1 x $horizontal $filter
 }

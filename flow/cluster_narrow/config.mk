@@ -6,6 +6,11 @@ export DESIGN_NICKNAME = spgemm_cluster_narrow
 # Scripts that set chip coordinates take them from the base's width, so the
 # keep-out, the engines, the east strip and the channel pins stay in place.
 export CLUSTER_REVISION = narrow
+
+# Before the global route the narrowed bank channel holds 883 um2 of gates,
+# buffers and hold cells beside its held registers, with room for 787 um2 at
+# the base's 55% (run route-22), so its bound is 65%.
+export SPREAD_DENSITY = 0.65
 export CLUSTER_BASE_WIDTH = $(word 1,$(DIE_SIZE))
 NARROW_WIDTH = $(shell echo $(CLUSTER_BASE_WIDTH) | awk '{printf "%.3f", int(0.92 * $$1 / 0.054 + 1e-6) * 0.054}')
 export DIE_AREA = 0 0 $(NARROW_WIDTH) $(word 2,$(DIE_SIZE))
