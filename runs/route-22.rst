@@ -107,7 +107,7 @@ The stretch next to the keep-out is full, and the spreading, which keeps the
 cells' order along the channel, carried its gates west along the channel,
 so their wires to the held registers ran along it on the same horizontal
 tracks. The run was stopped in round 30 of its global route, since the RTL
-changed (run rtl-3). Commit after this record spreads the horizontal
+changed (run rtl-3). Commit c0d60b1 spreads the horizontal
 channel before the global route to 60% (run route-20's bound there, where
 its gates moved 1.9 um and the route ended with 13 gcells over) and keeps
 55% in the bank channel.

@@ -26,8 +26,7 @@ extents further ahead. The sustained workload (B rows of eight entries)
 now reads 1,868, 1,840 and 1,835 products per 1,000 cycles at 1-, 10- and
 20-cycle reads (goal 1,800) and 1,810 with A rows of seven entries, but
 the goal is still missed with A rows of six entries (1,772,
-`tests/throughput/run.sh`). The top's layout of run route-22 is on the RTL
-before this change.
+`tests/throughput/run.sh`).
 
 **The engine `spgemm_engine` is signed off: `SIGNOFF PASS`, 28 checks**
 (run route-22, `runs/route-22.rst`): the mended RTL (commit bd41390) laid
@@ -39,7 +38,12 @@ hold +2.3 ps at FF; the scan flush of both chains passes. Run route-21, at
 **The top `spgemm_cluster` is not signed off.** Its last sign-off, run
 route-11, ended in `SIGNOFF FAIL`, and no layout of the top has yet been
 routed to 0 violations (runs route-13 to route-20, `runs/route-19.rst`).
-Run route-22's top (commit 3337e42, on run route-22's engine) was being
+Run route-22's top (commit 3337e42, on run route-22's engine) reached its
+global route, which did not converge (941, 30 and 143 gcells over after
+rounds 10, 20 and 30, on the horizontal channel's west half, where the
+spreading had carried gates up to 30 um along the channel); it was stopped
+there (`runs/route-22.rst`). Run route-23, on the current RTL with that
+channel spread to 60% before the global route (commit c0d60b1), was being
 laid out at this status.
 The narrowed revision has not been signed off, and release 1.0 has not been
 made.
@@ -145,8 +149,11 @@ Open:
   record holding a stand-in product (A value 0 with B's entry 0), seen in a
   review bench (design review R30); the Interface manual does not say what
   a failed job's OK records hold.
-- The top on the mended RTL and the signed-off engine: run route-22 was
-  being laid out at this status.
+- The top on the signed-off engine: run route-22's global route did not
+  converge (143 gcells over after round 30, the horizontal channel's west
+  half); run route-23 (commit c0d60b1, the current RTL, that channel
+  spread to 60% before the global route) was being laid out at this
+  status.
 - **Top sign-off.** The failing checks of run route-11 stand in
   `signoff/pending` with their figures (slack, clocks, electrical, routing,
   lvs, grid, ir, crossings, drc). Run route-13 mended the grid rows and the
@@ -173,8 +180,10 @@ Open:
   channel to 60% of each 1 um stretch after global placement and again
   before the global route (`flow/cluster/spread.tcl`); at placement this
   cost edge 5 16 ps of margin (+99.5 ps). Since commit 9976d93 the bound is
-  45% after global placement and 55% before the global route; not yet
-  through a global route. Detailed
+  45% after global placement and 55% before the global route; run
+  route-22's global route with it did not converge in the horizontal
+  channel, which is spread to 60% before the global route since commit
+  c0d60b1. Detailed
   routing of the spread global route (run route-20's diagnostic, without
   the repair): 35,783, 9,828, 8,319 and 2,050 violations after rounds 0 to 3
   (run route-18: 41,994, 17,872, 15,555, about 12,000); after round 1 the
