@@ -52,6 +52,12 @@ The scan flush of both chains through the final netlist
   final: PASS: chains of 5402 and 5403 flops, 4001 bits compared
   broken: FAIL: 1025 of 4001 bits wrong
 
+The same layout was signed off again from the tree of commit a6bc8f2,
+whose dispatcher reads B extents further ahead (run rtl-3), since the
+engine's bench is the top's: ``SIGNOFF PASS``, 28 checks, the same slack,
+drop, mutants and coverage, the bench's sustained rate 1,835 and power
+68.64 mW (``runs/signoff.csv``).
+
 The hold slack of +2.3 ps at FF is the engine alone. Flat timing of an
 earlier layout (run flat-1) found no hold miss inside the engines; this
 layout's flat timing waits for the top's routed netlist.
@@ -115,3 +121,21 @@ its gates moved 1.9 um and the route ended with 13 gcells over) and keeps
 The narrowed revision from this top's netlist stopped at its global route:
 its bank channel holds 883 um2 of movable cells with room for 787 um2 at
 55%. Its bound is 65% since the same commit.
+
+Run route-23
+------------
+
+The top of commit c0d60b1 (the dispatcher of run rtl-3, the horizontal
+channel spread to 60% before the global route) from synthesis at 8 threads
+(``make -f flow/flow.mk cluster-final-odb``). Synthesis gave 50,410 cells
+(20,868.5 um2). After the tree, on placement parasitics, setup +0.56 ps and
+hold -111.0 ps; after the retune setup +0.67 ps and hold -25.2 ps
+(run route-22: -78.0 and +2.1 ps). Spreading before the global route::
+
+  spread bank channel: 5634 moved, mean 0.57 um, at most 15.0 um
+  spread horizontal channel west: 1890 cells to move (214 um2) and 444 um2 staying; 1516 moved, mean 2.30 um, at most 11.0 um
+  spread horizontal channel east: 1937 moved, mean 0.77 um, at most 3.0 um
+
+(run route-22 at 55%: 11.0 um on average and 30 um at most in the west
+half). Its global route, repair, detailed routing and sign-off were
+running or waiting at this record.

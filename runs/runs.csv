@@ -113,3 +113,8 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-24,route-22,spgemm_engine,8345d86,detailed route,,,,,0,,,8 threads at 54.4% utilization; 24078 3876 3006 244 after rounds 0 to 3; 0 after round 8
 2026-12-24,route-22,spgemm_engine,8345d86,eco,0.0054,,0.0023,,0,,,vt swap: 20 cells and 12 clock buffers to SLVT
 2026-12-24,route-22,spgemm_engine,3337e42,signoff,0.005371,,0.002288,,0,55958,27374,SIGNOFF PASS: 28 checks; power 68.61 mW; IR 0.293% VDD 0.365% VSS; mutants 26/30 and 20/20; scan flush of both chains passes
+2026-12-24,route-22,spgemm_engine,a6bc8f2,signoff,0.005371,,0.002288,,0,55958,27374,SIGNOFF PASS again with the dispatcher's extent read-ahead (the engine's bench is the top's): bench 1835 products per kcycle; power 68.64 mW
+2026-12-24,route-22,spgemm_cluster,3337e42,retune,-0.07804,-0.12785,0.00208,,,49909,20777.9,on the 165.451 um engine; placement parasitics
+2026-12-24,route-22,spgemm_cluster,3337e42,global route,,,,143,,,,did not converge: 941 30 143 gcells over after rounds 10 20 30 in the horizontal channel's west half; stopped in round 30
+2026-12-24,rtl-3,spgemm_cluster,aee3bf8,bench,,,,,,,,extent read-ahead: tests/throughput/run.sh 1868 1840 1835 at 1 10 20-cycle reads; rate7 1810; rate6 1772 (fails)
+2026-12-24,route-23,spgemm_cluster,c0d60b1,retune,0.00067,0,-0.02524,,,50410,20868.5,8 threads; placement parasitics; horizontal channel spread to 60% before the global route (west half gates moved 2.3 um on average)

@@ -16,10 +16,10 @@ spgemm_cluster,setup_slack_ns,-0.265002
 spgemm_cluster,synth_cells,47246
 spgemm_cluster,timed_endpoints,57048
 spgemm_cluster,wire_length_um,1.11031e+06
-spgemm_engine,bench_cycles,10910
-spgemm_engine,bench_products_per_kcycle,1823
-spgemm_engine,bench_sustained_from_ns,4397
-spgemm_engine,bench_sustained_to_ns,12127
+spgemm_engine,bench_cycles,10868
+spgemm_engine,bench_products_per_kcycle,1835
+spgemm_engine,bench_sustained_from_ns,4402
+spgemm_engine,bench_sustained_to_ns,12080
 spgemm_engine,cell_area_um2,9082.86
 spgemm_engine,core_area_um2,26975.1
 spgemm_engine,die_area_um2,27374
@@ -27,7 +27,7 @@ spgemm_engine,excepted_endpoints,0
 spgemm_engine,exceptions,4
 spgemm_engine,hold_slack_ns,0.002288
 spgemm_engine,period_ns,1.111
-spgemm_engine,power_mw,68.6062
+spgemm_engine,power_mw,68.6351
 spgemm_engine,setup_slack_ns,0.005371
 spgemm_engine,synth_cells,55958
 spgemm_engine,timed_endpoints,45362

@@ -32,7 +32,9 @@ the goal is still missed with A rows of six entries (1,772,
 (run route-22, `runs/route-22.rst`): the mended RTL (commit bd41390) laid
 out at 54.4% utilization (commit 8345d86; 165.451 um square, 27,374 um2),
 signed off from the tree of commit 3337e42 with setup +5.4 ps at SS and
-hold +2.3 ps at FF; the scan flush of both chains passes. Run route-21, at
+hold +2.3 ps at FF, and again from commit a6bc8f2 with the dispatcher's
+extent read-ahead (the engine's bench is the top's); the scan flush of
+both chains passes. Run route-21, at
 54%, had failed the outline goal alone (27,576 um2).
 
 **The top `spgemm_cluster` is not signed off.** Its last sign-off, run
@@ -54,7 +56,7 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | `SIGNOFF PASS`: setup +5.4 ps at SS, hold +2.3 ps at FF (20 cells and 12 clock buffers to SLVT by the ECO stage) | run route-22, layout of commit 8345d86, sign-off from commit 3337e42 |
+| Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | `SIGNOFF PASS`: setup +5.4 ps at SS, hold +2.3 ps at FF (20 cells and 12 clock buffers to SLVT by the ECO stage) | run route-22, layout of commit 8345d86, sign-off from commits 3337e42 and a6bc8f2 |
 | Core clock, top | setup and hold met at every corner on extracted parasitics | last sign-off (run route-11, commit fb5b24c): setup -265 ps at SS, hold -198 ps at FF (1,540 endpoints); run route-13 on extracted parasitics of a routed database capped at round 11: setup -37.2 ps, hold -23.5 ps (commit e8512c9); run route-15 after its tree: setup +0.01 ps, hold -24.4 ps on placement parasitics; run route-18 after its global route's repair: setup -0.56 ps, hold -26.0 ps on the global route's parasitics (commit 7755d3c); route-20: setup +0.10 ps, hold -11.8 ps (commit ddd1fab) | runs route-11, route-13, route-15, route-18, route-20 |
 | Port skew | within 5% of the period (55.6 ps) | run route-15's tree, placement parasitics: worst port register 22.1 ps off its port's mean at SS (AXI), 20.9 ps at FF (job); route-11's routed top read 62.5 ps | runs route-11, route-15 (commit e5354d6) |
 | Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | 1,835 on the sustained workload (B rows of 8, A rows of 9 to 11, 20-cycle reads), 1,868 at 1-cycle and 1,840 at 10-cycle reads, 1,810 with A rows of 7 entries; missed with A rows of 6 entries: 1,772 | run rtl-3, `tests/throughput/run.sh` (listed in `signoff/pending`) |
@@ -75,7 +77,7 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 
 This status is that of the commit that carries it. The sign-off figures in
 `runs/signoff.csv` are written by `signoff run --record` (the engine's by run
-route-22; the top's by run route-11).
+route-22's sign-off from commit a6bc8f2; the top's by run route-11).
 
 **RTL freeze: commit 28ec28e; changed since by commit ce732d8** (overflow
 reports of split rows; design review R24 to R27) **and by commits bd41390,
