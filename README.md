@@ -57,12 +57,12 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | `SIGNOFF PASS`: setup +5.4 ps at SS, hold +2.3 ps at FF (20 cells and 12 clock buffers to SLVT by the ECO stage) | run route-22, layout of commit 8345d86, sign-off from commits 3337e42 and a6bc8f2 |
-| Core clock, top | setup and hold met at every corner on extracted parasitics | last sign-off (run route-11, commit fb5b24c): setup -265 ps at SS, hold -198 ps at FF (1,540 endpoints); run route-13 on extracted parasitics of a routed database capped at round 11: setup -37.2 ps, hold -23.5 ps (commit e8512c9); run route-15 after its tree: setup +0.01 ps, hold -24.4 ps on placement parasitics; run route-18 after its global route's repair: setup -0.56 ps, hold -26.0 ps on the global route's parasitics (commit 7755d3c); route-20: setup +0.10 ps, hold -11.8 ps (commit ddd1fab) | runs route-11, route-13, route-15, route-18, route-20 |
+| Core clock, top | setup and hold met at every corner on extracted parasitics | last sign-off (run route-11, commit fb5b24c): setup -265 ps at SS, hold -198 ps at FF (1,540 endpoints); run route-13 on extracted parasitics of a routed database capped at round 11: setup -37.2 ps, hold -23.5 ps (commit e8512c9); run route-15 after its tree: setup +0.01 ps, hold -24.4 ps on placement parasitics; run route-18 after its global route's repair: setup -0.56 ps, hold -26.0 ps on the global route's parasitics (commit 7755d3c); route-20: setup +0.10 ps, hold -11.8 ps (commit ddd1fab); route-23 after its retune: setup +0.67 ps, hold -25.2 ps on placement parasitics (commit c0d60b1) | runs route-11, route-13, route-15, route-18, route-20, route-23 |
 | Port skew | within 5% of the period (55.6 ps) | run route-15's tree, placement parasitics: worst port register 22.1 ps off its port's mean at SS (AXI), 20.9 ps at FF (job); route-11's routed top read 62.5 ps | runs route-11, route-15 (commit e5354d6) |
 | Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | 1,835 on the sustained workload (B rows of 8, A rows of 9 to 11, 20-cycle reads), 1,868 at 1-cycle and 1,840 at 10-cycle reads, 1,810 with A rows of 7 entries; missed with A rows of 6 entries: 1,772 | run rtl-3, `tests/throughput/run.sh` (listed in `signoff/pending`) |
 | B larger than the cache | reported | 323 products per 1,000 cycles | bench run `bigb`, commit b97ef4b |
 | Cells, engine | planned 58,000 placed (at most 63,800); the plan's first estimate was about 28,000 | 57,717 placed, 2,213 hold buffers apart; 55,892 at synthesis (10,843 flops); run route-21: 55,958 at synthesis | runs route-15, route-21, `make targets` |
-| Cells, top | planned 57,000 placed (at most 62,700); first estimate about 17,000 | 57,140 placed after the tree, 3,770 hold cells apart; 47,260 at synthesis; run route-21 (reworked dispatcher): 49,846 at synthesis | runs route-15, route-21, `make targets` |
+| Cells, top | planned 57,000 placed (at most 62,700); first estimate about 17,000 | 57,140 placed after the tree, 3,770 hold cells apart; 47,260 at synthesis; run route-23 (the dispatcher's extent read-ahead): 50,410 at synthesis | runs route-15, route-23, `make targets` |
 | Cells in all | planned 289,000 placed (at most 317,900); first estimate about 129,000 | 288,008 placed, 12,622 hold cells apart | run route-15, `make targets` |
 | Engine utilization | 54% at the floorplan (54 +- 0.5% in the target check) | 54.4% (the floorplan's setting since commit 43023c1; 165.451 um square die) | run route-22 |
 | SLVT share | at most 35% of cells | engine 13.7% routed, top 5.3% after its tree | run route-15, `make targets` |
