@@ -551,6 +551,49 @@ def sustained_rows(name, seed, entries):
     return case
 
 
+def narrow_rows(name, seed, entries):
+    case = Case(name, seed)
+    case.offsets()
+    rng = case.rng
+    width = 3 * entries
+    case.b_rows = 128
+    case.ncols = width
+    # every B row holds eight of the same 3n columns, so a row has at most 3n
+    # outputs from 8n products
+    b = []
+    for k in range(128):
+        columns = sorted(rng.sample(range(width), 8))
+        b.append([(j, value(rng)) for j in columns])
+    a = []
+    for i in range(200):
+        if i < 32:
+            rows = list(range(4 * i, 4 * i + 4))
+        else:
+            rows = sorted(rng.sample(range(128), entries))
+        a.append([(k, value(rng)) for k in rows])
+    case.a = Csr(a)
+    case.b = Csr(b)
+
+    case.jobs = jobs_over([(0, 32), (32, 74), (74, 116), (116, 158), (158, 200)])
+    sustained = multiply(case.a, case.b, 128, width, range(32, 200))
+    outputs = sum(len(row) for row in sustained.values())
+    products = sum(row_products(case.a, case.b, i) for i in range(32, 200))
+    assert products >= 2.5 * outputs, (products, outputs)
+    return case
+
+
+def rate3():
+    return narrow_rows("rate3", 113, 3)
+
+
+def rate4():
+    return narrow_rows("rate4", 114, 4)
+
+
+def rate5():
+    return narrow_rows("rate5", 115, 5)
+
+
 def rate6():
     return sustained_rows("rate6", 111, 6)
 
@@ -567,7 +610,7 @@ def main():
     for op, seed in (("mul", 11), ("add", 12)):
         gen_fp64.write(os.path.join(folder, op + ".hex"), gen_fp64.vectors(seed, op), SCRIPT)
     for build in (workload, bigb, small, setconflict, rewrite, limits, split, malformed,
-                  shortrows, specials, emptyrows, ncolszero, rate6, rate7):
+                  shortrows, specials, emptyrows, ncolszero, rate3, rate4, rate5, rate6, rate7):
         build().write()
 
 

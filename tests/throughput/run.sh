@@ -1,7 +1,8 @@
 #!/bin/sh
-# the sustained rate of the top-level bench's workload run at other read
-# latencies, and on workloads whose A rows hold six and seven entries; each
-# must reach 1,800 products per 1,000 cycles (Specification, section Throughput)
+# the sustained rate of the top-level bench's workload at three read
+# latencies, and of workloads whose A rows hold three to seven entries at 1-
+# and 20-cycle reads; each must reach 1,800 products per 1,000 cycles
+# (Specification, section Throughput)
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${BUILD_DIR:-$root/build/throughput}
@@ -13,7 +14,13 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
     tb/macros/*.v $files tb/spgemm_cluster_tb.sv > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
 status=0
-for args in "+latency=1" "+latency=10" "+latency=20" "+case=rate6" "+case=rate7"; do
+runs="+latency=1 +latency=10 +latency=20"
+for entries in 3 4 5 6 7; do
+    runs="$runs +case=rate$entries,+latency=1 +case=rate$entries,+latency=20"
+done
+
+for run in $runs; do
+    args=$(echo "$run" | tr ',' ' ')
     log="$out/run_$(echo "$args" | tr -c 'a-z0-9\n' '_').log"
     "$out/obj/bench" +test=workload $args +period_ns=1.111 > "$log" 2>&1 || true
     rate=$(sed -n 's/^FIGURE products_per_kcycle //p' "$log")
