@@ -332,10 +332,11 @@ read latencies of 1 to 30 cycles, back-pressure, and ``rst_n`` in traffic.
        entry 0) and its record is written OK, so it can hold a ±0 or NaN
        entry the host did not ask for. The job ends ``READ_ERROR``.
      - Minor
-     - Open. The Interface manual does not say what the OK records of a job
-       that ends with an error hold.
-     - Seen with an injected read error in a review bench; no run of the
-       project's benches
+     - The dispatcher marks a slice that gets a stand-in entry as failed, and
+       the collector writes it as an error record (Interface manual, section
+       Status codes).
+     - ``r4_errors``, phase ``readerror`` (fails on the RTL of commit
+       a827e02)
 
 The narrowed revision of the top (Specification, section Narrowed revision)
 was reviewed before its first run, on its floorplan and global placement,

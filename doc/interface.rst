@@ -153,8 +153,14 @@ Status codes
 
 A fill that only a touch started and that ends with an error is dropped, and
 the line is fetched again by the lookup that needs it. An error record stands
-for a slice that an engine abandoned on a fill error. A read error of the
-dispatcher (ID 0) writes no error record.
+for a slice that an engine abandoned on a fill error. A slice that lost an
+entry to a read error of the dispatcher (ID 0) after its header was issued is
+also written as an error record, whether its engine finished it or it
+overflowed. A read error of the dispatcher before a row is issued writes no
+record for that row. The ports do not show when a header is issued, so a row
+whose read fails may get either outcome, and other slices of a failed job
+may be written or skipped. Every record with status OK holds exactly the
+outputs of its slice.
 
 Once a job has an error, its remaining rows are skipped, slices already
 issued run to their end, and the completion leaves after the job's writes are

@@ -77,6 +77,56 @@ A report is taken between two slices of its row:
 A report taken alone can cost more slices than halving would, because the
 waiting half may overflow again.
 
+Read errors after issue
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher sends a slice's header before it has read all of the slice's
+A values, and for a long row all of its B pointer pairs. When such a read ends
+with an error, the dispatcher sends a stand-in entry task (A value 0 with B's entry 0)
+in place of each entry that it could not form, so that the slice still ends,
+and marks the slice as failed. The mark leaves the dispatcher, registered, in
+the cycle after the slice's last task is loaded into the task register, on the
+bit of the slice's engine. The collector queues the marks of each engine and
+takes one with each header of that engine that it allocates. A slice with a
+failed mark is written as an error record whatever its engine sent (Interface
+manual, section Status codes).
+
+An engine ends a slice only after it has taken the slice's last task, so each
+mark reaches the collector well before its header, and a queue never runs
+empty. Its depth is the number of slices of one engine that can lie between the
+load of a slice's last task and the allocation of its header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Holds
+     - Slices
+   * - Task register, task stage and task queue
+     - 1 + 1 + 6 task words, each slice at least a header and one entry
+     - 4
+   * - ``bfetch`` to the accumulator
+     - slices taken and not yet summarized to the sorter, at most two (one
+       filling the table, one draining)
+     - 2
+   * - ``sorter``
+     - one slice forming runs, one merging
+     - 2
+   * - Sorter output register, engine port register and skid place, the top's
+       write-back buffer
+     - 1 + 1 + 1 + 2 beats, each slice at least its header
+     - 5
+   * - Total
+     -
+     - 13
+
+The task path counts only slices whose header ``bfetch`` has not taken, and
+``bfetch`` takes a header only while fewer than two slices wait for the sorter
+to take their summaries. A slice that has left the sorter holds at least its
+header beat in the output registers. An overflow header that waits for room on
+the report stack stays in the write-back buffer and is counted there. The
+queue of each engine therefore has 13 places.
+
 Long rows
 ~~~~~~~~~
 

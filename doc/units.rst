@@ -195,6 +195,25 @@ read error or an overrun). If that half overflows instead, its report, now
 the newest, is taken, ``[col_lo, mid']`` is sent, and the waiting half
 becomes ``[mid' + 1, col_hi]``, still up to the first report's ``col_hi``.
 
+Slice marks
+~~~~~~~~~~~
+
+The collector queues the dispatcher's slice marks in a shift register of 13
+places for each engine (Specification, section Read errors after issue) and
+takes the head mark when it allocates the engine's next header, whatever the
+slice's status. A slice with a failed mark is written as an error record:
+
+- Its entry beats, or its report beat if it overflowed, are taken and dropped.
+- Its record (count 0, ``READ_ERROR``) is placed by the rule for error records,
+  or the slice overruns, and it gives a pulse on ``slice_done``.
+- An overflow is not put on the report stack, so the dispatcher issues no half
+  of it.
+
+Other reports of a failed job are re-issued as usual. The dispatcher skips the
+rows of a failed job that it has not begun, but issues the split row in hand to
+its end, the halves of its reports included. An assertion in the collector
+fails when a mark is taken from an empty queue or pushed into a full one.
+
 Engine internals
 ----------------
 
@@ -285,6 +304,12 @@ Top internals
        zero while a second half waits, but the job is closed only after the
        row. The dispatcher holds at most four jobs open (``job_free`` from
        the collector).
+   * - ``dispatcher`` to ``wb_collector``
+     - ``mark_push[3:0]``, ``mark_failed``
+     - Slice marks, registered. A pulse on the engine's bit for each slice
+       when its last task is loaded, in issue order. ``mark_failed`` is high
+       when the slice got a stand-in entry (A value 0 with B's entry 0) for an
+       A value beat or a B pointer pair that came with a read error.
    * - ``wb_collector`` to ``dispatcher``
      - ``ovf_valid``, ``ovf_full``, ``ovf_ready``, ``ovf_lo``, ``ovf_hi``,
        ``ovf_mid``; ``slice_done``; ``job_failed[3:0]``; ``jobs_idle``;

@@ -127,6 +127,14 @@ Each folder under ``tests/cases/`` holds ``$readmemh`` files.
        halving meets are its lowest and highest, so every slice with more
        columns than the limit overflows into halves of equal column counts:
        12 to 127 reports a row at limits 1 to 4, up to seven levels deep.
+   * - ``readerror``
+     - 303 in 2 jobs of 1 row
+     - ``NCOLS`` 400, ``B_ROWS`` 120, ``SLICE_LIMIT`` 16 and B rows of one
+       to three entries. Row 124 holds four entries in two beats of A (7
+       products, 6 outputs), and the B row named in its second beat shares
+       a column with one named in its first. Row 125 is a long row of 150
+       entries (296 products, 186 outputs), which splits in two at
+       ``SLICE_LIMIT`` 208.
 
 Testbench runs
 --------------
@@ -134,8 +142,10 @@ Testbench runs
 The AXI memory model answers reads after 20 cycles by default, returns reads
 of different IDs in any order and interleaves their beats. It can hold fills
 until the bench releases them, returning the line as it was when the fill was
-requested, and it answers ``SLVERR`` on chosen addresses. Each run is selected
-by ``+test=NAME``, and later phases of a run use the cases named.
+requested. It answers ``SLVERR`` or ``DECERR`` on the beats of a chosen address
+range, either on the first read of them or after a given number of reads have
+passed. Each run is selected by ``+test=NAME``, and later phases of a run use
+the cases named.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +195,18 @@ by ``+test=NAME``, and later phases of a run use the cases named.
    * - ``r4_errors``
      - Fill ``SLVERR``, A-entry ``DECERR``, write ``SLVERR``, fill
        ``DECERR``, row-pointer ``SLVERR``, write ``DECERR``, each followed by
-       a correct job; then the malformed case.
+       a correct job. The A-entry and row-pointer errors hit the job's first
+       row before it is issued, so those jobs must write no record. Then the
+       malformed case. Last, the ``readerror`` case, where a read error of
+       the dispatcher meets a slice whose header was issued. The second read
+       of row 124's second A beat (the value read after the count) gets
+       ``SLVERR``, and the job must end ``READ_ERROR`` with a single error
+       record. At ``SLICE_LIMIT`` 208 the A beats of row 125 are read six
+       times (2k + 2 for k = 2 slices), and the sixth read of the beat of its
+       entries 140 and 141 (the second slice's value read) gets ``SLVERR``.
+       That job must end ``READ_ERROR`` with an OK record for the first slice
+       and an error record for the second. Each row is then run again without
+       the error.
    * - ``r5_limits``
      - ``SLICE_LIMIT`` writes of 0 and 257 and an unmapped offset get
        ``pslverr``; jobs at limits 1 and 256, the last the row of 300
@@ -250,15 +271,31 @@ allocation, every record and entry checked since the last copy must still
 hold its value, so a later job overwrote nothing, and no 16 bytes of the C
 area were written outside them (unless a write got an error response). The
 bench keeps the committed configuration apart from the registers, and the
-core's copy after ``rst_n`` is checked against the committed one. In a job
-with an error every record present must be correct, but rows may be missing,
-and error records have count 0.
+core's copy after ``rst_n`` is checked against the committed one.
+
+Every OK record must hold exactly the model's outputs of its row within its
+range, bit for bit, with none missing and none extra. This holds in failed
+jobs too. The range of a row that is not split is the whole row, and a split
+slice's range ends just below the next slice of its row. In a failed job rows
+may be missing, and error records have count 0. A failed job may also lack
+the later slices of a split row, so there a split slice is checked only up to
+its own last entry, except in the ``readerror`` job of row 125, where every
+slice must be written. An OK record whose entries got a write error response
+is not compared.
 
 The last phase of ``r2_rewrite`` offers the second invalidating descriptor
 while the job ahead of it still waits for fills. By the Interface manual the
 clear may start only after every earlier job has completed. A clear that
 started at once would discard the fills in flight, and the running job would
 complete with ``READ_ERROR``.
+
+The ``readerror`` phase of ``r4_errors`` checks the rule of the Interface
+manual, section Status codes, for a read error of the dispatcher that meets a
+slice after its header was issued. On the RTL of commit a827e02 it fails. Row
+124 is written as one OK record of five entries, among them column 125 with
+the value +0.0, with columns 51 and 225 missing and column 249 lacking its
+second product. Row 125's second slice is written as an OK record of 89
+entries where 91 are expected. Neither job writes an error record.
 
 The ``emptyrows`` phase of ``wstall`` reaches a sorter ordering that the other
 runs miss. A header is sent only from a free output register, and after a
@@ -321,7 +358,8 @@ range, so a pass that reads beyond the row fails it as ``MALFORMED``. Jobs at
 ``NCOLS`` 0 take random rows at limit 32, then a row of 300 products and one
 of 5 at limit 256. A row that is not split must go out with the range
 0x80000000 to 0x7FFFFFFF, and a split row as one slice with the range
-0xFFFFFFFF to 0.
+0xFFFFFFFF to 0. Every engine must get one slice mark for each slice, no later
+than the slice's last task.
 
 A second dispatcher bench (``dispatcher_brow_tb.sv``) serves B rows of
 2^24 + 1 and 2^24 entries from a memory model, each with 12 columns below
@@ -335,6 +373,15 @@ every cycle of the run ``ovf_full`` must be high exactly when four reports
 are held, and the four must then come back newest first, each with its own
 range, and their halves must be written as usual. The bench fails with
 ``ovf_full`` tied low, and with the reports handed out oldest first.
+
+Its dispatcher model sends a slice mark for every slice, and an engine model
+sends a header only after the slice's mark. Two phases send slices marked
+failed. A marked slice of five entries with no room must overrun and complete
+its job with ``READ_ERROR`` and no record. Then twelve slices over all engines,
+seven of them marked (with entries, abandoned on a fill error, and
+overflowed), must give an error record for each marked slice and the usual
+record for the others, and no report may be taken. The bench fails with the
+marks ignored.
 
 Split rows at small slice limits: ``wstall`` with ``+window=0`` and a
 ``+limit`` below 256 repeats the split and overflow paths on any case. A run

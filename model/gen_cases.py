@@ -602,6 +602,51 @@ def rate7():
     return sustained_rows("rate7", 112, 7)
 
 
+def readerror():
+    case = Case("readerror", 116)
+    case.offsets()
+    rng = case.rng
+    case.b_rows = 120
+    case.ncols = 400
+    case.limit = 16
+    b = []
+    for k in range(120):
+        columns = sorted_row(rng, range(400), rng.randint(1, 3))
+        b.append([(j, value(rng)) for j in columns])
+
+    # row 124 names four B rows, the last sharing a column with the first, so that
+    # losing the second beat of the row changes a sum as well as dropping outputs
+    picks = sorted(rng.sample(range(120), 4))
+    columns = rng.sample(range(400), 6)
+    for k, row in zip(picks, (columns[0:2], columns[2:4], columns[4:5], [columns[0], columns[5]])):
+        b[k] = [(j, value(rng)) for j in sorted(row)]
+
+    a = []
+    for i in range(123):
+        a.append([(k, value(rng)) for k in sorted_row(rng, range(120), rng.randint(1, 3))])
+
+    # row 123 sets the parity so that row 124 starts on a beat
+    before = case.a_ent // 16 + sum(len(row) for row in a)
+    a.append([(k, value(rng)) for k in sorted_row(rng, range(120), 2 if before % 2 == 0 else 1)])
+    a.append([(k, value(rng)) for k in picks])
+
+    # row 125: 150 entries, a long row, some B rows named twice
+    columns = sorted(list(range(120)) + rng.sample(range(120), 30))
+    a.append([(k, value(rng)) for k in columns])
+
+    case.a = Csr(a)
+    case.b = Csr(b)
+    case.jobs = [(124, 1, 0x90, 0), (125, 1, 0x91, 0)]
+    assert (case.a_ent + 16 * case.a.ptr[124]) % 32 == 0
+    assert row_products(case.a, case.b, 124) == 7
+    assert len(multiply(case.a, case.b, 120, 400, [124])[124]) == 6
+
+    # at slice limit 208 the long row splits into two ranges of at most 200 columns,
+    # so neither can overflow
+    assert 208 < row_products(case.a, case.b, 125) <= 2 * 208
+    return case
+
+
 def main():
     rng = random.Random(7)
     gen_fp64.check_against_float(rng, 20000)
@@ -610,7 +655,8 @@ def main():
     for op, seed in (("mul", 11), ("add", 12)):
         gen_fp64.write(os.path.join(folder, op + ".hex"), gen_fp64.vectors(seed, op), SCRIPT)
     for build in (workload, bigb, small, setconflict, rewrite, limits, split, malformed,
-                  shortrows, specials, emptyrows, ncolszero, rate3, rate4, rate5, rate6, rate7):
+                  shortrows, specials, emptyrows, ncolszero, rate3, rate4, rate5, rate6, rate7,
+                  readerror):
         build().write()
 
 

@@ -32,6 +32,8 @@ module dispatcher (
     output reg          job_close,
     output reg  [1:0]   job_close_slot,
     output reg  [2:0]   job_close_status,
+    output reg  [3:0]   mark_push,
+    output reg          mark_failed,
     input  wire         slice_done,
     input  wire         ovf_valid,
     input  wire         ovf_full,
@@ -1453,6 +1455,29 @@ module dispatcher (
                        | (tail_load & (em_hold | !em_sent));
 
     assign is_ext_step = entry_next | span_step;
+
+    // A stand-in entry goes to a slice whose header has already gone out, so
+    // the slice is marked failed for the collector when its last task is loaded.
+    reg  slice_lost;
+    wire tail_dummy  = tail_load & !em_hold & !em_sent;
+    wire entry_lost  = (entry_load & entry_dummy) | tail_dummy;
+    wire slice_close = (entry_load & entry_last) | (tail_load & (em_hold | !em_sent));
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            slice_lost <= 1'b0;
+            mark_push  <= 4'd0;
+        end else begin
+            if (header_load)
+                slice_lost <= 1'b0;
+            else if (entry_lost)
+                slice_lost <= 1'b1;
+            mark_push <= {4{slice_close}} & (4'd1 << em_engine);
+        end
+    end
+
+    always @(posedge clk)
+        mark_failed <= slice_lost | entry_lost;
 
     // range of the report's half being sent: [lo, mid] first, then [mid + 1, hi]
     reg  [31:0] extra_lo;

@@ -249,6 +249,8 @@ module spgemm_cluster (
     wire [31:0]  ovf_lo;
     wire [31:0]  ovf_hi;
     wire [31:0]  ovf_mid;
+    wire [3:0]   mark_push;
+    wire         mark_failed;
     wire [3:0]   job_failed;
     wire         jobs_idle;
     wire         slice_done;
@@ -285,6 +287,8 @@ module spgemm_cluster (
         .job_close        (job_close),
         .job_close_slot   (job_close_slot),
         .job_close_status (job_close_status),
+        .mark_push        (mark_push),
+        .mark_failed      (mark_failed),
         .slice_done       (slice_done),
         .ovf_valid        (ovf_valid),
         .ovf_full         (ovf_full),
@@ -428,6 +432,8 @@ module spgemm_cluster (
         .job_close        (job_close),
         .job_close_slot   (job_close_slot),
         .job_close_status (job_close_status),
+        .mark_push        (mark_push),
+        .mark_failed      (mark_failed),
         .job_failed       (job_failed),
         .jobs_idle        (jobs_idle),
         .job_free         (job_free),

@@ -19,6 +19,8 @@ module wb_collector (
     input  wire         job_close,
     input  wire [1:0]   job_close_slot,
     input  wire [2:0]   job_close_status,
+    input  wire [3:0]   mark_push,
+    input  wire         mark_failed,
     output wire [3:0]   job_failed,
     output wire         jobs_idle,
     output wire         job_free,
@@ -55,6 +57,9 @@ module wb_collector (
     localparam [2:0] STATE_REPORT = 3'd4;
     localparam [2:0] STATE_MID    = 3'd5;
     localparam [2:0] STATE_MID2   = 3'd6;
+
+    // slices between the dispatcher's mark and the header's allocation, per engine
+    localparam MARK_PLACES = 13;
 
     localparam [2:0] READ_ERROR  = 3'd1;
     localparam [2:0] WRITE_ERROR = 3'd2;
@@ -116,6 +121,12 @@ module wb_collector (
     reg [2:0]   pending_count;
     reg         pending_full;
 
+    // Marks of the slices issued to each engine, in issue order, the head in
+    // bit 0. A failed mark stands for a slice that lost an entry to a read
+    // error of the dispatcher, and that slice is written as an error record.
+    reg [MARK_PLACES-1:0] mark_queue [0:3];
+    reg [3:0]             mark_count [0:3];
+
     // response order
     reg [1:0]   response_slot [0:15];
     reg [3:0]   response_write;
@@ -155,6 +166,9 @@ module wb_collector (
 
     wire pick_any = |candidate;
 
+    wire [3:0] mark_head = {mark_queue[3][0], mark_queue[2][0], mark_queue[1][0], mark_queue[0][0]};
+    wire       pick_marked = |(pick_hot & mark_head);
+
     // The picked header's count, slot and status are decoded and registered
     // when it is picked, because the allocation cycle decides on them and then
     // fans out widely. The wide fields are taken from the source in that cycle.
@@ -164,9 +178,11 @@ module wb_collector (
                             | ({14{pick_hot[3]}} & eng_data[493:480]);
 
     reg  [8:0]  slice_count;
+    reg  [8:0]  beat_count;
     reg  [1:0]  header_slot;
     reg         header_error;
     reg         header_overflow;
+    reg         header_marked;
 
     // the previous slice's record beat leaves before the allocation
     wire        alloc_go = (state == STATE_ALLOC) & ~record_w_pending;
@@ -284,9 +300,9 @@ module wb_collector (
                         block_beat <= entry_next[8:5];
                         low_valid <= 1'b0;
                         record_aw_pending <= 1'b1;
-                        state <= STATE_STREAM;
+                        state <= header_marked ? STATE_DROP : STATE_STREAM;
                     end else if (overrun) begin
-                        state <= (slice_count == 9'd0) ? STATE_IDLE : STATE_DROP;
+                        state <= ((slice_count == 9'd0) & ~header_marked) ? STATE_IDLE : STATE_DROP;
                     end
                 end
 
@@ -306,9 +322,11 @@ module wb_collector (
                         state <= pick_any ? STATE_ALLOC : STATE_IDLE;
                 end
 
+                // a marked slice that was placed drops its beats first and
+                // then writes its record, which is still pending
                 STATE_DROP: begin
                     if (entries_left == 9'd0)
-                        state <= STATE_IDLE;
+                        state <= record_aw_pending ? STATE_STREAM : STATE_IDLE;
                 end
 
                 STATE_REPORT: begin
@@ -330,17 +348,19 @@ module wb_collector (
     // slice fields, qualified by the state
     always @(posedge clk) begin
         if (pick_now) begin
-            slice_count <= (pick_fields[13:11] == 3'd0) ? pick_fields[8:0] : 9'd0;
+            slice_count <= ((pick_fields[13:11] == 3'd0) & ~pick_marked) ? pick_fields[8:0] : 9'd0;
+            beat_count <= {pick_fields[8:1], pick_fields[0] | (pick_fields[13:11] == OVERFLOW)};
             header_slot <= pick_fields[10:9];
-            header_error <= (pick_fields[13:11] != 3'd0);
-            header_overflow <= (pick_fields[13:11] == OVERFLOW);
+            header_error <= (pick_fields[13:11] != 3'd0) | pick_marked;
+            header_overflow <= (pick_fields[13:11] == OVERFLOW) & ~pick_marked;
+            header_marked <= pick_marked;
         end
 
         if (alloc_go) begin
             saved_row <= source[31:0];
             saved_lo <= source[63:32];
             saved_hi <= source[95:64];
-            entries_left <= slice_count;
+            entries_left <= header_marked ? beat_count : slice_count;
             burst_beat <= entry_next[39:5];
             burst_beats_left <= slice_beats;
             record_high <= record_next[4];
@@ -404,6 +424,41 @@ module wb_collector (
         end
     end
 
+    // slice marks, taken with each header
+    wire [3:0] mark_pop = current_hot & {4{alloc_go}};
+
+    integer e;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            for (e = 0; e < 4; e = e + 1)
+                mark_count[e] <= 4'd0;
+        end else begin
+            for (e = 0; e < 4; e = e + 1)
+                mark_count[e] <= mark_count[e] + {3'd0, mark_push[e]} - {3'd0, mark_pop[e]};
+        end
+    end
+
+    always @(posedge clk) begin
+        for (e = 0; e < 4; e = e + 1) begin
+            if (mark_pop[e])
+                mark_queue[e] <= {1'b0, mark_queue[e][MARK_PLACES-1:1]};
+            if (mark_push[e])
+                mark_queue[e][mark_count[e] - {3'd0, mark_pop[e]}] <= mark_failed;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            for (e = 0; e < 4; e = e + 1) begin
+                if (mark_pop[e])
+                    assert (mark_count[e] != 4'd0);
+                if (mark_push[e] && !mark_pop[e])
+                    assert (mark_count[e] != MARK_PLACES);
+            end
+        end
+    end
+
     // room between the entries and the records
     always @(posedge clk) begin
         if (!rst_n)
@@ -444,8 +499,7 @@ module wb_collector (
 
     wire        record_step = (aw_issue & ~aw_data_due) | record_adjust;
     wire [18:0] record_low = {1'b0, record_next[21:4]} - 19'd1;
-    // entries_left still holds the slice's count in its first cycle
-    wire [18:0] entry_low = {1'b0, entry_next[21:4]} + {10'd0, entries_left};
+    wire [18:0] entry_low = {1'b0, entry_next[21:4]} + {10'd0, record_count};
     wire [16:0] number_low = {1'b0, entry_number[15:0]} + {8'd0, record_count};
 
     always @(posedge clk) begin

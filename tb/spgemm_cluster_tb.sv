@@ -211,9 +211,11 @@ module spgemm_cluster_tb;
   longint rd_err_hi = 0;
   int rd_err_id_lo = 0;
   int rd_err_id_hi = 15;
+  int rd_err_skip = 0;
   int rd_err_left = 0;
   bit [1:0] rd_err_resp = 2'd2;
   int rd_err_hits = 0;
+  int rd_err_reads = 0;
   longint wr_err_lo = 0;
   longint wr_err_hi = 0;
   int wr_err_left = 0;
@@ -234,6 +236,8 @@ module spgemm_cluster_tb;
     logic [7:0] len;
     logic [7:0] beat;
     logic [1:0] resp;
+    logic [7:0] err_first;
+    logic [7:0] err_last;
     logic [63:0] due;
     logic held;
     logic snapped;
@@ -278,6 +282,30 @@ module spgemm_cluster_tb;
   function automatic bit crosses_4k(input logic [39:0] address, input logic [7:0] len);
     return (address & 40'hFFF) + 32 * (int'(len) + 1) > 4096;
   endfunction
+
+  // a read matches the injected error when one of its beats lies in the range, and
+  // only those beats get the error response
+  function automatic longint beat_address(input logic [39:0] address, input int beat);
+    return (longint'(address) & ~longint'(31)) + 32 * longint'(beat);
+  endfunction
+
+  function automatic bit read_error_matches(input logic [3:0] id, input logic [39:0] address, input logic [7:0] len);
+    if (id < rd_err_id_lo || id > rd_err_id_hi)
+      return 1'b0;
+    return beat_address(address, 0) < rd_err_hi && beat_address(address, int'(len) + 1) > rd_err_lo;
+  endfunction
+
+  task automatic read_error_beats(input logic [39:0] address, input logic [7:0] len,
+                                  output logic [7:0] first, output logic [7:0] last);
+    first = 8'hFF;
+    last = 8'd0;
+    for (int beat = 0; beat <= int'(len); beat++)
+      if (beat_address(address, beat) + 32 > rd_err_lo && beat_address(address, beat) < rd_err_hi) begin
+        if (first == 8'hFF)
+          first = 8'(beat);
+        last = 8'(beat);
+      end
+  endtask
 
   function automatic int pick_read();
     int choice = -1;
@@ -346,6 +374,8 @@ module spgemm_cluster_tb;
         request.len = m_axi_arlen;
         request.beat = 0;
         request.resp = 2'd0;
+        request.err_first = 8'd0;
+        request.err_last = m_axi_arlen;
         request.due = cycle + read_latency + (read_jitter > 0 ? $urandom_range(read_jitter) : 0);
         request.held = hold_fills && m_axi_arid >= 8;
         request.snapped = request.held && longint'(m_axi_araddr) < MEM_BYTES;
@@ -372,11 +402,16 @@ module spgemm_cluster_tb;
         else if (m_axi_arid >= 8 && error_lines.exists(longint'(m_axi_araddr))) begin
           request.resp = 2'd2;
           error_line_hits++;
-        end else if (rd_err_left > 0 && longint'(m_axi_araddr) >= rd_err_lo && longint'(m_axi_araddr) < rd_err_hi
-                 && m_axi_arid >= rd_err_id_lo && m_axi_arid <= rd_err_id_hi) begin
-          request.resp = rd_err_resp;
-          rd_err_left--;
-          rd_err_hits++;
+        end else if (read_error_matches(m_axi_arid, m_axi_araddr, m_axi_arlen)) begin
+          rd_err_reads++;
+          if (rd_err_skip > 0) begin
+            rd_err_skip--;
+          end else if (rd_err_left > 0) begin
+            read_error_beats(m_axi_araddr, m_axi_arlen, request.err_first, request.err_last);
+            request.resp = rd_err_resp;
+            rd_err_left--;
+            rd_err_hits++;
+          end
         end
         reads.push_back(request);
         reads_seen++;
@@ -456,7 +491,7 @@ module spgemm_cluster_tb;
         automatic longint address = (longint'(request.addr) & ~longint'(31)) + 32 * longint'(request.beat);
         m_axi_rvalid <= 1'b1;
         m_axi_rid <= request.id;
-        m_axi_rresp <= request.resp;
+        m_axi_rresp <= request.beat >= request.err_first && request.beat <= request.err_last ? request.resp : 2'd0;
         m_axi_rlast <= request.beat == request.len;
         if (request.snapped)
           m_axi_rdata <= request.snap[256 * request.beat[0] +: 256];
@@ -713,6 +748,8 @@ module spgemm_cluster_tb;
   int completed = 0;
   int last_status = 0;
   int error_records = 0;
+  int job_errors = 0;
+  int job_records = 0;
   longint first_accept_cycle = -1;
   longint last_complete_cycle = 0;
   longint accepted_products = 0;
@@ -781,6 +818,21 @@ module spgemm_cluster_tb;
     return -1;
   endfunction
 
+  typedef struct {
+    int row;
+    bit [31:0] first_col;
+    longint offset;
+    int count;
+    bit unwritten;
+  } record_t;
+
+  // set by a run whose failed job still writes every slice of its split rows
+  bit slices_tile = 1'b0;
+
+  function automatic bit row_is_split(input int row);
+    return row_products(row) > longint'(core_regs[14]);
+  endfunction
+
   task automatic check_job(input job_t job, input int status, input int records, input bit alone);
     bit lenient = job.status != OK;
     int found = 0;
@@ -789,6 +841,8 @@ module spgemm_cluster_tb;
     longint slices [$];
     bit [31:0] slice_last [longint];
     bit row_seen [int];
+    record_t ok_records [$];
+    longint starts [$];
 
     for (int n = 0; ; n++) begin
       longint address = c_end - 16 * longint'(n + 1);
@@ -827,6 +881,7 @@ module spgemm_cluster_tb;
         fail($sformatf("record %0d counts %0d entries", n, count));
       if (c_base + 16 * (offset + count) > address)
         fail($sformatf("record %0d entries reach past its own record", n));
+      starts.push_back(longint'(row) << 32 | longint'(first_col));
       if (record[127:120] == READ_ERROR) begin
         if (count != 0)
           fail($sformatf("error record %0d with %0d entries", n, count));
@@ -842,6 +897,7 @@ module spgemm_cluster_tb;
       row_seen[row] = 1'b1;
       if (entries_top < offset + count)
         entries_top = offset + count;
+      ok_records.push_back('{row, first_col, offset, count, 1'b0});
       if (count == 0)
         continue;
 
@@ -857,9 +913,10 @@ module spgemm_cluster_tb;
           fail($sformatf("entry %0d claimed by two records", offset + i));
         entry_used[offset + i] = 1'b1;
         if (!is_written(entry_address)) begin
-          if (lenient)
-            continue;
-          fail($sformatf("row %0d entry %0d never written", row, i));
+          if (status != WRITE_ERROR)
+            fail($sformatf("row %0d entry %0d never written", row, i));
+          ok_records[ok_records.size() - 1].unwritten = 1'b1;
+          continue;
         end
         claimed[entry_address] = entry;
         if (entry[31:0] < first_col || (i > 0 && entry[31:0] <= previous))
@@ -885,6 +942,69 @@ module spgemm_cluster_tb;
     if (found != records)
       fail($sformatf("job %0h completion counts %0d records, %0d found", job.id, records, found));
     error_records += errors;
+    job_errors = errors;
+
+    // An OK record holds exactly the model's outputs of its range, in failed jobs too. A split
+    // slice's range ends below the next slice of its row. In a failed job a later slice may be
+    // missing, so there its range is known only up to its own last entry.
+    starts.sort();
+    foreach (ok_records[r]) begin
+      record_t slice = ok_records[r];
+      longint key = longint'(job.set) << 32 | longint'(slice.row);
+      bit [31:0] low = 0;
+      bit [31:0] high = '1;
+      int slot;
+      int base = job.set * EXP_ENTS;
+      bit [127:0] wanted [$];
+      bit [127:0] last_entry;
+      int matched = 0;
+      int taken = 0;
+      if (slice.unwritten)
+        continue;
+      if (row_is_split(slice.row)) begin
+        low = slice.first_col;
+        if (lenient && !slices_tile) begin
+          if (slice.count == 0)
+            continue;
+          last_entry = read128(c_base + 16 * (slice.offset + slice.count - 1));
+          high = last_entry[31:0];
+        end else begin
+          foreach (starts[i])
+            if (starts[i] >> 32 == slice.row && starts[i][31:0] > slice.first_col) begin
+              high = starts[i][31:0] - 1;
+              break;
+            end
+        end
+      end
+      if (row_slot.exists(key)) begin
+        slot = row_slot[key];
+        for (int i = 0; i < exp_rows[slot][95:64]; i++) begin
+          bit [127:0] expected = exp_ents[base + exp_rows[slot][63:32] + i];
+          if (expected[31:0] >= low && expected[31:0] <= high)
+            wanted.push_back(expected);
+        end
+      end
+
+      // merge the record's entries with the outputs of its range
+      while (taken < slice.count || matched < wanted.size()) begin
+        bit [127:0] entry = read128(c_base + 16 * (slice.offset + taken));
+        if (matched == wanted.size() || (taken < slice.count && entry[31:0] < wanted[matched][31:0])) begin
+          fail($sformatf("job %0h row %0d slice at %0d: column %0d is no output of its range", job.id, slice.row,
+                         slice.first_col, entry[31:0]));
+          taken++;
+        end else if (taken == slice.count || entry[31:0] > wanted[matched][31:0]) begin
+          fail($sformatf("job %0h row %0d slice at %0d: column %0d missing", job.id, slice.row, slice.first_col,
+                         wanted[matched][31:0]));
+          matched++;
+        end else begin
+          if (entry[127:64] != wanted[matched][127:64])
+            fail($sformatf("job %0h row %0d column %0d: %h, expected %h", job.id, slice.row, entry[31:0],
+                           entry[127:64], wanted[matched][127:64]));
+          taken++;
+          matched++;
+        end
+      end
+    end
 
     // slices of a row do not interleave
     slices.sort();
@@ -932,6 +1052,7 @@ module spgemm_cluster_tb;
       if (status == WRITE_ERROR)
         write_errors = 1'b1;
       check_job(job, status, records, running.size() == 0);
+      job_records = records;
       completed++;
       last_status = status;
       last_complete_cycle = cycle;
@@ -1103,13 +1224,15 @@ module spgemm_cluster_tb;
   endtask
 
   task automatic set_read_error(input longint low, input longint high, input int id_lo, input int id_hi,
-                                input bit [1:0] resp);
+                                input bit [1:0] resp, input int skip = 0);
     rd_err_lo = low;
     rd_err_hi = high;
     rd_err_id_lo = id_lo;
     rd_err_id_hi = id_hi;
     rd_err_resp = resp;
     rd_err_hits = 0;
+    rd_err_reads = 0;
+    rd_err_skip = skip;
     rd_err_left = 1;
   endtask
 
@@ -1440,6 +1563,7 @@ module spgemm_cluster_tb;
     longint a_ent;
     longint b_ent;
     longint a_ptr;
+    longint beat;
     ready_percent = 85;
     read_jitter = 12;
     load_case("small");
@@ -1462,10 +1586,12 @@ module spgemm_cluster_tb;
     offer_as(0, 8'h81, 0, OK);
     wait_idle();
 
-    // entries of A
+    // entries of A, failing on the job's first row before it can be issued
     set_read_error(a_ent & ~longint'(31), reg_address(core_regs, 4), 0, 0, 2'd3);
     offer_as(1, 8'h82, 0, READ_ERROR);
     wait_idle();
+    if (job_records != 0)
+      fail($sformatf("%0d records after an A entry error ahead of every row", job_records));
     offer_as(1, 8'h83, 0, OK);
     wait_idle();
 
@@ -1483,6 +1609,8 @@ module spgemm_cluster_tb;
     set_read_error(a_ptr & ~longint'(31), a_ent, 0, 0, 2'd2);
     offer_as(0, 8'h87, 0, READ_ERROR);
     wait_idle();
+    if (job_records != 0)
+      fail($sformatf("%0d records after a row pointer error ahead of every row", job_records));
     set_write_error(c_base, c_end, 2'd3);
     offer_as(1, 8'h88, 0, WRITE_ERROR);
     wait_idle();
@@ -1497,6 +1625,41 @@ module spgemm_cluster_tb;
     offer(0, 0, MALFORMED);
     offer(1, 0, MALFORMED);
     offer(2, 0, OK);
+    wait_idle();
+    finish_epoch();
+
+    // The second A beat of row 124 fails on its second read, the value read after the count,
+    // so the row's slice has lost an entry after its header and must end as an error record.
+    load_case("readerror");
+    configure();
+    a_ptr = reg_address(core_regs, 0) & ~longint'(3);
+    a_ent = reg_address(core_regs, 2) & ~longint'(15);
+    beat = a_ent + 16 * longint'(read32(a_ptr + 4 * longint'(cfg[17]))) + 32;
+    set_read_error(beat, beat + 32, 0, 0, 2'd2, 1);
+    offer(0, 0, READ_ERROR);
+    wait_idle();
+    if (rd_err_hits != 1 || job_records != 1 || job_errors != 1)
+      fail($sformatf("row 124 after a lost A entry: %0d error reads, %0d records, %0d error records",
+                     rd_err_hits, job_records, job_errors));
+    rd_err_left = 0;
+    offer(0, 0, OK);
+    wait_idle();
+    finish_epoch();
+
+    // Row 125 is long and splits in two at limit 208, so its A beats are read 2k + 2 = 6 times.
+    // The sixth read of the beat of its entries 140 and 141 is the second slice's value read.
+    configure(208);
+    beat = (a_ent + 16 * (longint'(read32(a_ptr + 4 * longint'(cfg[21]))) + 140)) & ~longint'(31);
+    set_read_error(beat, beat + 32, 0, 0, 2'd2, 5);
+    slices_tile = 1'b1;
+    offer(1, 0, READ_ERROR);
+    wait_idle();
+    slices_tile = 1'b0;
+    if (rd_err_hits != 1 || rd_err_reads != 6 || job_records != 2 || job_errors != 1)
+      fail($sformatf("row 125 after a lost A entry: %0d reads of the beat, %0d error reads, %0d records, %0d error records",
+                     rd_err_reads, rd_err_hits, job_records, job_errors));
+    rd_err_left = 0;
+    offer(1, 0, OK);
     wait_idle();
     finish_epoch();
   endtask

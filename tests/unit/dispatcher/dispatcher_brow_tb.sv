@@ -27,6 +27,8 @@ module dispatcher_brow_tb;
     logic         job_close;
     logic [1:0]   job_close_slot;
     logic [2:0]   job_close_status;
+    logic [3:0]   mark_push;
+    logic         mark_failed;
     logic         slice_done;
     logic         ovf_valid = 1'b0;
     logic         ovf_full = 1'b0;

@@ -27,6 +27,8 @@ module dispatcher_tb;
     logic         job_close;
     logic [1:0]   job_close_slot;
     logic [2:0]   job_close_status;
+    logic [3:0]   mark_push;
+    logic         mark_failed;
     logic         slice_done;
     logic         ovf_valid;
     logic         ovf_full;
@@ -420,11 +422,28 @@ module dispatcher_tb;
     bit  [129:0] engine_words [4][$];
     int  engine_slices [4];
 
+    // one slice mark for each slice, sent no later than its last task
+    int  marks [4];
+    int  slice_ends [4];
+    int  failed_marks = 0;
+
     always @(posedge clk) begin
         if (!rst_n)
-            for (int k = 0; k < 4; k++)
+            for (int k = 0; k < 4; k++) begin
                 engine_words[k].delete();
+                marks[k] = 0;
+                slice_ends[k] = 0;
+            end
         for (int k = 0; k < 4; k++) begin
+            if (rst_n && mark_push[k]) begin
+                marks[k]++;
+                failed_marks += mark_failed;
+            end
+            if (rst_n && task_valid[k] && task_ready[k] && !task_data[129] && task_data[128]) begin
+                slice_ends[k]++;
+                if (slice_ends[k] > marks[k])
+                    fail($sformatf("engine %0d took a slice's last task before its mark", k));
+            end
             if (rst_n && task_valid[k] && task_ready[k])
                 take_word(k, task_data);
             task_ready[k] <= (engine_mode == 0) ? ($urandom_range(99, 0) < 60) : 1'b0;
@@ -1254,6 +1273,10 @@ module dispatcher_tb;
             fail("overflow reports lost");
         $display("max outstanding reads %0d, slices per engine %0d %0d %0d %0d", max_outstanding,
                  engine_slices[0], engine_slices[1], engine_slices[2], engine_slices[3]);
+        $display("slice marks %0d %0d %0d %0d, %0d failed", marks[0], marks[1], marks[2], marks[3], failed_marks);
+        for (int k = 0; k < 4; k++)
+            if (marks[k] != slice_ends[k])
+                fail($sformatf("engine %0d: %0d slice marks for %0d slices", k, marks[k], slice_ends[k]));
         if (errors == 0)
             $display("PASS");
         else

@@ -52,6 +52,8 @@ module wb_collector_tb;
     reg          job_close = 1'b0;
     reg  [1:0]   job_close_slot = 2'd0;
     reg  [2:0]   job_close_status = 3'd0;
+    reg  [3:0]   mark_push = 4'd0;
+    reg          mark_failed = 1'b0;
     wire [3:0]   job_failed;
     wire         jobs_idle;
     wire         job_free;
@@ -83,6 +85,7 @@ module wb_collector_tb;
         .job_open (job_open), .job_open_slot (job_open_slot), .job_open_id (job_open_id),
         .slice_add (slice_add), .slice_add_slot (slice_add_slot),
         .job_close (job_close), .job_close_slot (job_close_slot), .job_close_status (job_close_status),
+        .mark_push (mark_push), .mark_failed (mark_failed),
         .job_failed (job_failed), .jobs_idle (jobs_idle), .job_free (job_free),
         .ovf_valid (ovf_valid), .ovf_ready (ovf_ready), .ovf_lo (ovf_lo),
         .ovf_hi (ovf_hi), .ovf_mid (ovf_mid), .ovf_full (ovf_full),
@@ -290,14 +293,38 @@ module wb_collector_tb;
         return {row[15:0], column[15:0], 32'hC0FFEE00 ^ row, 32'd0, column};
     endfunction
 
+    // The dispatcher's slice marks, one a cycle. An engine's header is sent
+    // only after its mark, as an engine finishes a slice only after its last task.
+    bit mark_q [4][$];
+    int marks_sent [4];
+    int headers_sent [4];
+    int mark_next = 0;
+    always @(posedge clk) begin
+        mark_push <= 4'd0;
+        for (int i = 0; i < 4; i++) begin
+            automatic int e = (mark_next + i) % 4;
+            if (mark_q[e].size() > 0) begin
+                mark_push <= 4'd1 << e;
+                mark_failed <= mark_q[e].pop_front();
+                marks_sent[e]++;
+                mark_next = e + 1;
+                break;
+            end
+        end
+    end
+
     // per-engine beat queues
     reg [128:0] lane_q [4][$];
     always @(posedge clk) begin
         for (int e = 0; e < 4; e++) begin
-            if (wb_valid[e] & wb_ready[e])
+            if (wb_valid[e] & wb_ready[e]) begin
+                if (lane_q[e][0][128])
+                    headers_sent[e]++;
                 void'(lane_q[e].pop_front());
+            end
             if (!(wb_valid[e] & ~wb_ready[e])) begin
-                if (lane_q[e].size() > 0 && ($unsigned($random(seed)) % 3) != 0) begin
+                if (lane_q[e].size() > 0 && (!lane_q[e][0][128] || marks_sent[e] > headers_sent[e])
+                    && ($unsigned($random(seed)) % 3) != 0) begin
                     wb_valid[e] <= 1;
                     wb_header[e] <= lane_q[e][0][128];
                     wb_data[e] <= lane_q[e][0][127:0];
@@ -308,8 +335,10 @@ module wb_collector_tb;
         end
     end
 
+    // a lost slice lost an entry to a read error of the dispatcher, so whatever the engine
+    // sends for it, it is written as an error record
     task automatic send_slice(int job, int slot, int row, int lo, int hi, int count, int status,
-                              int engine);
+                              int engine, bit lost = 0);
         reg [127:0] header;
         header = 0;
         header[31:0] = row;
@@ -325,7 +354,10 @@ module wb_collector_tb;
         // an overflow report names the lowest and highest column met
         if (status == 5)
             lane_q[engine].push_back({1'b0, 64'd0, met_high(hi), met_low(lo)});
-        if (status != 5)
+        mark_q[engine].push_back(lost);
+        if (lost)
+            plan.push_back('{job, row, lo, hi, 0, 1, engine});
+        else if (status != 5)
             plan.push_back('{job, row, lo, hi, (status == 0) ? count : 0, status, engine});
     endtask
 
@@ -549,6 +581,10 @@ module wb_collector_tb;
     int records_c [] = '{2};
     int status_d [] = '{0};
     int records_d [] = '{8};
+    int status_e [] = '{1};
+    int records_e [] = '{12};
+    int status_lost [] = '{0, 0, 0, 5, 0, 1, 0, 5, 0, 0, 0, 0};
+    bit lost_k [] = '{0, 1, 1, 1, 0, 1, 0, 1, 1, 0, 1, 0};
     int slice_count;
     int first;
 
@@ -689,6 +725,36 @@ module wb_collector_tb;
         wait (cpl_words.size() == 9);
         repeat (100) @(posedge clk);
         check_area(40'hAB_0001_8000, 40'hAB_0001_A000, first, 8, 1, 8, status_d, records_d);
+
+        // a lost slice with entries and no room: it overruns, and its entries are dropped
+        load_config(40'hAB_0001_3000, 40'h0);
+        slot_job[1] = 9;
+        open_job(1, 8'h19);
+        add_slice(1);
+        send_slice(9, 1, 9000, 0, 99, 5, 0, 1, 1);
+        close_job(1, 0);
+        wait (cpl_words.size() == 10);
+        repeat (100) @(posedge clk);
+        if (cpl_words[9] != 32'h0000_0119)
+            fail($sformatf("lost slice without room: completion %h", cpl_words[9]));
+
+        // lost slices among good ones on every engine: finished, abandoned and overflowed
+        // ones all give error records, and no report is taken
+        first = plan.size();
+        load_config(40'hAB_0001_C000, 40'hAB_0001_E000);
+        slot_job[2] = 10;
+        open_job(2, 8'h1A);
+        for (int k = 0; k < 12; k++) begin
+            add_slice(2);
+            send_slice(10, 2, 10000 + k, 100 * k, 100 * k + 99, status_lost[k] == 0 ? counts[k] : 0,
+                       status_lost[k], k % 4, lost_k[k]);
+        end
+        close_job(2, 0);
+        wait (cpl_words.size() == 11);
+        repeat (100) @(posedge clk);
+        if (ovf_seen != 6)
+            fail("report of a lost slice taken");
+        check_area(40'hAB_0001_C000, 40'hAB_0001_E000, first, 10, 1, 10, status_e, records_e);
 
         if (errors == 0)
             $display("PASS wb_collector");

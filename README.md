@@ -147,10 +147,6 @@ Open:
   failing, in `signoff/pending`; run rtl-3; design review R28). A row's A
   values are asked for only once the row before has asked for all of its
   own, and a six-entry row goes out faster than a 20-cycle read returns.
-- After a dispatcher read error a slice already issued can write an OK
-  record holding a stand-in product (A value 0 with B's entry 0), seen in a
-  review bench (design review R30); the Interface manual does not say what
-  a failed job's OK records hold.
 - The top on the signed-off engine: run route-22's global route did not
   converge (143 gcells over after round 30, the horizontal channel's west
   half); run route-23 (commit c0d60b1, the current RTL, that channel
