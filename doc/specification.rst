@@ -364,9 +364,11 @@ Next-use codes
 ~~~~~~~~~~~~~~
 
 The lookahead memory (256 x 64) holds the window of the next 128 A column
-indices that the dispatcher has read but not yet issued, two to a word, so its
-port serves one write and one read per two references. The rest of the memory
-holds the B row extents and the row records. As an index enters, a table of
+indices that the dispatcher has read but not yet issued, two to a word
+(0x80 to 0xBF), so its port serves one write and one read per two
+references. Its lower half (0x00 to 0x7F) holds the ring of B row extents,
+and its upper quarter (0xC0 to 0xFF) is unused: the 16 row records are
+registers in the dispatcher. As an index enters, a table of
 the eight most recent indices finds its previous occurrence in the window, and
 the distance is kept in a register beside that entry. At issue the distance
 becomes a three-bit code in log2 buckets of references (0 for 1, 6 for 64 to
@@ -710,26 +712,70 @@ multiply by four for the cluster.
        work when tasks are queued.
 
 The lookahead memory serves the whole cluster one access a cycle. A row of
-n A entries takes about 3n + 5 of them: a write and a read for each B extent
-and for each of the about n / 2 + 1 / 2 words of column indices, and four
-for the two words of the row's record. Rows of B rows of L entries are
+n A entries takes about 3n + 1 of them: a write and a read for each B extent
+and for each of the about n / 2 + 1 / 2 words of column indices. The row's
+record takes none, since the 16 records are registers in the dispatcher,
+written by the count front and the count reader and read by the issue stream
+and the value prefetch through registers. Rows of B rows of L entries are
 therefore bounded by
-n L / (3n + 5)
-products a cycle for the cluster, 2.2 at n = L = 8, above the engines' 2.0.
-The port runs about 80% busy there. Most of what is lost to the peak is the
-issue stream waiting for A values and, less often, for extents, each three
-cycles from its read to its use with up to four read ahead. An extent read
-goes ahead of the count reader's reads only while the issue stream holds no
-extent.
+n L / (3n + 1)
+products a cycle for the cluster, 2.4 at n = 3 and L = 8 and 2.6 at
+n = L = 8, above the engines' 2.0.
 
-The goal is met on the bench's sustained workload, whose B rows hold eight
-entries and A rows 9 to 11: 1,835 products per 1,000 cycles with 20-cycle
-reads, 1,868 with 1-cycle reads and 1,840 with 10-cycle reads. A workload
-whose A rows hold seven entries gives 1,810 with 20-cycle reads. The goal is
-missed with A rows of six entries, which the conditions above do not
-exclude: 1,772. A row's A values are asked for only once the row before has
-asked for all of its own, and a row of six entries goes out in less time
-than a 20-cycle read takes to return.
+The dispatcher keeps its stages apart so that short rows overlap. The count
+front hands each row to the count reader through a queue of four, so the A
+entries of the next rows are read while the count reader works. The count
+reader hands a row on as soon as its B pointer pair reads are out and takes
+the next row at once; each pair length is added to the product count in the
+record of the row that asked for it, and a record is complete when its last
+pair has been added. The issue stream's extent walk reads on into the
+extents of the next record when that record is complete, inside the window
+and not split, so a row does not start with an empty extent pipeline. The A
+value prefetch asks for the values of the records in order, as far ahead as
+the records are complete and the five-beat value queue has room, and stops
+after a row that will be split, whose later slices read their values again.
+
+``tests/throughput/run.sh`` measures the rate at 1- and 20-cycle reads (the
+bench's workload also at 10-cycle reads) in products per 1,000 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload (B rows of 8 entries)
+     - 1-cycle reads
+     - 20-cycle reads
+   * - Bench workload, A rows of 9 to 11 entries
+     - 1,871 (1,862 at 10-cycle reads)
+     - 1,852
+   * - ``rate7``, A rows of 7 entries
+     - 1,864
+     - 1,840
+   * - ``rate6``, A rows of 6 entries
+     - 1,838
+     - 1,810
+   * - ``rate5``, A rows of 5 entries, 15 columns
+     - 1,672
+     - 1,642
+   * - ``rate4``, A rows of 4 entries, 12 columns
+     - 1,634
+     - 1,598
+   * - ``rate3``, A rows of 3 entries, 9 columns
+     - 1,527
+     - 1,486
+
+The goal is met with A rows of six entries or more and missed with three to
+five, which the conditions above do not exclude. There the engines, not the
+dispatcher, lose the time. Over the sustained window of ``rate3`` at 1-cycle
+reads an engine waits for a task in about 3% of its cycles, and in about 17%
+its product buffer holds products that the hash accumulator does not take
+(under 1% on the bench's workload; ``rate4`` and ``rate5`` read 13% and
+12%). A product whose home slot still holds a column of the engine's other
+slice waits until that slice has drained, and with 9 to 15 columns every
+slice meets the columns of the slice before it. The task bus meanwhile
+waits for a full engine queue. The window also
+ends about 250 cycles after the dispatcher's last task, while the engines
+finish and write their last slices, which is a tenth of the ``rate3``
+measurement (4,032 products in 2,641 cycles).
 
 Split rows
 ~~~~~~~~~~

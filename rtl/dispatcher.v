@@ -76,11 +76,12 @@ module dispatcher (
     wire       ovf_take;
     wire       header_load;
     reg  [7:0] win_used;
+    reg  [1:0] ia_jslot;
 
     // read kinds in the tag queue, with their info bits
     // 0 row pointer (lane), 2 count entries (job slot),
     // 3 b pointer pair kept and counted (job slot, lane), 4 pair counted only,
-    // 5 pair kept only, 6 issue values, 7 span entry (first, last, lane)
+    // 5 pair kept only, 6 issue values (job slot), 7 span entry (first, last, lane)
 
     // configuration copy and control
 
@@ -315,7 +316,7 @@ module dispatcher (
         if (grant_ia) begin
             grant_addr = ia_addr_req;
             grant_len  = ia_len_req;
-            grant_tag  = 8'hc0;
+            grant_tag  = {3'd6, 3'd0, ia_jslot};
         end else if (grant_sb) begin
             grant_addr = sb_addr_req;
             grant_tag  = {3'd7, sb_info};
@@ -428,26 +429,19 @@ module dispatcher (
         end
     end
 
-    // window memory port: one write a cycle from the beat before, then the other writers, then reads
+    // window memory port: one write a cycle from the beat before, then the
+    // issue stream's extent reads, then the count reader's reads
 
     reg         ws_valid;
     reg  [7:0]  ws_addr;
     reg  [63:0] ws_data;
 
-    wire        cf_write;
-    wire [7:0]  cf_write_addr;
-    wire [63:0] cf_write_data;
-    wire        cr_write;
-    wire [7:0]  cr_write_addr;
-    wire [63:0] cr_write_data;
     wire        is_read;
     wire [7:0]  is_read_addr;
     wire        cr_read;
     wire [7:0]  cr_read_addr;
 
-    wire grant_cf_write = !ws_valid & cf_write;
-    wire grant_cr_write = !ws_valid & !cf_write & cr_write;
-    wire port_free      = !ws_valid & !cf_write & !cr_write;
+    wire port_free      = !ws_valid;
     wire grant_is_read  = port_free & is_read;
     wire grant_cr_read  = port_free & !is_read & cr_read;
 
@@ -459,13 +453,7 @@ module dispatcher (
         mem_we    = 1'b1;
         mem_addr  = ws_addr;
         mem_wdata = ws_data;
-        if (grant_cf_write) begin
-            mem_addr  = cf_write_addr;
-            mem_wdata = cf_write_data;
-        end else if (grant_cr_write) begin
-            mem_addr  = cr_write_addr;
-            mem_wdata = cr_write_data;
-        end else if (!ws_valid) begin
+        if (!ws_valid) begin
             mem_we = 1'b0;
             if (is_read)
                 mem_addr = is_read_addr;
@@ -474,7 +462,7 @@ module dispatcher (
         end
     end
 
-    wire        mem_ce = ws_valid | cf_write | cr_write | is_read | cr_read;
+    wire        mem_ce = ws_valid | is_read | cr_read;
     wire [63:0] mem_rdata;
 
     wire        la_clear;
@@ -729,7 +717,10 @@ module dispatcher (
         end else if (beat_pair) begin
             beat_fault      = pair_done & (pair_error | pair_bad);
             beat_fault_code = pair_error ? 3'd1 : 3'd3;
-        end else if (beat_value || beat_span) begin
+        end else if (beat_value) begin
+            beat_fault_slot = head_info[1:0];
+            beat_fault      = rd_error;
+        end else if (beat_span) begin
             beat_fault_slot = is_jslot;
             beat_fault      = rd_error;
         end
@@ -752,15 +743,28 @@ module dispatcher (
     // states: 0 idle, 1 beats, 2 decide and record write, 3 walk, 4 hold on a
     // long row
 
-    reg         ci_valid;
-    reg  [1:0]  ci_mode;
-    reg         ci_long;
-    reg         ci_fl;
-    reg         ci_lh;
-    reg  [7:0]  ci_base;
-    reg  [7:0]  ci_end;
-    reg  [1:0]  ci_jslot;
-    reg  [3:0]  ci_rec;
+    // Rows decided by the count front wait for the count reader in a queue of
+    // four, so that the A entries of the next rows are read while it works.
+    reg  [1:0]  ciq_mode  [0:3];
+    reg         ciq_long  [0:3];
+    reg         ciq_fl    [0:3];
+    reg         ciq_lh    [0:3];
+    reg  [7:0]  ciq_base  [0:3];
+    reg  [7:0]  ciq_end   [0:3];
+    reg  [1:0]  ciq_jslot [0:3];
+    reg  [3:0]  ciq_rec   [0:3];
+    reg  [2:0]  ci_wr;
+    reg  [2:0]  ci_rd;
+
+    wire        ci_valid = (ci_wr != ci_rd);
+    wire [1:0]  ci_mode  = ciq_mode[ci_rd[1:0]];
+    wire        ci_long  = ciq_long[ci_rd[1:0]];
+    wire        ci_fl    = ciq_fl[ci_rd[1:0]];
+    wire        ci_lh    = ciq_lh[ci_rd[1:0]];
+    wire [7:0]  ci_base  = ciq_base[ci_rd[1:0]];
+    wire [7:0]  ci_end   = ciq_end[ci_rd[1:0]];
+    wire [1:0]  ci_jslot = ciq_jslot[ci_rd[1:0]];
+    wire [3:0]  ci_rec   = ciq_rec[ci_rd[1:0]];
 
     // modes: 0 count, 2 feed, 3 none
 
@@ -785,18 +789,17 @@ module dispatcher (
     wire [31:0] cf_beats      = cf_beats_full[32:1];
     wire [8:0]  cf_slots      = {cf_left[7:0], 1'b0};
     wire        cf_room       = ({1'b0, win_used} + cf_slots) <= 9'd128;
-    wire        ci_free       = !ci_valid | cr_takes_info;
-    wire        cf_decided    = (cf_state == 3'd2) & ci_free & (cf_long | cf_room) & !ws_valid;
-    wire        close_take    = (cf_state == 3'd0) & rr_valid & (rr_kind == 2'd1) & ci_free & !ws_valid;
+    wire        ci_free       = (ci_wr - ci_rd != 3'd4);
+    wire        cf_decided    = (cf_state == 3'd2) & ci_free & (cf_long | cf_room);
+    wire        close_take    = (cf_state == 3'd0) & rr_valid & (rr_kind == 2'd1) & ci_free;
 
     assign empty_take = (cf_state == 3'd0) & rr_valid & (rr_kind == 2'd3);
 
     assign cf_take = close_take | cf_decided;
 
     // record word 0: the row and its start pointer
-    assign cf_write      = close_take | cf_decided;
-    assign cf_write_addr = {2'b11, rec_wr[3:0], 2'b00};
-    assign cf_write_data = {cf_row, tk_start};
+    wire        cf_write      = close_take | cf_decided;
+    wire [63:0] cf_write_data = {cf_row, tk_start};
 
     // walk: bursts of up to four beats inside a 4 KB page; a long row takes window room per burst
     wire        cf_walk    = (cf_state == 3'd3);
@@ -814,37 +817,33 @@ module dispatcher (
     always @(posedge clk) begin
         if (!rst_n) begin
             cf_state <= 3'd0;
-            ci_valid <= 1'b0;
+            ci_wr    <= 3'd0;
+            ci_rd    <= 3'd0;
         end else begin
             if (cr_takes_info)
-                ci_valid <= 1'b0;
+                ci_rd <= ci_rd + 3'd1;
+            if (close_take || cf_decided || feed_go)
+                ci_wr <= ci_wr + 3'd1;
 
             case (cf_state)
                 3'd0: begin
-                    if (close_take) begin
-                        ci_valid <= 1'b1;
-                    end else if (rr_valid && !rr_kind[0]) begin
+                    if (rr_valid && !rr_kind[0])
                         cf_state <= 3'd1;
-                    end
                 end
                 3'd1: begin
                     cf_state <= 3'd2;
                 end
                 3'd2: begin
-                    if (cf_decided) begin
-                        ci_valid <= 1'b1;
+                    if (cf_decided)
                         cf_state <= 3'd3;
-                    end
                 end
                 3'd3: begin
                     if (cf_left == 32'd0 || (cf_left == {29'd0, ca_len} && grant_ca))
                         cf_state <= cf_long ? 3'd4 : 3'd0;
                 end
                 3'd4: begin
-                    if (feed_go) begin
-                        ci_valid <= 1'b1;
+                    if (feed_go)
                         cf_state <= 3'd3;
-                    end
                     else if (long_done)
                         cf_state <= 3'd0;
                 end
@@ -876,14 +875,14 @@ module dispatcher (
             cf_left <= is_beats;
         end
         if (close_take || cf_decided || feed_go) begin
-            ci_mode  <= feed_go ? 2'd2 : close_take ? 2'd3 : 2'd0;
-            ci_long  <= feed_go | (cf_decided & cf_long);
-            ci_fl    <= feed_go ? is_fl : cf_fl;
-            ci_lh    <= feed_go ? is_lh : cf_lh;
-            ci_base  <= win_alloc;
-            ci_end   <= win_alloc + cf_slots[7:0];
-            ci_jslot <= feed_go ? is_jslot : close_take ? rw_slot : cf_jslot;
-            ci_rec   <= rec_wr[3:0];
+            ciq_mode[ci_wr[1:0]]  <= feed_go ? 2'd2 : close_take ? 2'd3 : 2'd0;
+            ciq_long[ci_wr[1:0]]  <= feed_go | (cf_decided & cf_long);
+            ciq_fl[ci_wr[1:0]]    <= feed_go ? is_fl : cf_fl;
+            ciq_lh[ci_wr[1:0]]    <= feed_go ? is_lh : cf_lh;
+            ciq_base[ci_wr[1:0]]  <= win_alloc;
+            ciq_end[ci_wr[1:0]]   <= win_alloc + cf_slots[7:0];
+            ciq_jslot[ci_wr[1:0]] <= feed_go ? is_jslot : close_take ? rw_slot : cf_jslot;
+            ciq_rec[ci_wr[1:0]]   <= rec_wr[3:0];
         end
     end
 
@@ -907,12 +906,10 @@ module dispatcher (
     reg  [31:0] cr_col1;
     reg  [4:0]  cr_out;
     reg  [7:0]  cr_ext_base;
-    reg  [19:0] cr_sum;
     reg         cr_read_pending;
     reg         feed_done;
     reg         sum_valid;
     reg  [19:0] sum_length;
-    reg  [7:0]  cr_last_ext;
 
     // phases: 0 idle, 1 fetch, 2 column data, 3 lanes, 4 finish
 
@@ -965,43 +962,36 @@ module dispatcher (
     assign la_probe_slot = cr_slot[6:0] + {6'd0, cr_lane};
     assign la_probe_col  = cr_col;
 
-    // A counted row is handed to the sum stage once its pair reads are out,
-    // and the count reader takes the next row while the pairs come back. The
-    // first sm_left pairs back are the handed row's; the sum stage writes its
-    // record word once they have all been added.
-    reg        sm_busy;
-    reg        sm_back;
-    reg  [4:0] sm_left;
-    reg  [3:0] sm_rec;
-    reg  [7:0] sm_ext_base;
-    reg  [7:0] sm_ext_end;
-    reg  [19:0] sm_sum;
-    reg  [7:0] sm_last_ext;
-    reg  [7:0] sm_end;
-    reg  [6:0] sm_beats;
-    reg        sm_lh;
-    reg  [1:0] sm_jslot;
-    reg        sm_close;
-    reg        sm_long;
+    // The row records are registers. Word 0 is written by the count front.
+    // Word 1 is written by the count reader: its product count is cleared
+    // when the row is taken, each pair back adds its length to the count of
+    // the row that asked for it and notes the last non-empty extent, and the
+    // other fields are written when the row's pair reads are all out. The
+    // count reader then takes the next row at once. A record is complete once
+    // it has been handed over and its last pair has been added; records
+    // complete in order.
+    reg  [63:0] rq_w0 [0:15];
+    reg  [63:0] rq_w1 [0:15];
+    // beside each product count: zero, and above the slice limit
+    reg  [15:0] rq_none;
+    reg  [15:0] rq_over;
+
+    // the row of each pair read in flight, in order
+    reg  [3:0]  po_rec [0:15];
+    reg  [4:0]  po_wr;
+    reg  [4:0]  po_rd;
+    reg  [4:0]  rec_handed;
 
     wire cr_pair_back = pair_done & beat_pair;
+    wire cr_pair_out  = grant_cr & !cr_split;
     wire cr_settled   = (cr_phase == 3'd4) & (cr_out == 5'd0) & !sum_valid;
-    wire cr_handoff   = (cr_phase == 3'd4) & (cr_mode != 2'd2) & !sm_busy;
-    wire sm_take_back = cr_pair_back & (cr_handoff | (sm_busy & (sm_left != 5'd0)));
-    wire sm_write     = sm_busy & (sm_left == 5'd0) & !sm_back;
-    wire cr_finished  = sm_write & !ws_valid & !cf_write;
-
-    // record word 1
-    assign cr_write      = sm_write;
-    assign cr_write_addr = {2'b11, sm_rec, 2'b01};
-    assign cr_write_data = {sm_long, sm_close, sm_jslot, sm_lh, sm_beats, sm_end,
-                            sm_sum, sm_last_ext, sm_ext_end, sm_ext_base};
+    wire cr_handoff   = (cr_phase == 3'd4) & (cr_mode != 2'd2);
 
     // Pair lengths join the product count one cycle after their beat, and the
-    // last non-empty extent is noted then too. The record is written after the
-    // count has settled, so it sees both.
+    // last non-empty extent is noted then too.
     reg        last_ext_due;
     reg  [7:0] last_ext_at;
+    reg  [3:0] sum_rec;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -1009,17 +999,44 @@ module dispatcher (
             last_ext_due <= 1'b0;
         end else begin
             sum_valid    <= pair_done & (head_kind == 3'd3 || head_kind == 3'd4) & !pair_error & !pair_bad;
-            last_ext_due <= store_pair & !pair_error & !pair_bad & (pair_length[31:0] != 32'd0);
+            last_ext_due <= store_pair & (head_kind == 3'd3) & !pair_error & !pair_bad & (pair_length[31:0] != 32'd0);
         end
     end
 
     always @(posedge clk) begin
         sum_length  <= (pair_length[31:20] != 12'd0) ? 20'hfffff : pair_length[19:0];
         last_ext_at <= ext_wr;
+        sum_rec     <= po_rec[po_rd[3:0]];
     end
 
-    wire [20:0] cr_sum_next = {1'b0, cr_sum} + {1'b0, sum_length};
-    wire [20:0] sm_sum_next = {1'b0, sm_sum} + {1'b0, sum_length};
+    wire [19:0] sum_old    = rq_w1[sum_rec][43:24];
+    wire [20:0] sum_next   = {1'b0, sum_old} + {1'b0, sum_length};
+    wire        sum_due    = (sum_valid | last_ext_due) & (sum_rec == rec_ready[3:0]);
+    wire        po_due     = (po_wr != po_rd) & (po_rec[po_rd[3:0]] == rec_ready[3:0]);
+    wire        cr_finished = (rec_ready != rec_handed) & !po_due & !sum_due;
+
+    always @(posedge clk) begin
+        if (cf_write)
+            rq_w0[rec_wr[3:0]] <= cf_write_data;
+        if (cr_takes_info) begin
+            rq_w1[ci_rec][43:24] <= 20'd0;
+            rq_none[ci_rec]      <= 1'b1;
+            rq_over[ci_rec]      <= 1'b0;
+        end
+        if (sum_valid) begin
+            rq_w1[sum_rec][43:24] <= sum_next[20] ? 20'hfffff : sum_next[19:0];
+            rq_none[sum_rec]      <= (sum_next == 21'd0);
+            rq_over[sum_rec]      <= (sum_next > {12'd0, slice_limit});
+        end
+        if (last_ext_due)
+            rq_w1[sum_rec][23:16] <= last_ext_at;
+        if (cr_handoff) begin
+            rq_w1[cr_rec][63:44] <= {cr_long, (cr_mode == 2'd3), cr_jslot, cr_lh, cr_beats, cr_end};
+            rq_w1[cr_rec][15:0]  <= {ext_alloc, cr_ext_base};
+        end
+        if (cr_pair_out)
+            po_rec[po_wr[3:0]] <= cr_rec;
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -1031,14 +1048,16 @@ module dispatcher (
             cr_ahead_pending <= 1'b0;
             cr_ahead        <= 1'b0;
             feed_done       <= 1'b0;
-            sm_busy         <= 1'b0;
-            sm_back         <= 1'b0;
+            po_wr           <= 5'd0;
+            po_rd           <= 5'd0;
+            rec_handed      <= 5'd0;
         end else begin
-            sm_back <= sm_take_back;
+            if (cr_pair_out)
+                po_wr <= po_wr + 5'd1;
+            if (cr_pair_back)
+                po_rd <= po_rd + 5'd1;
             if (cr_handoff)
-                sm_busy <= 1'b1;
-            else if (cr_finished)
-                sm_busy <= 1'b0;
+                rec_handed <= rec_handed + 5'd1;
 
             cr_read_pending  <= grant_cr_read & (!cr_lanes | cr_word_end);
             cr_ahead_pending <= grant_cr_read & cr_lanes & !cr_word_end;
@@ -1046,7 +1065,7 @@ module dispatcher (
                 cr_ahead <= 1'b0;
             else if (cr_ahead_pending)
                 cr_ahead <= 1'b1;
-            cr_out <= cr_out + {4'd0, grant_cr & !cr_split} - {4'd0, cr_pair_back};
+            cr_out <= cr_out + {4'd0, cr_pair_out} - {4'd0, cr_pair_back};
             cr_gap <= grant_cr & !cr_split;
             if (feed_go)
                 feed_done <= 1'b0;
@@ -1097,7 +1116,6 @@ module dispatcher (
             cr_rec      <= ci_rec;
             cr_first    <= 1'b1;
             cr_ext_base <= ext_alloc;
-            cr_sum      <= 20'd0;
         end
         // the column of the lane in use is kept in its own register
         if (cr_read_pending) begin
@@ -1120,32 +1138,7 @@ module dispatcher (
             cr_col1 <= cr_next_word[63:32];
             cr_lane <= 1'b0;
         end
-        if (sum_valid && !sm_back && !cr_takes_info)
-            cr_sum <= cr_sum_next[20] ? 20'hfffff : cr_sum_next[19:0];
-        if (last_ext_due && !sm_back)
-            cr_last_ext <= last_ext_at;
 
-        // sum stage
-        if (cr_handoff) begin
-            sm_rec      <= cr_rec;
-            sm_ext_base <= cr_ext_base;
-            sm_ext_end  <= ext_alloc;
-            sm_left     <= cr_out - {4'd0, cr_pair_back};
-            sm_sum      <= (sum_valid && !cr_sum_next[20]) ? cr_sum_next[19:0] : sum_valid ? 20'hfffff : cr_sum;
-            sm_last_ext <= last_ext_due ? last_ext_at : cr_last_ext;
-            sm_end      <= cr_end;
-            sm_beats    <= cr_beats;
-            sm_lh       <= cr_lh;
-            sm_jslot    <= cr_jslot;
-            sm_close    <= (cr_mode == 2'd3);
-            sm_long     <= cr_long;
-        end else if (sm_busy && cr_pair_back && sm_left != 5'd0) begin
-            sm_left <= sm_left - 5'd1;
-        end
-        if (sum_valid && sm_back)
-            sm_sum <= sm_sum_next[20] ? 20'hfffff : sm_sum_next[19:0];
-        if (last_ext_due && sm_back)
-            sm_last_ext <= last_ext_at;
     end
 
     // window and ring pointers
@@ -1197,7 +1190,6 @@ module dispatcher (
     // issue stream: records in order, spans, splits and slices
 
     reg  [3:0]  is_state;
-    reg  [1:0]  is_step;
     reg  [31:0] is_row;
     reg         is_kind_close;
     reg         is_long;
@@ -1224,7 +1216,6 @@ module dispatcher (
     reg         is_extra_half;
     reg         is_serial;
     reg         is_final;
-    reg         is_read_pending;
 
     // states: 0 idle, 1 record, 2 decide, 3 span, 4 divide, 5 header, 6 entries, 7 tail, 8 next
 
@@ -1236,20 +1227,14 @@ module dispatcher (
 
     // The limit changes only while the dispatcher is idle.
 
-    // A record's start pointer is held as read in is_first_r and turned into
-    // the first entry's address a cycle later, so the window's read data goes
-    // straight to registers.
-    // bit 0 of the first entry is kept in is_fl_r
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [35:0] is_start_entry = a_ent_base + {4'd0, is_first_r[36:5]};
-    /* verilator lint_on UNUSEDSIGNAL */
     wire        is_over        = (is_count > {11'd0, slice_limit});
     wire        is_skip_row    = slot_failed[is_jslot] | (is_count == 20'd0);
 
     // Entry walk over the row's extents. Up to four extents are read ahead of
     // use: pointer pairs as read, in a queue of three, then the head with its
     // length and first entry. A row inside the window starts reading while its
-    // header waits.
+    // header waits, and an unsplit row's walk reads on into the extents of the
+    // next record when that one is complete, unsplit and inside the window.
     reg  [7:0]  ext_rd;
     reg  [7:0]  ext_fetch;
     reg         ext_pending;
@@ -1263,13 +1248,21 @@ module dispatcher (
     reg  [6:0]  is_code_slot;
     reg         is_lane;
 
+    // the record after this one, as read through ld_w1 (below)
+    reg         ld_next;
+    reg  [7:0]  ld_next_end;
+
     wire        walking     = (is_state == 4'd3) | (is_state == 4'd6);
     wire        fetching    = walking | ((is_state == 4'd5) & !is_long);
     wire        walk_end    = is_long ? (feed_done & (ext_rd == ext_wr)) : (ext_rd == is_ext_end_r);
     wire [2:0]  ext_in_hand = {2'd0, ext_pending} + {1'b0, ext_queued} + {2'd0, ext_valid};
     wire        fetch_room  = (ext_in_hand < 3'd4);
-    wire        ext_read    = fetching & fetch_room & (ext_fetch != ext_wr) & (is_long | (ext_fetch != is_ext_end_r));
-    wire        walk_done   = walking & walk_end & (ext_in_hand == 3'd0);
+    wire        ext_carry   = ld_next & !is_long & !is_split;
+    wire [7:0]  ext_limit   = ext_carry ? ld_next_end : is_ext_end_r;
+    wire        ext_read    = fetching & fetch_room & (ext_fetch != ext_wr) & (is_long | (ext_fetch != ext_limit));
+    // the extents in hand past the row's end are the next record's
+    wire        walk_done   = walking & walk_end & (!is_long | (ext_in_hand == 3'd0));
+    wire        ext_own     = ext_valid & (is_long | (ext_rd != is_ext_end_r));
 
     // the head's length and first entry, from a pair whose end below its start marks a fault
     wire [32:0] raw_length  = {1'b0, ext_raw[0][63:32]} - {1'b0, ext_raw[0][31:0]};
@@ -1283,30 +1276,34 @@ module dispatcher (
     assign is_ext_rd = ext_rd;
 
     // Record words: 0 the row and its start pointer, from the count front; 1
-    // from the sum stage, with the extents, the product count, the window
+    // from the count reader, with the extents, the product count, the window
     // slots and the beats. A long record's beats are in long_beats.
-    // reads: word 0, then word 1, one a cycle, unless the prefetch holds them
-    reg  [1:0]  rec_asked;
-    reg         is_held;
-    reg  [63:0] hold_w0;
-    reg  [63:0] hold_w1;
-    wire        rec_read = (is_state == 4'd1) & !is_held & (rec_asked != 2'd2);
-    wire        rec_take = (is_state == 4'd1) & (is_held | is_read_pending);
-    wire [63:0] rec_w0   = is_held ? hold_w0 : mem_rdata;
-    wire [63:0] rec_w1   = is_held ? hold_w1 : mem_rdata;
-    wire [1:0]  rec_word = {1'b0, rec_asked[0]};
-    wire        pf_read;
-    wire [7:0]  pf_read_addr;
+    // The record to load next is read into ld_w0 and ld_w1 every cycle: the
+    // one at rec_rd while the stream is idle, else the one after it, so the
+    // record state always finds its record there and takes one cycle.
+    reg  [63:0] ld_w0;
+    reg  [63:0] ld_w1;
+    reg  [4:0]  ld_at;
+    reg         ld_ok;
+    wire [4:0]  ld_index   = (is_state == 4'd0) ? rec_rd : rec_rd + 5'd1;
+    wire [63:0] ld_read_w1 = rq_w1[ld_index[3:0]];
+    // an extent walk may read on into a record inside the window that goes out unsplit
+    wire        ld_fit     = !ld_read_w1[63] & !ld_read_w1[62] & !rq_none[ld_index[3:0]] & !rq_over[ld_index[3:0]];
+    // bit 0 of the first entry is kept in is_fl_r
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] ld_first   = a_ent_base + {4'd0, ld_w0[31:0]};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        rec_take   = (is_state == 4'd1);
 
     // An extent read goes ahead of the count reader's reads only while the
     // walk holds no extent. Further read-ahead takes the port's idle cycles,
     // so that it does not hold back the pair reads that the extents come from.
-    assign is_read      = rec_read | pf_read | (ext_read & ((ext_in_hand == 3'd0) | !cr_read));
+    assign is_read      = ext_read & ((ext_in_hand == 3'd0) | !cr_read);
 
-    wire        ext_grant   = grant_is_read & !rec_read & !pf_read & ext_read;
+    wire        ext_grant   = grant_is_read;
     wire        ext_load    = (ext_queued != 2'd0) & (!ext_valid | is_ext_step);
     wire [1:0]  ext_place   = ext_queued - {1'b0, ext_load};
-    assign is_read_addr = rec_read ? {2'b11, rec_rd[3:0], rec_word} : pf_read ? pf_read_addr : {1'b0, ext_fetch[6:0]};
+    assign is_read_addr = {1'b0, ext_fetch[6:0]};
 
     // span reads: first and last entry of each b row, {first, last} still to read
     reg  [1:0]  sp_need;
@@ -1366,28 +1363,39 @@ module dispatcher (
     wire [2:0]  ia_want = (ia_left < {29'd0, ia_free}) ? ia_left[2:0] : ia_free;
     wire [2:0]  ia_len  = ({5'd0, ia_want} > ia_page) ? ia_page[2:0] : ia_want;
 
-    // bit 0 is halved away
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [35:0] pf_first = a_ent_base + {4'd0, hold_w0[31:0]};
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [31:0] pf_beats = hold_w1[63] ? long_beats : {25'd0, hold_w1[58:52]};
-
-    // Value prefetch: the next record is read from an unsplit row's header
-    // load on, and its values once this record's have all been asked for.
-    reg  [2:0]  pf_state;
-    reg         pf_pending;
-    reg         ia_ahead;
-    reg  [4:0]  pf_rec;
-    reg  [4:0]  ia_rec;
+    // Value prefetch: the records' values are asked for in record order, each
+    // record's once the one before has asked for all of its own, as far ahead
+    // as the records are complete and the queue has room. va_rec is the next
+    // record to take; its fields are read into registers a cycle ahead. The
+    // walk stops after a split row, whose later slices read their values
+    // again, until that row has gone out.
+    reg  [4:0]  va_rec;
+    reg         va_last_over;
+    reg  [4:0]  va_at;
+    reg         va_ok;
+    reg  [31:0] va_start;
+    reg  [6:0]  va_beats;
+    reg         va_long;
+    reg         va_none;
+    reg         va_over;
+    reg  [1:0]  va_jslot;
     reg         vq_drain;
     reg         is_first_pass;
 
-    // states: 0 idle, 1 record word 1, 2 word 0, 3 values; the words are held for the record
-    wire        pf_start = (pf_state == 3'd0) & !vq_drain & (rec_rd + 5'd1 != rec_ready) & !is_split
-                         & (header_load | ((is_state == 4'd6) & !ia_ahead));
-    wire        pf_values = (pf_state == 3'd3) & (ia_left == 32'd0);
-    assign pf_read      = (pf_state != 3'd0) & (pf_state != 3'd3) & !pf_pending;
-    assign pf_read_addr = {2'b11, pf_rec[3:0], 1'b0, pf_state[0]};
+    // the prefetch reads the start pointer, the beats, the job slot and the kind
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [63:0] va_read_w1 = rq_w1[va_rec[3:0]];
+    wire [63:0] va_read_w0 = rq_w0[va_rec[3:0]];
+    /* verilator lint_on UNUSEDSIGNAL */
+    // bit 0 is halved away
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [35:0] va_first   = a_ent_base + {4'd0, va_start};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [31:0] va_walk    = va_long ? long_beats : {25'd0, va_beats};
+    wire        va_go      = va_ok & (va_at == va_rec) & !(va_last_over & (va_rec != rec_rd)) & !vq_drain;
+    // close records and rows without products send no values
+    wire        va_skip    = va_go & va_none;
+    wire        va_load    = va_go & !va_none & (ia_left == 32'd0);
 
     assign ia_req      = (ia_left != 32'd0) & (vq_reserved != 3'd5);
     assign ia_addr_req = ia_addr;
@@ -1436,17 +1444,18 @@ module dispatcher (
     // the last entry of a slice is held until the next one shows that it is not the last
     wire bus_idle    = !bus_busy;
     wire value_ready = (vq_count != 3'd0);
-    wire entry_ready = (is_state == 4'd6) & ext_valid & !ext_empty & value_ready;
+    wire entry_ready = (is_state == 4'd6) & ext_own & !ext_empty & value_ready;
     wire entry_load  = entry_ready & bus_idle & !em_hold;
-    wire entry_drop  = (is_state == 4'd6) & ext_valid & ext_empty & value_ready;
+    wire entry_drop  = (is_state == 4'd6) & ext_own & ext_empty & value_ready;
     wire entry_next  = (entry_load & !entry_split) | entry_drop;
     wire entry_piece = entry_load & entry_split;
-    assign header_load = (is_state == 4'd5) & bus_idle & !em_hold & (pf_state == 3'd0) & !vq_drain
+    assign header_load = (is_state == 4'd5) & bus_idle & !em_hold & !vq_drain
                          & (!is_split | is_extra | flight_room);
     // a walk that sent its entries and holds none ends without the tail state
     wire tail_load   = ((is_state == 4'd7) & (em_hold | bus_idle | em_sent))
                        | ((is_state == 4'd6) & walk_done & em_sent & !em_hold);
-    wire walk_load   = header_load & !(is_first_pass & ia_ahead & (ia_rec == rec_rd));
+    // a row's first pass takes the values that the prefetch asked for
+    wire walk_load   = header_load & !is_first_pass;
     wire pop_beat    = (entry_next & is_lane) | (tail_load & is_lane) | (vq_drain & (vq_count != 3'd0));
 
     // A word on the bus or an offer, registered apart from task_valid, whose
@@ -1501,8 +1510,7 @@ module dispatcher (
     wire        div_fits    = !div_diff[21];
     wire [20:0] div_first   = {is_quotient[19:0], div_fits};
 
-    // a record is decided only once the prefetch has settled, so values fetched for it are known
-    wire decide       = (is_state == 4'd2) & (pf_state == 3'd0);
+    wire decide       = (is_state == 4'd2);
     wire decide_close = decide & is_kind_close;
     wire decide_skip  = decide & !is_kind_close & is_skip_row;
     wire decide_span  = decide & !is_kind_close & !is_skip_row & is_over;
@@ -1527,7 +1535,11 @@ module dispatcher (
     wire rec_begin    = ((is_state == 4'd0) | decide_close | row_end) & (rec_next != rec_ready);
     wire ext_restart  = (is_state == 4'd4 && div_step == 5'd31 && div_second) | extra_start | extra_second
                         | merge_take | plan_next;
-    wire drop_ahead   = (decide_skip | span_skip) & ia_ahead & (ia_rec == rec_rd);
+    // a row skipped after its values were asked for drops every value asked
+    // for, and the prefetch starts again after it
+    wire drop_ahead   = (decide_skip | span_skip) & (is_count != 20'd0) & ((va_rec != rec_rd) | va_load);
+    // extents read ahead for a record that is skipped are dropped
+    wire ext_drop     = decide & (decide_close | decide_skip);
 
     assign extra_done = next_state & is_extra & is_extra_half;
     assign ovf_take   = report_take | merge_take;
@@ -1537,10 +1549,17 @@ module dispatcher (
             assert (is_split & (is_state >= 4'd5));
     end
 
-    // a walk restarts only once it holds no extent
+    // A walk restarts only once it holds no extent. Extents in hand at a
+    // decision were read on from the row before and are this record's.
     always @(posedge clk) begin
-        if (rst_n && (decide || ext_restart || (header_load && is_long)))
+        if (rst_n && (ext_restart || (header_load && is_long)))
             assert (ext_in_hand == 3'd0);
+        if (rst_n && decide && ext_in_hand != 3'd0)
+            assert (!ext_pending && !is_long && !is_over && !is_kind_close && ext_rd == is_ext_base);
+        if (rst_n && is_state == 4'd1)
+            assert (ld_ok && ld_at == rec_rd);
+        if (rst_n && walk_load)
+            assert (ia_left == 32'd0 && !va_load);
     end
 
     assign is_release = row_end & !is_long;
@@ -1554,20 +1573,19 @@ module dispatcher (
     always @(posedge clk) begin
         if (!rst_n) begin
             is_state        <= 4'd0;
-            is_step         <= 2'd0;
             is_extra        <= 1'b0;
             is_serial       <= 1'b0;
-            is_read_pending <= 1'b0;
-            rec_asked       <= 2'd0;
-            pf_pending      <= 1'b0;
             rec_rd          <= 5'd0;
+            va_rec          <= 5'd0;
+            va_last_over    <= 1'b0;
+            va_ok           <= 1'b0;
+            ld_ok           <= 1'b0;
+            ld_next         <= 1'b0;
             ext_pending     <= 1'b0;
             ext_queued      <= 2'd0;
             ext_valid       <= 1'b0;
             sp_need         <= 2'd0;
             sp_started      <= 1'b0;
-            pf_state        <= 3'd0;
-            ia_ahead        <= 1'b0;
             vq_drain        <= 1'b0;
             ia_left         <= 32'd0;
             sb_out          <= 5'd0;
@@ -1592,23 +1610,25 @@ module dispatcher (
             task_valid <= task_valid & ~task_ready;
             bus_busy   <= task_offer | ((task_valid & ~task_ready) != 4'd0);
 
-            is_read_pending <= grant_is_read & rec_read;
             ext_pending     <= ext_grant;
-            pf_pending      <= grant_is_read & !rec_read & pf_read;
-            if (grant_is_read && rec_read)
-                rec_asked <= rec_asked + 2'd1;
             ext_queued      <= ext_queued + {1'b0, ext_pending} - {1'b0, ext_load};
             if (ext_load)
                 ext_valid <= 1'b1;
             else if (is_ext_step)
                 ext_valid <= 1'b0;
+            if (ext_drop) begin
+                ext_queued <= 2'd0;
+                ext_valid  <= 1'b0;
+            end
+
+            // the record to load next, and whether the walk may read on into it
+            ld_ok   <= (ld_index != rec_ready);
+            ld_next <= (is_state != 4'd0) & !(decide_close | row_end) & (rec_rd + 5'd1 != rec_ready) & ld_fit;
+            va_ok   <= (va_rec != rec_ready);
 
             // record
-            if (rec_take) begin
-                is_step <= is_step + 2'd1;
-                if (is_step == 2'd1 || is_held)
-                    is_state <= 4'd2;
-            end
+            if (rec_take)
+                is_state <= 4'd2;
 
             // decide
             if (decide_close)
@@ -1705,40 +1725,30 @@ module dispatcher (
                 rec_rd   <= rec_rd + 5'd1;
                 is_state <= 4'd0;
             end
-            if (rec_begin) begin
+            if (rec_begin)
                 is_state  <= 4'd1;
-                is_step   <= 2'd0;
-                rec_asked <= 2'd0;
-                is_held   <= ia_ahead & (ia_rec == rec_next);
-            end
 
-            // prefetch
-            if (pf_start)
-                pf_state <= 3'd1;
-            if (pf_pending) begin
-                if (pf_state == 3'd1)
-                    pf_state <= mem_rdata[62] ? 3'd0 : 3'd2;
-                else
-                    pf_state <= 3'd3;
-            end
-            if (pf_values) begin
-                pf_state <= 3'd0;
-                ia_ahead <= 1'b1;
-            end
-            if (header_load)
-                ia_ahead <= 1'b0;
+            // prefetch: the next record's values, past records that send none
+            if (drop_ahead)
+                va_rec <= rec_rd + 5'd1;
+            else if (va_skip || va_load)
+                va_rec <= va_rec + 5'd1;
+            else if ((decide_close || row_end) && va_rec == rec_rd)
+                va_rec <= rec_rd + 5'd1;
+            if (drop_ahead || va_skip)
+                va_last_over <= 1'b0;
+            else if (va_load)
+                va_last_over <= va_over;
 
             // values of a record that sends none are dropped as they come
-            if (drop_ahead) begin
+            if (drop_ahead)
                 vq_drain <= 1'b1;
-                ia_ahead <= 1'b0;
-            end
             if (vq_drain && vq_reserved == 3'd0)
                 vq_drain <= 1'b0;
 
             // a values walk
-            if (pf_values)
-                ia_left <= pf_beats;
+            if (va_load)
+                ia_left <= va_walk;
             if (walk_load)
                 ia_left <= is_beats_r;
             if (grant_ia)
@@ -1768,32 +1778,35 @@ module dispatcher (
                 task_data <= dummy_word;
         end
 
-        // record fields, from the window or from the words held by the prefetch
-        if (rec_take && (is_step == 2'd0 || is_held)) begin
-            is_row     <= rec_w0[63:32];
-            is_first_r <= {3'd0, rec_w0[31:0]};
-            is_fl_r    <= a_ent_base[4] ^ rec_w0[0];
+        // the record to load next and the prefetch's record, read from the queue
+        ld_w0 <= rq_w0[ld_index[3:0]];
+        ld_w1 <= ld_read_w1;
+        ld_at <= ld_index;
+        ld_next_end <= ld_read_w1[15:8];
+        va_at    <= va_rec;
+        va_start <= va_read_w0[31:0];
+        va_beats <= va_read_w1[58:52];
+        va_long  <= va_read_w1[63];
+        va_none  <= va_read_w1[62] | rq_none[va_rec[3:0]];
+        va_over  <= rq_over[va_rec[3:0]];
+        va_jslot <= va_read_w1[61:60];
+
+        // record fields
+        if (rec_take) begin
+            is_row        <= ld_w0[63:32];
+            is_first_r    <= ld_first[35:1];
+            is_fl_r       <= a_ent_base[4] ^ ld_w0[0];
+            is_ext_base   <= ld_w1[7:0];
+            is_ext_end_r  <= ld_w1[15:8];
+            is_last_ext   <= ld_w1[23:16];
+            is_count      <= ld_w1[43:24];
+            is_slot_end_r <= ld_w1[51:44];
+            is_beats_r    <= {25'd0, ld_w1[58:52]};
+            is_lh_r       <= ld_w1[59];
+            is_jslot      <= ld_w1[61:60];
+            is_kind_close <= ld_w1[62];
+            is_long       <= ld_w1[63];
         end
-        if (rec_take && is_step == 2'd1)
-            is_first_r <= is_start_entry[35:1];
-        if (rec_take && is_held)
-            is_first_r <= pf_first[35:1];
-        if (rec_take && (is_step == 2'd1 || is_held)) begin
-            is_ext_base   <= rec_w1[7:0];
-            is_ext_end_r  <= rec_w1[15:8];
-            is_last_ext   <= rec_w1[23:16];
-            is_count      <= rec_w1[43:24];
-            is_slot_end_r <= rec_w1[51:44];
-            is_beats_r    <= {25'd0, rec_w1[58:52]};
-            is_lh_r       <= rec_w1[59];
-            is_jslot      <= rec_w1[61:60];
-            is_kind_close <= rec_w1[62];
-            is_long       <= rec_w1[63];
-        end
-        if (pf_pending && pf_state == 3'd1)
-            hold_w1 <= mem_rdata;
-        if (pf_pending && pf_state == 3'd2)
-            hold_w0 <= mem_rdata;
 
         // the slot base from the end and the beats, and a long row's beats
         if (decide) begin
@@ -1801,8 +1814,11 @@ module dispatcher (
             if (is_long)
                 is_beats_r <= long_beats;
             is_split   <= is_over;
-            ext_rd     <= is_long ? ext_head : is_ext_base;
-            ext_fetch  <= is_long ? ext_head : is_ext_base;
+            // extents read on from the row before stay
+            if (ext_in_hand == 3'd0) begin
+                ext_rd    <= is_long ? ext_head : is_ext_base;
+                ext_fetch <= is_long ? ext_head : is_ext_base;
+            end
             is_lo      <= 32'hffffffff;
             is_hi      <= 32'd0;
         end
@@ -1849,14 +1865,14 @@ module dispatcher (
             is_final <= !is_split | slice_last;
         if (decide)
             is_first_pass <= 1'b1;
-        if (pf_start)
-            pf_rec <= rec_rd + 5'd1;
-        if (pf_values) begin
-            ia_addr <= pf_first[35:1];
-            ia_rec  <= pf_rec;
+        if (va_load) begin
+            ia_addr  <= va_first[35:1];
+            ia_jslot <= va_jslot;
         end
-        if (walk_load)
-            ia_addr <= is_first_r;
+        if (walk_load) begin
+            ia_addr  <= is_first_r;
+            ia_jslot <= is_jslot;
+        end
         if (grant_ia)
             ia_addr <= ia_addr + {32'd0, ia_len};
         if (ext_grant)
@@ -1901,7 +1917,7 @@ module dispatcher (
     // nothing queued or in flight
 
     assign pipeline_empty = !rw_busy & !rr_valid & (cf_state == 3'd0) & !ci_valid & (cr_phase == 3'd0)
-                            & !sm_busy & (is_state == 4'd0) & (rec_rd == rec_wr) & (tag_count == 5'd0) & !ovf_busy
+                            & (rec_ready == rec_handed) & (is_state == 4'd0) & (rec_rd == rec_wr) & (tag_count == 5'd0) & !ovf_busy
                             & !bus_busy;
 
 endmodule

@@ -855,7 +855,10 @@ module spgemm_cluster_tb;
       bit [31:0] previous;
       if (address < c_base || address < c_base + 16 * entries_top)
         break;
-      if (alone && found == records)
+      // Once the job's records are all found, the scan stops: below them, a
+      // job still running may have written entries whose bytes look like
+      // this job's records.
+      if (found == records)
         break;
       if (!is_written(address)) begin
         gap++;
