@@ -169,6 +169,28 @@ module wb_collector (
     wire [3:0] mark_head = {mark_queue[3][0], mark_queue[2][0], mark_queue[1][0], mark_queue[0][0]};
     wire       pick_marked = |(pick_hot & mark_head);
 
+    // Each engine's header is decoded against its own mark before the pick,
+    // so the mark and the status add no depth behind the picker.
+    wire [3:0] status_ok;
+    wire [3:0] head_error;
+    wire [3:0] head_overflow;
+    wire [8:0] head_count [0:3];
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : head_decode
+            assign status_ok[g]     = (eng_data[128 * g + 109 -: 3] == 3'd0);
+            assign head_error[g]    = !status_ok[g] | mark_head[g];
+            assign head_overflow[g] = overflow_head[g] & !mark_head[g];
+            assign head_count[g]    = {9{status_ok[g] & !mark_head[g]}} & eng_data[128 * g + 104 -: 9];
+        end
+    endgenerate
+
+    wire [8:0] pick_count = ({9{pick_hot[0]}} & head_count[0])
+                          | ({9{pick_hot[1]}} & head_count[1])
+                          | ({9{pick_hot[2]}} & head_count[2])
+                          | ({9{pick_hot[3]}} & head_count[3]);
+
     // The picked header's count, slot and status are decoded and registered
     // when it is picked, because the allocation cycle decides on them and then
     // fans out widely. The wide fields are taken from the source in that cycle.
@@ -348,11 +370,11 @@ module wb_collector (
     // slice fields, qualified by the state
     always @(posedge clk) begin
         if (pick_now) begin
-            slice_count <= ((pick_fields[13:11] == 3'd0) & ~pick_marked) ? pick_fields[8:0] : 9'd0;
-            beat_count <= {pick_fields[8:1], pick_fields[0] | (pick_fields[13:11] == OVERFLOW)};
+            slice_count <= pick_count;
+            beat_count <= {pick_fields[8:1], pick_fields[0] | |(pick_hot & overflow_head)};
             header_slot <= pick_fields[10:9];
-            header_error <= (pick_fields[13:11] != 3'd0) | pick_marked;
-            header_overflow <= (pick_fields[13:11] == OVERFLOW) & ~pick_marked;
+            header_error <= |(pick_hot & head_error);
+            header_overflow <= |(pick_hot & head_overflow);
             header_marked <= pick_marked;
         end
 
