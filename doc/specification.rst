@@ -420,6 +420,16 @@ Occupancy is kept for each slice parity in registers. A new key may take only a
 slot that neither slice holds, and an insert that meets a slot of the draining
 slice waits while the drain takes that slot next.
 
+A column's home slot is the top ten bits of a Fibonacci hash: the column is
+folded to 16 bits (bits 15:0 XOR bits 31:16), multiplied by 40503 modulo
+65536, and bits 15:6 of the result are the slot. The slice parity is XORed
+into bit 15 of the fold, which inverts only the top bit of the slot because
+the factor is odd. Consecutive slices therefore start their probes in opposite
+halves of the table. Without this, a slice over the same few columns as the
+slice before it meets that slice's slots while they drain and waits for each
+of them. The parity reaches the multiplier at its last column, so the path
+from the column to the home slot gains no depth.
+
 Sorter
 ~~~~~~
 
@@ -745,37 +755,49 @@ bench's workload also at 10-cycle reads) in products per 1,000 cycles:
      - 1-cycle reads
      - 20-cycle reads
    * - Bench workload, A rows of 9 to 11 entries
-     - 1,871 (1,862 at 10-cycle reads)
-     - 1,852
+     - 1,875 (1,867 at 10-cycle reads)
+     - 1,856
    * - ``rate7``, A rows of 7 entries
-     - 1,864
-     - 1,840
+     - 1,873
+     - 1,848
    * - ``rate6``, A rows of 6 entries
-     - 1,838
-     - 1,810
+     - 1,862
+     - 1,834
    * - ``rate5``, A rows of 5 entries, 15 columns
-     - 1,672
-     - 1,642
+     - 1,836
+     - 1,799
    * - ``rate4``, A rows of 4 entries, 12 columns
-     - 1,634
-     - 1,598
+     - 1,813
+     - 1,768
    * - ``rate3``, A rows of 3 entries, 9 columns
-     - 1,527
-     - 1,486
+     - 1,707
+     - 1,655
 
-The goal is met with A rows of six entries or more and missed with three to
-five, which the conditions above do not exclude. There the engines, not the
-dispatcher, lose the time. Over the sustained window of ``rate3`` at 1-cycle
-reads an engine waits for a task in about 3% of its cycles, and in about 17%
-its product buffer holds products that the hash accumulator does not take
-(under 1% on the bench's workload; ``rate4`` and ``rate5`` read 13% and
-12%). A product whose home slot still holds a column of the engine's other
-slice waits until that slice has drained, and with 9 to 15 columns every
-slice meets the columns of the slice before it. The task bus meanwhile
-waits for a full engine queue. The window also
-ends about 250 cycles after the dispatcher's last task, while the engines
-finish and write their last slices, which is a tenth of the ``rate3``
-measurement (4,032 products in 2,641 cycles).
+The goal is met with A rows of six entries or more and, at 1-cycle reads,
+with four and five. It is missed with three, and with four and five at
+20-cycle reads, which the conditions above do not exclude. Between its first
+and its last product an engine of ``rate3`` at 1-cycle reads keeps its
+multiplier busy in all but 0.5% of the cycles (waits for a task or for a
+slice header), and the accumulator never holds products back. The time lost lies elsewhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause (``rate3``, 1-cycle reads, 2,362 cycles for 4,032 products)
+     - Share of an engine's cycles
+   * - Before the engine's first product (61 to 99 cycles after the first
+       descriptor)
+     - 3.5%
+   * - After the engine's last product (149 to 186 cycles): the last slice's
+       drain (about 45 cycles), sort (about 80) and write
+     - 7.1%
+   * - Slice end marks, each a multiplier operation of two cycles (42 slices
+       an engine)
+     - 3.6%
+
+The two ends of the window cost about 250 cycles an engine, a tenth of the
+``rate3`` window and a smaller share of longer runs. An end mark costs 2 of
+every 50 multiplier cycles with A rows of three entries.
 
 Split rows
 ~~~~~~~~~~

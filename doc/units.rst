@@ -247,8 +247,9 @@ Engine internals
        mark arrives, so ``bfetch`` ignores it while a mark of that parity is
        still in ``fp64_mul``. Four banks of a value macro (``sram_256x64``)
        and a key macro (``sram_256x32``), slot hazard table, one
-       ``fp64_add``. Drain stream out (column, value, last) of each finished
-       slice, with its count.
+       ``fp64_add``. A product's home slot is a hash of its column and its
+       slice parity (Specification, section Insert loop). Drain stream out
+       (column, value, last) of each finished slice, with its count.
    * - ``fp64_add``
      - ``a[63:0]``, ``b[63:0]`` in; ``sum[63:0]`` out after exactly three
        clock edges. Fully pipelined, no valid.

@@ -38,7 +38,9 @@ module hash_accum (
     integer row_index;
 
     // home slot: fold the column to 16 bits and take the top of a Fibonacci hash (65536 / golden ratio)
-    wire [15:0]  fold = prod_col[15:0] ^ prod_col[31:16];
+    // the slice parity in fold bit 15 inverts only the top slot bit, since the factor is odd, so
+    // consecutive slices over the same columns start in opposite halves and do not wait on the drain
+    wire [15:0]  fold = prod_col[15:0] ^ prod_col[31:16] ^ {prod_parity, 15'd0};
     wire [15:0]  scrambled = fold * 16'd40503;
     wire [9:0]   home = scrambled[15:6];
 
