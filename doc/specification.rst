@@ -736,7 +736,7 @@ The dispatcher keeps its stages apart so that short rows overlap. The count
 front hands each row to the count reader through a queue of four, so the A
 entries of the next rows are read while the count reader works. The count
 reader hands a row on as soon as its B pointer pair reads are out and takes
-the next row at once; each pair length is added to the product count in the
+the next row at once. Each pair length is added to the product count in the
 record of the row that asked for it, and a record is complete when its last
 pair has been added. The issue stream's extent walk reads on into the
 extents of the next record when that record is complete, inside the window
@@ -746,7 +746,13 @@ the records are complete and the five-beat value queue has room, and stops
 after a row that will be split, whose later slices read their values again.
 
 ``tests/throughput/run.sh`` measures the rate at 1- and 20-cycle reads (the
-bench's workload also at 10-cycle reads) in products per 1,000 cycles:
+bench's workload also at 10-cycle reads) in products per 1,000 cycles. The
+workloads ``rate3`` to ``rate5`` time one job of 1,000 rows of n entries,
+each naming distinct B rows of 8 entries over the same 3n columns
+(``NCOLS`` 3n), after a job that has brought every B row into the cache. The
+``_short`` workloads have the same shape over four timed jobs of 42 rows, and
+``rate6`` and ``rate7`` over four jobs of 42 rows whose B rows lie in groups
+of 12 columns.
 
 .. list-table::
    :header-rows: 1
@@ -763,27 +769,36 @@ bench's workload also at 10-cycle reads) in products per 1,000 cycles:
    * - ``rate6``, A rows of 6 entries
      - 1,862
      - 1,834
-   * - ``rate5``, A rows of 5 entries, 15 columns
+   * - ``rate5``, A rows of 5 entries
+     - 1,931
+     - 1,924
+   * - ``rate4``, A rows of 4 entries
+     - 1,916
+     - 1,908
+   * - ``rate3``, A rows of 3 entries
+     - 1,823
+     - 1,813
+   * - ``rate5_short``
      - 1,836
      - 1,799
-   * - ``rate4``, A rows of 4 entries, 12 columns
+   * - ``rate4_short``
      - 1,813
      - 1,768
-   * - ``rate3``, A rows of 3 entries, 9 columns
+   * - ``rate3_short``
      - 1,707
      - 1,655
 
-The goal is met with A rows of six entries or more and, at 1-cycle reads,
-with four and five. It is missed with three, and with four and five at
-20-cycle reads, which the conditions above do not exclude. Between its first
-and its last product an engine of ``rate3`` at 1-cycle reads keeps its
-multiplier busy in all but 0.5% of the cycles (waits for a task or for a
-slice header), and the accumulator never holds products back. The time lost lies elsewhere:
+The goal is met on every workload timed over 1,000 rows and on the
+bench's workload, and missed on the short workloads of three entries, and of
+four and five at 20-cycle reads. Between its first and its last product an
+engine of ``rate3_short`` at 1-cycle reads keeps its multiplier busy in all
+but 0.5% of the cycles, and the accumulator never holds products back. The
+cycles are lost at the window's ends and to the slice end marks:
 
 .. list-table::
    :header-rows: 1
 
-   * - Cause (``rate3``, 1-cycle reads, 2,362 cycles for 4,032 products)
+   * - Cause (``rate3_short``, 1-cycle reads, 2,362 cycles for 4,032 products)
      - Share of an engine's cycles
    * - Before the engine's first product (61 to 99 cycles after the first
        descriptor)
@@ -795,9 +810,15 @@ slice header), and the accumulator never holds products back. The time lost lies
        an engine)
      - 3.6%
 
-The two ends of the window cost about 250 cycles an engine, a tenth of the
-``rate3`` window and a smaller share of longer runs. An end mark costs 2 of
-every 50 multiplier cycles with A rows of three entries.
+The two ends cost about 250 cycles an engine, a tenth of a window of 2,400
+cycles and 2% of one of 13,000. An end mark costs 2 of every 50 multiplier
+cycles with A rows of three entries.
+
+A rows of one or two entries also meet the conditions when B rows repeat a
+column (two entries over B rows with columns 0, 0, 1, 1, 2, 2, 3, 3 give
+P = 16 and 4 outputs). No workload covers them. The collector takes about
+m + 4 cycles for a slice of m outputs, and a row of two entries must leave
+every 8.9 cycles to reach the goal, so such rows are expected to miss it.
 
 Split rows
 ~~~~~~~~~~

@@ -71,6 +71,16 @@ Each folder under ``tests/cases/`` holds ``$readmemh`` files.
      - Sustained workloads inside the same conditions with A rows of six
        and seven entries (B rows of 8, 3.8 and 4.4 products an output), for the
        throughput script.
+   * - ``rate3``, ``rate4``, ``rate5``
+     - 25,536, 33,536 and 41,536 in 2 jobs
+     - A rows of three to five entries, each naming distinct B rows of 8
+       entries over the same 3n columns (``NCOLS`` 3n, at least 2.67
+       products an output). Job 0 (48 rows) touches every B row, and job 1
+       times 1,000 rows, for the throughput script.
+   * - ``rate3_short``, ``rate4_short``, ``rate5_short``
+     - 5,056, 6,400 and 7,744 in 5 jobs
+     - The same shape over 200 rows, with four timed jobs of 42 rows, for the
+       throughput script.
    * - ``bigb``
      - 3,055
      - B of 160 KB with random references.
@@ -158,8 +168,8 @@ the cases named.
        ``FIGURE products_per_kcycle``. A rate below the goal of 1,800 fails.
        ``+case`` names another case and ``+latency`` another read latency.
        ``tests/throughput/run.sh`` runs it at 1-, 10- and 20-cycle reads and
-       on ``rate6`` and ``rate7``, outside the sign-off, and fails on any
-       rate below 1,800.
+       on the ``rate`` cases at 1- and 20-cycle reads, outside the sign-off,
+       and fails on any rate below 1,800.
    * - ``bigb``
      - B larger than the cache. The rate is printed and not held to the
        goal, but a rate below 300 fails as a regression (323 is measured,

@@ -556,6 +556,38 @@ def narrow_rows(name, seed, entries):
     case.offsets()
     rng = case.rng
     width = 3 * entries
+    b_rows = 192
+    case.b_rows = b_rows
+    case.ncols = width
+    # every B row holds eight of the same 3n columns, so a row has at most 3n
+    # outputs from 8n products
+    b = []
+    for k in range(b_rows):
+        columns = sorted(rng.sample(range(width), 8))
+        b.append([(j, value(rng)) for j in columns])
+    # 48 rows of four entries name every B row once and warm the cache, then
+    # one job of 1,000 rows is timed
+    a = []
+    for i in range(48):
+        a.append([(k, value(rng)) for k in range(4 * i, 4 * i + 4)])
+    for i in range(1000):
+        a.append([(k, value(rng)) for k in sorted(rng.sample(range(b_rows), entries))])
+    case.a = Csr(a)
+    case.b = Csr(b)
+
+    case.jobs = jobs_over([(0, 48), (48, 1048)])
+    sustained = multiply(case.a, case.b, b_rows, width, range(48, 1048))
+    outputs = sum(len(row) for row in sustained.values())
+    products = sum(row_products(case.a, case.b, i) for i in range(48, 1048))
+    assert products >= 2.5 * outputs, (products, outputs)
+    return case
+
+
+def narrow_rows_short(name, seed, entries):
+    case = Case(name, seed)
+    case.offsets()
+    rng = case.rng
+    width = 3 * entries
     case.b_rows = 128
     case.ncols = width
     # every B row holds eight of the same 3n columns, so a row has at most 3n
@@ -574,12 +606,26 @@ def narrow_rows(name, seed, entries):
     case.a = Csr(a)
     case.b = Csr(b)
 
+    # four timed jobs of 42 rows, whose start and end weigh more than in a
+    # job of 1,000 rows
     case.jobs = jobs_over([(0, 32), (32, 74), (74, 116), (116, 158), (158, 200)])
     sustained = multiply(case.a, case.b, 128, width, range(32, 200))
     outputs = sum(len(row) for row in sustained.values())
     products = sum(row_products(case.a, case.b, i) for i in range(32, 200))
     assert products >= 2.5 * outputs, (products, outputs)
     return case
+
+
+def rate3_short():
+    return narrow_rows_short("rate3_short", 113, 3)
+
+
+def rate4_short():
+    return narrow_rows_short("rate4_short", 114, 4)
+
+
+def rate5_short():
+    return narrow_rows_short("rate5_short", 115, 5)
 
 
 def rate3():
@@ -655,8 +701,8 @@ def main():
     for op, seed in (("mul", 11), ("add", 12)):
         gen_fp64.write(os.path.join(folder, op + ".hex"), gen_fp64.vectors(seed, op), SCRIPT)
     for build in (workload, bigb, small, setconflict, rewrite, limits, split, malformed,
-                  shortrows, specials, emptyrows, ncolszero, rate3, rate4, rate5, rate6, rate7,
-                  readerror):
+                  shortrows, specials, emptyrows, ncolszero, rate3, rate4, rate5, rate3_short,
+                  rate4_short, rate5_short, rate6, rate7, readerror):
         build().write()
 
 

@@ -1,7 +1,8 @@
 #!/bin/sh
 # the sustained rate of the top-level bench's workload at three read
 # latencies, and of workloads whose A rows hold three to seven entries at 1-
-# and 20-cycle reads; each must reach 1,800 products per 1,000 cycles
+# and 20-cycle reads (rate3 to rate5 time one job of 1,000 rows, the _short
+# cases four jobs of 42); each must reach 1,800 products per 1,000 cycles
 # (Specification, section Throughput)
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -15,8 +16,8 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 
 status=0
 runs="+latency=1 +latency=10 +latency=20"
-for entries in 3 4 5 6 7; do
-    runs="$runs +case=rate$entries,+latency=1 +case=rate$entries,+latency=20"
+for name in rate3 rate4 rate5 rate3_short rate4_short rate5_short rate6 rate7; do
+    runs="$runs +case=$name,+latency=1 +case=$name,+latency=20"
 done
 
 for run in $runs; do
