@@ -367,8 +367,8 @@ The lookahead memory (256 x 64) holds the window of the next 128 A column
 indices that the dispatcher has read but not yet issued, two to a word
 (0x80 to 0xBF), so its port serves one write and one read per two
 references. Its lower half (0x00 to 0x7F) holds the ring of B row extents,
-and its upper quarter (0xC0 to 0xFF) is unused: the 16 row records are
-registers in the dispatcher. As an index enters, a table of
+and its upper quarter (0xC0 to 0xFF) is unused, because the row records are
+registers (section Throughput). As an index enters, a table of
 the eight most recent indices finds its previous occurrence in the window, and
 the distance is kept in a register beside that entry. At issue the distance
 becomes a three-bit code in log2 buckets of references (0 for 1, 6 for 64 to
@@ -724,10 +724,8 @@ multiply by four for the cluster.
 The lookahead memory serves the whole cluster one access a cycle. A row of
 n A entries takes about 3n + 1 of them: a write and a read for each B extent
 and for each of the about n / 2 + 1 / 2 words of column indices. The row's
-record takes none, since the 16 records are registers in the dispatcher,
-written by the count front and the count reader and read by the issue stream
-and the value prefetch through registers. Rows of B rows of L entries are
-therefore bounded by
+record takes none, since the records are registers. Rows of B rows of L
+entries are therefore bounded by
 n L / (3n + 1)
 products a cycle for the cluster, 2.4 at n = 3 and L = 8 and 2.6 at
 n = L = 8, above the engines' 2.0.
@@ -736,14 +734,48 @@ The dispatcher keeps its stages apart so that short rows overlap. The count
 front hands each row to the count reader through a queue of four, so the A
 entries of the next rows are read while the count reader works. The count
 reader hands a row on as soon as its B pointer pair reads are out and takes
-the next row at once. Each pair length is added to the product count in the
-record of the row that asked for it, and a record is complete when its last
-pair has been added. The issue stream's extent walk reads on into the
-extents of the next record when that record is complete, inside the window
-and not split, so a row does not start with an empty extent pipeline. The A
-value prefetch asks for the values of the records in order, as far ahead as
-the records are complete and the five-beat value queue has room, and stops
-after a row that will be split, whose later slices read their values again.
+the next row at once. Pair reads return in record order, so one running sum
+takes each pair length and is written into its record when a pair of a later
+record returns or when the record completes. A record is complete when it has
+been handed on and its last pair has been summed. The issue stream's extent
+walk reads on into the extents of the next record when that record is
+complete, inside the window and not split, so a row does not start with an
+empty extent pipeline. The A value prefetch asks for the values of the records
+in order, as far ahead as the records are complete and the five-beat value
+queue has room, and stops after a row that will be split, whose later slices
+read their values again.
+
+The dispatcher holds eight row records. A row or a close takes one when the
+count front decides it and gives it back when the issue stream has finished
+with it, and the count front waits while all eight are in use. Each field
+group has one writer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fields
+     - Bits
+     - Written by
+   * - Row, first A beat and its lane
+     - 68
+     - Count front, at the row's decision
+   * - Long, close, job slot, last lane, beats, end of the row's extents
+     - 20
+     - Count reader, at the hand-on
+   * - Product count, last non-empty extent
+     - 28
+     - Running sum of the pair lengths
+   * - No products, count above the slice limit
+     - 2
+     - Count reader (cleared at the take), running sum
+
+A row's first extent and first window slot are not kept, because they are
+the ring heads (``ext_head``, ``win_head``) while a row inside the window is
+issued. The record state and the value prefetch share one read port into the
+records, and the record state has it in its own cycle. Every field read into
+a decision is registered first. With only six records allowed in use,
+``rate3`` at 20-cycle reads falls to 1,333, and the other workloads keep their
+rates.
 
 ``tests/throughput/run.sh`` measures the rate at 1- and 20-cycle reads (the
 bench's workload also at 10-cycle reads) in products per 1,000 cycles. The
@@ -767,7 +799,7 @@ of 12 columns.
      - 1,873
      - 1,848
    * - ``rate6``, A rows of 6 entries
-     - 1,862
+     - 1,863
      - 1,834
    * - ``rate5``, A rows of 5 entries
      - 1,931
@@ -782,10 +814,10 @@ of 12 columns.
      - 1,836
      - 1,799
    * - ``rate4_short``
-     - 1,813
-     - 1,768
+     - 1,811
+     - 1,767
    * - ``rate3_short``
-     - 1,707
+     - 1,710
      - 1,655
 
 The goal is met on every workload timed over 1,000 rows and on the
@@ -798,7 +830,7 @@ cycles are lost at the window's ends and to the slice end marks:
 .. list-table::
    :header-rows: 1
 
-   * - Cause (``rate3_short``, 1-cycle reads, 2,362 cycles for 4,032 products)
+   * - Cause (``rate3_short``, 1-cycle reads, 2,362 cycles for 4,032 products, RTL of commit 63ec580)
      - Share of an engine's cycles
    * - Before the engine's first product (61 to 99 cycles after the first
        descriptor)

@@ -77,6 +77,7 @@ module dispatcher (
     wire       header_load;
     reg  [7:0] win_used;
     reg  [1:0] ia_jslot;
+    reg  [3:0] va_rec;
 
     // read kinds in the tag queue, with their info bits
     // 0 row pointer (lane), 2 count entries (job slot),
@@ -498,9 +499,9 @@ module dispatcher (
     reg  [7:0] ext_alloc;
     reg  [7:0] ext_wr;
     reg  [7:0] ext_head;
-    reg  [4:0] rec_wr;
-    reg  [4:0] rec_ready;
-    reg  [4:0] rec_rd;
+    reg  [3:0] rec_wr;
+    reg  [3:0] rec_ready;
+    reg  [3:0] rec_rd;
 
     // the window's use is kept in a register, from the pointers' next values
     wire [7:0] ext_used  = ext_alloc - ext_head;
@@ -549,7 +550,6 @@ module dispatcher (
     reg  [31:0] tk_start;
     reg  [2:0]  tk_wr;
     reg  [2:0]  tk_rd;
-    reg  [2:0]  tk_records;
 
     wire [2:0]  tk_count = tk_wr - tk_rd;
     wire        rr_valid = (tk_count != 3'd0);
@@ -579,15 +579,13 @@ module dispatcher (
     wire        ptr_req   = rw_busy & !rw_stop & (rw_left != 33'd0) & rw_room & !slot_failed[rw_slot];
     wire        rw_close  = rw_busy & (rw_stop | (rw_left == 33'd0)) & (rw_out == 3'd0) & (tk_count != 3'd4);
 
-    // Each read in flight may bring a token and a record. The room for
-    // another read is registered. It counts a pointer beat as a token and
-    // leaves out the tokens and records taken in the cycle, so it can stay
-    // low a cycle too long but never lets too many reads out.
-    wire [4:0]  rec_used    = rec_wr - rec_rd;
+    // Each read in flight may bring a token. The room for another read is
+    // registered. It counts a pointer beat as a token and leaves out the
+    // tokens taken in the cycle, so it can stay low a cycle too long but never
+    // lets too many reads out.
     wire [3:0]  rw_tokens   = {1'b0, tk_count} + {1'b0, rw_out} + {3'd0, rw_close};
-    wire [4:0]  rw_ahead    = rec_used + {2'd0, tk_records} + {2'd0, rw_out} + {4'd0, rw_close};
-    wire        rw_room_one = (rw_tokens < 4'd3) & (rw_ahead < 5'd15);
-    wire        rw_room_any = (rw_tokens < 4'd4) & (rw_ahead < 5'd16);
+    wire        rw_room_one = (rw_tokens < 4'd3);
+    wire        rw_room_any = (rw_tokens < 4'd4);
 
     assign rw_req      = ptr_req;
     assign rw_addr_req = rw_word[37:3];
@@ -609,7 +607,6 @@ module dispatcher (
             rw_out      <= 3'd0;
             tk_wr       <= 3'd0;
             tk_rd       <= 3'd0;
-            tk_records  <= 3'd0;
             ovf_busy    <= 1'b0;
             flight      <= 7'd0;
             next_slot   <= 2'd0;
@@ -667,7 +664,6 @@ module dispatcher (
                 tk_wr <= tk_wr + 3'd1;
             if (cf_take || empty_take)
                 tk_rd <= tk_rd + 3'd1;
-            tk_records <= tk_records + {2'd0, rw_push & (rw_push_kind != 2'd3)} - {2'd0, cf_take};
         end
     end
 
@@ -752,7 +748,6 @@ module dispatcher (
     reg  [7:0]  ciq_base  [0:3];
     reg  [7:0]  ciq_end   [0:3];
     reg  [1:0]  ciq_jslot [0:3];
-    reg  [3:0]  ciq_rec   [0:3];
     reg  [2:0]  ci_wr;
     reg  [2:0]  ci_rd;
 
@@ -764,7 +759,6 @@ module dispatcher (
     wire [7:0]  ci_base  = ciq_base[ci_rd[1:0]];
     wire [7:0]  ci_end   = ciq_end[ci_rd[1:0]];
     wire [1:0]  ci_jslot = ciq_jslot[ci_rd[1:0]];
-    wire [3:0]  ci_rec   = ciq_rec[ci_rd[1:0]];
 
     // modes: 0 count, 2 feed, 3 none
 
@@ -790,16 +784,19 @@ module dispatcher (
     wire [8:0]  cf_slots      = {cf_left[7:0], 1'b0};
     wire        cf_room       = ({1'b0, win_used} + cf_slots) <= 9'd128;
     wire        ci_free       = (ci_wr - ci_rd != 3'd4);
-    wire        cf_decided    = (cf_state == 3'd2) & ci_free & (cf_long | cf_room);
-    wire        close_take    = (cf_state == 3'd0) & rr_valid & (rr_kind == 2'd1) & ci_free;
+    // a row or a close takes a record, and waits while all eight are in use
+    wire [3:0]  rec_used      = rec_wr - rec_rd;
+    wire        rec_free      = (rec_used != 4'd8);
+    wire        cf_decided    = (cf_state == 3'd2) & ci_free & rec_free & (cf_long | cf_room);
+    wire        close_take    = (cf_state == 3'd0) & rr_valid & (rr_kind == 2'd1) & ci_free & rec_free;
 
     assign empty_take = (cf_state == 3'd0) & rr_valid & (rr_kind == 2'd3);
 
     assign cf_take = close_take | cf_decided;
 
-    // record word 0: the row and its start pointer
+    // record word 0: the row and its first beat, with bit 0 of the first entry
     wire        cf_write      = close_take | cf_decided;
-    wire [63:0] cf_write_data = {cf_row, tk_start};
+    wire [67:0] cf_write_data = {cf_row, cf_addr, cf_fl};
 
     // walk: bursts of up to four beats inside a 4 KB page; a long row takes window room per burst
     wire        cf_walk    = (cf_state == 3'd3);
@@ -882,7 +879,6 @@ module dispatcher (
             ciq_base[ci_wr[1:0]]  <= win_alloc;
             ciq_end[ci_wr[1:0]]   <= win_alloc + cf_slots[7:0];
             ciq_jslot[ci_wr[1:0]] <= feed_go ? is_jslot : close_take ? rw_slot : cf_jslot;
-            ciq_rec[ci_wr[1:0]]   <= rec_wr[3:0];
         end
     end
 
@@ -901,11 +897,9 @@ module dispatcher (
     reg  [7:0]  cr_end;
     reg  [6:0]  cr_beats;
     reg  [1:0]  cr_jslot;
-    reg  [3:0]  cr_rec;
     reg  [31:0] cr_col;
     reg  [31:0] cr_col1;
     reg  [4:0]  cr_out;
-    reg  [7:0]  cr_ext_base;
     reg         cr_read_pending;
     reg         feed_done;
     reg         sum_valid;
@@ -962,36 +956,38 @@ module dispatcher (
     assign la_probe_slot = cr_slot[6:0] + {6'd0, cr_lane};
     assign la_probe_col  = cr_col;
 
-    // The row records are registers. Word 0 is written by the count front.
-    // Word 1 is written by the count reader: its product count is cleared
-    // when the row is taken, each pair back adds its length to the count of
-    // the row that asked for it and notes the last non-empty extent, and the
-    // other fields are written when the row's pair reads are all out. The
-    // count reader then takes the next row at once. A record is complete once
-    // it has been handed over and its last pair has been added; records
-    // complete in order.
-    reg  [63:0] rq_w0 [0:15];
-    reg  [63:0] rq_w1 [0:15];
+    // The eight row records are registers in three field groups, each with
+    // one writer. The count front writes rq_w0, the count reader writes rq_w1
+    // when it hands the row over, and the pair sum writes rq_sum. The count
+    // reader hands a row over once its pair reads are out and takes the next
+    // row at once. A record is complete once it has been handed over and its
+    // last pair has been summed, and records complete in order.
+    reg  [67:0] rq_w0  [0:7];
+    reg  [19:0] rq_w1  [0:7];
+    reg  [27:0] rq_sum [0:7];
     // beside each product count: zero, and above the slice limit
-    reg  [15:0] rq_none;
-    reg  [15:0] rq_over;
+    reg  [7:0]  rq_none;
+    reg  [7:0]  rq_over;
 
     // the row of each pair read in flight, in order
-    reg  [3:0]  po_rec [0:15];
+    reg  [2:0]  po_rec [0:15];
     reg  [4:0]  po_wr;
     reg  [4:0]  po_rd;
-    reg  [4:0]  rec_handed;
+    reg  [3:0]  rec_handed;
+
+    // rows are handed over in record order, and a feed follows the last of them
+    wire [2:0]  cr_rec = rec_handed[2:0];
 
     wire cr_pair_back = pair_done & beat_pair;
     wire cr_pair_out  = grant_cr & !cr_split;
     wire cr_settled   = (cr_phase == 3'd4) & (cr_out == 5'd0) & !sum_valid;
     wire cr_handoff   = (cr_phase == 3'd4) & (cr_mode != 2'd2);
 
-    // Pair lengths join the product count one cycle after their beat, and the
+    // Pair lengths join the running sum one cycle after their beat, and the
     // last non-empty extent is noted then too.
     reg        last_ext_due;
     reg  [7:0] last_ext_at;
-    reg  [3:0] sum_rec;
+    reg  [2:0] sum_rec;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -1009,30 +1005,53 @@ module dispatcher (
         sum_rec     <= po_rec[po_rd[3:0]];
     end
 
-    wire [19:0] sum_old    = rq_w1[sum_rec][43:24];
-    wire [20:0] sum_next   = {1'b0, sum_old} + {1'b0, sum_length};
-    wire        sum_due    = (sum_valid | last_ext_due) & (sum_rec == rec_ready[3:0]);
-    wire        po_due     = (po_wr != po_rd) & (po_rec[po_rd[3:0]] == rec_ready[3:0]);
+    wire        sum_due     = (sum_valid | last_ext_due) & (sum_rec == rec_ready[2:0]);
+    wire        po_due      = (po_wr != po_rd) & (po_rec[po_rd[3:0]] == rec_ready[2:0]);
     wire        cr_finished = (rec_ready != rec_handed) & !po_due & !sum_due;
+
+    // Pairs come back in record order, so one running sum serves them all. It
+    // is written into its record when a pair of a later record comes back, or
+    // when the record completes, whichever is first. A record that never gets
+    // a sum keeps rq_none set, and its count field is not read.
+    reg         acc_valid;
+    reg  [2:0]  acc_rec;
+    reg  [19:0] acc_count;
+    reg  [7:0]  acc_last;
+
+    wire        acc_same  = acc_valid & (sum_rec == acc_rec);
+    wire        acc_flush = acc_valid & ((sum_valid & !acc_same) | (cr_finished & (rec_ready[2:0] == acc_rec)));
+    wire [20:0] acc_sum   = {1'b0, acc_same ? acc_count : 20'd0} + {1'b0, sum_length};
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            acc_valid <= 1'b0;
+        else
+            acc_valid <= sum_valid | (acc_valid & !acc_flush);
+    end
+
+    always @(posedge clk) begin
+        if (sum_valid) begin
+            acc_rec   <= sum_rec;
+            acc_count <= acc_sum[20] ? 20'hfffff : acc_sum[19:0];
+        end
+        if (last_ext_due)
+            acc_last <= last_ext_at;
+    end
 
     always @(posedge clk) begin
         if (cf_write)
-            rq_w0[rec_wr[3:0]] <= cf_write_data;
+            rq_w0[rec_wr[2:0]] <= cf_write_data;
+        if (cr_handoff)
+            rq_w1[cr_rec] <= {cr_long, (cr_mode == 2'd3), cr_jslot, cr_lh, cr_beats, ext_alloc};
+        if (acc_flush)
+            rq_sum[acc_rec] <= {acc_count, acc_last};
         if (cr_takes_info) begin
-            rq_w1[ci_rec][43:24] <= 20'd0;
-            rq_none[ci_rec]      <= 1'b1;
-            rq_over[ci_rec]      <= 1'b0;
+            rq_none[cr_rec] <= 1'b1;
+            rq_over[cr_rec] <= 1'b0;
         end
-        if (sum_valid) begin
-            rq_w1[sum_rec][43:24] <= sum_next[20] ? 20'hfffff : sum_next[19:0];
-            rq_none[sum_rec]      <= (sum_next == 21'd0);
-            rq_over[sum_rec]      <= (sum_next > {12'd0, slice_limit});
-        end
-        if (last_ext_due)
-            rq_w1[sum_rec][23:16] <= last_ext_at;
-        if (cr_handoff) begin
-            rq_w1[cr_rec][63:44] <= {cr_long, (cr_mode == 2'd3), cr_jslot, cr_lh, cr_beats, cr_end};
-            rq_w1[cr_rec][15:0]  <= {ext_alloc, cr_ext_base};
+        if (acc_flush) begin
+            rq_none[acc_rec] <= (acc_count == 20'd0);
+            rq_over[acc_rec] <= (acc_count > {11'd0, slice_limit});
         end
         if (cr_pair_out)
             po_rec[po_wr[3:0]] <= cr_rec;
@@ -1050,14 +1069,14 @@ module dispatcher (
             feed_done       <= 1'b0;
             po_wr           <= 5'd0;
             po_rd           <= 5'd0;
-            rec_handed      <= 5'd0;
+            rec_handed      <= 4'd0;
         end else begin
             if (cr_pair_out)
                 po_wr <= po_wr + 5'd1;
             if (cr_pair_back)
                 po_rd <= po_rd + 5'd1;
             if (cr_handoff)
-                rec_handed <= rec_handed + 5'd1;
+                rec_handed <= rec_handed + 4'd1;
 
             cr_read_pending  <= grant_cr_read & (!cr_lanes | cr_word_end);
             cr_ahead_pending <= grant_cr_read & cr_lanes & !cr_word_end;
@@ -1113,9 +1132,7 @@ module dispatcher (
             cr_end      <= ci_end;
             cr_beats    <= ci_end[7:1] - ci_base[7:1];
             cr_jslot    <= ci_jslot;
-            cr_rec      <= ci_rec;
             cr_first    <= 1'b1;
-            cr_ext_base <= ext_alloc;
         end
         // the column of the lane in use is kept in its own register
         if (cr_read_pending) begin
@@ -1164,8 +1181,8 @@ module dispatcher (
             ext_alloc <= 8'd0;
             ext_wr    <= 8'd0;
             ext_head  <= 8'd0;
-            rec_wr    <= 5'd0;
-            rec_ready <= 5'd0;
+            rec_wr    <= 4'd0;
+            rec_ready <= 4'd0;
         end else begin
             win_alloc <= win_alloc_next;
             win_head  <= win_head_next;
@@ -1181,9 +1198,9 @@ module dispatcher (
             else if (is_ext_step && is_feeding)
                 ext_head <= is_ext_rd + 8'd1;
             if (cf_take)
-                rec_wr <= rec_wr + 5'd1;
+                rec_wr <= rec_wr + 4'd1;
             if (cr_finished)
-                rec_ready <= rec_ready + 5'd1;
+                rec_ready <= rec_ready + 4'd1;
         end
     end
 
@@ -1193,9 +1210,7 @@ module dispatcher (
     reg  [31:0] is_row;
     reg         is_kind_close;
     reg         is_long;
-    reg  [6:0]  is_base;
     reg  [7:0]  is_slot_end_r;
-    reg  [7:0]  is_ext_base;
     reg  [7:0]  is_ext_end_r;
     reg  [19:0] is_count;
     reg  [7:0]  is_last_ext;
@@ -1248,7 +1263,7 @@ module dispatcher (
     reg  [6:0]  is_code_slot;
     reg         is_lane;
 
-    // the record after this one, as read through ld_w1 (below)
+    // the record after this one, read every cycle
     reg         ld_next;
     reg  [7:0]  ld_next_end;
 
@@ -1275,25 +1290,24 @@ module dispatcher (
 
     assign is_ext_rd = ext_rd;
 
-    // Record words: 0 the row and its start pointer, from the count front; 1
-    // from the count reader, with the extents, the product count, the window
-    // slots and the beats. A long record's beats are in long_beats.
-    // The record to load next is read into ld_w0 and ld_w1 every cycle: the
-    // one at rec_rd while the stream is idle, else the one after it, so the
-    // record state always finds its record there and takes one cycle.
-    reg  [63:0] ld_w0;
-    reg  [63:0] ld_w1;
-    reg  [4:0]  ld_at;
-    reg         ld_ok;
-    wire [4:0]  ld_index   = (is_state == 4'd0) ? rec_rd : rec_rd + 5'd1;
-    wire [63:0] ld_read_w1 = rq_w1[ld_index[3:0]];
+    // Record fields: rq_w0 {row, first beat, first lane}, rq_w1 {long, close,
+    // job slot, last lane, beats, extent end}, rq_sum {count, last non-empty
+    // extent}. A long record's beats are in long_beats. A row inside the
+    // window starts at ext_head and win_head, which hold still while it is
+    // issued, so neither start is kept.
+    // One read port serves the record state and the value prefetch, each into
+    // registers. The record state has it in its own cycle, and a prefetch load
+    // waits a cycle.
+    wire        rec_take     = (is_state == 4'd1);
+    wire [2:0]  record_index = rec_take ? rec_rd[2:0] : va_rec[2:0];
+    wire [67:0] record_w0    = rq_w0[record_index];
+    wire [19:0] record_w1    = rq_w1[record_index];
+    wire [27:0] record_sum   = rq_sum[record_index];
+    wire        record_none  = rq_none[record_index];
+
     // an extent walk may read on into a record inside the window that goes out unsplit
-    wire        ld_fit     = !ld_read_w1[63] & !ld_read_w1[62] & !rq_none[ld_index[3:0]] & !rq_over[ld_index[3:0]];
-    // bit 0 of the first entry is kept in is_fl_r
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [35:0] ld_first   = a_ent_base + {4'd0, ld_w0[31:0]};
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire        rec_take   = (is_state == 4'd1);
+    wire [2:0]  next_index   = rec_rd[2:0] + 3'd1;
+    wire        next_fit     = !rq_w1[next_index][19] & !rq_w1[next_index][18] & !rq_none[next_index] & !rq_over[next_index];
 
     // An extent read goes ahead of the count reader's reads only while the
     // walk holds no extent. Further read-ahead takes the port's idle cycles,
@@ -1366,36 +1380,22 @@ module dispatcher (
     // Value prefetch: the records' values are asked for in record order, each
     // record's once the one before has asked for all of its own, as far ahead
     // as the records are complete and the queue has room. va_rec is the next
-    // record to take; its fields are read into registers a cycle ahead. The
+    // record to take, and its kind is read into registers a cycle ahead. The
     // walk stops after a split row, whose later slices read their values
     // again, until that row has gone out.
-    reg  [4:0]  va_rec;
     reg         va_last_over;
-    reg  [4:0]  va_at;
+    reg  [3:0]  va_at;
     reg         va_ok;
-    reg  [31:0] va_start;
-    reg  [6:0]  va_beats;
-    reg         va_long;
     reg         va_none;
     reg         va_over;
-    reg  [1:0]  va_jslot;
     reg         vq_drain;
     reg         is_first_pass;
 
-    // the prefetch reads the start pointer, the beats, the job slot and the kind
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [63:0] va_read_w1 = rq_w1[va_rec[3:0]];
-    wire [63:0] va_read_w0 = rq_w0[va_rec[3:0]];
-    /* verilator lint_on UNUSEDSIGNAL */
-    // bit 0 is halved away
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [35:0] va_first   = a_ent_base + {4'd0, va_start};
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [31:0] va_walk    = va_long ? long_beats : {25'd0, va_beats};
+    wire [31:0] va_walk    = record_w1[19] ? long_beats : {25'd0, record_w1[14:8]};
     wire        va_go      = va_ok & (va_at == va_rec) & !(va_last_over & (va_rec != rec_rd)) & !vq_drain;
     // close records and rows without products send no values
     wire        va_skip    = va_go & va_none;
-    wire        va_load    = va_go & !va_none & (ia_left == 32'd0);
+    wire        va_load    = va_go & !va_none & (ia_left == 32'd0) & !rec_take;
 
     assign ia_req      = (ia_left != 32'd0) & (vq_reserved != 3'd5);
     assign ia_addr_req = ia_addr;
@@ -1531,7 +1531,7 @@ module dispatcher (
     wire settled      = !is_split | ((flight == 7'd0) & !ovf_valid);
     wire row_done     = (next_state & is_final & !ovf_busy & !is_extra & settled) | (tail_load & !is_split);
     wire row_end      = decide_skip | span_skip | row_done;
-    wire [4:0] rec_next = (decide_close | row_end) ? rec_rd + 5'd1 : rec_rd;
+    wire [3:0] rec_next = (decide_close | row_end) ? rec_rd + 4'd1 : rec_rd;
     wire rec_begin    = ((is_state == 4'd0) | decide_close | row_end) & (rec_next != rec_ready);
     wire ext_restart  = (is_state == 4'd4 && div_step == 5'd31 && div_second) | extra_start | extra_second
                         | merge_take | plan_next;
@@ -1555,9 +1555,11 @@ module dispatcher (
         if (rst_n && (ext_restart || (header_load && is_long)))
             assert (ext_in_hand == 3'd0);
         if (rst_n && decide && ext_in_hand != 3'd0)
-            assert (!ext_pending && !is_long && !is_over && !is_kind_close && ext_rd == is_ext_base);
-        if (rst_n && is_state == 4'd1)
-            assert (ld_ok && ld_at == rec_rd);
+            assert (!ext_pending && !is_long && !is_over && !is_kind_close && ext_rd == ext_head);
+        if (rst_n && rec_take)
+            assert (rec_rd != rec_ready);
+        if (rst_n && cf_take)
+            assert (rec_used != 4'd8);
         if (rst_n && walk_load)
             assert (ia_left == 32'd0 && !va_load);
     end
@@ -1575,11 +1577,10 @@ module dispatcher (
             is_state        <= 4'd0;
             is_extra        <= 1'b0;
             is_serial       <= 1'b0;
-            rec_rd          <= 5'd0;
-            va_rec          <= 5'd0;
+            rec_rd          <= 4'd0;
+            va_rec          <= 4'd0;
             va_last_over    <= 1'b0;
             va_ok           <= 1'b0;
-            ld_ok           <= 1'b0;
             ld_next         <= 1'b0;
             ext_pending     <= 1'b0;
             ext_queued      <= 2'd0;
@@ -1622,8 +1623,7 @@ module dispatcher (
             end
 
             // the record to load next, and whether the walk may read on into it
-            ld_ok   <= (ld_index != rec_ready);
-            ld_next <= (is_state != 4'd0) & !(decide_close | row_end) & (rec_rd + 5'd1 != rec_ready) & ld_fit;
+            ld_next <= (is_state != 4'd0) & !(decide_close | row_end) & (rec_rd + 4'd1 != rec_ready) & next_fit;
             va_ok   <= (va_rec != rec_ready);
 
             // record
@@ -1722,7 +1722,7 @@ module dispatcher (
                 is_extra <= 1'b0;
 
             if (decide_close || row_end) begin
-                rec_rd   <= rec_rd + 5'd1;
+                rec_rd   <= rec_rd + 4'd1;
                 is_state <= 4'd0;
             end
             if (rec_begin)
@@ -1730,11 +1730,11 @@ module dispatcher (
 
             // prefetch: the next record's values, past records that send none
             if (drop_ahead)
-                va_rec <= rec_rd + 5'd1;
+                va_rec <= rec_rd + 4'd1;
             else if (va_skip || va_load)
-                va_rec <= va_rec + 5'd1;
+                va_rec <= va_rec + 4'd1;
             else if ((decide_close || row_end) && va_rec == rec_rd)
-                va_rec <= rec_rd + 5'd1;
+                va_rec <= rec_rd + 4'd1;
             if (drop_ahead || va_skip)
                 va_last_over <= 1'b0;
             else if (va_load)
@@ -1778,46 +1778,37 @@ module dispatcher (
                 task_data <= dummy_word;
         end
 
-        // the record to load next and the prefetch's record, read from the queue
-        ld_w0 <= rq_w0[ld_index[3:0]];
-        ld_w1 <= ld_read_w1;
-        ld_at <= ld_index;
-        ld_next_end <= ld_read_w1[15:8];
-        va_at    <= va_rec;
-        va_start <= va_read_w0[31:0];
-        va_beats <= va_read_w1[58:52];
-        va_long  <= va_read_w1[63];
-        va_none  <= va_read_w1[62] | rq_none[va_rec[3:0]];
-        va_over  <= rq_over[va_rec[3:0]];
-        va_jslot <= va_read_w1[61:60];
+        // the next record's extent end, and the prefetch's record kind
+        ld_next_end <= rq_w1[next_index][7:0];
+        va_at       <= va_rec;
+        va_none     <= rq_w1[va_rec[2:0]][18] | rq_none[va_rec[2:0]];
+        va_over     <= rq_over[va_rec[2:0]];
 
         // record fields
         if (rec_take) begin
-            is_row        <= ld_w0[63:32];
-            is_first_r    <= ld_first[35:1];
-            is_fl_r       <= a_ent_base[4] ^ ld_w0[0];
-            is_ext_base   <= ld_w1[7:0];
-            is_ext_end_r  <= ld_w1[15:8];
-            is_last_ext   <= ld_w1[23:16];
-            is_count      <= ld_w1[43:24];
-            is_slot_end_r <= ld_w1[51:44];
-            is_beats_r    <= {25'd0, ld_w1[58:52]};
-            is_lh_r       <= ld_w1[59];
-            is_jslot      <= ld_w1[61:60];
-            is_kind_close <= ld_w1[62];
-            is_long       <= ld_w1[63];
+            is_row        <= record_w0[67:36];
+            is_first_r    <= record_w0[35:1];
+            is_fl_r       <= record_w0[0];
+            is_ext_end_r  <= record_w1[7:0];
+            is_last_ext   <= record_sum[7:0];
+            is_count      <= record_none ? 20'd0 : record_sum[27:8];
+            is_slot_end_r <= win_head + {record_w1[14:8], 1'b0};
+            is_beats_r    <= {25'd0, record_w1[14:8]};
+            is_lh_r       <= record_w1[15];
+            is_jslot      <= record_w1[17:16];
+            is_kind_close <= record_w1[18];
+            is_long       <= record_w1[19];
         end
 
-        // the slot base from the end and the beats, and a long row's beats
+        // a long row's beats
         if (decide) begin
-            is_base    <= is_slot_end_r[6:0] - {is_beats_r[5:0], 1'b0};
             if (is_long)
                 is_beats_r <= long_beats;
             is_split   <= is_over;
             // extents read on from the row before stay
             if (ext_in_hand == 3'd0) begin
-                ext_rd    <= is_long ? ext_head : is_ext_base;
-                ext_fetch <= is_long ? ext_head : is_ext_base;
+                ext_rd    <= ext_head;
+                ext_fetch <= ext_head;
             end
             is_lo      <= 32'hffffffff;
             is_hi      <= 32'd0;
@@ -1853,11 +1844,11 @@ module dispatcher (
 
         // slices
         if (ext_restart || (header_load && is_long)) begin
-            ext_rd    <= is_long ? ext_head : is_ext_base;
-            ext_fetch <= is_long ? ext_head : is_ext_base;
+            ext_rd    <= ext_head;
+            ext_fetch <= ext_head;
         end
         if (header_load) begin
-            is_code_slot  <= is_base + {6'd0, is_fl_r};
+            is_code_slot  <= win_head[6:0] + {6'd0, is_fl_r};
             is_lane       <= is_fl_r;
             is_first_pass <= 1'b0;
         end
@@ -1866,8 +1857,8 @@ module dispatcher (
         if (decide)
             is_first_pass <= 1'b1;
         if (va_load) begin
-            ia_addr  <= va_first[35:1];
-            ia_jslot <= va_jslot;
+            ia_addr  <= record_w0[35:1];
+            ia_jslot <= record_w1[17:16];
         end
         if (walk_load) begin
             ia_addr  <= is_first_r;
