@@ -19,6 +19,9 @@ found no wrong result, status, hang or read outside the arrays over rows of
 0 entries, empty B rows, jobs of 0 to 2 rows, long and split rows at limits
 1 to 64, ``NCOLS`` and ``B_ROWS`` edges, one read error at each kind of read,
 read latencies of 1 to 30 cycles, back-pressure, and ``rst_n`` in traffic.
+A sixth round reviewed the plan that moved the dispatcher's row records out
+of the lookahead memory, read ahead across rows and wrote a slice that lost
+products to a read error as an error record, and gave rows R31 to R39.
 
 .. list-table::
    :header-rows: 1
@@ -315,10 +318,11 @@ read latencies of 1 to 30 cycles, back-pressure, and ``rst_n`` in traffic.
        goes ahead of the count reader only while the walk holds none, and
        the next record's prefetch starts at the row's header load (run
        rtl-3): 1,868, 1,840 and 1,835 at 1-, 10- and 20-cycle reads, 1,810 on
-       ``rate7``. Open: ``rate6`` reads 1,772, since a row's A values are asked
-       for only after the previous row's.
-     - ``tests/throughput/run.sh`` (fails), listed in the sign-off's pending
-       list
+       ``rate7``. ``rate6`` then read 1,772, since a row's A values were asked
+       for only after the previous row's. Since run rtl-4 (rows R31 and
+       R32, and the engine's home slots split by slice parity) it reads 1,834.
+     - ``tests/throughput/run.sh``, which fails only on the ``_short``
+       workloads, listed in the sign-off's pending list
    * - R29
      - Two rows whose slices start at or above column 0x80000000: the bench
        took ``first_col`` as a signed integer and reported two slices at
@@ -337,6 +341,93 @@ read latencies of 1 to 30 cycles, back-pressure, and ``rst_n`` in traffic.
        Status codes).
      - ``r4_errors``, phase ``readerror`` (fails on the RTL of commit
        a827e02)
+   * - R31
+     - A rows of three and four entries at 20-cycle reads: the count reader
+       handed one row at a time to a one-row sum stage, which waited 24
+       cycles for the row's last pair. Two rows then took at least
+       31 + 2(n - 1) cycles, 17.5 cycles a row at n = 3 (at most 1,371
+       products per 1,000 cycles).
+     - Serious
+     - A queue of four rows between count front and count reader, and each
+       pair length added into the record of the row that asked for it, so
+       the count reader hands a row on once its pair reads are out.
+     - ``tests/throughput/run.sh`` (``rate3`` at 20-cycle reads: 1,052 before,
+       1,486 after)
+   * - R32
+     - Sixteen row records of 128 bits in registers, with two read ports:
+       12,647 cells alone, which would take the top's placed cells to about
+       73,700 against the target check's 62,700.
+     - Serious
+     - Eight records of 118 bits, each field group with one writer, one
+       running product sum and one read port shared by the record state and
+       the value prefetch: the dispatcher alone goes from 17,508 to 19,056
+       cells. Six records lower ``rate3`` at 20-cycle reads to 1,333.
+     - Synthesis of the dispatcher alone (run rtl-4); the top's placed cells
+       in ``make targets`` once it is laid out
+   * - R33
+     - The value prefetch runs past a row that will be split: its second
+       slice reads the row's values again, behind the next row's, and goes
+       out with the next row's A values and an OK record.
+     - Serious
+     - The prefetch stops after a row whose product count is above the slice
+       limit until that row has gone out, and after a long row and at a job's
+       close.
+     - ``r8_split``, ``readahead`` phase (a copy without the stop hangs)
+   * - R34
+     - Extents read ahead into a row that is then skipped (P = 0, or its job
+       failed) stay in hand, the next row drops them as its own, and its walk
+       never meets its end.
+     - Serious
+     - The walk reads ahead only into a complete row inside the window that
+       is not split and has products, and the extents carried into a row
+       that is skipped are dropped at its decision.
+     - ``r4_errors``, ``readahead`` phase (a copy that reads ahead into rows
+       without products and keeps the extents hangs); extents kept for a row
+       skipped in a failed job are not seen at the ports, only by the
+       dispatcher's assertion at the decision
+   * - R35
+     - A value read for the next job's first row, prefetched across the
+       job's close, that ends with an error is charged to the job still
+       issuing, which then completes ``READ_ERROR``.
+     - Serious
+     - Value reads carry the job slot of their row in the read tag.
+     - ``r4_errors``, ``readahead`` phase (a copy that charges value reads to
+       the issuing job fails it)
+   * - R36
+     - Whether a value read error meets a row before or after its header
+       went out depends on back-pressure that the ports do not show, so the
+       row gets an error record or none.
+     - Minor
+     - The Interface manual, section Status codes, states that either
+       outcome may be seen and that every OK record holds exactly its
+       slice's outputs.
+     - ``r4_errors``, phase ``readerror``, checks every OK record in full
+   * - R37
+     - A slice that lost an entry and then overflows would write no record,
+       against the rule that it is written as an error record.
+     - Minor
+     - The collector writes a marked slice that overflows as an error record
+       and puts no report on the stack for it, so no halves are issued.
+     - Collector unit bench (marked overflow phase)
+   * - R38
+     - The depth of the per-engine queue of slice marks was not stated; with
+       one-entry rows at least five slices of an engine lie between a
+       slice's last task and its header.
+     - Minor
+     - Thirteen places an engine, derived in the Specification, section Read
+       errors after issue; an assertion fails on a push into a full queue or
+       a take from an empty one.
+     - Assertion in every bench run (at most 9 seen, in ``wstall``)
+   * - R39
+     - The throughput goal's conditions admit A rows of one and two entries
+       when B rows repeat a column: a row of two entries over two B rows with
+       columns 0, 0, 1, 1, 2, 2, 3, 3 has P = 16 and 4 outputs. At 1,800 it
+       needs 8.9 cycles a row, and the collector alone takes about m + 4
+       cycles a slice.
+     - Minor
+     - Open. The conditions stay as stated, and the miss is listed in the
+       Specification, section Throughput.
+     - None: no case of the bench has repeated columns in short rows
 
 The narrowed revision of the top (Specification, section Narrowed revision)
 was reviewed before its first run, on its floorplan and global placement,

@@ -145,6 +145,15 @@ Each folder under ``tests/cases/`` holds ``$readmemh`` files.
        a column with one named in its first. Row 125 is a long row of 150
        entries (296 products, 186 outputs), which splits in two at
        ``SLICE_LIMIT`` 208.
+   * - ``readahead``
+     - 1,764 in 8 jobs
+     - Rows of three A entries in three patterns: short rows (three B rows
+       of 8 entries, P = 24), split rows (three B rows of 100 entries, P =
+       300 at ``SLICE_LIMIT`` 256, two slices) and rows without products
+       (three empty B rows). Each short or split row has B rows of its own
+       that start on a line, so a fill names its row. Job 0 mixes short and
+       split rows, job 3 short rows and rows without products, job 4 ends on
+       a row without products, and job 6 holds twelve short rows.
 
 Testbench runs
 --------------
@@ -216,7 +225,13 @@ the cases named.
        entries 140 and 141 (the second slice's value read) gets ``SLVERR``.
        That job must end ``READ_ERROR`` with an OK record for the first slice
        and an error record for the second. Each row is then run again without
-       the error.
+       the error. Last, the ``readahead`` case at 1-cycle reads: job 3 and
+       jobs 4 and 5 queued together; rows 14 to 16 and rows 8 to 10 each as a
+       job that fails on the count read and then on the value read of its
+       third or second row, with job 2 queued behind; and jobs 6 and 7 queued
+       together, with the value read and then the count read of row 41, the
+       first row of job 7, failing. Job 7 must end ``READ_ERROR`` and job 6
+       ``OK``.
    * - ``r5_limits``
      - ``SLICE_LIMIT`` writes of 0 and 257 and an unmapped offset get
        ``pslverr``; jobs at limits 1 and 256, the last the row of 300
@@ -227,7 +242,9 @@ the cases named.
        read those lines and every job must complete OK. Last, the
        ``ncolszero`` case at limits 256 and 2, unsplit and split.
    * - ``r8_split``
-     - The split case with random back-pressure.
+     - The split case with random back-pressure. Then jobs 0 and 1 of the
+       ``readahead`` case at 1-cycle reads without back-pressure, and both
+       again at 20-cycle reads with it.
    * - ``preset``
      - ``presetn`` alone in mid-traffic with an access open. Running jobs
        complete, registers read their reset values, and an access is made in
@@ -268,7 +285,9 @@ it rises (``m_axi_rready`` and ``m_axi_bready`` on ``clk``, ``pready`` on
 ``pclk``), and ``desc_ready`` stays low until then. A watchdog ends a
 run that passes its cycle limit with ``BENCH FAIL``. The limit is 100,000
 cycles, 150,000 for ``workload`` and ``wstall``, and ``+max_cycles`` sets
-another.
+another. The ``readahead`` jobs have bounds of their own, 10,000 cycles for
+each job of ``r8_split`` (job 0 takes about 6,500) and 1,500 or 3,000 cycles
+for each group of ``r4_errors`` (they take 300 to 800).
 
 Records are checked as follows. An OK record may have count 0 (an empty
 split range, or a row whose products all lie at or above ``NCOLS``). A row with products has at least one slice and a row without
@@ -306,6 +325,84 @@ slice after its header was issued. On the RTL of commit a827e02 it fails. Row
 the value +0.0, with columns 51 and 225 missing and column 249 lacking its
 second product. Row 125's second slice is written as an OK record of 89
 entries where 91 are expected. Neither job writes an error record.
+
+Read-ahead
+~~~~~~~~~~
+
+The ``readahead`` phases of ``r8_split`` and ``r4_errors`` check that the
+dispatcher's reads across rows and jobs (Specification, section Throughput)
+keep every job's results its own. A split row between short rows must give
+records equal to the model's, bit for bit. Its second slice reads the row's
+A values again, so a prefetch that had queued the next row's values behind
+the row's first slice would hand them to that slice. Rows without products
+write no record, and the extents that a walk might hold for them must not
+reach the row after, so each job there must complete within its bound. A
+job that fails must leave nothing of its own to the job queued behind it,
+and a read error on a value read of a job's first row, made while the job
+ahead still issues, must fail that job alone (Interface manual, section
+Status codes).
+
+The issue stream cannot be seen at the ports, so the bench prints the read
+order on the AXI port instead. For each watched row it gives the cycles,
+counted from the job's offer, of every read of the row's own A beat (the one
+beat that holds only that row's entries) and of the first fill of its B
+lines. The first read of that beat is the count read, and the later ones are
+value reads. A fill comes some cycles after its row's first task reaches an
+engine, and later still when the engine is busy, so it bounds the issue only
+loosely. With the RTL of commit 26bbf49:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Jobs
+     - Reads of the own beats (cycles)
+     - Seen
+   * - 0, rows 0 to 2
+     - row 1 (split) at 87, 122 and 221, row 2 at 91 and 2,155, row 0's
+       first fill at 129
+     - Row 1's values are asked for before row 0's first fill, and row 2's
+       only after row 1's second slice has read its own.
+   * - 6 and 7, row 41 failing
+     - row 41's value read at 255, first fills of rows 38 to 40 at 319,
+       340 and 370
+     - The first row of job 7 is read ahead of the fills of job 6's last
+       three rows. With value reads charged to the issuing row's job (table
+       below), job 6 fails, so the read was made while job 6 still issued.
+
+Rows without products get no value read, and the extent walk reads the
+lookahead memory, not AXI, so whether it holds a skipped row's extents is not
+seen at the ports.
+
+Each check was run against changed copies of the dispatcher, built without
+the design's assertions. The dispatcher's assertions catch three of the
+changes below in the earlier phases of the two runs (the stop removed, the
+extents kept with or without the read-ahead into rows without products), and
+so do the split case of ``r8_split`` (a hang with the stop removed) and the
+small case of ``r4_errors`` (wrong values with the values kept). The phases of
+``readahead`` run alone give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dispatcher
+     - Result
+   * - Commit 8fa0dfd, before the read-ahead across rows
+     - Passes. Its read order differs little at the ports: row 2's values
+       follow row 1's second slice (at 2,190), and row 41's value read (at
+       331) also comes before the first fills of rows 38 to 40.
+   * - The prefetch's stop after a split row removed
+     - Fails in ``r8_split``: job 0 stops after row 6 and exceeds its bound.
+   * - Extent read-ahead into rows without products, and no drop of the
+       extents of a skipped row
+     - Fails in ``r4_errors``: job 3 exceeds its bound.
+   * - Values asked for ahead of a skipped row kept
+     - Fails in ``r4_errors``: the first row of job 2 behind a failed job
+       gets wrong values.
+   * - Value reads charged to the job of the issuing row
+     - Fails in ``r4_errors``: job 6 ends ``READ_ERROR``.
+   * - Extents of a row skipped in a failed job kept
+     - Passes. The job's close record drops every extent in hand before
+       the next job's first row, so nothing reaches the ports.
 
 The ``emptyrows`` phase of ``wstall`` reaches a sorter ordering that the other
 runs miss. A header is sent only from a free output register, and after a

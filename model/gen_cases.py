@@ -693,6 +693,48 @@ def readerror():
     return case
 
 
+def readahead():
+    case = Case("readahead", 117)
+    case.offsets()
+    rng = case.rng
+    case.ncols = 512
+
+    # s: three B rows of 8 entries, S: three B rows of 100 (P = 300, split at 256), Z: three
+    # empty B rows (P = 0)
+    kinds = "sSssSsSs" "sss" "sss" "sZsZZssZs" "ssZ" "sss" "ssssssssssss" "sss"
+    empty = [0, 1, 2]
+    b = [[], [], []]
+    a = []
+    for kind in kinds:
+        if kind == "Z":
+            picks = empty
+        else:
+            # each row's B rows start on a line of their own, so that a fill names its row
+            pad = -(case.b_ent // 16 + sum(len(row) for row in b)) % 4
+            b.append([(j, value(rng)) for j in range(pad)])
+            picks = list(range(len(b), len(b) + 3))
+            for _ in picks:
+                if kind == "s":
+                    columns = sorted_row(rng, range(64), 8)
+                else:
+                    columns = sorted_row(rng, range(512), 100)
+                b.append([(j, value(rng)) for j in columns])
+        a.append([(k, value(rng)) for k in picks])
+    case.b_rows = len(b)
+    case.a = Csr(a)
+    case.b = Csr(b)
+    case.jobs = [(0, 8, 0xE0, 1), (8, 3, 0xE1, 1), (11, 3, 0xE2, 0), (14, 9, 0xE3, 1), (23, 3, 0xE4, 0),
+                 (26, 3, 0xE5, 0), (29, 12, 0xE6, 1), (41, 3, 0xE7, 0)]
+    for i, kind in enumerate(kinds):
+        products = row_products(case.a, case.b, i)
+        assert products == {"s": 24, "S": 300, "Z": 0}[kind], (i, products)
+    for i in range(len(kinds)):
+        if kinds[i] == "S":
+            outputs = multiply(case.a, case.b, case.b_rows, case.ncols, [i])[i]
+            assert max(sum(1 for j, _ in outputs if j < 256), sum(1 for j, _ in outputs if j >= 256)) <= 256
+    return case
+
+
 def main():
     rng = random.Random(7)
     gen_fp64.check_against_float(rng, 20000)
@@ -702,7 +744,7 @@ def main():
         gen_fp64.write(os.path.join(folder, op + ".hex"), gen_fp64.vectors(seed, op), SCRIPT)
     for build in (workload, bigb, small, setconflict, rewrite, limits, split, malformed,
                   shortrows, specials, emptyrows, ncolszero, rate3, rate4, rate5, rate3_short,
-                  rate4_short, rate5_short, rate6, rate7, readerror):
+                  rate4_short, rate5_short, rate6, rate7, readerror, readahead):
         build().write()
 
 

@@ -1268,6 +1268,97 @@ module spgemm_cluster_tb;
     offers.push_back(job);
   endtask
 
+  // jobs that must end within a bound of their own
+  task automatic wait_within(input longint limit, input string what);
+    longint start = cycle;
+    while (offers.size() > 0 || running.size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("%s: %0d jobs still running after %0d cycles", what, offers.size() + running.size(), limit));
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  // read order of watched rows: each row's own A beat and the first fill of its B lines
+  localparam int WATCH_ROWS = 16;
+  localparam int WATCH_READS = 8;
+  bit watching = 1'b0;
+  int watch_first = 0;
+  int watch_rows = 0;
+  longint watch_start = 0;
+  longint watch_beat [0:WATCH_ROWS-1];
+  longint watch_reads [0:WATCH_ROWS-1][0:WATCH_READS-1];
+  int watch_read_count [0:WATCH_ROWS-1];
+  longint watch_fill [0:WATCH_ROWS-1];
+  int line_row [longint];
+
+  always @(posedge clk) begin
+    if (watching && rst_n && m_axi_arvalid && m_axi_arready) begin
+      if (m_axi_arid == 0) begin
+        for (int i = 0; i < watch_rows; i++)
+          if (watch_beat[i] >= beat_address(m_axi_araddr, 0) && watch_beat[i] < beat_address(m_axi_araddr, int'(m_axi_arlen) + 1)
+              && watch_read_count[i] < WATCH_READS) begin
+            watch_reads[i][watch_read_count[i]] = cycle - watch_start;
+            watch_read_count[i]++;
+          end
+      end else if (line_row.exists(longint'(m_axi_araddr))) begin
+        automatic int i = line_row[longint'(m_axi_araddr)];
+        if (watch_fill[i] < 0)
+          watch_fill[i] = cycle - watch_start;
+      end
+    end
+  end
+
+  // a row's own A beat holds two of its entries and none of another row's
+  function automatic longint own_beat(input int row);
+    longint a_ptr = reg_address(core_regs, 0) & ~longint'(3);
+    longint a_ent = reg_address(core_regs, 2) & ~longint'(15);
+    longint start = a_ent + 16 * longint'(read32(a_ptr + 4 * longint'(row)));
+    longint stop = a_ent + 16 * longint'(read32(a_ptr + 4 * longint'(row) + 4));
+    for (longint beat = start & ~longint'(31); beat < stop; beat += 32)
+      if (beat >= start && beat + 32 <= stop)
+        return beat;
+    return -1;
+  endfunction
+
+  task automatic watch(input int first, input int rows);
+    longint a_ptr = reg_address(core_regs, 0) & ~longint'(3);
+    longint a_ent = reg_address(core_regs, 2) & ~longint'(15);
+    longint b_ptr = reg_address(core_regs, 4) & ~longint'(3);
+    longint b_ent = reg_address(core_regs, 6) & ~longint'(15);
+    if (rows > WATCH_ROWS)
+      fail($sformatf("%0d rows to watch, at most %0d", rows, WATCH_ROWS));
+    watch_first = first;
+    watch_rows = rows;
+    watch_start = cycle;
+    line_row.delete();
+    for (int i = 0; i < rows; i++) begin
+      longint start = a_ent + 16 * longint'(read32(a_ptr + 4 * longint'(first + i)));
+      longint stop = a_ent + 16 * longint'(read32(a_ptr + 4 * longint'(first + i) + 4));
+      watch_beat[i] = own_beat(first + i);
+      watch_read_count[i] = 0;
+      watch_fill[i] = -1;
+      for (longint entry = start; entry < stop; entry += 16) begin
+        bit [31:0] column = read32(entry);
+        longint b_start = b_ent + 16 * longint'(read32(b_ptr + 4 * longint'(column)));
+        longint b_stop = b_ent + 16 * longint'(read32(b_ptr + 4 * longint'(column) + 4));
+        for (longint line = b_start & ~longint'(63); b_start < b_stop && line < b_stop; line += 64)
+          line_row[line] = i;
+      end
+    end
+    watching = 1'b1;
+  endtask
+
+  task automatic show_watch(input string label);
+    watching = 1'b0;
+    for (int i = 0; i < watch_rows; i++) begin
+      string reads = "";
+      for (int n = 0; n < watch_read_count[i]; n++)
+        reads = {reads, $sformatf(" %0d", watch_reads[i][n])};
+      $display("%s: row %0d, own A beat read at%s, first fill at %0d", label, watch_first + i, reads, watch_fill[i]);
+    end
+  endtask
+
   // runs
   task automatic run_workload();
     real rate;
@@ -1665,6 +1756,61 @@ module spgemm_cluster_tb;
     offer(1, 0, OK);
     wait_idle();
     finish_epoch();
+    read_ahead_errors();
+  endtask
+
+  // Rows of three entries at 1-cycle reads, so that the extent walk and the value prefetch run
+  // ahead across rows and jobs.
+  task automatic read_ahead_errors();
+    longint beat;
+    load_case("readahead");
+    configure();
+    read_latency = 1;
+    read_jitter = 0;
+    ready_percent = 100;
+
+    // Rows with P = 0 between short rows, and a job that ends on one with the next job queued.
+    // Extents of a skipped row that were read ahead must not reach the row after it.
+    watch(cfg[29], cfg[30]);
+    offer(3, 0, OK);
+    wait_within(1500, "rows without products");
+    show_watch("readahead job 3");
+    offer(4, 0, OK);
+    offer(5, 0, OK);
+    wait_within(1500, "a job ending on a row without products");
+
+    // A job that fails before its next row's decision, while that row's extents may be held
+    // ahead: rows 14 to 16 with row 16's own beat failing, then rows 8 to 10 with row 9's, each
+    // on its count read and then on its value read. The job queued behind must run normally.
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      int first = pattern < 2 ? 14 : 8;
+      int failing = pattern < 2 ? 16 : 9;
+      beat = own_beat(failing);
+      set_read_error(beat, beat + 32, 0, 0, 2'd2, pattern % 2);
+      offer_rows(first, 3, 8'hF0 + pattern, 0, 0, READ_ERROR);
+      offer(2, 0, OK);
+      wait_within(1500, "a failed job and the job behind it");
+      if (rd_err_hits != 1)
+        fail($sformatf("row %0d: %0d reads of its own beat, %0d error reads", failing, rd_err_reads, rd_err_hits));
+    end
+
+    // Two jobs back to back, the first of twelve rows so that the engines' queues fill and the
+    // value prefetch runs ahead of the issue stream into the second job. A read error on the
+    // first row of the second job belongs to that job alone (Interface manual, section Status
+    // codes). Its value read fails first, then its count read.
+    beat = own_beat(cfg[45]);
+    for (int skip = 1; skip >= 0; skip--) begin
+      watch(cfg[41], cfg[42] + cfg[46]);
+      set_read_error(beat, beat + 32, 0, 0, 2'd2, skip);
+      offer(6, 0, OK);
+      offer(7, 0, READ_ERROR);
+      wait_within(3000, "a read error on the next job's first row");
+      show_watch($sformatf("readahead jobs 6 and 7, read %0d of row %0d fails", skip + 1, cfg[45]));
+      if (rd_err_hits != 1)
+        fail($sformatf("row %0d: %0d reads of its own beat, %0d error reads", cfg[45], rd_err_reads, rd_err_hits));
+    end
+    rd_err_left = 0;
+    finish_epoch();
   endtask
 
   task automatic run_limits();
@@ -1741,6 +1887,27 @@ module spgemm_cluster_tb;
     load_case("split");
     configure();
     run_jobs(0, cfg[16] - 1);
+    finish_epoch();
+
+    // A split row of P = 300 between rows of three entries, at 1-cycle reads. The value
+    // prefetch runs ahead of the issue stream but must not queue the next row's values behind
+    // a row that will be split, since its second slice reads the row's values again. Job 1
+    // has no split row and shows how far the prefetch runs ahead.
+    load_case("readahead");
+    configure();
+    read_latency = 1;
+    ready_percent = 100;
+    for (int i = 0; i < 2; i++) begin
+      watch(cfg[17 + 4 * i], cfg[18 + 4 * i]);
+      offer(i, 0, OK);
+      wait_within(10000, "split row between short rows");
+      show_watch($sformatf("readahead job %0d", i));
+    end
+
+    // the same at 20-cycle reads under back-pressure
+    read_latency = 20;
+    ready_percent = 90;
+    run_jobs(0, 1);
     finish_epoch();
   endtask
 
