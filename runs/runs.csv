@@ -118,3 +118,6 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-24,route-22,spgemm_cluster,3337e42,global route,,,,143,,,,did not converge: 941 30 143 gcells over after rounds 10 20 30 in the horizontal channel's west half; stopped in round 30
 2026-12-24,rtl-3,spgemm_cluster,aee3bf8,bench,,,,,,,,extent read-ahead: tests/throughput/run.sh 1868 1840 1835 at 1 10 20-cycle reads; rate7 1810; rate6 1772 (fails)
 2026-12-24,route-23,spgemm_cluster,c0d60b1,retune,0.00067,0,-0.02524,,,50410,20868.5,8 threads; placement parasitics; horizontal channel spread to 60% before the global route (west half gates moved 2.3 um on average)
+2026-12-24,route-22,spgemm_engine,8fa0dfd,signoff,0.005371,,0.002288,,0,55958,27374,layout rebuilt on a new machine at 8 threads (DRT 24078 then 3876 violations after rounds 0 and 1 as before; 0 after round 9); SIGNOFF PASS 29 checks; bench 1835 products per kcycle
+2026-12-24,rtl-4,spgemm_cluster,7716469,bench,,,,,,,,tests/throughput/run.sh: workload 1875 1867 1856; one job of 1000 rows with A rows of 3 4 5 entries 1823/1813 1916/1908 1931/1924; rate6 1863/1834; rate7 1873/1848; _short workloads 1710/1655 1811/1767 1836/1799 (fail)
+2026-12-24,route-24,spgemm_cluster,8fa0dfd,global route,-0.12635,-1.09431,-0.02395,38,,50779,20916.7,8 threads; after retune on placement parasitics setup -126.35 ps on desc_data input ports behind hold cells (placement read -21.8 ps through the collector's mark pick path, mended in b765769); global route 293 82 38 gcells over after rounds 10 20 30

@@ -17,36 +17,34 @@ routed top (right, run route-11, the last top routed in full; M2 to M9 of its
 GDS, `flow/routed_picture.py`).
 
 **The RTL changed at commits bd41390 to 84b46d3** to mend six defects at the
-ports (`runs/rtl-2.rst`): the engine's overflow report, `NCOLS` 0, B rows of
-2^24 entries or more, the span pass of split rows, the issue rate with B rows
-of eight entries, and `presetn` during a waiting commit. Each has a case that
-fails on the earlier RTL and passes now. **The dispatcher changed again at
-commit aee3bf8** (`runs/rtl-3.rst`): the issue stream reads B
-extents further ahead. The sustained workload (B rows of eight entries)
-now reads 1,868, 1,840 and 1,835 products per 1,000 cycles at 1-, 10- and
-20-cycle reads (goal 1,800) and 1,810 with A rows of seven entries, but
-the goal is still missed with A rows of six entries (1,772,
-`tests/throughput/run.sh`).
+ports (`runs/rtl-2.rst`), at commit aee3bf8 (`runs/rtl-3.rst`), and **at
+commits 8fa0dfd to 7716469** (`runs/rtl-4.rst`) for two more: a slice that
+lost products to a read error is now written as an error record, and the
+throughput goal is now met with A rows of three to five entries. The
+dispatcher keeps eight row records in registers, counts rows in a pipeline
+and reads extents and values ahead across rows, and the engine's home
+slots are split by slice parity. `tests/throughput/run.sh` reads 1,875,
+1,867 and 1,856 products per 1,000 cycles on the sustained workload at 1-,
+10- and 20-cycle reads (goal 1,800), and 1,823 to 1,931 on one job of
+1,000 rows with A rows of three to five entries. Timed over four jobs of
+42 rows, the same short rows still miss the goal (1,655 to 1,836), where
+the engines' first and last cycles weigh a tenth of the window.
 
-**The engine `spgemm_engine` is signed off: `SIGNOFF PASS`, 28 checks**
-(run route-22, `runs/route-22.rst`): the mended RTL (commit bd41390) laid
-out at 54.4% utilization (commit 8345d86; 165.451 um square, 27,374 um2),
-signed off from the tree of commit 3337e42 with setup +5.4 ps at SS and
-hold +2.3 ps at FF, and again from commit a6bc8f2 with the dispatcher's
-extent read-ahead (the engine's bench is the top's); the scan flush of
-both chains passes. Run route-21, at
-54%, had failed the outline goal alone (27,576 um2).
+**The engine `spgemm_engine` was signed off on the RTL before the home-slot
+change: `SIGNOFF PASS`, 29 checks** (run route-22's layout, commit 8345d86,
+rebuilt on this machine and signed off from commit 8fa0dfd: setup +5.4 ps
+at SS, hold +2.3 ps at FF, 165.451 um square, 27,374 um2). The home-slot
+change (commit 63ec580) needs a new layout of the engine, run route-25,
+which was being laid out at this status.
 
 **The top `spgemm_cluster` is not signed off.** Its last sign-off, run
 route-11, ended in `SIGNOFF FAIL`, and no layout of the top has yet been
 routed to 0 violations (runs route-13 to route-20, `runs/route-19.rst`).
-Run route-22's top (commit 3337e42, on run route-22's engine) reached its
-global route, which did not converge (941, 30 and 143 gcells over after
-rounds 10, 20 and 30, on the horizontal channel's west half, where the
-spreading had carried gates up to 30 um along the channel); it was stopped
-there (`runs/route-22.rst`). Run route-23, on the current RTL with that
-channel spread to 60% before the global route (commit c0d60b1), was being
-laid out at this status.
+Run route-24 (commit 8fa0dfd, on the rebuilt engine of run route-22) laid
+out the top with the horizontal channel spread to 60% before the global
+route: the global route's overflow fell from 293 to 82 to 38 gcells over
+after rounds 10, 20 and 30 (run route-22 at 55%: 941, 30 and 143). The
+top's layout on the current RTL waits for the engine's new layout.
 The narrowed revision has not been signed off, and release 1.0 has not been
 made.
 
@@ -56,10 +54,10 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | `SIGNOFF PASS`: setup +5.4 ps at SS, hold +2.3 ps at FF (20 cells and 12 clock buffers to SLVT by the ECO stage) | run route-22, layout of commit 8345d86, sign-off from commits 3337e42 and a6bc8f2 |
+| Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | `SIGNOFF PASS`: setup +5.4 ps at SS, hold +2.3 ps at FF (20 cells and 12 clock buffers to SLVT by the ECO stage) | run route-22, layout of commit 8345d86, sign-off from commits 3337e42 and a6bc8f2, and from 8fa0dfd on the layout rebuilt on this machine |
 | Core clock, top | setup and hold met at every corner on extracted parasitics | last sign-off (run route-11, commit fb5b24c): setup -265 ps at SS, hold -198 ps at FF (1,540 endpoints); run route-13 on extracted parasitics of a routed database capped at round 11: setup -37.2 ps, hold -23.5 ps (commit e8512c9); run route-15 after its tree: setup +0.01 ps, hold -24.4 ps on placement parasitics; run route-18 after its global route's repair: setup -0.56 ps, hold -26.0 ps on the global route's parasitics (commit 7755d3c); route-20: setup +0.10 ps, hold -11.8 ps (commit ddd1fab); route-23 after its retune: setup +0.67 ps, hold -25.2 ps on placement parasitics (commit c0d60b1) | runs route-11, route-13, route-15, route-18, route-20, route-23 |
 | Port skew | within 5% of the period (55.6 ps) | run route-15's tree, placement parasitics: worst port register 22.1 ps off its port's mean at SS (AXI), 20.9 ps at FF (job); route-11's routed top read 62.5 ps | runs route-11, route-15 (commit e5354d6) |
-| Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | 1,835 on the sustained workload (B rows of 8, A rows of 9 to 11, 20-cycle reads), 1,868 at 1-cycle and 1,840 at 10-cycle reads, 1,810 with A rows of 7 entries; missed with A rows of 6 entries: 1,772 | run rtl-3, `tests/throughput/run.sh` (listed in `signoff/pending`) |
+| Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | sustained workload (B rows of 8, A rows of 9 to 11) 1,875, 1,867 and 1,856 at 1-, 10- and 20-cycle reads; one job of 1,000 rows with A rows of 3, 4 and 5 entries 1,823/1,813, 1,916/1,908, 1,931/1,924 (1-/20-cycle reads); A rows of 6 and 7 entries 1,863/1,834 and 1,873/1,848; missed over four jobs of 42 rows with A rows of 3 to 5 entries: 1,710/1,655, 1,811/1,767, 1,836/1,799 | run rtl-4 (commit 7716469), `tests/throughput/run.sh` (listed in `signoff/pending`) |
 | B larger than the cache | reported | 323 products per 1,000 cycles | bench run `bigb`, commit b97ef4b |
 | Cells, engine | planned 58,000 placed (at most 63,800); the plan's first estimate was about 28,000 | 57,717 placed, 2,213 hold buffers apart; 55,892 at synthesis (10,843 flops); run route-21: 55,958 at synthesis | runs route-15, route-21, `make targets` |
 | Cells, top | planned 57,000 placed (at most 62,700); first estimate about 17,000 | 57,140 placed after the tree, 3,770 hold cells apart; 47,260 at synthesis; run route-23 (the dispatcher's extent read-ahead): 50,410 at synthesis | runs route-15, route-23, `make targets` |
@@ -86,14 +84,17 @@ a case that failed on the earlier RTL, `runs/rtl-2.rst`; design review R28
 to R30); commit 130f8fd only restores the slice limit register's name,
 which the constraints of the configuration crossing name. Commit aee3bf8
 changes the dispatcher's extent read-ahead for the failing
-throughput workloads (`runs/rtl-3.rst`). Later RTL changes need a reason
+throughput workloads (`runs/rtl-3.rst`). Commits 8fa0dfd, b765769,
+26bbf49, 63ec580 and 7716469 write a slice that lost products to a read
+error as an error record and meet the goal with short A rows
+(`runs/rtl-4.rst`; design review R31 to R39). Later RTL changes need a reason
 from a report, a review or a failing test. No ECO script or patch of an earlier layout is left over: the
 ECO stages are part of the flow and run on every layout.
 
 Closed:
 - RTL of every unit with unit benches; the reference model and generated
   cases; the top-level testbench passes all twelve runs at both levels
-  (commit 84b46d3), and the engine's sign-off of run route-22 passes its
+  (commit 94928b0), and the engine's sign-off of run route-22 passes its
   mutant bars (26 of 30, 20 of 20) and coverage (99.6% of lines, 98.4% of
   branches). The top's mutants and coverage, `ovftree` and the four-state
   check run in `make ci` on every landing.
@@ -106,6 +107,13 @@ Closed:
   `presetn` while a commit waits can no longer give the core a mixed or
   reset configuration. Each has a case in the benches that failed on the
   earlier RTL.
+- Two defects at the ports (`runs/rtl-4.rst`): a slice that lost an entry
+  to a dispatcher read error after its header went out is written as an
+  error record (bench phase `readerror`, which failed on commit a827e02),
+  and the throughput with A rows of three to five entries reaches the goal
+  on one job of 1,000 rows (1,319/1,138 on the RTL of 26a50fd for three
+  entries, 1,823/1,813 now). The read-ahead's hazards from the design
+  review (R33 to R35) have bench phases (`readahead`).
 - The documents' corrections and missing rules (Specification, Long rows;
   Integration notes, port budgets; Interface manual, memory formats,
   register map, access rules, commit, resets, status codes; Units document,
@@ -142,11 +150,13 @@ Closed:
 
 Open:
 - **Throughput under the stated conditions.** Met on the sustained
-  workload at 1-, 10- and 20-cycle reads and with A rows of seven entries,
-  missed with A rows of six entries: 1,772 (`tests/throughput/run.sh`,
-  failing, in `signoff/pending`; run rtl-3; design review R28). A row's A
-  values are asked for only once the row before has asked for all of its
-  own, and a six-entry row goes out faster than a 20-cycle read returns.
+  workload and on one job of 1,000 rows with A rows of three to seven
+  entries, missed when the same short rows are timed over four jobs of 42
+  rows (1,655 to 1,836; `tests/throughput/run.sh`, failing, in
+  `signoff/pending`; run rtl-4; design review R28). A rows of one or two
+  entries over B rows that repeat a column meet the stated conditions but
+  have no workload, and the collector's cost of about m + 4 cycles a slice
+  is expected to hold them below the goal (design review R39).
 - The top on the signed-off engine: run route-22's global route did not
   converge (143 gcells over after round 30, the horizontal channel's west
   half); run route-23 (commit c0d60b1, the current RTL, that channel
@@ -243,7 +253,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make targets` | The targets that the sign-off does not measure, on the latest database of each level. |
 | `make cases` | Regenerates the test cases from the reference model. |
 | `make unit` | Runs the unit benches. |
-| `bash tests/throughput/run.sh` | The sustained workload's rate at 1-, 10- and 20-cycle reads and on workloads with A rows of six and seven entries; fails on any rate below 1,800 (minutes; outside CI). |
+| `bash tests/throughput/run.sh` | The sustained workload's rate at 1-, 10- and 20-cycle reads and the workloads with A rows of three to seven entries at 1- and 20-cycle reads; fails on any rate below 1,800 (minutes; outside CI). |
 | `make flow-place` | Synthesizes and places both levels, with timing, checks and pictures. |
 | `make -f flow/flow.mk engine` | The engine from synthesis to GDS, its views, sign-off and scan flush. |
 | `make -f flow/flow.mk cluster-flat-timing` | Flat timing of the top with its four engines. |
