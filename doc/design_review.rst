@@ -21,7 +21,13 @@ found no wrong result, status, hang or read outside the arrays over rows of
 read latencies of 1 to 30 cycles, back-pressure, and ``rst_n`` in traffic.
 A sixth round reviewed the plan that moved the dispatcher's row records out
 of the lookahead memory, read ahead across rows and wrote a slice that lost
-products to a read error as an error record, and gave rows R31 to R39.
+products to a read error as an error record, and gave rows R31 to R39. A
+seventh round hunted faults in the RTL as changed for them and in the
+engine's home slots split by slice parity, and gave row R40. It found no
+fault in the mark queue's bound of 13, the pairing of marks and headers,
+the running product sum, the read-ahead's stops or the parity hash's load
+rule. A job slot reused while drained value reads of a skipped row are still
+in flight was not shown reachable and not ruled out.
 
 .. list-table::
    :header-rows: 1
@@ -428,6 +434,18 @@ products to a read error as an error record, and gave rows R31 to R39.
      - Open. The conditions stay as stated, and the miss is listed in the
        Specification, section Throughput.
      - None: no case of the bench has repeated columns in short rows
+   * - R40
+     - A long row split in two at limit 208, whose column read on a slice
+       pass (the third or fifth read of an A beat, after the slice's header)
+       ends with ``SLVERR`` and zero data: the count reader reads B row 0's
+       pointer pair for the lost columns, the pair comes back good, no
+       stand-in is formed, and the slice is written OK with the wrong sums
+       (``row 125 column 125: c022730d0754eed1, expected 3fde6746f2ce6f43``).
+     - Major
+     - A slice of a long row is marked failed when any read of its job fails
+       while the slice is open.
+     - ``r4_errors``, phase ``readerror`` (the bench now gives zero data with
+       an error response; fails on the RTL of commit 7716469)
 
 The narrowed revision of the top (Specification, section Narrowed revision)
 was reviewed before its first run, on its floorplan and global placement,

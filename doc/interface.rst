@@ -159,7 +159,7 @@ also written as an error record, whether its engine finished it or it
 overflowed. A read error of the dispatcher before a row is issued writes no
 record for that row. The ports do not show when a header is issued, so a row
 whose read fails may get either outcome, and other slices of a failed job
-may be written or skipped. Every record with status OK holds exactly the
+may be written, skipped or written as error records. Every record with status OK holds exactly the
 outputs of its slice.
 
 Once a job has an error, its remaining rows are skipped, slices already

@@ -91,6 +91,12 @@ takes one with each header of that engine that it allocates. A slice with a
 failed mark is written as an error record whatever its engine sent (Interface
 manual, section Status codes).
 
+A long row reads its column indices again on each slice pass, after the
+slice's header. A failed beat there gives the count reader wrong columns,
+whose B pointer pairs read back without error, so no stand-in is formed.
+A slice of a long row is therefore also marked failed when any read of its
+own job fails while the slice is open.
+
 An engine ends a slice only after it has taken the slice's last task, so each
 mark reaches the collector well before its header, and a queue never runs
 empty. Its depth is the number of slices of one engine that can lie between the

@@ -163,7 +163,8 @@ of different IDs in any order and interleaves their beats. It can hold fills
 until the bench releases them, returning the line as it was when the fill was
 requested. It answers ``SLVERR`` or ``DECERR`` on the beats of a chosen address
 range, either on the first read of them or after a given number of reads have
-passed. Each run is selected by ``+test=NAME``, and later phases of a run use
+passed. Data beats with an error response carry zeros, since their data is
+undefined. Each run is selected by ``+test=NAME``, and later phases of a run use
 the cases named.
 
 .. list-table::
@@ -224,7 +225,9 @@ the cases named.
        times (2k + 2 for k = 2 slices), and the sixth read of the beat of its
        entries 140 and 141 (the second slice's value read) gets ``SLVERR``.
        That job must end ``READ_ERROR`` with an OK record for the first slice
-       and an error record for the second. Each row is then run again without
+       and an error record for the second. The third and the fifth read of the same beat,
+       the column reads of the two slice passes, must each leave the slice
+       then open as an error record. Each row is then run again without
        the error. Last, the ``readahead`` case at 1-cycle reads: job 3 and
        jobs 4 and 5 queued together; rows 14 to 16 and rows 8 to 10 each as a
        job that fails on the count read and then on the value read of its

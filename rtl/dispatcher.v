@@ -1472,6 +1472,11 @@ module dispatcher (
     wire entry_lost  = (entry_load & entry_dummy) | tail_dummy;
     wire slice_close = (entry_load & entry_last) | (tail_load & (em_hold | !em_sent));
 
+    // A long row reads its column indices again after the slice's header, and
+    // a failed beat there gives a wrong extent rather than a stand-in, so any
+    // fault of the job's own reads while such a slice is open marks it.
+    wire long_fault  = is_long & (status_seen[is_jslot] != 3'd0);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             slice_lost <= 1'b0;
@@ -1479,14 +1484,14 @@ module dispatcher (
         end else begin
             if (header_load)
                 slice_lost <= 1'b0;
-            else if (entry_lost)
+            else if (entry_lost | long_fault)
                 slice_lost <= 1'b1;
             mark_push <= {4{slice_close}} & (4'd1 << em_engine);
         end
     end
 
     always @(posedge clk)
-        mark_failed <= slice_lost | entry_lost;
+        mark_failed <= slice_lost | entry_lost | long_fault;
 
     // range of the report's half being sent: [lo, mid] first, then [mid + 1, hi]
     reg  [31:0] extra_lo;

@@ -493,7 +493,10 @@ module spgemm_cluster_tb;
         m_axi_rid <= request.id;
         m_axi_rresp <= request.beat >= request.err_first && request.beat <= request.err_last ? request.resp : 2'd0;
         m_axi_rlast <= request.beat == request.len;
-        if (request.snapped)
+        // data with an error response is undefined, so it is given as zeros
+        if (request.resp != 2'd0 && request.beat >= request.err_first && request.beat <= request.err_last)
+          m_axi_rdata <= '0;
+        else if (request.snapped)
           m_axi_rdata <= request.snap[256 * request.beat[0] +: 256];
         else
           m_axi_rdata <= address < MEM_BYTES ? mem[int'(address >> 5)] : '0;
@@ -1756,6 +1759,22 @@ module spgemm_cluster_tb;
     offer(1, 0, OK);
     wait_idle();
     finish_epoch();
+
+    // The third and fifth reads of the same beat are the column reads of the two slice passes,
+    // after each slice's header. The slice then open must end as an error record.
+    for (int skip = 2; skip <= 4; skip += 2) begin
+      configure(208);
+      set_read_error(beat, beat + 32, 0, 0, 2'd2, skip);
+      slices_tile = 1'b1;
+      offer(1, 0, READ_ERROR);
+      wait_idle();
+      slices_tile = 1'b0;
+      if (rd_err_hits != 1 || job_errors == 0)
+        fail($sformatf("row 125 after a failed column read %0d: %0d error reads, %0d records, %0d error records",
+                       skip + 1, rd_err_hits, job_records, job_errors));
+      rd_err_left = 0;
+      finish_epoch();
+    end
     read_ahead_errors();
   endtask
 
