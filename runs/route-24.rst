@@ -5,7 +5,7 @@ The top of commit 8fa0dfd (the read-error marks, before the dispatcher's
 record change) on run route-22's engine, rebuilt on a new machine, at 8
 threads (``make -f flow/flow.mk cluster-final-odb``). It was laid out to learn
 whether the spreading of commit c0d60b1 lets the global route converge, and
-was stopped in the global route's repair once the RTL had moved on.
+was carried through its global route and into detailed routing.
 
 Synthesis gave 50,779 cells (20,916.7 um2). At placement the worst setup path
 was new, -21.8 ps from ``u_wb3.read_hot`` through the collector's pick of the
@@ -54,7 +54,13 @@ asked for about 120 ps of delay on a path with none. At SS the same
 register is clocked below the mean (813.9 ps at the setup capture against
 904.6 ps), so the port registers' place against the mean differs between
 the corners. The global route's repair started from -122.9 ps on 166
-endpoints and cannot remove hold cells. The cause on the tree is not yet
-mended; the next top run shows whether it returns on the current RTL.
+endpoints and cannot remove hold cells, but it resized and buffered its way
+to setup +0.22 ps and hold +8.79 ps in 1,258 seconds::
 
-Not run: the repair's end, detailed routing, ECO and sign-off.
+  worst slack max 0.22
+  worst slack min 8.79
+  tns max 0.00
+
+The cause on the tree is not yet mended; the next top run shows whether it
+returns on the current RTL. Detailed routing of this database was running at
+this record; its ECO and sign-off were not run.

@@ -43,8 +43,11 @@ routed to 0 violations (runs route-13 to route-20, `runs/route-19.rst`).
 Run route-24 (commit 8fa0dfd, on the rebuilt engine of run route-22) laid
 out the top with the horizontal channel spread to 60% before the global
 route: the global route's overflow fell from 293 to 82 to 38 gcells over
-after rounds 10, 20 and 30 (run route-22 at 55%: 941, 30 and 143). The
-top's layout on the current RTL waits for the engine's new layout.
+after rounds 10, 20 and 30 (run route-22 at 55%: 941, 30 and 143) and 0
+at its end, and after its repair setup read +0.22 ps and hold +8.79 ps on
+the global route's parasitics; its detailed routing was running at this
+status (`runs/route-24.rst`). The top's layout on the current RTL waits for
+the engine's new layout.
 The narrowed revision has not been signed off, and release 1.0 has not been
 made.
 
