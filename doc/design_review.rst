@@ -423,7 +423,8 @@ in flight was not shown reachable and not ruled out.
      - Thirteen places an engine, derived in the Specification, section Read
        errors after issue; an assertion fails on a push into a full queue or
        a take from an empty one.
-     - Assertion in every bench run (at most 9 seen, in ``wstall``)
+     - Assertion in every bench run, and ``wstall`` fills all 13 places
+       (``markdepth`` phase)
    * - R39
      - The throughput goal's conditions admit A rows of one and two entries
        when B rows repeat a column: a row of two entries over two B rows with

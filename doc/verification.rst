@@ -154,6 +154,11 @@ Each folder under ``tests/cases/`` holds ``$readmemh`` files.
        that start on a line, so a fill names its row. Job 0 mixes short and
        split rows, job 3 short rows and rows without products, job 4 ends on
        a row without products, and job 6 holds twelve short rows.
+   * - ``markdepth``
+     - 200 in 4 jobs of 50 rows
+     - Rows of one A entry, each naming a B row of one entry whose column
+       lies at or above ``NCOLS``, so every slice is a header and one entry
+       task and gives an OK record with no entries.
 
 Testbench runs
 --------------
@@ -271,8 +276,9 @@ the cases named.
        of 200 cycles, so that all four engines wait with finished slices.
        Then ten jobs of four workload rows each under the same windows, so
        that an engine's consecutive slices belong to different jobs. Then
-       the ``emptyrows`` case under the same windows. Last, row 0 of
-       ``ovftree`` at ``SLICE_LIMIT`` 3 without write windows.
+       the ``emptyrows`` case under the same windows, and row 0 of
+       ``ovftree`` at ``SLICE_LIMIT`` 3 without write windows. Last, the
+       ``markdepth`` case under windows of 200 cycles.
    * - ``wstall`` with ``+case=small +limit=8 +window=0``
      - The small case at ``SLICE_LIMIT`` 8, so that rows whose B rows hold
        columns at or above ``NCOLS`` are split; no such column may appear.
@@ -416,13 +422,31 @@ that has just sent one holds the header of its next slice and meanwhile takes
 the summary of the slice after it, which belongs to another job and row. Each
 record must still carry its own job ID and row.
 
-The last phase of ``wstall`` runs row 0 of ``ovftree`` at ``SLICE_LIMIT`` 3
-without write windows (about 30,500 cycles). Its overflows fill the
+The ``ovftree`` phase of ``wstall`` runs row 0 of that case at
+``SLICE_LIMIT`` 3 without write windows (about 30,500 cycles). Its overflows fill the
 collector's queue, so five reports are taken alone and the first half of one
 overflows again and is merged, which no other run of the twelve reaches. With
 the collector handing out its oldest report first, the run fails on column
 500,300 of row 0, and with the merge removed it hangs until the watchdog.
-The whole run takes 115,027 cycles, hence the higher watchdog limit.
+
+The ``markdepth`` phase of ``wstall`` fills the collector's queues of slice
+marks (Specification, section Read errors after issue). A slice of one entry
+task whose products all lie at or above ``NCOLS`` takes the fewest places
+between its mark and its header's allocation: four in the task path, two in
+``bfetch``, two in the sorter and five header beats behind it, 13 in all. While
+the write channels are closed the collector cannot allocate, and the
+dispatcher keeps issuing such rows to all four engines. The ports do not show
+when a slice is issued, and a record does not name its engine, so the bench
+cannot count the marks. A scratch build that reads ``mark_count`` through a
+hierarchical reference saw 13 marks queued on two engines and 12 on the other
+two, with Verilator seeds 1 to 3, against at most 7 in the other phases. Rows
+of one output reach only 10, because each such slice holds two beats behind
+the sorter, and with one row in eight of that kind only one engine reached 11.
+A collector that writes a one into place 10 of a queue on every push fails the
+phase, because a job ends ``READ_ERROR`` where ``OK`` is expected. The
+sign-off's mutant of that bit is caught by ``wstall`` for the same reason.
+
+The whole run takes 105,530 cycles, hence the higher watchdog limit.
 
 Unit benches
 ------------

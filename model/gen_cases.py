@@ -735,6 +735,26 @@ def readahead():
     return case
 
 
+def markdepth():
+    case = Case("markdepth", 115)
+    case.offsets()
+    rng = case.rng
+    case.b_rows = 32
+    case.ncols = 256
+
+    # B rows of one column, all at or above NCOLS
+    b = [[(rng.randrange(256, 100000), value(rng))] for _ in range(32)]
+
+    # Rows of one entry. Each slice is a header and one entry task, and it gives an OK record
+    # with no entries, so it holds a single beat after the sorter.
+    a = [[(rng.randrange(32), value(rng))] for _ in range(200)]
+    case.a = Csr(a)
+    case.b = Csr(b)
+    case.jobs = jobs_over([(50 * n, 50 * n + 50) for n in range(4)])
+    assert not multiply(case.a, case.b, 32, 256, range(200))
+    return case
+
+
 def main():
     rng = random.Random(7)
     gen_fp64.check_against_float(rng, 20000)
@@ -744,7 +764,7 @@ def main():
         gen_fp64.write(os.path.join(folder, op + ".hex"), gen_fp64.vectors(seed, op), SCRIPT)
     for build in (workload, bigb, small, setconflict, rewrite, limits, split, malformed,
                   shortrows, specials, emptyrows, ncolszero, rate3, rate4, rate5, rate3_short,
-                  rate4_short, rate5_short, rate6, rate7, readerror, readahead):
+                  rate4_short, rate5_short, rate6, rate7, readerror, readahead, markdepth):
         build().write()
 
 

@@ -2231,6 +2231,15 @@ module spgemm_cluster_tb;
     configure(3);
     run_jobs(0, 0);
     finish_epoch();
+
+    // Rows of one entry whose products all lie at or above NCOLS, under windows of 200 cycles.
+    // A slice then holds a single beat after the sorter, so the closed windows fill each
+    // engine's queue of slice marks to its 13 places. Every record must still be OK.
+    load_case("markdepth");
+    write_window = 200;
+    configure();
+    run_jobs(0, cfg[16] - 1);
+    finish_epoch();
   endtask
 
   initial begin
