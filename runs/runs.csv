@@ -122,3 +122,4 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-24,rtl-4,spgemm_cluster,7716469,bench,,,,,,,,tests/throughput/run.sh: workload 1875 1867 1856; one job of 1000 rows with A rows of 3 4 5 entries 1823/1813 1916/1908 1931/1924; rate6 1863/1834; rate7 1873/1848; _short workloads 1710/1655 1811/1767 1836/1799 (fail)
 2026-12-24,route-24,spgemm_cluster,8fa0dfd,global route,-0.12635,-1.09431,-0.02395,38,,50779,20916.7,8 threads; after retune on placement parasitics setup -126.35 ps on desc_data input ports behind hold cells (placement read -21.8 ps through the collector's mark pick path, mended in b765769); global route 293 82 38 gcells over after rounds 10 20 30
 2026-12-24,route-24,spgemm_cluster,8fa0dfd,global route repair,0.00022,0,0.00879,0,,,,global route ends with 0 gcells over; repair 1258 s from -122.9 ps on 166 endpoints; detailed routing started
+2026-12-24,route-25,spgemm_engine,63ec580,detailed route,,,,,10,,,8 threads; DRT 25798 5338 4500 802 294 violations after rounds 0 to 4; 10 from about round 35 on; still running

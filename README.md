@@ -71,8 +71,8 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | Macro orientation | R0, R180, MX, MY | all 50 upright | run route-15, `make targets` |
 | Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after nine rounds, sign-off routing, drc and LVS pass (run route-22); top: route-11 stopped at 3,435 violations; route-13 reached 81 after 11 rounds; route-18 15,555 after round 2 (commit 7755d3c); the channels spread, 2,050 after round 3 on the unrepaired global route (route-20 diagnostic, commit ddd1fab) | runs route-15, route-11, route-13, route-18, route-20 |
 | Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.293% VDD, 0.365% VSS; top not measured since run route-11 | run route-22; run route-11 |
-| Mutants | 26 of 30, 14 of 20 in control | engine 26 of 30 and 20 of 20 (run route-22); top 26 of 30 and 19 of 20 (`make ci` at commit b78f4ed, RTL of 84b46d3) | run route-22; `make ci`, commit b78f4ed |
-| Coverage | 90% of lines and branches | engine 99.6% of lines, 98.4% of branches (run route-22); top 99.3% and 98.2% (`make ci` at commit b78f4ed) | run route-22; `make ci`, commit b78f4ed |
+| Mutants | 26 of 30, 14 of 20 in control | `make ci` at commit bd5d02a: top 27 of 30 and 19 of 20 (survivors: a constant bit of `u_bcache.entry_tag`, `last_close` in a sorter, the lookahead's `recent_next` reset, control `prefer_fill`); engine 26 of 30 and 20 of 20 (survivors in `bfetch` `travel1` and `release_pending`, a hash bank's value macro enable, the sorter's `mo_header`) | `make ci`, commit bd5d02a |
+| Coverage | 90% of lines and branches | `make ci` at commit bd5d02a: engine 99.6% of lines, 98.4% of branches; top 99.3% and 98.4% | `make ci`, commit bd5d02a |
 
 ## Status
 
@@ -116,7 +116,12 @@ Closed:
   and the throughput with A rows of three to five entries reaches the goal
   on one job of 1,000 rows (1,319/1,138 on the RTL of 26a50fd for three
   entries, 1,823/1,813 now). The read-ahead's hazards from the design
-  review (R33 to R35) have bench phases (`readahead`).
+  review (R33 to R35) have bench phases (`readahead`). A second review of
+  the changed RTL showed a long row's slice written OK after a failed
+  column read on its slice pass (R40); such a slice is now marked failed,
+  and the bench gives zero data with an error response. The `markdepth`
+  phase of `wstall` fills every engine's mark queue to 12 or 13 of its 13
+  places.
 - The documents' corrections and missing rules (Specification, Long rows;
   Integration notes, port budgets; Interface manual, memory formats,
   register map, access rules, commit, resets, status codes; Units document,
@@ -152,6 +157,18 @@ Closed:
   and the integration notes (`doc/integration.rst`).
 
 Open:
+- **The engine's new layout** (run route-25, commit 63ec580, the home slots
+  split by slice parity): its detailed routing stood at 10 violations from
+  about round 35 on (route-22's layout of the earlier RTL reached 0 in nine
+  rounds) and was still running at this status; its ECO, views and
+  sign-off, and the top's layout on the current RTL, follow.
+- Mutants that survive `make ci` at commit bd5d02a (listed under Targets),
+  which need better tests; the engine's four differ from the earlier draw,
+  since the hash's text changed.
+- Run route-24's tree: hold cells that the tree stage put on the job port's
+  inputs cost 123 ps of setup, because the port registers sit on opposite
+  sides of the clock's mean arrival at SS and FF (`runs/route-24.rst`);
+  not yet mended.
 - **Throughput under the stated conditions.** Met on the sustained
   workload and on one job of 1,000 rows with A rows of three to seven
   entries, missed when the same short rows are timed over four jobs of 42
