@@ -58,12 +58,12 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | Target | Specification | Measured | From |
 |---|---|---|---|
 | Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | `SIGNOFF PASS`: setup +5.4 ps at SS, hold +2.3 ps at FF (20 cells and 12 clock buffers to SLVT by the ECO stage) | run route-22, layout of commit 8345d86, sign-off from commits 3337e42 and a6bc8f2, and from 8fa0dfd on the layout rebuilt on this machine |
-| Core clock, top | setup and hold met at every corner on extracted parasitics | last sign-off (run route-11, commit fb5b24c): setup -265 ps at SS, hold -198 ps at FF (1,540 endpoints); run route-13 on extracted parasitics of a routed database capped at round 11: setup -37.2 ps, hold -23.5 ps (commit e8512c9); run route-15 after its tree: setup +0.01 ps, hold -24.4 ps on placement parasitics; run route-18 after its global route's repair: setup -0.56 ps, hold -26.0 ps on the global route's parasitics (commit 7755d3c); route-20: setup +0.10 ps, hold -11.8 ps (commit ddd1fab); route-23 after its retune: setup +0.67 ps, hold -25.2 ps on placement parasitics (commit c0d60b1) | runs route-11, route-13, route-15, route-18, route-20, route-23 |
+| Core clock, top | setup and hold met at every corner on extracted parasitics | last sign-off (run route-11, commit fb5b24c): setup -265 ps at SS, hold -198 ps at FF (1,540 endpoints); run route-13 on extracted parasitics of a routed database capped at round 11: setup -37.2 ps, hold -23.5 ps (commit e8512c9); run route-15 after its tree: setup +0.01 ps, hold -24.4 ps on placement parasitics; run route-18 after its global route's repair: setup -0.56 ps, hold -26.0 ps on the global route's parasitics (commit 7755d3c); route-20: setup +0.10 ps, hold -11.8 ps (commit ddd1fab); route-23 after its retune: setup +0.67 ps, hold -25.2 ps on placement parasitics (commit c0d60b1); route-24 after its global route's repair: setup +0.22 ps, hold +8.79 ps on the global route's parasitics (commit 8fa0dfd) | runs route-11, route-13, route-15, route-18, route-20, route-23, route-24 |
 | Port skew | within 5% of the period (55.6 ps) | run route-15's tree, placement parasitics: worst port register 22.1 ps off its port's mean at SS (AXI), 20.9 ps at FF (job); route-11's routed top read 62.5 ps | runs route-11, route-15 (commit e5354d6) |
 | Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | sustained workload (B rows of 8, A rows of 9 to 11) 1,875, 1,867 and 1,856 at 1-, 10- and 20-cycle reads; one job of 1,000 rows with A rows of 3, 4 and 5 entries 1,823/1,813, 1,916/1,908, 1,931/1,924 (1-/20-cycle reads); A rows of 6 and 7 entries 1,863/1,834 and 1,873/1,848; missed over four jobs of 42 rows with A rows of 3 to 5 entries: 1,710/1,655, 1,811/1,767, 1,836/1,799 | run rtl-4 (commit 7716469), `tests/throughput/run.sh` (listed in `signoff/pending`) |
 | B larger than the cache | reported | 323 products per 1,000 cycles | bench run `bigb`, commit b97ef4b |
 | Cells, engine | planned 58,000 placed (at most 63,800); the plan's first estimate was about 28,000 | 57,717 placed, 2,213 hold buffers apart; 55,892 at synthesis (10,843 flops); run route-21: 55,958 at synthesis | runs route-15, route-21, `make targets` |
-| Cells, top | planned 57,000 placed (at most 62,700); first estimate about 17,000 | 57,140 placed after the tree, 3,770 hold cells apart; 47,260 at synthesis; run route-23 (the dispatcher's extent read-ahead): 50,410 at synthesis | runs route-15, route-23, `make targets` |
+| Cells, top | planned 57,000 placed (at most 62,700); first estimate about 17,000 | 57,140 placed after the tree, 3,770 hold cells apart; 47,260 at synthesis; run route-23 (the dispatcher's extent read-ahead): 50,410 at synthesis; run route-24 (the read-error marks): 50,779; the dispatcher of commit 7716469 adds about 1,550 cells alone (not yet synthesized at the top) | runs route-15, route-23, route-24, run rtl-4, `make targets` |
 | Cells in all | planned 289,000 placed (at most 317,900); first estimate about 129,000 | 288,008 placed, 12,622 hold cells apart | run route-15, `make targets` |
 | Engine utilization | 54% at the floorplan (54 +- 0.5% in the target check) | 54.4% (the floorplan's setting since commit 43023c1; 165.451 um square die) | run route-22 |
 | SLVT share | at most 35% of cells | engine 13.7% routed, top 5.3% after its tree | run route-15, `make targets` |
@@ -177,11 +177,13 @@ Open:
   entries over B rows that repeat a column meet the stated conditions but
   have no workload, and the collector's cost of about m + 4 cycles a slice
   is expected to hold them below the goal (design review R39).
-- The top on the signed-off engine: run route-22's global route did not
-  converge (143 gcells over after round 30, the horizontal channel's west
-  half); run route-23 (commit c0d60b1, the current RTL, that channel
-  spread to 60% before the global route) was being laid out at this
-  status.
+- The top's layout: run route-22's global route did not converge (143
+  gcells over after round 30); run route-23's results were lost with its
+  machine; run route-24 (commit 8fa0dfd, the channel spread to 60% before
+  the global route) ended its global route with no overflow and its repair
+  at setup +0.22 ps and hold +8.79 ps, and its detailed routing read 34,748
+  violations after round 0 and was running at this status. The top on the
+  current RTL waits for the engine's new layout.
 - **Top sign-off.** The failing checks of run route-11 stand in
   `signoff/pending` with their figures (slack, clocks, electrical, routing,
   lvs, grid, ir, crossings, drc). Run route-13 mended the grid rows and the
