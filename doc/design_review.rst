@@ -434,7 +434,8 @@ in flight was not shown reachable and not ruled out.
      - Minor
      - Open. The conditions stay as stated, and the miss is listed in the
        Specification, section Throughput.
-     - None: no case of the bench has repeated columns in short rows
+     - ``rate2_repeat`` in the throughput script, 1,444 and 1,399 at 1- and
+       20-cycle reads
    * - R40
      - A long row split in two at limit 208, whose column read on a slice
        pass (the third or fifth read of an A beat, after the slice's header)

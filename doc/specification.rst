@@ -787,10 +787,11 @@ rates.
 bench's workload also at 10-cycle reads) in products per 1,000 cycles. The
 workloads ``rate3`` to ``rate5`` time one job of 1,000 rows of n entries,
 each naming distinct B rows of 8 entries over the same 3n columns
-(``NCOLS`` 3n), after a job that has brought every B row into the cache. The
-``_short`` workloads have the same shape over four timed jobs of 42 rows, and
-``rate6`` and ``rate7`` over four jobs of 42 rows whose B rows lie in groups
-of 12 columns.
+(``NCOLS`` 3n), after a job that has brought every B row into the cache.
+``rate2_repeat`` has the same shape for n = 2, with B rows that hold each of
+four columns twice. The ``_short`` workloads have the same shape over four
+timed jobs of 42 rows, and ``rate6`` and ``rate7`` over four jobs of 42 rows
+whose B rows lie in groups of 12 columns.
 
 .. list-table::
    :header-rows: 1
@@ -816,6 +817,9 @@ of 12 columns.
    * - ``rate3``, A rows of 3 entries
      - 1,823
      - 1,813
+   * - ``rate2_repeat``, A rows of 2 entries, B columns repeated
+     - 1,444
+     - 1,399
    * - ``rate5_short``
      - 1,836
      - 1,799
@@ -826,12 +830,13 @@ of 12 columns.
      - 1,710
      - 1,655
 
-The goal is met on every workload timed over 1,000 rows and on the
-bench's workload, and missed on the short workloads of three entries, and of
-four and five at 20-cycle reads. Between its first and its last product an
-engine of ``rate3_short`` at 1-cycle reads keeps its multiplier busy in all
-but 0.5% of the cycles, and the accumulator never holds products back. The
-cycles are lost at the window's ends and to the slice end marks:
+The goal is met on the bench's workload and on ``rate3`` to ``rate7``. It is
+missed on ``rate2_repeat``, on the short workload of three entries, and on
+those of four and five entries at 20-cycle reads. Between its first and its
+last product an engine of ``rate3_short`` at 1-cycle reads keeps its
+multiplier busy in all but 0.5% of the cycles, and the accumulator never
+holds products back. The cycles are lost at the window's ends and to the
+slice end marks:
 
 .. list-table::
    :header-rows: 1
@@ -854,9 +859,13 @@ cycles with A rows of three entries.
 
 A rows of one or two entries also meet the conditions when B rows repeat a
 column (two entries over B rows with columns 0, 0, 1, 1, 2, 2, 3, 3 give
-P = 16 and 4 outputs). No workload covers them. The collector takes about
-m + 4 cycles for a slice of m outputs, and a row of two entries must leave
-every 8.9 cycles to reach the goal, so such rows are expected to miss it.
+P = 16 and 4 outputs). The collector takes about m + 4 cycles for a slice of
+m outputs, and a row of two entries must leave every 8.9 cycles to reach the
+goal. In ``rate2_repeat`` a row has 16 products over 4 to 6 outputs, 3.0
+products an output over the timed job, and the job takes 11,083 cycles at
+1-cycle reads, 11.1 a row. A row of one entry meets the conditions only over
+a B row of at most three columns (8 products over 3 outputs), and no workload
+covers it.
 
 Split rows
 ~~~~~~~~~~

@@ -77,6 +77,12 @@ Each folder under ``tests/cases/`` holds ``$readmemh`` files.
        entries over the same 3n columns (``NCOLS`` 3n, at least 2.67
        products an output). Job 0 (48 rows) touches every B row, and job 1
        times 1,000 rows, for the throughput script.
+   * - ``rate2_repeat``
+     - 17,536 in 2 jobs
+     - The shape of ``rate3`` with A rows of two entries over B rows that
+       hold each of four columns twice (``NCOLS`` 6, 16 products over at most
+       6 outputs a row, 3.0 products an output), for the throughput script.
+       It is expected to miss the goal.
    * - ``rate3_short``, ``rate4_short``, ``rate5_short``
      - 5,056, 6,400 and 7,744 in 5 jobs
      - The same shape over 200 rows, with four timed jobs of 42 rows, for the

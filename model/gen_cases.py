@@ -551,7 +551,7 @@ def sustained_rows(name, seed, entries):
     return case
 
 
-def narrow_rows(name, seed, entries):
+def narrow_rows(name, seed, entries, repeat=1):
     case = Case(name, seed)
     case.offsets()
     rng = case.rng
@@ -559,11 +559,11 @@ def narrow_rows(name, seed, entries):
     b_rows = 192
     case.b_rows = b_rows
     case.ncols = width
-    # every B row holds eight of the same 3n columns, so a row has at most 3n
-    # outputs from 8n products
+    # every B row holds eight entries over the same 3n columns, so a row has at
+    # most 3n outputs from 8n products
     b = []
     for k in range(b_rows):
-        columns = sorted(rng.sample(range(width), 8))
+        columns = sorted(rng.sample(range(width), 8 // repeat) * repeat)
         b.append([(j, value(rng)) for j in columns])
     # 48 rows of four entries name every B row once and warm the cache, then
     # one job of 1,000 rows is timed
@@ -580,6 +580,8 @@ def narrow_rows(name, seed, entries):
     outputs = sum(len(row) for row in sustained.values())
     products = sum(row_products(case.a, case.b, i) for i in range(48, 1048))
     assert products >= 2.5 * outputs, (products, outputs)
+    for i in range(48, 1048):
+        assert row_products(case.a, case.b, i) >= 2.5 * len(sustained[i]), i
     return case
 
 
@@ -638,6 +640,13 @@ def rate4():
 
 def rate5():
     return narrow_rows("rate5", 115, 5)
+
+
+def rate2_repeat():
+    # B rows of four columns, each twice, so a row of two entries has 16
+    # products over at most 6 outputs. A row of one entry would have 8 over 4,
+    # below 2.5 an output.
+    return narrow_rows("rate2_repeat", 118, 2, repeat=2)
 
 
 def rate6():
@@ -763,8 +772,8 @@ def main():
     for op, seed in (("mul", 11), ("add", 12)):
         gen_fp64.write(os.path.join(folder, op + ".hex"), gen_fp64.vectors(seed, op), SCRIPT)
     for build in (workload, bigb, small, setconflict, rewrite, limits, split, malformed,
-                  shortrows, specials, emptyrows, ncolszero, rate3, rate4, rate5, rate3_short,
-                  rate4_short, rate5_short, rate6, rate7, readerror, readahead, markdepth):
+                  shortrows, specials, emptyrows, ncolszero, rate3, rate4, rate5, rate2_repeat,
+                  rate3_short, rate4_short, rate5_short, rate6, rate7, readerror, readahead, markdepth):
         build().write()
 
 
