@@ -1,6 +1,7 @@
-# Clock arrival of each port's registers against their port's mean, at the
-# slow and fast corners, on placement parasitics of a tree database
-# (SKEW_ODB, 4_cts.odb unless set); a diagnostic
+# Clock arrival of each port's registers at the slow and fast corners,
+# against the port's own mean and the clock's mean register arrival, on
+# placement parasitics of a tree database (SKEW_ODB, 4_cts.odb unless set); a
+# diagnostic
 # (make -f flow/flow.mk cluster-port-skew). The registers are those that
 # flow/cluster/port_leaves.tcl puts on leaves of their own. It stops where a
 # port has no register with a clock arrival.
@@ -29,5 +30,9 @@ foreach {group clock patterns} {job clk {desc_* cpl_*} axi clk {m_axi_*} apb pcl
     set worst 0; set wname ""
     foreach v $values { if {abs([lindex $v 1]-$mean) > $worst} { set worst [expr {abs([lindex $v 1]-$mean)}]; set wname [lindex $v 0] } }
     puts [format "skew %s %s: %d registers, mean %.1f ps, worst %.1f ps off (%s)" $group $corner [llength $values] $mean $worst $wname]
+    set clock_mean [mean_clock_arrival $clock $corner]
+    set low 1e9; set high -1e9
+    foreach v $values { set low [expr {min($low, [lindex $v 1])}]; set high [expr {max($high, [lindex $v 1])}] }
+    puts [format "skew %s %s: against the clock's mean %.1f ps, registers from %+.1f to %+.1f ps" $group $corner $clock_mean [expr {$low - $clock_mean}] [expr {$high - $clock_mean}]]
   }
 }
