@@ -165,16 +165,22 @@ Each folder under ``tests/cases/`` holds ``$readmemh`` files.
      - Rows of one A entry, each naming a B row of one entry whose column
        lies at or above ``NCOLS``, so every slice is a header and one entry
        task and gives an OK record with no entries.
+   * - ``release``
+     - 20 in 3 jobs
+     - ``SLICE_LIMIT`` 8. Row 0 names a B row of columns 0 to 8 and a B row
+       of one line in set 8 (column 1,000), so it splits in two and its
+       lower range overflows. Row 2 names eight B rows of one line each in
+       set 8, and row 3 names the first line of set 8 again.
 
 Testbench runs
 --------------
 
 The AXI memory model answers reads after 20 cycles by default, returns reads
-of different IDs in any order and interleaves their beats. It can hold fills
-until the bench releases them, returning the line as it was when the fill was
-requested. It answers ``SLVERR`` or ``DECERR`` on the beats of a chosen address
-range, either on the first read of them or after a given number of reads have
-passed. Data beats with an error response carry zeros, since their data is
+of different IDs in any order and interleaves their beats. It can hold fills,
+all of them or those of one line, until the bench releases them, returning the
+line as it was when the fill was requested. It answers ``SLVERR`` or
+``DECERR`` on the beats of a chosen address range, either on the first read of
+them or after a given number of reads have passed. Data beats with an error response carry zeros, since their data is
 undefined. Each run is selected by ``+test=NAME``, and later phases of a run use
 the cases named.
 
@@ -197,7 +203,9 @@ the cases named.
        and an engine that no longer touches ahead gives 274).
    * - ``r1_setconflict``
      - Four engines missing in one set while hits change codes, with a read
-       latency of 40 plus up to 30 random cycles. Both jobs run twice.
+       latency of 40 plus up to 30 random cycles. Both jobs run twice. Then
+       the ``release`` case, whose overflowed slice must release the line
+       that its engine waited for (below).
    * - ``r2_rewrite``
      - B rewritten and committed; the old B restored with the invalidate
        flag; a commit while a job runs: ``LOCKED`` set, writes get
@@ -332,6 +340,22 @@ while the job ahead of it still waits for fills. By the Interface manual the
 clear may start only after every earlier job has completed. A clear that
 started at once would discard the fills in flight, and the running job would
 complete with ``READ_ERROR``.
+
+The ``release`` phase of ``r1_setconflict`` checks that an engine gives up
+the protection of a line that it will not look up again. Row 0 splits in two,
+and the slice of its lower range meets column 8, its ninth, while its engine
+waits for the fill of line X, which the bench holds until no other read has
+been outstanding for 100 cycles. The engine then skips the rest of the slice
+and never hits X, so only its RELEASE ends the protection that FILL_DONE gave
+it. Row 1 needs only a cached line and goes, round-robin, to the engine that
+overflowed, so row 2 runs on another engine and fills eight new lines into
+X's set, all with code 7. X was the first line of that set after the commit's
+clear, so it holds the lowest way and the eighth new line evicts it, and row 3
+must fill X again. The phase relies on a fill into an empty set taking the
+lowest way, which the Specification leaves open. With ``release_pending`` held
+at zero in a copy of ``bfetch``, X is filled only once and the run fails::
+
+    BENCH FAIL: release: line 0000000000100200 still cached after eight newer lines of its set
 
 The ``readerror`` phase of ``r4_errors`` checks the rule of the Interface
 manual, section Status codes, for a read error of the dispatcher that meets a
@@ -630,7 +654,8 @@ Mutants
 The sign-off draws 30 mutants over all modules and 20 more in control logic
 for each level, and those of the engine inside ``dut.u_engine0``. The bar is
 26 of 30 and 14 of 20. Figures of ``signoff run ... --only mutants -j 3``
-before and after the last phases of ``r2_rewrite`` and ``wstall``:
+before and after the last phases of ``r2_rewrite`` and ``wstall``, and for
+the engine before and after the ``release`` phase of ``r1_setconflict``:
 
 .. list-table::
    :header-rows: 1
@@ -655,18 +680,50 @@ before and after the last phases of ``r2_rewrite`` and ``wstall``:
      - ``build/v1/mutants_cluster_after``
      - 26 of 30
      - 19 of 20
+   * - Engine, before ``release``
+     - ``build/signoff/mutants0``
+     - 26 of 30
+     - 20 of 20
+   * - Engine, after ``release``
+     - ``build/signoff/mutants``
+     - 27 of 30
+     - 20 of 20
 
 The sorter mutant that loads the current slice's job (engine) or row (top)
 in every cycle is caught by ``wstall``, and the dispatcher mutant that clears
 for an invalidating descriptor without waiting for idle by ``r2_rewrite``.
-Four engine mutants survive. The overflow guard in ``bfetch`` (``travel1``
-counting down by two) never acts, because the next slice of a parity can
-enter only after the previous one's summary has reached the sorter, which
-in every run came 12 or more cycles after its mark left, and the guard lasts
-six. The others change
-nothing at the cluster's ports: an idle read of a value macro, a missing
-release (a victim always exists), and the header flag, which the collector
-samples only on headers.
+The ``bfetch`` mutant that never sends a RELEASE (``release_pending`` stuck
+at zero) keeps a line protected after an overflow, so the cache evicts another
+line, and the ``release`` phase catches it. Three engine mutants survive:
+
+- ``travel1`` counting down by two changes no output. The guard acts in
+  ``ovf_hit`` only while ``active`` of its parity is high, and ``active``
+  falls at the edge where the mark leaves ``bfetch``. The next header of that
+  parity is taken only once the mark's slice has been summarized to the
+  sorter (``slices_ahead`` below two). The mark needs five edges to reach
+  the accumulator and six more through its queue head, the close, the
+  summary, the sorter's input register, ``slice_drained`` and
+  ``slices_ahead``, so that header comes 12 edges after the mark at the
+  earliest. The guard of six cycles and the mutant's of three have both
+  ended by then. A probe in a scratch build found exactly that minimum of
+  12 cycles in the twelve runs. The
+  ``bfetch`` unit bench, which frees a slice as soon as its mark leaves,
+  fails with the mutant (10 errors at ``+seed=1``).
+- The chip enable of bank 2's value macro stuck at one adds reads only in
+  idle cycles, because every write enable implies the enable. Stage 1 of the
+  insert loop and the drain's output queue take the read data one edge after
+  an enabled read and never later, which a probe confirmed in all twelve
+  runs, so the extra reads reach no output. This is a mutant that the
+  sign-off sets aside (reads that no output uses), but its analysis of this
+  mutant ended without a result (its proof log is empty), so it stays a
+  survivor.
+- ``mo_header`` stuck at one sets the header flag on entry and report beats.
+  The collector reads the flag only when it picks the next header, and every
+  valid head is a header then, because the collector takes every beat of a
+  slice that it has allocated before it picks again. A probe confirmed this
+  at every pick of the twelve runs. The engine unit bench compares the flag
+  of every beat and fails at once (``slice 0 beat 1 got 1``, ``expected
+  0``), but the sign-off bench sees the engine only through the top.
 
 Scan
 ----

@@ -764,6 +764,37 @@ def markdepth():
     return case
 
 
+def release():
+    case = Case("release", 118)
+    rng = case.rng
+    case.ncols = 2048
+    case.limit = 8
+
+    # B row 0 holds columns 0 to 8 on lines of sets 0 to 2, and row 1 shares its last line.
+    # Row 3 (column 1000) and rows 5 to 19 in steps of two lie one line each in set 8.
+    b = [[(j, value(rng)) for j in range(9)], [(20, value(rng))], [(0, 0)] * 22, [(1000, value(rng))]]
+    for j in range(8):
+        b.append([(0, 0)] * 255)
+        b.append([(100 + j, value(rng))])
+    case.b_rows = len(b)
+    set_rows = [3] + list(range(5, len(b), 2))
+
+    # Row 0 splits in two ranges at limit 8, and the lower one overflows on column 8. Row 1
+    # needs only a cached line, row 2 fills set 8, and row 3 names B row 3 again.
+    a = [[(0, value(rng)), (3, value(rng))], [(1, value(rng))],
+         [(k, value(rng)) for k in set_rows[1:]], [(3, value(rng))]]
+    case.a = Csr(a)
+    case.b = Csr(b)
+    case.jobs = [(0, 1, 0x60, 0), (1, 2, 0x61, 0), (3, 1, 0x62, 0)]
+    for k in set_rows:
+        assert ((case.b_ent + 16 * case.b.ptr[k]) >> 6) & 63 == 8
+    for k in (0, 1):
+        for e in range(case.b.ptr[k], case.b.ptr[k + 1]):
+            assert ((case.b_ent + 16 * e) >> 6) & 63 < 3
+    assert row_products(case.a, case.b, 0) == 10 and len(set_rows) == 9
+    return case
+
+
 def main():
     rng = random.Random(7)
     gen_fp64.check_against_float(rng, 20000)
@@ -773,7 +804,8 @@ def main():
         gen_fp64.write(os.path.join(folder, op + ".hex"), gen_fp64.vectors(seed, op), SCRIPT)
     for build in (workload, bigb, small, setconflict, rewrite, limits, split, malformed,
                   shortrows, specials, emptyrows, ncolszero, rate3, rate4, rate5, rate2_repeat,
-                  rate3_short, rate4_short, rate5_short, rate6, rate7, readerror, readahead, markdepth):
+                  rate3_short, rate4_short, rate5_short, rate6, rate7, readerror, readahead, markdepth,
+                  release):
         build().write()
 
 

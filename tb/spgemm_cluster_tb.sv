@@ -224,6 +224,7 @@ module spgemm_cluster_tb;
 
   // held fills wait for release_reads() and return the line as it was at their request
   bit hold_fills = 1'b0;
+  longint hold_line = -1;
 
   // lines whose fills always get SLVERR
   bit error_lines [longint];
@@ -270,6 +271,7 @@ module spgemm_cluster_tb;
   int reads_id0 = 0;
   int reads_fill = 0;
   int fills_seen = 0;
+  int line_fills [longint];
   longint reads_seen = 0;
   longint writes_seen = 0;
   realtime last_write_time = 0;
@@ -377,7 +379,7 @@ module spgemm_cluster_tb;
         request.err_first = 8'd0;
         request.err_last = m_axi_arlen;
         request.due = cycle + read_latency + (read_jitter > 0 ? $urandom_range(read_jitter) : 0);
-        request.held = hold_fills && m_axi_arid >= 8;
+        request.held = m_axi_arid >= 8 && (hold_fills || longint'(m_axi_araddr) == hold_line);
         request.snapped = request.held && longint'(m_axi_araddr) < MEM_BYTES;
         request.snap = request.snapped ? {mem[int'(m_axi_araddr >> 5) + 1], mem[int'(m_axi_araddr >> 5)]} : '0;
         if (m_axi_arid != 0 && m_axi_arid < 8)
@@ -392,6 +394,7 @@ module spgemm_cluster_tb;
               fail($sformatf("fill slot %0d reused while busy", m_axi_arid - 8));
           reads_fill++;
           fills_seen++;
+          line_fills[longint'(m_axi_araddr)] = fills_of(longint'(m_axi_araddr)) + 1;
         end else begin
           reads_id0++;
         end
@@ -509,6 +512,10 @@ module spgemm_cluster_tb;
       m_axi_wready <= $urandom_range(99) < ready_percent && write_open();
     end
   end
+
+  function automatic int fills_of(input longint line);
+    return line_fills.exists(line) ? line_fills[line] : 0;
+  endfunction
 
   function automatic int held_reads();
     int count = 0;
@@ -1414,6 +1421,41 @@ module spgemm_cluster_tb;
     run_jobs(0, cfg[16] - 1);
     finish_epoch();
     $display("setconflict: %0d fills", fills_seen);
+    release_after_overflow();
+  endtask
+
+  // Row 0 splits at limit 8, and the slice of its lower range overflows on column 8 while its
+  // engine waits for the held fill of line X, B row 3. That engine never looks X up again, so
+  // it must release X once the fill is done. X was the first line of its set after the clear
+  // and every line there has code 7, so the eighth new line of the set evicts X, and job 2
+  // must fill X again.
+  task automatic release_after_overflow();
+    longint line;
+    longint start;
+    int quiet = 0;
+    int fills;
+    load_case("release");
+    configure();
+    line = b_line(0, 1);
+    hold_line = line;
+    offer(0, 0, OK);
+    start = cycle;
+    while (quiet < 100) begin
+      @(posedge clk);
+      quiet = held_reads() > 0 && reads.size() == held_reads() ? quiet + 1 : 0;
+      if (cycle - start > 5000)
+        fail("release: the fill of line X was not held alone");
+    end
+    hold_line = -1;
+    release_reads(1'b0);
+    wait_idle();
+    run_jobs(1, 1);
+    fills = fills_of(line);
+    run_jobs(2, 2);
+    finish_epoch();
+    $display("release: line %h filled %0d times", line, fills_of(line));
+    if (fills_of(line) == fills)
+      fail($sformatf("release: line %h still cached after eight newer lines of its set", line));
   endtask
 
   task automatic run_rewrite();
