@@ -81,7 +81,8 @@ engine-grt:
 	  $(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/grt.tcl,5_1_grt); fi
 
 # Detailed routing is kept as 5_2_route_drt.odb and runs again only after a new
-# global route. The ECO repairs what extraction shows and writes 5_2_route.odb
+# global route. The ECO routes again what the router left in violation
+# (5_2_route_clean.odb), repairs what extraction shows and writes 5_2_route.odb
 # last; the routed database is moved, not copied, so that the ECO stage's
 # stamp waits for that last step (a copy had the extraction stamp the stage,
 # and the next run redid the ECO and everything after it).
@@ -93,8 +94,9 @@ engine-route:
 	$(MAKE) -f $(FLOW_DIR)/flow.mk engine-eco BUILD_DIR=$(BUILD_DIR) NUM_CORES=$(NUM_CORES)
 
 engine-eco:
-	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/extract.tcl,5_2_extract,ECO_SOURCE=5_2_route_drt)
-	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/vt_swap.tcl,5_2_eco,ECO_SOURCE=5_2_route_drt ECO_SDC=$(PROJECT_ROOT)/constraints/spgemm_engine.flow.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_CLOCK_SLEW=62)
+	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/drc_eco.tcl,5_2_drc_eco,ECO_SOURCE=5_2_route_drt DRC_REPORT=$(ENGINE_WORK)/reports/5_route_drc.rpt)
+	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/extract.tcl,5_2_extract,ECO_SOURCE=5_2_route_clean)
+	$(call run,$(ENGINE_WORK),engine,$(PROJECT_ROOT)/flow/vt_swap.tcl,5_2_eco,ECO_SOURCE=5_2_route_clean ECO_SDC=$(PROJECT_ROOT)/constraints/spgemm_engine.flow.sdc ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_CLOCK_SLEW=62)
 
 engine-final:
 	$(call orfs,$(ENGINE_WORK),engine,finish)

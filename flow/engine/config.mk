@@ -84,3 +84,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(ENGINE_DIR)/global_route.tcl
 # on the route's parasitics; the flow's variables below set its route.
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Detailed routing stops after round 13, and the ECO stage routes again what
+# is left (flow/drc_eco.tcl). On the layout of commit 4c5a9df rounds 12 to 14
+# stayed at 22 violations, all in one 20 um spot at the top of a hash key
+# macro, at about 3 minutes a round.
+export DETAILED_ROUTE_END_ITERATION = 13

@@ -1,0 +1,136 @@
+# Violations left by detailed routing, routed again: the nets named in each
+# violation and the nets of every cell near it lose their wires, and the
+# router lays them anew with the rest of the wiring kept. The radius grows
+# with each attempt, and the stage fails if violations remain after the last.
+#
+# ECO_SOURCE names the routed database, DRC_REPORT the router's report of it;
+# writes 5_2_route_clean.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_SOURCE).odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc read_violations {path} {
+  if {![file exists $path]} {
+    error "drc_eco: no report $path"
+  }
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set violations {}
+  set kind ""
+  set sources {}
+  set number 0
+  foreach line $lines {
+    incr number
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {^violation type:\s*(.*)$} $line -> kind]} {
+      set sources {}
+    } elseif {[regexp {^srcs:\s*(.*)$} $line -> words]} {
+      set sources $words
+    } elseif {[regexp {^(congestion information|comment):} $line]} {
+      continue
+    } elseif {[regexp {^bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)$} \
+                 $line -> x0 y0 x1 y1 layer]} {
+      if {$kind eq ""} {
+        error "drc_eco: $path:$number: box without a violation type"
+      }
+      lappend violations [list $kind $layer $x0 $y0 $x1 $y1 $sources]
+      set kind ""
+    } else {
+      error "drc_eco: $path:$number: unread line: $line"
+    }
+  }
+  return $violations
+}
+
+proc add_inst_nets {nets inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+# nets named by the violations, and those of every cell within RADIUS um
+proc violation_nets {block violations radius} {
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  set boxes {}
+  foreach violation $violations {
+    lassign $violation kind layer x0 y0 x1 y1 sources
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets $name $net
+        }
+      } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+          set nets [add_inst_nets $nets $inst]
+        }
+      }
+    }
+    lappend boxes [list [expr {round(($x0 - $radius) * $dbu)}] [expr {round(($y0 - $radius) * $dbu)}] \
+      [expr {round(($x1 + $radius) * $dbu)}] [expr {round(($y1 + $radius) * $dbu)}]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$bbox xMax] >= $x0 && [$bbox xMin] <= $x1 && [$bbox yMax] >= $y0 && [$bbox yMin] <= $y1} {
+        set nets [add_inst_nets $nets $inst]
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+set violations [read_violations $::env(DRC_REPORT)]
+puts "drc_eco: [llength $violations] violations in $::env(DRC_REPORT)"
+foreach violation [lrange $violations 0 49] {
+  lassign $violation kind layer x0 y0 x1 y1 sources
+  puts "drc_eco:   $kind on $layer at ($x0, $y0) - ($x1, $y1): $sources"
+}
+
+set arguments {}
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+set attempt 0
+foreach radius {2 6 12} {
+  if {![llength $violations]} {
+    break
+  }
+  incr attempt
+  set nets [violation_nets $block $violations $radius]
+  set destroyed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "drc_eco: attempt $attempt, $destroyed nets within $radius um lose their wires"
+  set report $::env(REPORTS_DIR)/5_2_drc_eco_$attempt.rpt
+  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1 {*}$arguments
+  set violations [read_violations $report]
+  puts "drc_eco: attempt $attempt leaves [llength $violations] violations"
+}
+if {[llength $violations]} {
+  error "drc_eco: [llength $violations] violations remain after $attempt attempts"
+}
+if {![design_is_routed]} {
+  error "drc_eco: nets left unrouted"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_clean.odb
