@@ -224,6 +224,9 @@ write's data never leads its address by more than one burst. ``RRESP`` and
 is taken as ``OKAY``.
 
 At most 16 reads of the dispatcher and 8 fills are outstanding at once.
+Reads of the dispatcher and fills share the read address channel. When both
+wait, the kind not taken last goes first, so they alternate for as long as
+both keep waiting.
 
 The payload of the AW, W and AR channels (ID, address, length, data, strobes
 and ``WLAST``) is undefined while its valid is low, and may be unknown in

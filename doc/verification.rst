@@ -266,7 +266,14 @@ the cases named.
    * - ``r8_split``
      - The split case with random back-pressure. Then jobs 0 and 1 of the
        ``readahead`` case at 1-cycle reads without back-pressure, and both
-       again at 20-cycle reads with it.
+       again at 20-cycle reads with it. Last, rows 0 to 3 of the
+       ``workload`` case on a cold cache, with the read address channel
+       closed after their eighth fill and rows 16 to 19 accepted behind
+       them. The channel then takes one request every eight cycles. Apart
+       from the two requests it held while closed, no two fills may be
+       taken in a row before the second job's first row pointer read
+       (Interface manual, section AXI4 master). With fills always taken
+       first, seven fills go ahead of that read.
    * - ``preset``
      - ``presetn`` alone in mid-traffic with an access open. Running jobs
        complete, registers read their reset values, and an access is made in
@@ -654,8 +661,9 @@ Mutants
 The sign-off draws 30 mutants over all modules and 20 more in control logic
 for each level, and those of the engine inside ``dut.u_engine0``. The bar is
 26 of 30 and 14 of 20. Figures of ``signoff run ... --only mutants -j 3``
-before and after the last phases of ``r2_rewrite`` and ``wstall``, and for
-the engine before and after the ``release`` phase of ``r1_setconflict``:
+before and after the last phases of ``r2_rewrite`` and ``wstall``, for
+the engine before and after the ``release`` phase of ``r1_setconflict``, and
+for the top before and after the ``read_turns`` phase of ``r8_split``:
 
 .. list-table::
    :header-rows: 1
@@ -685,6 +693,14 @@ the engine before and after the ``release`` phase of ``r1_setconflict``:
      - 26 of 30
      - 20 of 20
    * - Engine, after ``release``
+     - ``build/signoff/mutants``
+     - 27 of 30
+     - 20 of 20
+   * - Top, before ``read_turns``
+     - ``build/signoff/mutants0``
+     - 27 of 30
+     - 19 of 20
+   * - Top, after ``read_turns``
      - ``build/signoff/mutants``
      - 27 of 30
      - 20 of 20
@@ -724,6 +740,28 @@ line, and the ``release`` phase catches it. Three engine mutants survive:
   at every pick of the twelve runs. The engine unit bench compares the flag
   of every beat and fails at once (``slice 0 beat 1 got 1``, ``expected
   0``), but the sign-off bench sees the engine only through the top.
+
+The AXI master mutant that always prefers a fill to a waiting read of the
+dispatcher is caught by the ``read_turns`` phase of ``r8_split``, which
+narrows the read address channel to one request every eight cycles while
+both kinds wait. Three top mutants survive, and each leaves every output
+unchanged under any input:
+
+- The tag that a clear writes with bit 9 set. The clear always writes the
+  valid bit low, and no reader looks at the tag of an invalid way: the tag
+  compare, the victim choice and the hit code need the valid bit, and a fill
+  reloads ``entry_tag`` before ``forward_hit`` is used.
+- ``last_close`` in a sorter without its ``D_FILL`` term. Outside
+  ``D_FILL`` the insertion array is empty, so the mutant only sets old bits
+  of invalid cells, and a cell's old bit is set again whenever it becomes
+  valid.
+- ``recent_next`` in the lookahead left without reset. ``recent_valid`` still
+  resets, and every operation treats the eight entries of the recent-column
+  table alike, so the table is the original rotated by a fixed offset.
+
+Each of the three, applied in a scratch copy, passes all twelve runs, and a
+cycle-by-cycle comparison of the mutated module with the original under
+random inputs (2 to 3 million cycles each) found no output difference.
 
 Scan
 ----

@@ -226,6 +226,17 @@ module spgemm_cluster_tb;
   bit hold_fills = 1'b0;
   longint hold_line = -1;
 
+  // a closed read address channel takes one request every ar_step cycles and logs it
+  typedef struct packed {
+    logic [3:0] id;
+    logic [39:0] addr;
+    logic [7:0] len;
+  } ar_t;
+
+  bit ar_closed = 1'b0;
+  int ar_step = 0;
+  ar_t ar_log[$];
+
   // lines whose fills always get SLVERR
   bit error_lines [longint];
   int error_line_hits = 0;
@@ -416,6 +427,8 @@ module spgemm_cluster_tb;
             rd_err_hits++;
           end
         end
+        if (ar_closed)
+          ar_log.push_back('{m_axi_arid, m_axi_araddr, m_axi_arlen});
         reads.push_back(request);
         reads_seen++;
       end
@@ -507,7 +520,10 @@ module spgemm_cluster_tb;
         m_axi_rvalid <= 1'b0;
       end
 
-      m_axi_arready <= reads.size() < 60 && $urandom_range(99) < ready_percent;
+      if (ar_closed)
+        m_axi_arready <= ar_step > 0 && cycle % ar_step == 0;
+      else
+        m_axi_arready <= reads.size() < 60 && $urandom_range(99) < ready_percent;
       m_axi_awready <= writes.size() < 8 && $urandom_range(99) < ready_percent && write_open();
       m_axi_wready <= $urandom_range(99) < ready_percent && write_open();
     end
@@ -1969,6 +1985,71 @@ module spgemm_cluster_tb;
     read_latency = 20;
     ready_percent = 90;
     run_jobs(0, 1);
+    finish_epoch();
+
+    read_turns();
+  endtask
+
+  // Reads of the dispatcher and fills take turns on the read address channel. The channel is
+  // closed during a job on a cold cache, so that fills wait, and a second job is accepted, so
+  // that its first row pointer read waits too. Up to that read, no two fills may be taken in a
+  // row after the two requests that the closed channel held.
+  task automatic read_turns();
+    longint start;
+    longint pointer_beat;
+    bit [39:0] base;
+    int fills_before = fills_seen;
+    int first = -1;
+    string order = "";
+    load_case("workload");
+    read_latency = 20;
+    ready_percent = 100;
+    configure();
+    offer_rows(0, 4, 8'hE0, 0, 0, OK);
+    start = cycle;
+    while (fills_seen < fills_before + 8) begin
+      @(posedge clk);
+      if (cycle - start > 3000)
+        fail("read turns: fewer than eight fills");
+    end
+    ar_log.delete();
+    ar_closed = 1'b1;
+    repeat (50) @(posedge clk);
+    offer_rows(16, 4, 8'hE1, 0, 0, OK);
+    start = cycle;
+    while (running.size() < 2) begin
+      @(posedge clk);
+      if (cycle - start > 1000)
+        fail("read turns: second job not accepted");
+    end
+    repeat (100) @(posedge clk);
+
+    // one request every eight cycles, so that a fill can ask again before each take
+    pointer_beat = (reg_address(core_regs, 0) + 4 * 16) & ~longint'(31);
+    ar_step = 8;
+    start = cycle;
+    while (first < 0) begin
+      @(posedge clk);
+      foreach (ar_log[i]) begin
+        base = ar_log[i].addr;
+        if (first < 0 && ar_log[i].id == 0 && pointer_beat >= beat_address(base, 0)
+            && pointer_beat < beat_address(base, int'(ar_log[i].len) + 1))
+          first = i;
+      end
+      if (cycle - start > 1000)
+        fail("read turns: no row pointer read of the second job");
+    end
+    foreach (ar_log[i])
+      order = {order, ar_log[i].id == 0 ? "R" : "F"};
+    $display("read turns: %s after the channel opened", order);
+    if (first < 2)
+      fail("read turns: the row pointer read did not wait behind the closed channel");
+    for (int i = 2; i <= first; i++)
+      if (ar_log[i].id >= 8 && ar_log[i - 1].id >= 8)
+        fail($sformatf("read turns: fills taken %0d and %0d in a row while a dispatcher read waits", i - 1, i));
+    ar_closed = 1'b0;
+    ar_step = 0;
+    wait_idle();
     finish_epoch();
   endtask
 
