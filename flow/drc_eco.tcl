@@ -96,6 +96,53 @@ proc violation_nets {block violations radius} {
   return $nets
 }
 
+# A pin left without an access point stops the route (DRT-1231), also on a
+# net that lost no wires. The nets of the cells within 3 um of the named
+# pin's cell lose their wires too, and the route starts again.
+proc access_failure {} {
+  set logs [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
+    [glob -nocomplain $::env(LOG_DIR)/*.log]]
+  if {![llength $logs]} {
+    return ""
+  }
+  set channel [open [lindex $logs end]]
+  set text [read $channel]
+  close $channel
+  set pins [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $text]
+  if {![llength $pins]} {
+    return ""
+  }
+  return [lindex $pins end]
+}
+
+proc route_with_access {block report arguments} {
+  set dbu [$block getDbUnitsPerMicron]
+  set stops 0
+  while {[catch {detailed_route -output_drc $report -droute_end_iter 20 -verbose 1 {*}$arguments} message]} {
+    incr stops
+    set name [access_failure]
+    if {$stops > 6 || ![string match *DRT-1231* $message] || $name eq ""} {
+      error "drc_eco: route stopped ($message)"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "drc_eco: route stopped on $name, which is not in the design"
+    }
+    set box [$inst getBBox]
+    set near [list [list "access" "-" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [list inst:$name]]]
+    set destroyed 0
+    dict for {net_name net} [violation_nets $block $near [expr {3 * $stops}]] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+    }
+    puts "drc_eco: route stopped at $name without an access point; $destroyed nets within [expr {3 * $stops}] um lose their wires"
+  }
+}
+
 set violations [read_violations $::env(DRC_REPORT)]
 puts "drc_eco: [llength $violations] violations in $::env(DRC_REPORT)"
 foreach violation [lrange $violations 0 49] {
@@ -123,7 +170,7 @@ foreach radius {2 6 12} {
   }
   puts "drc_eco: attempt $attempt, $destroyed nets within $radius um lose their wires"
   set report $::env(REPORTS_DIR)/5_2_drc_eco_$attempt.rpt
-  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1 {*}$arguments
+  route_with_access $block $report $arguments
   set violations [read_violations $report]
   puts "drc_eco: attempt $attempt leaves [llength $violations] violations"
 }
