@@ -2,6 +2,7 @@
 # violation and the nets of every cell near it lose their wires, and the
 # router lays them anew with the rest of the wiring kept. The radius grows
 # with each attempt, and the stage fails if violations remain after the last.
+# Clock, supply and other nets of more than a few pins keep their wires.
 #
 # ECO_SOURCE names the routed database, DRC_REPORT the router's report of it;
 # writes 5_2_route_clean.odb.
@@ -47,10 +48,23 @@ proc read_violations {path} {
   return $violations
 }
 
+# Only nets of a few pins lose their wires. On the engine of commit 4c5a9df a
+# spot's clock and scan enable nets were routed again across the block, the
+# route stopped on their far pins without an access point (DRT-1231), and the
+# holes cut around those pins left 3,473 violations that did not fall.
+set ::drc_eco_max_pins 8
+
+proc small_net {net} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    return 0
+  }
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] <= $::drc_eco_max_pins}]
+}
+
 proc add_inst_nets {nets inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
+    if {[small_net $net]} {
       dict set nets [$net getName] $net
     }
   }
@@ -67,7 +81,7 @@ proc violation_nets {block violations radius} {
     foreach source $sources {
       if {[regexp {^net:(.+)$} $source -> name]} {
         set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
+        if {[small_net $net]} {
           dict set nets $name $net
         }
       } elseif {[regexp {^inst:(.+)$} $source -> name]} {
@@ -97,8 +111,9 @@ proc violation_nets {block violations radius} {
 }
 
 # A pin left without an access point stops the route (DRT-1231), also on a
-# net that lost no wires. The nets of the cells within 3 um of the named
-# pin's cell lose their wires too, and the route starts again.
+# net that lost no wires: on the engine of commit 4c5a9df, scan enable pins of
+# unchanged flops far from any violation. The named pin's net loses its
+# wires, whatever its size, and the route starts again.
 proc access_failure {} {
   set logs [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} \
     [glob -nocomplain $::env(LOG_DIR)/*.log]]
@@ -108,7 +123,7 @@ proc access_failure {} {
   set channel [open [lindex $logs end]]
   set text [read $channel]
   close $channel
-  set pins [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $text]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
   if {![llength $pins]} {
     return ""
   }
@@ -116,30 +131,27 @@ proc access_failure {} {
 }
 
 proc route_with_access {block report arguments} {
-  set dbu [$block getDbUnitsPerMicron]
   set stops 0
+  set seen {}
   while {[catch {detailed_route -output_drc $report -droute_end_iter 20 -verbose 1 {*}$arguments} message]} {
     incr stops
-    set name [access_failure]
-    if {$stops > 6 || ![string match *DRT-1231* $message] || $name eq ""} {
-      error "drc_eco: route stopped ($message)"
+    set pin [access_failure]
+    if {$stops > 12 || ![string match *DRT-1231* $message] || $pin eq "" || $pin in $seen} {
+      error "drc_eco: route stopped ($message) at [expr {$pin eq "" ? "no pin found in the log" : $pin}]"
     }
-    set inst [$block findInst $name]
+    lappend seen $pin
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 $slash-1]]
     if {$inst eq "NULL"} {
-      error "drc_eco: route stopped on $name, which is not in the design"
+      error "drc_eco: route stopped on $pin, whose cell is not in the design"
     }
-    set box [$inst getBBox]
-    set near [list [list "access" "-" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [list inst:$name]]]
-    set destroyed 0
-    dict for {net_name net} [violation_nets $block $near [expr {3 * $stops}]] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-      }
+    set iterm [$inst findITerm [string range $pin $slash+1 end]]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "drc_eco: route stopped on $pin, which has no net with wires"
     }
-    puts "drc_eco: route stopped at $name without an access point; $destroyed nets within [expr {3 * $stops}] um lose their wires"
+    odb::dbWire_destroy [$net getWire]
+    puts "drc_eco: route stopped at $pin without an access point; its net [$net getName] ([llength [$net getITerms]] pins) loses its wires"
   }
 }
 
@@ -154,7 +166,7 @@ set arguments {}
 append_env_var arguments OR_SEED -or_seed 1
 append_env_var arguments OR_K -or_k 1
 set attempt 0
-foreach radius {2 6 12} {
+foreach radius {1 3 6} {
   if {![llength $violations]} {
     break
   }

@@ -2,11 +2,19 @@
 # each net of 10 um and more against its bounding box, and the worst hold
 # path into a write-back buffer on the route's wires. A diagnostic; the
 # database is not written.
+# With DETOURS_ODB set (5_1_grt.odb), the route stored in that database is read instead.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-pin_access
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+if {[info exists ::env(DETOURS_ODB)]} {
+  load_design $::env(DETOURS_ODB) 5_1_grt.sdc
+  if {![grt::have_routes]} {
+    error "clock detours: $::env(DETOURS_ODB) holds no global route"
+  }
+} else {
+  load_design 4_cts.odb 4_cts.sdc
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
@@ -41,3 +49,7 @@ foreach row [lrange $rows 0 24] {
   puts [format "clock detours: %5.2f  box %6.1f um  route %7.1f um  %s {%s}" {*}$row]
 }
 report_checks -path_delay min -to [get_pins u_wb*.entry1*/D] -format full_clock_expanded
+source /opt/signoff/sdc.tcl
+foreach corner {slow fast} {
+  puts [format "clock detours: mean register arrival of clk %.1f ps (%s)" [mean_clock_arrival clk $corner] $corner]
+}
