@@ -123,3 +123,11 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-24,route-24,spgemm_cluster,8fa0dfd,global route,-0.12635,-1.09431,-0.02395,38,,50779,20916.7,8 threads; after retune on placement parasitics setup -126.35 ps on desc_data input ports behind hold cells (placement read -21.8 ps through the collector's mark pick path, mended in b765769); global route 293 82 38 gcells over after rounds 10 20 30
 2026-12-24,route-24,spgemm_cluster,8fa0dfd,global route repair,0.00022,0,0.00879,0,,,,global route ends with 0 gcells over; repair 1258 s from -122.9 ps on 166 endpoints; detailed routing started
 2026-12-24,route-25,spgemm_engine,63ec580,detailed route,,,,,10,,,8 threads; DRT 25798 5338 4500 802 294 violations after rounds 0 to 4; 10 from about round 35 on; still running
+2026-12-25,mutants-6,spgemm_engine,7aef5eb,function,,,,,,,,27 of 30 caught (bar 26); control 20 of 20; coverage run with it; release phase of r1_setconflict kills release_pending; survivors travel1 bit 0 and mo_header (no output change in the top's bench) and a value macro enable (set-aside kind left undecided)
+2026-12-25,mutants-6,spgemm_cluster,7aef5eb,function,,,,,,,,27 of 30 caught (bar 26); control 20 of 20; lines 99.34% branches 98.43%; read_turns phase of r8_split kills prefer_fill; three survivors shown to change no output
+2026-12-25,mutants-6,spgemm_cluster,f5821be,bench,,,,,,,,tests/throughput/run.sh: case rate2_repeat (A rows of 2 over B rows with each of 4 columns twice) 1444/1399 at 1-/20-cycle reads: listed miss; other figures as rtl-4
+2026-12-25,route-26,spgemm_engine,4c5a9df,synthesis,,,,,,55991,,engine RTL with the parity-split home slots; new machine
+2026-12-25,route-26,spgemm_engine,4c5a9df,detailed route,,,,,22,,,8 threads; 26261 5542 4391 840 375 after rounds 0 to 4; 22 after rounds 12 to 14 at one macro corner (bank[3] key, 138.9 42.6 um); stopped
+2026-12-25,route-26,spgemm_engine,82dbbce,eco,,,,,407,,,drc_eco on the route capped at round 13: small nets within 1 um and two scan enable nets (DRT-1231) routed again; 685 then 407 from round 8; stopped in round 12 (an earlier form: 3473)
+2026-12-25,route-26,spgemm_cluster,4c5a9df,retune,-0.00033,-0.00033,0.00436,,,53391,21296.9,pilot on the engine's tree views (ABSTRACT_SOURCE=4_cts) at 6 threads; placement parasitics; port registers within 30 ps of the clock's mean at both corners
+2026-12-25,route-26,spgemm_cluster,4c5a9df,global route,-0.82883,-102.03263,-0.21065,53,,,,pilot; 313 132 67 53 gcells over after rounds 10 20 30 40 (total overflow 66); top registers clocked up to 1133.8 ps against the engines' pins at 377.3 ps before the repair; repair stopped after 80 minutes

@@ -34,8 +34,10 @@ the engines' first and last cycles weigh a tenth of the window.
 change: `SIGNOFF PASS`, 29 checks** (run route-22's layout, commit 8345d86,
 rebuilt on this machine and signed off from commit 8fa0dfd: setup +5.4 ps
 at SS, hold +2.3 ps at FF, 165.451 um square, 27,374 um2). The home-slot
-change (commit 63ec580) needs a new layout of the engine, run route-25,
-which was being laid out at this status.
+change (commit 63ec580) needs a new layout of the engine, and that layout
+is not clean: run route-26's detailed routing stands at 22 violations at
+one macro corner from round 12 on, and an ECO route of the nets there
+leaves hundreds that do not fall (`runs/route-26.rst`).
 
 **The top `spgemm_cluster` is not signed off.** Its last sign-off, run
 route-11, ended in `SIGNOFF FAIL`, and no layout of the top has yet been
@@ -47,7 +49,10 @@ after rounds 10, 20 and 30 (run route-22 at 55%: 941, 30 and 143) and 0
 at its end, and after its repair setup read +0.22 ps and hold +8.79 ps on
 the global route's parasitics; its detailed routing was running at this
 status (`runs/route-24.rst`). The top's layout on the current RTL waits for
-the engine's new layout.
+the engine's new layout. A pilot of it on the engine's tree views (run
+route-26) ended its global route with 53 gcells over, and before the repair
+its registers were clocked up to 1,134 ps at SS against the engines' clock
+pins at 377 ps (setup -828.8 ps).
 The narrowed revision has not been signed off, and release 1.0 has not been
 made.
 
@@ -60,7 +65,7 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | `SIGNOFF PASS`: setup +5.4 ps at SS, hold +2.3 ps at FF (20 cells and 12 clock buffers to SLVT by the ECO stage) | run route-22, layout of commit 8345d86, sign-off from commits 3337e42 and a6bc8f2, and from 8fa0dfd on the layout rebuilt on this machine |
 | Core clock, top | setup and hold met at every corner on extracted parasitics | last sign-off (run route-11, commit fb5b24c): setup -265 ps at SS, hold -198 ps at FF (1,540 endpoints); run route-13 on extracted parasitics of a routed database capped at round 11: setup -37.2 ps, hold -23.5 ps (commit e8512c9); run route-15 after its tree: setup +0.01 ps, hold -24.4 ps on placement parasitics; run route-18 after its global route's repair: setup -0.56 ps, hold -26.0 ps on the global route's parasitics (commit 7755d3c); route-20: setup +0.10 ps, hold -11.8 ps (commit ddd1fab); route-23 after its retune: setup +0.67 ps, hold -25.2 ps on placement parasitics (commit c0d60b1); route-24 after its global route's repair: setup +0.22 ps, hold +8.79 ps on the global route's parasitics (commit 8fa0dfd) | runs route-11, route-13, route-15, route-18, route-20, route-23, route-24 |
 | Port skew | within 5% of the period (55.6 ps) | run route-15's tree, placement parasitics: worst port register 22.1 ps off its port's mean at SS (AXI), 20.9 ps at FF (job); route-11's routed top read 62.5 ps | runs route-11, route-15 (commit e5354d6) |
-| Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | sustained workload (B rows of 8, A rows of 9 to 11) 1,875, 1,867 and 1,856 at 1-, 10- and 20-cycle reads; one job of 1,000 rows with A rows of 3, 4 and 5 entries 1,823/1,813, 1,916/1,908, 1,931/1,924 (1-/20-cycle reads); A rows of 6 and 7 entries 1,863/1,834 and 1,873/1,848; missed over four jobs of 42 rows with A rows of 3 to 5 entries: 1,710/1,655, 1,811/1,767, 1,836/1,799 | run rtl-4 (commit 7716469), `tests/throughput/run.sh` (listed in `signoff/pending`) |
+| Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | sustained workload (B rows of 8, A rows of 9 to 11) 1,875, 1,867 and 1,856 at 1-, 10- and 20-cycle reads; one job of 1,000 rows with A rows of 3, 4 and 5 entries 1,823/1,813, 1,916/1,908, 1,931/1,924 (1-/20-cycle reads); A rows of 6 and 7 entries 1,863/1,834 and 1,873/1,848; missed over four jobs of 42 rows with A rows of 3 to 5 entries: 1,710/1,655, 1,811/1,767, 1,836/1,799, and with A rows of 2 entries over B rows that repeat each column (`rate2_repeat`): 1,444/1,399 | run rtl-4 (commit 7716469), run mutants-6 (commit f5821be), `tests/throughput/run.sh` (listed in `signoff/pending`) |
 | B larger than the cache | reported | 323 products per 1,000 cycles | bench run `bigb`, commit b97ef4b |
 | Cells, engine | planned 58,000 placed (at most 63,800); the plan's first estimate was about 28,000 | 57,717 placed, 2,213 hold buffers apart; 55,892 at synthesis (10,843 flops); run route-21: 55,958 at synthesis | runs route-15, route-21, `make targets` |
 | Cells, top | planned 57,000 placed (at most 62,700); first estimate about 17,000 | 57,140 placed after the tree, 3,770 hold cells apart; 47,260 at synthesis; run route-23 (the dispatcher's extent read-ahead): 50,410 at synthesis; run route-24 (the read-error marks): 50,779; the dispatcher of commit 7716469 adds about 1,550 cells alone (not yet synthesized at the top) | runs route-15, route-23, route-24, run rtl-4, `make targets` |
@@ -69,10 +74,10 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | SLVT share | at most 35% of cells | engine 13.7% routed, top 5.3% after its tree | run route-15, `make targets` |
 | Die | at most 170,200 um2 at the top, 27,500 um2 an engine | engine 165.451 um square (27,374 um2, sign-off goal passed); top floorplan 428.652 x 392.85 um (168,396 um2) on the 165.451 um engine, narrowed 394.308 x 392.85 um | run route-22 |
 | Macro orientation | R0, R180, MX, MY | all 50 upright | run route-15, `make targets` |
-| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after nine rounds, sign-off routing, drc and LVS pass (run route-22); top: route-11 stopped at 3,435 violations; route-13 reached 81 after 11 rounds; route-18 15,555 after round 2 (commit 7755d3c); the channels spread, 2,050 after round 3 on the unrepaired global route (route-20 diagnostic, commit ddd1fab) | runs route-15, route-11, route-13, route-18, route-20 |
+| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after nine rounds, sign-off routing, drc and LVS pass (run route-22); top: route-11 stopped at 3,435 violations; route-13 reached 81 after 11 rounds; route-18 15,555 after round 2 (commit 7755d3c); the channels spread, 2,050 after round 3 on the unrepaired global route (route-20 diagnostic, commit ddd1fab); engine of the current RTL: 22 after round 12 (run route-26, commit 4c5a9df), 407 after its ECO route (commit 82dbbce) | runs route-15, route-11, route-13, route-18, route-20, route-26 |
 | Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.293% VDD, 0.365% VSS; top not measured since run route-11 | run route-22; run route-11 |
-| Mutants | 26 of 30, 14 of 20 in control | `make ci` at commit bd5d02a: top 27 of 30 and 19 of 20 (survivors: a constant bit of `u_bcache.entry_tag`, `last_close` in a sorter, the lookahead's `recent_next` reset, control `prefer_fill`); engine 26 of 30 and 20 of 20 (survivors in `bfetch` `travel1` and `release_pending`, a hash bank's value macro enable, the sorter's `mo_header`) | `make ci`, commit bd5d02a |
-| Coverage | 90% of lines and branches | `make ci` at commit bd5d02a: engine 99.6% of lines, 98.4% of branches; top 99.3% and 98.4% | `make ci`, commit bd5d02a |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 20 of 20 (survivors: a tag bit that a clear writes, `last_close` in a sorter, the lookahead's `recent_next` reset, each shown to change no output); engine 27 of 30 and 20 of 20 (survivors: `bfetch` `travel1`, a hash bank's value macro enable, the sorter's `mo_header`, none of which changes an output of the top's bench) | run mutants-6, commit 7aef5eb |
+| Coverage | 90% of lines and branches | engine 99.6% of lines, 98.4% of branches (commit bd5d02a); top 99.3% and 98.4% (commit 7aef5eb) | `make ci`, commit bd5d02a; run mutants-6 |
 
 ## Status
 
@@ -122,6 +127,12 @@ Closed:
   and the bench gives zero data with an error response. The `markdepth`
   phase of `wstall` fills every engine's mark queue to 12 or 13 of its 13
   places.
+- The mutants that survived at commit bd5d02a (run mutants-6): the
+  `release` phase of `r1_setconflict` and the `read_turns` phase of
+  `r8_split` catch the engine's `release_pending` and the AXI master's
+  `prefer_fill` mutants, and the other six are argued in Verification,
+  section Mutants. The Interface manual states the read arbitration that
+  `read_turns` checks.
 - The documents' corrections and missing rules (Specification, Long rows;
   Integration notes, port budgets; Interface manual, memory formats,
   register map, access rules, commit, resets, status codes; Units document,
@@ -157,26 +168,39 @@ Closed:
   and the integration notes (`doc/integration.rst`).
 
 Open:
-- **The engine's new layout** (run route-25, commit 63ec580, the home slots
-  split by slice parity): its detailed routing stood at 10 violations from
-  about round 35 on (route-22's layout of the earlier RTL reached 0 in nine
-  rounds) and was still running at this status; its ECO, views and
-  sign-off, and the top's layout on the current RTL, follow.
-- Mutants that survive `make ci` at commit bd5d02a (listed under Targets),
-  which need better tests; the engine's four differ from the earlier draw,
-  since the hash's text changed.
-- Run route-24's tree: hold cells that the tree stage put on the job port's
-  inputs cost 123 ps of setup, because the port registers sit on opposite
-  sides of the clock's mean arrival at SS and FF (`runs/route-24.rst`);
-  not yet mended.
+- **The engine's new layout** (commit 63ec580, the home slots split by
+  slice parity). Detailed routing of run route-26 stands at 22 violations
+  from round 12 on, all within 1.5 um of the top right corner of the hash
+  key macro of bank 3 (run route-25 of the same RTL: 10 from about round
+  35). Detailed routing now stops after round 13 and the ECO stage routes
+  the nets there again (`flow/drc_eco.tcl`), but that route stops on scan
+  enable pins of unchanged flops without an access point (DRT-1231) and,
+  once past them, stands at 407 violations; cut wider, at 3,473
+  (`runs/route-26.rst`). The step fails the flow while violations remain.
+  The corner's placement has to change. The engine's views and sign-off,
+  and the top's layout on the current RTL, wait for it.
+- **The top's clock at the global route.** A pilot of the current top on
+  the engine's tree views (run route-26) read setup -828.8 ps and hold
+  -210.7 ps before the global route's repair, with its registers clocked
+  up to 1,134 ps at SS against the engines' pins at 377 ps, and the route
+  ended with 53 gcells over in the horizontal channel and its crossing
+  (route-24: 0, and -122.9 ps). Whether the clock nets were detoured by the
+  overflow or their layers are slower than the tree step's M5 estimate is
+  not yet known. The hold cells on the job port's inputs of run route-24
+  did not come back in the pilot (every port register within 30 ps of the
+  clock's mean at both corners).
+- Mutants that survive (listed under Targets): the three of the top change
+  no output under any input, and the engine's three change no output of
+  the top's bench (Verification, section Mutants).
 - **Throughput under the stated conditions.** Met on the sustained
   workload and on one job of 1,000 rows with A rows of three to seven
   entries, missed when the same short rows are timed over four jobs of 42
   rows (1,655 to 1,836; `tests/throughput/run.sh`, failing, in
-  `signoff/pending`; run rtl-4; design review R28). A rows of one or two
-  entries over B rows that repeat a column meet the stated conditions but
-  have no workload, and the collector's cost of about m + 4 cycles a slice
-  is expected to hold them below the goal (design review R39).
+  `signoff/pending`; run rtl-4; design review R28). A rows of two entries
+  over B rows that hold each of four columns twice meet the stated
+  conditions and miss too (`rate2_repeat`, 1,444 and 1,399; design review
+  R39); A rows of one entry over B rows of at most three columns have no
+  case.
 - The top's layout: run route-22's global route did not converge (143
   gcells over after round 30); run route-23's results were lost with its
   machine; run route-24 (commit 8fa0dfd, the channel spread to 60% before
