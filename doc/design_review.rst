@@ -1,33 +1,51 @@
 Design review
 =============
 
-The plan was reviewed before design work, apart from the design work and
-from only the requirements and the plan. Each finding below has a
-concrete failing case. The plan was changed as the fix column says, and the
-last column names the test or run that covers it. A cover marked open has not
-run yet. A second round, on the plan as changed by R1 to R14, gave rows R15
-to R20. A third round reviewed the die height rule that the clock-gated engine
-made necessary (its 166.4 um abstract gives H = 383.4 um, short of the east
-strip's 386.8 um macro stack) and gave rows R21 to R23. A fourth round
-reviewed the rule for overflow reports on split rows (Specification, section
-Overflow reports), which replaced a queue that a full overflow tree could
-deadlock (R24), and gave rows R25 to R27. A fifth round hunted faults in the
-RTL as changed for the six defects at the ports (the dispatcher's issue
-stream and record, long B rows, ``NCOLS`` 0, the span pass, the committed
-image under ``presetn``, the overflow report) and gave rows R28 to R30. It
-found no wrong result, status, hang or read outside the arrays over rows of
-0 entries, empty B rows, jobs of 0 to 2 rows, long and split rows at limits
-1 to 64, ``NCOLS`` and ``B_ROWS`` edges, one read error at each kind of read,
-read latencies of 1 to 30 cycles, back-pressure, and ``rst_n`` in traffic.
-A sixth round reviewed the plan that moved the dispatcher's row records out
-of the lookahead memory, read ahead across rows and wrote a slice that lost
-products to a read error as an error record, and gave rows R31 to R39. A
-seventh round hunted faults in the RTL as changed for them and in the
-engine's home slots split by slice parity, and gave row R40. It found no
-fault in the mark queue's bound of 13, the pairing of marks and headers,
-the running product sum, the read-ahead's stops or the parity hash's load
-rule. A job slot reused while drained value reads of a skipped row are still
-in flight was not shown reachable and not ruled out.
+The findings below come from reviews held apart from the design work. The
+reviews of the plan worked from the requirements and the plan alone, and the
+reviews of the RTL hunted faults in the RTL as changed. Each finding has a
+concrete failing case. The fix column says how the plan or the design was
+changed, and the last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Reviewed
+   * - R1 to R20
+     - The plan, in two rounds (R15 to R20 on the plan as changed by R1 to
+       R14)
+   * - R21 to R23
+     - The rule for the die height
+   * - R24 to R27
+     - The rule for overflow reports on split rows (Specification, section
+       Overflow reports)
+   * - R28 to R30
+     - The RTL that mends six defects at the ports: the dispatcher's issue
+       stream and record, long B rows, ``NCOLS`` 0, the span pass, the
+       committed image under ``presetn`` and the overflow report
+   * - R31 to R39
+     - The plan for row records in registers, read-ahead across rows, and
+       error records for slices that lost products to a read error
+   * - R40
+     - The RTL of R31 to R39, and the engine's home slots split by slice
+       parity
+
+The review of rows R28 to R30 found no wrong result, status, hang or read
+outside the arrays over rows of 0 entries, empty B rows, jobs of 0 to 2 rows,
+long and split rows at limits 1 to 64, ``NCOLS`` and ``B_ROWS`` edges, one
+read error at each kind of read, read latencies of 1 to 30 cycles,
+back-pressure, and ``rst_n`` in traffic. That of R40 found no fault in the
+mark queue's bound of 13, the pairing of marks and headers, the running
+product sum, the read-ahead's stops or the parity hash's load rule. Whether a
+job slot can be reused while drained value reads of a skipped row are still
+in flight was neither shown reachable nor ruled out.
+
+The findings still open are R6 (edge 1 of the hit path, which no routed top
+of the current RTL times yet), R11 and R32 (the cell counts after routing and
+the top's placed cells, not measured on the current RTL), R28 and R39 (the
+throughput misses listed in the Specification, section Throughput), and N1 to
+N3 (the narrowed revision, which has not been laid out).
 
 .. list-table::
    :header-rows: 1
@@ -450,18 +468,18 @@ in flight was not shown reachable and not ruled out.
        an error response; fails on the RTL of commit 7716469)
 
 The narrowed revision of the top (Specification, section Narrowed revision)
-was reviewed before its first run, on its floorplan and global placement,
-apart from the work on it and from only the requirements and the changed
-plan. It gave rows N1 to N5. Areas checked without a finding: the
-base's floorplan built by the changed scripts (0 of 9,164 lines of the
-database's dump differ from run route-13), the macros and the keep-out in
-place, the north, south and west pins unchanged and the 164 east pins moved by
-exactly -34.398 um on M4, every bump feed point on a strap of its own net, an
-M5 strap pair inside the east row segments so that those rows keep both rails,
-the placement density (0.33 of the free area at global placement), and the
-paths to the tag array and the lookahead window. Not checked there: the drop,
-the clock tree, timing after repair, routing and the decks, which wait for
-the revision's first full run.
+was reviewed on its floorplan and global placement, apart from the work on
+it and from only the requirements and the changed plan. It gave rows N1 to
+N5. Areas checked without a finding: the base's floorplan built by the
+changed scripts (0 of 9,164 lines of the database's dump differ from run
+route-13), the macros and the keep-out in place, the north, south and west
+pins unchanged and the 164 east pins moved by exactly -34.398 um on M4, every
+bump feed point on a strap of its own net, an M5 strap pair inside the east
+row segments so that those rows keep both rails, the placement density (0.33
+of the free area at global placement), and the paths to the tag array and the
+lookahead window. The drop, the clock tree,
+timing after repair, routing and the decks were not checked, since the
+revision has had no full run.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +554,7 @@ the revision's first full run.
        the check reports how many overlap it.
      - ``cluster-gpl`` and ``cluster-narrow-gpl``
 
-Not reviewed in the first round: the clock tree across the four engines and the
-top, flat hold across the partition boundary, the top's IR drop against a bump
-plan, multiplier pass timing, scan and mode switching. These are judged at the
-first placement and the first full pass.
+No review covered the clock tree across the four engines and the top, flat
+hold across the partition boundary, the top's IR drop against a bump plan,
+multiplier pass timing, scan and mode switching. The layout runs and the
+sign-off judge them.

@@ -8,10 +8,13 @@ functional mode (section Hand-off views). The engine ``spgemm_engine`` is
 delivered the same way for reference; the chip does not instantiate it
 directly.
 
-The coordinates in this document are those of the final layout of run
-route-11, in um from the lower left corner of the block. The tables are
-written by ``openroad -python scripts/integration_tables.py FINAL_ODB`` from
-that layout.
+The coordinates in this document are in um from the lower left corner of the
+block. The tables are written by ``openroad -python
+scripts/integration_tables.py FINAL_ODB`` from a final layout, here that of
+run route-11, the last top taken to GDS. Its base outline is 429.516 x
+393.390 um. The current floorplan, on the engine of run route-22, gives
+428.652 x 392.850 um, so the coordinates change with the next final layout
+while their rules stay as stated.
 
 Outlines
 --------
@@ -31,14 +34,14 @@ routed again.
      - Height
      - East edge
    * - Base
-     - 429.516 um (run route-11)
-     - 393.390 um
-     - x = 429.516 um
+     - 428.652 um
+     - 392.850 um
+     - x = 428.652 um
    * - Narrowed
-     - 0.92 of the base width, rounded down to the 0.054 um site grid,
-       which gives 395.118 um for the base of run route-11
-     - 393.390 um
-     - x = 395.118 um
+     - 0.92 of the base width, rounded down to the 0.054 um site grid:
+       394.308 um
+     - 392.850 um
+     - x = 394.308 um
 
 Both outlines have the same origin and height. The differences between them
 are listed in section Base and narrowed revision.
@@ -66,7 +69,7 @@ of bit 0 and of its top bit, with the bits in order at the pitch given. Rows
 follow the edge from west to east or from south to north. The supply pins are
 described in section Power.
 
-.. table:: North edge, y = 393.390 um
+.. table:: North edge, y = 393.390 um (run route-11)
 
    =========  ====  =====  ===============  =====================  ==========
    Port       Bits  Layer  x of bit 0 (um)  x of the top bit (um)  Pitch (um)
@@ -75,7 +78,7 @@ described in section Power.
    ``rst_n``  1     M5     169.980
    =========  ====  =====  ===============  =====================  ==========
 
-.. table:: East edge, x = 429.516 um in the base outline
+.. table:: East edge, x = 429.516 um in the base outline (run route-11)
 
    ====================  ====  =====  ===============  =====================  ==========
    Port                  Bits  Layer  y of bit 0 (um)  y of the top bit (um)  Pitch (um)
@@ -142,9 +145,9 @@ described in section Power.
    ``scan_out[11:0]``  12    M4     216.540          218.652                0.192
    ==================  ====  =====  ===============  =====================  ==========
 
-The port budgets that the block was closed against are 500 ps outside for the
-AXI ports, 610 ps for the job port and 4.0 ns for the APB, interrupt and scan
-ports, each counted from the mean clock arrival at the block's registers. The
+The block's port budgets are 500 ps outside for the AXI ports, 610 ps for
+the job port and 4.0 ns for the APB, interrupt and scan ports, each counted
+from the mean clock arrival at the block's registers. The
 outputs are driven from flops, except ``prdata`` and ``pslverr``, which are
 decoded from ``paddr``, ``psel``, ``penable``, ``pwrite`` and ``pwdata`` in the
 same cycle. The inputs of the job port are captured in flops at the pins. In
@@ -206,8 +209,8 @@ from each die edge. M7 straps over each engine's M6 supply pins and via stacks
 through M7 connect the engines to the mesh. A narrow M8 pair, 0.4 um straps
 0.4 um apart, runs along the middle of the horizontal channel between the
 engine rows and ties the channel's M5 straps to the M9 mesh. The table below
-is of run route-11, whose channel still had a pair of 1.6 um straps in
-pieces there; the narrow pair replaces it from run route-16 on.
+is of run route-11's layout, which has a pair of 1.6 um straps in pieces
+where the current floorplan has the narrow pair.
 
 .. table:: Supply mesh of run route-11
 
@@ -235,11 +238,10 @@ under each pad.
      - Signed off
    * - Top, ``spgemm_cluster``
      - at most 1.6%
-     - not measured, since the ir check of run route-11 stopped on a feed
-       point that lay on no VSS strap and on a VDD net not in one piece
+     - not measured on any layout of the top
    * - Engine, ``spgemm_engine``
      - at most 0.4%
-     - 0.299% on VDD, 0.264% on VSS (run route-8)
+     - 0.293% on VDD, 0.365% on VSS (run route-22)
    * - Both, from bump to cell
      - at most 2%
      -

@@ -572,8 +572,9 @@ Resets
        APB registers are untouched. A commit
        requested while this copy is in flight gets ``pslverr``.
    * - ``presetn`` alone
-     - The APB registers, the committed configuration, ``IRQ_STATUS`` and
-       ``IRQ_ENABLE`` return to their reset values. Running jobs go on with
+     - The APB registers, ``IRQ_STATUS`` and ``IRQ_ENABLE`` return to
+       their reset values, and the next copy that is not a commit reads the
+       reset configuration (`Commit`_). Running jobs go on with
        the core's copy, and their completions still leave on the job port. A
        commit that the core has not taken is withdrawn, and the core keeps
        its previous copy. If the core takes it less than a ``pclk`` period

@@ -485,11 +485,10 @@ the largest of (he + c/2) / 0.45, 4 (84 + 1) + 46.8 + 1.54 and
 0.4 W and 0.55 H, and the north engines end a few um below the north edge,
 where that strip has no rows outside the vertical channel, since its rails
 could reach the mesh only along the rows. The engine's floorplan is at
-54.4% utilization, which gives an outline of 165.45 um square (27,374 um2)
-for the netlist with the mended overflow report, since 54% gave 166.06 um,
-over the engine's bound. That engine gives a die of 428.65 x 392.85 um
-(the band binds), narrowed to 394.31 x 392.85 um. The first abstract,
-166.4 um square, gave 431.1 x 394.7 um.
+54.4% utilization, which gives an outline of 165.45 um square (27,374 um2).
+At 54% the same netlist needs 166.06 um square (27,576 um2), over the
+engine's bound of 27,500 um2. The 165.45 um engine gives a die of
+428.65 x 392.85 um (the band binds), narrowed to 394.31 x 392.85 um.
 
 The engine's macro area is four value macros of 16.72 x 42 um, four key macros
 of 8.36 x 42 um and two run buffers of 16.72 x 84 um: 7,020 um2.
@@ -509,10 +508,11 @@ facing the sorter between them. The hash banks and the adder sit together
 around the insert loop, the multiplier beside them. The pins of the first
 bank leave their channel through a band 16 um high between the bank row and
 the run buffers. The channels and the gaps between macros hold no logic (soft
-placement blockages): cells placed there joined two channels across a macro,
-whose M1 to M4 are blocked, and global routing overflowed. With both run
-buffers on the west edge, the outer one's nets had to turn round the inner
-one at both ends of its pin edge, and global routing overflowed there too.
+placement blockages), because cells placed there join two channels across a
+macro, whose M1 to M4 are blocked, and global routing overflows. The run
+buffers stand on opposite edges, because with both on the west edge the outer
+one's nets turn round the inner one at both ends of its pin edge, where
+global routing overflows too.
 
 Every macro of both levels, the engines included, is placed in R0, R180, MX
 or MY. The kit's transistors have one gate direction, so a macro turned by 90
@@ -671,11 +671,11 @@ buffers and the clock tree drives four engines besides its own registers
 (engine 57,717 on run route-8, top 56,268 on the tree database of run
 route-13).
 
-The first plan estimated 28,000 cells an engine, 17,000 at the top and
-129,000 in all. That estimate left out the cost of registers. An ASAP7
-flip-flop is 0.29 um2, has only an inverted output, and has no load enable,
-so every enabled register bit costs a multiplexer unless its group is
-clock-gated, and about five cells go with each register on average. The
+A count that leaves out the cost of registers gives about 28,000 cells an
+engine, 17,000 at the top and 129,000 in all. An ASAP7 flip-flop is 0.29
+um2, has only an inverted output, and has no load enable, so every enabled
+register bit costs a multiplexer unless its group is clock-gated, and about
+five cells go with each register on average. The
 engine holds the occupancy of two slice parities over 1,024 slots (2,048 bits
 with their decode), the insert loop's pipeline and its hazard and re-probe
 queues, the product buffer in ``bfetch``, the sorter's run former and merge
@@ -684,7 +684,7 @@ pipeline, the task queue, and the two multiplier passes. The top holds six
 return registers at each of edges 5 and 6, the dispatcher's next-use code
 registers and row records, and the collector's and AXI port's registers. No
 logic was added to reach a size, and ``RUN_LEN`` is at its smallest accepted
-value, 8, which brings the engine nearest the estimate.
+value, 8, which keeps the engine smallest.
 
 Throughput
 ----------
@@ -872,8 +872,8 @@ Split rows
 
 A split row issues a slice only while fewer than four are in flight (section
 Overflow reports), so at small slice limits its slices reach the engines more
-slowly than the engines take them. The cost was measured with ``wstall``
-against the earlier collector, whose queue of four was the only limit:
+slowly than the engines take them. The cost of the cap, measured with
+``wstall`` against a collector whose queue of four is the only limit, is:
 
 .. list-table::
    :header-rows: 1

@@ -3,8 +3,8 @@ Verification
 
 The cluster is verified at the top level by one self-checking testbench,
 ``tb/spgemm_cluster_tb.sv``, against test cases that the reference model
-writes. The testbench was written from the Interface manual and this
-specification, not from the RTL. Units also have their own short benches under
+writes. The testbench was written from the Interface manual and the
+Specification, not from the RTL. Units also have their own short benches under
 ``tests/unit/``.
 
 Reference model
@@ -200,7 +200,7 @@ the cases named.
    * - ``bigb``
      - B larger than the cache. The rate is printed and not held to the
        goal, but a rate below 300 fails as a regression (323 is measured,
-       and an engine that no longer touches ahead gives 274).
+       and an engine that does not touch ahead gives 274).
    * - ``r1_setconflict``
      - Four engines missing in one set while hits change codes, with a read
        latency of 40 plus up to 30 random cycles. Both jobs run twice. Then
@@ -366,11 +366,15 @@ at zero in a copy of ``bfetch``, X is filled only once and the run fails::
 
 The ``readerror`` phase of ``r4_errors`` checks the rule of the Interface
 manual, section Status codes, for a read error of the dispatcher that meets a
-slice after its header was issued. On the RTL of commit a827e02 it fails. Row
-124 is written as one OK record of five entries, among them column 125 with
-the value +0.0, with columns 51 and 225 missing and column 249 lacking its
-second product. Row 125's second slice is written as an OK record of 89
-entries where 91 are expected. Neither job writes an error record.
+slice after its header was issued. A collector without slice marks (the RTL
+of commit a827e02) fails it. Row 124 is then written as one OK record of five
+entries, among them column 125 with the value +0.0, with columns 51 and 225
+missing and column 249 lacking its second product. Row 125's second slice is
+written as an OK record of 89 entries where 91 are expected, and neither job
+writes an error record. A dispatcher that marks only slices with a stand-in
+entry (the RTL of commit 7716469) fails the column reads of the slice passes
+(row 125 column 125 reads c022730d0754eed1 where 3fde6746f2ce6f43 is
+expected).
 
 Read-ahead
 ~~~~~~~~~~
@@ -395,7 +399,7 @@ beat that holds only that row's entries) and of the first fill of its B
 lines. The first read of that beat is the count read, and the later ones are
 value reads. A fill comes some cycles after its row's first task reaches an
 engine, and later still when the engine is busy, so it bounds the issue only
-loosely. With the RTL of commit 26bbf49:
+loosely. Measured on the RTL of commit 26bbf49:
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +436,7 @@ small case of ``r4_errors`` (wrong values with the values kept). The phases of
 
    * - Dispatcher
      - Result
-   * - Commit 8fa0dfd, before the read-ahead across rows
+   * - Without the read-ahead across rows (commit 8fa0dfd)
      - Passes. Its read order differs little at the ports: row 2's values
        follow row 1's second slice (at 2,190), and row 41's value read (at
        331) also comes before the first fills of rows 38 to 40.
@@ -561,9 +565,9 @@ because every slice fetches its row's B rows up to the end of its range (about
 230,000 cycles at limit 8 and 552,000 at limit 1 without write windows), so
 such runs need ``+max_cycles``. Slice limits 1, 2, 3, 4, 5, 8, 12, 16, 17, 32,
 64 and 256 complete on the workload and small cases with write windows of 0
-and 400 cycles. The short-rows reproduction
+and 400 cycles, and so do the short-rows run
 ``+limit=4 +window=0 +first=463 +rows=17`` and the small case at limits 1 and
-2 deadlocked before the collector queued overflow reports; they now complete.
+2, which deadlock when the collector does not queue overflow reports.
 
 Overflow reports
 ~~~~~~~~~~~~~~~~
@@ -579,15 +583,16 @@ live at once, the most held in the collector, the overflow headers that waited
 while the collector was full, and the reports taken alone and replaced. It
 also flags 5,000 cycles without a task word, a write-back beat or an overflow.
 With the collector's queue of four as the only limit, 14 of the 24 runs
-stalled: the dispatcher held a report while sending a half to an engine whose
-next output was an overflow header, and the collector took no such header
-while its queue was full.
+stall: the dispatcher holds a report while sending a half to an engine whose
+next output is an overflow header, and the collector takes no such header
+while its queue is full.
 
-No wait can now close on itself, for any input. Let F be the dispatcher's
-count of slices in flight, from issue until the slice has been written or
-dropped or its report has been taken. Every held report, every slice that can
-still overflow and every overflow header inside an engine is counted in F.
-A split row issues a slice only in these cases:
+With the cap of four slices in flight, no wait can close on itself, for any
+input. Let F be the dispatcher's count of slices in flight, from issue until
+the slice has been written or dropped or its report has been taken. Every
+held report, every slice that can still overflow and every overflow header
+inside an engine is counted in F. A split row issues a slice only in these
+cases:
 
 - a planned slice, or the two halves of a report taken while F < 4, which
   leaves F at most 4,
@@ -621,8 +626,8 @@ column 500,300, so the order is checked through C, in ``wstall`` as well.
    :header-rows: 1
 
    * - Runs of ``tests/ovftree/run.sh``
-     - Before
-     - After
+     - Queue of four only
+     - Four in flight (the design)
    * - Passed
      - 10 of 24
      - 24 of 24
@@ -646,8 +651,7 @@ A report taken alone costs slices: row 2 at limit 1 needs 203 reports against
 the 127 of pure halving. Each slice of that row streams its 130 entries to one
 engine at one lookup slot an entry, so even pure halving would need about
 200,000 cycles, and the runs need ``+max_cycles=1000000`` because ``wstall``
-gives each phase half of the limit. The runs before the change used
-``+max_cycles=400000``.
+gives each phase half of the limit.
 
 Not checked by the bench: the two halves of a split or overflowed slice
 against the issued ranges (only their concatenation is checked), next-use
@@ -660,57 +664,29 @@ Mutants
 
 The sign-off draws 30 mutants over all modules and 20 more in control logic
 for each level, and those of the engine inside ``dut.u_engine0``. The bar is
-26 of 30 and 14 of 20. Figures of ``signoff run ... --only mutants -j 3``
-before and after the last phases of ``r2_rewrite`` and ``wstall``, for
-the engine before and after the ``release`` phase of ``r1_setconflict``, and
-for the top before and after the ``read_turns`` phase of ``r8_split``:
+26 of 30 and 14 of 20. ``signoff run ... --only mutants`` at commit 7aef5eb
+(run mutants-6) gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Run folder
      - All
      - Control
-   * - Engine, before
-     - ``build/v1/mutants_engine``
-     - 25 of 30
-     - 20 of 20
-   * - Engine, after
-     - ``build/v1/mutants_engine_after``
-     - 26 of 30
-     - 20 of 20
-   * - Top, before
-     - ``build/v1/mutants_cluster_before``
-     - 26 of 30
-     - 17 of 20
-   * - Top, after
-     - ``build/v1/mutants_cluster_after``
-     - 26 of 30
-     - 19 of 20
-   * - Engine, before ``release``
-     - ``build/signoff/mutants0``
-     - 26 of 30
-     - 20 of 20
-   * - Engine, after ``release``
-     - ``build/signoff/mutants``
+   * - Engine
      - 27 of 30
      - 20 of 20
-   * - Top, before ``read_turns``
-     - ``build/signoff/mutants0``
-     - 27 of 30
-     - 19 of 20
-   * - Top, after ``read_turns``
-     - ``build/signoff/mutants``
+   * - Top
      - 27 of 30
      - 20 of 20
 
 The sorter mutant that loads the current slice's job (engine) or row (top)
-in every cycle is caught by ``wstall``, and the dispatcher mutant that clears
-for an invalidating descriptor without waiting for idle by ``r2_rewrite``.
-The ``bfetch`` mutant that never sends a RELEASE (``release_pending`` stuck
-at zero) keeps a line protected after an overflow, so the cache evicts another
-line, and the ``release`` phase catches it. Three engine mutants survive:
+in every cycle is caught by the last phases of ``wstall``, and the dispatcher
+mutant that clears for an invalidating descriptor without waiting for idle by
+the last phase of ``r2_rewrite``. The ``bfetch`` mutant that never sends a
+RELEASE (``release_pending`` stuck at zero) keeps a line protected after an
+overflow, so the cache evicts another line, and the ``release`` phase of
+``r1_setconflict`` catches it. Three engine mutants survive:
 
 - ``travel1`` counting down by two changes no output. The guard acts in
   ``ovf_hit`` only while ``active`` of its parity is high, and ``active``
@@ -779,59 +755,54 @@ is compared with the bit shifted in one chain length earlier, inverted when
 the chain holds an odd number of inversions, for 1,000 cycles past the longest
 chain. A copy of the top with one scan input of chain 10 tied low must fail.
 
+The engine's own flush, ``tests/scan/run.sh`` (``make -f flow/flow.mk
+engine-scan``), shifts its two chains in the same way, and a copy with the
+scan input of the 1,000th flop in its netlist tied low must fail. The last
+final netlists give:
+
 .. list-table::
    :header-rows: 1
 
    * - Netlists
-     - Chains
      - Result
-   * - Earlier placed top and placed engine
-     - 5409 (0 to 7), 4045 (8 to 10), 624 (11)
-     - All pass, the broken copy fails on chain 10
-   * - Placed top and clock-tree engine
-     - 5409 (0 to 7), 4046 (8, 9), 4045 (10), 624 (11)
-     - Chains 1, 3, 5 and 7 fail, the broken copy also fails on chain 10
+   * - Engine of run route-22
+     - Both chains pass (5,402 and 5,403 flops, 4,001 bits compared), the
+       broken copy fails (1,025 of 4,001 bits wrong)
+   * - Top of run route-11 with the engine of run route-8
+     - All twelve chains pass (55,964 scan flops), the broken copy fails on
+       chain 10 alone (1,169 of 2,363 bits wrong)
 
-The failures with the clock-tree engine come from the engine itself. Its clock
-gate ``u_sorter/_15459_`` has no connection on ``CLK`` after clock tree
-synthesis, so the 64 sorter flops behind it never shift, and the trace reports
-them as flops without a clock. The tree builder had dropped that gate from
-its tree (157 sinks reported of 158 clock gates); the flow now hangs any gate
+Neither level of the current RTL has a final netlist, so neither flush has
+run on it.
+
+A clock gate that the tree builder leaves out of its tree has no connection
+on ``CLK``, so the flops behind it never shift, and the trace reports them as
+flops without a clock (64 sorter flops behind ``u_sorter/_15459_`` in the
+engine, with 157 sinks reported of 158 clock gates). The flow hangs any gate
 left without a clock on the nearest leaf of the tree and says so in its log.
-
-The engine's final netlist (run route-3, after detailed routing and the ECO
-stage) passes its own flush, ``tests/scan/run.sh`` (``make -f flow/flow.mk
-engine-scan``)::
-
-    final: PASS: chains of 5409 and 5409 flops, 4000 bits compared
-    broken: FAIL: 1024 of 4000 bits wrong
-
-The top has no final netlist yet, so the flush of all twelve chains with the
-final engine has not run.
 
 Gate-level runs
 ---------------
 
 Sign-off runs the bench on the engine's synthesized and final netlists inside
 the top's RTL, three times each with different power-up values of the
-registers. In the engine's full run of run route-3, all 24 runs failed on the
-third power-up pattern, every register at one, at the first clock edge::
+registers. The design's three assertions (cache and dispatcher) are meant to
+judge it once a reset has reached its registers, so the bench turns them off
+at time 0 (``$assertoff``) and on again once ``rst_n`` has been low for six
+``pclk`` periods (``$asserton``), longer than the reset takes to pass the
+synchronizer and the distribution flops. The assertions themselves act on
+every edge after that.
+
+The reason is the cache's reset input ``cache_rst_n``. It is one of the top's
+reset distribution flops, a plain copy of the synchronized reset, so it holds
+its power-up value for the first edge. With every register powered up at one,
+the cache's clear is active from its own power-up value and writes a word
+whose ways all hold the same valid tag, and the duplicate-tag assertion fires
+at the first edge::
 
     fail synth/test=workload: fails from seed3, ones: %Error: bcache.v:242:
     Assertion failed in spgemm_cluster_tb.dut.u_bcache: 'assert' failed.
 
-The cache's reset input ``cache_rst_n`` is one of the top's reset
-distribution flops, a plain copy of the synchronized reset, so it holds its
-power-up one for the first edge; the cache's clear is then active from its own
-power-up value and writes a word whose ways all hold the same valid tag, and
-the duplicate-tag assertion fires. A reset edge at 0.1 ns in the bench was
-tried first and did not change the result, since the distribution flop still
-starts at one.
-
-The design's three assertions (cache and dispatcher) are meant to judge it
-once a reset has reached its registers. The bench now turns them off at time
-0 (``$assertoff``) and on again once ``rst_n`` has been low for six ``pclk``
-periods (``$asserton``), longer than the reset takes to pass the synchronizer
-and the distribution flops; the assertions themselves are unchanged and still
-act on every edge after that. With it, ``signoff run --only gatesim`` on the
-engine passed all 24 runs (465 s, the same netlists as run route-3).
+A reset edge early in the bench does not help, since the distribution flop
+still starts at one. With the assertions held off, the engine's gate-level
+check passes all 24 runs.

@@ -102,3 +102,75 @@ foreach west $boxes {
     keep_free $wx1 [expr {max($wy0, [lindex $nearest 1])}] [lindex $nearest 0] [expr {min($wy1, [lindex $nearest 3])}]
   }
 }
+
+# A macro corner with rows on both of its sides and no pins on either of its
+# edges keeps no rows within 3.5 um. Wires that turn such a corner run between
+# the macro's obstruction on M1 to M4 and the pins of the cells beside it. On the layout of commit 4c5a9df, whose
+# hash key macro of bank 3 has logic both east and north of its top right
+# corner, every violation that detailed routing left after round 12 (22)
+# lay within 1.5 um of that corner. The rows are cut rather than blocked, so
+# that the tap cell step puts its end caps at the new row ends: a hard
+# placement blockage held the end caps already placed there, which the
+# detailed placer's check then found outside any row (DPL-0004).
+source $::env(PROJECT_ROOT)/flow/rows.tcl
+set corner_keepout 3.5
+set free_boxes {}
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set box [$blockage getBBox]
+  lappend free_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+# ORFS sources this script inside a procedure, so the areas come as arguments
+proc point_free {x y core obstacles} {
+  lassign $core core_x core_y core_width core_height
+  if {$x <= $core_x || $y <= $core_y || $x >= $core_x + $core_width || $y >= $core_y + $core_height} {
+    return 0
+  }
+  foreach box $obstacles {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+set corners 0
+foreach name [concat $values $keys $runs] {
+  set inst [[ord::get_db_block] findInst $name]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  # edges that carry signal pins
+  set pinned {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] / double($dbu) < $x0 + 0.5} { lappend pinned west }
+    if {[$pin xMax] / double($dbu) > $x1 - 0.5} { lappend pinned east }
+    if {[$pin yMin] / double($dbu) < $y0 + 0.5} { lappend pinned south }
+    if {[$pin yMax] / double($dbu) > $y1 - 0.5} { lappend pinned north }
+  }
+  foreach {cx sx side_x} [list $x0 -1 west $x1 1 east] {
+    foreach {cy sy side_y} [list $y0 -1 south $y1 1 north] {
+      if {$side_x in $pinned || $side_y in $pinned} {
+        continue
+      }
+      set d $corner_keepout
+      set core [list $core_x $core_y $core_width $core_height]
+      set obstacles [concat $boxes $free_boxes]
+      if {![point_free [expr {$cx + $sx * $d}] [expr {$cy - $sy * 1.0}] $core $obstacles] ||
+          ![point_free [expr {$cx - $sx * 1.0}] [expr {$cy + $sy * $d}] $core $obstacles]} {
+        continue
+      }
+      cut_rows_in [expr {round(($cx - $d) * $dbu)}] [expr {round(($cy - $d) * $dbu)}] \
+        [expr {round(($cx + $d) * $dbu)}] [expr {round(($cy + $d) * $dbu)}]
+      puts "engine macros: no rows within $d um of the $side_y $side_x corner of $name"
+      incr corners
+    }
+  }
+}
+puts "engine macros: rows cut at $corners corners"
