@@ -789,7 +789,10 @@ workloads ``rate3`` to ``rate5`` time one job of 1,000 rows of n entries,
 each naming distinct B rows of 8 entries over the same 3n columns
 (``NCOLS`` 3n), after a job that has brought every B row into the cache.
 ``rate2_repeat`` has the same shape for n = 2, with B rows that hold each of
-four columns twice. The ``_short`` workloads have the same shape over four
+four columns twice. ``rate1_random`` and ``rate2_random`` time one job of
+1,000 rows of one and two entries over 192 B rows of 8 entries, each of whose
+columns is drawn at random, repeats allowed, from 0 to 3n - 1 (``NCOLS`` 3n).
+The ``_short`` workloads have the same shape over four
 timed jobs of 42 rows, and ``rate6`` and ``rate7`` over four jobs of 42 rows
 whose B rows lie in groups of 12 columns.
 
@@ -820,6 +823,12 @@ whose B rows lie in groups of 12 columns.
    * - ``rate2_repeat``, A rows of 2 entries, B columns repeated
      - 1,444
      - 1,399
+   * - ``rate2_random``, A rows of 2 entries, B columns drawn with repeats
+     - 1,292
+     - 1,284
+   * - ``rate1_random``, A rows of 1 entry, B columns drawn with repeats
+     - 1,037
+     - 730
    * - ``rate5_short``
      - 1,836
      - 1,799
@@ -831,7 +840,7 @@ whose B rows lie in groups of 12 columns.
      - 1,655
 
 The goal is met on the bench's workload and on ``rate3`` to ``rate7``. It is
-missed on ``rate2_repeat``, on the short workload of three entries, and on
+missed on ``rate1_random``, ``rate2_random`` and ``rate2_repeat``, on the short workload of three entries, and on
 those of four and five entries at 20-cycle reads. Between its first and its
 last product an engine of ``rate3_short`` at 1-cycle reads keeps its
 multiplier busy in all but 0.5% of the cycles, and the accumulator never
@@ -857,15 +866,35 @@ The two ends cost about 250 cycles an engine, a tenth of a window of 2,400
 cycles and 2% of one of 13,000. An end mark costs 2 of every 50 multiplier
 cycles with A rows of three entries.
 
-A rows of one or two entries also meet the conditions when B rows repeat a
-column (two entries over B rows with columns 0, 0, 1, 1, 2, 2, 3, 3 give
-P = 16 and 4 outputs). The collector takes about m + 4 cycles for a slice of
-m outputs, and a row of two entries must leave every 8.9 cycles to reach the
-goal. In ``rate2_repeat`` a row has 16 products over 4 to 6 outputs, 3.0
-products an output over the timed job, and the job takes 11,083 cycles at
-1-cycle reads, 11.1 a row. A row of one entry meets the conditions only over
-a B row of at most three columns (8 products over 3 outputs), and no workload
-covers it.
+A rows of one or two entries meet the conditions when B rows repeat a
+column, and then a row must leave every 4.4 cycles with one entry and every
+8.9 cycles with two, which is 17.8 and 35.6 cycles a slice for an engine.
+Each unit misses that budget on ``rate1_random`` at 1-cycle reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (``rate1_random`` / ``rate2_random``, 1-cycle reads)
+     - Cost
+     - Budget
+   * - Dispatcher issue stream, without waits
+     - 7.0 / 9.2 cycles a row
+     - 4.4 / 8.9
+   * - Write-back collector, without waits
+     - 6.7 / 9.2 cycles a slice
+     - 4.4 / 8.9
+   * - Engine, fed at full rate
+     - 30.3 / 48.4 cycles a slice
+     - 17.8 / 35.6
+
+An engine's slice end mark is a multiplier operation of two cycles, so the
+engines alone bound one-entry rows at 8 / 18 products a cycle each (1,778 for
+the cluster). The engine loses most of the rest to inserts of one column,
+which must be six cycles apart while B's sorted rows bring equal columns
+together, and to the drain's scan of empty groups while at most two slices
+wait for the sorter. At 20-cycle reads the dispatcher's eight records each
+live through three reads in turn (A entries, B pointer pairs, A values), about
+85 cycles, which sets 10.6 cycles a row.
 
 Split rows
 ~~~~~~~~~~

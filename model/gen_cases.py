@@ -649,6 +649,43 @@ def rate2_repeat():
     return narrow_rows("rate2_repeat", 118, 2, repeat=2)
 
 
+def random_rows(name, seed, entries):
+    case = Case(name, seed)
+    case.offsets()
+    rng = case.rng
+    width = 3 * entries
+    b_rows = 192
+    case.b_rows = b_rows
+    case.ncols = width
+    # B rows of eight columns drawn with repeats from 3n, so a row has at most
+    # 3n outputs from 8n products
+    b = []
+    for k in range(b_rows):
+        columns = sorted(rng.randrange(width) for _ in range(8))
+        b.append([(j, value(rng)) for j in columns])
+    a = []
+    for i in range(1000):
+        a.append([(k, value(rng)) for k in sorted(rng.sample(range(b_rows), entries))])
+    case.a = Csr(a)
+    case.b = Csr(b)
+
+    # job 0 brings every named B row into the cache and job 1 times the same rows
+    case.jobs = jobs_over([(0, 1000), (0, 1000)])
+    sustained = multiply(case.a, case.b, b_rows, width, range(1000))
+    for i in range(1000):
+        assert row_products(case.a, case.b, i) == 8 * entries
+        assert row_products(case.a, case.b, i) >= 2.5 * len(sustained[i]), i
+    return case
+
+
+def rate1_random():
+    return random_rows("rate1_random", 119, 1)
+
+
+def rate2_random():
+    return random_rows("rate2_random", 120, 2)
+
+
 def rate6():
     return sustained_rows("rate6", 111, 6)
 
@@ -804,8 +841,8 @@ def main():
         gen_fp64.write(os.path.join(folder, op + ".hex"), gen_fp64.vectors(seed, op), SCRIPT)
     for build in (workload, bigb, small, setconflict, rewrite, limits, split, malformed,
                   shortrows, specials, emptyrows, ncolszero, rate3, rate4, rate5, rate2_repeat,
-                  rate3_short, rate4_short, rate5_short, rate6, rate7, readerror, readahead, markdepth,
-                  release):
+                  rate1_random, rate2_random, rate3_short, rate4_short, rate5_short, rate6, rate7,
+                  readerror, readahead, markdepth, release):
         build().write()
 
 

@@ -1,9 +1,9 @@
 #!/bin/sh
 # the sustained rate of the top-level bench's workload at three read
-# latencies, and of workloads whose A rows hold two to seven entries at 1-
-# and 20-cycle reads (rate3 to rate5 and rate2_repeat time one job of 1,000
-# rows, the _short cases four jobs of 42); each must reach 1,800 products per
-# 1,000 cycles (Specification, section Throughput)
+# latencies, and of workloads whose A rows hold one to seven entries at 1-
+# and 20-cycle reads (rate3 to rate5, rate2_repeat and the _random cases time
+# one job of 1,000 rows, the _short cases four jobs of 42); each must reach
+# 1,800 products per 1,000 cycles (Specification, section Throughput)
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${BUILD_DIR:-$root/build/throughput}
@@ -16,7 +16,8 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 
 status=0
 runs="+latency=1 +latency=10 +latency=20"
-for name in rate3 rate4 rate5 rate3_short rate4_short rate5_short rate6 rate7 rate2_repeat; do
+for name in rate3 rate4 rate5 rate3_short rate4_short rate5_short rate6 rate7 rate2_repeat \
+        rate1_random rate2_random; do
     runs="$runs +case=$name,+latency=1 +case=$name,+latency=20"
 done
 

@@ -51,7 +51,7 @@ Case 6 has no mend.
 | 3 | `NCOLS` 0 kept every column. | Entries of B at or above `NCOLS` are ignored, so at `NCOLS` 0 every range is empty (Interface manual, sections Register map and Memory formats). | f726543 | case `ncolszero` in bench run `r5_limits`; the jobs at `NCOLS` 0 of the dispatcher's unit bench | mended in the RTL, open at the layout level |
 | 4 | A `presetn` during a commit that waits for a job could give the core the reset configuration. | The core keeps its previous copy, or holds the whole withdrawn configuration (Interface manual, section Resets). | 9cd2e4f | bench run `preset`, with `presetn` at each whole nanosecond from 17 to 1 ns before a completion; the `apb_regs` and dispatcher unit benches | mended in the RTL, open at the layout level |
 | 5 | After a read error, a record with status OK held a partial sum. | Every record with status OK holds exactly the outputs of its slice, and a slice that lost an entry after its header was issued is written as an error record (Interface manual, section Status codes). | 8fa0dfd, and 451eb52 with b765769 | case `readerror` in bench run `r4_errors`; the marked slices of the collector's unit bench | mended in the RTL, open at the layout level |
-| 6 | Throughput with A rows of one and two entries under the stated conditions was reported at 1,055 (one entry) and 1,306 (two entries) products per 1,000 cycles. | At least 1,800 products per 1,000 cycles under the stated conditions (Specification, section Throughput). | none | `rate2_repeat` in `tests/throughput/run.sh` (two entries, 1,444 and 1,399 at 1- and 20-cycle reads); rows of one entry have no case | open, no mend |
+| 6 | Throughput with A rows of one and two entries under the stated conditions was reported at 1,055 (one entry) and 1,306 (two entries) products per 1,000 cycles. | At least 1,800 products per 1,000 cycles under the stated conditions (Specification, section Throughput). | none | `rate1_random` and `rate2_random` in `tests/throughput/run.sh` (1,037/730 and 1,292/1,284 at 1-/20-cycle reads), and `rate2_repeat` (1,444/1,399) | open, no mend |
 
 ## Targets and measured results
 
@@ -62,7 +62,7 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | `SIGNOFF PASS`: setup +5.4 ps at SS, hold +2.3 ps at FF (20 cells and 12 clock buffers to SLVT by the ECO stage); not measured on a layout of the current engine RTL | run route-22, layout of commit 8345d86, signed off from commit 8fa0dfd |
 | Core clock, top | setup and hold met at every corner on extracted parasitics | not measured on a layout of the current RTL; the pilot read setup -0.33 ps and hold +4.36 ps after its retune on placement parasitics, and setup -828.8 ps and hold -210.7 ps on its global route before the repair | pilot of run route-26, commit 4c5a9df |
 | Port skew | within 5% of the period (55.6 ps) | not measured on a layout of the current RTL; in the pilot after its retune every port register lies within 30 ps of the clock's mean register arrival at both corners | pilot of run route-26, commit 4c5a9df |
-| Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | met on the sustained workload (B rows of 8, A rows of 9 to 11) with 1,875, 1,867 and 1,856 at 1-, 10- and 20-cycle reads, on `rate3` to `rate5` with 1,813 to 1,931 and on `rate6` and `rate7` with 1,834 to 1,873; missed by `rate3_short` (1,710/1,655), `rate4_short` (1,811/1,767), `rate5_short` (1,836/1,799) and `rate2_repeat` (1,444/1,399) at 1-/20-cycle reads | run mutants-6, commit f5821be, `tests/throughput/run.sh` |
+| Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | met on the sustained workload (B rows of 8, A rows of 9 to 11) with 1,875, 1,867 and 1,856 at 1-, 10- and 20-cycle reads, on `rate3` to `rate5` with 1,813 to 1,931 and on `rate6` and `rate7` with 1,834 to 1,873; missed by `rate1_random` (1,037/730), `rate2_random` (1,292/1,284), `rate2_repeat` (1,444/1,399), `rate3_short` (1,710/1,655), `rate4_short` (1,811/1,767) and `rate5_short` (1,836/1,799) at 1-/20-cycle reads | run mutants-6, commit f5821be, `tests/throughput/run.sh` |
 | B larger than the cache | reported | 323 products per 1,000 cycles; the bench's floor of 300 holds on the current RTL | bench run `bigb`, commit b97ef4b |
 | Cells, engine | planned 58,000 placed (at most 63,800) | 55,991 at synthesis of the current RTL; placed not measured on the current RTL (57,717 in `make targets` of run route-15, 2,213 hold buffers apart) | run route-26, commit 4c5a9df |
 | Cells, top | planned 57,000 placed (at most 62,700) | 53,391 at synthesis of the current RTL, engines as black boxes; placed not measured on the current RTL | pilot of run route-26, commit 4c5a9df |
@@ -103,10 +103,10 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 - **Narrowed revision.** It has not been laid out or signed off (Design
   review, rows N1 to N3). The pin comparison of both final layouts, the
   hand-off views and release 1.0 follow the base's sign-off.
-- **Throughput.** `tests/throughput/run.sh` fails on `rate3_short`,
-  `rate4_short`, `rate5_short` and `rate2_repeat`, which `signoff/pending`
-  lists (Specification, section Throughput; Design review, rows R28 and
-  R39). A rows of one entry have no case.
+- **Throughput.** `tests/throughput/run.sh` fails on `rate1_random`,
+  `rate2_random`, `rate2_repeat`, `rate3_short`, `rate4_short` and
+  `rate5_short`, which `signoff/pending` lists (Specification, section
+  Throughput; Design review, rows R28 and R39).
 - **Surviving mutants.** Three at each level: at the top, each changes no
   output under any input, and in the engine none changes an output of the
   top's bench (Verification, section Mutants).
@@ -127,7 +127,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make targets` | The targets that the sign-off does not measure, on the latest database of each level. |
 | `make cases` | Regenerates the test cases from the reference model. |
 | `make unit` | Runs the unit benches. |
-| `bash tests/throughput/run.sh` | The sustained workload's rate at 1-, 10- and 20-cycle reads, and that of `rate3` to `rate7`, `rate2_repeat` and the short cases `rate3_short` to `rate5_short` at 1- and 20-cycle reads; fails on any rate below 1,800 (minutes; outside CI). |
+| `bash tests/throughput/run.sh` | The sustained workload's rate at 1-, 10- and 20-cycle reads, and that of `rate3` to `rate7`, `rate1_random`, `rate2_random`, `rate2_repeat` and the short cases `rate3_short` to `rate5_short` at 1- and 20-cycle reads; fails on any rate below 1,800 (minutes; outside CI). |
 | `make flow-place` | Synthesizes and places both levels, with timing, checks and pictures. |
 | `make -f flow/flow.mk engine` | The engine from synthesis to GDS, its views, sign-off and scan flush. |
 | `make -f flow/flow.mk cluster-flat-timing` | Flat timing of the top with its four engines. |
