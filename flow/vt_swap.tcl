@@ -97,39 +97,54 @@ for {set round 0} {$round < 8} {incr round} {
   }
 }
 
-# hold: one cell of each failing path takes the next slower flavor, and a
-# round that costs setup below the margin is taken back
-set slower_of {SL R R L}
+# hold: one cell of each failing path takes the next slower flavor (SLVT to
+# LVT to RVT), and a round that costs setup below the margin is taken back.
+# A path with no gate between its flops, such as a scan shift path from Q to
+# SI, slows its launching flop instead.
+set slower_of {SL L L R}
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN)}]
 set slowed 0
+set hold_target $hold_margin
 for {set round 0} {$round < 4} {incr round} {
-  set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+  set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target]
   if {![llength $paths]} {
     break
   }
   set setup_before [sta::worst_slack_cmd max]
   set changes {}
   foreach path $paths {
-    foreach point [lrange [get_property $path points] 1 end] {
+    set gate ""
+    set launch ""
+    foreach point [lrange [get_property $path points] 0 end-1] {
       set pin [get_property $point pin]
       if {[get_property $pin is_port]} {
         continue
       }
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set master [[$inst getMaster] getName]
-      if {[$inst isBlock] || ![regexp {^(.*_ASAP7_75t_)(SL|R)$} $master -> stem flavor]} {
-        continue
-      }
-      if {[string match DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} {
+      if {[$inst isBlock] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavor]} {
         continue
       }
       set slower [[ord::get_db] findMaster $stem[dict get $slower_of $flavor]]
-      if {$slower eq "NULL"} {
+      if {$slower eq "NULL" || [string match ICG* $master]} {
         continue
       }
+      if {[string match DFF* $master] || [string match SDF* $master]} {
+        if {$launch eq ""} {
+          set launch [list $inst $slower]
+        }
+        continue
+      }
+      set gate [list $inst $slower]
+      break
+    }
+    if {$gate eq ""} {
+      set gate $launch
+    }
+    if {$gate ne ""} {
+      lassign $gate inst slower
       lappend changes [list $inst [$inst getMaster]]
       $inst swapMaster $slower
-      break
     }
   }
   if {[sta::worst_slack_cmd max] < min($setup_before, $margin * 1e-12)} {
@@ -137,11 +152,15 @@ for {set round 0} {$round < 4} {incr round} {
       lassign $change inst master
       $inst swapMaster $master
     }
-    puts "vt swap: hold round $round cost setup, taken back"
+    puts "vt swap: hold round $round (paths under $hold_target ps) cost setup, taken back"
+    if {$hold_target > 0} {
+      set hold_target 0
+      continue
+    }
     break
   }
   incr slowed [llength $changes]
-  puts [format "vt swap: hold round %d, %d paths under 0 ps, %d cells slower" $round [llength $paths] [llength $changes]]
+  puts [format "vt swap: hold round %d, %d paths under %s ps, %d cells slower" $round [llength $paths] $hold_target [llength $changes]]
   if {![llength $changes]} {
     break
   }

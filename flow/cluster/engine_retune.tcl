@@ -53,12 +53,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The tree step's hold buffers padded paths for the engine's early views and
-# for chains fed from ahead of the tree; they go, and hold is repaired once
-# below, on these views and chains.
+# The tree step's hold buffers and delay cells padded paths for the engine's
+# early views and for chains fed from ahead of the tree; they go, and hold is
+# repaired once below, on these views and chains. Delay cells left in place
+# held up to three on a job input (400 ps at SS), and setup missed by 85.7 ps.
 set padding {}
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+  if {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
     lappend padding [$inst getName]
   }
 }
@@ -78,24 +79,29 @@ estimate_parasitics -placement
 # which took 64 to 79 ps at the fast corner on run route-10, so a tap up to
 # 20 ps ahead of the due time clocked every engine 43 to 57 ps late. An engine
 # that is late by more than 6 ps with no buffer ahead of that one is tapped
-# again, earlier by what its first stage measured.
-set retapped 0
-foreach engine $engines {
-  set name [$engine getName]
-  if {[$block findInst ${name}_clock_buffer_1] ne "NULL"} {
-    continue
+# again, earlier by what its first stage measured. An earlier tap lies higher
+# in the tree and often farther from the engine, so its stage is slower, and
+# the engine is tapped again up to three times.
+for {set attempt 0} {$attempt < 3} {incr attempt} {
+  set retapped 0
+  foreach engine $engines {
+    set name [$engine getName]
+    if {[$block findInst ${name}_clock_buffer_1] ne "NULL"} {
+      continue
+    }
+    set tap_arrival [pin_arrival ${name}_clock_buffer_0/A $corner]
+    set arrival [pin_arrival $name/clk $corner]
+    if {$arrival - $target > 6.0} {
+      set stage [expr {$arrival - $tap_arrival}]
+      puts [format "retune: %s clock pin at %.1f ps (%s) from a tap at %.1f ps, due at %.1f ps; tapped again %.1f ps earlier" \
+        $name $arrival $corner $tap_arrival $target $stage]
+      engine_chain $engine [engine_tap $engine $corner [expr {$target - $stage + 20.0}]] 0
+      incr retapped
+    }
   }
-  set tap_arrival [pin_arrival ${name}_clock_buffer_0/A $corner]
-  set arrival [pin_arrival $name/clk $corner]
-  if {$arrival - $target > 6.0} {
-    set stage [expr {$arrival - $tap_arrival}]
-    puts [format "retune: %s clock pin at %.1f ps (%s) from a tap at %.1f ps, due at %.1f ps; tapped again %.1f ps earlier" \
-      $name $arrival $corner $tap_arrival $target $stage]
-    engine_chain $engine [engine_tap $engine $corner [expr {$target - $stage + 20.0}]] 0
-    incr retapped
+  if {!$retapped} {
+    break
   }
-}
-if {$retapped} {
   detailed_placement -max_displacement {90 90}
   estimate_parasitics -placement
 }
