@@ -131,3 +131,7 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-25,route-26,spgemm_engine,82dbbce,eco,,,,,407,,,drc_eco on the route capped at round 13: small nets within 1 um and two scan enable nets (DRT-1231) routed again; 685 then 407 from round 8; stopped in round 12 (an earlier form: 3473)
 2026-12-25,route-26,spgemm_cluster,4c5a9df,retune,-0.00033,-0.00033,0.00436,,,53391,21296.9,pilot on the engine's tree views (ABSTRACT_SOURCE=4_cts) at 6 threads; placement parasitics; port registers within 30 ps of the clock's mean at both corners
 2026-12-25,route-26,spgemm_cluster,4c5a9df,global route,-0.82883,-102.03263,-0.21065,53,,,,pilot; 313 132 67 53 gcells over after rounds 10 20 30 40 (total overflow 66); top registers clocked up to 1133.8 ps against the engines' pins at 377.3 ps before the repair; repair stopped after 80 minutes
+2026-12-25,route-27,spgemm_engine,b863579,detailed route,,,,,2,,,8 threads; rows cut within 3.5 um of bank[3] key's top right corner; 24669 4438 3993 424 133 33 23 16 16 2 2 2 after rounds 0 to 11 (cap 13)
+2026-12-25,route-27,spgemm_engine,b863579,eco,0.0054,0.0,0.0074,,0,,,drc_eco cut one net open and routed to 0 in ten rounds; vt_swap of commit 90b9e6f run again alone: hold -3.4 to +7.4 ps
+2026-12-25,route-27,spgemm_engine,90b9e6f,signoff,0.005391,,0.007427,,0,60442,27345.6,SIGNOFF PASS 29 checks; IR 0.311% VDD 0.313% VSS; mutants 27 of 30 and 20 of 20; scan flush of both chains passes
+2026-12-25,route-27,spgemm_cluster,b863579,retune,-0.08567,,-0.00776,,,,,pilot on the engine's tree views at 5 threads; job inputs through three HB4 delay cells each from the retune's hold repair

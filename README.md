@@ -10,9 +10,9 @@ the write-back collector writes C as a list of slices with one record each.
 The engine `spgemm_engine` is hardened once and placed four times in the top
 level `spgemm_cluster`.
 
-<img src="doc/images/engine_routed.png" width="260" alt="spgemm_engine routed, run route-22"> <img src="doc/images/cluster_routed.png" width="300" alt="spgemm_cluster of run route-11, routing stopped with violations">
+<img src="doc/images/engine_routed.png" width="260" alt="spgemm_engine routed, run route-27"> <img src="doc/images/cluster_routed.png" width="300" alt="spgemm_cluster of run route-11, routing stopped with violations">
 
-Left, the engine `spgemm_engine` as signed off, the layout of run route-22
+Left, the engine `spgemm_engine` as signed off, the layout of run route-27
 from the flow's final report. Right, the top `spgemm_cluster` of run
 route-11, layers M2 to M9 of its GDS (`flow/routed_picture.py`), whose
 detailed routing was stopped after four rounds with 3,435 violations.
@@ -25,16 +25,15 @@ part of the flow and run on every layout.
 
 | Level | Last finished layout | Sign-off | RTL in that layout |
 |---|---|---|---|
-| Engine `spgemm_engine` | run route-22, layout of commit 8345d86 | `SIGNOFF PASS`, 29 checks, from commit 8fa0dfd on the layout as rebuilt for it: setup +5.4 ps at SS, hold +2.3 ps at FF, 165.451 um square (27,374 um2) | engine RTL of commit bd41390, which predates commit 63ec580 (the hash accumulator's home slot parity) |
+| Engine `spgemm_engine` | run route-27, laid out from commit b863579 with the ECO stage of commit 90b9e6f | `SIGNOFF PASS`, 29 checks, from commit 90b9e6f: setup +5.4 ps at SS, hold +7.4 ps at FF, 165.365 um square (27,345.6 um2) | engine RTL of commit 63ec580 |
 | Top `spgemm_cluster` | none (the last layout taken to GDS is that of run route-11, commit fb5b24c, with detailed routing stopped at 3,435 violations) | not signed off (run route-11 ended in `SIGNOFF FAIL`) | RTL of commit fb5b24c, without the mends listed below |
 | Narrowed revision of the top | none | not signed off | |
 
-No signed-off engine layout holds the current engine RTL. The engine of the
-current RTL has no finished layout yet. No layout of the top has been routed
+No layout of the top has been routed
 to 0 violations, and the top of the current RTL has been taken only through
 its global route, in a pilot on the engine's tree views (run route-26).
 Release 1.0 has not been made. `runs/signoff.csv` holds the figures that the
-sign-off recorded for each level (the engine's from run route-22, the top's
+sign-off recorded for each level (the engine's from run route-27, the top's
 from run route-11).
 
 ## Defects at the ports
@@ -59,31 +58,25 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | `SIGNOFF PASS`: setup +5.4 ps at SS, hold +2.3 ps at FF (20 cells and 12 clock buffers to SLVT by the ECO stage); not measured on a layout of the current engine RTL | run route-22, layout of commit 8345d86, signed off from commit 8fa0dfd |
+| Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | `SIGNOFF PASS`: setup +5.4 ps at SS, hold +7.4 ps at FF (23 cells and 18 clock buffers to SLVT and 4 cells slower for hold by the ECO stage) | run route-27, signed off from commit 90b9e6f |
 | Core clock, top | setup and hold met at every corner on extracted parasitics | not measured on a layout of the current RTL; the pilot read setup -0.33 ps and hold +4.36 ps after its retune on placement parasitics, and setup -828.8 ps and hold -210.7 ps on its global route before the repair | pilot of run route-26, commit 4c5a9df |
 | Port skew | within 5% of the period (55.6 ps) | not measured on a layout of the current RTL; in the pilot after its retune every port register lies within 30 ps of the clock's mean register arrival at both corners | pilot of run route-26, commit 4c5a9df |
 | Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | met on the sustained workload (B rows of 8, A rows of 9 to 11) with 1,875, 1,867 and 1,856 at 1-, 10- and 20-cycle reads, on `rate3` to `rate5` with 1,813 to 1,931 and on `rate6` and `rate7` with 1,834 to 1,873; missed by `rate1_random` (1,037/730), `rate2_random` (1,292/1,284), `rate2_repeat` (1,444/1,399), `rate3_short` (1,710/1,655), `rate4_short` (1,811/1,767) and `rate5_short` (1,836/1,799) at 1-/20-cycle reads | run mutants-6, commit f5821be, `tests/throughput/run.sh` |
 | B larger than the cache | reported | 323 products per 1,000 cycles; the bench's floor of 300 holds on the current RTL | bench run `bigb`, commit b97ef4b |
-| Cells, engine | planned 58,000 placed (at most 63,800) | 55,991 at synthesis of the current RTL; placed not measured on the current RTL (57,717 in `make targets` of run route-15, 2,213 hold buffers apart) | run route-26, commit 4c5a9df |
+| Cells, engine | planned 58,000 placed (at most 63,800) | 60,442 placed, 55,981 at synthesis | run route-27 sign-off, commit 90b9e6f |
 | Cells, top | planned 57,000 placed (at most 62,700) | 53,391 at synthesis of the current RTL, engines as black boxes; placed not measured on the current RTL | pilot of run route-26, commit 4c5a9df |
 | Cells in all | planned 289,000 placed (at most 317,900) | not measured on the current RTL | |
-| Engine utilization | 54% at the floorplan (54 +- 0.5% in the target check) | 54.4%, the floorplan's setting (commit 43023c1) | run route-22 |
+| Engine utilization | 54% at the floorplan (54 +- 0.5% in the target check) | 54.4%, the floorplan's setting | run route-27 |
 | SLVT share | at most 35% of cells | not measured on a layout of the current RTL; engine 13.7% routed and top 5.3% after its tree on run route-15 | run route-15, `make targets` |
-| Die | at most 170,200 um2 at the top, 27,500 um2 an engine | engine 165.451 um square (27,374 um2); top floorplan 428.652 x 392.85 um (168,396 um2) on that engine, narrowed 394.308 x 392.85 um | run route-22 |
+| Die | at most 170,200 um2 at the top, 27,500 um2 an engine | engine 165.365 um square (27,345.6 um2); top floorplan 428.436 x 392.58 um (168,193 um2) on that engine; the narrowed outline has not been drawn on it | run route-27 (engine and the top's pilot floorplan) |
 | Macro orientation | R0, R180, MX, MY | all 50 upright | run route-15, `make targets` |
-| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations, sign-off routing, drc and LVS pass; engine of the current RTL: 22 violations after detailed routing and 407 after the ECO route; top: no layout routed to 0 violations, and the pilot's global route ended 53 gcells over | run route-22 (engine); run route-26, commits 4c5a9df and 82dbbce (current RTL) |
-| Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.293% on VDD, 0.365% on VSS; top and the sum of both levels not measured on any layout | run route-22 |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 20 of 20, engine 27 of 30 and 20 of 20; three survivors at each level (Verification, section Mutants) | run mutants-6, commit 7aef5eb |
-| Coverage | 90% of lines and branches | engine 99.6% of lines and 98.4% of branches; top 99.34% and 98.43% | engine: `make ci` at commit bd5d02a; top: run mutants-6, commit 7aef5eb |
+| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations (2 after detailed routing, 0 after the ECO stage's route), sign-off routing, drc and LVS pass; top: no layout routed to 0 violations, and the first pilot's global route ended 53 gcells over | run route-27 (engine); run route-26 (top pilot) |
+| Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.311% on VDD, 0.313% on VSS; top and the sum of both levels not measured on any layout | run route-27 |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 20 of 20 (run mutants-6, commit 7aef5eb), engine 27 of 30 and 20 of 20 (run route-27 sign-off, commit 90b9e6f); three survivors at each level (Verification, section Mutants) | runs mutants-6 and route-27 |
+| Coverage | 90% of lines and branches | engine 99.57% of lines and 98.40% of branches; top 99.34% and 98.43% | engine: run route-27 sign-off, commit 90b9e6f; top: run mutants-6, commit 7aef5eb |
 
 ## Open
 
-- **Engine of the current RTL.** It has no finished layout. Run route-26
-  stopped with 22 routing violations within 1.5 um of the top right corner
-  of bank 3's key macro, and the ECO stage's route (`flow/drc_eco.tcl`)
-  left 407, so the placement around that corner has to change. The engine's
-  views and sign-off, and every layout of the top on the current RTL, wait
-  for it.
 - **Top layout and sign-off.** No layout of the top has been routed to 0
   violations or signed off. The failing checks of run route-11 stand in
   `signoff/pending` (slack, clocks, electrical, routing, lvs, grid, ir,
