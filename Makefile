@@ -41,10 +41,10 @@ function:
 targets:
 	openroad -no_init -no_splash -exit scripts/check_targets.tcl
 
-# ci: the function checks beside the engine's flow through global placement,
+# ci: the function checks and the unit benches beside the engine's flow through global placement,
 # the floorplan check, the top's netlist and the early sign-off of both levels
 ci:
-	$(MAKE) -j 2 function flow-ci
+	$(MAKE) -j 3 function flow-ci unit
 
 # every level and both outlines of the top from RTL to GDS, ECOs included,
 # then the sign-off of each and the project's own checks (hours; outside CI)

@@ -30,6 +30,16 @@ changed, and the last column names the test or run that covers it.
    * - R40
      - The RTL of R31 to R39, and the engine's home slots split by slice
        parity
+   * - R41
+     - The RTL of the engine's throughput change: the sum forwarded to a
+       dependent insert three cycles behind, the drain skipping empty groups,
+       three slices ahead of the sorter, end marks around the multiplier and
+       out of the queue at once, and the collector's mark queue of 14
+   * - R50
+     - The RTL of the collector's and AXI master's throughput change: the
+       record beat sent with the next allocation, the room precomputed, the
+       burst address issued at allocation, and one write address and one
+       write beat a cycle
 
 The review of rows R28 to R30 found no wrong result, status, hang or read
 outside the arrays over rows of 0 entries, empty B rows, jobs of 0 to 2 rows,
@@ -39,7 +49,20 @@ back-pressure, and ``rst_n`` in traffic. That of R40 found no fault in the
 mark queue's bound of 13, the pairing of marks and headers, the running
 product sum, the read-ahead's stops or the parity hash's load rule. Whether a
 job slot can be reused while drained value reads of a skipped row are still
-in flight was neither shown reachable nor ruled out.
+in flight was neither shown reachable nor ruled out. The review of R41 found no
+wrong sum, lost status, slice out of order, queue overflow or mark ahead of
+its products over forwards three and four cycles apart, slice limits of 1 and
+2, fill errors inside slices, write-back stalls and ``rst_n`` in traffic. The
+accumulator's ready bound (six items in flight with six places free) holds
+with no margin, so a register added on that ready path would overflow the
+queue, and each parity's held limit is right only because at most three
+slices are ahead. The review of R50 found no wrong address, content, count or
+status, no overlap of entries and records or overrun of C's area, no burst
+across 4 KB, no ``WLAST`` out of step with ``AWLEN`` and no data ahead of its
+address, over 1,000 randomized runs of the collector with ready patterns from
+always high to low for 41 of 50 cycles, ``rst_n`` in mid-burst and a new
+configuration before every job. Nothing reaches an AXI output from an AXI
+ready or response input without a register.
 
 The findings still open are R6 (edge 1 of the hit path, which no routed top
 of the current RTL times yet), R11 and R32 (the cell counts after routing and
@@ -438,21 +461,22 @@ N3 (the narrowed revision, which has not been laid out).
        one-entry rows at least five slices of an engine lie between a
        slice's last task and its header.
      - Minor
-     - Thirteen places an engine, derived in the Specification, section Read
-       errors after issue; an assertion fails on a push into a full queue or
-       a take from an empty one.
-     - Assertion in every bench run, and ``wstall`` fills all 13 places
-       (``markdepth`` phase)
+     - Fourteen places an engine, one more than the depth derived in the
+       Specification, section Read errors after issue; an assertion fails on
+       a push into a full queue or a take from an empty one.
+     - Assertion in every bench run, and ``wstall`` queues 13 marks on one
+       engine (``markdepth`` phase)
    * - R39
      - The throughput goal's conditions admit A rows of one and two entries
        when B rows repeat a column: a row of two entries over two B rows with
        columns 0, 0, 1, 1, 2, 2, 3, 3 has P = 16 and 4 outputs. At 1,800 it
-       needs 8.9 cycles a row, and the collector alone takes about m + 4
-       cycles a slice.
+       needs 8.9 cycles a row.
      - Minor
      - Open. The conditions stay as stated, and the miss is listed in the
-       Specification, section Throughput.
-     - ``rate2_repeat`` in the throughput script, 1,444 and 1,399 at 1- and
+       Specification, section Throughput. The collector takes m + 1 cycles a
+       slice and an engine 16.3 cycles a slice of a one-entry row, so the
+       dispatcher sets the rate.
+     - ``rate2_repeat`` in the throughput script, 1,750 and 1,402 at 1- and
        20-cycle reads
    * - R40
      - A long row split in two at limit 208, whose column read on a slice
@@ -466,6 +490,36 @@ N3 (the narrowed revision, which has not been laid out).
        while the slice is open.
      - ``r4_errors``, phase ``readerror`` (the bench now gives zero data with
        an error response; fails on the RTL of commit 7716469)
+   * - R41
+     - With a slice's end mark leaving the product queue at once, products of
+       the next slice (the other parity) started while the closing slice
+       still had re-probes in flight. A re-probe that met a slot just claimed
+       by the next slice waited for the drain, which serves the closing slice
+       first, so the engine hung (columns 2402 and 2635 sharing home slot 0
+       of parity 1, column 1165 of the next slice claiming slot 1:
+       ``cross-parity re-probe: timed out with beat 6 of 6 sent, slice 1 of
+       3 drained``).
+     - Serious
+     - Products of either parity wait while a slice is closing.
+     - ``tests/unit/hash_accum/run.sh`` (``+cross``, and ``+collide
+       +ahead=3`` over random colliding slices) and
+       ``tests/unit/engine/run.sh`` (``+cross +lead=8``, ``+collide=1``),
+       each failing on the change without the fix
+   * - R50
+     - The collector's m + 1 cycles a slice and the write channels' fit of a
+       one-entry row hold only for slices of at least one output from
+       alternating engines with write responses within about 14 cycles:
+       ``tests/unit/io/run.sh wb_stress`` reads 2.00 cycles a slice of no
+       output, 2.98 for slices of one output from one engine, and 2.59 and
+       4.23 with responses after 16 and 30 cycles, where the bound of 16
+       writes awaiting a response binds.
+     - Minor
+     - The Specification, section Throughput, states those conditions, and
+       the Interface manual the bound of 16 writes. The throughput script
+       answers writes after 6 cycles.
+     - ``tests/unit/io/run.sh`` (``wb_stress``: every record word and entry,
+       placement, 4 KB crossings, ``WLAST`` against ``AWLEN``, data ahead of
+       its address, ``rst_n`` mid-burst, areas of one and two units)
 
 The narrowed revision of the top (Specification, section Narrowed revision)
 was reviewed on its floorplan and global placement, apart from the work on

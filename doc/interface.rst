@@ -223,7 +223,8 @@ write's data never leads its address by more than one burst. ``RRESP`` and
 ``BRESP`` values 2 (``SLVERR``) and 3 (``DECERR``) are errors; 1 (``EXOKAY``)
 is taken as ``OKAY``.
 
-At most 16 reads of the dispatcher and 8 fills are outstanding at once.
+At most 16 reads of the dispatcher and 8 fills are outstanding at once, and at
+most 16 writes await their response.
 Reads of the dispatcher and fills share the read address channel. When both
 wait, the kind not taken last goes first, so they alternate for as long as
 both keep waiting.

@@ -99,7 +99,7 @@ own job fails while the slice is open.
 
 An engine ends a slice only after it has taken the slice's last task, so each
 mark reaches the collector well before its header, and a queue never runs
-empty. Its depth is the number of slices of one engine that can lie between the
+empty. Its depth must cover the slices of one engine that can lie between the
 load of a slice's last task and the allocation of its header:
 
 .. list-table::
@@ -112,9 +112,9 @@ load of a slice's last task and the allocation of its header:
      - 1 + 1 + 6 task words, each slice at least a header and one entry
      - 4
    * - ``bfetch`` to the accumulator
-     - slices taken and not yet summarized to the sorter, at most two (one
-       filling the table, one draining)
-     - 2
+     - slices taken and not yet summarized to the sorter, at most three (one
+       draining, one filling the table, one waiting behind it)
+     - 3
    * - ``sorter``
      - one slice forming runs, one merging
      - 2
@@ -124,14 +124,14 @@ load of a slice's last task and the allocation of its header:
      - 5
    * - Total
      -
-     - 13
+     - 14
 
 The task path counts only slices whose header ``bfetch`` has not taken, and
-``bfetch`` takes a header only while fewer than two slices wait for the sorter
+``bfetch`` takes a header only while fewer than three slices wait for the sorter
 to take their summaries. A slice that has left the sorter holds at least its
 header beat in the output registers. An overflow header that waits for room on
 the report stack stays in the write-back buffer and is counted there. The
-queue of each engine therefore has 13 places.
+queue of each engine therefore has 14 places.
 
 Long rows
 ~~~~~~~~~
@@ -415,10 +415,41 @@ macro: 1,024 slots with linear probing. One insert takes one slot:
    * - Edge 5
      - Key and value written
 
-A later insert to the same slot may read at edge 6, so dependent inserts issue
-six cycles apart. Hazards are tracked by slot, not by column, so two columns
-cannot both claim one empty slot, and a re-probe goes ahead of newer products
-so that the products of one column stay in order.
+A dependent insert to the same slot may issue three cycles after the one
+before it. It reads the slot before that sum is written, so the sum is
+forwarded. At four cycles apart the sum replaces the read data ahead of the
+key compare. At three it is taken from the adder's last stage into a register
+of its own while the stored value is cleared, and the adder adds the OR of
+the two, so its input gains one gate and no select. Five cycles apart cannot
+occur, because an insert does not read a bank at the edge at which that bank
+is written. Hazards are tracked by slot, not by column, so two columns cannot
+both claim one empty slot, and a re-probe goes ahead of newer products so that
+the products of one column stay in order.
+
+A slice's end mark passes the multiplier in a delay line of the same latency,
+so it takes no multiplier cycle, and it leaves the product queue as soon as it
+reaches the head. The slice closes once no product of its parity waits to
+re-probe or is in the stages up to the key compare, so its last sum is written
+before the drain can read the slot. Products of either parity behind the mark
+wait until the slice has closed: a re-probe of the closing slice that met a
+slot claimed by the next slice would otherwise wait for a drain that serves
+the closing slice first, and the engine would hang. Products of the mark's
+parity belong to the next slice of that parity and wait until the slice has
+drained.
+Each parity keeps its own overflow flag, because the next slice can overflow
+before the slice ahead of it has closed.
+
+The drain reads a closed slice's slots in order, 64 slots a group, from the
+occupancy registers. A flag for each group and parity, set by a claim and
+cleared when the slice finishes, lets the drain skip groups that the slice
+never used. The scan gives way on the bank that it would read to an insert
+candidate that no slot hazard, bank conflict or discard keeps back.
+
+``bfetch`` takes a slice's header while fewer than three slices wait for the
+sorter, so one slice can multiply and wait in the product queue while one
+fills the table and one drains. The next slice of a parity can then arrive
+while the slice before it is still open, so its column limit is held until
+that slice closes.
 
 The table holds the filling slice and the draining one, each at most 256 keys,
 so the load is at most 50% and a new key needs about 2.5 probes on average.
@@ -803,49 +834,50 @@ whose B rows lie in groups of 12 columns.
      - 1-cycle reads
      - 20-cycle reads
    * - Bench workload, A rows of 9 to 11 entries
-     - 1,875 (1,867 at 10-cycle reads)
-     - 1,856
+     - 1,900 (1,892 at 10-cycle reads)
+     - 1,881
    * - ``rate7``, A rows of 7 entries
-     - 1,873
-     - 1,848
+     - 1,906
+     - 1,882
    * - ``rate6``, A rows of 6 entries
-     - 1,863
-     - 1,834
+     - 1,903
+     - 1,872
    * - ``rate5``, A rows of 5 entries
-     - 1,931
-     - 1,924
+     - 1,980
+     - 1,972
    * - ``rate4``, A rows of 4 entries
-     - 1,916
-     - 1,908
+     - 1,977
+     - 1,969
    * - ``rate3``, A rows of 3 entries
-     - 1,823
-     - 1,813
+     - 1,972
+     - 1,936
    * - ``rate2_repeat``, A rows of 2 entries, B columns repeated
-     - 1,444
-     - 1,399
+     - 1,750
+     - 1,402
    * - ``rate2_random``, A rows of 2 entries, B columns drawn with repeats
-     - 1,292
-     - 1,284
+     - 1,693
+     - 1,360
    * - ``rate1_random``, A rows of 1 entry, B columns drawn with repeats
-     - 1,037
-     - 730
+     - 1,125
+     - 732
    * - ``rate5_short``
-     - 1,836
-     - 1,799
+     - 1,880
+     - 1,844
    * - ``rate4_short``
-     - 1,811
-     - 1,767
+     - 1,874
+     - 1,826
    * - ``rate3_short``
-     - 1,710
-     - 1,655
+     - 1,845
+     - 1,706
 
-The goal is met on the bench's workload and on ``rate3`` to ``rate7``. It is
-missed on ``rate1_random``, ``rate2_random`` and ``rate2_repeat``, on the short workload of three entries, and on
-those of four and five entries at 20-cycle reads. Between its first and its
-last product an engine of ``rate3_short`` at 1-cycle reads keeps its
-multiplier busy in all but 0.5% of the cycles, and the accumulator never
-holds products back. The cycles are lost at the window's ends and to the
-slice end marks:
+The goal is met on the bench's workload, on ``rate3`` to ``rate7``, on the
+short workloads of four and five entries and on that of three entries at
+1-cycle reads. It is missed on ``rate1_random``, ``rate2_random`` and
+``rate2_repeat``, and on the short workload of three entries at 20-cycle
+reads. On the RTL of commit 63ec580, an engine of ``rate3_short`` at 1-cycle
+reads kept its multiplier busy in all but 0.5% of the cycles between its first
+and its last product, and the accumulator never held products back. The
+cycles were lost at the window's ends:
 
 .. list-table::
    :header-rows: 1
@@ -858,18 +890,15 @@ slice end marks:
    * - After the engine's last product (149 to 186 cycles): the last slice's
        drain (about 45 cycles), sort (about 80) and write
      - 7.1%
-   * - Slice end marks, each a multiplier operation of two cycles (42 slices
-       an engine)
-     - 3.6%
 
 The two ends cost about 250 cycles an engine, a tenth of a window of 2,400
-cycles and 2% of one of 13,000. An end mark costs 2 of every 50 multiplier
-cycles with A rows of three entries.
+cycles and 2% of one of 13,000.
 
 A rows of one or two entries meet the conditions when B rows repeat a
 column, and then a row must leave every 4.4 cycles with one entry and every
 8.9 cycles with two, which is 17.8 and 35.6 cycles a slice for an engine.
-Each unit misses that budget on ``rate1_random`` at 1-cycle reads:
+On ``rate1_random`` at 1-cycle reads the dispatcher misses that budget,
+and the engines and the write-back collector meet it:
 
 .. list-table::
    :header-rows: 1
@@ -881,20 +910,31 @@ Each unit misses that budget on ``rate1_random`` at 1-cycle reads:
      - 7.0 / 9.2 cycles a row
      - 4.4 / 8.9
    * - Write-back collector, without waits
-     - 6.7 / 9.2 cycles a slice
+     - 3.9 / 6.7 cycles a slice
      - 4.4 / 8.9
    * - Engine, fed at full rate
-     - 30.3 / 48.4 cycles a slice
+     - 16.3 / 32.1 cycles a slice
      - 17.8 / 35.6
 
-An engine's slice end mark is a multiplier operation of two cycles, so the
-engines alone bound one-entry rows at 8 / 18 products a cycle each (1,778 for
-the cluster). The engine loses most of the rest to inserts of one column,
-which must be six cycles apart while B's sorted rows bring equal columns
-together, and to the drain's scan of empty groups while at most two slices
-wait for the sorter. At 20-cycle reads the dispatcher's eight records each
+The engines alone bound these workloads at 1,969 and 1,992 products per 1,000
+cycles. Inserts of one column, which B's sorted rows bring together, issue
+three cycles apart. At 20-cycle reads the dispatcher's eight records each
 live through three reads in turn (A entries, B pointer pairs, A values), about
 85 cycles, which sets 10.6 cycles a row.
+
+The collector takes a slice of m outputs in m + 1 cycles: one to allocate the
+header, then one for each entry. The allocation cycle also issues the burst
+address of a slice whose entries lie in one 512-byte block, and the record
+beat leaves in the next slice's allocation cycle. The AXI master carries one
+write address and one write beat a cycle, so the 2.9 beats and 2.1 addresses
+of a one-entry row fit in its 3.9 cycles. These figures hold for slices of at
+least one output that come from alternating engines, with write responses
+within about 14 cycles. A slice of no output takes 2 cycles, and slices of one
+engine back to back take m + 2, because that engine's next header is still
+behind its last entry when the collector picks. At most 16 writes await a
+response, so at one address a cycle that bound binds once write responses take
+longer than about 16 cycles (2.6 cycles a slice of one output at 16 cycles,
+4.2 at 30).
 
 Split rows
 ~~~~~~~~~~

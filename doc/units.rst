@@ -198,7 +198,7 @@ becomes ``[mid' + 1, col_hi]``, still up to the first report's ``col_hi``.
 Slice marks
 ~~~~~~~~~~~
 
-The collector queues the dispatcher's slice marks in a shift register of 13
+The collector queues the dispatcher's slice marks in a shift register of 14
 places for each engine (Specification, section Read errors after issue) and
 takes the head mark when it allocates the engine's next header, whatever the
 slice's status. A slice with a failed mark is written as an error record:
@@ -230,8 +230,10 @@ Engine internals
        range, and hands {A value, B value, column} to ``fp64_mul``. Stops a
        B row at its first column past ``col_hi``. The stop is kept with the
        task, so a miss on one of the two lines that may have been looked up
-       beyond it is waited for and then ends the row. Marks the end or
-       abandon of each slice in the product stream.
+       beyond it is waited for and then ends the row. Sends the end or
+       abandon mark of each slice on ``mark_valid``, in order with the
+       products but never in the same cycle. The engine delays the marks by
+       the multiplier's latency and merges them into the product stream.
    * - ``fp64_mul``
      - ``in_valid``, ``in_ready``, ``in_a[63:0]``, ``in_b[63:0]``,
        ``in_tag[TAG]``; ``out_valid``, ``out_p[63:0]``, ``out_tag``. One
@@ -240,19 +242,26 @@ Engine internals
        unchanged.
    * - ``hash_accum``
      - Product stream in (``prod_valid``, ``prod_ready``, column, value,
-       slice marks). ``prod_ready`` high means at least eight more products
-       can be taken, so ``bfetch`` may start a multiply only while it is
-       high. ``ovf_flag`` (with ``ovf_parity``) rises when a slice meets
+       slice marks). ``prod_ready`` high means at least six more products or
+       marks can be taken, so ``bfetch`` may send one only while it is high.
+       Ready reaches ``bfetch`` two edges late and the multiplier takes five
+       more, so the sends of seven cycles can arrive after the queue was last
+       seen with room. The multiplier starts at most four products in them,
+       and they belong to at most three slices, so they are at most six items
+       (seven would alternate product and mark and end in a fourth slice).
+       An assertion fails when an item arrives at a full queue.
+       ``ovf_flag`` (with ``ovf_parity``) rises when a slice meets
        ``limit + 1`` columns and falls in the cycle after that slice's end
        mark arrives, so ``bfetch`` ignores it while a mark of that parity is
-       still in ``fp64_mul``. Four banks of a value macro (``sram_256x64``)
-       and a key macro (``sram_256x32``), slot hazard table, one
+       still on its way. Four banks of a value macro (``sram_256x64``) and a
+       key macro (``sram_256x32``), slot hazard table, one
        ``fp64_add``. A product's home slot is a hash of its column and its
        slice parity (Specification, section Insert loop). Drain stream out
        (column, value, last) of each finished slice, with its count.
    * - ``fp64_add``
      - ``a[63:0]``, ``b[63:0]`` in; ``sum[63:0]`` out after exactly three
-       clock edges. Fully pipelined, no valid.
+       clock edges, and ``sum_next[63:0]``, the value that ``sum`` takes at
+       the next edge. Fully pipelined, no valid.
    * - ``sorter``
      - Takes a slice's drain stream, forms runs of ``RUN_LEN`` entries,
        merges them through two ``sram_256x128`` run buffers, and sends the
@@ -292,8 +301,10 @@ Top internals
      - Fill beats, never stalled.
    * - ``wb_collector`` to ``axi_master``
      - ``aw_*``, ``w_*`` (AXI fields), ``b_valid``, ``b_error``
-     - Write channels through registers; every write response is
-       returned.
+     - Write channels. Each passes a skid place and the register at the
+       pins and carries one transfer a cycle. ``aw_ready`` and ``w_ready``
+       are registered. A burst's first beat enters the pins only after its
+       address. Every write response is returned.
    * - ``dispatcher`` to ``wb_collector``
      - ``job_open``, ``job_open_slot[1:0]``, ``job_open_id[7:0]``;
        ``slice_add``, ``slice_add_slot[1:0]``; ``job_close``,

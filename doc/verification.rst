@@ -473,21 +473,21 @@ the collector handing out its oldest report first, the run fails on column
 The ``markdepth`` phase of ``wstall`` fills the collector's queues of slice
 marks (Specification, section Read errors after issue). A slice of one entry
 task whose products all lie at or above ``NCOLS`` takes the fewest places
-between its mark and its header's allocation: four in the task path, two in
-``bfetch``, two in the sorter and five header beats behind it, 13 in all. While
-the write channels are closed the collector cannot allocate, and the
+between its mark and its header's allocation: four in the task path, three in
+``bfetch``, two in the sorter and five header beats behind it, 14 in all. While
+the write channels are closed the collector soon stops allocating, and the
 dispatcher keeps issuing such rows to all four engines. The ports do not show
 when a slice is issued, and a record does not name its engine, so the bench
 cannot count the marks. A scratch build that reads ``mark_count`` through a
-hierarchical reference saw 13 marks queued on two engines and 12 on the other
-two, with Verilator seeds 1 to 3, against at most 7 in the other phases. Rows
-of one output reach only 10, because each such slice holds two beats behind
-the sorter, and with one row in eight of that kind only one engine reached 11.
+hierarchical reference saw 13 marks queued on one engine and 12 on the other
+three, with Verilator seeds 1 to 3. Rows of one output reach only 10,
+because each such slice holds two beats behind the sorter, and with one row
+in eight of that kind only one engine reached 11.
 A collector that writes a one into place 10 of a queue on every push fails the
 phase, because a job ends ``READ_ERROR`` where ``OK`` is expected. The
 sign-off's mutant of that bit is caught by ``wstall`` for the same reason.
 
-The whole run takes 105,530 cycles, hence the higher watchdog limit.
+The whole run takes 103,081 cycles, hence the higher watchdog limit.
 
 Unit benches
 ------------
@@ -664,8 +664,8 @@ Mutants
 
 The sign-off draws 30 mutants over all modules and 20 more in control logic
 for each level, and those of the engine inside ``dut.u_engine0``. The bar is
-26 of 30 and 14 of 20. ``signoff run ... --only mutants`` at commit 7aef5eb
-(run mutants-6) gives:
+26 of 30 and 14 of 20. ``signoff run ... --only mutants`` on the RTL with
+the engine's and the collector's throughput changes (run mutants-7) gives:
 
 .. list-table::
    :header-rows: 1
@@ -674,11 +674,11 @@ for each level, and those of the engine inside ``dut.u_engine0``. The bar is
      - All
      - Control
    * - Engine
-     - 27 of 30
+     - 28 of 30
      - 20 of 20
    * - Top
      - 27 of 30
-     - 20 of 20
+     - 19 of 20
 
 The sorter mutant that loads the current slice's job (engine) or row (top)
 in every cycle is caught by the last phases of ``wstall``, and the dispatcher
@@ -686,19 +686,15 @@ mutant that clears for an invalidating descriptor without waiting for idle by
 the last phase of ``r2_rewrite``. The ``bfetch`` mutant that never sends a
 RELEASE (``release_pending`` stuck at zero) keeps a line protected after an
 overflow, so the cache evicts another line, and the ``release`` phase of
-``r1_setconflict`` catches it. Three engine mutants survive:
+``r1_setconflict`` catches it. Two engine mutants survive:
 
-- ``travel1`` counting down by two changes no output. The guard acts in
-  ``ovf_hit`` only while ``active`` of its parity is high, and ``active``
-  falls at the edge where the mark leaves ``bfetch``. The next header of that
-  parity is taken only once the mark's slice has been summarized to the
-  sorter (``slices_ahead`` below two). The mark needs five edges to reach
-  the accumulator and six more through its queue head, the close, the
-  summary, the sorter's input register, ``slice_drained`` and
-  ``slices_ahead``, so that header comes 12 edges after the mark at the
-  earliest. The guard of six cycles and the mutant's of three have both
-  ended by then. A probe in a scratch build found exactly that minimum of
-  12 cycles in the twelve runs. The
+- ``travel1`` counting down by two changes no output of the top's bench,
+  but it is not equivalent. The guard acts in ``ovf_hit`` only while
+  ``active`` of its parity is high, and ``active`` falls at the edge where
+  the mark leaves ``bfetch``. While fewer than three slices wait for the
+  sorter, the next header of that parity can be taken at the next edge, so
+  with the mutant a flag still up for an overflowed slice can skip the next
+  slice of its parity in the fourth to sixth cycle after the mark. The
   ``bfetch`` unit bench, which frees a slice as soon as its mark leaves,
   fails with the mutant (10 errors at ``+seed=1``).
 - The chip enable of bank 2's value macro stuck at one adds reads only in
@@ -709,19 +705,19 @@ overflow, so the cache evicts another line, and the ``release`` phase of
   sign-off sets aside (reads that no output uses), but its analysis of this
   mutant ended without a result (its proof log is empty), so it stays a
   survivor.
-- ``mo_header`` stuck at one sets the header flag on entry and report beats.
-  The collector reads the flag only when it picks the next header, and every
-  valid head is a header then, because the collector takes every beat of a
-  slice that it has allocated before it picks again. A probe confirmed this
-  at every pick of the twelve runs. The engine unit bench compares the flag
-  of every beat and fails at once (``slice 0 beat 1 got 1``, ``expected
-  0``), but the sign-off bench sees the engine only through the top.
 
 The AXI master mutant that always prefers a fill to a waiting read of the
 dispatcher is caught by the ``read_turns`` phase of ``r8_split``, which
 narrows the read address channel to one request every eight cycles while
-both kinds wait. Three top mutants survive, and each leaves every output
-unchanged under any input:
+both kinds wait. Four top mutants survive. The control mutant that sets bit 9
+of the room's upper half whenever that half borrows (``wb_collector.v``)
+makes the collector see about 2^27 units more room once the room has
+crossed a multiple of 2^18 units, so a C area larger than 4 MB overruns
+unreported. The top's bench has no C area that large, and the collector's
+unit bench ``wb_stress`` catches the mutant (``FAIL large short: record
+1019``), but the sign-off's mutant runs use the top's bench alone. A top
+level case that fills a C area of more than 2^18 units is still to be
+written. The other three leave every output unchanged under any input:
 
 - The tag that a clear writes with bit 9 set. The clear always writes the
   valid bit low, and no reader looks at the tag of an invalid way: the tag

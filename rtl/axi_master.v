@@ -140,66 +140,88 @@ module axi_master (
     // response channels are never stalled once out of reset
     assign m_axi_rready = rst_n;
 
-    // The write address and data registers take a new request only when
-    // empty. The collector sends at most one beat in two cycles, so a
-    // skid register would buy nothing.
+    // Write address and data each pass a skid place and the register at the
+    // pins. The ready to the collector is the skid place being empty, so it
+    // is registered, and a stream that the subordinate takes every cycle
+    // goes straight to the pins at one transfer a cycle.
     reg         aw_out_valid;
     reg [47:0]  aw_out;
+    reg         aw_skid_valid;
+    reg [47:0]  aw_skid;
 
-    wire        aw_load = aw_valid & ~aw_out_valid;
+    wire        aw_take = aw_valid & ~aw_skid_valid;
+    wire        aw_out_free = ~aw_out_valid | m_axi_awready;
+    wire        aw_load = aw_out_free & (aw_skid_valid | aw_take);
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!rst_n) begin
             aw_out_valid <= 1'b0;
-        else if (aw_load)
-            aw_out_valid <= 1'b1;
-        else if (m_axi_awready)
-            aw_out_valid <= 1'b0;
+            aw_skid_valid <= 1'b0;
+        end else begin
+            if (aw_out_free)
+                aw_out_valid <= aw_skid_valid | aw_take;
+            aw_skid_valid <= aw_take ? (aw_skid_valid | ~aw_out_free) : (aw_skid_valid & ~aw_out_free);
+        end
     end
 
     always @(posedge clk) begin
         if (aw_load)
-            aw_out <= {aw_addr, aw_len};
+            aw_out <= aw_skid_valid ? aw_skid : {aw_addr, aw_len};
+        if (aw_take & (aw_skid_valid | ~aw_out_free))
+            aw_skid <= {aw_addr, aw_len};
     end
 
-    assign aw_ready = ~aw_out_valid;
+    assign aw_ready = ~aw_skid_valid;
     assign m_axi_awid = 4'd0;
     assign m_axi_awaddr = aw_out[47:8];
     assign m_axi_awlen = aw_out[7:0];
     assign m_axi_awvalid = rst_n & aw_out_valid;
 
-    // write data. A burst's first beat waits until its address is at the
-    // pins, so data never leads its address by more than one burst.
+    // A burst's first beat enters the pin register only after its address,
+    // so data never leads its address. Addresses and first beats loaded are
+    // counted apart, so that each ready input only steps a counter.
     reg         w_out_valid;
     reg [288:0] w_out;
+    reg         w_skid_valid;
+    reg [288:0] w_skid;
     reg         w_first;
-    reg [4:0]   w_credit;
+    reg [4:0]   aw_loaded;
+    reg [4:0]   w_started;
 
-    wire        w_open = ~w_out_valid & (~w_first | (w_credit != 5'd0));
-    wire        w_load = w_valid & w_open;
+    wire        w_take = w_valid & ~w_skid_valid;
+    wire        w_out_free = ~w_out_valid | m_axi_wready;
+    wire        w_allowed = ~w_first | (aw_loaded != w_started);
+    wire        w_load = w_out_free & w_allowed & (w_skid_valid | w_take);
+    wire [288:0] w_head = w_skid_valid ? w_skid : {w_last, w_strb, w_data};
 
     always @(posedge clk) begin
         if (!rst_n) begin
             w_out_valid <= 1'b0;
+            w_skid_valid <= 1'b0;
             w_first <= 1'b1;
-            w_credit <= 5'd0;
+            aw_loaded <= 5'd0;
+            w_started <= 5'd0;
         end else begin
-            if (w_load) begin
-                w_out_valid <= 1'b1;
-                w_first <= w_last;
-            end else if (m_axi_wready) begin
-                w_out_valid <= 1'b0;
-            end
-            w_credit <= w_credit + {4'd0, aw_load} - {4'd0, w_load & w_first};
+            if (w_out_free)
+                w_out_valid <= w_load;
+            w_skid_valid <= w_take ? (w_skid_valid | ~w_load) : (w_skid_valid & ~w_load);
+            if (w_load)
+                w_first <= w_head[288];
+            if (aw_load)
+                aw_loaded <= aw_loaded + 5'd1;
+            if (w_load & w_first)
+                w_started <= w_started + 5'd1;
         end
     end
 
     always @(posedge clk) begin
         if (w_load)
-            w_out <= {w_last, w_strb, w_data};
+            w_out <= w_head;
+        if (w_take & (w_skid_valid | ~w_load))
+            w_skid <= {w_last, w_strb, w_data};
     end
 
-    assign w_ready = w_open;
+    assign w_ready = ~w_skid_valid;
     assign m_axi_wdata = w_out[255:0];
     assign m_axi_wstrb = w_out[287:256];
     assign m_axi_wlast = w_out[288];

@@ -17,6 +17,7 @@ module bfetch (
 
     output wire         mul_valid,
     input  wire         mul_ready,
+    output wire         mark_valid,
     output wire [63:0]  mul_a,
     output wire [63:0]  mul_b,
     output wire [33:0]  mul_tag,
@@ -78,7 +79,7 @@ module bfetch (
     wire [2:0]  ring_level = ring_head - ring_tail;
     wire        ring_full = ring_level[2];
     wire        is_header = task_data[129];
-    wire        header_ok = (slices_ahead != 2'd2) & ~active[~intake_par];
+    wire        header_ok = (slices_ahead != 2'd3) & ~active[~intake_par];
     wire        take_header = task_valid & is_header & header_ok;
     wire        take_entry = task_valid & ~is_header & ~ring_full;
     wire [24:0] entry_span = {23'd0, task_data[65:64]} + {1'b0, task_data[123:100]} - 25'd1;
@@ -419,12 +420,13 @@ module bfetch (
     wire        buf_push = mark_in | (word_in & ~below & ~above);
     wire        head_valid = buf_level != 4'd0;
     wire        head_drop = head_valid & ~head_mark & skip[head_par];
-    wire        send = mul_valid & mul_ready;
+    wire        send = (mul_valid & mul_ready) | mark_valid;
     wire        buf_pop = head_drop | send;
     wire        mark_sent = send & head_mark;
     wire [4:0]  window_words = w0 ? {2'd0, win_words} : 5'd0;
 
-    assign mul_valid = head_valid & ~head_drop & prod_ok;
+    assign mul_valid = head_valid & ~head_mark & ~head_drop & prod_ok;
+    assign mark_valid = head_valid & head_mark & prod_ok;
     assign mul_a = ring_a[head_idx[1:0]];
     assign mul_b = head_value;
     assign mul_tag = head_mark ? {abandon[head_par] ? 2'd2 : 2'd1, 32'd0} : {2'd0, head_col};
@@ -460,8 +462,8 @@ module bfetch (
     end
 
     // a slice's overflow flag stays up until its mark reaches the accumulator,
-    // so the flag of a parity is ignored while a mark of that parity is in the
-    // multiplier (its latency, plus the ovf_seen register)
+    // so the flag of a parity is ignored while a mark of that parity travels
+    // (the multiplier's latency, plus the ovf_seen register)
     reg [2:0]   travel0;
     reg [2:0]   travel1;
 

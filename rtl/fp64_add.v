@@ -2,7 +2,8 @@ module fp64_add (
     input  wire        clk,
     input  wire [63:0] a,
     input  wire [63:0] b,
-    output wire [63:0] sum
+    output wire [63:0] sum,
+    output wire [63:0] sum_next
 );
 
     // unpack
@@ -185,5 +186,6 @@ module fp64_add (
     end
 
     assign sum = s3_sum;
+    assign sum_next = result;
 
 endmodule

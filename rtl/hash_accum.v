@@ -36,6 +36,7 @@ module hash_accum (
     integer probe_index;
     integer bit_index;
     integer row_index;
+    integer group_index;
 
     // home slot: fold the column to 16 bits and take the top of a Fibonacci hash (65536 / golden ratio)
     // the slice parity in fold bit 15 inverts only the top slot bit, since the factor is odd, so
@@ -70,12 +71,11 @@ module hash_accum (
     wire         head_valid_next = ~head_free | refill;
     wire [3:0]   total_next = queue_count_next + {3'd0, head_valid_next};
 
-    // slice marks waiting in the queue, counted for each parity
+    // slice marks from their arrival to their slice's close, counted for each parity
     wire         mark_in0 = prod_valid & (prod_mark != MARK_PRODUCT) & ~prod_parity;
     wire         mark_in1 = prod_valid & (prod_mark != MARK_PRODUCT) & prod_parity;
-    wire         mark_done;
-    wire         mark_out0 = mark_done & ~head_parity;
-    wire         mark_out1 = mark_done & head_parity;
+    wire         close0;
+    wire         close1;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -93,10 +93,19 @@ module hash_accum (
                 queue_read <= (queue_read == 4'd8) ? 4'd0 : queue_read + 4'd1;
             head_valid <= head_valid_next;
             queue_count <= queue_count_next;
-            queue_ready <= (total_next <= 4'd2);
-            marks0 <= marks0 + {3'd0, mark_in0} - {3'd0, mark_out0};
-            marks1 <= marks1 + {3'd0, mark_in1} - {3'd0, mark_out1};
+            queue_ready <= (total_next <= 4'd4);
+            marks0 <= marks0 + {3'd0, mark_in0} - {3'd0, close0};
+            marks1 <= marks1 + {3'd0, mark_in1} - {3'd0, close1};
         end
+    end
+
+    // ready reaches the feeder two edges late and an item takes five more to arrive, so the sends
+    // of seven cycles can follow the last look at the queue. they hold at most four products and
+    // belong to at most three slices, so at most six items come (seven would alternate product and
+    // mark and end in a fourth slice), and ready is given with six places free.
+    always @(posedge clk) begin
+        if (rst_n && prod_valid)
+            assert (queue_count_next <= 4'd9);
     end
 
     always @(posedge clk) begin
@@ -108,16 +117,29 @@ module hash_accum (
             head <= queue_entry[queue_read];
     end
 
-    // the limit of each parity is taken from the stream, because a slice's products never share
-    // the queue with those of the previous slice of its parity
+    // the limit of each parity is taken from the stream. the next slice of a parity can arrive
+    // while the previous one's mark is still here, so its limit waits until that slice closes.
     reg  [8:0]    limit0;
     reg  [8:0]    limit1;
+    reg  [8:0]    limit_next0;
+    reg  [8:0]    limit_next1;
+
+    wire          limit_wait0 = (marks0 != 4'd0) & ~close0;
+    wire          limit_wait1 = (marks1 != 4'd0) & ~close1;
 
     always @(posedge clk) begin
         if (prod_valid & ~prod_parity)
-            limit0 <= prod_limit;
+            limit_next0 <= prod_limit;
         if (prod_valid & prod_parity)
+            limit_next1 <= prod_limit;
+        if (prod_valid & ~prod_parity & ~limit_wait0)
+            limit0 <= prod_limit;
+        else if (close0)
+            limit0 <= limit_next0;
+        if (prod_valid & prod_parity & ~limit_wait1)
             limit1 <= prod_limit;
+        else if (close1)
+            limit1 <= limit_next1;
     end
 
     assign prod_ready = queue_ready;
@@ -135,12 +157,13 @@ module hash_accum (
     reg  [2:0]    status1;
     reg           closed0;
     reg           closed1;
-    reg           overflow;
-    reg           overflow_parity;
+    reg           overflow0;
+    reg           overflow1;
 
     // the issue register drives the banks, which read at the end of its cycle. stage 0 holds the
-    // read data, stage 1 compares the key and starts the add, and stage 4 writes the sum, so a
-    // later insert to the same slot can issue six cycles after this one.
+    // read data, stage 1 compares the key and starts the add, and stage 4 writes the sum. a later
+    // insert to the same slot can issue three cycles after this one, and the sum is forwarded to
+    // it at stage 1 (three cycles) or stage 0 (four); five are kept off by the bank check.
     reg          issue_lookup;
     reg          issue_claim;
     reg          issue_parity;
@@ -159,6 +182,8 @@ module hash_accum (
     reg  [63:0]  s1_value;
     reg  [31:0]  s1_key;
     reg  [63:0]  s1_stored;
+    reg          s0_forward;
+    reg  [63:0]  forward_sum;
     reg          s2_hit;
     reg  [9:0]   s2_slot;
     reg          s3_hit;
@@ -176,13 +201,27 @@ module hash_accum (
     reg  [1:0]   probe_write;
     reg  [1:0]   probe_count;
 
+    reg  [2:0]   probe_live;
+    wire [2:0]   probe_parities = {probe_entry[2][106], probe_entry[1][106], probe_entry[0][106]};
+
     // the oldest re-probe goes ahead of the head of the queue
     wire         from_probe = (probe_count != 2'd0);
     wire         head_product = head_valid & (head_mark == MARK_PRODUCT);
     wire         head_closed = head_parity ? closed1 : closed0;
 
+    // a slice's end mark leaves the queue at once and waits here until its parity's products
+    // have left the probe stages. Products of either parity behind it wait until that slice
+    // has closed, because a re-probe of the closing slice that met a slot claimed by the next
+    // slice would wait for a drain that serves the closing slice first.
+    reg          closing0;
+    reg          closing1;
+    reg  [1:0]   closing_mark0;
+    reg  [1:0]   closing_mark1;
+
+    wire         head_closing = head_parity ? closing1 : closing0;
+
     // a new product waits while two lookups are in the first stages, so at most three products probe
-    wire         head_allowed = head_product & ~head_closed & ~(issue_lookup & s0_valid);
+    wire         head_allowed = head_product & ~head_closed & ~closing0 & ~closing1 & ~(issue_lookup & s0_valid);
     wire         candidate_valid = from_probe | head_allowed;
     wire [106:0] probe_head = probe_entry[probe_read];
     wire         candidate_parity = from_probe ? probe_head[106] : head_parity;
@@ -209,12 +248,10 @@ module hash_accum (
     wire [8:0]   candidate_keys = candidate_parity ? keys1 : keys0;
     wire         table_full = (candidate_keys == candidate_limit);
 
-    // slot hazard. the candidate reaches the banks two edges from now, when stage 3 writes, and the
+    // slot hazard. a candidate behind stage 3 reaches the banks with the write of stage 4, and the
     // bank check below keeps it off that write.
     wire         hazard = (issue_lookup & (issue_slot == candidate_slot))
-                        | (s0_valid & (s0_slot == candidate_slot))
-                        | (s1_valid & (s1_slot == candidate_slot))
-                        | (s2_hit & (s2_slot == candidate_slot));
+                        | (s0_valid & (s0_slot == candidate_slot));
 
     reg          drain_request;
     reg  [9:0]   drain_request_slot;
@@ -223,7 +260,7 @@ module hash_accum (
     wire         bank_taken = (s3_hit & (s3_slot[1:0] == candidate_bank))
                             | (drain_request & (drain_request_slot[1:0] == candidate_bank));
 
-    wire         discard = candidate_valid & overflow & (overflow_parity == candidate_parity);
+    wire         discard = candidate_valid & (candidate_parity ? overflow1 : overflow0);
     wire         candidate_open = candidate_valid & ~discard & ~hazard & ~held_other;
     wire         start_lookup = candidate_open & held_own & ~bank_taken;
     wire         start_claim = candidate_open & ~held_own & ~table_full & ~bank_taken;
@@ -231,14 +268,17 @@ module hash_accum (
     wire         wait_for_drain = candidate_valid & ~discard & ~hazard & held_other;
     wire         candidate_done = start_lookup | start_claim | overflow_now | discard;
 
-    // a slice mark waits until its products have left the probe stages
-    assign mark_done = head_valid & (head_mark != MARK_PRODUCT) & ~head_closed
-                     & ~from_probe & ~issue_lookup & ~s0_valid & ~s1_valid;
-    wire         close_overflow = overflow & (overflow_parity == head_parity);
+    wire         mark_take = head_valid & (head_mark != MARK_PRODUCT) & ~head_closed & ~head_closing;
+    wire         busy0 = (issue_lookup & ~issue_parity) | (s0_valid & ~s0_parity) | (s1_valid & ~s1_parity)
+                       | (|(probe_live & ~probe_parities));
+    wire         busy1 = (issue_lookup & issue_parity) | (s0_valid & s0_parity) | (s1_valid & s1_parity)
+                       | (|(probe_live & probe_parities));
+    assign close0 = closing0 & ~busy0;
+    assign close1 = closing1 & ~busy1;
 
     wire         probe_pop = from_probe & candidate_done;
     wire         head_taken = ~from_probe & candidate_done;
-    assign queue_pop = head_taken | mark_done;
+    assign queue_pop = head_taken | mark_take;
 
     // each slice drains as one summary and then its entries, found group by group in the occupancy bits
     reg          drain_parity;
@@ -286,7 +326,10 @@ module hash_accum (
     wire [9:0]   scan_slot = {drain_group, first_index};
     wire         write_bank_busy_request = s3_hit & (s3_slot[1:0] == drain_request_slot[1:0]);
     wire         write_bank_busy_scan = s3_hit & (s3_slot[1:0] == scan_slot[1:0]);
-    wire         insert_bank_busy_scan = candidate_valid & (candidate_bank == scan_slot[1:0]);
+    // the scan gives way on its bank to a candidate that no hazard, bank or discard keeps back. the
+    // occupancy and limit checks are left out, as they lie too deep in the cycle.
+    wire         insert_may_start = candidate_valid & ~discard & ~hazard & ~bank_taken;
+    wire         insert_bank_busy_scan = insert_may_start & (candidate_bank == scan_slot[1:0]);
     wire         serve_request = drain_active & drain_request & out_space & ~write_bank_busy_request;
     wire         serve_scan = drain_active & ~drain_request & (drain_word != 64'd0) & out_space
                             & ~write_bank_busy_scan & ~insert_bank_busy_scan;
@@ -295,9 +338,24 @@ module hash_accum (
     wire         drain_finish = drain_read & (drain_remaining == 9'd1);
     wire         summary_finish = summary_push & summary_last;
 
-    // groups of 64 slots are scanned in order. the draining slice only loses slots, so one pass
-    // finds them all.
-    wire [3:0]   next_group = drain_group + 4'd1;
+    // groups of 64 slots are scanned in order, skipping those without a claim. the draining slice
+    // only loses slots, so one pass finds them all. a group's flag is set by a claim and stays up
+    // until its slice finishes, because the drain visits each group once.
+    reg  [15:0]  groups0;
+    reg  [15:0]  groups1;
+    reg  [3:0]   next_group;
+
+    wire [15:0]  drain_groups = drain_parity ? groups1 : groups0;
+    wire [15:0]  groups_left = (drain_group == 4'd15) ? drain_groups
+                             : drain_groups & ~((16'd2 << drain_group) - 16'd1);
+
+    always @(*) begin
+        next_group = drain_group + 4'd1;
+        for (group_index = 15; group_index >= 0; group_index = group_index - 1) begin
+            if (groups_left[group_index])
+                next_group = group_index[3:0];
+        end
+    end
 
     wire [63:0]  next_word0 = held0[64 * next_group +: 64];
     wire [63:0]  next_word1 = held1[64 * next_group +: 64];
@@ -315,6 +373,7 @@ module hash_accum (
     wire [31:0]  key_rdata [0:3];
     wire [63:0]  value_rdata [0:3];
     wire [63:0]  sum;
+    wire [63:0]  sum_next;
 
     genvar b;
     generate
@@ -347,14 +406,19 @@ module hash_accum (
         end
     endgenerate
 
+    // a sum forwarded three cycles on is taken into a register of its own while the stored value
+    // is cleared, so the adder's input gains only an or of two flops
     fp64_add u_add (
-        .clk (clk),
-        .a   (s1_stored),
-        .b   (s1_value),
-        .sum (sum)
+        .clk      (clk),
+        .a        (s1_stored | forward_sum),
+        .b        (s1_value),
+        .sum      (sum),
+        .sum_next (sum_next)
     );
 
     // insert pipeline
+    wire         forward_three = s3_hit & (s3_slot == s0_slot);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             issue_lookup <= 1'b0;
@@ -389,7 +453,9 @@ module hash_accum (
         s1_col <= s0_col;
         s1_value <= s0_value;
         s1_key <= key_rdata[s0_slot[1:0]];
-        s1_stored <= value_rdata[s0_slot[1:0]];
+        s1_stored <= forward_three ? 64'd0 : (s0_forward ? sum : value_rdata[s0_slot[1:0]]);
+        forward_sum <= forward_three ? sum_next : 64'd0;
+        s0_forward <= s3_hit & (s3_slot == issue_slot);
         s2_slot <= s1_slot;
         s3_slot <= s2_slot;
         s4_slot <= s3_slot;
@@ -410,12 +476,15 @@ module hash_accum (
             probe_read <= 2'd0;
             probe_write <= 2'd0;
             probe_count <= 2'd0;
+            probe_live <= 3'd0;
         end else begin
             if (s1_miss)
                 probe_write <= (probe_write == 2'd2) ? 2'd0 : probe_write + 2'd1;
             if (probe_pop)
                 probe_read <= (probe_read == 2'd2) ? 2'd0 : probe_read + 2'd1;
             probe_count <= probe_count + {1'b0, s1_miss} - {1'b0, probe_pop};
+            probe_live <= (probe_live | (s1_miss ? 3'd1 << probe_write : 3'd0))
+                        & ~(probe_pop ? 3'd1 << probe_read : 3'd0);
         end
     end
 
@@ -426,12 +495,14 @@ module hash_accum (
     wire          reset1 = clear_pending & clear_parity;
     wire          claim0 = start_claim & ~candidate_parity;
     wire          claim1 = start_claim & candidate_parity;
-    wire          drop0 = mark_done & ~head_parity & ((head_mark != MARK_END) | close_overflow);
-    wire          drop1 = mark_done & head_parity & ((head_mark != MARK_END) | close_overflow);
+    wire          drop0 = close0 & ((closing_mark0 != MARK_END) | overflow0);
+    wire          drop1 = close1 & ((closing_mark1 != MARK_END) | overflow1);
     wire          finish0 = (drain_finish | summary_finish) & ~drain_parity;
     wire          finish1 = (drain_finish | summary_finish) & drain_parity;
-    wire [2:0]    close_status = (head_mark != MARK_END) ? STATUS_READ_ERROR
-                               : (close_overflow ? STATUS_OVERFLOW : STATUS_OK);
+    wire [2:0]    close_status0 = (closing_mark0 != MARK_END) ? STATUS_READ_ERROR
+                                : (overflow0 ? STATUS_OVERFLOW : STATUS_OK);
+    wire [2:0]    close_status1 = (closing_mark1 != MARK_END) ? STATUS_READ_ERROR
+                                : (overflow1 ? STATUS_OVERFLOW : STATUS_OK);
 
     // the column range follows a cycle later, well before any summary can read it
     reg           met_valid;
@@ -472,6 +543,17 @@ module hash_accum (
         end
     end
 
+    always @(posedge clk) begin
+        if (kill0 | finish0)
+            groups0 <= 16'd0;
+        else if (set0)
+            groups0 <= groups0 | (16'd1 << claim_slot[9:6]);
+        if (kill1 | finish1)
+            groups1 <= 16'd0;
+        else if (set1)
+            groups1 <= groups1 | (16'd1 << claim_slot[9:6]);
+    end
+
     reg           met_any0;
     reg           met_any1;
 
@@ -486,7 +568,10 @@ module hash_accum (
             keys1 <= 9'd0;
             closed0 <= 1'b0;
             closed1 <= 1'b0;
-            overflow <= 1'b0;
+            overflow0 <= 1'b0;
+            overflow1 <= 1'b0;
+            closing0 <= 1'b0;
+            closing1 <= 1'b0;
             met_valid <= 1'b0;
             met_any0 <= 1'b0;
             met_any1 <= 1'b0;
@@ -513,19 +598,33 @@ module hash_accum (
             else if (met1)
                 met_any1 <= 1'b1;
 
-            if (mark_done & ~head_parity)
+            if (mark_take & ~head_parity)
+                closing0 <= 1'b1;
+            else if (close0)
+                closing0 <= 1'b0;
+            if (mark_take & head_parity)
+                closing1 <= 1'b1;
+            else if (close1)
+                closing1 <= 1'b0;
+
+            if (close0)
                 closed0 <= 1'b1;
             else if (finish0)
                 closed0 <= 1'b0;
-            if (mark_done & head_parity)
+            if (close1)
                 closed1 <= 1'b1;
             else if (finish1)
                 closed1 <= 1'b0;
 
-            if (overflow_now)
-                overflow <= 1'b1;
-            else if (mark_done & close_overflow)
-                overflow <= 1'b0;
+            // the next slice of the other parity can overflow before this one has closed
+            if (overflow_now & ~candidate_parity)
+                overflow0 <= 1'b1;
+            else if (close0)
+                overflow0 <= 1'b0;
+            if (overflow_now & candidate_parity)
+                overflow1 <= 1'b1;
+            else if (close1)
+                overflow1 <= 1'b0;
         end
     end
 
@@ -546,12 +645,14 @@ module hash_accum (
             lo1 <= met_col;
         if (met1 & (~met_any1 | met_above))
             hi1 <= met_col;
-        if (mark_done & ~head_parity)
-            status0 <= close_status;
-        if (mark_done & head_parity)
-            status1 <= close_status;
-        if (overflow_now)
-            overflow_parity <= candidate_parity;
+        if (mark_take & ~head_parity)
+            closing_mark0 <= head_mark;
+        if (mark_take & head_parity)
+            closing_mark1 <= head_mark;
+        if (close0)
+            status0 <= close_status0;
+        if (close1)
+            status1 <= close_status1;
     end
 
     // drain sequencing and the output queue
@@ -634,9 +735,13 @@ module hash_accum (
     assign drain_status = out_head[43:41];
     assign drain_count = out_head[40:32];
 
-    // the flag falls once the slice's own mark has arrived, so the feeder never reads it
-    // for a later slice of the same parity
-    assign ovf_flag = overflow & ((overflow_parity ? marks1 : marks0) == 4'd0);
-    assign ovf_parity = overflow_parity;
+    // the flag falls once the slice's own mark has arrived, so the feeder never reads it for a
+    // later slice of the same parity. a slice's products all arrive before the next slice's, so
+    // at most one parity shows a flag.
+    wire         ovf_flag0 = overflow0 & (marks0 == 4'd0);
+    wire         ovf_flag1 = overflow1 & (marks1 == 4'd0);
+
+    assign ovf_flag = ovf_flag0 | ovf_flag1;
+    assign ovf_parity = ovf_flag1;
 
 endmodule

@@ -72,9 +72,9 @@ module sorter #(
 
     // slice headers from the task stream
 
-    reg [97:0]  slice_fifo [0:1];
-    reg         slice_wr;
-    reg         slice_rd;
+    reg [97:0]  slice_fifo [0:3];
+    reg [1:0]   slice_wr;
+    reg [1:0]   slice_rd;
     wire        slice_pop;
     wire [97:0] slice_head = slice_fifo[slice_rd];
 
@@ -85,13 +85,13 @@ module sorter #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            slice_wr <= 1'b0;
-            slice_rd <= 1'b0;
+            slice_wr <= 2'd0;
+            slice_rd <= 2'd0;
         end else begin
             if (slice_push)
-                slice_wr <= ~slice_wr;
+                slice_wr <= slice_wr + 2'd1;
             if (slice_pop)
-                slice_rd <= ~slice_rd;
+                slice_rd <= slice_rd + 2'd1;
         end
     end
 

@@ -75,6 +75,7 @@ module spgemm_engine #(
 
     wire         mul_valid;
     wire         mul_ready;
+    wire         mark_valid;
     wire [63:0]  mul_a;
     wire [63:0]  mul_b;
     wire [33:0]  mul_tag;
@@ -105,6 +106,7 @@ module spgemm_engine #(
         .cret_data     (answer_data),
         .mul_valid     (mul_valid),
         .mul_ready     (mul_ready),
+        .mark_valid    (mark_valid),
         .mul_a         (mul_a),
         .mul_b         (mul_b),
         .mul_tag       (mul_tag),
@@ -122,9 +124,9 @@ module spgemm_engine #(
 
     // multiplier
 
-    wire         prod_valid;
-    wire [63:0]  prod_value;
-    wire [33:0]  prod_tag;
+    wire         product_valid;
+    wire [63:0]  product_value;
+    wire [33:0]  product_tag;
 
     fp64_mul u_fp64_mul (
         .clk       (clk),
@@ -134,29 +136,57 @@ module spgemm_engine #(
         .in_a      (mul_a),
         .in_b      (mul_b),
         .in_tag    (mul_tag),
-        .out_valid (prod_valid),
-        .out_p     (prod_value),
-        .out_tag   (prod_tag)
+        .out_valid (product_valid),
+        .out_p     (product_value),
+        .out_tag   (product_tag)
     );
 
-    // slice limit and parity, stepped by the marks leaving the multiplier
-    reg [8:0]   limit_fifo [0:1];
-    reg         limit_wr;
-    reg         limit_rd;
-    reg         prod_parity;
-
-    wire        prod_end = prod_valid & (prod_tag[33:32] != 2'd0);
+    // slice marks pass the multiplier in a line of its latency, so they take none of its starts.
+    // the fetch sends one item a cycle, so a mark never meets a product at the end.
+    reg  [1:0]   mark_line [0:4];
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            limit_wr <= 1'b0;
-            limit_rd <= 1'b0;
+            mark_line[0] <= 2'd0;
+            mark_line[1] <= 2'd0;
+            mark_line[2] <= 2'd0;
+            mark_line[3] <= 2'd0;
+            mark_line[4] <= 2'd0;
+        end else begin
+            mark_line[0] <= mark_valid ? mul_tag[33:32] : 2'd0;
+            mark_line[1] <= mark_line[0];
+            mark_line[2] <= mark_line[1];
+            mark_line[3] <= mark_line[2];
+            mark_line[4] <= mark_line[3];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && product_valid)
+            assert (mark_line[4] == 2'd0);
+    end
+
+    wire         mark_arrives = (mark_line[4] != 2'd0);
+    wire         prod_valid = product_valid | mark_arrives;
+    wire [63:0]  prod_value = product_value;
+    wire [33:0]  prod_tag = mark_arrives ? {mark_line[4], 32'd0} : product_tag;
+
+    // slice limit and parity, stepped by the marks arriving at the accumulator
+    reg [8:0]   limit_fifo [0:3];
+    reg [1:0]   limit_wr;
+    reg [1:0]   limit_rd;
+    reg         prod_parity;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            limit_wr <= 2'd0;
+            limit_rd <= 2'd0;
             prod_parity <= 1'b0;
         end else begin
             if (slice_push)
-                limit_wr <= ~limit_wr;
-            if (prod_end) begin
-                limit_rd <= ~limit_rd;
+                limit_wr <= limit_wr + 2'd1;
+            if (mark_arrives) begin
+                limit_rd <= limit_rd + 2'd1;
                 prod_parity <= ~prod_parity;
             end
         end

@@ -59,7 +59,7 @@ module wb_collector (
     localparam [2:0] STATE_MID2   = 3'd6;
 
     // slices between the dispatcher's mark and the header's allocation, per engine
-    localparam MARK_PLACES = 13;
+    localparam MARK_PLACES = 14;
 
     localparam [2:0] READ_ERROR  = 3'd1;
     localparam [2:0] WRITE_ERROR = 3'd2;
@@ -81,12 +81,16 @@ module wb_collector (
     reg [2:0]   job_status [0:3];
     reg [19:0]  job_records [0:3];
 
-    // allocation in 16-byte units; a set bit 40 of record_next means no room
+    // allocation in 16-byte units
     reg [39:4]  entry_next;
     reg [31:0]  entry_number;
     reg [40:4]  record_next;
     reg [37:0]  room;
-    reg         stream_first;
+    reg         copy_load;
+    reg         record_adjust;
+    reg         record_borrow;
+    reg         entry_carry;
+    reg         number_carry;
 
     // slice being written
     reg [8:0]   entries_left;
@@ -101,7 +105,6 @@ module wb_collector (
     reg         record_high;
     reg [8:0]   record_count;
     reg         record_error;
-    reg         record_select;
     reg [7:0]   record_id;
 
     // header fields kept for the record or the overflow report
@@ -200,56 +203,75 @@ module wb_collector (
                             | ({14{pick_hot[3]}} & eng_data[493:480]);
 
     reg  [8:0]  slice_count;
+    reg         count_fits;
     reg  [8:0]  beat_count;
     reg  [1:0]  header_slot;
     reg         header_error;
     reg         header_overflow;
     reg         header_marked;
 
-    // the previous slice's record beat leaves before the allocation
-    wire        alloc_go = (state == STATE_ALLOC) & ~record_w_pending;
+    // The previous slice's record beat may leave in the allocation cycle,
+    // because it is held in low_entry and the header takes the source.
+    wire        alloc_go = (state == STATE_ALLOC);
     wire        overflow = alloc_go & header_overflow;
-    wire        fits = ~room[37] & ((room[36:9] != 28'd0) | (slice_count <= room[8:0]));
+    wire        fits = ~room[37] & ((room[36:9] != 28'd0) | count_fits);
     wire        place = alloc_go & ~overflow & fits;
     wire        overrun = alloc_go & ~overflow & ~fits;
     wire [7:0]  slice_beats = (slice_count == 9'd0) ? 8'd0
                             : slice_count[8:1] + {7'd0, entry_next[4] | slice_count[0]};
 
-    // write address issue, registered in the AXI master
+    // Write addresses, registered in the AXI master. A placed slice whose
+    // entries lie in one 512-byte block has its burst issued in the
+    // allocation cycle, so that the address reaches the pins before the first
+    // beat. Other bursts and the record follow while the slice streams. A
+    // record's address waits while the previous record beat is pending,
+    // because that beat takes its strobes from record_high, and while the
+    // record pointer's upper half is still moving.
     wire        response_room = (response_count != 5'd16);
+    wire [4:0]  alloc_block_room = 5'd16 - {1'b0, entry_next[8:5]};
+    wire        one_burst = ({1'b0, slice_beats} <= {4'd0, alloc_block_room});
+    wire        aw_alloc_due = place & (slice_count != 9'd0) & one_burst & response_room;
+    wire        aw_alloc_issue = aw_alloc_due & aw_ready;
     wire        aw_data_due = (burst_beats_left != 8'd0);
-    wire        aw_due = (state == STATE_STREAM) & response_room & (aw_data_due | record_aw_pending);
+    wire        aw_record_due = record_aw_pending & ~record_w_pending & ~record_borrow;
+    wire        aw_stream_due = (state == STATE_STREAM) & response_room & (aw_data_due | aw_record_due);
+    wire        aw_due = aw_alloc_due | aw_stream_due;
     wire        aw_issue = aw_due & aw_ready;
+    wire        record_aw_issue = aw_stream_due & aw_ready & ~aw_data_due;
+    wire        record_aw_clear = ~record_aw_pending | record_aw_issue;
     wire [4:0]  block_room = 5'd16 - {1'b0, burst_beat[8:5]};
     wire [7:0]  burst_beats = ({3'd0, block_room} < burst_beats_left) ? {3'd0, block_room}
                                                                         : burst_beats_left;
-    wire        aw_done = ~aw_data_due & ~record_aw_pending;
 
     // Entry packing, two to a beat. An entry for the lower half waits in
-    // low_entry, and a slice that ends there sends it alone in a flush beat.
+    // low_entry, and a slice that ends there sends it alone in the cycle of
+    // its pop. The record is loaded into low_entry with the slice's last pop,
+    // once every address of the slice has been issued, and leaves in the next
+    // cycle. No entry is popped while it waits there.
     wire        last_entry = (entries_left == 9'd1);
-    wire        stream_pop = (state == STATE_STREAM) & (entries_left != 9'd0) & head_valid
-                           & (~half | w_ready);
-    wire        drop_pop = (state == STATE_DROP) & (entries_left != 9'd0) & head_valid;
-    wire        report_pop = (state == STATE_REPORT) & head_valid;
-    wire        entries_out = (state == STATE_STREAM) & (entries_left == 9'd0);
-    wire        flush = entries_out & low_valid;
+    wire        entries_out = (entries_left == 9'd0);
+    wire        beat_due = half | last_entry;
+    wire        stream_ready = (state == STATE_STREAM) & ~entries_out & head_valid & ~record_w_pending
+                             & (~last_entry | record_aw_clear);
+    wire        stream_beat = stream_ready & beat_due;
+    wire        stream_pop = stream_ready & (~beat_due | w_ready);
+    wire        drop_pop = (state == STATE_DROP) & ~entries_out & head_valid;
+    wire        report_pop = (state == STATE_REPORT) & head_valid & ~record_w_pending;
     wire        record_beat = record_w_pending & w_ready;
-    wire        stream_done = entries_out & ~low_valid & aw_done;
+    wire        record_load = (stream_pop & last_entry)
+                            | ((state == STATE_STREAM) & entries_out & ~record_w_pending & record_aw_clear);
 
-    // One 128-bit source feeds the upper half of every beat and low_entry.
-    // It carries the record from the end of the slice's entries, and the
-    // record is also loaded into low_entry, so it fills both halves and the
-    // strobes pick one. The selects come straight from registers because
-    // they fan out to every bit.
+    // One 128-bit source feeds the beats and low_entry. The selects come
+    // straight from registers because they fan out to every bit.
     wire [127:0] record = {5'd0, 2'd0, record_error, record_id, 7'd0, record_count,
                            entry_number, saved_lo, saved_row};
-    wire [4:0]   source_select = {record_select, {4{~record_select}} & current_hot};
-    wire [127:0] source = ({128{source_select[0]}} & eng_data[127:0])
-                        | ({128{source_select[1]}} & eng_data[255:128])
-                        | ({128{source_select[2]}} & eng_data[383:256])
-                        | ({128{source_select[3]}} & eng_data[511:384])
-                        | ({128{source_select[4]}} & record);
+    wire [127:0] source = ({128{current_hot[0]}} & eng_data[127:0])
+                        | ({128{current_hot[1]}} & eng_data[255:128])
+                        | ({128{current_hot[2]}} & eng_data[383:256])
+                        | ({128{current_hot[3]}} & eng_data[511:384]);
+    wire         record_place = (state == STATE_STREAM) & (entries_left[8:1] == 8'd0);
+    wire         upper_record = record_w_pending;
+    wire         lower_entry = ~record_w_pending & ~half & last_entry;
 
     // slice bookkeeping for the job table, applied a cycle later
     reg [1:0]   done_slot;
@@ -263,9 +285,9 @@ module wb_collector (
             slice_error <= 1'b0;
             record_done <= 1'b0;
         end else begin
-            slice_done <= stream_done | overrun;
+            slice_done <= record_load | overrun;
             slice_error <= (alloc_go & ~overflow & header_error) | overrun;
-            record_done <= stream_done;
+            record_done <= record_load;
         end
     end
 
@@ -276,21 +298,21 @@ module wb_collector (
 
     // A buffer ignores a pop of an empty head, so the pop leaves out the
     // head's valid, which comes from the buffers in the same cycle.
-    wire pop_due = ((state == STATE_STREAM) & (entries_left != 9'd0) & (~half | w_ready))
-                 | ((state == STATE_DROP) & (entries_left != 9'd0))
-                 | (state == STATE_REPORT)
+    wire pop_due = ((state == STATE_STREAM) & ~entries_out & ~record_w_pending
+                    & (~last_entry | record_aw_clear) & (~beat_due | w_ready))
+                 | ((state == STATE_DROP) & ~entries_out)
+                 | ((state == STATE_REPORT) & ~record_w_pending)
                  | alloc_go;
 
     assign eng_pop = current_hot & {4{pop_due}};
 
     // slice state machine
-    wire pick_now = pick_any & ((state == STATE_IDLE) | stream_done);
+    wire pick_now = pick_any & ((state == STATE_IDLE) | record_load);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
             current_hot <= 4'b0001;
-            record_select <= 1'b0;
             next_hot <= 4'b0001;
             half <= 1'b0;
             block_beat <= 4'd0;
@@ -299,12 +321,6 @@ module wb_collector (
         end else begin
             if (pick_now)
                 current_hot <= pick_hot;
-
-            // the record takes the source from the slice's last entry on
-            if ((place & (slice_count == 9'd0)) | (stream_pop & last_entry))
-                record_select <= 1'b1;
-            else if (record_beat)
-                record_select <= 1'b0;
 
             case (state)
                 STATE_IDLE: begin
@@ -329,7 +345,7 @@ module wb_collector (
                 end
 
                 STATE_STREAM: begin
-                    if (aw_issue & ~aw_data_due)
+                    if (record_aw_issue)
                         record_aw_pending <= 1'b0;
                     if (stream_pop) begin
                         half <= ~half;
@@ -337,10 +353,8 @@ module wb_collector (
                         if (half)
                             block_beat <= block_beat + 4'd1;
                     end
-                    if (flush & w_ready)
-                        low_valid <= 1'b0;
-                    // the next header is chosen while the record goes out
-                    if (stream_done)
+                    // the next header is chosen as the record is loaded
+                    if (record_load)
                         state <= pick_any ? STATE_ALLOC : STATE_IDLE;
                 end
 
@@ -369,8 +383,10 @@ module wb_collector (
 
     // slice fields, qualified by the state
     always @(posedge clk) begin
+        // the lower half of room does not move between a pick and its allocation
         if (pick_now) begin
             slice_count <= pick_count;
+            count_fits <= (pick_count <= room[8:0]);
             beat_count <= {pick_fields[8:1], pick_fields[0] | |(pick_hot & overflow_head)};
             header_slot <= pick_fields[10:9];
             header_error <= |(pick_hot & head_error);
@@ -384,8 +400,7 @@ module wb_collector (
             saved_hi <= source[95:64];
             entries_left <= header_marked ? beat_count : slice_count;
             burst_beat <= entry_next[39:5];
-            burst_beats_left <= slice_beats;
-            record_high <= record_next[4];
+            burst_beats_left <= slice_beats & {8{~aw_alloc_issue}};
             record_count <= slice_count;
             record_error <= header_error;
             record_id <= job_id[header_slot];
@@ -393,14 +408,17 @@ module wb_collector (
             if (stream_pop | drop_pop)
                 entries_left <= entries_left - 9'd1;
             // a burst that does not end the slice ends at a 512-byte block
-            if (aw_issue & aw_data_due) begin
+            if (aw_stream_due & aw_ready & aw_data_due) begin
                 burst_beat <= {burst_beat[39:9] + 31'd1, 4'd0};
                 burst_beats_left <= burst_beats_left - burst_beats;
             end
         end
 
-        if ((stream_pop & ~half) | stream_done | report_pop)
-            low_entry <= source;
+        if ((stream_pop & ~half) | record_load | report_pop)
+            low_entry <= record_place ? record : source;
+
+        if (record_aw_issue)
+            record_high <= record_next[4];
     end
 
     // Midpoint of the columns met by an overflowed slice. The report entry
@@ -481,47 +499,47 @@ module wb_collector (
         end
     end
 
-    // room between the entries and the records
+    // Room for entries and records, in 16-byte units and negative when there
+    // is none. It is set from the configuration at each copy and lowered by
+    // a slice's count and its record as the slice is placed, so it never
+    // waits for the pointers. Both steps take the lower half first and the
+    // upper half with the borrow a cycle later, which is in time because the
+    // next allocation comes at least two cycles after a placement.
+    reg         room_borrow;
+    wire [18:0] room_copy = {1'b0, cfg_c_end[21:5], 1'b0} + {1'b0, ~cfg_c_base[21:5], 1'b1};
+    wire [18:0] room_take = {1'b0, room[17:0]} + {1'b0, 9'h1ff, ~slice_count};
+
     always @(posedge clk) begin
         if (!rst_n)
-            stream_first <= 1'b0;
+            room_borrow <= 1'b0;
         else
-            stream_first <= place;
+            room_borrow <= copy_load ? ~room_copy[18] : place & ~room_take[18];
     end
 
-    // The pointers are added in two halves, the upper half a cycle after the
-    // lower, and room follows the same split a cycle later. Room is therefore
-    // settled two cycles after the last pointer move, which is in time because
-    // the next allocation comes at least three cycles after the record's
-    // address is issued and four after the slice is placed.
-    reg         room_borrow;
-    wire [18:0] room_low = {1'b0, record_next[21:4]} - {1'b0, entry_next[21:4]};
-
     always @(posedge clk) begin
-        room[17:0] <= room_low[17:0];
-        room_borrow <= room_low[18];
-        room[37:18] <= {record_next[40], record_next[40:22]} - {2'b00, entry_next[39:22]}
-                     - {19'd0, room_borrow};
+        if (copy_load)
+            room[17:0] <= room_copy[17:0];
+        else if (place)
+            room[17:0] <= room_take[17:0];
+
+        if (record_adjust)
+            room[37:18] <= {2'b00, cfg_c_end[39:22]} - {2'b00, cfg_c_base[39:22]} - {19'd0, room_borrow};
+        else if (room_borrow)
+            room[37:18] <= room[37:18] - 20'd1;
     end
 
     // Allocation pointers, restarted at each copy of the configuration. The
-    // record pointer moves when the record's address is issued and the entry
-    // number when its beat leaves, so both still name this slice's record.
-    // Each pointer is moved in two steps, the lower half with its carry and
-    // then the upper half. The record pointer is loaded one above its first
-    // record and moved down by the same steps. The copy strobe comes from the
-    // dispatcher and is registered here before it fans out to the pointers,
-    // a cycle late, which is harmless because the fields stay static until
-    // the configuration is acknowledged.
-    reg         copy_load;
-    reg         record_adjust;
-    reg         record_borrow;
-    reg         entry_carry;
-    reg         number_carry;
-
-    wire        record_step = (aw_issue & ~aw_data_due) | record_adjust;
+    // entry pointer moves when a slice is placed, the record pointer when the
+    // record's address is issued and the entry number when the record is
+    // loaded. Each pointer is moved in two steps, the lower half with its
+    // carry and then the upper half. The record pointer is loaded one above
+    // its first record and moved down by the same steps. The copy strobe
+    // comes from the dispatcher and is registered here before it fans out to
+    // the pointers, a cycle late, which is harmless because the fields stay
+    // static until the configuration is acknowledged.
+    wire        record_step = record_aw_issue | record_adjust;
     wire [18:0] record_low = {1'b0, record_next[21:4]} - 19'd1;
-    wire [18:0] entry_low = {1'b0, entry_next[21:4]} + {10'd0, record_count};
+    wire [18:0] entry_low = {1'b0, entry_next[21:4]} + {10'd0, slice_count};
     wire [16:0] number_low = {1'b0, entry_number[15:0]} + {8'd0, record_count};
 
     always @(posedge clk) begin
@@ -535,8 +553,8 @@ module wb_collector (
             copy_load <= cfg_load;
             record_adjust <= copy_load;
             record_borrow <= ~copy_load & record_step & record_low[18];
-            entry_carry <= ~copy_load & stream_first & entry_low[18];
-            number_carry <= ~copy_load & record_beat & number_low[16];
+            entry_carry <= ~copy_load & place & entry_low[18];
+            number_carry <= ~copy_load & record_load & number_low[16];
         end
     end
 
@@ -550,11 +568,11 @@ module wb_collector (
                 record_next[21:4] <= record_low[17:0];
             if (record_borrow)
                 record_next[40:22] <= record_next[40:22] - 19'd1;
-            if (stream_first)
+            if (place)
                 entry_next[21:4] <= entry_low[17:0];
             if (entry_carry)
                 entry_next[39:22] <= entry_next[39:22] + 18'd1;
-            if (record_beat)
+            if (record_load)
                 entry_number[15:0] <= number_low[15:0];
             if (number_carry)
                 entry_number[31:16] <= entry_number[31:16] + 16'd1;
@@ -565,7 +583,7 @@ module wb_collector (
     always @(posedge clk) begin
         if (!rst_n)
             record_w_pending <= 1'b0;
-        else if (stream_done)
+        else if (record_load)
             record_w_pending <= 1'b1;
         else if (record_beat)
             record_w_pending <= 1'b0;
@@ -691,14 +709,16 @@ module wb_collector (
 
     // write channels, registered in the AXI master
     assign aw_valid = aw_due;
-    assign aw_addr = aw_data_due ? {burst_beat, 5'd0} : {record_next[39:5], 5'd0};
-    assign aw_len = aw_data_due ? burst_beats - 8'd1 : 8'd0;
+    assign aw_addr = (state == STATE_ALLOC) ? {entry_next[39:5], 5'd0}
+                   : aw_data_due ? {burst_beat, 5'd0} : {record_next[39:5], 5'd0};
+    assign aw_len = (state == STATE_ALLOC) ? slice_beats - 8'd1
+                  : aw_data_due ? burst_beats - 8'd1 : 8'd0;
 
 
-    assign w_valid = (stream_pop & half) | flush | record_w_pending;
-    assign w_last = record_w_pending | flush | (block_beat == 4'd15) | last_entry;
-    assign w_data = {source, low_entry};
+    assign w_valid = stream_beat | record_w_pending;
+    assign w_last = record_w_pending | (block_beat == 4'd15) | last_entry;
+    assign w_data = {upper_record ? low_entry : source, lower_entry ? source : low_entry};
     assign w_strb = record_w_pending ? {{16{record_high}}, {16{~record_high}}}
-                                     : {{16{~flush}}, {16{low_valid}}};
+                                     : {{16{half}}, {16{low_valid | ~half}}};
 
 endmodule

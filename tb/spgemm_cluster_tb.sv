@@ -2356,8 +2356,8 @@ module spgemm_cluster_tb;
     finish_epoch();
 
     // Rows of one entry whose products all lie at or above NCOLS, under windows of 200 cycles.
-    // A slice then holds a single beat after the sorter, so the closed windows fill each
-    // engine's queue of slice marks to its 13 places. Every record must still be OK.
+    // A slice then holds a single beat after the sorter, so the closed windows fill the
+    // engines' queues of slice marks toward their 14 places. Every record must still be OK.
     load_case("markdepth");
     write_window = 200;
     configure();

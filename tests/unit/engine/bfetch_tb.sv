@@ -16,6 +16,7 @@ module bfetch_tb;
     reg  [127:0] cret_data = 128'd0;
     wire         mul_valid;
     reg          mul_ready = 1'b0;
+    wire         mark_valid;
     wire [63:0]  mul_a;
     wire [63:0]  mul_b;
     wire [33:0]  mul_tag;
@@ -45,6 +46,7 @@ module bfetch_tb;
         .cret_data     (cret_data),
         .mul_valid     (mul_valid),
         .mul_ready     (mul_ready),
+        .mark_valid    (mark_valid),
         .mul_a         (mul_a),
         .mul_b         (mul_b),
         .mul_tag       (mul_tag),
@@ -158,7 +160,8 @@ module bfetch_tb;
         end
     end
 
-    // multiplier: one start every two cycles, the tag out five cycles later
+    // multiplier: one start every two cycles, the tag out five cycles later, and
+    // marks beside it with the same delay
     logic [33:0] pipe_tag [0:4];
     logic [4:0]  pipe_valid = 5'd0;
 
@@ -178,13 +181,13 @@ module bfetch_tb;
             mul_ready <= 1'b0;
         end else begin
             mul_ready <= ~(mul_valid & mul_ready);
-            pipe_valid <= {pipe_valid[3:0], mul_valid & mul_ready};
+            pipe_valid <= {pipe_valid[3:0], (mul_valid & mul_ready) | mark_valid};
             pipe_tag[0] <= mul_tag;
             for (int i = 1; i < 5; i++)
                 pipe_tag[i] <= pipe_tag[i - 1];
 
             // products leaving the fetch, checked in order
-            if (mul_valid && mul_ready) begin
+            if ((mul_valid && mul_ready) || mark_valid) begin
                 if (mul_tag[33:32] != 2'd0) begin
                     if (!flagged[slice_out] && expect_q[slice_out].size() != 0) begin
                         $display("ERROR: slice %0d ended with %0d products missing", slice_out, expect_q[slice_out].size());

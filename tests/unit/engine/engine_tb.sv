@@ -55,13 +55,16 @@ module engine_tb;
     wire         accum_busy = dut.u_hash_accum.head_valid | dut.u_hash_accum.from_probe
                             | dut.u_hash_accum.issue_lookup | dut.u_hash_accum.s0_valid | dut.u_hash_accum.s1_valid
                             | dut.u_hash_accum.s2_hit | dut.u_hash_accum.s3_hit | dut.u_hash_accum.s4_hit
+                            | dut.u_hash_accum.closing0 | dut.u_hash_accum.closing1
                             | dut.u_hash_accum.closed0 | dut.u_hash_accum.closed1
                             | (dut.u_hash_accum.keys0 != 9'd0) | (dut.u_hash_accum.keys1 != 9'd0)
-                            | dut.u_hash_accum.overflow | dut.u_hash_accum.fetch_valid
+                            | dut.u_hash_accum.overflow0 | dut.u_hash_accum.overflow1 | dut.u_hash_accum.fetch_valid
                             | dut.u_hash_accum.read_valid | (dut.u_hash_accum.out_count != 3'd0);
     wire         sort_busy = dut.u_sorter.in_valid0 | (sort_level != 0)
                            | (dut.u_sorter.d_state != 2'd0) | (dut.u_sorter.m_state != 3'd0) | dut.u_sorter.mo_valid;
-    wire         eng_busy = (dut.u_task_queue.level != 3'd0) | fetch_busy | (mul_level != 0) | accum_busy
+    wire         marks_busy = (dut.mark_line[0] != 2'd0) | (dut.mark_line[1] != 2'd0) | (dut.mark_line[2] != 2'd0)
+                            | (dut.mark_line[3] != 2'd0) | (dut.mark_line[4] != 2'd0);
+    wire         eng_busy = (dut.u_task_queue.level != 3'd0) | fetch_busy | (mul_level != 0) | marks_busy | accum_busy
                           | sort_busy | wb_valid | dut.skid_valid;
 
     always @(posedge clk) begin
@@ -69,7 +72,7 @@ module engine_tb;
             mul_level <= 0;
             sort_level <= 0;
         end else begin
-            mul_level <= mul_level + (dut.mul_valid & dut.mul_ready) - dut.prod_valid;
+            mul_level <= mul_level + (dut.mul_valid & dut.mul_ready) - dut.product_valid;
             sort_level <= sort_level + dut.slice_push - dut.u_sorter.slice_pop;
         end
     end

@@ -38,4 +38,20 @@ for run in ${RUN_LENS:-8 16 32}; do
         grep -q "^PASS" "$log" || status=1
     done
 done
+# colliding columns across the two parities: the next slice's products while a re-probe of
+# the closing slice is in flight, and random slices over 4,000 columns
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND -Wno-BLKSEQ \
+    -GRUN_LEN=16 --top-module engine_collide_tb -Mdir "$out/obj_collide" -o engine_collide_tb \
+    "$root/tests/unit/engine/engine_collide_tb.sv" \
+    "$root/rtl/spgemm_engine.v" "$root/rtl/task_queue.v" "$root/rtl/bfetch.v" "$root/rtl/sorter.v" \
+    "$root/rtl/fp64_mul.v" "$root/rtl/fp64_add.v" "$root/rtl/hash_accum.v" \
+    "$root/rtl/sram_256x128.v" "$root/rtl/sram_256x64.v" "$root/rtl/sram_256x32.v" \
+    "$root/tb/macros/fakeram_256x128.v" "$root/tb/macros/fakeram_256x64.v" "$root/tb/macros/fakeram7_256x32.v" \
+    > "$out/build_collide.log" 2>&1 || { tail -20 "$out/build_collide.log"; exit 1; }
+for args in "+cross +lead=8" "+collide=1 +ncols=4000 +capacity=100000 +seed=1 +slices=400"; do
+    log="$out/run_collide_$(echo "$args" | tr -c 'a-z0-9\n' '_').log"
+    "$out/obj_collide/engine_collide_tb" $args > "$log"
+    grep "^engine_collide_tb\|^PASS\|^FAIL\|^ERROR" "$log"
+    grep -q "^PASS" "$log" || status=1
+done
 exit $status

@@ -62,7 +62,7 @@ module tb_hash_accum;
     // anything left inside once the last slice has drained
     wire        busy = u_dut.head_valid | u_dut.from_probe | u_dut.issue_lookup | u_dut.s0_valid | u_dut.s1_valid
                      | u_dut.s2_hit | u_dut.s3_hit | u_dut.s4_hit | u_dut.closed0 | u_dut.closed1
-                     | (u_dut.keys0 != 9'd0) | (u_dut.keys1 != 9'd0) | u_dut.overflow
+                     | (u_dut.keys0 != 9'd0) | (u_dut.keys1 != 9'd0) | u_dut.overflow0 | u_dut.overflow1
                      | u_dut.fetch_valid | u_dut.read_valid | (u_dut.out_count != 3'd0);
 
     // stimulus: a flat list of beats

@@ -1,11 +1,11 @@
 #!/bin/sh
-# usage: tests/unit/io/run.sh [apb_regs axi_master desc_port wb_collector]
+# usage: tests/unit/io/run.sh [apb_regs axi_master desc_port wb_collector wb_stress]
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out="$root/build/io/unit"
 mkdir -p "$out"
-units=${*:-"apb_regs axi_master desc_port wb_collector"}
+units=${*:-"apb_regs axi_master desc_port wb_collector wb_stress"}
 status=0
 for unit in $units; do
     verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style \

@@ -19,13 +19,15 @@ detailed routing was stopped after four rounds with 3,435 violations.
 
 ## Status
 
-The current RTL is that of commit 451eb52. The RTL is frozen, so a change
-needs a reason from a report, a review or a failing test. The ECO stages are
-part of the flow and run on every layout.
+The engine and the write-back collector changed after the engine's layout of
+run route-27, for throughput with short A rows (Specification, section
+Throughput), so no layout holds the current RTL. The RTL is frozen, so a
+change needs a reason from a report, a review or a failing test. The ECO
+stages are part of the flow and run on every layout.
 
 | Level | Last finished layout | Sign-off | RTL in that layout |
 |---|---|---|---|
-| Engine `spgemm_engine` | run route-27, laid out from commit b863579 with the ECO stage of commit 90b9e6f | `SIGNOFF PASS`, 29 checks, from commit 90b9e6f: setup +5.4 ps at SS, hold +7.4 ps at FF, 165.365 um square (27,345.6 um2) | engine RTL of commit 63ec580 |
+| Engine `spgemm_engine` | run route-27, laid out from commit b863579 with the ECO stage of commit 90b9e6f | `SIGNOFF PASS`, 29 checks, from commit 90b9e6f: setup +5.4 ps at SS, hold +7.4 ps at FF, 165.365 um square (27,345.6 um2) | engine RTL of commit 63ec580, before the engine's throughput change |
 | Top `spgemm_cluster` | none (the last layout taken to GDS is that of run route-11, commit fb5b24c, with detailed routing stopped at 3,435 violations) | not signed off (run route-11 ended in `SIGNOFF FAIL`) | RTL of commit fb5b24c, without the mends listed below |
 | Narrowed revision of the top | none | not signed off | |
 
@@ -41,7 +43,7 @@ from run route-11).
 Six cases reported at the ports are open. The mends of cases 1 to 5 are in
 the RTL and pass the project's benches (the sign-off bench and `make unit`),
 but no signed-off layout holds them, so each stays open at the layout level.
-Case 6 has no mend.
+Case 6 is mended in the engines and the collector only.
 
 | Case | Defect | Rule | Mend | Bench | State |
 |---|---|---|---|---|---|
@@ -50,7 +52,7 @@ Case 6 has no mend.
 | 3 | `NCOLS` 0 kept every column. | Entries of B at or above `NCOLS` are ignored, so at `NCOLS` 0 every range is empty (Interface manual, sections Register map and Memory formats). | f726543 | case `ncolszero` in bench run `r5_limits`; the jobs at `NCOLS` 0 of the dispatcher's unit bench | mended in the RTL, open at the layout level |
 | 4 | A `presetn` during a commit that waits for a job could give the core the reset configuration. | The core keeps its previous copy, or holds the whole withdrawn configuration (Interface manual, section Resets). | 9cd2e4f | bench run `preset`, with `presetn` at each whole nanosecond from 17 to 1 ns before a completion; the `apb_regs` and dispatcher unit benches | mended in the RTL, open at the layout level |
 | 5 | After a read error, a record with status OK held a partial sum. | Every record with status OK holds exactly the outputs of its slice, and a slice that lost an entry after its header was issued is written as an error record (Interface manual, section Status codes). | 8fa0dfd, and 451eb52 with b765769 | case `readerror` in bench run `r4_errors`; the marked slices of the collector's unit bench | mended in the RTL, open at the layout level |
-| 6 | Throughput with A rows of one and two entries under the stated conditions was reported at 1,055 (one entry) and 1,306 (two entries) products per 1,000 cycles. | At least 1,800 products per 1,000 cycles under the stated conditions (Specification, section Throughput). | none | `rate1_random` and `rate2_random` in `tests/throughput/run.sh` (1,037/730 and 1,292/1,284 at 1-/20-cycle reads), and `rate2_repeat` (1,444/1,399) | open, no mend |
+| 6 | Throughput with A rows of one and two entries under the stated conditions was reported at 1,055 (one entry) and 1,306 (two entries) products per 1,000 cycles. | At least 1,800 products per 1,000 cycles under the stated conditions (Specification, section Throughput). | the engines (16.3 cycles a slice of a one-entry row, budget 17.8) and the collector (3.9 cycles, budget 4.4) in the RTL, not laid out; the dispatcher (about 7 cycles a row, budget 4.4) has none | `rate1_random` and `rate2_random` in `tests/throughput/run.sh` (1,125/732 and 1,693/1,360 at 1-/20-cycle reads), and `rate2_repeat` (1,750/1,402) | open |
 
 ## Targets and measured results
 
@@ -61,7 +63,7 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | `SIGNOFF PASS`: setup +5.4 ps at SS, hold +7.4 ps at FF (23 cells and 18 clock buffers to SLVT and 4 cells slower for hold by the ECO stage) | run route-27, signed off from commit 90b9e6f |
 | Core clock, top | setup and hold met at every corner on extracted parasitics | not measured on a layout of the current RTL; the pilot read setup -0.33 ps and hold +4.36 ps after its retune on placement parasitics, and setup -828.8 ps and hold -210.7 ps on its global route before the repair | pilot of run route-26, commit 4c5a9df |
 | Port skew | within 5% of the period (55.6 ps) | not measured on a layout of the current RTL; in the pilot after its retune every port register lies within 30 ps of the clock's mean register arrival at both corners | pilot of run route-26, commit 4c5a9df |
-| Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | met on the sustained workload (B rows of 8, A rows of 9 to 11) with 1,875, 1,867 and 1,856 at 1-, 10- and 20-cycle reads, on `rate3` to `rate5` with 1,813 to 1,931 and on `rate6` and `rate7` with 1,834 to 1,873; missed by `rate1_random` (1,037/730), `rate2_random` (1,292/1,284), `rate2_repeat` (1,444/1,399), `rate3_short` (1,710/1,655), `rate4_short` (1,811/1,767) and `rate5_short` (1,836/1,799) at 1-/20-cycle reads | run mutants-6, commit f5821be, `tests/throughput/run.sh` |
+| Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | met on the sustained workload (B rows of 8, A rows of 9 to 11) with 1,900, 1,892 and 1,881 at 1-, 10- and 20-cycle reads, on `rate3` to `rate7` with 1,872 to 1,980, and on `rate4_short` and `rate5_short` with 1,826 to 1,880; missed by `rate1_random` (1,125/732), `rate2_random` (1,693/1,360), `rate2_repeat` (1,750/1,402) and `rate3_short` at 20-cycle reads (1,845/1,706) at 1-/20-cycle reads | `tests/throughput/run.sh` on the current RTL (run mutants-7) |
 | B larger than the cache | reported | 323 products per 1,000 cycles; the bench's floor of 300 holds on the current RTL | bench run `bigb`, commit b97ef4b |
 | Cells, engine | planned 58,000 placed (at most 63,800) | 60,442 placed, 55,981 at synthesis | run route-27 sign-off, commit 90b9e6f |
 | Cells, top | planned 57,000 placed (at most 62,700) | 53,391 at synthesis of the current RTL, engines as black boxes; placed not measured on the current RTL | pilot of run route-26, commit 4c5a9df |
@@ -72,7 +74,7 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | Macro orientation | R0, R180, MX, MY | all 50 upright | run route-15, `make targets` |
 | Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations (2 after detailed routing, 0 after the ECO stage's route), sign-off routing, drc and LVS pass; top: no layout routed to 0 violations, and the first pilot's global route ended 53 gcells over | run route-27 (engine); run route-26 (top pilot) |
 | Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.311% on VDD, 0.313% on VSS; top and the sum of both levels not measured on any layout | run route-27 |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 20 of 20 (run mutants-6, commit 7aef5eb), engine 27 of 30 and 20 of 20 (run route-27 sign-off, commit 90b9e6f); three survivors at each level (Verification, section Mutants) | runs mutants-6 and route-27 |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, engine 28 of 30 and 20 of 20 (Verification, section Mutants) | run mutants-7, current RTL |
 | Coverage | 90% of lines and branches | engine 99.57% of lines and 98.40% of branches; top 99.34% and 98.43% | engine: run route-27 sign-off, commit 90b9e6f; top: run mutants-6, commit 7aef5eb |
 
 ## Open
@@ -96,13 +98,25 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 - **Narrowed revision.** It has not been laid out or signed off (Design
   review, rows N1 to N3). The pin comparison of both final layouts, the
   hand-off views and release 1.0 follow the base's sign-off.
+- **Engine of the current RTL.** The engine's throughput change (design
+  review R41) is not laid out; run route-27 holds the engine RTL before it.
+  At placement of the changed engine setup read +18.4 ps, against +16.1 ps
+  before the change.
 - **Throughput.** `tests/throughput/run.sh` fails on `rate1_random`,
-  `rate2_random`, `rate2_repeat`, `rate3_short`, `rate4_short` and
-  `rate5_short`, which `signoff/pending` lists (Specification, section
-  Throughput; Design review, rows R28 and R39).
-- **Surviving mutants.** Three at each level: at the top, each changes no
-  output under any input, and in the engine none changes an output of the
-  top's bench (Verification, section Mutants).
+  `rate2_random`, `rate2_repeat` and `rate3_short` at 20-cycle reads, which
+  `signoff/pending` lists (Specification, section Throughput; Design
+  review, rows R28 and R39). The dispatcher sets these rates: about 7
+  cycles a row of its own against 4.4, and at 20-cycle reads its eight row
+  records, each living through three reads in turn, set 10.6 cycles a row.
+  Sixteen records and the other issue-stream changes that would meet the
+  budget at 1-cycle reads add about 10,000 cells to the dispatcher, beyond
+  the top's cell limit (design review R32), so the dispatcher's mend is
+  still to be found.
+- **Surviving mutants.** At the top, the room's upper half with bit 9 set
+  on a borrow (control) needs a top-level case that fills a C area of more
+  than 2^18 units; the collector's unit bench catches it. The other three
+  top survivors change no output under any input, and the engine's two
+  change no output of the top's bench (Verification, section Mutants).
 
 ## Tools
 
@@ -115,7 +129,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which CI runs: lock, design, bench, coverage, four-state and mutant checks of both levels, beside the engine's flow through global placement with the floorplan check, the top's netlist and the early sign-off of both levels (about 20 minutes). |
+| `make ci` | The test command, which CI runs: lock, design, bench, coverage, four-state and mutant checks of both levels and the unit benches, beside the engine's flow through global placement with the floorplan check, the top's netlist and the early sign-off of both levels (about 20 minutes). |
 | `make four-state` | The four-state reset simulation of the top. |
 | `make targets` | The targets that the sign-off does not measure, on the latest database of each level. |
 | `make cases` | Regenerates the test cases from the reference model. |
