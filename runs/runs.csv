@@ -135,3 +135,6 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-25,route-27,spgemm_engine,b863579,eco,0.0054,0.0,0.0074,,0,,,drc_eco cut one net open and routed to 0 in ten rounds; vt_swap of commit 90b9e6f run again alone: hold -3.4 to +7.4 ps
 2026-12-25,route-27,spgemm_engine,90b9e6f,signoff,0.005391,,0.007427,,0,60442,27345.6,SIGNOFF PASS 29 checks; IR 0.311% VDD 0.313% VSS; mutants 27 of 30 and 20 of 20; scan flush of both chains passes
 2026-12-25,route-27,spgemm_cluster,b863579,retune,-0.08567,,-0.00776,,,,,pilot on the engine's tree views at 5 threads; job inputs through three HB4 delay cells each from the retune's hold repair
+2026-12-26,rtl-5,spgemm_cluster,20af40c,function,,,,,,,,throughput change of the engines and the collector: rate1_random 1125/732 rate2_random 1693/1360 rate2_repeat 1750/1402 rate3_short 1845/1706 rate4_short 1874/1826 rate5_short 1880/1844 at 1-/20-cycle reads; design review R41 (hang) mended
+2026-12-26,mutants-7,spgemm_engine,20af40c,function,,,,,,,,28 of 30 and 20 of 20 (survivors: bfetch travel1, bank[2] value enable)
+2026-12-26,mutants-7,spgemm_cluster,20af40c,function,,,,,,,,27 of 30 and 19 of 20 (new control survivor: wb_collector room upper half bit 9 on a borrow, caught by the wb_stress unit bench)

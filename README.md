@@ -63,7 +63,7 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | `SIGNOFF PASS`: setup +5.4 ps at SS, hold +7.4 ps at FF (23 cells and 18 clock buffers to SLVT and 4 cells slower for hold by the ECO stage) | run route-27, signed off from commit 90b9e6f |
 | Core clock, top | setup and hold met at every corner on extracted parasitics | not measured on a layout of the current RTL; the pilot read setup -0.33 ps and hold +4.36 ps after its retune on placement parasitics, and setup -828.8 ps and hold -210.7 ps on its global route before the repair | pilot of run route-26, commit 4c5a9df |
 | Port skew | within 5% of the period (55.6 ps) | not measured on a layout of the current RTL; in the pilot after its retune every port register lies within 30 ps of the clock's mean register arrival at both corners | pilot of run route-26, commit 4c5a9df |
-| Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | met on the sustained workload (B rows of 8, A rows of 9 to 11) with 1,900, 1,892 and 1,881 at 1-, 10- and 20-cycle reads, on `rate3` to `rate7` with 1,872 to 1,980, and on `rate4_short` and `rate5_short` with 1,826 to 1,880; missed by `rate1_random` (1,125/732), `rate2_random` (1,693/1,360), `rate2_repeat` (1,750/1,402) and `rate3_short` at 20-cycle reads (1,845/1,706) at 1-/20-cycle reads | `tests/throughput/run.sh` on the current RTL (run mutants-7) |
+| Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | met on the sustained workload (B rows of 8, A rows of 9 to 11) with 1,900, 1,892 and 1,881 at 1-, 10- and 20-cycle reads, on `rate3` to `rate7` with 1,872 to 1,980, and on `rate4_short` and `rate5_short` with 1,826 to 1,880; missed by `rate1_random` (1,125/732), `rate2_random` (1,693/1,360), `rate2_repeat` (1,750/1,402) and `rate3_short` at 20-cycle reads (1,845/1,706) at 1-/20-cycle reads | `tests/throughput/run.sh`, run rtl-5, commit 20af40c |
 | B larger than the cache | reported | 323 products per 1,000 cycles; the bench's floor of 300 holds on the current RTL | bench run `bigb`, commit b97ef4b |
 | Cells, engine | planned 58,000 placed (at most 63,800) | 60,442 placed, 55,981 at synthesis | run route-27 sign-off, commit 90b9e6f |
 | Cells, top | planned 57,000 placed (at most 62,700) | 53,391 at synthesis of the current RTL, engines as black boxes; placed not measured on the current RTL | pilot of run route-26, commit 4c5a9df |
@@ -74,7 +74,7 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 | Macro orientation | R0, R180, MX, MY | all 50 upright | run route-15, `make targets` |
 | Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations (2 after detailed routing, 0 after the ECO stage's route), sign-off routing, drc and LVS pass; top: no layout routed to 0 violations, and the first pilot's global route ended 53 gcells over | run route-27 (engine); run route-26 (top pilot) |
 | Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.311% on VDD, 0.313% on VSS; top and the sum of both levels not measured on any layout | run route-27 |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, engine 28 of 30 and 20 of 20 (Verification, section Mutants) | run mutants-7, current RTL |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, engine 28 of 30 and 20 of 20 (Verification, section Mutants) | run mutants-7, commit 20af40c |
 | Coverage | 90% of lines and branches | engine 99.57% of lines and 98.40% of branches; top 99.34% and 98.43% | engine: run route-27 sign-off, commit 90b9e6f; top: run mutants-6, commit 7aef5eb |
 
 ## Open
