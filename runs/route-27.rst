@@ -99,4 +99,21 @@ After the retune, on placement parasitics, setup read -80.6 ps and hold
   A port register clocked about 60 ps ahead of the clock's mean at FF
   would need no padding; that has not been tried.
 
-The pilot's global route was left running at this record.
+The global route on this retune ended 61 edges over (M6 and M7 among them),
+and before its repair setup read -629.2 ps and hold -227.9 ps, with
+balance buffers of the tree at 115.6 and 127.2 ps against 65.9 and 38.2 ps at
+placement. The repair was stopped, and the clock nets of the same route were
+read by ``make -f flow/flow.mk cluster-clock-detours`` (its own global
+route of the tree database, with the same settings)::
+
+  clock detours: 1338 clock nets of 10 um and more, 539 over 1.5 times their box
+  clock detours: 10.65  box   23.9 um  route   254.1 um  clknet_3_2_0__47906_
+  clock detours:  4.74  box   64.3 um  route   304.7 um  clknet_4_4_0_clk
+  clock detours:  3.48  box   90.8 um  route   315.8 um  u_engine2_clock_0
+
+The detours lie almost wholly on M6 and M7 (of clknet_3_2_0__47906_'s 254
+um, 240 are on M7), so the clock nets are not slow for their layers but
+for their length: the router, allowed M4 to M7 for clocks and
+resistance-aware, takes the clock nets up to M7 and around the overflow. The
+clock nets need a route of their own ahead of the signal nets, or a layer
+and congestion rule that keeps them short, before the top can be laid out.

@@ -138,3 +138,4 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-26,rtl-5,spgemm_cluster,20af40c,function,,,,,,,,throughput change of the engines and the collector: rate1_random 1125/732 rate2_random 1693/1360 rate2_repeat 1750/1402 rate3_short 1845/1706 rate4_short 1874/1826 rate5_short 1880/1844 at 1-/20-cycle reads; design review R41 (hang) mended
 2026-12-26,mutants-7,spgemm_engine,20af40c,function,,,,,,,,28 of 30 and 20 of 20 (survivors: bfetch travel1, bank[2] value enable)
 2026-12-26,mutants-7,spgemm_cluster,20af40c,function,,,,,,,,27 of 30 and 19 of 20 (new control survivor: wb_collector room upper half bit 9 on a borrow, caught by the wb_stress unit bench)
+2026-12-26,route-27,spgemm_cluster,90b9e6f,global route,-0.62916,-101.22628,-0.22786,61,,,,pilot; clock detours: 539 of 1338 clock nets over 1.5 times their box (up to 10.65) on M6 and M7; repair stopped

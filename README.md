@@ -87,14 +87,16 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
   timing across both levels, the scan flush of all twelve chains, the
   seven-cycle hit path edge by edge (Specification, section Lookups) and
   the sum of both levels' IR drop per rail wait for that layout.
-- **The top's clock at the global route.** In the pilot of run route-26, on
-  the global route's parasitics before the repair, the top's registers were
-  clocked up to 1,134 ps at SS against 377 ps at the engines' clock pins
-  (setup -828.8 ps, hold -210.7 ps), and the global route ended 53 gcells
-  over in the horizontal channel and where it meets the bank channel. It is
-  not known whether the overflow detours the clock nets or their layers are
-  slower than the tree step's M5 estimate. `flow/cluster/clock_detours.tcl`
-  reads a stored global route (`DETOURS_ODB`) to tell.
+- **The top's clock at the global route.** On the global route of the
+  top's pilots (runs route-26 and route-27) setup read -829 and -629 ps
+  before the repair. In run route-27, 539 of 1,338 clock nets were routed
+  over 1.5 times their bounding box, up to 10.7 times, almost wholly on M6
+  and M7 around the overflow, so the tree's buffers there took 115 to 127
+  ps against 38 to 66 ps at placement. The clock nets need a route of their
+  own or a rule that keeps them short. The job port's inputs also take
+  three delay cells each from hold repair (setup -85.7 ps at SS after the
+  retune), because the 5% derates on about 600 ps of insertion cost about
+  60 ps of hold against input delays that count from the clock's mean.
 - **Narrowed revision.** It has not been laid out or signed off (Design
   review, rows N1 to N3). The pin comparison of both final layouts, the
   hand-off views and release 1.0 follow the base's sign-off.
