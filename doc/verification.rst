@@ -253,7 +253,10 @@ the cases named.
        third or second row, with job 2 queued behind; and jobs 6 and 7 queued
        together, with the value read and then the count read of row 41, the
        first row of job 7, failing. Job 7 must end ``READ_ERROR`` and job 6
-       ``OK``.
+       ``OK``. Then job 6 again, with rows 41 and 42 as a job behind it and
+       row 43 as a third job. The value read of row 41 fails, so both rows are
+       skipped, row 42 while the values read for row 41 are still being
+       dropped. Row 43 must complete ``OK`` with its own values.
    * - ``r5_limits``
      - ``SLICE_LIMIT`` writes of 0 and 257 and an unmapped offset get
        ``pslverr``; jobs at limits 1 and 256, the last the row of 300
@@ -317,7 +320,7 @@ run that passes its cycle limit with ``BENCH FAIL``. The limit is 100,000
 cycles, 150,000 for ``workload`` and ``wstall``, and ``+max_cycles`` sets
 another. The ``readahead`` jobs have bounds of their own, 10,000 cycles for
 each job of ``r8_split`` (job 0 takes about 6,500) and 1,500 or 3,000 cycles
-for each group of ``r4_errors`` (they take 300 to 800).
+for each group of ``r4_errors`` (they take 300 to 900).
 
 Records are checked as follows. An OK record may have count 0 (an empty
 split range, or a row whose products all lie at or above ``NCOLS``). A row with products has at least one slice and a row without

@@ -1886,6 +1886,18 @@ module spgemm_cluster_tb;
       if (rd_err_hits != 1)
         fail($sformatf("row %0d: %0d reads of its own beat, %0d error reads", cfg[45], rd_err_reads, rd_err_hits));
     end
+
+    // Job 7 cut to rows 41 and 42 behind job 6, and row 43 as a job of its own behind them.
+    // Row 41's value read fails while the prefetch runs ahead, so both rows are skipped with
+    // their products counted, row 42 while row 41's values are still being dropped. Row 43
+    // must then get its own values.
+    set_read_error(beat, beat + 32, 0, 0, 2'd2, 1);
+    offer(6, 0, OK);
+    offer_rows(cfg[45], 2, 8'hF8, 0, 0, READ_ERROR);
+    offer_rows(cfg[45] + 2, 1, 8'hF9, 0, 0, OK);
+    wait_within(3000, "a failed job of two rows and the job behind it");
+    if (rd_err_hits != 1)
+      fail($sformatf("row %0d: %0d reads of its own beat, %0d error reads", cfg[45], rd_err_reads, rd_err_hits));
     rd_err_left = 0;
     finish_epoch();
   endtask
