@@ -66,7 +66,8 @@ for {set round 0} {$round < 8} {incr round} {
   if {![llength $paths]} {
     break
   }
-  set count 0
+  # every path is read before the first swap, which changes the timing graph
+  set chosen {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -83,12 +84,15 @@ for {set round 0} {$round < 8} {incr round} {
         continue
       }
       set faster [[ord::get_db] findMaster ${stem}SL]
-      if {$faster eq "NULL"} {
-        continue
+      if {$faster ne "NULL" && ![dict exists $chosen $inst]} {
+        dict set chosen $inst $faster
       }
-      $inst swapMaster $faster
-      incr count
     }
+  }
+  set count 0
+  dict for {inst faster} $chosen {
+    $inst swapMaster $faster
+    incr count
   }
   incr swapped $count
   puts [format "vt swap: round %d, %d paths under %.1f ps, %d cells to SLVT" $round [llength $paths] $margin $count]
@@ -106,12 +110,14 @@ set hold_margin [expr {$::env(ECO_HOLD_MARGIN)}]
 set slowed 0
 set hold_target $hold_margin
 for {set round 0} {$round < 4} {incr round} {
+  # setup is read first: a search after find_timing_paths frees the paths it
+  # found, and reading them then crashed the timer
+  set setup_before [sta::worst_slack_cmd max]
   set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target]
   if {![llength $paths]} {
     break
   }
-  set setup_before [sta::worst_slack_cmd max]
-  set changes {}
+  set chosen {}
   foreach path $paths {
     set gate ""
     set launch ""
@@ -143,9 +149,15 @@ for {set round 0} {$round < 4} {incr round} {
     }
     if {$gate ne ""} {
       lassign $gate inst slower
-      lappend changes [list $inst [$inst getMaster]]
-      $inst swapMaster $slower
+      if {![dict exists $chosen $inst]} {
+        dict set chosen $inst $slower
+      }
     }
+  }
+  set changes {}
+  dict for {inst slower} $chosen {
+    lappend changes [list $inst [$inst getMaster]]
+    $inst swapMaster $slower
   }
   if {[sta::worst_slack_cmd max] < min($setup_before, $margin * 1e-12)} {
     foreach change $changes {
