@@ -515,11 +515,13 @@ the largest of (he + c/2) / 0.45, 4 (84 + 1) + 46.8 + 1.54 and
 (he + c/2 + 42 + 2.54) / 0.55. The keep-out and the channel crossing stay at
 0.4 W and 0.55 H, and the north engines end a few um below the north edge,
 where that strip has no rows outside the vertical channel, since its rails
-could reach the mesh only along the rows. The engine's floorplan is at
-54.4% utilization, which gives an outline of 165.45 um square (27,374 um2).
-At 54% the same netlist needs 166.06 um square (27,576 um2), over the
-engine's bound of 27,500 um2. The 165.45 um engine gives a die of
-428.65 x 392.85 um (the band binds), narrowed to 394.31 x 392.85 um.
+could reach the mesh only along the rows. The engine's outline is fixed at
+165.365 um square (27,345.6 um2), under the engine's bound of 27,500 um2, so
+that the top's floorplan does not move with the engine's netlist. The netlist
+fills 55.1% of that core at the floorplan (14,862 um2 of 26,966 um2), which
+misses the starting utilization of 54%. At 54% it would need an outline of
+166.98 um square (27,883 um2), over the bound. The 165.365 um engine gives a
+die of 428.436 x 392.58 um (the band binds), narrowed to 394.146 x 392.58 um.
 
 The engine's macro area is four value macros of 16.72 x 42 um, four key macros
 of 8.36 x 42 um and two run buffers of 16.72 x 84 um: 7,020 um2.

@@ -4,7 +4,9 @@ PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= $(PROJECT_ROOT)/build
 RTL_DIR ?= $(PROJECT_ROOT)/rtl
-NUM_CORES ?= 4
+# Placement and routing give the same layout again only on the same number
+# of threads, and the recorded sign-off figures come from eight.
+NUM_CORES ?= 8
 
 OPENROAD ?= $(shell command -v openroad)
 YOSYS ?= $(shell command -v yosys)

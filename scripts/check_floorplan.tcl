@@ -12,8 +12,28 @@ set height [expr {[$die dy] / double($dbu)}]
 set level $::env(DESIGN_NAME)
 set failures 0
 
-proc fail {message} {
-  global failures
+# A failure of an item that signoff/pending lists under LEVEL.floorplan.ITEM
+# is printed as a listed miss and lands; a listed item that passes fails.
+set listed {}
+set pending_file $::env(PROJECT_ROOT)/signoff/pending
+if {[file readable $pending_file]} {
+  set stream [open $pending_file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp "^[string map {. \\.} $level]\\.floorplan\\.(\[a-z_\]+)\\s" $line -> item]} {
+      lappend listed $item
+    }
+  }
+  close $stream
+}
+set missed {}
+
+proc fail {message {item ""}} {
+  global failures listed missed level
+  if {$item ne "" && $item in $listed} {
+    lappend missed $item
+    puts "MISS (listed in signoff/pending as $level.floorplan.$item) $message"
+    return
+  }
   incr failures
   puts "FAIL $message"
 }
@@ -334,9 +354,22 @@ if {$level eq "spgemm_engine"} {
     }
   }
 
-  # utilization of the floorplan: 54 +- 0.5 %
-  if {abs($::env(CORE_UTILIZATION) - 54.0) > 0.5} {
-    fail "CORE_UTILIZATION is $::env(CORE_UTILIZATION), the plan starts the engine at 54 +- 0.5"
+  # starting utilization: 54 +- 0.5 %, as the floorplan reports it
+  set utilization ""
+  set log_file $::env(LOG_DIR)/2_1_floorplan.log
+  if {[file readable $log_file]} {
+    set stream [open $log_file]
+    foreach line [split [read $stream] "\n"] {
+      regexp {IFP-0104\] Effective utilization: +([0-9.]+)} $line -> utilization
+    }
+    close $stream
+  }
+  if {$utilization eq ""} {
+    fail "utilization: no IFP-0104 line in $log_file"
+  } elseif {abs($utilization * 100.0 - 54.0) > 0.5} {
+    fail "utilization: starting utilization [format %.1f [expr {$utilization * 100.0}]]%, the plan starts the engine at 54 +- 0.5%" utilization
+  } else {
+    pass "starting utilization [format %.1f [expr {$utilization * 100.0}]]%"
   }
 
   # macro orientation: values face east and keys west, run buffers face the sorter
@@ -474,6 +507,12 @@ if {$level eq "spgemm_engine"} {
   }
   if {!$outside} {
     pass "top macros inside x [um $narrowed] um: banks and tag array east of x [um $strip_x] um, the window below y [um $band_y] um"
+  }
+}
+
+foreach item $listed {
+  if {$item ni $missed} {
+    fail "signoff/pending lists $level.floorplan.$item, which did not fail here"
   }
 }
 

@@ -35,11 +35,12 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
 export SLEW_MARGIN = 30
 
-# floorplan. At 54% the outline of the netlist with the mended overflow report
-# came to 27,576 um2, over the 27,500 um2 bound, so the core is a little fuller.
-export CORE_UTILIZATION = 54.4
-export CORE_ASPECT_RATIO = 1
-export CORE_MARGIN = 0.54
+# floorplan: a fixed outline of 165.365 um square (27,345.6 um2, under the
+# 27,500 um2 bound), which the top's floorplan is sized from. An outline sized
+# from the netlist's area grew with the RTL: at 54.4% utilization the netlist
+# of the throughput change came to 27,678 um2.
+export DIE_AREA = 0 0 165.365 165.365
+export CORE_AREA = 0.54 0.54 164.825 164.825
 export FOOTPRINT_TCL = $(ENGINE_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(ENGINE_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
