@@ -639,7 +639,10 @@ Inside the engine, clock gates and registers share one tree, balanced after
 legalization as the top's is, so that a gate is clocked ahead of its
 registers by its own branch (about 80 ps at the slow corner). A clock gate
 whose enable keeps less than 30 ps of setup slack at the tree is clocked one
-or more buffers later. Each SRAM has a clock buffer of its own, placed over
+or more buffers later. A leaf whose registers spread over more than 30 um
+(the tree builder's leaves beside a macro can run along its whole edge) is
+split before the balance, with a buffer for each group of at most 20 um, to
+keep the clock slew under 60 ps. Each SRAM has a clock buffer of its own, placed over
 the first M5 strap clear of the macro and fed three levels above the nearest
 leaf of the tree, so that it is clocked somewhat ahead of the flops. That
 covers the SRAM's 50 ps hold at its inputs, which keep over 300 ps of setup
@@ -647,7 +650,9 @@ slack. The scan chains are reordered along the leaves of the built tree, so
 that a shift path rarely crosses between leaves of different arrival.
 
 Engines have M1 and M2 rails, M5 and M6 straps and power pins on M6, and route
-signals on M1 to M5. The top routes on M1 to M7, with rails on M1 and M2 and a
+signals on M1 to M5. Each SRAM has M5 straps of its own over its M4 supply
+bars, and the core's straps stop 1 um beside a macro and 0.5 um above and
+below it, so that they reach the last rail before the macro's edge. The top routes on M1 to M7, with rails on M1 and M2 and a
 mesh on M8 and M9 fed from bump points, with via stacks through M7 down to the
 engines' M6 pins.
 

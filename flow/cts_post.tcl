@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/clock_gates.tcl
+source $::env(PROJECT_ROOT)/flow/clock_split.tcl
 
 # gated and ungated branches balanced on the legalized tree
 set_propagated_clock [all_clocks]

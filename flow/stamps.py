@@ -27,7 +27,7 @@ VARIABLES = {
     'place_global': 'GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN POST_GLOBAL_PLACE_TCL SCAN_CHAIN_ORDER SPREAD_PLACE_DENSITY SPREAD_DENSITY',
     'place_detail': 'POST_DETAIL_PLACE_TCL',
     'cts': 'CTS_BUF_LIST CTS_ARGS CLOCK_BALANCE_CELL CLOCK_BALANCE_STAGE CLOCK_BALANCE_SPREAD PRE_CTS_TCL '
-           'SKIP_CTS_REPAIR_TIMING POST_CTS_TCL ENGINE_FLOW_SDC SDC_FILE_CLUSTER SCAN_TREE_TCL',
+           'SKIP_CTS_REPAIR_TIMING POST_CTS_TCL ENGINE_FLOW_SDC SDC_FILE_CLUSTER SCAN_TREE_TCL CLOCK_SPLIT_SPAN',
     'retune': 'ENGINE_CLOCK_OFFSET HOLD_CELLS',
     'grt': 'PRE_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS GRT_REPAIR_HOLD GRT_REPAIR_ROUNDS '
            'DESIGN_REPAIR_FREE_PORTS SPREAD_HORIZONTAL_DENSITY',
@@ -62,7 +62,7 @@ ENGINE = [
           ['flow/scan_stitch.tcl']),
     Stage('place_detail', DETAIL_PLACE, ['flow/supplies.tcl'], kept=['3_place.sdc']),
     Stage('cts', ['4_1_tree.odb', '4_1_cts.odb', '4_cts.odb', '4_cts.sdc'],
-          ['flow/cts_pre.tcl', 'flow/cts_post.tcl', 'flow/clock_gates.tcl', 'flow/clock_balance.tcl',
+          ['flow/cts_pre.tcl', 'flow/cts_post.tcl', 'flow/clock_gates.tcl', 'flow/clock_split.tcl', 'flow/clock_balance.tcl',
            'flow/scan_reorder.tcl']),
     Stage('grt', ['route.guide', '5_1_grt.odb', '5_1_grt.sdc'],
           ['flow/grt.tcl', 'flow/grt_repair.tcl', 'flow/hold_cells.tcl', 'flow/engine/global_route.tcl']),

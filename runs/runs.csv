@@ -139,3 +139,13 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-26,mutants-7,spgemm_engine,20af40c,function,,,,,,,,28 of 30 and 20 of 20 (survivors: bfetch travel1, bank[2] value enable)
 2026-12-26,mutants-7,spgemm_cluster,20af40c,function,,,,,,,,27 of 30 and 19 of 20 (new control survivor: wb_collector room upper half bit 9 on a borrow, caught by the wb_stress unit bench)
 2026-12-26,route-27,spgemm_cluster,90b9e6f,global route,-0.62916,-101.22628,-0.22786,61,,,,pilot; clock detours: 539 of 1338 clock nets over 1.5 times their box (up to 10.65) on M6 and M7; repair stopped
+2026-12-26,route-28,spgemm_engine,uncommitted,clock tree,0.02119,0.0,0.01459,,,,,engine RTL of commit 20af40c; fixed outline 165.365 um square; starting utilization 55.1%; 8 threads
+2026-12-26,route-28,spgemm_engine,uncommitted,global route,0.00614,0.0,0.01501,0,,,,wire 590923 um; setup -102.1 ps before the repair
+2026-12-26,route-28,spgemm_engine,uncommitted,detailed route,,,,,0,,,26704 5045 4166 468 83 9 9 0 after rounds 0 to 7
+2026-12-26,route-28,spgemm_engine,uncommitted,eco,0.0052,0.0,0.0100,,0,,,vt_swap stopped twice in the timer (a path read after a swap or after another search) and was mended; 55 cells and 20 clock buffers to SLVT and 29 slower for hold
+2026-12-26,route-28,spgemm_engine,uncommitted,signoff,0.005231,,0.010043,,0,,27345.6,SIGNOFF FAIL: ir VDD 1.196% on the last rail under the west run buffer; clock slew 65.0 ps at TT on 12 sorter registers of leaves spanning up to 104 um; record (cell area 9325.5 against 9106.8 of the RTL before)
+2026-12-26,route-29,spgemm_engine,uncommitted,clock tree,0.01869,0.0,0.01453,,,,,SRAM grid halo 0.5 um above and below a macro; 11 leaves split by 26 buffers
+2026-12-26,route-29,spgemm_engine,uncommitted,global route,0.01201,0.0,0.01500,0,,,,
+2026-12-26,route-29,spgemm_engine,uncommitted,detailed route,,,,,0,,,27106 4952 3875 480 110 54 31 31 3 2 2 0 after rounds 0 to 11
+2026-12-26,route-29,spgemm_engine,uncommitted,eco,0.0053,0.0,0.0111,,0,,,68 cells and 15 clock buffers to SLVT and 1 slower for hold
+2026-12-27,route-29,spgemm_engine,uncommitted,signoff,0.005282,,0.011068,,0,,27345.6,SIGNOFF FAIL: the split buffers and their nets shared names (clock_split_N) so the netlist could not be read (gatesim equiv rtl structure crossings power ir) and 26 nets had no parasitics; clocks passed (slew)

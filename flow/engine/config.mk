@@ -69,6 +69,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # sinks over the default 50 um reached 60.95 ps of clock slew at the typical
 # corner (limit 60 ps), most of it in its wire.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -buf_list $(CTS_BUF_LIST) -no_insertion_delay
+# leaves that the tree builder left wider than that are split after it (flow/clock_split.tcl)
+export CLOCK_SPLIT_SPAN = 30
 # Balancing chains of BUFx4, one row apart: BUFx12 chains stacked on one row
 # drew 5.3 mW in all and set the worst drop on VDD (flow/clock_balance.tcl).
 export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
