@@ -149,3 +149,8 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-26,route-29,spgemm_engine,uncommitted,detailed route,,,,,0,,,27106 4952 3875 480 110 54 31 31 3 2 2 0 after rounds 0 to 11
 2026-12-26,route-29,spgemm_engine,uncommitted,eco,0.0053,0.0,0.0111,,0,,,68 cells and 15 clock buffers to SLVT and 1 slower for hold
 2026-12-27,route-29,spgemm_engine,uncommitted,signoff,0.005282,,0.011068,,0,,27345.6,SIGNOFF FAIL: the split buffers and their nets shared names (clock_split_N) so the netlist could not be read (gatesim equiv rtl structure crossings power ir) and 26 nets had no parasitics; clocks passed (slew)
+2026-12-27,route-30,spgemm_engine,d6fa5e1,clock tree,0.01869,0.0,0.01453,,,,,split nets named clock_split_N_net; tree as run route-29
+2026-12-27,route-30,spgemm_engine,d6fa5e1,global route,0.01201,0.0,0.01500,0,,,,
+2026-12-27,route-30,spgemm_engine,d6fa5e1,detailed route,,,,,0,,,27106 4952 3875 480 110 54 31 31 3 2 2 0 after rounds 0 to 11
+2026-12-27,route-30,spgemm_engine,d6fa5e1,eco,0.0053,0.0,0.0111,,0,,,68 cells and 15 clock buffers to SLVT and 1 slower for hold
+2026-12-27,route-30,spgemm_engine,d6fa5e1,signoff,0.005282,,0.011068,,0,61979,27345.6,SIGNOFF PASS 28 checks (record written); IR 0.320% VDD 0.317% VSS; mutants 28 of 30 and 20 of 20; scan flush of both chains passes

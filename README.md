@@ -10,24 +10,23 @@ the write-back collector writes C as a list of slices with one record each.
 The engine `spgemm_engine` is hardened once and placed four times in the top
 level `spgemm_cluster`.
 
-<img src="doc/images/engine_routed.png" width="260" alt="spgemm_engine routed, run route-27"> <img src="doc/images/cluster_routed.png" width="300" alt="spgemm_cluster of run route-11, routing stopped with violations">
+<img src="doc/images/engine_routed.png" width="260" alt="spgemm_engine routed, run route-30"> <img src="doc/images/cluster_routed.png" width="300" alt="spgemm_cluster of run route-11, routing stopped with violations">
 
-Left, the engine `spgemm_engine` as signed off, the layout of run route-27
+Left, the engine `spgemm_engine` as signed off, the layout of run route-30
 from the flow's final report. Right, the top `spgemm_cluster` of run
 route-11, layers M2 to M9 of its GDS (`flow/routed_picture.py`), whose
 detailed routing was stopped after four rounds with 3,435 violations.
 
 ## Status
 
-The engine and the write-back collector changed after the engine's layout of
-run route-27, for throughput with short A rows (Specification, section
-Throughput), so no layout holds the current RTL. The RTL is frozen, so a
-change needs a reason from a report, a review or a failing test. The ECO
+The engine's layout holds the current engine RTL. No layout holds the
+current RTL of the top. The RTL is frozen, so a change needs a reason from a
+report, a review or a failing test. The ECO
 stages are part of the flow and run on every layout.
 
 | Level | Last finished layout | Sign-off | RTL in that layout |
 |---|---|---|---|
-| Engine `spgemm_engine` | run route-27, laid out from commit b863579 with the ECO stage of commit 90b9e6f | `SIGNOFF PASS`, 29 checks, from commit 90b9e6f: setup +5.4 ps at SS, hold +7.4 ps at FF, 165.365 um square (27,345.6 um2) | engine RTL of commit 63ec580, before the engine's throughput change |
+| Engine `spgemm_engine` | run route-30, laid out from commit d6fa5e1 | `SIGNOFF PASS`, 28 checks, from commit d6fa5e1: setup +5.3 ps at SS, hold +11.1 ps at FF, 165.365 um square (27,345.6 um2) | engine RTL of commit 20af40c, the current engine RTL |
 | Top `spgemm_cluster` | none (the last layout taken to GDS is that of run route-11, commit fb5b24c, with detailed routing stopped at 3,435 violations) | not signed off (run route-11 ended in `SIGNOFF FAIL`) | RTL of commit fb5b24c, without the mends listed below |
 | Narrowed revision of the top | none | not signed off | |
 
@@ -35,7 +34,7 @@ No layout of the top has been routed
 to 0 violations, and the top of the current RTL has been taken only through
 its global route, in a pilot on the engine's tree views (run route-26).
 Release 1.0 has not been made. `runs/signoff.csv` holds the figures that the
-sign-off recorded for each level (the engine's from run route-27, the top's
+sign-off recorded for each level (the engine's from run route-30, the top's
 from run route-11).
 
 ## Defects at the ports
@@ -52,7 +51,7 @@ Case 6 is mended in the engines and the collector only.
 | 3 | `NCOLS` 0 kept every column. | Entries of B at or above `NCOLS` are ignored, so at `NCOLS` 0 every range is empty (Interface manual, sections Register map and Memory formats). | f726543 | case `ncolszero` in bench run `r5_limits`; the jobs at `NCOLS` 0 of the dispatcher's unit bench | mended in the RTL, open at the layout level |
 | 4 | A `presetn` during a commit that waits for a job could give the core the reset configuration. | The core keeps its previous copy, or holds the whole withdrawn configuration (Interface manual, section Resets). | 9cd2e4f | bench run `preset`, with `presetn` at each whole nanosecond from 17 to 1 ns before a completion; the `apb_regs` and dispatcher unit benches | mended in the RTL, open at the layout level |
 | 5 | After a read error, a record with status OK held a partial sum. | Every record with status OK holds exactly the outputs of its slice, and a slice that lost an entry after its header was issued is written as an error record (Interface manual, section Status codes). | 8fa0dfd, and 451eb52 with b765769 | case `readerror` in bench run `r4_errors`; the marked slices of the collector's unit bench | mended in the RTL, open at the layout level |
-| 6 | Throughput with A rows of one and two entries under the stated conditions was reported at 1,055 (one entry) and 1,306 (two entries) products per 1,000 cycles. | At least 1,800 products per 1,000 cycles under the stated conditions (Specification, section Throughput). | the engines (16.3 cycles a slice of a one-entry row, budget 17.8) and the collector (3.9 cycles, budget 4.4) in the RTL, not laid out; the dispatcher (about 7 cycles a row, budget 4.4) has none | `rate1_random` and `rate2_random` in `tests/throughput/run.sh` (1,125/732 and 1,693/1,360 at 1-/20-cycle reads), and `rate2_repeat` (1,750/1,402) | open |
+| 6 | Throughput with A rows of one and two entries under the stated conditions was reported at 1,055 (one entry) and 1,306 (two entries) products per 1,000 cycles. | At least 1,800 products per 1,000 cycles under the stated conditions (Specification, section Throughput). | the engines (16.3 cycles a slice of a one-entry row, budget 17.8, laid out in run route-30) and the collector (3.9 cycles, budget 4.4) in the RTL; the dispatcher (about 7 cycles a row, budget 4.4) has none | `rate1_random` and `rate2_random` in `tests/throughput/run.sh` (1,125/732 and 1,693/1,360 at 1-/20-cycle reads), and `rate2_repeat` (1,750/1,402) | open |
 
 ## Targets and measured results
 
@@ -60,22 +59,22 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | `SIGNOFF PASS`: setup +5.4 ps at SS, hold +7.4 ps at FF (23 cells and 18 clock buffers to SLVT and 4 cells slower for hold by the ECO stage) | run route-27, signed off from commit 90b9e6f |
+| Core clock, engine | 900 MHz (1.111 ns) at SS 0.63 V 100 C | `SIGNOFF PASS`: setup +5.3 ps at SS, hold +11.1 ps at FF (68 cells and 15 clock buffers to SLVT and one cell slower for hold by the ECO stage) | run route-30, signed off from commit d6fa5e1 |
 | Core clock, top | setup and hold met at every corner on extracted parasitics | not measured on a layout of the current RTL; the pilot read setup -0.33 ps and hold +4.36 ps after its retune on placement parasitics, and setup -828.8 ps and hold -210.7 ps on its global route before the repair | pilot of run route-26, commit 4c5a9df |
 | Port skew | within 5% of the period (55.6 ps) | not measured on a layout of the current RTL; in the pilot after its retune every port register lies within 30 ps of the clock's mean register arrival at both corners | pilot of run route-26, commit 4c5a9df |
 | Throughput | at least 1,800 products per 1,000 cycles (B rows of at least eight entries, at least 2.5 products an output, no split rows, B resident) | met on the sustained workload (B rows of 8, A rows of 9 to 11) with 1,900, 1,892 and 1,881 at 1-, 10- and 20-cycle reads, on `rate3` to `rate7` with 1,872 to 1,980, and on `rate4_short` and `rate5_short` with 1,826 to 1,880; missed by `rate1_random` (1,125/732), `rate2_random` (1,693/1,360), `rate2_repeat` (1,750/1,402) and `rate3_short` at 20-cycle reads (1,845/1,706) at 1-/20-cycle reads | `tests/throughput/run.sh`, run rtl-5, commit 20af40c |
 | B larger than the cache | reported | 323 products per 1,000 cycles; the bench's floor of 300 holds on the current RTL | bench run `bigb`, commit b97ef4b |
-| Cells, engine | planned 58,000 placed (at most 63,800) | 60,442 placed, 55,981 at synthesis | run route-27 sign-off, commit 90b9e6f |
+| Cells, engine | planned 58,000 placed (at most 63,800) | 61,979 in the final database (fill, tap and end cells aside), 56,877 at synthesis | run route-30, commit d6fa5e1 |
 | Cells, top | planned 57,000 placed (at most 62,700) | 53,391 at synthesis of the current RTL, engines as black boxes; placed not measured on the current RTL | pilot of run route-26, commit 4c5a9df |
 | Cells in all | planned 289,000 placed (at most 317,900) | not measured on the current RTL | |
-| Engine utilization | 54% at the floorplan (54 +- 0.5% in the target check) | 54.4%, the floorplan's setting | run route-27 |
+| Engine utilization | 54% at the floorplan (54 +- 0.5% in the target check) | 55.1% at the floorplan (IFP-0104) in the fixed outline, a miss listed in `signoff/pending` | run route-30 |
 | SLVT share | at most 35% of cells | not measured on a layout of the current RTL; engine 13.7% routed and top 5.3% after its tree on run route-15 | run route-15, `make targets` |
-| Die | at most 170,200 um2 at the top, 27,500 um2 an engine | engine 165.365 um square (27,345.6 um2); top floorplan 428.436 x 392.58 um (168,193 um2) on that engine; the narrowed outline has not been drawn on it | run route-27 (engine and the top's pilot floorplan) |
+| Die | at most 170,200 um2 at the top, 27,500 um2 an engine | engine 165.365 um square (27,345.6 um2), a fixed outline; top floorplan 428.436 x 392.58 um (168,193 um2) on that engine; the narrowed outline has not been drawn on it | run route-30 (engine); run route-27 (the top's pilot floorplan) |
 | Macro orientation | R0, R180, MX, MY | all 50 upright | run route-15, `make targets` |
-| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations (2 after detailed routing, 0 after the ECO stage's route), sign-off routing, drc and LVS pass; top: no layout routed to 0 violations, and the first pilot's global route ended 53 gcells over | run route-27 (engine); run route-26 (top pilot) |
-| Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.311% on VDD, 0.313% on VSS; top and the sum of both levels not measured on any layout | run route-27 |
+| Routing | engine M1 to M5, top M1 to M7 | engine: 0 violations after detailed routing (round 11), sign-off routing, drc and LVS pass; top: no layout routed to 0 violations, and the first pilot's global route ended 53 gcells over | run route-30 (engine); run route-26 (top pilot) |
+| Static IR drop | engine at most 0.4%, top 1.6%, both at most 2% a rail | engine 0.320% on VDD, 0.317% on VSS; top and the sum of both levels not measured on any layout | run route-30 |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, engine 28 of 30 and 20 of 20 (Verification, section Mutants) | run mutants-7, commit 20af40c |
-| Coverage | 90% of lines and branches | engine 99.57% of lines and 98.40% of branches; top 99.34% and 98.43% | engine: run route-27 sign-off, commit 90b9e6f; top: run mutants-6, commit 7aef5eb |
+| Coverage | 90% of lines and branches | engine 99.60% of lines and 98.53% of branches; top 99.34% and 98.43% | engine: run route-30 sign-off, commit d6fa5e1; top: run mutants-6, commit 7aef5eb |
 
 ## Open
 
@@ -100,10 +99,11 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 - **Narrowed revision.** It has not been laid out or signed off (Design
   review, rows N1 to N3). The pin comparison of both final layouts, the
   hand-off views and release 1.0 follow the base's sign-off.
-- **Engine of the current RTL.** The engine's throughput change (design
-  review R41) is not laid out; run route-27 holds the engine RTL before it.
-  At placement of the changed engine setup read +18.4 ps, against +16.1 ps
-  before the change.
+- **Engine starting utilization.** The engine's netlist fills 55.1% of its
+  core at the floorplan, against a start of 54%. The outline is held at
+  165.365 um square, under the engine's die bound of 27,500 um2, which at
+  54% this netlist would exceed (166.98 um square, 27,883 um2). The miss
+  stands in `signoff/pending`, and the floorplan check prints it.
 - **Throughput.** `tests/throughput/run.sh` fails on `rate1_random`,
   `rate2_random`, `rate2_repeat` and `rate3_short` at 20-cycle reads, which
   `signoff/pending` lists (Specification, section Throughput; Design
@@ -149,7 +149,7 @@ sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make -f flow/flow.mk cluster-narrow-final-odb` | The narrowed revision from the base's synthesized netlist to GDS. |
 | `make -f flow/flow.mk cluster-pin-compare` | Compares the pins of both final layouts edge by edge; fails on any difference. |
 | `make -f flow/flow.mk views` | The hand-off views of the engine and both outlines of the top (not committed). |
-| `make signoff` | The engine and both outlines of the top from RTL to GDS, ECO stages included, the sign-off of each, their scan flushes and flat timing, the pin comparison, the four-state simulation and the target checks (hours; outside CI). |
+| `make signoff` | The engine and both outlines of the top from RTL to GDS, ECO stages included, the sign-off of each, their scan flushes and flat timing, the pin comparison, the four-state simulation and the target checks (hours; outside CI). The flow runs on eight threads (`NUM_CORES`), the count at which the recorded layouts repeat. |
 
 Build results go to `build/`. The documents in `doc/` are the
 Specification, the Interface manual, Units and internal interfaces, the
