@@ -1,7 +1,9 @@
-# Clock nets routed alone, ahead of the signal nets, and their routes put back
-# over the full route's. In the full route the clock nets share the channels'
-# rip-up and reroute with the signal nets and came out up to ten times their
-# own length on M6 and M7 (run route-27).
+# Clock nets routed alone, ahead of the full route, as the yardstick of the
+# full route's clock wires. In run route-27 the full route took 539 clock nets
+# around the channels' overflow, up to ten times their length on M6 and M7.
+# The full route's routes stand. With the clock nets' own routes read back
+# over them (read_global_route_segments), the repair found a signal net's
+# route reaching one of its three pins and stopped (RSZ-0074).
 namespace eval clock_routes {
 
   # route length in um of each net of a segments file, for the nets in names
@@ -88,16 +90,11 @@ namespace eval clock_routes {
     return [expr {[llength $longer] + $missing}]
   }
 
-  # the full route's clock wires replaced by those routed alone
-  proc restore {segments} {
+  # the full route's clock wires against their own routes
+  proc report {segments} {
     set alone [lengths $segments {}]
     write_global_route_segments $segments.full
     compare $alone $segments.full "full route"
-    read_global_route_segments $segments
-    write_global_route_segments $segments.restored
-    if {[compare $alone $segments.restored "put back"] > 0} {
-      error "clock routes: clock nets without their own routes after they were put back"
-    }
-    file delete $segments.full $segments.restored
+    file delete $segments.full
   }
 }

@@ -18,7 +18,7 @@ pin_access
 source $::env(PROJECT_ROOT)/flow/cluster/clock_routes.tcl
 ::clock_routes::route_alone $::env(RESULTS_DIR)/clock_routes.segments
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-::clock_routes::restore $::env(RESULTS_DIR)/clock_routes.segments
+::clock_routes::report $::env(RESULTS_DIR)/clock_routes.segments
 
 source $::env(PROJECT_ROOT)/flow/cluster/grt_repair.tcl
 
