@@ -40,6 +40,10 @@ changed, and the last column names the test or run that covers it.
        record beat sent with the next allocation, the room precomputed, the
        burst address issued at allocation, and one write address and one
        write beat a cycle
+   * - R51, R52
+     - A change of the dispatcher for A rows of one and two entries (its
+       stages overlapped across rows), held out of the tree after this
+       review, and the current dispatcher under one injected read error
 
 The review of rows R28 to R30 found no wrong result, status, hang or read
 outside the arrays over rows of 0 entries, empty B rows, jobs of 0 to 2 rows,
@@ -62,11 +66,19 @@ across 4 KB, no ``WLAST`` out of step with ``AWLEN`` and no data ahead of its
 address, over 1,000 randomized runs of the collector with ready patterns from
 always high to low for 41 of 50 cycles, ``rst_n`` in mid-burst and a new
 configuration before every job. Nothing reaches an AXI output from an AXI
-ready or response input without a register.
+ready or response input without a register. The review of R51 and R52 ran
+about 4,100 random cases generated for it and not kept in the tree through
+bench run ``random`` on the change, 1,000 of them with one injected ``SLVERR``
+or ``DECERR`` on an A pointer, A entry, B pointer or B entry beat, with rows
+of no products or no entries, ``NCOLS`` 0, malformed rows, jobs of no rows,
+jobs back to back, long and split rows, and read latencies of 1 to 20 cycles.
+Apart from R51 and R52 it found no wrong status, record or output and no read
+beyond the 16 outstanding. Resets were covered only by the existing runs at
+more seeds, and the change's timing was not reviewed.
 
-The findings still open are R6 (edge 1 of the hit path, which no routed top
-of the current RTL times yet), R11 and R32 (the cell counts after routing and
-the top's placed cells, not measured on the current RTL), R28 and R39 (the
+The findings still open are R51, R6 (edge 1 of the hit path, which no routed
+top of the current RTL times yet), R11 and R32 (the cell counts after routing
+and the top's placed cells, not measured on the current RTL), R28 and R39 (the
 throughput misses listed in the Specification, section Throughput), and N1 to
 N3 (the narrowed revision, which has not been laid out).
 
@@ -520,6 +532,30 @@ N3 (the narrowed revision, which has not been laid out).
      - ``tests/unit/io/run.sh`` (``wb_stress``: every record word and entry,
        placement, 4 KB crossings, ``WLAST`` against ``AWLEN``, data ahead of
        its address, ``rst_n`` mid-burst, areas of one and two units)
+
+   * - R51
+     - A job of no rows still reads its first row pointer, and an error on
+       that read ends the job ``READ_ERROR``, where the Interface manual,
+       section Job port, gives a job of no rows status OK and no records:
+       ``+test=random +case=small +err_lo=60 +err_hi=80 +err_skip=4`` gives
+       completion ``0x00000113`` (job 0x13, no rows).
+     - Minor
+     - Open. The row walker reads ``row_count`` + 1 pointers, one for a job
+       of no rows, and takes the error into the job's status.
+     - Bench run ``random`` (outside the sign-off's list of runs)
+   * - R52
+     - In the change under review, a split row's extent walk could run past
+       the row's own extents: the walk read on into a record whose count was
+       not yet complete, and once the count showed a split, the stop test
+       (``ext_fetch != ext_limit``) was already passed, so the span took the
+       next row's extents and waited for more. The job never completed
+       (case ``spanahead``, one job of rows 1 to 5 at ``SLICE_LIMIT`` 3;
+       11 of about 4,100 random cases).
+     - Serious
+     - The change was not taken into the tree. Its walk must stop at the
+       row's end whatever the read-ahead did.
+     - Bench run ``r8_split`` (case ``spanahead``), which passes on the
+       current RTL
 
 The narrowed revision of the top (Specification, section Narrowed revision)
 was reviewed on its floorplan and global placement, apart from the work on

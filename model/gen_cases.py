@@ -832,6 +832,27 @@ def release():
     return case
 
 
+def spanahead():
+    case = Case("spanahead", 119)
+    rng = case.rng
+    case.b_rows = 6
+    case.ncols = 29
+    case.limit = 3
+    lengths = [8, 3, 0, 2, 0, 0]
+    b = [[(j, value(rng)) for j in sorted_row(rng, range(29), n)] for n in lengths]
+
+    # Row 0 only shifts the job's entries by one lane, which the timing needs. Row 3 is split
+    # (P = 8 at limit 3), and row 5 follows it past an empty row. Row 2 waits for its values
+    # while the extent walk reads on into row 3, whose count shows the split only after that.
+    a = [[(5, value(rng))], [(5, value(rng))], [(1, value(rng))], [(0, value(rng)), (2, value(rng))], [],
+         [(3, value(rng)), (4, value(rng))]]
+    case.a = Csr(a)
+    case.b = Csr(b)
+    case.jobs = [(1, 5, 0x70, 0)]
+    assert [row_products(case.a, case.b, i) for i in range(1, 6)] == [0, 3, 8, 0, 2]
+    return case
+
+
 def main():
     rng = random.Random(7)
     gen_fp64.check_against_float(rng, 20000)
@@ -842,7 +863,7 @@ def main():
     for build in (workload, bigb, small, setconflict, rewrite, limits, split, malformed,
                   shortrows, specials, emptyrows, ncolszero, rate3, rate4, rate5, rate2_repeat,
                   rate1_random, rate2_random, rate3_short, rate4_short, rate5_short, rate6, rate7,
-                  readerror, readahead, markdepth, release):
+                  readerror, readahead, markdepth, release, spanahead):
         build().write()
 
 

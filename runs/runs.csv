@@ -91,7 +91,7 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-22,route-15,spgemm_cluster,uncommitted,global route,,,,,,,,trial with the channel's narrow M8 pair (3 threads): 261 70 27 gcells over after rounds 10 20 30 against 285 95 48
 2026-12-22,route-15,spgemm_cluster_narrow,e5354d6,placement,-0.1014,,,,,,,ideal clocks: cpl_ready into the completion queue -101.4 ps and edge 5 -87.1 ps (base: +95.0 and +115.4)
 2026-12-22,route-16,spgemm_cluster,165f09f,global route,,,,,,,,the channel's M8 pair and the repair's route; stopped by hand at the repair's DPL-0036 report (wire26500); no database
-2026-12-22,route-17,spgemm_cluster,b86ba16,global route,-0.5240,-73.070,-0.1823,23,,,,23 edges over after 40 rounds (M2 4 M4 10 M6 9); before the repair; stopped by hand at the DPL-0036 report inside repair_design (wire26500), which ends the command later (route-18); no database
+2026-12-22,route-17,spgemm_cluster,b86ba16,global route,-0.5240,-73.070,-0.1823,23,,,,"23 edges over after 40 rounds (M2 4 M4 10 M6 9); before the repair; stopped by hand at the DPL-0036 report inside repair_design (wire26500), which ends the command later (route-18); no database"
 2026-12-22,route-17,spgemm_cluster_narrow,1ed9297,placement,-0.0515,,,,,,,ideal clocks: cpl_ready -7.7 ps and edge 5 -51.5 ps with the gates in front of the registers placed by rule relaxed toward them (route-15: -101.4 and -87.1)
 2026-12-22,route-18,spgemm_cluster,7755d3c,global route,-0.00056,-0.00073,-0.0260,22,,,,after the repair (12 threads): before it -524.0 ps setup and -182.3 ps hold as route-17; the repair's DPL-0036 caught and the buffer legalized 27.2 um away; 159 setup buffers and 16 hold buffers; 22 gcells over capacity
 2026-12-23,route-18,spgemm_cluster,7755d3c,detailed route,,,,,15555,,,started with 22 gcells over as a measurement; 41994 17872 15555 violations after rounds 0 1 2; still running at this record
@@ -99,7 +99,7 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-23,route-19,spgemm_cluster,0906b44,placement,0.0995,,,,,,,placed-edge diagnostic at SS with ideal clocks after the channels' spreading: edge 5 +99.5 ps (route-15 +115.4); edge 6 +481.9 ps; cpl_ready +94.5 ps
 2026-12-23,route-19,spgemm_cluster,0906b44,clock tree,0.00025,0,-0.02524,,,,,after the retune; placement parasitics
 2026-12-23,route-19,spgemm_cluster,0906b44,global route,-0.64354,-67.660,-0.17498,23,,,,channels spread before the route too; before the repair; the repair's setup round stopped in the router (GRT-0228) after buffer removals took the worst setup to -1.351 ns; no database
-2026-12-23,route-20,spgemm_cluster,ddd1fab,global route,-0.64354,-67.660,-0.17498,23,,,,the same route as route-19 before the repair; timing repair without buffer removal: setup -0.412 ns after repair_design to +0.000151 ns (116 buffers, 239 resized); hold repair on 1063 endpoints running at this record
+2026-12-23,route-20,spgemm_cluster,ddd1fab,global route,-0.64354,-67.660,-0.17498,23,,,,"the same route as route-19 before the repair; timing repair without buffer removal: setup -0.412 ns after repair_design to +0.000151 ns (116 buffers, 239 resized); hold repair on 1063 endpoints running at this record"
 2026-12-23,route-20,spgemm_cluster,ddd1fab,detailed route,,,,23,9828,,,diagnostic: the spread global route without the repair; 35783 and 9828 violations after rounds 0 and 1 (route-18: 41994 and 17872); bank channel column 3530 (10954)
 2026-12-23,route-20,spgemm_cluster,ddd1fab,detailed route,,,,23,2050,,,diagnostic continued: 8319 and 2050 violations after rounds 2 and 3 (route-13: 5401 and 1096); after round 3 the bank channel's column 1115 and the horizontal channel's west end about 550
 2026-12-23,route-20,spgemm_cluster,ddd1fab,global route repair,0.00010,0,-0.01183,13,,,,after the repair (6 threads); 116 setup buffers and 239 resized; 13 gcells over; scan enable and test mode tree pins up to 537 ps of slew after the spreading moved their held buffers
@@ -120,14 +120,14 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-24,route-23,spgemm_cluster,c0d60b1,retune,0.00067,0,-0.02524,,,50410,20868.5,8 threads; placement parasitics; horizontal channel spread to 60% before the global route (west half gates moved 2.3 um on average)
 2026-12-24,route-22,spgemm_engine,8fa0dfd,signoff,0.005371,,0.002288,,0,55958,27374,layout rebuilt on a new machine at 8 threads (DRT 24078 then 3876 violations after rounds 0 and 1 as before; 0 after round 9); SIGNOFF PASS 29 checks; bench 1835 products per kcycle
 2026-12-24,rtl-4,spgemm_cluster,7716469,bench,,,,,,,,tests/throughput/run.sh: workload 1875 1867 1856; one job of 1000 rows with A rows of 3 4 5 entries 1823/1813 1916/1908 1931/1924; rate6 1863/1834; rate7 1873/1848; _short workloads 1710/1655 1811/1767 1836/1799 (fail)
-2026-12-24,route-24,spgemm_cluster,8fa0dfd,global route,-0.12635,-1.09431,-0.02395,38,,50779,20916.7,8 threads; after retune on placement parasitics setup -126.35 ps on desc_data input ports behind hold cells (placement read -21.8 ps through the collector's mark pick path, mended in b765769); global route 293 82 38 gcells over after rounds 10 20 30
+2026-12-24,route-24,spgemm_cluster,8fa0dfd,global route,-0.12635,-1.09431,-0.02395,38,,50779,20916.7,"8 threads; after retune on placement parasitics setup -126.35 ps on desc_data input ports behind hold cells (placement read -21.8 ps through the collector's mark pick path, mended in b765769); global route 293 82 38 gcells over after rounds 10 20 30"
 2026-12-24,route-24,spgemm_cluster,8fa0dfd,global route repair,0.00022,0,0.00879,0,,,,global route ends with 0 gcells over; repair 1258 s from -122.9 ps on 166 endpoints; detailed routing started
 2026-12-24,route-25,spgemm_engine,63ec580,detailed route,,,,,10,,,8 threads; DRT 25798 5338 4500 802 294 violations after rounds 0 to 4; 10 from about round 35 on; still running
 2026-12-25,mutants-6,spgemm_engine,7aef5eb,function,,,,,,,,27 of 30 caught (bar 26); control 20 of 20; coverage run with it; release phase of r1_setconflict kills release_pending; survivors travel1 bit 0 and mo_header (no output change in the top's bench) and a value macro enable (set-aside kind left undecided)
 2026-12-25,mutants-6,spgemm_cluster,7aef5eb,function,,,,,,,,27 of 30 caught (bar 26); control 20 of 20; lines 99.34% branches 98.43%; read_turns phase of r8_split kills prefer_fill; three survivors shown to change no output
 2026-12-25,mutants-6,spgemm_cluster,f5821be,bench,,,,,,,,tests/throughput/run.sh: case rate2_repeat (A rows of 2 over B rows with each of 4 columns twice) 1444/1399 at 1-/20-cycle reads: listed miss; other figures as rtl-4
 2026-12-25,route-26,spgemm_engine,4c5a9df,synthesis,,,,,,55991,,engine RTL with the parity-split home slots; new machine
-2026-12-25,route-26,spgemm_engine,4c5a9df,detailed route,,,,,22,,,8 threads; 26261 5542 4391 840 375 after rounds 0 to 4; 22 after rounds 12 to 14 at one macro corner (bank[3] key, 138.9 42.6 um); stopped
+2026-12-25,route-26,spgemm_engine,4c5a9df,detailed route,,,,,22,,,"8 threads; 26261 5542 4391 840 375 after rounds 0 to 4; 22 after rounds 12 to 14 at one macro corner (bank[3] key, 138.9 42.6 um); stopped"
 2026-12-25,route-26,spgemm_engine,82dbbce,eco,,,,,407,,,drc_eco on the route capped at round 13: small nets within 1 um and two scan enable nets (DRT-1231) routed again; 685 then 407 from round 8; stopped in round 12 (an earlier form: 3473)
 2026-12-25,route-26,spgemm_cluster,4c5a9df,retune,-0.00033,-0.00033,0.00436,,,53391,21296.9,pilot on the engine's tree views (ABSTRACT_SOURCE=4_cts) at 6 threads; placement parasitics; port registers within 30 ps of the clock's mean at both corners
 2026-12-25,route-26,spgemm_cluster,4c5a9df,global route,-0.82883,-102.03263,-0.21065,53,,,,pilot; 313 132 67 53 gcells over after rounds 10 20 30 40 (total overflow 66); top registers clocked up to 1133.8 ps against the engines' pins at 377.3 ps before the repair; repair stopped after 80 minutes
@@ -136,8 +136,8 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-25,route-27,spgemm_engine,90b9e6f,signoff,0.005391,,0.007427,,0,60442,27345.6,SIGNOFF PASS 29 checks; IR 0.311% VDD 0.313% VSS; mutants 27 of 30 and 20 of 20; scan flush of both chains passes
 2026-12-25,route-27,spgemm_cluster,b863579,retune,-0.08567,,-0.00776,,,,,pilot on the engine's tree views at 5 threads; job inputs through three HB4 delay cells each from the retune's hold repair
 2026-12-26,rtl-5,spgemm_cluster,20af40c,function,,,,,,,,throughput change of the engines and the collector: rate1_random 1125/732 rate2_random 1693/1360 rate2_repeat 1750/1402 rate3_short 1845/1706 rate4_short 1874/1826 rate5_short 1880/1844 at 1-/20-cycle reads; design review R41 (hang) mended
-2026-12-26,mutants-7,spgemm_engine,20af40c,function,,,,,,,,28 of 30 and 20 of 20 (survivors: bfetch travel1, bank[2] value enable)
-2026-12-26,mutants-7,spgemm_cluster,20af40c,function,,,,,,,,27 of 30 and 19 of 20 (new control survivor: wb_collector room upper half bit 9 on a borrow, caught by the wb_stress unit bench)
+2026-12-26,mutants-7,spgemm_engine,20af40c,function,,,,,,,,"28 of 30 and 20 of 20 (survivors: bfetch travel1, bank[2] value enable)"
+2026-12-26,mutants-7,spgemm_cluster,20af40c,function,,,,,,,,"27 of 30 and 19 of 20 (new control survivor: wb_collector room upper half bit 9 on a borrow, caught by the wb_stress unit bench)"
 2026-12-26,route-27,spgemm_cluster,90b9e6f,global route,-0.62916,-101.22628,-0.22786,61,,,,pilot; clock detours: 539 of 1338 clock nets over 1.5 times their box (up to 10.65) on M6 and M7; repair stopped
 2026-12-26,route-28,spgemm_engine,uncommitted,clock tree,0.02119,0.0,0.01459,,,,,engine RTL of commit 20af40c; fixed outline 165.365 um square; starting utilization 55.1%; 8 threads
 2026-12-26,route-28,spgemm_engine,uncommitted,global route,0.00614,0.0,0.01501,0,,,,wire 590923 um; setup -102.1 ps before the repair
@@ -154,3 +154,10 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-27,route-30,spgemm_engine,d6fa5e1,detailed route,,,,,0,,,27106 4952 3875 480 110 54 31 31 3 2 2 0 after rounds 0 to 11
 2026-12-27,route-30,spgemm_engine,d6fa5e1,eco,0.0053,0.0,0.0111,,0,,,68 cells and 15 clock buffers to SLVT and 1 slower for hold
 2026-12-27,route-30,spgemm_engine,d6fa5e1,signoff,0.005282,,0.011068,,0,61979,27345.6,SIGNOFF PASS 28 checks (record written); IR 0.320% VDD 0.317% VSS; mutants 28 of 30 and 20 of 20; scan flush of both chains passes
+2026-12-27,rtl-6,spgemm_cluster,uncommitted,function,,,,,,58161,,dispatcher change for A rows of one and two entries in a scratch clone of commit 5cbd913: rate1_random 1717/1082 rate2_random 1922/1703 rate2_repeat 1959/1930 rate3_short 1849/1804 at 1-/20-cycle reads; design review R52 (a split row's span hangs); not taken into the tree
+2026-12-27,rtl-6,spgemm_cluster,uncommitted,placement,-0.1433,-53.6095,-0.0585,,,,,ideal clocks at SS; 651 failing endpoints in the dispatcher and 142 from the task queues' ready (commit 5cbd913: -0.1905 and -7.9073 on 92)
+2026-12-27,route-31,spgemm_cluster,5cbd913,synthesis,,,,,,55545,21563.9,top of the current RTL on the engine of run route-30; 8 threads
+2026-12-27,route-31,spgemm_cluster,5cbd913,placement,-0.1905,-7.9073,-0.0578,,,,,ideal clocks at SS; worst from u_dispatcher.cr_col[1] to next_hot[6]
+2026-12-27,route-31,spgemm_cluster,5cbd913,clock tree,-0.03994,-0.82308,-0.09791,,,,,after the tree step's repair
+2026-12-27,route-31,spgemm_cluster,5cbd913,retune,-0.07474,-1.22269,-0.02078,,,66124,,the job port's inputs through hold cells (u_desc_port.pin_data[24] -84.1 ps); placed cells 66124 with 4888 hold buffers apart (make targets)
+2026-12-27,route-31,spgemm_cluster,9bd7290,global route,-0.07207,-2.66748,-0.0102,0,,,,before the repair; clock nets 53627 um against 53530 um routed alone; 0 gcells over after 36 rounds (45 minutes)

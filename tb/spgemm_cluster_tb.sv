@@ -767,10 +767,12 @@ module spgemm_cluster_tb;
     int invalidate;
     int set;
     int status;
+    int allow;
   } job_t;
 
   job_t offers[$];
   job_t running[$];
+  int random_errors_seen = 0;
   int completed = 0;
   int last_status = 0;
   int error_records = 0;
@@ -790,6 +792,7 @@ module spgemm_cluster_tb;
     job.invalidate = cfg[20 + 4 * number];
     job.set = set;
     job.status = status;
+    job.allow = 0;
     offers.push_back(job);
   endtask
 
@@ -860,7 +863,7 @@ module spgemm_cluster_tb;
   endfunction
 
   task automatic check_job(input job_t job, input int status, input int records, input bit alone);
-    bit lenient = job.status != OK;
+    bit lenient = job.allow != 0 ? status != OK : job.status != OK;
     int found = 0;
     int gap = 0;
     int errors = 0;
@@ -1076,7 +1079,12 @@ module spgemm_cluster_tb;
         fail($sformatf("completion for job %0h, expected job %0h", cpl_data[7:0], job.id));
       if (cpl_data[11])
         fail("completion bit 11 set");
-      if (job.status == ANY_ERROR ? status == OK : status != job.status)
+      if (job.allow != 0) begin
+        if (!job.allow[status])
+          fail($sformatf("job %0h status %0d, allowed %b", job.id, status, job.allow[4:0]));
+        if (status == READ_ERROR || (status == MALFORMED && job.allow[READ_ERROR]))
+          random_errors_seen++;
+      end else if (job.status == ANY_ERROR ? status == OK : status != job.status)
         fail($sformatf("job %0h status %0d, expected %0d", job.id, status, job.status));
       if (status == WRITE_ERROR)
         write_errors = 1'b1;
@@ -1282,6 +1290,7 @@ module spgemm_cluster_tb;
     job.invalidate = invalidate;
     job.set = set;
     job.status = status;
+    job.allow = 0;
     offers.push_back(job);
   endtask
 
@@ -1978,6 +1987,17 @@ module spgemm_cluster_tb;
     run_jobs(0, cfg[16] - 1);
     finish_epoch();
 
+    // Row 3 of spanahead is split, and its count completes only after the extent walk has read
+    // on into its extents from row 2, which waits for its values. The walk must still stop at
+    // row 3's end, so that its span takes none of row 5's extents (Specification, section
+    // Throughput).
+    load_case("spanahead");
+    ready_percent = 100;
+    configure();
+    run_jobs(0, 0);
+    finish_epoch();
+    ready_percent = 90;
+
     // A split row of P = 300 between rows of three entries, at 1-cycle reads. The value
     // prefetch runs ahead of the issue stream but must not queue the next row's values behind
     // a row that will be split, since its second slice reads the row's values again. Job 1
@@ -2377,6 +2397,99 @@ module spgemm_cluster_tb;
     finish_epoch();
   endtask
 
+  // A byte range [low, high) overlaps a beat of [error_low, error_high).
+  function automatic bit beats_meet(input longint low, input longint high, input longint error_low,
+                                    input longint error_high);
+    if (high <= low)
+      return 1'b0;
+    return (low & ~longint'(31)) < error_high && ((high + 31) & ~longint'(31)) > error_low;
+  endfunction
+
+  // whether any read of the dispatcher for a job may touch the error range
+  function automatic bit job_reads(input job_t job, input longint error_low, input longint error_high);
+    longint a_ptr = reg_address(core_regs, 0) & ~longint'(3);
+    longint a_ent = reg_address(core_regs, 2) & ~longint'(15);
+    longint b_ptr = reg_address(core_regs, 4) & ~longint'(3);
+    longint b_ent = reg_address(core_regs, 6) & ~longint'(15);
+    // a job of no rows completes OK whatever its reads (Interface manual, section Job port)
+    if (job.rows == 0)
+      return 1'b0;
+    if (beats_meet(a_ptr + 4 * longint'(job.first), a_ptr + 4 * (longint'(job.first) + job.rows + 1), error_low, error_high))
+      return 1'b1;
+    for (int row = job.first; row < job.first + job.rows; row++) begin
+      longint start = read32(a_ptr + 4 * longint'(row));
+      longint stop = read32(a_ptr + 4 * longint'(row) + 4);
+      longint low = start < stop ? start : stop;
+      longint high = start < stop ? stop : start;
+      if (beats_meet(a_ent + 16 * low, a_ent + 16 * high, error_low, error_high))
+        return 1'b1;
+      for (longint k = low; k < high; k++) begin
+        bit [31:0] column = read32(a_ent + 16 * k);
+        longint b_start;
+        longint b_stop;
+        if (column >= core_regs[12])
+          continue;
+        if (beats_meet(b_ptr + 4 * longint'(column), b_ptr + 4 * longint'(column) + 8, error_low, error_high))
+          return 1'b1;
+        b_start = read32(b_ptr + 4 * longint'(column));
+        b_stop = read32(b_ptr + 4 * longint'(column) + 4);
+        if (beats_meet(b_ent + 16 * b_start, b_ent + 16 * b_stop, error_low, error_high))
+          return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit job_malformed(input job_t job);
+    for (int row = job.first; row < job.first + job.rows; row++)
+      if (row_products(row) < 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The jobs of a case under one injected read error of the dispatcher (+err_lo, +err_hi,
+  // +err_skip, +err_resp). A job may end with READ_ERROR only when one of its reads can touch
+  // the failing beat, and the error, once met, must reach one such job.
+  task automatic run_random();
+    string name = "";
+    int limit = 0;
+    longint error_low = 0;
+    longint error_high = 0;
+    int skip = 0;
+    int resp = 2;
+    int candidates = 0;
+    bit armed;
+    void'($value$plusargs("case=%s", name));
+    void'($value$plusargs("jitter=%d", read_jitter));
+    void'($value$plusargs("limit=%d", limit));
+    load_case(name);
+    configure(limit);
+    armed = $value$plusargs("err_lo=%h", error_low);
+    void'($value$plusargs("err_hi=%h", error_high));
+    void'($value$plusargs("err_skip=%d", skip));
+    void'($value$plusargs("err_resp=%d", resp));
+    if (armed)
+      set_read_error(error_low, error_high, 0, 0, resp[1:0], skip);
+    for (int i = 0; i < cfg[16]; i++) begin
+      job_t job;
+      offer(i, 0, OK);
+      job = offers.pop_back();
+      job.allow = job_malformed(job) ? 1 << MALFORMED : 1 << OK;
+      if (armed && job_reads(job, error_low, error_high)) begin
+        job.allow |= 1 << READ_ERROR;
+        candidates++;
+      end
+      offers.push_back(job);
+    end
+    wait_within(max_cycles / 2, "random case");
+    $display("random: %0d jobs, %0d candidates, %0d reads of the range, %0d error reads, %0d jobs took it",
+             cfg[16], candidates, rd_err_reads, rd_err_hits, random_errors_seen);
+    if (rd_err_hits != 0 && random_errors_seen == 0)
+      fail("a read error of the dispatcher reached no job");
+    rd_err_left = 0;
+    finish_epoch();
+  endtask
+
   initial begin
     automatic int seed = 1;
     void'($value$plusargs("test=%s", test));
@@ -2400,6 +2513,7 @@ module spgemm_cluster_tb;
       "preset": run_preset();
       "r14_overrun": run_overrun();
       "wstall": run_wstall();
+      "random": run_random();
       default: fail({"unknown test ", test});
     endcase
     $display("FIGURE cycles %0d", cycle);
