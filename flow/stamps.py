@@ -103,7 +103,7 @@ def top_stages(first, synth_outputs, eco, place=()):
               ['flow/cluster/engine_retune.tcl', 'flow/hold_cells.tcl']),
         Stage('grt', ['route.guide', '5_1_grt.odb', '5_1_grt.sdc'],
               ['flow/cluster/grt.tcl', 'flow/cluster/grt_repair.tcl', 'flow/cluster/global_route.tcl',
-               'flow/cluster/spread.tcl', 'flow/cluster/clock_routes.tcl']),
+               'flow/cluster/spread.tcl']),
         Stage('drt', ['5_2_route_drt.odb']),
         Stage('eco', ['5_2_route_drt.spef', '5_2_route_eco.odb', '5_2_route_eco.spef', '5_2_route.odb'],
               ['flow/extract.tcl', 'flow/eco_repair.tcl', 'flow/vt_swap.tcl'], settings=[eco]),

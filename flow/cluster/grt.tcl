@@ -15,10 +15,7 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 file delete -force $::env(REPORTS_DIR)/congestion.rpt $::env(REPORTS_DIR)/congestion_repair_design.rpt $::env(REPORTS_DIR)/congestion_repair.rpt $::env(REPORTS_DIR)/congestion_repair2.rpt
 pin_access
-source $::env(PROJECT_ROOT)/flow/cluster/clock_routes.tcl
-::clock_routes::route_alone $::env(RESULTS_DIR)/clock_routes.segments
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-::clock_routes::report $::env(RESULTS_DIR)/clock_routes.segments
 
 source $::env(PROJECT_ROOT)/flow/cluster/grt_repair.tcl
 
