@@ -267,7 +267,11 @@ the cases named.
        read those lines and every job must complete OK. Last, the
        ``ncolszero`` case at limits 256 and 2, unsplit and split.
    * - ``r8_split``
-     - The split case with random back-pressure. Then jobs 0 and 1 of the
+     - The split case with random back-pressure. Then the ``spanahead`` case
+       at ``SLICE_LIMIT`` 3 without back-pressure, in which a split row's
+       count completes after the row before it has waited for its values, so
+       that an extent walk reading ahead must still stop at the split row's
+       own end. Then jobs 0 and 1 of the
        ``readahead`` case at 1-cycle reads without back-pressure, and both
        again at 20-cycle reads with it. Last, rows 0 to 3 of the
        ``workload`` case on a cold cache, with the read address channel
@@ -306,6 +310,15 @@ the cases named.
    * - ``wstall`` with ``+case=small +limit=8 +window=0``
      - The small case at ``SLICE_LIMIT`` 8, so that rows whose B rows hold
        columns at or above ``NCOLS`` are split; no such column may appear.
+   * - ``random`` with ``+case``, ``+limit``, ``+jitter`` and ``+err_lo``,
+       ``+err_hi``, ``+err_skip``, ``+err_resp``
+     - Every job of a case under one injected read error of the dispatcher
+       (the given response on the read beats of an address range, after the
+       given number of reads of it). A job may end ``READ_ERROR`` only when
+       one of its reads can touch the failing beat, and an error once met
+       must reach such a job. A job of no rows must end OK. Not among the
+       sign-off's runs: ``+case=small +err_lo=60 +err_hi=80 +err_skip=4``
+       fails on the current RTL (design review R51).
 
 Every run also checks the AXI rules of the Interface manual (legal IDs, one
 aligned line a fill, no burst across 4 KB, at most 16 reads and 8 fills
