@@ -118,5 +118,13 @@ to it; the same call had stopped a test of the clock pass on the engine's
 tree database in the same way. No database was written. Since the full
 route, with no overflow, had kept the clock nets at their own length, the
 clock pass was taken out again (commit 8302245), and the global route of the
-same tree database was started again with the step of commit 5cbd913. It was
-running at the end of this record, and the run has no routed figures.
+same tree database was started again with the step of commit 5cbd913::
+
+  Total         12864377       2068857           16.08%             0 /  0 /  0
+  [INFO GRT-0303] Global routing runtime = 01:01:28
+  worst slack max -72.88
+  worst slack min -10.82
+  tns max -2708.52
+
+Its repair, and detailed routing behind it, were running at the end of this
+record, so the run has no routed figures.

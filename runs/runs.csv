@@ -162,3 +162,4 @@ date,run,level,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,no
 2026-12-27,route-31,spgemm_cluster,5cbd913,retune,-0.07474,-1.22269,-0.02078,,,66124,,the job port's inputs through hold cells (u_desc_port.pin_data[24] -84.1 ps); placed cells 66124 with 4888 hold buffers apart (make targets)
 2026-12-27,route-31,spgemm_cluster,9bd7290,global route,-0.07207,-2.66748,-0.0102,0,,,,before the repair; clock nets 53627 um against 53530 um routed alone; 0 gcells over after 36 rounds (45 minutes)
 2026-12-27,route-31,spgemm_cluster,9bd7290,global route,-0.0204,,,0,,,,"repair stopped with signal 11 in GlobalRouter::addDirtyNet after repair_design (957 buffers on 455 nets, 2655 s) and 141 rounds of repair_timing (-71.4 to -20.4 ps); no database written"
+2026-12-27,route-31,spgemm_cluster,8302245,global route,-0.07288,-2.70852,-0.01082,0,,,,before the repair; the step of commit 5cbd913 again on the same tree database; 0 gcells over after 38 rounds (61 minutes); repair and detailed routing running at this record

@@ -27,7 +27,7 @@ test. The ECO stages are part of the flow and run on every layout.
 | Level | Last finished layout | Sign-off | RTL in that layout |
 |---|---|---|---|
 | Engine `spgemm_engine` | run route-30, laid out from commit d6fa5e1 | `SIGNOFF PASS`, 28 checks, from commit d6fa5e1: setup +5.3 ps at SS, hold +11.1 ps at FF, 165.365 um square (27,345.6 um2) | engine RTL of commit 20af40c, the current engine RTL |
-| Top `spgemm_cluster` | none finished: run route-31, placed from the flow of commit 5cbd913, ended its global route with 0 gcells over, but its repair stopped in the router, and the global route on the flow of commit 8302245 was running at this update; the last layout taken to GDS is that of run route-11, commit fb5b24c, with detailed routing stopped at 3,435 violations | not signed off (run route-11 ended in `SIGNOFF FAIL`) | run route-11: RTL of commit fb5b24c, without the mends listed below; run route-31: RTL of commit 5cbd913, the current RTL |
+| Top `spgemm_cluster` | none finished: run route-31, placed from the flow of commit 5cbd913, ended its global route with 0 gcells over, but its repair stopped in the router, and the global route on the flow of commit 8302245 again ended with 0 gcells over, its repair and detailed routing running at this update; the last layout taken to GDS is that of run route-11, commit fb5b24c, with detailed routing stopped at 3,435 violations | not signed off (run route-11 ended in `SIGNOFF FAIL`) | run route-11: RTL of commit fb5b24c, without the mends listed below; run route-31: RTL of commit 5cbd913, the current RTL |
 | Narrowed revision of the top | none | not signed off | |
 
 No layout of the top has been routed to 0 violations. Run route-31 lays out
@@ -35,10 +35,11 @@ the current RTL, with the mends of cases 1 to 5, on the engine of run
 route-30: its global route ended with 0 gcells over, and before its repair
 setup read -72.1 ps and hold -10.2 ps (`runs/route-31.rst`). The repair then
 stopped in the router, and the global route was started again on the flow of
-commit 8302245. It was running at this update, so the run has no routed
-figures. Release 1.0 has not been made. `runs/signoff.csv` holds the figures
-that the sign-off recorded for each level (the engine's from run route-30,
-the top's from run route-11).
+commit 8302245, which again ended with 0 gcells over (setup -72.9 ps, hold
+-10.8 ps before the repair). Its repair and detailed routing were running at
+this update, so the run has no routed figures. Release 1.0 has not been
+made. `runs/signoff.csv` holds the figures that the sign-off recorded for
+each level (the engine's from run route-30, the top's from run route-11).
 
 ## Defects at the ports
 
@@ -83,14 +84,14 @@ Each figure names its run (`runs/`, table `runs/runs.csv`) and commit.
 
 - **Top layout and sign-off.** No layout of the top has been routed to 0
   violations or signed off. Run route-31 of the current RTL ended its global
-  route with 0 gcells over, and its global route was running again at this
-  update after its repair had stopped in the router. The failing checks of
-  run route-11 stand in `signoff/pending` (slack, clocks, electrical,
-  routing, lvs, grid, ir, crossings, drc) until a sign-off of a new layout
-  replaces them. Flat timing across both levels, the scan flush of all
-  twelve chains, the seven-cycle hit path edge by edge (Specification,
-  section Lookups) and the sum of both levels' IR drop per rail wait for
-  that layout.
+  route twice with 0 gcells over; the first repair stopped in the router,
+  and the second repair and detailed routing were running at this update.
+  The failing checks of run route-11 stand in `signoff/pending` (slack,
+  clocks, electrical, routing, lvs, grid, ir, crossings, drc) until a sign-
+  off of a new layout replaces them. Flat timing across both levels, the
+  scan flush of all twelve chains, the seven-cycle hit path edge by edge
+  (Specification, section Lookups) and the sum of both levels' IR drop per
+  rail wait for that layout.
 - **The job port's inputs.** They take three delay cells each from hold
   repair (setup -84.1 ps at SS after the retune of run route-31), because
   the 5% derates on about 600 ps of insertion at FF and 900 ps at SS cost
